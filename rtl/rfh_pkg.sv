@@ -1,0 +1,44 @@
+package rfh_pkg;
+
+  // sizes
+  localparam int PORTS = 8;
+  localparam int SLOTS = 32;
+  localparam int SLOT_BITS = 5;
+  localparam int TILE_X_BITS = 9;
+  localparam int TILE_Y_BITS = 9;
+  localparam int TAG_BITS = 16;
+  localparam int GEN_BITS = 17;
+  localparam int ADDR_BITS = 40;
+  localparam int SAMPLE_BITS = 10;
+  localparam int ROW_BITS = 160;
+  localparam int BEAT_BITS = 256;
+  localparam int OFFSET_BITS = 22;
+  localparam int SIZE_BITS = 4;
+  localparam int PITCH_BITS = 12;
+  localparam int COUNT_BITS = 9;
+  localparam int WINDOW_ROWS = 32;
+
+  // payload staging in a partition, in beats; the top holds one spine credit per entry
+  localparam int STAGE_BEATS = 8;
+
+  // AXI
+  localparam int AXI_ID_BITS = 4;
+  localparam int FILL_ID = 8;
+
+  // block request word
+  localparam int REQ_SLOT_LSB = 0;
+  localparam int REQ_TX_LSB = 5;
+  localparam int REQ_TY_LSB = 14;
+  localparam int REQ_ROW_FIRST_LSB = 23;
+  localparam int REQ_ROW_LAST_LSB = 27;
+  localparam int REQ_COL_FIRST_LSB = 31;
+  localparam int REQ_COL_LAST_LSB = 35;
+  localparam int REQ_TAG_LSB = 39;
+
+  // tile header word
+  localparam int HDR_OFFSET_LSB = 0;
+  localparam int HDR_SIZE_LSB = 22;
+  localparam int SIZE_CONSTANT = 0;
+  localparam int SIZE_RAW = 10;
+
+endpackage
