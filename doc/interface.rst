@@ -206,8 +206,7 @@ Block request
 A request returns rows ``row_first`` to ``row_last`` of its tile, in increasing order, one row each. In each row, the samples
 of columns ``col_first`` to ``col_last`` carry the tile's samples and all others are 0. A request with ``row_first`` greater
 than ``row_last`` returns no row. A request with ``col_first`` greater than ``col_last`` returns its rows with every sample 0.
-A partition returns its requests' rows in the order in which it accepted the requests, with no gap between the rows of one
-request other than ``core_pix_valid`` low.
+A partition returns its requests' rows in the order in which it accepted the requests.
 
 Returned row
 ------------
@@ -415,7 +414,7 @@ fill reads one beat with ID 8. A payload request of partition k reads its beats 
 one burst, or as two where the beats cross a 4 KB boundary; no burst crosses one. Reads of one ID are issued in request order;
 responses of different IDs may come in any order and interleave. ``axi_rready`` comes from a register. The hub accepts read
 data of every issued burst without waiting on a partition, because it issues a payload burst only when the payload buffer has
-room for it. A partition may hold up to 128 beats of the 512-beat buffer, and 32 beats are kept for each partition.
+room for it. Each partition has 64 beats of the 512-beat buffer as its own, which is both its reserve and its cap.
 
 Where requests meet
 -------------------

@@ -1,0 +1,197 @@
+Integration
+===========
+
+The hub (``rfh_top``) is delivered as one hard block with its eight partitions placed inside it. Decoder core K abuts
+the hub over partition ``u_portK``, cores 0 to 3 on the north edge and 4 to 7 on the south edge. The AXI4 read port and
+the completion port face the NoC router on the east edge, and the APB port, the scan ports, ``clk_fab``, ``pclk`` and
+their resets are on the west edge. The ports, formats, protocols and registers are given in the Interface chapter. This
+chapter states what the chip must provide around the hub.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - requirement
+   * - ``clk_fab``
+     - 0.937 ns
+     - the LPDDR5X-8533 rate divided by 8, also the clock of the router's AXI port
+   * - ``clk_dec0`` to ``clk_dec7``
+     - 1.0 ns or longer
+     - core K's DVFS clock. It may change between DVFS points and may stop, provided that no cycle is shorter than
+       1.0 ns.
+   * - ``pclk``
+     - 10 ns
+     - the APB clock
+   * - ``scan_clk``
+     - 10 ns
+     - used in shift mode only
+
+All clocks are asynchronous to one another, and the hub assumes no phase or frequency relation between any two of them.
+A stopped ``clk_decK`` stalls port K once its pixel FIFO is full. The other ports go on.
+
+Resets
+------
+
+``rst_fab_n``, ``rst_dec0_n`` to ``rst_dec7_n`` and ``presetn`` are active low and may be asserted at any time. The hub
+synchronizes the release of each in the domain that it resets, so a release need not be aligned to any clock. A reset
+takes effect at clock edges, so each domain's clock must run for its reset to complete.
+
+``rst_fab_n`` is also the ARESETn of the hub's AXI port. The router's port that the hub connects to must be reset by the
+same signal. The hub forgets its outstanding reads at a fabric reset, and a beat of such a read that arrived after the
+reset would be taken as part of a new burst. A release synchronous to ``clk_fab``, as AXI asks of the interconnect, is
+also correct for the hub. ``axi_arvalid`` and ``cmp_ready`` are low from the first ``clk_fab`` edge after ``rst_fab_n``
+is asserted until at least two ``clk_fab`` cycles after its release.
+
+``rst_decK_n`` resets partition K alone. Requests that the partition accepted before the reset are lost, and their rows
+never come, so the core must send them again. The other ports are not disturbed. ``presetn`` resets the APB bridge's
+``pclk`` side alone, and a write that the hub had taken before it is done once.
+
+Clock alignment and port budgets
+--------------------------------
+
+The hub's port budgets count from the mean clock arrival at its port registers, not from its clock ports. At the top's
+registers the ``clk_fab`` insertion is about 550 ps (330 ps in the top's tree and 220 ps in a partition, against a limit
+of 595 ps). The router's registers that drive and capture ``axi_`` and ``cmp_`` must therefore be clocked in step with
+the hub's registers, that is, with the same insertion from the common ``clk_fab`` source. In the same way, core K's
+registers at ``coreK_`` must be aligned to the partition's ``clk_dec`` insertion, planned at most 350 ps. The measured
+insertion will be given in the run record of the routed top, and until then the planned figures apply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input and output delay outside the hub
+     - driver and load assumed
+   * - ``coreK_``
+     - ``clk_decK``
+     - 400 ps
+     - ``BUFx4_ASAP7_75t_R``, 4 fF
+   * - ``axi_``, ``cmp_``
+     - ``clk_fab``
+     - 500 ps
+     - ``BUFx4_ASAP7_75t_R``, 10 fF
+   * - ``apb_``
+     - ``pclk``
+     - 5 ns
+     - ``BUFx4_ASAP7_75t_R``, 10 fF
+   * - ``scan_``, in shift mode
+     - ``scan_clk``
+     - 5 ns
+     - ``BUFx4_ASAP7_75t_R``, 10 fF
+
+Cores
+-----
+
+Each core drives its request port and takes its rows with valid/ready handshakes under AXI rules, in which valid does
+not wait for ready, and valid and its data hold until the transfer. A core must drive:
+
+- ``coreK_req_valid`` and ``coreK_req_data``, with the request word of the Interface chapter, section "Block request",
+  and the reserved bits 63 to 55 at 0
+- ``coreK_pix_ready``, high whenever it can take a row
+
+A port reaches its rate of one tile per 16 cycles of the slower clock only while its core takes a row in every
+``clk_decK`` cycle. A core that holds ``coreK_pix_ready`` low stalls its own port alone, and no row is lost. Rows of one
+port come back in the order in which the port accepted the requests, each carrying its request's tag.
+
+Frame slots and completions
+---------------------------
+
+Software programs a slot by writing the staging registers and then COMMIT with the slot's number. STAGE_COUNT is 0 for a
+frame that is still being written and the frame's height in tile rows for a frame that is complete. When the COMMIT
+write has completed on APB, the commit has taken effect, and a read of SLOT_GENERATION for the slot returns its new
+generation. That generation is given to the write path of the frame, which must put it into ``cmp_gen`` of every
+completion for the slot. A completion with another generation is dropped without an error, so late completions of an
+earlier frame in the slot do no harm.
+
+The write path reports each tile row of the slot once, in any order, but it must never have more than 32 tile rows of
+one slot out of order. A row may be reported only while it is at most 32 rows above the lowest row not yet reported. A
+row further ahead is dropped and sets the slot's ERROR bit and, if enabled, ``apb_irq``. The slot's count cannot pass
+that row, so lookups of it and of later rows wait. Software recovers by committing the slot again once the frame is
+complete, with STAGE_COUNT set to its height.
+
+A slot must be reprogrammed only when no core references it, that is, when no request to it is outstanding or still to
+come. Otherwise a core can receive rows of either frame or error rows. Lookups that wait at the watermark leave with the
+new generation and read the new frame's headers. Lookups whose fill is in flight look up again under the new generation.
+Payload requests that carry the old generation return error rows, and payload already read returns the old frame. No
+error marks rows that come from the other frame.
+
+The generation is 17 bits wide and advances by one at each commit, modulo 2^17. The commit that takes a slot from
+131,071 to 0 also empties the whole header cache, for every slot. The next lookups then read their header lines from
+memory again, one AXI read per line, and nothing else changes. Software and the write path must use the value read from
+SLOT_GENERATION, or count modulo 2^17.
+
+Memory port
+-----------
+
+The hub is a read-only AXI4 manager with a 256-bit data bus, and it has no write channels. Port k reads with ID k and
+the header cache with ID 8, so the interconnect must carry 4-bit IDs. Every burst is INCR with 32-byte beats, 1 to 10
+beats long, and never crosses a 4 KB boundary. Reads of one ID must return in order. Reads of different IDs may return
+in any order and interleave. ``axi_rready`` comes from a register and can be low for a cycle or two after a beat
+collides with a read of the payload buffer. A response other than OKAY turns the rows that depend on the beat into error
+rows.
+
+The channel carries 32 bytes per ``clk_fab`` cycle, 34.1 GB/s. The throughput figures assume a memory latency of 64
+``clk_fab`` cycles. A single port keeps its full rate on raw tiles up to a latency of about 100 cycles, and beyond that
+its rate falls in proportion.
+
+Supply and bumps
+----------------
+
+The hub has one supply, VDD and VSS, with no power domains and no retention. The supply is applied on M9 at the bump
+sites given by the top's power-grid script. The hub's IR-drop limit of 2.5% of each rail counts from those sites, so the
+drop in the bumps and the package is the chip's.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - use
+   * - ``scan_clk``
+     - shift clock, 10 ns
+   * - ``scan_mode``
+     - 1 in shift mode, selects ``scan_clk`` at every clock root and disables the SRAMs
+   * - ``scan_en``
+     - 1 in shift mode, selects the scan input of every scan flip-flop
+   * - ``scan_in[39:0]``, ``scan_out[39:0]``
+     - bits 4k to 4k+3 are partition k's four chains, bits 32 to 39 the top's eight chains
+
+``scan_mode`` and ``scan_en`` are both 0 in functional mode and both 1 in shift mode. The two modes are the only ones
+that the hand-off constraints time. The chain lengths are given by the flow record of each level.
+
+Hand-off views
+--------------
+
+The Makefile builds every view from a clean checkout with the installed tools.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - level
+     - content
+   * - GDS
+     - top
+     - the routed top with the eight partitions and the SRAMs merged in
+   * - LEF
+     - partition, top
+     - abstracts with pins, blockages and the M6 supply pins of the partition
+   * - Liberty
+     - partition, top
+     - timing views at the slow and fast corners
+   * - netlist
+     - partition, top
+     - routed netlists with the scan chains stitched
+   * - SPEF
+     - partition, top
+     - extracted parasitics of each level
+   * - SDC
+     - partition, top
+     - one constraint file for each of the ``func`` and ``shift`` modes
