@@ -1,0 +1,19 @@
+#!/bin/sh
+# header side testbench; the build goes to build/header_rtl/sim
+set -e
+root=$(cd "$(dirname "$0")/../.." && pwd)
+out=$root/build/header_rtl/${SIM_DIR:-sim}
+mkdir -p "$out"
+cd "$out"
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-SPECIFYIGN \
+  --timescale 1ns/1ps --top-module tb_header_side -o tb_header_side \
+  "$root/rtl/rfh_pkg.sv" \
+  "$root/rtl/rfh_sync.sv" "$root/rtl/rfh_reset_sync.sv" "$root/rtl/rfh_clock_gate.sv" \
+  "$root/rtl/rfh_sram_256x64.sv" "$root/rtl/rfh_sram_64x28.sv" \
+  "$root"/rtl/rfh_hdr_*.sv "$root/rtl/rfh_watermarks.sv" "$root/rtl/rfh_frame_table.sv" \
+  "$root/rtl/rfh_apb_bridge.sv" "$root/rtl/rfh_registers.sv" "$root/rtl/rfh_header_side.sv" \
+  "$root/sim/fakeram7_64x28.sv" \
+  "${DATA_RAM_MODEL:-$FLOW_HOME/platforms/asap7/verilog/fakeram_256x64.v}" \
+  "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
+  "$root/tests/header/tb_header_side.sv" > build.log 2>&1 || { tail -40 build.log; exit 1; }
+./obj_dir/tb_header_side "$@"

@@ -1,0 +1,683 @@
+module tb_header_side;
+  import rfh_pkg::*;
+
+  // clocks and resets
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+  logic scan_mode = 1'b0;
+
+  always #0.4685 clk = ~clk;
+  always #5 pclk = ~pclk;
+
+  // ports
+  logic [PORTS-1:0]                  port_ready = '0;
+  logic [PORTS-1:0]                  port_grant = '0;
+  logic [PORTS-1:0]                  port_idle;
+  logic [PORTS-1:0]                  hdr_req_valid = '0;
+  logic [PORTS-1:0]                  hdr_req_ready;
+  logic [PORTS-1:0][SLOT_BITS-1:0]   hdr_req_slot = '0;
+  logic [PORTS-1:0][TILE_X_BITS-1:0] hdr_req_tx = '0;
+  logic [PORTS-1:0][TILE_Y_BITS-1:0] hdr_req_ty = '0;
+  logic [PORTS-1:0]                  hdr_rsp_valid;
+  logic [PORTS-1:0][31:0]            hdr_rsp_header;
+  logic [PORTS-1:0][GEN_BITS-1:0]    hdr_rsp_gen;
+  logic [PORTS-1:0]                  hdr_rsp_error;
+  logic                              fill_req_valid;
+  logic                              fill_req_ready = 1'b1;
+  logic [ADDR_BITS-1:0]              fill_req_addr;
+  logic                              fill_rsp_valid = 1'b0;
+  logic [BEAT_BITS-1:0]              fill_rsp_data = '0;
+  logic                              fill_rsp_error = 1'b0;
+  logic [SLOTS-1:0][ADDR_BITS-1:0]   slot_payload_base;
+  logic [SLOTS-1:0][GEN_BITS-1:0]    slot_gen;
+  logic                              cmp_valid = 1'b0;
+  logic                              cmp_ready;
+  logic [SLOT_BITS-1:0]              cmp_slot = '0;
+  logic [COUNT_BITS-1:0]             cmp_row = '0;
+  logic [GEN_BITS-1:0]               cmp_gen = '0;
+  logic                              apb_psel = 1'b0;
+  logic                              apb_penable = 1'b0;
+  logic                              apb_pwrite = 1'b0;
+  logic [11:0]                       apb_paddr = '0;
+  logic [31:0]                       apb_pwdata = '0;
+  logic [31:0]                       apb_prdata;
+  logic                              apb_pready;
+  logic                              apb_pslverr;
+  logic                              apb_irq;
+
+  rfh_header_side dut (.*);
+
+  int errors = 0;
+  int checks = 0;
+  longint cycle = 0;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  task automatic check(input bit condition, input string what);
+    checks++;
+    if (!condition) begin
+      errors++;
+      $display("FAIL %0d: %s", cycle, what);
+    end
+  endtask
+
+  // memory: each 32-bit word is a hash of its address and an epoch of its 4 KB page
+  int unsigned page_epoch [int unsigned];
+
+  function automatic logic [31:0] memory_word(input logic [ADDR_BITS-1:0] address);
+    int unsigned page = int'(address >> 12);
+    int unsigned epoch = page_epoch.exists(page) ? page_epoch[page] : 0;
+    return (address[31:0] * 32'h9E37_79B1) ^ {address[39:32], 24'h0} ^ (epoch * 32'h0101_0101) ^ 32'h1234_5678;
+  endfunction
+
+  // slot parameters by slot and generation, as committed
+  logic [ADDR_BITS-1:0] param_base [int];
+  int                   param_pitch [int];
+  int                   param_height [int];
+
+  function automatic int param_key(input int slot, input int gen);
+    return slot * (1 << 17) + gen;
+  endfunction
+
+  function automatic logic [31:0] expected_header(input int slot, input int gen, input int tx, input int ty);
+    int key = param_key(slot, gen);
+    logic [ADDR_BITS-1:0] address;
+    if (!param_base.exists(key)) return 32'hDEAD_BEEF;
+    address = param_base[key] + ADDR_BITS'(32 * param_pitch[key] * ty + 4 * tx);
+    return memory_word(address);
+  endfunction
+
+  // fill responder, in order, fixed latency, optional AXI error by address
+  int fill_latency = 12;
+  int fills = 0;
+  bit error_address [logic [ADDR_BITS-1:0]];
+  typedef struct {
+    logic [ADDR_BITS-1:0] address;
+    longint               due;
+  } fill_t;
+  fill_t fill_queue [$];
+
+  always @(posedge clk) begin
+    if (fill_req_valid && fill_req_ready) begin
+      fill_queue.push_back('{fill_req_addr, cycle + fill_latency});
+      fills++;
+      check(fill_req_addr[4:0] == 0, "fill address aligned");
+    end
+  end
+
+  always @(posedge clk) begin
+    #0.1;
+    fill_rsp_valid = 1'b0;
+    fill_rsp_error = 1'b0;
+    if (fill_queue.size() != 0 && fill_queue[0].due <= cycle) begin
+      fill_t f;
+      f = fill_queue.pop_front();
+      fill_rsp_valid = 1'b1;
+      fill_rsp_error = error_address.exists(f.address);
+      for (int i = 0; i < 8; i++) begin
+        fill_rsp_data[32 * i +: 32] = memory_word(f.address + ADDR_BITS'(4 * i));
+      end
+    end
+  end
+
+  // integrator's grant: rises when ready and idle, falls the cycle after ready falls
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      port_grant <= '0;
+    end else begin
+      port_grant <= port_ready & (port_grant | port_idle);
+    end
+  end
+
+  // lookup drivers and in-order response checkers
+  typedef struct {
+    int     slot;
+    int     tx;
+    int     ty;
+    bit     expect_error;
+    longint accepted;
+  } lookup_t;
+  lookup_t send_queue [PORTS][$];
+  lookup_t wait_queue [PORTS][$];
+  longint last_latency [PORTS];
+  int answered [PORTS];
+  int last_header [PORTS];
+
+  for (genvar k = 0; k < PORTS; k++) begin : g_port
+    always @(posedge clk) begin
+      if (hdr_req_valid[k] && hdr_req_ready[k]) begin
+        lookup_t l;
+        l = send_queue[k].pop_front();
+        l.accepted = cycle;
+        wait_queue[k].push_back(l);
+      end
+      if (hdr_rsp_valid[k]) begin
+        if (wait_queue[k].size() == 0) begin
+          check(0, $sformatf("port %0d response with no lookup", k));
+        end else begin
+          lookup_t l;
+          l = wait_queue[k].pop_front();
+          last_latency[k] = cycle - l.accepted;
+          answered[k]++;
+          last_header[k] = hdr_rsp_header[k];
+          check(hdr_rsp_error[k] == l.expect_error,
+                $sformatf("port %0d error flag %0d for slot %0d tx %0d ty %0d", k, hdr_rsp_error[k], l.slot, l.tx, l.ty));
+          if (!l.expect_error && !hdr_rsp_error[k]) begin
+            check(hdr_rsp_header[k] == expected_header(l.slot, int'(hdr_rsp_gen[k]), l.tx, l.ty),
+                  $sformatf("port %0d header %h expected %h (slot %0d gen %0d tx %0d ty %0d)", k, hdr_rsp_header[k],
+                            expected_header(l.slot, int'(hdr_rsp_gen[k]), l.tx, l.ty), l.slot, hdr_rsp_gen[k], l.tx, l.ty));
+          end
+        end
+      end
+    end
+
+    always @(posedge clk) begin
+      #0.1;
+      if (!(hdr_req_valid[k] && !hdr_req_ready[k])) begin
+        hdr_req_valid[k] = 1'b0;
+        if (send_queue[k].size() != 0 && port_grant[k] && port_ready[k]) begin
+          hdr_req_valid[k] = 1'b1;
+          hdr_req_slot[k] = SLOT_BITS'(send_queue[k][0].slot);
+          hdr_req_tx[k] = TILE_X_BITS'(send_queue[k][0].tx);
+          hdr_req_ty[k] = TILE_Y_BITS'(send_queue[k][0].ty);
+        end
+      end
+    end
+  end
+
+  for (genvar b = 0; b < 8; b++) begin : g_bank_dump
+    always @(posedge clk) begin
+      if (dump_banks) $display("bank %0d busy %b sent %b hold %b live %b writes %0d waiters %0d kind %0d", b,
+        dut.g_bank[b].u_bank.fill_busy, dut.g_bank[b].u_bank.fill_sent, dut.g_bank[b].u_bank.line_hold,
+        dut.g_bank[b].u_bank.line_live, dut.g_bank[b].u_bank.write_count, dut.g_bank[b].u_bank.waiter_count,
+        dut.g_bank[b].u_bank.drain_kind);
+    end
+  end
+  bit dump_banks = 0;
+
+  // events of the bank pipelines
+  int register_hits = 0;
+  int replays = 0;
+  logic [7:0] bank_register_hit;
+  logic [7:0] bank_replay;
+  for (genvar b = 0; b < 8; b++) begin : g_events
+    assign bank_register_hit[b] = dut.g_bank[b].u_bank.s3_valid & dut.g_bank[b].u_bank.s3_register_hit;
+    assign bank_replay[b] = dut.g_bank[b].u_bank.replay;
+  end
+
+  always @(posedge clk) begin
+    register_hits += $countones(bank_register_hit);
+    replays += $countones(bank_replay);
+  end
+
+  // at most one pipeline outcome per port and cycle
+  always @(posedge clk) begin
+    for (int k = 0; k < PORTS; k++) begin
+      int n;
+      n = 0;
+      for (int b = 0; b < 8; b++) begin
+        n += int'(dut.pipe_valid[b] && dut.pipe_port[b] == 3'(k));
+      end
+      if (n > 1) check(0, $sformatf("two pipeline outcomes for port %0d", k));
+    end
+  end
+
+  // cache valid bits of each bank
+  logic [63:0] bank_valid_bits [8];
+  for (genvar b = 0; b < 8; b++) begin : g_valid
+    assign bank_valid_bits[b] = dut.g_bank[b].u_bank.line_valid;
+  end
+
+  task automatic dump_state();
+    for (int k = 0; k < PORTS; k++) begin
+      $display("port %0d send %0d wait %0d ready %b grant %b", k, send_queue[k].size(), wait_queue[k].size(), port_ready[k], port_grant[k]);
+    end
+    $display("issue %b", dut.issue_valid);
+    $display("stub0 %0d %0d %0d %0d head %0d", dut.g_stub[0].u_stub.state[0], dut.g_stub[0].u_stub.state[1],
+             dut.g_stub[0].u_stub.state[2], dut.g_stub[0].u_stub.state[3], dut.g_stub[0].u_stub.head);
+    $display("fill state %0d need %b valid %b queue %0d", dut.u_fill.state, dut.fill_need, fill_req_valid, fill_queue.size());
+  endtask
+
+  task automatic lookup(input int port, input int slot, input int tx, input int ty, input bit expect_error = 0);
+    send_queue[port].push_back('{slot, tx, ty, expect_error, 0});
+  endtask
+
+  task automatic cycles(input int n);
+    repeat (n) @(posedge clk);
+    #0.1;
+  endtask
+
+  task automatic drain(input int limit = 2000);
+    int waited = 0;
+    while (waited < limit) begin
+      bit busy = 0;
+      for (int k = 0; k < PORTS; k++) begin
+        if (send_queue[k].size() != 0 || wait_queue[k].size() != 0) busy = 1;
+      end
+      if (!busy) break;
+      cycles(1);
+      waited++;
+    end
+    check(waited < limit, "every lookup answered");
+    if (waited >= limit) begin
+      dump_state();
+      dump_banks = 1;
+      cycles(1);
+      dump_banks = 0;
+    end
+  endtask
+
+  // APB requester
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read);
+    @(posedge pclk);
+    #1;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = data;
+    @(posedge pclk);
+    #1;
+    apb_penable = 1'b1;
+    do begin
+      @(posedge pclk);
+    end while (!apb_pready);
+    read = apb_prdata;
+    check(!apb_pslverr, "pslverr low");
+    #1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    apb_access(1'b1, address, data, unused);
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    apb_access(1'b0, address, data, data);
+  endtask
+
+  int current_gen [SLOTS];
+
+  task automatic program_slot(input int slot, input logic [ADDR_BITS-1:0] base, input int pitch, input int height,
+                              input int count);
+    stage_slot(base, pitch, height, count);
+    commit_slot(slot, base, pitch, height);
+  endtask
+
+  task automatic stage_slot(input logic [ADDR_BITS-1:0] base, input int pitch, input int height, input int count);
+    apb_write(12'h000, base[31:0]);
+    apb_write(12'h004, 32'(base[39:32]));
+    apb_write(12'h008, 32'h4000_0000);
+    apb_write(12'h00C, 32'h0);
+    apb_write(12'h010, 32'(pitch));
+    apb_write(12'h014, 32'(height));
+    apb_write(12'h018, 32'(count));
+  endtask
+
+  task automatic commit_slot(input int slot, input logic [ADDR_BITS-1:0] base, input int pitch, input int height);
+    logic [31:0] value;
+    apb_write(12'h01C, 32'(slot));
+    current_gen[slot] = (current_gen[slot] + 1) % (1 << 17);
+    param_base[param_key(slot, current_gen[slot])] = base;
+    param_pitch[param_key(slot, current_gen[slot])] = pitch;
+    param_height[param_key(slot, current_gen[slot])] = height;
+    apb_read(12'h100 + 12'(4 * slot), value);
+    check(value == 32'(current_gen[slot]), $sformatf("slot %0d generation %0d read %0d", slot, current_gen[slot], value));
+  endtask
+
+  task automatic complete(input int slot, input int row, input int gen);
+    @(posedge clk);
+    #0.1;
+    cmp_valid = 1'b1;
+    cmp_slot = SLOT_BITS'(slot);
+    cmp_row = COUNT_BITS'(row);
+    cmp_gen = GEN_BITS'(gen);
+    @(posedge clk);
+    check(cmp_ready, "completion accepted");
+    #0.1;
+    cmp_valid = 1'b0;
+  endtask
+
+  task automatic reset_all();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    port_ready = '0;
+    cycles(10);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    foreach (current_gen[s]) current_gen[s] = 0;
+    cycles(40);
+    port_ready = '1;
+    cycles(5);
+  endtask
+
+  logic [31:0] value;
+  int          start_fills;
+  int          accesses;
+
+  always @(posedge clk) begin
+    if (dut.access_valid && dut.access_write && dut.access_word == 10'h001) accesses++;
+  end
+
+  initial begin
+    reset_all();
+    check(&port_idle, "ports idle after reset");
+    check(cmp_ready, "cmp_ready after reset");
+
+    // registers
+    apb_write(12'h000, 32'hFFFF_FFFF);
+    apb_read(12'h000, value);
+    check(value == 32'hFFFF_FFE0, $sformatf("header base low reads %h", value));
+    apb_write(12'h004, 32'hFFFF_FFFF);
+    apb_read(12'h004, value);
+    check(value == 32'h0000_00FF, $sformatf("header base high reads %h", value));
+    apb_write(12'h010, 32'hFFFF_FFFF);
+    apb_read(12'h010, value);
+    check(value == 32'h0000_0FFF, $sformatf("pitch reads %h", value));
+    apb_read(12'h01C, value);
+    check(value == 0, "commit reads 0");
+    apb_read(12'h040, value);
+    check(value == 0, "unlisted address reads 0");
+    apb_read(12'h200, value);
+    check(value == 0, "address above the map reads 0");
+    apb_read(12'h100, value);
+    check(value == 0, "generation 0 after reset");
+
+    // slot 0: finished frame, slot 1: finished frame elsewhere
+    program_slot(0, 40'h00_1000_0000, 4, 64, 64);
+    program_slot(1, 40'h01_2000_0000, 16, 200, 200);
+    apb_read(12'h080, value);
+    check(value == 64, "slot 0 count is the staged count");
+    check(slot_payload_base[0] == 40'h00_4000_0000, "payload base visible to the payload side");
+    check(slot_gen[0] == 1, "generation visible to the payload side");
+
+    // miss then hit, and hit latency
+    $display("test: miss then hit");
+    start_fills = fills;
+    lookup(0, 0, 3, 2);
+    drain();
+    check(fills == start_fills + 1, "one fill for a miss");
+    $display("miss latency %0d cycles (fill latency %0d)", last_latency[0], fill_latency);
+    cycles(10);
+    lookup(0, 0, 3, 2);
+    drain();
+    $display("HIT LATENCY %0d cycles", last_latency[0]);
+    check(last_latency[0] <= 10, "hit latency at most 10");
+    check(last_latency[0] == 8, "hit latency as planned, 8");
+    lookup(0, 0, 4, 2);
+    lookup(0, 0, 7, 2);
+    drain();
+    check(fills == start_fills + 1, "other headers of the line hit");
+
+    // two ports miss on one line in the same cycle
+    $display("test: two ports miss on one line");
+    start_fills = fills;
+    lookup(1, 1, 9, 5);
+    lookup(2, 1, 10, 5);
+    lookup(3, 1, 15, 5);
+    drain();
+    check(fills == start_fills + 1, "one fill for three lookups of one line");
+
+    // hit from the line register: keep bank 1 busy so the line is not written
+    $display("test: hit during a fill");
+    start_fills = fills;
+    lookup(4, 0, 8, 1);
+    drain();
+    for (int i = 0; i < 40; i++) lookup(5, 0, 8, 1);
+    for (int i = 0; i < 40; i++) lookup(6, 0, 9, 1);
+    lookup(7, 0, 12, 9);
+    cycles(fill_latency + 12);
+    for (int i = 0; i < 4; i++) lookup(7, 0, 13, 9);
+    drain();
+    check(fills == start_fills + 2, "line register answered without a second fill");
+    check(register_hits > 0, $sformatf("lookups answered from the line register (%0d)", register_hits));
+
+    // commit with a fill in flight
+    $display("test: commit with a fill in flight");
+    fill_latency = 300;
+    program_slot(2, 40'h00_3000_0000, 8, 32, 32);
+    stage_slot(40'h00_3800_0000, 8, 32, 32);
+    start_fills = fills;
+    lookup(0, 2, 17, 3);
+    lookup(1, 2, 18, 3);
+    cycles(20);
+    check(fills == start_fills + 1, "fill in flight");
+    commit_slot(2, 40'h00_3800_0000, 8, 32);
+    check(fill_queue.size() == 1, "commit while the fill is in flight");
+    drain();
+    check(fills == start_fills + 2, "stale fill dropped and the line read again");
+    check(last_header[0] == expected_header(2, current_gen[2], 17, 3), "answer from the new frame");
+    fill_latency = 12;
+
+    // AXI error on a fill
+    $display("test: fill with an AXI error");
+    error_address[40'h00_1000_0000 + 40'(32 * 4 * 20 + 32 * 2)] = 1;
+    lookup(2, 0, 16, 20, 1);
+    lookup(3, 0, 17, 20, 1);
+    drain();
+    error_address.delete();
+    start_fills = fills;
+    lookup(2, 0, 16, 20);
+    drain();
+    check(fills == start_fills + 1, "error line not kept");
+
+    // lookup waits at the watermark until a completion
+    $display("test: watermark wait");
+    program_slot(3, 40'h00_5000_0000, 4, 16, 0);
+    lookup(5, 3, 0, 0);
+    lookup(5, 0, 3, 2);
+    cycles(40);
+    check(answered[5] == 40, "lookup waits while the row is not complete");
+    check(wait_queue[5].size() == 2, "later lookup of the port waits behind it");
+    complete(3, 0, current_gen[3]);
+    drain();
+    check(answered[5] == 42, "completion releases the lookup");
+
+    // completions out of order inside the window
+    $display("test: completions out of order");
+    complete(3, 3, current_gen[3]);
+    complete(3, 2, current_gen[3]);
+    complete(3, 5, current_gen[3]);
+    cycles(5);
+    apb_read(12'h080 + 12'd12, value);
+    check(value == 1, $sformatf("count stays at 1, read %0d", value));
+    apb_read(12'h180 + 12'd12, value);
+    check(value == 32'b1011, $sformatf("window 1011, read %b", value));
+    complete(3, 1, current_gen[3]);
+    cycles(5);
+    apb_read(12'h080 + 12'd12, value);
+    check(value == 4, $sformatf("count advances to 4, read %0d", value));
+    apb_read(12'h180 + 12'd12, value);
+    check(value == 32'b1, $sformatf("window 1, read %b", value));
+
+    // back-to-back completions of one slot
+    complete(3, 4, current_gen[3]);
+    complete(3, 6, current_gen[3]);
+    complete(3, 8, current_gen[3]);
+    complete(3, 7, current_gen[3]);
+    cycles(5);
+    apb_read(12'h080 + 12'd12, value);
+    check(value == 9, $sformatf("count 9 after back-to-back completions, read %0d", value));
+    apb_read(12'h020, value);
+    check(value == 0, "no error yet");
+
+    // old generation dropped
+    $display("test: old-generation completion");
+    complete(3, 9, current_gen[3] - 1);
+    cycles(5);
+    apb_read(12'h080 + 12'd12, value);
+    check(value == 9, "old-generation completion ignored");
+    apb_read(12'h020, value);
+    check(value == 0, "old-generation completion sets no error");
+
+    // beyond the window: error and interrupt
+    $display("test: completion beyond the window");
+    apb_write(12'h024, 32'h1);
+    complete(3, 9 + 33, current_gen[3]);
+    cycles(5);
+    apb_read(12'h020, value);
+    check(value == 32'h8, $sformatf("error bit of slot 3, read %h", value));
+    apb_read(12'h028, value);
+    check(value == 1, "irq status");
+    cycles(30);
+    check(apb_irq, "interrupt raised");
+    complete(3, 3, current_gen[3]);
+    complete(3, 20, current_gen[3]);
+    cycles(5);
+    apb_read(12'h080 + 12'd12, value);
+    check(value == 9, "count unchanged by bad completions");
+    apb_write(12'h020, 32'h8);
+    apb_read(12'h020, value);
+    check(value == 0, "error cleared by writing 1");
+    cycles(60);
+    check(!apb_irq, "interrupt falls");
+
+    // ty not below the height
+    $display("test: row beyond the height");
+    lookup(6, 3, 0, 16, 1);
+    lookup(6, 3, 0, 300, 1);
+    drain();
+
+    // port reset with lookups outstanding
+    $display("test: port reset");
+    program_slot(4, 40'h00_6000_0000, 4, 64, 0);
+    fill_latency = 50;
+    lookup(6, 4, 1, 1);
+    lookup(6, 4, 2, 2);
+    lookup(6, 0, 40, 40);
+    cycles(30);
+    check(!port_idle[6], "port holds lookups");
+    port_ready[6] = 1'b0;
+    send_queue[6].delete();
+    wait_queue[6].delete();
+    cycles(120);
+    check(port_idle[6], "port idle after its reset");
+    check(!port_grant[6], "grant low while the port is in reset");
+    port_ready[6] = 1'b1;
+    cycles(5);
+    check(port_grant[6], "grant back");
+    fill_latency = 12;
+    lookup(6, 0, 3, 2);
+    drain();
+
+    // generation wrap flushes the cache
+    $display("test: generation wrap");
+    program_slot(5, 40'h00_7000_0000, 4, 64, 64);
+    lookup(0, 5, 0, 0);
+    lookup(0, 0, 3, 2);
+    drain();
+    param_base[param_key(5, (1 << 17) - 1)] = param_base[param_key(5, current_gen[5])];
+    param_pitch[param_key(5, (1 << 17) - 1)] = 4;
+    dut.u_frame_table.g_slot[5].gen = '1;
+    current_gen[5] = (1 << 17) - 1;
+    start_fills = fills;
+    lookup(0, 5, 1, 0);
+    drain();
+    check(fills == start_fills + 1, "line of the last generation read");
+    program_slot(5, 40'h00_7000_0000, 4, 64, 64);
+    check(current_gen[5] == 0, "generation wrapped");
+    cycles(2);
+    for (int b = 0; b < 8; b++) begin
+      check(bank_valid_bits[b] == '0, $sformatf("bank %0d valid bits flushed", b));
+    end
+    start_fills = fills;
+    lookup(0, 0, 3, 2);
+    drain();
+    check(fills == start_fills + 1, "lines of other slots read again after the flush");
+
+    // a page of memory changes under a new frame of the same slot: the refilled line must be the new one
+    $display("test: refill of a used line");
+    page_epoch[int'(40'h00_7000_0000 >> 12)] = 7;
+    program_slot(5, 40'h00_7000_0000, 4, 64, 64);
+    lookup(0, 5, 1, 0);
+    drain();
+    cycles(20);
+    lookup(0, 5, 1, 0);
+    drain();
+
+    // presetn in mid-transfer
+    $display("test: presetn in mid-transfer");
+    accesses = 0;
+    fork
+      begin
+        apb_write(12'h004, 32'h0000_0055);
+      end
+      begin
+        wait (dut.u_apb_bridge.request);
+        #3;
+        presetn = 1'b0;
+        #25;
+        presetn = 1'b1;
+      end
+    join_any
+    disable fork;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    #200;
+    check(accesses <= 1, "write not repeated");
+    apb_read(12'h004, value);
+    check(accesses == 1 ? value == 32'h55 : value != 32'h55, $sformatf("write kept if taken (%0d accesses, read %h)", accesses, value));
+    apb_write(12'h004, 32'h0000_0033);
+    apb_read(12'h004, value);
+    check(value == 32'h33, "next transfer served");
+    check(accesses == 2 || accesses == 1, "one access per transfer");
+
+    // presetn while the fabric side has already answered
+    accesses = 0;
+    fork
+      begin
+        apb_write(12'h004, 32'h0000_0066);
+      end
+      begin
+        wait (dut.u_apb_bridge.acknowledge);
+        #1;
+        presetn = 1'b0;
+        #25;
+        presetn = 1'b1;
+      end
+    join_any
+    disable fork;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    #200;
+    check(accesses == 1, "taken write done once");
+    apb_read(12'h004, value);
+    check(value == 32'h66, "taken write kept");
+
+    // random traffic over several slots
+    $display("test: random traffic");
+    program_slot(6, 40'h00_8000_0000, 40, 100, 100);
+    program_slot(7, 40'h00_9000_0000, 12, 30, 30);
+    fill_latency = 20;
+    for (int k = 0; k < PORTS; k++) begin
+      for (int i = 0; i < 150; i++) begin
+        int slot;
+        int height;
+        int ty;
+        slot = 6 + $urandom_range(0, 1);
+        height = slot == 6 ? 100 : 30;
+        ty = $urandom_range(0, height + 2);
+        lookup(k, slot, $urandom_range(0, 96), ty, ty >= height);
+      end
+    end
+    drain(40000);
+    check(replays > 0, $sformatf("lookups replayed by a busy bank (%0d)", replays));
+
+    cycles(10);
+    $display("%0d passed, %0d failed", checks - errors, errors);
+    $finish;
+  end
+
+  initial begin
+    #2ms;
+    $display("FAIL: time-out");
+    $display("%0d passed, %0d failed", checks - errors, errors + 1);
+    $finish;
+  end
+
+endmodule
