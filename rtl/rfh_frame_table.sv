@@ -10,6 +10,7 @@ module rfh_frame_table
   input  logic [31:0]                          stage_data,
   input  logic                                 commit_request,
   input  logic [SLOT_BITS-1:0]                 commit_request_slot,
+  input  logic [GEN_BITS-1:0]                  commit_request_gen,
   output logic                                 commit_valid,
   output logic [SLOT_BITS-1:0]                 commit_slot,
 
@@ -38,6 +39,11 @@ module rfh_frame_table
   logic [7:0]  header_base_high;
   logic [26:0] payload_base_low;
   logic [7:0]  payload_base_high;
+  logic [ADDR_BITS-6:0]  load_header_base;
+  logic [ADDR_BITS-6:0]  load_payload_base;
+  logic [PITCH_BITS-1:0] load_pitch;
+  logic [COUNT_BITS-1:0] load_height;
+  logic [GEN_BITS-1:0]   load_gen;
 
   // staging registers
   for (genvar r = 0; r < STAGE_REGISTERS; r++) begin : g_stage_gate
@@ -80,7 +86,7 @@ module rfh_frame_table
     stage_count <= rst_n ? stage_data[COUNT_BITS-1:0] : '0;
   end
 
-  // commit: the next generation is read a cycle ahead, then the slot loads at once; a wrap to 0 flushes the
+  // commit: the slot loads the staging registers and its next generation at once; a wrap to 0 flushes the
   // header cache in the cycle in which the slot loads
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -92,11 +98,18 @@ module rfh_frame_table
 
   always_ff @(posedge clk) begin
     commit_slot <= commit_request_slot;
-    next_gen <= slot_gen[commit_request_slot] + 1'b1;
-    wrap <= &slot_gen[commit_request_slot];
+    next_gen <= commit_request_gen + 1'b1;
+    wrap <= &commit_request_gen;
   end
 
   assign flush = commit_valid & wrap;
+
+  // every slot loads zeros in reset
+  assign load_header_base = rst_n ? stage_header_base : '0;
+  assign load_payload_base = rst_n ? stage_payload_base : '0;
+  assign load_pitch = rst_n ? stage_pitch : '0;
+  assign load_height = rst_n ? stage_height : '0;
+  assign load_gen = rst_n ? next_gen : '0;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic                  gated_clk;
@@ -114,19 +127,11 @@ module rfh_frame_table
     );
 
     always_ff @(posedge gated_clk) begin
-      if (!rst_n) begin
-        header_base <= '0;
-        payload_base <= '0;
-        pitch <= '0;
-        height <= '0;
-        gen <= '0;
-      end else begin
-        header_base <= stage_header_base;
-        payload_base <= stage_payload_base;
-        pitch <= stage_pitch;
-        height <= stage_height;
-        gen <= next_gen;
-      end
+      header_base <= load_header_base;
+      payload_base <= load_payload_base;
+      pitch <= load_pitch;
+      height <= load_height;
+      gen <= load_gen;
     end
 
     assign slot_header_base[s] = header_base;

@@ -55,9 +55,7 @@ module rfh_header_side
 );
 
   localparam int BANKS = 8;
-  localparam int LOOKUP_BITS = 2 + SLOT_BITS + 6 + TILE_Y_BITS + GEN_BITS;
-  localparam int PIPE_BITS = 2 + 1 + 32 + GEN_BITS;
-  localparam int OFFER_BITS = 2 + 1 + 1 + 32 + GEN_BITS;
+  localparam int LOOKUP_BITS = SLOT_BITS + TILE_X_BITS + TILE_Y_BITS;
 
   // register access
   logic                                access_valid;
@@ -72,6 +70,7 @@ module rfh_header_side
   logic [31:0]                         stage_data;
   logic                                commit_request;
   logic [SLOT_BITS-1:0]                commit_request_slot;
+  logic [GEN_BITS-1:0]                 commit_request_gen;
   logic                                commit_valid;
   logic [SLOT_BITS-1:0]                commit_slot;
   logic [ADDR_BITS-6:0]                stage_header_base;
@@ -89,26 +88,58 @@ module rfh_header_side
   logic [SLOTS-1:0]                    error_clear;
   logic [SLOTS-1:0][COUNT_BITS-1:0]    slot_count;
   logic [SLOTS-1:0][WINDOW_ROWS-1:0]   slot_window;
+  logic [SLOTS-1:0]                    slot_window_clear;
   logic [SLOTS-1:0]                    slot_error;
 
-  // stubs to the request crossbar
-  logic [PORTS-1:0]                    issue_valid;
-  logic [PORTS-1:0][2:0]               issue_bank;
-  logic [PORTS-1:0][LOOKUP_BITS-1:0]   issue_lookup;
-  logic [PORTS-1:0]                    issue_grant;
+  // stubs and the shared checker
+  logic [PORTS-1:0]                    offer_valid;
+  logic [PORTS-1:0][1:0]               offer_seq;
+  logic [PORTS-1:0][LOOKUP_BITS-1:0]   offer_lookup;
+  logic [PORTS-1:0]                    check_valid;
+  logic [1:0]                          check_seq;
+  logic                                check_pass;
+  logic                                check_error;
+  logic [GEN_BITS-1:0]                 check_gen;
+  logic                                s1_valid;
+  logic [2:0]                          s1_port;
+  logic [1:0]                          s1_seq;
+  logic [SLOT_BITS-1:0]                s1_slot;
+  logic [TILE_X_BITS-1:0]              s1_tx;
+  logic [TILE_Y_BITS-1:0]              s1_ty;
+  logic [GEN_BITS-1:0]                 s1_gen;
+
+  // shared bank pipeline
+  logic [BANKS-1:0]                    s1_here;
+  logic [5:0]                          s1_index;
+  logic [1:0]                          s1_word;
+  logic [BANKS-1:0][27:0]              tag_read;
+  logic [BANKS-1:0][63:0]              data_read;
+  logic [5:0]                          s2_index;
+  logic [BANKS-1:0]                    s2_line_valid;
+  logic [BANKS-1:0]                    allocate;
+  logic [BANKS-1:0]                    waiter_push;
+  logic [BANKS-1:0]                    waiter_pop;
+  logic [SLOT_BITS-1:0]                s3_slot;
+  logic [GEN_BITS-1:0]                 s3_gen;
+  logic [TILE_Y_BITS-1:0]              s3_ty;
+  logic [2:0]                          s3_tx_high;
+  logic [7:0]                          s3_waiter;
+  logic [PORTS-1:0]                    answer_valid;
+  logic [1:0]                          answer_seq;
+  logic                                answer_replay;
+  logic                                answer_park;
+  logic                                answer_error;
+  logic [31:0]                         answer_header;
 
   // banks
-  logic [BANKS-1:0]                    s1_valid;
-  logic [BANKS-1:0][2:0]               s1_port;
-  logic [BANKS-1:0][LOOKUP_BITS-1:0]   s1_lookup;
-  logic [BANKS-1:0]                    pipe_valid;
-  logic [BANKS-1:0][2:0]               pipe_port;
-  logic [BANKS-1:0][PIPE_BITS-1:0]     pipe_payload;
-  logic [BANKS-1:0]                    offer_valid;
-  logic [BANKS-1:0][2:0]               offer_port;
-  logic [BANKS-1:0][OFFER_BITS-1:0]    offer_payload;
-  logic [BANKS-1:0]                    offer_pop;
   logic [BANKS-1:0]                    bank_idle;
+  logic [BANKS-1:0]                    line_live;
+  logic [BANKS-1:0]                    fill_busy;
+  logic [BANKS-1:0]                    waiter_room;
+  logic [BANKS-1:0]                    bank_offer;
+  logic [BANKS-1:0][7:0]               waiter_first;
+  logic [BANKS-1:0][1:0]               drain_kind;
+  logic [BANKS-1:0][BEAT_BITS-1:0]     line_data;
   logic [BANKS-1:0]                    fill_need;
   logic [BANKS-1:0]                    fill_take;
   logic [BANKS-1:0][SLOT_BITS-1:0]     line_slot;
@@ -118,12 +149,6 @@ module rfh_header_side
   logic [BANKS-1:0]                    line_load;
   logic [BANKS-1:0]                    resolve_valid;
   logic [1:0]                          resolve_kind;
-
-  // response crossbar to the stubs
-  logic [PORTS-1:0]                    port_pipe_valid;
-  logic [PORTS-1:0][PIPE_BITS-1:0]     port_pipe_payload;
-  logic [PORTS-1:0]                    port_wait_valid;
-  logic [PORTS-1:0][OFFER_BITS-1:0]    port_wait_payload;
 
   // APB bridge and registers
   rfh_apb_bridge u_apb_bridge (
@@ -160,6 +185,7 @@ module rfh_header_side
     .stage_data         (stage_data),
     .commit_valid       (commit_request),
     .commit_slot        (commit_request_slot),
+    .commit_gen         (commit_request_gen),
     .stage_header_base  (stage_header_base),
     .stage_payload_base (stage_payload_base),
     .stage_pitch        (stage_pitch),
@@ -168,6 +194,7 @@ module rfh_header_side
     .slot_gen           (slot_gen),
     .slot_count         (slot_count),
     .slot_window        (slot_window),
+    .slot_window_clear  (slot_window_clear),
     .slot_error         (slot_error),
     .error_clear        (error_clear),
     .irq_level          (irq_level)
@@ -182,6 +209,7 @@ module rfh_header_side
     .stage_data         (stage_data),
     .commit_request     (commit_request),
     .commit_request_slot (commit_request_slot),
+    .commit_request_gen (commit_request_gen),
     .commit_valid       (commit_valid),
     .commit_slot        (commit_slot),
     .stage_header_base  (stage_header_base),
@@ -218,75 +246,118 @@ module rfh_header_side
     .error_clear  (error_clear),
     .slot_count   (slot_count),
     .slot_window  (slot_window),
+    .slot_window_clear (slot_window_clear),
     .slot_error   (slot_error)
   );
 
   // port stubs
   for (genvar k = 0; k < PORTS; k++) begin : g_stub
-    logic [1:0]             issue_seq;
-    logic [SLOT_BITS-1:0]   issue_slot;
-    logic [TILE_X_BITS-1:0] issue_tx;
-    logic [TILE_Y_BITS-1:0] issue_ty;
-    logic [GEN_BITS-1:0]    issue_gen;
-
     rfh_hdr_stub u_stub (
-      .clk          (clk),
-      .rst_n        (rst_n),
-      .scan_mode    (scan_mode),
-      .port_ready   (port_ready[k]),
-      .port_grant   (port_grant[k]),
-      .port_idle    (port_idle[k]),
-      .req_valid    (hdr_req_valid[k]),
-      .req_ready    (hdr_req_ready[k]),
-      .req_slot     (hdr_req_slot[k]),
-      .req_tx       (hdr_req_tx[k]),
-      .req_ty       (hdr_req_ty[k]),
-      .rsp_valid    (hdr_rsp_valid[k]),
-      .rsp_header   (hdr_rsp_header[k]),
-      .rsp_gen      (hdr_rsp_gen[k]),
-      .rsp_error    (hdr_rsp_error[k]),
-      .slot_count   (slot_count),
-      .slot_height  (slot_height),
-      .slot_gen     (slot_gen),
-      .bank_idle    (bank_idle),
-      .issue_valid  (issue_valid[k]),
-      .issue_bank   (issue_bank[k]),
-      .issue_seq    (issue_seq),
-      .issue_slot   (issue_slot),
-      .issue_tx     (issue_tx),
-      .issue_ty     (issue_ty),
-      .issue_gen    (issue_gen),
-      .issue_grant  (issue_grant[k]),
-      .pipe_valid   (port_pipe_valid[k]),
-      .pipe_seq     (port_pipe_payload[k][PIPE_BITS-1 -: 2]),
-      .pipe_replay  (port_pipe_payload[k][PIPE_BITS-3]),
-      .pipe_header  (port_pipe_payload[k][GEN_BITS +: 32]),
-      .pipe_gen     (port_pipe_payload[k][GEN_BITS-1:0]),
-      .wait_valid   (port_wait_valid[k]),
-      .wait_seq     (port_wait_payload[k][OFFER_BITS-1 -: 2]),
-      .wait_replay  (port_wait_payload[k][OFFER_BITS-3]),
-      .wait_error   (port_wait_payload[k][OFFER_BITS-4]),
-      .wait_header  (port_wait_payload[k][GEN_BITS +: 32]),
-      .wait_gen     (port_wait_payload[k][GEN_BITS-1:0])
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .scan_mode     (scan_mode),
+      .port_ready    (port_ready[k]),
+      .port_grant    (port_grant[k]),
+      .port_idle     (port_idle[k]),
+      .req_valid     (hdr_req_valid[k]),
+      .req_ready     (hdr_req_ready[k]),
+      .req_slot      (hdr_req_slot[k]),
+      .req_tx        (hdr_req_tx[k]),
+      .req_ty        (hdr_req_ty[k]),
+      .rsp_valid     (hdr_rsp_valid[k]),
+      .rsp_header    (hdr_rsp_header[k]),
+      .rsp_gen       (hdr_rsp_gen[k]),
+      .rsp_error     (hdr_rsp_error[k]),
+      .offer_valid   (offer_valid[k]),
+      .offer_seq     (offer_seq[k]),
+      .offer_lookup  (offer_lookup[k]),
+      .check_valid   (check_valid[k]),
+      .check_seq     (check_seq),
+      .check_pass    (check_pass),
+      .check_error   (check_error),
+      .check_gen     (check_gen),
+      .bank_idle     (bank_idle),
+      .answer_valid  (answer_valid[k]),
+      .answer_seq    (answer_seq),
+      .answer_replay (answer_replay),
+      .answer_park   (answer_park),
+      .answer_error  (answer_error),
+      .answer_header (answer_header)
     );
-
-    assign issue_lookup[k] = {issue_seq, issue_slot, issue_tx[8:6], issue_tx[2:0], issue_ty, issue_gen};
   end
 
-  // crossbars and banks
-  rfh_hdr_request_crossbar #(
-    .BANKS       (BANKS),
-    .LOOKUP_BITS (LOOKUP_BITS)
-  ) u_request_crossbar (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .issue_valid  (issue_valid),
-    .issue_bank   (issue_bank),
-    .issue_lookup (issue_lookup),
-    .issue_grant  (issue_grant),
-    .bank_valid   (s1_valid),
-    .bank_port    (s1_port),
-    .bank_lookup  (s1_lookup)
+  // watermark checker
+  rfh_hdr_checker u_checker (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .port_ready    (port_ready),
+    .offer_valid   (offer_valid),
+    .offer_seq     (offer_seq),
+    .offer_lookup  (offer_lookup),
+    .drain_request (|bank_offer),
+    .slot_count    (slot_count),
+    .slot_height   (slot_height),
+    .slot_gen      (slot_gen),
+    .check_valid   (check_valid),
+    .check_seq     (check_seq),
+    .check_pass    (check_pass),
+    .check_error   (check_error),
+    .check_gen     (check_gen),
+    .s1_valid      (s1_valid),
+    .s1_port       (s1_port),
+    .s1_seq        (s1_seq),
+    .s1_slot       (s1_slot),
+    .s1_tx         (s1_tx),
+    .s1_ty         (s1_ty),
+    .s1_gen        (s1_gen)
+  );
+
+  // bank pipeline and banks
+  rfh_hdr_pipeline #(
+    .BANKS (BANKS)
+  ) u_pipeline (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .s1_valid      (s1_valid),
+    .s1_port       (s1_port),
+    .s1_seq        (s1_seq),
+    .s1_slot       (s1_slot),
+    .s1_tx         (s1_tx),
+    .s1_ty         (s1_ty),
+    .s1_gen        (s1_gen),
+    .s1_here       (s1_here),
+    .s1_index      (s1_index),
+    .s1_word       (s1_word),
+    .tag_read      (tag_read),
+    .data_read     (data_read),
+    .s2_index      (s2_index),
+    .s2_line_valid (s2_line_valid),
+    .bank_idle     (bank_idle),
+    .line_live     (line_live),
+    .fill_busy     (fill_busy),
+    .waiter_room   (waiter_room),
+    .line_slot     (line_slot),
+    .line_gen      (line_gen),
+    .line_ty       (line_ty),
+    .line_tx_high  (line_tx_high),
+    .line_data     (line_data),
+    .offer_valid   (bank_offer),
+    .waiter_first  (waiter_first),
+    .drain_kind    (drain_kind),
+    .allocate      (allocate),
+    .waiter_push   (waiter_push),
+    .waiter_pop    (waiter_pop),
+    .s3_slot       (s3_slot),
+    .s3_gen        (s3_gen),
+    .s3_ty         (s3_ty),
+    .s3_tx_high    (s3_tx_high),
+    .s3_waiter     (s3_waiter),
+    .answer_valid  (answer_valid),
+    .answer_seq    (answer_seq),
+    .answer_replay (answer_replay),
+    .answer_park   (answer_park),
+    .answer_error  (answer_error),
+    .answer_header (answer_header)
   );
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
@@ -295,49 +366,41 @@ module rfh_header_side
       .rst_n         (rst_n),
       .scan_mode     (scan_mode),
       .flush         (flush),
-      .s1_valid      (s1_valid[b]),
-      .s1_port       (s1_port[b]),
-      .s1_lookup     (s1_lookup[b]),
-      .pipe_valid    (pipe_valid[b]),
-      .pipe_port     (pipe_port[b]),
-      .pipe_payload  (pipe_payload[b]),
-      .offer_valid   (offer_valid[b]),
-      .offer_port    (offer_port[b]),
-      .offer_payload (offer_payload[b]),
-      .offer_pop     (offer_pop[b]),
+      .s1_here       (s1_here[b]),
+      .s1_index      (s1_index),
+      .s1_word       (s1_word),
+      .tag_read      (tag_read[b]),
+      .data_read     (data_read[b]),
+      .s2_index      (s2_index),
+      .s2_line_valid (s2_line_valid[b]),
+      .allocate      (allocate[b]),
+      .waiter_push   (waiter_push[b]),
+      .s3_slot       (s3_slot),
+      .s3_gen        (s3_gen),
+      .s3_ty         (s3_ty),
+      .s3_tx_high    (s3_tx_high),
+      .s3_waiter     (s3_waiter),
+      .waiter_pop    (waiter_pop[b]),
+      .offer_valid   (bank_offer[b]),
+      .waiter_first  (waiter_first[b]),
+      .drain_kind    (drain_kind[b]),
       .bank_idle     (bank_idle[b]),
-      .fill_need     (fill_need[b]),
-      .fill_take     (fill_take[b]),
+      .line_live     (line_live[b]),
+      .fill_busy     (fill_busy[b]),
+      .waiter_room   (waiter_room[b]),
       .line_slot     (line_slot[b]),
       .line_gen      (line_gen[b]),
       .line_ty       (line_ty[b]),
       .line_tx_high  (line_tx_high[b]),
+      .line_data     (line_data[b]),
+      .fill_need     (fill_need[b]),
+      .fill_take     (fill_take[b]),
       .line_load     (line_load[b]),
       .line_data_in  (fill_rsp_data),
       .resolve_valid (resolve_valid[b]),
       .resolve_kind  (resolve_kind)
     );
   end
-
-  rfh_hdr_response_crossbar #(
-    .BANKS      (BANKS),
-    .PIPE_BITS  (PIPE_BITS),
-    .OFFER_BITS (OFFER_BITS)
-  ) u_response_crossbar (
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .pipe_valid        (pipe_valid),
-    .pipe_port         (pipe_port),
-    .pipe_payload      (pipe_payload),
-    .offer_valid       (offer_valid),
-    .offer_port        (offer_port),
-    .offer_payload     (offer_payload),
-    .offer_pop         (offer_pop),
-    .port_pipe_valid   (port_pipe_valid),
-    .port_pipe_payload (port_pipe_payload),
-    .port_wait_valid   (port_wait_valid),
-    .port_wait_payload (port_wait_payload)
-  );
 
   // fills
   rfh_hdr_fill #(

@@ -16,6 +16,7 @@ module rfh_registers
   output logic [31:0]                          stage_data,
   output logic                                 commit_valid,
   output logic [SLOT_BITS-1:0]                 commit_slot,
+  output logic [GEN_BITS-1:0]                  commit_gen,
   input  logic [ADDR_BITS-6:0]                 stage_header_base,
   input  logic [ADDR_BITS-6:0]                 stage_payload_base,
   input  logic [PITCH_BITS-1:0]                stage_pitch,
@@ -26,6 +27,7 @@ module rfh_registers
   // watermarks
   input  logic [SLOTS-1:0][COUNT_BITS-1:0]     slot_count,
   input  logic [SLOTS-1:0][WINDOW_ROWS-1:0]    slot_window,
+  input  logic [SLOTS-1:0]                     slot_window_clear,
   input  logic [SLOTS-1:0]                     slot_error,
   output logic [SLOTS-1:0]                     error_clear,
 
@@ -48,9 +50,14 @@ module rfh_registers
   logic       write;
   logic       irq_enable;
   logic [4:0] slot;
+  logic       commit_write;
+  logic [GEN_BITS-1:0] gen;
 
+  // a commit reads the generation of the slot that it names
   assign write = access_valid & access_write;
-  assign slot = access_word[4:0];
+  assign commit_write = write & (access_word == COMMIT);
+  assign slot = commit_write ? access_data[4:0] : access_word[4:0];
+  assign gen = slot_gen[slot];
 
   // writes
   assign stage_data = access_data;
@@ -69,7 +76,7 @@ module rfh_registers
       irq_enable <= 1'b0;
       irq_level <= 1'b0;
     end else begin
-      commit_valid <= write & (access_word == COMMIT);
+      commit_valid <= commit_write;
       if (write && access_word == IRQ_ENABLE) begin
         irq_enable <= access_data[0];
       end
@@ -79,6 +86,7 @@ module rfh_registers
 
   always_ff @(posedge clk) begin
     commit_slot <= access_data[SLOT_BITS-1:0];
+    commit_gen <= gen;
   end
 
   // reads
@@ -86,8 +94,8 @@ module rfh_registers
     read_data = '0;
     case (access_word[9:5])
       5'b00001: read_data = 32'(slot_count[slot]);
-      5'b00010: read_data = 32'(slot_gen[slot]);
-      5'b00011: read_data = slot_window[slot];
+      5'b00010: read_data = 32'(gen);
+      5'b00011: read_data = slot_window[slot] & ~{WINDOW_ROWS{slot_window_clear[slot]}};
       default: read_data = '0;
     endcase
     case (access_word)

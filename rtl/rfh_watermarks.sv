@@ -23,6 +23,7 @@ module rfh_watermarks
   input  logic [SLOTS-1:0]                     error_clear,
   output logic [SLOTS-1:0][COUNT_BITS-1:0]     slot_count,
   output logic [SLOTS-1:0][WINDOW_ROWS-1:0]    slot_window,
+  output logic [SLOTS-1:0]                     slot_window_clear,
   output logic [SLOTS-1:0]                     slot_error
 );
 
@@ -63,6 +64,7 @@ module rfh_watermarks
   logic [SLOT_BITS-1:0]    result_slot;
   logic [COUNT_BITS-1:0]   result_count;
   logic [WINDOW_ROWS-1:0]  result_window;
+  logic [COUNT_BITS-1:0]   load_count;
 
   // input register
   always_ff @(posedge clk) begin
@@ -98,7 +100,7 @@ module rfh_watermarks
     read_row <= message_row;
     read_below <= message_row < slot_height[message_slot];
     read_count <= read_forward ? result_count : slot_count[message_slot];
-    read_window <= read_forward ? result_window : slot_window[message_slot];
+    read_window <= read_forward ? result_window : (slot_window[message_slot] & ~{WINDOW_ROWS{slot_window_clear[message_slot]}});
   end
 
   // update; the previous message of the same slot is forwarded
@@ -161,34 +163,48 @@ module rfh_watermarks
     result_window <= update_window;
   end
 
-  // per-slot count and window
+  // per-slot count and window; a commit or reset loads the count and marks the window clear, so the
+  // window registers take only results
+  assign load_count = rst_n ? commit_count : '0;
+
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic                   commit_here;
     logic                   write_here;
-    logic                   gated_clk;
+    logic                   count_clk;
+    logic                   window_clk;
     logic [COUNT_BITS-1:0]  count_value;
     logic [WINDOW_ROWS-1:0] window_value;
 
-    assign commit_here = commit_valid & (commit_slot == SLOT_BITS'(s));
+    assign commit_here = !rst_n | (commit_valid & (commit_slot == SLOT_BITS'(s)));
     assign write_here = result_write & (result_slot == SLOT_BITS'(s));
 
-    rfh_clock_gate u_gate (
+    rfh_clock_gate u_count_gate (
       .clk         (clk),
-      .enable      (!rst_n | commit_here | write_here),
+      .enable      (commit_here | write_here),
       .test_enable (scan_mode),
-      .gclk        (gated_clk)
+      .gclk        (count_clk)
     );
 
-    always_ff @(posedge gated_clk) begin
-      if (!rst_n) begin
-        count_value <= '0;
-        window_value <= '0;
-      end else if (commit_here) begin
-        count_value <= commit_count;
-        window_value <= '0;
-      end else begin
-        count_value <= result_count;
-        window_value <= result_window;
+    always_ff @(posedge count_clk) begin
+      count_value <= commit_here ? load_count : result_count;
+    end
+
+    rfh_clock_gate u_window_gate (
+      .clk         (clk),
+      .enable      (write_here),
+      .test_enable (scan_mode),
+      .gclk        (window_clk)
+    );
+
+    always_ff @(posedge window_clk) begin
+      window_value <= result_window;
+    end
+
+    always_ff @(posedge clk) begin
+      if (commit_here) begin
+        slot_window_clear[s] <= 1'b1;
+      end else if (write_here) begin
+        slot_window_clear[s] <= 1'b0;
       end
     end
 

@@ -13,7 +13,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVE
   "$root"/rtl/rfh_hdr_*.sv "$root/rtl/rfh_watermarks.sv" "$root/rtl/rfh_frame_table.sv" \
   "$root/rtl/rfh_apb_bridge.sv" "$root/rtl/rfh_registers.sv" "$root/rtl/rfh_header_side.sv" \
   "$root/sim/fakeram7_64x28.sv" \
-  "${DATA_RAM_MODEL:-$FLOW_HOME/platforms/asap7/verilog/fakeram_256x64.v}" \
+  "$root/sim/fakeram_256x64.sv" \
   "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
   "$root/tests/header/tb_header_side.sv" > build.log 2>&1 || { tail -40 build.log; exit 1; }
 ./obj_dir/tb_header_side "$@"

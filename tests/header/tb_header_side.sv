@@ -98,11 +98,13 @@ module tb_header_side;
     longint               due;
   } fill_t;
   fill_t fill_queue [$];
+  int    line_fills [logic [ADDR_BITS-1:0]];
 
   always @(posedge clk) begin
     if (fill_req_valid && fill_req_ready) begin
       fill_queue.push_back('{fill_req_addr, cycle + fill_latency});
       fills++;
+      line_fills[fill_req_addr]++;
       check(fill_req_addr[4:0] == 0, "fill address aligned");
     end
   end
@@ -197,31 +199,23 @@ module tb_header_side;
   end
   bit dump_banks = 0;
 
-  // events of the bank pipelines
+  // events of the bank pipeline
   int register_hits = 0;
   int replays = 0;
-  logic [7:0] bank_register_hit;
-  logic [7:0] bank_replay;
-  for (genvar b = 0; b < 8; b++) begin : g_events
-    assign bank_register_hit[b] = dut.g_bank[b].u_bank.s3_valid & dut.g_bank[b].u_bank.s3_register_hit;
-    assign bank_replay[b] = dut.g_bank[b].u_bank.replay;
-  end
 
   always @(posedge clk) begin
-    register_hits += $countones(bank_register_hit);
-    replays += $countones(bank_replay);
+    register_hits += int'(dut.u_pipeline.s3_valid && dut.u_pipeline.s3_register_hit);
+    replays += int'(dut.u_pipeline.replay);
   end
 
-  // at most one pipeline outcome per port and cycle
+  // one stub in the checker at a time
   always @(posedge clk) begin
-    for (int k = 0; k < PORTS; k++) begin
-      int n;
-      n = 0;
-      for (int b = 0; b < 8; b++) begin
-        n += int'(dut.pipe_valid[b] && dut.pipe_port[b] == 3'(k));
-      end
-      if (n > 1) check(0, $sformatf("two pipeline outcomes for port %0d", k));
-    end
+    if (!$onehot0(dut.check_valid)) check(0, $sformatf("several stubs in the checker (%b)", dut.check_valid));
+  end
+
+  // at most one answer a cycle, to one port
+  always @(posedge clk) begin
+    if (!$onehot0(dut.answer_valid)) check(0, $sformatf("answers to several ports at once (%b)", dut.answer_valid));
   end
 
   // cache valid bits of each bank
@@ -234,7 +228,7 @@ module tb_header_side;
     for (int k = 0; k < PORTS; k++) begin
       $display("port %0d send %0d wait %0d ready %b grant %b", k, send_queue[k].size(), wait_queue[k].size(), port_ready[k], port_grant[k]);
     end
-    $display("issue %b", dut.issue_valid);
+    $display("offers %b check %b s1 %b", dut.offer_valid, dut.check_valid, dut.s1_valid);
     $display("stub0 %0d %0d %0d %0d head %0d", dut.g_stub[0].u_stub.state[0], dut.g_stub[0].u_stub.state[1],
              dut.g_stub[0].u_stub.state[2], dut.g_stub[0].u_stub.state[3], dut.g_stub[0].u_stub.head);
     $display("fill state %0d need %b valid %b queue %0d", dut.u_fill.state, dut.fill_need, fill_req_valid, fill_queue.size());
@@ -267,6 +261,29 @@ module tb_header_side;
       cycles(1);
       dump_banks = 0;
     end
+  endtask
+
+  // checks seen by each port, and a drain of every port but one
+  int checks_of_port [PORTS];
+
+  always @(posedge clk) begin
+    for (int k = 0; k < PORTS; k++) begin
+      if (dut.check_valid[k]) checks_of_port[k]++;
+    end
+  end
+
+  task automatic drain_others(input int waiting_port, input int limit);
+    int waited = 0;
+    while (waited < limit) begin
+      bit busy = 0;
+      for (int k = 0; k < PORTS; k++) begin
+        if (k != waiting_port && (send_queue[k].size() != 0 || wait_queue[k].size() != 0)) busy = 1;
+      end
+      if (!busy) break;
+      cycles(1);
+      waited++;
+    end
+    check(waited < limit, "lookups of the other ports answered");
   endtask
 
   // APB requester
@@ -359,6 +376,7 @@ module tb_header_side;
   logic [31:0] value;
   int          start_fills;
   int          accesses;
+  int          start_answers;
 
   always @(posedge clk) begin
     if (dut.access_valid && dut.access_write && dut.access_word == 10'h001) accesses++;
@@ -434,8 +452,12 @@ module tb_header_side;
     cycles(fill_latency + 12);
     for (int i = 0; i < 4; i++) lookup(7, 0, 13, 9);
     drain();
-    check(fills == start_fills + 2, "line register answered without a second fill");
-    check(register_hits > 0, $sformatf("lookups answered from the line register (%0d)", register_hits));
+    $display("fills %0d, of line (12, 9) %0d, of line (8, 1) %0d, register hits %0d", fills - start_fills,
+             line_fills[40'h00_1000_04A0], line_fills[40'h00_1000_00A0], register_hits);
+    // the lookups of the other line may be read again once the new line has been written over it
+    check(line_fills[40'h00_1000_04A0] == 1, "line register answered without a second fill of its line");
+    check(fills - start_fills inside {2, 3}, "no fill but the two lines'");
+    check(register_hits >= 4, $sformatf("lookups answered from the line register (%0d)", register_hits));
 
     // commit with a fill in flight
     $display("test: commit with a fill in flight");
@@ -477,6 +499,38 @@ module tb_header_side;
     complete(3, 0, current_gen[3]);
     drain();
     check(answered[5] == 42, "completion releases the lookup");
+
+    // a lookup held at the watermark does not hold the shared checker: the other ports pass it at full speed
+    $display("test: watermark wait beside traffic of other ports");
+    program_slot(8, 40'h00_5800_0000, 4, 16, 0);
+    lookup(2, 8, 0, 0);
+    lookup(2, 0, 3, 2);
+    cycles(20);
+    check(wait_queue[2].size() == 2, "lookups of port 2 wait at the watermark");
+    checks_of_port = '{default: 0};
+    for (int k = 0; k < PORTS; k++) begin
+      if (k != 2) begin
+        lookup(k, 0, 3 + k % 5, 2);
+        drain_others(2, 100);
+        $display("port %0d hit latency %0d beside the waiting lookup", k, last_latency[k]);
+        check(last_latency[k] <= 9, $sformatf("port %0d hit latency %0d beside a waiting lookup", k, last_latency[k]));
+      end
+    end
+    for (int i = 0; i < 6; i++) begin
+      for (int k = 0; k < PORTS; k++) begin
+        if (k != 2) lookup(k, 0, 3 + (i % 5), 2);
+      end
+    end
+    drain_others(2, 400);
+    check(wait_queue[2].size() == 2, "port 2 still waits while the others are answered");
+    check(checks_of_port[2] > 10, $sformatf("waiting lookup checked again and again (%0d)", checks_of_port[2]));
+    for (int k = 0; k < PORTS; k++) begin
+      if (k != 2) check(checks_of_port[k] == 7, $sformatf("port %0d checked once a lookup (%0d)", k, checks_of_port[k]));
+    end
+    start_answers = answered[2];
+    complete(8, 0, current_gen[8]);
+    drain();
+    check(answered[2] == start_answers + 2, "completion releases port 2 and the lookup behind it");
 
     // completions out of order inside the window
     $display("test: completions out of order");
@@ -542,6 +596,22 @@ module tb_header_side;
     lookup(6, 3, 0, 16, 1);
     lookup(6, 3, 0, 300, 1);
     drain();
+
+    // a commit clears the window of the slot; the bits of the old frame do not come back with the next completion
+    $display("test: commit clears the window");
+    complete(3, 11, current_gen[3]);
+    cycles(5);
+    apb_read(12'h180 + 12'd12, value);
+    check(value == 32'b10, $sformatf("window 10 before the commit, read %b", value));
+    program_slot(3, 40'h00_5000_0000, 4, 16, 5);
+    apb_read(12'h080 + 12'd12, value);
+    check(value == 5, $sformatf("count 5 after the commit, read %0d", value));
+    apb_read(12'h180 + 12'd12, value);
+    check(value == 0, $sformatf("window cleared by the commit, read %b", value));
+    complete(3, 6, current_gen[3]);
+    cycles(5);
+    apb_read(12'h180 + 12'd12, value);
+    check(value == 32'b1, $sformatf("window 1 after a completion in the new frame, read %b", value));
 
     // port reset with lookups outstanding
     $display("test: port reset");
