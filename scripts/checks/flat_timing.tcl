@@ -1,0 +1,119 @@
+# flat timing of the top with its eight partitions, one mode and one corner a session: clock insertion
+# and skew through the hierarchy, then setup and hold across it
+# A bad input that was seen to fail: any run before the routed netlists and SPEF exist (make check-flat-timing).
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set port_dir $::env(PORT_DIR)
+set top_dir $::env(TOP_DIR)
+set sdc $::env(SDC)
+set failures {}
+
+proc fail {text} {
+  global failures
+  lappend failures $text
+  puts "flat_timing: FAIL $text"
+}
+
+# inputs: the sign-off runs' final netlists and parasitics of both levels
+set inputs [list $port_dir/layout/final.v $top_dir/layout/final.v $port_dir/parasitics/$corner.spef \
+  $top_dir/parasitics/$corner.spef $sdc]
+set missing {}
+foreach path $inputs {
+  if {![file exists $path]} {
+    lappend missing $path
+  }
+}
+if {[llength $missing]} {
+  puts "flat_timing: FAIL $mode $corner not run: missing [join $missing {, }]"
+  exit 1
+}
+
+foreach library $::env(LIBS) {
+  read_liberty $library
+}
+read_verilog $port_dir/layout/final.v
+read_verilog $top_dir/layout/final.v
+link_design rfh_top
+set partitions {}
+for {set k 0} {$k < 8} {incr k} {
+  lappend partitions u_port$k
+}
+
+# registers by tree, from the functional clocks at the ports; in shift mode both trees carry scan_clk
+create_clock -name fab_tree -period 1 [get_ports clk_fab]
+create_clock -name dec_tree -period 1 [get_ports clk_dec*]
+set_case_analysis 0 [get_ports scan_mode]
+set fab_pins [all_registers -clock fab_tree -clock_pins]
+set dec_pins [all_registers -clock dec_tree -clock_pins]
+unset_case_analysis [get_ports scan_mode]
+delete_clock [all_clocks]
+puts "flat_timing: $mode $corner, [llength $fab_pins] register clock pins on the clk_fab tree, [llength $dec_pins] on the clk_dec trees"
+if {[llength $fab_pins] == 0 || [llength $dec_pins] == 0} {
+  puts "flat_timing: FAIL $mode $corner not run: no registers found on a tree"
+  exit 1
+}
+
+# constraints before parasitics, since a later load is timed wrongly until the SPEF is read again
+set ::clock_tree_built 1
+read_sdc $sdc
+read_spef $top_dir/parasitics/$corner.spef
+foreach partition $partitions {
+  read_spef -path $partition $port_dir/parasitics/$corner.spef
+}
+set_propagated_clock [all_clocks]
+
+# insertion: latest rising arrival at a register's clock pin; skew: spread of those arrivals
+proc clock_figures {name pins insertion_limit skew_limit} {
+  global mode corner
+  set earliest ""
+  set latest ""
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+      fail "$mode $corner: $name register [get_full_name $pin] has no clock arrival"
+      return
+    }
+    if {$earliest eq "" || $arrival < $earliest} {
+      set earliest $arrival
+    }
+    if {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  set skew [expr {$latest - $earliest}]
+  puts [format "flat_timing: %s %s %s insertion %.1f ps (limit %d), skew %.1f ps (limit %d), over %d registers" \
+    $mode $corner $name $latest $insertion_limit $skew $skew_limit [llength $pins]]
+  if {$latest > $insertion_limit} {
+    fail "$mode $corner: $name insertion over $insertion_limit ps"
+  }
+  if {$skew > $skew_limit} {
+    fail "$mode $corner: $name skew over $skew_limit ps"
+  }
+}
+
+clock_figures clk_fab $fab_pins 595 100
+foreach partition $partitions {
+  set pins {}
+  foreach pin $dec_pins {
+    if {[string match $partition/* [get_full_name $pin]]} {
+      lappend pins $pin
+    }
+  }
+  clock_figures "clk_dec $partition" $pins 350 80
+}
+
+# setup and hold across the hierarchy
+foreach {check kind} {max setup min hold} {
+  set slack [expr {[sta::worst_slack_cmd $check] * 1e12}]
+  puts [format "flat_timing: %s %s worst %s slack %.1f ps (limit 0)" $mode $corner $kind $slack]
+  if {$slack < 0} {
+    fail "$mode $corner: $kind slack below 0"
+    report_checks -path_delay $check -group_path_count 5 -digits 1
+  }
+}
+
+if {[llength $failures]} {
+  puts "flat_timing: FAIL $mode $corner"
+  exit 1
+}
+puts "flat_timing: PASS $mode $corner"
