@@ -220,15 +220,16 @@ module rfh_hdr_stub
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rsp_valid <= 1'b0;
+      rsp_error <= 1'b0;
     end else begin
       rsp_valid <= take_head & !drop[head] & port_grant;
+      rsp_error <= take_head & error[head];
     end
   end
 
   always_ff @(posedge clk) begin
     rsp_header <= error[head] ? 32'b0 : low[head];
     rsp_gen <= gen[head];
-    rsp_error <= error[head];
   end
 
 endmodule

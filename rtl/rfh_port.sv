@@ -270,6 +270,8 @@ module rfh_port
 
   // pixel fifo
   logic [PIXEL_WIDTH-1:0] pop_data;
+  logic                   pop_last;
+  logic                   pop_error;
 
   rfh_port_pixel_fifo #(.DEPTH(PIXEL_FIFO_DEPTH), .WIDTH(PIXEL_WIDTH)) u_pixel_fifo (
     .scan_en       (scan_en),
@@ -285,6 +287,10 @@ module rfh_port
     .pop_data      (pop_data)
   );
 
-  assign {core_pix_error, core_pix_last, core_pix_tag, core_pix_row, core_pix_data} = pop_data;
+  assign {pop_error, pop_last, core_pix_tag, core_pix_row, core_pix_data} = pop_data;
+
+  // the row's flags are stored without reset, so they are shown only with a row
+  assign core_pix_last = core_pix_valid & pop_last;
+  assign core_pix_error = core_pix_valid & pop_error;
 
 endmodule

@@ -225,7 +225,14 @@ module rfh_spine
 
     always_ff @(posedge pin_clock[k]) begin
       pin_data <= buffer_data;
-      pin_error <= data_error;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pin_error <= 1'b0;
+      end else if (data_port[k]) begin
+        pin_error <= data_error;
+      end
     end
 
     assign hub_pay_data[k] = pin_data;
