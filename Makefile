@@ -6,3 +6,4 @@ include tools/tools.mk
 
 ci:
 	scripts/ci
+-include formal/model.mk
