@@ -5,6 +5,8 @@ module rfh_hdr_bank
   input  logic                   rst_n,
   input  logic                   scan_mode,
   input  logic                   flush,
+  input  logic                   commit_valid,
+  input  logic [SLOT_BITS-1:0]   commit_slot,
 
   // S1 and S2 of the shared pipeline
   input  logic                   s1_here,
@@ -23,6 +25,7 @@ module rfh_hdr_bank
   input  logic [TILE_Y_BITS-1:0] s3_ty,
   input  logic [2:0]             s3_tx_high,
   input  logic [7:0]             s3_waiter,
+  input  logic                   s3_commit,
 
   // waiter answers
   input  logic                   waiter_pop,
@@ -35,6 +38,7 @@ module rfh_hdr_bank
   output logic                   line_live,
   output logic                   fill_busy,
   output logic                   waiter_room,
+  output logic                   write_hold,
   output logic [SLOT_BITS-1:0]   line_slot,
   output logic [GEN_BITS-1:0]    line_gen,
   output logic [TILE_Y_BITS-1:0] line_ty,
@@ -44,6 +48,8 @@ module rfh_hdr_bank
   // fill tracker
   output logic                   fill_need,
   input  logic                   fill_take,
+  output logic                   fill_stale,
+  input  logic                   fill_drop,
   input  logic                   line_load,
   input  logic [BEAT_BITS-1:0]   line_data_in,
   input  logic                   resolve_valid,
@@ -51,7 +57,9 @@ module rfh_hdr_bank
 );
 
   localparam logic [1:0] KIND_GOOD = 2'd0;
+  localparam logic [1:0] KIND_STALE = 2'd2;
   localparam int WAITERS = 8;
+  localparam logic [3:0] WRITE_WAIT_LIMIT = 4'd15;
 
   // SRAM ports
   logic                   sram_block;
@@ -71,6 +79,8 @@ module rfh_hdr_bank
   logic                   line_gated_clk;
   logic                   tracker_gated_clk;
   logic                   release_line;
+  logic                   line_stale;
+  logic [3:0]             write_wait;
 
   // waiter list: port, sequence number and header index
   logic [7:0]             waiter [WAITERS];
@@ -139,8 +149,9 @@ module rfh_hdr_bank
     line_data <= line_data_in;
   end
 
-  // fill and line state
+  // fill and line state; the fill is stale once its slot has been committed since the miss
   assign fill_need = fill_busy & !fill_sent;
+  assign fill_stale = line_stale | (commit_valid & (commit_slot == line_slot));
   assign release_line = line_hold & ((write_count == 3'd4) | !line_live) & (waiter_count_next == '0);
   assign bank_idle = !fill_busy & !line_hold & (waiter_count == '0);
   assign waiter_room = waiter_count < 4'(WAITERS);
@@ -149,6 +160,7 @@ module rfh_hdr_bank
     if (!rst_n) begin
       fill_busy <= 1'b0;
       fill_sent <= 1'b0;
+      line_stale <= 1'b0;
       line_hold <= 1'b0;
       line_live <= 1'b0;
       write_count <= '0;
@@ -157,14 +169,20 @@ module rfh_hdr_bank
       if (allocate) begin
         fill_busy <= 1'b1;
         fill_sent <= 1'b0;
-      end else if (resolve_valid) begin
-        fill_busy <= 1'b0;
+        line_stale <= s3_commit;
+      end else begin
+        if (resolve_valid || fill_drop) begin
+          fill_busy <= 1'b0;
+        end
+        line_stale <= fill_stale;
       end
       if (fill_take) begin
         fill_sent <= 1'b1;
       end
       if (resolve_valid) begin
         drain_kind <= resolve_kind;
+      end else if (fill_drop) begin
+        drain_kind <= KIND_STALE;
       end
       if (resolve_valid && resolve_kind == KIND_GOOD) begin
         line_hold <= 1'b1;
@@ -183,6 +201,20 @@ module rfh_hdr_bank
       end
     end
   end
+
+  // write-back wait: a bank loaded in every cycle leaves no cycle for the write-back, so after
+  // WRITE_WAIT_LIMIT cycles the checker passes no lookup to the bank until the 4 words are written
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_wait <= '0;
+    end else if (resolve_valid && resolve_kind == KIND_GOOD) begin
+      write_wait <= '0;
+    end else if (write_wait != WRITE_WAIT_LIMIT && line_live && write_count < 3'd4) begin
+      write_wait <= write_wait + 1'b1;
+    end
+  end
+
+  assign write_hold = line_live & (write_count < 3'd4) & (write_wait == WRITE_WAIT_LIMIT);
 
   // valid bits: cleared when a line starts to be written, set with its last word
   always_ff @(posedge clk) begin

@@ -10,11 +10,14 @@ module rfh_hdr_checker
   input  logic [PORTS-1:0][1:0]               offer_seq,
   input  logic [PORTS-1:0][SLOT_BITS+TILE_X_BITS+TILE_Y_BITS-1:0] offer_lookup,
   input  logic                                drain_request,
+  input  logic [7:0]                          bank_hold,
 
   // slot state
   input  logic [SLOTS-1:0][COUNT_BITS-1:0]    slot_count,
   input  logic [SLOTS-1:0][COUNT_BITS-1:0]    slot_height,
   input  logic [SLOTS-1:0][GEN_BITS-1:0]      slot_gen,
+  input  logic                                commit_valid,
+  input  logic [SLOT_BITS-1:0]                commit_slot,
 
   // result to the stub in the check
   output logic [PORTS-1:0]                    check_valid,
@@ -30,7 +33,8 @@ module rfh_hdr_checker
   output logic [SLOT_BITS-1:0]                s1_slot,
   output logic [TILE_X_BITS-1:0]              s1_tx,
   output logic [TILE_Y_BITS-1:0]              s1_ty,
-  output logic [GEN_BITS-1:0]                 s1_gen
+  output logic [GEN_BITS-1:0]                 s1_gen,
+  output logic                                s1_stale
 );
 
   localparam int LOOKUP_BITS = SLOT_BITS + TILE_X_BITS + TILE_Y_BITS;
@@ -82,12 +86,13 @@ module rfh_hdr_checker
     {check_slot, check_tx, check_ty} <= lookup_next;
   end
 
-  // watermark check against the slot of this cycle
+  // watermark check against the slot of this cycle; a bank that must write its line register back takes no
+  // lookup, and the stub offers the lookup again
   assign count = slot_count[check_slot];
   assign height = slot_height[check_slot];
   assign check_gen = slot_gen[check_slot];
   assign check_error = check_ty >= height;
-  assign check_pass = !check_error & (check_ty < count);
+  assign check_pass = !check_error & (check_ty < count) & !bank_hold[check_tx[5:3]];
 
   // S1
   always_ff @(posedge clk) begin
@@ -105,6 +110,7 @@ module rfh_hdr_checker
     s1_tx <= check_tx;
     s1_ty <= check_ty;
     s1_gen <= check_gen;
+    s1_stale <= commit_valid & (commit_slot == check_slot);
   end
 
 endmodule

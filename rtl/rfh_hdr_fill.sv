@@ -9,15 +9,15 @@ module rfh_hdr_fill
   // bank trackers
   input  logic [BANKS-1:0]                    fill_need,
   output logic [BANKS-1:0]                    fill_take,
+  input  logic [BANKS-1:0]                    fill_stale,
+  output logic [BANKS-1:0]                    fill_drop,
   input  logic [BANKS-1:0][SLOT_BITS-1:0]     line_slot,
-  input  logic [BANKS-1:0][GEN_BITS-1:0]      line_gen,
   input  logic [BANKS-1:0][TILE_Y_BITS-1:0]   line_ty,
   input  logic [BANKS-1:0][2:0]               line_tx_high,
 
   // frame table
   input  logic [SLOTS-1:0][ADDR_BITS-6:0]     slot_header_base,
   input  logic [SLOTS-1:0][PITCH_BITS-1:0]    slot_pitch,
-  input  logic [SLOTS-1:0][GEN_BITS-1:0]      slot_gen,
 
   // AXI manager
   output logic                                fill_req_valid,
@@ -53,6 +53,7 @@ module rfh_hdr_fill
   logic [LINE_UNITS-1:0]   base;
   logic [PITCH_BITS-1:0]   pitch;
   logic [PRODUCT_BITS-1:0] product;
+  logic                    drop;
 
   // banks in the order their fills were accepted
   logic [2:0]              order [BANKS];
@@ -88,6 +89,15 @@ module rfh_hdr_fill
 
   assign fill_take = (state == IDLE) ? grant : '0;
 
+  // a fill whose slot is committed before the request is taken is dropped and its waiters replayed; the
+  // request valid then falls without a transfer, which the AXI manager allows because it samples the request
+  // only while its fill register is free
+  assign drop = fill_stale[bank] & ((state == SUM) | ((state == REQUEST) & !fill_req_ready));
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_drop
+    assign fill_drop[b] = drop & (bank == 3'(b));
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -106,11 +116,11 @@ module rfh_hdr_fill
           state <= SUM;
         end
         SUM: begin
-          state <= REQUEST;
-          fill_req_valid <= 1'b1;
+          state <= drop ? IDLE : REQUEST;
+          fill_req_valid <= !drop;
         end
         default: begin
-          if (fill_req_ready) begin
+          if (fill_req_ready || drop) begin
             state <= IDLE;
             fill_req_valid <= 1'b0;
           end
@@ -176,7 +186,7 @@ module rfh_hdr_fill
     return_error <= fill_rsp_error;
   end
 
-  assign stale = line_gen[return_bank_q] != slot_gen[line_slot[return_bank_q]];
+  assign stale = fill_stale[return_bank_q];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

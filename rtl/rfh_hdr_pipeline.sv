@@ -14,6 +14,7 @@ module rfh_hdr_pipeline
   input  logic [TILE_X_BITS-1:0]               s1_tx,
   input  logic [TILE_Y_BITS-1:0]               s1_ty,
   input  logic [GEN_BITS-1:0]                  s1_gen,
+  input  logic                                 s1_stale,
   output logic [BANKS-1:0]                     s1_here,
   output logic [5:0]                           s1_index,
   output logic [1:0]                           s1_word,
@@ -23,6 +24,10 @@ module rfh_hdr_pipeline
   input  logic [BANKS-1:0][63:0]               data_read,
   output logic [5:0]                           s2_index,
   input  logic [BANKS-1:0]                     s2_line_valid,
+
+  // commits of the frame table
+  input  logic                                 commit_valid,
+  input  logic [SLOT_BITS-1:0]                 commit_slot,
 
   // bank state
   input  logic [BANKS-1:0]                     bank_idle,
@@ -47,6 +52,7 @@ module rfh_hdr_pipeline
   output logic [TILE_Y_BITS-1:0]               s3_ty,
   output logic [2:0]                           s3_tx_high,
   output logic [7:0]                           s3_waiter,
+  output logic                                 s3_commit,
 
   // S4: answers to the stubs
   output logic [PORTS-1:0]                     answer_valid,
@@ -69,6 +75,7 @@ module rfh_hdr_pipeline
   logic [TILE_X_BITS-1:0] s2_tx;
   logic [TILE_Y_BITS-1:0] s2_ty;
   logic [GEN_BITS-1:0]    s2_gen;
+  logic                   s2_stale;
 
   // S2 helpers
   logic [2:0]             s2_bank;
@@ -101,6 +108,7 @@ module rfh_hdr_pipeline
   logic                   s3_register_hit;
   logic                   s3_line_match;
   logic [1:0]             s3_kind;
+  logic                   s3_stale;
 
   // S3 decision
   logic                   hit;
@@ -131,6 +139,7 @@ module rfh_hdr_pipeline
     s2_tx <= s1_tx;
     s2_ty <= s1_ty;
     s2_gen <= s1_gen;
+    s2_stale <= s1_stale | (commit_valid & (commit_slot == s1_slot));
   end
 
   // S2: tag compare and line register compare; the tracker of a bank that allocates now is the line in S3
@@ -199,14 +208,17 @@ module rfh_hdr_pipeline
     s3_line_valid <= s2_line_valid[s2_bank];
     s3_register_hit <= s2_register_hit;
     s3_line_match <= s2_line_match;
+    s3_stale <= s2_stale | (commit_valid & (commit_slot == s2_slot));
   end
 
-  // S3: hit, wait on the fill, start a fill, or replay
+  // S3: hit, wait on the fill, start a fill, or replay; a miss whose slot was committed after its watermark
+  // check is replayed, so that no fill reads the new frame's table for a row that has not passed its watermark
   assign hit = s3_register_hit | (s3_line_valid & s3_tag_match);
   assign follow = (fill_busy[s3_bank] | line_live[s3_bank]) & s3_line_match & waiter_room[s3_bank];
-  assign push = s3_valid & !hit & (follow | bank_idle[s3_bank]);
+  assign push = s3_valid & !hit & !s3_stale & (follow | bank_idle[s3_bank]);
   assign replay = s3_valid & !hit & !push;
   assign s3_waiter = {s3_port, s3_seq, s3_tx_low};
+  assign s3_commit = commit_valid & (commit_slot == s3_slot);
 
   for (genvar b = 0; b < BANKS; b++) begin : g_s3
     assign waiter_push[b] = push & (s3_bank == 3'(b));

@@ -107,6 +107,7 @@ module rfh_header_side
   logic [TILE_X_BITS-1:0]              s1_tx;
   logic [TILE_Y_BITS-1:0]              s1_ty;
   logic [GEN_BITS-1:0]                 s1_gen;
+  logic                                s1_stale;
 
   // shared bank pipeline
   logic [BANKS-1:0]                    s1_here;
@@ -124,6 +125,7 @@ module rfh_header_side
   logic [TILE_Y_BITS-1:0]              s3_ty;
   logic [2:0]                          s3_tx_high;
   logic [7:0]                          s3_waiter;
+  logic                                s3_commit;
   logic [PORTS-1:0]                    answer_valid;
   logic [1:0]                          answer_seq;
   logic                                answer_replay;
@@ -136,12 +138,15 @@ module rfh_header_side
   logic [BANKS-1:0]                    line_live;
   logic [BANKS-1:0]                    fill_busy;
   logic [BANKS-1:0]                    waiter_room;
+  logic [BANKS-1:0]                    write_hold;
   logic [BANKS-1:0]                    bank_offer;
   logic [BANKS-1:0][7:0]               waiter_first;
   logic [BANKS-1:0][1:0]               drain_kind;
   logic [BANKS-1:0][BEAT_BITS-1:0]     line_data;
   logic [BANKS-1:0]                    fill_need;
   logic [BANKS-1:0]                    fill_take;
+  logic [BANKS-1:0]                    fill_stale;
+  logic [BANKS-1:0]                    fill_drop;
   logic [BANKS-1:0][SLOT_BITS-1:0]     line_slot;
   logic [BANKS-1:0][GEN_BITS-1:0]      line_gen;
   logic [BANKS-1:0][TILE_Y_BITS-1:0]   line_ty;
@@ -295,9 +300,12 @@ module rfh_header_side
     .offer_seq     (offer_seq),
     .offer_lookup  (offer_lookup),
     .drain_request (|bank_offer),
+    .bank_hold     (write_hold),
     .slot_count    (slot_count),
     .slot_height   (slot_height),
     .slot_gen      (slot_gen),
+    .commit_valid  (commit_valid),
+    .commit_slot   (commit_slot),
     .check_valid   (check_valid),
     .check_seq     (check_seq),
     .check_pass    (check_pass),
@@ -309,7 +317,8 @@ module rfh_header_side
     .s1_slot       (s1_slot),
     .s1_tx         (s1_tx),
     .s1_ty         (s1_ty),
-    .s1_gen        (s1_gen)
+    .s1_gen        (s1_gen),
+    .s1_stale      (s1_stale)
   );
 
   // bank pipeline and banks
@@ -325,6 +334,7 @@ module rfh_header_side
     .s1_tx         (s1_tx),
     .s1_ty         (s1_ty),
     .s1_gen        (s1_gen),
+    .s1_stale      (s1_stale),
     .s1_here       (s1_here),
     .s1_index      (s1_index),
     .s1_word       (s1_word),
@@ -332,6 +342,8 @@ module rfh_header_side
     .data_read     (data_read),
     .s2_index      (s2_index),
     .s2_line_valid (s2_line_valid),
+    .commit_valid  (commit_valid),
+    .commit_slot   (commit_slot),
     .bank_idle     (bank_idle),
     .line_live     (line_live),
     .fill_busy     (fill_busy),
@@ -352,6 +364,7 @@ module rfh_header_side
     .s3_ty         (s3_ty),
     .s3_tx_high    (s3_tx_high),
     .s3_waiter     (s3_waiter),
+    .s3_commit     (s3_commit),
     .answer_valid  (answer_valid),
     .answer_seq    (answer_seq),
     .answer_replay (answer_replay),
@@ -366,6 +379,8 @@ module rfh_header_side
       .rst_n         (rst_n),
       .scan_mode     (scan_mode),
       .flush         (flush),
+      .commit_valid  (commit_valid),
+      .commit_slot   (commit_slot),
       .s1_here       (s1_here[b]),
       .s1_index      (s1_index),
       .s1_word       (s1_word),
@@ -380,6 +395,7 @@ module rfh_header_side
       .s3_ty         (s3_ty),
       .s3_tx_high    (s3_tx_high),
       .s3_waiter     (s3_waiter),
+      .s3_commit     (s3_commit),
       .waiter_pop    (waiter_pop[b]),
       .offer_valid   (bank_offer[b]),
       .waiter_first  (waiter_first[b]),
@@ -388,6 +404,7 @@ module rfh_header_side
       .line_live     (line_live[b]),
       .fill_busy     (fill_busy[b]),
       .waiter_room   (waiter_room[b]),
+      .write_hold    (write_hold[b]),
       .line_slot     (line_slot[b]),
       .line_gen      (line_gen[b]),
       .line_ty       (line_ty[b]),
@@ -395,6 +412,8 @@ module rfh_header_side
       .line_data     (line_data[b]),
       .fill_need     (fill_need[b]),
       .fill_take     (fill_take[b]),
+      .fill_stale    (fill_stale[b]),
+      .fill_drop     (fill_drop[b]),
       .line_load     (line_load[b]),
       .line_data_in  (fill_rsp_data),
       .resolve_valid (resolve_valid[b]),
@@ -410,13 +429,13 @@ module rfh_header_side
     .rst_n            (rst_n),
     .fill_need        (fill_need),
     .fill_take        (fill_take),
+    .fill_stale       (fill_stale),
+    .fill_drop        (fill_drop),
     .line_slot        (line_slot),
-    .line_gen         (line_gen),
     .line_ty          (line_ty),
     .line_tx_high     (line_tx_high),
     .slot_header_base (slot_header_base),
     .slot_pitch       (slot_pitch),
-    .slot_gen         (slot_gen),
     .fill_req_valid   (fill_req_valid),
     .fill_req_ready   (fill_req_ready),
     .fill_req_addr    (fill_req_addr),

@@ -89,8 +89,11 @@ module tb_header_side;
     return memory_word(address);
   endfunction
 
-  // fill responder, in order, fixed latency, optional AXI error by address
+  // fill responder, in order, fixed latency, optional AXI error by address; while fill_hold is set, beats
+  // come only when a test sets fill_release, one beat in that cycle
   int fill_latency = 12;
+  bit fill_hold = 0;
+  bit fill_release = 0;
   int fills = 0;
   bit error_address [logic [ADDR_BITS-1:0]];
   typedef struct {
@@ -113,9 +116,10 @@ module tb_header_side;
     #0.1;
     fill_rsp_valid = 1'b0;
     fill_rsp_error = 1'b0;
-    if (fill_queue.size() != 0 && fill_queue[0].due <= cycle) begin
+    if (fill_queue.size() != 0 && (fill_release || (!fill_hold && fill_queue[0].due <= cycle))) begin
       fill_t f;
       f = fill_queue.pop_front();
+      fill_release = 0;
       fill_rsp_valid = 1'b1;
       fill_rsp_error = error_address.exists(f.address);
       for (int i = 0; i < 8; i++) begin
@@ -213,6 +217,77 @@ module tb_header_side;
     if (!$onehot0(dut.check_valid)) check(0, $sformatf("several stubs in the checker (%b)", dut.check_valid));
   end
 
+  // every fill taken by the AXI manager reads a header line of a slot's current frame, in a row below its count
+  function automatic bit fill_current(input logic [ADDR_BITS-1:0] address);
+    for (int s = 0; s < SLOTS; s++) begin
+      int key;
+      longint units;
+      longint pitch;
+      longint row_low;
+      key = param_key(s, int'(dut.slot_gen[s]));
+      if (param_base.exists(key) && param_pitch[key] > 0 && address >= param_base[key]) begin
+        units = longint'((address - param_base[key]) >> 5);
+        pitch = param_pitch[key];
+        row_low = units < 64 ? 0 : (units - 63 + pitch - 1) / pitch;
+        if (row_low <= units / pitch && row_low < longint'(dut.slot_count[s])) return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n && fill_req_valid && fill_req_ready && !fill_current(fill_req_addr)) begin
+      check(0, $sformatf("fill at %h is not below the count of a current frame", fill_req_addr));
+    end
+  end
+
+  // scenarios of the fill protocol, counted at S3 and at the fill unit
+  int stale_misses = 0;
+  int late_line_misses = 0;
+  int beat_joins = 0;
+  int resolve_joins = 0;
+  int early_drops = 0;
+  int request_drops = 0;
+  bit s3_gen_old;
+  bit s3_miss;
+
+  assign s3_gen_old = dut.u_pipeline.s3_gen != dut.slot_gen[dut.u_pipeline.s3_slot];
+  assign s3_miss = dut.u_pipeline.s3_valid && !dut.u_pipeline.hit;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      stale_misses += int'(s3_miss && s3_gen_old);
+      late_line_misses += int'(s3_miss && dut.u_pipeline.s3_line_match && !dut.fill_busy[dut.u_pipeline.s3_bank] &&
+                               dut.line_live[dut.u_pipeline.s3_bank]);
+      beat_joins += int'((dut.waiter_push & dut.line_load) != 0);
+      resolve_joins += int'((dut.waiter_push & dut.resolve_valid) != 0);
+      early_drops += int'((dut.fill_drop != 0) && dut.u_fill.state == 3'd3);
+      request_drops += int'((dut.fill_drop != 0) && dut.u_fill.state == 3'd4);
+      if (s3_miss && s3_gen_old && dut.allocate != 0) check(0, "fill started for a lookup of an old generation");
+    end
+  end
+
+  // longest wait of a line register for its write-back
+  logic [2:0] bank_write_count [8];
+  int write_wait [8];
+
+  for (genvar b = 0; b < 8; b++) begin : g_write_count
+    assign bank_write_count[b] = dut.g_bank[b].u_bank.write_count;
+  end
+
+  int write_wait_most = 0;
+
+  always @(posedge clk) begin
+    for (int b = 0; b < 8; b++) begin
+      if (dut.line_live[b] && bank_write_count[b] < 4) begin
+        write_wait[b]++;
+        if (write_wait[b] > write_wait_most) write_wait_most = write_wait[b];
+      end else begin
+        write_wait[b] = 0;
+      end
+    end
+  end
+
   // at most one answer a cycle, to one port
   always @(posedge clk) begin
     if (!$onehot0(dut.answer_valid)) check(0, $sformatf("answers to several ports at once (%b)", dut.answer_valid));
@@ -286,6 +361,32 @@ module tb_header_side;
     check(waited < limit, "lookups of the other ports answered");
   endtask
 
+  // a point early in the cycle, ahead of the drivers and the fill responder
+  task automatic cycle_start();
+    @(posedge clk);
+    #0.05;
+  endtask
+
+  task automatic release_beat();
+    cycle_start();
+    fill_release = 1;
+  endtask
+
+  // cycles until a port has every lookup answered, or the limit
+  task automatic wait_port(input int port, input int limit, output int waited);
+    waited = 0;
+    while (waited < limit && (send_queue[port].size() != 0 || wait_queue[port].size() != 0)) begin
+      cycles(1);
+      waited++;
+    end
+  endtask
+
+  function automatic int lookups_left();
+    int left = 0;
+    for (int k = 0; k < PORTS; k++) left += send_queue[k].size() + wait_queue[k].size();
+    return left;
+  endfunction
+
   // APB requester
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] read);
@@ -338,11 +439,13 @@ module tb_header_side;
 
   task automatic commit_slot(input int slot, input logic [ADDR_BITS-1:0] base, input int pitch, input int height);
     logic [31:0] value;
+    int next_gen;
+    next_gen = (current_gen[slot] + 1) % (1 << 17);
+    param_base[param_key(slot, next_gen)] = base;
+    param_pitch[param_key(slot, next_gen)] = pitch;
+    param_height[param_key(slot, next_gen)] = height;
     apb_write(12'h01C, 32'(slot));
-    current_gen[slot] = (current_gen[slot] + 1) % (1 << 17);
-    param_base[param_key(slot, current_gen[slot])] = base;
-    param_pitch[param_key(slot, current_gen[slot])] = pitch;
-    param_height[param_key(slot, current_gen[slot])] = height;
+    current_gen[slot] = next_gen;
     apb_read(12'h100 + 12'(4 * slot), value);
     check(value == 32'(current_gen[slot]), $sformatf("slot %0d generation %0d read %0d", slot, current_gen[slot], value));
   endtask
@@ -737,6 +840,111 @@ module tb_header_side;
     end
     drain(40000);
     check(replays > 0, $sformatf("lookups replayed by a busy bank (%0d)", replays));
+
+    // a lookup passes the watermark, its slot is committed with a count of 0 before S3, and it then misses:
+    // it must start no fill and go back to its stub; the commit is moved across the pipeline one cycle a trial
+    $display("test: commit between the watermark and the miss");
+    fill_latency = 12;
+    for (int d = 0; d < 24; d++) begin
+      program_slot(9, 40'h00_A000_0000 + 40'(d * 32'h10_0000), 4, 16, 16);
+      stage_slot(40'h00_A800_0000 + 40'(d * 32'h10_0000), 4, 16, 0);
+      start_fills = fills;
+      fork
+        commit_slot(9, 40'h00_A800_0000 + 40'(d * 32'h10_0000), 4, 16);
+        begin
+          wait (apb_psel && apb_paddr == 12'h01C);
+          repeat (d) @(posedge clk);
+          #0.05;
+          lookup(0, 9, 8 + d, 1);
+        end
+      join
+      cycles(40);
+      complete(9, 0, current_gen[9]);
+      complete(9, 1, current_gen[9]);
+      drain();
+      check(fills - start_fills inside {1, 2}, $sformatf("one fill of each frame at most (%0d)", fills - start_fills));
+    end
+    $display("stale misses %0d, fills dropped before the request %0d", stale_misses, early_drops);
+    check(stale_misses > 0, "a miss of an old generation was reached");
+    check(early_drops > 0, "a fill dropped before its request was reached");
+
+    // the slot is committed while the fill waits for the AXI manager: the fill is dropped, the lookup waits
+    // at the new watermark and then reads the new frame
+    $display("test: commit while a fill waits for its request");
+    program_slot(10, 40'h00_B000_0000, 4, 16, 16);
+    stage_slot(40'h00_B800_0000, 4, 16, 0);
+    fill_req_ready = 1'b0;
+    start_fills = fills;
+    lookup(1, 10, 5, 3);
+    repeat (100) begin
+      if (!fill_req_valid) cycles(1);
+    end
+    check(fill_req_valid, "fill request waiting");
+    commit_slot(10, 40'h00_B800_0000, 4, 16);
+    cycles(5);
+    fill_req_ready = 1'b1;
+    cycles(40);
+    check(fills == start_fills, "no fill of the old frame after the commit");
+    check(request_drops > 0, "fill dropped at its request");
+    check(wait_queue[1].size() == 1, "lookup waits at the new watermark");
+    for (int row = 0; row < 4; row++) complete(10, row, current_gen[10]);
+    drain();
+    check(fills == start_fills + 1, "one fill, of the new frame");
+    check(last_header[1] == expected_header(10, current_gen[10], 5, 3), "answer from the new frame");
+
+    // two lookups of one line; the fill beat is moved across the second one's pipeline one cycle a trial, so
+    // that it arrives before its check, between its S2 compare and S3 decision, and with its join
+    $display("test: fill beat against a second lookup of the line");
+    program_slot(11, 40'h00_C000_0000, 8, 64, 64);
+    for (int d = -6; d <= 10; d++) begin
+      int ty;
+      ty = d + 6;
+      start_fills = fills;
+      fill_hold = 1;
+      lookup(2, 11, 16, ty);
+      cycles(20);
+      check(fill_queue.size() == 1, "fill of the first lookup held");
+      if (d < 0) begin
+        release_beat();
+        repeat (-d) cycle_start();
+        lookup(2, 11, 17, ty);
+      end else begin
+        cycle_start();
+        lookup(2, 11, 17, ty);
+        repeat (d) cycle_start();
+        fill_release = 1;
+      end
+      cycles(2);
+      fill_hold = 0;
+      drain(300);
+      check(fills == start_fills + 1, $sformatf("one fill for the line (offset %0d)", d));
+    end
+    $display("late line misses %0d, joins with the beat %0d, joins with the resolve %0d", late_line_misses,
+             beat_joins, resolve_joins);
+    check(late_line_misses > 0, "a miss decided after the beat was reached");
+    check(beat_joins > 0, "a join in the cycle of the beat was reached");
+    check(resolve_joins > 0, "a join in the cycle of the resolve was reached");
+
+    // eight ports load one bank: seven hit it in every cycle, port 7 misses on four other lines of it
+    $display("test: write-back under full load of one bank");
+    program_slot(12, 40'h00_D000_0000, 64, 64, 64);
+    for (int j = 0; j < 7; j++) lookup(j, 12, 24 + 64 * j, 0);
+    drain();
+    write_wait_most = 0;
+    for (int k = 0; k < 7; k++) begin
+      for (int i = 0; i < 300; i++) lookup(k, 12, 24 + 64 * k + i % 8, 0);
+    end
+    for (int i = 1; i <= 4; i++) lookup(7, 12, 24 + 64 * 7, i);
+    begin
+      int waited;
+      wait_port(7, 600, waited);
+      $display("port 7 answered after %0d cycles, %0d lookups of the others left, longest write-back wait %0d",
+               waited, lookups_left(), write_wait_most);
+      check(waited < 600, "misses to other lines answered under load");
+      check(lookups_left() > 0, "the other ports still loading the bank");
+      check(write_wait_most <= 22, $sformatf("line register written within 22 cycles (%0d)", write_wait_most));
+    end
+    drain(5000);
 
     cycles(10);
     $display("%0d passed, %0d failed", checks - errors, errors);
