@@ -1,0 +1,873 @@
+package rfh_tests_pkg;
+
+  import rfh_pkg::*;
+  import rfh_model_pkg::*;
+  import rfh_tb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  typedef struct {
+    int tx;
+    int ty;
+  } tile_position_t;
+
+  // the runs; a class, so that the simulator keeps each task as one routine
+  class rfh_tests;
+
+    int outstanding_at_reset;
+
+    task apb_issue(bit write, logic [11:0] address, logic [31:0] data, output int ticket);
+      apb_queue.push_back('{write: write, address: address, data: data});
+      apb_tickets++;
+      ticket = apb_tickets;
+    endtask
+
+    task apb_wait(int ticket);
+      while (apb_completed < ticket) begin
+        wait_pclk(1);
+      end
+    endtask
+
+    task apb_write(logic [11:0] address, logic [31:0] data);
+      int ticket;
+      apb_issue(1'b1, address, data, ticket);
+      apb_wait(ticket);
+    endtask
+
+    task apb_read(logic [11:0] address, output logic [31:0] data);
+      int ticket;
+      apb_issue(1'b0, address, '0, ticket);
+      apb_wait(ticket);
+      data = apb_results.exists(ticket) ? apb_results[ticket] : 'x;
+    endtask
+
+    task apb_expect(logic [11:0] address, logic [31:0] expected, string what);
+      logic [31:0] data;
+      apb_read(address, data);
+      check(data === expected, $sformatf("APB: %s at %h reads %h, expected %h", what, address, data, expected));
+    endtask
+
+    // compares a register with the model
+    task apb_compare(logic [11:0] address);
+      apb_expect(address, hub.register_read(address), "register");
+    endtask
+
+    task program_slot(int slot, frame_t frame, int count);
+      apb_write(REG_STAGE_HEADER_BASE_LO, frame.header_base[31:0]);
+      apb_write(REG_STAGE_HEADER_BASE_HI, {24'd0, frame.header_base[39:32]});
+      apb_write(REG_STAGE_PAYLOAD_BASE_LO, frame.payload_base[31:0]);
+      apb_write(REG_STAGE_PAYLOAD_BASE_HI, {24'd0, frame.payload_base[39:32]});
+      apb_write(REG_STAGE_PITCH, {20'd0, frame.pitch});
+      apb_write(REG_STAGE_HEIGHT, {23'd0, frame.height});
+      apb_write(REG_STAGE_COUNT, count);
+      apb_write(REG_COMMIT, slot);
+    endtask
+
+    // waiting
+
+    task wait_fab(int cycles);
+      longint target;
+      target = fab_cycle + cycles;
+      wait (fab_cycle >= target);
+    endtask
+
+    task wait_pclk(int cycles);
+      longint target;
+      target = pclk_cycle + cycles;
+      wait (pclk_cycle >= target);
+    endtask
+
+    task wait_dec(int port, int cycles);
+      longint target;
+      target = dec_cycle[port] + cycles;
+      wait (dec_cycle[port] >= target);
+    endtask
+
+    task wait_quiet(string what, int limit_ns = 60000);
+      realtime start;
+      start = $realtime;
+      while (!all_quiet()) begin
+        wait_fab(1);
+        if ($realtime - start > limit_ns) begin
+          fail($sformatf("%s: no progress after %0d ns", what, limit_ns));
+          report_state();
+          finish_run();
+        end
+      end
+      wait_fab(20);
+    endtask
+
+    task wait_until_ports_idle(logic [PORTS-1:0] ports, string what, int limit_ns = 60000);
+      realtime start;
+      bit idle;
+      start = $realtime;
+      forever begin
+        idle = 1'b1;
+        for (int port = 0; port < PORTS; port++) begin
+          if (ports[port] && !port_idle(port)) begin
+            idle = 1'b0;
+          end
+        end
+        if (idle) begin
+          break;
+        end
+        wait_fab(1);
+        if ($realtime - start > limit_ns) begin
+          fail($sformatf("%s: no progress after %0d ns", what, limit_ns));
+          report_state();
+          finish_run();
+        end
+      end
+    endtask
+
+    // runs
+
+    task power_on();
+      #1;
+      fab_reset_level = 1'b0;
+      apb_reset_level = 1'b0;
+      dec_reset_level = '0;
+      fabric_reset();
+      irq_known = 1'b0;
+      #40;
+      fab_reset_level = 1'b1;
+      #3.3;
+      dec_reset_level = '1;
+      #2.1;
+      apb_reset_level = 1'b1;
+      wait_fab(30);
+      apb_write(REG_IRQ_ENABLE, 32'd0);
+    endtask
+
+    // frames 0 to 7 in slots 0 to 7, finished
+    task finished_frames(int columns, int height, mix_t mix, int first_frame);
+      frame_t frame;
+      for (int slot = 0; slot < 8; slot++) begin
+        frame = frame_at(first_frame + slot, columns, height);
+        build_frame(slot, frame, columns, mix, 10, 0);
+        program_slot(slot, frame, height);
+      end
+    endtask
+
+    task test_workload();
+      longint start_cycle;
+      real busy;
+      finished_frames(32, 8, MIX_WORKLOAD, 0);
+      for (int port = 0; port < PORTS; port++) begin
+        stream_port(port, port, 32, 8, 200, int'($urandom_range(255)));
+        send_gap[port] = 0;
+      end
+
+      // steady state: every port has work queued
+      forever begin
+        bit started;
+        started = 1'b1;
+        for (int port = 0; port < PORTS; port++) begin
+          if (requests_accepted[port] < 24) begin
+            started = 1'b0;
+          end
+        end
+        if (started) begin
+          break;
+        end
+        wait_fab(1);
+        if (fab_cycle > 200000) begin
+          fail("workload: ports never started");
+          report_state();
+          finish_run();
+        end
+      end
+      busy_window = 1'b1;
+      forever begin
+        bit drained;
+        drained = 1'b0;
+        for (int port = 0; port < PORTS; port++) begin
+          if (send_queue[port].size() == 0) begin
+            drained = 1'b1;
+          end
+        end
+        if (drained) begin
+          break;
+        end
+        wait_fab(1);
+      end
+      busy_window = 1'b0;
+      wait_quiet("workload");
+      busy = 100.0 * real'(busy_beats) / real'(busy_cycles);
+      note($sformatf("workload: %0d beats in %0d cycles of the window, %0d header fills", busy_beats, busy_cycles,
+                     header_reads));
+      $display("FIGURE channel_busy_pct %0.1f", busy);
+    endtask
+
+    // cycles from the previous tile's last row to this one's, by the kind of this tile
+    function void rate_by_kind(int slot, int columns, int first, int last);
+      header_t header;
+      longint total[3];
+      int count[3];
+      int kind;
+      total = '{default: 0};
+      count = '{default: 0};
+      for (int n = first + 1; n <= last; n++) begin
+        header = hub.header_of(slot, n % columns, n / columns);
+        kind = (header.size == SIZE_CONSTANT) ? 0 : (header.size == SIZE_RAW) ? 2 : 1;
+        total[kind] += last_row_cycles[0][n] - last_row_cycles[0][n - 1];
+        count[kind]++;
+      end
+      note($sformatf("tile rate: constant %0d tiles %0.2f cycles, coded %0d tiles %0.2f cycles, raw %0d tiles %0.2f cycles",
+                     count[0], (count[0] > 0) ? real'(total[0]) / count[0] : 0.0,
+                     count[1], (count[1] > 0) ? real'(total[1]) / count[1] : 0.0,
+                     count[2], (count[2] > 0) ? real'(total[2]) / count[2] : 0.0));
+    endfunction
+
+    task test_tile_rate();
+      frame_t frame;
+      real per_tile;
+      int first;
+      int last;
+      frame = frame_at(0, 32, 8);
+      build_frame(0, frame, 32, MIX_STREAM, 10, 0);
+      program_slot(0, frame, 8);
+      stream_port(0, 0, 32, 8, 160, 0);
+      wait_quiet("tile rate");
+      first = 40;
+      last = 150;
+      check(last_row_cycles[0].size() == 160, "tile rate: tiles missing");
+      if (last_row_cycles[0].size() > last) begin
+        per_tile = real'(last_row_cycles[0][last] - last_row_cycles[0][first]) / real'(last - first);
+        $display("FIGURE port_cycles_per_tile %0.2f", per_tile);
+        rate_by_kind(0, 32, first, last);
+      end
+
+      // the same tiles again, all header hits
+      stream_port(0, 0, 32, 8, 64, 0);
+      wait_quiet("tile rate, hits");
+    endtask
+
+    task test_formats();
+      frame_t frame;
+      frame_t corner_frame;
+      frame = frame_at(1, 16, 16);
+      corner_frame = frame_at(2, 8, 4);
+      build_frame(1, frame, 16, MIX_FORMATS, 30, 15);
+      build_frame(2, corner_frame, 8, MIX_FORMATS, 30, 15);
+      program_slot(1, frame, 16);
+      program_slot(2, corner_frame, 4);
+
+      for (int w = 0; w <= 10; w++) begin
+        check(widths_built[w] > 0, $sformatf("bench: no coded sub-block of width %0d built", w));
+      end
+      for (int kind = 0; kind < TILE_KINDS; kind++) begin
+        check(kinds_built[kind] > 0, $sformatf("bench: no tile of kind %0d built", kind));
+      end
+      check(split_tiles > 0 && failed_beats > 0, "bench: no split payload or failed beat built");
+
+      // every tile whole, then in random windows, with the read address channel stalling now and then
+      memory_arready_stall_percent = 30;
+      stream_port(0, 1, 16, 16, 256, 0);
+      for (int n = 0; n < 256; n++) begin
+        send(7, random_request(7, 1, n % 16, n / 16));
+      end
+      ready_mode[7] = READY_RANDOM;
+      for (int port = 1; port < 7; port++) begin
+        ready_mode[port] = READY_RANDOM;
+        send_gap[port] = -3;
+        for (int n = 0; n < 60; n++) begin
+          if ($urandom_range(9) == 0) begin
+            send(port, random_request(port, 2, int'($urandom_range(7)), int'($urandom_range(8, 4))));
+          end else if ($urandom_range(9) == 0) begin
+            send(port, random_request(port, 2, int'($urandom_range(7)), int'($urandom_range(3))));
+          end else begin
+            send(port, random_request(port, 1, int'($urandom_range(15)), int'($urandom_range(15))));
+          end
+        end
+      end
+
+      // windows at their limits
+      send(1, window_request(1, 1, 3, 3, 5, 4, 0, 15));
+      send(1, window_request(1, 1, 3, 3, 15, 0, 0, 15));
+      send(1, window_request(1, 1, 3, 4, 0, 15, 9, 8));
+      send(1, window_request(1, 1, 3, 5, 7, 7, 15, 0));
+      send(1, window_request(1, 1, 4, 5, 15, 15, 15, 15));
+      send(1, window_request(1, 1, 5, 5, 0, 0, 0, 0));
+      send(1, window_request(1, 2, 5, 9, 0, 15, 0, 15));
+      send(1, window_request(1, 2, 5, 9, 4, 3, 0, 15));
+      wait_quiet("formats", 120000);
+
+      check(boundary_reads > 0, "bench: no payload read ended at a 4 KB boundary");
+      check(failed_beats_seen > 0, "bench: no failed beat returned");
+      note($sformatf("formats: %0d tiles built, %0d split, %0d failed beats, %0d payload reads", tiles_built,
+                     split_tiles, failed_beats, payload_reads));
+    endtask
+
+    task expect_registers(int slot, int count, logic [31:0] window, logic [31:0] error);
+      apb_expect(REG_SLOT_COUNT + 12'(4 * slot), count, "SLOT_COUNT");
+      apb_expect(REG_SLOT_WINDOW + 12'(4 * slot), window, "SLOT_WINDOW");
+      apb_expect(REG_ERROR, error, "ERROR");
+      apb_compare(REG_SLOT_COUNT + 12'(4 * slot));
+      apb_compare(REG_SLOT_WINDOW + 12'(4 * slot));
+      apb_compare(REG_SLOT_GENERATION + 12'(4 * slot));
+      apb_compare(REG_ERROR);
+      apb_compare(REG_IRQ_STATUS);
+    endtask
+
+    task settle_completions();
+      while (completion_queue.size() > 0 || completion_busy) begin
+        wait_fab(1);
+      end
+      wait_fab(12);
+    endtask
+
+    // one completion that must set ERROR, seen on apb_irq, and cleared
+    task completion_error(int slot, int row, logic [GEN_BITS-1:0] generation, string what);
+      int waited;
+      int errors_before;
+      errors_before = completion_errors;
+      completion_queue.push_back('{slot: SLOT_BITS'(slot), row: COUNT_BITS'(row), generation: generation});
+      settle_completions();
+      check(completion_errors == errors_before + 1, $sformatf("model: %s did not count as an error", what));
+      apb_expect(REG_ERROR, 32'd1 << slot, what);
+      apb_expect(REG_IRQ_STATUS, 32'd1, what);
+      waited = 0;
+      while (irq_level !== 1'b1 && waited < 20) begin
+        wait_pclk(1);
+        waited++;
+      end
+      check(irq_level === 1'b1, $sformatf("APB: apb_irq not raised after %s", what));
+      apb_write(REG_ERROR, 32'd0);
+      apb_expect(REG_ERROR, 32'd1 << slot, "ERROR after writing 0");
+      apb_write(REG_ERROR, 32'd1 << slot);
+      apb_expect(REG_ERROR, 32'd0, "ERROR after writing 1");
+      apb_expect(REG_IRQ_STATUS, 32'd0, "IRQ_STATUS after clearing");
+      wait_pclk(8);
+      check(irq_level === 1'b0, $sformatf("APB: apb_irq still high after clearing %s", what));
+    endtask
+
+    task test_watermark();
+      frame_t frame_two;
+      frame_t frame_three;
+      frame_t frame_four;
+      frame_t frame_five;
+      frame_t table_a;
+      frame_t table_b;
+      request_t waiting;
+      logic [GEN_BITS-1:0] generation;
+
+      frame_two = frame_at(2, 16, 12);
+      frame_three = frame_at(3, 8, 100);
+      frame_four = frame_at(4, 8, 8);
+      frame_five = frame_at(5, 16, 8);
+      table_a = frame_at(6, 8, 8);
+      table_b = frame_at(7, 8, 8);
+      build_frame(2, frame_two, 16, MIX_WORKLOAD, 10, 0);
+      build_frame(4, frame_four, 8, MIX_WORKLOAD, 10, 0);
+      build_frame(5, frame_five, 16, MIX_WORKLOAD, 10, 0);
+      build_frame(6, table_a, 8, MIX_WORKLOAD, 10, 0);
+      build_frame(6, table_b, 8, MIX_WORKLOAD, 10, 0);
+      apb_write(REG_IRQ_ENABLE, 32'd1);
+      program_slot(2, frame_two, 0);
+      program_slot(3, frame_three, 0);
+
+      // lookups wait below the count
+      for (int ty = 0; ty < 4; ty++) begin
+        for (int tx = 0; tx < 4; tx++) begin
+          send(0, full_request(0, 2, tx, ty));
+        end
+      end
+      wait_fab(400);
+      check(rows_received[0] == 0, "watermark: rows returned at count 0");
+
+      // out of order inside the window
+      complete_row(2, 2);
+      complete_row(2, 1);
+      complete_row(2, 3);
+      settle_completions();
+      expect_registers(2, 0, 32'h0000_0007, 32'd0);
+      check(rows_received[0] == 0, "watermark: rows returned before row 0 completed");
+      complete_row(2, 0);
+      settle_completions();
+      expect_registers(2, 4, 32'd0, 32'd0);
+      wait_quiet("watermark, rows 0 to 3");
+
+      complete_row(2, 7);
+      complete_row(2, 5);
+      complete_row(2, 4);
+      settle_completions();
+      expect_registers(2, 6, 32'h0000_0001, 32'd0);
+
+      // an old generation is ignored
+      generation = hub.slots[2].generation;
+      completion_queue.push_back('{slot: 5'd2, row: 9'd6, generation: generation - 1'b1});
+      completion_queue.push_back('{slot: 5'd2, row: 9'd40, generation: generation + 1'b1});
+      settle_completions();
+      expect_registers(2, 6, 32'h0000_0001, 32'd0);
+
+      // errors: counted, recorded, beyond the height, beyond the window
+      completion_error(2, 3, generation, "a completion of a counted row");
+      completion_error(2, 7, generation, "a completion of a recorded row");
+      completion_error(2, 12, generation, "a completion beyond the height");
+      complete_row(3, 32);
+      settle_completions();
+      expect_registers(3, 0, 32'h8000_0000, 32'd0);
+      completion_error(3, 33, hub.slots[3].generation, "a completion beyond the window");
+      for (int row = 31; row >= 0; row--) begin
+        complete_row(3, row);
+      end
+      settle_completions();
+      expect_registers(3, 33, 32'd0, 32'd0);
+
+      // a finished frame needs no completion
+      program_slot(4, frame_four, 8);
+      stream_port(1, 4, 8, 8, 64, 0);
+      wait_quiet("watermark, finished frame");
+      completion_error(4, 8, hub.slots[4].generation, "a completion of a finished frame");
+
+      // a lookup waits on a row that another port's traffic completes
+      program_slot(5, frame_five, 2);
+      send(3, full_request(3, 5, 9, 2));
+      for (int n = 0; n < 24; n++) begin
+        send(5, full_request(5, 5, 8 + n % 8, n / 8 % 2));
+      end
+      while (requests_accepted[3] == 0 || tiles_received[5] < 2) begin
+        wait_fab(1);
+      end
+      check(rows_received[3] == 0, "watermark: waiting lookup served early");
+      complete_row(5, 2);
+      wait_quiet("watermark, dependency across ports");
+      check(tiles_received[3] == 1, "watermark: waiting lookup never served");
+
+      // a commit while a lookup waits in its stub
+      program_slot(6, table_a, 0);
+      auto_expect[6] = 1'b0;
+      waiting = full_request(6, 6, 2, 3);
+      send(6, waiting);
+      while (requests_accepted[6] == 0) begin
+        wait_fab(1);
+      end
+      wait_fab(200);
+      check(rows_received[6] == 0, "watermark: lookup served above the count");
+      volatile_slot[6] = 1'b1;
+      program_slot(6, table_b, 5);
+      expect_request(6, waiting);
+      wait_quiet("watermark, commit while waiting");
+      auto_expect[6] = 1'b1;
+      volatile_slot[6] = 1'b0;
+      apb_compare(REG_SLOT_GENERATION + 12'(4 * 6));
+    endtask
+
+    task test_cache();
+      frame_t frame;
+      frame_t other;
+      frame_t table_a;
+      frame_t table_b;
+      request_t request;
+      int reads_before;
+      tile_position_t sweep[PORTS][$];
+      bit lines_touched[int];
+
+      frame = frame_at(7, 64, 8);
+      other = frame_at(9, 8, 2);
+      table_a = frame_at(10, 8, 2);
+      table_b = frame_at(11, 8, 2);
+      build_frame(7, frame, 64, MIX_WORKLOAD, 10, 0);
+      build_frame(9, other, 8, MIX_WORKLOAD, 10, 0);
+      build_frame(8, table_a, 8, MIX_WORKLOAD, 10, 0);
+      build_frame(8, table_b, 8, MIX_WORKLOAD, 10, 0);
+      program_slot(7, frame, 8);
+      program_slot(9, other, 2);
+
+      // misses on one line from four ports: one fill
+      for (int port = 0; port < 4; port++) begin
+        send(port, full_request(port, 7, port, 0));
+      end
+      wait_quiet("cache, one line");
+      check(reads_of(frame, 0, 0) == 1, $sformatf("cache: %0d fills for one line", reads_of(frame, 0, 0)));
+
+      // misses on four lines of one bank
+      for (int port = 0; port < 4; port++) begin
+        send(port, full_request(port, 7, 8 + port, 1 + port));
+      end
+      wait_quiet("cache, one bank");
+      for (int port = 0; port < 4; port++) begin
+        check(reads_of(frame, 8 + port, 1 + port) == 1, "cache: one bank, fills per line");
+      end
+
+      // hits in a bank while a fill of it is held back
+      send(0, full_request(0, 7, 24, 5));
+      wait_quiet("cache, warm");
+      memory_hold[FILL_ID] = 1'b1;
+      reads_before = header_reads;
+      send(0, full_request(0, 7, 25, 6));
+      while (header_reads == reads_before) begin
+        wait_fab(1);
+      end
+      send(3, full_request(3, 7, 26, 6));
+      for (int n = 0; n < 12; n++) begin
+        send(1, full_request(1, 7, 24 + n % 8, 5));
+        send(2, full_request(2, 7, 31 - n % 8, 5));
+      end
+      wait_until_ports_idle(8'b0000_0110, "cache, hits during a fill", 20000);
+      check(!port_idle(0) && !port_idle(3), "cache: lookups answered before their fill returned");
+      memory_hold[FILL_ID] = 1'b0;
+      wait_quiet("cache, hits during a fill");
+      check(reads_of(frame, 24, 5) == 1 && reads_of(frame, 24, 6) == 1, "cache: fills during hits");
+
+      // a commit while a fill of the slot is in flight
+      program_slot(8, table_a, 2);
+      memory_hold[FILL_ID] = 1'b1;
+      reads_before = header_reads;
+      auto_expect[5] = 1'b0;
+      request = full_request(5, 8, 1, 1);
+      send(5, request);
+      while (header_reads == reads_before) begin
+        wait_fab(1);
+      end
+      volatile_slot[8] = 1'b1;
+      program_slot(8, table_b, 2);
+      expect_request(5, request);
+      memory_hold[FILL_ID] = 1'b0;
+      wait_quiet("cache, commit during a fill");
+      auto_expect[5] = 1'b1;
+      volatile_slot[8] = 1'b0;
+      check(reads_of(table_a, 1, 1) == 1 && reads_of(table_b, 1, 1) == 1,
+            $sformatf("cache: commit during a fill read the old line %0d and the new line %0d times",
+                      reads_of(table_a, 1, 1), reads_of(table_b, 1, 1)));
+
+      // fills of distinct lines from all ports, once each, then only hits
+      reads_before = header_reads;
+      for (int port = 0; port < PORTS; port++) begin
+        for (int n = 0; n < 12; n++) begin
+          sweep[port].push_back('{tx: 32 + int'($urandom_range(31)), ty: int'($urandom_range(7))});
+          lines_touched[16 * (sweep[port][n].tx / 8) + sweep[port][n].ty] = 1'b1;
+          send(port, full_request(port, 7, sweep[port][n].tx, sweep[port][n].ty));
+        end
+      end
+      wait_quiet("cache, sweep");
+      check(header_reads - reads_before == lines_touched.num(),
+            $sformatf("cache: %0d fills for %0d distinct lines", header_reads - reads_before, lines_touched.num()));
+      reads_before = header_reads;
+      for (int port = 0; port < PORTS; port++) begin
+        foreach (sweep[(port + 3) % PORTS][n]) begin
+          send(port, full_request(port, 7, sweep[(port + 3) % PORTS][n].tx, sweep[(port + 3) % PORTS][n].ty));
+        end
+      end
+      wait_quiet("cache, sweep again");
+      check(header_reads == reads_before, $sformatf("cache: %0d fills for lines already held",
+                                                    header_reads - reads_before));
+
+      // a line of another slot on the same index evicts, and is read again
+      reads_before = header_reads;
+      send(0, full_request(0, 9, 0, 0));
+      wait_quiet("cache, eviction");
+      send(0, full_request(0, 7, 1, 0));
+      wait_quiet("cache, eviction");
+      send(0, full_request(0, 7, 2, 0));
+      wait_quiet("cache, eviction");
+      check(header_reads - reads_before == 2, $sformatf("cache: eviction gave %0d fills, expected 2",
+                                                        header_reads - reads_before));
+    endtask
+
+    task test_registers();
+      logic [11:0] unlisted[$];
+      logic [31:0] pattern;
+      frame_t frame;
+
+      // values after reset
+      for (logic [12:0] address = 0; address < 13'h200; address += 13'd4) begin
+        if (address < 13'h030 || address[6:2] == 5'd0 || address[6:2] == 5'd17 || address[6:2] == 5'd31) begin
+          apb_expect(address[11:0], 32'd0, "register after reset");
+        end
+      end
+
+      // staging registers and their masks
+      for (int n = 0; n < 4; n++) begin
+        pattern = (n == 0) ? 32'hffff_ffff : (n == 1) ? 32'd0 : $urandom;
+        for (int r = 0; r < 7; r++) begin
+          apb_write(12'(4 * r), pattern ^ 32'(r * 32'h1111_1111));
+        end
+        for (int r = 0; r < 7; r++) begin
+          apb_compare(12'(4 * r));
+        end
+      end
+
+      // byte lanes of the address are ignored
+      apb_write(REG_STAGE_PITCH | 12'd3, 32'h0000_0abc);
+      apb_expect(REG_STAGE_PITCH | 12'd1, 32'h0000_0abc, "STAGE_PITCH through an unaligned address");
+      apb_compare(REG_STAGE_PITCH);
+
+      // unlisted addresses read 0 and ignore writes
+      for (logic [11:0] address = 12'h02c; address < 12'h080; address += 12'd4) begin
+        unlisted.push_back(address);
+      end
+      unlisted.push_back(12'h200);
+      unlisted.push_back(12'h204);
+      unlisted.push_back(12'h3fc);
+      unlisted.push_back(12'h800);
+      unlisted.push_back(12'hffc);
+      foreach (unlisted[i]) begin
+        apb_write(unlisted[i], 32'hffff_ffff);
+        apb_expect(unlisted[i], 32'd0, "unlisted address");
+      end
+      for (int r = 0; r < 7; r++) begin
+        apb_compare(12'(4 * r));
+      end
+      apb_expect(REG_COMMIT, 32'd0, "COMMIT");
+
+      // commits of every slot
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        apb_write(REG_STAGE_HEIGHT, 1 + slot);
+        apb_write(REG_STAGE_COUNT, (slot * 7) % (slot + 2));
+        apb_write(REG_COMMIT, slot);
+      end
+      program_slot(3, frame_at(3, 8, 40), 9);
+      program_slot(3, frame_at(3, 8, 40), 11);
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        apb_compare(REG_SLOT_COUNT + 12'(4 * slot));
+        apb_compare(REG_SLOT_GENERATION + 12'(4 * slot));
+      end
+      for (int slot = 0; slot < SLOTS; slot += 5) begin
+        if (slot / 5 + 1 + (slot * 7) % (slot + 2) < slot + 1) begin
+          complete_row(slot, slot / 5 + 1 + (slot * 7) % (slot + 2));
+        end
+      end
+      settle_completions();
+      for (int slot = 0; slot < SLOTS; slot += 5) begin
+        apb_compare(REG_SLOT_WINDOW + 12'(4 * slot));
+      end
+      for (int r = 0; r < 7; r++) begin
+        apb_compare(12'(4 * r));
+      end
+
+      // interrupt enable and status
+      apb_write(REG_IRQ_ENABLE, 32'hffff_fffe);
+      apb_compare(REG_IRQ_ENABLE);
+      apb_write(REG_IRQ_ENABLE, 32'd1);
+      apb_compare(REG_IRQ_ENABLE);
+      completion_error(3, 40, hub.slots[3].generation, "a completion beyond the height");
+      apb_write(REG_IRQ_ENABLE, 32'd0);
+      completion_queue.push_back('{slot: 5'd5, row: 9'd100, generation: hub.slots[5].generation});
+      settle_completions();
+      apb_compare(REG_ERROR);
+      apb_compare(REG_IRQ_STATUS);
+      wait_pclk(10);
+      check(irq_level === 1'b0, "APB: apb_irq high while disabled");
+      apb_write(REG_IRQ_ENABLE, 32'd1);
+      wait_pclk(10);
+      check(irq_level === 1'b1, "APB: apb_irq low while enabled with an error");
+      apb_write(REG_ERROR, 32'hffff_ffff);
+      apb_compare(REG_ERROR);
+      apb_compare(REG_IRQ_STATUS);
+
+      // a window that a commit clears
+      complete_row(3, 20);
+      complete_row(3, 13);
+      settle_completions();
+      apb_compare(REG_SLOT_WINDOW + 12'(4 * 3));
+      program_slot(3, frame_at(3, 8, 40), 12);
+      apb_compare(REG_SLOT_WINDOW + 12'(4 * 3));
+      apb_compare(REG_SLOT_COUNT + 12'(4 * 3));
+      complete_row(3, 12);
+      settle_completions();
+      apb_compare(REG_SLOT_COUNT + 12'(4 * 3));
+    endtask
+
+    // reset of the fabric in mid-traffic, with reads outstanding
+    task test_reset_fabric();
+      frame_t frame;
+      int ticket;
+      finished_frames(32, 4, MIX_WORKLOAD, 0);
+      program_slot(10, frame_at(20, 8, 64), 0);
+      for (int port = 0; port < PORTS; port++) begin
+        stream_port(port, port, 32, 4, 60, 0);
+      end
+      for (int row = 0; row < 40; row++) begin
+        complete_row(10, row ^ 1);
+      end
+      while (memory_outstanding() < 6 || rows_received[3] < 40) begin
+        wait_fab(1);
+      end
+      completion_queue.push_back('{slot: 5'd10, row: 9'd63, generation: hub.slots[10].generation});
+      wait (completion_busy);
+      #0.3;
+      check(memory_outstanding() > 0, "fabric reset: no read outstanding at the reset");
+      fab_reset_level = 1'b0;
+      note($sformatf("rst_fab_n asserted, %0d bursts outstanding", memory_outstanding()));
+      fabric_reset();
+      irq_known = 1'b0;
+
+      // a transfer started in reset waits for it
+      apb_issue(1'b0, REG_STAGE_PITCH, '0, ticket);
+      wait_fab(20);
+      for (int port = 0; port < PORTS; port++) begin
+        send_queue[port].delete();
+        send(port, full_request(port, port, 1, 0));
+        send(port, full_request(port, port, 9, 1));
+      end
+      completion_queue.delete();
+      completion_queue.push_back('{slot: 5'd0, row: 9'd0, generation: '0});
+      wait_fab(1);
+      #0.3;
+      fab_reset_level = 1'b1;
+      apb_wait(ticket);
+      check(apb_results.exists(ticket) && apb_results[ticket] == 32'd0, "APB: STAGE_PITCH not 0 after reset");
+      wait_quiet("fabric reset");
+      for (int slot = 0; slot < SLOTS; slot += 5) begin
+        apb_compare(REG_SLOT_COUNT + 12'(4 * slot));
+        apb_compare(REG_SLOT_GENERATION + 12'(4 * slot));
+      end
+      apb_compare(REG_ERROR);
+
+      // new tables under the same generation: a stale cache line would show
+      apb_write(REG_IRQ_ENABLE, 32'd0);
+      finished_frames(32, 4, MIX_WORKLOAD, 8);
+      for (int port = 0; port < PORTS; port++) begin
+        stream_port(port, port, 32, 4, 40, 0);
+      end
+      wait_quiet("after the fabric reset");
+    endtask
+
+    task port_reset_pulse(int port, int cycles);
+      wait_dec(port, 1);
+      #0.37;
+      dec_reset_level[port] = 1'b0;
+      outstanding_at_reset = memory_outstanding_bursts[port];
+      note($sformatf("rst_dec%0d_n asserted, %0d of its bursts outstanding", port, outstanding_at_reset));
+      port_reset(port);
+      wait_dec(port, cycles);
+      #0.21;
+      dec_reset_level[port] = 1'b1;
+    endtask
+
+    task test_reset_port();
+      frame_t frame;
+      finished_frames(32, 4, MIX_WORKLOAD, 0);
+      frame = frame_at(9, 8, 4);
+      build_frame(9, frame, 8, MIX_WORKLOAD, 10, 0);
+      program_slot(9, frame, 0);
+      for (int port = 0; port < PORTS; port++) begin
+        stream_port(port, port, 32, 4, 70, 0);
+      end
+      ready_mode[2] = READY_RANDOM;
+      ready_mode[6] = READY_STALLED;
+
+      // port 2 with rows and reads in flight
+      while (memory_outstanding_bursts[2] < 2 || rows_received[2] < 20) begin
+        wait_fab(1);
+      end
+      port_reset_pulse(2, 12);
+      check(outstanding_at_reset > 0, "port reset: no read of port 2 outstanding at the reset");
+      stream_port(2, 2, 32, 4, 30, 7);
+
+      // port 6 with its pixel FIFO full
+      wait_fab(300);
+      port_reset_pulse(6, 3);
+      ready_mode[6] = READY_ALWAYS;
+      wait_until_ports_idle(8'b1111_1111, "port resets");
+
+      // port 0 with a lookup waiting in its stub
+      send(0, full_request(0, 9, 3, 2));
+      while (requests_accepted[0] < 71) begin
+        wait_fab(1);
+      end
+      wait_fab(200);
+      check(expected_rows[0].size() == 16, "port reset: waiting lookup served early");
+      port_reset_pulse(0, 5);
+      stream_port(0, 0, 32, 4, 20, 40);
+      wait_quiet("port resets");
+    endtask
+
+    task test_reset_apb();
+      logic [31:0] generation;
+      logic [31:0] seen;
+      int ticket;
+      int probe;
+      finished_frames(32, 4, MIX_WORKLOAD, 0);
+      for (int port = 0; port < PORTS; port++) begin
+        stream_port(port, port, 32, 4, 80, 0);
+      end
+      program_slot(12, frame_at(12, 8, 4), 4);
+
+      // a commit cut short at points before and after the fabric side takes it
+      for (int point = 0; point < 8; point++) begin
+        generation = hub.slots[12].generation;
+        apb_issue(1'b1, REG_COMMIT, 32'd12, ticket);
+        while (apb_state != 2) begin
+          wait_pclk(1);
+        end
+        #(1.3 + 3.7 * point);
+        apb_reset_level = 1'b0;
+        note("presetn asserted");
+        wait_pclk(2);
+        apb_issue(1'b0, REG_SLOT_GENERATION + 12'(4 * 12), '0, probe);
+        #2.0;
+        apb_reset_level = 1'b1;
+        apb_wait(probe);
+        seen = apb_results[probe];
+        if (apb_was_abandoned[ticket]) begin
+          check(seen == generation || seen == generation + 1, $sformatf("APB: commit cut by presetn moved the generation from %0d to %0d",
+                                                                         generation, seen));
+          if (seen == generation + 1) begin
+            hub.commit(12);
+          end
+        end else begin
+          check(seen == hub.slots[12].generation, $sformatf("APB: generation %0d after a finished commit, expected %0d",
+                                                             seen, hub.slots[12].generation));
+        end
+        apb_compare(REG_SLOT_GENERATION + 12'(4 * 12));
+        apb_compare(REG_STAGE_HEIGHT);
+      end
+
+      // presetn during a burst of writes
+      apb_issue(1'b1, REG_STAGE_PITCH, 32'd77, ticket);
+      apb_issue(1'b1, REG_STAGE_HEIGHT, 32'd5, ticket);
+      wait (apb_state == 2);
+      #1.0;
+      apb_reset_level = 1'b0;
+      #25;
+      apb_reset_level = 1'b1;
+      apb_wait(ticket);
+      apb_read(REG_STAGE_PITCH, seen);
+      if (seen == 32'd77) begin
+        hub.register_write(REG_STAGE_PITCH, 32'd77);
+      end
+      apb_compare(REG_STAGE_PITCH);
+      apb_compare(REG_STAGE_HEIGHT);
+      program_slot(13, frame_at(13, 8, 4), 2);
+      apb_compare(REG_SLOT_COUNT + 12'(4 * 13));
+      apb_compare(REG_SLOT_GENERATION + 12'(4 * 13));
+      wait_quiet("APB resets");
+    endtask
+
+    task test_stall();
+      finished_frames(32, 4, MIX_WORKLOAD, 0);
+      ready_mode[3] = READY_STALLED;
+      ready_mode[4] = READY_RANDOM;
+      for (int port = 0; port < PORTS; port++) begin
+        stream_port(port, port, 32, 4, (port == 3) ? 40 : 70, 5 * port);
+      end
+      wait_until_ports_idle(8'b1111_0111, "stall, other ports");
+      check(rows_received[3] == 0 && expected_rows[3].size() > 0, "stall: stalled port returned rows");
+      ready_mode[3] = READY_ALWAYS;
+      wait_quiet("stall");
+    endtask
+
+    task run(string name);
+      power_on();
+      case (name)
+        "workload": test_workload();
+        "tile_rate": test_tile_rate();
+        "formats": test_formats();
+        "watermark": test_watermark();
+        "cache": test_cache();
+        "registers": test_registers();
+        "reset_fabric": test_reset_fabric();
+        "reset_port": test_reset_port();
+        "reset_apb": test_reset_apb();
+        "stall": test_stall();
+        default: fail($sformatf("unknown run %s", name));
+      endcase
+    endtask
+
+  endclass
+
+endpackage
