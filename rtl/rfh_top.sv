@@ -164,6 +164,8 @@ module rfh_top
   logic                               clk_fab_root;
   logic                               pclk_root;
   logic                               rst_fab_sync_n;
+  logic                               cmp_ready_register;
+  logic                               arvalid_register;
 
   logic [PORTS-1:0]                   hub_ready;
   logic [PORTS-1:0]                   hub_grant;
@@ -604,7 +606,7 @@ module rfh_top
     .slot_payload_base (slot_payload_base),
     .slot_gen          (slot_gen),
     .cmp_valid         (cmp_valid),
-    .cmp_ready         (cmp_ready),
+    .cmp_ready         (cmp_ready_register),
     .cmp_slot          (cmp_slot),
     .cmp_row           (cmp_row),
     .cmp_gen           (cmp_gen),
@@ -648,7 +650,7 @@ module rfh_top
     .fill_rsp_valid     (fill_rsp_valid),
     .fill_rsp_data      (fill_rsp_data),
     .fill_rsp_error     (fill_rsp_error),
-    .axi_arvalid        (axi_arvalid),
+    .axi_arvalid        (arvalid_register),
     .axi_arready        (axi_arready),
     .axi_arid           (axi_arid),
     .axi_araddr         (axi_araddr),
@@ -661,5 +663,9 @@ module rfh_top
     .axi_rdata          (axi_rdata),
     .axi_rresp          (axi_rresp)
   );
+
+  // the synchronizer asserts at once, so no handshake completes on the first edge of a reset
+  assign cmp_ready = cmp_ready_register & rst_fab_sync_n;
+  assign axi_arvalid = arvalid_register & rst_fab_sync_n;
 
 endmodule
