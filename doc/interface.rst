@@ -270,6 +270,8 @@ Every returned row of a corrupt tile has ``core_pix_error`` set and all samples 
 A payload beat that the top marks as failed (``hub_pay_error``) makes the first row whose stream bits reach into that beat, and
 every later row of the tile, return with ``core_pix_error`` set and all samples 0. A row reaches into beat e when its last
 stream bit lies at or above bit ``256 * e``; a row of no bits reaches into no beat. Rows before it are returned normally.
+A failed first beat of a coded tile, which holds the widths, makes every row of the tile return with ``core_pix_error`` set
+and all samples 0.
 
 Header lookup and payload (``hub_``)
 ------------------------------------
@@ -430,6 +432,9 @@ Where requests meet
      - answered from the bank's line register, with no delay
    * - a lookup misses on a line whose fill is in flight
      - waits for that fill and is answered from it
+   * - a header fill returns with a response other than OKAY
+     - every lookup waiting on it is answered with ``hub_hdr_rsp_error`` set; the line is not kept, and the next lookup
+       of it reads it again
    * - two lookups to one bank in one cycle
      - served one a cycle, in round-robin order of the ports; the order is free
    * - a commit of a slot while a fill of it is in flight
