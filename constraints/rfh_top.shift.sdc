@@ -1,0 +1,75 @@
+# times in ps, capacitances in fF
+
+# clocks
+# The partitions shift their core side on scan_clk through their own clk_dec multiplexers, which their
+# abstracts do not show: their core_ pins are timed against clk_dec, so the clk_decK ports stand in as
+# further sources of scan_clk.
+create_clock -name scan_clk -period 10000 [get_ports {scan_clk clk_dec*}]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 10 [get_clocks scan_clk]
+
+# shift mode: the root multiplexers of clk_fab and pclk pass scan_clk to every register of the top and to the partitions' clk_fab pins
+set_case_analysis 1 [get_ports scan_mode]
+# shift mode: every scan flip-flop takes its scan input and every clock gate is open
+set_case_analysis 1 [get_ports scan_en]
+# the functional clocks of the top are stopped in shift mode, where the root multiplexers do not select them
+set_case_analysis 0 [get_ports {clk_fab pclk}]
+
+# variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# the SRAM views are typical only, so they take twice the derate
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Every port is held to half the scan period, counted from the mean arrival of scan_clk at the registers.
+source /opt/signoff/sdc.tcl
+set scan_clock [at_mean_arrival scan_clk]
+set reset_ports [get_ports {rst_fab_n rst_dec*_n presetn}]
+set shifted_inputs {}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {![regexp {^(clk_fab|clk_dec\d|pclk|scan_clk|scan_mode|scan_en|rst_fab_n|rst_dec\d_n|presetn)$} $name]} {
+    lappend shifted_inputs $port
+  }
+}
+set_input_delay {*}$scan_clock -max 5000 $shifted_inputs
+set_input_delay {*}$scan_clock -min 0 $shifted_inputs
+set_output_delay {*}$scan_clock -max 5000 [all_outputs]
+set_output_delay {*}$scan_clock -min 0 [all_outputs]
+
+# resets
+set_input_delay {*}$scan_clock 0 $reset_ports
+# Every reset asserts asynchronously and is released through a synchronizer, in shift mode as in
+# functional mode, so its delay is bounded to one clk_fab period.
+set_max_delay -ignore_clock_latency 937 -from $reset_ports
+set_false_path -hold -from $reset_ports
+
+# apb bridge
+# In shift mode both sides of the bridge run on scan_clk, the pclk side through its short tree and the
+# fabric side through the long clk_fab tree. The groups are the pclk side's registers by name, and every
+# other register of the top; only their functional D pins are excepted, so the chains keep their hold checks.
+set apb_pattern {u_apb_bridge\.((request|pready|held_write)(\$|$)|(prdata|held_word|held_data)\\?\[|u_(apb_reset|acknowledge_sync|fabric_up_sync|irq_sync)\.)}
+set apb_registers {}
+set fabric_registers {}
+foreach register [all_registers -cells] {
+  if {[regexp $apb_pattern [get_full_name $register]]} {
+    lappend apb_registers $register
+  } else {
+    lappend fabric_registers $register
+  }
+}
+set apb_data [get_pins -of_objects $apb_registers -filter "name == D"]
+set fabric_data [get_pins -of_objects $fabric_registers -filter "name == D"]
+# The request and the held write, word and data cross to the fabric side, which takes the data only once
+# the synchronized request has risen: bounded to one clk_fab period, and hold not checked.
+set_max_delay -ignore_clock_latency 937 -from $apb_registers -to $fabric_data
+set_false_path -hold -from $apb_registers -to $fabric_data
+# The acknowledge, the fabric's up flag and the interrupt level cross to the pclk side through
+# synchronizers, and the read data are held while the acknowledge is high: the same bound, and hold not checked.
+set_max_delay -ignore_clock_latency 937 -from $fabric_registers -to $apb_data
+set_false_path -hold -from $fabric_registers -to $apb_data
