@@ -169,7 +169,9 @@
       "+test=reset_fabric",
       "+test=reset_port",
       "+test=reset_apb",
-      "+test=stall"
+      "+test=stall",
+      "+test=fill_error",
+      "+test=first_beat"
     ]
   },
   "spec": "doc/specification.rst",

@@ -377,6 +377,11 @@ package rfh_model_pkg;
         end
       end
     end
+
+    // the first beat of a coded tile holds the widths, so without it no row can be decoded
+    if (header.size < SIZE_RAW && beat_fail[0]) begin
+      first_failed_row = 0;
+    end
     for (int r = first_failed_row; r < 16; r++) begin
       row_error[r] = 1'b1;
       samples[r] = '0;
@@ -583,13 +588,13 @@ package rfh_model_pkg;
       decode_tile(header, stream, fails, samples, row_error);
     endfunction
 
-    // rows that a request returns, in order
-    function row_queue_t request_rows(request_t request);
+    // rows that a request returns, in order; a failed header fill answers the lookup as an error
+    function row_queue_t request_rows(request_t request, bit fill_failed = 1'b0);
       row_queue_t rows;
       tile_samples_t samples;
       logic [15:0] row_error;
       row_t entry;
-      if (lookup_error(request)) begin
+      if (fill_failed || lookup_error(request)) begin
         samples = '0;
         row_error = '1;
       end else begin

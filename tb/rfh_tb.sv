@@ -12,13 +12,15 @@ module rfh_tb;
   logic clk_fab = 1'b0;
   logic pclk = 1'b0;
   logic [PORTS-1:0] clk_dec = '0;
-  logic rst_fab_n;
-  logic presetn;
-  logic [PORTS-1:0] rst_dec_n;
+  logic rst_fab_n = 1'b0;
+  logic presetn = 1'b0;
+  logic [PORTS-1:0] rst_dec_n = '0;
 
-  assign rst_fab_n = fab_reset_level;
-  assign presetn = apb_reset_level;
-  assign rst_dec_n = dec_reset_level;
+  always @(reset_levels_changed) begin
+    rst_fab_n = fab_reset_level;
+    presetn = apb_reset_level;
+    rst_dec_n = dec_reset_level;
+  end
 
   // core ports
   logic [PORTS-1:0] req_valid;

@@ -40,9 +40,13 @@ package rfh_tb_pkg;
   real pclk_period = 10.0;
   real dec_period[PORTS] = '{default: 1.0};
   bit clocks_started = 1'b0;
-  logic fab_reset_level = 1'b1;
-  logic apb_reset_level = 1'b1;
-  logic [PORTS-1:0] dec_reset_level = '1;
+  // resets asserted from time 0, so that nothing is checked before the first reset has acted
+  logic fab_reset_level = 1'b0;
+  logic apb_reset_level = 1'b0;
+  logic [PORTS-1:0] dec_reset_level = '0;
+
+  // a class task's write of a level is not carried into the nets until some later event, so every write is announced
+  event reset_levels_changed;
   longint fab_cycle = 0;
   longint pclk_cycle = 0;
   longint dec_cycle[PORTS] = '{default: 0};
@@ -417,7 +421,7 @@ package rfh_tb_pkg;
       check(row_error == '1, $sformatf("model: corrupt tile of kind %0d decodes as valid", kind));
     end
 
-    // a failed beat, never beat 0 of a coded tile (see the bench's known gaps)
+    // a failed beat, never beat 0 of a coded tile, which the first_beat run covers
     if (int'($urandom_range(99)) < fail_percent) begin
       if (kind == TILE_RAW) begin
         fail_beat = int'($urandom_range(SIZE_RAW - 1));
@@ -461,6 +465,59 @@ package rfh_tb_pkg;
         index++;
       end
     end
+  endfunction
+
+  // one tile of a frame whose other tiles are left unwritten, which reads them as constant tiles of value 0
+  function automatic void build_tile(int owner_slot, frame_t frame, int tx, int ty, tile_kind_t kind,
+                                     inout beat_address_t cursor);
+    logic [ADDR_BITS-1:0] address;
+    owner_t owner;
+    owner.slot = SLOT_BITS'(owner_slot);
+    owner.ty = TILE_Y_BITS'(ty);
+    address = tile_header_address(frame, tx, ty);
+    memory_write_word(address, make_tile(kind, tx, frame, cursor, 0, 0, owner));
+    header_owners[address[ADDR_BITS-1:5]].push_back(owner);
+  endfunction
+
+  // a coded tile whose first beat comes back failed; zero widths in the top band leave rows 0 to 3 without bits
+  function automatic void build_failed_coded_tile(int owner_slot, frame_t frame, int tx, int ty, bit empty_top,
+                                                  inout beat_address_t cursor);
+    logic [ADDR_BITS-1:0] address;
+    header_t header;
+    tile_samples_t samples;
+    stream_t stream;
+    widths_t widths;
+    beat_address_t first;
+    owner_t owner;
+    int bits;
+    int beats;
+    int split_percent;
+    bit ok;
+    owner.slot = SLOT_BITS'(owner_slot);
+    owner.ty = TILE_Y_BITS'(ty);
+    widths = widths_with_sum(int'($urandom_range(100, 40)));
+    if (empty_top) begin
+      widths[3:0] = '0;
+      widths[4 + int'($urandom_range(11))] = 4'd9;
+    end
+    samples = random_coded_samples(widths, 20);
+    ok = encode_coded(samples, widths, stream, bits);
+    check(ok, "bench: coded tile did not encode");
+    beats = beats_for_bits(bits);
+    split_percent = 0;
+    first = place_payload(cursor, beats, split_percent);
+    header = '0;
+    header.size = SIZE_BITS'(beats);
+    header.offset = OFFSET_BITS'(first - frame.payload_base[ADDR_BITS-1:5]);
+    memory_write_stream(first, stream, beats);
+    memory_set_fail(first, 1'b1);
+    for (int i = 0; i < beats; i++) begin
+      payload_owners[first + beat_address_t'(i)].push_back(owner);
+    end
+    address = tile_header_address(frame, tx, ty);
+    memory_write_word(address, header);
+    header_owners[address[ADDR_BITS-1:5]].push_back(owner);
+    failed_beats++;
   endfunction
 
   function automatic void complete_row(int slot, int row);

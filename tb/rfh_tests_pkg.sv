@@ -128,14 +128,18 @@ package rfh_tests_pkg;
       fab_reset_level = 1'b0;
       apb_reset_level = 1'b0;
       dec_reset_level = '0;
+      -> reset_levels_changed;
       fabric_reset();
       irq_known = 1'b0;
       #40;
       fab_reset_level = 1'b1;
+      -> reset_levels_changed;
       #3.3;
       dec_reset_level = '1;
+      -> reset_levels_changed;
       #2.1;
       apb_reset_level = 1'b1;
+      -> reset_levels_changed;
       wait_fab(30);
       apb_write(REG_IRQ_ENABLE, 32'd0);
     endtask
@@ -334,6 +338,12 @@ package rfh_tests_pkg;
         waited++;
       end
       check(irq_level === 1'b1, $sformatf("APB: apb_irq not raised after %s", what));
+
+      // writes elsewhere leave ERROR alone
+      apb_write(12'h040, 32'hffff_ffff);
+      apb_expect(REG_ERROR, 32'd1 << slot, "ERROR after a write of an unlisted address");
+      apb_write(REG_IRQ_ENABLE, {31'h7fff_ffff, hub.irq_enable});
+      apb_expect(REG_ERROR, 32'd1 << slot, "ERROR after a write of IRQ_ENABLE");
       apb_write(REG_ERROR, 32'd0);
       apb_expect(REG_ERROR, 32'd1 << slot, "ERROR after writing 0");
       apb_write(REG_ERROR, 32'd1 << slot);
@@ -565,16 +575,82 @@ package rfh_tests_pkg;
       wait_quiet("cache, eviction");
       check(header_reads - reads_before == 2, $sformatf("cache: eviction gave %0d fills, expected 2",
                                                         header_reads - reads_before));
+
+      cache_tags();
+    endtask
+
+    // one lookup in every bank, port b to bank b, and the fills that the step must cause
+    task tag_step(string what, int slot[PORTS], int ty[PORTS], int fills);
+      int reads_before;
+      reads_before = header_reads;
+      for (int bank = 0; bank < PORTS; bank++) begin
+        send(bank, full_request(bank, slot[bank], 8 * bank + 2, ty[bank]));
+      end
+      wait_quiet(what);
+      check(header_reads - reads_before == fills, $sformatf("cache: %s gave %0d fills, expected %0d", what,
+                                                            header_reads - reads_before, fills));
+    endtask
+
+    // lines on one index that differ in one bit of the slot, of ty[8:3] or of the generation
+    task cache_tags();
+      localparam int BASE_SLOT = 20;
+      localparam int HEIGHT = 260;
+      frame_t frames[SLOTS];
+      beat_address_t cursor[SLOTS];
+      int pair[PORTS];
+      int base[PORTS];
+      int near[PORTS];
+      int far[PORTS];
+      int used[$];
+
+      // bank b pairs slot 20 with slot 20 ^ (1 << ((b + 3) % 5)), which puts slot bit 4 in bank 1
+      used.push_back(BASE_SLOT);
+      for (int bank = 0; bank < PORTS; bank++) begin
+        base[bank] = BASE_SLOT;
+        pair[bank] = BASE_SLOT ^ (1 << ((bank + 3) % 5));
+        near[bank] = 1;
+        far[bank] = 1 ^ (8 << (bank % 6));
+        if (!(pair[bank] inside {used})) begin
+          used.push_back(pair[bank]);
+        end
+      end
+      foreach (used[i]) begin
+        frames[used[i]] = frame_at(20 + i, 64, HEIGHT);
+        cursor[used[i]] = frames[used[i]].payload_base[ADDR_BITS-1:5];
+      end
+      for (int bank = 0; bank < PORTS; bank++) begin
+        build_tile(BASE_SLOT, frames[BASE_SLOT], 8 * bank + 2, near[bank], TILE_RAW, cursor[BASE_SLOT]);
+        build_tile(BASE_SLOT, frames[BASE_SLOT], 8 * bank + 2, far[bank], TILE_CODED, cursor[BASE_SLOT]);
+        build_tile(pair[bank], frames[pair[bank]], 8 * bank + 2, near[bank], (bank % 2 == 0) ? TILE_CODED : TILE_RAW,
+                   cursor[pair[bank]]);
+      end
+      foreach (used[i]) begin
+        program_slot(used[i], frames[used[i]], HEIGHT);
+      end
+
+      tag_step("tags, first slot", base, near, 8);
+      tag_step("tags, paired slot", pair, near, 8);
+      tag_step("tags, paired slot again", pair, near, 0);
+      tag_step("tags, first slot back", base, near, 8);
+      tag_step("tags, first slot again", base, near, 0);
+      tag_step("tags, tile row 8 to 256 apart", base, far, 8);
+      tag_step("tags, tile row 8 to 256 apart again", base, far, 0);
+      tag_step("tags, first tile row back", base, near, 8);
+      program_slot(BASE_SLOT, frames[BASE_SLOT], HEIGHT);
+      tag_step("tags, next generation", base, near, 8);
+      tag_step("tags, next generation again", base, near, 0);
     endtask
 
     task test_registers();
       logic [11:0] unlisted[$];
       logic [31:0] pattern;
       frame_t frame;
+      int count;
+      int errors_before;
 
       // values after reset
       for (logic [12:0] address = 0; address < 13'h200; address += 13'd4) begin
-        if (address < 13'h030 || address[6:2] == 5'd0 || address[6:2] == 5'd17 || address[6:2] == 5'd31) begin
+        if (address < 13'h030 || address >= 13'h080) begin
           apb_expect(address[11:0], 32'd0, "register after reset");
         end
       end
@@ -613,7 +689,10 @@ package rfh_tests_pkg;
       end
       apb_expect(REG_COMMIT, 32'd0, "COMMIT");
 
-      // commits of every slot
+      // commits of every slot, twice, so that every generation has its low bits both ways
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        apb_write(REG_COMMIT, slot);
+      end
       for (int slot = 0; slot < SLOTS; slot++) begin
         apb_write(REG_STAGE_HEIGHT, 1 + slot);
         apb_write(REG_STAGE_COUNT, (slot * 7) % (slot + 2));
@@ -634,6 +713,28 @@ package rfh_tests_pkg;
       for (int slot = 0; slot < SLOTS; slot += 5) begin
         apb_compare(REG_SLOT_WINDOW + 12'(4 * slot));
       end
+
+      // a counted row and a recorded row in every slot that has room for them; slot 3's window is used below
+      errors_before = completion_errors;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        count = int'(hub.slots[slot].count);
+        if (count < int'(hub.slots[slot].height)) begin
+          complete_row(slot, count);
+        end
+        for (int row = count + 2; row < int'(hub.slots[slot].height) && row <= count + 32 && slot != 3; row++) begin
+          if (!hub.slots[slot].window[row - count - 1]) begin
+            complete_row(slot, row);
+            break;
+          end
+        end
+      end
+      settle_completions();
+      check(completion_errors == errors_before, "model: a completion of the sweep over slots counted as an error");
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        apb_compare(REG_SLOT_COUNT + 12'(4 * slot));
+        apb_compare(REG_SLOT_WINDOW + 12'(4 * slot));
+      end
+      apb_compare(REG_ERROR);
       for (int r = 0; r < 7; r++) begin
         apb_compare(12'(4 * r));
       end
@@ -654,6 +755,17 @@ package rfh_tests_pkg;
       apb_write(REG_IRQ_ENABLE, 32'd1);
       wait_pclk(10);
       check(irq_level === 1'b1, "APB: apb_irq low while enabled with an error");
+      completion_queue.push_back('{slot: 5'd0, row: 9'd100, generation: hub.slots[0].generation});
+      settle_completions();
+      apb_expect(REG_ERROR, 32'h0000_0021, "ERROR with two slots in error");
+      apb_write(REG_ERROR, 32'h0000_0001);
+      apb_expect(REG_ERROR, 32'h0000_0020, "ERROR after clearing one of two bits");
+      apb_write(REG_STAGE_HEADER_BASE_LO, 32'hffff_ffe0);
+      apb_write(REG_STAGE_PAYLOAD_BASE_LO, 32'h0000_0020);
+      apb_expect(REG_ERROR, 32'h0000_0020, "ERROR after writes of staging registers");
+      apb_compare(REG_STAGE_HEADER_BASE_LO);
+      apb_write(REG_ERROR, 32'hffff_ffdf);
+      apb_expect(REG_ERROR, 32'h0000_0020, "ERROR after a write of 1 to every other bit");
       apb_write(REG_ERROR, 32'hffff_ffff);
       apb_compare(REG_ERROR);
       apb_compare(REG_IRQ_STATUS);
@@ -691,6 +803,7 @@ package rfh_tests_pkg;
       #0.3;
       check(memory_outstanding() > 0, "fabric reset: no read outstanding at the reset");
       fab_reset_level = 1'b0;
+      -> reset_levels_changed;
       note($sformatf("rst_fab_n asserted, %0d bursts outstanding", memory_outstanding()));
       fabric_reset();
       irq_known = 1'b0;
@@ -708,6 +821,7 @@ package rfh_tests_pkg;
       wait_fab(1);
       #0.3;
       fab_reset_level = 1'b1;
+      -> reset_levels_changed;
       apb_wait(ticket);
       check(apb_results.exists(ticket) && apb_results[ticket] == 32'd0, "APB: STAGE_PITCH not 0 after reset");
       wait_quiet("fabric reset");
@@ -730,12 +844,14 @@ package rfh_tests_pkg;
       wait_dec(port, 1);
       #0.37;
       dec_reset_level[port] = 1'b0;
+      -> reset_levels_changed;
       outstanding_at_reset = memory_outstanding_bursts[port];
       note($sformatf("rst_dec%0d_n asserted, %0d of its bursts outstanding", port, outstanding_at_reset));
       port_reset(port);
       wait_dec(port, cycles);
       #0.21;
       dec_reset_level[port] = 1'b1;
+      -> reset_levels_changed;
     endtask
 
     task test_reset_port();
@@ -796,11 +912,13 @@ package rfh_tests_pkg;
         end
         #(1.3 + 3.7 * point);
         apb_reset_level = 1'b0;
+        -> reset_levels_changed;
         note("presetn asserted");
         wait_pclk(2);
         apb_issue(1'b0, REG_SLOT_GENERATION + 12'(4 * 12), '0, probe);
         #2.0;
         apb_reset_level = 1'b1;
+        -> reset_levels_changed;
         apb_wait(probe);
         seen = apb_results[probe];
         if (apb_was_abandoned[ticket]) begin
@@ -823,8 +941,10 @@ package rfh_tests_pkg;
       wait (apb_state == 2);
       #1.0;
       apb_reset_level = 1'b0;
+      -> reset_levels_changed;
       #25;
       apb_reset_level = 1'b1;
+      -> reset_levels_changed;
       apb_wait(ticket);
       apb_read(REG_STAGE_PITCH, seen);
       if (seen == 32'd77) begin
@@ -851,6 +971,122 @@ package rfh_tests_pkg;
       wait_quiet("stall");
     endtask
 
+    // lookups that wait on a header fill whose beat comes back failed
+    task failed_fill(int slot, frame_t frame, int ty, int ports, string what);
+      request_t requests[PORTS];
+      row_queue_t rows;
+      beat_address_t line;
+      int reads_before;
+      line = tile_header_address(frame, 0, ty) >> 5;
+      memory_set_fail(line, 1'b1);
+      memory_hold[FILL_ID] = 1'b1;
+      reads_before = header_reads;
+      for (int port = 0; port < ports; port++) begin
+        auto_expect[port] = 1'b0;
+        requests[port] = window_request(port, slot, port, ty, port, 15, 0, 15);
+        send(port, requests[port]);
+      end
+      for (int waited = 0; header_reads == reads_before; waited++) begin
+        if (waited == 2000) begin
+          fail($sformatf("%s: no fill read", what));
+          report_state();
+          finish_run();
+        end
+        wait_fab(1);
+      end
+      wait_until_accepted(ports, what);
+      wait_fab(100);
+      for (int port = 0; port < ports; port++) begin
+        rows = hub.request_rows(requests[port], 1'b1);
+        foreach (rows[i]) begin
+          expected_rows[port].push_back(rows[i]);
+        end
+      end
+      memory_hold[FILL_ID] = 1'b0;
+      wait_quiet(what);
+      for (int port = 0; port < ports; port++) begin
+        auto_expect[port] = 1'b1;
+      end
+      check(header_reads - reads_before == 1, $sformatf("cache: %s read %0d fills, expected 1", what,
+                                                        header_reads - reads_before));
+      memory_set_fail(line, 1'b0);
+    endtask
+
+    task wait_until_accepted(int ports, string what);
+      bit accepted;
+      accepted = 1'b0;
+      for (int waited = 0; !accepted; waited++) begin
+        accepted = 1'b1;
+        for (int port = 0; port < ports; port++) begin
+          if (presenting[port] || send_queue[port].size() > 0) begin
+            accepted = 1'b0;
+          end
+        end
+        if (waited == 2000) begin
+          fail($sformatf("%s: requests not accepted", what));
+          report_state();
+          finish_run();
+        end
+        wait_fab(1);
+      end
+    endtask
+
+    // failed header fills
+    task test_fill_error();
+      frame_t frame;
+      int reads_before;
+
+      frame = frame_at(14, 8, 3);
+      build_frame(14, frame, 8, MIX_WORKLOAD, 0, 0);
+      program_slot(14, frame, 3);
+
+      // a failed fill answers its waiting lookups as errors and keeps nothing
+      failed_fill(14, frame, 0, 4, "a failed fill with four waiting lookups");
+      reads_before = header_reads;
+      send(5, full_request(5, 14, 6, 0));
+      wait_quiet("the line after a failed fill");
+      check(header_reads - reads_before == 1, $sformatf("cache: a line after a failed fill read %0d times, expected 1",
+                                                        header_reads - reads_before));
+      reads_before = header_reads;
+      send(6, full_request(6, 14, 7, 0));
+      send(6, full_request(6, 14, 2, 1));
+      wait_quiet("the line after its new fill");
+      check(header_reads - reads_before == 1, $sformatf("cache: %0d fills after the line came back, expected 1",
+                                                        header_reads - reads_before));
+
+      // two failed fills of the line in a row, then a good one for every port
+      failed_fill(14, frame, 2, 1, "a failed fill with one lookup");
+      failed_fill(14, frame, 2, 2, "a second failed fill of the line");
+      reads_before = header_reads;
+      for (int port = 0; port < PORTS; port++) begin
+        send(port, full_request(port, 14, port, 2));
+      end
+      wait_quiet("the line after two failed fills");
+      check(header_reads - reads_before == 1, $sformatf("cache: %0d fills after two failed fills, expected 1",
+                                                        header_reads - reads_before));
+    endtask
+
+    // coded tiles with a failed first beat, some with no bits in rows 0 to 3
+    task test_first_beat();
+      frame_t coded;
+      beat_address_t cursor;
+      coded = frame_at(15, 8, 2);
+      cursor = coded.payload_base[ADDR_BITS-1:5];
+      for (int tx = 0; tx < 8; tx++) begin
+        build_failed_coded_tile(15, coded, tx, 0, tx % 2 == 0, cursor);
+        build_tile(15, coded, tx, 1, TILE_CODED, cursor);
+      end
+      program_slot(15, coded, 2);
+      for (int port = 0; port < PORTS; port++) begin
+        send(port, window_request(port, 15, port, 0, 0, 3, 0, 15));
+        send(port, full_request(port, 15, port, 1));
+        send(port, full_request(port, 15, (port + 1) % 8, 0));
+        send(port, window_request(port, 15, (port + 2) % 8, 0, 2, 9, 3, 12));
+      end
+      wait_quiet("failed first beats");
+      check(failed_beats_seen >= 8, $sformatf("bench: %0d failed beats returned", failed_beats_seen));
+    endtask
+
     task run(string name);
       power_on();
       case (name)
@@ -864,6 +1100,8 @@ package rfh_tests_pkg;
         "reset_port": test_reset_port();
         "reset_apb": test_reset_apb();
         "stall": test_stall();
+        "fill_error": test_fill_error();
+        "first_beat": test_first_beat();
         default: fail($sformatf("unknown run %s", name));
       endcase
     endtask

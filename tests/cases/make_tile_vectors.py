@@ -86,6 +86,10 @@ case("coded_width3", header(1, 0), beats, [], accumulate(residuals), [0] * 16)
 beats, residuals = width3(2, [1])
 case("coded_failed_slack_beat", header(2, 0), beats, [1], accumulate(residuals), [0] * 16)
 
+# the same with its first beat failed: the widths are lost, so every row is an error, rows 0 to 3 of no bits too
+beats, residuals = width3(2, [0])
+case("coded_failed_first_beat", header(2, 0), beats, [0], zero, [1] * 16)
+
 # coded, stream exactly 256 bits long in one beat: widths 2 and 10 in sub-blocks 14 and 15
 positions = field_bits(4 * 14, 4, 2) + field_bits(4 * 15, 4, 10)
 residuals = [[0] * 16 for _ in range(16)]
