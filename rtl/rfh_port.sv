@@ -162,6 +162,8 @@ module rfh_port
   logic                 read_error0;
   logic                 read_error1;
   logic [3:0]           stage_credit;
+  logic                 stage_drop;
+  logic                 stage_dropped;
 
   rfh_port_staging u_staging (
     .clk            (clk_fab),
@@ -171,6 +173,8 @@ module rfh_port
     .beat_valid     (hub_pay_valid),
     .beat_data      (hub_pay_data),
     .beat_error     (hub_pay_error),
+    .drop           (stage_drop),
+    .dropped        (stage_dropped),
     .count          (stage_count),
     .head           (stage_head),
     .widths_entry   (widths_entry),
@@ -213,6 +217,8 @@ module rfh_port
     .tile_take     (tile_take),
     .stage_count   (stage_count),
     .stage_head    (stage_head),
+    .stage_drop    (stage_drop),
+    .stage_dropped (stage_dropped),
     .stage_widths  (stage_widths),
     .widths_entry  (widths_entry),
     .stage_release (stage_release),

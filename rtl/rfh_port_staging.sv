@@ -10,6 +10,8 @@ module rfh_port_staging
   input  logic                 beat_valid,
   input  logic [BEAT_BITS-1:0] beat_data,
   input  logic                 beat_error,
+  input  logic                 drop,
+  output logic                 dropped,
 
   // unpacker view
   output logic [3:0]           count,
@@ -31,19 +33,23 @@ module rfh_port_staging
   logic [BEAT_BITS-1:0] entries [STAGE_BEATS];
   logic [STAGE_BEATS-1:0] errors;
   logic [2:0]           write_entry;
+  logic                 arrive;
   logic                 write;
   logic [3:0]           pending;
   logic                 credit_now;
 
-  assign write = grant && beat_valid;
+  assign arrive = grant && beat_valid;
+  assign dropped = arrive && drop;
+  assign write = arrive && !drop;
 
-  // entries
+  // entries; a dropped beat still lands in the free entry at the write pointer, which keeps the drop out
+  // of the gate enables, and the next kept beat overwrites it
   for (genvar i = 0; i < STAGE_BEATS; i++) begin : g_entry
     logic entry_gclk;
 
     rfh_clock_gate u_gate (
       .clk         (clk),
-      .enable      (write && write_entry == 3'(i)),
+      .enable      (arrive && write_entry == 3'(i)),
       .test_enable (scan_en),
       .gclk        (entry_gclk)
     );
@@ -101,16 +107,16 @@ module rfh_port_staging
     end
   end
 
-  // one credit pulse per entry read out; the read happens in the cycle its credit is counted,
-  // so the top can not refill the entry before the unpacker has taken its bits
-  assign credit_now = pending != 4'd0 || credit_count != 4'd0;
+  // one credit pulse per entry read out or beat dropped; the read happens in the cycle its credit is
+  // counted, so the top can not refill the entry before the unpacker has taken its bits
+  assign credit_now = pending != 4'd0 || credit_count != 4'd0 || dropped;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       pending <= '0;
       hub_pay_credit <= 1'b0;
     end else begin
-      pending <= pending + credit_count - 4'(credit_now);
+      pending <= pending + credit_count + 4'(dropped) - 4'(credit_now);
       hub_pay_credit <= credit_now;
     end
   end

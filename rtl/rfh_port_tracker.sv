@@ -40,7 +40,8 @@ module rfh_port_tracker
   input  logic                   tile_take
 );
 
-  localparam int ENTRIES = 8;
+  localparam int ENTRIES = 12;
+  localparam int INDEX_BITS = 4;
 
   // entry fields written at allocation
   logic [SLOT_BITS-1:0]   entry_slot [ENTRIES];
@@ -53,14 +54,26 @@ module rfh_port_tracker
   logic [GEN_BITS-1:0]    entry_gen [ENTRIES];
   logic                   entry_error [ENTRIES];
 
-  logic [3:0] allocate_pointer;
-  logic [3:0] response_pointer;
-  logic [3:0] payload_pointer;
-  logic [3:0] head_pointer;
-  logic       full;
+  // pointers: entry index and a wrap bit that tells full from empty
+  logic [INDEX_BITS:0] allocate_pointer;
+  logic [INDEX_BITS:0] response_pointer;
+  logic [INDEX_BITS:0] payload_pointer;
+  logic [INDEX_BITS:0] head_pointer;
+  logic                full;
+
+  function automatic logic [INDEX_BITS:0] advance(input logic [INDEX_BITS:0] pointer, input logic step);
+    logic [INDEX_BITS:0] next;
+    next = pointer;
+    if (step && pointer[INDEX_BITS-1:0] == INDEX_BITS'(ENTRIES - 1)) begin
+      next = {~pointer[INDEX_BITS], {INDEX_BITS{1'b0}}};
+    end else if (step) begin
+      next = pointer + 1'b1;
+    end
+    return next;
+  endfunction
 
   // allocation and lookup
-  assign full = allocate_pointer == {~head_pointer[3], head_pointer[2:0]};
+  assign full = allocate_pointer == {~head_pointer[INDEX_BITS], head_pointer[INDEX_BITS-1:0]};
   assign request_take = grant && request_valid && !full && (!hub_hdr_req_valid || hub_hdr_req_ready);
 
   always_ff @(posedge clk) begin
@@ -111,14 +124,14 @@ module rfh_port_tracker
 
     rfh_clock_gate u_request_gate (
       .clk         (clk),
-      .enable      (request_take && allocate_pointer[2:0] == 3'(i)),
+      .enable      (request_take && allocate_pointer[INDEX_BITS-1:0] == INDEX_BITS'(i)),
       .test_enable (scan_en),
       .gclk        (request_gclk)
     );
 
     rfh_clock_gate u_response_gate (
       .clk         (clk),
-      .enable      (response_valid && response_pointer[2:0] == 3'(i)),
+      .enable      (response_valid && response_pointer[INDEX_BITS-1:0] == INDEX_BITS'(i)),
       .test_enable (scan_en),
       .gclk        (response_gclk)
     );
@@ -138,16 +151,38 @@ module rfh_port_tracker
   end
 
   // payload requests, in lookup order
-  logic [2:0] payload_entry;
+  logic [INDEX_BITS-1:0] payload_entry;
   logic       payload_pending;
   logic       payload_needed;
   logic       payload_load;
   logic       payload_step;
 
-  assign payload_entry = payload_pointer[2:0];
+  logic [SLOT_BITS-1:0]   payload_slot;
+  logic [GEN_BITS-1:0]    payload_gen;
+  logic [OFFSET_BITS-1:0] payload_offset;
+  logic [SIZE_BITS-1:0]   payload_size;
+  logic                   payload_error;
+
+  assign payload_entry = payload_pointer[INDEX_BITS-1:0];
+
+  // and-or reads, so that the unused index values read zero
+  always_comb begin
+    payload_slot = '0;
+    payload_gen = '0;
+    payload_offset = '0;
+    payload_size = '0;
+    payload_error = 1'b0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      payload_slot |= entry_slot[i] & {SLOT_BITS{payload_entry == INDEX_BITS'(i)}};
+      payload_gen |= entry_gen[i] & {GEN_BITS{payload_entry == INDEX_BITS'(i)}};
+      payload_offset |= entry_offset[i] & {OFFSET_BITS{payload_entry == INDEX_BITS'(i)}};
+      payload_size |= entry_size[i] & {SIZE_BITS{payload_entry == INDEX_BITS'(i)}};
+      payload_error |= entry_error[i] & (payload_entry == INDEX_BITS'(i));
+    end
+  end
+
   assign payload_pending = payload_pointer != response_pointer;
-  assign payload_needed = !entry_error[payload_entry] && entry_size[payload_entry] != 4'd0
-                       && entry_size[payload_entry] <= 4'(SIZE_RAW);
+  assign payload_needed = !payload_error && payload_size != 4'd0 && payload_size <= 4'(SIZE_RAW);
   assign payload_load = payload_pending && payload_needed && grant && (!hub_pay_req_valid || hub_pay_req_ready);
   assign payload_step = payload_load || (payload_pending && !payload_needed);
 
@@ -163,19 +198,19 @@ module rfh_port_tracker
 
   always_ff @(posedge clk) begin
     if (!hub_pay_req_valid || hub_pay_req_ready) begin
-      hub_pay_req_slot <= entry_slot[payload_entry];
-      hub_pay_req_gen <= entry_gen[payload_entry];
-      hub_pay_req_offset <= entry_offset[payload_entry];
-      hub_pay_req_beats <= entry_size[payload_entry];
+      hub_pay_req_slot <= payload_slot;
+      hub_pay_req_gen <= payload_gen;
+      hub_pay_req_offset <= payload_offset;
+      hub_pay_req_beats <= payload_size;
     end
   end
 
   // pointers
-  logic [3:0] head_next;
-  logic [3:0] payload_next;
+  logic [INDEX_BITS:0] head_next;
+  logic [INDEX_BITS:0] payload_next;
 
-  assign head_next = head_pointer + 4'(tile_take);
-  assign payload_next = payload_pointer + 4'(payload_step);
+  assign head_next = advance(head_pointer, tile_take);
+  assign payload_next = advance(payload_pointer, payload_step);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -184,8 +219,8 @@ module rfh_port_tracker
       payload_pointer <= '0;
       head_pointer <= '0;
     end else begin
-      allocate_pointer <= allocate_pointer + 4'(request_take);
-      response_pointer <= response_pointer + 4'(response_valid);
+      allocate_pointer <= advance(allocate_pointer, request_take);
+      response_pointer <= advance(response_pointer, response_valid);
       payload_pointer <= payload_next;
       head_pointer <= head_next;
     end
@@ -193,9 +228,29 @@ module rfh_port_tracker
 
   // oldest tile, once its payload request is out; the fields follow the head pointer's next value,
   // and an entry is written at least two cycles before its tile can show as valid
-  logic [2:0] head_entry;
+  logic [INDEX_BITS-1:0] head_entry;
+  logic [SIZE_BITS-1:0]  head_size;
+  logic [9:0]            head_value;
+  logic                  head_error;
+  logic [15:0]           head_window;
+  logic [TAG_BITS-1:0]   head_tag;
 
-  assign head_entry = head_next[2:0];
+  assign head_entry = head_next[INDEX_BITS-1:0];
+
+  always_comb begin
+    head_size = '0;
+    head_value = '0;
+    head_error = 1'b0;
+    head_window = '0;
+    head_tag = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      head_size |= entry_size[i] & {SIZE_BITS{head_entry == INDEX_BITS'(i)}};
+      head_value |= entry_offset[i][9:0] & {10{head_entry == INDEX_BITS'(i)}};
+      head_error |= entry_error[i] & (head_entry == INDEX_BITS'(i));
+      head_window |= entry_window[i] & {16{head_entry == INDEX_BITS'(i)}};
+      head_tag |= entry_tag[i] & {TAG_BITS{head_entry == INDEX_BITS'(i)}};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -206,11 +261,11 @@ module rfh_port_tracker
   end
 
   always_ff @(posedge clk) begin
-    tile_size <= entry_size[head_entry];
-    tile_value <= entry_offset[head_entry][9:0];
-    tile_error <= entry_error[head_entry];
-    tile_window <= entry_window[head_entry];
-    tile_tag <= entry_tag[head_entry];
+    tile_size <= head_size;
+    tile_value <= head_value;
+    tile_error <= head_error;
+    tile_window <= head_window;
+    tile_tag <= head_tag;
   end
 
 endmodule

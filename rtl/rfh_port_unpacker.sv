@@ -18,6 +18,8 @@ module rfh_port_unpacker
   // staging state and reads
   input  logic [3:0]           stage_count,
   input  logic [2:0]           stage_head,
+  output logic                 stage_drop,
+  input  logic                 stage_dropped,
   input  logic [63:0]          stage_widths,
   output logic [2:0]           widths_entry,
   output logic [3:0]           stage_release,
@@ -62,6 +64,7 @@ module rfh_port_unpacker
   logic        tile_raw;
   logic        tile_constant;
   logic        tile_bad;
+  logic [3:0]  tile_padding;
   logic [9:0]  tile_constant_value;
   logic [31:0] tile_lengths;
   logic [63:0] tile_widths;
@@ -161,6 +164,11 @@ module rfh_port_unpacker
   logic       last_row;
   logic [3:0] available;
   logic [3:0] release_count;
+  logic [3:0] remaining_next;
+  logic       header_late;
+  logic [9:0] length_sum;
+  logic [3:0] stream_beats;
+  logic [4:0] padding_reach;
   logic       row_go;
   logic       drain_go;
   logic [3:0] next_row;
@@ -186,6 +194,34 @@ module rfh_port_unpacker
 
   assign stage_release = release_count;
 
+  // beats past the end of a coded stream are dropped as they arrive, so that they hold no staging entry;
+  // their count is taken in the cycle after the header, from the row lengths, to keep the width sums of
+  // the header cycle short, and no beat is dropped in that cycle
+  assign length_sum = 10'(tile_lengths[7:0]) + 10'(tile_lengths[15:8]) + 10'(tile_lengths[23:16])
+                    + 10'(tile_lengths[31:24]);
+
+  // 64 header bits and four rows of each length, in whole beats; the sum is a multiple of 4
+  assign stream_beats = 4'((length_sum + 10'd76) >> 6);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      header_late <= 1'b0;
+    end else begin
+      header_late <= header_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (header_late) begin
+      tile_padding <= tile_raw ? 4'd0 : remaining - stream_beats;
+    end
+  end
+
+  // the next beat to arrive belongs to this tile when fewer of its beats are staged than remain
+  assign padding_reach = {1'b0, stage_count} + {1'b0, tile_padding};
+  assign stage_drop = !header_late && remaining > stage_count && {1'b0, remaining} <= padding_reach;
+  assign remaining_next = remaining - release_count - 4'(stage_dropped);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       phase <= PHASE_HEADER;
@@ -207,20 +243,20 @@ module rfh_port_unpacker
       need_two <= 1'b0;
       crossing <= 1'b0;
       next_base <= next_base + header_beats[2:0];
-    end else if (row_go) begin
-      row <= next_row;
-      position <= next_position;
-      remaining <= remaining - release_count;
-      length <= next_length;
-      has_bits <= next_length != 8'd0;
-      need_two <= next_end[8] && next_end[7:0] != 8'd0;
-      crossing <= next_end[8];
-      if (last_row) begin
-        phase <= remaining == release_count ? PHASE_HEADER : PHASE_DRAIN;
-      end
-    end else if (drain_go) begin
-      remaining <= remaining - release_count;
-      if (remaining == release_count) begin
+    end else begin
+      remaining <= remaining_next;
+      next_base <= next_base - 3'(stage_dropped);
+      if (row_go) begin
+        row <= next_row;
+        position <= next_position;
+        length <= next_length;
+        has_bits <= next_length != 8'd0;
+        need_two <= next_end[8] && next_end[7:0] != 8'd0;
+        crossing <= next_end[8];
+        if (last_row) begin
+          phase <= remaining_next == 4'd0 ? PHASE_HEADER : PHASE_DRAIN;
+        end
+      end else if (phase == PHASE_DRAIN && remaining_next == 4'd0) begin
         phase <= PHASE_HEADER;
       end
     end

@@ -124,12 +124,16 @@ module tb_port;
   int  lookup_latency_min = 3;
   int  lookup_latency_max = 14;
   int  beat_latency = 6;
+  int  credit_delay = 0;
+  int  miss_every = 0;
+  int  miss_latency = 84;
   int  hub_ready_percent = 80;
   int  gap_percent = 20;
   int  fab_cycle = 0;
   int  grant_wait = 0;
   int  credits = 0;
-  bit  credit_seen = 1'b0;
+  bit  credit_seen;
+  bit [15:0] credit_line = '0;
 
   typedef struct { int tile; int due; } lookup_t;
   typedef struct { bit [255:0] data; bit error; int due; } beat_t;
@@ -137,9 +141,11 @@ module tb_port;
   lookup_t lookups [$];
   beat_t   beats [$];
 
+  assign credit_seen = credit_line[credit_delay];
+
   always @(posedge clk_fab) begin
     fab_cycle <= fab_cycle + 1;
-    credit_seen <= hub_pay_credit;
+    credit_line <= {credit_line[14:0], hub_pay_credit};
     hub_hdr_rsp_valid <= 1'b0;
     hub_pay_valid <= 1'b0;
     hub_hdr_req_ready <= int'($urandom_range(0, 99)) < hub_ready_percent;
@@ -149,6 +155,7 @@ module tb_port;
       lookups.delete();
       beats.delete();
       credits <= 0;
+      credit_line <= '0;
       grant_wait <= int'($urandom_range(2, 12));
     end else if (!hub_grant) begin
       if (grant_wait == 0) begin
@@ -166,7 +173,8 @@ module tb_port;
           $display("ERROR lookup of unknown tile %h", key);
           errors++;
         end else begin
-          automatic int latency = int'($urandom_range(lookup_latency_min, lookup_latency_max));
+          automatic int latency = (miss_every != 0 && tile_by_key[key] % miss_every == 0)
+                                  ? miss_latency : int'($urandom_range(lookup_latency_min, lookup_latency_max));
           automatic int due = fab_cycle + latency;
           if (lookups.size() != 0 && lookups[$].due >= due) due = lookups[$].due + 1;
           lookups.push_back('{tile: tile_by_key[key], due: due});
@@ -358,6 +366,25 @@ module tb_port;
     tiles[index].lookup_error = 1'b1;
     send(index, 2, 9, 0, 15);
 
+    // beats past the stream's end, failed ones among them, and a nine-beat tile with a one-beat stream
+    for (int n = 0; n < 6; n++) begin
+      for (int j = 0; j < 16; j++) widths[j] = int'($urandom_range(0, 4));
+      index = add_tile(encode_coded(widths, 2 + n));
+      if (tiles[index].size > 9) tiles[index].size = 9;
+      begin
+        automatic tile_t t = tiles[index];
+        t.error_beats[t.size - 1] = 1'b1;
+        tiles[index] = t;
+      end
+      send(index, 0, 15, 0, 15);
+    end
+    for (int j = 0; j < 16; j++) widths[j] = 0;
+    index = add_tile(encode_coded(widths, 8));
+    send(index, 0, 15, 0, 15);
+    for (int j = 0; j < 16; j++) widths[j] = 8;
+    index = add_tile(encode_coded(widths, 0));
+    send(index, 0, 15, 0, 15);
+
     // windows, empty windows included
     index = add_tile(encode_raw());
     send(index, 9, 3, 0, 15);
@@ -423,6 +450,38 @@ module tb_port;
       $display("FIGURE port_cycles_per_tile %0.2f", per_tile);
       if (per_tile > 16.0) begin
         $display("ERROR steady state takes %0.2f clk_dec cycles per tile", per_tile);
+        errors++;
+      end
+    end
+
+    // steady state with the latencies of the full hub: a header miss every 8 tiles, the payload read and
+    // the credit loop through the spine, and a quarter of the coded tiles padded past their stream
+    lookup_latency_min = 8;
+    lookup_latency_max = 8;
+    miss_every = 8;
+    beat_latency = 80;
+    credit_delay = 4;
+    last_times.delete();
+    for (int n = 0; n < 96; n++) begin
+      if (n % 2 == 0) begin
+        index = add_tile(encode_raw());
+      end else if (n % 8 == 1) begin
+        for (int j = 0; j < 16; j++) widths[j] = int'($urandom_range(0, 3));
+        index = add_tile(encode_coded(widths, 0));
+        tiles[index].size = 4'd9;
+      end else begin
+        for (int j = 0; j < 16; j++) widths[j] = int'($urandom_range(1, 8));
+        index = add_tile(encode_coded(widths, 0));
+      end
+      send(index, 0, 15, 0, 15);
+    end
+    wait_drained(40000);
+    begin
+      real per_tile;
+      per_tile = real'(last_times[88] - last_times[24]) / 64.0;
+      $display("FIGURE port_cycles_per_tile_hub_latency %0.2f", per_tile);
+      if (per_tile > 16.0) begin
+        $display("ERROR steady state with the hub's latencies takes %0.2f clk_dec cycles per tile", per_tile);
         errors++;
       end
     end
