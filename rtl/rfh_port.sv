@@ -154,6 +154,7 @@ module rfh_port
   logic [3:0]           stage_count;
   logic [2:0]           stage_head;
   logic [63:0]          stage_widths;
+  logic                 stage_widths_error;
   logic [2:0]           widths_entry;
   logic [3:0]           stage_release;
   logic [2:0]           read_entry;
@@ -179,6 +180,7 @@ module rfh_port
     .head           (stage_head),
     .widths_entry   (widths_entry),
     .widths         (stage_widths),
+    .widths_error   (stage_widths_error),
     .release_count  (stage_release),
     .read_entry     (read_entry),
     .read_beat0     (read_beat0),
@@ -220,6 +222,7 @@ module rfh_port
     .stage_drop    (stage_drop),
     .stage_dropped (stage_dropped),
     .stage_widths  (stage_widths),
+    .stage_widths_error (stage_widths_error),
     .widths_entry  (widths_entry),
     .stage_release (stage_release),
     .read_entry    (read_entry),

@@ -18,6 +18,7 @@ module rfh_port_staging
   output logic [2:0]           head,
   input  logic [2:0]           widths_entry,
   output logic [63:0]          widths,
+  output logic                 widths_error,
   input  logic [3:0]           release_count,
   input  logic [2:0]           read_entry,
   output logic [BEAT_BITS-1:0] read_beat0,
@@ -78,6 +79,7 @@ module rfh_port_staging
   logic [STAGE_BEATS-1:0] select0;
   logic [STAGE_BEATS-1:0] select1;
   logic [63:0] stored_widths;
+  logic        stored_widths_error;
 
   assign read_next = read_entry + 3'd1;
 
@@ -87,6 +89,7 @@ module rfh_port_staging
     read_error0 = 1'b0;
     read_error1 = 1'b0;
     stored_widths = '0;
+    stored_widths_error = 1'b0;
     for (int i = 0; i < STAGE_BEATS; i++) begin
       select0[i] = read_entry == 3'(i);
       select1[i] = read_next == 3'(i);
@@ -95,6 +98,7 @@ module rfh_port_staging
       read_error0 |= errors[i] & select0[i];
       read_error1 |= errors[i] & select1[i];
       stored_widths |= entries[i][63:0] & {64{widths_entry == 3'(i)}};
+      stored_widths_error |= errors[i] & (widths_entry == 3'(i));
     end
   end
 
@@ -102,8 +106,10 @@ module rfh_port_staging
   always_ff @(posedge clk) begin
     if (write && write_entry == widths_entry) begin
       widths <= beat_data[63:0];
+      widths_error <= beat_error;
     end else begin
       widths <= stored_widths;
+      widths_error <= stored_widths_error;
     end
   end
 

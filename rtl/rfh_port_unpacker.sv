@@ -21,6 +21,7 @@ module rfh_port_unpacker
   output logic                 stage_drop,
   input  logic                 stage_dropped,
   input  logic [63:0]          stage_widths,
+  input  logic                 stage_widths_error,
   output logic [2:0]           widths_entry,
   output logic [3:0]           stage_release,
   output logic [2:0]           read_entry,
@@ -106,7 +107,8 @@ module rfh_port_unpacker
     end
     header_total = 8'(header_sums[0]) + 8'(header_sums[1]) + 8'(header_sums[2]) + 8'(header_sums[3]);
     header_too_long = {1'b0, header_total} + 9'd4 > {1'b0, tile_size, 4'd0};
-    header_corrupt = header_coded && (header_wide || header_too_long);
+    // a failed widths beat leaves the row lengths unknown, so the whole tile is returned as an error
+    header_corrupt = header_coded && (header_wide || header_too_long || stage_widths_error);
     header_consume = (header_coded && !header_corrupt) || header_raw;
     for (int q = 0; q < 4; q++) begin
       if (header_raw) begin
