@@ -1,8 +1,11 @@
 Design review
 =============
 
-The plan was reviewed by working concrete cases through it against the requirements, and each row below is a case that
-failed, with the change that the specification now carries.
+Each row below is a case that failed, with the change that the design now carries and the test or run that covers it.
+R1 to R13 and S1 to S4 came from working concrete cases through the plan against the requirements. R14 to R22 were
+found later, by synthesis, the protocol models, the testbench and the project's own checks. Testbench runs are named as
+in the design description (``+test=NAME``), unit benches by their folder under ``tests/`` and their case, model checks
+by their make target and setting, and own checks by their target in ``flow/checks/rules.mk``.
 
 .. list-table::
    :header-rows: 1
@@ -21,21 +24,23 @@ failed, with the change that the specification now carries.
      - A partition is one reset unit. Each reset is synchronized into both domains, both FIFO sides clear while either
        is asserted, and ready and valid stay low until both are released. The top drains the port before it grants
        it again.
-     - testbench runs ``reset_dec`` and ``reset_fab``, planned
+     - runs ``reset_port`` and ``reset_fabric``; ``port`` bench, each reset alone, and its reset, request FIFO and pixel
+       FIFO benches
    * - R2
      - Port 2 has bursts of 10 and 7 beats outstanding when a 16-cycle ``rst_fab_n`` arrives. Its next 4-beat read
        receives the old beats, and every later tile of the port is shifted.
      - serious
      - ``rst_fab_n`` is the AXI port's ARESETn, and the integration notes require the router's port to be reset with
-       it. A port reset leaves the top running, and the top drops that port's returning beats by its outstanding
-       counts.
-     - ``reset_fab`` and ``reset_dec`` with reads outstanding, planned
+       it. A port reset leaves the top running, and the top drops that port's returning beats while its grant is low.
+     - runs ``reset_fabric`` and ``reset_port`` with reads outstanding; ``payload`` bench, port reset and one-cycle port
+       resets; ``model-defects`` message model ``DEFECT=4``
    * - R3
      - The tag SRAM has no reset, so the first lookup reads unknown tags and the hit signal is unknown. Shift mode
        writes garbage into the banks, and a line being filled at ``rst_fab_n`` is never filled.
      - serious
      - Valid bits are flip-flops cleared by reset, and the SRAM chip enables are held off in reset and in shift mode.
-     - four-state reset script, ``reset_fab`` (lookup in the first cycle), ``shift_then_func``, planned
+     - ``check-reset-x``; run ``reset_fabric`` (new tables under the same generation after the reset); shift mode
+       followed by traffic not covered
    * - R4
      - A fill for slot 3 is out when slot 3 is reprogrammed, and a new lookup that waits on the old fill is served the
        old frame's header. Writing the fields one by one leaves the slot inconsistent for about 80 cycles.
@@ -43,7 +48,8 @@ failed, with the change that the specification now carries.
      - Staging registers and one COMMIT per slot, which loads the count and advances a generation carried by lookups,
        fills and payload requests. A fill that returns under an old generation is not kept, and its waiters look up
        again.
-     - Murphi message model (commit during a fill), ``commit_fill``, planned
+     - run ``cache`` (commit during a fill); ``header`` bench, commit with a fill in flight; ``model`` (cover "commit
+       with a fill in flight"); ``model-defects`` message ``DEFECT=2``, pipeline ``DEFECT=1``
    * - R5
      - A frame finished before its slot was programmed gets no completions, so its count stays 0 and every fetch waits.
        A completion far ahead of the count is dropped, and the count never passes it.
@@ -51,46 +57,50 @@ failed, with the change that the specification now carries.
      - The commit sets the starting count, and a 32-row window records rows ahead. A completion beyond the window is
        dropped with a sticky error and the interrupt, and the integration notes bound the write path's disorder to 32
        rows.
-     - ``watermark``, planned
+     - run ``watermark``; ``header`` bench, completions out of order and beyond the window; the models do not cover the
+       window's bound
    * - R6
      - Core 3 waits on row 100 of slot 2, which core 5 is writing. If the wait sat in a bank, core 5's lookups to that
        bank would queue behind it and row 100 would never complete.
      - serious
-     - A waiting lookup waits in its own port stub, ahead of the crossbar.
-     - Murphi message model (cross-port dependency), ``cross_port``, planned
+     - A waiting lookup waits in its own port stub, ahead of the shared checker, and is offered again in its turn.
+     - ``header`` bench, watermark wait beside traffic of other ports; run ``watermark`` (rows that another port's
+       traffic completes); ``model-defects`` pipeline ``DEFECT=4``
    * - R7
      - The payload SRAMs are single-ported and a beat needs a bank pair, so an AXI write and a spine read collide on a
        pair. A fixed map gives 67 to 77% channel use, and 50% with two ports in phase, against the 90% goal.
      - serious
      - A port's beats alternate pairs, the spine reads first and prefers a port whose next beat is in the free pair,
-       and a two-beat skid buffer takes a colliding beat so that ``axi_rready`` can come from a register.
-     - ``workload``, ``FIGURE channel_busy_pct`` at least 90, planned
+       a two-beat skid buffer takes a colliding beat, and with the skid buffer full the spine reads only the free pair.
+     - run ``workload``, ``FIGURE channel_busy_pct`` 100; ``payload`` bench, eight ports streaming
    * - R8
      - Port 1 hits bank 3 while port 6's fill writes its four words there. The hit waits up to 4 cycles, giving 12
        against the limit of 10.
      - minor
      - A line register in each bank answers lookups to the returning line, and the line is written only in cycles in
        which no lookup uses the bank.
-     - header hit latency script with fills in progress, planned
+     - ``header`` bench, hit during a fill; ``check-hit-latency``, 8 cycles without fills in progress; the latency at the
+       top's pins with fills in progress is not measured
    * - R9
      - At depth 12 the Gray pointer wraps from 23 to 0 and changes three bits at once, so a synchronizer can see a value
        that was never written.
      - minor
-     - Any depth from 8 to 16 uses a pointer code of length ``2 * PIXEL_FIFO_DEPTH`` that changes one bit at every
+     - Every depth from 8 to 16 uses a Johnson code of ``2 * PIXEL_FIFO_DEPTH`` states that changes one bit at every
        step, the wrap included.
-     - pixel FIFO code script, every testbench run at the chosen depth, planned
+     - ``pointer_code`` bench, and its broken code that must fail; every run at depth 16
    * - R10
      - The 1,432 SRAM input pins each need 50 ps of hold. Balanced with their registers, each is about 27 to 32 ps
        short at FF, which takes more than 2,900 buffers and breaks the top's 10% budget.
      - serious
      - The SRAM clock pins form their own skew group about 50 ps ahead of the registers that drive them at FF.
-     - hold-buffer split script, planned
+     - ``check-layout-top`` (hold-buffer split) not run, the top is not routed; no check measures the group's offset
    * - R11
      - The given SRAM powers reach 5 to 11 W/mm² over the banks, and the drop over the SRAM columns comes to 2.2 to
        3.1% with bump-sized feeds, above the 2.0% first planned for the top.
      - serious (estimate)
-     - Denser M7 to M9 straps and feeds over the spine, and a split of 2.2% at the top and 0.3% in the partition.
-     - IR split script and the sign-off IR check at both levels with the bump sites as sources, planned
+     - Denser M5 and M6 straps over the SRAMs, an M7 to M9 mesh fed at 76 bumps, and a split of 2.2% at the top and
+       0.3% in the partition.
+     - partition sign-off IR 0.13% (partition run 4); top IR and ``check-ir-split`` not run
    * - R12
      - In shift mode the top's registers get ``scan_clk`` through the 550 ps ``clk_fab`` tree while a partition's hub
        side got it from its own pin and multiplexer, about 150 ps apart. The ``hub_`` paths keep their hold checks in
@@ -98,36 +108,106 @@ failed, with the change that the specification now carries.
      - serious
      - The partition has no ``clk_fab`` multiplexer, and the top's root multiplexer drives ``scan_clk`` down the same
        tree. Crossing hold exceptions are written by register group in shift mode too.
-     - flat timing script in shift mode at FF, planned
+     - partition shift hold met in partition runs 3 to 5, ``rfh_port-shift-exceptions``; ``check-flat-timing`` in shift
+       mode not run
    * - R13
      - A partition that closes with 70 ps of internal skew, copied eight times, plus 30 ps between its pins spends the
        whole 100 ps.
      - minor
      - 60 ps inside the partition and 40 ps at the top over its own registers and the partition pins.
-     - skew and insertion script on each level and flat, planned
+     - partition ``clk_fab`` skew 20.1 ps (partition run 4); ``check-flat-timing`` not run
+   * - R14
+     - The 8x8 request and response crossbars and the per-stub slot selects cost about 27,000 cells. The header side
+       synthesized to 62,797 cells and put the top over its size bar.
+     - serious
+     - One round-robin watermark checker over the eight stubs, one select of count, height and generation, one tag and
+       data pipeline into the eight banks and a registered answer bus. It takes one lookup a cycle, twice the peak
+       demand of eight ports at one lookup per 17 cycles. The header side fell to 35,948 cells with the hit latency
+       unchanged at 8 cycles.
+     - ``header`` bench, watermark wait beside traffic of other ports (the R6 case) and the hit latency;
+       ``check-hit-latency``, 8 cycles
+   * - R15
+     - A lookup of row 0 passes the watermark, its slot is committed with a count of 0, and the lookup then misses and
+       starts a fill, which reads row 0 of the new frame before it is complete.
+     - serious
+     - A miss whose slot was committed after its watermark check starts no fill and replays. A fill is dropped, its
+       waiters replayed, when its slot is committed before its read is taken.
+     - ``model-findings`` (``FILL_GENERATION_CHECK=false`` fails in both models), ``model`` passes; ``header`` bench,
+       commit between the watermark and the miss, commit while a fill waits for its request
+   * - R16
+     - Two lookups of one line follow each other. The fill beat arrives after the second one's S2 compare, so at S3 it
+       waits on a fill that is no longer in flight. A lookup that joins in the beat's cycle is lost in the same way.
+     - serious
+     - A miss decided after its line's beat arrived, and a waiter joining in the beat's cycle, are answered from the line
+       register.
+     - ``model-findings`` (``LATE_LINE_CHECK=false``, ``SAME_CYCLE_JOIN=false``); ``header`` bench, fill beat against a
+       second lookup of the line
+   * - R17
+     - A lookup, fill or completion that outlives 2^17 commits of its slot meets its own generation number again and is
+       taken as current.
+     - serious
+     - A rule in the specification and the integration notes. Nothing that carries a generation may stay outstanding
+       over 2^17 - 1 commits of its slot, which holds when every such item is retired within 2.6 ms.
+     - ``model-findings`` (``ALIASING=true`` fails in both models); the design cannot check a rule on software
+   * - R18
+     - Seven ports hit one bank in every cycle and port 7 misses on other lines of it. The line register never gets a
+       cycle for its write-back, and port 7's miss replays for over 600 cycles.
+     - serious
+     - A line register that has waited 15 cycles holds back new lookups to its bank until its four words are written,
+       and a lookup replayed by a busy bank stays parked until the bank is idle.
+     - ``header`` bench, write-back under full load of one bank; the models do not cover it
+   * - R19
+     - One port streaming full tiles took 18.69 cycles per tile. A header miss and its payload read need 166 cycles,
+       which 8 tiles of 17 cycles (136) do not cover, and padding beats past a coded stream held staging entries.
+     - serious
+     - A tracker of 12 tiles (204 cycles), and padding beats dropped on arrival with their credits returned at once.
+     - run ``tile_rate``, ``FIGURE port_cycles_per_tile`` 16.00; ``port`` bench, steady state with the latencies of the
+       full hub
+   * - R20
+     - ``rst_fab_n`` arrives with a completion and a read address offered. ``cmp_ready`` and ``axi_arvalid`` stay high on
+       the first edge of the reset, so a completion is taken and a read issued that the reset then forgets.
+     - serious
+     - Both are masked by the synchronized fabric reset, which asserts without a clock edge.
+     - run ``reset_fabric``
+   * - R21
+     - The first beat of a coded tile, which holds its widths, returns with an error, and rows 0 to 3 of a tile whose top
+       band has width 0 come back without the error flag.
+     - serious
+     - A failed widths beat makes the whole coded tile an error.
+     - run ``first_beat``
+   * - R22
+     - After reset ``hub_hdr_rsp_error``, ``hub_pay_error``, ``coreK_pix_last`` and ``coreK_pix_error`` are unknown.
+     - minor
+     - The two response flags come from registers that are reset, and the two row flags are masked by
+       ``coreK_pix_valid``.
+     - ``check-reset-x``
    * - S1
      - Late completions of an abandoned frame arrive after its slot was committed for a new frame, and they advance
        the new frame's watermark past rows that are not written.
      - serious
-     - Completions carry the slot's generation, and those of an old generation are dropped.
-     - ``watermark`` (old-generation completions after a commit), Murphi message model, planned
+     - Completions carry the slot's generation, and those of an old generation are dropped, as are completions in the
+       watermark pipeline when their slot is committed.
+     - run ``watermark`` (old generation); ``header`` bench, old-generation completion; ``model-defects`` message
+       ``DEFECT=1``
    * - S2
      - The top sends a partition its initial credits while the partition is still in reset, so the credits are lost and
        the port hangs once it leaves reset.
      - serious
      - The partition reports ``hub_ready`` as a level, and the top grants the port only while it is high and nothing
        of the port is outstanding.
-     - ``reset_dec`` and ``reset_fab``, planned
+     - runs ``reset_port`` and ``reset_fabric``; ``payload`` bench, port reset; ``model-defects`` message ``DEFECT=4``
    * - S3
      - With about 550 ps of ``clk_fab`` insertion, the 500 ps AXI port delays cannot be met if the budgets count from
        the clock port.
      - serious
      - Handled by rule. The budgets count from the mean clock arrival at the port registers, and the integration
        notes require the router's registers to be aligned to it.
-     - sign-off port-budget check, flat timing script, planned
+     - partition sign-off clocks check (port registers within 11 ps of the mean, partition run 4); top sign-off and
+       ``check-flat-timing`` not run
    * - S4
      - A slot's generation wraps, and a cache line tagged with the old value of the same generation hits again and
        serves a header of a frame long gone.
      - serious
      - The generation is 17 bits, and every valid bit and line register is cleared when a generation wraps to 0.
-     - ``generation_wrap``, planned
+     - ``header`` bench, generation wrap (the generation register forced to 2^17 - 1); ``model-defects`` message
+       ``DEFECT=3``, pipeline ``DEFECT=3``; no run makes 131,072 real commits

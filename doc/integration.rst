@@ -43,22 +43,40 @@ takes effect at clock edges, so each domain's clock must run for its reset to co
 ``rst_fab_n`` is also the ARESETn of the hub's AXI port. The router's port that the hub connects to must be reset by the
 same signal. The hub forgets its outstanding reads at a fabric reset, and a beat of such a read that arrived after the
 reset would be taken as part of a new burst. A release synchronous to ``clk_fab``, as AXI asks of the interconnect, is
-also correct for the hub. ``axi_arvalid`` and ``cmp_ready`` are low from the first ``clk_fab`` edge after ``rst_fab_n``
-is asserted until at least two ``clk_fab`` cycles after its release.
+also correct for the hub. ``axi_arvalid`` and ``cmp_ready`` fall as soon as ``rst_fab_n`` is asserted, without waiting
+for a clock edge, and stay low until at least two ``clk_fab`` cycles after its release. ``axi_rready`` is low from the
+first ``clk_fab`` edge of the reset.
 
 ``rst_decK_n`` resets partition K alone. Requests that the partition accepted before the reset are lost, and their rows
 never come, so the core must send them again. The other ports are not disturbed. ``presetn`` resets the APB bridge's
-``pclk`` side alone, and a write that the hub had taken before it is done once.
+``pclk`` side alone. A write that the hub had taken before it is done once, and the interrupted transfer ends without
+``apb_pready``. An APB transfer in progress at a ``rst_fab_n`` waits and is carried out on the reset registers once the
+fabric side is out of reset, so software must program the frame table again after a fabric reset.
 
 Clock alignment and port budgets
 --------------------------------
 
 The hub's port budgets count from the mean clock arrival at its port registers, not from its clock ports. At the top's
-registers the ``clk_fab`` insertion is about 550 ps (330 ps in the top's tree and 220 ps in a partition, against a limit
-of 595 ps). The router's registers that drive and capture ``axi_`` and ``cmp_`` must therefore be clocked in step with
-the hub's registers, that is, with the same insertion from the common ``clk_fab`` source. In the same way, core K's
-registers at ``coreK_`` must be aligned to the partition's ``clk_dec`` insertion, planned at most 350 ps. The measured
-insertion will be given in the run record of the routed top, and until then the planned figures apply.
+registers the ``clk_fab`` insertion is planned at about 550 ps against a limit of 595 ps. The router's registers that
+drive and capture ``axi_`` and ``cmp_`` must therefore be clocked in step with the hub's registers, that is, with the same
+insertion from the common ``clk_fab`` source. In the same way, core K's registers at ``coreK_`` must be aligned to the
+partition's ``clk_dec`` insertion, at most 350 ps.
+
+.. list-table:: Clock insertion at the slow corner
+   :header-rows: 1
+
+   * - tree
+     - planned
+     - measured
+   * - ``clk_fab``, partition pin to registers
+     - 220 ps
+     - 187.9 ps (partition run 4), 187.3 ps (run 5)
+   * - ``clk_fab``, top root to registers
+     - 550 ps
+     - open until the top's clock tree is built
+   * - ``clk_dec``, partition pin to registers
+     - 350 ps at most
+     - 250.9 ps (partition run 4), 256.0 ps (run 5)
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +124,8 @@ frame that is still being written and the frame's height in tile rows for a fram
 write has completed on APB, the commit has taken effect, and a read of SLOT_GENERATION for the slot returns its new
 generation. That generation is given to the write path of the frame, which must put it into ``cmp_gen`` of every
 completion for the slot. A completion with another generation is dropped without an error, so late completions of an
-earlier frame in the slot do no harm.
+earlier frame in the slot do no harm. Completions of the slot that the hub has taken but not yet applied when the
+commit takes effect are dropped as well.
 
 The write path reports each tile row of the slot once, in any order, but it must never have more than 32 tile rows of
 one slot out of order. A row may be reported only while it is at most 32 rows above the lowest row not yet reported. A
@@ -125,15 +144,24 @@ The generation is 17 bits wide and advances by one at each commit, modulo 2^17. 
 memory again, one AXI read per line, and nothing else changes. Software and the write path must use the value read from
 SLOT_GENERATION, or count modulo 2^17.
 
+A slot's generation returns to the same value after 2^17 commits. Software must therefore not commit a slot 2^17 - 1
+times while anything carrying one of its generations is still outstanding: a lookup past its watermark, a header fill,
+a header response that a partition holds before its payload request, a payload request, or a completion message in the
+write path. Because every commit is an APB write of at least two ``pclk`` cycles (20 ns), this holds whenever every such
+item is retired within 2.6 ms.
+
+A write of 1 to an ERROR bit in the same cycle as a new error of that slot leaves the bit set, so software reads ERROR
+again after clearing it.
+
 Memory port
 -----------
 
 The hub is a read-only AXI4 manager with a 256-bit data bus, and it has no write channels. Port k reads with ID k and
 the header cache with ID 8, so the interconnect must carry 4-bit IDs. Every burst is INCR with 32-byte beats, 1 to 10
 beats long, and never crosses a 4 KB boundary. Reads of one ID must return in order. Reads of different IDs may return
-in any order and interleave. ``axi_rready`` comes from a register and can be low for a cycle or two after a beat
-collides with a read of the payload buffer. A response other than OKAY turns the rows that depend on the beat into error
-rows.
+in any order and interleave. ``axi_rready`` comes from a register and is high whenever the hub is out of reset. The hub
+does not use ``axi_rlast``. It counts the beats of each read, so the interconnect must return exactly ``arlen + 1`` beats
+for every burst. A response other than OKAY turns the rows that depend on the beat into error rows.
 
 The channel carries 32 bytes per ``clk_fab`` cycle, 34.1 GB/s. The throughput figures assume a memory latency of 64
 ``clk_fab`` cycles. A single port keeps its full rate on raw tiles up to a latency of about 100 cycles, and beyond that
@@ -142,9 +170,27 @@ its rate falls in proportion.
 Supply and bumps
 ----------------
 
-The hub has one supply, VDD and VSS, with no power domains and no retention. The supply is applied on M9 at the bump
-sites given by the top's power-grid script. The hub's IR-drop limit of 2.5% of each rail counts from those sites, so the
-drop in the bumps and the package is the chip's.
+The hub has one supply, VDD and VSS, with no power domains and no retention. The supply is applied on M9 at 76 bump
+sites, 16 um pads on a 50 um grid for each rail, as the sign-off configuration of the top lists them. The hub's IR-drop
+limit of 2.5% of each rail counts from those sites, so the drop in the bumps and the package is the chip's.
+
+.. list-table:: Bump sites on the die of 495.72 x 234.63 um (centres, i and j from 0)
+   :header-rows: 1
+
+   * - rail
+     - count
+     - x (um)
+     - y (um)
+   * - VDD
+     - 40
+     - 21.36 + 50 i, i up to 9
+     - 19.56 + 50 j, j up to 3
+   * - VSS
+     - 36
+     - 46.36 + 50 i, i up to 8
+     - 44.56 + 50 j, j up to 3
+
+The die follows the partition's outline, and the sites move with it when the top is floorplanned again.
 
 Scan
 ----
@@ -164,7 +210,8 @@ Scan
      - bits 4k to 4k+3 are partition k's four chains, bits 32 to 39 the top's eight chains
 
 ``scan_mode`` and ``scan_en`` are both 0 in functional mode and both 1 in shift mode. The two modes are the only ones
-that the hand-off constraints time. The chain lengths are given by the flow record of each level.
+that the hand-off constraints time. A partition's chains hold 425 flip-flops (chain 0, ``clk_dec``) and 2,467, 2,467 and
+2,466 (chains 1 to 3, ``clk_fab``) in partition run 5. The top's own chains are open until the top is routed.
 
 Hand-off views
 --------------

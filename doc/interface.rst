@@ -162,7 +162,7 @@ one register on each side.
      - out
      - 1
      - ``clk_fab``
-     - one pulse for each staging entry freed
+     - one pulse for each staging entry freed or beat dropped
 
 Valid/ready handshakes follow AXI rules: a transfer happens in a cycle in which both are high, valid never waits for ready,
 and valid and its data hold until the transfer.
@@ -288,7 +288,9 @@ back with a response other than OKAY, or when the payload request's generation i
 memory is read.
 
 A partition holds ``STAGE_BEATS`` (8) staging entries for beats. When ``hub_grant`` rises the top holds 8 spine credits for the
-partition; it spends one for each beat sent, and gains one for each cycle with ``hub_pay_credit`` high.
+partition; it spends one for each beat sent, and gains one for each cycle with ``hub_pay_credit`` high. A beat that lies wholly
+past the end of a coded tile's stream is dropped as it arrives and its credit returned at once. ``hub_pay_credit`` pulses at
+most once a cycle, so credits freed together are returned in consecutive cycles.
 
 ``hub_ready`` is a registered level. A partition raises it when both its domains are out of reset, and lowers it as soon as
 either reset is asserted. The top raises ``hub_grant`` once ``hub_ready`` is high and it holds no work of the partition: no
@@ -298,7 +300,7 @@ request while ``hub_grant`` is low. The top ignores ``hub_*_valid`` while ``hub_
 
 The header hit latency, from the cycle in which a lookup is accepted at the partition's pins to the cycle in which its
 response is there, is at most 10 ``clk_fab`` cycles for a lookup that hits in the cache, passes the watermark at once and meets
-no bank conflict.
+no other lookup on its way.
 
 Header cache, as it can be seen
 -------------------------------
@@ -312,8 +314,8 @@ Frame table and registers (APB)
 -------------------------------
 
 Addresses are byte addresses on ``apb_paddr``. ``apb_paddr[1:0]`` are ignored. Unlisted addresses read 0 and ignore writes.
-Every transfer ends with ``apb_pready`` high and ``apb_pslverr`` low. A transfer waits (``apb_pready`` low) while either side
-of the bridge is in reset.
+A transfer starts when ``apb_psel`` is high, in its setup phase, and ends with ``apb_pready`` high for one ``pclk`` cycle and
+``apb_pslverr`` low. A transfer waits (``apb_pready`` low) while either side of the bridge is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -379,9 +381,10 @@ of the bridge is in reset.
      - R
      - [31:0] bit i is set when row count + 1 + i of slot s has completed
 
-``apb_irq`` is ``IRQ_ENABLE[0]`` and IRQ_STATUS[0], synchronized to ``pclk``. A write of COMMIT takes effect in one ``clk_fab``
-cycle: the slot takes the staging registers' header base, payload base, pitch and height, its count becomes STAGE_COUNT, its
-window is cleared, and its generation advances by one, modulo 2^17. A commit that takes a generation from 2^17 - 1 to 0 also
+``apb_irq`` is ``IRQ_ENABLE[0]`` and IRQ_STATUS[0], synchronized to ``pclk``. A write of COMMIT takes effect 2 ``clk_fab``
+cycles after the bridge performs it on the ``clk_fab`` side, and all of the slot changes in that one cycle: the slot takes the
+staging registers' header base, payload base, pitch and height, its count becomes STAGE_COUNT, its window is cleared, and its
+generation advances by one, modulo 2^17. The commit has taken effect when the COMMIT transfer ends. A commit that takes a generation from 2^17 - 1 to 0 also
 invalidates every line of the header cache in the same cycle. The staging registers keep their values. After ``rst_fab_n`` every
 slot and staging register is 0.
 
@@ -414,9 +417,11 @@ AXI4 read manager
 Every read is an INCR burst (``axi_arburst`` = 1) of 32-byte beats (``axi_arsize`` = 5) at a 32-byte-aligned address. A header
 fill reads one beat with ID 8. A payload request of partition k reads its beats with ID k at ``payload_base + 32 * offset``, as
 one burst, or as two where the beats cross a 4 KB boundary; no burst crosses one. Reads of one ID are issued in request order;
-responses of different IDs may come in any order and interleave. ``axi_rready`` comes from a register. The hub accepts read
-data of every issued burst without waiting on a partition, because it issues a payload burst only when the payload buffer has
-room for it. Each partition has 64 beats of the 512-beat buffer as its own, which is both its reserve and its cap.
+responses of different IDs may come in any order and interleave. ``axi_rready`` comes from a register and is high whenever the
+hub is out of reset. The hub accepts read data of every issued burst without waiting on a partition, because it issues a
+payload burst only when the payload buffer has room for it. Each partition has 64 beats of the 512-beat buffer as its own,
+which is both its reserve and its cap. ``axi_rlast`` is not used. The hub counts the beats of each read, so every burst must
+return exactly ``axi_arlen + 1`` beats.
 
 Where requests meet
 -------------------
@@ -435,17 +440,35 @@ Where requests meet
    * - a header fill returns with a response other than OKAY
      - every lookup waiting on it is answered with ``hub_hdr_rsp_error`` set; the line is not kept, and the next lookup
        of it reads it again
-   * - two lookups to one bank in one cycle
-     - served one a cycle, in round-robin order of the ports; the order is free
-   * - a commit of a slot while a fill of it is in flight
-     - the fill returns with the old generation, is not kept, and its waiting lookups return to their stubs, pass the
-       watermark again and look up again under the new generation
+   * - lookups of several ports in one cycle, to one bank or to several
+     - checked one a cycle, in round-robin order of the ports; each waits one cycle for every lookup taken ahead of it; the
+       order is free
+   * - a lookup misses on a line whose fill beat has just arrived, or joins the fill in the beat's cycle
+     - answered from the bank's line register
+   * - lookups to a bank whose returned line has waited 15 cycles for a cycle with no lookup
+     - held at the watermark check until the line is written into the bank
+   * - a commit of a slot between a lookup's watermark check and its decision in the bank
+     - a hit is answered under the old generation; a miss starts no fill, returns to its stub, passes the new watermark and
+       looks up again under the new generation
+   * - a commit of a slot while a fill of it waits for its AXI read to be issued
+     - the fill is dropped and reads nothing; its waiting lookups return to their stubs and pass the new watermark
+   * - a commit of a slot after a fill of it was issued on AXI
+     - the fill reads the old frame's header line, which lies below the old count; it is not kept, and its waiting lookups
+       return to their stubs, pass the new watermark and look up again under the new generation
    * - a completion and a lookup of that row in one cycle
      - the lookup passes in the next cycle at the earliest; either order gives the same header
    * - a completion with an old generation
      - dropped, as above
+   * - a completion taken by the hub but not yet applied when its slot is committed
+     - dropped with no effect on the count, the window or the ERROR bit
+   * - a write of 1 to an ERROR bit and a new error of that slot in one cycle
+     - the bit stays set
    * - an AXI beat and a spine read on one bank pair in one cycle
-     - the spine read goes first and the beat waits in the skid buffer; the order is free and no beat is lost
+     - the spine read goes first and the beat waits in the skid buffer; while two beats wait, the spine reads only from the
+       other pair; no beat is lost and ``axi_rready`` stays high
+   * - a payload request whose generation is not the slot's
+     - it waits until the partition's earlier beats have left the payload buffer, reads nothing, and is answered with as many
+       beats as it asked for, each with ``hub_pay_error`` set
    * - payload requests of several ports
      - round-robin; the order among ports is free, and each port's beats keep its request order
    * - a commit of a slot while a lookup of it waits in a stub
@@ -462,14 +485,16 @@ Resets
    * - ``rst_fab_n``
      - the whole top, every partition's fabric side and, through its other synchronizer, its core side are reset; the
        frame table, watermarks and cache valid bits are cleared; the AXI interface is reset with it, and reads outstanding at
-       the reset are not answered
+       the reset are not answered. ``axi_arvalid`` and ``cmp_ready`` fall at once, with no clock edge. An APB transfer in
+       progress waits and is carried out on the reset registers once the fabric side is out of reset.
    * - ``rst_decK_n``
      - partition K resets both sides and clears both FIFOs; ``coreK_req_ready`` and ``coreK_pix_valid`` stay low until both
        domains are out of reset. The top answers or discards every lookup, payload request and beat of port K, frees its
        buffer space and grants its credits again only once nothing of it is left. Other ports go on.
    * - ``presetn``
-     - the APB bridge's ``pclk`` side alone. A write that the fabric side has taken is kept and not repeated; a transfer in
-       progress is abandoned, and the next one is served normally.
+     - the APB bridge's ``pclk`` side alone. A write whose request had reached the fabric side is done once and not repeated,
+       and one whose request had not is not done; the interrupted transfer ends without ``apb_pready``, and the next one is
+       served normally.
 
 Every reset is asserted asynchronously and released through a synchronizer in the domain that it resets. Requests accepted
 before a reset of their partition are lost.

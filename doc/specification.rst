@@ -9,12 +9,17 @@ per transfer. A lookup of a tile row that the decoder has not finished writing w
 row complete. Ports, formats, protocols and registers are given in the Interface chapter.
 
 A request of core K enters partition ``u_portK`` on ``clk_decK`` and crosses to ``clk_fab`` in the request FIFO. It
-takes a tracker entry, and the partition sends a header lookup to the top. The top's port stub holds the lookup until
-the tile row lies below its slot's count, then passes it through the request crossbar to one of eight cache banks. A hit
-comes back to the partition 8 cycles after the lookup left it. With the header in hand the partition sends a payload
-request. The top reads the payload with one or two AXI bursts into the port's region of the payload buffer, and the
-spine carries the beats to the partition against credits. The unpacker delivers one residual row per cycle, the
-rebuilder adds it to the row above, the crop masks it, and the pixel FIFO returns it on ``clk_decK``.
+takes a tracker entry, and the partition sends a header lookup to the top. The top's header stub for port K holds the
+lookup until the tile row lies below its slot's count. One watermark checker serves the eight stubs in turn and passes
+each lookup into one tag and data pipeline that reaches all eight cache banks, and a registered answer bus returns the
+result to the stub. A hit comes back to the partition 8 cycles after the lookup left it. With the header in hand the
+partition sends a payload request. The top reads the payload with one or two AXI bursts into the port's region of the
+payload buffer, and the spine carries the beats to the partition against credits. The unpacker delivers one residual
+row per cycle, the rebuilder adds it to the row above, the crop masks it, and the pixel FIFO returns it on ``clk_decK``.
+
+The requirements ask for an 8x8 crossbar between the ports and the cache banks. It is built as the round-robin
+watermark checker, the shared bank pipeline and the answer bus described under "Header side". Any port reaches any bank
+through them, one lookup a cycle for the whole header side.
 
 Levels and instances
 --------------------
@@ -26,21 +31,36 @@ Levels and instances
      - module
      - instances
      - placement
-     - own cells, estimate
+     - own cells, planned
+     - own cells, synthesized
    * - partition
      - ``rfh_port``
      - ``u_port0`` to ``u_port7``
      - 0 to 3 north of the spine (R0), 4 to 7 south of it (MX)
      - 24,000
+     - 18,262
    * - top
      - ``rfh_top``
      - one
      -
      - 18,000 and 20 SRAMs
+     - 47,056 and 20 SRAMs
 
-All placed cells come to about 210,000. The partition is hardened once and placed eight times. Its only parameter is
-``PIXEL_FIFO_DEPTH``, which is 8 and may be set from 8 to 16 in the module after trial synthesis. It is never overridden
-at an instance. Throughput is the same at every depth in that range.
+The partition figure comes from synthesis with the tracker of 12 tiles and ``PIXEL_FIFO_DEPTH`` of 16 (commit
+"Partition: twelve tiles in flight and padding beats dropped on arrival"); the widths-error change after it adds 5
+cells. The top figure comes from synthesis of the present top RTL with the partitions as black boxes (47,084 instances
+less 8 partitions and 20 SRAMs, 17,161 of them flip-flops, 8,129 um²). Synthesized alone, the header side came to
+35,948 cells and the payload side to 15,717.
+
+The plan's estimate for the top was low by a factor of about 2.6. It left out state that the top must hold in
+flip-flops: the frame table and watermarks (32 slots of 151 bits, 4,832 flip-flops), the bank line registers (8 x 256),
+the cache valid bits and waiter lists (512 each), and the registers on the 387 ``hub_`` pins of each of the eight port
+stubs (about 3,100). The ASAP7 flip-flops that synthesis uses have only an inverted output, so most flip-flops also cost
+an inverter. The partition's estimate was high. The placed design holds 8 x 22,756 partition cells (run 5 of the
+partition) and the top's own cells, about 230,000 in all before the top's clock tree and repair.
+
+The partition's only parameter is ``PIXEL_FIFO_DEPTH``, which is set to 16 in the module and never overridden at an
+instance. Throughput is the same at every depth from 8 to 16, and 16 is the depth nearest the planned size.
 
 .. list-table:: SRAMs of the top
    :header-rows: 1
@@ -133,14 +153,14 @@ multiplexer. At the top, ``scan_clk`` is defined at its port and reaches both ro
 partitions' ``scan_clk`` pins.
 
 The asynchronous crossings are the request FIFO (``clk_dec`` to ``clk_fab``), the pixel FIFO (``clk_fab`` to
-``clk_dec``), each partition's resets synchronized into the other domain, the APB bridge's request and acknowledge, and
-the interrupt into ``pclk``. Each is bounded by ``set_max_delay -ignore_clock_latency`` to 0.937 ns, one period of
-``clk_fab``, which is the faster clock of every crossing, and its hold check is removed with ``set_false_path -hold``
-(Clock constraints in static timing analysis, sections 3.2 and 4.3). With that bound, a FIFO entry's data settle before
-its pointer has passed the two synchronizer stages on the reading side. In shift mode the crossing paths keep their hold
-exceptions, written from register group to register group since both ends now share ``scan_clk``. This is safe because
-the functional D input of a scan flip-flop is not selected while ``scan_en`` is 1, and the synchronizers are not in the
-chains.
+``clk_dec``), each partition's resets synchronized into the other domain, the APB bridge's request, acknowledge and
+fabric-up level, and the interrupt into ``pclk``. Each is bounded by ``set_max_delay -ignore_clock_latency`` to 0.937
+ns, one period of ``clk_fab``, which is the faster clock of every crossing, and its hold check is removed with
+``set_false_path -hold`` (Clock constraints in static timing analysis, sections 3.2 and 4.3). With that bound, a FIFO
+entry's data settle before its pointer has passed the two synchronizer stages on the reading side. In shift mode the
+crossing paths keep their hold exceptions, written from register group to register group since both ends now share
+``scan_clk``. This is safe because the functional D input of a scan flip-flop is not selected while ``scan_en`` is 1,
+and the synchronizers are not in the chains.
 
 Resets
 ------
@@ -157,21 +177,27 @@ asynchronous FIFOs are cleared while either reset is asserted, so no pointer can
 
 The partition reports its state with ``hub_ready``, a registered level that is high only while its hub side is out of
 reset, which implies that both resets are released. The top captures it in ``port_ready[k]``, which both the header side
-and the payload side use. The top raises ``hub_grant[k]`` (registered) when ``port_ready[k]`` is high and neither side
-holds anything of port k. It lowers it in the cycle after ``port_ready[k]`` falls. While ``hub_grant`` is low the
-partition sends no lookup and no payload request and ignores ``hub_hdr_rsp_valid`` and ``hub_pay_valid``. The top's
-stubs accept lookups and payload requests of port k only while ``hub_grant[k]`` is high, and forward responses and beats
-to port k only then. Whatever they cannot forward is dropped.
+and the payload side use. The top raises ``hub_grant[k]`` (registered) when ``hub_ready`` and ``port_ready[k]`` are high
+and neither side holds anything of port k. It lowers it at the first clock edge after ``hub_ready`` falls. While
+``hub_grant`` is low the partition sends no lookup and no payload request and ignores ``hub_hdr_rsp_valid`` and
+``hub_pay_valid``. The top's stubs accept lookups and payload requests of port k only while ``hub_grant[k]`` is high,
+and forward responses and beats to port k only then. Whatever they cannot forward is dropped.
 
-When a partition enters reset, the top drains the port. Lookups in the header stub are dropped, lookups still in a bank
-or waiting on a fill complete and their responses are dropped at the stub, payload requests not yet sent to AXI are
-discarded, and returning AXI beats of the port are dropped with their buffer space freed, as are beats already in the
-buffer. When the counts of all of these are zero and ``port_ready[k]`` is high again, the top grants the port and holds
-8 spine credits for it. The top and the partitions may therefore leave ``rst_fab_n`` on different cycles without harm.
+When a partition enters reset, the top drains the port. Lookups waiting in the header stub are dropped, lookups already
+in the bank pipeline or on a fill complete and their answers are dropped at the stub, and the port's payload stub,
+buffer region and spine counters are cleared while its grant is low. Returning AXI beats of the port are dropped on
+arrival. When nothing of the port is left and ``port_ready[k]`` is high again, the top grants the port and holds 8
+spine credits for it. The top and the partitions may therefore leave ``rst_fab_n`` on different cycles without harm.
 
 ``rst_fab_n`` resets the whole top and, through each partition's synchronizers, both sides of every partition. It is
-also the AXI port's ARESETn, so reads outstanding at a fabric reset are not answered. ``presetn`` resets only the APB
-bridge's ``pclk`` side. The reset behaviour seen at the ports is given in the Interface chapter, section "Resets".
+also the AXI port's ARESETn, so reads outstanding at a fabric reset are not answered. ``cmp_ready`` and ``axi_arvalid``
+are masked by the top's synchronized fabric reset, which asserts without waiting for a clock edge, so no completion is
+taken and no read address is offered on the edge at which the reset arrives. ``presetn`` resets only the APB bridge's
+``pclk`` side. The reset behaviour seen at the ports is given in the Interface chapter, section "Resets".
+
+Every control output has a known value after reset. ``hub_hdr_rsp_error`` and ``hub_pay_error`` come from registers
+that are reset and load only with a response or a beat, and ``core_pix_last`` and ``core_pix_error`` are masked by
+``core_pix_valid``, since the pixel FIFO stores the row's flags without reset.
 
 Partition ``rfh_port``
 ----------------------
@@ -187,22 +213,23 @@ Partition ``rfh_port``
      - reset synchronizers of both domains and their cross synchronization, ``hub_ready``, the ``clk_dec`` multiplexer
    * - request FIFO
      - ``clk_dec`` to ``clk_fab``
-     - 4 entries of 64 bits, Gray pointers through ``rfh_sync``
+     - 4 entries of 55 bits (request bits 54 to 0, the reserved bits are not stored), Gray pointers through ``rfh_sync``
    * - request tracker
      - ``clk_fab``
-     - up to 8 tiles in flight, in order, lookups, payload requests and retirement
+     - up to 12 tiles in flight, in order, lookups, payload requests and retirement
    * - payload staging
      - ``clk_fab``
-     - 8 entries of 256 bits (``STAGE_BEATS``), one ``hub_pay_credit`` pulse for each entry freed
+     - 8 entries of 256 bits (``STAGE_BEATS``), one ``hub_pay_credit`` pulse for each entry freed or beat dropped
    * - unpacker
      - ``clk_fab``
-     - width decode, corrupt detection, bit alignment, field split, sign extension
+     - width decode, corrupt detection, padding count, bit alignment, field split, sign extension
    * - rebuilder and crop
      - ``clk_fab``
      - 16 adders of 10 bits, row register, window mask
    * - pixel FIFO
      - ``clk_fab`` to ``clk_dec``
-     - ``PIXEL_FIFO_DEPTH`` entries of 182 bits (160 data, 4 row, 16 tag, last, error)
+     - 16 entries of 182 bits (160 data, 4 row, 16 tag, last, error), Johnson-coded pointers, an output register on
+       ``clk_dec``
 
 A tile takes a tracker entry before its lookup is sent, so the partition can always take the response when it comes.
 Lookups run ahead of payload requests, and payload requests run ahead of the unpacker, so header and payload latency of
@@ -212,22 +239,30 @@ Every ``hub_`` output comes straight from a flip-flop, and every ``hub_`` input 
 gates.
 
 For a coded tile the unpacker reads the 16 widths in the tile's first cycle and decides there whether the tile is
-corrupt (a width above 10, or ``64 + 16 * sum(w)`` above ``256 * size``). It then delivers one residual row per cycle. A
-row holds four sub-blocks of four fields each, so it is at most 4 x 4 x 10 = 160 bits long. It can start at any bit of a
-beat, so it is cut from a window of two beats, and the 512-bit shifter that aligns it is split over two pipeline stages.
-The field split and sign extension follow. The unpacker runs across tile boundaries without a gap, so a full tile of 16
-rows takes at most 17 ``clk_fab`` cycles including its width header.
+corrupt (a width above 10, ``64 + 16 * sum(w)`` above ``256 * size``, or a first beat that arrived with
+``hub_pay_error``). A failed widths beat leaves the row lengths unknown, so every row of the tile is returned as an
+error. In the next cycle the unpacker counts the tile's beats that lie wholly past the end of its stream. Staging drops
+these padding beats as they arrive and returns their credits at once, so they never hold an entry while the tile's
+rows are unpacked. No beat is dropped in the header cycle itself.
+
+The unpacker then delivers one residual row per cycle. A row holds four sub-blocks of four fields each, so it is at
+most 4 x 4 x 10 = 160 bits long. It can start at any bit of a beat, so it is cut from a window of two beats, and the
+512-bit shifter that aligns it is split over two pipeline stages. The field split and sign extension follow. The
+unpacker runs across tile boundaries without a gap, so a full tile of 16 rows takes at most 17 ``clk_fab`` cycles
+including its width header.
 
 The rebuilder adds each residual row to the row register (the row above, zero before row 0) in 16 adders of 10 bits,
 modulo 1024. The crop sets the samples outside the column window to 0 and writes only the rows inside the row window
 into the pixel FIFO. Rows of a corrupt tile or of a failed lookup are written with the error bit and all samples 0. A
 beat that arrives with ``hub_pay_error`` marks the first row that reaches into it, and every later row of that tile, in
-the same way.
+the same way. When the pixel FIFO is full, the rebuilder holds its row and the unpacker's pipeline stages stop through
+their clock gates, so the whole fabric side of the row path stalls without a hold multiplexer.
 
 The pixel FIFO's pointers cross to the other domain through ``rfh_sync``. A depth that is not a power of two cannot use
-a binary Gray code, so the pointer uses a code of length ``2 * PIXEL_FIFO_DEPTH`` that changes one bit at every step,
-the wrap included (a Johnson-style or reflected code). An exhaustive check of the code at every depth from 8 to 16 is
-part of the tests.
+a binary Gray code, so both pointers use a Johnson code of ``PIXEL_FIFO_DEPTH`` bits, which has ``2 * PIXEL_FIFO_DEPTH``
+states and changes one bit at every step, the wrap included. States k and k + depth address the same entry. The code
+is used at every depth, including the present 16. The core side moves the oldest row into an output register on
+``clk_dec``, so the ``core_pix_`` outputs come from flip-flops.
 
 The partition's ``scan_out`` is tied low in the RTL. Its four chains are stitched in layout.
 
@@ -251,99 +286,137 @@ one register in the top. The stub of port k consists of a header stub, a payload
 Header side
 ~~~~~~~~~~~
 
-**Header stubs and the watermark wait.** Each port's header stub holds up to 4 lookups of its port in order, each with a
-sequence number. The oldest lookup not yet sent waits at the watermark. It is answered at once with an error when ``ty``
-is not below the slot's height. Otherwise it leaves when ``ty`` is below the slot's count, and takes the slot's
-generation of that cycle. A waiting lookup waits in its own stub, ahead of the crossbar, so it never holds a bank that
-another port's lookups need. Each stub sends at most one lookup a cycle into the request crossbar and returns responses
-to its port in request order, reordering them by sequence number.
+**Header stubs.** Each port's header stub holds up to 4 lookups of its port in order, each identified by its entry
+number. The oldest lookup not yet sent is offered to the watermark checker, one offer at a time. The stub writes each
+answer into its entry and returns the answers to its port in request order from an output register.
 
-**Request and response crossbars.** The request crossbar connects 8 stubs to 8 banks, with a round-robin arbiter per
-bank, and is registered. The response crossbar returns each bank's answers, and lookups sent back for replay, to their
-stubs.
+**Watermark checker.** One checker serves all eight stubs. A round-robin arbiter over the eight stubs takes one offer a
+cycle into the check register, and in the next cycle the lookup is compared with its slot's height, count and
+generation. A lookup with ``ty`` not below the height is answered at once with an error. A lookup with ``ty`` below the
+count passes into S1 of the bank pipeline and takes the slot's generation of that cycle. Otherwise it stays in its
+stub and is offered again, so a waiting lookup never holds the pipeline that other ports need. The arbiter has a ninth
+turn, taken only while a bank has waiters to answer, which leaves the answer bus a free cycle.
+
+Lookups reach the header side at most once per 17 cycles per port, 8 / 17 = 0.47 a cycle for all ports at full rate.
+The checker takes up to one a cycle, about twice that demand. A lone lookup passes the checker without delay, and
+lookups that meet in it wait one cycle for each lookup granted ahead of them.
 
 **Cache banks.** Bank ``b`` serves ``tx[5:3] = b``. It holds a tag SRAM ``fakeram7_64x28``, a data SRAM
-``fakeram_256x64`` and 64 valid flip-flops. The line index is ``{ty[2:0], tx[8:6]}``, one of 64 lines. A line holds 8
-headers, selected by ``tx[2:0]``, two to a data word, in 4 words at data addresses ``{line index, tx[2:1]}``. The even
-header lies in the low half. The tag is ``{gen[16:0], slot[4:0], ty[8:3]}``.
+``fakeram_256x64``, 64 valid flip-flops, a fill tracker, a line register of 256 bits and a waiter list of 8 entries.
+The line index is ``{ty[2:0], tx[8:6]}``, one of 64 lines. A line holds 8 headers, selected by ``tx[2:0]``, two to a
+data word, in 4 words at data addresses ``{line index, tx[2:1]}``. The even header lies in the low half. The tag is
+``{gen[16:0], slot[4:0], ty[8:3]}``.
 
 The generation width follows from the tag SRAM. Bank, line index and header position use all 9 bits of ``tx``, so the
 tag must hold only the slot (5 bits) and the part of ``ty`` above the index (6 bits). The 28-bit tag word leaves 28 - 5
 - 6 = 17 bits for the generation, which is ``GEN_BITS``.
 
-.. list-table:: Lookup pipeline, counted from acceptance at the partition's pins
+**Bank pipeline and answer bus.** One pipeline of four stages serves all eight banks. S1 reads the tag and data SRAM of
+the lookup's bank. S2 compares the tag read with the lookup and compares the lookup's line with the bank's fill tracker
+and line register. S3 decides. The answer bus (S4) is a register that carries one answer a cycle, a header, an error
+or a replay, to the stub of the lookup's port.
+
+.. list-table:: Lookup pipeline, in cycles after acceptance at the partition's pins
    :header-rows: 1
 
    * - cycle
      - stage
+   * - 0
+     - lookup accepted at the partition's pins and written into the stub entry
    * - 1
-     - stub input register
+     - stub offer, round-robin grant, check register
    * - 2
-     - watermark compare and selection for the crossbar
+     - watermark compare, S1 register
    * - 3
-     - S1, request crossbar register
+     - S1, tag and data SRAM read of the bank
    * - 4
-     - S2, tag and data SRAM read, compare with the bank's line register
+     - S2, tag, valid bit and line register compare
    * - 5
-     - S3, tag and valid compare, hit or miss
+     - S3, hit, join, fill or replay, answer bus register
    * - 6
-     - S4, response crossbar register
+     - stub entry takes the answer
    * - 7
-     - stub reorder
+     - stub output register
    * - 8
-     - stub output register, response on the partition's pins
+     - response on the partition's pins
 
-The planned hit latency is 8 cycles. The limit is 10 cycles without a bank conflict, which leaves two cycles for
-registers that timing closure may add.
+The hit latency is 8 cycles. The limit is 10 cycles without a bank conflict.
 
-**Misses, fill tracker and line register.** Each bank has one fill tracker and one line register. A miss on the line
-that the tracker is filling, or that the line register holds, joins that fill's waiter list (stub and sequence number,
-up to 8 waiters). A miss on another line while the tracker is busy or the line register is occupied, or a miss that
-finds the waiter list full, goes back to its stub (replay). There it waits at the watermark again and takes the slot's
-generation anew when it passes. A bank starts a fill only with an empty line register and no fill in flight,
-so it can always take the fill's return. The fill reads one AXI beat with ID 8 at
-``header_base + 32 * pitch * ty + 32 * (tx >> 3)`` through the fill request interface of the AXI manager.
+**S3 decisions.** A lookup hits when the line register holds its line or the SRAM line is valid with a matching tag. A
+miss on the line that the tracker is filling or the line register holds (matched on the whole tag, generation included)
+joins that line's waiter list. A miss in a bank with no fill, no line held and no waiters allocates the tracker and
+starts a fill. Every other miss goes back to its stub (replay): the tracker is busy on another line, the line register
+is occupied, or the waiter list is full. A replayed lookup is parked in its stub until its bank is idle and then passes
+the watermark again, taking the slot's generation anew.
 
-**Fill return.** The returning beat is loaded into the line register, which answers lookups to that line from the next
-cycle on. If the slot's generation changed while the fill was out, the line is not kept (neither written nor marked
-valid) and its waiters go back to their stubs to pass the watermark again. Otherwise the waiters are answered from the
-line register. A fill that returns with an AXI error answers its waiters with an error and keeps nothing.
+**Rules from the protocol models.** The Murphi models of the fill and watermark protocol found four faults in the
+planned pipeline. The design closes them with these rules.
 
-**Write-back in idle cycles.** A kept line is written into the bank's SRAMs, the tag with the first of the 4 data words,
-only in cycles in which no lookup uses the bank, so a fill never delays a hit. The line's valid bit is cleared with the
-first word, because the old line at that index is then partly overwritten, and set with the last. The line register
-answers for the line until then and is freed once its waiters are answered.
+- A miss whose slot was committed after its watermark check starts no fill, joins no fill and is replayed. Otherwise
+  the fill would read the new frame's table for a row that has not passed the new watermark.
+- A fill is dropped, and its waiters replayed, when its slot is committed before the AXI manager takes its read.
+- A miss decided after its line's beat arrived joins the line register's waiters and is answered from it. A waiter that
+  joins in the cycle in which the beat arrives stays on the list and is answered with the others.
+- A slot's generation returns to the same value after 2^17 commits. Software must therefore not commit a slot
+  2^17 - 1 times while anything carrying one of its generations is still outstanding: a lookup past its watermark, a
+  header fill, a header response that a partition holds before its payload request, a payload request, or a completion
+  message in the write path. Because every commit is an APB write of at least two ``pclk`` cycles (20 ns), this holds
+  whenever every such item is retired within 2.6 ms.
+
+One window remains. A fill that the AXI manager has already taken when its slot is committed still reads the old
+frame's line, which lies in a row below the old count. It returns marked stale and is not kept, and its waiters are
+replayed.
+
+**Fills.** One fill unit serves the eight trackers in round-robin order, one fill at a time through three address
+steps, ``header_base + 32 * pitch * ty + 32 * (tx >> 3)``, and hands the read to the AXI manager as one beat with ID 8.
+Fills return in the order in which they were taken, into the line register of their bank. One cycle later the fill is
+judged. A stale fill (its slot committed since the miss) keeps nothing and replays its waiters. A fill with an AXI error
+keeps nothing and answers its waiters with an error. When a fill is both, staleness wins. A good fill makes the line
+register live, and its waiters are answered from it, one a cycle on the answer bus in cycles with no lookup in S2.
+
+**Write-back.** A live line is written into the bank's SRAMs, the tag with the first of the 4 data words, only in cycles
+with no lookup to the bank in S1. The valid bit is cleared with the first word, because the old line at that index is
+then partly overwritten, and set with the last. The line register answers for the line until then and is freed once it
+is written and its waiters are answered. A line register that has waited 15 cycles holds back new lookups to its bank
+at the checker until its four words are written, so a bank loaded in every cycle cannot starve a miss to another line.
 
 **Valid bits and the generation wrap.** The 512 valid bits are flip-flops, because the SRAMs have no reset and the first
 lookup after reset must not read an unknown tag. They are cleared by reset. A commit that takes a slot's generation from
-2^17 - 1 to 0 also clears every valid bit and every line register in the same cycle. Without that flush, a line tagged
-with an old generation of the slot would hit again once the generation came round to the same value. A line register
-that the flush clears answers no further lookups and is not written into the bank. Waiters already on it are still
-answered from it, because the line was read under their own generation. A flush costs only refills, and a slot needs
-131,072 commits to wrap.
+2^17 - 1 to 0 also clears every valid bit and marks every line register not live in the same cycle. Without that flush,
+a line tagged with an old generation of the slot would hit again once the generation came round to the same value. A
+flushed line register answers no further lookups and is not written into the bank. Waiters already on it are still
+answered from it, because the line was read under their own generation.
 
 **Watermarks.** ``rfh_watermarks`` keeps for each of the 32 slots a count of 9 bits, a window of the next 32 rows and a
-sticky error bit. It handles completion messages as the Interface chapter, section "Watermarks and completions", gives.
-A completion whose generation is not the slot's current one is dropped, so late completions of an abandoned frame cannot
-advance the new frame's count. A completion and a lookup of the same row in one cycle let the lookup pass in the next
-cycle at the earliest.
+sticky error bit. A completion passes an input register, a read stage and an update stage, and the checker sees the
+slot's new count 4 cycles after the completion was taken. Completions follow the Interface chapter, section "Watermarks and
+completions". A completion whose generation is not the slot's current one is dropped, and so is every completion of a
+slot that is in the watermark pipeline when the slot is committed, with no effect on the count or the error bit.
 
-**Frame table.** ``rfh_frame_table`` holds the staging registers and the 32 slots. A commit loads a slot in one
-``clk_fab`` cycle, sets its count from the staging count, clears its window and advances its 17-bit generation.
+**Frame table and registers.** ``rfh_frame_table`` holds the staging registers and the 32 slots, each written through
+its own clock gate. A COMMIT takes effect 2 ``clk_fab`` cycles after the APB access reaches the fabric side. In that
+cycle the slot loads the staging registers, its count is set from the staging count, its window is cleared and its
+17-bit generation advances. A write of 1 to an ERROR bit and a new error of the same slot in one cycle leave the bit
+set.
 
 Payload side
 ~~~~~~~~~~~~
 
-**Payload stubs.** The payload stub of a port registers ``hub_pay_req``, computes the address
-``payload_base[slot] + 32 * offset`` and compares the request's generation with the slot's. On a mismatch it answers the
-request with as many error beats as it asked for and reads nothing. A request is split at a 4 KB boundary into at most
-two bursts, since it is at most 10 beats (320 bytes) long. The stub sends a request to the AXI manager only when the
-port's buffer region has room for all its beats, and the room is allocated when the burst is sent (AR time).
+**Payload stubs.** The payload stub of a port holds ``hub_pay_req`` in its pin registers, raising
+``hub_pay_req_ready`` in at most every other cycle. One preparation pipeline serves the eight stubs in round-robin
+order. It reads the slot's payload base and generation, computes the address ``payload_base[slot] + 32 * offset``,
+compares the generations and splits the request at a 4 KB boundary into at most two bursts, since it is at most 10
+beats (320 bytes) long. The stub then sends the bursts to the AXI manager once its buffer region has room for all the
+request's beats, and the room is allocated when the first burst is sent (AR time). A request whose generation is not
+the slot's current one reads nothing. It waits until the port's region has drained and is then answered with as many
+error beats as it asked for.
 
-**AXI manager.** It arbitrates round-robin over the 8 ports' bursts and the header fills. A burst of port k has ``arid``
-k, ``arlen`` beats - 1, ``arsize`` 5 and ``arburst`` INCR. On the R channel, ID 8 goes to the header side's fill return
-and every other ID goes into the payload buffer at the beat's allocated place. Beats of a port whose ``port_ready`` is
-low are dropped and their space freed.
+**AXI manager.** It arbitrates round-robin over the 8 ports' bursts and the header fills. A fill is first taken into a
+one-entry register, so that the fill unit's ready comes from a flip-flop. The address channel has an output register and
+one spare entry, so that ``axi_arready`` moves only registers. A burst of port k has ``arid`` k, ``arlen`` beats - 1,
+``arsize`` 5 and ``arburst`` INCR. On the R channel each beat is captured in a register at the pins. ID 8 goes to the
+header side's fill return, and every other ID goes into the payload buffer at the next place of its port's region.
+``axi_rlast`` is not used, because the stubs count the beats of every burst. Beats of a port without grant are dropped.
 
 **Payload buffer.** Four ``fakeram_256x128`` form two pairs, each pair holding one 256-bit beat per address in two banks
 side by side. The buffer holds 2 x 256 = 512 beats (16 KB). Port k owns 64 beats, addresses 32k to 32k + 31 in each
@@ -351,33 +424,42 @@ pair. Its n-th beat goes to pair ``n mod 2`` at address ``32k + (n / 2) mod 32``
 port's reserve and cap are both 64 beats, and a stalled port cannot take space from another.
 
 **Skid buffer.** Each pair is single-ported. In each cycle the spine's read goes first, and an AXI beat for the same
-pair waits in a skid buffer of two beats. ``axi_rready`` comes from a register, so it falls one cycle after the first
-collision, and one more beat can arrive in that cycle. Two entries hold both.
+pair waits in a skid buffer of two beats. While the skid buffer is full, the spine reads only from the pair that the
+waiting beat does not need, so the oldest waiting beat is written in that cycle. The buffer therefore never overflows,
+and ``axi_rready`` stays high whenever the top is out of reset.
 
 **Spine and credits.** The spine reads one beat a cycle from one pair. A port is eligible when its next beat is in the
-buffer and it holds a spine credit. The credit counter is set to 8 (``STAGE_BEATS``) when ``hub_grant`` rises, decreases
-with each beat sent and increases with each ``hub_pay_credit`` pulse. The arbiter is round-robin and prefers a port
-whose next beat lies in the pair that no AXI write holds in that cycle. Because a port's beats alternate between the
-pairs, such a port can usually be found. The 256 data bits run westward in a pipeline with a valid and an error bit for
-each port.
+buffer (or it owes error beats) and it holds a spine credit. The credit counter is set to 8 (``STAGE_BEATS``) when
+``hub_grant`` rises, decreases with each beat sent and increases with each ``hub_pay_credit`` pulse. The arbiter is
+round-robin and prefers a port whose next beat lies in the pair that the waiting AXI beat does not need. Because a
+port's beats alternate between the pairs, such a port can usually be found. The 256 data bits run westward in a
+pipeline with a valid and an error bit for each port.
+
+**Port flush.** While a port's grant is low, its payload stub, region use, write pointer and spine counters are held
+clear, and beats of the port are dropped, so that nothing of the port survives into its next grant.
 
 APB bridge
 ~~~~~~~~~~
 
-The bridge's ``pclk`` side holds ``psel``, ``pwrite``, ``paddr`` and ``pwdata`` in registers (the data registers have no
-reset) and raises a request level. The request and its acknowledge cross through ``rfh_sync`` in a four-phase handshake.
-The ``clk_fab`` side performs the access once, when it sees the request rise, and raises the acknowledge. It holds the
-read data while the acknowledge is high. The ``pclk`` side completes the transfer when it sees the acknowledge, drops
-the request, and starts a new request only once the acknowledge has fallen. ``apb_pready`` stays low while either side
-is in reset. ``apb_irq`` is ``IRQ_ENABLE[0]`` and the OR of the ERROR bits, synchronized to ``pclk``.
+A transfer starts when the ``pclk`` side sees ``psel`` high, in the setup phase. The ``pclk`` side holds ``pwrite``,
+``paddr`` and ``pwdata`` in registers (without reset) and raises a request level. The request and its acknowledge cross
+through ``rfh_sync`` in a four-phase handshake. The ``clk_fab`` side performs the access once, when it sees the request
+rise, and raises the acknowledge. It holds the read data while the acknowledge is high. The ``pclk`` side drops the
+request and raises ``apb_pready`` for one cycle when it sees the acknowledge, and starts a new request only once the
+acknowledge has fallen. Another synchronizer carries a fabric-up level to the ``pclk`` side, which raises no request
+while the fabric side is in reset, so ``apb_pready`` stays low while either side is in reset. ``apb_irq`` is
+``IRQ_ENABLE[0]`` and the OR of the ERROR bits, synchronized to ``pclk``.
 
 A ``presetn`` in mid-transfer neither repeats nor loses a write that the ``clk_fab`` side has taken. The request
 register resets synchronously, so once it has risen it stays high for at least one ``pclk`` period (10 ns, more than ten
 ``clk_fab`` cycles), and the ``clk_fab`` side always sees the rise. That side acts only on a rise, and the reset
-``pclk`` side raises the request again only for a new transfer and only after the acknowledge has fallen. The
-acknowledge synchronizer on the ``pclk`` side is reset too and reads 0 for two ``pclk`` cycles after the release, but
-the ``clk_fab`` side drops its acknowledge within a few of its own cycles of the request falling, long before. A write
-taken before the reset is therefore done once, and the transfer that the reset interrupted is abandoned.
+``pclk`` side raises the request again only for a new transfer and only after the acknowledge has fallen. A write whose
+request had risen is therefore done once, and one whose request had not risen is not done. The interrupted transfer
+ends without ``apb_pready``.
+
+A ``rst_fab_n`` in mid-transfer resets the ``clk_fab`` side, its acknowledge and the fabric-up level. The ``pclk`` side
+keeps its request high, and once the fabric side is out of reset it performs the access on the reset registers and
+completes the transfer. A write that the fabric side had taken before the reset is thus applied again after it.
 
 Floorplan
 ---------
@@ -385,18 +467,38 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition is a 2:1 rectangle at 62% utilization. With ``A`` the placed standard-cell area of the first full
-placement, the outline is given by
+The partition is a 2:1 rectangle at 62% utilization before the clock tree. The outline follows the synthesized cell
+area ``A``, times the ratio of placed to synthesized area that placement measured (1.19, for scan flip-flops, taps and
+repair buffers, partition run 2), so that it follows changes of the RTL.
 
 .. code-block:: text
 
-   core area   = A / 0.62
-   height H    = sqrt(A / (2 * 0.62)), rounded up to whole rows of 0.27 um
-   width  W    = 2 * H
+   core area   = 1.19 * A / 0.62
+   height      = sqrt(core area / 2), rounded up to whole rows of 0.27 um
+   width       = 2 * height, rounded up to whole sites of 0.054 um
 
 The die adds a margin of 4 rows (1.08 um) above and below the core and twice that at the sides, which keeps it 2:1
-and the pins clear of the rows. At the estimate of 24,000 cells and about 0.134 um² per cell the core is about 102 um
-by 51 um. The final figures are set at RTL freeze from the first placed cell area.
+and the pins clear of the rows. The present RTL synthesizes to A = 3,523 um², which gives a core of 6,762 um², a
+height of 216 rows (58.32 um) and a width of 116.69 um.
+
+.. list-table:: Partition outlines as built
+   :header-rows: 1
+
+   * - figure
+     - run 4
+     - run 5
+   * - core (um)
+     - 114.48 x 57.24
+     - 116.69 x 58.32
+   * - die (um)
+     - 118.8 x 59.4
+     - 121.01 x 60.48
+   * - utilization
+     - 66.8% routed
+     - 62.6% placed
+   * - cells and cell area, routed
+     - 22,226, 4,353 um²
+     - 22,756, 4,521 um²
 
 .. code-block:: text
 
@@ -416,11 +518,13 @@ in the north row, and the south row is mirrored about the x axis, so there the i
 
 All pins lie on the two long edges, on M5. ``clk_dec`` and ``rst_dec_n`` enter at the middle of the outer edge, and
 ``clk_fab``, ``rst_fab_n`` and the scan ports at the middle of the inner edge. The inner edge carries 400 pins (387
-``hub_`` pins and 13 clock, reset and scan pins) and the outer edge 252. At about 102 um and an M5 pitch of 48 nm an
-edge has about 2,100 tracks, so one track in five carries a pin on the inner edge.
+``hub_`` pins and 13 clock, reset and scan pins) and the outer edge 252. At 116.69 um and an M5 pitch of 48 nm an edge
+has about 2,430 tracks, so one track in six carries a pin on the inner edge.
 
-Signals route on M1 to M5. The power grid has M1 and M2 rails along the rows and straps on M5 and M6. The M6 straps are
-the partition's supply pins, to which the top connects from M7.
+Signals route on M2 to M5. The power grid has M1 and M2 rails along the rows at 0.54 um, M5 straps at 2.7 um and M6
+straps at 5.4 um. The M5 straps stand at half the M6 pitch because the rails between them carried the largest drop, at
+the strong clock buffers (partition run 4). The M6 straps are the partition's supply pins, to which the top connects
+from M7.
 
 Top
 ~~~
@@ -432,42 +536,120 @@ Top
               |  u_port0  |  |  u_port1  |  |  u_port2  |  |  u_port3  |   R0
               +-----------+  +-----------+  +-----------+  +-----------+
                  stubs 0        stubs 1        stubs 2        stubs 3
-   west edge   APB bridge     frame table    header banks   payload buffer   east edge
-   apb_        clock muxes    watermarks     crossbars      AXI manager      axi_
-   scan_                                                    skid buffer      cmp_
-   clk_fab
+   west edge   APB bridge     header data    tag banks,     payload buffer   east edge
+   apb_        frame table    banks 0 to 3   header data    AXI manager      axi_
+   scan_       watermarks                    banks 4 to 7   skid buffer      cmp_
    pclk          stubs 4        stubs 5        stubs 6        stubs 7
               +-----------+  +-----------+  +-----------+  +-----------+
               |  u_port4  |  |  u_port5  |  |  u_port6  |  |  u_port7  |   MX
               +-----------+  +-----------+  +-----------+  +-----------+
                   south edge: core4_ to core7_, clk_dec4 to clk_dec7, rst_dec4_n to rst_dec7_n
 
-The spine between the two rows runs from the APB bridge and frame table in the west, through the header banks and
-crossbars, to the payload buffer and AXI manager at the east edge, where the AXI and completion pins are. Each port's
-stubs sit in the spine beside that partition's inner edge, within 20 um of its ``hub_`` pins. The SRAMs keep their own
-orientation with their signal pins (left edge, M4) facing the logic that they serve.
-
-The spine is as tall as the payload banks need, with a strip for the port stubs on each side,
-``S = 84 um + 2 x 14 um = 112 um``. The 14 um strip keeps every stub register within 20 um of its partition's pins.
-The header data banks (42 um) stack two to the banks' height. Channels between neighbouring partitions are at most
-10 um wide, and the floorplan uses 6 um. With partition width ``W`` and height ``H`` (die, margins included), channel
-``c`` and edge margin ``m``, the top's die is
+The spine between the two rows holds an SRAM band of 84 um, the payload banks' height, with a strip of 14 um for the
+port stubs on each side, ``S = 84 + 2 x 14 = 112`` um, rounded up to 415 rows (112.05 um). Every register on a
+``hub_`` pin is held in a region of 8 um along its partition's edge and 10 um into the spine. Channels between
+neighbouring partitions are at most 10 um wide, and the floorplan uses 6.048 um (6.05 um, whole sites). With partition
+width ``W`` and height ``H`` (die), channel ``c`` and edge margin ``m`` of 2.16 um, the top's die is
 
 .. code-block:: text
 
    width  = 4 * W + 3 * c + 2 * m
    height = 2 * H + S + 2 * m
 
-At the same estimate this is about 450 um by 225 um. The top's own logic (18,000 cells, about 2,400 um² at 0.134 um²
-per cell) and the 20 SRAMs (about 11,900 um²) then fill about 30% of the spine, which leaves room for the crossbars and
-the 256-bit spine that run through it at high density.
+The top was floorplanned and placed (commit "Top constraints, floorplan, grid and placement") around the partition
+outline of run 2, 118.314 x 59.13 um, which gives a die of 495.72 x 234.63 um. The die follows the partition's view on
+every run. On the outline of run 5, and with one track pitch (0.216 um) kept east of the last partition for the pin
+snap of its placement, the same rules give 506.74 x 237.33 um and channels of 28.19 um.
+
+The SRAMs keep R0, with their signal pins on their west edge (M4), in a band from y = 75.60 to 159.60 um, on a 2.16 um
+grid where rows and M4 tracks meet. From the east the spine holds a 20 um zone for the AXI manager, the four payload
+banks, two columns of data banks, the stack of eight tag banks, two more columns of data banks, and a west zone for the
+APB bridge, the frame table and the watermarks. Each of the nine SRAM columns faces a logic channel to its west, which
+carries its pins and the 256-bit buses. The channels share the width that is left, (491.40 - 20 - 80 - 148.39) / 9 =
+27.00 um on the placed die. 18 um channels left the payload banks at 175% routing demand.
+
+.. list-table:: SRAM columns as placed (x of the west edge on the 495.72 um die)
+   :header-rows: 1
+
+   * - column
+     - instances
+     - x (um)
+   * - data 0
+     - banks 0 (upper) and 1
+     - 109.17
+   * - data 1
+     - banks 2 and 3
+     - 152.89
+   * - tags
+     - banks 0 to 7, bank 0 on top, 6 um apart
+     - 196.61
+   * - data 2
+     - banks 4 and 5
+     - 238.24
+   * - data 3
+     - banks 6 and 7
+     - 281.96
+   * - payload
+     - pair 0 bank 0, pair 0 bank 1, pair 1 bank 0, pair 1 bank 1
+     - 325.68, 369.40, 413.12, 456.84
 
 The ``coreK_`` pins on the north and south edges sit over the matching partition pins on M5, so each connection is a
-short straight wire. The east and west pins are on M4 and M6. The top routes signals on M1 to M7. The top's grid has M1
-and M2 rails in its rows, M5 and M6 straps over the spine, which connect to the SRAMs' M4 supply stripes, and M7 straps
-that join the partitions' M6 pins. M8 and M9 carry only power, as a mesh over the whole die, denser over the SRAM
-columns. The supply is applied on M9 at the bump sites given by the top's power-grid script, as sources of the bump's
-size.
+short straight wire. The AXI and completion pins are spread on M4 over the spine on the east edge, the APB, scan,
+``pclk`` and ``presetn`` pins on the west edge. ``clk_fab`` and ``rst_fab_n`` enter on M5 at the north edge in the
+middle channel, at the centre of the tree that feeds the top and all partitions. The top routes signals on M2 to M7.
+The own logic (8,129 um²) and the 20 SRAMs (about 11,600 um²) fill about 36% of the spine (491.40 x 112.05 um).
+
+.. list-table:: Top power grid
+   :header-rows: 1
+
+   * - layer
+     - width (um)
+     - pitch (um)
+     - where
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rails along the rows
+   * - M5, M6
+     - 0.12, 0.288
+     - 5.4
+     - over the spine's logic
+   * - M5, M6
+     - 0.12, 0.288
+     - 2.7
+     - over the SRAMs, joined to their M4 supply pins
+   * - M7
+     - 0.544
+     - 10.8
+     - whole die, joined to the partitions' M6 pins
+   * - M8
+     - 1.6
+     - 10.0
+     - whole die
+   * - M9
+     - 1.6
+     - 10.0
+     - whole die, under the bumps
+
+The supply is applied on M9 at 76 bump sites, 16 um pads on a 50 um grid for each rail, each feeding the strap of its
+net at five points 4 um apart. The VSS grid is offset by 25 um in x and y from the VDD grid, so every bump lies over a
+strap of its own net. The sites are written into the sign-off configuration of the top.
+
+.. list-table:: Bump sites (centres, i and j from 0)
+   :header-rows: 1
+
+   * - rail
+     - count
+     - x (um)
+     - y (um)
+   * - VDD
+     - 40
+     - 21.36 + 50 i, i up to 9
+     - 19.56 + 50 j, j up to 3
+   * - VSS
+     - 36
+     - 46.36 + 50 i, i up to 8
+     - 44.56 + 50 j, j up to 3
 
 Budgets
 -------
@@ -508,11 +690,13 @@ The 550 ps of planned ``clk_fab`` insertion leave a margin of 45 ps against the 
 section "Latency"). From the partition's side, the top's share is source latency that its own tree cannot change (Clock
 constraints in static timing analysis, section 2.2). The root multiplexer is followed at once by a clock buffer of full
 drive, because a weak cell at the root adds delay that no balancing below it can remove (CTS problems and hold repair,
-section 2.1).
+section 2.1). The partition's tree, built of LVT buffers, measures about 188 ps at the slow corner, 32 ps under its
+share. The top balances its partition pins to the figure that the partition's timing view carries, so its own share
+may grow by that much.
 
 A partition closed with 70 ps of internal skew and copied eight times would leave only 30 ps for the top, so the skew is
-split as above (Clock tree metrics, section "Skew"). The top balances each partition's ``clk_fab`` pin 220 ps ahead of
-its own registers, so that all registers of the hierarchy share one mean arrival.
+split as above (Clock tree metrics, section "Skew"). The top balances each partition's ``clk_fab`` pin ahead of its own
+registers by the partition's insertion, so that all registers of the hierarchy share one mean arrival.
 
 The 1,432 SRAM input pins (592 on the data banks, 288 on the tag banks, 552 on the payload banks) each need 50 ps of
 hold. Clocked with their registers, each falls about 27 to 32 ps short at FF, which would take more than 2,900 hold
@@ -545,7 +729,7 @@ Port budgets count from the mean clock arrival at the port registers of the leve
    * - ``core_``, ``coreK_``
      - both
      - ``func``
-     - 400 ps
+     - 400 ps, minimum 0 ps
    * - ``axi_``, ``cmp_``
      - top
      - ``func``
@@ -558,13 +742,18 @@ Port budgets count from the mean clock arrival at the port registers of the leve
      - partition
      - ``func``
      - 180 ps on inputs, 150 ps on outputs, minimum 0 ps
-   * - every port
+   * - ``core_``, ``hub_`` inputs
+     - partition
+     - ``shift``
+     - 5 ns, minimum 5 ns
+   * - every other port
      - both
      - ``shift``
-     - 5 ns, half the ``scan_clk`` period
+     - 5 ns, half the ``scan_clk`` period, minimum 0 ps
 
 The partition's ``core_`` budget equals the top's ``coreK_`` budget, because the top places nothing but a short wire
-between the two pins.
+between the two pins. The partition keeps 1,000 - 30 - 400 = 570 ps for the logic in front of a ``core_`` input
+register and behind a ``core_`` output register.
 
 The ``hub_`` budgets follow from the stubs. Every ``hub_`` path is a partition register, its pin, at most 20 um of wire
 and a stub register, so the part outside the partition is small and fixed. On an input it is the stub's
@@ -575,6 +764,9 @@ it is the wire and repeater, the stub's setup (about 30 ps) and the same skew, a
 the few gates in front of an input register and 937 - 30 - 150 = 757 ps behind an output register. The partition's own
 60 ps of skew is seen in its own analysis. The minimum external delay of 0 ps asks the partition to hold its inputs as
 if new data arrived at the mean clock arrival. The flat timing of the hierarchy checks the real paths.
+
+In shift mode the ``core_`` and ``hub_`` inputs reach only D pins, which shifting does not select, and they change half
+a scan period after the edge like every port, so their minimum delay is 5 ns as well (partition run 4).
 
 Throughput
 ----------
@@ -591,28 +783,36 @@ tiles would ask for five times the channel.
 The workload's memory model returns one beat per cycle after a fixed latency of 64 ``clk_fab`` cycles. One port at full
 rate then has 64 x 10 / 16 = 40 beats in flight, within its 64-beat region. The whole channel has at most 64 x 1 = 64
 beats in flight, well within the 512 beats of the buffer, and with all eight ports busy each port's share (about 8
-beats) is far below its region. A port alone keeps its full rate up to a latency of 64 x 16 / 10 = 102 cycles.
+beats) is far below its region. A port's region alone keeps the port at full rate up to a latency of 64 x 16 / 10 =
+102 cycles.
+
+The tracker must cover the longest chain from a tile's lookup to its header and payload. A header miss followed by the
+tile's payload read takes 166 cycles from lookup to header at a memory latency of 64 cycles (two memory reads of 64
+cycles and 38 cycles of pipeline). Twelve tiles of 17 cycles last 12 x 17 = 204 cycles, which covers it. The chain grows
+by two cycles for each cycle of memory latency, so 12 tiles hold a port's rate with header misses up to about
+(204 - 38) / 2 = 83 cycles of memory latency. With 8 tiles (136 cycles) one port took 18.69 cycles per tile.
 
 Eight staging entries keep a port at 10 beats per 17 cycles as long as a credit returns to the top within 8 x 17 / 10 =
 13.6 cycles of the beat leaving it, counting the spine, the stub registers, the time in staging and the credit pulse.
-Eight tiles in flight cover a header hit and the payload latency, about 10 + 75 cycles or five tiles of 17 cycles. A
-header miss, at most once per 8 tiles along a tile row, adds a memory latency that the stream run measures.
+Padding beats past a coded tile's stream would otherwise hold entries until the tile's last row, and they are therefore
+dropped on arrival.
 
 The pixel FIFO's pointer loop (write, two synchronizer stages, read, two stages back, and the pointer registers) takes
-about seven cycles, so eight entries carry one row per cycle. The request FIFO needs only one request per tile, so four
-entries are ample.
+about seven cycles, so eight entries would carry one row per cycle. The partition uses 16. The
+request FIFO needs only one request per tile, so four entries are ample.
 
-The testbench reports both figures. ``FIGURE port_cycles_per_tile`` comes from the stream run (one port streaming full
-tiles at steady state, in cycles of the slower clock) and must be at most 16. ``FIGURE channel_busy_pct`` comes from the
-workload run (all eight ports streaming, the share of ``clk_fab`` cycles with an accepted read beat) and must be at
-least 90.
+The testbench reports both figures. ``FIGURE port_cycles_per_tile`` comes from the ``tile_rate`` run (one port streaming
+full tiles at steady state, in cycles of the slower clock) and must be at most 16. ``FIGURE channel_busy_pct`` comes
+from the ``workload`` run (all eight ports streaming, the share of ``clk_fab`` cycles with an accepted read beat) and
+must be at least 90.
 
 Scan
 ----
 
 Every functional flip-flop outside the synchronizers is replaced by an ``SDFH`` scan flip-flop after the floorplan, and
-the chains are stitched by location after the first global placement. The clock gates take ``scan_en`` as their test
-enable, and the SRAMs are disabled in shift mode.
+the chains are stitched by location after the first global placement. The SRAMs are disabled in shift mode. The clock
+gates of the partition and of the payload side take ``scan_en`` as their test enable. Those of the header side take
+``scan_mode``, which is also 1 in shift mode.
 
 .. list-table::
    :header-rows: 1
@@ -624,101 +824,199 @@ enable, and the SRAMs are disabled in shift mode.
    * - partition
      - 4
      - ``scan_in[3:0]``, ``scan_out[3:0]``
-     - given by the flow record
+     - chain 0 the ``clk_dec`` flip-flops, 425, chains 1 to 3 the ``clk_fab`` flip-flops, 2,467, 2,467 and 2,466
+       (partition run 5)
    * - top
      - 8 of its own, and the partitions' 32 passed through
      - ``scan_in[39:32]``, ``scan_out[39:32]`` for its own, ``[4K+3:4K]`` for partition K
-     - given by the flow record
+     - open until the top is routed
 
 A chain stays on one clock tree, or has a lockup latch (the kit's transparent-low latch, clocked by the tree that it
 leaves) where it passes from one tree to another. In the partition, chain 0 holds the flip-flops of the ``clk_dec`` tree
 and chains 1 to 3 those of the ``clk_fab`` tree in three strips from west to east, so no chain leaves its tree. At the
-top, a chain that passes between the ``clk_fab`` and ``pclk`` trees takes a lockup latch. The flip-flops of the
+top, chain 32 takes a lockup latch where it leaves the ``pclk`` tree for the ``clk_fab`` tree. The flip-flops of the
 synchronizers have asynchronous resets and no scan version, so they stay out of the chains, and no chain ends on a
 synchronizer's first stage.
+
+Measured figures
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - measured
+     - run
+   * - ``clk_fab`` insertion, partition, SS
+     - 220 ps (share)
+     - 187.9 ps (187.3 ps)
+     - partition run 4 (run 5)
+   * - ``clk_fab`` skew, partition, SS
+     - 60 ps
+     - 20.1 ps (23.8 ps)
+     - partition run 4 (run 5)
+   * - ``clk_dec`` insertion and skew, SS
+     - 350 ps, 80 ps
+     - 250.9 ps, 11.3 ps (256.0 ps, 13.3 ps)
+     - partition run 4 (run 5)
+   * - hold buffers, partition
+     - 8%
+     - 4.70% (4.23%)
+     - partition run 4 (run 5)
+   * - SLVT cells, partition
+     - 32%
+     - 0.1% (1.3%)
+     - partition run 4 (run 5)
+   * - IR drop, partition, with the workload
+     - 0.3%
+     - 0.13% (0.11%)
+     - partition run 4 (run 5), sign-off
+   * - setup and hold slack, partition, both modes
+     - 0 ps
+     - 54.8 ps, 5.2 ps (52.8 ps, 4.9 ps)
+     - partition run 4 (run 5)
+   * - ``FIGURE port_cycles_per_tile``
+     - 16
+     - 16.00
+     - ``tile_rate``, present RTL
+   * - ``FIGURE channel_busy_pct``
+     - 90
+     - 100
+     - ``workload``, present RTL
+   * - header hit latency
+     - 10 cycles
+     - 8 cycles
+     - own hit-latency check and the header unit bench
+
+Run 5 was made on a partition RTL between that of commit "No handshake on the first edge of rst_fab_n" and the present
+one, and its sign-off failed the port-reset run of the testbench, which the bench fix after it cleared. Every other
+figure of the specification is open: the top's clock tree, insertion and skew through the hierarchy, the SRAM group's
+offset, the top's hold buffers, SLVT share and IR drop, flat timing in both modes, and the top's chain lengths.
 
 Verification
 ------------
 
-The self-checking top-level testbench is written from this chapter and the Interface chapter and compares every returned
-row with a reference model. Its memory model returns one beat per cycle after 64 ``clk_fab`` cycles and drops its
-outstanding reads on ``rst_fab_n``.
+The self-checking top-level testbench is written from this chapter and the Interface chapter and compares every
+returned row, every read address and every handshake with a reference model. Its memory model returns one beat per
+cycle after 64 ``clk_fab`` cycles, interleaves IDs and drops its outstanding reads on ``rst_fab_n``. Every reset starts
+asserted at time 0. All twelve runs pass on the present RTL in the sign-off command's build.
 
 .. list-table:: Testbench runs
    :header-rows: 1
 
    * - run
      - content
-   * - ``mixed``
-     - constant, raw, coded, corrupt and failed tiles on all ports, with crop windows
-   * - ``stream``
-     - one port streaming full tiles, prints ``FIGURE port_cycles_per_tile``
    * - ``workload``
      - all eight ports streaming, prints ``FIGURE channel_busy_pct``, gives the activity for power
-   * - ``reset_fab``
-     - ``rst_fab_n`` in mid-traffic with AXI reads outstanding, and an access in the first cycle after it
-   * - ``reset_dec``
-     - each ``rst_decK_n`` alone in mid-traffic with reads outstanding, the other ports running, and an access in the
-       first cycle after it
-   * - ``reset_apb``
-     - ``presetn`` in mid-transfer, a taken write seen once, and a transfer in the first cycle after it
-   * - ``shift_then_func``
-     - shift mode with random data, then functional mode with a lookup in the first cycle
-   * - ``commit_fill``
-     - a commit of a slot while a fill of it is in flight
+   * - ``tile_rate``
+     - one port streaming full tiles, prints ``FIGURE port_cycles_per_tile``, then the same tiles again as header hits
+   * - ``formats``
+     - constant, raw, coded and corrupt tiles, whole and in random windows and windows at their limits, with the read
+       address channel stalling
    * - ``watermark``
-     - a finished frame, completions out of order within the window, one beyond it (error and interrupt), and late
-       completions of an old generation after a commit
-   * - ``cross_port``
-     - a port that waits on rows which another port's traffic completes
-   * - ``generation_wrap``
-     - 131,072 commits of one slot, then a lookup of a line cached before the wrap, which must read memory again
+     - lookups below the count, completions out of order within the window, an old generation, rows beyond the height
+       and the window, a finished frame, a lookup waiting on rows that another port's traffic completes, a commit while
+       a lookup waits in its stub
+   * - ``cache``
+     - misses on one line from four ports, misses on four lines of one bank, hits while a fill is held back, a commit
+       during a fill, fills of every line then hits, evictions, lines that differ in one bit of the slot, of ``ty`` or of
+       the generation
+   * - ``registers``
+     - values after reset, staging masks, byte lanes, unlisted addresses, commits of every slot twice, ERROR after clears
+       and other writes, the interrupt, a window that a commit clears
+   * - ``reset_fabric``
+     - ``rst_fab_n`` in mid-traffic with reads outstanding, an APB transfer started in reset, new tables under the same
+       generation, ``presetn`` cutting a commit at eight points and a burst of writes
+   * - ``reset_port``
+     - each partition reset in mid-traffic with rows and reads in flight, with its pixel FIFO full, and with a lookup
+       waiting in its stub
+   * - ``reset_apb``
+     - ``presetn`` in mid-transfer, a taken write seen once, a transfer in the first cycle after it
+   * - ``stall``
+     - one core stalled and one at random ready, the other ports unaffected
+   * - ``fill_error``
+     - header fills returned with an error, the waiting lookups answered as errors, the line read again
+   * - ``first_beat``
+     - coded tiles with a failed first beat, some with no bits in rows 0 to 3
 
-Two Murphi models check the fill and watermark protocol at the smallest size at which requests collide (two ports, one
-cache bank, two tile rows), and ``make model`` runs them outside CI. The message model covers lookups, fills, AXI
-returns out of order between IDs, completions out of order, commits, a port reset with reads outstanding, and a
-completion that one port's write path sends only after another port's lookup is answered. The pipeline model follows one
-bank cycle by cycle, with its stub wait, S1 to S4, fill tracker, line register, waiters, replay, write-back and valid
-bits, and only the stalls and bypasses given here. Both check that no header or payload is read from a tile row at or
-above its slot's count, that no stale header is served, that every lookup is answered in order, and that nothing
-deadlocks. Each counterexample becomes a testbench run.
-
-.. list-table:: The project's scripts
+.. list-table:: Unit benches (``tests/``)
    :header-rows: 1
 
-   * - script
-     - checks
-   * - scan flush
-     - a shift simulation of the routed netlist through every chain of both levels
-   * - four-state reset
-     - a short four-state simulation in which no control output is unknown after reset
-   * - pixel FIFO code
-     - the pointer code at every depth from 8 to 16, exhaustively
-   * - flat timing
-     - setup and hold across the hierarchy in both modes at SS and FF
-   * - hold-buffer split
-     - hold-buffer area at each level by domain boundary, macro and scan, against 8% and 10%
-   * - SLVT share
-     - SLVT cells at each level against 32%
-   * - channel widths
-     - the gaps between neighbouring partitions against 10 um
-   * - utilization
-     - the partition's utilization and aspect ratio
-   * - skew and insertion
-     - ``clk_fab`` insertion and skew through the hierarchy, the SRAM group's offset, ``clk_dec`` at the partition
-   * - IR split
-     - the drop of each level against 2.2% and 0.3%, and their sum against 2.5%
-   * - header hit latency
-     - the hit latency at the partition's pins, with and without fills in progress, against 10 cycles
+   * - bench
+     - content
+   * - ``header``
+     - the header side with the overwriting SRAM models: miss then hit and the hit latency, two ports on one line, a hit
+       from the line register, a commit with a fill in flight, an AXI error on a fill, the watermark wait, a lookup held
+       at the watermark while the other ports hit (the R6 case), completions, the port reset, the generation wrap (the
+       generation register forced to 2^17 - 1), ``presetn`` in mid-transfer, random traffic, and the models'
+       counterexamples (commit between the watermark and the miss, commit while a fill waits for its read, the fill
+       beat against a second lookup, eight ports loading one bank); 9,046 checks
+   * - ``payload``
+     - the payload side against an AXI memory with random ID interleaving: one port's rate, eight ports streaming
+       (``FIGURE channel_busy_pct``), bursts and 4 KB splits, old generations, slow credits, port resets; four-state
+       outputs after reset
+   * - ``port``
+     - the partition against a stand-in top: every width, raw, constant and corrupt tiles, padding beats, windows,
+       failed beats, back-pressure, each reset alone, the steady state with the latencies of the full hub; the request
+       FIFO, the pixel FIFO and the reset unit alone
+   * - ``pointer_code``
+     - the Johnson code at every depth from 8 to 16, exhaustively, and a broken code that must fail
 
-Everything else, from the testbench on RTL and netlists to IR drop and DRC, is checked by the project's sign-off.
+Two Murphi models check the fill and watermark protocol at the smallest size at which requests meet (two ports, one
+cache bank, two tile rows, generations modulo 2), and ``make -f formal/model.mk model`` runs them outside CI. The message
+model (3,344,922 states) covers lookups, fills, AXI returns out of order between IDs, completions out of order, commits,
+a port reset with reads outstanding, and a completion that one port's write path sends only after another port's lookup
+is answered. The pipeline model (1,400,048 states) follows one bank cycle by cycle, with the stub's wait, S1 to S4, the
+fill tracker, line register, waiters, replay, write-back and valid bits. Both check that no header or payload is read
+from a tile row at or above its slot's count, that no stale header is served, that every lookup is answered in order,
+and that nothing deadlocks, and both pass with every cover point hit. Each of ten planted defects gives a
+counterexample (``model-defects``), and the planned rules without the four rules above give theirs
+(``model-findings``).
+
+.. list-table:: The project's own checks (``flow/checks/rules.mk``)
+   :header-rows: 1
+
+   * - target
+     - checks
+     - state
+   * - ``check-hit-latency``
+     - the hit latency at ``u_port0``'s pins in the full top, against 10 cycles
+     - 8 cycles, pass
+   * - ``check-reset-x``
+     - a four-state simulation of ``rfh_top`` in which no control output is unknown after reset
+     - pass
+   * - ``check-scan-flush``
+     - a shift simulation of each level's netlist through every chain
+     - partition's routed chains flush clean, top not yet routed
+   * - ``check-layout``, ``check-layout-top``
+     - SLVT share, utilization, channel widths against 10 um, hold-buffer area by domain boundary, macro and scan
+     - partition, top not yet routed
+   * - ``check-flat-timing``
+     - ``clk_fab`` insertion and skew through the hierarchy and setup and hold across it, both modes at SS and FF
+     - not run, needs the routed top
+   * - ``check-ir-split``
+     - the drop of each level against 2.2% and 0.3%, and their sum against 2.5%
+     - not run, needs the top's sign-off report
+
+Each has a bad input that must fail (``make checks-bad``). ``make rfh_port-shift-exceptions`` proves on the routed
+partition that the shift-mode hold exceptions reach only D pins of scan flip-flops whose SE follows ``scan_en``, or pins
+of synchronizer flip-flops.
+
+Not covered yet:
+
+- A run of shift mode followed at once by functional traffic. The scan flush check shifts only.
+- The generation wrap through 131,072 real commits. The unit bench forces the generation register.
+- The hit latency with fills in progress at the pins of the top. The header unit bench covers hits from the line
+  register.
+- The SRAM clock group's offset, for which no check exists.
+- The models answer a fill's waiters all at once, while the design answers them one a cycle on the answer bus. The
+  models have neither the parking of replayed lookups nor the 15-cycle write-back bound, and they have one bank.
+- Gate simulation of the routed partition failed in run 5 from an all-ones start, with no cause found.
 
 Limits and open items
 ---------------------
 
-- Nothing has been measured yet. Cell counts, the partition outline, chain lengths, insertion, skew, IR drop, hold
-  buffers, the SLVT share, the header latency and both throughput figures are open until the runs named above have
-  been made.
 - The SRAM models have one timing table and a given power for every corner, so SRAM timing and IR figures are
   estimates.
 - Only the ``func`` and ``shift`` modes are constrained. A capture cycle with ``scan_mode`` 1 and ``scan_en`` 0 is not
@@ -727,6 +1025,8 @@ Limits and open items
   that row until the slot is committed again.
 - A commit of a slot that a core still uses can give that core rows of either frame, or error rows, with no error
   for the rows of the other frame.
-- The throughput derivation assumes the workload's memory latency of 64 cycles. Above about 100 cycles one port alone
-  falls below its full rate.
-- The pixel FIFO depth may change from 8 up to 16 after trial synthesis.
+- Nothing that carries a generation may outlive 2^17 - 1 commits of its slot, as stated under "Header side".
+- The throughput derivation assumes the workload's memory latency of 64 cycles. With header misses a port keeps its rate
+  up to about 80 cycles, and on payload alone up to about 100.
+- The top's floorplan must be redone on the present partition outline (121.01 x 60.48 um), which widens the die to
+  about 506.74 x 237.33 um, and the bump sites with it.
