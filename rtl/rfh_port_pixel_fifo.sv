@@ -21,7 +21,7 @@ module rfh_port_pixel_fifo
   output logic [WIDTH-1:0] pop_data
 );
 
-  logic [WIDTH-1:0] entries [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] entries;
   logic [DEPTH-1:0] write_code;
   logic [DEPTH-1:0] write_code_next;
   logic [DEPTH-1:0] write_select;

@@ -20,7 +20,7 @@ module rfh_port_request_fifo #(
 
   localparam int ENTRIES = 4;
 
-  logic [WIDTH-1:0] entries [ENTRIES];
+  logic [ENTRIES-1:0][WIDTH-1:0] entries;
   logic [2:0]       write_binary;
   logic [2:0]       write_binary_next;
   logic [2:0]       write_gray;

@@ -31,7 +31,7 @@ module rfh_port_staging
   output logic                 hub_pay_credit
 );
 
-  logic [BEAT_BITS-1:0] entries [STAGE_BEATS];
+  logic [STAGE_BEATS-1:0][BEAT_BITS-1:0] entries;
   logic [STAGE_BEATS-1:0] errors;
   logic [2:0]           write_entry;
   logic                 arrive;

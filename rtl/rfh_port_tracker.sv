@@ -44,15 +44,15 @@ module rfh_port_tracker
   localparam int INDEX_BITS = 4;
 
   // entry fields written at allocation
-  logic [SLOT_BITS-1:0]   entry_slot [ENTRIES];
-  logic [15:0]            entry_window [ENTRIES];
-  logic [TAG_BITS-1:0]    entry_tag [ENTRIES];
+  logic [ENTRIES-1:0][SLOT_BITS-1:0]   entry_slot;
+  logic [ENTRIES-1:0][15:0]            entry_window;
+  logic [ENTRIES-1:0][TAG_BITS-1:0]    entry_tag;
 
   // entry fields written at the response
-  logic [SIZE_BITS-1:0]   entry_size [ENTRIES];
-  logic [OFFSET_BITS-1:0] entry_offset [ENTRIES];
-  logic [GEN_BITS-1:0]    entry_gen [ENTRIES];
-  logic                   entry_error [ENTRIES];
+  logic [ENTRIES-1:0][SIZE_BITS-1:0]   entry_size;
+  logic [ENTRIES-1:0][OFFSET_BITS-1:0] entry_offset;
+  logic [ENTRIES-1:0][GEN_BITS-1:0]    entry_gen;
+  logic [ENTRIES-1:0]                  entry_error;
 
   // pointers: entry index and a wrap bit that tells full from empty
   logic [INDEX_BITS:0] allocate_pointer;
