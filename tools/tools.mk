@@ -29,9 +29,18 @@ ROUTER_FAILURES := STA-0101|STA-0138|STA-0349|STA-0351|STA-0354|STA-0361|STA-036
 .PHONY: FORCE
 FORCE:
 
+# The router's repairs also buffer nets against crosstalk, which no limit asks for and which crowds
+# the rows, so that part of its sign-off aim is turned off in every stage.
+ROUTER_PARTS := -noise_cures 0
+
 orfs = MAKEFLAGS= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath build/$(1)/orfs) \
-  OPENROAD_EXE=$(ROUTER) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(2)
+  OPENROAD_EXE=$(ROUTER) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" PNR_AIM_PARTS="$(ROUTER_PARTS)" $(2)
+
+ROUTED_REPORT_ENV = SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+# variables of a design's config.mk that every stage from the floorplan on reads
+STAGE_VARS := CORNERS SLOW_LIB_FILES FAST_LIB_FILES LAYER_PARASITICS_FILE
 
 # a stage's logs must exist and hold none of those messages
 check_logs = for log in $(1); do test -s $$log || { echo "missing log $$log"; exit 1; }; done; ! grep -E "$(ROUTER_FAILURES)" $(1)
@@ -47,7 +56,7 @@ $(1)_STAMPS := build/$(1)/stamps
 $(1)_NETLIST := build/$(1)/synth/$(1).v
 $(1)_CONFIG := flow/$(1)/config.mk
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-grid $(1)-place $(1)-views $(1)-equivalence $(1)-early $(1)-early-synth $(1)-check
+.PHONY: $(1)-synth $(1)-floorplan $(1)-grid $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-report $(1)-views $(1)-equivalence $(1)-early $(1)-early-synth $(1)-check
 
 # synthesis
 $(1)-synth: $$($(1)_NETLIST)
@@ -66,8 +75,9 @@ $$($(1)_NETLIST): $$($(1)_STAMPS)/synth
 # so later stages read the constraints as committed, whose queries find the scan flops.
 $(1)-floorplan: $$($(1)_RESULTS)/2_1_floorplan.odb
 $$($(1)_STAMPS)/floorplan: $$($(1)_NETLIST) FORCE
-	@scripts/stamp $$@ --config $$($(1)_CONFIG) --vars ASAP7_USE_VT CORNER CORE_TARGET_UTILIZATION CORE_MARGIN_ROWS PLACED_CELL_AREA \
-	  MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER --text "$$(FLOW_DONT_USE)" -- $$($(1)_NETLIST) $$($(1)_SDC_FUNC) $$($(1)_FLOORPLAN_FILES)
+	@scripts/stamp $$@ --config $$($(1)_CONFIG) --vars ASAP7_USE_VT CORNER CORE_TARGET_UTILIZATION CORE_MARGIN_ROWS PLACED_AREA_FACTOR \
+	  MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER $$(STAGE_VARS) --text "$$(FLOW_DONT_USE) $$(ROUTER_PARTS)" \
+	  -- $$($(1)_NETLIST) $$($(1)_SDC_FUNC) $$($(1)_FLOORPLAN_FILES) $$($(1)_STAGE_FILES)
 $$($(1)_RESULTS)/2_1_floorplan.odb: $$($(1)_STAMPS)/floorplan
 	mkdir -p $$($(1)_RESULTS)
 	cp $$($(1)_NETLIST) $$($(1)_RESULTS)/1_2_yosys.v
@@ -79,7 +89,8 @@ $$($(1)_RESULTS)/2_1_floorplan.odb: $$($(1)_STAMPS)/floorplan
 # taps and power grid
 $(1)-grid: $$($(1)_RESULTS)/2_floorplan.odb
 $$($(1)_STAMPS)/grid: $$($(1)_RESULTS)/2_1_floorplan.odb FORCE
-	@scripts/stamp $$@ -- $$($(1)_RESULTS)/2_1_floorplan.odb $$($(1)_GRID_FILES)
+	@scripts/stamp $$@ --config $$($(1)_CONFIG) --vars $$(STAGE_VARS) --text "$$(ROUTER_PARTS)" \
+	  -- $$($(1)_RESULTS)/2_1_floorplan.odb $$($(1)_GRID_FILES) $$($(1)_STAGE_FILES)
 $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_STAMPS)/grid
 	$$(call orfs,$(1),do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc)
 	$$(call check_logs,$$($(1)_LOGS)/2_4_floorplan_pdn.log)
@@ -87,7 +98,7 @@ $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_STAMPS)/grid
 # global placement and scan stitching
 $$($(1)_STAMPS)/global_place: $$($(1)_RESULTS)/2_floorplan.odb FORCE
 	@scripts/stamp $$@ --config $$($(1)_CONFIG) --vars PLACE_DENSITY PLACE_DENSITY_LB_ADDON GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN \
-	  -- $$($(1)_RESULTS)/2_floorplan.odb $$($(1)_PLACE_FILES)
+	  $$(STAGE_VARS) --text "$$(ROUTER_PARTS)" -- $$($(1)_RESULTS)/2_floorplan.odb $$($(1)_PLACE_FILES) $$($(1)_STAGE_FILES)
 $$($(1)_RESULTS)/3_3_place_gp.odb: $$($(1)_STAMPS)/global_place
 	$$(call orfs,$(1),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 	$$(call check_logs,$$($(1)_LOGS)/3_3_place_gp.log)
@@ -95,7 +106,7 @@ $$($(1)_RESULTS)/3_3_place_gp.odb: $$($(1)_STAMPS)/global_place
 # repair and legal placement
 $$($(1)_STAMPS)/detail_place: $$($(1)_RESULTS)/3_3_place_gp.odb FORCE
 	@scripts/stamp $$@ --config $$($(1)_CONFIG) --vars CELL_PAD_IN_SITES_DETAIL_PLACEMENT ENABLE_DPO \
-	  -- $$($(1)_RESULTS)/3_3_place_gp.odb
+	  $$(STAGE_VARS) --text "$$(ROUTER_PARTS)" -- $$($(1)_RESULTS)/3_3_place_gp.odb $$($(1)_STAGE_FILES)
 $$($(1)_RESULTS)/3_place.odb: $$($(1)_STAMPS)/detail_place
 	$$(call orfs,$(1),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 	$$(call check_logs,$$($(1)_LOGS)/3_4_place_resized.log $$($(1)_LOGS)/3_5_place_dp.log)
@@ -110,17 +121,79 @@ $$($(1)_BUILD)/placed/checked: $$($(1)_RESULTS)/3_place.odb scripts/placed.tcl $
 	grep -q "^placed: checks passed" $$(@D)/placed.log
 	touch $$@
 
-# abstract for the level above: LEF, and Liberty at each corner from its own session
+# clock tree; the post-tree hook reads the constraints again and repairs setup and hold at both corners
+$(1)-cts: $$($(1)_RESULTS)/4_cts.odb
+$$($(1)_STAMPS)/cts: $$($(1)_RESULTS)/3_place.odb FORCE
+	@scripts/stamp $$@ --config $$($(1)_CONFIG) --vars CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_ARGS \
+	  SKIP_CTS_REPAIR_TIMING POST_CTS_TCL REPAIR_SDC_FILE SHIFT_SDC_FILE SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT $$(STAGE_VARS) \
+	  --text "$$(FLOW_DONT_USE) $$(ROUTER_PARTS)" -- $$($(1)_RESULTS)/3_place.odb $$($(1)_SDC_FUNC) $$($(1)_CTS_FILES) $$($(1)_STAGE_FILES)
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_STAMPS)/cts
+	$$(call orfs,$(1),do-4_1_cts do-4_cts)
+	$$(call check_logs,$$($(1)_LOGS)/4_1_cts.log)
+
+# global route with repair on its parasitics; the congestion report lies in the flow's reports
+$(1)-grt: $$($(1)_RESULTS)/5_1_grt.odb
+$$($(1)_STAMPS)/global_route: $$($(1)_RESULTS)/4_cts.odb FORCE
+	@scripts/stamp $$@ --config $$($(1)_CONFIG) --vars SKIP_INCREMENTAL_REPAIR SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
+	  TNS_END_PERCENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER $$(STAGE_VARS) --text "$$(FLOW_DONT_USE) $$(ROUTER_PARTS)" \
+	  -- $$($(1)_RESULTS)/4_cts.odb $$($(1)_RESULTS)/4_cts.sdc $$($(1)_ROUTE_FILES) $$($(1)_STAGE_FILES)
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_STAMPS)/global_route
+	$$(call orfs,$(1),do-5_1_grt)
+	$$(call check_logs,$$($(1)_LOGS)/5_1_grt.log)
+
+# detailed route
+$(1)-route: $$($(1)_RESULTS)/5_2_route.odb
+$$($(1)_STAMPS)/detail_route: $$($(1)_RESULTS)/5_1_grt.odb FORCE
+	@scripts/stamp $$@ --config $$($(1)_CONFIG) --vars DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION OR_SEED $$(STAGE_VARS) \
+	  --text "$$(ROUTER_PARTS)" -- $$($(1)_RESULTS)/5_1_grt.odb $$($(1)_STAGE_FILES)
+$$($(1)_RESULTS)/5_2_route.odb: $$($(1)_STAMPS)/detail_route
+	$$(call orfs,$(1),do-5_2_route)
+	$$(call check_logs,$$($(1)_LOGS)/5_2_route.log)
+
+# filler cells, then the final database, DEF and netlist (written before extraction) and the GDS, streamed
+# with the platform's layer map; the synthesized netlist that the layout came from goes beside them
+$(1)-final: $$($(1)_BUILD)/final/$(1).gds
+$$($(1)_STAMPS)/final: $$($(1)_RESULTS)/5_2_route.odb FORCE
+	@scripts/stamp $$@ --config $$($(1)_CONFIG) --vars FILL_CELLS USE_FILL PWR_NETS_VOLTAGES GND_NETS_VOLTAGES PRE_FINAL_REPORT_TCL \
+	  $$(STAGE_VARS) --text "$$(ROUTER_PARTS)" -- $$($(1)_RESULTS)/5_2_route.odb $$($(1)_FINAL_FILES) $$($(1)_STAGE_FILES)
+$$($(1)_BUILD)/final/$(1).gds: $$($(1)_STAMPS)/final
+	$$(call orfs,$(1),do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+	$$(call check_logs,$$($(1)_LOGS)/5_3_fillcell.log $$($(1)_LOGS)/6_report.log)
+	$$(call orfs,$(1),do-gds)
+	mkdir -p $$(@D)
+	cp $$($(1)_RESULTS)/6_final.def $$(@D)/$(1).def
+	cp $$($(1)_RESULTS)/6_final.v $$(@D)/$(1).v
+	cp $$($(1)_RESULTS)/6_final.sdc $$(@D)/$(1).sdc
+	cp $$($(1)_RESULTS)/1_2_yosys.v $$(@D)/$(1).synth.v
+	cp $$($(1)_RESULTS)/6_final.gds $$@
+
+# figures of the routed design at both corners and in both modes; the target fails while a figure
+# misses the specification's
+$(1)-report: $$($(1)_BUILD)/final/report.log
+	! grep "^routed: FAIL" $$<
+$$($(1)_BUILD)/final/report.log: $$($(1)_BUILD)/final/$(1).gds scripts/routed.tcl $$($(1)_SDC_FUNC) $$($(1)_SDC_SHIFT)
+	rm -f $$(@D)/$(1).spef $$@.tmp
+	DESIGN=$(1) ODB=$$($(1)_RESULTS)/6_final.odb OUT=$$(@D) MODE=func SDC=$$($(1)_SDC_FUNC) $$(ROUTED_REPORT_ENV) \
+	  $$(call router,scripts/routed.tcl,$$@.func)
+	DESIGN=$(1) ODB=$$($(1)_RESULTS)/6_final.odb OUT=$$(@D) MODE=shift SDC=$$($(1)_SDC_SHIFT) $$(ROUTED_REPORT_ENV) \
+	  $$(call router,scripts/routed.tcl,$$@.shift)
+	$$(call check_logs,$$@.func $$@.shift)
+	grep -q "^routed: func" $$@.func && grep -q "^routed: shift" $$@.shift
+	cat $$@.func $$@.shift > $$@
+
+# abstract for the level above from the routed database: LEF, and Liberty at each corner from its own session
 $(1)-views: $$($(1)_BUILD)/views/$(1).lef $$($(1)_BUILD)/views/$(1)_slow.lib $$($(1)_BUILD)/views/$(1)_fast.lib
 $$($(1)_BUILD)/views/$(1).sdc: $$($(1)_SDC_FUNC)
 	mkdir -p $$(@D)
 	grep -v "set_driving_cell" $$< > $$@
-$$($(1)_BUILD)/views/$(1).lef: $$($(1)_RESULTS)/3_place.odb scripts/abstract.tcl
+$$($(1)_BUILD)/views/$(1).lef: $$($(1)_BUILD)/final/$(1).gds scripts/abstract.tcl
 	mkdir -p $$(@D)
-	ODB=$$< OUT=$$@ $$(call router,scripts/abstract.tcl,$$@.log)
-$$($(1)_BUILD)/views/$(1)_%.lib: $$($(1)_RESULTS)/3_place.odb $$($(1)_BUILD)/views/$(1).sdc scripts/abstract.tcl
-	ODB=$$< OUT=$$@ SDC=$$($(1)_BUILD)/views/$(1).sdc CORNER_NAME=$$* \
+	ODB=$$($(1)_RESULTS)/6_final.odb OUT=$$@ $$(call router,scripts/abstract.tcl,$$@.log)
+$$($(1)_BUILD)/views/$(1)_%.lib: $$($(1)_BUILD)/final/$(1).gds $$($(1)_BUILD)/views/$(1).sdc scripts/abstract.tcl
+	ODB=$$($(1)_RESULTS)/6_final.odb OUT=$$@ SDC=$$($(1)_BUILD)/views/$(1).sdc CORNER_NAME=$$* \
+	  RCX_RULES=$$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	  LIBS="$$(if $$(filter slow,$$*),$$(SLOW_LIBS),$$(FAST_LIBS))" $$(call router,scripts/abstract.tcl,$$@.log)
+	$$(call check_logs,$$@.log)
 
 # placed netlist and DEF
 # equivalence of the placed, scan-stitched netlist with the RTL in functional mode
