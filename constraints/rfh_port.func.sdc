@@ -73,7 +73,3 @@ set_false_path -hold -from $fab_registers -to $dec_registers
 # the same bound and reason hold from the core side to the hub side
 set_max_delay -ignore_clock_latency 937 -from $dec_registers -to $fab_registers
 set_false_path -hold -from $dec_registers -to $fab_registers
-# the pixel FIFO's core side reads its entries, written on clk_fab, straight onto the core_pix_ pins;
-# an entry is read only after its write pointer has passed the synchronizer, so the same bound holds
-set_max_delay -ignore_clock_latency 937 -from $fab_registers -to $core_outputs
-set_false_path -hold -from $fab_registers -to $core_outputs

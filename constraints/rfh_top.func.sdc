@@ -82,13 +82,15 @@ set_output_delay {*}$fabric_clock -max 100 [get_ports $fabric_chains]
 set_output_delay {*}$fabric_clock -min 0 [get_ports $fabric_chains]
 
 # resets
-set_input_delay {*}$fabric_clock 0 [get_ports rst_fab_n]
-set_input_delay {*}$apb_clock 0 [get_ports presetn]
-for {set k 0} {$k < 8} {incr k} {
-  set_input_delay {*}[at_mean_arrival clk_dec$k] 0 [get_ports rst_dec${k}_n]
-}
 # Every reset asserts asynchronously and is released through a synchronizer in its own domain (the
-# partitions take rst_fab_n and their rst_decK_n raw), so its delay is bounded to one clk_fab period.
+# partitions take rst_fab_n and their rst_decK_n raw), so its delay is bounded to one clk_fab period. The
+# bound is on the reset's own wire and buffers, so its input delay counts from the clock edge and not
+# from the tree.
+set_input_delay -clock clk_fab 0 [get_ports rst_fab_n]
+set_input_delay -clock pclk 0 [get_ports presetn]
+for {set k 0} {$k < 8} {incr k} {
+  set_input_delay -clock clk_dec$k 0 [get_ports rst_dec${k}_n]
+}
 set_max_delay -ignore_clock_latency 937 -from [get_ports {rst_fab_n rst_dec*_n presetn}]
 set_false_path -hold -from [get_ports {rst_fab_n rst_dec*_n presetn}]
 

@@ -43,9 +43,11 @@ set_output_delay {*}$scan_clock -max 5000 [all_outputs]
 set_output_delay {*}$scan_clock -min 0 [all_outputs]
 
 # resets
-set_input_delay {*}$scan_clock 0 $reset_ports
 # Every reset asserts asynchronously and is released through a synchronizer, in shift mode as in
-# functional mode, so its delay is bounded to one clk_fab period.
+# functional mode, so its delay is bounded to one clk_fab period. The bound is on the reset's own wire and
+# buffers, so its input delay counts from the clock edge and not from the tree, which reaches the top's
+# registers about 700 ps after the port in shift mode.
+set_input_delay -clock scan_clk 0 $reset_ports
 set_max_delay -ignore_clock_latency 937 -from $reset_ports
 set_false_path -hold -from $reset_ports
 

@@ -1,4 +1,4 @@
-# abstract of a placed partition: LEF, or the Liberty timing model of one corner
+# abstract of a routed partition: LEF, or the Liberty timing model of one corner
 if {[info exists ::env(LIBS)]} {
   foreach library $::env(LIBS) {
     read_liberty $library
@@ -13,7 +13,10 @@ if {![info exists ::env(CORNER_NAME)]} {
 }
 
 # one corner a session, so that the model carries that corner's clock-to-output alone
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef [file rootname $::env(OUT)].spef
+write_spef $spef
 read_sdc $::env(SDC)
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $spef
 write_timing_model -library_name ${design}_$::env(CORNER_NAME) $::env(OUT)

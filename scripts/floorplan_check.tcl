@@ -112,27 +112,45 @@ proc clock_root {net depth} {
   }
   return {}
 }
+# ends of a scan link: the SI pins and output ports that a net reaches through repair buffers, hold
+# buffers and inverters
+proc link_ends {net depth} {
+  set ends {}
+  if {$net eq "NULL" || $depth > 12} {
+    return $ends
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend ends [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend ends [list flop $inst]
+    } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      lappend ends {*}[link_ends [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+    }
+  }
+  return $ends
+}
+
 set chained [dict create]
 set lengths {}
 set chains [dict get $settings SCAN_CHAINS]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set flops {}
-  while {$net ne "NULL"} {
+  while {[llength $flops] <= 100000} {
+    set ends [link_ends $net 0]
     set next {}
-    set repeaters {}
-    foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        lappend next [$iterm getInst]
-      } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [$master getName]]} {
-        lappend repeaters [[$iterm getInst] findITerm Y]
+    foreach end $ends {
+      if {[lindex $end 0] eq "flop"} {
+        lappend next [lindex $end 1]
       }
-    }
-    # repair buffers may stand on a link
-    if {![llength $next] && [llength $repeaters] == 1} {
-      set net [[lindex $repeaters 0] getNet]
-      continue
     }
     if {[llength $next] != 1} {
       break
@@ -141,30 +159,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lappend flops $flop
     dict set chained [$flop getName] $chain
     set net [[$flop findITerm QN] getNet]
-    if {[llength $flops] > 100000} {
-      break
-    }
   }
-  set out [$block findBTerm "scan_out\[$chain\]"]
-  set reaches 0
-  foreach {start} [list $net] {
-    for {set hop 0} {$hop < 8 && $start ne "NULL"} {incr hop} {
-      if {$start eq [$out getNet]} {
-        set reaches 1
-        break
-      }
-      set repeater {}
-      foreach iterm [$start getITerms] {
-        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
-          lappend repeater [[$iterm getInst] findITerm Y]
-        }
-      }
-      if {[llength $repeater] != 1} {
-        break
-      }
-      set start [[lindex $repeater 0] getNet]
-    }
-  }
+  set reaches [expr {![llength $next] && [list port "scan_out\[$chain\]"] in $ends}]
   if {![llength $flops] || !$reaches} {
     fail "chain $chain does not run from scan_in\[$chain\] to scan_out\[$chain\]"
     lappend lengths 0

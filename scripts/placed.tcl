@@ -54,7 +54,9 @@ foreach inst [$block getInsts] {
     lappend failures "macro [$inst getName] is not placed inside the core"
   }
   foreach other $macros {
-    if {$other ne $inst && [$box overlaps [$other getBBox]]} {
+    set other_box [$other getBBox]
+    if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] \
+          && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
       lappend failures "macros [$inst getName] and [$other getName] overlap"
     }
   }

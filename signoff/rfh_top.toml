@@ -1,9 +1,14 @@
 include = "signoff/rfh_top.limits.toml"
 design = "design.json"
 
+[vars]
+final = "build/rfh_top/final"
+views = "build/rfh_port/views"
+
 [files]
-synth = "build/rfh_top/synth/rfh_top.v"
-def = "build/rfh_top/placed/rfh_top.def"
+synth = "$final/rfh_top.synth.v"
+def = "$final/rfh_top.def"
+gds = "$final/rfh_top.gds"
 
 [[mode]]
 name = "func"
@@ -35,9 +40,15 @@ model = ["sim/fakeram7_64x28.sv"]
 # the hardened partition, placed eight times
 [[macro]]
 name = "rfh_port"
-lef = "build/rfh_port/views/rfh_port.lef"
-gds = "build/rfh_port/orfs/results/asap7/rfh_port/base/6_final.gds"
-lib = { slow = "build/rfh_port/views/rfh_port_slow.lib", typical = "build/rfh_port/views/rfh_port_typical.lib", fast = "build/rfh_port/views/rfh_port_fast.lib" }
+lef = "$views/rfh_port.lef"
+gds = "build/rfh_port/final/rfh_port.gds"
+lib = { slow = "$views/rfh_port_slow.lib", typical = "build/rfh_top/port_views/rfh_port_typical.lib", fast = "$views/rfh_port_fast.lib" }
+report = "build/rfh_port/signoff_full/report.json"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0"]
+reason = "lockup latch of scan chain 32, where it leaves the pclk tree for the clk_fab tree; transparent while pclk is low"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -12,7 +12,7 @@ export SDC_FILE = $(FLOW_ROOT)/constraints/rfh_port.func.sdc
 # floorplan
 export CORE_TARGET_UTILIZATION = 62
 export CORE_MARGIN_ROWS = 4
-export PLACED_CELL_AREA = 3262
+export PLACED_AREA_FACTOR = 1.19
 export PRE_FLOORPLAN_TCL = $(HOOKS)/floorplan.tcl
 export FOOTPRINT_TCL = $(HOOKS)/pins.tcl
 export POST_FLOORPLAN_TCL = $(HOOKS)/scan_swap.tcl
@@ -32,4 +32,26 @@ export SKIP_REPORT_METRICS = 1
 
 # scan
 export SCAN_CHAINS = 4
-export SCAN_CHAIN_LENGTH_MAX = 1900
+export SCAN_CHAIN_LENGTH_MAX = 2600
+
+# timing corners from the clock tree on, both with every threshold
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export LAYER_PARASITICS_FILE = $(HOOKS)/parasitics.tcl
+
+# clock tree
+# The tree builder trades skew for slack unless bounded; 40 ps leaves room for routing under the
+# 60 ps of clk_fab and the 80 ps of clk_dec.
+export CTS_ARGS = -buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" -max_skew 40
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(HOOKS)/post_cts.tcl
+export REPAIR_SDC_FILE = $(HOOKS)/repair.sdc
+export SHIFT_SDC_FILE = $(FLOW_ROOT)/constraints/rfh_port.shift.sdc
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
+
+# fill and final report
+export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

@@ -16,16 +16,12 @@ foreach inst [$block getInsts] {
   set synth_area [expr {$synth_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-# The outline follows the first placed cell area (scan flops, taps and repair buffers included),
-# not the synthesized one, so that the placed design sits at the target utilization.
+# The outline follows the placed cell area (scan flops, taps and repair buffers included), not the
+# synthesized one, so that the placed design sits at the target utilization. It is estimated from the
+# synthesized area by the ratio that placement showed, so that the outline follows changes of the RTL.
 set utilization [expr {$::env(CORE_TARGET_UTILIZATION) / 100.0}]
-if {[info exists ::env(PLACED_CELL_AREA)] && $::env(PLACED_CELL_AREA) ne ""} {
-  set basis $::env(PLACED_CELL_AREA)
-  set basis_name "first placed cell area"
-} else {
-  set basis $synth_area
-  set basis_name "synthesized cell area"
-}
+set basis [expr {$synth_area * $::env(PLACED_AREA_FACTOR)}]
+set basis_name "estimated placed cell area ($::env(PLACED_AREA_FACTOR) x synthesized)"
 set core_area [expr {$basis / $utilization}]
 set rows [expr {int(ceil(sqrt($core_area / 2.0) / $row_height))}]
 set core_height [expr {$rows * $row_height}]

@@ -5,10 +5,12 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rails on M1 and M2, straps on M5, and M6 straps that are the partition's supply pins
+# The M5 straps stand at half the M6 pitch: the thin rails between them carried the largest drop, at the
+# strong clock buffers.
 define_pdn_grid -name partition -voltage_domains CORE -pins M6
 add_pdn_stripe -grid partition -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid partition -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid partition -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid partition -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid partition -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid partition -layers {M1 M2}
 add_pdn_connect -grid partition -layers {M2 M5}

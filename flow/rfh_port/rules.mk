@@ -5,5 +5,26 @@ rfh_port_SDC_SHIFT := constraints/rfh_port.shift.sdc
 rfh_port_FLOORPLAN_FILES := flow/rfh_port/floorplan.tcl flow/rfh_port/pins.tcl flow/rfh_port/scan_swap.tcl
 rfh_port_GRID_FILES := flow/rfh_port/pdn.tcl
 rfh_port_PLACE_FILES := flow/rfh_port/scan_stitch.tcl
+rfh_port_STAGE_FILES := flow/rfh_port/parasitics.tcl
+rfh_port_CTS_FILES := flow/rfh_port/post_cts.tcl flow/rfh_port/repair.sdc flow/rfh_port/shift_mode.tcl $(rfh_port_SDC_SHIFT)
+rfh_port_ROUTE_FILES :=
+rfh_port_FINAL_FILES :=
 
 $(eval $(call design_flow,rfh_port))
+
+# picture of the routed partition, committed as runs/rfh_port.png
+.PHONY: rfh_port-picture
+rfh_port-picture: runs/rfh_port.png
+runs/rfh_port.png: build/rfh_port/final/rfh_port.gds scripts/picture.tcl
+	mkdir -p $(@D)
+	DEF=build/rfh_port/final/rfh_port.def OUT=$@ RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit scripts/picture.tcl 2>&1 | tee build/rfh_port/final/picture.log
+
+# proof that the hold exceptions of shift mode, inside scan_clk, cover no input that shifting selects
+.PHONY: rfh_port-shift-exceptions
+rfh_port-shift-exceptions: build/rfh_port/final/shift_exceptions.log
+build/rfh_port/final/shift_exceptions.log: build/rfh_port/final/rfh_port.gds scripts/shift_exceptions.tcl $(rfh_port_SDC_SHIFT)
+	ODB=$(rfh_port_RESULTS)/6_final.odb SDC=$(rfh_port_SDC_SHIFT) LIBS="$(SLOW_LIBS)" \
+	  $(call router,scripts/shift_exceptions.tcl,$@.tmp)
+	$(call check_logs,$@.tmp)
+	mv $@.tmp $@

@@ -23,24 +23,57 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
 export FLOOR_CHANNEL = 6.048
 export FLOOR_SPINE = 112.05
 export FLOOR_MARGIN = 2.16
+# place_macro puts each partition's pins on tracks, which moves it up to a pitch east: the core keeps
+# that much room beyond the east column
+FLOOR_SNAP = 0.216
 PORT_SIZE := $(shell awk '/^MACRO rfh_port/ {inside = 1} inside && $$1 == "SIZE" {print $$2, $$4; exit}' $(PORT_VIEWS)/rfh_port.lef)
-CORE_SIZE := $(shell echo $(PORT_SIZE) | awk '{printf "%.3f %.3f", 4 * $$1 + 3 * $(FLOOR_CHANNEL), 2 * $$2 + $(FLOOR_SPINE)}')
+CORE_SIZE := $(shell echo $(PORT_SIZE) | awk '{printf "%.3f %.3f", 4 * $$1 + 3 * $(FLOOR_CHANNEL) + $(FLOOR_SNAP), 2 * $$2 + $(FLOOR_SPINE)}')
 export CORE_AREA = $(shell echo $(CORE_SIZE) | awk '{printf "%.3f %.3f %.3f %.3f", $(FLOOR_MARGIN), $(FLOOR_MARGIN), $(FLOOR_MARGIN) + $$1, $(FLOOR_MARGIN) + $$2}')
 export DIE_AREA = $(shell echo $(CORE_SIZE) | awk '{printf "0 0 %.3f %.3f", 2 * $(FLOOR_MARGIN) + $$1, 2 * $(FLOOR_MARGIN) + $$2}')
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
-# macros, pins, stub regions, taps and grid
+# timing corners from the floorplan on, each with the macros' views
+MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+             $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib \
+             $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(PORT_VIEWS)/rfh_port_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(PORT_VIEWS)/rfh_port_fast.lib
+export LAYER_PARASITICS_FILE = $(HOOKS)/parasitics.tcl
+
+# macros, pins, stub regions, scan swap, taps and grid
 export MACRO_PLACEMENT_TCL = $(HOOKS)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/rfh_port/scan_swap.tcl
 export TAPCELL_TCL = $(HOOKS)/tapcell.tcl
 export PDN_TCL = $(HOOKS)/pdn.tcl
+export POST_PDN_TCL = $(HOOKS)/bump_pins.tcl
 export PRE_FINAL_REPORT_TCL = $(HOOKS)/layer_rc.tcl
 
 # placement
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(HOOKS)/repair.tcl
+export POST_GLOBAL_PLACE_TCL = $(HOOKS)/global_place.tcl
 export POST_RESIZE_TCL = $(HOOKS)/repair.tcl
 export SKIP_REPORT_METRICS = 1
+
+# clock tree: clk_fab from the root multiplexer to the registers and the partitions' pins, these ahead by
+# the insertion of the partition's own tree, which its Liberty view gives. 30 ps leaves room for routing
+# under the top's 40 ps.
+export PRE_CTS_TCL = $(HOOKS)/pre_cts.tcl
+export CTS_ARGS = -buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" -root_buf BUFx16f_ASAP7_75t_L -max_skew 30
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(HOOKS)/post_cts.tcl
+export REPAIR_SDC_FILE = $(HOOKS)/repair.sdc
+export SHIFT_SDC_FILE = $(HOOKS)/repair_shift.sdc
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
+
+# fill, and the GDS with the routed partition merged; the kit's SRAMs have no layout
+export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+export ADDITIONAL_GDS = $(FLOW_ROOT)/build/rfh_port/final/rfh_port.gds
+export GDS_ALLOW_EMPTY = fakeram.*

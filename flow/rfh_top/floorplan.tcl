@@ -220,14 +220,15 @@ foreach inst $ports {
     set y0 [microns [$box yMax]]
     set y1 [expr {$y0 + $strip_depth}]
   }
-  set bins [expr {int(ceil(($urx - $llx) / $bin_width))}]
+  # the last bin takes the rest of the edge, since a sliver of it would hold no flop
+  set bins [expr {max(1, int(floor(($urx - $llx) / $bin_width)))}]
   set groups {}
   for {set bin 0} {$bin < $bins} {incr bin} {
     set name "stub_port${index}_$bin"
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
     set x0 [expr {$llx + $bin * $bin_width}]
-    set x1 [expr {min($urx, $x0 + $bin_width)}]
+    set x1 [expr {$bin == $bins - 1 ? $urx : $x0 + $bin_width}]
     odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
     lappend groups [odb::dbGroup_create $region $name]
   }

@@ -30,10 +30,12 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells rfh_port -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
-# SRAMs: their M4 pins take M5 and M6 straps at twice the density of the spine's, for the banks' current
+# SRAMs: their M4 pins take M5 straps at twice the density of the spine's, for the banks' current. M6 keeps
+# the spine's pitch: over the SRAM columns it is the only horizontal layer for the buses that cross them,
+# and at 2.7 um global routing failed there.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x64 fakeram7_64x28 fakeram_256x128} -halo {0 0 0 0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
-add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078

@@ -6,18 +6,22 @@ RFH_PORT_VIEWS ?= build/rfh_port/views
 
 # The partition's abstract counts by its content and is no prerequisite, so that the top's stages never
 # start the partition's flow: build the partition's views first.
-rfh_top_FLOORPLAN_FILES := flow/rfh_top/config.mk $(RFH_PORT_VIEWS)/rfh_port.lef
+rfh_top_FLOORPLAN_FILES := flow/rfh_top/config.mk flow/rfh_port/scan_swap.tcl $(RFH_PORT_VIEWS)/rfh_port.lef
 rfh_top_GRID_FILES := flow/rfh_top/floorplan.tcl flow/rfh_top/stubs.tcl flow/rfh_top/tapcell.tcl flow/rfh_top/pdn.tcl \
-  $(RFH_PORT_VIEWS)/rfh_port.lef
-rfh_top_PLACE_FILES :=
-rfh_top_STAGE_FILES := flow/rfh_top/repair.tcl flow/rfh_top/release.tcl
-rfh_top_FINAL_FILES := flow/rfh_top/layer_rc.tcl
+  flow/rfh_top/bump_pins.tcl $(RFH_PORT_VIEWS)/rfh_port.lef
+rfh_top_PLACE_FILES := flow/rfh_top/global_place.tcl flow/rfh_top/scan_stitch.tcl
+rfh_top_STAGE_FILES := flow/rfh_top/repair.tcl flow/rfh_top/release.tcl flow/rfh_top/parasitics.tcl \
+  $(RFH_PORT_VIEWS)/rfh_port_slow.lib $(RFH_PORT_VIEWS)/rfh_port_fast.lib
+rfh_top_CTS_FILES := flow/rfh_top/pre_cts.tcl flow/rfh_top/post_cts.tcl flow/rfh_top/sram_clocks.tcl \
+  flow/rfh_top/shift_mode.tcl flow/rfh_top/repair.sdc flow/rfh_top/repair_shift.sdc $(rfh_top_SDC_SHIFT)
+rfh_top_ROUTE_FILES :=
+rfh_top_FINAL_FILES := flow/rfh_top/layer_rc.tcl build/rfh_port/final/rfh_port.gds
 rfh_top_BLACKBOXES := rfh_port
 
-rfh_top_EXTRA_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
+rfh_top_MACRO_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x28.lib \
-  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
-  $(RFH_PORT_VIEWS)/rfh_port_slow.lib
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+rfh_top_EXTRA_LIBS := $(rfh_top_MACRO_LIBS) $(RFH_PORT_VIEWS)/rfh_port_slow.lib
 
 $(eval $(call design_flow,rfh_top))
 
@@ -50,3 +54,52 @@ build/rfh_top/report/placed.png: build/rfh_top/report/report.log flow/rfh_top/pi
 # supply bump sites on the placed grid, as the [power] table of the sign-off configuration
 rfh_top-bumps: build/rfh_top/report/report.log flow/rfh_top/bumps.py
 	python3 flow/rfh_top/bumps.py build/rfh_top/report/rfh_top.def
+
+# Abstract of the routed partition made here, by the method of the partition's views: the typical corner,
+# which the sign-off configuration needs and the partition's flow does not write, and, while the partition's
+# own views are older than its routed database, the LEF and the slow and fast corners as well (make
+# RFH_PORT_VIEWS=build/rfh_top/port_views). Each corner has a session of its own and constraints without
+# set_driving_cell. The routed database counts by its date, so that these rules never start the partition's
+# flow.
+RFH_TOP_PORT_VIEWS := build/rfh_top/port_views
+.PHONY: rfh_top-port-typical rfh_top-port-views
+rfh_top-port-typical: $(RFH_TOP_PORT_VIEWS)/rfh_port_typical.lib
+rfh_top-port-views: $(addprefix $(RFH_TOP_PORT_VIEWS)/,rfh_port.lef rfh_port_slow.lib rfh_port_fast.lib rfh_port_typical.lib)
+$(RFH_TOP_PORT_VIEWS)/rfh_port.sdc: $(rfh_port_SDC_FUNC)
+	mkdir -p $(@D)
+	grep -v "set_driving_cell" $< > $@
+$(RFH_TOP_PORT_VIEWS)/rfh_port.lef: $(rfh_port_RESULTS)/6_final.odb scripts/abstract.tcl
+	mkdir -p $(@D)
+	ODB=$< OUT=$@ $(call router,scripts/abstract.tcl,$@.log)
+$(RFH_TOP_PORT_VIEWS)/rfh_port_%.lib: $(rfh_port_RESULTS)/6_final.odb $(RFH_TOP_PORT_VIEWS)/rfh_port.sdc scripts/abstract.tcl
+	ODB=$< OUT=$@ SDC=$(RFH_TOP_PORT_VIEWS)/rfh_port.sdc CORNER_NAME=$* \
+	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  LIBS="$(if $(filter slow,$*),$(SLOW_LIBS),$(if $(filter fast,$*),$(FAST_LIBS),$(call liberty_set,TT)))" \
+	  $(call router,scripts/abstract.tcl,$@.log)
+	$(call check_logs,$@.log)
+
+# picture of the routed top, committed as runs/rfh_top.png
+.PHONY: rfh_top-routed-picture
+rfh_top-routed-picture: runs/rfh_top.png
+runs/rfh_top.png: build/rfh_top/final/rfh_top.gds flow/rfh_top/routed_picture.tcl
+	DEF=build/rfh_top/final/rfh_top.def OUT=$@ RESOLUTION=0.6 LEFS="$(RFH_PORT_VIEWS)/rfh_port.lef" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/rfh_top/routed_picture.tcl 2>&1 | tee build/rfh_top/final/picture.log
+
+# figures of the routed top at both corners and in both modes, by its own limits (hold buffers against 10%,
+# clk_fab by group through the hierarchy); fails while a figure misses the specification's
+.PHONY: rfh_top-routed-report
+rfh_top-routed-report: build/rfh_top/final/top_report.log
+	! grep "^routed: FAIL" $<
+build/rfh_top/final/top_report.log: build/rfh_top/final/rfh_top.gds flow/rfh_top/routed.tcl $(rfh_top_SDC_FUNC) $(rfh_top_SDC_SHIFT)
+	rm -f $(@D)/rfh_top.spef $@.tmp
+	ODB=$(rfh_top_RESULTS)/6_final.odb OUT=$(@D) MODE=func SDC=$(rfh_top_SDC_FUNC) $(ROUTED_REPORT_ENV) \
+	  SLOW_LIBS="$(SLOW_LIBS) $(rfh_top_MACRO_LIBS) $(RFH_PORT_VIEWS)/rfh_port_slow.lib" \
+	  FAST_LIBS="$(FAST_LIBS) $(rfh_top_MACRO_LIBS) $(RFH_PORT_VIEWS)/rfh_port_fast.lib" \
+	  $(call router,flow/rfh_top/routed.tcl,$@.func)
+	ODB=$(rfh_top_RESULTS)/6_final.odb OUT=$(@D) MODE=shift SDC=$(rfh_top_SDC_SHIFT) $(ROUTED_REPORT_ENV) \
+	  SLOW_LIBS="$(SLOW_LIBS) $(rfh_top_MACRO_LIBS) $(RFH_PORT_VIEWS)/rfh_port_slow.lib" \
+	  FAST_LIBS="$(FAST_LIBS) $(rfh_top_MACRO_LIBS) $(RFH_PORT_VIEWS)/rfh_port_fast.lib" \
+	  $(call router,flow/rfh_top/routed.tcl,$@.shift)
+	$(call check_logs,$@.func $@.shift)
+	grep -q "^routed: func" $@.func && grep -q "^routed: shift" $@.shift
+	cat $@.func $@.shift > $@

@@ -1,0 +1,8 @@
+# shift mode beside the functional one, so that repairs also keep the hold of the scan ports, which
+# shift mode counts from the mean arrival of all registers
+set_mode shift
+define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
+define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+read_sdc $::env(SHIFT_SDC_FILE)
+set_propagated_clock [all_clocks]
+set_mode func

@@ -1,0 +1,92 @@
+Layout runs
+===========
+
+Each run that decided something about the layout of a level has a record here. Figures come from the
+routed-design report (``make NAME-report``), the router's logs and the sign-off command. WNS and TNS are
+setup at the slow corner in functional mode, hold is the worst hold slack over both modes at the fast
+corner, overflow is that of global routing after its repairs, and DRC is the detailed router's count
+(the sign-off deck's verdict is in the record). Area is the cell area without fillers and taps. A
+commit marks the repository that the run started from; the flow files of the runs, and for runs 5 and 6
+the partition RTL, were not yet committed.
+
+``signoff.csv`` holds the figures that the sign-off's record check compares later runs with, written by
+the whole run of ``rfh_port_r6_rtl_update`` with ``--record``. ``rfh_port.png`` shows the routed
+partition of the latest run (cells, M4 to M6), written by ``make rfh_port-picture``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um²)
+   * - ``rfh_port_r1_first_route``
+     - f06944f
+     - GDS, routed report
+     - 66.5 (shift -4,291.9)
+     - 0 (shift -34,258.9)
+     - 5.0 (shift -54.5)
+     - 5 edges over adjusted capacity, none short of tracks
+     - 0
+     - 3,616
+   * - ``rfh_port_r2_grown_rtl``
+     - 47007d3
+     - GDS, routed report
+     - 52.6
+     - 0
+     - -11.0 (shift)
+     - not kept
+     - not kept
+     - 4,306
+   * - ``rfh_port_r3_shift_repair``
+     - 47007d3
+     - GDS, slack and electrical passed, whole sign-off run without a testbench
+     - 41.9
+     - 0
+     - 4.3
+     - 1 edge over adjusted capacity, none short of tracks
+     - 0
+     - 4,338
+   * - ``rfh_port_r4_final``
+     - e501c59
+     - GDS, whole sign-off run: 23 checks passed, mutants, gate simulation and the RTL check failed
+     - 54.8
+     - 0
+     - 5.2
+     - 0
+     - 0
+     - 4,353
+   * - ``rfh_port_r5_rtl_update``
+     - 097f0bb
+     - GDS, whole sign-off run: 21 checks passed, the testbench and coverage failed, mutants, gate
+       simulation and the RTL check open
+     - 52.8
+     - 0
+     - 4.9
+     - 0
+     - 0
+     - 4,521
+   * - ``rfh_port_r6_rtl_update``
+     - adb9ef3
+     - GDS, whole sign-off run: 21 checks passed, mutants and the RTL check open, three failed on stale
+       pending rows
+     - 68.3
+     - 0
+     - 5.6
+     - 1 edge over adjusted capacity, none short of tracks
+     - 0
+     - 4,493
+   * - ``rfh_port_r6_rtl_update``, rebuild
+     - 080fd72
+     - GDS, slack and electrical passed
+     - 54.6
+     - 0
+     - 4.4
+     - 2 edges over adjusted capacity, none short of tracks
+     - 0
+     - 4,500

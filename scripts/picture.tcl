@@ -1,0 +1,20 @@
+# picture of a routed partition from its DEF: cells, supply straps and the signal wires of M4 and M5
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_def $::env(DEF)
+
+# display controls act only inside the viewer, which runs here without a window
+gui::show {
+  gui::set_display_controls "Layers/*" visible false
+  foreach layer {M4 M5 M6} {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Misc/Instances/Names" visible false
+  save_image -resolution $::env(RESOLUTION) $::env(OUT)
+  gui::hide
+} false
