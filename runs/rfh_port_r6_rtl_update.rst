@@ -101,3 +101,7 @@ checks have seen:
 ``--only slack,electrical`` passed on it (setup slack 61.8 ps, hold slack 4.7 ps). Global routing ended
 with two edges over their adjusted capacity, none short of tracks, and detailed routing with no
 violation. The picture in this folder shows the rebuild.
+
+``--only rtl`` on the rebuild passed the RTL check itself (6 of 7 items, 206 of 24,005 compare points
+resting on random cycles) and failed only on the pending row, which was then removed. The mutant row
+stays, from the whole run; the other checks of that run were not repeated on the rebuild.
