@@ -1,0 +1,68 @@
+Cell counts at synthesis
+========================
+
+The counts come from the synthesis log of each level (the FLOW-040 line of ``build/NAME/synth/synth.log``),
+at the slow corner, with registers kept and every partition a black box at the top. The plan's figures are
+estimates of the specification; the sign-off size check holds the synthesized netlist to 1.5 times the
+locked planned size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - commit
+     - cells
+     - registers
+     - plan
+   * - ``rfh_port``, first synthesis, ``PIXEL_FIFO_DEPTH`` 8, tracker of 8
+     - a2d57c6
+     - 14,421
+     - 5,743
+     - 24,000
+   * - ``rfh_port``, depth 16, the depth nearest the plan
+     - 47007d3
+     - 18,022
+     - 7,547
+     - 24,000
+   * - ``rfh_port``, tracker of 12, packed register arrays
+     - 080fd72
+     - 18,267
+     - 7,911
+     - 24,000
+   * - ``rfh_header_side`` alone, first synthesis
+     - f06944f
+     - 62,797
+     - 13,550
+     - 
+   * - ``rfh_header_side`` alone, shared checker and pipeline
+     - d016764
+     - 35,948
+     - 11,442
+     - 
+   * - ``rfh_payload_side`` alone
+     - 7336766
+     - 15,717
+     - 5,657
+     - 
+   * - ``rfh_top`` own cells, first synthesis of the full RTL
+     - 47007d3
+     - 71,034
+     - 19,444
+     - 18,000
+   * - ``rfh_top`` own cells
+     - 080fd72
+     - 47,281
+     - 17,161
+     - 18,000
+
+The partition comes to 18,267 cells at the largest allowed pixel FIFO depth, so no depth reaches the
+planned 24,000, and no logic was added to reach it. The top's own logic is 2.6 times its estimate: the
+frame table (3,456 registers), the eight line registers (2,048), the stub registers on every ``hub_`` pin
+and the watermark state are registers that the plan fixes, and each ASAP7 flip-flop has only an inverted
+output, which costs an inverter where a register drives a port or a wide select.
+
+All placed cells come to about 255,000 (eight partitions of 22,497 routed cells in run 6, and the top's
+75,188 placed cells, taps and repair buffers included), against about 210,000 planned.
+
+The locked planned sizes (``cells`` in ``signoff/rfh_port.limits.toml`` and ``rfh_top.limits.toml``) are
+48,000 and 36,000, twice the specification's 24,000 and 18,000; the pending list carries this.
