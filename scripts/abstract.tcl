@@ -13,10 +13,14 @@ if {![info exists ::env(CORNER_NAME)]} {
 }
 
 # one corner a session, so that the model carries that corner's clock-to-output alone
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef [file rootname $::env(OUT)].spef
-write_spef $spef
 read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-read_spef $spef
+
+# a placed partition has no wires to extract, so its view for early checks times ideal clocks and no wire load
+if {![info exists ::env(PLACED)]} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file rootname $::env(OUT)].spef
+  write_spef $spef
+  set_propagated_clock [all_clocks]
+  read_spef $spef
+}
 write_timing_model -library_name ${design}_$::env(CORNER_NAME) $::env(OUT)

@@ -1,9 +1,12 @@
 include = "signoff/rfh_top.limits.toml"
 design = "design.json"
+# the top's checks read eight partitions beside some 90,000 cells of its own
+patience = 3
 
 [vars]
 final = "build/rfh_top/final"
 views = "build/rfh_port/views"
+typical = "build/rfh_top/port_views/rfh_port_typical.lib"
 
 [files]
 synth = "$final/rfh_top.synth.v"
@@ -42,7 +45,7 @@ model = ["sim/fakeram7_64x28.sv"]
 name = "rfh_port"
 lef = "$views/rfh_port.lef"
 gds = "build/rfh_port/final/rfh_port.gds"
-lib = { slow = "$views/rfh_port_slow.lib", typical = "build/rfh_top/port_views/rfh_port_typical.lib", fast = "$views/rfh_port_fast.lib" }
+lib = { slow = "$views/rfh_port_slow.lib", typical = "$typical", fast = "$views/rfh_port_fast.lib" }
 report = "build/rfh_port/signoff_full/report.json"
 
 [[allow]]
@@ -93,7 +96,7 @@ reason = "the resets are held inactive while the chains shift"
 macro_mw.fakeram_256x64 = 4.0
 macro_mw.fakeram_256x128 = 7.0
 macro_mw.fakeram7_64x28 = 1.0
-# 40 VDD and 36 VSS bumps, written by flow/rfh_top/bumps.py from the placed grid
+# 40 VDD and 40 VSS bumps, written by flow/rfh_top/bumps.py from the placed grid
 sources.VDD = [
   ["M9", 21.36, 11.56], ["M9", 21.36, 15.56], ["M9", 21.36, 19.56], ["M9", 21.36, 23.56], ["M9", 21.36, 27.56],
   ["M9", 21.36, 61.56], ["M9", 21.36, 65.56], ["M9", 21.36, 69.56], ["M9", 21.36, 73.56], ["M9", 21.36, 77.56],
@@ -173,4 +176,8 @@ sources.VSS = [
   ["M9", 446.36, 86.56], ["M9", 446.36, 90.56], ["M9", 446.36, 94.56], ["M9", 446.36, 98.56], ["M9", 446.36, 102.56],
   ["M9", 446.36, 136.56], ["M9", 446.36, 140.56], ["M9", 446.36, 144.56], ["M9", 446.36, 148.56], ["M9", 446.36, 152.56],
   ["M9", 446.36, 186.56], ["M9", 446.36, 190.56], ["M9", 446.36, 194.56], ["M9", 446.36, 198.56], ["M9", 446.36, 202.56],
+  ["M9", 496.36, 36.56], ["M9", 496.36, 40.56], ["M9", 496.36, 44.56], ["M9", 496.36, 48.56], ["M9", 496.36, 52.56],
+  ["M9", 496.36, 86.56], ["M9", 496.36, 90.56], ["M9", 496.36, 94.56], ["M9", 496.36, 98.56], ["M9", 496.36, 102.56],
+  ["M9", 496.36, 136.56], ["M9", 496.36, 140.56], ["M9", 496.36, 144.56], ["M9", 496.36, 148.56], ["M9", 496.36, 152.56],
+  ["M9", 496.36, 186.56], ["M9", 496.36, 190.56], ["M9", 496.36, 194.56], ["M9", 496.36, 198.56], ["M9", 496.36, 202.56],
 ]

@@ -28,3 +28,18 @@ build/rfh_port/final/shift_exceptions.log: build/rfh_port/final/rfh_port.gds scr
 	  $(call router,scripts/shift_exceptions.tcl,$@.tmp)
 	$(call check_logs,$@.tmp)
 	mv $@.tmp $@
+
+# abstract of the placed partition, for the top's early sign-off where the partition is not routed (CI)
+RFH_PORT_PLACED_VIEWS := build/rfh_port/placed_views
+.PHONY: rfh_port-placed-views
+rfh_port-placed-views: $(RFH_PORT_PLACED_VIEWS)/rfh_port.lef $(foreach corner,slow fast typical,$(RFH_PORT_PLACED_VIEWS)/rfh_port_$(corner).lib)
+$(RFH_PORT_PLACED_VIEWS)/rfh_port.lef: build/rfh_port/placed/checked scripts/abstract.tcl
+	mkdir -p $(@D)
+	ODB=$(rfh_port_RESULTS)/3_place.odb OUT=$@ $(call router,scripts/abstract.tcl,$@.log)
+$(RFH_PORT_PLACED_VIEWS)/rfh_port_%.lib: build/rfh_port/placed/checked build/rfh_port/views/rfh_port.sdc scripts/abstract.tcl
+	mkdir -p $(@D)
+	PLACED=1 ODB=$(rfh_port_RESULTS)/3_place.odb OUT=$@ SDC=build/rfh_port/views/rfh_port.sdc CORNER_NAME=$* \
+	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  LIBS="$(if $(filter slow,$*),$(SLOW_LIBS),$(if $(filter fast,$*),$(FAST_LIBS),$(call liberty_set,TT)))" \
+	  $(call router,scripts/abstract.tcl,$@.log)
+	$(call check_logs,$@.log)
