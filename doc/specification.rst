@@ -461,6 +461,29 @@ A ``rst_fab_n`` in mid-transfer resets the ``clk_fab`` side, its acknowledge and
 keeps its request high, and once the fabric side is out of reset it performs the access on the reset registers and
 completes the transfer. A write that the fabric side had taken before the reset is thus applied again after it.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 080fd72. The partition's signed-off layout (run 6) and the top's layout start from it.
+After the freeze an RTL change needs a reason from a report, a review or a failing test, which its commit message
+gives.
+
+.. list-table:: Outlines at the freeze
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - core (um)
+     - utilization
+   * - ``rfh_port``
+     - 121.014 x 60.480
+     - 116.694 x 58.320 (2:1)
+     - 62.5% placed, 66.5% routed
+   * - ``rfh_top``
+     - 506.736 x 237.330
+     - die less a margin of 2.16 um
+     - set by the partitions, the spine and the channels below
+
 Floorplan
 ---------
 
