@@ -90,3 +90,21 @@ partition of the latest run (cells, M4 to M6), written by ``make rfh_port-pictur
      - 2 edges over adjusted capacity, none short of tracks
      - 0
      - 4,500
+   * - ``rfh_top_r1_spine_congestion``
+     - d79617a
+     - clock tree; global routing stopped on congestion
+     - -197.1 (``core_`` outputs, at the tree)
+     - -144,280 (at the tree)
+     - 0.9 (func), -131.3 (shift, ``core_`` outputs)
+     - 32,615 tracks over adjusted capacity, stopped (GRT-0232)
+     - not reached
+     - 13,578
+   * - ``rfh_top_r2_route_cut_short``
+     - d20c049
+     - global route; detailed route cut after six passes with 2,244 violations and unrouted nets, not saved
+     - -178.3 (``core_`` outputs, at the tree)
+     - -125,632 (at the tree)
+     - 0.9 (func), -108.0 (shift, ``core_`` outputs)
+     - 34,526 tracks over adjusted capacity, 241 edges short of tracks
+     - 2,244 (router, route not finished)
+     - 13,935

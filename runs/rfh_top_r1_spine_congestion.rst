@@ -1,10 +1,11 @@
 rfh_top, run 1: scan, clock tree and a spine that global routing refused
 =========================================================================
 
-Run 1 is the first run of the top past placement. It takes the partition's routed views (the partition's
-run 4 layout, rerouted after a constraint change), swaps and stitches the top's own scan chains, builds the
-``clk_fab`` tree with the SRAM clock pins hung on it afterwards, and repairs setup and hold in both modes.
-Global routing then stopped on congestion (GRT-0232).
+Run 1 is the first run of the top past placement. It takes the partition's routed views as they stood
+when it started, swaps and stitches the top's own scan chains, builds the ``clk_fab`` tree with the SRAM
+clock pins hung on it afterwards, and repairs setup and hold in both modes. Global routing then stopped on
+congestion (GRT-0232). The figures below come from ``flow/rfh_top/routed.tcl`` on the tree's database with
+the flow's placement estimates (``ESTIMATE=1``).
 
 Scan
 ----

@@ -29,9 +29,8 @@ set_mode shift
 repair_clock_nets
 set_mode func
 
-# scan_en leaves case analysis here and gets its buffer tree; scan_mode, static in both modes, is
-# buffered for its load all the same
-repair_design -case_ports -verbose
+# scan_en leaves case analysis here and gets its buffer tree
+repair_design_helper
 repair_timing_helper
 detailed_placement
 check_placement -verbose

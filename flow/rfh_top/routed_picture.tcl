@@ -1,4 +1,4 @@
-# picture of the routed top from its DEF: cells, macros and the signal wires of M6 and M7
+# picture of the routed top from its DEF: cells, macros and the signal wires of M4 to M7
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -15,7 +15,7 @@ read_def $::env(DEF)
 # display controls act only inside the viewer, which runs here without a window
 gui::show {
   gui::set_display_controls "Layers/*" visible false
-  foreach layer {M6 M7} {
+  foreach layer {M4 M5 M6 M7} {
     gui::set_display_controls "Layers/$layer" visible true
   }
   gui::set_display_controls "Nets/Power" visible false

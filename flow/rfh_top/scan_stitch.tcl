@@ -1,7 +1,7 @@
 # scan chains of the top's own flops, stitched by location after global placement
 # The flops are cut into eight bands by height, one chain each. A chain runs east through the upper half
 # of its band and back west through the lower half, so that it starts and ends near its scan ports on
-# the west edge. The pclk side of the APB bridge leads chain 0, and a lockup latch on the pclk tree joins
+# the west edge. The pclk side of the APB bridge leads the first chain (scan_in[32]), and a lockup latch on the pclk tree joins
 # it to the clk_fab flops. Synchronizer flops are no scan flops and stay out of every chain.
 set block [ord::get_db_block]
 set ::dbu [[ord::get_db_tech] getDbUnitsPerMicron]
