@@ -16,4 +16,8 @@ set options {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 V1 V2 V3 V4 V5 V6 V7 V8} {
   lappend options -display_option [list "Layers/$layer" false]
 }
-save_image -resolution 0.25 {*}$options $::env(OUT)
+set resolution 0.25
+if {[info exists ::env(RESOLUTION)]} {
+  set resolution $::env(RESOLUTION)
+}
+save_image -resolution $resolution {*}$options $::env(OUT)

@@ -103,3 +103,10 @@ build/rfh_top/final/top_report.log: build/rfh_top/final/rfh_top.gds flow/rfh_top
 	$(call check_logs,$@.func $@.shift)
 	grep -q "^routed: func" $@.func && grep -q "^routed: shift" $@.shift
 	cat $@.func $@.shift > $@
+
+# picture of the placed top, committed as runs/rfh_top_placed.png while the top is not routed
+.PHONY: rfh_top-placed-picture
+rfh_top-placed-picture: runs/rfh_top_placed.png
+runs/rfh_top_placed.png: build/rfh_top/placed/checked flow/rfh_top/picture.tcl
+	DEF=build/rfh_top/placed/rfh_top.def LEFS="$(RFH_PORT_VIEWS)/rfh_port.lef" OUT=$@ RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/rfh_top/picture.tcl 2>&1 | tee build/rfh_top/placed/picture.log

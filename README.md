@@ -12,6 +12,8 @@ design is in ASAP7 with a 1.067 GHz fabric clock (`clk_fab`, 0.937 ns), eight co
 ![routed partition](runs/rfh_port.png)
 
 The routed partition `rfh_port` (run 6 of `runs/`, cells and M4 to M6, made by `make rfh_port-picture`).
+The placed top, eight partitions around the SRAM spine, is `runs/rfh_top_placed.png` (run 2 of the top, made
+by `make rfh_top-placed-picture`); the top is not routed yet.
 
 **Not signed off.** The partition `rfh_port` passes the sign-off command (SIGNOFF PASS, 26 checks, run
 `runs/rfh_port_signoff.rst`, commit 87b6184 on the RTL of 080fd72). The top `rfh_top` has not had a whole
