@@ -11,7 +11,15 @@ the partition RTL, were not yet committed.
 
 ``signoff.csv`` holds the figures that the sign-off's record check compares later runs with, written by
 the whole run of ``rfh_port_r6_rtl_update`` with ``--record``. ``rfh_port.png`` shows the routed
-partition of the latest run (cells, M4 to M6), written by ``make rfh_port-picture``.
+partition of the latest run (cells, M4 to M6), written by ``make rfh_port-picture``, and
+``rfh_top_placed.png`` the placed top of run 2 (``make rfh_top-placed-picture``). The passing sign-off run of
+the partition on run 6's layout is recorded in ``rfh_port_signoff.rst``; cell counts at synthesis are in
+``synthesis.rst``.
+
+CI, run in a clean clone of commit 6a2d8cb with an empty home folder, printed 8 passed, 0 failed in
+about 26 minutes: the benches with coverage and
+mutants 16 minutes, the partition's flow through placement 1 minute, the early sign-off of both levels
+9 minutes.
 
 .. list-table::
    :header-rows: 1
