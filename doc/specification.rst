@@ -633,14 +633,18 @@ The own logic (8,129 um²) and the 20 SRAMs (about 11,600 um²) fill about 36% o
      - 0.018
      - 0.54
      - rails along the rows
-   * - M5, M6
-     - 0.12, 0.288
+   * - M5
+     - 0.12
      - 5.4
      - over the spine's logic
-   * - M5, M6
-     - 0.12, 0.288
+   * - M5
+     - 0.12
      - 2.7
      - over the SRAMs, joined to their M4 supply pins
+   * - M6
+     - 0.288
+     - 10.8
+     - over the spine and the SRAMs, one pair mid-strip in each stub strip (top run 3)
    * - M7
      - 0.544
      - 10.8
@@ -657,6 +661,12 @@ The own logic (8,129 um²) and the 20 SRAMs (about 11,600 um²) fill about 36% o
 The supply is applied on M9 at 76 bump sites, 16 um pads on a 50 um grid for each rail, each feeding the strap of its
 net at five points 4 um apart. The VSS grid is offset by 25 um in x and y from the VDD grid, so every bump lies over a
 strap of its own net. The sites are written into the sign-off configuration of the top.
+
+M6 is the one horizontal signal layer over the SRAM columns, whose pins and obstructions reach M4, and every bus
+between the western partitions and the payload buffer crosses the spine there. Its straps were first at 5.4 um over
+the logic and 2.7 um over the SRAMs, which left global routing 34,526 tracks over capacity; at 10.8 um, with the
+router's reserve on M6 at 10% and on M4 at 15%, the overflow is 2,286 tracks (top runs 2 and 3). What is left sits at
+the 6 um gaps between partitions where they meet the spine, and is open.
 
 .. list-table:: Bump sites (centres, i and j from 0)
    :header-rows: 1

@@ -116,3 +116,13 @@ mutants 16 minutes, the partition's flow through placement 1 minute, the early s
      - 34,526 tracks over adjusted capacity, 241 edges short of tracks
      - 2,244 (router, route not finished)
      - 13,935
+   * - ``rfh_top_r3_spine_tracks``
+     - c0f1af2
+     - global route with 2,286 tracks over adjusted capacity, 48 edges short of tracks; detailed route not
+       started
+     - -177.2 (``core_`` outputs, at the tree)
+     - -126,225 (at the tree)
+     - 5.0 (func), -115.6 (shift, ``core_`` outputs)
+     - 2,286 tracks over adjusted capacity, 48 edges short of tracks
+     - not reached
+     - 14,127

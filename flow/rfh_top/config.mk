@@ -74,6 +74,7 @@ export HOLD_SLACK_MARGIN = 5
 # global routing: the repair on the global routes read the detours of the crowded spine as long wires and
 # put in 54,000 buffers, which left the spine too crowded to route; the tree's repairs stand
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/global_route.tcl
 
 # fill, and the GDS with the routed partition merged; the kit's SRAMs have no layout
 export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R

@@ -4,12 +4,14 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# standard cells and spine: rails, M5 and M6 straps as in the partitions
+# Standard cells and spine: rails and M5 straps as in the partitions. M6 straps at the M7 pitch, half
+# the partitions' density, because M6 is the spine's only horizontal layer over the SRAMs and every
+# bus along the spine needs its tracks. This offset keeps the pair out of the gap under the SRAM band.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 
 # Mesh over the whole die. M7 crosses the partitions' M6 pins and the spine's M6 straps. M9 lies under the
 # bumps: at a 10 um pair pitch with VSS 5 um beside VDD, a bump grid of 50 um for each rail with VSS 25 um
@@ -32,10 +34,10 @@ add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
 # SRAMs: their M4 pins take M5 straps at twice the density of the spine's, for the banks' current. M6 keeps
 # the spine's pitch: over the SRAM columns it is the only horizontal layer for the buses that cross them,
-# and at 2.7 um global routing failed there.
+# and at 2.7 and 5.4 um global routing overflowed there. A 6 um tag bank still gets one pair.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x64 fakeram7_64x28 fakeram_256x128} -halo {0 0 0 0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
-add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
