@@ -30,11 +30,11 @@ Figures name the run that made them. Partition figures are from the sign-off run
 |---|---|---|---|
 | setup at SS with 5% OCV, both modes, partition | slack >= 0 | +61.8 ps | rfh_port sign-off |
 | hold at SS and FF, both modes, partition | slack >= 0 | +4.7 ps | rfh_port sign-off |
-| `clk_fab` insertion through the hierarchy | 595 ps | partition 181 ps at SS; top's registers 500 ps after the tree, latest 536 ps, not routed | rfh_port sign-off, rfh_top run 2 |
-| `clk_fab` skew through the hierarchy | 100 ps (60 partition, 40 top) | partition 53.8 ps; top 50.5 ps after the tree, over its share | rfh_port sign-off, rfh_top run 2 |
+| `clk_fab` insertion through the hierarchy | 595 ps | partition 181 ps at SS; latest arrival at the top's tree 582 ps, not routed | rfh_port sign-off, rfh_top run 3 |
+| `clk_fab` skew through the hierarchy | 100 ps (60 partition, 40 top) | partition 53.8 ps; top 64.7 ps after the tree, over its share | rfh_port sign-off, rfh_top run 3 |
 | `clk_dec` insertion and skew | 350 ps, 80 ps | 247 ps, 6.6 ps | rfh_port sign-off, run 6 report |
 | hold buffers, partition | 8% of cell area | 3.93% | run 6 |
-| hold buffers, top | 10% of cell area | 3.34% after the tree, not routed | rfh_top run 2 |
+| hold buffers, top | 10% of cell area | 4.32% after the tree, not routed | rfh_top run 3 |
 | SLVT share, partition | 32% of cells | 1.1% | run 6 |
 | IR drop, partition share | 0.3% | 0.12% | rfh_port sign-off |
 | IR drop, top share | 2.2% | open | |
@@ -56,11 +56,11 @@ watermark protocol (`make model`), the partition's layout and its sign-off, the 
 top, the own checks that can run before the top is routed.
 
 Open:
-- The top's routing, GDS and whole sign-off run. Its clock tree is built (clk_fab at the top's registers
-  500 ps at SS, skew 50.5 ps against a share of 40 ps; hold buffers 3.34% of its cell area; run
-  `runs/rfh_top_r2_route_cut_short.rst`), but global routing leaves 35,789 tracks of overflow over the
-  spine, mostly on M6, so it was not routed in detail. The next step is at global routing: fewer M6
-  straps over the spine or a wider spine.
+- The top's routing, GDS and whole sign-off run. Its clock tree is built (run 3: latest clk_fab arrival
+  582 ps at SS, skew 64.7 ps against the top's share of 40 ps; hold buffers 4.32% of its cell area), and
+  global routing is down from 34,526 to 2,286 tracks of overflow with the M6 straps at the M7 pitch
+  (`runs/rfh_top_r3_spine_tracks.rst`), but not to zero, so it was not routed in detail. What is left sits
+  where the 6 um gaps between partitions meet the spine.
 - The top's `coreK_` outputs miss their 400 ps budget by about 180 ps, because the partition's `clk_dec`
   insertion lies inside its timing view while the top counts the budget from the `clk_decK` pin.
 - Flat timing across the hierarchy, skew and insertion through the hierarchy, and the IR split: their scripts
