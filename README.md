@@ -23,8 +23,8 @@ sign-off run yet, so the design as a whole is not signed off; what is open is li
 ## Targets and results
 
 Figures name the run that made them. Partition figures are from the sign-off run of run 6
-(`runs/rfh_port_signoff.rst`); bench figures from the sign-off command's bench check of the top
-(`build/signoff` of the same run); the top's from the runs named.
+(`runs/rfh_port_signoff.rst`), whose bench check runs the top's testbench; the top's figures are from
+the runs named in `runs/README.rst`.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -50,8 +50,9 @@ Figures name the run that made them. Partition figures are from the sign-off run
 
 ## What is closed and what is open
 
-Closed: the RTL of both levels at full size, the reference model and the twelve-run testbench (coverage 100%
-of lines and 99% of branches, 90% and 95% of the mutant draws caught), the Murphi models of the fill and
+Closed: the RTL of both levels at full size, the reference model and the twelve-run testbench (over the
+partition's RTL: 100% of lines and 99% of branches, 90% and 95% of the mutant draws caught; over the whole
+design: 27 of 30 and 18 of 20 mutants caught), CI (8 steps, about 26 minutes in a clean clone), the Murphi models of the fill and
 watermark protocol (`make model`), the partition's layout and its sign-off, the floorplan and placement of the
 top, the own checks that can run before the top is routed.
 
