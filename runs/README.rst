@@ -126,3 +126,13 @@ mutants 16 minutes, the partition's flow through placement 1 minute, the early s
      - 2,286 tracks over adjusted capacity, 48 edges short of tracks
      - not reached
      - 14,127
+   * - ``rfh_top_r4_wide_channels``
+     - b4117d8
+     - global route with 1,772 tracks over adjusted capacity, 3 edges short of tracks; detailed route not
+       started
+     - -140.9 (``core_`` outputs, at the tree)
+     - -71,239 (at the tree)
+     - 0.9 (func), -133.9 (shift, ``core_`` outputs)
+     - 1,772 tracks over adjusted capacity, 3 edges short of tracks
+     - not reached
+     - 13,955

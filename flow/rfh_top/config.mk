@@ -20,7 +20,9 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
 
 # Outline from the partition's size: four partitions and three channels across, two rows and the spine
 # up, and a margin for the pins. The spine holds the 84 um payload banks and a 14 um stub strip on each side.
-export FLOOR_CHANNEL = 6.048
+# channels at 46 track pitches (184 sites), the widest under the specification's 10 um that keeps every
+# partition's pins on the same track offset
+export FLOOR_CHANNEL = 9.936
 export FLOOR_SPINE = 112.05
 export FLOOR_MARGIN = 2.16
 # place_macro puts each partition's pins on tracks, which moves it up to a pitch east: the core keeps
@@ -56,6 +58,7 @@ export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(HOOKS)/global_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(HOOKS)/open_stubs.tcl
 export POST_RESIZE_TCL = $(HOOKS)/repair.tcl
 export SKIP_REPORT_METRICS = 1
 

@@ -200,7 +200,7 @@ place_pin -pin_name rst_fab_n -layer M5 -location [list [expr {$middle + 0.48}] 
 # port stubs
 
 # Every register on a hub_ pin is held in a region box of 8 um along the partition edge and 10 um into the
-# spine, so that it lies within 20 um of its pin, whatever pulls it along the spine.
+# spine through global placement, so that it lies within 20 um of its pin, whatever pulls it along the spine.
 set bin_width 8.0
 set strip_depth 10.0
 
