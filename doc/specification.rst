@@ -480,7 +480,7 @@ gives.
      - 116.694 x 58.320 (2:1)
      - 62.5% placed, 66.5% routed
    * - ``rfh_top``
-     - 506.736 x 237.330
+     - 518.400 x 237.330 (top run 4)
      - die less a margin of 2.16 um
      - set by the partitions, the spine and the channels below
 

@@ -12,7 +12,7 @@ design is in ASAP7 with a 1.067 GHz fabric clock (`clk_fab`, 0.937 ns), eight co
 ![routed partition](runs/rfh_port.png)
 
 The routed partition `rfh_port` (run 6 of `runs/`, cells and M4 to M6, made by `make rfh_port-picture`).
-The placed top, eight partitions around the SRAM spine, is `runs/rfh_top_placed.png` (run 2 of the top, made
+The placed top, eight partitions around the SRAM spine, is `runs/rfh_top_placed.png` (run 2 of the top, with 6 um channels, made
 by `make rfh_top-placed-picture`); the top is not routed yet.
 
 **Not signed off.** The partition `rfh_port` passes the sign-off command (SIGNOFF PASS, 26 checks, run
@@ -30,16 +30,16 @@ the runs named in `runs/README.rst`.
 |---|---|---|---|
 | setup at SS with 5% OCV, both modes, partition | slack >= 0 | +61.8 ps | rfh_port sign-off |
 | hold at SS and FF, both modes, partition | slack >= 0 | +4.7 ps | rfh_port sign-off |
-| `clk_fab` insertion through the hierarchy | 595 ps | partition 181 ps at SS; latest arrival at the top's tree 582 ps, not routed | rfh_port sign-off, rfh_top run 3 |
-| `clk_fab` skew through the hierarchy | 100 ps (60 partition, 40 top) | partition 53.8 ps; top 64.7 ps after the tree, over its share | rfh_port sign-off, rfh_top run 3 |
+| `clk_fab` insertion through the hierarchy | 595 ps | partition 181 ps at SS; latest arrival at the top's tree 557 ps, not routed | rfh_port sign-off, rfh_top run 4 |
+| `clk_fab` skew through the hierarchy | 100 ps (60 partition, 40 top) | partition 53.8 ps; top 47.8 ps after the tree, over its share | rfh_port sign-off, rfh_top run 4 |
 | `clk_dec` insertion and skew | 350 ps, 80 ps | 247 ps, 6.6 ps | rfh_port sign-off, run 6 report |
 | hold buffers, partition | 8% of cell area | 3.93% | run 6 |
-| hold buffers, top | 10% of cell area | 4.32% after the tree, not routed | rfh_top run 3 |
+| hold buffers, top | 10% of cell area | 4.59% after the tree, not routed | rfh_top run 4 |
 | SLVT share, partition | 32% of cells | 1.1% | run 6 |
 | IR drop, partition share | 0.3% | 0.12% | rfh_port sign-off |
 | IR drop, top share | 2.2% | open | |
 | crossings bounded | 0.937 ns | 0.937 ns, every crossing (sdc and constrained checks) | rfh_port sign-off |
-| channels between partitions | 10 um | 6.05 um as floorplanned | top placement |
+| channels between partitions | 10 um | 9.936 um as floorplanned | rfh_top run 4 |
 | partition outline | 2:1 at 62% | 121.01 x 60.48 um die, 62.5% placed | run 6 |
 | DRC, LVS, partition | clean | 0 markers judged, LVS passed | rfh_port sign-off |
 | one port, cycles of the slower clock per tile | 16 | 16.00 | bench `tile_rate` |
@@ -57,11 +57,11 @@ watermark protocol (`make model`), the partition's layout and its sign-off, the 
 top, the own checks that can run before the top is routed.
 
 Open:
-- The top's routing, GDS and whole sign-off run. Its clock tree is built (run 3: latest clk_fab arrival
-  582 ps at SS, skew 64.7 ps against the top's share of 40 ps; hold buffers 4.32% of its cell area), and
-  global routing is down from 34,526 to 2,286 tracks of overflow with the M6 straps at the M7 pitch
-  (`runs/rfh_top_r3_spine_tracks.rst`), but not to zero, so it was not routed in detail. What is left sits
-  where the 6 um gaps between partitions meet the spine.
+- The top's routing, GDS and whole sign-off run. Its clock tree is built (run 4: latest clk_fab arrival
+  557 ps at SS, skew 47.8 ps against the top's share of 40 ps; hold buffers 4.59% of its cell area), and
+  global routing is down from 34,526 to 1,772 tracks of overflow (3 edges short of tracks) with the M6
+  straps at the M7 pitch and 9.94 um channels (`runs/rfh_top_r3_spine_tracks.rst`,
+  `runs/rfh_top_r4_wide_channels.rst`), but not to zero, so it was not routed in detail.
 - The top's `coreK_` outputs miss their 400 ps budget by about 180 ps, because the partition's `clk_dec`
   insertion lies inside its timing view while the top counts the budget from the `clk_decK` pin.
 - Flat timing across the hierarchy, skew and insertion through the hierarchy, and the IR split: their scripts
