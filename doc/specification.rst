@@ -571,7 +571,8 @@ Top
 The spine between the two rows holds an SRAM band of 84 um, the payload banks' height, with a strip of 14 um for the
 port stubs on each side, ``S = 84 + 2 x 14 = 112`` um, rounded up to 415 rows (112.05 um). Every register on a
 ``hub_`` pin is held in a region of 8 um along its partition's edge and 10 um into the spine. Channels between
-neighbouring partitions are at most 10 um wide, and the floorplan uses 6.048 um (6.05 um, whole sites). With partition
+neighbouring partitions are at most 10 um wide, and the floorplan uses 9.936 um, the widest whole number of sites (184)
+and of track pitches (46) under that limit (top run 4; 6.048 um before). With partition
 width ``W`` and height ``H`` (die), channel ``c`` and edge margin ``m`` of 2.16 um, the top's die is
 
 .. code-block:: text
@@ -579,10 +580,10 @@ width ``W`` and height ``H`` (die), channel ``c`` and edge margin ``m`` of 2.16 
    width  = 4 * W + 3 * c + 2 * m
    height = 2 * H + S + 2 * m
 
-The top was floorplanned and placed (commit "Top constraints, floorplan, grid and placement") around the partition
-outline of run 2, 118.314 x 59.13 um, which gives a die of 495.72 x 234.63 um. The die follows the partition's view on
-every run. On the outline of run 5, and with one track pitch (0.216 um) kept east of the last partition for the pin
-snap of its placement, the same rules give 506.74 x 237.33 um and channels of 28.19 um.
+The die follows the partition's view on every run. The top was first floorplanned around the partition outline of
+run 2, 118.314 x 59.13 um, which gave a die of 495.72 x 234.63 um. On the outline of runs 5 and 6, 121.014 x 60.48 um,
+with 9.936 um channels and one track pitch (0.216 um) kept east of the last partition for the pin snap of its
+placement, the die is 518.40 x 237.33 um and the logic channels beside the SRAM columns 29.48 um (top run 4).
 
 The SRAMs keep R0, with their signal pins on their west edge (M4), in a band from y = 75.60 to 159.60 um, on a 2.16 um
 grid where rows and M4 tracks meet. From the east the spine holds a 20 um zone for the AXI manager, the four payload
@@ -658,7 +659,7 @@ The own logic (8,129 um²) and the 20 SRAMs (about 11,600 um²) fill about 36% o
      - 10.0
      - whole die, under the bumps
 
-The supply is applied on M9 at 76 bump sites, 16 um pads on a 50 um grid for each rail, each feeding the strap of its
+The supply is applied on M9 at 80 bump sites, 16 um pads on a 50 um grid for each rail, each feeding the strap of its
 net at five points 4 um apart. The VSS grid is offset by 25 um in x and y from the VDD grid, so every bump lies over a
 strap of its own net. The sites are written into the sign-off configuration of the top.
 
@@ -1061,5 +1062,5 @@ Limits and open items
 - Nothing that carries a generation may outlive 2^17 - 1 commits of its slot, as stated under "Header side".
 - The throughput derivation assumes the workload's memory latency of 64 cycles. With header misses a port keeps its rate
   up to about 80 cycles, and on payload alone up to about 100.
-- The top's floorplan must be redone on the present partition outline (121.01 x 60.48 um), which widens the die to
-  about 506.74 x 237.33 um, and the bump sites with it.
+- The SRAM column positions in the table above are those of the first placement on the 495.72 um die; the runs since
+  place the columns by the same rules on the wider die.

@@ -62,7 +62,7 @@ Open:
   global routing is down from 34,526 to 1,772 tracks of overflow (3 edges short of tracks) with the M6
   straps at the M7 pitch and 9.94 um channels (`runs/rfh_top_r3_spine_tracks.rst`,
   `runs/rfh_top_r4_wide_channels.rst`), but not to zero, so it was not routed in detail.
-- The top's `coreK_` outputs miss their 400 ps budget by about 180 ps, because the partition's `clk_dec`
+- The top's `coreK_` outputs miss their 400 ps budget by about 141 ps at the tree (run 4), because the partition's `clk_dec`
   insertion lies inside its timing view while the top counts the budget from the `clk_decK` pin.
 - Flat timing across the hierarchy, skew and insertion through the hierarchy, and the IR split: their scripts
   exist (`make check-flat-timing`, `make check-ir-split`) and fail with 'not run' until the top's sign-off
