@@ -19,11 +19,14 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                          $(PORT_VIEWS)/rfh_port_slow.lib
 
 # Outline from the partition's size: four partitions and three channels across, two rows and the spine
-# up, and a margin for the pins. The spine holds the 84 um payload banks and a 14 um stub strip on each side.
+# up, and a margin for the pins. The spine holds the 84 um SRAM band with a strip of about 20 um on each side:
+# the stub registers take 10 um of each, and the rest carries the header buses that cross the inner data
+# columns, which global routing of run 4 overflowed at 13 and 15 um (runs/rfh_top_r5_spine.rst). The added
+# 10.8 um is one M6 strap pitch, so the grid keeps its offsets.
 # channels at 46 track pitches (184 sites), the widest under the specification's 10 um that keeps every
 # partition's pins on the same track offset
 export FLOOR_CHANNEL = 9.936
-export FLOOR_SPINE = 112.05
+export FLOOR_SPINE = 122.85
 export FLOOR_MARGIN = 2.16
 # place_macro puts each partition's pins on tracks, which moves it up to a pitch east: the core keeps
 # that much room beyond the east column
