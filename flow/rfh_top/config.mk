@@ -60,6 +60,10 @@ export PRE_FINAL_REPORT_TCL = $(HOOKS)/layer_rc.tcl
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# The payload arbitration joins request and grant registers at all eight partitions in one cycle; in run 5
+# its worst path ran 1,300 um of wire between registers 136 um apart. Slack weights nets up to twice the
+# default, so that the placer keeps its gates together.
+export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_weight_max 10
 export POST_GLOBAL_PLACE_TCL = $(HOOKS)/global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(HOOKS)/open_stubs.tcl
 export POST_RESIZE_TCL = $(HOOKS)/repair.tcl

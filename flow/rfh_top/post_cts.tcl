@@ -29,7 +29,9 @@ set_mode shift
 repair_clock_nets
 set_mode func
 
-# scan_en leaves case analysis here and gets its buffer tree
+# scan_en leaves case analysis here and gets its buffer tree; the repair settings of placement
+# (repair.tcl) again
+set_opt_config -close_reachable 1 -area_per_period 10
 repair_design_helper
 repair_timing_helper
 detailed_placement
