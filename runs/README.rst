@@ -12,7 +12,8 @@ the partition RTL, were not yet committed.
 ``signoff.csv`` holds the figures that the sign-off's record check compares later runs with, written by
 the whole run of ``rfh_port_r6_rtl_update`` with ``--record``. ``rfh_port.png`` shows the routed
 partition of the latest run (cells, M4 to M6), written by ``make rfh_port-picture``, and
-``rfh_top_placed.png`` the placed top of run 2 (``make rfh_top-placed-picture``). The passing sign-off run of
+``rfh_top.png`` the routed top of run 7 (``make rfh_top-routed-picture``), and ``rfh_top_placed.png`` the placed
+top of run 2 (``make rfh_top-placed-picture``). The passing sign-off run of
 the partition on run 6's layout is recorded in ``rfh_port_signoff.rst``; cell counts at synthesis are in
 ``synthesis.rst``.
 
@@ -136,3 +137,30 @@ mutants 16 minutes, the partition's flow through placement 1 minute, the early s
      - 1,772 tracks over adjusted capacity, 3 edges short of tracks
      - not reached
      - 13,955
+   * - ``rfh_top_r5_spine``
+     - 15dad7c
+     - global route with 76 tracks over adjusted capacity, none short of tracks
+     - -346.3 (payload arbitration, at the tree)
+     - -36,587 (at the tree)
+     - 1.2 (at the tree)
+     - 76 tracks over adjusted capacity, none short of tracks
+     - not reached
+     - not kept
+   * - ``rfh_top_r6_first_route``
+     - 40f7813
+     - detailed route, 11 violations left; GDS
+     - -296.8 (payload arbitration, on the global routes)
+     - -83,624 (on the global routes)
+     - 8.4 (on the global routes)
+     - 45 tracks over adjusted capacity, none short of tracks
+     - 11
+     - not kept
+   * - ``rfh_top_r7_parted_banks``
+     - see the record
+     - GDS, routed report, sign-off run
+     - -97.0 (``clk_decK`` outputs; ``clk_fab`` -13.5)
+     - -48,216.8
+     - -4.2 (func, fast), -244.2 (shift, ``core_`` outputs)
+     - 187 tracks over adjusted capacity, none short of tracks
+     - 0
+     - 14,744

@@ -48,7 +48,13 @@ foreach inst $ports {
 # spine between the two rows
 set spine_lly [expr {$core_lly + $port_height}]
 set spine_ury [expr {$core_ury - $port_height}]
-set band_height 84.0
+# Stacked SRAMs keep a gap: abutted, the upper bank's lowest M4 pin stood too near the lower bank's
+# obstruction, and run 6 ended detailed routing with 11 such spacing faults at the seams. The gaps keep
+# every bank on the 2.16 um grid.
+set data_gap 1.2
+set tag_pitch 6.48
+set data_height [microns [[[lindex [instances_of fakeram_256x64] 0] getMaster] getHeight]]
+set band_height [expr {2 * $data_height + $data_gap}]
 set band_lly [expr {$spine_lly + ($spine_ury - $spine_lly - $band_height) / 2}]
 # SRAMs stand on a 2.16 um grid, where rows (0.27) and M4 tracks (0.048) meet, so that their pins lie on tracks
 set band_lly [expr {round($band_lly / 2.16) * 2.16}]
@@ -81,10 +87,10 @@ foreach inst [lreverse $payload] {
   set x [expr {$x - $logic_channel}]
 }
 
-proc place_data_column {pair x band_lly} {
+proc place_data_column {pair x band_lly gap} {
   # the lower-numbered bank on top
   set height [microns [[[lindex $pair 0] getMaster] getHeight]]
-  place_macro -macro_name [[lindex $pair 0] getName] -location [list $x [expr {$band_lly + $height}]] -orientation R0
+  place_macro -macro_name [[lindex $pair 0] getName] -location [list $x [expr {$band_lly + $height + $gap}]] -orientation R0
   place_macro -macro_name [[lindex $pair 1] getName] -location [list $x $band_lly] -orientation R0
   foreach inst $pair { $inst setPlacementStatus FIRM }
 }
@@ -92,26 +98,27 @@ proc place_data_column {pair x band_lly} {
 set data_width [microns [[[lindex $data 0] getMaster] getWidth]]
 foreach column {3 2} {
   set x [expr {$x - $data_width}]
-  place_data_column [lrange $data [expr {2 * $column}] [expr {2 * $column + 1}]] $x $band_lly
+  place_data_column [lrange $data [expr {2 * $column}] [expr {2 * $column + 1}]] $x $band_lly $data_gap
   set x [expr {$x - $logic_channel}]
 }
 
-# tag banks abut in one stack, centred on the band, bank 0 on top
+# tag banks in one stack, centred on the band, bank 0 on top
 set tag_width [microns [[[lindex $tags 0] getMaster] getWidth]]
 set tag_height [microns [[[lindex $tags 0] getMaster] getHeight]]
 set x [expr {$x - $tag_width}]
-set y [expr {$band_lly + ($band_height + [llength $tags] * $tag_height) / 2 - $tag_height}]
+set stack [expr {([llength $tags] - 1) * $tag_pitch + $tag_height}]
+set y [expr {$band_lly + ($band_height + $stack) / 2 - $tag_height}]
 set y [expr {round($y / 2.16) * 2.16}]
 foreach inst $tags {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
   $inst setPlacementStatus FIRM
-  set y [expr {$y - $tag_height}]
+  set y [expr {$y - $tag_pitch}]
 }
 set x [expr {$x - $logic_channel}]
 
 foreach column {1 0} {
   set x [expr {$x - $data_width}]
-  place_data_column [lrange $data [expr {2 * $column}] [expr {2 * $column + 1}]] $x $band_lly
+  place_data_column [lrange $data [expr {2 * $column}] [expr {2 * $column + 1}]] $x $band_lly $data_gap
   set x [expr {$x - $logic_channel}]
 }
 puts "floorplan: logic channels [format %.2f $logic_channel] um, west zone [format %.1f [expr {$x + $logic_channel - $core_llx}]] um with the first channel, band at y [format %.2f $band_lly]"
