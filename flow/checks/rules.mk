@@ -68,7 +68,8 @@ check-scan-flush:
 	timeout $(CHECK_TIMEOUT) python3 scripts/checks/scan_flush.py --top rfh_port --netlist $(SCAN_PORT_NETLIST) \
 	  --clock clk_fab --out $(CHECKS)/scan_flush/rfh_port
 	timeout $(CHECK_TIMEOUT) python3 scripts/checks/scan_flush.py --top rfh_top --netlist $(SCAN_TOP_NETLIST) \
-	  --netlist $(SCAN_PORT_NETLIST) --out $(CHECKS)/scan_flush/rfh_top
+	  --netlist $(SCAN_PORT_NETLIST) --model sim/fakeram_256x64.sv --model sim/fakeram_256x128.sv \
+	  --model sim/fakeram7_64x28.sv --out $(CHECKS)/scan_flush/rfh_top
 
 # the partition's chain 2 with its tenth flop's scan input tied low, then with its shift enable tied low
 check-scan-flush-bad:

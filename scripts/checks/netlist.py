@@ -166,10 +166,15 @@ def cell_outputs(model_paths):
     for path in model_paths:
         with open(path) as stream:
             text = stream.read()
-        for name, _, body in pattern.findall(text):
+        for name, header, body in pattern.findall(text):
             found = set()
             for line in re.findall(r"^\s*output\s+([^;]*);", body, re.M):
                 found.update(item.split()[-1] for item in line.split(",") if item.strip())
+            # ports declared in the header, as the SRAM models do
+            for item in header.split(","):
+                words = item.split()
+                if words and words[0] == "output":
+                    found.add(words[-1])
             outputs[re.sub(r"_ASAP7_75t_\w+$", "", name)] = found
     return outputs
 

@@ -168,6 +168,7 @@ def main():
     parser.add_argument("--netlist", action="append", required=True)
     parser.add_argument("--clock", action="append", default=["scan_clk"])
     parser.add_argument("--high", action="append", default=["scan_mode", "scan_en", "rst_*", "presetn"])
+    parser.add_argument("--model", action="append", default=[], help="simulation model of a macro")
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=1200)
     arguments = parser.parse_args()
@@ -177,6 +178,10 @@ def main():
             fail(f"not run: missing {path}")
     os.makedirs(arguments.out, exist_ok=True)
     models, written = cell_models(arguments.out)
+    for path in arguments.model:
+        if not os.path.isfile(path):
+            fail(f"not run: missing model {path}")
+    models += [os.path.abspath(path) for path in arguments.model]
     try:
         modules = netlist.read_modules(arguments.netlist)
         flat = netlist.Flat(modules, arguments.top, netlist.cell_outputs(models + written))
