@@ -86,6 +86,10 @@ export HOLD_SLACK_MARGIN = 5
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/global_route.tcl
 
+# ECO on the routed database before fill: the last setup and hold misses on extracted parasitics
+# (run 7: clk_fab -13.5 ps at SS, hold -4.2 ps at FF)
+export PRE_FILLCELL_TCL = $(HOOKS)/eco.tcl
+
 # fill, and the GDS with the routed partition merged; the kit's SRAMs have no layout
 export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
 export PWR_NETS_VOLTAGES =

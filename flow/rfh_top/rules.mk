@@ -15,7 +15,7 @@ rfh_top_STAGE_FILES := flow/rfh_top/repair.tcl flow/rfh_top/release.tcl flow/rfh
 rfh_top_CTS_FILES := build/rfh_port/final/report.log flow/rfh_top/pre_cts.tcl flow/rfh_top/post_cts.tcl flow/rfh_top/sram_clocks.tcl \
   flow/rfh_top/shift_mode.tcl flow/rfh_top/repair.sdc flow/rfh_top/repair_shift.sdc $(rfh_top_SDC_SHIFT)
 rfh_top_ROUTE_FILES := flow/rfh_top/global_route.tcl
-rfh_top_FINAL_FILES := flow/rfh_top/layer_rc.tcl build/rfh_port/final/rfh_port.gds
+rfh_top_FINAL_FILES := flow/rfh_top/eco.tcl flow/rfh_top/repair.sdc flow/rfh_top/layer_rc.tcl build/rfh_port/final/rfh_port.gds
 rfh_top_BLACKBOXES := rfh_port
 
 rfh_top_MACRO_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
