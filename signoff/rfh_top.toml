@@ -49,6 +49,37 @@ lib = { slow = "$views/rfh_port_slow.lib", typical = "$typical", fast = "$views/
 report = "build/rfh_port/signoff_full/report.json"
 
 [[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_arsize[0]",
+         "axi_arsize[1]", "axi_arsize[2]", "axi_arburst[0]", "axi_arburst[1]"]
+reason = "every read is an INCR burst of 32-byte beats at a 32-byte-aligned address (Interface, section AXI4 read manager)"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]"]
+reason = "a payload request has at most 15 beats and a header fill one, so no burst is longer than 16 beats (Interface, sections Frame layout in memory and AXI4 read manager)"
+
+[[allow]]
+what = "constant_output"
+names = ["apb_pslverr"]
+reason = "the registers answer every address, unlisted ones with 0, so no transfer ends in an error (Interface, section Frame table and registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so the byte address bits are ignored (Interface, section Frame table and registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "a transfer starts in its setup phase on apb_psel, and the bridge answers with apb_pready (Interface, section Frame table and registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rlast"]
+reason = "the hub counts the beats of each burst, which must return exactly arlen + 1 of them (Interface, section AXI4 read manager)"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_0"]
 reason = "lockup latch of scan chain 32, where it leaves the pclk tree for the clk_fab tree; transparent while pclk is low"
