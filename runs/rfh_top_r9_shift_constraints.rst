@@ -50,5 +50,8 @@ estimates, and the ECO before fill closed ``clk_fab`` on the extracted wires.
      - 8.4%
      - 10.0%
 
-Open after this run: the skew over the top's 40 ps share, the hold buffers over 10% (11,878 of them, 6.5% of the
-area, sit on scan inputs between flops of different clock leaves), and the ``coreK_`` outputs.
+``make check-layout-top`` splits the hold buffers: 12,216 on scan inputs (6.70% of the cell area), 5,909 on
+other paths (3.86%), 279 at macros and 2 at domain boundaries. The chains are stitched by place before the tree,
+so neighbours on a chain can hang on different clock leaves; that cause is likely but was not measured.
+
+Open after this run: the skew over the top's 40 ps share, the hold buffers over 10%, and the ``coreK_`` outputs.

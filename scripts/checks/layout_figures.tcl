@@ -77,12 +77,15 @@ if {$slvt_pct > 32.0} {
   fail "SLVT share over 32%"
 }
 
-# utilization of the core, taps and fill left out
-set core [$block getCoreArea]
-set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-puts [format "layout: core %.2f x %.2f um, utilization %.1f%% (cells %.1f um2, macros %.1f um2), figure only" \
-  [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}] \
-  [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area]
+# utilization of the rows, taps and fill left out; the rows leave out macros and their halos, so a top's
+# partitions and SRAMs are given apart
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+}
+puts [format "layout: rows %.1f um2, utilization %.1f%% (cells %.1f um2), macros %.1f um2, figure only" \
+  $row_area [expr {100.0 * $cell_area / $row_area}] $cell_area $macro_area]
 
 # channels: the gap from each partition to the next one east of it in its row
 if {$design eq "rfh_top"} {
