@@ -62,17 +62,52 @@ foreach partition $partitions {
 }
 set_propagated_clock [all_clocks]
 
-# insertion: latest rising arrival at a register's clock pin; skew: spread of those arrivals
+# Each partition's own crossings, as its constraints give them (rfh_port, both modes): the two sides of a
+# copy cross through synchronizers or held data, bounded to one clk_fab period without clock latency, and
+# hold is not checked. The top's constraints cannot name these registers, which its own sign-off sees only
+# through the partition's timing view.
+set crossings 0
+foreach partition $partitions {
+  if {$mode eq "func"} {
+    regexp {(\d+)$} $partition -> k
+    set fab_side {}
+    foreach cell [all_registers -cells -clock clk_fab] {
+      if {[string match $partition/* [get_full_name $cell]]} {
+        lappend fab_side $cell
+      }
+    }
+    set dec_side [all_registers -cells -clock clk_dec$k]
+  } else {
+    set fab_side [get_fanout -from [get_pins $partition/clk_fab] -trace_arcs all -endpoints_only -only_cells]
+    set dec_side [get_fanout -from [get_pins $partition/scan_clk] -trace_arcs all -endpoints_only -only_cells]
+  }
+  if {[llength $fab_side] == 0 || [llength $dec_side] == 0} {
+    puts "flat_timing: FAIL $mode $corner not run: no registers on a side of $partition"
+    exit 1
+  }
+  set_max_delay -ignore_clock_latency 937 -from $fab_side -to $dec_side
+  set_false_path -hold -from $fab_side -to $dec_side
+  set_max_delay -ignore_clock_latency 937 -from $dec_side -to $fab_side
+  set_false_path -hold -from $dec_side -to $fab_side
+  incr crossings [expr {[llength $fab_side] + [llength $dec_side]}]
+}
+puts "flat_timing: $mode $corner, partition crossings bounded over $crossings registers"
+
+# insertion: latest rising arrival at a register's clock pin, midway between early and late so that the
+# derates do not count; skew: spread of those arrivals. The SRAMs are clocked early on purpose and are
+# given apart.
 proc clock_figures {name pins insertion_limit skew_limit} {
   global mode corner
   set earliest ""
   set latest ""
   foreach pin $pins {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {$late eq "" || $late eq "INF" || $late eq "-INF" || $early eq "" || $early eq "INF" || $early eq "-INF"} {
       fail "$mode $corner: $name register [get_full_name $pin] has no clock arrival"
       return
     }
+    set arrival [expr {($late + $early) / 2}]
     if {$earliest eq "" || $arrival < $earliest} {
       set earliest $arrival
     }
@@ -91,7 +126,21 @@ proc clock_figures {name pins insertion_limit skew_limit} {
   }
 }
 
-clock_figures clk_fab $fab_pins 595 100
+set register_pins {}
+set sram_pins {}
+foreach pin $fab_pins {
+  if {[string match fakeram* [get_property [get_property $pin instance] ref_name]]} {
+    lappend sram_pins $pin
+  } else {
+    lappend register_pins $pin
+  }
+}
+clock_figures clk_fab $register_pins 595 100
+if {[llength $sram_pins]} {
+  set arrivals [lmap pin $sram_pins { expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2} }]
+  puts [format "flat_timing: %s %s clk_fab SRAM clock pins %d, %.1f to %.1f ps, figure only" $mode $corner \
+    [llength $sram_pins] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
 foreach partition $partitions {
   set pins {}
   foreach pin $dec_pins {
