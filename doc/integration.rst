@@ -170,11 +170,11 @@ its rate falls in proportion.
 Supply and bumps
 ----------------
 
-The hub has one supply, VDD and VSS, with no power domains and no retention. The supply is applied on M9 at 80 bump
+The hub has one supply, VDD and VSS, with no power domains and no retention. The supply is applied on M9 at 90 bump
 sites, 16 um pads on a 50 um grid for each rail, as the sign-off configuration of the top lists them. The hub's IR-drop
 limit of 2.5% of each rail counts from those sites, so the drop in the bumps and the package is the chip's.
 
-.. list-table:: Bump sites on the die of 518.40 x 237.33 um (centres, i and j from 0; top run 4)
+.. list-table:: Bump sites on the die of 518.40 x 248.13 um (centres, i and j from 0; top runs 5 to 9)
    :header-rows: 1
 
    * - rail
@@ -182,9 +182,9 @@ limit of 2.5% of each rail counts from those sites, so the drop in the bumps and
      - x (um)
      - y (um)
    * - VDD
-     - 40
+     - 50
      - 21.36 + 50 i, i up to 9
-     - 19.56 + 50 j, j up to 3
+     - 19.56 + 50 j, j up to 4
    * - VSS
      - 40
      - 46.36 + 50 i, i up to 9

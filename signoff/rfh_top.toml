@@ -134,48 +134,58 @@ reason = "the resets are held inactive while the chains shift"
 macro_mw.fakeram_256x64 = 4.0
 macro_mw.fakeram_256x128 = 7.0
 macro_mw.fakeram7_64x28 = 1.0
-# 40 VDD and 40 VSS bumps, written by flow/rfh_top/bumps.py from the placed grid
+# 50 VDD and 40 VSS bumps, written by flow/rfh_top/bumps.py from the placed grid
 sources.VDD = [
   ["M9", 21.36, 11.56], ["M9", 21.36, 15.56], ["M9", 21.36, 19.56], ["M9", 21.36, 23.56], ["M9", 21.36, 27.56],
   ["M9", 21.36, 61.56], ["M9", 21.36, 65.56], ["M9", 21.36, 69.56], ["M9", 21.36, 73.56], ["M9", 21.36, 77.56],
   ["M9", 21.36, 111.56], ["M9", 21.36, 115.56], ["M9", 21.36, 119.56], ["M9", 21.36, 123.56], ["M9", 21.36, 127.56],
   ["M9", 21.36, 161.56], ["M9", 21.36, 165.56], ["M9", 21.36, 169.56], ["M9", 21.36, 173.56], ["M9", 21.36, 177.56],
+  ["M9", 21.36, 211.56], ["M9", 21.36, 215.56], ["M9", 21.36, 219.56], ["M9", 21.36, 223.56], ["M9", 21.36, 227.56],
   ["M9", 71.36, 11.56], ["M9", 71.36, 15.56], ["M9", 71.36, 19.56], ["M9", 71.36, 23.56], ["M9", 71.36, 27.56],
   ["M9", 71.36, 61.56], ["M9", 71.36, 65.56], ["M9", 71.36, 69.56], ["M9", 71.36, 73.56], ["M9", 71.36, 77.56],
   ["M9", 71.36, 111.56], ["M9", 71.36, 115.56], ["M9", 71.36, 119.56], ["M9", 71.36, 123.56], ["M9", 71.36, 127.56],
   ["M9", 71.36, 161.56], ["M9", 71.36, 165.56], ["M9", 71.36, 169.56], ["M9", 71.36, 173.56], ["M9", 71.36, 177.56],
+  ["M9", 71.36, 211.56], ["M9", 71.36, 215.56], ["M9", 71.36, 219.56], ["M9", 71.36, 223.56], ["M9", 71.36, 227.56],
   ["M9", 121.36, 11.56], ["M9", 121.36, 15.56], ["M9", 121.36, 19.56], ["M9", 121.36, 23.56], ["M9", 121.36, 27.56],
   ["M9", 121.36, 61.56], ["M9", 121.36, 65.56], ["M9", 121.36, 69.56], ["M9", 121.36, 73.56], ["M9", 121.36, 77.56],
   ["M9", 121.36, 111.56], ["M9", 121.36, 115.56], ["M9", 121.36, 119.56], ["M9", 121.36, 123.56], ["M9", 121.36, 127.56],
   ["M9", 121.36, 161.56], ["M9", 121.36, 165.56], ["M9", 121.36, 169.56], ["M9", 121.36, 173.56], ["M9", 121.36, 177.56],
+  ["M9", 121.36, 211.56], ["M9", 121.36, 215.56], ["M9", 121.36, 219.56], ["M9", 121.36, 223.56], ["M9", 121.36, 227.56],
   ["M9", 171.36, 11.56], ["M9", 171.36, 15.56], ["M9", 171.36, 19.56], ["M9", 171.36, 23.56], ["M9", 171.36, 27.56],
   ["M9", 171.36, 61.56], ["M9", 171.36, 65.56], ["M9", 171.36, 69.56], ["M9", 171.36, 73.56], ["M9", 171.36, 77.56],
   ["M9", 171.36, 111.56], ["M9", 171.36, 115.56], ["M9", 171.36, 119.56], ["M9", 171.36, 123.56], ["M9", 171.36, 127.56],
   ["M9", 171.36, 161.56], ["M9", 171.36, 165.56], ["M9", 171.36, 169.56], ["M9", 171.36, 173.56], ["M9", 171.36, 177.56],
+  ["M9", 171.36, 211.56], ["M9", 171.36, 215.56], ["M9", 171.36, 219.56], ["M9", 171.36, 223.56], ["M9", 171.36, 227.56],
   ["M9", 221.36, 11.56], ["M9", 221.36, 15.56], ["M9", 221.36, 19.56], ["M9", 221.36, 23.56], ["M9", 221.36, 27.56],
   ["M9", 221.36, 61.56], ["M9", 221.36, 65.56], ["M9", 221.36, 69.56], ["M9", 221.36, 73.56], ["M9", 221.36, 77.56],
   ["M9", 221.36, 111.56], ["M9", 221.36, 115.56], ["M9", 221.36, 119.56], ["M9", 221.36, 123.56], ["M9", 221.36, 127.56],
   ["M9", 221.36, 161.56], ["M9", 221.36, 165.56], ["M9", 221.36, 169.56], ["M9", 221.36, 173.56], ["M9", 221.36, 177.56],
+  ["M9", 221.36, 211.56], ["M9", 221.36, 215.56], ["M9", 221.36, 219.56], ["M9", 221.36, 223.56], ["M9", 221.36, 227.56],
   ["M9", 271.36, 11.56], ["M9", 271.36, 15.56], ["M9", 271.36, 19.56], ["M9", 271.36, 23.56], ["M9", 271.36, 27.56],
   ["M9", 271.36, 61.56], ["M9", 271.36, 65.56], ["M9", 271.36, 69.56], ["M9", 271.36, 73.56], ["M9", 271.36, 77.56],
   ["M9", 271.36, 111.56], ["M9", 271.36, 115.56], ["M9", 271.36, 119.56], ["M9", 271.36, 123.56], ["M9", 271.36, 127.56],
   ["M9", 271.36, 161.56], ["M9", 271.36, 165.56], ["M9", 271.36, 169.56], ["M9", 271.36, 173.56], ["M9", 271.36, 177.56],
+  ["M9", 271.36, 211.56], ["M9", 271.36, 215.56], ["M9", 271.36, 219.56], ["M9", 271.36, 223.56], ["M9", 271.36, 227.56],
   ["M9", 321.36, 11.56], ["M9", 321.36, 15.56], ["M9", 321.36, 19.56], ["M9", 321.36, 23.56], ["M9", 321.36, 27.56],
   ["M9", 321.36, 61.56], ["M9", 321.36, 65.56], ["M9", 321.36, 69.56], ["M9", 321.36, 73.56], ["M9", 321.36, 77.56],
   ["M9", 321.36, 111.56], ["M9", 321.36, 115.56], ["M9", 321.36, 119.56], ["M9", 321.36, 123.56], ["M9", 321.36, 127.56],
   ["M9", 321.36, 161.56], ["M9", 321.36, 165.56], ["M9", 321.36, 169.56], ["M9", 321.36, 173.56], ["M9", 321.36, 177.56],
+  ["M9", 321.36, 211.56], ["M9", 321.36, 215.56], ["M9", 321.36, 219.56], ["M9", 321.36, 223.56], ["M9", 321.36, 227.56],
   ["M9", 371.36, 11.56], ["M9", 371.36, 15.56], ["M9", 371.36, 19.56], ["M9", 371.36, 23.56], ["M9", 371.36, 27.56],
   ["M9", 371.36, 61.56], ["M9", 371.36, 65.56], ["M9", 371.36, 69.56], ["M9", 371.36, 73.56], ["M9", 371.36, 77.56],
   ["M9", 371.36, 111.56], ["M9", 371.36, 115.56], ["M9", 371.36, 119.56], ["M9", 371.36, 123.56], ["M9", 371.36, 127.56],
   ["M9", 371.36, 161.56], ["M9", 371.36, 165.56], ["M9", 371.36, 169.56], ["M9", 371.36, 173.56], ["M9", 371.36, 177.56],
+  ["M9", 371.36, 211.56], ["M9", 371.36, 215.56], ["M9", 371.36, 219.56], ["M9", 371.36, 223.56], ["M9", 371.36, 227.56],
   ["M9", 421.36, 11.56], ["M9", 421.36, 15.56], ["M9", 421.36, 19.56], ["M9", 421.36, 23.56], ["M9", 421.36, 27.56],
   ["M9", 421.36, 61.56], ["M9", 421.36, 65.56], ["M9", 421.36, 69.56], ["M9", 421.36, 73.56], ["M9", 421.36, 77.56],
   ["M9", 421.36, 111.56], ["M9", 421.36, 115.56], ["M9", 421.36, 119.56], ["M9", 421.36, 123.56], ["M9", 421.36, 127.56],
   ["M9", 421.36, 161.56], ["M9", 421.36, 165.56], ["M9", 421.36, 169.56], ["M9", 421.36, 173.56], ["M9", 421.36, 177.56],
+  ["M9", 421.36, 211.56], ["M9", 421.36, 215.56], ["M9", 421.36, 219.56], ["M9", 421.36, 223.56], ["M9", 421.36, 227.56],
   ["M9", 471.36, 11.56], ["M9", 471.36, 15.56], ["M9", 471.36, 19.56], ["M9", 471.36, 23.56], ["M9", 471.36, 27.56],
   ["M9", 471.36, 61.56], ["M9", 471.36, 65.56], ["M9", 471.36, 69.56], ["M9", 471.36, 73.56], ["M9", 471.36, 77.56],
   ["M9", 471.36, 111.56], ["M9", 471.36, 115.56], ["M9", 471.36, 119.56], ["M9", 471.36, 123.56], ["M9", 471.36, 127.56],
   ["M9", 471.36, 161.56], ["M9", 471.36, 165.56], ["M9", 471.36, 169.56], ["M9", 471.36, 173.56], ["M9", 471.36, 177.56],
+  ["M9", 471.36, 211.56], ["M9", 471.36, 215.56], ["M9", 471.36, 219.56], ["M9", 471.36, 223.56], ["M9", 471.36, 227.56],
 ]
 sources.VSS = [
   ["M9", 46.36, 36.56], ["M9", 46.36, 40.56], ["M9", 46.36, 44.56], ["M9", 46.36, 48.56], ["M9", 46.36, 52.56],
