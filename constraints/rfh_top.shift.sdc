@@ -1,14 +1,12 @@
 # times in ps, capacitances in fF
 
 # clocks
-create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 # The partitions shift their core side on scan_clk through their own clk_dec multiplexers, which their
-# abstracts do not show: their core_ pins and clk_dec chains are timed against clk_dec. The clk_decK ports
-# stand in for scan_clk at the partitions' scan_clk pins as a clock of their own, since the top's tree
-# brings scan_clk to its registers some 550 ps later than the partitions' clk_dec side.
-create_clock -name scan_clk_dec -period 10000 [get_ports clk_dec*]
-set_clock_uncertainty -setup 300 [get_clocks {scan_clk scan_clk_dec}]
-set_clock_uncertainty -hold 10 [get_clocks {scan_clk scan_clk_dec}]
+# abstracts do not show: their core_ pins are timed against clk_dec, so the clk_decK ports stand in as
+# further sources of scan_clk.
+create_clock -name scan_clk -period 10000 [get_ports {scan_clk clk_dec*}]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 
 # shift mode: the root multiplexers of clk_fab and pclk pass scan_clk to every register of the top and to the partitions' clk_fab pins
 set_case_analysis 1 [get_ports scan_mode]
@@ -28,40 +26,21 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# Every port is held to half the scan period, counted from the mean arrival of its clock at the registers.
-# The partitions' core ports and clk_dec chain outputs count from scan_clk_dec, the others from scan_clk.
+# Every port is held to half the scan period, counted from the mean arrival of scan_clk at the registers.
 source /opt/signoff/sdc.tcl
 set scan_clock [at_mean_arrival scan_clk]
-set core_clock [at_mean_arrival scan_clk_dec]
 set reset_ports [get_ports {rst_fab_n rst_dec*_n presetn}]
 set shifted_inputs {}
-set core_inputs {}
 foreach port [all_inputs] {
   set name [get_full_name $port]
-  if {[regexp {^core\d_} $name]} {
-    lappend core_inputs $port
-  } elseif {![regexp {^(clk_fab|clk_dec\d|pclk|scan_clk|scan_mode|scan_en|rst_fab_n|rst_dec\d_n|presetn)$} $name]} {
+  if {![regexp {^(clk_fab|clk_dec\d|pclk|scan_clk|scan_mode|scan_en|rst_fab_n|rst_dec\d_n|presetn)$} $name]} {
     lappend shifted_inputs $port
-  }
-}
-set shifted_outputs {}
-set core_outputs {}
-foreach port [all_outputs] {
-  set name [get_full_name $port]
-  if {[regexp {^core\d_} $name] || ([regexp {^scan_out\[(\d+)\]$} $name -> bit] && $bit < 32 && $bit % 4 == 0)} {
-    lappend core_outputs $port
-  } else {
-    lappend shifted_outputs $port
   }
 }
 set_input_delay {*}$scan_clock -max 5000 $shifted_inputs
 set_input_delay {*}$scan_clock -min 0 $shifted_inputs
-set_output_delay {*}$scan_clock -max 5000 $shifted_outputs
-set_output_delay {*}$scan_clock -min 0 $shifted_outputs
-set_input_delay {*}$core_clock -max 5000 $core_inputs
-set_input_delay {*}$core_clock -min 0 $core_inputs
-set_output_delay {*}$core_clock -max 5000 $core_outputs
-set_output_delay {*}$core_clock -min 0 $core_outputs
+set_output_delay {*}$scan_clock -max 5000 [all_outputs]
+set_output_delay {*}$scan_clock -min 0 [all_outputs]
 
 # resets
 # Every reset asserts asynchronously and is released through a synchronizer, in shift mode as in

@@ -21,13 +21,6 @@ sdc = ["constraints/rfh_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/rfh_top.shift.sdc"]
 
-# the partitions' core side in shift mode, at the clk_decK pins (constraints, shift mode)
-[[timing.clock]]
-name = "scan_clk_dec"
-modes = ["shift"]
-period_ns = 10.0
-uncertainty_ns = [0.010, 0.300]
-
 # scan outputs in functional mode, against the clock of their chain's last flop
 [[timing.port]]
 name = "scan_out*"

@@ -62,6 +62,20 @@ foreach partition $partitions {
 }
 set_propagated_clock [all_clocks]
 
+# In shift mode the partitions' own constraints hold clk_dec at 0, so that only scan_clk passes their clock
+# multiplexers. The top's shift constraints carry a stand-in clock on the clk_decK ports for the partitions'
+# timing views, which would otherwise reach the core side here beside scan_clk.
+if {$mode eq "shift"} {
+  foreach partition $partitions {
+    set loads [get_pins -of_objects [get_nets $partition/clk_dec] -filter "direction == input && is_hierarchical == 0"]
+    if {[llength $loads] == 0} {
+      puts "flat_timing: FAIL $mode $corner not run: $partition/clk_dec reaches no cell"
+      exit 1
+    }
+    set_case_analysis 0 $loads
+  }
+}
+
 # Each partition's own crossings, as its constraints give them (rfh_port, both modes): the two sides of a
 # copy cross through synchronizers or held data, bounded to one clk_fab period without clock latency, and
 # hold is not checked. The top's constraints cannot name these registers, which its own sign-off sees only
@@ -116,10 +130,15 @@ proc clock_figures {name pins insertion_limit skew_limit} {
     }
   }
   set skew [expr {$latest - $earliest}]
-  puts [format "flat_timing: %s %s %s insertion %.1f ps (limit %d), skew %.1f ps (limit %d), over %d registers" \
-    $mode $corner $name $latest $insertion_limit $skew $skew_limit [llength $pins]]
-  if {$latest > $insertion_limit} {
-    fail "$mode $corner: $name insertion over $insertion_limit ps"
+  if {$insertion_limit eq ""} {
+    puts [format "flat_timing: %s %s %s insertion %.1f ps (figure only), skew %.1f ps (limit %d), over %d registers" \
+      $mode $corner $name $latest $skew $skew_limit [llength $pins]]
+  } else {
+    puts [format "flat_timing: %s %s %s insertion %.1f ps (limit %d), skew %.1f ps (limit %d), over %d registers" \
+      $mode $corner $name $latest $insertion_limit $skew $skew_limit [llength $pins]]
+    if {$latest > $insertion_limit} {
+      fail "$mode $corner: $name insertion over $insertion_limit ps"
+    }
   }
   if {$skew > $skew_limit} {
     fail "$mode $corner: $name skew over $skew_limit ps"
@@ -135,7 +154,11 @@ foreach pin $fab_pins {
     lappend register_pins $pin
   }
 }
-clock_figures clk_fab $register_pins 595 100
+# the insertion limits are those of clk_fab and clk_dec; in shift mode scan_clk comes through its own
+# input buffer and the root multiplexers, and its insertion is a figure only
+set fab_insertion [expr {$mode eq "func" ? 595 : ""}]
+set dec_insertion [expr {$mode eq "func" ? 350 : ""}]
+clock_figures clk_fab $register_pins $fab_insertion 100
 if {[llength $sram_pins]} {
   set arrivals [lmap pin $sram_pins { expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2} }]
   puts [format "flat_timing: %s %s clk_fab SRAM clock pins %d, %.1f to %.1f ps, figure only" $mode $corner \
@@ -148,7 +171,7 @@ foreach partition $partitions {
       lappend pins $pin
     }
   }
-  clock_figures "clk_dec $partition" $pins 350 80
+  clock_figures "clk_dec $partition" $pins $dec_insertion 80
 }
 
 # setup and hold across the hierarchy
