@@ -480,7 +480,7 @@ gives.
      - 116.694 x 58.320 (2:1)
      - 62.5% placed, 66.5% routed
    * - ``rfh_top``
-     - 518.400 x 237.330 (top run 4)
+     - 518.400 x 248.130 (top runs 5 to 9)
      - die less a margin of 2.16 um
      - set by the partitions, the spine and the channels below
 
@@ -568,8 +568,11 @@ Top
               +-----------+  +-----------+  +-----------+  +-----------+
                   south edge: core4_ to core7_, clk_dec4 to clk_dec7, rst_dec4_n to rst_dec7_n
 
-The spine between the two rows holds an SRAM band of 84 um, the payload banks' height, with a strip of 14 um for the
-port stubs on each side, ``S = 84 + 2 x 14 = 112`` um, rounded up to 415 rows (112.05 um). Every register on a
+The spine between the two rows holds an SRAM band of 85.2 um, two data banks with 1.2 um between them, and a strip of
+about 20 um on each side, ``S = 122.85`` um (455 rows). The stub registers take 10 um of each strip and the rest carries
+the header buses that cross the inner data columns. Run 4 had strips of 13 and 15 um (``S = 112.05`` um), and global
+routing overflowed by 1,772 tracks over the data columns; the added 10.8 um is one M6 strap pitch, so the grid keeps
+its offsets (top run 5). Every register on a
 ``hub_`` pin is held in a region of 8 um along its partition's edge and 10 um into the spine. Channels between
 neighbouring partitions are at most 10 um wide, and the floorplan uses 9.936 um, the widest whole number of sites (184)
 and of track pitches (46) under that limit (top run 4; 6.048 um before). With partition
@@ -583,16 +586,18 @@ width ``W`` and height ``H`` (die), channel ``c`` and edge margin ``m`` of 2.16 
 The die follows the partition's view on every run. The top was first floorplanned around the partition outline of
 run 2, 118.314 x 59.13 um, which gave a die of 495.72 x 234.63 um. On the outline of runs 5 and 6, 121.014 x 60.48 um,
 with 9.936 um channels and one track pitch (0.216 um) kept east of the last partition for the pin snap of its
-placement, the die is 518.40 x 237.33 um and the logic channels beside the SRAM columns 29.48 um (top run 4).
+placement, the die is 518.40 x 248.13 um and the logic channels beside the SRAM columns 29.48 um (top runs 5 to 9).
 
-The SRAMs keep R0, with their signal pins on their west edge (M4), in a band from y = 75.60 to 159.60 um, on a 2.16 um
-grid where rows and M4 tracks meet. From the east the spine holds a 20 um zone for the AXI manager, the four payload
+The SRAMs keep R0, with their signal pins on their west edge (M4), in a band from y = 82.08 to 167.28 um, on a 2.16 um
+grid where rows and M4 tracks meet. Stacked banks stand apart, 1.2 um in a data column and 0.48 um in the tag stack
+(a pitch of 6.48 um): abutted, the upper bank's lowest pin stood too near the lower bank's obstruction, and detailed
+routing was left with 11 spacing faults (top run 6). From the east the spine holds a 20 um zone for the AXI manager, the four payload
 banks, two columns of data banks, the stack of eight tag banks, two more columns of data banks, and a west zone for the
 APB bridge, the frame table and the watermarks. Each of the nine SRAM columns faces a logic channel to its west, which
-carries its pins and the 256-bit buses. The channels share the width that is left, (491.40 - 20 - 80 - 148.39) / 9 =
-27.00 um on the placed die. 18 um channels left the payload banks at 175% routing demand.
+carries its pins and the 256-bit buses. The channels share the width that is left, 29.48 um on the die of runs 5 to 9.
+18 um channels left the payload banks at 175% routing demand.
 
-.. list-table:: SRAM columns as placed (x of the west edge on the 495.72 um die)
+.. list-table:: SRAM columns as placed (x of the west edge on the 518.40 um die, top runs 7 to 9)
    :header-rows: 1
 
    * - column
@@ -600,28 +605,29 @@ carries its pins and the 256-bit buses. The channels share the width that is lef
      - x (um)
    * - data 0
      - banks 0 (upper) and 1
-     - 109.17
+     - 111.98
    * - data 1
      - banks 2 and 3
-     - 152.89
+     - 158.18
    * - tags
-     - banks 0 to 7, bank 0 on top, 6 um apart
-     - 196.61
+     - banks 0 to 7, bank 0 on top, at a pitch of 6.48 um
+     - 204.39
    * - data 2
      - banks 4 and 5
-     - 238.24
+     - 248.50
    * - data 3
      - banks 6 and 7
-     - 281.96
+     - 294.70
    * - payload
      - pair 0 bank 0, pair 0 bank 1, pair 1 bank 0, pair 1 bank 1
-     - 325.68, 369.40, 413.12, 456.84
+     - 340.91, 387.11, 433.32, 479.52
 
 The ``coreK_`` pins on the north and south edges sit over the matching partition pins on M5, so each connection is a
 short straight wire. The AXI and completion pins are spread on M4 over the spine on the east edge, the APB, scan,
 ``pclk`` and ``presetn`` pins on the west edge. ``clk_fab`` and ``rst_fab_n`` enter on M5 at the north edge in the
 middle channel, at the centre of the tree that feeds the top and all partitions. The top routes signals on M2 to M7.
-The own logic (8,129 um²) and the 20 SRAMs (about 11,600 um²) fill about 36% of the spine (491.40 x 112.05 um).
+The own logic (14,739 um² routed, hold buffers included, top run 8) and the 20 SRAMs (about 11,600 um²) fill about 44%
+of the spine (491.40 x 122.85 um).
 
 .. list-table:: Top power grid
    :header-rows: 1
@@ -659,15 +665,16 @@ The own logic (8,129 um²) and the 20 SRAMs (about 11,600 um²) fill about 36% o
      - 10.0
      - whole die, under the bumps
 
-The supply is applied on M9 at 80 bump sites, 16 um pads on a 50 um grid for each rail, each feeding the strap of its
+The supply is applied on M9 at 90 bump sites (50 VDD, 40 VSS), 16 um pads on a 50 um grid for each rail, each feeding the strap of its
 net at five points 4 um apart. The VSS grid is offset by 25 um in x and y from the VDD grid, so every bump lies over a
 strap of its own net. The sites are written into the sign-off configuration of the top.
 
 M6 is the one horizontal signal layer over the SRAM columns, whose pins and obstructions reach M4, and every bus
 between the western partitions and the payload buffer crosses the spine there. Its straps were first at 5.4 um over
 the logic and 2.7 um over the SRAMs, which left global routing 34,526 tracks over capacity; at 10.8 um, with the
-router's reserve on M6 at 10% and on M4 at 15%, the overflow is 2,286 tracks (top runs 2 and 3). What is left sits at
-the 6 um gaps between partitions where they meet the spine, and is open.
+router's reserve on M6 at 10% and on M4 at 15%, the overflow is 2,286 tracks (top runs 2 and 3). With 9.936 um
+channels and the taller spine, global routing leaves under 200 tracks over adjusted capacity and none short of tracks,
+and detailed routing ends with no violation (top runs 5 to 9).
 
 .. list-table:: Bump sites (centres, i and j from 0)
    :header-rows: 1
@@ -788,6 +795,19 @@ Port budgets count from the mean clock arrival at the port registers of the leve
 The partition's ``core_`` budget equals the top's ``coreK_`` budget, because the top places nothing but a short wire
 between the two pins. The partition keeps 1,000 - 30 - 400 = 570 ps for the logic in front of a ``core_`` input
 register and behind a ``core_`` output register.
+
+Every register on ``clk_decK`` lies inside partition K, so at the top the budget counts from the mean arrival at
+those registers, about 300 ps after the ``clk_decK`` pin at the slow corner. The sign-off command cannot see them:
+at the top it times each partition by its timing view and leaves blocks out of the mean arrival, so the top's own
+constraints count the ``coreK_`` budget from the pin. By that count the core outputs miss setup and the core inputs
+hold by about 100 to 190 ps, while flat timing of the hierarchy, which reads both netlists and counts from the
+partitions' registers, meets them. The top's repairs count the ``coreK_`` ports from the partition's mean
+``clk_dec`` arrival (``flow/rfh_top/repair.sdc``), so no core input is padded for a hold that exists only in the
+view. In shift mode the partitions' ``clk_dec`` side hangs on their ``scan_clk`` pins, which the top's ``scan_clk``
+wires reach one after another, from about 360 ps at partitions 0 and 4 to 620 ps at 3 and 7 (SS), ahead of the
+mean arrival of ``scan_clk`` at the top's registers; the core outputs of the early partitions then miss hold in flat
+timing. Feeding each partition's ``scan_clk`` pin from the ``clk_fab`` tree next to its ``clk_fab`` pin would align
+the two sides.
 
 The ``hub_`` budgets follow from the stubs. Every ``hub_`` path is a partition register, its pin, at most 20 um of wire
 and a stub register, so the part outside the partition is small and fixed. On an input it is the stub's
@@ -1022,13 +1042,15 @@ counterexample (``model-defects``), and the planned rules without the four rules
      - pass
    * - ``check-scan-flush``
      - a shift simulation of each level's netlist through every chain
-     - partition's routed chains flush clean, top not yet routed
+     - pass: the partition's 4 routed chains and the top's 40 (top run 7), 0 wrong bits
    * - ``check-layout``, ``check-layout-top``
      - SLVT share, utilization, channel widths against 10 um, hold-buffer area by domain boundary, macro and scan
-     - partition, top not yet routed
+     - pass: partition (run 6) and top (run 11, hold buffers 7.54%, SLVT 9.9%, widest channel 9.978 um)
    * - ``check-flat-timing``
-     - ``clk_fab`` insertion and skew through the hierarchy and setup and hold across it, both modes at SS and FF
-     - not run, needs the routed top
+     - ``clk_fab`` insertion and skew through the hierarchy and setup and hold across it, both modes at SS and FF,
+       with each partition's own crossing exceptions
+     - fail on top run 11: ``func`` setup -44.1 ps at SS, ``shift`` hold -166.2 ps at SS and -132.5 ps at FF;
+       insertion 578.5 ps and skew 64.9 ps at SS
    * - ``check-ir-split``
      - the drop of each level against 2.2% and 0.3%, and their sum against 2.5%
      - not run, needs the top's sign-off report
@@ -1060,7 +1082,9 @@ Limits and open items
 - A commit of a slot that a core still uses can give that core rows of either frame, or error rows, with no error
   for the rows of the other frame.
 - Nothing that carries a generation may outlive 2^17 - 1 commits of its slot, as stated under "Header side".
+- The top's own timing counts the ``coreK_`` budgets from the ``clk_decK`` pins, and only flat timing counts them
+  from the partitions' registers (see "Port delays").
+- In shift mode the partitions' ``clk_dec`` side is clocked up to about 260 ps ahead of the top's registers at SS,
+  by the order in which the ``scan_clk`` wires reach the partitions.
 - The throughput derivation assumes the workload's memory latency of 64 cycles. With header misses a port keeps its rate
   up to about 80 cycles, and on payload alone up to about 100.
-- The SRAM column positions in the table above are those of the first placement on the 495.72 um die; the runs since
-  place the columns by the same rules on the wider die.

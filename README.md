@@ -9,71 +9,81 @@ payload buffer (4 SRAMs), the 256-bit AXI4 read manager, the frame table on APB 
 design is in ASAP7 with a 1.067 GHz fabric clock (`clk_fab`, 0.937 ns), eight core clocks (`clk_dec0` to
 `clk_dec7`, 1.0 ns), an APB clock (`pclk`) and a scan clock (`scan_clk`), in two modes, `func` and `shift`.
 
-![routed partition](runs/rfh_port.png)
+![routed top](runs/rfh_top.png)
 
-The routed partition `rfh_port` (run 6 of `runs/`, cells and M4 to M6, made by `make rfh_port-picture`).
-The placed top, eight partitions around the SRAM spine, is `runs/rfh_top_placed.png` (run 2 of the top, with 6 um channels, made
-by `make rfh_top-placed-picture`); the top is not routed yet.
+The routed top `rfh_top` of run 11, eight partitions around the SRAM spine (`make rfh_top-routed-picture`).
+The routed partition is `runs/rfh_port.png` (run 6, `make rfh_port-picture`).
 
-**Not signed off.** The partition `rfh_port` passes the sign-off command (SIGNOFF PASS, 26 checks, run
-`runs/rfh_port_signoff.rst`, commit 87b6184 on the RTL of 080fd72). The top `rfh_top` has not had a whole
-sign-off run yet, so the design as a whole is not signed off; what is open is listed below and in
-`signoff/pending`. The RTL is frozen at 080fd72.
+**Not signed off.** The partition `rfh_port` passes the sign-off command (SIGNOFF PASS, 26 checks,
+`runs/rfh_port_signoff.rst`, on the RTL of 080fd72). The top `rfh_top` is routed, streamed to GDS with the
+partitions merged and run whole through the sign-off command (run 11, `runs/rfh_top_signoff.rst`), which
+does not pass; what is open is listed below and in `signoff/pending`. The RTL is frozen at 080fd72 and has not
+changed since.
 
 ## Targets and results
 
-Figures name the run that made them. Partition figures are from the sign-off run of run 6
-(`runs/rfh_port_signoff.rst`), whose bench check runs the top's testbench; the top's figures are from
-the runs named in `runs/README.rst`.
+Figures name the run that made them. Partition figures are from its sign-off run on run 6
+(`runs/rfh_port_signoff.rst`). Top figures are from run 11 (`runs/rfh_top_r11_signoff_layout.rst`), by the
+routed report (`make rfh_top-routed-report`, the committed constraints with the partition as its timing view),
+flat timing of both levels (`make check-flat-timing`, the sign-off runs' netlists and parasitics) and the
+top's sign-off run.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | setup at SS with 5% OCV, both modes, partition | slack >= 0 | +61.8 ps | rfh_port sign-off |
 | hold at SS and FF, both modes, partition | slack >= 0 | +4.7 ps | rfh_port sign-off |
-| `clk_fab` insertion through the hierarchy | 595 ps | partition 181 ps at SS; latest arrival at the top's tree 557 ps, not routed | rfh_port sign-off, rfh_top run 4 |
-| `clk_fab` skew through the hierarchy | 100 ps (60 partition, 40 top) | partition 53.8 ps; top 47.8 ps after the tree, over its share | rfh_port sign-off, rfh_top run 4 |
-| `clk_dec` insertion and skew | 350 ps, 80 ps | 247 ps, 6.6 ps | rfh_port sign-off, run 6 report |
-| hold buffers, partition | 8% of cell area | 3.93% | run 6 |
-| hold buffers, top | 10% of cell area | 4.59% after the tree, not routed | rfh_top run 4 |
-| SLVT share, partition | 32% of cells | 1.1% | run 6 |
-| IR drop, partition share | 0.3% | 0.12% | rfh_port sign-off |
-| IR drop, top share | 2.2% | open | |
+| setup at SS, `clk_fab`, top | slack >= 0 | -34.1 ps (payload arbitration) | top run 11 |
+| setup and hold, flat, `func` | slack >= 0 | SS: setup -44.1 ps, hold +20.2 ps; FF: setup +179.7 ps, hold +1.2 ps | top run 11, flat |
+| hold, flat, `shift` | slack >= 0 | -166.2 ps at SS, -132.5 ps at FF (core outputs of partitions 0 and 4) | top run 11, flat |
+| `clk_fab` insertion through the hierarchy | 595 ps | 578.5 ps at SS (partition 181 ps of it) | top run 11, flat |
+| `clk_fab` skew through the hierarchy | 100 ps (60 partition, 40 top) | 64.9 ps; partition 53.8 ps; top registers and partition pins 61.7 ps, over the top's share | top run 11, flat; rfh_port sign-off |
+| `clk_dec` insertion and skew | 350 ps, 80 ps | 295 ps, 6.0 ps at SS through the hierarchy | top run 11, flat |
+| hold buffers, partition / top | 8% / 10% of cell area | 3.93% / 7.54% | partition run 6 / top run 11 |
+| SLVT share, partition / top | 32% of cells | 1.1% / 9.9% | partition run 6 / top run 11 |
+| IR drop, partition share / top share | 0.3% / 2.2% | 0.12% / see the sign-off record | rfh_port sign-off / top run 11 |
 | crossings bounded | 0.937 ns | 0.937 ns, every crossing (sdc and constrained checks) | rfh_port sign-off |
-| channels between partitions | 10 um | 9.936 um as floorplanned | rfh_top run 4 |
-| partition outline | 2:1 at 62% | 121.01 x 60.48 um die, 62.5% placed | run 6 |
+| channels between partitions | 10 um | 9.978 um widest | top run 11, `make check-layout-top` |
+| partition outline, top die | 2:1 at 62% | 121.01 x 60.48 um, 62.5% placed; top 518.40 x 248.13 um | partition run 6, top runs 5 to 11 |
 | DRC, LVS, partition | clean | 0 markers judged, LVS passed | rfh_port sign-off |
 | one port, cycles of the slower clock per tile | 16 | 16.00 | bench `tile_rate` |
 | channel busy, all eight ports | 90% | 100% | bench `workload` |
 | header hit latency | 10 cycles | 8 cycles | `make check-hit-latency` |
 | no control output unknown after reset | 0 | 0 | `make check-reset-x` |
-| cells, partition / top own / all placed | about 24,000 / 18,000 / 210,000 | 18,267 / 47,281 / about 255,000 | `runs/synthesis.rst` |
+| scan chains flushed, routed netlists | all | partition 4 chains, top 40 chains, 0 wrong bits | `make check-scan-flush`, top run 7 |
+| cells, partition / top own / all placed | about 24,000 / 18,000 / 210,000 | 18,267 / 47,281 / about 255,000 (synthesis) | `runs/synthesis.rst` |
 
 ## What is closed and what is open
 
 Closed: the RTL of both levels at full size, the reference model and the twelve-run testbench (over the
 partition's RTL: 100% of lines and 99% of branches, 90% and 95% of the mutant draws caught; over the whole
-design: 27 of 30 and 18 of 20 mutants caught), CI (8 steps, about 26 minutes in a clean clone), the Murphi models of the fill and
-watermark protocol (`make model`), the partition's layout and its sign-off, the floorplan and placement of the
-top, the own checks that can run before the top is routed.
+design: 27 of 30 and 18 of 20 mutants caught), CI (8 steps, about 26 minutes in a clean clone), the Murphi
+models of the fill and watermark protocol (`make model`), the partition's layout and its sign-off, the top's
+floorplan, placement, clock tree, routing with no violation, ECO before fill and GDS, and the own checks
+(hit latency, four-state reset, scan flush and layout figures pass on both levels; flat timing and the IR split
+run on the routed top).
 
 Open:
-- The top's routing, GDS and whole sign-off run. Its clock tree is built (run 4: latest clk_fab arrival
-  557 ps at SS, skew 47.8 ps against the top's share of 40 ps; hold buffers 4.59% of its cell area), and
-  global routing is down from 34,526 to 1,772 tracks of overflow (3 edges short of tracks) with the M6
-  straps at the M7 pitch and 9.94 um channels (`runs/rfh_top_r3_spine_tracks.rst`,
-  `runs/rfh_top_r4_wide_channels.rst`), but not to zero, so it was not routed in detail.
-- The top's `coreK_` outputs miss their 400 ps budget by about 141 ps at the tree (run 4), because the partition's `clk_dec`
-  insertion lies inside its timing view while the top counts the budget from the `clk_decK` pin.
-- Flat timing across the hierarchy, skew and insertion through the hierarchy, and the IR split: their scripts
-  exist (`make check-flat-timing`, `make check-ir-split`) and fail with 'not run' until the top's sign-off
-  reports exist.
+- The top's `clk_fab` setup: the payload arbitration crosses the die twice in one cycle (a stub's request
+  registers, the shared round-robin arbiter, the take back into every stub), and its slack has ranged from
+  -300 ps to +5 ps over runs 5 to 11 with the placement; run 11 misses by 34.1 ps, flat timing by 44.1 ps.
+  Registering the take next to the arbiter is the RTL change planned for it.
+- The `coreK_` ports in the top's own timing and sign-off: every `clk_decK` register lies inside a partition,
+  and the sign-off command leaves blocks out of the mean arrival, so the top's constraints count the 400 ps
+  budget from the `clk_decK` pin, about 300 ps ahead of the registers. Outputs then miss setup and inputs hold
+  by 100 to 190 ps; flat timing, which counts from the registers, meets them in functional mode.
+- Shift mode: the partitions' `clk_dec` side hangs on their `scan_clk` pins, which the `scan_clk` wires reach
+  from 363 ps (partitions 0 and 4) to 616 ps (3 and 7) at SS, ahead of the top's registers, so flat timing
+  finds the core outputs of the early partitions 166 ps short of hold. Feeding each partition's `scan_clk` pin
+  from the `clk_fab` tree next to its `clk_fab` pin would align them (an RTL change of the top).
+- The skew of the top's registers and the partitions' pins, 61.7 ps at SS against the top's 40 ps share
+  (64.9 ps through the hierarchy, within its 100 ps).
+- The checks of the top's sign-off run that do not pass, each a row of `signoff/pending` with its figure.
 - The locked planned sizes are twice the specification's estimates (pending list).
 - Mutants that survive: a generation bit above 8,191 (needs 8,192 commits of one slot), the payload
   arbiter's round-robin (order among ports is free), a miss decided just after its fill beat (only latency
   changes), a port reset while the spine holds error beats.
 - The Murphi models answer waiters all at once and leave out the 15-cycle write-back bound; they are
   smaller than the design (two ports, one bank).
-
 
 ## Layout of the repository
 
