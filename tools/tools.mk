@@ -97,7 +97,7 @@ $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_STAMPS)/grid
 
 # global placement and scan stitching
 $$($(1)_STAMPS)/global_place: $$($(1)_RESULTS)/2_floorplan.odb FORCE
-	@scripts/stamp $$@ --config $$($(1)_CONFIG) --vars PLACE_DENSITY PLACE_DENSITY_LB_ADDON GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN \
+	@scripts/stamp $$@ --config $$($(1)_CONFIG) --vars PLACE_DENSITY PLACE_DENSITY_LB_ADDON GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN GLOBAL_PLACEMENT_ARGS \
 	  $$(STAGE_VARS) --text "$$(ROUTER_PARTS)" -- $$($(1)_RESULTS)/2_floorplan.odb $$($(1)_PLACE_FILES) $$($(1)_STAGE_FILES)
 $$($(1)_RESULTS)/3_3_place_gp.odb: $$($(1)_STAMPS)/global_place
 	$$(call orfs,$(1),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
@@ -154,7 +154,7 @@ $$($(1)_RESULTS)/5_2_route.odb: $$($(1)_STAMPS)/detail_route
 # with the platform's layer map; the synthesized netlist that the layout came from goes beside them
 $(1)-final: $$($(1)_BUILD)/final/$(1).gds
 $$($(1)_STAMPS)/final: $$($(1)_RESULTS)/5_2_route.odb FORCE
-	@scripts/stamp $$@ --config $$($(1)_CONFIG) --vars FILL_CELLS USE_FILL PWR_NETS_VOLTAGES GND_NETS_VOLTAGES PRE_FINAL_REPORT_TCL \
+	@scripts/stamp $$@ --config $$($(1)_CONFIG) --vars FILL_CELLS USE_FILL PWR_NETS_VOLTAGES GND_NETS_VOLTAGES PRE_FINAL_REPORT_TCL PRE_FILLCELL_TCL \
 	  $$(STAGE_VARS) --text "$$(ROUTER_PARTS)" -- $$($(1)_RESULTS)/5_2_route.odb $$($(1)_FINAL_FILES) $$($(1)_STAGE_FILES)
 $$($(1)_BUILD)/final/$(1).gds: $$($(1)_STAMPS)/final
 	$$(call orfs,$(1),do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
