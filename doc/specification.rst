@@ -1042,7 +1042,7 @@ counterexample (``model-defects``), and the planned rules without the four rules
      - pass
    * - ``check-scan-flush``
      - a shift simulation of each level's netlist through every chain
-     - pass: the partition's 4 routed chains and the top's 40 (top run 7), 0 wrong bits
+     - pass: the partition's 4 routed chains and the top's 40 (top run 11), 0 wrong bits
    * - ``check-layout``, ``check-layout-top``
      - SLVT share, utilization, channel widths against 10 um, hold-buffer area by domain boundary, macro and scan
      - pass: partition (run 6) and top (run 11, hold buffers 7.54%, SLVT 9.9%, widest channel 9.978 um)

@@ -17,10 +17,10 @@ top of run 2 (``make rfh_top-placed-picture``). The passing sign-off run of
 the partition on run 6's layout is recorded in ``rfh_port_signoff.rst``; cell counts at synthesis are in
 ``synthesis.rst``.
 
-CI, run in a clean clone of commit 6a2d8cb with an empty home folder, printed 8 passed, 0 failed in
-about 26 minutes: the benches with coverage and
-mutants 16 minutes, the partition's flow through placement 1 minute, the early sign-off of both levels
-9 minutes.
+CI, run in a clean clone of commit 3f1e969 with an empty home folder, printed 8 passed, 0 failed in about 27
+minutes: the benches with coverage and mutants 19 minutes, the partition's flow through placement and its
+checks 5 minutes, the early sign-off of the top 4 minutes. The commits after it change the stage stamps' variable
+lists, documents and records.
 
 .. list-table::
    :header-rows: 1
@@ -156,7 +156,7 @@ mutants 16 minutes, the partition's flow through placement 1 minute, the early s
      - 11
      - not kept
    * - ``rfh_top_r7_parted_banks``
-     - see the record
+     - 7381b1a
      - GDS, routed report, sign-off run
      - -97.0 (``clk_decK`` outputs; ``clk_fab`` -13.5)
      - -48,216.8
@@ -164,3 +164,39 @@ mutants 16 minutes, the partition's flow through placement 1 minute, the early s
      - 187 tracks over adjusted capacity, none short of tracks
      - 0
      - 14,744
+   * - ``rfh_top_r8_eco``
+     - 8fccfbd
+     - GDS, routed report
+     - -97.0 (``clk_decK`` outputs; ``clk_fab`` +5.0)
+     - -47,996.2
+     - 2.8 (func, fast)
+     - as run 7
+     - 0
+     - 14,739
+   * - ``rfh_top_r9_shift_constraints``
+     - 4667d65
+     - GDS, routed report
+     - -99.1 (``clk_decK`` outputs; ``clk_fab`` +5.1)
+     - -32,522.2
+     - 2.9 (func, fast), 4.1 (shift, fast)
+     - 253 tracks over adjusted capacity, none short of tracks
+     - 0
+     - 14,689
+   * - ``rfh_top_r10_core_inputs``
+     - 679b586
+     - GDS, routed report, flat timing
+     - -188.2 (``clk_decK`` outputs; ``clk_fab`` +4.4)
+     - -27,324.0
+     - -111.7 (``coreK_`` inputs, func, fast)
+     - 174 tracks over adjusted capacity, none short of tracks
+     - 0
+     - 14,515
+   * - ``rfh_top_r11_signoff_layout``
+     - 59dc3f1
+     - GDS, routed report, flat timing, whole sign-off run
+     - -164.0 (``clk_decK`` outputs; ``clk_fab`` -34.1)
+     - -27,924.1
+     - -111.6 (``coreK_`` inputs, func, fast), -250.8 (shift, ``coreK_`` outputs)
+     - 227 tracks over adjusted capacity, none short of tracks
+     - 0
+     - 14,529

@@ -49,14 +49,14 @@ top's sign-off run.
 | channel busy, all eight ports | 90% | 100% | bench `workload` |
 | header hit latency | 10 cycles | 8 cycles | `make check-hit-latency` |
 | no control output unknown after reset | 0 | 0 | `make check-reset-x` |
-| scan chains flushed, routed netlists | all | partition 4 chains, top 40 chains, 0 wrong bits | `make check-scan-flush`, top run 7 |
+| scan chains flushed, routed netlists | all | partition 4 chains, top 40 chains, 0 wrong bits | `make check-scan-flush`, top run 11 |
 | cells, partition / top own / all placed | about 24,000 / 18,000 / 210,000 | 18,267 / 47,281 / about 255,000 (synthesis) | `runs/synthesis.rst` |
 
 ## What is closed and what is open
 
 Closed: the RTL of both levels at full size, the reference model and the twelve-run testbench (over the
 partition's RTL: 100% of lines and 99% of branches, 90% and 95% of the mutant draws caught; over the whole
-design: 27 of 30 and 18 of 20 mutants caught), CI (8 steps, about 26 minutes in a clean clone), the Murphi
+design: 27 of 30 and 18 of 20 mutants caught), CI (8 steps, about 27 minutes in a clean clone of 3f1e969), the Murphi
 models of the fill and watermark protocol (`make model`), the partition's layout and its sign-off, the top's
 floorplan, placement, clock tree, routing with no violation, ECO before fill and GDS, and the own checks
 (hit latency, four-state reset, scan flush and layout figures pass on both levels; flat timing and the IR split
