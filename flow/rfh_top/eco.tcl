@@ -1,5 +1,5 @@
-# Repair of the last setup and hold misses on the routed top, from extracted parasitics: the cells change
-# in place, and only their nets are routed again.
+# Repair of the last slew, setup and hold misses on the routed top, from extracted parasitics: the cells
+# change in place, and only their nets are routed again.
 set ::clock_tree_built 1
 set_mode func
 read_sdc $::env(REPAIR_SDC_FILE)
@@ -15,7 +15,50 @@ report_worst_slack -max
 report_worst_slack -min
 
 set_opt_config -close_reachable 1 -area_per_period 10
+# the flow's cell restrictions, which this stage does not set by itself: without them the slew repair of a
+# first try put delay cells on a clk_fab path
+set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
+
+# presetn is the one input that the flow's port buffering left out (run 11's sign-off, electrical check)
+foreach port {presetn} {
+  set net [get_nets -of_objects [get_ports $port]]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_name $net] -buffer_name input_$port -net_name ${port}_buffered
+}
+
+# Slew and load on the routed wires: run 11 left 50 pins over the 320 ps limit at SS, most on the scan_en
+# tree to the clock gates. The scan_clk wires to the root multiplexers and the partitions are held at 0 in
+# functional mode, and a first try buffered them as data, which put 209 ps more on scan_clk in shift mode;
+# they stay as the tree stage left them.
+set block [ord::get_db_block]
+set pending [list [[$block findBTerm scan_clk] getNet]]
+set scan_clock_nets {}
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {[lsearch -exact $scan_clock_nets [$net getName]] >= 0} {
+    continue
+  }
+  lappend scan_clock_nets [$net getName]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+}
+puts "eco: [llength $scan_clock_nets] scan_clk nets kept"
+set_dont_touch [get_nets $scan_clock_nets]
+repair_design
+unset_dont_touch [get_nets $scan_clock_nets]
 repair_timing -setup -setup_margin 5 -repair_tns 100
 
 # Hold by a buffer in front of each end that misses, since repair_timing -hold on this database put in
