@@ -800,7 +800,7 @@ Every register on ``clk_decK`` lies inside partition K, so at the top the budget
 those registers, about 300 ps after the ``clk_decK`` pin at the slow corner. The sign-off command cannot see them:
 at the top it times each partition by its timing view and leaves blocks out of the mean arrival, so the top's own
 constraints count the ``coreK_`` budget from the pin. By that count the core outputs miss setup and the core inputs
-hold by about 100 to 190 ps, while flat timing of the hierarchy, which reads both netlists and counts from the
+hold by about 110 to 250 ps, while flat timing of the hierarchy, which reads both netlists and counts from the
 partitions' registers, meets them. The top's repairs count the ``coreK_`` ports from the partition's mean
 ``clk_dec`` arrival (``flow/rfh_top/repair.sdc``), so no core input is padded for a hold that exists only in the
 view. In shift mode the partitions' ``clk_dec`` side hangs on their ``scan_clk`` pins, which the top's ``scan_clk``
@@ -1042,15 +1042,15 @@ counterexample (``model-defects``), and the planned rules without the four rules
      - pass
    * - ``check-scan-flush``
      - a shift simulation of each level's netlist through every chain
-     - pass: the partition's 4 routed chains and the top's 40 (top run 11), 0 wrong bits
+     - pass: the partition's 4 routed chains and the top's 40 (top run 14), 0 wrong bits
    * - ``check-layout``, ``check-layout-top``
      - SLVT share, utilization, channel widths against 10 um, hold-buffer area by domain boundary, macro and scan
-     - pass: partition (run 6) and top (run 11, hold buffers 7.54%, SLVT 9.9%, widest channel 9.978 um)
+     - pass: partition (run 6) and top (run 14, hold buffers 7.53%, SLVT 9.8%, widest channel 9.978 um)
    * - ``check-flat-timing``
      - ``clk_fab`` insertion and skew through the hierarchy and setup and hold across it, both modes at SS and FF,
        with each partition's own crossing exceptions
-     - fail on top run 11: ``func`` setup -44.1 ps at SS, ``shift`` hold -166.2 ps at SS and -132.5 ps at FF;
-       insertion 578.5 ps and skew 64.9 ps at SS
+     - fail on top run 14: ``func`` setup -133.5 ps at SS and hold -0.3 ps at FF, ``shift`` hold -166.1 ps at SS
+       and -132.5 ps at FF; insertion 578.6 ps and skew 65.1 ps at SS
    * - ``check-ir-split``
      - the drop of each level against 2.2% and 0.3%, and their sum against 2.5%
      - not run, needs the top's sign-off report

@@ -11,19 +11,20 @@ design is in ASAP7 with a 1.067 GHz fabric clock (`clk_fab`, 0.937 ns), eight co
 
 ![routed top](runs/rfh_top.png)
 
-The routed top `rfh_top` of run 11, eight partitions around the SRAM spine (`make rfh_top-routed-picture`).
+The routed top `rfh_top` of run 11, eight partitions around the SRAM spine (`make rfh_top-routed-picture`); run 14,
+the sign-off layout, is run 11 with the ECO before fill extended.
 The routed partition is `runs/rfh_port.png` (run 6, `make rfh_port-picture`).
 
 **Not signed off.** The partition `rfh_port` passes the sign-off command (SIGNOFF PASS, 26 checks,
 `runs/rfh_port_signoff.rst`, on the RTL of 080fd72). The top `rfh_top` is routed, streamed to GDS with the
-partitions merged and run whole through the sign-off command (run 11, `runs/rfh_top_signoff.rst`), which
+partitions merged and run whole through the sign-off command (run 14, `runs/rfh_top_signoff.rst`), which
 does not pass; what is open is listed below and in `signoff/pending`. The RTL is frozen at 080fd72 and has not
 changed since.
 
 ## Targets and results
 
 Figures name the run that made them. Partition figures are from its sign-off run on run 6
-(`runs/rfh_port_signoff.rst`). Top figures are from run 11 (`runs/rfh_top_r11_signoff_layout.rst`), by the
+(`runs/rfh_port_signoff.rst`). Top figures are from run 14 (`runs/rfh_top_r12_r14_eco_slew.rst`), by the
 routed report (`make rfh_top-routed-report`, the committed constraints with the partition as its timing view),
 flat timing of both levels (`make check-flat-timing`, the sign-off runs' netlists and parasitics) and the
 top's sign-off run.
@@ -32,24 +33,24 @@ top's sign-off run.
 |---|---|---|---|
 | setup at SS with 5% OCV, both modes, partition | slack >= 0 | +61.8 ps | rfh_port sign-off |
 | hold at SS and FF, both modes, partition | slack >= 0 | +4.7 ps | rfh_port sign-off |
-| setup at SS, `clk_fab`, top | slack >= 0 | -34.1 ps (payload arbitration) | top run 11 |
-| setup and hold, flat, `func` | slack >= 0 | SS: setup -44.1 ps, hold +20.2 ps; FF: setup +179.7 ps, hold +1.2 ps | top run 11, flat |
-| hold, flat, `shift` | slack >= 0 | -166.2 ps at SS, -132.5 ps at FF (core outputs of partitions 0 and 4) | top run 11, flat |
-| `clk_fab` insertion through the hierarchy | 595 ps | 578.5 ps at SS (partition 181 ps of it) | top run 11, flat |
-| `clk_fab` skew through the hierarchy | 100 ps (60 partition, 40 top) | 64.9 ps; partition 53.8 ps; top registers and partition pins 61.7 ps, over the top's share | top run 11, flat; rfh_port sign-off |
-| `clk_dec` insertion and skew | 350 ps, 80 ps | 295 ps, 6.0 ps at SS through the hierarchy | top run 11, flat |
-| hold buffers, partition / top | 8% / 10% of cell area | 3.93% / 7.54% | partition run 6 / top run 11 |
-| SLVT share, partition / top | 32% of cells | 1.1% / 9.9% | partition run 6 / top run 11 |
-| IR drop, partition share / top share | 0.3% / 2.2% | 0.12% / see the sign-off record | rfh_port sign-off / top run 11 |
+| setup at SS, `clk_fab`, top | slack >= 0 | -125.6 ps (payload arbitration; -34.1 ps before the ECO's slew repair, run 11) | top run 14 |
+| setup and hold, flat, `func` | slack >= 0 | SS: setup -133.5 ps (payload arbitration), hold +20.2 ps; FF: setup +179.8 ps, hold -0.3 ps | top run 14, flat |
+| hold, flat, `shift` | slack >= 0 | -166.1 ps at SS, -132.5 ps at FF (core outputs of partitions 0 and 4) | top run 14, flat |
+| `clk_fab` insertion through the hierarchy | 595 ps | 578.6 ps at SS (partition 181 ps of it) | top run 14, flat |
+| `clk_fab` skew through the hierarchy | 100 ps (60 partition, 40 top) | 65.1 ps; partition 53.8 ps; top registers and partition pins 61.7 ps, over the top's share | top run 14, flat and routed report; rfh_port sign-off |
+| `clk_dec` insertion and skew | 350 ps, 80 ps | 295.3 ps, 6.0 ps at SS through the hierarchy | top run 14, flat |
+| hold buffers, partition / top | 8% / 10% of cell area | 3.93% / 7.53% | partition run 6 / top run 14 |
+| SLVT share, partition / top | 32% of cells | 1.1% / 9.8% | partition run 6 / top run 14 |
+| IR drop, partition share / top share | 0.3% / 2.2% | 0.12% / see the sign-off record | rfh_port sign-off / top run 14 |
 | crossings bounded | 0.937 ns | 0.937 ns, every crossing (sdc and constrained checks) | rfh_port sign-off |
-| channels between partitions | 10 um | 9.978 um widest | top run 11, `make check-layout-top` |
-| partition outline, top die | 2:1 at 62% | 121.01 x 60.48 um, 62.5% placed; top 518.40 x 248.13 um | partition run 6, top runs 5 to 11 |
+| channels between partitions | 10 um | 9.978 um widest | top run 14, `make check-layout-top` |
+| partition outline, top die | 2:1 at 62% | 121.01 x 60.48 um, 62.5% placed; top 518.40 x 248.13 um | partition run 6, top runs 5 to 14 |
 | DRC, LVS, partition | clean | 0 markers judged, LVS passed | rfh_port sign-off |
 | one port, cycles of the slower clock per tile | 16 | 16.00 | bench `tile_rate` |
 | channel busy, all eight ports | 90% | 100% | bench `workload` |
 | header hit latency | 10 cycles | 8 cycles | `make check-hit-latency` |
 | no control output unknown after reset | 0 | 0 | `make check-reset-x` |
-| scan chains flushed, routed netlists | all | partition 4 chains, top 40 chains, 0 wrong bits | `make check-scan-flush`, top run 11 |
+| scan chains flushed, routed netlists | all | partition 4 chains, top 40 chains, 0 wrong bits | `make check-scan-flush`, top run 14 |
 | cells, partition / top own / all placed | about 24,000 / 18,000 / 210,000 | 18,267 / 47,281 / about 255,000 (synthesis) | `runs/synthesis.rst` |
 
 ## What is closed and what is open
@@ -65,18 +66,18 @@ run on the routed top).
 Open:
 - The top's `clk_fab` setup: the payload arbitration crosses the die twice in one cycle (a stub's request
   registers, the shared round-robin arbiter, the take back into every stub), and its slack has ranged from
-  -300 ps to +5 ps over runs 5 to 11 with the placement; run 11 misses by 34.1 ps, flat timing by 44.1 ps.
-  Registering the take next to the arbiter is the RTL change planned for it.
+  -300 ps to +5 ps over runs 5 to 11 with the placement; run 11 missed by 34.1 ps, and the ECO's slew repair
+  in run 14 took it to -125.6 ps. Registering the take next to the arbiter is the RTL change planned for it.
 - The `coreK_` ports in the top's own timing and sign-off: every `clk_decK` register lies inside a partition,
   and the sign-off command leaves blocks out of the mean arrival, so the top's constraints count the 400 ps
   budget from the `clk_decK` pin, about 300 ps ahead of the registers. Outputs then miss setup and inputs hold
-  by 100 to 190 ps; flat timing, which counts from the registers, meets them in functional mode.
+  by 110 to 250 ps; flat timing, which counts from the registers, meets them in functional mode.
 - Shift mode: the partitions' `clk_dec` side hangs on their `scan_clk` pins, which the `scan_clk` wires reach
   from 363 ps (partitions 0 and 4) to 616 ps (3 and 7) at SS, ahead of the top's registers, so flat timing
   finds the core outputs of the early partitions 166 ps short of hold. Feeding each partition's `scan_clk` pin
   from the `clk_fab` tree next to its `clk_fab` pin would align them (an RTL change of the top).
 - The skew of the top's registers and the partitions' pins, 61.7 ps at SS against the top's 40 ps share
-  (64.9 ps through the hierarchy, within its 100 ps).
+  (65.1 ps through the hierarchy, within its 100 ps).
 - The checks of the top's sign-off run that do not pass, each a row of `signoff/pending` with its figure.
 - The locked planned sizes are twice the specification's estimates (pending list).
 - Mutants that survive: a generation bit above 8,191 (needs 8,192 commits of one slot), the payload
