@@ -10,7 +10,8 @@ commit marks the repository that the run started from; the flow files of the run
 the partition RTL, were not yet committed.
 
 ``signoff.csv`` holds the figures that the sign-off's record check compares later runs with, written by
-the whole run of ``rfh_port_r6_rtl_update`` with ``--record``. ``rfh_port.png`` shows the routed
+the whole run of ``rfh_port_r6_rtl_update`` with ``--record``. The top's whole sign-off run on run 14 is
+recorded in ``rfh_top_signoff.rst``. ``rfh_port.png`` shows the routed
 partition of the latest run (cells, M4 to M6), written by ``make rfh_port-picture``, and
 ``rfh_top.png`` the routed top of run 7 (``make rfh_top-routed-picture``), and ``rfh_top_placed.png`` the placed
 top of run 2 (``make rfh_top-placed-picture``). The passing sign-off run of
@@ -193,10 +194,19 @@ lists, documents and records.
      - 14,515
    * - ``rfh_top_r11_signoff_layout``
      - 59dc3f1
-     - GDS, routed report, flat timing, whole sign-off run
+     - GDS, routed report, flat timing; sign-off run stopped once its electrical and slack checks had failed
      - -164.0 (``clk_decK`` outputs; ``clk_fab`` -34.1)
      - -27,924.1
      - -111.6 (``coreK_`` inputs, func, fast), -250.8 (shift, ``coreK_`` outputs)
      - 227 tracks over adjusted capacity, none short of tracks
      - 0
      - 14,529
+   * - ``rfh_top_r12_r14_eco_slew``
+     - def13c6
+     - GDS, routed report, flat timing, whole sign-off run (``rfh_top_signoff.rst``)
+     - -246.6 (``clk_decK`` outputs; ``clk_fab`` -125.6)
+     - -30,844.0
+     - -111.6 (``coreK_`` inputs, func, fast), -250.7 (shift, ``coreK_`` outputs)
+     - as run 11
+     - 0
+     - 14,548

@@ -1,0 +1,67 @@
+rfh_top, sign-off of run 14
+===========================
+
+The whole sign-off run of the top, ``signoff run signoff/rfh_top.toml --out build/signoff/rfh_top -j 10``, on
+the layout of run 14 (``runs/rfh_top_r12_r14_eco_slew.rst``), with the partition's views and its passing sign-off
+report of run 6 beside it. The partition enters as its Liberty views and LEF, and its GDS is merged into the top's.
+
+The run had not ended when this record was written; the checks below are those it had reported, and the
+others (those not listed) were still running or queued. The pending rows for the checks that fail were written
+from these lines and from the routed report of the same layout.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  size         2 of 2 items passed, 93 s
+           note: cells inside rfh_port are not counted
+   PASS  structure    7 of 7 items passed, 103 s
+           note: latches that are listed: 1
+           note: constant outputs that are listed: 15
+           note: unread inputs that are listed: 4
+   PASS  design       14 of 14 items passed, 145 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        24 of 24 items passed, 226 s
+   PASS  coverage     3 of 3 items passed, 327 s
+   PASS  placement    4 of 4 items passed, 370 s
+   PASS  crossings    7 of 7 items passed, 402 s
+           note: crossings inside rfh_port, which takes unrelated clocks, are not seen
+           note: mode shift only shifts scan chains, and was not searched
+           note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+           note: listed with a reason, and not verified: other/rst_fab_n, other/rst_fab_n#2
+           note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+   PASS  grid         7 of 7 items passed, 478 s
+   PASS  equiv        6 of 6 items passed, 492 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 35 more
+   PASS  gatesim      24 of 24 items passed, 875 s
+   PASS  mutants      2 of 2 items passed, 1232 s
+           note: survivor 7 (all): rtl/rfh_pay_round_robin.sv:17: '|masked' stuck at 0, in the logic of u_payload.u_prepare.u_arbiter.chosen
+           note: survivor 10 (all): rtl/rfh_hdr_stub.sv:192: u_header.g_stub[6].u_stub.g_entry[2].gen_value[13] stuck at 0 (Yosys's $dff, pin Q, bit 13 of 17)
+           note: survivor 15 (all): rtl/rfh_hdr_pipeline.sv:217: 'line_live[s3_bank]' stuck at 0, in the logic of u_header.u_pipeline.follow
+           note: survivor 95 (control): rtl/rfh_port_tracker.sv:249: 'head_entry == INDEX_BITS'(i)' stuck at 0, in the logic of u_port7.u_tracker.head_error
+           note: survivor 96 (control): rtl/rfh_spine.sv:154: u_payload.g_port[0].u_stub.error_idle stuck at 1
+   PASS  rtl          7 of 7 items passed, 1250 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 35 more
+           note: not a full proof: 13 of 57614 compare points rest on 20000 random cycles (u_header.u_fill.product[10], u_header.u_fill.product[11], u_header.u_fill.product[12] and 10 more)
+   PASS  electrical   13 of 13 items passed, 2615 s
+           note: neither Liberty nor the SDC limits fanout
+   PASS  parasitics   3 of 3 items passed, 2620 s
+   FAIL  slack        39 of 48 items passed, 2627 s
+           fail setup/func/SS: -0.13348 ns (at least 0), u_payload.g_port[5].u_stub.request_held$_SDFFE_PP0P_/QN to u_payload.g_port[7].u_stub.hub_pay_req_ready$_SDFF_PP0_/D; 67 of 38927 endpoints miss, by 3.087 ns in all
+           fail output_setup/func/SS: -0.24565 ns (at least 0), u_port1/scan_out[0] to scan_out[4]; 1291 of 1592 endpoints miss, by 29.37 ns in all
+           fail hold/func/SS: -0.14895 ns (at least 0), core5_req_valid to u_port5/core_req_valid; 456 of 38906 endpoints miss, by 49.46 ns in all
+           fail hold/func/TT: -0.12665 ns (at least 0), core5_req_valid to u_port5/core_req_valid; 456 of 38906 endpoints miss, by 44.61 ns in all
+           fail hold/func/FF: -0.11077 ns (at least 0), core5_req_valid to u_port5/core_req_valid; 457 of 38906 endpoints miss, by 42.34 ns in all
+           fail output_hold/shift/SS: -0.13048 ns (at least 0), u_port4/core_pix_data[113] to core4_pix_data[113]; 1472 of 1592 endpoints miss, by 153.3 ns in all
+           fail output_hold/shift/TT: -0.10511 ns (at least 0), u_port4/core_pix_data[113] to core4_pix_data[113]; 1472 of 1592 endpoints miss, by 127.6 ns in all
+           fail output_hold/shift/FF: -0.090602 ns (at least 0), u_port4/core_pix_data[113] to core4_pix_data[113]; 1472 of 1592 endpoints miss, by 112.2 ns in all
+           fail hold/shift/FF: -0.00034 ns (at least 0), u_header.u_frame_table.g_slot[2].height[7]$_SDFF_PP0_/QN to u_header.u_frame_table.g_slot[27].height[7]$_SDFF_PP0_/SI; 1 of 38894 endpoints miss, by 0.00034 ns in all
+           note: paths that touch fakeram7_64x28, fakeram_256x128, fakeram_256x64 are estimates: the timing views are typical only
+           note: timed by the project's Liberty views as given, not flat: rfh_port
+           note: the worst paths are in /var/cache/rfh_build/signoff/rfh_top/timing/MODE/CORNER/setup.rpt and hold.rpt
+   PASS  corners      11 of 11 items passed, 2627 s
+           note: one set of RC rules serves the slow and the fast corner
+
