@@ -2,7 +2,7 @@ Design review
 =============
 
 Each row below is a case that failed, with the change that the design now carries and the test or run that covers it.
-R1 to R13 and S1 to S4 came from working concrete cases through the plan against the requirements. R14 to R22 were
+R1 to R13 and S1 to S4 came from working concrete cases through the plan against the requirements. R14 to R25 were
 found later, by synthesis, the protocol models, the testbench and the project's own checks. Testbench runs are named as
 in the design description (``+test=NAME``), unit benches by their folder under ``tests/`` and their case, model checks
 by their make target and setting, and own checks by their target in ``flow/checks/rules.mk``.
@@ -181,6 +181,31 @@ by their make target and setting, and own checks by their target in ``flow/check
      - The two response flags come from registers that are reset, and the two row flags are masked by
        ``coreK_pix_valid``.
      - ``check-reset-x``
+   * - R23
+     - The payload arbitration closes in one ``clk_fab`` cycle a loop from a stub's request registers, next to its
+       partition, through the shared round-robin arbiter and back into every stub, up to 450 um each way. Its slack
+       moves between -300 and +5 ps with the placement and was -133.5 ps on the sign-off layout.
+     - serious
+     - Open. Register the take next to the arbiter and leave the port granted in the cycle before out of the next
+       arbitration, so that each path crosses the die once a cycle.
+     - top runs 5 to 14 (``runs/``); the sign-off run of run 14
+   * - R24
+     - Every ``clk_decK`` register lies inside a partition, and the sign-off command times a partition by its view and
+       leaves it out of the mean clock arrival, so the top's constraints count the ``coreK_`` budgets from the
+       ``clk_decK`` pin, about 300 ps ahead of the registers. Repairs that followed them padded each core input with
+       about 330 ps of hold buffers, which left those inputs up to 230 ps late for setup in flat timing.
+     - serious
+     - The repairs count the ``coreK_`` ports from the partition's mean ``clk_dec`` arrival; flat timing of both
+       levels judges them. The sign-off rows are listed as a limit of the command.
+     - top runs 9 and 10; ``check-flat-timing``
+   * - R25
+     - In shift mode each partition's ``clk_dec`` side runs on its ``scan_clk`` pin, which the top's ``scan_clk`` wires
+       reach one after another, from 363 ps at partitions 0 and 4 to 616 ps at 3 and 7 (SS), while the top's
+       registers see ``scan_clk`` at about 650 ps. The core outputs of the early partitions miss hold by 166 ps in flat
+       timing.
+     - minor (shift mode only, where the cores shift too)
+     - Open. Feed each partition's ``scan_clk`` pin from the ``clk_fab`` tree next to its ``clk_fab`` pin.
+     - ``check-flat-timing``, shift mode
    * - S1
      - Late completions of an abandoned frame arrive after its slot was committed for a new frame, and they advance
        the new frame's watermark past rows that are not written.
