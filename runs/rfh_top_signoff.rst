@@ -64,4 +64,9 @@ from these lines and from the routed report of the same layout.
            note: the worst paths are in /var/cache/rfh_build/signoff/rfh_top/timing/MODE/CORNER/setup.rpt and hold.rpt
    PASS  corners      11 of 11 items passed, 2627 s
            note: one set of RC rules serves the slow and the fast corner
+   PASS  lvs          7 of 7 items passed, 2965 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_64x28, fakeram_256x128, fakeram_256x64
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+           note: traced to their pins, and not checked inside: rfh_port
+   PASS  macros       19 of 19 items passed, 2992 s
 

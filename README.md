@@ -18,7 +18,9 @@ The routed partition is `runs/rfh_port.png` (run 6, `make rfh_port-picture`).
 **Not signed off.** The partition `rfh_port` passes the sign-off command (SIGNOFF PASS, 26 checks,
 `runs/rfh_port_signoff.rst`, on the RTL of 080fd72). The top `rfh_top` is routed, streamed to GDS with the
 partitions merged and run whole through the sign-off command (run 14, `runs/rfh_top_signoff.rst`), which
-does not pass; what is open is listed below and in `signoff/pending`. The RTL is frozen at 080fd72 and has not
+does not pass: its slack check fails, as listed below and in `signoff/pending`, while LVS, electrical, the
+bench, coverage, mutants, gate simulation and equivalence pass. Its DRC, IR and power checks had not reported
+when this was written. The RTL is frozen at 080fd72 and has not
 changed since.
 
 ## Targets and results
