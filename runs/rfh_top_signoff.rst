@@ -69,4 +69,8 @@ from these lines and from the routed report of the same layout.
            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
            note: traced to their pins, and not checked inside: rfh_port
    PASS  macros       19 of 19 items passed, 2992 s
+   PASS  power        12 of 12 items passed, 3901 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+           note: each rfh_port counts with the 2.822 mW of its own run
+           note: the power of fakeram_256x64, fakeram7_64x28, fakeram_256x128 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
 
