@@ -73,4 +73,8 @@ from these lines and from the routed report of the same layout.
            note: activity comes from a run without cell delays, so glitch power is left out
            note: each rfh_port counts with the 2.822 mW of its own run
            note: the power of fakeram_256x64, fakeram7_64x28, fakeram_256x128 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+   PASS  drc          3 of 3 items passed, 5035 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_64x28, fakeram_256x128, fakeram_256x64
+           note: the deck ran on 260 of the die's 1300 windows; --seed draws others
+           note: 213148 markers lie in 17 rules that stock blocks break too, and are not judged
 

@@ -19,7 +19,7 @@ The routed partition is `runs/rfh_port.png` (run 6, `make rfh_port-picture`).
 `runs/rfh_port_signoff.rst`, on the RTL of 080fd72). The top `rfh_top` is routed, streamed to GDS with the
 partitions merged and run whole through the sign-off command (run 14, `runs/rfh_top_signoff.rst`), which
 does not pass: its slack check fails, as listed below and in `signoff/pending`, while LVS, electrical, the
-bench, coverage, mutants, gate simulation, equivalence and power pass. Its DRC and IR checks had not reported
+bench, coverage, mutants, gate simulation, equivalence and power pass. Its DRC check passes; its IR, clock, constraint and level checks had not reported
 when this was written. The RTL is frozen at 080fd72 and has not
 changed since.
 
