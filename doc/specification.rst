@@ -1053,7 +1053,7 @@ counterexample (``model-defects``), and the planned rules without the four rules
        and -132.5 ps at FF; insertion 578.6 ps and skew 65.1 ps at SS
    * - ``check-ir-split``
      - the drop of each level against 2.2% and 0.3%, and their sum against 2.5%
-     - not run, needs the top's sign-off report
+     - fail on top run 14: top 6.37%, partition 0.12%, sum 6.49%
 
 Each has a bad input that must fail (``make checks-bad``). ``make rfh_port-shift-exceptions`` proves on the routed
 partition that the shift-mode hold exceptions reach only D pins of scan flip-flops whose SE follows ``scan_en``, or pins

@@ -5,10 +5,6 @@ The whole sign-off run of the top, ``signoff run signoff/rfh_top.toml --out buil
 the layout of run 14 (``runs/rfh_top_r12_r14_eco_slew.rst``), with the partition's views and its passing sign-off
 report of run 6 beside it. The partition enters as its Liberty views and LEF, and its GDS is merged into the top's.
 
-The run had not ended when this record was written; the checks below are those it had reported, and the
-others (those not listed) were still running or queued. The pending rows for the checks that fail were written
-from these lines and from the routed report of the same layout.
-
 .. code-block:: text
 
    PASS  lock         2 of 2 items passed, 0 s
@@ -77,4 +73,25 @@ from these lines and from the routed report of the same layout.
            note: black boxes with no layout, taken as their LEF pins: fakeram7_64x28, fakeram_256x128, fakeram_256x64
            note: the deck ran on 260 of the die's 1300 windows; --seed draws others
            note: 213148 markers lie in 17 rules that stock blocks break too, and are not judged
+   FAIL  ir           0 of 2 items passed, 8009 s
+           fail drop/VDD: 4.5266 % (at most 2.2), 31.7 mV at u_header.g_bank[3].u_bank.u_tag.u_ram (211.701, 128.4)
+           fail drop/VSS: 6.3703 % (at most 2.2), 44.6 mV at u_header.g_bank[4].u_bank.u_tag.u_ram (211.701, 121.536)
+           note: static, with ideal supplies: VDD at the 250 points of power.sources; VSS at the 200 points of power.sources
+   PASS  clocks       13 of 13 items passed, 8165 s
+   PASS  exceptions   3 of 3 items passed, 8165 s
+           note: not proved here, and so in need of the project's proof or assertion: the multicycle paths, or false paths inside one clock, at constraints/rfh_top.shift.sdc:73, constraints/rfh_top.shift.sdc:77
+   PASS  constrained  19 of 19 items passed, 8165 s
+           note: timed by set_max_delay alone, with no port budget: presetn, rst_dec0_n, rst_dec1_n, rst_dec2_n, rst_dec3_n and 5 more
+   PASS  sdc          31 of 31 items passed, 8169 s
+   PASS  routing      5 of 5 items passed, 8433 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   SIGNOFF FAIL rfh_top (not signed off): 27 passed; failed: ir, slack, record; not applicable: frozen, antenna, rebuilt, faults
 
+The run ended with SIGNOFF FAIL: 27 checks pass, and ir, slack and record fail. The IR drop of 4.53% (VDD) and
+6.37% (VSS) against the top's 2.2% sits at the stack of eight tag banks (x 211.7 um); its cause was not analysed in this pass.
+``make check-ir-split`` reads it as 6.49% for the top and the
+partition together, against 2.5%. The record check has no recorded figures of the top yet, since no run of it
+was made with ``--record``. Each failure is a row of ``signoff/pending``.

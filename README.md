@@ -18,9 +18,9 @@ The routed partition is `runs/rfh_port.png` (run 6, `make rfh_port-picture`).
 **Not signed off.** The partition `rfh_port` passes the sign-off command (SIGNOFF PASS, 26 checks,
 `runs/rfh_port_signoff.rst`, on the RTL of 080fd72). The top `rfh_top` is routed, streamed to GDS with the
 partitions merged and run whole through the sign-off command (run 14, `runs/rfh_top_signoff.rst`), which
-does not pass: its slack check fails, as listed below and in `signoff/pending`, while LVS, electrical, the
-bench, coverage, mutants, gate simulation, equivalence and power pass. Its DRC check passes; its IR, clock, constraint and level checks had not reported
-when this was written. The RTL is frozen at 080fd72 and has not
+does not pass (SIGNOFF FAIL: 27 checks pass; slack, IR drop and record fail), as listed below and in
+`signoff/pending`. LVS, DRC, electrical, clocks, the constraint checks, the bench, coverage, mutants, gate
+simulation, equivalence, power and the partition's level check pass. The RTL is frozen at 080fd72 and has not
 changed since.
 
 ## Targets and results
@@ -43,7 +43,7 @@ top's sign-off run.
 | `clk_dec` insertion and skew | 350 ps, 80 ps | 295.3 ps, 6.0 ps at SS through the hierarchy | top run 14, flat |
 | hold buffers, partition / top | 8% / 10% of cell area | 3.93% / 7.53% | partition run 6 / top run 14 |
 | SLVT share, partition / top | 32% of cells | 1.1% / 9.8% | partition run 6 / top run 14 |
-| IR drop, partition share / top share | 0.3% / 2.2% | 0.12% / see the sign-off record | rfh_port sign-off / top run 14 |
+| IR drop, partition share / top share / sum | 0.3% / 2.2% / 2.5% | 0.12% / 6.37% (VSS; VDD 4.53%) / 6.49% | rfh_port sign-off / top run 14 sign-off / `make check-ir-split` |
 | crossings bounded | 0.937 ns | 0.937 ns, every crossing (sdc and constrained checks) | rfh_port sign-off |
 | channels between partitions | 10 um | 9.978 um widest | top run 14, `make check-layout-top` |
 | partition outline, top die | 2:1 at 62% | 121.01 x 60.48 um, 62.5% placed; top 518.40 x 248.13 um | partition run 6, top runs 5 to 14 |
@@ -80,6 +80,7 @@ Open:
   from the `clk_fab` tree next to its `clk_fab` pin would align them (an RTL change of the top).
 - The skew of the top's registers and the partitions' pins, 61.7 ps at SS against the top's 40 ps share
   (65.1 ps through the hierarchy, within its 100 ps).
+- The top's IR drop, 6.37% on VSS and 4.53% on VDD against 2.2%, at the stack of eight tag banks.
 - The checks of the top's sign-off run that do not pass, each a row of `signoff/pending` with its figure.
 - The locked planned sizes are twice the specification's estimates (pending list).
 - Mutants that survive: a generation bit above 8,191 (needs 8,192 commits of one slot), the payload
