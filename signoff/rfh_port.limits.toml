@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 48000
+cells = 36600
 
 [timing]
 max_delay_ns = 0.937
@@ -28,3 +28,7 @@ ir_drop_pct = 0.3
 
 [routing]
 top_layer = "M5"
+
+[[goal]]
+figure = "die_area_um2"
+max = 7320.0

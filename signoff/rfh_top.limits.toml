@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 36000
+cells = 94600
 
 [timing]
 max_delay_ns = 0.937
