@@ -33,6 +33,8 @@ module rfh_pay_prepare
   logic [GEN_BITS-1:0]          take_gen;
   logic [OFFSET_BITS-1:0]       take_offset;
   logic [SIZE_BITS-1:0]         take_beats;
+  logic [PORTS-1:0]             take_request;
+  logic [PORTS-1:0]             take_port;
 
   logic [PORTS-1:0]             lookup_port;
   logic [SLOT_BITS-1:0]         lookup_slot;
@@ -52,13 +54,17 @@ module rfh_pay_prepare
   logic [SIZE_BITS-1:0]         split_beats;
   logic [7:0]                   page_end;
 
-  // one request a cycle from the stubs
+  // One request a cycle from the stubs. The take goes back from lookup_port, a cycle after the grant, so
+  // that no path runs from one stub through the arbiter into another. A port granted in the cycle before
+  // still shows its request and is left out.
+  assign take_request = raw_valid & ~lookup_port;
+
   rfh_pay_round_robin #(.WIDTH(PORTS)) u_arbiter (
     .clk     (clk),
     .rst_n   (rst_n),
-    .request (raw_valid),
-    .served  (raw_take),
-    .grant   (raw_take)
+    .request (take_request),
+    .served  (take_port),
+    .grant   (take_port)
   );
 
   always_comb begin
@@ -67,12 +73,14 @@ module rfh_pay_prepare
     take_offset = '0;
     take_beats = '0;
     for (int k = 0; k < PORTS; k++) begin
-      take_slot |= raw_take[k] ? raw_slot[k] : '0;
-      take_gen |= raw_take[k] ? raw_gen[k] : '0;
-      take_offset |= raw_take[k] ? raw_offset[k] : '0;
-      take_beats |= raw_take[k] ? raw_beats[k] : '0;
+      take_slot |= take_port[k] ? raw_slot[k] : '0;
+      take_gen |= take_port[k] ? raw_gen[k] : '0;
+      take_offset |= take_port[k] ? raw_offset[k] : '0;
+      take_beats |= take_port[k] ? raw_beats[k] : '0;
     end
   end
+
+  assign raw_take = lookup_port;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -80,7 +88,7 @@ module rfh_pay_prepare
       add_port <= '0;
       split_port <= '0;
     end else begin
-      lookup_port <= raw_take;
+      lookup_port <= take_port;
       add_port <= lookup_port;
       split_port <= add_port;
     end

@@ -92,19 +92,19 @@ module rfh_pay_stub
     raw_beats <= hub_pay_req_beats;
   end
 
-  // ready every other cycle at most, since a transfer is seen only one cycle later
+  // Ready every other cycle at most, since a transfer is seen only one cycle later. The take arrives a
+  // cycle after the arbiter's grant, so a request offered while the grant is low may already be taken.
+  // It is kept until its take, then prepared and dropped at the descriptor, and holds idle low meanwhile.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hub_pay_req_ready <= 1'b0;
       request_held <= 1'b0;
     end else begin
       hub_pay_req_ready <= grant_kept & ~hub_pay_req_ready & ~(request_held & ~raw_take);
-      if (!grant) begin
+      if (raw_take || (!grant && !raw_valid)) begin
         request_held <= 1'b0;
       end else if (hub_pay_req_valid && hub_pay_req_ready) begin
         request_held <= 1'b1;
-      end else if (raw_take) begin
-        request_held <= 1'b0;
       end
     end
   end
