@@ -162,6 +162,7 @@ module rfh_top
 
 
   logic                               clk_fab_root;
+  logic [PORTS-1:0]                   port_scan_clk;
   logic                               pclk_root;
   logic                               rst_fab_sync_n;
   logic                               cmp_ready_register;
@@ -216,6 +217,18 @@ module rfh_top
     .clk_out     (pclk_root)
   );
 
+  // Shift clocks of the partitions' clk_dec sides, taken from the clk_fab tree beside each partition's
+  // clk_fab pin, so that both sides of a partition shift on one balanced clock. They are held low in
+  // functional mode.
+  for (genvar k = 0; k < PORTS; k++) begin : g_shift_clock
+    rfh_clock_gate u_gate (
+      .clk         (clk_fab_root),
+      .enable      (scan_mode),
+      .test_enable (1'b0),
+      .gclk        (port_scan_clk[k])
+    );
+  end
+
   // fabric reset; the partitions and the APB bridge synchronize their own
   rfh_reset_sync u_rst_fab_sync (
     .clk        (clk_fab_root),
@@ -232,7 +245,7 @@ module rfh_top
     .rst_fab_n          (rst_fab_n),
     .clk_dec            (clk_dec0),
     .rst_dec_n          (rst_dec0_n),
-    .scan_clk           (scan_clk),
+    .scan_clk           (port_scan_clk[0]),
     .scan_mode          (scan_mode),
     .scan_en            (scan_en),
     .scan_in            (scan_in[3:0]),
@@ -276,7 +289,7 @@ module rfh_top
     .rst_fab_n          (rst_fab_n),
     .clk_dec            (clk_dec1),
     .rst_dec_n          (rst_dec1_n),
-    .scan_clk           (scan_clk),
+    .scan_clk           (port_scan_clk[1]),
     .scan_mode          (scan_mode),
     .scan_en            (scan_en),
     .scan_in            (scan_in[7:4]),
@@ -320,7 +333,7 @@ module rfh_top
     .rst_fab_n          (rst_fab_n),
     .clk_dec            (clk_dec2),
     .rst_dec_n          (rst_dec2_n),
-    .scan_clk           (scan_clk),
+    .scan_clk           (port_scan_clk[2]),
     .scan_mode          (scan_mode),
     .scan_en            (scan_en),
     .scan_in            (scan_in[11:8]),
@@ -364,7 +377,7 @@ module rfh_top
     .rst_fab_n          (rst_fab_n),
     .clk_dec            (clk_dec3),
     .rst_dec_n          (rst_dec3_n),
-    .scan_clk           (scan_clk),
+    .scan_clk           (port_scan_clk[3]),
     .scan_mode          (scan_mode),
     .scan_en            (scan_en),
     .scan_in            (scan_in[15:12]),
@@ -408,7 +421,7 @@ module rfh_top
     .rst_fab_n          (rst_fab_n),
     .clk_dec            (clk_dec4),
     .rst_dec_n          (rst_dec4_n),
-    .scan_clk           (scan_clk),
+    .scan_clk           (port_scan_clk[4]),
     .scan_mode          (scan_mode),
     .scan_en            (scan_en),
     .scan_in            (scan_in[19:16]),
@@ -452,7 +465,7 @@ module rfh_top
     .rst_fab_n          (rst_fab_n),
     .clk_dec            (clk_dec5),
     .rst_dec_n          (rst_dec5_n),
-    .scan_clk           (scan_clk),
+    .scan_clk           (port_scan_clk[5]),
     .scan_mode          (scan_mode),
     .scan_en            (scan_en),
     .scan_in            (scan_in[23:20]),
@@ -496,7 +509,7 @@ module rfh_top
     .rst_fab_n          (rst_fab_n),
     .clk_dec            (clk_dec6),
     .rst_dec_n          (rst_dec6_n),
-    .scan_clk           (scan_clk),
+    .scan_clk           (port_scan_clk[6]),
     .scan_mode          (scan_mode),
     .scan_en            (scan_en),
     .scan_in            (scan_in[27:24]),
@@ -540,7 +553,7 @@ module rfh_top
     .rst_fab_n          (rst_fab_n),
     .clk_dec            (clk_dec7),
     .rst_dec_n          (rst_dec7_n),
-    .scan_clk           (scan_clk),
+    .scan_clk           (port_scan_clk[7]),
     .scan_mode          (scan_mode),
     .scan_en            (scan_en),
     .scan_in            (scan_in[31:28]),

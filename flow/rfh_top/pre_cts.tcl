@@ -14,3 +14,18 @@ foreach inst [[ord::get_db_block] getInsts] {
   $pin disconnect
 }
 utl::info FLW 932 "[llength $::sram_clock_pins] SRAM clock pins taken off the clock net before the tree"
+
+# The partitions' shift-clock gates leave the root net too: each is joined after the tree to the net that
+# drives its partition's clk_fab pin, so that the partition's two clock pins arrive together in shift mode.
+set ::shift_clock_gates {}
+for {set k 0} {$k < 8} {incr k} {
+  set pin [[[ord::get_db_block] findInst u_port$k] findITerm scan_clk]
+  set driver [[$pin getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    utl::error FLW 937 "u_port$k/scan_clk is not driven by its shift-clock gate"
+  }
+  set gate [$driver getInst]
+  [$gate findITerm CLK] disconnect
+  lappend ::shift_clock_gates [list $k [$gate getName]]
+}
+utl::info FLW 938 "[llength $::shift_clock_gates] shift-clock gates taken off the clock net before the tree"
