@@ -26,6 +26,39 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# The partitions' views time their core side from the clk_dec pin, while in shift mode that side runs on the
+# partition's scan_clk pin, which a gate beside its clk_fab pin feeds from the clk_fab tree. Each clk_decK
+# port therefore carries scan_clk late by the difference of the two pins' arrivals in this layout, so that
+# a view sees its clk_dec pin at the arrival of its scan_clk pin. Before the tree both are 0.
+proc clock_pin_arrival {clock pin} {
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    return 0.0
+  }
+  set_propagated_clock [get_clocks $clock]
+  set choices [list {}]
+  if {[llength [sta::scenes]] > 1} {
+    set choices [lmap scene [sta::scenes] {
+      list -scene [expr {[llength [info commands $scene]] ? [$scene name] : $scene}]
+    }]
+  }
+  set head "($clock ^) r "
+  foreach options $choices {
+    sta::redirect_string_begin
+    catch {report_arrival {*}$options -digits 6 $pin}
+    set text [sta::redirect_string_end]
+    set at [string first $head $text]
+    if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+      return [expr {($early + $late) / 2}]
+    }
+  }
+  error "no rising $clock arrival at [get_full_name $pin]"
+}
+for {set k 0} {$k < 8} {incr k} {
+  set scan_pin [clock_pin_arrival scan_clk [get_pins u_port$k/scan_clk]]
+  set core_pin [clock_pin_arrival scan_clk [get_pins u_port$k/clk_dec]]
+  set_clock_latency -source -clock scan_clk [expr {$scan_pin - $core_pin}] [get_ports clk_dec$k]
+}
+
 # Every port is held to half the scan period, counted from the mean arrival of scan_clk at the registers.
 source /opt/signoff/sdc.tcl
 set scan_clock [at_mean_arrival scan_clk]
@@ -54,11 +87,12 @@ set_false_path -hold -from $reset_ports
 # apb bridge
 # In shift mode both sides of the bridge run on scan_clk, the pclk side through its short tree and the
 # fabric side through the long clk_fab tree. The groups are the pclk side's registers by name, and every
-# other register of the top; only their functional D pins are excepted, so the chains keep their hold checks.
+# other edge-triggered register of the top; only their functional D pins are excepted, so the chains keep
+# their hold checks. The lockup latches belong to neither group, since a latch's D pin is a scan link.
 set apb_pattern {u_apb_bridge\.((request|pready|held_write)(\$|$)|(prdata|held_word|held_data)\\?\[|u_(apb_reset|acknowledge_sync|fabric_up_sync|irq_sync)\.)}
 set apb_registers {}
 set fabric_registers {}
-foreach register [all_registers -cells] {
+foreach register [all_registers -cells -edge_triggered] {
   if {[regexp $apb_pattern [get_full_name $register]]} {
     lappend apb_registers $register
   } else {
@@ -68,10 +102,17 @@ foreach register [all_registers -cells] {
 set apb_data [get_pins -of_objects $apb_registers -filter "name == D"]
 set fabric_data [get_pins -of_objects $fabric_registers -filter "name == D"]
 # The request and the held write, word and data cross to the fabric side, which takes the data only once
-# the synchronized request has risen: bounded to one clk_fab period, and hold not checked.
+# the synchronized request has risen: bounded to one clk_fab period, and hold not checked. In shift mode
+# every scan flip-flop takes its scan input, so a hold miss at these D pins is never captured. make
+# rfh_top-shift-exceptions proves on the routed netlist that these paths end only at D pins of scan
+# flip-flops whose SE follows scan_en, or at the request synchronizer, which is in no chain and feeds only
+# such D pins.
 set_max_delay -ignore_clock_latency 937 -from $apb_registers -to $fabric_data
 set_false_path -hold -from $apb_registers -to $fabric_data
 # The acknowledge, the fabric's up flag and the interrupt level cross to the pclk side through
-# synchronizers, and the read data are held while the acknowledge is high: the same bound, and hold not checked.
+# synchronizers, and the read data are held while the acknowledge is high: the same bound, and hold not
+# checked. make rfh_top-shift-exceptions proves that these paths end only at D pins of scan flip-flops
+# whose SE follows scan_en, or at the acknowledge, up-flag and interrupt synchronizers, which are in no
+# chain and feed only such D pins and the apb_irq port.
 set_max_delay -ignore_clock_latency 937 -from $fabric_registers -to $apb_data
 set_false_path -hold -from $fabric_registers -to $apb_data

@@ -1,10 +1,10 @@
-# proof of the hold exceptions between the two clock trees in shift mode, where both ends run on scan_clk:
-# every register input that a path from the other tree reaches is either the D pin of a scan flop whose
-# SE pin follows scan_en (held at 1 in shift mode, so that D is not selected), or a pin of a flop that is in
-# no chain and whose output reaches, again, only such D pins, flops in no chain, clock gates' enables
-# (passed over while their test enable follows scan_en) or ports other than scan_out.
-# A bad input that was seen to fail: the routed netlist with one SE pin moved from scan_en to a tie-low
-# cell (BAD_SE names the flop).
+# proof of hold exceptions inside scan_clk in shift mode: every register input that a path from one
+# excepted group reaches in the other is either the D pin of a scan flop whose SE pin follows scan_en (held at 1
+# in shift mode, so that D is not selected), or a pin of another register (a synchronizer stage, say) whose
+# outputs reach, through further such registers, only those D pins, clock gates' enables (passed over while
+# their test enable follows scan_en), pins of black boxes or ports other than scan_out.
+# A bad input that was seen to fail: the routed netlist with one SE pin moved from scan_en to a tie-low cell
+# (BAD_SE names the flop).
 foreach library $::env(LIBS) {
   read_liberty $library
 }
@@ -23,85 +23,163 @@ if {[info exists ::env(BAD_SE)]} {
   [$inst findITerm SE] connect $net
 }
 
-# pins that scan_en reaches through buffers
+# pins that scan_en reaches through buffers, and the constants of shift mode
 set enable_pins {}
 foreach pin [get_fanout -from [get_ports scan_en] -trace_arcs all] {
   dict set enable_pins [get_full_name $pin] 1
 }
+sta::find_logic_constants
 
-proc is_scan {cell} {
-  string match SDF* [get_property [get_lib_cells -of_objects $cell] name]
+# cells whose inputs end a path: registers, clock gates and black boxes
+set boxes {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[$master isBlock]} {
+      dict set boxes [$master getName] 1
+    }
+  }
 }
-proc is_gate {cell} {
-  string match ICG* [get_property [get_lib_cells -of_objects $cell] name]
+set registers {}
+foreach cell [concat [all_registers -cells] [get_cells -filter "ref_name =~ ICG*" *]] {
+  dict set registers [get_full_name $cell] $cell
 }
 
-# an input pin of a register or gate, reached from the other tree, that cannot upset the chains
-proc harmless {pin} {
-  upvar enable_pins enable_pins
-  set cell [get_cells -of_objects $pin]
+# SE on scan_en and at 1 in shift mode
+proc enabled {cell} {
+  upvar #0 enable_pins enable_pins
+  set pin [get_pins -of_objects $cell -filter "name == SE"]
+  expr {[llength $pin] && [dict exists $enable_pins [get_full_name $pin]]
+        && [sta::pin_sim_logic_value $pin] eq "1"}
+}
+
+# what an input reached by a path means for shifting: ignored, selected, a black box, or a register
+# other than a scan flop whose outputs must be followed
+proc verdict {pin cell} {
+  upvar #0 boxes boxes
+  set master [get_property $cell ref_name]
   set name [get_property $pin lib_pin_name]
-  if {[is_scan $cell]} {
-    return [expr {$name eq "D" && [dict exists $enable_pins [get_full_name $cell]/SE]}]
+  if {[dict exists $boxes $master]} {
+    return box
   }
-  if {[is_gate $cell]} {
-    return [expr {$name eq "ENA" && [dict exists $enable_pins [get_full_name $cell]/SE]}]
+  if {[string match SDF* $master]} {
+    return [expr {$name eq "D" && [enabled $cell] ? "ignored" : "selected"}]
   }
-  return 1
+  if {[string match ICG* $master]} {
+    return [expr {$name eq "ENA" && [enabled $cell] ? "ignored" : "selected"}]
+  }
+  return follow
 }
 
-# the two register groups of the shift constraints
-set fab [get_fanout -from [get_ports clk_fab] -trace_arcs all -endpoints_only -only_cells]
-set dec [get_fanout -from [get_ports scan_clk] -trace_arcs all -endpoints_only -only_cells]
+# the full fanout, so that a latch's D is seen even where the search passes through it
+proc reached {cells} {
+  set outputs [get_pins -of_objects $cells -filter "direction == output"]
+  if {![llength $outputs]} {
+    return {}
+  }
+  get_fanout -from $outputs -trace_arcs timing
+}
+
+proc group {name} {
+  if {![info exists ::$name] || ![llength [set ::$name]]} {
+    puts "shift_exceptions: FAIL the constraints hold no group $name"
+    exit 1
+  }
+  set ::$name
+}
+
+# The groups are the constraints' own variables, named in pairs by EXCEPTIONS (the registers a path starts
+# from, then the registers or pins it ends at), so that the proof covers exactly what the exceptions cover.
+if {![info exists ::env(EXCEPTIONS)] || [llength $::env(EXCEPTIONS)] % 2 || ![llength $::env(EXCEPTIONS)]} {
+  puts "shift_exceptions: FAIL EXCEPTIONS must name the groups in pairs"
+  exit 1
+}
 set checked 0
+set box_pins 0
 set outside {}
-foreach {from to} [list $fab $dec $dec $fab] {
-  set targets {}
-  foreach cell $to {
-    dict set targets [get_full_name $cell] 1
+
+# inputs that an exception covers and a path from its start group reaches
+foreach {from_name to_name} $::env(EXCEPTIONS) {
+  set from [group $from_name]
+  set to [group $to_name]
+  set ends {}
+  foreach object $to {
+    if {[sta::object_type $object] eq "Pin"} {
+      dict set ends [get_full_name $object] 1
+    } else {
+      foreach pin [get_pins -of_objects $object -filter "direction == input"] {
+        dict set ends [get_full_name $pin] 1
+      }
+    }
   }
-  set outputs [get_pins -of_objects $from -filter "direction == output"]
-  foreach pin [get_fanout -from $outputs -trace_arcs timing -endpoints_only] {
-    if {[get_property $pin direction] ne "input"} {
+  set count 0
+  foreach pin [reached $from] {
+    set pin_name [get_full_name $pin]
+    if {![dict exists $ends $pin_name]} {
       continue
     }
+    incr count
     set cell [get_cells -of_objects $pin]
-    if {![dict exists $targets [get_full_name $cell]]} {
-      continue
-    }
-    incr checked
-    if {![harmless $pin]} {
-      puts "shift_exceptions: FAIL [get_full_name $pin] takes data from the other tree and is selected in shift mode"
-      incr failures
-    } elseif {![is_scan $cell] && ![is_gate $cell]} {
-      dict set outside [get_full_name $cell] $cell
+    set cell_name [get_full_name $cell]
+    switch [verdict $pin $cell] {
+      selected {
+        puts "shift_exceptions: FAIL $pin_name takes data from $from_name and is selected in shift mode"
+        incr failures
+      }
+      follow {
+        dict set outside $cell_name $cell
+      }
+      box {
+        incr box_pins
+      }
     }
   }
+  puts "shift_exceptions: $count inputs of $to_name reached from $from_name"
+  if {!$count} {
+    puts "shift_exceptions: FAIL no path from $from_name to $to_name was found"
+    incr failures
+  }
+  incr checked $count
 }
 
-# flops in no chain that the other tree reaches: what they feed must not reach the chains either
-foreach {name cell} $outside {
-  set outputs [get_pins -of_objects $cell -filter "direction == output"]
-  foreach pin [get_fanout -from $outputs -trace_arcs timing -endpoints_only] {
-    if {[get_property $pin direction] eq "output"} {
-      if {[string match scan_out* [get_full_name $pin]]} {
-        puts "shift_exceptions: FAIL $name reaches [get_full_name $pin]"
+# the other registers that those paths reach: what they feed, through each other, must not reach the chains
+set pending [dict keys $outside]
+while {[llength $pending]} {
+  set name [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach pin [reached [dict get $outside $name]] {
+    set pin_name [get_full_name $pin]
+    if {[get_property $pin direction] ne "input"} {
+      if {[string first / $pin_name] < 0 && [string match scan_out* $pin_name]} {
+        puts "shift_exceptions: FAIL $name, reached across the groups, reaches $pin_name"
         incr failures
       }
       continue
     }
-    if {![harmless $pin]} {
-      puts "shift_exceptions: FAIL $name, in no chain, feeds [get_full_name $pin], which is selected in shift mode"
-      incr failures
+    set cell_name [get_full_name [get_cells -of_objects $pin]]
+    if {![dict exists $registers $cell_name]} {
+      continue
+    }
+    set cell [dict get $registers $cell_name]
+    switch [verdict $pin $cell] {
+      selected {
+        puts "shift_exceptions: FAIL $name, reached across the groups, feeds $pin_name, which is selected in shift mode"
+        incr failures
+      }
+      follow {
+        if {![dict exists $outside $cell_name]} {
+          dict set outside $cell_name $cell
+          lappend pending $cell_name
+        }
+      }
+      box {
+        incr box_pins
+      }
     }
   }
 }
 
-puts "shift_exceptions: $checked register inputs reached from the other tree, [dict size $outside] of them on flops in no chain"
-if {!$checked} {
-  puts "shift_exceptions: FAIL no path between the trees was found"
-  incr failures
-}
+puts "shift_exceptions: $checked register inputs reached across the groups, [dict size $outside] other registers\
+  followed, $box_pins pins of black boxes not followed"
 if {$failures} {
   puts "shift_exceptions: $failures failed"
   exit 1

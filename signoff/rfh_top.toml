@@ -46,7 +46,7 @@ name = "rfh_port"
 lef = "$views/rfh_port.lef"
 gds = "build/rfh_port/final/rfh_port.gds"
 lib = { slow = "$views/rfh_port_slow.lib", typical = "$typical", fast = "$views/rfh_port_fast.lib" }
-report = "build/rfh_port/signoff_full/report.json"
+report = "build/signoff/rfh_port/report.json"
 
 [[allow]]
 what = "constant_output"

@@ -25,6 +25,7 @@ runs/rfh_port.png: build/rfh_port/final/rfh_port.gds scripts/picture.tcl
 rfh_port-shift-exceptions: build/rfh_port/final/shift_exceptions.log
 build/rfh_port/final/shift_exceptions.log: build/rfh_port/final/rfh_port.gds scripts/shift_exceptions.tcl $(rfh_port_SDC_SHIFT)
 	ODB=$(rfh_port_RESULTS)/6_final.odb SDC=$(rfh_port_SDC_SHIFT) LIBS="$(SLOW_LIBS)" \
+	  EXCEPTIONS="fab_registers dec_registers dec_registers fab_registers" \
 	  $(call router,scripts/shift_exceptions.tcl,$@.tmp)
 	$(call check_logs,$@.tmp)
 	mv $@.tmp $@

@@ -4,12 +4,15 @@ set ::clock_tree_built 1
 set_mode func
 read_sdc $::env(REPAIR_SDC_FILE)
 set_propagated_clock [all_clocks]
+# shift mode beside the functional one, so that a hold repair in one mode is timed in the other
+source $::env(HOOKS)/shift_mode.tcl
 
 set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
+set scenes {slow fast shift_slow shift_fast}
+foreach scene $scenes {
+  read_spef -corner $scene $spef
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -61,11 +64,11 @@ repair_design
 unset_dont_touch [get_nets $scan_clock_nets]
 repair_timing -setup -setup_margin 5 -repair_tns 100
 
-# Hold by a buffer in front of each end that misses, since repair_timing -hold on this database put in
-# thousands of buffers for four ends.
+# Hold by a buffer in front of each end that misses in either mode, since repair_timing -hold on this
+# database put in thousands of buffers for four ends.
 set hold_ends {}
-foreach corner {slow fast} {
-  foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 2 -group_path_count 200 -endpoint_path_count 1] {
+foreach scene $scenes {
+  foreach path [find_timing_paths -path_delay min -corner $scene -slack_max 2 -group_path_count 200 -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
     if {[get_property $pin is_port]} {
       continue

@@ -124,6 +124,14 @@ proc summary {values} {
   list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] $low $high
 }
 
+# the top's share of the skew, from the partition's sign-off run
+if {![info exists ::env(SKEW_SHARE)] || ![string is double -strict $::env(SKEW_SHARE)]} {
+  fail "no skew share: the partition's sign-off report gives none"
+  set skew_share 0.0
+} else {
+  set skew_share $::env(SKEW_SHARE)
+}
+
 # groups of the tree that carries clk_fab in this mode: the top's registers, the partitions' registers
 # (pin plus the partition's own insertion) and the SRAM clock pins
 set clock [expr {$mode eq "func" ? "clk_fab" : "scan_clk"}]
@@ -183,8 +191,9 @@ foreach corner {slow fast} {
     puts [format "routed: %s %s %s pclk side: %d registers, %.1f to %.1f ps" $mode $corner $clock \
       [llength [dict get $groups pclk]] $pclk_low $pclk_high]
   }
-  if {$all_high - $all_low > 40.0} {
-    fail [format "%s %s skew of the top's registers and partition pins is %.1f ps, over 40" $clock $corner [expr {$all_high - $all_low}]]
+  if {$all_high - $all_low > $skew_share} {
+    fail [format "%s %s skew of the top's registers and partition pins is %.1f ps, over %.1f" $clock $corner \
+      [expr {$all_high - $all_low}] $skew_share]
   }
 }
 

@@ -12,10 +12,10 @@ rfh_top_GRID_FILES := flow/rfh_top/floorplan.tcl flow/rfh_top/stubs.tcl flow/rfh
 rfh_top_PLACE_FILES := flow/rfh_top/global_place.tcl flow/rfh_top/scan_stitch.tcl
 rfh_top_STAGE_FILES := flow/rfh_top/repair.tcl flow/rfh_top/release.tcl flow/rfh_top/open_stubs.tcl flow/rfh_top/parasitics.tcl \
   $(RFH_PORT_VIEWS)/rfh_port_slow.lib $(RFH_PORT_VIEWS)/rfh_port_fast.lib
-rfh_top_CTS_FILES := build/rfh_port/final/report.log flow/rfh_top/pre_cts.tcl flow/rfh_top/post_cts.tcl flow/rfh_top/sram_clocks.tcl \
+rfh_top_CTS_FILES := flow/rfh_top/pre_cts.tcl flow/rfh_top/post_cts.tcl flow/rfh_top/sram_clocks.tcl flow/rfh_top/shift_clocks.tcl \
   flow/rfh_top/shift_mode.tcl flow/rfh_top/repair.sdc flow/rfh_top/repair_shift.sdc $(rfh_top_SDC_SHIFT)
 rfh_top_ROUTE_FILES := flow/rfh_top/global_route.tcl
-rfh_top_FINAL_FILES := flow/rfh_top/eco.tcl flow/rfh_top/repair.sdc flow/rfh_top/layer_rc.tcl build/rfh_port/final/rfh_port.gds
+rfh_top_FINAL_FILES := flow/rfh_top/eco.tcl flow/rfh_top/repair.sdc flow/rfh_top/repair_shift.sdc flow/rfh_top/shift_mode.tcl $(rfh_top_SDC_SHIFT) flow/rfh_top/layer_rc.tcl build/rfh_port/final/rfh_port.gds
 rfh_top_BLACKBOXES := rfh_port
 
 rfh_top_MACRO_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
@@ -87,16 +87,19 @@ runs/rfh_top.png: build/rfh_top/final/rfh_top.gds flow/rfh_top/routed_picture.tc
 
 # figures of the routed top at both corners and in both modes, by its own limits (hold buffers against 10%,
 # clk_fab by group through the hierarchy); fails while a figure misses the specification's
+# The top's share of the 100 ps clk_fab skew is what the frozen partition's sign-off run leaves.
+PORT_SIGNOFF_REPORT ?= build/signoff/rfh_port/report.json
+TOP_SKEW_SHARE = $(shell python3 -c 'import json, sys; print(round(100 - 1000 * json.load(open(sys.argv[1]))["figures"]["clock_skew_ns"], 1))' $(PORT_SIGNOFF_REPORT) 2> /dev/null)
 .PHONY: rfh_top-routed-report
 rfh_top-routed-report: build/rfh_top/final/top_report.log
 	! grep "^routed: FAIL" $<
 build/rfh_top/final/top_report.log: build/rfh_top/final/rfh_top.gds flow/rfh_top/routed.tcl $(rfh_top_SDC_FUNC) $(rfh_top_SDC_SHIFT)
 	rm -f $(@D)/rfh_top.spef $@.tmp
-	ODB=$(rfh_top_RESULTS)/6_final.odb OUT=$(@D) MODE=func SDC=$(rfh_top_SDC_FUNC) $(ROUTED_REPORT_ENV) \
+	ODB=$(rfh_top_RESULTS)/6_final.odb OUT=$(@D) MODE=func SDC=$(rfh_top_SDC_FUNC) $(ROUTED_REPORT_ENV) SKEW_SHARE=$(TOP_SKEW_SHARE) \
 	  SLOW_LIBS="$(SLOW_LIBS) $(rfh_top_MACRO_LIBS) $(RFH_PORT_VIEWS)/rfh_port_slow.lib" \
 	  FAST_LIBS="$(FAST_LIBS) $(rfh_top_MACRO_LIBS) $(RFH_PORT_VIEWS)/rfh_port_fast.lib" \
 	  $(call router,flow/rfh_top/routed.tcl,$@.func)
-	ODB=$(rfh_top_RESULTS)/6_final.odb OUT=$(@D) MODE=shift SDC=$(rfh_top_SDC_SHIFT) $(ROUTED_REPORT_ENV) \
+	ODB=$(rfh_top_RESULTS)/6_final.odb OUT=$(@D) MODE=shift SDC=$(rfh_top_SDC_SHIFT) $(ROUTED_REPORT_ENV) SKEW_SHARE=$(TOP_SKEW_SHARE) \
 	  SLOW_LIBS="$(SLOW_LIBS) $(rfh_top_MACRO_LIBS) $(RFH_PORT_VIEWS)/rfh_port_slow.lib" \
 	  FAST_LIBS="$(FAST_LIBS) $(rfh_top_MACRO_LIBS) $(RFH_PORT_VIEWS)/rfh_port_fast.lib" \
 	  $(call router,flow/rfh_top/routed.tcl,$@.shift)
@@ -110,3 +113,13 @@ rfh_top-placed-picture: runs/rfh_top_placed.png
 runs/rfh_top_placed.png: build/rfh_top/placed/checked flow/rfh_top/picture.tcl
 	DEF=build/rfh_top/placed/rfh_top.def LEFS="$(RFH_PORT_VIEWS)/rfh_port.lef" OUT=$@ RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/rfh_top/picture.tcl 2>&1 | tee build/rfh_top/placed/picture.log
+
+# proof that the APB bridge's hold exceptions of shift mode, inside scan_clk, cover no input that shifting selects
+.PHONY: rfh_top-shift-exceptions
+rfh_top-shift-exceptions: build/rfh_top/final/shift_exceptions.log
+build/rfh_top/final/shift_exceptions.log: build/rfh_top/final/rfh_top.gds scripts/shift_exceptions.tcl $(rfh_top_SDC_SHIFT)
+	ODB=$(rfh_top_RESULTS)/6_final.odb SDC=$(rfh_top_SDC_SHIFT) LIBS="$(SLOW_LIBS) $(rfh_top_EXTRA_LIBS)" \
+	  EXCEPTIONS="apb_registers fabric_data fabric_registers apb_data" \
+	  $(call router,scripts/shift_exceptions.tcl,$@.tmp)
+	$(call check_logs,$@.tmp)
+	mv $@.tmp $@
