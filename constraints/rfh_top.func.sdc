@@ -35,15 +35,51 @@ set_load 4 [get_ports -filter "direction == output" core*]
 # so a budget counted from the port itself could not be met.
 source /opt/signoff/sdc.tcl
 
-# core ports, straight to the partitions
+# Core ports, straight to the partitions. Every clk_decK register lies inside a partition, which the top
+# sees only as its timing view, so the top has no clk_decK register to take a mean arrival from. The
+# outside of each core port is a virtual clock at the partition's port registers, as in the partition's
+# own constraints: its latency is the clk_decK arrival at the partition's clk_dec pin in this layout, plus
+# the partition's mean clk_dec insertion at this corner from its routed layout. make check-core-latency
+# fails when the partition's layout and these figures differ by more than 5 ps. Sessions that load several
+# corners (the flow's repairs) take the first corner's arrival and the SS figure.
+set partition_insertion {SS 251.2 TT 185.0 FF 148.5}
+set corner [expr {[info exists ::env(SIGNOFF_CORNER)] ? $::env(SIGNOFF_CORNER) : "SS"}]
+proc clock_pin_arrival {clock pin} {
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    return 0.0
+  }
+  set_propagated_clock [get_clocks $clock]
+  set choices [list {}]
+  if {[llength [sta::scenes]] > 1} {
+    set choices [lmap scene [sta::scenes] {
+      list -scene [expr {[llength [info commands $scene]] ? [$scene name] : $scene}]
+    }]
+  }
+  set head "($clock ^) r "
+  foreach options $choices {
+    sta::redirect_string_begin
+    catch {report_arrival {*}$options -digits 6 $pin}
+    set text [sta::redirect_string_end]
+    set at [string first $head $text]
+    if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+      return [expr {($early + $late) / 2}]
+    }
+  }
+  error "no rising $clock arrival at [get_full_name $pin]"
+}
+
 for {set k 0} {$k < 8} {incr k} {
-  set core_clock [at_mean_arrival clk_dec$k]
+  set pin_arrival [clock_pin_arrival clk_dec$k [get_pins u_port$k/clk_dec]]
+  create_clock -name clk_dec${k}_inside -period 1000
+  set_clock_latency [expr {$pin_arrival + [dict get $partition_insertion $corner]}] [get_clocks clk_dec${k}_inside]
+  set_clock_uncertainty -setup 30 [get_clocks clk_dec${k}_inside]
+  set_clock_uncertainty -hold 10 [get_clocks clk_dec${k}_inside]
   set core_inputs [get_ports "core${k}_req_valid core${k}_req_data* core${k}_pix_ready"]
   set core_outputs [get_ports "core${k}_req_ready core${k}_pix_valid core${k}_pix_data* core${k}_pix_row* core${k}_pix_tag* core${k}_pix_last core${k}_pix_error"]
-  set_input_delay {*}$core_clock -max 400 $core_inputs
-  set_input_delay {*}$core_clock -min 0 $core_inputs
-  set_output_delay {*}$core_clock -max 400 $core_outputs
-  set_output_delay {*}$core_clock -min 0 $core_outputs
+  set_input_delay -clock clk_dec${k}_inside -max 400 $core_inputs
+  set_input_delay -clock clk_dec${k}_inside -min 0 $core_inputs
+  set_output_delay -clock clk_dec${k}_inside -max 400 $core_outputs
+  set_output_delay -clock clk_dec${k}_inside -min 0 $core_outputs
 }
 
 # axi and completion ports
@@ -68,9 +104,8 @@ set_output_delay {*}$apb_clock -min 0 $apb_outputs
 # sampled only in shift mode, and the east partitions' chains cross the whole die to the west edge, so in
 # functional mode they are held to one period less 100 ps.
 for {set k 0} {$k < 8} {incr k} {
-  set chain_clock [at_mean_arrival clk_dec$k]
-  set_output_delay {*}$chain_clock -max 100 [get_ports "scan_out\[[expr {4 * $k}]\]"]
-  set_output_delay {*}$chain_clock -min 0 [get_ports "scan_out\[[expr {4 * $k}]\]"]
+  set_output_delay -clock clk_dec${k}_inside -max 100 [get_ports "scan_out\[[expr {4 * $k}]\]"]
+  set_output_delay -clock clk_dec${k}_inside -min 0 [get_ports "scan_out\[[expr {4 * $k}]\]"]
 }
 set fabric_chains {}
 for {set bit 0} {$bit < 40} {incr bit} {

@@ -9,11 +9,11 @@ CHECK_MODELS := sim/fakeram_256x64.sv sim/fakeram_256x128.sv sim/fakeram7_64x28.
 CHECK_VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-SPECIFYIGN \
   --timescale 1ns/1ps
 
-.PHONY: checks check-hit-latency check-reset-x check-scan-flush check-layout check-layout-top check-flat-timing check-ir-split
-.PHONY: checks-bad check-hit-latency-bad check-reset-x-bad check-scan-flush-bad check-layout-bad check-ir-split-bad
+.PHONY: checks check-hit-latency check-reset-x check-scan-flush check-layout check-layout-top check-flat-timing check-ir-split check-core-latency
+.PHONY: checks-bad check-hit-latency-bad check-reset-x-bad check-scan-flush-bad check-layout-bad check-ir-split-bad check-core-latency-bad
 
 # every check runs, and the aggregate fails if any did
-CHECK_NAMES := hit-latency reset-x scan-flush layout layout-top flat-timing ir-split
+CHECK_NAMES := hit-latency reset-x scan-flush layout layout-top flat-timing ir-split core-latency
 checks:
 	@failed=""; for name in $(CHECK_NAMES); do \
 	  $(MAKE) --no-print-directory check-$$name || failed="$$failed $$name"; \
@@ -21,7 +21,7 @@ checks:
 	if [ -n "$$failed" ]; then echo "checks: FAIL$$failed"; exit 1; fi; echo "checks: PASS"
 
 # every bad input must fail its check
-checks-bad: check-hit-latency-bad check-reset-x-bad check-scan-flush-bad check-layout-bad check-ir-split-bad
+checks-bad: check-hit-latency-bad check-reset-x-bad check-scan-flush-bad check-layout-bad check-ir-split-bad check-core-latency-bad
 
 # header hit latency at u_port0's pins, in Verilator
 HIT_LATENCY_OUT ?= $(CHECKS)/hit_latency
@@ -138,3 +138,27 @@ check-ir-split:
 check-ir-split-bad:
 	! python3 scripts/checks/ir_split.py tests/checks/ir_split/top.json tests/checks/ir_split/port_over.json
 	! python3 scripts/checks/ir_split.py tests/checks/ir_split/top.json $(CHECKS)/ir_split_bad/missing.json
+
+# the partition's mean clk_dec arrival at each corner, one corner a session, against the top's core-port clocks
+CORE_LATENCY_OUT ?= $(CHECKS)/core_latency
+CORE_LATENCY_SDC ?= constraints/rfh_top.func.sdc
+CORE_LATENCY_ODB ?= build/rfh_port/orfs/results/asap7/rfh_port/base/6_final.odb
+check-core-latency:
+	mkdir -p $(CORE_LATENCY_OUT)
+	@failed=0; for corner in SS TT FF; do \
+	  case $$corner in SS) libs="$(SLOW_LIBS)";; FF) libs="$(FAST_LIBS)";; *) libs="$(call liberty_set,TT)";; esac; \
+	  CORNER=$$corner LIBS="$$libs" ODB=$(CORE_LATENCY_ODB) SPEF=build/rfh_port/final/rfh_port.spef \
+	    PORT_SDC=constraints/rfh_port.func.sdc TOP_SDC=$(CORE_LATENCY_SDC) \
+	    timeout $(CHECK_TIMEOUT) $(FLAT_TIMER) scripts/checks/core_latency.tcl > $(CORE_LATENCY_OUT)/$$corner.log 2>&1 || failed=1; \
+	  grep "^core_latency:" $(CORE_LATENCY_OUT)/$$corner.log || true; \
+	  grep -q "^core_latency: PASS" $(CORE_LATENCY_OUT)/$$corner.log || failed=1; \
+	done; exit $$failed
+
+# the top's constraints with the SS figure 10 ps high
+check-core-latency-bad:
+	mkdir -p $(CHECKS)/core_latency_bad
+	awk '/^set partition_insertion/ { $$4 = $$4 + 10 } { print }' constraints/rfh_top.func.sdc > $(CHECKS)/core_latency_bad/rfh_top.func.sdc
+	! cmp -s constraints/rfh_top.func.sdc $(CHECKS)/core_latency_bad/rfh_top.func.sdc
+	! $(MAKE) --no-print-directory check-core-latency CORE_LATENCY_OUT=$(CHECKS)/core_latency_bad/run \
+	  CORE_LATENCY_SDC=$(CHECKS)/core_latency_bad/rfh_top.func.sdc
+	grep -q "^core_latency: FAIL SS" $(CHECKS)/core_latency_bad/run/SS.log
