@@ -2,7 +2,7 @@ Design review
 =============
 
 Each row below is a case that failed, with the change that the design now carries and the test or run that covers it.
-R1 to R13 and S1 to S4 came from working concrete cases through the plan against the requirements. R14 to R25 were
+R1 to R13 and S1 to S4 came from working concrete cases through the plan against the requirements. R14 to R27 were
 found later, by synthesis, the protocol models, the testbench and the project's own checks. Testbench runs are named as
 in the design description (``+test=NAME``), unit benches by their folder under ``tests/`` and their case, model checks
 by their make target and setting, and own checks by their target in ``flow/checks/rules.mk``.
@@ -186,26 +186,45 @@ by their make target and setting, and own checks by their target in ``flow/check
        partition, through the shared round-robin arbiter and back into every stub, up to 450 um each way. Its slack
        moves between -300 and +5 ps with the placement and was -133.5 ps on the sign-off layout.
      - serious
-     - Open. Register the take next to the arbiter and leave the port granted in the cycle before out of the next
-       arbitration, so that each path crosses the die once a cycle.
-     - top runs 5 to 14 (``runs/``); the sign-off run of run 14
+     - The take is registered next to the arbiter, and the port granted in the cycle before is left out of the next
+       arbitration, so that each path crosses the die once a cycle (specification, section RTL freeze).
+     - top runs 5 to 14 (``runs/``); the sign-off run of run 14; ``payload`` bench and top bench on the change
    * - R24
      - Every ``clk_decK`` register lies inside a partition, and the sign-off command times a partition by its view and
        leaves it out of the mean clock arrival, so the top's constraints count the ``coreK_`` budgets from the
        ``clk_decK`` pin, about 300 ps ahead of the registers. Repairs that followed them padded each core input with
        about 330 ps of hold buffers, which left those inputs up to 230 ps late for setup in flat timing.
      - serious
-     - The repairs count the ``coreK_`` ports from the partition's mean ``clk_dec`` arrival; flat timing of both
-       levels judges them. The sign-off rows are listed as a limit of the command.
-     - top runs 9 and 10; ``check-flat-timing``
+     - The top's constraints time each ``coreK_`` port against a virtual clock whose latency is the clock's mean
+       arrival at the partition's registers, the arrival at the partition pin plus the partition's mean insertion at
+       each corner. ``check-core-latency`` fails when the partition's layout and those figures differ by more than
+       5 ps.
+     - top runs 9 and 10; ``check-flat-timing``; ``check-core-latency``; the top's sign-off slack check
    * - R25
      - In shift mode each partition's ``clk_dec`` side runs on its ``scan_clk`` pin, which the top's ``scan_clk`` wires
        reach one after another, from 363 ps at partitions 0 and 4 to 616 ps at 3 and 7 (SS), while the top's
        registers see ``scan_clk`` at about 650 ps. The core outputs of the early partitions miss hold by 166 ps in flat
        timing.
      - minor (shift mode only, where the cores shift too)
-     - Open. Feed each partition's ``scan_clk`` pin from the ``clk_fab`` tree next to its ``clk_fab`` pin.
-     - ``check-flat-timing``, shift mode
+     - Each partition's ``scan_clk`` pin is driven from the ``clk_fab`` tree through a clock gate that ``scan_mode``
+       enables, placed beside the partition's ``clk_fab`` pin and joined to the net that drives that pin.
+     - ``check-flat-timing``, shift mode; ``check-scan-flush``; ``check-reset-x``
+   * - R26
+     - The payload take, once registered, reaches the stub one cycle after the grant. A stub that clears its request
+       when its port's grant falls can drop a request that the arbiter grants in that cycle; the request is then
+       neither outstanding nor dropped, and its beats could reach the port's next tile.
+     - serious
+     - A stub never withdraws a request that it offers. A request offered while the grant falls is kept until its
+       take, prepared and dropped at the descriptor without a read.
+     - ``payload`` bench, port reset one cycle before the grant, in the grant cycle and one cycle after
+   * - R27
+     - The top's shift-mode constraints grouped the APB bridge's registers by ``all_registers``, which counts the
+       chain's lockup latch among the fabric side, so the hold exception to the fabric side's D pins removed the hold
+       check of the scan link into that latch.
+     - minor (shift mode only)
+     - The groups take edge-triggered registers alone, and ``rfh_top-shift-exceptions`` proves on the routed
+       netlist that both exceptions end only at D pins that shifting does not select.
+     - ``make rfh_top-shift-exceptions``
    * - S1
      - Late completions of an abandoned frame arrive after its slot was committed for a new frame, and they advance
        the new frame's watermark past rows that are not written.
