@@ -32,6 +32,8 @@ FORCE:
 # The router's repairs also buffer nets against crosstalk, which no limit asks for and which crowds
 # the rows, so that part of its sign-off aim is turned off in every stage.
 ROUTER_PARTS := -noise_cures 0
+export ROUTER_PARTS
+export ROUTER_SETUP := $(abspath tools/router_setup.tcl)
 
 orfs = MAKEFLAGS= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath build/$(1)/orfs) \
