@@ -42,7 +42,7 @@ source /opt/signoff/sdc.tcl
 # the partition's mean clk_dec insertion at this corner from its routed layout. make check-core-latency
 # fails when the partition's layout and these figures differ by more than 5 ps. Sessions that load several
 # corners (the flow's repairs) take the first corner's arrival and the SS figure.
-set partition_insertion {SS 251.2 TT 185.0 FF 148.5}
+set ::partition_insertion {SS 251.2 TT 185.0 FF 148.5}
 set corner [expr {[info exists ::env(SIGNOFF_CORNER)] ? $::env(SIGNOFF_CORNER) : "SS"}]
 proc clock_pin_arrival {clock pin} {
   if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
@@ -71,7 +71,7 @@ proc clock_pin_arrival {clock pin} {
 for {set k 0} {$k < 8} {incr k} {
   set pin_arrival [clock_pin_arrival clk_dec$k [get_pins u_port$k/clk_dec]]
   create_clock -name clk_dec${k}_inside -period 1000
-  set_clock_latency [expr {$pin_arrival + [dict get $partition_insertion $corner]}] [get_clocks clk_dec${k}_inside]
+  set_clock_latency [expr {$pin_arrival + [dict get $::partition_insertion $corner]}] [get_clocks clk_dec${k}_inside]
   set_clock_uncertainty -setup 30 [get_clocks clk_dec${k}_inside]
   set_clock_uncertainty -hold 10 [get_clocks clk_dec${k}_inside]
   set core_inputs [get_ports "core${k}_req_valid core${k}_req_data* core${k}_pix_ready"]

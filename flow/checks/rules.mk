@@ -157,7 +157,7 @@ check-core-latency:
 # the top's constraints with the SS figure 10 ps high
 check-core-latency-bad:
 	mkdir -p $(CHECKS)/core_latency_bad
-	awk '/^set partition_insertion/ { $$4 = $$4 + 10 } { print }' constraints/rfh_top.func.sdc > $(CHECKS)/core_latency_bad/rfh_top.func.sdc
+	awk '/^set (::)?partition_insertion/ { $$4 = $$4 + 10 } { print }' constraints/rfh_top.func.sdc > $(CHECKS)/core_latency_bad/rfh_top.func.sdc
 	! cmp -s constraints/rfh_top.func.sdc $(CHECKS)/core_latency_bad/rfh_top.func.sdc
 	! $(MAKE) --no-print-directory check-core-latency CORE_LATENCY_OUT=$(CHECKS)/core_latency_bad/run \
 	  CORE_LATENCY_SDC=$(CHECKS)/core_latency_bad/rfh_top.func.sdc

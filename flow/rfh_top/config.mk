@@ -78,7 +78,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HOOKS)/post_cts.tcl
 export REPAIR_SDC_FILE = $(HOOKS)/repair.sdc
 export SHIFT_SDC_FILE = $(HOOKS)/repair_shift.sdc
-export SETUP_SLACK_MARGIN = 10
+# Routing took 56 ps of setup from the tree stage's estimate in run 15 (+5.8 to -50.7 ps at SS), so the
+# repairs after the tree aim 40 ps above the limit.
+export SETUP_SLACK_MARGIN = 40
 export HOLD_SLACK_MARGIN = 5
 
 # global routing: the repair on the global routes read the detours of the crowded spine as long wires and

@@ -17,6 +17,9 @@ foreach scene $scenes {
 report_worst_slack -max
 report_worst_slack -min
 
+if {[info exists ::env(ROUTER_SETUP)]} {
+  source $::env(ROUTER_SETUP)
+}
 set_opt_config -close_reachable 1 -area_per_period 10
 # the flow's cell restrictions, which this stage does not set by itself: without them the slew repair of a
 # first try put delay cells on a clk_fab path
@@ -60,7 +63,8 @@ while {[llength $pending]} {
 }
 puts "eco: [llength $scan_clock_nets] scan_clk nets kept"
 set_dont_touch [get_nets $scan_clock_nets]
-repair_design
+# a margin on the limits, since sign-off extracts the slow corner with the maximum wire values
+repair_design -slew_margin 10 -cap_margin 10
 unset_dont_touch [get_nets $scan_clock_nets]
 repair_timing -setup -setup_margin 5 -repair_tns 100
 

@@ -1,3 +1,8 @@
+# the router's own settings, which the database keeps for every later stage
+if {[info exists ::env(ROUTER_SETUP)]} {
+  source $::env(ROUTER_SETUP)
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]

@@ -1,3 +1,6 @@
+# the shift-clock gates join the tree before any constraints are read, since shift mode times through them
+source $::env(HOOKS)/shift_clocks.tcl
+
 # constraints again, now that the port budgets can count from the built tree
 set ::clock_tree_built 1
 set_mode func
@@ -7,7 +10,7 @@ source $::env(HOOKS)/shift_mode.tcl
 estimate_parasitics -placement
 
 source $::env(HOOKS)/sram_clocks.tcl
-source $::env(HOOKS)/shift_clocks.tcl
+source $::env(HOOKS)/gate_clocks.tcl
 
 # The flow buffers no port under case analysis, but scan_clk and the chain inputs switch in shift mode,
 # so each gets an input buffer here.

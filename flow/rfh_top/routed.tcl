@@ -35,11 +35,18 @@ if {[info exists ::env(ESTIMATE)]} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $spef
   }
+  # the constraints measure clock arrivals at the partitions' pins, so the parasitics come before them too
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
   read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
+}
+if {$mode eq "func"} {
+  source [file join [file dirname [info script]] core_port_hold.tcl]
 }
 
 # slack: setup at the slow corner, hold at both
@@ -241,6 +248,70 @@ set hold_share [expr {100.0 * $hold_area / $cell_area}]
 puts [format "routed: %d cells, area %.1f um2, RVT %d, LVT %d, SLVT %d (%.1f%%)" $cells $cell_area \
   [dict get $counts R] [dict get $counts L] [dict get $counts SL] $slvt]
 puts [format "routed: %d hold buffers, %.1f um2, %.2f%% of the cell area" $hold_count $hold_area $hold_share]
+
+# hold buffers by what their chain joins: SRAM inputs, SRAM outputs, scan inputs, partition pins and ports
+proc chain_ends {inst direction} {
+  set ends {}
+  set pending [list $inst]
+  set seen [dict create]
+  while {[llength $pending]} {
+    set pending [lassign $pending cell]
+    if {[dict exists $seen [$cell getName]]} continue
+    dict set seen [$cell getName] 1
+    foreach iterm [$cell getITerms] {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
+      if {$direction eq "out" ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      foreach other [$net getITerms] {
+        if {$other eq $iterm} continue
+        if {$direction eq "out" ? ![$other isInputSignal] : ![$other isOutputSignal]} continue
+        if {[string match hold* [[$other getInst] getName]]} {
+          lappend pending [$other getInst]
+        } else {
+          lappend ends $other
+        }
+      }
+      if {[llength [$net getBTerms]]} {
+        lappend ends port
+      }
+    }
+  }
+  return $ends
+}
+set classes [dict create sram_input 0 sram_output 0 scan 0 boundary 0 other 0]
+foreach inst [$block getInsts] {
+  if {![string match hold* [$inst getName]]} continue
+  set sinks [chain_ends $inst out]
+  set sources [chain_ends $inst in]
+  set class other
+  foreach end $sources {
+    if {$end ne "port" && [string match fakeram* [[[$end getInst] getMaster] getName]]} {
+      set class sram_output
+    }
+  }
+  foreach end $sinks {
+    if {$end eq "port"} {
+      continue
+    }
+    set master [[$end getInst] getMaster]
+    if {[string match fakeram* [$master getName]]} {
+      set class sram_input
+    } elseif {$class eq "other" && [[$end getMTerm] getName] eq "SI"} {
+      set class scan
+    }
+  }
+  if {$class eq "other"} {
+    foreach end [concat $sinks $sources] {
+      if {$end eq "port" || [[[$end getInst] getMaster] isBlock]} {
+        set class boundary
+      }
+    }
+  }
+  dict incr classes $class
+}
+puts [format "routed: hold buffers by chain: %d at SRAM inputs, %d behind SRAM outputs, %d at scan inputs, %d at partition pins and ports, %d others" \
+  [dict get $classes sram_input] [dict get $classes sram_output] [dict get $classes scan] [dict get $classes boundary] [dict get $classes other]]
+
 if {$slvt > 32.0} {
   fail [format "SLVT cells are %.1f%%, over 32%%" $slvt]
 }

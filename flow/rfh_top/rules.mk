@@ -6,16 +6,16 @@ RFH_PORT_VIEWS ?= build/rfh_port/views
 
 # The partition's abstract counts by its content and is no prerequisite, so that the top's stages never
 # start the partition's flow: build the partition's views first.
-rfh_top_FLOORPLAN_FILES := flow/rfh_top/config.mk flow/rfh_port/scan_swap.tcl $(RFH_PORT_VIEWS)/rfh_port.lef
+rfh_top_FLOORPLAN_FILES := tools/router_setup.tcl flow/rfh_top/config.mk flow/rfh_port/scan_swap.tcl $(RFH_PORT_VIEWS)/rfh_port.lef
 rfh_top_GRID_FILES := flow/rfh_top/floorplan.tcl flow/rfh_top/stubs.tcl flow/rfh_top/tapcell.tcl flow/rfh_top/pdn.tcl \
   flow/rfh_top/bump_pins.tcl $(RFH_PORT_VIEWS)/rfh_port.lef
 rfh_top_PLACE_FILES := flow/rfh_top/global_place.tcl flow/rfh_top/scan_stitch.tcl
 rfh_top_STAGE_FILES := flow/rfh_top/repair.tcl flow/rfh_top/release.tcl flow/rfh_top/open_stubs.tcl flow/rfh_top/parasitics.tcl \
   $(RFH_PORT_VIEWS)/rfh_port_slow.lib $(RFH_PORT_VIEWS)/rfh_port_fast.lib
-rfh_top_CTS_FILES := flow/rfh_top/pre_cts.tcl flow/rfh_top/post_cts.tcl flow/rfh_top/sram_clocks.tcl flow/rfh_top/shift_clocks.tcl \
-  flow/rfh_top/shift_mode.tcl flow/rfh_top/repair.sdc flow/rfh_top/repair_shift.sdc $(rfh_top_SDC_SHIFT)
+rfh_top_CTS_FILES := flow/rfh_top/pre_cts.tcl flow/rfh_top/post_cts.tcl flow/rfh_top/sram_clocks.tcl flow/rfh_top/gate_clocks.tcl flow/rfh_top/shift_clocks.tcl \
+  flow/rfh_top/shift_mode.tcl flow/rfh_top/repair.sdc flow/rfh_top/repair_shift.sdc flow/rfh_top/core_port_hold.tcl $(rfh_top_SDC_SHIFT)
 rfh_top_ROUTE_FILES := flow/rfh_top/global_route.tcl
-rfh_top_FINAL_FILES := flow/rfh_top/eco.tcl flow/rfh_top/repair.sdc flow/rfh_top/repair_shift.sdc flow/rfh_top/shift_mode.tcl $(rfh_top_SDC_SHIFT) flow/rfh_top/layer_rc.tcl build/rfh_port/final/rfh_port.gds
+rfh_top_FINAL_FILES := flow/rfh_top/eco.tcl flow/rfh_top/repair.sdc flow/rfh_top/core_port_hold.tcl flow/rfh_top/repair_shift.sdc flow/rfh_top/shift_mode.tcl $(rfh_top_SDC_SHIFT) flow/rfh_top/layer_rc.tcl build/rfh_port/final/rfh_port.gds
 rfh_top_BLACKBOXES := rfh_port
 
 rfh_top_MACRO_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
@@ -93,7 +93,7 @@ TOP_SKEW_SHARE = $(shell python3 -c 'import json, sys; print(round(100 - 1000 * 
 .PHONY: rfh_top-routed-report
 rfh_top-routed-report: build/rfh_top/final/top_report.log
 	! grep "^routed: FAIL" $<
-build/rfh_top/final/top_report.log: build/rfh_top/final/rfh_top.gds flow/rfh_top/routed.tcl $(rfh_top_SDC_FUNC) $(rfh_top_SDC_SHIFT)
+build/rfh_top/final/top_report.log: build/rfh_top/final/rfh_top.gds flow/rfh_top/routed.tcl flow/rfh_top/core_port_hold.tcl $(rfh_top_SDC_FUNC) $(rfh_top_SDC_SHIFT)
 	rm -f $(@D)/rfh_top.spef $@.tmp
 	ODB=$(rfh_top_RESULTS)/6_final.odb OUT=$(@D) MODE=func SDC=$(rfh_top_SDC_FUNC) $(ROUTED_REPORT_ENV) SKEW_SHARE=$(TOP_SKEW_SHARE) \
 	  SLOW_LIBS="$(SLOW_LIBS) $(rfh_top_MACRO_LIBS) $(RFH_PORT_VIEWS)/rfh_port_slow.lib" \

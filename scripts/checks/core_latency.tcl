@@ -17,7 +17,7 @@ set corner $::env(CORNER)
 set channel [open $::env(TOP_SDC)]
 set text [read $channel]
 close $channel
-if {![regexp -line {^set partition_insertion \{([^\}]*)\}} $text -> table]} {
+if {![regexp -line {^set (?:::)?partition_insertion \{([^\}]*)\}} $text -> table]} {
   puts "core_latency: FAIL $::env(TOP_SDC) sets no partition_insertion"
   exit 1
 }
