@@ -33,6 +33,8 @@ module rfh_core_agent
   request_t current;
 
   bit held = 1'b0;
+  bit either_decided = 1'b0;
+  bit either_as_error = 1'b0;
   logic [ROW_BITS+TAG_BITS+6:0] held_row;
 
   logic in_reset;
@@ -51,12 +53,35 @@ module rfh_core_agent
 
   function automatic void take_row();
     row_t expected;
+    bit either;
     if (expected_rows[PORT].size() == 0) begin
       fail($sformatf("port %0d: unexpected %s", PORT, row_text(pix_data, pix_row, pix_tag, pix_last, pix_error)));
       return;
     end
     expected = expected_rows[PORT].pop_front();
+    either = either_rows[PORT].pop_front();
     checks++;
+
+    // the first row of such a tile tells which way it went, and the others must follow it
+    if (either) begin
+      if (!either_decided) begin
+        either_decided = 1'b1;
+        either_as_error = pix_error && !expected.error;
+        if (either_as_error) begin
+          either_error_tiles[PORT]++;
+        end
+      end
+      if (either_as_error) begin
+        expected.data = '0;
+        expected.error = 1'b1;
+      end
+      if (expected.last) begin
+        either_decided = 1'b0;
+      end
+    end
+    if (!first_row_at.exists(int'(pix_tag))) begin
+      first_row_at[int'(pix_tag)] = $realtime;
+    end
     if (pix_data !== expected.data || pix_row !== expected.row || pix_tag !== expected.tag ||
         pix_last !== expected.last || pix_error !== expected.error) begin
       fail($sformatf("port %0d: seen %s", PORT, row_text(pix_data, pix_row, pix_tag, pix_last, pix_error)));
@@ -104,6 +129,7 @@ module rfh_core_agent
         end
       end else begin
         requests_accepted[PORT]++;
+        accepted_at[int'(current.tag)] = $realtime;
         if (auto_expect[PORT]) begin
           expect_request(PORT, current);
         end
@@ -132,6 +158,7 @@ module rfh_core_agent
 
     // next request
     if (in_reset) begin
+      either_decided = 1'b0;
       if (presenting[PORT]) begin
         send_queue[PORT].push_front(current);
         presenting[PORT] = 1'b0;

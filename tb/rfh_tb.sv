@@ -308,6 +308,7 @@ module rfh_tb;
     int found;
     burst_t expected;
     payload_reads++;
+    payload_beats_read[port] += int'(seen.length) + 1;
     if (int'(seen.beat[6:0]) + int'(seen.length) + 1 == BEATS_PER_4KB) begin
       boundary_reads++;
     end

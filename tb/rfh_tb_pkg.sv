@@ -25,6 +25,10 @@ package rfh_tb_pkg;
   request_t send_queue[PORTS][$];
   int send_gap[PORTS] = '{default: 0};
   row_t expected_rows[PORTS][$];
+  // rows of a tile whose payload request may meet a commit of its slot: normal, or all error rows
+  bit either_rows[PORTS][$];
+  bit expect_either[PORTS] = '{default: 1'b0};
+  int either_error_tiles[PORTS] = '{default: 0};
   burst_t expected_bursts[PORTS][$];
   burst_t stale_bursts[PORTS][$];
   bit auto_expect[PORTS] = '{default: 1'b1};
@@ -33,6 +37,8 @@ package rfh_tb_pkg;
   int rows_received[PORTS] = '{default: 0};
   int tiles_received[PORTS] = '{default: 0};
   longint last_row_cycles[PORTS][$];
+  realtime accepted_at[int];
+  realtime first_row_at[int];
   bit presenting[PORTS] = '{default: 1'b0};
 
   // clocks and resets, which the testbench module drives from these
@@ -57,6 +63,7 @@ package rfh_tb_pkg;
   int header_reads = 0;
   int line_reads[beat_address_t];
   int payload_reads = 0;
+  int payload_beats_read[PORTS] = '{default: 0};
   int boundary_reads = 0;
   int failed_beats_seen = 0;
   longint beats_accepted = 0;
@@ -135,23 +142,34 @@ package rfh_tb_pkg;
                      request.tag);
   endfunction
 
-  // what an accepted request is expected to return and read
+  function automatic void push_row(int port, row_t row, bit either);
+    expected_rows[port].push_back(row);
+    either_rows[port].push_back(either);
+  endfunction
+
+  // what an accepted request is expected to return and read; a request that may meet a commit of its slot
+  // may also read nothing, so its reads go with those that may or may not be issued
   function automatic void expect_request(int port, request_t request);
     row_queue_t rows;
     burst_queue_t bursts;
     rows = hub.request_rows(request);
     bursts = hub.request_bursts(request);
     foreach (rows[i]) begin
-      expected_rows[port].push_back(rows[i]);
+      push_row(port, rows[i], expect_either[port]);
     end
     foreach (bursts[i]) begin
-      expected_bursts[port].push_back(bursts[i]);
+      if (expect_either[port]) begin
+        stale_bursts[port].push_back(bursts[i]);
+      end else begin
+        expected_bursts[port].push_back(bursts[i]);
+      end
     end
   endfunction
 
   // a port reset loses its accepted requests; reads already in the hub may still be issued
   function automatic void port_reset(int port);
     expected_rows[port].delete();
+    either_rows[port].delete();
     foreach (expected_bursts[port][i]) begin
       stale_bursts[port].push_back(expected_bursts[port][i]);
     end
@@ -161,6 +179,7 @@ package rfh_tb_pkg;
   function automatic void fabric_reset();
     for (int port = 0; port < PORTS; port++) begin
       expected_rows[port].delete();
+      either_rows[port].delete();
       expected_bursts[port].delete();
       stale_bursts[port].delete();
     end
@@ -197,7 +216,9 @@ package rfh_tb_pkg;
   typedef enum int {
     MIX_WORKLOAD,
     MIX_STREAM,
-    MIX_FORMATS
+    MIX_FORMATS,
+    MIX_RAW,
+    MIX_CONSTANT
   } mix_t;
 
   typedef struct packed {
@@ -282,6 +303,8 @@ package rfh_tb_pkg;
     pick = int'($urandom_range(99));
     case (mix)
       MIX_STREAM: return (pick < 50) ? TILE_RAW : TILE_CODED;
+      MIX_RAW: return TILE_RAW;
+      MIX_CONSTANT: return TILE_CONSTANT;
       MIX_WORKLOAD: begin
         if (pick < 10) return TILE_CONSTANT;
         if (pick < 55) return TILE_RAW;
@@ -518,6 +541,48 @@ package rfh_tb_pkg;
     memory_write_word(address, header);
     header_owners[address[ADDR_BITS-1:5]].push_back(owner);
     failed_beats++;
+  endfunction
+
+  // a coded tile of the largest coded size whose stream ends in its first beat, so that eight beats are padding
+  function automatic void build_padded_tile(int owner_slot, frame_t frame, int tx, int ty,
+                                             inout beat_address_t cursor);
+    logic [ADDR_BITS-1:0] address;
+    header_t header;
+    tile_samples_t samples;
+    stream_t stream;
+    stream_t garbage;
+    widths_t widths;
+    beat_address_t first;
+    owner_t owner;
+    int bits;
+    int beats;
+    int split_percent;
+    bit ok;
+    owner.slot = SLOT_BITS'(owner_slot);
+    owner.ty = TILE_Y_BITS'(ty);
+    widths = widths_with_sum(int'($urandom_range(12)));
+    samples = random_coded_samples(widths, 20);
+    ok = encode_coded(samples, widths, stream, bits);
+    check(ok && beats_for_bits(bits) <= 1, "bench: padded tile did not encode into one beat");
+    garbage = random_stream();
+    for (int b = bits; b < 256 * CODED_MAX_BEATS; b++) begin
+      stream[b] = garbage[b];
+    end
+    beats = CODED_MAX_BEATS;
+    split_percent = 0;
+    first = place_payload(cursor, beats, split_percent);
+    header = '0;
+    header.size = SIZE_BITS'(CODED_MAX_BEATS);
+    header.offset = OFFSET_BITS'(first - frame.payload_base[ADDR_BITS-1:5]);
+    memory_write_stream(first, stream, CODED_MAX_BEATS);
+    for (int i = 0; i < CODED_MAX_BEATS; i++) begin
+      payload_owners[first + beat_address_t'(i)].push_back(owner);
+    end
+    address = tile_header_address(frame, tx, ty);
+    memory_write_word(address, header);
+    if (tx % 8 == 0) begin
+      header_owners[address[ADDR_BITS-1:5]].push_back(owner);
+    end
   endfunction
 
   function automatic void complete_row(int slot, int row);

@@ -246,6 +246,31 @@ package rfh_tests_pkg;
       // the same tiles again, all header hits
       stream_port(0, 0, 32, 8, 64, 0);
       wait_quiet("tile rate, hits");
+      padded_rate();
+    endtask
+
+    // coded tiles of nine beats whose stream ends in the first: the padding beats are dropped as they arrive,
+    // so the staging entries stay free and the port keeps its rate
+    task padded_rate();
+      localparam int SLOT = 1;
+      frame_t frame;
+      beat_address_t cursor;
+      int first;
+      real per_tile;
+      frame = frame_at(SLOT, 16, 4);
+      cursor = frame.payload_base[ADDR_BITS-1:5];
+      for (int ty = 0; ty < 4; ty++) begin
+        for (int tx = 0; tx < 16; tx++) begin
+          build_padded_tile(SLOT, frame, tx, ty, cursor);
+        end
+      end
+      program_slot(SLOT, frame, 4);
+      first = last_row_cycles[0].size();
+      stream_port(0, SLOT, 16, 4, 64, 0);
+      wait_quiet("tile rate, padded tiles");
+      per_tile = real'(last_row_cycles[0][first + 60] - last_row_cycles[0][first + 20]) / 40.0;
+      note($sformatf("tile rate: %0.2f cycles per padded tile", per_tile));
+      check(per_tile <= 16.05, $sformatf("tile rate: %0.2f cycles per padded tile", per_tile));
     endtask
 
     task test_formats();
@@ -576,7 +601,90 @@ package rfh_tests_pkg;
       check(header_reads - reads_before == 2, $sformatf("cache: eviction gave %0d fills, expected 2",
                                                         header_reads - reads_before));
 
+      late_lookups();
       cache_tags();
+    endtask
+
+    task wait_tiles(int port, int count, string what);
+      for (int waited = 0; tiles_received[port] < count; waited++) begin
+        if (waited == 3000) begin
+          fail($sformatf("%s: port %0d returned %0d tiles, expected %0d", what, port, tiles_received[port], count));
+          report_state();
+          finish_run();
+        end
+        wait_fab(1);
+      end
+    endtask
+
+    // time from a request's acceptance to its first row, for a constant tile whose header hits
+    task hit_time(int port, int slot, int tx, int ty, output realtime taken);
+      request_t request;
+      request = full_request(port, slot, tx, ty);
+      send(port, request);
+      wait_tiles(port, tiles_received[port] + 1, "cache, hit time");
+      taken = first_row_at[int'(request.tag)] - accepted_at[int'(request.tag)];
+    endtask
+
+    // a second lookup of a line whose held fill beat is let go one cycle later each trial; a miss decided
+    // just after the beat joins the line register's waiters, so it comes no later than the first lookup or a hit
+    task late_lookups();
+      localparam int SLOT = 13;
+      frame_t frame;
+      request_t first;
+      request_t second;
+      realtime hit;
+      realtime taken;
+      realtime bound;
+      realtime spare;
+      int reads_before;
+      int accepted_before;
+      int bank;
+      frame = frame_at(SLOT, 64, 8);
+      build_frame(SLOT, frame, 64, MIX_CONSTANT, 0, 0);
+      program_slot(SLOT, frame, 8);
+      send(1, full_request(1, SLOT, 1, 7));
+      wait_quiet("cache, warm line");
+      hit = 0.0;
+      for (int n = 0; n < 3; n++) begin
+        hit_time(1, SLOT, 2 + n, 7, taken);
+        hit = (taken > hit) ? taken : hit;
+      end
+
+      spare = 1000.0;
+      for (int trial = 0; trial < 16; trial++) begin
+        bank = trial % 8;
+        first = full_request(0, SLOT, 8 * bank, trial / 8);
+        second = full_request(1, SLOT, 8 * bank + 5, trial / 8);
+        memory_hold[FILL_ID] = 1'b1;
+        reads_before = header_reads;
+        send(0, first);
+        while (header_reads == reads_before) begin
+          wait_fab(1);
+        end
+        wait_fab(MEMORY_LATENCY + 4);
+        accepted_before = requests_accepted[1];
+        send(1, second);
+        while (requests_accepted[1] == accepted_before) begin
+          wait_fab(1);
+        end
+        wait_fab(trial / 2);
+        memory_hold[FILL_ID] = 1'b0;
+        wait_quiet("cache, late lookups");
+        check(reads_of(frame, 8 * bank, trial / 8) == 1,
+              $sformatf("cache: late lookup trial %0d read the line %0d times", trial,
+                        reads_of(frame, 8 * bank, trial / 8)));
+        bound = first_row_at[int'(first.tag)] + 3.0 * fab_period + 1.5;
+        if (accepted_at[int'(second.tag)] + hit + 1.5 > bound) begin
+          bound = accepted_at[int'(second.tag)] + hit + 1.5;
+        end
+        spare = (bound - first_row_at[int'(second.tag)] < spare) ? bound - first_row_at[int'(second.tag)] : spare;
+        check(first_row_at[int'(second.tag)] <= bound,
+              $sformatf("cache: late lookup trial %0d answered %0.3f ns after the fill's first lookup, %0.3f ns %s",
+                        trial, first_row_at[int'(second.tag)] - first_row_at[int'(first.tag)],
+                        first_row_at[int'(second.tag)] - accepted_at[int'(second.tag)],
+                        $sformatf("after its acceptance (hit %0.3f ns)", hit)));
+      end
+      note($sformatf("cache: late lookups answered at least %0.3f ns inside their bound (hit %0.3f ns)", spare, hit));
     endtask
 
     // one lookup in every bank, port b to bank b, and the fills that the step must cause
@@ -890,6 +998,150 @@ package rfh_tests_pkg;
       port_reset_pulse(0, 5);
       stream_port(0, 0, 32, 4, 20, 40);
       wait_quiet("port resets");
+
+      old_generation();
+      payload_resets();
+    endtask
+
+    // a commit while every port holds answered lookups behind held reads turns runs of payload requests into
+    // error beats; port 3 is reset while the spine still holds its error beats
+    task old_generation();
+      localparam int SLOT = 16;
+      frame_t frame;
+      int accepted_before[PORTS];
+      frame = frame_at(SLOT, 16, 4);
+      build_frame(SLOT, frame, 16, MIX_RAW, 0, 0);
+      program_slot(SLOT, frame, 4);
+      accepted_before = requests_accepted;
+      for (int port = 0; port < PORTS; port++) begin
+        memory_hold[port] = 1'b1;
+        expect_either[port] = 1'b1;
+        either_error_tiles[port] = 0;
+        for (int n = 0; n < 22; n++) begin
+          send(port, full_request(port, SLOT, (n + 2 * port) % 16, (n / 16 + port) % 4));
+        end
+      end
+
+      // the trackers and request FIFOs fill up behind the held reads
+      for (int waited = 0; waited < 4000; waited++) begin
+        bit full;
+        full = 1'b1;
+        for (int port = 0; port < PORTS; port++) begin
+          if (requests_accepted[port] - accepted_before[port] < 16) begin
+            full = 1'b0;
+          end
+        end
+        if (full) begin
+          break;
+        end
+        wait_fab(1);
+      end
+      wait_fab(200);
+      apb_write(REG_COMMIT, SLOT);
+      for (int port = 0; port < PORTS; port++) begin
+        memory_hold[port] = 1'b0;
+      end
+
+      while (either_error_tiles[3] == 0) begin
+        wait_fab(1);
+      end
+      ready_mode[3] = READY_STALLED;
+      wait_fab(150);
+      port_reset_pulse(3, 4);
+      send_queue[3].delete();
+      expect_either[3] = 1'b0;
+      ready_mode[3] = READY_ALWAYS;
+      for (int n = 0; n < 6; n++) begin
+        send(3, full_request(3, SLOT, n, 2));
+      end
+      wait_quiet("old generation");
+
+      // reads that were not issued by now never will be
+      for (int port = 0; port < PORTS; port++) begin
+        check(either_error_tiles[port] >= ((port == 3) ? 1 : 2),
+              $sformatf("bench: port %0d returned %0d error tiles after the commit", port, either_error_tiles[port]));
+        expect_either[port] = 1'b0;
+        stale_bursts[port].delete();
+      end
+    endtask
+
+    // port reset asserted right after a fabric edge
+    task fabric_port_reset(int port, int cycles);
+      #0.1;
+      dec_reset_level[port] = 1'b0;
+      -> reset_levels_changed;
+      port_reset(port);
+      wait_dec(port, cycles);
+      #0.21;
+      dec_reset_level[port] = 1'b1;
+      -> reset_levels_changed;
+    endtask
+
+    // a port reset moved across a lone payload request one cycle a trial; the tile is lost and the next one
+    // must come back whole
+    task payload_resets();
+      localparam int SLOT = 16;
+      localparam int PORT = 5;
+      localparam int OTHER = 6;
+      request_t lost;
+      int accepted_before;
+      int beats_before[PORTS];
+      int first;
+      int lost_read;
+      int lost_unread;
+      real per_tile;
+
+      send(PORT, full_request(PORT, SLOT, 0, 0));
+      wait_quiet("payload resets, warm line");
+      lost_read = 0;
+      lost_unread = 0;
+      for (int trial = 0; trial < 24; trial++) begin
+        lost = full_request(PORT, SLOT, 1 + trial % 7, 0);
+        accepted_before = requests_accepted[PORT];
+        beats_before = payload_beats_read;
+        send(PORT, lost);
+        while (requests_accepted[PORT] == accepted_before) begin
+          wait_fab(1);
+        end
+        wait_fab(12 + trial / 3);
+        fabric_port_reset(PORT, 1 + trial % 3);
+        send(PORT, full_request(PORT, SLOT, (trial + 3) % 8, 0));
+        wait_quiet("payload resets");
+        stale_bursts[PORT].delete();
+        if (payload_beats_read[PORT] - beats_before[PORT] > SIZE_RAW) begin
+          lost_read++;
+        end else begin
+          lost_unread++;
+        end
+      end
+      note($sformatf("payload resets: %0d lost tiles read, %0d not read", lost_read, lost_unread));
+      check(lost_read > 0 && lost_unread > 0, "bench: the port resets did not straddle the payload request");
+
+      // as many beats read ahead of a stalled core as on a port that saw no reset
+      ready_mode[PORT] = READY_STALLED;
+      ready_mode[OTHER] = READY_STALLED;
+      beats_before = payload_beats_read;
+      for (int n = 0; n < 14; n++) begin
+        send(PORT, full_request(PORT, SLOT, n % 16, 1 + n / 16));
+        send(OTHER, full_request(OTHER, SLOT, n % 16, 1 + n / 16));
+      end
+      wait_fab(1500);
+      check(payload_beats_read[PORT] - beats_before[PORT] == payload_beats_read[OTHER] - beats_before[OTHER] &&
+            payload_beats_read[OTHER] > beats_before[OTHER],
+            $sformatf("payload resets: port %0d read %0d beats ahead of its stalled core, port %0d read %0d", PORT,
+                      payload_beats_read[PORT] - beats_before[PORT], OTHER,
+                      payload_beats_read[OTHER] - beats_before[OTHER]));
+      ready_mode[PORT] = READY_ALWAYS;
+      ready_mode[OTHER] = READY_ALWAYS;
+      wait_quiet("payload resets, stalled cores");
+
+      // full rate after the resets
+      first = last_row_cycles[PORT].size();
+      stream_port(PORT, SLOT, 16, 4, 40, 0);
+      wait_quiet("payload resets, rate");
+      per_tile = real'(last_row_cycles[PORT][first + 38] - last_row_cycles[PORT][first + 8]) / 30.0;
+      note($sformatf("payload resets: port %0d at %0.2f cycles per tile after the resets", PORT, per_tile));
+      check(per_tile <= 16.05, $sformatf("payload resets: port %0d at %0.2f cycles per tile", PORT, per_tile));
     endtask
 
     task test_reset_apb();
@@ -999,7 +1251,7 @@ package rfh_tests_pkg;
       for (int port = 0; port < ports; port++) begin
         rows = hub.request_rows(requests[port], 1'b1);
         foreach (rows[i]) begin
-          expected_rows[port].push_back(rows[i]);
+          push_row(port, rows[i], 1'b0);
         end
       end
       memory_hold[FILL_ID] = 1'b0;
@@ -1064,6 +1316,25 @@ package rfh_tests_pkg;
       wait_quiet("the line after two failed fills");
       check(header_reads - reads_before == 1, $sformatf("cache: %0d fills after two failed fills, expected 1",
                                                         header_reads - reads_before));
+
+      beyond_height(frame);
+    endtask
+
+    // thirteen lookups beyond the height in a row take all twelve tracker entries of a port
+    task beyond_height(frame_t frame);
+      for (int port = 0; port < PORTS; port++) begin
+        for (int n = 0; n < 13; n++) begin
+          send(port, window_request(port, 14, (port + n) % 8, int'(frame.height) + n, n % 4, 15 - n % 3, 0, 15));
+        end
+        for (int n = 0; n < 12; n++) begin
+          if (n % 3 == 2) begin
+            send(port, full_request(port, 14, (port + n) % 8, n % 3));
+          end else begin
+            send(port, window_request(port, 14, n, int'(frame.height) + n, 0, 15, n, 15));
+          end
+        end
+      end
+      wait_quiet("lookups beyond the height");
     endtask
 
     // coded tiles with a failed first beat, some with no bits in rows 0 to 3

@@ -144,12 +144,15 @@ module tb_header_side;
     int     ty;
     bit     expect_error;
     longint accepted;
+    int     expect_gen;
   } lookup_t;
   lookup_t send_queue [PORTS][$];
   lookup_t wait_queue [PORTS][$];
   longint last_latency [PORTS];
   int answered [PORTS];
   int last_header [PORTS];
+  longint accepted_log [PORTS][$];
+  longint answered_log [PORTS][$];
 
   for (genvar k = 0; k < PORTS; k++) begin : g_port
     always @(posedge clk) begin
@@ -166,7 +169,13 @@ module tb_header_side;
           lookup_t l;
           l = wait_queue[k].pop_front();
           last_latency[k] = cycle - l.accepted;
+          accepted_log[k].push_back(l.accepted);
+          answered_log[k].push_back(cycle);
           answered[k]++;
+          if (l.expect_gen >= 0) begin
+            check(int'(hdr_rsp_gen[k]) == l.expect_gen, $sformatf("port %0d generation %h expected %h", k,
+                                                                  hdr_rsp_gen[k], l.expect_gen));
+          end
           last_header[k] = hdr_rsp_header[k];
           check(hdr_rsp_error[k] == l.expect_error,
                 $sformatf("port %0d error flag %0d for slot %0d tx %0d ty %0d", k, hdr_rsp_error[k], l.slot, l.tx, l.ty));
@@ -309,8 +318,9 @@ module tb_header_side;
     $display("fill state %0d need %b valid %b queue %0d", dut.u_fill.state, dut.fill_need, fill_req_valid, fill_queue.size());
   endtask
 
-  task automatic lookup(input int port, input int slot, input int tx, input int ty, input bit expect_error = 0);
-    send_queue[port].push_back('{slot, tx, ty, expect_error, 0});
+  task automatic lookup(input int port, input int slot, input int tx, input int ty, input bit expect_error = 0,
+                        input int expect_gen = -1);
+    send_queue[port].push_back('{slot, tx, ty, expect_error, 0, expect_gen});
   endtask
 
   task automatic cycles(input int n);
@@ -763,6 +773,23 @@ module tb_header_side;
     drain();
     check(fills == start_fills + 1, "lines of other slots read again after the flush");
 
+    // every generation bit set, then every bit clear, through each entry of each stub
+    $display("test: generation bits in every stub entry");
+    program_slot(13, 40'h00_E000_0000, 4, 64, 64);
+    param_base[param_key(13, (1 << 17) - 2)] = 40'h00_E000_0000;
+    param_pitch[param_key(13, (1 << 17) - 2)] = 4;
+    param_height[param_key(13, (1 << 17) - 2)] = 64;
+    dut.u_frame_table.g_slot[13].gen = 17'h1_FFFE;
+    current_gen[13] = (1 << 17) - 2;
+    for (int pass = 0; pass < 2; pass++) begin
+      program_slot(13, 40'h00_E000_0000, 4, 64, 64);
+      check(current_gen[13] == (pass == 0 ? (1 << 17) - 1 : 0), "generation of the pass");
+      for (int k = 0; k < PORTS; k++) begin
+        for (int n = 0; n < 6; n++) lookup(k, 13, 8 * k + n, pass, 0, current_gen[13]);
+      end
+      drain();
+    end
+
     // a page of memory changes under a new frame of the same slot: the refilled line must be the new one
     $display("test: refill of a used line");
     page_epoch[int'(40'h00_7000_0000 >> 12)] = 7;
@@ -918,6 +945,18 @@ module tb_header_side;
       fill_hold = 0;
       drain(300);
       check(fills == start_fills + 1, $sformatf("one fill for the line (offset %0d)", d));
+      begin
+        longint first_answer;
+        longint second_accept;
+        longint second_answer;
+        first_answer = answered_log[2][answered_log[2].size() - 2];
+        second_accept = accepted_log[2][accepted_log[2].size() - 1];
+        second_answer = answered_log[2][answered_log[2].size() - 1];
+        // the hit latency and one cycle for the checker's turn that answers the first lookup
+        check(second_answer <= first_answer + 2 || second_answer <= second_accept + 9,
+              $sformatf("second lookup answered %0d cycles after the first and %0d after its acceptance (offset %0d)",
+                        second_answer - first_answer, second_answer - second_accept, d));
+      end
     end
     $display("late line misses %0d, joins with the beat %0d, joins with the resolve %0d", late_line_misses,
              beat_joins, resolve_joins);

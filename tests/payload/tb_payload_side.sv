@@ -154,6 +154,8 @@ module tb_payload_side;
   int      arready_percent = 100;
   int      current_id;
   bit      interleave = 1'b1;
+  bit      record_order = 1'b0;
+  int      ar_order [$];
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -176,6 +178,7 @@ module tb_payload_side;
         bursts[axi_arid].push_back(b);
         ar_beats[axi_arid] += int'(axi_arlen) + 1;
         ar_count[axi_arid]++;
+        if (record_order && axi_arid < 4'(PORTS)) ar_order.push_back(int'(axi_arid));
       end
       axi_arready <= ($urandom_range(99) < arready_percent);
 
@@ -650,6 +653,135 @@ module tb_payload_side;
     tile_limit[2] = MAX_TILES;
     port_beats[2] = 0;
     check(errors == errors_before && all_quiet(), "one-cycle port resets during a read: grant waits for the spine");
+
+    // full contention: one-beat requests keep all eight ports at the preparation arbiter, and between two
+    // reads of a port every other port is read once, in any order
+    errors_before = errors;
+    fixed_beats = 1;
+    error_beats_on = 1'b0;
+    near_page_percent = 0;
+    for (int k = 0; k < PORTS; k++) begin
+      tile_limit[k] = 16;
+      port_active[k] = 1'b1;
+    end
+    wait_cycles(300);
+    ar_order.delete();
+    record_order = 1'b1;
+    wait_cycles(800);
+    record_order = 1'b0;
+    drain(4000);
+    begin
+      automatic int turns_broken = 0;
+      automatic int counted [PORTS];
+      for (int i = 0; i < ar_order.size(); i++) begin
+        int next;
+        bit broken;
+        next = -1;
+        for (int j = i + 1; j < ar_order.size() && next < 0; j++) begin
+          if (ar_order[j] == ar_order[i]) next = j;
+        end
+        if (next < 0) break;
+        broken = (next - i) != PORTS;
+        counted = '{default: 0};
+        for (int j = i + 1; j < next; j++) counted[ar_order[j]]++;
+        for (int k = 0; k < PORTS; k++) begin
+          if (k != ar_order[i] && counted[k] != 1) broken = 1'b1;
+        end
+        if (broken) begin
+          turns_broken++;
+          if (turns_broken <= 3) begin
+            fail($sformatf("port %0d read again after %0d reads of others, not one of each", ar_order[i],
+                           next - i - 1));
+          end
+        end
+      end
+      $display("INFO full contention: %0d reads, %0d turns out of round-robin order", ar_order.size(), turns_broken);
+      check(errors == errors_before && all_quiet() && ar_order.size() >= 600 && turns_broken == 0,
+            "full contention: between two reads of a port every other port is read once");
+    end
+    for (int k = 0; k < PORTS; k++) tile_limit[k] = MAX_TILES;
+
+    // port reset around the grant of a lone request, from its transfer cycle, the one before the grant, to
+    // four cycles after the grant
+    errors_before = errors;
+    fixed_beats = 10;
+    for (int offset = -1; offset <= 4; offset++) begin
+      for (int length = 1; length <= 6; length += 5) begin
+        int beats_before;
+        int waited;
+        port_active[4] = 1'b0;
+        waited = 0;
+        while ((expect_beats[4].size() != 0 || hub_pay_req_valid[4] || bursts[4].size() != 0) && waited < 1000) begin
+          @(posedge clk);
+          waited++;
+        end
+        wait_cycles(10);
+        beats_before = ar_beats[4];
+        // ready is a register, so a request raised now is taken in this cycle if ready is high
+        @(negedge clk);
+        while (!(hub_pay_req_ready[4] && hub_grant[4] && !hub_pay_req_valid[4])) @(negedge clk);
+        make_request(4);
+        hub_pay_req_valid[4] = 1'b1;
+        if (offset < 0) hub_ready[4] = 1'b0;
+        @(negedge clk);
+        hub_pay_req_valid[4] = 1'b0;
+        for (int c = 0; c < offset; c++) @(negedge clk);
+        hub_ready[4] = 1'b0;
+        repeat (length) @(negedge clk);
+        hub_ready[4] = 1'b1;
+        waited = 0;
+        while (!hub_grant[4] && waited < 400) begin
+          @(negedge clk);
+          waited++;
+        end
+        check(hub_grant[4], $sformatf("grant back after a reset at offset %0d from the payload grant", offset));
+        wait_cycles(200);
+        if (offset < 0) begin
+          check(ar_beats[4] == beats_before, $sformatf("request beside a low hub_ready read %0d beats",
+                                                       ar_beats[4] - beats_before));
+        end else begin
+          check(ar_beats[4] - beats_before <= 10, $sformatf("request lost at offset %0d read %0d beats", offset,
+                                                            ar_beats[4] - beats_before));
+        end
+        tile_limit[4] = 2;
+        port_active[4] = 1'b1;
+        wait_cycles(150);
+      end
+    end
+    port_active[4] = 1'b0;
+    tile_limit[4] = MAX_TILES;
+    drain(2000);
+    check(errors == errors_before && all_quiet(), "port reset around the payload grant: no stale beat, grant back");
+
+    // with no credit returned a port reads its 64 region beats and 8 for staging, no more
+    errors_before = errors;
+    fixed_beats = 1;
+    for (int k = 0; k < PORTS; k++) begin
+      int start_beats;
+      consume_period[k] = 1 << 30;
+      tile_limit[k] = 100;
+      start_beats = ar_beats[k];
+      port_active[k] = 1'b1;
+      wait_cycles(1000);
+      port_active[k] = 1'b0;
+      check(ar_beats[k] - start_beats == 64 + STAGE_BEATS, $sformatf("port %0d read %0d beats ahead of its credits",
+                                                                     k, ar_beats[k] - start_beats));
+      consume_period[k] = 1;
+      tile_limit[k] = MAX_TILES;
+    end
+    drain(2000);
+    check(errors == errors_before && all_quiet(), "every port holds exactly its region and staging, port 4 too");
+
+    // port 4 alone at full rate after its resets
+    fixed_beats = 10;
+    port_active[4] = 1'b1;
+    wait_cycles(400);
+    start_received = received[4];
+    start_cycle = cycle;
+    wait_cycles(1600);
+    rate = real'(received[4] - start_received) / real'(cycle - start_cycle);
+    check(rate >= 10.0 / 16.0, $sformatf("port 4 gets 10 beats per 16 cycles after its resets (%0.2f)", 16.0 * rate));
+    drain(2000);
 
     $display("INFO errors %0d, beats read %0d", errors, r_beats_total);
     check(errors == 0, "no error in the whole run");
