@@ -57,7 +57,10 @@ set spine_ury [expr {$core_ury - $port_height}]
 # obstruction, and run 6 ended detailed routing with 11 such spacing faults at the seams. The gaps keep
 # every bank on the 2.16 um grid.
 set data_gap 1.2
-set tag_pitch 6.48
+# Tag banks draw 4 mW each at sign-off. Packed at 6.48 um, the middle ones lay about 20 um from the nearest
+# VSS bumps, and the column dropped 6.37% of the supply on VSS in run 14. At 10.8 um the stack spans the band
+# and crosses both VSS bump rows beside it.
+set tag_pitch 10.8
 set data_height [microns [[[lindex [instances_of fakeram_256x64] 0] getMaster] getHeight]]
 set band_height [expr {2 * $data_height + $data_gap}]
 set band_lly [expr {$spine_lly + ($spine_ury - $spine_lly - $band_height) / 2}]
