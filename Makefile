@@ -14,7 +14,7 @@ signoff:
 	@status=0; \
 	$(MAKE) rfh_port-final rfh_port-views rfh_port-report || status=1; \
 	signoff run signoff/rfh_port.toml -j $(NUM_CORES) || status=1; \
-	$(MAKE) rfh_top-final rfh_top-report || status=1; \
+	$(MAKE) rfh_top-final rfh_top-port-typical rfh_top-routed-report || status=1; \
 	signoff run signoff/rfh_top.toml -j $(NUM_CORES) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status

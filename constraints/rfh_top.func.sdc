@@ -49,6 +49,10 @@ proc clock_pin_arrival {clock pin} {
     return 0.0
   }
   set_propagated_clock [get_clocks $clock]
+  # in a flat netlist the partition pin is hierarchical: its net's driver stands in
+  if {[get_property $pin is_hierarchical]} {
+    set pin [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output && is_hierarchical == 0"] 0]
+  }
   set choices [list {}]
   if {[llength [sta::scenes]] > 1} {
     set choices [lmap scene [sta::scenes] {

@@ -38,6 +38,9 @@ set_mode func
 set_opt_config -close_reachable 1 -area_per_period 10
 repair_design_helper
 repair_timing_helper
+# The scan links' hold buffers take most of the repair's default share of buffers, and in run 16 the hold
+# repair stopped at that share with 21 ends short of hold by up to 27 ps (RSZ-0508).
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

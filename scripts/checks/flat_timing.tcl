@@ -53,13 +53,21 @@ if {[llength $fab_pins] == 0 || [llength $dec_pins] == 0} {
   exit 1
 }
 
-# constraints before parasitics, since a later load is timed wrongly until the SPEF is read again
-set ::clock_tree_built 1
-read_sdc $sdc
-read_spef $top_dir/parasitics/$corner.spef
-foreach partition $partitions {
-  read_spef -path $partition $port_dir/parasitics/$corner.spef
+# The constraints measure clock arrivals at the partitions' pins and pick figures by corner, so the
+# parasitics come before them, and again after, since a later load is timed wrongly until the SPEF is
+# read again.
+proc read_parasitics {} {
+  global top_dir port_dir corner partitions
+  read_spef $top_dir/parasitics/$corner.spef
+  foreach partition $partitions {
+    read_spef -path $partition $port_dir/parasitics/$corner.spef
+  }
 }
+set ::env(SIGNOFF_CORNER) $corner
+set ::clock_tree_built 1
+read_parasitics
+read_sdc $sdc
+read_parasitics
 set_propagated_clock [all_clocks]
 
 # In shift mode the partitions' own constraints hold clk_dec at 0, so that only scan_clk passes their clock
