@@ -619,9 +619,11 @@ with 9.936 um channels and one track pitch (0.216 um) kept east of the last part
 placement, the die is 518.40 x 248.13 um and the logic channels beside the SRAM columns 29.48 um (top runs 5 to 9).
 
 The SRAMs keep R0, with their signal pins on their west edge (M4), in a band from y = 82.08 to 167.28 um, on a 2.16 um
-grid where rows and M4 tracks meet. Stacked banks stand apart, 1.2 um in a data column and 0.48 um in the tag stack
-(a pitch of 6.48 um): abutted, the upper bank's lowest pin stood too near the lower bank's obstruction, and detailed
-routing was left with 11 spacing faults (top run 6). From the east the spine holds a 20 um zone for the AXI manager, the four payload
+grid where rows and M4 tracks meet. Stacked banks stand apart, 1.2 um in a data column: abutted, the upper bank's
+lowest pin stood too near the lower bank's obstruction, and detailed routing was left with 11 spacing faults (top run
+6). The tag banks stand at a pitch of 10.8 um, one M6 strap pitch, so that the stack spans the band between both VSS
+bump rows and each bank gets two M6 pairs (top run 16; at 6.48 um the stack dropped 6.37% of the supply, see IR drop
+below). From the east the spine holds a 20 um zone for the AXI manager, the four payload
 banks, two columns of data banks, the stack of eight tag banks, two more columns of data banks, and a west zone for the
 APB bridge, the frame table and the watermarks. Each of the nine SRAM columns faces a logic channel to its west, which
 carries its pins and the 256-bit buses. The channels share the width that is left, 29.48 um on the die of runs 5 to 9.
@@ -640,7 +642,7 @@ carries its pins and the 256-bit buses. The channels share the width that is lef
      - banks 2 and 3
      - 158.18
    * - tags
-     - banks 0 to 7, bank 0 on top, at a pitch of 6.48 um
+     - banks 0 to 7, bank 0 on top, at a pitch of 10.8 um (6.48 um to top run 15)
      - 204.39
    * - data 2
      - banks 4 and 5
@@ -677,23 +679,40 @@ of the spine (491.40 x 122.85 um).
    * - M5
      - 0.12
      - 2.7
-     - over the SRAMs, joined to their M4 supply pins
+     - over the data and payload SRAMs, joined to their M4 supply pins
+   * - M5
+     - 0.12
+     - 0.9
+     - over the tag banks
    * - M6
      - 0.288
      - 10.8
      - over the spine and the SRAMs, one pair mid-strip in each stub strip (top run 3)
+   * - M6
+     - 0.288
+     - two pairs 3.24 apart on each tag bank
+     - over the tag banks
    * - M7
      - 0.544
-     - 10.8
+     - 5.4
      - whole die, joined to the partitions' M6 pins
    * - M8
-     - 1.6
-     - 10.0
+     - 1.44
+     - 5.0
      - whole die
    * - M9
-     - 1.6
+     - 2.0
      - 10.0
      - whole die, under the bumps
+
+The sign-off run of top run 14 found 6.37% of drop on VSS and 4.53% on VDD at the tag stack. Each tag bank draws
+4 mW at sign-off (3 mW from its Liberty view and 1 mW given), 32 mW for the stack, or 45.6 W/mm² on a bank, four
+times the figure of section Budgets. The worst bank dropped 44.6 mV: 16.2 mV inside the bank's connection, from its M4 rails
+through one M6 pair to M7, 8.4 mV along the single M7 strap of its net that crossed the stack, and 19.6 mV in the
+M8 and M9 mesh to bumps 20 um away. The tag banks now have a grid of their own (M5 at 0.9 um and two M6 pairs each),
+M7 and M8 straps are twice as dense, M9 straps at their widest, and the stack at a 10.8 um pitch reaches both VSS
+bump rows. The sign-off command's own IR recipe, run on the grid of the changed floorplan, then reads 1.71% on VDD and
+1.73% on VSS, worst at the tag banks (top run 16's grid, before routing).
 
 The supply is applied on M9 at 90 bump sites (50 VDD, 40 VSS), 16 um pads on a 50 um grid for each rail, each feeding the strap of its
 net at five points 4 um apart. The VSS grid is offset by 25 um in x and y from the VDD grid, so every bump lies over a
@@ -783,7 +802,7 @@ The IR limit is divided between the levels because their drops add. The partitio
 its M6 pins, so the top's 2.2% covers the path from the bumps to those pins and to the spine's cells, and the
 partition's 0.3% covers its own straps and rails. The given SRAM powers reach 7 mW / (16.72 um x 84 um) = 5.0 W/mm² on
 the payload banks, 5.7 W/mm² on the data banks and 11.4 W/mm² on the tag banks, so the top's mesh is denser over the
-SRAM columns.
+SRAM columns. At sign-off the tag banks draw four times their given power (section Floorplan, top power grid).
 
 Port delays
 ~~~~~~~~~~~
@@ -993,7 +1012,8 @@ asserted at time 0. All twelve runs pass on the present RTL in the sign-off comm
    * - ``workload``
      - all eight ports streaming, prints ``FIGURE channel_busy_pct``, gives the activity for power
    * - ``tile_rate``
-     - one port streaming full tiles, prints ``FIGURE port_cycles_per_tile``, then the same tiles again as header hits
+     - one port streaming full tiles, prints ``FIGURE port_cycles_per_tile``, then the same tiles again as header hits,
+       then coded tiles of nine beats whose stream ends in the first beat, which must keep 16 cycles per tile
    * - ``formats``
      - constant, raw, coded and corrupt tiles, whole and in random windows and windows at their limits, with the read
        address channel stalling
@@ -1003,8 +1023,9 @@ asserted at time 0. All twelve runs pass on the present RTL in the sign-off comm
        a lookup waits in its stub
    * - ``cache``
      - misses on one line from four ports, misses on four lines of one bank, hits while a fill is held back, a commit
-       during a fill, fills of every line then hits, evictions, lines that differ in one bit of the slot, of ``ty`` or of
-       the generation
+       during a fill, fills of every line then hits, evictions, a second lookup of a line whose held fill beat is let
+       go one cycle later on each trial (answered no later than the fill's first lookup or a hit of its own), lines
+       that differ in one bit of the slot, of ``ty`` or of the generation
    * - ``registers``
      - values after reset, staging masks, byte lanes, unlisted addresses, commits of every slot twice, ERROR after clears
        and other writes, the interrupt, a window that a commit clears
@@ -1013,13 +1034,17 @@ asserted at time 0. All twelve runs pass on the present RTL in the sign-off comm
        generation, ``presetn`` cutting a commit at eight points and a burst of writes
    * - ``reset_port``
      - each partition reset in mid-traffic with rows and reads in flight, with its pixel FIFO full, and with a lookup
-       waiting in its stub
+       waiting in its stub; a commit while every port holds answered lookups behind held reads, so that runs of
+       payload requests come back as error beats, and port 3 reset while the spine holds its error beats; a reset of
+       port 5 moved across a lone payload request one cycle a trial, from before its transfer to after its read, then
+       as many beats read ahead of a stalled core as on port 6 and 16 cycles per tile
    * - ``reset_apb``
      - ``presetn`` in mid-transfer, a taken write seen once, a transfer in the first cycle after it
    * - ``stall``
      - one core stalled and one at random ready, the other ports unaffected
    * - ``fill_error``
-     - header fills returned with an error, the waiting lookups answered as errors, the line read again
+     - header fills returned with an error, the waiting lookups answered as errors, the line read again; lookups
+       beyond the height through every tracker entry of every port
    * - ``first_beat``
      - coded tiles with a failed first beat, some with no bits in rows 0 to 3
 
@@ -1032,13 +1057,16 @@ asserted at time 0. All twelve runs pass on the present RTL in the sign-off comm
      - the header side with the overwriting SRAM models: miss then hit and the hit latency, two ports on one line, a hit
        from the line register, a commit with a fill in flight, an AXI error on a fill, the watermark wait, a lookup held
        at the watermark while the other ports hit (the R6 case), completions, the port reset, the generation wrap (the
-       generation register forced to 2^17 - 1), ``presetn`` in mid-transfer, random traffic, and the models'
-       counterexamples (commit between the watermark and the miss, commit while a fill waits for its read, the fill
-       beat against a second lookup, eight ports loading one bank); 9,046 checks
+       generation register forced to 2^17 - 1), every generation bit set and then clear in each entry of each stub
+       (the register forced to 2^17 - 2 before two commits), ``presetn`` in mid-transfer, random traffic, and the
+       models' counterexamples (commit between the watermark and the miss, commit while a fill waits for its read, the
+       fill beat against a second lookup, whose answer may come at most 2 cycles after the first lookup's or 9 cycles
+       after its acceptance, eight ports loading one bank); 9,401 checks
    * - ``payload``
      - the payload side against an AXI memory with random ID interleaving: one port's rate, eight ports streaming
-       (``FIGURE channel_busy_pct``), bursts and 4 KB splits, old generations, slow credits, port resets; four-state
-       outputs after reset
+       (``FIGURE channel_busy_pct``), bursts and 4 KB splits, old generations, slow credits, port resets, the
+       round-robin order under full contention, a port reset moved across the grant of a lone request, the beats
+       that every port holds with no credit returned (64 + 8); four-state outputs after reset
    * - ``port``
      - the partition against a stand-in top: every width, raw, constant and corrupt tiles, padding beats, windows,
        failed beats, back-pressure, each reset alone, the steady state with the latencies of the full hub; the request
@@ -1092,6 +1120,17 @@ Not covered yet:
 
 - A run of shift mode followed at once by functional traffic. The scan flush check shifts only.
 - The generation wrap through 131,072 real commits. The unit bench forces the generation register.
+- Generations of 8,192 and above in the top-level testbench. A slot reaches them only after 8,192 commits, about
+  500 us of simulation at one APB transfer per 60 ns, far beyond a run's time limit, so a stuck upper bit of a stub
+  entry's generation passes every run. The header unit bench forces the register and checks every bit of every entry.
+- The round-robin order of the payload preparation in the top-level testbench. There a stub's next request waits
+  for the header answer bus and for the read address channel of its last one, which pass one a cycle each, so the
+  arbiter is never kept under full contention and a fixed-priority arbiter passes every run. The payload unit bench
+  checks the order under full contention.
+- A second stage of the pixel FIFO's write-pointer synchronizer without its reset. This changes nothing that can be
+  seen, so no run tells it apart: the core side stays in reset for at least two ``clk_dec`` edges after any reset,
+  the first edge loads the second stage from the reset first stage, and the read pointer, the output register and
+  ``core_pix_valid`` are held in reset meanwhile.
 - The hit latency with fills in progress at the pins of the top. The header unit bench covers hits from the line
   register.
 - The SRAM clock group's offset, for which no check exists.
