@@ -39,10 +39,13 @@ proc clock_pin_arrival {clock pin} {
   if {[get_property $pin is_hierarchical]} {
     set pin [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output && is_hierarchical == 0"] 0]
   }
+  # Sessions that load several corners (the flow's repairs and reports) take the fast corner's arrivals,
+  # since the fast corner binds the hold of the core ports in shift mode.
   set choices [list {}]
   if {[llength [sta::scenes]] > 1} {
-    set choices [lmap scene [sta::scenes] {
-      list -scene [expr {[llength [info commands $scene]] ? [$scene name] : $scene}]
+    set names [lmap scene [sta::scenes] {expr {[llength [info commands $scene]] ? [$scene name] : $scene}}]
+    set choices [lmap name [concat [lsearch -all -inline $names *fast*] [lsearch -all -inline -not $names *fast*]] {
+      list -scene $name
     }]
   }
   set head "($clock ^) r "

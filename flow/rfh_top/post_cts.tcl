@@ -10,7 +10,6 @@ source $::env(HOOKS)/shift_mode.tcl
 estimate_parasitics -placement
 
 source $::env(HOOKS)/sram_clocks.tcl
-source $::env(HOOKS)/gate_clocks.tcl
 
 # The flow buffers no port under case analysis, but scan_clk and the chain inputs switch in shift mode,
 # so each gets an input buffer here.
