@@ -45,6 +45,13 @@ create_clock -name dec_tree -period 1 [get_ports clk_dec*]
 set_case_analysis 0 [get_ports scan_mode]
 set fab_pins [all_registers -clock fab_tree -clock_pins]
 set dec_pins [all_registers -clock dec_tree -clock_pins]
+# The shift-clock gates pass clk_fab to the partitions' scan_clk pins whatever their enable, and the timer
+# follows it through the partitions' clock multiplexers: registers of a clk_dec tree belong to it alone.
+set dec_names [dict create]
+foreach pin $dec_pins {
+  dict set dec_names [get_full_name $pin] 1
+}
+set fab_pins [lmap pin $fab_pins {expr {[dict exists $dec_names [get_full_name $pin]] ? [continue] : $pin}}]
 unset_case_analysis [get_ports scan_mode]
 delete_clock [all_clocks]
 puts "flat_timing: $mode $corner, [llength $fab_pins] register clock pins on the clk_fab tree, [llength $dec_pins] on the clk_dec trees"
@@ -132,12 +139,16 @@ proc clock_figures {name pins insertion_limit skew_limit} {
     set arrival [expr {($late + $early) / 2}]
     if {$earliest eq "" || $arrival < $earliest} {
       set earliest $arrival
+      set earliest_pin [get_full_name $pin]
     }
     if {$latest eq "" || $arrival > $latest} {
       set latest $arrival
+      set latest_pin [get_full_name $pin]
     }
   }
   set skew [expr {$latest - $earliest}]
+  puts [format "flat_timing: %s %s %s earliest %.1f ps at %s, latest %.1f ps at %s" $mode $corner $name \
+    $earliest $earliest_pin $latest $latest_pin]
   if {$insertion_limit eq ""} {
     puts [format "flat_timing: %s %s %s insertion %.1f ps (figure only), skew %.1f ps (limit %d), over %d registers" \
       $mode $corner $name $latest $skew $skew_limit [llength $pins]]

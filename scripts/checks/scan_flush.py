@@ -45,7 +45,7 @@ def next_stages(flat, net, parity):
                 found.append(("latch", instance, net, parity))
             elif re.match(r"(BUF|HB)", kind) and pin == "A":
                 pending.append((flat.find(pins["Y"]), parity))
-            elif re.match(r"INV", kind) and pin == "A":
+            elif re.match(r"(INV|CKINVDC)", kind) and pin == "A":
                 pending.append((flat.find(pins["Y"]), parity ^ 1))
     return found
 
