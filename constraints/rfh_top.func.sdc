@@ -56,7 +56,7 @@ proc clock_pin_arrival {clock pin} {
   set choices [list {}]
   if {[llength [sta::scenes]] > 1} {
     set choices [lmap scene [sta::scenes] {
-      list -scene [expr {[llength [info commands $scene]] ? [$scene name] : $scene}]
+      list -scene [expr {[catch {$scene name} name] ? $scene : $name}]
     }]
   }
   set head "($clock ^) r "

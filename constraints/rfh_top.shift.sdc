@@ -2,11 +2,14 @@
 
 # clocks
 # The partitions shift their core side on scan_clk through their own clk_dec multiplexers, which their
-# abstracts do not show: their core_ pins are timed against clk_dec, so the clk_decK ports stand in as
-# further sources of scan_clk.
-create_clock -name scan_clk -period 10000 [get_ports {scan_clk clk_dec*}]
-set_clock_uncertainty -setup 300 [get_clocks scan_clk]
-set_clock_uncertainty -hold 10 [get_clocks scan_clk]
+# abstracts do not show: their core_ pins are timed against clk_dec, so each clk_decK port carries a
+# stand-in of scan_clk (scan_clk_decK), whose source latency is set below.
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+for {set k 0} {$k < 8} {incr k} {
+  create_clock -name scan_clk_dec$k -period 10000 [get_ports clk_dec$k]
+}
+set_clock_uncertainty -setup 300 [get_clocks scan_clk*]
+set_clock_uncertainty -hold 10 [get_clocks scan_clk*]
 
 # shift mode: the root multiplexers of clk_fab and pclk pass scan_clk to every register of the top and to the partitions' clk_fab pins
 set_case_analysis 1 [get_ports scan_mode]
@@ -43,7 +46,7 @@ proc clock_pin_arrival {clock pin} {
   # since the fast corner binds the hold of the core ports in shift mode.
   set choices [list {}]
   if {[llength [sta::scenes]] > 1} {
-    set names [lmap scene [sta::scenes] {expr {[llength [info commands $scene]] ? [$scene name] : $scene}}]
+    set names [lmap scene [sta::scenes] {expr {[catch {$scene name} name] ? $scene : $name}}]
     set choices [lmap name [concat [lsearch -all -inline $names *fast*] [lsearch -all -inline -not $names *fast*]] {
       list -scene $name
     }]
@@ -62,8 +65,8 @@ proc clock_pin_arrival {clock pin} {
 }
 for {set k 0} {$k < 8} {incr k} {
   set scan_pin [clock_pin_arrival scan_clk [get_pins u_port$k/scan_clk]]
-  set core_pin [clock_pin_arrival scan_clk [get_pins u_port$k/clk_dec]]
-  set_clock_latency -source -clock scan_clk [expr {$scan_pin - $core_pin}] [get_ports clk_dec$k]
+  set core_pin [clock_pin_arrival scan_clk_dec$k [get_pins u_port$k/clk_dec]]
+  set_clock_latency -source [expr {$scan_pin - $core_pin}] [get_clocks scan_clk_dec$k]
 }
 
 # Every port is held to half the scan period, counted from the mean arrival of scan_clk at the registers.

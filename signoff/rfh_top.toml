@@ -29,6 +29,13 @@ output_ns = [0.0, 0.1]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# stand-ins of scan_clk at the clk_decK ports, where the partitions' views time their core side in shift mode
+[[timing.clock]]
+name = "scan_clk_dec*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.300]
+
 # kit SRAMs; the tag bank's kit view ships no model
 [[macro]]
 name = "fakeram_256x64"
