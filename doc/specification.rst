@@ -157,8 +157,9 @@ multiplexer. At the top, ``scan_clk`` is defined at its port and reaches both ro
 ``scan_mode`` enables. The gate is placed beside the partition's ``clk_fab`` pin and joined after the tree to the net
 that drives that pin, so that both sides of a partition shift on one clock with about one gate delay between them. In
 functional mode the gate holds the pin low. The partitions' timing views time their core side from the ``clk_dec`` pin,
-so the top's shift constraints give each ``clk_decK`` port a source latency of ``scan_clk`` equal to the difference of
-the two pins' arrivals in the layout, and a view then sees its ``clk_dec`` pin at the arrival of its ``scan_clk`` pin.
+so in the top's shift constraints each ``clk_decK`` port carries a stand-in clock ``scan_clk_decK`` of ``scan_clk``'s
+period, whose source latency is the difference of the two pins' arrivals in the layout, and a view then sees its
+``clk_dec`` pin at the arrival of its ``scan_clk`` pin.
 
 The asynchronous crossings are the request FIFO (``clk_dec`` to ``clk_fab``), the pixel FIFO (``clk_fab`` to
 ``clk_dec``), each partition's resets synchronized into the other domain, the APB bridge's request, acknowledge and
