@@ -13,15 +13,14 @@ the partition RTL, were not yet committed.
 the whole run of ``rfh_port_r6_rtl_update`` with ``--record``. The top's whole sign-off run on run 14 is
 recorded in ``rfh_top_signoff.rst``. ``rfh_port.png`` shows the routed
 partition of the latest run (cells, M4 to M6), written by ``make rfh_port-picture``, and
-``rfh_top.png`` the routed top of run 7 (``make rfh_top-routed-picture``), and ``rfh_top_placed.png`` the placed
+``rfh_top.png`` the routed top of run 17 (``make rfh_top-routed-picture``), and ``rfh_top_placed.png`` the placed
 top of run 2 (``make rfh_top-placed-picture``). The passing sign-off run of
 the partition on run 6's layout is recorded in ``rfh_port_signoff.rst``; cell counts at synthesis are in
 ``synthesis.rst``.
 
-CI, run in a clean clone of commit 3f1e969 with an empty home folder, printed 8 passed, 0 failed in about 27
-minutes: the benches with coverage and mutants 19 minutes, the partition's flow through placement and its
-checks 5 minutes, the early sign-off of the top 4 minutes. The commits after it change the stage stamps' variable
-lists, documents and records.
+CI, run in a clean clone of commit 379845f with an empty home folder, printed 8 passed, 0 failed in about 31
+minutes: the top's bench with coverage and mutants 17 minutes, the partition's bench 3, its flow through placement
+and its checks 6, the early sign-off of the top 13. The commits after it change documents and records only.
 
 .. list-table::
    :header-rows: 1
@@ -210,3 +209,30 @@ lists, documents and records.
      - as run 11
      - 0
      - 14,548
+   * - ``rfh_top_r15_registered_take``
+     - 6be9128
+     - GDS, routed report, layout check
+     - -141.2 (``clk_fab``, after the ECO's crosstalk buffers)
+     - -15,805.7
+     - -23.4 (``coreK_`` outputs, func, fast, both corners in one session); shift +2.1
+     - 1,092 tracks over adjusted capacity, none short of tracks
+     - 0
+     - 14,503
+   * - ``rfh_top_r16_tag_grid``
+     - cd06783
+     - GDS, routed report; sign-off run stopped after its structural and bench checks
+     - +4.0
+     - 0
+     - -9.2 (func, fast); shift -159.5 (slow corner's arrivals at both corners)
+     - 178 tracks on 172 edges, 1 edge short of tracks
+     - 0
+     - 12,657
+   * - ``rfh_top_r17_final``
+     - 1099d9c
+     - GDS, routed report, flat timing, own checks, whole sign-off run with ``--record`` (``rfh_top_signoff.rst``)
+     - +3.4
+     - 0
+     - +2.0 (func, fast); shift at FF -9.7 in the sign-off run (``coreK_`` inputs)
+     - 247 tracks on 242 edges, none short of tracks
+     - 0
+     - 12,814
