@@ -2,7 +2,7 @@ Design review
 =============
 
 Each row below is a case that failed, with the change that the design now carries and the test or run that covers it.
-R1 to R13 and S1 to S4 came from working concrete cases through the plan against the requirements. R14 to R27 were
+R1 to R13 and S1 to S4 came from working concrete cases through the plan against the requirements. R14 to R29 were
 found later, by synthesis, the protocol models, the testbench and the project's own checks. Testbench runs are named as
 in the design description (``+test=NAME``), unit benches by their folder under ``tests/`` and their case, model checks
 by their make target and setting, and own checks by their target in ``flow/checks/rules.mk``.
@@ -225,6 +225,23 @@ by their make target and setting, and own checks by their target in ``flow/check
      - The groups take edge-triggered registers alone, and ``rfh_top-shift-exceptions`` proves on the routed
        netlist that both exceptions end only at D pins that shifting does not select.
      - ``make rfh_top-shift-exceptions``
+   * - R28
+     - The top keeps a skew share that run 14 missed (61.7 ps at SS), and its share is 100 ps less the partition's
+       measured skew (53.8 ps), at most 46.2 ps, with each partition pin offset by the partition's insertion at each
+       corner.
+     - serious
+     - Open. The routed report offsets each pin by the partition's view at each corner and judges the share against
+       the partition's sign-off skew. The late registers are behind clock gates (the frame table's slot gates
+       latest). Moving late gates to earlier tree nets narrowed the tree's estimate (44.5 to 36.0 ps) but not the
+       routed tree (run 16: 66.5 ps) and was dropped; run 17 has 60.4 ps at SS.
+     - ``make rfh_top-routed-report``; ``check-flat-timing`` (74.3 ps through the hierarchy, run 17)
+   * - R29
+     - SRAM banks clocked about 50 ps ahead of the registers at FF gain input hold but move hold buffers to the SRAM
+       read paths.
+     - minor
+     - Open in part. The routed report counts hold buffers on SRAM outputs apart (none on runs 15 to 17); the lead is
+       still one figure for all banks, not set from each bank's slack.
+     - ``make rfh_top-routed-report``, hold buffers by chain
    * - S1
      - Late completions of an abandoned frame arrive after its slot was committed for a new frame, and they advance
        the new frame's watermark past rows that are not written.
