@@ -35,13 +35,27 @@ the top's. The status lines and failures below are taken from the run's output; 
            fail hold/shift/FF: -0.009747 ns (at least 0), core7_req_data[5] to u_port7/core_req_data[5]; 39 of 38895 endpoints miss, by 0.1406 ns in all [open: one scan link between two frame-table registers (g_slot[2].height[7] to g_slot[27].height[7]) misses hold by 0.3 ps at FF in shift mode; the ECO before fill mends hold in functional mode only, with no shift-mode timing loaded]
    PASS  corners      11 of 11 items passed, 4734 s
    PASS  drc          3 of 3 items passed, 4864 s
+   FAIL  exceptions   2 of 3 items passed, 9333 s
+           fail reasons: 2 of 18 exceptions have no reason (a comment of three words or more right above or after it, or -comment): set_case_analysis at constraints/rfh_top.shift.sdc:12, set_case_analysis at constraints/rfh_top.shift.sdc:14
+   PASS  constrained  19 of 19 items passed, 9335 s
+   PASS  clocks       13 of 13 items passed, 9335 s
+   FAIL  sdc          30 of 31 items passed, 9340 s
+           fail read/shift: clk_dec0, clk_dec1, clk_dec2 and 5 more: set a source latency on the clock, not on a pin or port
+   PASS  macros       19 of 19 items passed, 9351 s
+   FAIL  ir           2 of 3 items passed, 9664 s
+           fail pending/*: nothing fails under the pending row rfh_top:ir: remove the row
 
-When this record was written (10:50 by the machine's clock, 2 h 33 min into the run) the timing audits of
-functional and shift mode at SS and the VSS drop analysis were still running, so the checks sdc, constrained,
-exceptions, clocks, ir, levels and record had given no verdict. The run's shift constraints set a source latency on
-the ``clk_decK`` ports, which the sdc check refuses (the early run of the same constraints in CI failed it with "set
-a source latency on the clock, not on a pin or port"); commit 379845f mends them. The VDD drop is 1.68%
-(``Percentage drop  : 1.68 %`` in the IR log).
+The run was stopped 2 h 52 min in (11:09 by the machine's clock), when its machine was shut down, before it gave
+its verdicts on levels, goals and record or wrote its report. Three failures are not faults of the layout:
+
+- sdc: the run's shift constraints set a source latency on the ``clk_decK`` ports, which the check refuses; commit
+  379845f gives each port a stand-in clock of its own instead (its early run in CI passes the check).
+- exceptions: its reasons item found no comment beside the case analysis at lines 12 and 14 of the shift
+  constraints. Those are the line numbers of the file that the run's timing sessions read; 379845f was merged
+  into the working tree while the run went on, and in the merged file lines 12 and 14 hold other commands. Both
+  case analyses carry their comments in either file.
+- ir: both drops pass (1.68% on VDD, 1.71% on VSS against 2.2%); the item that fails is the pending row for IR drop,
+  written while the run went on, under which nothing fails, and which is now removed.
 
 The pending rows of run 14 for functional setup, the core ports' budgets and the core outputs' hold in shift mode
 are met and were removed. The remaining slack misses are the core inputs' hold in shift mode, by up to 9.7 ps at FF
