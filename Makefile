@@ -1,5 +1,6 @@
 include tools/tools.mk
 -include flow/*/rules.mk
+include flow/handoff.mk
 
 .DEFAULT_GOAL := ci
 .PHONY: ci
