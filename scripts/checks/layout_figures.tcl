@@ -192,6 +192,13 @@ proc start_domains {inst} {
         continue
       }
       set source [$driver getInst]
+      if {[[$source getMaster] isBlock]} {
+        set kind [expr {[string match fakeram* [[$source getMaster] getName]] ? "sram" : "partition"}]
+        if {$kind ni $found} {
+          lappend found $kind
+        }
+        continue
+      }
       if {[dict exists $domain [$source getName]]} {
         if {[dict get $domain [$source getName]] ni $found} {
           lappend found [dict get $domain [$source getName]]
@@ -208,7 +215,9 @@ proc start_domains {inst} {
   return $found
 }
 
-set classes {domain macro scan other}
+# A buffer that serves several ends takes the first class that fits: an SRAM's input (macro) or a
+# partition's pin, a scan input, an SRAM's read path (macro), a path between domains, any other path.
+set classes {domain macro partition scan other}
 foreach class $classes {
   dict set split $class 0.0
   dict set split_count $class 0
@@ -230,7 +239,7 @@ foreach inst $holds {
     }
     set sink_inst [$item getInst]
     if {[[$sink_inst getMaster] isBlock]} {
-      set class macro
+      set class [expr {[string match fakeram* [[$sink_inst getMaster] getName]] ? "macro" : "partition"}]
       break
     }
     if {[$item getMTerm] ne "NULL" && [[$item getMTerm] getName] eq "SI"} {
@@ -241,8 +250,15 @@ foreach inst $holds {
       lappend end_domains [dict get $domain [$sink_inst getName]]
     }
   }
+  set starts [expr {$class eq "other" && [llength $end_domains] ? [start_domains $inst] : {}}]
+  if {"sram" in $starts} {
+    set class macro
+  }
   if {$class eq "other" && [llength $end_domains]} {
-    foreach start [start_domains $inst] {
+    foreach start $starts {
+      if {$start in {sram partition}} {
+        continue
+      }
       if {$start ni $end_domains} {
         set class domain
         break
@@ -258,8 +274,8 @@ set hold_pct [expr {100.0 * $hold_area / $cell_area}]
 puts [format "layout: hold buffers (%s*) %d cells, %.1f um2, %.2f%% of %.1f um2 cell area (limit %.0f%%)" \
   $hold_prefix [llength $holds] $hold_area $hold_pct $cell_area $limit]
 foreach class $classes {
-  puts [format "layout:   %-6s %5d cells, %.2f%% of cell area" $class [dict get $split_count $class] \
-    [expr {100.0 * [dict get $split $class] / $cell_area}]]
+  puts [format "layout:   %-9s %5d cells, %7.1f um2, %.2f%% of cell area" $class [dict get $split_count $class] \
+    [dict get $split $class] [expr {100.0 * [dict get $split $class] / $cell_area}]]
 }
 if {$hold_pct > $limit} {
   fail [format "hold-buffer area over %.0f%%" $limit]
