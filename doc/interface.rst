@@ -384,9 +384,10 @@ A transfer starts when ``apb_psel`` is high, in its setup phase, and ends with `
 ``apb_irq`` is ``IRQ_ENABLE[0]`` and IRQ_STATUS[0], synchronized to ``pclk``. A write of COMMIT takes effect 2 ``clk_fab``
 cycles after the bridge performs it on the ``clk_fab`` side, and all of the slot changes in that one cycle: the slot takes the
 staging registers' header base, payload base, pitch and height, its count becomes STAGE_COUNT, its window is cleared, and its
-generation advances by one, modulo 2^17. The commit has taken effect when the COMMIT transfer ends. A commit that takes a generation from 2^17 - 1 to 0 also
-invalidates every line of the header cache in the same cycle. The staging registers keep their values. After ``rst_fab_n`` every
-slot and staging register is 0.
+generation advances by one, modulo 2^17. The commit has taken effect when the COMMIT transfer ends. A commit that takes a
+generation from 2^17 - 1 to 0 also invalidates every line of the header cache in the same cycle, with the one exception
+given under "Where requests meet". The staging registers keep their values. After ``rst_fab_n`` every slot and staging
+register is 0.
 
 Watermarks and completions
 --------------------------
@@ -426,53 +427,110 @@ return exactly ``axi_arlen + 1`` beats.
 Where requests meet
 -------------------
 
+Cycles are ``clk_fab`` cycles. A commit takes effect in the cycle given under "Frame table and registers (APB)", and the
+slot shows its new fields from the next cycle on. A completion is taken in the cycle of its handshake. A bank is idle
+when it holds no fill, no returned line and no waiting lookup.
+
 .. list-table::
    :header-rows: 1
 
    * - case
      - outcome
-   * - two lookups miss on one line, from one or several ports
-     - one fill is read; each lookup is answered from it
-   * - a lookup hits a line whose fill has returned but is not yet written into its bank
-     - answered from the bank's line register, with no delay
-   * - a lookup misses on a line whose fill is in flight
-     - waits for that fill and is answered from it
-   * - a header fill returns with a response other than OKAY
-     - every lookup waiting on it is answered with ``hub_hdr_rsp_error`` set; the line is not kept, and the next lookup
-       of it reads it again
    * - lookups of several ports in one cycle, to one bank or to several
-     - checked one a cycle, in round-robin order of the ports; each waits one cycle for every lookup taken ahead of it; the
-       order is free
+     - The watermark checker takes one a cycle in round-robin order of the ports, and each waits one cycle for every
+       lookup taken ahead of it. A further turn, taken only while a bank has waiters to answer, leaves the answer bus
+       free. The order among ports is free.
+   * - lookups of one header line by one port or several, in one cycle or in successive cycles, while the line is
+       in its bank or its line register
+     - Each hits and is answered with the same header.
+   * - lookups of one header line that the cache does not hold, in an idle bank, in one cycle or in successive
+       cycles
+     - The first miss starts the fill, and up to eight misses wait on it and are answered from it, one a cycle in
+       cycles that no lookup uses. One fill is read. A further miss returns to its stub and looks up again once the
+       bank is idle.
+   * - a lookup misses on a line whose fill is in flight
+     - It waits for that fill and is answered from it.
    * - a lookup misses on a line whose fill beat has just arrived, or joins the fill in the beat's cycle
-     - answered from the bank's line register
-   * - lookups to a bank whose returned line has waited 15 cycles for a cycle with no lookup
-     - held at the watermark check until the line is written into the bank
-   * - a commit of a slot between a lookup's watermark check and its decision in the bank
-     - a hit is answered under the old generation; a miss starts no fill, returns to its stub, passes the new watermark and
-       looks up again under the new generation
-   * - a commit of a slot while a fill of it waits for its AXI read to be issued
-     - the fill is dropped and reads nothing; its waiting lookups return to their stubs and pass the new watermark
-   * - a commit of a slot after a fill of it was issued on AXI
-     - the fill reads the old frame's header line, which lies below the old count; it is not kept, and its waiting lookups
-       return to their stubs, pass the new watermark and look up again under the new generation
-   * - a completion and a lookup of that row in one cycle
-     - the lookup passes in the next cycle at the earliest; either order gives the same header
-   * - a completion with an old generation
-     - dropped, as above
-   * - a completion taken by the hub but not yet applied when its slot is committed
-     - dropped with no effect on the count, the window or the ERROR bit
-   * - a write of 1 to an ERROR bit and a new error of that slot in one cycle
-     - the bit stays set
+     - It is answered from the bank's line register with the fill's other waiters.
+   * - a lookup of a line whose fill has returned but is not yet written into its bank
+     - It is answered from the bank's line register, with no delay.
+   * - a lookup reads a bank in a cycle in which a returned line waits to be written into it, on the same line or
+       another
+     - The lookup reads first, and the write waits for a cycle with no lookup of the bank. Lookups of the returned line
+       are answered from the line register until its last word is written.
+   * - a lookup of another line of a bank that is not idle
+     - A hit is answered from the bank as usual. A miss returns to its stub and waits there until the bank is idle,
+       with the later lookups of its port behind it, and then passes the watermark again. A lookup that reads the bank
+       after the returned line's first word is written misses the old line on the same index.
+   * - lookups of a bank whose line register has not written its line into the bank within 15 cycles of taking it
+     - They are held at the watermark check, and offered again, until the line's four words are written.
+   * - payload requests of several ports in one cycle
+     - The payload preparation takes one a cycle in round-robin order of the ports, and leaves out a port that it took
+       in the cycle before. The order among ports is free, and each port's beats keep its request order.
+   * - payload bursts of several ports and a header fill, all ready in one cycle
+     - The AXI manager takes at most one a cycle, in round-robin order over the eight ports and the fills.
+   * - payload requests of several ports and the space of the payload buffer
+     - Every port has its own 64 beats of the buffer. A request waits until its own port's space can hold all its
+       beats, and never for another port.
+   * - beats of several ports ready for the spine in one cycle
+     - The spine sends one a cycle, round-robin over the ports that hold a spine credit, and prefers a port whose beat
+       lies in the pair that a waiting AXI beat does not need.
    * - an AXI beat and a spine read on one bank pair in one cycle
-     - the spine read goes first and the beat waits in the skid buffer; while two beats wait, the spine reads only from the
-       other pair; no beat is lost and ``axi_rready`` stays high
-   * - a payload request whose generation is not the slot's
-     - it waits until the partition's earlier beats have left the payload buffer, reads nothing, and is answered with as many
-       beats as it asked for, each with ``hub_pay_error`` set
-   * - payload requests of several ports
-     - round-robin; the order among ports is free, and each port's beats keep its request order
+     - The spine read goes first and the beat waits in the skid buffer. While two beats wait, the spine reads only from
+       the other pair. No beat is lost and ``axi_rready`` stays high.
+   * - a header fill returns with a response other than OKAY
+     - Every lookup waiting on it is answered with ``hub_hdr_rsp_error`` set. The line is not kept, and the next lookup
+       of it reads it again.
+   * - a completion of a row and a lookup of that row in one cycle
+     - The lookup waits in its stub. The checker sees the new count 4 cycles after the completion is taken, and the
+       lookup passes then at the earliest. Either order gives the same header.
+   * - a completion with an old generation
+     - Dropped, as above.
+   * - a write of a staging register while lookups, fills or payload requests of a slot are in flight
+     - No effect on them. A slot's fields change only when the slot is committed.
+   * - a commit of a slot in the cycle of a lookup's watermark check, or between that check and the lookup's
+       decision in the bank
+     - The lookup is checked against the old count, height and generation. If it passed, a hit is answered under the
+       old generation, and a miss reads nothing, returns to its stub, passes the new watermark and looks up again under
+       the new generation. A lookup at or beyond the old height is answered with an error.
    * - a commit of a slot while a lookup of it waits in a stub
-     - the lookup checks the new count and leaves with the new generation
+     - The lookup is checked against the new count and leaves with the new generation.
+   * - a commit of a slot before the AXI manager takes the read of a fill of it
+     - The fill is dropped and reads nothing. Its waiting lookups return to their stubs and pass the new watermark.
+   * - a commit of a slot after the AXI manager took the read of a fill of it, up to 2 cycles after the fill's beat
+       on the read data channel
+     - The read is still issued, possibly after the commit, and reads the old frame's header line, which lies below the
+       old count. The line is not kept, and its waiting lookups return to their stubs, pass the new watermark and look
+       up again under the new generation.
+   * - a commit of a slot that does not wrap its generation, 3 or more cycles after the beat of a good fill of it
+     - The line is kept under the old generation and answers only lookups of that generation.
+   * - a commit that takes a slot's generation from 2^17 - 1 to 0, exactly 3 cycles after the beat of a good fill of
+       that slot on the read data channel
+     - The fill's line is kept under generation 2^17 - 1 and written into its bank, although the commit clears every
+       valid bit. Unless another line replaces it, it hits again, with the old frame's header, once the slot's
+       generation comes round to 2^17 - 1.
+   * - a commit of a slot while a payload request of it is in the hub
+     - The request's generation is compared once, in the cycle after the preparation takes it, which is 2 cycles after
+       its transfer at the earliest. A request compared before the commit takes effect, or in that cycle, reads the old
+       frame's payload. A later one is answered with error beats.
+   * - a payload request whose generation is not the slot's
+     - It waits until the partition's earlier beats have left the payload buffer, reads nothing, and is answered with
+       as many beats as it asked for, each with ``hub_pay_error`` set.
+   * - a completion of a slot taken in the cycle in which a commit of the slot takes effect, or later
+     - It is checked against the new generation. A completion that carries the new generation and is taken earlier is
+       dropped with no effect.
+   * - a completion of the old generation taken 1 or 2 cycles before its slot's commit takes effect
+     - Dropped with no effect on the count, the window or the ERROR bit.
+   * - a completion taken 3 or more cycles before its slot's commit takes effect
+     - It is applied before the commit. The commit then sets the count and clears the window, and an ERROR bit that
+       the completion set stays set.
+   * - a write of 1 to an ERROR bit and a new error of that slot in one cycle
+     - The bit stays set. So does a bit whose error comes from a completion that the hub took before the write and
+       applied after it.
+   * - a read of SLOT_COUNT, SLOT_WINDOW, ERROR or IRQ_STATUS while completions change it
+     - The value is that of the one ``clk_fab`` cycle in which the bridge performs the read. SLOT_COUNT and SLOT_WINDOW
+       are read in separate transfers, so a completion between the two can advance the count that the window is
+       relative to.
 
 Resets
 ------
