@@ -2,7 +2,7 @@ Design review
 =============
 
 Each row below is a case that failed, with the change that the design now carries and the test or run that covers it.
-R1 to R13 and S1 to S4 came from working concrete cases through the plan against the requirements. R14 to R29 were
+R1 to R13 and S1 to S4 came from working concrete cases through the plan against the requirements. R14 to R30 were
 found later, by synthesis, the protocol models, the testbench and the project's own checks. Testbench runs are named as
 in the design description (``+test=NAME``), unit benches by their folder under ``tests/`` and their case, model checks
 by their make target and setting, and own checks by their target in ``flow/checks/rules.mk``.
@@ -242,6 +242,16 @@ by their make target and setting, and own checks by their target in ``flow/check
      - Open in part. The routed report counts hold buffers on SRAM outputs apart (none on runs 15 to 17); the lead is
        still one figure for all banks, not set from each bank's slack.
      - ``make rfh_top-routed-report``, hold buffers by chain
+   * - R30
+     - A commit wraps a slot's generation from 2^17 - 1 to 0 exactly 3 cycles after the beat of a good header fill of
+       that slot. The bank's branch that makes the returned line live wins over the flush, the write-back sets the
+       valid bit again, and the line hits with the old frame's header once the generation comes round to 2^17 - 1,
+       unless another line replaced it. S4's fix does not hold in that cycle.
+     - minor (needs 131,072 commits of one slot and a one-cycle coincidence)
+     - Open. Found by reading the header bank against the table of requests that meet (Interface, section Where
+       requests meet), and reproduced by a directed simulation that was not kept. The RTL is frozen; a fix would let
+       the flush win in that cycle, or mark such a fill stale.
+     - none; the ``header`` bench's generation wrap does not line up the two cycles
    * - S1
      - Late completions of an abandoned frame arrive after its slot was committed for a new frame, and they advance
        the new frame's watermark past rows that are not written.

@@ -1151,9 +1151,8 @@ Limits and open items
 - A commit of a slot that a core still uses can give that core rows of either frame, or error rows, with no error
   for the rows of the other frame.
 - Nothing that carries a generation may outlive 2^17 - 1 commits of its slot, as stated under "Header side".
-- The top's own timing counts the ``coreK_`` budgets from the ``clk_decK`` pins, and only flat timing counts them
-  from the partitions' registers (see "Port delays").
-- In shift mode the partitions' ``clk_dec`` side is clocked up to about 260 ps ahead of the top's registers at SS,
-  by the order in which the ``scan_clk`` wires reach the partitions.
+- A commit that wraps a slot's generation exactly 3 cycles after the beat of a good header fill of that slot leaves
+  the fill's line valid (design review R30), so it can hit again with the old frame's header 2^17 commits later. No
+  test covers that cycle.
 - The throughput derivation assumes the workload's memory latency of 64 cycles. With header misses a port keeps its rate
   up to about 80 cycles, and on payload alone up to about 100.
