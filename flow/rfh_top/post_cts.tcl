@@ -10,6 +10,8 @@ source $::env(HOOKS)/shift_mode.tcl
 estimate_parasitics -placement
 
 source $::env(HOOKS)/sram_clocks.tcl
+source $::env(HOOKS)/scan_order.tcl
+estimate_parasitics -placement
 
 # The flow buffers no port under case analysis, but scan_clk and the chain inputs switch in shift mode,
 # so each gets an input buffer here.
@@ -38,8 +40,9 @@ set_opt_config -close_reachable 1 -area_per_period 10
 repair_design_helper
 repair_timing_helper
 # The scan links' hold buffers take most of the repair's default share of buffers, and in run 16 the hold
-# repair stopped at that share with 21 ends short of hold by up to 27 ps (RSZ-0508).
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40
+# repair stopped at that share with 21 ends short of hold by up to 27 ps (RSZ-0508), in run 18 before the
+# chains followed the tree with 1,582 ends short by up to 26 ps.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 60
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
