@@ -42,10 +42,13 @@ proc clock_pin_arrival {clock pin} {
   if {[get_property $pin is_hierarchical]} {
     set pin [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output && is_hierarchical == 0"] 0]
   }
-  # Sessions that load several corners (the flow's repairs and reports) take the fast corner's arrivals,
-  # since the fast corner binds the hold of the core ports in shift mode.
+  # A session that reads these constraints once for each corner names the corner's scene in
+  # ::arrival_scene. Sessions that load several corners in one mode take the fast corner's arrivals, since
+  # the fast corner binds the hold of the core ports in shift mode.
   set choices [list {}]
-  if {[llength [sta::scenes]] > 1} {
+  if {[info exists ::arrival_scene]} {
+    set choices [list [list -scene $::arrival_scene]]
+  } elseif {[llength [sta::scenes]] > 1} {
     set names [lmap scene [sta::scenes] {expr {[catch {$scene name} name] ? $scene : $name}}]
     set choices [lmap name [concat [lsearch -all -inline $names *fast*] [lsearch -all -inline -not $names *fast*]] {
       list -scene $name
@@ -69,21 +72,50 @@ for {set k 0} {$k < 8} {incr k} {
   set_clock_latency -source [expr {$scan_pin - $core_pin}] [get_clocks scan_clk_dec$k]
 }
 
-# Every port is held to half the scan period, counted from the mean arrival of scan_clk at the registers.
+# Every port is held to half the scan period, counted from the mean arrival of scan_clk at the registers
+# that it serves. The top's own ports count from the top's registers.
 source /opt/signoff/sdc.tcl
 set scan_clock [at_mean_arrival scan_clk]
 set reset_ports [get_ports {rst_fab_n rst_dec*_n presetn}]
 set shifted_inputs {}
 foreach port [all_inputs] {
   set name [get_full_name $port]
-  if {![regexp {^(clk_fab|clk_dec\d|pclk|scan_clk|scan_mode|scan_en|rst_fab_n|rst_dec\d_n|presetn)$} $name]} {
+  if {![regexp {^(clk_fab|clk_dec\d|pclk|scan_clk|scan_mode|scan_en|rst_fab_n|rst_dec\d_n|presetn|core\d_.*)$} $name]} {
     lappend shifted_inputs $port
   }
 }
+set top_outputs [get_ports -filter "direction == output" {axi_* cmp_* apb_* scan_out*}]
 set_input_delay {*}$scan_clock -max 5000 $shifted_inputs
 set_input_delay {*}$scan_clock -min 0 $shifted_inputs
-set_output_delay {*}$scan_clock -max 5000 [all_outputs]
-set_output_delay {*}$scan_clock -min 0 [all_outputs]
+set_output_delay {*}$scan_clock -max 5000 $top_outputs
+set_output_delay {*}$scan_clock -min 0 $top_outputs
+
+# Core ports, as in functional mode, count from the partitions' core-side registers: each against a virtual
+# clock whose latency is scan_clk_decK's arrival at the partition's clk_dec pin plus the partition's mean
+# clk_dec insertion at this corner, the figures of the functional constraints (make check-core-latency).
+# Counted from the top's registers, which shift ahead of the partitions' core side, they asked the layout
+# for a hold margin at the core inputs that functional setup could not give (run 18c: -20.4 ps at FF).
+set ::partition_insertion {SS 251.2 TT 185.0 FF 148.5}
+if {[info exists ::arrival_scene]} {
+  set corner [expr {[string match *fast* $::arrival_scene] ? "FF" : "SS"}]
+} elseif {[info exists ::env(SIGNOFF_CORNER)]} {
+  set corner $::env(SIGNOFF_CORNER)
+} else {
+  set corner [expr {[llength [sta::scenes]] > 1 ? "FF" : "SS"}]
+}
+for {set k 0} {$k < 8} {incr k} {
+  set pin_arrival [clock_pin_arrival scan_clk_dec$k [get_pins u_port$k/clk_dec]]
+  create_clock -name scan_clk_dec${k}_inside -period 10000
+  set_clock_latency [expr {$pin_arrival + [dict get $::partition_insertion $corner]}] [get_clocks scan_clk_dec${k}_inside]
+  set_clock_uncertainty -setup 300 [get_clocks scan_clk_dec${k}_inside]
+  set_clock_uncertainty -hold 10 [get_clocks scan_clk_dec${k}_inside]
+  set core_inputs [get_ports "core${k}_req_valid core${k}_req_data* core${k}_pix_ready"]
+  set core_outputs [get_ports "core${k}_req_ready core${k}_pix_valid core${k}_pix_data* core${k}_pix_row* core${k}_pix_tag* core${k}_pix_last core${k}_pix_error"]
+  set_input_delay -clock scan_clk_dec${k}_inside -max 5000 $core_inputs
+  set_input_delay -clock scan_clk_dec${k}_inside -min 0 $core_inputs
+  set_output_delay -clock scan_clk_dec${k}_inside -max 5000 $core_outputs
+  set_output_delay -clock scan_clk_dec${k}_inside -min 0 $core_outputs
+}
 
 # resets
 # Every reset asserts asynchronously and is released through a synchronizer, in shift mode as in

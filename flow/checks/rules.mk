@@ -141,18 +141,19 @@ check-ir-split-bad:
 
 # the partition's mean clk_dec arrival at each corner, one corner a session, against the top's core-port clocks
 CORE_LATENCY_OUT ?= $(CHECKS)/core_latency
-CORE_LATENCY_SDC ?= constraints/rfh_top.func.sdc
+CORE_LATENCY_SDC ?= constraints/rfh_top.func.sdc constraints/rfh_top.shift.sdc
 CORE_LATENCY_ODB ?= build/rfh_port/orfs/results/asap7/rfh_port/base/6_final.odb
 check-core-latency:
 	mkdir -p $(CORE_LATENCY_OUT)
-	@failed=0; for corner in SS TT FF; do \
+	@failed=0; for sdc in $(CORE_LATENCY_SDC); do for corner in SS TT FF; do \
 	  case $$corner in SS) libs="$(SLOW_LIBS)";; FF) libs="$(FAST_LIBS)";; *) libs="$(call liberty_set,TT)";; esac; \
+	  log=$(CORE_LATENCY_OUT)/$$(basename $$sdc .sdc).$$corner.log; \
 	  CORNER=$$corner LIBS="$$libs" ODB=$(CORE_LATENCY_ODB) SPEF=build/rfh_port/final/rfh_port.spef \
-	    PORT_SDC=constraints/rfh_port.func.sdc TOP_SDC=$(CORE_LATENCY_SDC) \
-	    timeout $(CHECK_TIMEOUT) $(FLAT_TIMER) scripts/checks/core_latency.tcl > $(CORE_LATENCY_OUT)/$$corner.log 2>&1 || failed=1; \
-	  grep "^core_latency:" $(CORE_LATENCY_OUT)/$$corner.log || true; \
-	  grep -q "^core_latency: PASS" $(CORE_LATENCY_OUT)/$$corner.log || failed=1; \
-	done; exit $$failed
+	    PORT_SDC=constraints/rfh_port.func.sdc TOP_SDC=$$sdc \
+	    timeout $(CHECK_TIMEOUT) $(FLAT_TIMER) scripts/checks/core_latency.tcl > $$log 2>&1 || failed=1; \
+	  grep "^core_latency:" $$log || true; \
+	  grep -q "^core_latency: PASS" $$log || failed=1; \
+	done; done; exit $$failed
 
 # the top's constraints with the SS figure 10 ps high
 check-core-latency-bad:
@@ -161,4 +162,4 @@ check-core-latency-bad:
 	! cmp -s constraints/rfh_top.func.sdc $(CHECKS)/core_latency_bad/rfh_top.func.sdc
 	! $(MAKE) --no-print-directory check-core-latency CORE_LATENCY_OUT=$(CHECKS)/core_latency_bad/run \
 	  CORE_LATENCY_SDC=$(CHECKS)/core_latency_bad/rfh_top.func.sdc
-	grep -q "^core_latency: FAIL SS" $(CHECKS)/core_latency_bad/run/SS.log
+	grep -q "^core_latency: FAIL SS" $(CHECKS)/core_latency_bad/run/rfh_top.func.SS.log

@@ -30,8 +30,10 @@ foreach port $scan_ports {
 
 # scan_clk is a clock only in shift mode, where no tree was built: its long wires to the root
 # multiplexers and the partitions get their buffers there
-set_mode shift
-repair_clock_nets
+foreach mode {shift_slow shift_fast} {
+  set_mode $mode
+  repair_clock_nets
+}
 set_mode func
 
 # scan_en leaves case analysis here and gets its buffer tree; the repair settings of placement

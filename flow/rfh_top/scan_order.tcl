@@ -1,8 +1,9 @@
 # Scan chains ordered again after the tree, each chain keeping its flops, ports and lockup latch. The
 # stitch after global placement follows location alone, so consecutive flops often hang on different
 # gated branches, and in run 18 the hold repair after the tree ran out of buffers on some 5,000 such links.
-# Here the flops of each leaf net of the tree follow one another, and the leaf groups follow the chain's
-# loop, so that only the step from one group to the next crosses the tree.
+# Here a chain prefers the next flop on the same leaf net of the tree, at a small cost in wire, so that
+# fewer links cross from one branch to another. Grouping by leaf net alone, in run 18b, doubled the global
+# router's overflow.
 set block [ord::get_db_block]
 
 proc is_repeater {inst} {
@@ -51,9 +52,13 @@ foreach inst [$block getInsts] {
   dict set previous [$inst getName] $source
 }
 
+set window 64
+set leaf_penalty [expr {15 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
 set lengths {}
 set crossings_before 0
 set crossings_after 0
+set length_before 0
+set length_after 0
 for {set port 32} {$port < 40} {incr port} {
   set out [$block findBTerm "scan_out\[$port\]"]
 
@@ -97,47 +102,49 @@ for {set port 32} {$port < 40} {incr port} {
   # behind the lockup latch of chain 0, its pclk flops stay as they are
   set tree_flops $members
 
-  # leaf groups, each at the middle of its flops
-  set groups [dict create]
+  # Each next flop is the cheapest of the next 64 in the placement order, by distance plus 15 um for a
+  # change of leaf net. A flop passed over for 128 picks is taken next, so no link runs far back.
+  set where [dict create]
   foreach flop $tree_flops {
-    dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+    dict set where $flop [list {*}[$flop getLocation] [[[$flop findITerm CLK] getNet] getName]]
   }
-  set keyed {}
-  dict for {leaf group} $groups {
-    set sum_x 0
-    set sum_y 0
-    foreach flop $group {
-      lassign [$flop getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    lappend keyed [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}] $group]
-  }
-
-  # east through the upper half of the chain's band, west through the lower half
-  set by_y [lsort -integer -index 1 $keyed]
-  set half [expr {[llength $by_y] / 2}]
-  set west [lsort -integer -decreasing -index 0 [lrange $by_y 0 [expr {$half - 1}]]]
-  set east [lsort -integer -index 0 [lrange $by_y $half end]]
+  set remaining $tree_flops
   set order {}
-  foreach item $east {
-    set placed [lmap flop [lindex $item 2] { list [lindex [$flop getLocation] 0] $flop }]
-    lappend order {*}[lmap pair [lsort -integer -index 0 $placed] { lindex $pair 1 }]
-  }
-  foreach item $west {
-    set placed [lmap flop [lindex $item 2] { list [lindex [$flop getLocation] 0] $flop }]
-    lappend order {*}[lmap pair [lsort -integer -decreasing -index 0 $placed] { lindex $pair 1 }]
+  lassign [dict get $where [lindex $tree_flops 0]] here_x here_y here_leaf
+  set waited 0
+  while {[llength $remaining]} {
+    set best 0
+    if {$waited < 2 * $window} {
+      set best_cost inf
+      set limit [expr {min($window, [llength $remaining])}]
+      for {set index 0} {$index < $limit} {incr index} {
+        lassign [dict get $where [lindex $remaining $index]] x y leaf
+        set cost [expr {abs($x - $here_x) + abs($y - $here_y) + ($leaf eq $here_leaf ? 0 : $leaf_penalty)}]
+        if {$cost < $best_cost} {
+          set best $index
+          set best_cost $cost
+        }
+      }
+    }
+    set waited [expr {$best == 0 ? 0 : $waited + 1}]
+    set flop [lindex $remaining $best]
+    lappend order $flop
+    set remaining [lreplace $remaining $best $best]
+    lassign [dict get $where $flop] here_x here_y here_leaf
   }
 
-  # links that cross from one leaf net to another, before and after
-  foreach {list counter} [list $tree_flops crossings_before $order crossings_after] {
+  # links that cross from one leaf net to another, and the links' length, before and after
+  foreach {list counter length} [list $tree_flops crossings_before length_before $order crossings_after length_after] {
     set last ""
     foreach flop $list {
-      set leaf [[[$flop findITerm CLK] getNet] getName]
-      if {$last ne "" && $leaf ne $last} {
-        incr $counter
+      lassign [dict get $where $flop] x y leaf
+      if {$last ne ""} {
+        if {$leaf ne $last} {
+          incr $counter
+        }
+        set $length [expr {[set $length] + abs($x - $last_x) + abs($y - $last_y)}]
       }
-      set last $leaf
+      lassign [list $leaf $x $y] last last_x last_y
     }
   }
 
@@ -178,4 +185,6 @@ while {$again} {
     set again 1
   }
 }
-utl::info FLW 944 "scan chains ordered by leaf net: lengths $lengths, links across leaf nets $crossings_before before and $crossings_after after, $removed repeaters removed"
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+utl::info FLW 944 [format "scan chains ordered by leaf net: lengths %s, links across leaf nets %d before and %d after, %.0f um of links before and %.0f um after, %d repeaters removed" \
+  $lengths $crossings_before $crossings_after [expr {double($length_before) / $dbu}] [expr {double($length_after) / $dbu}] $removed]

@@ -28,6 +28,6 @@ if {![dict exists $table $corner]} {
 set constrained [dict get $table $corner]
 set difference [expr {abs($layout - $constrained)}]
 set verdict [expr {$difference <= 5.0 ? "PASS" : "FAIL"}]
-puts [format "core_latency: %s %s partition clk_dec mean arrival %.1f ps, constraints %.1f ps, apart %.1f ps (at most 5)" \
-  $verdict $corner $layout $constrained $difference]
+puts [format "core_latency: %s %s partition clk_dec mean arrival %.1f ps, %s %.1f ps, apart %.1f ps (at most 5)" \
+  $verdict $corner $layout [file tail $::env(TOP_SDC)] $constrained $difference]
 exit [expr {$verdict ne "PASS"}]
