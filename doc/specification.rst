@@ -159,7 +159,12 @@ that drives that pin, so that both sides of a partition shift on one clock with 
 functional mode the gate holds the pin low. The partitions' timing views time their core side from the ``clk_dec`` pin,
 so in the top's shift constraints each ``clk_decK`` port carries a stand-in clock ``scan_clk_decK`` of ``scan_clk``'s
 period, whose source latency is the difference of the two pins' arrivals in the layout, and a view then sees its
-``clk_dec`` pin at the arrival of its ``scan_clk`` pin.
+``clk_dec`` pin at the arrival of its ``scan_clk`` pin. The ``coreK_`` ports count in shift mode, as in functional mode,
+from the partition's core-side registers: against a virtual clock ``scan_clk_decK_inside`` whose latency is the stand-in
+clock's arrival at the ``clk_dec`` pin plus the partition's mean ``clk_dec`` insertion at the corner. Counted from the
+top's registers, which shift ahead of the partitions' core side, they asked for a hold margin at the core inputs that
+functional setup could not give (top run 18c). The layout flow reads the shift constraints once for each corner, as a
+mode of its own, since the stand-in latencies come from one corner's arrivals.
 
 The asynchronous crossings are the request FIFO (``clk_dec`` to ``clk_fab``), the pixel FIFO (``clk_fab`` to
 ``clk_dec``), each partition's resets synchronized into the other domain, the APB bridge's request, acknowledge and
@@ -913,7 +918,10 @@ Scan
 ----
 
 Every functional flip-flop outside the synchronizers is replaced by an ``SDFH`` scan flip-flop after the floorplan, and
-the chains are stitched by location after the first global placement. The SRAMs are disabled in shift mode. The clock
+the chains are stitched by location after the first global placement. At the top, each chain is ordered again once the
+clock tree is built, keeping its flip-flops, ports and lockup latch: each next flip-flop is the nearest of the next 64 in
+the placement order, counting 15 um extra for a change of the tree's leaf net, so that fewer links cross from one
+branch of the tree to another and need hold buffers (11,611 such links before, 3,847 after, top run 18c). The SRAMs are disabled in shift mode. The clock
 gates of the partition and of the payload side take ``scan_en`` as their test enable. Those of the header side take
 ``scan_mode``, which is also 1 in shift mode.
 
@@ -932,7 +940,8 @@ gates of the partition and of the payload side take ``scan_en`` as their test en
    * - top
      - 8 of its own, and the partitions' 32 passed through
      - ``scan_in[39:32]``, ``scan_out[39:32]`` for its own, ``[4K+3:4K]`` for partition K
-     - open until the top is routed
+     - 2,144 flip-flops in chains 32 to 38 and 2,141 in chain 39; chain 32 holds the 77 ``pclk`` flip-flops ahead of
+       its lockup latch (top run 18)
 
 A chain stays on one clock tree, or has a lockup latch (the kit's transparent-low latch, clocked by the tree that it
 leaves) where it passes from one tree to another. In the partition, chain 0 holds the flip-flops of the ``clk_dec`` tree

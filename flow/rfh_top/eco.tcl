@@ -66,7 +66,10 @@ set_dont_touch [get_nets $scan_clock_nets]
 # a margin on the limits, since sign-off extracts the slow corner with the maximum wire values
 repair_design -slew_margin 10 -cap_margin 10
 unset_dont_touch [get_nets $scan_clock_nets]
-repair_timing -setup -setup_margin 5 -repair_tns 100
+# The router's last pass took up to 7 ps of a 5 ps margin (run 18d: -2.2 ps at SS on an AXI data input
+# behind five hold buffers, which leave it 40 ps of hold at FF). With 20 ps this repair times that input at
+# +4.2 ps and leaves it, while the routed report reads -2.1 ps (run 18e).
+repair_timing -setup -setup_margin 20 -repair_tns 100
 
 # Hold by a buffer in front of each end that misses in either mode, since repair_timing -hold on this
 # database put in thousands of buffers for four ends.

@@ -1,0 +1,63 @@
+rfh_top, run 18: hold repair after the tree, scan order and shift latencies by corner
+====================================================================================
+
+Run 18 is the first layout of the top on the shift constraints of commit 379845f, built from a clean checkout of
+049452d with the partition rebuilt from its committed files (the same figures as its run 6: 22,497 cells, 4,500.1 um²,
+hold buffers 3.93%). Its ECO before fill stopped with more hold misses than an ECO should mend:
+
+.. code-block:: text
+
+   [WARNING RSZ-0508] Max buffer count reached: hold repair stopped after inserting 14790 buffers, because its limit is 14790.
+   worst slack min -25.82          (after the tree, 1,582 ends short of hold)
+   Error: fillcell.tcl, 16 eco: 206 ends miss hold, more than an ECO should mend
+
+The hold repair after the tree had run out of buffers. Timed after the tree and before any repair (run 18's tree with
+run 18b's scan order, which differs from run 18 only in the scan links), the ends short of hold fall into four groups:
+
+.. list-table:: Hold before repair: ends short of hold and their total negative slack
+   :header-rows: 1
+
+   * - paths
+     - shift, SS
+     - shift, FF
+     - func, FF
+   * - partitions' core outputs (``u_portK/core_pix_*`` to ``coreK_pix_*``)
+     - 1,471, -75.3 ns
+     - 1,382, -22.9 ns
+     - none
+   * - ``axi_rdata`` to the AXI response's capture registers
+     - 241, -12.9 ns
+     - 255, -12.6 ns
+     - 222, -5.5 ns
+   * - the APB bridge's ``prdata`` and ``apb_irq`` (pclk side, short tree in shift mode)
+     - 33, -5.2 ns
+     - 33, -4.6 ns
+     - none
+   * - scan links
+     - 5, 0.0 ns
+     - 186, -0.9 ns
+     - 186, -0.9 ns
+   * - all
+     - 1,789, -94.6 ns
+     - 2,024, -42.8 ns
+     - 525, -6.9 ns
+
+With run 18's own scan order, 1,582 ends were still short after its repair, about 700 of them scan links at FF.
+
+Two of the groups are causes that the layout can remove:
+
+- The shift constraints set each ``scan_clk_decK`` latency from one corner's arrivals. With both corners in one shift
+  mode the flow's session took the fast corner's, so at SS the partitions' core outputs were timed against a core-side
+  clock some 64 ps too early, and the repair padded some 1,400 outputs for a miss that sign-off, one corner at a time, does
+  not see. Each corner is now a mode of its own in the flow (``shift_slow``, ``shift_fast``), and the constraints take
+  the arrivals of the scene that the flow names in ``::arrival_scene``. On run 18's repaired tree the SS slack of
+  ``core0_pix_data`` moved from +134.0 to +198.3 ps, and its FF slack stayed +72.4 ps.
+- The chains were stitched by location after global placement, before the tree existed, and 11,611 of their links join
+  flops on different leaf nets. After the tree the chains are now ordered again (``scan_order.tcl``), each keeping its
+  flops, ports and lockup latch.
+
+Run 18b ordered each chain by leaf groups, the groups along the chain's loop: links across leaf nets fell to 2,401, but
+global routing overflowed on 673 tracks (run 18: 249) and detailed routing stood at 14,000 violations after five
+iterations, so it was stopped. Run 18c picks each next flop from the next 64 of the placement order, by distance plus
+15 um for a change of leaf net: 3,847 links cross leaf nets, and the chains' links are 42,296 um long against 45,550 um
+before.
