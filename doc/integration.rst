@@ -210,13 +210,44 @@ Scan
      - bits 4k to 4k+3 are partition k's four chains, bits 32 to 39 the top's eight chains
 
 ``scan_mode`` and ``scan_en`` are both 0 in functional mode and both 1 in shift mode. The two modes are the only ones
-that the hand-off constraints time. A partition's chains hold 425 flip-flops (chain 0, ``clk_dec``) and 2,467, 2,467 and
-2,466 (chains 1 to 3, ``clk_fab``) in partition run 5. The top's own chains are open until the top is routed.
+that the hand-off constraints time. In shift mode every chain shifts on ``scan_clk``.
+
+.. list-table:: Chains in shift mode
+   :header-rows: 1
+
+   * - chains
+     - ports
+     - flip-flops
+     - clock tree
+   * - partition K, chain 0
+     - ``scan_in[4K]``, ``scan_out[4K]``
+     - 425
+     - the partition's ``clk_dec`` tree, fed by ``scan_clk`` through the partition's ``scan_clk`` pin
+   * - partition K, chains 1 to 3
+     - ``scan_in[4K+3:4K+1]``, ``scan_out[4K+3:4K+1]``
+     - 2,468, 2,467, 2,467
+     - the ``clk_fab`` tree
+   * - top, chain 32
+     - ``scan_in[32]``, ``scan_out[32]``
+     - 2,144 (77 on the ``pclk`` tree, a lockup latch, then 2,067 on the ``clk_fab`` tree)
+     - ``pclk``, then ``clk_fab``
+   * - top, chains 33 to 39
+     - ``scan_in[39:33]``, ``scan_out[39:33]``
+     - 2,144 each, 2,141 in chain 39
+     - the ``clk_fab`` tree
+
+The lengths are those that the scan flush check traces in the routed netlists (partition run 6, top run 18i). A scan input must be held for 5 ns around the ``scan_clk`` edge
+counted from the mean arrival of ``scan_clk`` at the registers that it serves, and a scan output changes within the
+same window. Some chains invert from input to output, which the chip's test patterns must allow for.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout with the installed tools.
+``make handoff`` builds every view of both levels from a clean checkout into ``build/handoff/rfh_port`` and
+``build/handoff/rfh_top``, each folder with a manifest that names every file, its corner or mode and the commit. Each
+Liberty view is written in a session with only its corner loaded, from the functional constraints without
+``set_driving_cell``, so that no driver delay enters its arcs. The top's views stand for the hub as one block: their
+arcs count from the hub's pins, through the partitions' own views.
 
 .. list-table::
    :header-rows: 1
@@ -225,20 +256,23 @@ The Makefile builds every view from a clean checkout with the installed tools.
      - level
      - content
    * - GDS
-     - top
-     - the routed top with the eight partitions and the SRAMs merged in
+     - partition, top
+     - the routed layout; the top's has the eight partitions merged in, and the SRAMs as the kit's abstracts
    * - LEF
      - partition, top
-     - abstracts with pins, blockages and the M6 supply pins of the partition
+     - abstracts with pins, blockages and supply pins
    * - Liberty
-     - partition, top
-     - timing views at the slow and fast corners
+     - partition (SS, FF, TT), top (SS, FF)
+     - timing models of one corner each
    * - netlist
      - partition, top
      - routed netlists with the scan chains stitched
    * - SPEF
      - partition, top
-     - extracted parasitics of each level
+     - extracted parasitics at each corner of the Liberty views
    * - SDC
      - partition, top
-     - one constraint file for each of the ``func`` and ``shift`` modes
+     - the constraints of each mode as the sign-off ran them, and the same resolved at each corner (clock latencies
+       and port budgets as numbers)
+
+The kit's extraction rules hold one RC corner, so the SPEF files of the corners carry the same values.

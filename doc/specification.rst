@@ -935,8 +935,8 @@ gates of the partition and of the payload side take ``scan_en`` as their test en
    * - partition
      - 4
      - ``scan_in[3:0]``, ``scan_out[3:0]``
-     - chain 0 the ``clk_dec`` flip-flops, 425, chains 1 to 3 the ``clk_fab`` flip-flops, 2,467, 2,467 and 2,466
-       (partition run 5)
+     - chain 0 the ``clk_dec`` flip-flops, 425, chains 1 to 3 the ``clk_fab`` flip-flops, 2,468, 2,467 and 2,467
+       (partition run 6)
    * - top
      - 8 of its own, and the partitions' 32 passed through
      - ``scan_in[39:32]``, ``scan_out[39:32]`` for its own, ``[4K+3:4K]`` for partition K

@@ -236,3 +236,48 @@ and its checks 6, the early sign-off of the top 13. The commits after it change 
      - 247 tracks on 242 edges, none short of tracks
      - 0
      - 12,814
+   * - ``rfh_top_r18_hold_repair`` (run 18)
+     - 049452d
+     - detailed route; the ECO stopped on 206 ends short of hold (the repair after the tree had run out of buffers)
+     - not reached
+     - not reached
+     - -25.8 after the tree; -22.5 (scan links, func, fast) before the ECO
+     - 249 tracks on 246 edges, 1 edge short of tracks
+     - 0 before the ECO
+     - not reached
+   * - run 18b
+     - 049452d with the chains ordered by leaf groups
+     - detailed route, stopped (14,000 violations after five iterations)
+     - not reached
+     - not reached
+     - +4.1 after the tree
+     - 673 tracks on 640 edges, none short of tracks
+     - stopped
+     - not reached
+   * - run 18c
+     - 049452d with the chains ordered by distance and leaf net, shift mode by corner
+     - GDS, routed report
+     - -1.4
+     - -2.1
+     - +2.4 (func, fast); shift at FF -20.4 (``coreK_`` inputs)
+     - 330 tracks on 322 edges, none short of tracks
+     - 0
+     - 12,069
+   * - run 18d
+     - run 18c with the ``coreK_`` ports of shift mode against the partitions' registers
+     - GDS, routed report
+     - -2.2
+     - -4.7
+     - +3.9 (func, fast); shift +5.3
+     - 427 tracks on 411 edges, none short of tracks
+     - 0
+     - 11,573
+   * - run 18e
+     - dcf1c32 (the ECO aims 20 ps above setup)
+     - GDS, routed report, own checks; its sign-off run stopped at the crossings check
+     - -2.1
+     - -2.1
+     - +3.9 (func, fast); shift +5.5
+     - as run 18d
+     - 0
+     - 11,573

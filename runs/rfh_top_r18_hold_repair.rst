@@ -61,3 +61,23 @@ global routing overflowed on 673 tracks (run 18: 249) and detailed routing stood
 iterations, so it was stopped. Run 18c picks each next flop from the next 64 of the placement order, by distance plus
 15 um for a change of leaf net: 3,847 links cross leaf nets, and the chains' links are 42,296 um long against 45,550 um
 before.
+
+Run 18c routed with 12,531 hold buffers (8.72% of the cell area), but the core inputs still missed hold in shift mode at
+FF by up to 20.4 ps: the shift constraints counted every port from the mean arrival of ``scan_clk`` at the top's
+registers, and the partitions' core-side registers, which take the core inputs, shift a partition insertion later.
+Those ports have no register at the top, so run 18d counts them, as functional mode does, from the partitions'
+core-side registers: a virtual clock ``scan_clk_decK_inside`` for each port group, whose latency is the stand-in clock's
+arrival at the partition's ``clk_dec`` pin plus the partition's insertion at the corner (``make check-core-latency`` now
+compares both constraint files with the partition's layout). The repair after the tree then put in 6,260 hold buffers
+instead of 11,699, none of them at partition pins.
+
+Run 18d missed setup at SS by 2.2 ps on an AXI data input behind five hold buffers that leave it 40 ps of hold at FF.
+Run 18e raised the ECO's setup margin from 5 to 20 ps; its repair then timed that input at +4.2 ps and left it, and
+the routed report still reads -2.1 ps. Run 18f took the first hold buffer out of such paths, which left a gate driving
+a hold buffer's long wire (-76.0 ps), and was dropped.
+
+Run 18e's whole sign-off run stopped at its crossings check: the fabric-up flag of the APB bridge
+(``u_apb_bridge.fabric_up``) reached its synchronizer from a frame-table register. The flag ended a chain, and its
+output reached both the synchronizer and ``scan_out`` through one inverter. The new order moved that inverter's input
+to the chain's new last flop, and so changed the function. The order now moves only repeaters that serve the scan
+output alone (run 18i).

@@ -62,7 +62,9 @@ set length_after 0
 for {set port 32} {$port < 40} {incr port} {
   set out [$block findBTerm "scan_out\[$port\]"]
 
-  # the pin that takes the chain's end: the port, or the input of the repeaters in front of it
+  # The pin that takes the chain's end: the port, or the input of the repeaters in front of it that serve
+  # the port alone. A repeater that also drives logic stays on its flop, since the end of a chain may be a
+  # functional output too (run 18e moved the APB bridge's fabric-up flag that way).
   set tail_net [$out getNet]
   set tail_pin [list bterm $out]
   while {1} {
@@ -70,17 +72,20 @@ for {set port 32} {$port < 40} {incr port} {
     if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
       break
     }
+    if {[llength [$tail_net getITerms]] + [llength [$tail_net getBTerms]] != 2} {
+      break
+    }
     set tail_pin [list iterm [[$driver getInst] findITerm A]]
-    set tail_net [[$driver getInst] findITerm A]
-    set tail_net [$tail_net getNet]
+    set tail_net [[[$driver getInst] findITerm A] getNet]
   }
-  if {$driver eq "NULL"} {
-    utl::error FLW 942 "scan_out\[$port\] has no driver"
+  set source [chain_source $tail_net]
+  if {![llength $source] || [lindex $source 0] ne "inst"} {
+    utl::error FLW 942 "scan_out\[$port\] is driven by no flop"
   }
 
   # the chain from its end back to a port or a latch
   set members {}
-  set current [$driver getInst]
+  set current [lindex $source 1]
   while {[string match SDF* [[$current getMaster] getName]]} {
     set members [linsert $members 0 $current]
     lassign [dict get $previous [$current getName]] kind item

@@ -187,6 +187,11 @@ proc start_domains {inst} {
       continue
     }
     dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT" && "port" ni $found} {
+        lappend found port
+      }
+    }
     foreach driver [$net getITerms] {
       if {![$driver isOutputSignal]} {
         continue
@@ -216,8 +221,9 @@ proc start_domains {inst} {
 }
 
 # A buffer that serves several ends takes the first class that fits: an SRAM's input (macro) or a
-# partition's pin, a scan input, an SRAM's read path (macro), a path between domains, any other path.
-set classes {domain macro partition scan other}
+# partition's pin, a scan input, an SRAM's read path (macro), a path from an input port or to an output
+# port, a path between domains, any other path.
+set classes {domain macro partition port scan other}
 foreach class $classes {
   dict set split $class 0.0
   dict set split_count $class 0
@@ -234,6 +240,8 @@ foreach inst $holds {
     if {$kind eq "port"} {
       if {[string match scan_out* $item]} {
         set class scan
+      } elseif {$class eq "other"} {
+        set class port
       }
       continue
     }
@@ -250,13 +258,15 @@ foreach inst $holds {
       lappend end_domains [dict get $domain [$sink_inst getName]]
     }
   }
-  set starts [expr {$class eq "other" && [llength $end_domains] ? [start_domains $inst] : {}}]
+  set starts [expr {$class in {other port} && [llength $end_domains] ? [start_domains $inst] : {}}]
   if {"sram" in $starts} {
     set class macro
+  } elseif {"port" in $starts && $class eq "other"} {
+    set class port
   }
   if {$class eq "other" && [llength $end_domains]} {
     foreach start $starts {
-      if {$start in {sram partition}} {
+      if {$start in {sram partition port}} {
         continue
       }
       if {$start ni $end_domains} {
