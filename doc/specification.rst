@@ -953,6 +953,9 @@ synchronizer's first stage.
 Measured figures
 ----------------
 
+The partition's figures come from its run 6 layout, rebuilt unchanged from the committed files, and the top's from its
+run 18i. The runs, their records and the sign-off runs are listed in the run table (``runs/``).
+
 .. list-table::
    :header-rows: 1
 
@@ -960,34 +963,34 @@ Measured figures
      - limit
      - measured
      - run
-   * - ``clk_fab`` insertion, partition, SS
+   * - ``clk_fab`` insertion, partition, SS / FF
      - 220 ps (share)
-     - 187.9 ps (187.3 ps)
-     - partition run 4 (run 5)
+     - 183.1 ps / 105.0 ps
+     - partition run 6
    * - ``clk_fab`` skew, partition, SS
      - 60 ps
-     - 20.1 ps (23.8 ps)
-     - partition run 4 (run 5)
+     - 18.5 ps in functional mode by the routed report; 53.8 ps by the sign-off run
+     - partition run 6
    * - ``clk_dec`` insertion and skew, SS
      - 350 ps, 80 ps
-     - 250.9 ps, 11.3 ps (256.0 ps, 13.3 ps)
-     - partition run 4 (run 5)
-   * - hold buffers, partition
-     - 8%
-     - 4.70% (4.23%)
-     - partition run 4 (run 5)
-   * - SLVT cells, partition
+     - 251.2 ps, 6.6 ps
+     - partition run 6
+   * - ``clk_fab`` insertion of the top's registers, SS / FF
+     - 595 ps through the hierarchy
+     - 577.1 ps mean (555.8 to 612.3 ps) / 351.7 ps mean
+     - top run 18i
+   * - skew of the top's registers and the partitions' pins, each offset by the partition's insertion, SS / FF
+     - 46.2 ps (100 ps less the partition's 53.8 ps)
+     - 56.4 ps / 42.3 ps
+     - top run 18i
+   * - SLVT cells, partition / top
      - 32%
-     - 0.1% (1.3%)
-     - partition run 4 (run 5)
-   * - IR drop, partition, with the workload
-     - 0.3%
-     - 0.13% (0.11%)
-     - partition run 4 (run 5), sign-off
+     - 1.1% / 8.4%
+     - partition run 6 / top run 18i
    * - setup and hold slack, partition, both modes
      - 0 ps
-     - 54.8 ps, 5.2 ps (52.8 ps, 4.9 ps)
-     - partition run 4 (run 5)
+     - +61.8 ps, +4.7 ps
+     - partition sign-off
    * - ``FIGURE port_cycles_per_tile``
      - 16
      - 16.00
@@ -1001,10 +1004,39 @@ Measured figures
      - 8 cycles
      - own hit-latency check and the header unit bench
 
-Run 5 was made on a partition RTL between that of commit "No handshake on the first edge of rst_fab_n" and the present
-one, and its sign-off failed the port-reset run of the testbench, which the bench fix after it cleared. Every other
-figure of the specification is open: the top's clock tree, insertion and skew through the hierarchy, the SRAM group's
-offset, the top's hold buffers, SLVT share and IR drop, flat timing in both modes, and the top's chain lengths.
+Hold buffers are the repair's cells named ``hold`` at each level, measured by ``make check-layout`` and ``make
+check-layout-top`` on the routed layouts. A buffer is put in one class by the ends of its path, through any further
+buffers and inverters, and the first class that fits is taken: an SRAM's input or an SRAM's read path (macro), a
+partition's pin, a scan input, a path from an input port or to an output port, a path between clock domains, and any
+other path within one domain.
+
+.. list-table:: Hold-buffer area by class, as a share of each level's cell area
+   :header-rows: 1
+
+   * - class
+     - partition (run 6, 4,500.1 um²)
+     - top (run 18i, 11,677.3 um²)
+   * - domain boundary
+     - 0
+     - 0
+   * - macro
+     - 0
+     - 8 cells, 0.7 um², 0.01%
+   * - partition pins
+     - none at this level
+     - 0
+   * - ports
+     - 6 cells, 0.5 um², 0.01%
+     - 474 cells, 38.0 um², 0.33%
+   * - scan
+     - 1,447 cells, 105.9 um², 2.35%
+     - 4,383 cells, 358.5 um², 3.07%
+   * - other paths within one domain
+     - 834 cells, 70.5 um², 1.57%
+     - 2,562 cells, 206.8 um², 1.77%
+   * - all, against 8% in the partition and 10% at the top
+     - 2,287 cells, 176.9 um², 3.93%
+     - 7,427 cells, 604.0 um², 5.17%
 
 Verification
 ------------

@@ -137,7 +137,7 @@ foreach clock [all_clocks] {
   }
 }
 
-# ends of a hold buffer's net: through further buffers to the first pins that are not buffers'
+# ends of a hold buffer's net: through further buffers and inverters to the first pins that are not theirs
 proc buffer_ends {inst} {
   global hold_prefix
   set ends {}
@@ -158,7 +158,7 @@ proc buffer_ends {inst} {
           continue
         }
         set next [$sink getInst]
-        if {[string match ${hold_prefix}* [$next getName]]} {
+        if {[string match ${hold_prefix}* [$next getName]] || [regexp {^(BUF|HB|INV)} [[$next getMaster] getName]]} {
           lappend pending $next
         } else {
           lappend ends [list pin $sink]
