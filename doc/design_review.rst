@@ -2,7 +2,7 @@ Design review
 =============
 
 Each row below is a case that failed, with the change that the design now carries and the test or run that covers it.
-R1 to R13 and S1 to S4 came from working concrete cases through the plan against the requirements. R14 to R30 were
+R1 to R13 and S1 to S4 came from working concrete cases through the plan against the requirements. R14 to R32 were
 found later, by synthesis, the protocol models, the testbench and the project's own checks. Testbench runs are named as
 in the design description (``+test=NAME``), unit benches by their folder under ``tests/`` and their case, model checks
 by their make target and setting, and own checks by their target in ``flow/checks/rules.mk``.
@@ -233,14 +233,15 @@ by their make target and setting, and own checks by their target in ``flow/check
      - Open. The routed report offsets each pin by the partition's view at each corner and judges the share against
        the partition's sign-off skew. The late registers are behind clock gates (the frame table's slot gates
        latest). Moving late gates to earlier tree nets narrowed the tree's estimate (44.5 to 36.0 ps) but not the
-       routed tree (run 16: 66.5 ps) and was dropped; run 17 has 60.4 ps at SS.
-     - ``make rfh_top-routed-report``; ``check-flat-timing`` (74.3 ps through the hierarchy, run 17)
+       routed tree (run 16: 66.5 ps) and was dropped; run 17 has 60.4 ps at SS, run 18i 56.4 ps.
+     - ``make rfh_top-routed-report``; ``check-flat-timing`` (69.0 ps through the hierarchy, run 18i; 74.3 ps, run 17)
    * - R29
      - SRAM banks clocked about 50 ps ahead of the registers at FF gain input hold but move hold buffers to the SRAM
        read paths.
      - minor
-     - Open in part. The routed report counts hold buffers on SRAM outputs apart (none on runs 15 to 17); the lead is
-       still one figure for all banks, not set from each bank's slack.
+     - Open in part. The routed report counts hold buffers on SRAM outputs apart (none on runs 15 to 18i, and 8 on
+       SRAM paths of any kind on run 18i by the layout check); the lead is still one figure for all banks, not set
+       from each bank's slack.
      - ``make rfh_top-routed-report``, hold buffers by chain
    * - R30
      - A commit wraps a slot's generation from 2^17 - 1 to 0 exactly 3 cycles after the beat of a good header fill of
@@ -252,6 +253,26 @@ by their make target and setting, and own checks by their target in ``flow/check
        requests meet), and reproduced by a directed simulation that was not kept. The RTL is frozen; a fix would let
        the flush win in that cycle, or mark such a fill stale.
      - none; the ``header`` bench's generation wrap does not line up the two cycles
+   * - R31
+     - The top's chains, stitched by location before the tree, join flops on different leaf nets in 11,611 of their
+       links. After the tree the hold repair ran out of buffers on them (top run 18: 1,582 ends short of hold).
+     - serious (the layout could not be finished)
+     - Each chain is ordered again after the tree, keeping its flops, ports and lockup latch, and prefers the next
+       flop on the same leaf net at 15 um of wire (3,847 links across leaf nets). Grouping by leaf net alone doubled
+       the global router's overflow (run 18b), and moving a repeater that also fed logic at a chain's end changed the
+       function (run 18e), so only repeaters that serve the scan output alone move.
+     - top runs 18b to 18i; ``make check-scan-flush`` (40 chains); the sign-off run's equivalence and crossings
+       checks on run 18i
+   * - R32
+     - In shift mode the top counted the ``coreK_`` ports from the mean arrival of ``scan_clk`` at its own registers,
+       which shift ahead of the partitions' core side. The core inputs then needed a hold margin that functional
+       setup could not give (run 18c: -20.4 ps at FF), and the slow corner, timed with the fast corner's stand-in
+       latencies, padded some 1,400 core outputs.
+     - serious
+     - The core ports count in both modes from the partitions' core-side registers, through virtual clocks whose
+       latency ``make check-core-latency`` holds to the partition's layout. The flow reads the shift constraints once
+       for each corner.
+     - top runs 18c and 18d (hold buffers 8.72% to 4.94%, shift hold met); ``make check-core-latency``
    * - S1
      - Late completions of an abandoned frame arrive after its slot was committed for a new frame, and they advance
        the new frame's watermark past rows that are not written.

@@ -56,27 +56,40 @@ fabric side is out of reset, so software must program the frame table again afte
 Clock alignment and port budgets
 --------------------------------
 
-The hub's port budgets count from the mean clock arrival at its port registers, not from its clock ports. At the top's
-registers the ``clk_fab`` insertion is planned at about 550 ps against a limit of 595 ps. The router's registers that
-drive and capture ``axi_`` and ``cmp_`` must therefore be clocked in step with the hub's registers, that is, with the same
-insertion from the common ``clk_fab`` source. In the same way, core K's registers at ``coreK_`` must be aligned to the
-partition's ``clk_dec`` insertion, at most 350 ps.
+The hub's port budgets count from the mean clock arrival at the registers that each port serves, not from its clock
+ports. The router's registers that drive and capture ``axi_`` and ``cmp_`` must therefore be clocked in step with the
+hub's registers, that is, with the same insertion from the common ``clk_fab`` source. In the same way, core K's
+registers at ``coreK_`` must be clocked in step with the partition's core-side registers, which sit the top's path to
+the partition's ``clk_dec`` pin and the partition's own ``clk_dec`` insertion after the ``clk_decK`` port. The hub's
+constraints model each core's side as a virtual clock with that latency (``clk_decK_inside`` in functional mode,
+``scan_clk_decK_inside`` in shift mode), and ``make check-core-latency`` holds its figures to the partition's layout
+within 5 ps.
 
-.. list-table:: Clock insertion at the slow corner
+.. list-table:: Clock insertion from the hub's clock ports (top run 18i, partition run 6)
    :header-rows: 1
 
-   * - tree
-     - planned
-     - measured
-   * - ``clk_fab``, partition pin to registers
-     - 220 ps
-     - 187.9 ps (partition run 4), 187.3 ps (run 5)
-   * - ``clk_fab``, top root to registers
-     - 550 ps
-     - open until the top's clock tree is built
-   * - ``clk_dec``, partition pin to registers
-     - 350 ps at most
-     - 250.9 ps (partition run 4), 256.0 ps (run 5)
+   * - clock, registers
+     - SS
+     - FF
+   * - ``clk_fab``, the top's registers, mean and range
+     - 577.1 ps, 555.8 to 612.3 ps
+     - 351.7 ps, 336.0 to 378.3 ps
+   * - ``clk_fab``, all registers through the hierarchy, range
+     - 546.6 to 615.6 ps
+     - 334.3 to 381.9 ps
+   * - ``clk_decK``, the partitions' core-side registers
+     - 291.5 to 304.6 ps
+     - 178.0 to 189.7 ps
+   * - ``pclk``, the APB bridge's registers, mean
+     - 202.2 ps
+     - 117.7 ps
+   * - ``scan_clk`` in shift mode, the top's registers, mean
+     - 554.8 ps
+     - 324.3 ps
+
+The partition's own ``clk_dec`` insertion, which the core-port virtual clocks add to the top's path to the pin, is
+251.2 ps at SS, 185.0 ps at TT and 148.5 ps at FF. The ``clk_fab`` insertion through the hierarchy reaches 615.6 ps at
+SS, over the specification's 595 ps, behind the frame table's slot clock gates. The figures at TT are not measured here.
 
 .. list-table::
    :header-rows: 1
@@ -257,7 +270,8 @@ arcs count from the hub's pins, through the partitions' own views.
      - content
    * - GDS
      - partition, top
-     - the routed layout; the top's has the eight partitions merged in, and the SRAMs as the kit's abstracts
+     - the routed layout, at the top with the eight partitions merged in. The kit's SRAMs have no layout and stay
+       empty cells.
    * - LEF
      - partition, top
      - abstracts with pins, blockages and supply pins

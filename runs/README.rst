@@ -18,9 +18,9 @@ top of run 2 (``make rfh_top-placed-picture``). The passing sign-off run of
 the partition on run 6's layout is recorded in ``rfh_port_signoff.rst``; cell counts at synthesis are in
 ``synthesis.rst``.
 
-CI, run in a clean clone of commit 379845f with an empty home folder, printed 8 passed, 0 failed in about 31
-minutes: the top's bench with coverage and mutants 17 minutes, the partition's bench 3, its flow through placement
-and its checks 6, the early sign-off of the top 13. The commits after it change documents and records only.
+CI, run in a clean clone of commit 68f0b03 with an empty home folder, printed 8 passed, 0 failed in about 16
+minutes: the top's bench with coverage and mutants (14 minutes) runs beside the partition's bench (2), its flow through
+placement, equivalence and early sign-off (4) and the early sign-off of the top (10).
 
 .. list-table::
    :header-rows: 1
@@ -274,10 +274,20 @@ and its checks 6, the early sign-off of the top 13. The commits after it change 
      - 11,573
    * - run 18e
      - dcf1c32 (the ECO aims 20 ps above setup)
-     - GDS, routed report, own checks; its sign-off run stopped at the crossings check
+     - GDS, routed report; its sign-off run failed the crossings check (a chain's end moved a functional inverter) and
+       was stopped
      - -2.1
      - -2.1
      - +3.9 (func, fast); shift +5.5
      - as run 18d
      - 0
      - 11,573
+   * - run 18i
+     - 68f0b03 (the chains' ends move only repeaters that serve the scan output)
+     - GDS, routed report, own checks, whole sign-off run with ``--record`` (``rfh_top_signoff.rst``)
+     - -0.7
+     - -0.7
+     - +2.0 (func, fast); shift +1.4
+     - 377 tracks on 369 edges, none short of tracks
+     - 0
+     - 11,677

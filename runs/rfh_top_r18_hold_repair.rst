@@ -72,7 +72,7 @@ compares both constraint files with the partition's layout). The repair after th
 instead of 11,699, none of them at partition pins.
 
 Run 18d missed setup at SS by 2.2 ps on an AXI data input behind five hold buffers that leave it 40 ps of hold at FF.
-Run 18e raised the ECO's setup margin from 5 to 20 ps; its repair then timed that input at +4.2 ps and left it, and
+Run 18e raised the ECO's setup margin from 5 to 20 ps. Its repair then timed that input at +4.2 ps and left it, and
 the routed report still reads -2.1 ps. Run 18f took the first hold buffer out of such paths, which left a gate driving
 a hold buffer's long wire (-76.0 ps), and was dropped.
 

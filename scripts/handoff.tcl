@@ -6,15 +6,16 @@ foreach library $::env(LIBS) {
 read_db $::env(ODB)
 set design [[ord::get_db_block] getName]
 set out $::env(OUT)
-set corner $::env(CORNER_NAME)
-set spef $out/${design}_$corner.spef
+# not named corner, which the top's constraints set for their own use
+set view_corner $::env(CORNER_NAME)
+set spef $out/${design}_$view_corner.spef
 
 # constraints of one mode, resolved at this corner: clock latencies and port budgets as numbers
 if {[info exists ::env(MODE)]} {
   read_spef $spef
   set ::clock_tree_built 1
   read_sdc $::env(MODE_SDC)
-  write_sdc -no_timestamp $out/${design}.$::env(MODE).$corner.sdc
+  write_sdc -no_timestamp $out/${design}.$::env(MODE).$view_corner.sdc
   exit
 }
 
@@ -28,4 +29,4 @@ read_spef $spef
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
+write_timing_model -library_name ${design}_$view_corner $out/${design}_$view_corner.lib
