@@ -81,3 +81,17 @@ Run 18e's whole sign-off run stopped at its crossings check: the fabric-up flag 
 output reached both the synchronizer and ``scan_out`` through one inverter. The new order moved that inverter's input
 to the chain's new last flop, and so changed the function. The order now moves only repeaters that serve the scan
 output alone (run 18i).
+
+Run 18i's whole sign-off run passed slack at every corner and mode (48 of 48 items) and 16 other checks, and failed the
+electrical check on seven pins of one net:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 2937 s
+           fail slew/func/SS: 7 pins over; worst rebuffer3547/A 0.3259 ns (at most 0.32), rebuffer3546/A 0.3246 ns (at most 0.32)
+   PASS  slack        48 of 48 items passed, 2942 s
+
+The net is ``scan_mode`` behind an ``INVx1`` that drives the root multiplexer, a header-side clock gate and four
+further inverters. ``scan_mode`` is held by case analysis in both modes, so neither the repairs after the tree nor the
+ECO's ``repair_design`` see its slew. The run was stopped there, and the ECO now gives every repeater on ``scan_mode``
+that is smaller than x4 the x4 size (run 18j).

@@ -66,6 +66,41 @@ set_dont_touch [get_nets $scan_clock_nets]
 # a margin on the limits, since sign-off extracts the slow corner with the maximum wire values
 repair_design -slew_margin 10 -cap_margin 10
 unset_dont_touch [get_nets $scan_clock_nets]
+
+# scan_mode is held by case analysis in both modes, so no repair sees the slew of its repeaters, and sign-off
+# found an INVx1 on it driving six pins 6 ps over the 320 ps limit at SS (run 18i). Each of its repeaters
+# smaller than x4 gets that size.
+set pending [list [[$block findBTerm scan_mode] getNet]]
+set scan_mode_nets {}
+set resized 0
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {[lsearch -exact $scan_mode_nets [$net getName]] >= 0} {
+    continue
+  }
+  lappend scan_mode_nets [$net getName]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      continue
+    }
+    if {[regexp {^(INV|BUF)x[123]_(ASAP7_75t_[RLS]+)$} $master -> kind flavor]} {
+      replace_cell [get_cells [$inst getName]] ${kind}x4_$flavor
+      incr resized
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+}
+puts "eco: $resized repeaters on scan_mode set to x4 over [llength $scan_mode_nets] nets"
 # The router's last pass took up to 7 ps of a 5 ps margin (run 18d: -2.2 ps at SS on an AXI data input
 # behind five hold buffers, which leave it 40 ps of hold at FF). With 20 ps this repair times that input at
 # +4.2 ps and leaves it, while the routed report reads -2.1 ps (run 18e).
