@@ -65,30 +65,30 @@ constraints model each core's side as a virtual clock with that latency (``clk_d
 ``scan_clk_decK_inside`` in shift mode), and ``make check-core-latency`` holds its figures to the partition's layout
 within 5 ps.
 
-.. list-table:: Clock insertion from the hub's clock ports (top run 18i, partition run 6)
+.. list-table:: Clock insertion from the hub's clock ports (top run 18j, partition run 6)
    :header-rows: 1
 
    * - clock, registers
      - SS
      - FF
    * - ``clk_fab``, the top's registers, mean and range
-     - 577.1 ps, 555.8 to 612.3 ps
-     - 351.7 ps, 336.0 to 378.3 ps
+     - 577.0 ps, 555.7 to 612.6 ps
+     - 351.6 ps, 335.9 to 378.2 ps
    * - ``clk_fab``, all registers through the hierarchy, range
-     - 546.6 to 615.6 ps
-     - 334.3 to 381.9 ps
+     - 546.6 to 616.2 ps
+     - 334.2 to 381.9 ps
    * - ``clk_decK``, the partitions' core-side registers
      - 291.5 to 304.6 ps
-     - 178.0 to 189.7 ps
+     - 177.8 to 189.7 ps
    * - ``pclk``, the APB bridge's registers, mean
      - 202.2 ps
      - 117.7 ps
    * - ``scan_clk`` in shift mode, the top's registers, mean
-     - 554.8 ps
-     - 324.3 ps
+     - 554.7 ps
+     - 324.2 ps
 
 The partition's own ``clk_dec`` insertion, which the core-port virtual clocks add to the top's path to the pin, is
-251.2 ps at SS, 185.0 ps at TT and 148.5 ps at FF. The ``clk_fab`` insertion through the hierarchy reaches 615.6 ps at
+251.2 ps at SS, 185.0 ps at TT and 148.5 ps at FF. The ``clk_fab`` insertion through the hierarchy reaches 616.2 ps at
 SS, over the specification's 595 ps, behind the frame table's slot clock gates. The figures at TT are not measured here.
 
 .. list-table::
@@ -205,6 +205,11 @@ limit of 2.5% of each rail counts from those sites, so the drop in the bumps and
 
 The die follows the partition's outline, and the sites move with it when the top is floorplanned again.
 
+Of the 2.5%, the top takes 1.71% (VDD 1.68%, VSS 1.71%, top run 18j) and a partition 0.12% with the sign-off workload, 1.83% in all (``make
+check-ir-split``). The SRAMs come with typical views only, so some figures are estimates: their timing at SS and FF,
+which the constraints cover by doubling the derate on their cells, their power, and with it the hub's power and the IR
+drop near the banks.
+
 Scan
 ----
 
@@ -249,7 +254,7 @@ that the hand-off constraints time. In shift mode every chain shifts on ``scan_c
      - 2,144 each, 2,141 in chain 39
      - the ``clk_fab`` tree
 
-The lengths are those that the scan flush check traces in the routed netlists (partition run 6, top run 18i). A scan input must be held for 5 ns around the ``scan_clk`` edge
+The lengths are those that the scan flush check traces in the routed netlists (partition run 6, top run 18j). A scan input must be held for 5 ns around the ``scan_clk`` edge
 counted from the mean arrival of ``scan_clk`` at the registers that it serves, and a scan output changes within the
 same window. Some chains invert from input to output, which the chip's test patterns must allow for.
 

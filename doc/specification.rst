@@ -921,7 +921,7 @@ Every functional flip-flop outside the synchronizers is replaced by an ``SDFH`` 
 the chains are stitched by location after the first global placement. At the top, each chain is ordered again once the
 clock tree is built, keeping its flip-flops, ports and lockup latch: each next flip-flop is the nearest of the next 64 in
 the placement order, counting 15 um extra for a change of the tree's leaf net, so that fewer links cross from one
-branch of the tree to another and need hold buffers (11,611 such links before, 3,847 after, top run 18c). The SRAMs are disabled in shift mode. The clock
+branch of the tree to another and need hold buffers (11,611 such links before, 3,847 after, top runs 18c to 18j). The SRAMs are disabled in shift mode. The clock
 gates of the partition and of the payload side take ``scan_en`` as their test enable. Those of the header side take
 ``scan_mode``, which is also 1 in shift mode.
 
@@ -941,7 +941,7 @@ gates of the partition and of the payload side take ``scan_en`` as their test en
      - 8 of its own, and the partitions' 32 passed through
      - ``scan_in[39:32]``, ``scan_out[39:32]`` for its own, ``[4K+3:4K]`` for partition K
      - 2,144 flip-flops in chains 32 to 38 and 2,141 in chain 39; chain 32 holds the 77 ``pclk`` flip-flops ahead of
-       its lockup latch (top run 18)
+       its lockup latch (top runs 18 to 18j)
 
 A chain stays on one clock tree, or has a lockup latch (the kit's transparent-low latch, clocked by the tree that it
 leaves) where it passes from one tree to another. In the partition, chain 0 holds the flip-flops of the ``clk_dec`` tree
@@ -954,7 +954,7 @@ Measured figures
 ----------------
 
 The partition's figures come from its run 6 layout, rebuilt unchanged from the committed files, and the top's from its
-run 18i. The runs, their records and the sign-off runs are listed in the run table (``runs/``).
+run 18j. The runs, their records and the sign-off runs are listed in the run table (``runs/``).
 
 .. list-table::
    :header-rows: 1
@@ -977,16 +977,16 @@ run 18i. The runs, their records and the sign-off runs are listed in the run tab
      - partition run 6
    * - ``clk_fab`` insertion of the top's registers, SS / FF
      - 595 ps through the hierarchy
-     - 577.1 ps mean (555.8 to 612.3 ps) / 351.7 ps mean
-     - top run 18i
+     - 577.0 ps mean (555.7 to 612.6 ps) / 351.6 ps mean; 616.2 ps at SS through the hierarchy
+     - top run 18j
    * - skew of the top's registers and the partitions' pins, each offset by the partition's insertion, SS / FF
      - 46.2 ps (100 ps less the partition's 53.8 ps)
-     - 56.4 ps / 42.3 ps
-     - top run 18i
+     - 56.9 ps / 42.3 ps
+     - top run 18j
    * - SLVT cells, partition / top
      - 32%
      - 1.1% / 8.4%
-     - partition run 6 / top run 18i
+     - partition run 6 / top run 18j
    * - setup and hold slack, partition, both modes
      - 0 ps
      - +61.8 ps, +4.7 ps
@@ -1015,7 +1015,7 @@ other path within one domain.
 
    * - class
      - partition (run 6, 4,500.1 um²)
-     - top (run 18i, 11,677.3 um²)
+     - top (run 18j, 11,678.5 um²)
    * - domain boundary
      - 0
      - 0
