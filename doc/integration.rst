@@ -264,8 +264,8 @@ Hand-off views
 ``make handoff`` builds every view of both levels from a clean checkout into ``build/handoff/rfh_port`` and
 ``build/handoff/rfh_top``, each folder with a manifest that names every file, its corner or mode and the commit. Each
 Liberty view is written in a session with only its corner loaded, from the functional constraints without
-``set_driving_cell``, so that no driver delay enters its arcs. The top's views stand for the hub as one block: their
-arcs count from the hub's pins, through the partitions' own views.
+``set_driving_cell``, so that no driver delay enters its arcs. The top's views stand for the hub as one block, and
+their arcs count from the hub's pins, through the partitions' own views.
 
 .. list-table::
    :header-rows: 1

@@ -10,10 +10,11 @@ commit marks the repository that the run started from; the flow files of the run
 the partition RTL, were not yet committed.
 
 ``signoff.csv`` holds the figures that the sign-off's record check compares later runs with, written by
-the whole run of ``rfh_port_r6_rtl_update`` with ``--record``. The top's whole sign-off run on run 14 is
-recorded in ``rfh_top_signoff.rst``. ``rfh_port.png`` shows the routed
+the whole run of ``rfh_port_r6_rtl_update`` with ``--record`` for the partition and by the top's whole run on run 18j
+with ``--record``, which is recorded in ``rfh_top_signoff.rst``. The release runs of both levels are in
+``release.rst``. ``rfh_port.png`` shows the routed
 partition of the latest run (cells, M4 to M6), written by ``make rfh_port-picture``, and
-``rfh_top.png`` the routed top of run 17 (``make rfh_top-routed-picture``), and ``rfh_top_placed.png`` the placed
+``rfh_top.png`` the routed top of run 18j (``make rfh_top-routed-picture``), and ``rfh_top_placed.png`` the placed
 top of run 2 (``make rfh_top-placed-picture``). The passing sign-off run of
 the partition on run 6's layout is recorded in ``rfh_port_signoff.rst``; cell counts at synthesis are in
 ``synthesis.rst``.
@@ -291,3 +292,12 @@ placement, equivalence and early sign-off (4) and the early sign-off of the top 
      - 377 tracks on 369 edges, none short of tracks
      - 0
      - 11,677
+   * - run 18j
+     - 3f31f3e (the ECO sizes the repeaters of ``scan_mode``)
+     - GDS, routed report, flat timing, own checks, whole sign-off run with ``--record`` (SIGNOFF PASS), release run
+     - +11.0 (sign-off +15.4)
+     - 0
+     - +2.3 (func, fast); shift +1.9; sign-off +1.5
+     - as run 18i
+     - 0
+     - 11,679

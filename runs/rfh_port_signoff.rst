@@ -84,3 +84,13 @@ The hold slack at the fast corner is the repair's margin and little more; flat t
 a few picoseconds worse inside the partition. The DRC deck ran on a sample of 36 windows, as the command
 does for a die of this size. The 206 compare points of the RTL check that rest on random cycles lie in
 the unpacker's length arithmetic.
+
+The partition was rebuilt from the committed files on a new machine (commit 28e1730, the same partition files as the
+run above) and came out with the same figures: 22,497 cells, 4,500.1 um² of cells, setup +61.8 ps and hold +4.7 ps in
+the sign-off run. Its whole run (``signoff run signoff/rfh_port.toml -j 6``) and its release run at commit 3f31f3e
+(``signoff run signoff/rfh_port.toml --release --out build/signoff/rfh_port_release -j 3``) both ended:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS rfh_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults

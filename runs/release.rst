@@ -1,0 +1,27 @@
+Release 1.0
+===========
+
+Release 1.0 is commit 3f31f3e with the records that follow it. Its ``make signoff`` gives the figures of the README:
+both levels' layouts are built from it (the partition's run 6, rebuilt with the same figures, and the top's run 18j),
+and the sign-off command passes both in their whole runs. The release bars of the sign-off command were run on both
+levels with ``signoff run signoff/NAME.toml --release``, each with a folder of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - release run
+     - verdict
+   * - ``rfh_port``
+     - ``--release --out build/signoff/rfh_port_release -j 3``, commit 3f31f3e
+     - SIGNOFF PASS, 28 checks passed
+   * - ``rfh_top``
+     - ``--release --out build/signoff/rfh_top_release -j 5``, commit 3f31f3e
+     - not ended when this record was written
+
+The release is not signed off as a whole: two of the project's own checks fail and stay open in ``signoff/pending``.
+
+- ``rfh_top-clock-skew``: the top's registers and the partitions' pins spread 56.9 ps at SS against the top's share
+  of 46.2 ps.
+- ``check-flat-timing``: ``clk_fab`` insertion through the hierarchy is 616.2 ps at SS against 595 ps, and flat timing
+  at FF misses hold at the AXI data inputs by 0.2 ps in functional mode and 5.1 ps in shift mode.
