@@ -1195,5 +1195,10 @@ Limits and open items
 - A commit that wraps a slot's generation exactly 3 cycles after the beat of a good header fill of that slot leaves
   the fill's line valid (design review R30), so it can hit again with the old frame's header 2^17 commits later. No
   test covers that cycle.
+- The top misses its share of the ``clk_fab`` skew (56.9 ps against 46.2 ps at SS) and the insertion through the
+  hierarchy (616.2 ps against 595 ps), both at the frame table's gated branches (top run 18j).
+- Flat timing counts the port budgets from a mean clock arrival over the registers of both levels, while the top's
+  sign-off counts them from the top's registers, so the two disagree at the ports. At FF flat timing finds the AXI
+  data inputs 0.2 ps short of hold in functional mode and 5.1 ps in shift mode, which the top's sign-off meets.
 - The throughput derivation assumes the workload's memory latency of 64 cycles. With header misses a port keeps its rate
   up to about 80 cycles, and on payload alone up to about 100.
