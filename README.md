@@ -59,20 +59,21 @@ Sources are the sign-off runs (`runs/rfh_port_signoff.rst`, `runs/rfh_top_signof
 
 Closed, besides the RTL of both levels at full size, the reference model, the testbench, CI and the partition's
 layout and sign-off:
-- the payload arbitration: the take is registered beside the arbiter (run 14: -125.6 ps at SS on the arbitration
-  loop); the port reset one cycle before, in and after the grant is tested in the payload bench and the top bench;
-- the core ports: timed in both modes against virtual clocks at the partitions' registers, with the partition's
-  insertion at each corner checked against its layout (`make check-core-latency`);
-- shift mode: each partition's `scan_clk` pin hangs on the `clk_fab` tree through a clock gate, the core ports' hold
-  in shift mode is met at every corner (run 17: -9.7 ps at FF), the scan flush passes on 40 chains;
-- the hold-buffer share of the top, 5.17% against 10% (run 17: 11.99%): the chains are ordered again after the tree
-  so that fewer links cross between leaf nets (11,611 to 3,847), and the flow times shift mode at each corner with
-  that corner's own clock latencies;
-- the ECO repairs hold with both modes loaded;
-- the shift-mode false paths of the APB bridge are proved by `make rfh_top-shift-exceptions` (79 register inputs on
-  run 18j);
-- IR drop at the tag-bank stack: the tag banks' connection to the mesh and a grid of their own (run 14: 6.37% VSS);
-- mutants that survived run 14's draws have better tests (test plan in the specification, section Verification).
+- The payload take is registered beside the arbiter (run 14: -125.6 ps at SS on the arbitration loop). A port reset
+  one cycle before, in and after the grant is tested in the payload bench and the top bench.
+- The core ports are timed in both modes against virtual clocks at the partitions' registers, whose latency
+  `make check-core-latency` holds to the partition's layout at each corner.
+- Each partition's `scan_clk` pin hangs on the `clk_fab` tree through a clock gate. The core ports' hold in shift mode
+  is met at every corner (run 17: -9.7 ps at FF), and the scan flush passes on 40 chains.
+- Hold buffers take 5.17% of the top's cell area against 10% (run 17: 11.99%). The chains are ordered again after the
+  tree, so that fewer links cross between leaf nets (11,611 to 3,847), and the flow times shift mode at each corner
+  with that corner's own clock latencies.
+- The ECO repairs hold with both modes loaded, and sizes the repeaters of `scan_mode`, which no repair sees under case
+  analysis.
+- The shift-mode false paths of the APB bridge are proved by `make rfh_top-shift-exceptions` (79 register inputs on
+  run 18j).
+- The tag banks have their own connection to the mesh and a grid of their own (run 14: 6.37% on VSS, run 18j: 1.71%).
+- Mutants that survived run 14's draws have better tests (test plan in the specification, section Verification).
 
 Open:
 - The top's `clk_fab` skew share: the top's registers and the partitions' pins, each pin offset by the partition's
@@ -85,12 +86,12 @@ Open:
   functional mode, -5.1 ps in shift mode). The flat session counts the port budgets from a mean arrival that takes in
   the partitions' registers, unlike the top's sign-off run, which meets these paths. Shifting does not select those
   D pins.
-- SRAM clock offsets (design review P3): the banks are clocked about 51 ps ahead of the registers' mean at FF by one
-  figure; hold buffers on SRAM paths are counted (8 on run 18j), and the offset by each bank's measured slack is not
+- SRAM clock offsets (design review P3). The banks are clocked about 51 ps ahead of the registers' mean at FF by one
+  figure. Hold buffers on SRAM paths are counted (8 on run 18j), and the offset by each bank's measured slack is not
   done.
 - A commit that wraps a slot's generation exactly 3 cycles after the beat of a header fill of that slot keeps the
   fill's line (design review R30). The RTL is frozen, and no test covers that cycle.
-- The Murphi models answer waiters all at once and leave out the 15-cycle write-back bound; they are smaller than
+- The Murphi models answer waiters all at once and leave out the 15-cycle write-back bound. They are smaller than
   the design (two ports, one bank).
 - Release 1.0 (`runs/release.rst`) is commit 3f31f3e: the release run of the partition gives SIGNOFF PASS, and that
   of the top had not ended when this README was written. The two failing own checks above stay open in it.
