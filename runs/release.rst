@@ -4,7 +4,15 @@ Release 1.0
 Release 1.0 is commit 3f31f3e with the records that follow it. Its ``make signoff`` gives the figures of the README:
 both levels' layouts are built from it (the partition's run 6, rebuilt with the same figures, and the top's run 18j),
 and the sign-off command passes both in their whole runs. The release bars of the sign-off command were run on both
-levels with ``signoff run signoff/NAME.toml --release``, each with a folder of its own.
+levels with ``signoff run signoff/NAME.toml --release``, each with a folder of its own. The last lines of the top's:
+
+.. code-block:: text
+
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS rfh_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 .. list-table::
    :header-rows: 1
@@ -17,9 +25,10 @@ levels with ``signoff run signoff/NAME.toml --release``, each with a folder of i
      - SIGNOFF PASS, 28 checks passed
    * - ``rfh_top``
      - ``--release --out build/signoff/rfh_top_release -j 5``, commit 3f31f3e
-     - not ended when this record was written
+     - SIGNOFF PASS, 30 checks passed (its record check compares the figures of the whole run with ``--record``)
 
-The release is not signed off as a whole: two of the project's own checks fail and stay open in ``signoff/pending``.
+The release is not signed off as a whole, since two of the project's own checks fail. Both stay open in
+``signoff/pending``:
 
 - ``rfh_top-clock-skew``: the top's registers and the partitions' pins spread 56.9 ps at SS against the top's share
   of 46.2 ps.

@@ -16,7 +16,8 @@ routed partition is `runs/rfh_port.png` (run 6, `make rfh_port-picture`).
 
 **Not signed off.** The sign-off command passes both levels: the partition `rfh_port` with SIGNOFF PASS on 28
 checks, in its whole run and in its release run, and the top `rfh_top` with SIGNOFF PASS on 29 checks in its whole
-run with `--record` on run 18j (`runs/rfh_top_signoff.rst`, commit 3f31f3e). Two of the project's own checks still
+run with `--record` on run 18j and on 30 in its release run (`runs/rfh_top_signoff.rst`, `runs/release.rst`, commit
+3f31f3e). Two of the project's own checks still
 fail, so the design is not signed off. The skew of the top's registers and the partitions' pins is 56.9 ps at SS
 against the top's share of 46.2 ps, and flat timing of both levels finds `clk_fab` insertion through the hierarchy
 of 616.2 ps against 595 ps, and hold at FF at the AXI data inputs 0.2 ps short in functional mode and 5.1 ps in
@@ -93,8 +94,8 @@ Open:
   fill's line (design review R30). The RTL is frozen, and no test covers that cycle.
 - The Murphi models answer waiters all at once and leave out the 15-cycle write-back bound. They are smaller than
   the design (two ports, one bank).
-- Release 1.0 (`runs/release.rst`) is commit 3f31f3e: the release run of the partition gives SIGNOFF PASS, and that
-  of the top had not ended when this README was written. The two failing own checks above stay open in it.
+- Release 1.0 (`runs/release.rst`) is commit 3f31f3e. The release runs of the sign-off command give SIGNOFF PASS on
+  both levels (28 checks for the partition, 30 for the top), and the two failing own checks above stay open in it.
 
 ## Layout of the repository
 
