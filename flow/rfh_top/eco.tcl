@@ -1,15 +1,32 @@
 # Repair of the last slew, setup and hold misses on the routed top, from extracted parasitics: the cells
 # change in place, and only their nets are routed again.
 set ::clock_tree_built 1
-set_mode func
-read_sdc $::env(REPAIR_SDC_FILE)
-set_propagated_clock [all_clocks]
-# shift mode beside the functional one, so that a hold repair in one mode is timed in the other
-source $::env(HOOKS)/shift_mode.tcl
-
+# Parasitics first: the constraints count the port budgets from the register nearest the mean clock arrival
+# and take the core ports' latencies from the arrivals at the partitions' pins, so they are read on the
+# extracted wires, as the routed report reads them. Read before the wires, they named other reference
+# registers, and ends at the AXI data inputs that this session timed 8 ps clear of hold missed by 0.7 ps in the
+# routed report (a trial of top run 19).
 set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $spef
+set_mode func
+foreach scene {slow fast} {
+  read_spef -corner $scene $spef
+}
+read_sdc $::env(REPAIR_SDC_FILE)
+set_propagated_clock [all_clocks]
+# shift mode beside the functional one, so that a hold repair in one mode is timed in the other: each corner
+# a mode, as in shift_mode.tcl, with its parasitics ahead of its constraints
+foreach {mode libraries} [list shift_slow $::env(SLOW_LIB_FILES) shift_fast $::env(FAST_LIB_FILES)] {
+  set_mode $mode
+  define_scene $mode -mode $mode -liberty $libraries
+  read_spef -corner $mode $spef
+  set ::arrival_scene $mode
+  read_sdc $::env(SHIFT_SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+unset ::arrival_scene
+set_mode func
 set scenes {slow fast shift_slow shift_fast}
 foreach scene $scenes {
   read_spef -corner $scene $spef
@@ -24,6 +41,8 @@ set_opt_config -close_reachable 1 -area_per_period 10
 # the flow's cell restrictions, which this stage does not set by itself: without them the slew repair of a
 # first try put delay cells on a clk_fab path
 set_dont_use $::env(DONT_USE_CELLS)
+# late leaves of the clock tree first, on their own routing pass
+source $::env(HOOKS)/clock_trim.tcl
 global_route -start_incremental
 
 # presetn is the one input that the flow's port buffering left out (run 11's sign-off, electrical check)
@@ -107,24 +126,47 @@ puts "eco: $resized repeaters on scan_mode set to x4 over [llength $scan_mode_ne
 repair_timing -setup -setup_margin 20 -repair_tns 100
 
 # Hold by a buffer in front of each end that misses in either mode, since repair_timing -hold on this
-# database put in thousands of buffers for four ends.
-set hold_ends {}
-foreach scene $scenes {
-  foreach path [find_timing_paths -path_delay min -corner $scene -slack_max 2 -group_path_count 200 -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
-    if {[get_property $pin is_port]} {
-      continue
-    }
-    dict set hold_ends [get_full_name $pin] $pin
-  }
-}
-if {[dict size $hold_ends] > 100} {
-  error "eco: [dict size $hold_ends] ends miss hold, more than an ECO should mend"
-}
+# database put in thousands of buffers for four ends. Ends within 6 ps of a miss count, and the ends are timed
+# again after each round, up to three buffers an end. With one buffer at 2 ps, twelve ends of a first try of
+# top run 19 still missed by up to 6.8 ps in shift mode at FF once routed; with rounds at 4 ps, ten ends at the
+# AXI data and compression-message inputs missed by up to 3.1 ps, which this session had timed at 4 ps or more.
 set count 0
-dict for {name pin} $hold_ends {
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] -buffer_name eco_hold_$count -net_name eco_hold_net_$count
-  incr count
+for {set round 0} {$round < 3} {incr round} {
+  set hold_ends {}
+  foreach scene $scenes {
+    foreach path [find_timing_paths -path_delay min -corner $scene -slack_max 6 -group_path_count 300 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      dict set hold_ends [get_full_name $pin] $pin
+    }
+  }
+  if {[dict size $hold_ends] > 200} {
+    error "eco: [dict size $hold_ends] ends miss hold, more than an ECO should mend"
+  }
+  if {![dict size $hold_ends]} {
+    break
+  }
+  dict for {name pin} $hold_ends {
+    # an end without 35 ps of setup keeps its path: a buffer in front of u_axi_request.out_address[10], timed
+    # here with 25 ps of setup, took it to -3.5 ps once routed, and out_address[12] with 36.8 ps missed hold in
+    # shift mode at FF by 0.1 ps without one (trials of top run 19)
+    set late [lindex [find_timing_paths -path_delay max -to $pin -group_path_count 1] 0]
+    if {$late ne ""} {
+      set setup [get_property $late slack]
+      if {abs($setup) < 1e-6} {
+        set setup [expr {$setup * 1e12}]
+      }
+      if {$setup < 35.0} {
+        puts [format "eco: %s keeps its path, %.1f ps of setup" $name $setup]
+        continue
+      }
+    }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] -buffer_name eco_hold_$count -net_name eco_hold_net_$count
+    incr count
+  }
+  puts "eco: hold round [expr {$round + 1}], [dict size $hold_ends] ends"
 }
 puts "eco: $count hold buffers"
 detailed_placement

@@ -29,3 +29,8 @@ for {set k 0} {$k < 8} {incr k} {
   lappend ::shift_clock_gates [list $k [$gate getName]]
 }
 utl::info FLW 938 "[llength $::shift_clock_gates] shift-clock gates taken off the clock net before the tree"
+
+# the root multiplexer of clk_fab at the centre of its loads, and clock gates whose registers lie far apart
+# with a copy beside each group of them
+source $::env(HOOKS)/clock_root.tcl
+source $::env(HOOKS)/gate_split.tcl
