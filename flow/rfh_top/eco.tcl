@@ -131,6 +131,7 @@ repair_timing -setup -setup_margin 20 -repair_tns 100
 # top run 19 still missed by up to 6.8 ps in shift mode at FF once routed; with rounds at 4 ps, ten ends at the
 # AXI data and compression-message inputs missed by up to 3.1 ps, which this session had timed at 4 ps or more.
 set count 0
+set kept {}
 for {set round 0} {$round < 3} {incr round} {
   set hold_ends {}
   foreach scene $scenes {
@@ -160,6 +161,7 @@ for {set round 0} {$round < 3} {incr round} {
       }
       if {$setup < 35.0} {
         puts [format "eco: %s keeps its path, %.1f ps of setup" $name $setup]
+        dict set kept $name $pin
         continue
       }
     }
@@ -169,6 +171,81 @@ for {set round 0} {$round < 3} {incr round} {
   puts "eco: hold round [expr {$round + 1}], [dict size $hold_ends] ends"
 }
 puts "eco: $count hold buffers"
+
+# An end that keeps its path and stays within 6 ps of a hold miss gets a slower cell in front of its D pin, of
+# the same function, chosen by its timing here, which costs a few ps of setup where a BUFx2 costs about 30 ps at
+# SS. The enables of u_axi_request.out_address, with 24 to 29 ps of setup, missed hold in shift mode at FF by up
+# to 1.4 ps without it (a trial of top run 19).
+# the worst slack at a pin over every scene: without -corner, a search sees only the current mode's scenes
+proc eco_slack {pin side} {
+  set worst ""
+  foreach scene {slow fast shift_slow shift_fast} {
+    set path [lindex [find_timing_paths -path_delay $side -corner $scene -to $pin -group_path_count 1] 0]
+    if {$path eq ""} {
+      continue
+    }
+    set value [get_property $path slack]
+    if {abs($value) < 1e-6} {
+      set value [expr {$value * 1e12}]
+    }
+    if {$worst eq "" || $value < $worst} {
+      set worst $value
+    }
+  }
+  return $worst
+}
+set slowed 0
+dict for {name pin} $kept {
+  set before_hold [eco_slack $pin min]
+  set before_setup [eco_slack $pin max]
+  if {$before_hold eq "" || $before_hold >= 6.0} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+  if {$driver eq "" || [llength [get_pins -of_objects $net -filter "direction == input"]] != 1} {
+    puts [format "eco: %s stays %.1f ps from hold, its driver serves other pins" $name $before_hold]
+    continue
+  }
+  set cell [get_cells -of_objects $driver]
+  set master [get_property $cell ref_name]
+  # a buffer tries each size and threshold, since a BUFx2 at a small load is faster than a BUFx4; another cell
+  # tries its slower thresholds. The most hold that leaves 10 ps of setup is kept.
+  if {[regexp {^BUFx[0-9]+f?_ASAP7_75t_(R|L|SL)$} $master]} {
+    set candidates {}
+    foreach size {x2 x3 x4 x4f x5 x6f x8 x10 x12 x12f} {
+      foreach flavor {R L SL} {
+        lappend candidates BUF${size}_ASAP7_75t_$flavor
+      }
+    }
+  } elseif {[regexp {^(.*)_ASAP7_75t_SL$} $master -> base]} {
+    set candidates [list ${base}_ASAP7_75t_L ${base}_ASAP7_75t_R]
+  } elseif {[regexp {^(.*)_ASAP7_75t_L$} $master -> base]} {
+    set candidates [list ${base}_ASAP7_75t_R]
+  } else {
+    set candidates {}
+  }
+  set best $master
+  set best_hold $before_hold
+  foreach candidate $candidates {
+    if {$candidate eq $master || [catch {replace_cell $cell $candidate}]} {
+      continue
+    }
+    set hold [eco_slack $pin min]
+    set setup [eco_slack $pin max]
+    if {$setup >= 10.0 && $hold > $best_hold} {
+      set best $candidate
+      set best_hold $hold
+    }
+  }
+  replace_cell $cell $best
+  if {$best ne $master} {
+    incr slowed
+  }
+  puts [format "eco: %s from %.1f ps of hold and %.1f ps of setup to %.1f and %.1f: %s from %s to %s" $name \
+    $before_hold $before_setup [eco_slack $pin min] [eco_slack $pin max] [get_full_name $cell] $master $best]
+}
+puts "eco: $slowed cells in front of kept ends changed"
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

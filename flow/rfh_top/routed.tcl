@@ -222,7 +222,7 @@ if {$mode eq "func"} {
   }
 }
 
-# cells: thresholds, and the hold buffers of the repair by their instance names
+# cells: thresholds, and the hold buffers of the repairs (hold*) and of the ECO (eco_hold*) by their instance names
 set counts [dict create R 0 L 0 SL 0]
 set cell_area 0.0
 set hold_area 0.0
@@ -237,7 +237,7 @@ foreach inst [$block getInsts] {
   if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavor]} {
     dict incr counts $flavor
   }
-  if {[string match hold* [$inst getName]]} {
+  if {[regexp {^(eco_)?hold} [$inst getName]]} {
     set hold_area [expr {$hold_area + $area}]
     incr hold_count
   }
@@ -265,7 +265,7 @@ proc chain_ends {inst direction} {
       foreach other [$net getITerms] {
         if {$other eq $iterm} continue
         if {$direction eq "out" ? ![$other isInputSignal] : ![$other isOutputSignal]} continue
-        if {[string match hold* [[$other getInst] getName]]} {
+        if {[regexp {^(eco_)?hold} [[$other getInst] getName]]} {
           lappend pending [$other getInst]
         } else {
           lappend ends $other
@@ -280,7 +280,7 @@ proc chain_ends {inst direction} {
 }
 set classes [dict create sram_input 0 sram_output 0 scan 0 boundary 0 other 0]
 foreach inst [$block getInsts] {
-  if {![string match hold* [$inst getName]]} continue
+  if {![regexp {^(eco_)?hold} [$inst getName]]} continue
   set sinks [chain_ends $inst out]
   set sources [chain_ends $inst in]
   set class other

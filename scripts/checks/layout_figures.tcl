@@ -2,6 +2,7 @@
 # A bad input that was seen to fail (SLVT share and hold-buffer area):
 #   make check-layout-bad
 set def $::env(DEF)
+# hold buffers: the repairs' (hold*) and the ECO's (eco_hold*)
 set hold_prefix [expr {[info exists ::env(HOLD_PREFIX)] ? $::env(HOLD_PREFIX) : "hold"}]
 set failures {}
 
@@ -61,7 +62,7 @@ foreach inst [$block getInsts] {
   if {[string match *_ASAP7_75t_SL [$master getName]]} {
     incr slvt
   }
-  if {[string match ${hold_prefix}* [$inst getName]]} {
+  if {[regexp "^(eco_)?$hold_prefix" [$inst getName]]} {
     lappend holds $inst
   }
 }
@@ -158,7 +159,7 @@ proc buffer_ends {inst} {
           continue
         }
         set next [$sink getInst]
-        if {[string match ${hold_prefix}* [$next getName]] || [regexp {^(BUF|HB|INV)} [[$next getMaster] getName]]} {
+        if {[regexp "^(eco_)?$hold_prefix" [$next getName]] || [regexp {^(BUF|HB|INV)} [[$next getMaster] getName]]} {
           lappend pending $next
         } else {
           lappend ends [list pin $sink]
@@ -281,8 +282,8 @@ foreach inst $holds {
 
 set limit [expr {$design eq "rfh_top" ? 10.0 : 8.0}]
 set hold_pct [expr {100.0 * $hold_area / $cell_area}]
-puts [format "layout: hold buffers (%s*) %d cells, %.1f um2, %.2f%% of %.1f um2 cell area (limit %.0f%%)" \
-  $hold_prefix [llength $holds] $hold_area $hold_pct $cell_area $limit]
+puts [format "layout: hold buffers (%s* and eco_%s*) %d cells, %.1f um2, %.2f%% of %.1f um2 cell area (limit %.0f%%)" \
+  $hold_prefix $hold_prefix [llength $holds] $hold_area $hold_pct $cell_area $limit]
 foreach class $classes {
   puts [format "layout:   %-9s %5d cells, %7.1f um2, %.2f%% of cell area" $class [dict get $split_count $class] \
     [dict get $split $class] [expr {100.0 * [dict get $split $class] / $cell_area}]]
