@@ -2,7 +2,7 @@ Design review
 =============
 
 Each row below is a case that failed, with the change that the design now carries and the test or run that covers it.
-R1 to R13 and S1 to S4 came from working concrete cases through the plan against the requirements. R14 to R32 were
+R1 to R13 and S1 to S4 came from working concrete cases through the plan against the requirements. R14 to R34 were
 found later, by synthesis, the protocol models, the testbench and the project's own checks. Testbench runs are named as
 in the design description (``+test=NAME``), unit benches by their folder under ``tests/`` and their case, model checks
 by their make target and setting, and own checks by their target in ``flow/checks/rules.mk``.
@@ -273,6 +273,27 @@ by their make target and setting, and own checks by their target in ``flow/check
        latency ``make check-core-latency`` holds to the partition's layout. The flow reads the shift constraints once
        for each corner.
      - top runs 18c and 18d (hold buffers 8.72% to 4.94%, shift hold met); ``make check-core-latency``
+   * - R33
+     - The top's ``clk_fab`` tree missed the top's skew share (56.9 ps at SS against 46.2 ps) and the insertion through
+       the hierarchy (616.2 ps against 595 ps, top run 18j). Each frame-table slot gate drove 108 registers along the
+       whole 270 um table, the tree builder hung three to five levels under it, and routing left those branches up to
+       35 ps after the rest. The root multiplexer stood 250 um from the ``clk_fab`` port, which cost 159 ps before
+       the tree, and the tree reached the east end over 400 um.
+     - serious (limits of the specification missed)
+     - The root multiplexer stands at the centre of its loads, a clock gate whose registers lie more than 120 um apart
+       gets a copy beside each group of them (67 gates, 172 copies), the tree has no BUFx4, and the ECO trims the
+       latest and earliest leaves on the extracted wires by the threshold of the same cell, which changes no wire.
+     - top run 19 (trials a to d in its record); ``make rfh_top-routed-report``: 38.5 ps at SS, 31.4 ps at FF, mean
+       insertion 468.8 ps at SS
+   * - R34
+     - The ECO read its constraints before the extracted wires, so the registers nearest the mean clock arrival, from
+       which the port budgets count, were chosen on other arrivals than the routed report's. Ends at the AXI data and
+       compression-message inputs that the ECO timed clear of hold missed by up to 3.1 ps in shift mode at FF, and a
+       hold buffer put in front of an end with too little setup missed setup by 3.5 ps.
+     - minor (found before sign-off)
+     - The ECO reads the parasitics first and the constraints on them, as the routed report does, repairs hold in up
+       to three rounds at ends within 6 ps of a miss, and leaves an end with less than 35 ps of setup as it is.
+     - trials of top run 19; run 19's routed report (hold +0.5 ps in shift mode at FF, setup +6.3 ps at SS)
    * - S1
      - Late completions of an abandoned frame arrive after its slot was committed for a new frame, and they advance
        the new frame's watermark past rows that are not written.

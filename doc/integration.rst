@@ -65,31 +65,32 @@ constraints model each core's side as a virtual clock with that latency (``clk_d
 ``scan_clk_decK_inside`` in shift mode), and ``make check-core-latency`` holds its figures to the partition's layout
 within 5 ps.
 
-.. list-table:: Clock insertion from the hub's clock ports (top run 18j, partition run 6)
+.. list-table:: Clock insertion from the hub's clock ports (top run 19, partition run 6)
    :header-rows: 1
 
    * - clock, registers
      - SS
      - FF
    * - ``clk_fab``, the top's registers, mean and range
-     - 577.0 ps, 555.7 to 612.6 ps
-     - 351.6 ps, 335.9 to 378.2 ps
+     - 468.8 ps, 455.4 to 487.3 ps
+     - 279.5 ps, 270.3 to 299.0 ps
    * - ``clk_fab``, all registers through the hierarchy, range
-     - 546.6 to 616.2 ps
-     - 334.2 to 381.9 ps
+     - 454.1 to 494.3 ps
+     - 263.0 to 304.9 ps
    * - ``clk_decK``, the partitions' core-side registers
-     - 291.5 to 304.6 ps
-     - 177.8 to 189.7 ps
+     - 291.3 to 302.3 ps
+     - 177.7 to 186.5 ps
    * - ``pclk``, the APB bridge's registers, mean
-     - 202.2 ps
-     - 117.7 ps
+     - 196.7 ps
+     - 117.9 ps
    * - ``scan_clk`` in shift mode, the top's registers, mean
-     - 554.7 ps
-     - 324.2 ps
+     - 610.9 ps
+     - 360.1 ps
 
 The partition's own ``clk_dec`` insertion, which the core-port virtual clocks add to the top's path to the pin, is
-251.2 ps at SS, 185.0 ps at TT and 148.5 ps at FF. The ``clk_fab`` insertion through the hierarchy reaches 616.2 ps at
-SS, over the specification's 595 ps, behind the frame table's slot clock gates. The figures at TT are not measured here.
+251.2 ps at SS, 185.0 ps at TT and 148.5 ps at FF. The ``clk_fab`` tree starts at the root multiplexer, which stands at
+the centre of the core, so ``scan_clk`` travels 265 um from its port on the west edge before it; shift mode runs at
+100 MHz. The figures at TT are not measured here.
 
 .. list-table::
    :header-rows: 1
@@ -205,7 +206,7 @@ limit of 2.5% of each rail counts from those sites, so the drop in the bumps and
 
 The die follows the partition's outline, and the sites move with it when the top is floorplanned again.
 
-Of the 2.5%, the top takes 1.71% (VDD 1.68%, VSS 1.71%, top run 18j) and a partition 0.12% with the sign-off workload, 1.83% in all (``make
+Of the 2.5%, the top takes 1.71% (VDD 1.68%, VSS 1.71%, top run 19) and a partition 0.12% with the sign-off workload, 1.83% in all (``make
 check-ir-split``). The SRAMs come with typical views only, so some figures are estimates: their timing at SS and FF,
 which the constraints cover by doubling the derate on their cells, their power, and with it the hub's power and the IR
 drop near the banks.
@@ -254,7 +255,7 @@ that the hand-off constraints time. In shift mode every chain shifts on ``scan_c
      - 2,144 each, 2,141 in chain 39
      - the ``clk_fab`` tree
 
-The lengths are those that the scan flush check traces in the routed netlists (partition run 6, top run 18j). A scan input must be held for 5 ns around the ``scan_clk`` edge
+The lengths are those that the scan flush check traces in the routed netlists (partition run 6, top runs 18j and 19). A scan input must be held for 5 ns around the ``scan_clk`` edge
 counted from the mean arrival of ``scan_clk`` at the registers that it serves, and a scan output changes within the
 same window. Some chains invert from input to output, which the chip's test patterns must allow for.
 

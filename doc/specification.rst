@@ -786,7 +786,10 @@ The 550 ps of planned ``clk_fab`` insertion leave a margin of 45 ps against the 
 section "Latency"). From the partition's side, the top's share is source latency that its own tree cannot change (Clock
 constraints in static timing analysis, section 2.2). The root multiplexer is followed at once by a clock buffer of full
 drive, because a weak cell at the root adds delay that no balancing below it can remove (CTS problems and hold repair,
-section 2.1). The partition's tree, built of LVT buffers, measures about 188 ps at the slow corner, 32 ps under its
+section 2.1). At the top the root multiplexer stands at the centre of the registers and pins that it clocks, not between
+its inputs at the west edge, where the ``clk_fab`` port's own wire took 159 ps before the tree began (top run 18j). A
+clock gate whose registers lie more than 120 um apart is copied, one copy beside each group of them, so that the long
+wires lie in the balanced tree above the gates and not in a gate's own branch (top run 19). The partition's tree, built of LVT buffers, measures about 188 ps at the slow corner, 32 ps under its
 share. The top balances its partition pins to the figure that the partition's timing view carries, so its own share
 may grow by that much.
 
@@ -954,7 +957,7 @@ Measured figures
 ----------------
 
 The partition's figures come from its run 6 layout, rebuilt unchanged from the committed files, and the top's from its
-run 18j. The runs, their records and the sign-off runs are listed in the run table (``runs/``).
+run 19. The runs, their records and the sign-off runs are listed in the run table (``runs/``).
 
 .. list-table::
    :header-rows: 1
@@ -977,16 +980,16 @@ run 18j. The runs, their records and the sign-off runs are listed in the run tab
      - partition run 6
    * - ``clk_fab`` insertion of the top's registers, SS / FF
      - 595 ps through the hierarchy
-     - 577.0 ps mean (555.7 to 612.6 ps) / 351.6 ps mean; 616.2 ps at SS through the hierarchy
-     - top run 18j
+     - 468.8 ps mean (455.4 to 487.3 ps) / 279.5 ps mean; 494.3 ps at SS through the hierarchy
+     - top run 19
    * - skew of the top's registers and the partitions' pins, each offset by the partition's insertion, SS / FF
      - 46.2 ps (100 ps less the partition's 53.8 ps)
-     - 56.9 ps / 42.3 ps
-     - top run 18j
+     - 38.5 ps / 31.4 ps (run 18j: 56.9 ps / 42.3 ps)
+     - top run 19
    * - SLVT cells, partition / top
      - 32%
-     - 1.1% / 8.4%
-     - partition run 6 / top run 18j
+     - 1.1% / 10.9%
+     - partition run 6 / top run 19
    * - setup and hold slack, partition, both modes
      - 0 ps
      - +61.8 ps, +4.7 ps
@@ -1004,39 +1007,39 @@ run 18j. The runs, their records and the sign-off runs are listed in the run tab
      - 8 cycles
      - own hit-latency check and the header unit bench
 
-Hold buffers are the repair's cells named ``hold`` at each level, measured by ``make check-layout`` and ``make
-check-layout-top`` on the routed layouts. A buffer is put in one class by the ends of its path, through any further
-buffers and inverters, and the first class that fits is taken: an SRAM's input or an SRAM's read path (macro), a
-partition's pin, a scan input, a path from an input port or to an output port, a path between clock domains, and any
-other path within one domain.
+Hold buffers are the repairs' cells named ``hold`` and the ECO's named ``eco_hold`` at each level, measured by ``make
+check-layout`` and ``make check-layout-top`` on the routed layouts. A buffer is put in one class by the ends of its
+path, through any further buffers and inverters, and the first class that fits is taken: an SRAM's input or an SRAM's
+read path (macro), a partition's pin, a scan input, a path from an input port or to an output port, a path between
+clock domains, and any other path within one domain.
 
 .. list-table:: Hold-buffer area by class, as a share of each level's cell area
    :header-rows: 1
 
    * - class
      - partition (run 6, 4,500.1 um²)
-     - top (run 18j, 11,678.5 um²)
+     - top (run 19, 11,433.0 um²)
    * - domain boundary
      - 0
      - 0
    * - macro
      - 0
-     - 8 cells, 0.7 um², 0.01%
+     - 11 cells, 0.9 um², 0.01%
    * - partition pins
      - none at this level
      - 0
    * - ports
      - 6 cells, 0.5 um², 0.01%
-     - 474 cells, 38.0 um², 0.33%
+     - 556 cells, 54.3 um², 0.48%
    * - scan
      - 1,447 cells, 105.9 um², 2.35%
-     - 4,383 cells, 358.5 um², 3.07%
+     - 2,953 cells, 233.4 um², 2.04%
    * - other paths within one domain
      - 834 cells, 70.5 um², 1.57%
-     - 2,562 cells, 206.8 um², 1.77%
+     - 1,778 cells, 154.5 um², 1.35%
    * - all, against 8% in the partition and 10% at the top
      - 2,287 cells, 176.9 um², 3.93%
-     - 7,427 cells, 604.0 um², 5.17%
+     - 5,298 cells, 443.2 um², 3.88% (run 18j: 7,427 cells, 5.17%)
 
 Verification
 ------------
@@ -1141,18 +1144,18 @@ counterexample (``model-defects``), and the planned rules without the four rules
      - pass
    * - ``check-scan-flush``
      - a shift simulation of each level's netlist through every chain
-     - pass: the partition's 4 routed chains and the top's 40 (top run 14), 0 wrong bits
+     - pass: the partition's 4 routed chains and the top's 40 (top run 19), 0 wrong bits
    * - ``check-layout``, ``check-layout-top``
      - SLVT share, utilization, channel widths against 10 um, hold-buffer area by domain boundary, macro and scan
-     - pass: partition (run 6) and top (run 14, hold buffers 7.53%, SLVT 9.8%, widest channel 9.978 um)
+     - pass: partition (run 6) and top (run 19, hold buffers 3.88%, SLVT 10.9%, widest channel 9.978 um)
    * - ``check-flat-timing``
      - ``clk_fab`` insertion and skew through the hierarchy and setup and hold across it, both modes at SS and FF,
        with each partition's own crossing exceptions
-     - fail on top run 14: ``func`` setup -133.5 ps at SS and hold -0.3 ps at FF, ``shift`` hold -166.1 ps at SS
-       and -132.5 ps at FF; insertion 578.6 ps and skew 65.1 ps at SS
+     - fail on top run 19: ``shift`` hold -23.0 ps at FF at the partitions' scan inputs; ``func`` setup +6.4 ps at
+       SS, hold +5.3 ps at FF, ``shift`` hold +8.5 ps at SS; insertion 494.3 ps and skew 40.2 ps at SS
    * - ``check-ir-split``
      - the drop of each level against 2.2% and 0.3%, and their sum against 2.5%
-     - fail on top run 14: top 6.37%, partition 0.12%, sum 6.49%
+     - pass on top run 19: top 1.707%, partition 0.119%, sum 1.826%
 
 Each has a bad input that must fail (``make checks-bad``). ``make rfh_port-shift-exceptions`` proves on the routed
 partition that the shift-mode hold exceptions reach only D pins of scan flip-flops whose SE follows ``scan_en``, or pins
@@ -1195,10 +1198,10 @@ Limits and open items
 - A commit that wraps a slot's generation exactly 3 cycles after the beat of a good header fill of that slot leaves
   the fill's line valid (design review R30), so it can hit again with the old frame's header 2^17 commits later. No
   test covers that cycle.
-- The top misses its share of the ``clk_fab`` skew (56.9 ps against 46.2 ps at SS) and the insertion through the
-  hierarchy (616.2 ps against 595 ps), both at the frame table's gated branches (top run 18j).
 - Flat timing counts the port budgets from a mean clock arrival over the registers of both levels, while the top's
-  sign-off counts them from the top's registers, so the two disagree at the ports. At FF flat timing finds the AXI
-  data inputs 0.2 ps short of hold in functional mode and 5.1 ps in shift mode, which the top's sign-off meets.
+  sign-off counts them from the top's registers, so the two disagree at the ports. On top run 19 flat timing in shift
+  mode at FF finds the partitions' scan inputs short of hold (``scan_in[1]`` by 23.0 ps, ``scan_in[0]`` by 9.1 ps),
+  which the top's sign-off meets; the Integration notes count a port's budget from the registers that it serves,
+  which neither session does for these inputs.
 - The throughput derivation assumes the workload's memory latency of 64 cycles. With header misses a port keeps its rate
   up to about 80 cycles, and on payload alone up to about 100.

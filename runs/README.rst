@@ -10,18 +10,19 @@ commit marks the repository that the run started from; the flow files of the run
 the partition RTL, were not yet committed.
 
 ``signoff.csv`` holds the figures that the sign-off's record check compares later runs with, written by
-the whole run of ``rfh_port_r6_rtl_update`` with ``--record`` for the partition and by the top's whole run on run 18j
+the whole run of ``rfh_port_r6_rtl_update`` with ``--record`` for the partition and by the top's whole run on run 19
 with ``--record``, which is recorded in ``rfh_top_signoff.rst``. The release runs of both levels are in
 ``release.rst``. ``rfh_port.png`` shows the routed
 partition of the latest run (cells, M4 to M6), written by ``make rfh_port-picture``, and
-``rfh_top.png`` the routed top of run 18j (``make rfh_top-routed-picture``), and ``rfh_top_placed.png`` the placed
+``rfh_top.png`` the routed top of run 19 (``make rfh_top-routed-picture``), and ``rfh_top_placed.png`` the placed
 top of run 2 (``make rfh_top-placed-picture``). The passing sign-off run of
 the partition on run 6's layout is recorded in ``rfh_port_signoff.rst``; cell counts at synthesis are in
 ``synthesis.rst``.
 
-CI, run in a clean clone of commit 68f0b03 with an empty home folder, printed 8 passed, 0 failed in about 16
-minutes: the top's bench with coverage and mutants (14 minutes) runs beside the partition's bench (2), its flow through
-placement, equivalence and early sign-off (4) and the early sign-off of the top (10).
+CI, run in a clean clone of commit 557cd1b with an empty home folder, printed 8 passed, 0 failed in about 14
+minutes: the top's bench with coverage and mutants (810 s) runs beside the partition's bench (121 s), its flow through
+placement, equivalence and early sign-off, and the early sign-off of the top (507 s). Commit 6abc0ae changes the
+top's ECO stage and the hold-buffer count of the layout reports, which CI does not run.
 
 .. list-table::
    :header-rows: 1
@@ -301,3 +302,49 @@ placement, equivalence and early sign-off (4) and the early sign-off of the top 
      - as run 18i
      - 0
      - 11,679
+   * - ``rfh_top_r19_clock_tree``, trial a (wide clock gates split)
+     - 5fa4b58, flow files not committed
+     - detailed route; clock arrivals and slack read on extracted wires before the ECO
+     - -7.1 (before the ECO)
+     - not read
+     - -12.6 (func, slow; before the ECO)
+     - 506 tracks on 475 edges
+     - not read
+     - not read
+   * - trial b (and the root multiplexer at the centre)
+     - 5fa4b58, flow files not committed
+     - as trial a
+     - -19.9 (before the ECO)
+     - not read
+     - -26.9 (shift, fast; before the ECO)
+     - 208 tracks on 191 edges, 2 short of tracks
+     - not read
+     - not read
+   * - trial c (root at the centre, no BUFx4, gates whole)
+     - 5fa4b58, flow files not committed
+     - as trial a
+     - -15.1 (before the ECO)
+     - not read
+     - -13.3 (shift, fast; before the ECO)
+     - 273 tracks on 267 edges, 1 short of tracks
+     - not read
+     - not read
+   * - trial d (a, b and no BUFx4), then seven versions of the ECO
+     - 5fa4b58 to 557cd1b
+     - GDS, routed report; at 557cd1b a whole sign-off run (SIGNOFF FAIL: one clock pin at 65.1 ps of slew at TT)
+     - -12.4 before the ECO; +9.8, +10.4, +10.4, -2.4, -3.5, +14.8, +6.3 after its versions (sign-off +15.4 at
+       557cd1b)
+     - not read
+     - shift, fast, after the same versions: -6.8, -3.3, -3.1, -0.7, +0.6, -0.1, +0.5 (sign-off +1.2 at 557cd1b)
+     - 155 tracks on 148 edges, 1 short of tracks
+     - 0
+     - 11,428 to 11,435
+   * - run 19
+     - 6abc0ae (the tree from the centre, gates split, leaves trimmed by threshold in the ECO)
+     - GDS, routed report, own checks, flat timing, whole sign-off run with ``--record`` (SIGNOFF PASS)
+     - +6.4 (sign-off +12.7)
+     - 0
+     - +6.4 (func, fast); shift +1.8; sign-off +7.8
+     - 155 tracks on 148 edges, 1 short of tracks
+     - 0
+     - 11,433.0

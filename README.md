@@ -11,22 +11,23 @@ design is in ASAP7 with a 1.067 GHz fabric clock (`clk_fab`, 0.937 ns), eight co
 
 ![routed top](runs/rfh_top.png)
 
-The routed top `rfh_top` of run 18j, eight partitions around the SRAM spine (`make rfh_top-routed-picture`). The
+The routed top `rfh_top` of run 19, eight partitions around the SRAM spine (`make rfh_top-routed-picture`). The
 routed partition is `runs/rfh_port.png` (run 6, `make rfh_port-picture`).
 
 **Not signed off.** The sign-off command passes both levels: the partition `rfh_port` with SIGNOFF PASS on 28
-checks, in its whole run and in its release run, and the top `rfh_top` with SIGNOFF PASS on 29 checks in its whole
-run with `--record` on run 18j and on 30 in its release run (`runs/rfh_top_signoff.rst`, `runs/release.rst`, commit
-3f31f3e). Two of the project's own checks still
-fail, so the design is not signed off. The skew of the top's registers and the partitions' pins is 56.9 ps at SS
-against the top's share of 46.2 ps, and flat timing of both levels finds `clk_fab` insertion through the hierarchy
-of 616.2 ps against 595 ps, and hold at FF at the AXI data inputs 0.2 ps short in functional mode and 5.1 ps in
-shift mode. Both are rows of `signoff/pending`, and `make signoff` ends with a failure for them.
+checks (whole run and release run), and the top `rfh_top` with SIGNOFF PASS on 29 checks on run 19 in its whole run with
+`--record` (`runs/rfh_top_signoff.rst`, commit 6abc0ae). Run 19 rebuilt the top's clock tree: the skew of the top's
+registers and the partitions' pins is now 38.5 ps at SS against the top's share of 46.2 ps (run 18j: 56.9 ps), and the
+`clk_fab` insertion through the hierarchy 494.3 ps against 595 ps (616.2 ps). One of the project's own checks still
+fails, so the design is not signed off: flat timing of both levels misses hold in shift mode at FF at the partitions'
+scan inputs (-23.0 ps at `u_port0`'s chain 1, -9.1 ps at its chain 0), which the top's sign-off meets. It is the row
+of `signoff/pending`, and `make signoff` ends with a failure for it. Release 1.0 (commit 3f31f3e, run 18j) is the
+last release; run 19 has no release run.
 
 ## Targets and results
 
-Every figure names its run. The figures of both levels come from commit 3f31f3e: the partition's layout is its run 6,
-rebuilt from the committed files with the same figures, and the top's is run 18j (`runs/rfh_top_r18_hold_repair.rst`).
+Every figure names its run. The partition's figures come from its run 6 layout (rebuilt unchanged from the committed
+files) and the top's from run 19 at commit 6abc0ae (`runs/rfh_top_r19_clock_tree.rst`).
 Sources are the sign-off runs (`runs/rfh_port_signoff.rst`, `runs/rfh_top_signoff.rst`), the routed reports
 (`make rfh_port-report`, `make rfh_top-routed-report`, both corners in one session), flat timing of both levels
 (`make check-flat-timing`, the sign-off runs' netlists and parasitics) and the own checks.
@@ -35,67 +36,74 @@ Sources are the sign-off runs (`runs/rfh_port_signoff.rst`, `runs/rfh_top_signof
 |---|---|---|---|
 | setup at SS with 5% OCV, both modes, partition | slack >= 0 | +61.8 ps | partition sign-off |
 | hold at SS and FF, both modes, partition | slack >= 0 | +4.7 ps | partition sign-off |
-| setup at SS, both modes, top | slack >= 0 | +15.4 ps (routed report +11.0 ps) | top run 18j |
-| hold at SS, TT and FF, both modes, top | slack >= 0 | +1.5 ps | top run 18j |
-| setup and hold, flat, `func` and `shift`, SS and FF | slack >= 0 | func SS: setup +15.4 ps, hold +17.8 ps; func FF: hold -0.2 ps; shift SS: hold +8.2 ps; shift FF: hold -5.1 ps (both misses at the AXI data inputs, see below) | top run 18j, flat |
-| `clk_fab` insertion through the hierarchy | 595 ps | 616.2 ps at SS (frame table slot 31, a gated branch) | top run 18j, flat |
-| `clk_fab` skew through the hierarchy | 100 ps (partition 53.8 ps, top 46.2 ps) | 69.5 ps at SS, 47.7 ps at FF; top registers and partition pins 56.9 ps at SS, 42.3 ps at FF, over the top's share | top run 18j, flat and routed report |
-| `clk_dec` insertion and skew | 350 ps, 80 ps | 291.5 to 304.6 ps, 6.0 ps at SS | top run 18j, flat |
+| setup at SS, both modes, top | slack >= 0 | +12.7 ps (routed report +6.4 ps) | top run 19 |
+| hold at SS, TT and FF, both modes, top | slack >= 0 | +7.8 ps (routed report +1.8 ps, shift mode at FF) | top run 19 |
+| setup and hold, flat, `func` and `shift`, SS and FF | slack >= 0 | func SS: setup +6.4 ps, hold +24.8 ps; func FF: hold +5.3 ps; shift SS: hold +8.5 ps; shift FF: hold -23.0 ps (the partitions' scan inputs, see below) | top run 19, flat |
+| `clk_fab` insertion through the hierarchy | 595 ps | 494.3 ps at SS (run 18j: 616.2 ps) | top run 19, flat |
+| `clk_fab` skew through the hierarchy | 100 ps (partition 53.8 ps, top 46.2 ps) | 40.2 ps at SS, 41.9 ps at FF; top registers and partition pins 38.5 ps at SS, 31.4 ps at FF (run 18j: 56.9 ps at SS) | top run 19, flat and routed report |
+| `clk_dec` insertion and skew | 350 ps, 80 ps | 291.3 to 302.3 ps, 6.0 ps at SS | top run 19, flat |
 | core-port clocks against the partition's layout, both modes | 5 ps | 0.0 ps at SS, TT and FF (251.2, 185.0, 148.5 ps) | `make check-core-latency` |
-| hold buffers, partition / top | 8% / 10% of cell area | 3.93% / 5.17% (top run 17: 11.99%) | partition run 6 / top run 18j |
-| SLVT share, partition / top | 32% of cells | 1.1% / 8.4% | partition run 6 / top run 18j |
+| hold buffers, partition / top | 8% / 10% of cell area | 3.93% / 3.88% (top run 18j: 5.17%, run 17: 11.99%) | partition run 6 / top run 19 |
+| SLVT share, partition / top | 32% of cells | 1.1% / 10.9% | partition run 6 / top run 19 |
 | IR drop, partition share / top share / sum | 0.3% / 2.2% / 2.5% | 0.12% / VDD 1.68%, VSS 1.71% / 1.83% | sign-off runs, `make check-ir-split` |
 | crossings bounded | 0.937 ns | 0.937 ns, every crossing (sdc and constrained checks) | sign-off runs |
-| channels between partitions | 10 um | 9.978 um widest | top run 18j, `make check-layout-top` |
-| partition outline, top die | 7,320 um² (goal) | 121.01 x 60.48 um = 7,318.9 um²; top 518.40 x 248.13 um | partition run 6, top runs 5 to 18j |
-| DRC, LVS | clean | partition: 0 markers, LVS passed; top: 0 markers, LVS passed | sign-off runs |
+| channels between partitions | 10 um | 9.978 um widest | top run 19, `make check-layout-top` |
+| partition outline, top die | 7,320 um² (goal) | 121.01 x 60.48 um = 7,318.9 um²; top 518.40 x 248.13 um | partition run 6, top runs 5 to 19 |
+| DRC, LVS | clean | partition: 0 markers, LVS passed; top: 0 markers, LVS passed | sign-off runs (top run 19) |
 | one port, cycles of the slower clock per tile | 16 | 16.00 | bench `tile_rate` |
 | channel busy, all eight ports | 90% | 100% | bench `workload` |
 | header hit latency | 10 cycles | 8 cycles | `make check-hit-latency` |
 | no control output unknown after reset | 0 | 0 | `make check-reset-x` |
-| scan chains flushed, routed netlists | all | partition 4 chains, top 40 chains, 0 wrong bits | `make check-scan-flush`, top run 18j |
-| cells, partition / top own (sign-off limit twice the planned size) | 36,600 / 94,600 | 18,267 / 47,043 (synthesis); routed 8 x 22,497 in the partitions and 71,656 at the top, 251,632 in all | `runs/synthesis.rst`, top run 18j |
+| scan chains flushed, routed netlists | all | partition 4 chains, top 40 chains, 0 wrong bits | `make check-scan-flush`, top run 19 |
+| cells, partition / top own (sign-off limit twice the planned size) | 36,600 / 94,600 | 18,267 / 47,043 (synthesis); routed 8 x 22,497 in the partitions and 68,994 at the top, 248,970 in all | `runs/synthesis.rst`, top run 19 |
 
 ## What is closed and what is open
 
 Closed, besides the RTL of both levels at full size, the reference model, the testbench, CI and the partition's
 layout and sign-off:
+- The top's share of the `clk_fab` skew and the insertion through the hierarchy (run 19, design review R33). The root
+  multiplexer stands at the centre of its loads, the 67 clock gates whose registers lay more than 120 um apart have
+  a copy beside each group of them, the tree is built without BUFx4, and the ECO trims the latest and earliest
+  leaves by the threshold of the same cell. The top's registers and the partitions' pins spread 38.5 ps at SS and
+  31.4 ps at FF against 46.2 ps, and the latest register of the hierarchy is at 494.3 ps against 595 ps. Flat timing
+  at FF in functional mode now meets hold at the AXI data inputs (+5.3 ps; run 18j: -0.2 ps).
 - The payload take is registered beside the arbiter (run 14: -125.6 ps at SS on the arbitration loop). A port reset
   one cycle before, in and after the grant is tested in the payload bench and the top bench.
 - The core ports are timed in both modes against virtual clocks at the partitions' registers, whose latency
   `make check-core-latency` holds to the partition's layout at each corner.
 - Each partition's `scan_clk` pin hangs on the `clk_fab` tree through a clock gate. The core ports' hold in shift mode
-  is met at every corner (run 17: -9.7 ps at FF), and the scan flush passes on 40 chains.
-- Hold buffers take 5.17% of the top's cell area against 10% (run 17: 11.99%). The chains are ordered again after the
-  tree, so that fewer links cross between leaf nets (11,611 to 3,847), and the flow times shift mode at each corner
-  with that corner's own clock latencies.
-- The ECO repairs hold with both modes loaded, and sizes the repeaters of `scan_mode`, which no repair sees under case
-  analysis.
+  is met at every corner, and the scan flush passes on 40 chains.
+- Hold buffers take 3.88% of the top's cell area against 10% (run 17: 11.99%). The chains are ordered again after the
+  tree, so that fewer links cross between leaf nets, and the flow times shift mode at each corner with that corner's
+  own clock latencies.
+- The ECO reads its constraints on the extracted wires, repairs hold with both modes loaded, leaves ends with too
+  little setup for a buffer to a slower cell in front of D, and sizes the repeaters of `scan_mode`, which no repair
+  sees under case analysis (design review R34).
 - The shift-mode false paths of the APB bridge are proved by `make rfh_top-shift-exceptions` (79 register inputs on
-  run 18j).
-- The tag banks have their own connection to the mesh and a grid of their own (run 14: 6.37% on VSS, run 18j: 1.71%).
-- Mutants that survived run 14's draws have better tests (test plan in the specification, section Verification).
+  run 19).
+- The tag banks have their own connection to the mesh and a grid of their own (run 14: 6.37% on VSS, run 19: 1.71%).
+- Mutants that survived run 14's draws have better tests (test plan in the specification, section Verification). The
+  sign-off runs' draws still name two survivors in the top-level testbench, whose cases the unit benches check.
 
 Open:
-- The top's `clk_fab` skew share: the top's registers and the partitions' pins, each pin offset by the partition's
-  insertion, spread 56.9 ps at SS and 42.3 ps at FF against 46.2 ps (69.5 ps through the hierarchy, within 100 ps).
-  The late registers are behind the frame table's slot clock gates, which the tree builder balances only coarsely.
-  Moving late gates to earlier tree nets narrowed the tree's estimate but not the routed tree (run 16), and no
-  other fix was tried.
-- `clk_fab` insertion through the hierarchy, 616.2 ps at SS against 595 ps, at the same gated branches.
-- Flat timing at FF misses hold at the AXI data inputs into the AXI response's capture registers (-0.2 ps in
-  functional mode, -5.1 ps in shift mode). The flat session counts the port budgets from a mean arrival that takes in
-  the partitions' registers, unlike the top's sign-off run, which meets these paths. Shifting does not select those
-  D pins.
-- SRAM clock offsets (design review P3). The banks are clocked about 51 ps ahead of the registers' mean at FF by one
-  figure. Hold buffers on SRAM paths are counted (8 on run 18j), and the offset by each bank's measured slack is not
-  done.
+- Flat timing in shift mode at FF misses hold at the partitions' scan inputs: `scan_in[1]` into `u_port0`'s chain 1 by
+  23.0 ps and `scan_in[0]` into its chain 0 by 9.1 ps (run 19). The top's sign-off meets these paths. Both count the
+  input's budget from the mean arrival of `scan_clk`, but flat timing takes the mean over the registers of both
+  levels and the top's sign-off over the top's own registers, and with the tree from the centre the two lie apart by
+  about 24 ps at FF in shift mode. Either more hold delay on the partitions' scan inputs or a budget counted from the
+  registers that each port serves, as the integration notes define it, would meet both; neither is done.
+- SRAM clock offsets (design review P3). The banks are clocked 46.4 ps ahead of the registers' mean at FF and 76.6 ps
+  at SS by one figure (run 19). Hold buffers on SRAM paths are counted (11 on run 19), and the offset by each bank's
+  measured slack is not done.
 - A commit that wraps a slot's generation exactly 3 cycles after the beat of a header fill of that slot keeps the
   fill's line (design review R30). The RTL is frozen, and no test covers that cycle.
 - The Murphi models answer waiters all at once and leave out the 15-cycle write-back bound. They are smaller than
   the design (two ports, one bank).
-- Release 1.0 (`runs/release.rst`) is commit 3f31f3e. The release runs of the sign-off command give SIGNOFF PASS on
-  both levels (28 checks for the partition, 30 for the top), and the two failing own checks above stay open in it.
+- Release 1.0 (`runs/release.rst`) is commit 3f31f3e with run 18j. Run 19 has no release run of the top. The
+  partition's release run at commit 557cd1b gives SIGNOFF PASS (28 checks); its layout is unchanged since release 1.0.
+- `make signoff` was not run from a clean checkout of run 19's commit. A clean clone built both levels with `make` from
+  commit 557cd1b; moved to 6abc0ae, it ran the top's last stage again and gave the same routed report as this build,
+  and `make handoff` there wrote every view of both levels with their manifests.
 
 ## Layout of the repository
 
