@@ -89,8 +89,8 @@ Open:
 - Flat timing in shift mode at FF misses hold at the partitions' scan inputs: `scan_in[1]` into `u_port0`'s chain 1 by
   23.0 ps and `scan_in[0]` into its chain 0 by 9.1 ps (run 19). The top's sign-off meets these paths. Both count the
   input's budget from the mean arrival of `scan_clk`, but flat timing takes the mean over the registers of both
-  levels and the top's sign-off over the top's own registers, and with the tree from the centre the two lie apart by
-  about 24 ps at FF in shift mode. Either more hold delay on the partitions' scan inputs or a budget counted from the
+  levels and the top's sign-off over the top's own registers: at FF in shift mode the input delay starts at 319.2 ps
+  in the flat session and at 409.8 ps in the sign-off run's. Either more hold delay on the partitions' scan inputs or a budget counted from the
   registers that each port serves, as the integration notes define it, would meet both; neither is done.
 - SRAM clock offsets (design review P3). The banks are clocked 46.4 ps ahead of the registers' mean at FF and 76.6 ps
   at SS by one figure (run 19). Hold buffers on SRAM paths are counted (11 on run 19), and the offset by each bank's
