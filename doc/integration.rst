@@ -255,9 +255,10 @@ that the hand-off constraints time. In shift mode every chain shifts on ``scan_c
      - 2,144 each, 2,141 in chain 39
      - the ``clk_fab`` tree
 
-The lengths are those that the scan flush check traces in the routed netlists (partition run 6, top runs 18j and 19). A scan input must be held for 5 ns around the ``scan_clk`` edge
-counted from the mean arrival of ``scan_clk`` at the registers that it serves, and a scan output changes within the
-same window. Some chains invert from input to output, which the chip's test patterns must allow for.
+The lengths are those that the scan flush check traces in the routed netlists (partition run 6, top runs 18j and 19).
+A scan input must be held for 5 ns around the ``scan_clk`` edge counted from the mean arrival of ``scan_clk`` at the
+registers that it serves, and a scan output changes within the same window. Some chains invert from input to output,
+which the chip's test patterns must allow for.
 
 Hand-off views
 --------------

@@ -783,15 +783,16 @@ Budgets
      - at each level
 
 The 550 ps of planned ``clk_fab`` insertion leave a margin of 45 ps against the 595 ps limit (Clock tree metrics,
-section "Latency"). From the partition's side, the top's share is source latency that its own tree cannot change (Clock
-constraints in static timing analysis, section 2.2). The root multiplexer is followed at once by a clock buffer of full
-drive, because a weak cell at the root adds delay that no balancing below it can remove (CTS problems and hold repair,
-section 2.1). At the top the root multiplexer stands at the centre of the registers and pins that it clocks, not between
-its inputs at the west edge, where the ``clk_fab`` port's own wire took 159 ps before the tree began (top run 18j). A
-clock gate whose registers lie more than 120 um apart is copied, one copy beside each group of them, so that the long
-wires lie in the balanced tree above the gates and not in a gate's own branch (top run 19). The partition's tree, built of LVT buffers, measures about 188 ps at the slow corner, 32 ps under its
-share. The top balances its partition pins to the figure that the partition's timing view carries, so its own share
-may grow by that much.
+section "Latency"). From the partition's side, the top's share is source latency that its own tree cannot change
+(Clock constraints in static timing analysis, section 2.2). The root multiplexer is followed at once by a clock buffer
+of full drive, because a weak cell at the root adds delay that no balancing below it can remove (CTS problems and hold
+repair, section 2.1). At the top the root multiplexer stands at the centre of the registers and pins that it clocks,
+not between its inputs at the west edge, where the ``clk_fab`` port's own wire took 159 ps before the tree began (top
+run 18j). A clock gate whose registers lie more than 120 um apart is copied, one copy beside each group of them, so
+that the long wires lie in the balanced tree above the gates and not in a gate's own branch (top run 19). The
+partition's tree, built of LVT buffers, measures about 188 ps at the slow corner, 32 ps under its share. The top
+balances its partition pins to the figure that the partition's timing view carries, so its own share may grow by that
+much.
 
 A partition closed with 70 ps of internal skew and copied eight times would leave only 30 ps for the top, so the skew is
 split as above (Clock tree metrics, section "Skew"). The top balances each partition's ``clk_fab`` pin ahead of its own
