@@ -1,10 +1,11 @@
 # proof of hold exceptions inside scan_clk in shift mode: every register input that a path from one
-# excepted group reaches in the other is either the D pin of a scan flop whose SE pin follows scan_en (held at 1
+# excepted group (registers or input ports) reaches in the other is either the D pin of a scan flop whose SE pin follows scan_en (held at 1
 # in shift mode, so that D is not selected), or a pin of another register (a synchronizer stage, say) whose
 # outputs reach, through further such registers, only those D pins, clock gates' enables (passed over while
 # their test enable follows scan_en), pins of black boxes or ports other than scan_out.
-# A bad input that was seen to fail: the routed netlist with one SE pin moved from scan_en to a tie-low cell
-# (BAD_SE names the flop).
+# Bad inputs that were seen to fail: the routed netlist with one SE pin moved from scan_en to a tie-low cell
+# (BAD_SE names the flop; a flop of the APB bridge, and on top run 20 u_axi_request.out_address[28], which
+# the functional inputs reach).
 foreach library $::env(LIBS) {
   read_liberty $library
 }
@@ -70,9 +71,22 @@ proc verdict {pin cell} {
   return follow
 }
 
-# the full fanout, so that a latch's D is seen even where the search passes through it
-proc reached {cells} {
-  set outputs [get_pins -of_objects $cells -filter "direction == output"]
+# the full fanout, so that a latch's D is seen even where the search passes through it; a group of
+# input ports starts at the ports themselves
+proc reached {objects} {
+  set ports {}
+  set cells {}
+  foreach object $objects {
+    if {[sta::object_type $object] eq "Port"} {
+      lappend ports $object
+    } else {
+      lappend cells $object
+    }
+  }
+  set outputs $ports
+  if {[llength $cells]} {
+    set outputs [concat $outputs [get_pins -of_objects $cells -filter "direction == output"]]
+  }
   if {![llength $outputs]} {
     return {}
   }

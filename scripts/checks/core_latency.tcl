@@ -1,6 +1,9 @@
-# mean clk_dec arrival at the partition's registers at one corner, against the figure that the top's
-# functional constraints give the core ports' virtual clocks
-# A bad input that was seen to fail: the top's constraints with the SS figure 10 ps high (make check-core-latency-bad).
+# mean clock arrivals at the partition's registers at one corner, against the figures that the top's
+# constraints give the virtual clocks of the partition's ports: TABLES names each figure table of the top's
+# constraints with the partition's clock that it stands for (partition_insertion for clk_dec, and in shift
+# mode partition_fab_insertion for clk_fab)
+# Bad inputs that were seen to fail: the top's functional constraints with the SS figure of clk_dec 10 ps
+# high, and its shift constraints with the SS figure of clk_fab 10 ps high (make check-core-latency-bad).
 foreach library $::env(LIBS) {
   read_liberty $library
 }
@@ -10,24 +13,42 @@ read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(PORT_SDC)
 read_spef $::env(SPEF)
-set layout [expr {[mean_clock_arrival clk_dec] * 1.0}]
-puts [format "core_latency: %s partition clk_dec mean arrival %.1f ps" $::env(CORNER) $layout]
 
 set corner $::env(CORNER)
 set channel [open $::env(TOP_SDC)]
 set text [read $channel]
 close $channel
-if {![regexp -line {^set (?:::)?partition_insertion \{([^\}]*)\}} $text -> table]} {
-  puts "core_latency: FAIL $::env(TOP_SDC) sets no partition_insertion"
+set failed 0
+if {[llength $::env(TABLES)] == 0} {
+  puts "core_latency: FAIL no figure table named"
   exit 1
 }
-if {![dict exists $table $corner]} {
-  puts "core_latency: FAIL $::env(TOP_SDC) has no figure for $corner"
+foreach entry $::env(TABLES) {
+  lassign [split $entry :] name clock
+  set layout [expr {[mean_clock_arrival $clock] * 1.0}]
+  puts [format "core_latency: %s partition %s mean arrival %.1f ps" $corner $clock $layout]
+  set pattern [string cat {^set (?:::)?} $name { \{([^\}]*)\}}]
+  if {![regexp -line $pattern $text -> table]} {
+    puts "core_latency: FAIL [file tail $::env(TOP_SDC)] sets no $name"
+    set failed 1
+    continue
+  }
+  if {![dict exists $table $corner]} {
+    puts "core_latency: FAIL [file tail $::env(TOP_SDC)] $name has no figure for $corner"
+    set failed 1
+    continue
+  }
+  set constrained [dict get $table $corner]
+  set difference [expr {abs($layout - $constrained)}]
+  set verdict [expr {$difference <= 5.0 ? "PASS" : "FAIL"}]
+  if {$verdict ne "PASS"} {
+    set failed 1
+  }
+  puts [format "core_latency: %s %s partition %s mean arrival %.1f ps, %s %s %.1f ps, apart %.1f ps (at most 5)" \
+    $verdict $corner $clock $layout [file tail $::env(TOP_SDC)] $name $constrained $difference]
+}
+if {$failed} {
+  puts "core_latency: FAIL $corner [file tail $::env(TOP_SDC)]"
   exit 1
 }
-set constrained [dict get $table $corner]
-set difference [expr {abs($layout - $constrained)}]
-set verdict [expr {$difference <= 5.0 ? "PASS" : "FAIL"}]
-puts [format "core_latency: %s %s partition clk_dec mean arrival %.1f ps, %s %.1f ps, apart %.1f ps (at most 5)" \
-  $verdict $corner $layout [file tail $::env(TOP_SDC)] $constrained $difference]
-exit [expr {$verdict ne "PASS"}]
+puts "core_latency: PASS $corner [file tail $::env(TOP_SDC)]"

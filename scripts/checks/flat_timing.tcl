@@ -200,6 +200,9 @@ foreach {check kind} {max setup min hold} {
   if {$slack < 0} {
     fail "$mode $corner: $kind slack below 0"
     report_checks -path_delay $check -group_path_count 5 -digits 1
+  } else {
+    # the worst path, for the record
+    report_checks -path_delay $check -digits 1
   }
 }
 
