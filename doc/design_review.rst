@@ -2,7 +2,7 @@ Design review
 =============
 
 Each row below is a case that failed, with the change that the design now carries and the test or run that covers it.
-R1 to R13 and S1 to S4 came from working concrete cases through the plan against the requirements. R14 to R34 were
+R1 to R13 and S1 to S4 came from working concrete cases through the plan against the requirements. R14 to R36 were
 found later, by synthesis, the protocol models, the testbench and the project's own checks. Testbench runs are named as
 in the design description (``+test=NAME``), unit benches by their folder under ``tests/`` and their case, model checks
 by their make target and setting, and own checks by their target in ``flow/checks/rules.mk``.
@@ -294,6 +294,28 @@ by their make target and setting, and own checks by their target in ``flow/check
      - The ECO reads the parasitics first and the constraints on them, as the routed report does, repairs hold in up
        to three rounds at ends within 6 ps of a miss, and leaves an end with less than 35 ps of setup as it is.
      - trials of top run 19; run 19's routed report (hold +0.5 ps in shift mode at FF, setup +6.3 ps at SS)
+   * - R35
+     - In shift mode the partitions' scan inputs counted from the mean arrival of ``scan_clk`` over registers that they
+       do not serve: the top's sign-off from the top's registers and flat timing from the registers of both levels,
+       90.6 ps apart at FF. Flat timing missed hold at ``scan_in[1]`` into ``u_port0``'s chain 1 by 23.0 ps and at
+       ``scan_in[0]`` by 9.1 ps, which the top's sign-off met (top run 19).
+     - minor (own check failed; the integration notes already defined the budget by the registers served)
+     - Each partition's chains count from its own registers: chain 0 against ``scan_clk_decK_inside``, chains 1 to 3
+       against a virtual clock ``scan_clk_fabK_inside`` at the partition's ``clk_fab`` pin arrival plus its mean
+       ``clk_fab`` insertion, which ``make check-core-latency`` holds to the partition's layout.
+     - top run 20; ``make check-flat-timing`` (shift mode at FF: hold +5.5 ps), ``make check-core-latency``
+   * - R36
+     - With R35's budgets, the layout flow's first run met the partitions' scan inputs but missed hold in shift mode at
+       FF by 7.5 ps from ``axi_arready`` to the enables of ``u_axi_request.out_address``, whose 18 to 35 ps of
+       functional setup at SS left no room for a hold buffer. The hold check sat at D pins that shifting does not
+       select, on a path whose clock latency in shift mode is about 100 ps longer, and derated, than in functional
+       mode.
+     - minor (found before sign-off)
+     - In shift mode hold is not checked from the functional inputs (``axi_``, ``cmp_``, ``apb_``) to the D pins of
+       the top's scan flip-flops; setup stays timed, and hold stays checked at every other register input. ``make
+       rfh_top-shift-exceptions`` proves that all 383 D pins reached belong to scan flip-flops whose SE follows
+       ``scan_en``, and fails when one SE is tied low.
+     - top run 20; its routed report (shift hold +7.2 ps at FF, functional setup +24.4 ps at SS)
    * - S1
      - Late completions of an abandoned frame arrive after its slot was committed for a new frame, and they advance
        the new frame's watermark past rows that are not written.

@@ -88,7 +88,8 @@ within 5 ps.
      - 360.1 ps
 
 The partition's own ``clk_dec`` insertion, which the core-port virtual clocks add to the top's path to the pin, is
-251.2 ps at SS, 185.0 ps at TT and 148.5 ps at FF. The ``clk_fab`` tree starts at the root multiplexer, which stands at
+251.2 ps at SS, 185.0 ps at TT and 148.5 ps at FF. Its mean ``clk_fab`` insertion, which the virtual clocks of the
+partitions' chains 1 to 3 add in shift mode, is 183.1, 132.6 and 105.0 ps (partition run 6). The ``clk_fab`` tree starts at the root multiplexer, which stands at
 the centre of the core, so ``scan_clk`` travels 265 um from its port on the west edge before it; shift mode runs at
 100 MHz. The figures at TT are not measured here.
 
@@ -257,7 +258,12 @@ that the hand-off constraints time. In shift mode every chain shifts on ``scan_c
 
 The lengths are those that the scan flush check traces in the routed netlists (partition run 6, top runs 18j and 19).
 A scan input must be held for 5 ns around the ``scan_clk`` edge counted from the mean arrival of ``scan_clk`` at the
-registers that it serves, and a scan output changes within the same window. Some chains invert from input to output,
+registers that it serves, and a scan output changes within the same window. For the top's chains these are the top's
+registers; for partition K's chain 0 its ``clk_dec`` registers (the virtual clock ``scan_clk_decK_inside``) and for
+its chains 1 to 3 its ``clk_fab`` registers (``scan_clk_fabK_inside``, whose latency is the arrival of ``scan_clk`` at
+the partition's ``clk_fab`` pin plus the partition's mean ``clk_fab`` insertion). In shift mode the functional inputs
+(``axi_``, ``cmp_``, ``apb_``) keep their budgets, but their hold is not checked at the D pins of the scan
+flip-flops, which shifting does not select. Some chains invert from input to output,
 which the chip's test patterns must allow for.
 
 Hand-off views

@@ -166,6 +166,17 @@ top's registers, which shift ahead of the partitions' core side, they asked for 
 functional setup could not give (top run 18c). The layout flow reads the shift constraints once for each corner, as a
 mode of its own, since the stand-in latencies come from one corner's arrivals.
 
+The partitions' chains count in the same way from the registers that they shift through: ``scan_in[4K]`` and
+``scan_out[4K]`` against ``scan_clk_decK_inside``, and the chains on the ``clk_fab`` tree against a virtual clock
+``scan_clk_fabK_inside`` whose latency is the arrival of ``scan_clk`` at the partition's ``clk_fab`` pin plus the
+partition's mean ``clk_fab`` insertion at the corner (183.1 ps at SS, 132.6 ps at TT, 105.0 ps at FF, held to the
+partition's layout by ``make check-core-latency``). Counted from a mean over other registers, the budgets differed by
+session: the top's sign-off counted from the top's registers and flat timing from the registers of both levels, 90.6
+ps apart at FF, and flat timing missed hold at ``scan_in[1]`` by 23.0 ps (top run 19). In shift mode every scan
+flip-flop takes its scan input, so hold is not checked from the functional inputs (``axi_``, ``cmp_``, ``apb_``) to
+the D pins of the top's scan flip-flops. ``make rfh_top-shift-exceptions`` proves on the routed netlist that every D
+pin these paths reach belongs to a scan flip-flop whose SE follows ``scan_en``.
+
 The asynchronous crossings are the request FIFO (``clk_dec`` to ``clk_fab``), the pixel FIFO (``clk_fab`` to
 ``clk_dec``), each partition's resets synchronized into the other domain, the APB bridge's request, acknowledge and
 fabric-up level, and the interrupt into ``pclk``. Each is bounded by ``set_max_delay -ignore_clock_latency`` to 0.937
