@@ -10,14 +10,16 @@ ci:
 -include formal/model.mk
 
 # every level from a clean checkout to GDS, its sign-off run, then the own checks; runs on past a failure.
-# SIGNOFF_ARGS=--release applies the release bars to both levels' runs.
-SIGNOFF_ARGS ?=
+# SIGNOFF_RUN_ARGS=--release applies the release bars to both levels' runs, and SIGNOFF_CORES sets their cores
+# apart from the layout flow's NUM_CORES, which the layouts are pinned to.
+SIGNOFF_RUN_ARGS ?=
+SIGNOFF_CORES ?= $(NUM_CORES)
 .PHONY: signoff
 signoff:
 	@status=0; \
 	$(MAKE) rfh_port-final rfh_port-views rfh_port-report || status=1; \
-	signoff run signoff/rfh_port.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/rfh_port.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RUN_ARGS) || status=1; \
 	$(MAKE) rfh_top-final rfh_top-port-typical rfh_top-routed-report || status=1; \
-	signoff run signoff/rfh_top.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/rfh_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RUN_ARGS) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
