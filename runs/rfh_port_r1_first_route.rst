@@ -14,7 +14,7 @@ builder left ``clk_dec`` unbalanced (path depth 1 to 8) until its skew was bound
 ``clk_fab`` insertion came out above the 220 ps share of the partition, and the hold repair that followed
 needed close to 3,000 buffers, most of them on scan links between registers behind different clock gates.
 LVT buffers shortened the tree by about 60 ps and its spread between gated branches with it, which more
-than halved the hold buffers. The LVT tree with ``-max_skew 40`` was kept.
+than halved the hold buffers. The LVT tree with a 40 ps skew bound was kept.
 
 .. list-table:: Trees at the tree stage (estimated wires, slow corner)
    :header-rows: 1
@@ -29,12 +29,12 @@ than halved the hold buffers. The LVT tree with ``-max_skew 40`` was kept.
      - 23.3
      - not reported
      - 2,898
-   * - RVT, ``-max_skew 40``, hold margin 10 ps
+   * - RVT, 40 ps skew bound, hold margin 10 ps
      - 244.4 to 265.5
      - 21.1
      - 68.8
      - 3,528
-   * - LVT, ``-max_skew 40``, hold margin 5 ps
+   * - LVT, 40 ps skew bound, hold margin 5 ps
      - 182.4 to 196.1
      - 13.7
      - 47.3

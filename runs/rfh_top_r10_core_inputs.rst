@@ -9,10 +9,11 @@ Run 9 had padded every core input with about 330 ps of hold buffers for a hold t
 the ECO before fill are those of run 9. The shift constraints of this run carried a clock of their own on the
 ``clk_decK`` ports; flat timing showed that wrong, and run 11 returns to the earlier ones.
 
+Global routing ended with 174 tracks over capacity on 172 edges, none of them short of tracks.
+
 .. code-block:: text
 
    [INFO RSZ-0032] Inserted 12839 hold buffers.
-   [INFO GRT-9038] Overflow: 174 tracks on 172 gcell edges, 0 edges short of tracks.
    [INFO DRT-0199]   Number of violations = 0.
    eco: 5 hold buffers
    routed: func slow setup wns -188.2 ps tns -27324.0 ps, hold wns -149.9 ps tns -52302.8 ps

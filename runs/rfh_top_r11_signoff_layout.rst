@@ -6,10 +6,11 @@ Run 11 builds the top from the clock tree on with the shift constraints of run 9
 ``coreK_`` ports count from the partitions' registers). Floorplan and placement are those of runs 7 to 10.
 This layout is the one of the top's whole sign-off run (``runs/rfh_top_signoff.rst``) and of flat timing.
 
+Global routing ended with 227 tracks over capacity on 224 edges, none of them short of tracks.
+
 .. code-block:: text
 
    [INFO RSZ-0032] Inserted 12803 hold buffers.
-   [INFO GRT-9038] Overflow: 227 tracks on 224 gcell edges, 0 edges short of tracks.
    [INFO DRT-0199]   Number of violations = 0.
    eco: 7 hold buffers
    routed: func slow setup wns -164.0 ps tns -27924.1 ps, hold wns -149.6 ps tns -51642.1 ps

@@ -17,7 +17,6 @@ ones that routing stretched: the header pipeline's tile lookup, the payload addr
 
    worst slack max 5.78            (after the tree)
    worst slack max -50.74          (ECO, extracted, before its repairs)
-   [INFO RSZ-9972] Found 1067 net(s) into or over blocks that need sharper edges.
    [INFO RSZ-0038] Inserted 1508 buffers in 1338 nets.
    routed: func slow setup wns -141.2 ps tns -15805.7 ps, hold wns 20.8 ps tns 0.0 ps
    routed: shift slow setup wns 643.1 ps tns 0.0 ps, hold wns 27.0 ps tns 0.0 ps

@@ -4,18 +4,16 @@ rfh_top, run 16: tag-stack grid, setup margin, crosstalk repairs off
 Run 16 carries the new grid of the tag stack (tag banks at a 10.8 um pitch, M7 and M8 straps twice as dense),
 sets the router's crosstalk repairs off in the database, aims the repairs after the tree 40 ps above the setup
 limit and moves clock gates whose registers the tree reaches late to earlier tree nets. A first try stopped in the
-ECO with 171 ends under hold: the hold repair after the tree had run out of its default share of buffers
-(RSZ-0508). The hook now repairs hold once more with twice the share, and run 16 is the second try, from the tree
+ECO with 171 ends under hold: the hold repair after the tree had run out of its default share of buffers.
+The hook now repairs hold once more with twice the share, and run 16 is the second try, from the tree
 on (commit cd06783's flow files).
 
-The denser M7 cost routing nothing: global routing ended with 178 tracks over capacity on 172 edges, and detailed
-routing and the ECO with no violation. With the crosstalk part off, the ECO's slew repair put in 3 buffers
-(run 15: 1,508), and setup held from routing to the end.
+The denser M7 cost routing nothing: global routing ended with 178 tracks over capacity on 172 edges, one of them
+short of tracks, and detailed routing and the ECO with no violation. With the crosstalk part off, the ECO's slew
+repair put in 3 buffers (run 15: 1,508), and setup held from routing to the end.
 
 .. code-block:: text
 
-   [INFO LPN-0371] Parts of set_signoff_aim that are set apart from it: -noise_cures 0.
-   [INFO GRT-9038] Overflow: 178 tracks on 172 gcell edges, 1 edges short of tracks.
    worst slack max -7.75           (ECO, extracted, before its repairs)
    [INFO RSZ-0038] Inserted 3 buffers in 3 nets.
    eco: 47 hold buffers

@@ -10,12 +10,13 @@ corner's name, so the search for the fast corner found none and the slow corner 
 The repair after the tree therefore again chased core-input hold in shift mode that only the slow corner's
 arrival creates, and put in 3,656 hold buffers. Commit 379845f reads the scene names through the objects.
 
+The tree builder reported a skew of 28.0 ps for ``clk_fab``, to which routing may add 39.3 ps, and found it within the
+tree's skew bound. Global routing ended with 247 tracks over capacity on 242 edges, none of them short of tracks.
+
 .. code-block:: text
 
-   [WARNING CTS-0912] The tree of clk_fab has a skew of 28.0 ps, and routing may add 39.3 ps. That passes -max_skew.
    worst slack max 0.00            (after the tree)
    worst slack min 5.52
-   [INFO GRT-9038] Overflow: 247 tracks on 242 gcell edges, 0 edges short of tracks.
    worst slack max -9.73           (ECO, extracted, before its repairs)
    [INFO RSZ-0038] Inserted 2 buffers in 2 nets.
    eco: 17 hold buffers

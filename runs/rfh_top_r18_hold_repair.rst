@@ -7,12 +7,12 @@ hold buffers 3.93%). Its ECO before fill stopped with more hold misses than an E
 
 .. code-block:: text
 
-   [WARNING RSZ-0508] Max buffer count reached: hold repair stopped after inserting 14790 buffers, because its limit is 14790.
    worst slack min -25.82          (after the tree, 1,582 ends short of hold)
    Error: fillcell.tcl, 16 eco: 206 ends miss hold, more than an ECO should mend
 
-The hold repair after the tree had run out of buffers. Timed after the tree and before any repair (run 18's tree with
-run 18b's scan order, which differs from run 18 only in the scan links), the ends short of hold fall into four groups:
+The hold repair after the tree had run out of buffers, having put in 14,790, its limit. Timed after the tree and before
+any repair (run 18's tree with run 18b's scan order, which differs from run 18 only in the scan links), the ends short
+of hold fall into four groups:
 
 .. list-table:: Hold before repair: ends short of hold and their total negative slack
    :header-rows: 1

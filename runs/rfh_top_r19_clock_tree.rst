@@ -26,8 +26,9 @@ ECO), with the cells of each register's clock path:
 - With BUFx4 in the tree, chains of the weak buffer under the gates spread 61 ps at SS where the same tree spread 33 ps
   at FF.
 
-Repairing the routed tree in place (``repair_clock_tree``, with and without timing) changed nothing: the command
-judges its own skew figure, which counts the SRAM clock pins that are placed early on purpose, and undid its round.
+Repairing the routed tree in place (the router's clock-tree repair, with and without timing) changed nothing: the
+repair judges its own skew figure, which counts the SRAM clock pins that are placed early on purpose, and undid its
+round.
 
 Changes
 -------

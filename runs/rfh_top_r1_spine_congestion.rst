@@ -73,9 +73,11 @@ Constraints
 Global routing
 --------------
 
+The columns below are each layer's resource and demand in tracks, its usage, the largest overflow of a horizontal and
+of a vertical edge, and the tracks over adjusted capacity.
+
 .. code-block:: text
 
-   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
    M2             1258904        358578           28.48%             4 /  0 / 6462
    M4             1290638        532622           41.27%             3 /  0 / 6355
    M6              946813        502212           53.04%             3 /  0 / 19191

@@ -13,17 +13,19 @@ The first global route of the spine passed with 26,527 tracks over adjusted capa
 tracks. The repair that the stage then makes on the global routes read the detours of the crowded spine as
 long wires (21,705 of them) and put in 53,933 buffers, after which the reroute had 64,612 tracks over
 capacity and stopped (GRT-0232). That repair is now skipped (``SKIP_INCREMENTAL_REPAIR``), and the repairs
-after the tree stand. On the partition's newer views the route reads:
+after the tree stand. On the partition's newer views the route reads, by layer (resource and demand in tracks,
+usage, the largest overflow of a horizontal and of a vertical edge, and the tracks over adjusted capacity):
 
 .. code-block:: text
 
-   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
    M2             1258591        366758           29.14%             4 /  0 / 5454
    M4             1290638        559256           43.33%             3 /  0 / 4836
    M6              980447        545783           55.67%             3 /  0 / 23742
    Total          8645848       3348135           38.73%            10 / 10 / 34526
-   [INFO GRT-9038] Overflow: 35789 tracks on 24939 gcell edges, 241 edges short of tracks.
-   [INFO GRT-9011] Tightest area (257.6, 73.0) (259.9, 75.2) um: 142% of what detailed routing can fill; 5.3% of the die is above 100%.
+
+The router's last round left 35,789 tracks over capacity on 24,939 gcell edges, 241 of them short of tracks. Its
+tightest area, (257.6, 73.0) to (259.9, 75.2) um, stood at 142% of what detailed routing can fill, and 5.3% of the die
+was above 100%.
 
 The tightest places lie along the lower edge of the SRAM band, next to the south stub strip, and M6 still
 carries two thirds of the overflow.

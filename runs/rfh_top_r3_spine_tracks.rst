@@ -40,9 +40,11 @@ weights, left 5,860 tracks over adjusted capacity (M6 2,776, M2 1,951, M4 912), 
 Global routing
 --------------
 
+The columns below are each layer's resource and demand in tracks, its usage, the largest overflow of a horizontal and
+of a vertical edge, and the tracks over adjusted capacity.
+
 .. code-block:: text
 
-   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
    M2             1259062        319403           25.37%             4 /  0 / 724
    M3             1704586        587579           34.47%             0 /  4 / 66
    M4             1438580        531026           36.91%             2 /  0 / 383
@@ -50,8 +52,10 @@ Global routing
    M6             1382713        609517           44.08%             2 /  0 / 1030
    M7             1935350        704165           36.38%             0 /  3 / 41
    Total          9196558       3195497           34.75%             8 / 10 / 2286
-   [INFO GRT-9038] Overflow: 2540 tracks on 2127 gcell edges, 48 edges short of tracks.
-   [INFO GRT-9011] Tightest area (255.4, 73.0) (257.6, 75.2) um: 137% of what detailed routing can fill; 7.7% of the die is above 100%.
+
+The router's last round left 2,540 tracks over capacity on 2,127 gcell edges, 48 of them short of tracks. Its tightest
+area, (255.4, 73.0) to (257.6, 75.2) um, stood at 137% of what detailed routing can fill, and 7.7% of the die was above
+100%.
 
 What is left lies in one narrow column at x 250 to 260 um, where the worst cut is now short of 313 tracks (82
 over the band, 105 south and 126 north of it). There the gap between partitions 5 and 6 (and 1 and 2) meets

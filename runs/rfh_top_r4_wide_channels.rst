@@ -37,9 +37,11 @@ before, so the sign-off configuration needs no change.
 Global routing
 --------------
 
+The columns below are each layer's resource and demand in tracks, its usage, the largest overflow of a horizontal and
+of a vertical edge, and the tracks over adjusted capacity.
+
 .. code-block:: text
 
-   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
    M2             1339012        331478           24.76%             4 /  0 / 755
    M3             1801988        542493           30.11%             0 /  4 / 14
    M4             1515959        546824           36.07%             2 /  0 / 425
@@ -47,8 +49,10 @@ Global routing
    M6             1443616        613094           42.47%             2 /  0 / 553
    M7             1983729        696521           35.11%             0 /  2 / 11
    Total          9625656       3129321           32.51%             8 /  9 / 1772
-   [INFO GRT-9038] Overflow: 1783 tracks on 1622 gcell edges, 3 edges short of tracks.
-   [INFO GRT-9011] Tightest area (263.3, 62.7) (265.6, 65.0) um: 135% of what detailed routing can fill; 7.4% of the die is above 100%.
+
+The router's last round left 1,783 tracks over capacity on 1,622 gcell edges, 3 of them short of tracks. Its tightest
+area, (263.3, 62.7) to (265.6, 65.0) um, stood at 135% of what detailed routing can fill, and 7.4% of the die was above
+100%.
 
 Of the 1,772 tracks in the congestion report, 1,733 lie on horizontal edges. The column moved east with the
 channel between partitions 5 and 6, which now spans x 254.1 to 264.1 um. The 10 um slice at x 260 to 270 um

@@ -25,18 +25,23 @@ Changes
 Results
 -------
 
+The columns below are the resource and demand of M6 and of all layers in tracks, the usage, the largest overflow of a
+horizontal and of a vertical edge, and the tracks over adjusted capacity.
+
 .. code-block:: text
 
    M6             1567798        594341           37.91%             1 /  0 / 66
    Total         10494248       2970243           28.30%             3 /  3 / 76
-   [INFO GRT-9038] Overflow: 76 tracks on 76 gcell edges, 0 edges short of tracks.
-   [INFO GRT-9011] Tightest area (158.5, 118.6) (160.7, 120.8) um: 123% of what detailed routing can fill; 4.7% of the die is above 100%.
+
+The router's last round left 76 tracks over capacity on 76 gcell edges, none of them short of tracks. Its tightest
+area, (158.5, 118.6) to (160.7, 120.8) um, stood at 123% of what detailed routing can fill, and 4.7% of the die was
+above 100%.
 
 The new placement put the payload arbitration's gates across the die. After the tree the worst setup
 path runs from ``u_payload.g_port[5].u_stub.descriptor_valid`` through the round-robin arbiter of
 ``u_payload.u_prepare`` to ``u_payload.g_port[7].u_stub.hub_pay_req_ready`` (-346.3 ps at the slow
 corner), with 1,298 um of wire between registers 136 um apart. The setup repair after placement and after
-the tree took its steps back (RSZ-9960), since the miss was over 10% of the period, so the ends within
+the tree took its steps back, since the miss was over 10% of the period, so the ends within
 reach were not repaired either. The hold repair after the tree inserted 15,933 buffers (run 4: 7,115),
 most of them on scan inputs.
 

@@ -10,7 +10,7 @@ Changes
 - Global placement weights late nets up to twice the default (``-timing_driven_net_weight_max 10``).
 - Every repair goes on to the ends within reach once the worst end is out of reach, and pays area for
   period at ten times the default rate, since the core has 2.7 times the cells' area free
-  (``set_opt_config -close_reachable 1 -area_per_period 10`` in the placement and tree hooks).
+  (a setting of the router's repairs in the placement and tree hooks).
 
 Results
 -------
@@ -37,13 +37,12 @@ Results
      - not measured
      - -296.8, -83,624
 
-Detailed routing took 47 seconds on eight threads and left 11 violations, all M4 spacing at the seams of
-stacked SRAMs, where the lowest pin of the upper bank stands next to the lower bank's obstruction:
+Detailed routing took 47 seconds on eight threads and left 11 violations after 18 rounds, all M4 spacing at the seams
+of stacked SRAMs, where the lowest pin of the upper bank stands next to the lower bank's obstruction:
 
 .. code-block:: text
 
    violation type: Metal Spacing  srcs: net:_018402_ inst:u_header.g_bank\[3\].u_bank.u_data.u_ram  bbox = (158.1820, 124.0800) - (158.2060, 124.1280) on Layer M4
-   [WARNING DRT-9910] 11 violations are left after 18 rounds; this layout does not close.
 
 Nine are at the tag stack and two at data columns. The next run parts the stacked banks.
 

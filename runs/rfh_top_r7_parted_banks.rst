@@ -15,9 +15,10 @@ extracted layout the top's own ``clk_fab`` paths miss by 13.5 ps, on the frame-t
 ``u_payload.u_prepare`` (``lookup_slot`` to ``add_match``). The ``clk_decK`` misses are the partitions'
 core and chain outputs, whose budget counts from the ``clk_decK`` pin (``signoff/pending``).
 
+Global routing ended with 187 tracks over capacity on 187 edges, none of them short of tracks.
+
 .. code-block:: text
 
-   [INFO GRT-9038] Overflow: 187 tracks on 187 gcell edges, 0 edges short of tracks.
    [INFO DRT-0199]   Number of violations = 0.
    routed: func slow setup wns -97.0 ps tns -48216.8 ps, hold wns 17.7 ps tns 0.0 ps
    routed: func fast setup wns 188.4 ps tns 0.0 ps, hold wns -4.2 ps tns -4.2 ps

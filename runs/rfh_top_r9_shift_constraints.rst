@@ -7,9 +7,10 @@ and ``clk_dec`` chain outputs count from ``scan_clk_dec``, which stands in for `
 repair settings and the ECO before fill are those of run 8. This layout is the one of the top's whole sign-off
 run.
 
+Global routing ended with 253 tracks over capacity on 249 edges, none of them short of tracks.
+
 .. code-block:: text
 
-   [INFO GRT-9038] Overflow: 253 tracks on 249 gcell edges, 0 edges short of tracks.
    [INFO DRT-0199]   Number of violations = 0.
    eco: 1 hold buffers
    routed: func slow setup wns -99.1 ps tns -32522.2 ps, hold wns 22.7 ps tns 0.0 ps

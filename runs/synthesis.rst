@@ -1,7 +1,7 @@
 Cell counts at synthesis
 ========================
 
-The counts come from the synthesis log of each level (the FLOW-040 line of ``build/NAME/synth/synth.log``),
+The counts come from the synthesis log of each level (the summary line of ``build/NAME/synth/synth.log``),
 at the slow corner, with registers kept and every partition a black box at the top. The plan's figures are
 estimates of the specification; the sign-off size check holds the synthesized netlist to 1.5 times the
 locked planned size.
