@@ -103,7 +103,10 @@ set_output_delay {*}$scan_clock -min 0 $top_outputs
 # netlist that every D pin that these paths reach belongs to a scan flip-flop whose SE follows scan_en.
 set functional_inputs [get_ports -filter "direction == input" {axi_* cmp_* apb_*}]
 set scan_data [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "name == D"]
-set_false_path -hold -from $functional_inputs -to $scan_data
+# a netlist before scan insertion has no scan flip-flops, and nothing to except
+if {[llength $scan_data]} {
+  set_false_path -hold -from $functional_inputs -to $scan_data
+}
 
 # Core ports, as in functional mode, count from the partitions' core-side registers: each against a virtual
 # clock whose latency is scan_clk_decK's arrival at the partition's clk_dec pin plus the partition's mean
