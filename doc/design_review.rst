@@ -1,10 +1,11 @@
 Design review
 =============
 
-Each row below is a case that failed, with the change that the design now carries and the test or run that covers it.
-R1 to R13 and S1 to S4 came from working concrete cases through the plan against the requirements. R14 to R36 were
-found later, by synthesis, the protocol models, the testbench and the project's own checks. Testbench runs are named as
-in the design description (``+test=NAME``), unit benches by their folder under ``tests/`` and their case, model checks
+Each row below is a case that failed, with the change that the design now carries. The last column names the tests or
+runs that exercise the change, or says that none does. R1 to R13 and S1 to S4 came from working concrete cases through
+the first design against the requirements of the specification. R14 to R36 were
+found later, by synthesis, the protocol models, the testbench and the project's own checks. Testbench runs are named by
+their test (``+test=NAME``), unit benches by their folder under ``tests/`` and their case, model checks
 by their make target and setting, and own checks by their target in ``flow/checks/rules.mk``.
 
 .. list-table::
@@ -93,14 +94,16 @@ by their make target and setting, and own checks by their target in ``flow/check
        short at FF, which takes more than 2,900 buffers and breaks the top's 10% budget.
      - serious
      - The SRAM clock pins form their own skew group about 50 ps ahead of the registers that drive them at FF.
-     - ``check-layout-top`` (hold-buffer split) not run, the top is not routed; no check measures the group's offset
+     - ``check-layout-top`` (hold-buffer split), top run 20: 9 hold buffers on SRAM paths (macro class). No check measures the group's
+       offset.
    * - R11
      - The given SRAM powers reach 5 to 11 W/mm² over the banks, and the drop over the SRAM columns comes to 2.2 to
        3.1% with bump-sized feeds, above the 2.0% first planned for the top.
      - serious (estimate)
-     - Denser M5 and M6 straps over the SRAMs, an M7 to M9 mesh fed at 76 bumps, and a split of 2.2% at the top and
-       0.3% in the partition.
-     - partition sign-off IR 0.13% (partition run 4); top IR and ``check-ir-split`` not run
+     - Denser M5 and M6 straps over the SRAMs, an M7 to M9 mesh fed at 90 bumps (50 VDD, 40 VSS), and a split of
+       2.2% at the top and 0.3% in the partition.
+     - partition sign-off IR 0.13% (partition run 4) and 0.12% (partition run 6); top sign-off IR @IR@ (top run 20);
+       ``check-ir-split``
    * - R12
      - In shift mode the top's registers get ``scan_clk`` through the 550 ps ``clk_fab`` tree while a partition's hub
        side got it from its own pin and multiplexer, about 150 ps apart. The ``hub_`` paths keep their hold checks in
@@ -109,13 +112,15 @@ by their make target and setting, and own checks by their target in ``flow/check
      - The partition has no ``clk_fab`` multiplexer, and the top's root multiplexer drives ``scan_clk`` down the same
        tree. Crossing hold exceptions are written by register group in shift mode too.
      - partition shift hold met in partition runs 3 to 5, ``rfh_port-shift-exceptions``; ``check-flat-timing`` in shift
-       mode not run
+       mode, top run 20 (hold +5.5 ps at FF)
    * - R13
      - A partition that closes with 70 ps of internal skew, copied eight times, plus 30 ps between its pins spends the
        whole 100 ps.
      - minor
-     - 60 ps inside the partition and 40 ps at the top over its own registers and the partition pins.
-     - partition ``clk_fab`` skew 20.1 ps (partition run 4); ``check-flat-timing`` not run
+     - 60 ps inside the partition and 40 ps at the top over its registers and the partition pins, later set to 100 ps
+       less the partition's measured skew (R28).
+     - partition ``clk_fab`` skew 20.1 ps (partition run 4); ``check-flat-timing``, top run 20 (36.8 ps at SS through
+       the hierarchy)
    * - R14
      - The 8x8 request and response crossbars and the per-stub slot selects cost about 27,000 cells. The header side
        synthesized to 62,797 cells and put the top over its size bar.
@@ -230,18 +235,20 @@ by their make target and setting, and own checks by their target in ``flow/check
        measured skew (53.8 ps), at most 46.2 ps, with each partition pin offset by the partition's insertion at each
        corner.
      - serious
-     - Open. The routed report offsets each pin by the partition's view at each corner and judges the share against
-       the partition's sign-off skew. The late registers are behind clock gates (the frame table's slot gates
-       latest). Moving late gates to earlier tree nets narrowed the tree's estimate (44.5 to 36.0 ps) but not the
-       routed tree (run 16: 66.5 ps) and was dropped; run 17 has 60.4 ps at SS, run 18i 56.4 ps.
-     - ``make rfh_top-routed-report``; ``check-flat-timing`` (69.0 ps through the hierarchy, run 18i; 74.3 ps, run 17)
+     - Met since top run 19 by the changes of R33. The routed report offsets each pin by the partition's view at each
+       corner and judges the share against the partition's sign-off skew. The late registers were behind clock gates
+       (the frame table's slot gates latest). Moving late gates to earlier tree nets narrowed the tree's estimate
+       (44.5 to 36.0 ps) but not the routed tree (run 16: 66.5 ps) and was dropped. Run 17 had 60.4 ps at SS and run
+       18i 56.4 ps.
+     - ``make rfh_top-routed-report`` (38.8 ps at SS, top run 20); ``check-flat-timing`` (36.8 ps through the
+       hierarchy, top run 20; 69.0 ps, run 18i)
    * - R29
      - SRAM banks clocked about 50 ps ahead of the registers at FF gain input hold but move hold buffers to the SRAM
        read paths.
      - minor
-     - Open in part. The routed report counts hold buffers on SRAM outputs apart (none on runs 15 to 18i, and 8 on
-       SRAM paths of any kind on run 18i by the layout check); the lead is still one figure for all banks, not set
-       from each bank's slack.
+     - Open in part. The routed report counts hold buffers on SRAM outputs apart (none on runs 15 to 20), and the
+       layout check counts 9 on SRAM paths of any kind on top run 20. The SRAM clock offset is still one figure for all
+       banks (47.4 ps ahead of the registers' mean at FF, top run 20), not set from each bank's slack.
      - ``make rfh_top-routed-report``, hold buffers by chain
    * - R30
      - A commit wraps a slot's generation from 2^17 - 1 to 0 exactly 3 cycles after the beat of a good header fill of
@@ -337,8 +344,8 @@ by their make target and setting, and own checks by their target in ``flow/check
      - serious
      - Handled by rule. The budgets count from the mean clock arrival at the port registers, and the integration
        notes require the router's registers to be aligned to it.
-     - partition sign-off clocks check (port registers within 11 ps of the mean, partition run 4); top sign-off and
-       ``check-flat-timing`` not run
+     - partition sign-off clocks check (port registers within 11 ps of the mean, partition run 4); the top's sign-off
+       run and ``check-flat-timing`` on top run 20
    * - S4
      - A slot's generation wraps, and a cache line tagged with the old value of the same generation hits again and
        serves a header of a frame long gone.

@@ -59,24 +59,24 @@ Clock alignment and port budgets
 The hub's port budgets count from the mean clock arrival at the registers that each port serves, not from its clock
 ports. The router's registers that drive and capture ``axi_`` and ``cmp_`` must therefore be clocked in step with the
 hub's registers, that is, with the same insertion from the common ``clk_fab`` source. In the same way, core K's
-registers at ``coreK_`` must be clocked in step with the partition's core-side registers, which sit the top's path to
-the partition's ``clk_dec`` pin and the partition's own ``clk_dec`` insertion after the ``clk_decK`` port. The hub's
-constraints model each core's side as a virtual clock with that latency (``clk_decK_inside`` in functional mode,
-``scan_clk_decK_inside`` in shift mode), and ``make check-core-latency`` holds its figures to the partition's layout
-within 5 ps.
+registers at ``coreK_`` must be clocked in step with the partition's core-side registers. Their clock arrives through
+the top's path from the ``clk_decK`` port to the partition's ``clk_dec`` pin and then the partition's ``clk_dec``
+insertion. The hub's constraints model each core's side as a virtual clock with that latency (``clk_decK_inside`` in
+functional mode, ``scan_clk_decK_inside`` in shift mode). ``make check-core-latency`` checks the partition's share of
+these latencies against its layout and fails on a difference of more than 5 ps.
 
-.. list-table:: Clock insertion from the hub's clock ports (top run 19, partition run 6)
+.. list-table:: Clock insertion from the hub's clock ports (top run 20, partition run 6)
    :header-rows: 1
 
    * - clock, registers
      - SS
      - FF
    * - ``clk_fab``, the top's registers, mean and range
-     - 468.8 ps, 455.4 to 487.3 ps
-     - 279.5 ps, 270.3 to 299.0 ps
+     - 467.4 ps, 454.1 to 486.4 ps
+     - 278.4 ps, 269.5 to 296.9 ps
    * - ``clk_fab``, all registers through the hierarchy, range
-     - 454.1 to 494.3 ps
-     - 263.0 to 304.9 ps
+     - 454.6 to 491.4 ps
+     - 263.0 to 301.7 ps
    * - ``clk_decK``, the partitions' core-side registers
      - 291.3 to 302.3 ps
      - 177.7 to 186.5 ps
@@ -84,14 +84,15 @@ within 5 ps.
      - 196.7 ps
      - 117.9 ps
    * - ``scan_clk`` in shift mode, the top's registers, mean
-     - 610.9 ps
-     - 360.1 ps
+     - 618.2 ps
+     - 368.0 ps
 
-The partition's own ``clk_dec`` insertion, which the core-port virtual clocks add to the top's path to the pin, is
-251.2 ps at SS, 185.0 ps at TT and 148.5 ps at FF. Its mean ``clk_fab`` insertion, which the virtual clocks of the
-partitions' chains 1 to 3 add in shift mode, is 183.1, 132.6 and 105.0 ps (partition run 6). The ``clk_fab`` tree starts at the root multiplexer, which stands at
-the centre of the core, so ``scan_clk`` travels 265 um from its port on the west edge before it; shift mode runs at
-100 MHz. The figures at TT are not measured here.
+The partition's ``clk_dec`` insertion, which the core-port virtual clocks add to the top's path to the pin, is 251.2
+ps at SS, 185.0 ps at TT and 148.5 ps at FF. Its mean ``clk_fab`` insertion, which the virtual clocks of the
+partitions' chains 1 to 3 add in shift mode, is 183.1 ps at SS, 132.6 ps at TT and 105.0 ps at FF (both partition run
+6). The top's figures in the table above are not measured at TT. The ``clk_fab`` tree starts at the root multiplexer,
+which is placed at the centre of the core. ``scan_clk`` therefore travels 265 um from its port on the west edge
+before it reaches the multiplexer (top runs 19 and 20).
 
 .. list-table::
    :header-rows: 1
@@ -142,8 +143,8 @@ completion for the slot. A completion with another generation is dropped without
 earlier frame in the slot do no harm. Completions of the slot that the hub has taken but not yet applied when the
 commit takes effect are dropped as well.
 
-The write path reports each tile row of the slot once, in any order, but it must never have more than 32 tile rows of
-one slot out of order. A row may be reported only while it is at most 32 rows above the lowest row not yet reported. A
+The write path reports each tile row of the slot once, in any order. A row may be reported only while it is at most
+32 rows above the lowest row not yet reported. A
 row further ahead is dropped and sets the slot's ERROR bit and, if enabled, ``apb_irq``. The slot's count cannot pass
 that row, so lookups of it and of later rows wait. Software recovers by committing the slot again once the frame is
 complete, with STAGE_COUNT set to its height.
@@ -179,8 +180,8 @@ does not use ``axi_rlast``. It counts the beats of each read, so the interconnec
 for every burst. A response other than OKAY turns the rows that depend on the beat into error rows.
 
 The channel carries 32 bytes per ``clk_fab`` cycle, 34.1 GB/s. The throughput figures assume a memory latency of 64
-``clk_fab`` cycles. A single port keeps its full rate on raw tiles up to a latency of about 100 cycles, and beyond that
-its rate falls in proportion.
+``clk_fab`` cycles (Specification, section Throughput). A port keeps its full rate up to a latency of 83 cycles with
+header misses and 102 cycles on payload alone, and beyond that its rate falls in proportion.
 
 Supply and bumps
 ----------------
@@ -189,7 +190,7 @@ The hub has one supply, VDD and VSS, with no power domains and no retention. The
 sites, 16 um pads on a 50 um grid for each rail, as the sign-off configuration of the top lists them. The hub's IR-drop
 limit of 2.5% of each rail counts from those sites, so the drop in the bumps and the package is the chip's.
 
-.. list-table:: Bump sites on the die of 518.40 x 248.13 um (centres, i and j from 0; top runs 5 to 9)
+.. list-table:: Bump sites on the die of 518.40 x 248.13 um (centres, with i and j from 0, top runs 5 to 20)
    :header-rows: 1
 
    * - rail
@@ -256,7 +257,7 @@ that the hand-off constraints time. In shift mode every chain shifts on ``scan_c
      - 2,144 each, 2,141 in chain 39
      - the ``clk_fab`` tree
 
-The lengths are those that the scan flush check traces in the routed netlists (partition run 6, top runs 18j and 19).
+The lengths are those that the scan flush check traces in the routed netlists (partition run 6, top runs 18j to 20).
 A scan input must be held for 5 ns around the ``scan_clk`` edge counted from the mean arrival of ``scan_clk`` at the
 registers that it serves, and a scan output changes within the same window. For the top's chains these are the top's
 registers; for partition K's chain 0 its ``clk_dec`` registers (the virtual clock ``scan_clk_decK_inside``) and for

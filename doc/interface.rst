@@ -1,9 +1,9 @@
 Interface
 =========
 
-This chapter gives everything of the hub that can be seen at its ports and registers: both levels' ports, the data formats, the
-protocols, the register map and the behaviour where requests meet on one address or resource. Times are in cycles of the named
-clock. All buses are little-endian: bit 0 is the least significant bit, and the first byte or field of a stream lies at bit 0.
+The hub (``rfh_top``) is seen from outside through its top ports and registers, and each partition (``rfh_port``)
+through its pins. Times are in cycles of the named clock. All buses are little-endian, with bit 0 the least
+significant bit and the first byte or field of a stream at bit 0.
 
 Top ports (``rfh_top``)
 -----------------------

@@ -17,8 +17,8 @@ partition sends a payload request. The top reads the payload with one or two AXI
 payload buffer, and the spine carries the beats to the partition against credits. The unpacker delivers one residual
 row per cycle, the rebuilder adds it to the row above, the crop masks it, and the pixel FIFO returns it on ``clk_decK``.
 
-The requirements ask for an 8x8 crossbar between the ports and the cache banks. It is built as the round-robin
-watermark checker, the shared bank pipeline and the answer bus described under "Header side". Any port reaches any bank
+The 8x8 crossbar between the ports and the cache banks is built as the round-robin watermark checker, the common
+bank pipeline and the answer bus described under "Header side". Any port reaches any bank
 through them, one lookup a cycle for the whole header side.
 
 Levels and instances
@@ -59,8 +59,8 @@ estimates, 24,000 and 18,000 cells, came before any synthesis. The estimate for 
 flip-flops: the frame table and watermarks (32 slots of 151 bits, 4,832 flip-flops), the bank line registers (8 x 256),
 the cache valid bits and waiter lists (512 each), and the registers on the 387 ``hub_`` pins of each of the eight port
 stubs (about 3,100). The ASAP7 flip-flops that synthesis uses have only an inverted output, so most flip-flops also cost
-an inverter. The partition's estimate was high. The placed design holds 8 x 22,756 partition cells (run 5 of the
-partition) and the top's own cells, about 230,000 in all before the top's clock tree and repair.
+an inverter. The partition's estimate was high. The routed design holds 8 x 22,497 partition cells (partition run 6)
+and 67,179 cells of the top (top run 20), 247,155 in all.
 
 The partition's only parameter is ``PIXEL_FIFO_DEPTH``, which is set to 16 in the module and never overridden at an
 instance. Throughput is the same at every depth from 8 to 16, and 16 is the depth nearest the planned size.
@@ -375,7 +375,7 @@ is occupied, or the waiter list is full. A replayed lookup is parked in its stub
 the watermark again, taking the slot's generation anew.
 
 **Rules from the protocol models.** The Murphi models of the fill and watermark protocol found four faults in the
-planned pipeline. The design closes them with these rules.
+first pipeline design. The design closes them with these rules.
 
 - A miss whose slot was committed after its watermark check starts no fill, joins no fill and is replayed. Otherwise
   the fill would read the new frame's table for a row that has not passed the new watermark.
@@ -508,8 +508,8 @@ gives. Two changes of the top followed, and the partition is unchanged.
    * - payload take registered beside the arbiter, the port granted in the cycle before left out of arbitration, and
        an offered request never withdrawn
      - the top's sign-off run of run 14: ``clk_fab`` setup -125.6 ps at SS on the loop from a stub's request register
-       through the arbiter into every stub, which crossed the die twice in one cycle; the reset case is finding P2 of
-       the design review
+       through the arbiter into every stub, which crossed the die twice in one cycle. The reset case is design review
+       R26
    * - each partition's ``scan_clk`` pin driven from the ``clk_fab`` tree through a clock gate that ``scan_mode``
        enables
      - flat timing of run 14 in shift mode: the partitions' core outputs missed hold by 166.1 ps at SS, since the
@@ -549,7 +549,8 @@ repair buffers, partition run 2), so that it follows changes of the RTL.
 
 The die adds a margin of 4 rows (1.08 um) above and below the core and twice that at the sides, which keeps it 2:1
 and the pins clear of the rows. The present RTL synthesizes to A = 3,523 um², which gives a core of 6,762 um², a
-height of 216 rows (58.32 um) and a width of 116.69 um.
+height of 216 rows (58.32 um) and a width of 116.694 um. Twice the height is 2,160 sites, which the floorplan
+script's rounding up in floating point takes to 2,161.
 
 .. list-table:: Partition outlines as built
    :header-rows: 1
@@ -617,12 +618,13 @@ Top
 
 The spine between the two rows holds an SRAM band of 85.2 um, two data banks with 1.2 um between them, and a strip of
 about 20 um on each side, ``S = 122.85`` um (455 rows). The stub registers take 10 um of each strip and the rest carries
-the header buses that cross the inner data columns. Run 4 had strips of 13 and 15 um (``S = 112.05`` um), and global
+the header buses that cross the inner data columns. Run 4 had strips of about 13 and 14 um (``S = 112.05`` um), and global
 routing overflowed by 1,772 tracks over the data columns; the added 10.8 um is one M6 strap pitch, so the grid keeps
 its offsets (top run 5). Every register on a
 ``hub_`` pin is held in a region of 8 um along its partition's edge and 10 um into the spine. Channels between
-neighbouring partitions are at most 10 um wide, and the floorplan uses 9.936 um, the widest whole number of sites (184)
-and of track pitches (46) under that limit (top run 4; 6.048 um before). With partition
+neighbouring partitions are at most 10 um wide. The floorplan asks for 9.936 um, the widest whole number of sites (184)
+and of track pitches (46) under that limit (top run 4; 6.048 um before). The partitions' origins, snapped to the
+placement grid, leave channels of 9.930 and 9.978 um (top run 20). With partition
 width ``W`` and height ``H`` (die), channel ``c`` and edge margin ``m`` of 2.16 um, the top's die is
 
 .. code-block:: text
@@ -639,14 +641,14 @@ The SRAMs keep R0, with their signal pins on their west edge (M4), in a band fro
 grid where rows and M4 tracks meet. Stacked banks stand apart, 1.2 um in a data column: abutted, the upper bank's
 lowest pin stood too near the lower bank's obstruction, and detailed routing was left with 11 spacing faults (top run
 6). The tag banks stand at a pitch of 10.8 um, one M6 strap pitch, so that the stack spans the band between both VSS
-bump rows and each bank gets two M6 pairs (top run 16; at 6.48 um the stack dropped 6.37% of the supply, see IR drop
-below). From the east the spine holds a 20 um zone for the AXI manager, the four payload
+bump rows and each bank gets two M6 pairs (top run 16). At 6.48 um the stack dropped 6.37% of the supply, as the IR paragraphs
+below describe. From the east the spine holds a 20 um zone for the AXI manager, the four payload
 banks, two columns of data banks, the stack of eight tag banks, two more columns of data banks, and a west zone for the
 APB bridge, the frame table and the watermarks. Each of the nine SRAM columns faces a logic channel to its west, which
 carries its pins and the 256-bit buses. The channels share the width that is left, 29.48 um on the die of runs 5 to 9.
 18 um channels left the payload banks at 175% routing demand.
 
-.. list-table:: SRAM columns as placed (x of the west edge on the 518.40 um die, top runs 7 to 9)
+.. list-table:: SRAM columns as placed (x of the west edge on the 518.40 um die, top runs 16 to 20)
    :header-rows: 1
 
    * - column
@@ -675,8 +677,8 @@ The ``coreK_`` pins on the north and south edges sit over the matching partition
 short straight wire. The AXI and completion pins are spread on M4 over the spine on the east edge, the APB, scan,
 ``pclk`` and ``presetn`` pins on the west edge. ``clk_fab`` and ``rst_fab_n`` enter on M5 at the north edge in the
 middle channel, at the centre of the tree that feeds the top and all partitions. The top routes signals on M2 to M7.
-The own logic (14,739 um² routed, hold buffers included, top run 8) and the 20 SRAMs (about 11,600 um²) fill about 44%
-of the spine (491.40 x 122.85 um).
+The top's logic (14,739 um² routed, hold buffers included, top run 8) and the 20 SRAMs (about 11,940 um²) fill about
+44% of the spine (491.40 x 122.85 um).
 
 .. list-table:: Top power grid
    :header-rows: 1
@@ -724,9 +726,9 @@ of the spine (491.40 x 122.85 um).
 
 The sign-off run of top run 14 found 6.37% of drop on VSS and 4.53% on VDD at the tag stack. Each tag bank draws
 4 mW at sign-off (3 mW from its Liberty view and 1 mW given), 32 mW for the stack, or 45.6 W/mm² on a bank, four
-times the figure of section Budgets. The worst bank dropped 44.6 mV: 16.2 mV inside the bank's connection, from its M4 rails
-through one M6 pair to M7, 8.4 mV along the single M7 strap of its net that crossed the stack, and 19.6 mV in the
-M8 and M9 mesh to bumps 20 um away. The tag banks now have a grid of their own (M5 at 0.9 um and two M6 pairs each),
+times the figure of section Budgets. The worst bank dropped 44.6 mV. About 16 mV of it lay inside the bank's connection, from its M4
+rails through one M6 pair to M7, about 8 mV along the single M7 strap of its net that crossed the stack, and about
+20 mV in the M8 and M9 mesh to bumps 20 um away. The tag banks now have a grid of their own (M5 at 0.9 um and two M6 pairs each),
 M7 and M8 straps are twice as dense, M9 straps at their widest, and the stack at a 10.8 um pitch reaches both VSS
 bump rows. The sign-off command's own IR recipe, run on the grid of the changed floorplan, then reads 1.71% on VDD and
 1.73% on VSS, worst at the tag banks (top run 16's grid, before routing).
@@ -750,12 +752,12 @@ and detailed routing ends with no violation (top runs 5 to 9).
      - x (um)
      - y (um)
    * - VDD
-     - 40
+     - 50
      - 21.36 + 50 i, i up to 9
-     - 19.56 + 50 j, j up to 3
+     - 19.56 + 50 j, j up to 4
    * - VSS
-     - 36
-     - 46.36 + 50 i, i up to 8
+     - 40
+     - 46.36 + 50 i, i up to 9
      - 44.56 + 50 j, j up to 3
 
 Budgets
@@ -772,8 +774,9 @@ Budgets
      - about 330 ps in the top's tree to the partition pins and 220 ps in the partition, 550 ps at the registers
    * - ``clk_fab`` skew
      - 100 ps over the top's and all partitions' registers
-     - 60 ps inside the partition at SS and FF, 40 ps at the top over its own registers and the eight partition pins
-       offset by the partition's insertion
+     - 60 ps inside the partition at SS and FF, and the rest at the top over its registers and the eight partition
+       pins offset by the partition's insertion delay (planned as 40 ps, and 46.2 ps at SS once the partition measured
+       53.8 ps)
    * - SRAM clock pins
      - about 50 ps early at FF
      - a skew group of their own at the top, not counted in the register skew
@@ -801,7 +804,8 @@ repair, section 2.1). At the top the root multiplexer stands at the centre of th
 not between its inputs at the west edge, where the ``clk_fab`` port's own wire took 159 ps before the tree began (top
 run 18j). A clock gate whose registers lie more than 120 um apart is copied, one copy beside each group of them, so
 that the long wires lie in the balanced tree above the gates and not in a gate's own branch (top run 19). The
-partition's tree, built of LVT buffers, measures about 188 ps at the slow corner, 32 ps under its share. The top
+partition's tree, built of LVT buffers, has a mean insertion delay of 183.1 ps at SS (partition run 6), 36.9 ps under
+its share. The top
 balances its partition pins to the figure that the partition's timing view carries, so its own share may grow by that
 much.
 
@@ -969,7 +973,7 @@ Measured figures
 ----------------
 
 The partition's figures come from its run 6 layout, rebuilt unchanged from the committed files, and the top's from its
-run 19. The runs, their records and the sign-off runs are listed in the run table (``runs/``).
+run 20. The runs, their records and the sign-off runs are listed in the run table (``runs/``).
 
 .. list-table::
    :header-rows: 1
@@ -992,16 +996,16 @@ run 19. The runs, their records and the sign-off runs are listed in the run tabl
      - partition run 6
    * - ``clk_fab`` insertion of the top's registers, SS / FF
      - 595 ps through the hierarchy
-     - 468.8 ps mean (455.4 to 487.3 ps) / 279.5 ps mean; 494.3 ps at SS through the hierarchy
-     - top run 19
+     - 467.4 ps mean (454.1 to 486.4 ps) / 278.4 ps mean; 491.4 ps at SS through the hierarchy
+     - top run 20
    * - skew of the top's registers and the partitions' pins, each offset by the partition's insertion, SS / FF
      - 46.2 ps (100 ps less the partition's 53.8 ps)
-     - 38.5 ps / 31.4 ps (run 18j: 56.9 ps / 42.3 ps)
-     - top run 19
+     - 38.8 ps / 31.4 ps (run 18j: 56.9 ps / 42.3 ps)
+     - top run 20
    * - SLVT cells, partition / top
      - 32%
-     - 1.1% / 10.9%
-     - partition run 6 / top run 19
+     - 1.1% / 11.3%
+     - partition run 6 / top run 20
    * - setup and hold slack, partition, both modes
      - 0 ps
      - +61.8 ps, +4.7 ps
@@ -1030,28 +1034,28 @@ clock domains, and any other path within one domain.
 
    * - class
      - partition (run 6, 4,500.1 um²)
-     - top (run 19, 11,433.0 um²)
+     - top (run 20, 11,280.0 um²)
    * - domain boundary
      - 0
      - 0
    * - macro
      - 0
-     - 11 cells, 0.9 um², 0.01%
+     - 9 cells, 0.8 um², 0.01%
    * - partition pins
      - none at this level
      - 0
    * - ports
      - 6 cells, 0.5 um², 0.01%
-     - 556 cells, 54.3 um², 0.48%
+     - 557 cells, 54.3 um², 0.48%
    * - scan
      - 1,447 cells, 105.9 um², 2.35%
-     - 2,953 cells, 233.4 um², 2.04%
+     - 2,161 cells, 172.7 um², 1.53%
    * - other paths within one domain
      - 834 cells, 70.5 um², 1.57%
-     - 1,778 cells, 154.5 um², 1.35%
+     - 803 cells, 65.2 um², 0.58%
    * - all, against 8% in the partition and 10% at the top
      - 2,287 cells, 176.9 um², 3.93%
-     - 5,298 cells, 443.2 um², 3.88% (run 18j: 7,427 cells, 5.17%)
+     - 3,530 cells, 293.0 um², 2.60% (run 19: 5,298 cells, 3.88%)
 
 Verification
 ------------
@@ -1139,7 +1143,7 @@ is answered. The pipeline model (1,400,048 states) follows one bank cycle by cyc
 fill tracker, line register, waiters, replay, write-back and valid bits. Both check that no header or payload is read
 from a tile row at or above its slot's count, that no stale header is served, that every lookup is answered in order,
 and that nothing deadlocks, and both pass with every cover point hit. Each of ten planted defects gives a
-counterexample (``model-defects``), and the planned rules without the four rules above give theirs
+counterexample (``model-defects``), and the first rules without the four rules above give theirs
 (``model-findings``).
 
 .. list-table:: The project's own checks (``flow/checks/rules.mk``)
@@ -1156,22 +1160,28 @@ counterexample (``model-defects``), and the planned rules without the four rules
      - pass
    * - ``check-scan-flush``
      - a shift simulation of each level's netlist through every chain
-     - pass: the partition's 4 routed chains and the top's 40 (top run 19), 0 wrong bits
+     - pass: the partition's 4 routed chains and the top's 40 (top run 20), 0 wrong bits
    * - ``check-layout``, ``check-layout-top``
      - SLVT share, utilization, channel widths against 10 um, hold-buffer area by domain boundary, macro and scan
-     - pass: partition (run 6) and top (run 19, hold buffers 3.88%, SLVT 10.9%, widest channel 9.978 um)
+     - pass: partition (run 6) and top (run 20, hold buffers 2.60%, SLVT 11.3%, widest channel 9.978 um)
    * - ``check-flat-timing``
      - ``clk_fab`` insertion and skew through the hierarchy and setup and hold across it, both modes at SS and FF,
        with each partition's own crossing exceptions
-     - fail on top run 19: ``shift`` hold -23.0 ps at FF at the partitions' scan inputs; ``func`` setup +6.4 ps at
-       SS, hold +5.3 ps at FF, ``shift`` hold +8.5 ps at SS; insertion 494.3 ps and skew 40.2 ps at SS
+     - pass on top run 20. ``func`` setup +29.6 ps and hold +0.7 ps at SS, hold +5.4 ps at FF. ``shift`` hold +26.5 ps
+       at SS and +5.5 ps at FF. Insertion 491.4 ps and skew 36.8 ps at SS (top run 19: ``shift`` hold -23.0 ps at FF
+       at the partitions' scan inputs)
    * - ``check-ir-split``
      - the drop of each level against 2.2% and 0.3%, and their sum against 2.5%
      - pass on top run 19: top 1.707%, partition 0.119%, sum 1.826%
+   * - ``check-core-latency``
+     - the partition's mean ``clk_dec`` and ``clk_fab`` arrivals at SS, TT and FF, one corner a session, against the
+       figures of the top's virtual clocks, within 5 ps
+     - pass on partition run 6: 0.0 ps apart at each corner
 
-Each has a bad input that must fail (``make checks-bad``). ``make rfh_port-shift-exceptions`` proves on the routed
-partition that the shift-mode hold exceptions reach only D pins of scan flip-flops whose SE follows ``scan_en``, or pins
-of synchronizer flip-flops.
+Each has a bad input that must fail (``make checks-bad``). ``make rfh_port-shift-exceptions`` shows on the routed
+partition (run 6) that the shift-mode hold exceptions reach only D pins of scan flip-flops whose SE follows
+``scan_en``, or pins of synchronizer flip-flops. ``make rfh_top-shift-exceptions`` shows the same on the routed top
+(run 20) for the APB bridge's crossings (79 register inputs) and the functional inputs (383 D pins).
 
 Not covered yet:
 
@@ -1188,7 +1198,7 @@ Not covered yet:
   seen, so no run tells it apart: the core side stays in reset for at least two ``clk_dec`` edges after any reset,
   the first edge loads the second stage from the reset first stage, and the read pointer, the output register and
   ``core_pix_valid`` are held in reset meanwhile.
-- The hit latency with fills in progress at the pins of the top. The header unit bench covers hits from the line
+- The hit latency with fills in progress at the pins of the top. The header unit bench checks hits from the line
   register.
 - The SRAM clock group's offset, for which no check exists.
 - The models answer a fill's waiters all at once, while the design answers them one a cycle on the answer bus. The
@@ -1210,10 +1220,8 @@ Limits and open items
 - A commit that wraps a slot's generation exactly 3 cycles after the beat of a good header fill of that slot leaves
   the fill's line valid (design review R30), so it can hit again with the old frame's header 2^17 commits later. No
   test covers that cycle.
-- Flat timing counts the port budgets from a mean clock arrival over the registers of both levels, while the top's
-  sign-off counts them from the top's registers, so the two disagree at the ports. On top run 19 flat timing in shift
-  mode at FF finds the partitions' scan inputs short of hold (``scan_in[1]`` by 23.0 ps, ``scan_in[0]`` by 9.1 ps),
-  which the top's sign-off meets; the Integration notes count a port's budget from the registers that it serves,
-  which neither session does for these inputs.
+- Flat timing counts the budgets of the top's own ports from the mean clock arrival over the registers of both levels,
+  which lies before the top's mean, while the top's sign-off counts them from the top's registers. Its hold at the
+  top's inputs is therefore pessimistic (top run 20: +0.7 ps at SS from ``cmp_gen[0]``).
 - The throughput derivation assumes the workload's memory latency of 64 cycles. With header misses a port keeps its rate
-  up to about 80 cycles, and on payload alone up to about 100.
+  up to 83 cycles, and on payload alone up to 102 (section Throughput).
