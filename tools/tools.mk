@@ -34,10 +34,17 @@ FORCE:
 ROUTER_PARTS := -noise_cures 0
 export ROUTER_PARTS
 export ROUTER_SETUP := $(abspath tools/router_setup.tcl)
+export ROUTER_REPAIR := $(abspath tools/router_repair.tcl)
+
+# The tree builder trades skew for slack unless bounded. 40 ps in the partition leaves room for routing
+# under the 60 ps of clk_fab and the 80 ps of clk_dec; 30 ps at the top. Each design's CTS_ARGS appends it.
+rfh_port_ROUTER_CTS_ARGS := -max_skew 40
+rfh_top_ROUTER_CTS_ARGS := -max_skew 30
 
 orfs = MAKEFLAGS= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath build/$(1)/orfs) \
-  OPENROAD_EXE=$(ROUTER) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" PNR_AIM_PARTS="$(ROUTER_PARTS)" $(2)
+  OPENROAD_EXE=$(ROUTER) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" PNR_AIM_PARTS="$(ROUTER_PARTS)" \
+  ROUTER_CTS_ARGS="$($(1)_ROUTER_CTS_ARGS)" $(2)
 
 ROUTED_REPORT_ENV = SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
@@ -128,7 +135,7 @@ $(1)-cts: $$($(1)_RESULTS)/4_cts.odb
 $$($(1)_STAMPS)/cts: $$($(1)_RESULTS)/3_place.odb FORCE
 	@scripts/stamp $$@ --config $$($(1)_CONFIG) --vars CTS_BUF_LIST CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_ARGS \
 	  SKIP_CTS_REPAIR_TIMING POST_CTS_TCL REPAIR_SDC_FILE SHIFT_SDC_FILE SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT $$(STAGE_VARS) \
-	  --text "$$(FLOW_DONT_USE) $$(ROUTER_PARTS)" -- $$($(1)_RESULTS)/3_place.odb $$($(1)_SDC_FUNC) $$($(1)_CTS_FILES) $$($(1)_STAGE_FILES)
+	  --text "$$(FLOW_DONT_USE) $$(ROUTER_PARTS) $$($(1)_ROUTER_CTS_ARGS)" -- $$($(1)_RESULTS)/3_place.odb $$($(1)_SDC_FUNC) $$($(1)_CTS_FILES) $$($(1)_STAGE_FILES)
 $$($(1)_RESULTS)/4_cts.odb: $$($(1)_STAMPS)/cts
 	$$(call orfs,$(1),do-4_1_cts do-4_cts)
 	$$(call check_logs,$$($(1)_LOGS)/4_1_cts.log)
