@@ -41,9 +41,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 export LAYER_PARASITICS_FILE = $(HOOKS)/parasitics.tcl
 
 # clock tree
-# The tree builder trades skew for slack unless bounded; 40 ps leaves room for routing under the
-# 60 ps of clk_fab and the 80 ps of clk_dec.
-export CTS_ARGS = -buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" -max_skew 40
+# the tree's skew bound comes with the router's settings (ROUTER_CTS_ARGS)
+export CTS_ARGS = -buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" $(ROUTER_CTS_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HOOKS)/post_cts.tcl
 export REPAIR_SDC_FILE = $(HOOKS)/repair.sdc

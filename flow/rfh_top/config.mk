@@ -74,7 +74,7 @@ export SKIP_REPORT_METRICS = 1
 # under the top's share. No BUFx4: chains of the weak buffer under the clock gates spread 61 ps at SS where the
 # fast corner spread 33 ps (top run 19, trial with BUFx4); with BUFx8 and BUFx12f alone both came within 45 ps.
 export PRE_CTS_TCL = $(HOOKS)/pre_cts.tcl
-export CTS_ARGS = -buf_list "BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" -root_buf BUFx16f_ASAP7_75t_L -max_skew 30
+export CTS_ARGS = -buf_list "BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" -root_buf BUFx16f_ASAP7_75t_L $(ROUTER_CTS_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HOOKS)/post_cts.tcl
 export REPAIR_SDC_FILE = $(HOOKS)/repair.sdc

@@ -37,7 +37,7 @@ report_worst_slack -min
 if {[info exists ::env(ROUTER_SETUP)]} {
   source $::env(ROUTER_SETUP)
 }
-set_opt_config -close_reachable 1 -area_per_period 10
+source $::env(ROUTER_REPAIR)
 # the flow's cell restrictions, which this stage does not set by itself: without them the slew repair of a
 # first try put delay cells on a clk_fab path
 set_dont_use $::env(DONT_USE_CELLS)

@@ -36,9 +36,8 @@ foreach mode {shift_slow shift_fast} {
 }
 set_mode func
 
-# scan_en leaves case analysis here and gets its buffer tree; the repair settings of placement
-# (repair.tcl) again
-set_opt_config -close_reachable 1 -area_per_period 10
+# scan_en leaves case analysis here and gets its buffer tree; the repair settings of placement again
+source $::env(ROUTER_REPAIR)
 repair_design_helper
 repair_timing_helper
 # The scan links' hold buffers take most of the repair's default share of buffers, and in run 16 the hold

@@ -10,7 +10,7 @@ rfh_top_FLOORPLAN_FILES := tools/router_setup.tcl flow/rfh_top/config.mk flow/rf
 rfh_top_GRID_FILES := flow/rfh_top/floorplan.tcl flow/rfh_top/stubs.tcl flow/rfh_top/tapcell.tcl flow/rfh_top/pdn.tcl \
   flow/rfh_top/bump_pins.tcl $(RFH_PORT_VIEWS)/rfh_port.lef
 rfh_top_PLACE_FILES := flow/rfh_top/global_place.tcl flow/rfh_top/scan_stitch.tcl
-rfh_top_STAGE_FILES := flow/rfh_top/repair.tcl flow/rfh_top/release.tcl flow/rfh_top/open_stubs.tcl flow/rfh_top/parasitics.tcl \
+rfh_top_STAGE_FILES := tools/router_repair.tcl flow/rfh_top/repair.tcl flow/rfh_top/release.tcl flow/rfh_top/open_stubs.tcl flow/rfh_top/parasitics.tcl \
   $(RFH_PORT_VIEWS)/rfh_port_slow.lib $(RFH_PORT_VIEWS)/rfh_port_fast.lib
 rfh_top_CTS_FILES := flow/rfh_top/pre_cts.tcl flow/rfh_top/gate_split.tcl flow/rfh_top/clock_root.tcl flow/rfh_top/post_cts.tcl flow/rfh_top/sram_clocks.tcl flow/rfh_top/scan_order.tcl flow/rfh_top/shift_clocks.tcl \
   flow/rfh_top/shift_mode.tcl flow/rfh_top/repair.sdc flow/rfh_top/repair_shift.sdc flow/rfh_top/core_port_hold.tcl $(rfh_top_SDC_SHIFT)
