@@ -5,8 +5,7 @@ The whole sign-off run of the partition, ``signoff run signoff/rfh_port.toml --o
 build/rfh_port/signoff_full -j 6 --record``, on the layout of run 6 (the rebuild on the RTL of 080fd72),
 from the tree of commit dca173b with the pending row of the mutant draw removed (committed as 87b6184).
 The run before it, on the same layout, failed two checks: the mutant draw passed, so its pending row
-had nothing under it, and the power figure (2.82 mW) lay outside 2% of the one recorded from run 4
-(2.68 mW). The row was removed and the figures recorded again.
+had nothing under it, and the power figure (2.82 mW) lay outside 2% of the recorded one (2.68 mW). The row was removed and the figures recorded again.
 
 .. code-block:: text
 
@@ -51,7 +50,7 @@ had nothing under it, and the power figure (2.82 mW) lay outside 2% of the one r
      - 0
    * - ``clk_fab`` mean arrival at the registers, SS / FF
      - 181 / 104 ps
-     - about 220 ps planned
+     - 220 ps (the partition's share of the insertion)
    * - ``clk_dec`` mean arrival at the registers, SS / FF
      - 247 / 147 ps
      - 350 ps

@@ -2,9 +2,10 @@ Cell counts at synthesis
 ========================
 
 The counts come from the synthesis log of each level (the summary line of ``build/NAME/synth/synth.log``),
-at the slow corner, with registers kept and every partition a black box at the top. The plan's figures are
-estimates of the specification; the sign-off size check holds the synthesized netlist to 1.5 times the
-locked planned size.
+at the slow corner, with registers kept and every partition a black box at the top. The first estimates
+(24,000 cells for the partition and 18,000 for the top's own logic) came before any synthesis. The sign-off
+size check holds the synthesized netlist to the locked limits, 36,600 cells for the partition and 94,600 for
+the top, twice the planned sizes of trial synthesis (specification, section Levels and instances).
 
 .. list-table::
    :header-rows: 1
@@ -13,13 +14,13 @@ locked planned size.
      - commit
      - cells
      - registers
-     - plan
+     - first estimate
    * - ``rfh_port``, first synthesis, ``PIXEL_FIFO_DEPTH`` 8, tracker of 8
      - a2d57c6
      - 14,421
      - 5,743
      - 24,000
-   * - ``rfh_port``, depth 16, the depth nearest the plan
+   * - ``rfh_port``, depth 16, the depth nearest the first estimate
      - 47007d3
      - 18,022
      - 7,547
@@ -56,13 +57,10 @@ locked planned size.
      - 18,000
 
 The partition comes to 18,267 cells at the largest allowed pixel FIFO depth, so no depth reaches the
-planned 24,000, and no logic was added to reach it. The top's own logic is 2.6 times its estimate: the
-frame table (3,456 registers), the eight line registers (2,048), the stub registers on every ``hub_`` pin
-and the watermark state are registers that the plan fixes, and each ASAP7 flip-flop has only an inverted
-output, which costs an inverter where a register drives a port or a wide select.
+first estimate of 24,000, and no logic was added to reach it. The top's own logic is 2.6 times its estimate.
+The frame table (3,456 registers), the eight line registers (2,048), the stub registers on every ``hub_``
+pin and the watermark state are registers that the specification fixes. Each ASAP7 flip-flop has only an
+inverted output, which costs an inverter where a register drives a port or a wide select.
 
-All placed cells come to about 255,000 (eight partitions of 22,497 routed cells in run 6, and the top's
-75,188 placed cells, taps and repair buffers included), against about 210,000 planned.
-
-The locked planned sizes (``cells`` in ``signoff/rfh_port.limits.toml`` and ``rfh_top.limits.toml``) are
-48,000 and 36,000, twice the specification's 24,000 and 18,000; the pending list carries this.
+The routed design holds 247,155 cells, eight partitions of 22,497 (partition run 6) and 67,179 at the top
+(top run 20), taps and repair buffers included.
