@@ -73,40 +73,55 @@ for {set k 0} {$k < 8} {incr k} {
 }
 
 # Every port is held to half the scan period, counted from the mean arrival of scan_clk at the registers
-# that it serves. The top's own ports count from the top's registers; the partitions' chains (scan_in and
-# scan_out bits 0 to 31) count from the partitions' registers, below.
+# that it serves. The top's own ports count from the top's registers.
 source /opt/signoff/sdc.tcl
-set scan_clock [at_mean_arrival scan_clk]
+
+# In a flat session the partitions' registers belong to the design too, and the mean would take them in (the
+# flat check on top run 19 counted from 319.2 ps at FF, 90.6 ps before the top's own mean, and missed hold at
+# the partitions' scan inputs by 23.0 ps). There the reference is the top register nearest the top's mean, as
+# the sign-off's session of the top alone chooses it.
+proc top_mean_arrival {clock} {
+  set partition [get_cells u_port0]
+  if {![llength $partition] || ![get_property $partition is_hierarchical]
+      || ![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    return [at_mean_arrival $clock]
+  }
+  set_propagated_clock [get_clocks $clock]
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match u_port* [get_full_name $cell]] || [string match fakeram* [get_property $cell ref_name]]
+        || [string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {$late eq "" || $late eq "INF" || $late eq "-INF" || $early eq "" || $early eq "INF" || $early eq "-INF"} {
+      continue
+    }
+    lappend arrivals [list [expr {($late + $early) / 2}] $pin]
+  }
+  if {![llength $arrivals]} {
+    error "top_mean_arrival: no top register of $clock has an arrival"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals {lindex $item 0}]] / [llength $arrivals]}]
+  set nearest [lindex [lsort -real -index 0 [lmap item $arrivals {list [expr {abs([lindex $item 0] - $mean)}] [lindex $item 1]}]] 0 1]
+  list -clock $clock -reference_pin $nearest
+}
+set scan_clock [top_mean_arrival scan_clk]
 set reset_ports [get_ports {rst_fab_n rst_dec*_n presetn}]
 set shifted_inputs {}
 foreach port [all_inputs] {
   set name [get_full_name $port]
-  if {![regexp {^(clk_fab|clk_dec\d|pclk|scan_clk|scan_mode|scan_en|rst_fab_n|rst_dec\d_n|presetn|core\d_.*|scan_in\[([0-9]|[12][0-9]|3[01])\])$} $name]} {
+  if {![regexp {^(clk_fab|clk_dec\d|pclk|scan_clk|scan_mode|scan_en|rst_fab_n|rst_dec\d_n|presetn|core\d_.*)$} $name]} {
     lappend shifted_inputs $port
   }
 }
-set top_outputs [get_ports -filter "direction == output" {axi_* cmp_* apb_*}]
-for {set bit 32} {$bit < 40} {incr bit} {
-  lappend top_outputs [get_ports "scan_out\[$bit\]"]
-}
+set top_outputs [get_ports -filter "direction == output" {axi_* cmp_* apb_* scan_out*}]
 set_input_delay {*}$scan_clock -max 5000 $shifted_inputs
 set_input_delay {*}$scan_clock -min 0 $shifted_inputs
 set_output_delay {*}$scan_clock -max 5000 $top_outputs
 set_output_delay {*}$scan_clock -min 0 $top_outputs
-
-# In shift mode every scan flip-flop takes its scan input, so a hold miss at its D pin is never captured.
-# Hold is not checked from the functional inputs of the AXI, completion and APB ports to the D pins of the
-# top's scan flip-flops, where the long shift-mode tree and its derates asked for delay that functional
-# setup could not give (run 20 before this exception: -7.5 ps at FF from axi_arready to the enables of
-# u_axi_request.out_address, with 18 to 35 ps of setup at SS). Their setup stays timed, and so does hold
-# from these inputs to every other register input. make rfh_top-shift-exceptions proves on the routed
-# netlist that every D pin that these paths reach belongs to a scan flip-flop whose SE follows scan_en.
-set functional_inputs [get_ports -filter "direction == input" {axi_* cmp_* apb_*}]
-set scan_data [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "name == D"]
-# a netlist before scan insertion has no scan flip-flops, and nothing to except
-if {[llength $scan_data]} {
-  set_false_path -hold -from $functional_inputs -to $scan_data
-}
 
 # Core ports, as in functional mode, count from the partitions' core-side registers: each against a virtual
 # clock whose latency is scan_clk_decK's arrival at the partition's clk_dec pin plus the partition's mean
@@ -133,36 +148,6 @@ for {set k 0} {$k < 8} {incr k} {
   set_input_delay -clock scan_clk_dec${k}_inside -min 0 $core_inputs
   set_output_delay -clock scan_clk_dec${k}_inside -max 5000 $core_outputs
   set_output_delay -clock scan_clk_dec${k}_inside -min 0 $core_outputs
-}
-
-# The partitions' chains count from the registers that they shift through (a flat session's mean over
-# both levels, and a top session's over the top's own registers, are neither). Chain 0 of partition K
-# runs on its clk_dec tree, which the core side's clock scan_clk_decK_inside stands for. Chains 1 to 3 run
-# on its clk_fab tree: a virtual clock whose latency is scan_clk's arrival at the partition's clk_fab pin
-# plus the partition's mean clk_fab insertion at this corner (make check-core-latency holds both figures
-# to the partition's layout within 5 ps).
-set ::partition_fab_insertion {SS 183.1 TT 132.6 FF 105.0}
-for {set k 0} {$k < 8} {incr k} {
-  set fab_pin_arrival [clock_pin_arrival scan_clk [get_pins u_port$k/clk_fab]]
-  create_clock -name scan_clk_fab${k}_inside -period 10000
-  set_clock_latency [expr {$fab_pin_arrival + [dict get $::partition_fab_insertion $corner]}] [get_clocks scan_clk_fab${k}_inside]
-  set_clock_uncertainty -setup 300 [get_clocks scan_clk_fab${k}_inside]
-  set_clock_uncertainty -hold 10 [get_clocks scan_clk_fab${k}_inside]
-  set dec_chain [expr {4 * $k}]
-  set_input_delay -clock scan_clk_dec${k}_inside -max 5000 [get_ports "scan_in\[$dec_chain\]"]
-  set_input_delay -clock scan_clk_dec${k}_inside -min 0 [get_ports "scan_in\[$dec_chain\]"]
-  set_output_delay -clock scan_clk_dec${k}_inside -max 5000 [get_ports "scan_out\[$dec_chain\]"]
-  set_output_delay -clock scan_clk_dec${k}_inside -min 0 [get_ports "scan_out\[$dec_chain\]"]
-  set fab_inputs {}
-  set fab_outputs {}
-  foreach bit [list [expr {$dec_chain + 1}] [expr {$dec_chain + 2}] [expr {$dec_chain + 3}]] {
-    lappend fab_inputs [get_ports "scan_in\[$bit\]"]
-    lappend fab_outputs [get_ports "scan_out\[$bit\]"]
-  }
-  set_input_delay -clock scan_clk_fab${k}_inside -max 5000 $fab_inputs
-  set_input_delay -clock scan_clk_fab${k}_inside -min 0 $fab_inputs
-  set_output_delay -clock scan_clk_fab${k}_inside -max 5000 $fab_outputs
-  set_output_delay -clock scan_clk_fab${k}_inside -min 0 $fab_outputs
 }
 
 # resets

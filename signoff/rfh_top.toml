@@ -36,13 +36,6 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
 
-# virtual clocks of scan_clk at each partition's clk_fab registers, from which its chains 1 to 3 count in shift mode
-[[timing.clock]]
-name = "scan_clk_fab*"
-modes = ["shift"]
-period_ns = 10.0
-uncertainty_ns = [0.010, 0.300]
-
 # kit SRAMs; the tag bank's kit view ships no model
 [[macro]]
 name = "fakeram_256x64"
