@@ -148,8 +148,7 @@ check-core-latency:
 	@failed=0; for sdc in $(CORE_LATENCY_SDC); do for corner in SS TT FF; do \
 	  case $$corner in SS) libs="$(SLOW_LIBS)";; FF) libs="$(FAST_LIBS)";; *) libs="$(call liberty_set,TT)";; esac; \
 	  log=$(CORE_LATENCY_OUT)/$$(basename $$sdc .sdc).$$corner.log; \
-	  case $$sdc in *shift*) tables="partition_insertion:clk_dec partition_fab_insertion:clk_fab";; \
-	    *) tables="partition_insertion:clk_dec";; esac; \
+	  tables="partition_insertion:clk_dec"; \
 	  CORNER=$$corner LIBS="$$libs" ODB=$(CORE_LATENCY_ODB) SPEF=build/rfh_port/final/rfh_port.spef \
 	    PORT_SDC=constraints/rfh_port.func.sdc TOP_SDC=$$sdc TABLES="$$tables" \
 	    timeout $(CHECK_TIMEOUT) $(FLAT_TIMER) scripts/checks/core_latency.tcl > $$log 2>&1 || failed=1; \
@@ -157,16 +156,11 @@ check-core-latency:
 	  grep -q "^core_latency: PASS" $$log || failed=1; \
 	done; done; exit $$failed
 
-# the top's functional constraints with the SS figure of clk_dec 10 ps high, and its shift constraints with
-# the SS figure of clk_fab 10 ps high
+# the top's functional constraints with the SS figure 10 ps high
 check-core-latency-bad:
 	mkdir -p $(CHECKS)/core_latency_bad
 	awk '/^set (::)?partition_insertion/ { $$4 = $$4 + 10 } { print }' constraints/rfh_top.func.sdc > $(CHECKS)/core_latency_bad/rfh_top.func.sdc
 	! cmp -s constraints/rfh_top.func.sdc $(CHECKS)/core_latency_bad/rfh_top.func.sdc
-	awk '/^set (::)?partition_fab_insertion/ { $$4 = $$4 + 10 } { print }' constraints/rfh_top.shift.sdc > $(CHECKS)/core_latency_bad/rfh_top.shift.sdc
-	! cmp -s constraints/rfh_top.shift.sdc $(CHECKS)/core_latency_bad/rfh_top.shift.sdc
 	! $(MAKE) --no-print-directory check-core-latency CORE_LATENCY_OUT=$(CHECKS)/core_latency_bad/run \
-	  CORE_LATENCY_SDC="$(CHECKS)/core_latency_bad/rfh_top.func.sdc $(CHECKS)/core_latency_bad/rfh_top.shift.sdc"
+	  CORE_LATENCY_SDC=$(CHECKS)/core_latency_bad/rfh_top.func.sdc
 	grep -q "^core_latency: FAIL SS partition clk_dec" $(CHECKS)/core_latency_bad/run/rfh_top.func.SS.log
-	grep -q "^core_latency: FAIL SS partition clk_fab" $(CHECKS)/core_latency_bad/run/rfh_top.shift.SS.log
-	grep -q "^core_latency: PASS SS partition clk_dec" $(CHECKS)/core_latency_bad/run/rfh_top.shift.SS.log

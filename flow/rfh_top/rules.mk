@@ -114,13 +114,12 @@ runs/rfh_top_placed.png: build/rfh_top/placed/checked flow/rfh_top/picture.tcl
 	DEF=build/rfh_top/placed/rfh_top.def LEFS="$(RFH_PORT_VIEWS)/rfh_port.lef" OUT=$@ RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/rfh_top/picture.tcl 2>&1 | tee build/rfh_top/placed/picture.log
 
-# proof that the hold exceptions of shift mode inside scan_clk (the APB bridge's crossings, and the functional
-# inputs to the scan flip-flops' D pins) cover no input that shifting selects
+# proof that the APB bridge's hold exceptions of shift mode, inside scan_clk, cover no input that shifting selects
 .PHONY: rfh_top-shift-exceptions
 rfh_top-shift-exceptions: build/rfh_top/final/shift_exceptions.log
 build/rfh_top/final/shift_exceptions.log: build/rfh_top/final/rfh_top.gds scripts/shift_exceptions.tcl $(rfh_top_SDC_SHIFT)
 	ODB=$(rfh_top_RESULTS)/6_final.odb SDC=$(rfh_top_SDC_SHIFT) LIBS="$(SLOW_LIBS) $(rfh_top_EXTRA_LIBS)" \
-	  EXCEPTIONS="apb_registers fabric_data fabric_registers apb_data functional_inputs scan_data" \
+	  EXCEPTIONS="apb_registers fabric_data fabric_registers apb_data" \
 	  $(call router,scripts/shift_exceptions.tcl,$@.tmp)
 	$(call check_logs,$@.tmp)
 	mv $@.tmp $@

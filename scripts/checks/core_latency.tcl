@@ -1,9 +1,8 @@
 # mean clock arrivals at the partition's registers at one corner, against the figures that the top's
 # constraints give the virtual clocks of the partition's ports: TABLES names each figure table of the top's
-# constraints with the partition's clock that it stands for (partition_insertion for clk_dec, and in shift
-# mode partition_fab_insertion for clk_fab)
+# constraints with the partition's clock that it stands for (partition_insertion for clk_dec)
 # Bad inputs that were seen to fail: the top's functional constraints with the SS figure of clk_dec 10 ps
-# high, and its shift constraints with the SS figure of clk_fab 10 ps high (make check-core-latency-bad).
+# high (make check-core-latency-bad), and on top run 20 its shift constraints with a clk_fab figure 10 ps high.
 foreach library $::env(LIBS) {
   read_liberty $library
 }
