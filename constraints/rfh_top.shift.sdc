@@ -75,40 +75,7 @@ for {set k 0} {$k < 8} {incr k} {
 # Every port is held to half the scan period, counted from the mean arrival of scan_clk at the registers
 # that it serves. The top's own ports count from the top's registers.
 source /opt/signoff/sdc.tcl
-
-# In a flat session the partitions' registers belong to the design too, and the mean would take them in (the
-# flat check on top run 19 counted from 319.2 ps at FF, 90.6 ps before the top's own mean, and missed hold at
-# the partitions' scan inputs by 23.0 ps). There the reference is the top register nearest the top's mean, as
-# the sign-off's session of the top alone chooses it.
-proc top_mean_arrival {clock} {
-  set partition [get_cells u_port0]
-  if {![llength $partition] || ![get_property $partition is_hierarchical]
-      || ![info exists ::clock_tree_built] || !$::clock_tree_built} {
-    return [at_mean_arrival $clock]
-  }
-  set_propagated_clock [get_clocks $clock]
-  set arrivals {}
-  foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {[string match u_port* [get_full_name $cell]] || [string match fakeram* [get_property $cell ref_name]]
-        || [string match ICG* [get_property $cell ref_name]]} {
-      continue
-    }
-    set late [get_property $pin arrival_max_rise]
-    set early [get_property $pin arrival_min_rise]
-    if {$late eq "" || $late eq "INF" || $late eq "-INF" || $early eq "" || $early eq "INF" || $early eq "-INF"} {
-      continue
-    }
-    lappend arrivals [list [expr {($late + $early) / 2}] $pin]
-  }
-  if {![llength $arrivals]} {
-    error "top_mean_arrival: no top register of $clock has an arrival"
-  }
-  set mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals {lindex $item 0}]] / [llength $arrivals]}]
-  set nearest [lindex [lsort -real -index 0 [lmap item $arrivals {list [expr {abs([lindex $item 0] - $mean)}] [lindex $item 1]}]] 0 1]
-  list -clock $clock -reference_pin $nearest
-}
-set scan_clock [top_mean_arrival scan_clk]
+set scan_clock [at_mean_arrival scan_clk]
 set reset_ports [get_ports {rst_fab_n rst_dec*_n presetn}]
 set shifted_inputs {}
 foreach port [all_inputs] {
