@@ -51,6 +51,22 @@ foreach port {presetn} {
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_name $net] -buffer_name input_$port -net_name ${port}_buffered
 }
 
+# The partitions' scan inputs are shift-mode paths with 5 ns of setup. The port's reference register is launched
+# from its early clock arrival with no credit for the trunk that it shares with the partition's register (320.2
+# ps early against 401.6 ps late at FF in shift mode, top run 20), and flat timing of both levels missed hold at
+# scan_in[1] by 23.0 ps (top run 19). Three buffers in front of each partition pin give that back.
+set delayed 0
+for {set k 0} {$k < 8} {incr k} {
+  foreach pin [get_pins u_port$k/scan_in*] {
+    for {set stage 0} {$stage < 3} {incr stage} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] -buffer_name scan_delay_${delayed}_$stage \
+        -net_name scan_delay_net_${delayed}_$stage
+    }
+    incr delayed
+  }
+}
+puts "eco: $delayed partition scan inputs delayed by three buffers"
+
 # Slew and load on the routed wires: run 11 left 50 pins over the 320 ps limit at SS, most on the scan_en
 # tree to the clock gates. The scan_clk wires to the root multiplexers and the partitions are held at 0 in
 # functional mode, and a first try buffered them as data, which put 209 ps more on scan_clk in shift mode;
