@@ -80,8 +80,8 @@ by their make target and setting, and own checks by their target in ``flow/check
      - minor
      - A line register in each bank answers lookups to the returning line, and the line is written only in cycles in
        which no lookup uses the bank.
-     - ``header`` bench, hit during a fill; ``check-hit-latency``, 8 cycles without fills in progress; the latency at the
-       top's pins with fills in progress is not measured
+     - ``header`` bench, hit during a fill; ``check-hit-latency``, 8 cycles without fills in progress; the latency at
+       the top's pins with fills in progress is not measured
    * - R9
      - At depth 12 the Gray pointer wraps from 23 to 0 and changes three bits at once, so a synchronizer can see a value
        that was never written.
@@ -94,15 +94,15 @@ by their make target and setting, and own checks by their target in ``flow/check
        short at FF, which takes more than 2,900 buffers and breaks the top's 10% budget.
      - serious
      - The SRAM clock pins form their own skew group about 50 ps ahead of the registers that drive them at FF.
-     - ``check-layout-top`` (hold-buffer split), top run 20: 9 hold buffers on SRAM paths (macro class). No check measures the group's
-       offset.
+     - ``check-layout-top`` (hold-buffer split), top run 19: 11 hold buffers on SRAM paths (macro class). No check
+       measures the group's offset.
    * - R11
      - The given SRAM powers reach 5 to 11 W/mm² over the banks, and the drop over the SRAM columns comes to 2.2 to
        3.1% with bump-sized feeds, above the 2.0% first planned for the top.
      - serious (estimate)
      - Denser M5 and M6 straps over the SRAMs, an M7 to M9 mesh fed at 90 bumps (50 VDD, 40 VSS), and a split of
        2.2% at the top and 0.3% in the partition.
-     - partition sign-off IR 0.13% (partition run 4) and 0.12% (partition run 6); top sign-off IR @IR@ (top run 20);
+     - partition sign-off IR 0.13% (partition run 4) and 0.12% (partition run 6); top sign-off IR 1.71% (top run 19);
        ``check-ir-split``
    * - R12
      - In shift mode the top's registers get ``scan_clk`` through the 550 ps ``clk_fab`` tree while a partition's hub
@@ -112,14 +112,14 @@ by their make target and setting, and own checks by their target in ``flow/check
      - The partition has no ``clk_fab`` multiplexer, and the top's root multiplexer drives ``scan_clk`` down the same
        tree. Crossing hold exceptions are written by register group in shift mode too.
      - partition shift hold met in partition runs 3 to 5, ``rfh_port-shift-exceptions``; ``check-flat-timing`` in shift
-       mode, top run 20 (hold +5.5 ps at FF)
+       mode on top run 19 (see R35)
    * - R13
      - A partition that closes with 70 ps of internal skew, copied eight times, plus 30 ps between its pins spends the
        whole 100 ps.
      - minor
      - 60 ps inside the partition and 40 ps at the top over its registers and the partition pins, later set to 100 ps
        less the partition's measured skew (R28).
-     - partition ``clk_fab`` skew 20.1 ps (partition run 4); ``check-flat-timing``, top run 20 (36.8 ps at SS through
+     - partition ``clk_fab`` skew 20.1 ps (partition run 4); ``check-flat-timing``, top run 19 (40.2 ps at SS through
        the hierarchy)
    * - R14
      - The 8x8 request and response crossbars and the per-stub slot selects cost about 27,000 cells. The header side
@@ -143,8 +143,8 @@ by their make target and setting, and own checks by their target in ``flow/check
      - Two lookups of one line follow each other. The fill beat arrives after the second one's S2 compare, so at S3 it
        waits on a fill that is no longer in flight. A lookup that joins in the beat's cycle is lost in the same way.
      - serious
-     - A miss decided after its line's beat arrived, and a waiter joining in the beat's cycle, are answered from the line
-       register.
+     - A miss decided after its line's beat arrived, and a waiter joining in the beat's cycle, are answered from the
+       line register.
      - ``model-findings`` (``LATE_LINE_CHECK=false``, ``SAME_CYCLE_JOIN=false``); ``header`` bench, fill beat against a
        second lookup of the line
    * - R17
@@ -169,14 +169,14 @@ by their make target and setting, and own checks by their target in ``flow/check
      - run ``tile_rate``, ``FIGURE port_cycles_per_tile`` 16.00; ``port`` bench, steady state with the latencies of the
        full hub
    * - R20
-     - ``rst_fab_n`` arrives with a completion and a read address offered. ``cmp_ready`` and ``axi_arvalid`` stay high on
-       the first edge of the reset, so a completion is taken and a read issued that the reset then forgets.
+     - ``rst_fab_n`` arrives with a completion and a read address offered. ``cmp_ready`` and ``axi_arvalid`` stay high
+       on the first edge of the reset, so a completion is taken and a read issued that the reset then forgets.
      - serious
      - Both are masked by the synchronized fabric reset, which asserts without a clock edge.
      - run ``reset_fabric``
    * - R21
-     - The first beat of a coded tile, which holds its widths, returns with an error, and rows 0 to 3 of a tile whose top
-       band has width 0 come back without the error flag.
+     - The first beat of a coded tile, which holds its widths, returns with an error, and rows 0 to 3 of a tile whose
+       top band has width 0 come back without the error flag.
      - serious
      - A failed widths beat makes the whole coded tile an error.
      - run ``first_beat``
@@ -240,15 +240,15 @@ by their make target and setting, and own checks by their target in ``flow/check
        (the frame table's slot gates latest). Moving late gates to earlier tree nets narrowed the tree's estimate
        (44.5 to 36.0 ps) but not the routed tree (run 16: 66.5 ps) and was dropped. Run 17 had 60.4 ps at SS and run
        18i 56.4 ps.
-     - ``make rfh_top-routed-report`` (38.8 ps at SS, top run 20); ``check-flat-timing`` (36.8 ps through the
-       hierarchy, top run 20; 69.0 ps, run 18i)
+     - ``make rfh_top-routed-report`` (38.5 ps at SS, top run 19); ``check-flat-timing`` (40.2 ps through the
+       hierarchy, top run 19; 69.0 ps, run 18i)
    * - R29
      - SRAM banks clocked about 50 ps ahead of the registers at FF gain input hold but move hold buffers to the SRAM
        read paths.
      - minor
-     - Open in part. The routed report counts hold buffers on SRAM outputs apart (none on runs 15 to 20), and the
-       layout check counts 9 on SRAM paths of any kind on top run 20. The SRAM clock offset is still one figure for all
-       banks (47.4 ps ahead of the registers' mean at FF, top run 20), not set from each bank's slack.
+     - Open in part. The routed report counts hold buffers on SRAM outputs apart (none on runs 15 to 19), and the
+       layout check counts 11 on SRAM paths of any kind on top run 19. The SRAM clock offset is still one figure for all
+       banks (46.4 ps ahead of the registers' mean at FF, top run 19), not set from each bank's slack.
      - ``make rfh_top-routed-report``, hold buffers by chain
    * - R30
      - A commit wraps a slot's generation from 2^17 - 1 to 0 exactly 3 cycles after the beat of a good header fill of
@@ -302,27 +302,29 @@ by their make target and setting, and own checks by their target in ``flow/check
        to three rounds at ends within 6 ps of a miss, and leaves an end with less than 35 ps of setup as it is.
      - trials of top run 19; run 19's routed report (hold +0.5 ps in shift mode at FF, setup +6.3 ps at SS)
    * - R35
-     - In shift mode the partitions' scan inputs counted from the mean arrival of ``scan_clk`` over registers that they
-       do not serve: the top's sign-off from the top's registers and flat timing from the registers of both levels,
-       90.6 ps apart at FF. Flat timing missed hold at ``scan_in[1]`` into ``u_port0``'s chain 1 by 23.0 ps and at
-       ``scan_in[0]`` by 9.1 ps, which the top's sign-off met (top run 19).
-     - minor (own check failed; the integration notes already defined the budget by the registers served)
-     - Each partition's chains count from its own registers: chain 0 against ``scan_clk_decK_inside``, chains 1 to 3
-       against a virtual clock ``scan_clk_fabK_inside`` at the partition's ``clk_fab`` pin arrival plus its mean
-       ``clk_fab`` insertion, which ``make check-core-latency`` holds to the partition's layout.
-     - top run 20; ``make check-flat-timing`` (shift mode at FF: hold +5.5 ps), ``make check-core-latency``
+     - Flat timing of both levels missed hold in shift mode at FF at the partitions' scan inputs, by 23.0 ps at
+       ``scan_in[1]`` into ``u_port0``'s chain 1 and 9.1 ps at ``scan_in[0]`` (top run 19), which the top's sign-off
+       met. The flat session's timer launches an input port from the early clock arrival at its reference register
+       and times the capturing register at its late arrival, with no credit for the clock path that both share from
+       the ``scan_clk`` port through the root multiplexer. At FF in shift mode that register's arrivals are 320.2 ps
+       early and 401.6 ps late, and the sign-off's timer counted the same input from 409.8 ps.
+     - minor (a project check failed)
+     - The top's ECO puts three buffers in front of each partition's scan input, a shift-mode path with 5 ns of
+       setup (top run 21). Counting each partition's chains from its own registers instead (top run 20) failed the
+       sign-off command's input-delay check, since it holds a top's ports to the mean arrival at the top's registers.
+     - top run 20 (sign-off FAIL, input delays in shift mode); ``check-flat-timing`` on top run 21 (hold +5.4 ps in
+       shift mode at FF)
    * - R36
-     - With R35's budgets, the layout flow's first run met the partitions' scan inputs but missed hold in shift mode at
-       FF by 7.5 ps from ``axi_arready`` to the enables of ``u_axi_request.out_address``, whose 18 to 35 ps of
-       functional setup at SS left no room for a hold buffer. The hold check sat at D pins that shifting does not
-       select, on a path whose clock latency in shift mode is about 100 ps longer, and derated, than in functional
-       mode.
+     - With the partitions' chains counted from their own registers (R35, top run 20a), the layout flow's run missed
+       hold in shift mode at FF by 7.5 ps from ``axi_arready`` to the enables of ``u_axi_request.out_address``, whose 18
+       to 35 ps of functional setup at SS left no room for a hold buffer. The path's clock latency in shift mode is
+       about 100 ps longer than in functional mode, and the derates take more of it.
      - minor (found before sign-off)
-     - In shift mode hold is not checked from the functional inputs (``axi_``, ``cmp_``, ``apb_``) to the D pins of
-       the top's scan flip-flops; setup stays timed, and hold stays checked at every other register input. ``make
-       rfh_top-shift-exceptions`` proves that all 383 D pins reached belong to scan flip-flops whose SE follows
-       ``scan_en``, and fails when one SE is tied low.
-     - top run 20; its routed report (shift hold +7.2 ps at FF, functional setup +24.4 ps at SS)
+     - None in the design. Leaving hold unchecked in shift mode from the functional inputs to the scan flip-flops' D
+       pins, which shifting does not select, met it (top run 20) but failed the sign-off command's port-hold check,
+       since those ports then had no hold check at all. The layouts of runs 19 and 21 meet these ends (+1.8 and +0.7 ps
+       in shift mode at FF), and the ECO gives such ends a slower cell in front of D where a buffer does not fit (R34).
+     - top run 20 (routed report, sign-off FAIL); the routed reports of top runs 19 and 21
    * - S1
      - Late completions of an abandoned frame arrive after its slot was committed for a new frame, and they advance
        the new frame's watermark past rows that are not written.
@@ -345,7 +347,7 @@ by their make target and setting, and own checks by their target in ``flow/check
      - Handled by rule. The budgets count from the mean clock arrival at the port registers, and the integration
        notes require the router's registers to be aligned to it.
      - partition sign-off clocks check (port registers within 11 ps of the mean, partition run 4); the top's sign-off
-       run and ``check-flat-timing`` on top run 20
+       run and ``check-flat-timing`` on top run 19
    * - S4
      - A slot's generation wraps, and a cache line tagged with the old value of the same generation hits again and
        serves a header of a frame long gone.

@@ -57,26 +57,27 @@ Clock alignment and port budgets
 --------------------------------
 
 The hub's port budgets count from the mean clock arrival at the registers that each port serves, not from its clock
-ports. The router's registers that drive and capture ``axi_`` and ``cmp_`` must therefore be clocked in step with the
-hub's registers, that is, with the same insertion from the common ``clk_fab`` source. In the same way, core K's
-registers at ``coreK_`` must be clocked in step with the partition's core-side registers. Their clock arrives through
-the top's path from the ``clk_decK`` port to the partition's ``clk_dec`` pin and then the partition's ``clk_dec``
-insertion. The hub's constraints model each core's side as a virtual clock with that latency (``clk_decK_inside`` in
-functional mode, ``scan_clk_decK_inside`` in shift mode). ``make check-core-latency`` checks the partition's share of
-these latencies against its layout and fails on a difference of more than 5 ps.
+ports. The scan ports count from the top's registers (section Scan). The router's registers that drive and capture
+``axi_`` and ``cmp_`` must therefore be clocked in step with the hub's registers, that is, with the same insertion from
+the common ``clk_fab`` source. In the same way, core K's registers at ``coreK_`` must be clocked in step with the
+partition's core-side registers. Their clock arrives through the top's path from the ``clk_decK`` port to the
+partition's ``clk_dec`` pin and then the partition's ``clk_dec`` insertion. The hub's constraints model each core's side
+as a virtual clock with that latency (``clk_decK_inside`` in functional mode, ``scan_clk_decK_inside`` in shift mode).
+``make check-core-latency`` checks the partition's share of these latencies against its layout and fails on a difference
+of more than 5 ps.
 
-.. list-table:: Clock insertion from the hub's clock ports (top run 20, partition run 6)
+.. list-table:: Clock insertion from the hub's clock ports (top run 19, partition run 6)
    :header-rows: 1
 
    * - clock, registers
      - SS
      - FF
    * - ``clk_fab``, the top's registers, mean and range
-     - 467.4 ps, 454.1 to 486.4 ps
-     - 278.4 ps, 269.5 to 296.9 ps
+     - 468.8 ps, 455.4 to 487.3 ps
+     - 279.5 ps, 270.3 to 299.0 ps
    * - ``clk_fab``, all registers through the hierarchy, range
-     - 454.6 to 491.4 ps
-     - 263.0 to 301.7 ps
+     - 454.1 to 494.3 ps
+     - 263.0 to 304.9 ps
    * - ``clk_decK``, the partitions' core-side registers
      - 291.3 to 302.3 ps
      - 177.7 to 186.5 ps
@@ -84,15 +85,13 @@ these latencies against its layout and fails on a difference of more than 5 ps.
      - 196.7 ps
      - 117.9 ps
    * - ``scan_clk`` in shift mode, the top's registers, mean
-     - 618.2 ps
-     - 368.0 ps
+     - 610.9 ps
+     - 360.1 ps
 
-The partition's ``clk_dec`` insertion, which the core-port virtual clocks add to the top's path to the pin, is 251.2
-ps at SS, 185.0 ps at TT and 148.5 ps at FF. Its mean ``clk_fab`` insertion, which the virtual clocks of the
-partitions' chains 1 to 3 add in shift mode, is 183.1 ps at SS, 132.6 ps at TT and 105.0 ps at FF (both partition run
-6). The top's figures in the table above are not measured at TT. The ``clk_fab`` tree starts at the root multiplexer,
-which is placed at the centre of the core. ``scan_clk`` therefore travels 265 um from its port on the west edge
-before it reaches the multiplexer (top runs 19 and 20).
+The partition's ``clk_dec`` insertion, which the core-port virtual clocks add to the top's path to the pin, is 251.2 ps
+at SS, 185.0 ps at TT and 148.5 ps at FF (partition run 6). The top's figures in the table above are not measured at TT.
+The ``clk_fab`` tree starts at the root multiplexer, which is placed at the centre of the core. ``scan_clk`` therefore
+travels 265 um from its port on the west edge before it reaches the multiplexer (top run 19).
 
 .. list-table::
    :header-rows: 1
@@ -176,8 +175,8 @@ The hub is a read-only AXI4 manager with a 256-bit data bus, and it has no write
 the header cache with ID 8, so the interconnect must carry 4-bit IDs. Every burst is INCR with 32-byte beats, 1 to 10
 beats long, and never crosses a 4 KB boundary. Reads of one ID must return in order. Reads of different IDs may return
 in any order and interleave. ``axi_rready`` comes from a register and is high whenever the hub is out of reset. The hub
-does not use ``axi_rlast``. It counts the beats of each read, so the interconnect must return exactly ``arlen + 1`` beats
-for every burst. A response other than OKAY turns the rows that depend on the beat into error rows.
+does not use ``axi_rlast``. It counts the beats of each read, so the interconnect must return exactly ``arlen + 1``
+beats for every burst. A response other than OKAY turns the rows that depend on the beat into error rows.
 
 The channel carries 32 bytes per ``clk_fab`` cycle, 34.1 GB/s. The throughput figures assume a memory latency of 64
 ``clk_fab`` cycles (Specification, section Throughput). A port keeps its full rate up to a latency of 83 cycles with
@@ -190,7 +189,7 @@ The hub has one supply, VDD and VSS, with no power domains and no retention. The
 sites, 16 um pads on a 50 um grid for each rail, as the sign-off configuration of the top lists them. The hub's IR-drop
 limit of 2.5% of each rail counts from those sites, so the drop in the bumps and the package is the chip's.
 
-.. list-table:: Bump sites on the die of 518.40 x 248.13 um (centres, with i and j from 0, top runs 5 to 20)
+.. list-table:: Bump sites on the die of 518.40 x 248.13 um (centres, with i and j from 0, top runs 5 to 19)
    :header-rows: 1
 
    * - rail
@@ -208,10 +207,10 @@ limit of 2.5% of each rail counts from those sites, so the drop in the bumps and
 
 The die follows the partition's outline, and the sites move with it when the top is floorplanned again.
 
-Of the 2.5%, the top takes 1.71% (VDD 1.68%, VSS 1.71%, top run 19) and a partition 0.12% with the sign-off workload, 1.83% in all (``make
-check-ir-split``). The SRAMs come with typical views only, so some figures are estimates: their timing at SS and FF,
-which the constraints cover by doubling the derate on their cells, their power, and with it the hub's power and the IR
-drop near the banks.
+Of the 2.5%, the top takes 1.71% (VDD 1.68%, VSS 1.71%, top run 19) and a partition 0.12% with the sign-off workload,
+1.83% in all (``make check-ir-split``). The SRAMs come with typical views only, so some figures are estimates: their
+timing at SS and FF, which the constraints cover by doubling the derate on their cells, their power, and with it the
+hub's power and the IR drop near the banks.
 
 Scan
 ----
@@ -257,14 +256,11 @@ that the hand-off constraints time. In shift mode every chain shifts on ``scan_c
      - 2,144 each, 2,141 in chain 39
      - the ``clk_fab`` tree
 
-The lengths are those that the scan flush check traces in the routed netlists (partition run 6, top runs 18j to 20).
+The lengths are those that the scan flush check traces in the routed netlists (partition run 6, top runs 18j and 19).
 A scan input must be held for 5 ns around the ``scan_clk`` edge counted from the mean arrival of ``scan_clk`` at the
-registers that it serves, and a scan output changes within the same window. For the top's chains these are the top's
-registers; for partition K's chain 0 its ``clk_dec`` registers (the virtual clock ``scan_clk_decK_inside``) and for
-its chains 1 to 3 its ``clk_fab`` registers (``scan_clk_fabK_inside``, whose latency is the arrival of ``scan_clk`` at
-the partition's ``clk_fab`` pin plus the partition's mean ``clk_fab`` insertion). In shift mode the functional inputs
-(``axi_``, ``cmp_``, ``apb_``) keep their budgets, but their hold is not checked at the D pins of the scan
-flip-flops, which shifting does not select. Some chains invert from input to output,
+top's registers (610.9 ps at SS and 360.1 ps at FF above), and a scan output changes within the same window. This
+holds for the partitions' chains too, whose registers see ``scan_clk`` within the range of ``clk_fab`` through the
+hierarchy. Some chains invert from input to output,
 which the chip's test patterns must allow for.
 
 Hand-off views

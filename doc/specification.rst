@@ -52,15 +52,15 @@ cells. The top figure comes from synthesis of the present top RTL with the parti
 less 8 partitions and 20 SRAMs, 17,161 of them flip-flops, 8,129 um²). Synthesized alone, the header side came to
 35,948 cells and the payload side to 15,717.
 
-The planned sizes are those of trial synthesis of each level, 18,300 cells for the partition at ``PIXEL_FIFO_DEPTH``
-16 and 47,300 for the top's own logic, about 255,000 placed cells in all. The sign-off limit on cells is twice the
-planned size of each level, a ceiling by design, because synthesis settings alone move a count by half. The first
-estimates, 24,000 and 18,000 cells, came before any synthesis. The estimate for the top was low by a factor of about 2.6. It left out state that the top must hold in
-flip-flops: the frame table and watermarks (32 slots of 151 bits, 4,832 flip-flops), the bank line registers (8 x 256),
-the cache valid bits and waiter lists (512 each), and the registers on the 387 ``hub_`` pins of each of the eight port
-stubs (about 3,100). The ASAP7 flip-flops that synthesis uses have only an inverted output, so most flip-flops also cost
-an inverter. The partition's estimate was high. The routed design holds 8 x 22,497 partition cells (partition run 6)
-and 67,179 cells of the top (top run 20), 247,155 in all.
+The planned sizes are those of trial synthesis of each level, 18,300 cells for the partition at ``PIXEL_FIFO_DEPTH`` 16
+and 47,300 for the top's own logic, about 255,000 placed cells in all. The sign-off limit on cells is twice the planned
+size of each level, a ceiling by design, because synthesis settings alone move a count by half. The first estimates,
+24,000 and 18,000 cells, came before any synthesis. The estimate for the top was low by a factor of about 2.6. It left
+out state that the top must hold in flip-flops: the frame table and watermarks (32 slots of 151 bits, 4,832 flip-flops),
+the bank line registers (8 x 256), the cache valid bits and waiter lists (512 each), and the registers on the 387
+``hub_`` pins of each of the eight port stubs (about 3,100). The ASAP7 flip-flops that synthesis uses have only an
+inverted output, so most flip-flops also cost an inverter. The partition's estimate was high. The routed design holds 8
+x 22,497 partition cells (partition run 6) and 68,994 cells of the top (top run 19), 248,970 in all.
 
 The partition's only parameter is ``PIXEL_FIFO_DEPTH``, which is set to 16 in the module and never overridden at an
 instance. Throughput is the same at every depth from 8 to 16, and 16 is the depth nearest the planned size.
@@ -166,16 +166,10 @@ top's registers, which shift ahead of the partitions' core side, they asked for 
 functional setup could not give (top run 18c). The layout flow reads the shift constraints once for each corner, as a
 mode of its own, since the stand-in latencies come from one corner's arrivals.
 
-The partitions' chains count in the same way from the registers that they shift through: ``scan_in[4K]`` and
-``scan_out[4K]`` against ``scan_clk_decK_inside``, and the chains on the ``clk_fab`` tree against a virtual clock
-``scan_clk_fabK_inside`` whose latency is the arrival of ``scan_clk`` at the partition's ``clk_fab`` pin plus the
-partition's mean ``clk_fab`` insertion at the corner (183.1 ps at SS, 132.6 ps at TT, 105.0 ps at FF, held to the
-partition's layout by ``make check-core-latency``). Counted from a mean over other registers, the budgets differed by
-session: the top's sign-off counted from the top's registers and flat timing from the registers of both levels, 90.6
-ps apart at FF, and flat timing missed hold at ``scan_in[1]`` by 23.0 ps (top run 19). In shift mode every scan
-flip-flop takes its scan input, so hold is not checked from the functional inputs (``axi_``, ``cmp_``, ``apb_``) to
-the D pins of the top's scan flip-flops. ``make rfh_top-shift-exceptions`` proves on the routed netlist that every D
-pin these paths reach belongs to a scan flip-flop whose SE follows ``scan_en``.
+Every scan port counts from the mean arrival of ``scan_clk`` at the top's registers, as the sign-off command requires
+of a top's ports. Counting the partitions' chains from their own registers instead (top run 20) failed the sign-off
+command's input-delay check, and leaving hold unchecked from the functional inputs to the scan flip-flops' D pins
+failed its port-hold check (design review R35 and R36).
 
 The asynchronous crossings are the request FIFO (``clk_dec`` to ``clk_fab``), the pixel FIFO (``clk_fab`` to
 ``clk_dec``), each partition's resets synchronized into the other domain, the APB bridge's request, acknowledge and
@@ -414,9 +408,9 @@ answered from it, because the line was read under their own generation.
 
 **Watermarks.** ``rfh_watermarks`` keeps for each of the 32 slots a count of 9 bits, a window of the next 32 rows and a
 sticky error bit. A completion passes an input register, a read stage and an update stage, and the checker sees the
-slot's new count 4 cycles after the completion was taken. Completions follow the Interface chapter, section "Watermarks and
-completions". A completion whose generation is not the slot's current one is dropped, and so is every completion of a
-slot that is in the watermark pipeline when the slot is committed, with no effect on the count or the error bit.
+slot's new count 4 cycles after the completion was taken. Completions follow the Interface chapter, section "Watermarks
+and completions". A completion whose generation is not the slot's current one is dropped, and so is every completion of
+a slot that is in the watermark pipeline when the slot is committed, with no effect on the count or the error bit.
 
 **Frame table and registers.** ``rfh_frame_table`` holds the staging registers and the 32 slots, each written through
 its own clock gate. A COMMIT takes effect 2 ``clk_fab`` cycles after the APB access reaches the fabric side. In that
@@ -427,17 +421,17 @@ set.
 Payload side
 ~~~~~~~~~~~~
 
-**Payload stubs.** The payload stub of a port holds ``hub_pay_req`` in its pin registers, raising
-``hub_pay_req_ready`` in at most every other cycle. One preparation pipeline serves the eight stubs in round-robin
-order. Its arbiter takes one request a cycle, and the take is registered beside the arbiter, so that it reaches the
-stub one cycle after the grant and no path runs from one stub through the arbiter into another. A port granted in one
-cycle still shows its request in the next and is left out of that cycle's arbitration. A port needs one grant per
-tile, so this costs no throughput, and the time from the grant to the read address is unchanged. The pipeline reads the slot's payload base and generation, computes the address ``payload_base[slot] + 32 * offset``,
-compares the generations and splits the request at a 4 KB boundary into at most two bursts, since it is at most 10
-beats (320 bytes) long. The stub then sends the bursts to the AXI manager once its buffer region has room for all the
-request's beats, and the room is allocated when the first burst is sent (AR time). A request whose generation is not
-the slot's current one reads nothing. It waits until the port's region has drained and is then answered with as many
-error beats as it asked for.
+**Payload stubs.** The payload stub of a port holds ``hub_pay_req`` in its pin registers, raising ``hub_pay_req_ready``
+in at most every other cycle. One preparation pipeline serves the eight stubs in round-robin order. Its arbiter takes
+one request a cycle, and the take is registered beside the arbiter, so that it reaches the stub one cycle after the
+grant and no path runs from one stub through the arbiter into another. A port granted in one cycle still shows its
+request in the next and is left out of that cycle's arbitration. A port needs one grant per tile, so this costs no
+throughput, and the time from the grant to the read address is unchanged. The pipeline reads the slot's payload base and
+generation, computes the address ``payload_base[slot] + 32 * offset``, compares the generations and splits the request
+at a 4 KB boundary into at most two bursts, since it is at most 10 beats (320 bytes) long. The stub then sends the
+bursts to the AXI manager once its buffer region has room for all the request's beats, and the room is allocated when
+the first burst is sent (AR time). A request whose generation is not the slot's current one reads nothing. It waits
+until the port's region has drained and is then answered with as many error beats as it asked for.
 
 **AXI manager.** It arbitrates round-robin over the 8 ports' bursts and the header fills. A fill is first taken into a
 one-entry register, so that the fill unit's ready comes from a flip-flop. The address channel has an output register and
@@ -618,14 +612,13 @@ Top
 
 The spine between the two rows holds an SRAM band of 85.2 um, two data banks with 1.2 um between them, and a strip of
 about 20 um on each side, ``S = 122.85`` um (455 rows). The stub registers take 10 um of each strip and the rest carries
-the header buses that cross the inner data columns. Run 4 had strips of about 13 and 14 um (``S = 112.05`` um), and global
-routing overflowed by 1,772 tracks over the data columns; the added 10.8 um is one M6 strap pitch, so the grid keeps
-its offsets (top run 5). Every register on a
-``hub_`` pin is held in a region of 8 um along its partition's edge and 10 um into the spine. Channels between
-neighbouring partitions are at most 10 um wide. The floorplan asks for 9.936 um, the widest whole number of sites (184)
-and of track pitches (46) under that limit (top run 4; 6.048 um before). The partitions' origins, snapped to the
-placement grid, leave channels of 9.930 and 9.978 um (top run 20). With partition
-width ``W`` and height ``H`` (die), channel ``c`` and edge margin ``m`` of 2.16 um, the top's die is
+the header buses that cross the inner data columns. Run 4 had strips of about 13 and 14 um (``S = 112.05`` um), and
+global routing overflowed by 1,772 tracks over the data columns; the added 10.8 um is one M6 strap pitch, so the grid
+keeps its offsets (top run 5). Every register on a ``hub_`` pin is held in a region of 8 um along its partition's edge
+and 10 um into the spine. Channels between neighbouring partitions are at most 10 um wide. The floorplan asks for 9.936
+um, the widest whole number of sites (184) and of track pitches (46) under that limit (top run 4; 6.048 um before). The
+partitions' origins, snapped to the placement grid, leave channels of 9.930 and 9.978 um (top runs 19 and 20). With
+partition width ``W`` and height ``H`` (die), channel ``c`` and edge margin ``m`` of 2.16 um, the top's die is
 
 .. code-block:: text
 
@@ -638,17 +631,17 @@ with 9.936 um channels and one track pitch (0.216 um) kept east of the last part
 placement, the die is 518.40 x 248.13 um and the logic channels beside the SRAM columns 29.48 um (top runs 5 to 9).
 
 The SRAMs keep R0, with their signal pins on their west edge (M4), in a band from y = 82.08 to 167.28 um, on a 2.16 um
-grid where rows and M4 tracks meet. Stacked banks stand apart, 1.2 um in a data column: abutted, the upper bank's
-lowest pin stood too near the lower bank's obstruction, and detailed routing was left with 11 spacing faults (top run
-6). The tag banks stand at a pitch of 10.8 um, one M6 strap pitch, so that the stack spans the band between both VSS
-bump rows and each bank gets two M6 pairs (top run 16). At 6.48 um the stack dropped 6.37% of the supply, as the IR paragraphs
-below describe. From the east the spine holds a 20 um zone for the AXI manager, the four payload
-banks, two columns of data banks, the stack of eight tag banks, two more columns of data banks, and a west zone for the
-APB bridge, the frame table and the watermarks. Each of the nine SRAM columns faces a logic channel to its west, which
-carries its pins and the 256-bit buses. The channels share the width that is left, 29.48 um on the die of runs 5 to 9.
-18 um channels left the payload banks at 175% routing demand.
+grid where rows and M4 tracks meet. Stacked banks stand apart, 1.2 um in a data column: abutted, the upper bank's lowest
+pin stood too near the lower bank's obstruction, and detailed routing was left with 11 spacing faults (top run 6). The
+tag banks stand at a pitch of 10.8 um, one M6 strap pitch, so that the stack spans the band between both VSS bump rows
+and each bank gets two M6 pairs (top run 16). At 6.48 um the stack dropped 6.37% of the supply, as the IR paragraphs
+below describe. From the east the spine holds a 20 um zone for the AXI manager, the four payload banks, two columns of
+data banks, the stack of eight tag banks, two more columns of data banks, and a west zone for the APB bridge, the frame
+table and the watermarks. Each of the nine SRAM columns faces a logic channel to its west, which carries its pins and
+the 256-bit buses. The channels share the width that is left, 29.48 um on the die of runs 5 to 9. 18 um channels left
+the payload banks at 175% routing demand.
 
-.. list-table:: SRAM columns as placed (x of the west edge on the 518.40 um die, top runs 16 to 20)
+.. list-table:: SRAM columns as placed (x of the west edge on the 518.40 um die, top runs 16 to 19)
    :header-rows: 1
 
    * - column
@@ -724,18 +717,18 @@ The top's logic (14,739 um² routed, hold buffers included, top run 8) and the 2
      - 10.0
      - whole die, under the bumps
 
-The sign-off run of top run 14 found 6.37% of drop on VSS and 4.53% on VDD at the tag stack. Each tag bank draws
-4 mW at sign-off (3 mW from its Liberty view and 1 mW given), 32 mW for the stack, or 45.6 W/mm² on a bank, four
-times the figure of section Budgets. The worst bank dropped 44.6 mV. About 16 mV of it lay inside the bank's connection, from its M4
-rails through one M6 pair to M7, about 8 mV along the single M7 strap of its net that crossed the stack, and about
-20 mV in the M8 and M9 mesh to bumps 20 um away. The tag banks now have a grid of their own (M5 at 0.9 um and two M6 pairs each),
-M7 and M8 straps are twice as dense, M9 straps at their widest, and the stack at a 10.8 um pitch reaches both VSS
+The sign-off run of top run 14 found 6.37% of drop on VSS and 4.53% on VDD at the tag stack. Each tag bank draws 4 mW at
+sign-off (3 mW from its Liberty view and 1 mW given), 32 mW for the stack, or 45.6 W/mm² on a bank, four times the
+figure of section Budgets. The worst bank dropped 44.6 mV. About 16 mV of it lay inside the bank's connection, from its
+M4 rails through one M6 pair to M7, about 8 mV along the single M7 strap of its net that crossed the stack, and about 20
+mV in the M8 and M9 mesh to bumps 20 um away. The tag banks now have a grid of their own (M5 at 0.9 um and two M6 pairs
+each), M7 and M8 straps are twice as dense, M9 straps at their widest, and the stack at a 10.8 um pitch reaches both VSS
 bump rows. The sign-off command's own IR recipe, run on the grid of the changed floorplan, then reads 1.71% on VDD and
 1.73% on VSS, worst at the tag banks (top run 16's grid, before routing).
 
-The supply is applied on M9 at 90 bump sites (50 VDD, 40 VSS), 16 um pads on a 50 um grid for each rail, each feeding the strap of its
-net at five points 4 um apart. The VSS grid is offset by 25 um in x and y from the VDD grid, so every bump lies over a
-strap of its own net. The sites are written into the sign-off configuration of the top.
+The supply is applied on M9 at 90 bump sites (50 VDD, 40 VSS), 16 um pads on a 50 um grid for each rail, each feeding
+the strap of its net at five points 4 um apart. The VSS grid is offset by 25 um in x and y from the VDD grid, so every
+bump lies over a strap of its own net. The sites are written into the sign-off configuration of the top.
 
 M6 is the one horizontal signal layer over the SRAM columns, whose pins and obstructions reach M4, and every bus
 between the western partitions and the payload buffer crosses the spine there. Its straps were first at 5.4 um over
@@ -938,11 +931,11 @@ Scan
 
 Every functional flip-flop outside the synchronizers is replaced by an ``SDFH`` scan flip-flop after the floorplan, and
 the chains are stitched by location after the first global placement. At the top, each chain is ordered again once the
-clock tree is built, keeping its flip-flops, ports and lockup latch: each next flip-flop is the nearest of the next 64 in
-the placement order, counting 15 um extra for a change of the tree's leaf net, so that fewer links cross from one
-branch of the tree to another and need hold buffers (11,611 such links before, 3,847 after, top runs 18c to 18j). The SRAMs are disabled in shift mode. The clock
-gates of the partition and of the payload side take ``scan_en`` as their test enable. Those of the header side take
-``scan_mode``, which is also 1 in shift mode.
+clock tree is built, keeping its flip-flops, ports and lockup latch: each next flip-flop is the nearest of the next 64
+in the placement order, counting 15 um extra for a change of the tree's leaf net, so that fewer links cross from one
+branch of the tree to another and need hold buffers (11,611 such links before, 3,847 after, top runs 18c to 18j). The
+SRAMs are disabled in shift mode. The clock gates of the partition and of the payload side take ``scan_en`` as their
+test enable. Those of the header side take ``scan_mode``, which is also 1 in shift mode.
 
 .. list-table::
    :header-rows: 1
@@ -973,7 +966,7 @@ Measured figures
 ----------------
 
 The partition's figures come from its run 6 layout, rebuilt unchanged from the committed files, and the top's from its
-run 20. The runs, their records and the sign-off runs are listed in the run table (``runs/``).
+run 19. The runs, their records and the sign-off runs are listed in the run table (``runs/``).
 
 .. list-table::
    :header-rows: 1
@@ -996,16 +989,16 @@ run 20. The runs, their records and the sign-off runs are listed in the run tabl
      - partition run 6
    * - ``clk_fab`` insertion of the top's registers, SS / FF
      - 595 ps through the hierarchy
-     - 467.4 ps mean (454.1 to 486.4 ps) / 278.4 ps mean; 491.4 ps at SS through the hierarchy
-     - top run 20
+     - 468.8 ps mean (455.4 to 487.3 ps) / 279.5 ps mean; 494.3 ps at SS through the hierarchy
+     - top run 19
    * - skew of the top's registers and the partitions' pins, each offset by the partition's insertion, SS / FF
      - 46.2 ps (100 ps less the partition's 53.8 ps)
-     - 38.8 ps / 31.4 ps (run 18j: 56.9 ps / 42.3 ps)
-     - top run 20
+     - 38.5 ps / 31.4 ps (run 18j: 56.9 ps / 42.3 ps)
+     - top run 19
    * - SLVT cells, partition / top
      - 32%
-     - 1.1% / 11.3%
-     - partition run 6 / top run 20
+     - 1.1% / 10.9%
+     - partition run 6 / top run 19
    * - setup and hold slack, partition, both modes
      - 0 ps
      - +61.8 ps, +4.7 ps
@@ -1034,28 +1027,28 @@ clock domains, and any other path within one domain.
 
    * - class
      - partition (run 6, 4,500.1 um²)
-     - top (run 20, 11,280.0 um²)
+     - top (run 19, 11,433.0 um²)
    * - domain boundary
      - 0
      - 0
    * - macro
      - 0
-     - 9 cells, 0.8 um², 0.01%
+     - 11 cells, 0.9 um², 0.01%
    * - partition pins
      - none at this level
      - 0
    * - ports
      - 6 cells, 0.5 um², 0.01%
-     - 557 cells, 54.3 um², 0.48%
+     - 556 cells, 54.3 um², 0.48%
    * - scan
      - 1,447 cells, 105.9 um², 2.35%
-     - 2,161 cells, 172.7 um², 1.53%
+     - 2,953 cells, 233.4 um², 2.04%
    * - other paths within one domain
      - 834 cells, 70.5 um², 1.57%
-     - 803 cells, 65.2 um², 0.58%
+     - 1,778 cells, 154.5 um², 1.35%
    * - all, against 8% in the partition and 10% at the top
      - 2,287 cells, 176.9 um², 3.93%
-     - 3,530 cells, 293.0 um², 2.60% (run 19: 5,298 cells, 3.88%)
+     - 5,298 cells, 443.2 um², 3.88% (run 18j: 7,427 cells, 5.17%)
 
 Verification
 ------------
@@ -1088,8 +1081,8 @@ asserted at time 0. All twelve runs pass on the present RTL in the sign-off comm
        go one cycle later on each trial (answered no later than the fill's first lookup or a hit of its own), lines
        that differ in one bit of the slot, of ``ty`` or of the generation
    * - ``registers``
-     - values after reset, staging masks, byte lanes, unlisted addresses, commits of every slot twice, ERROR after clears
-       and other writes, the interrupt, a window that a commit clears
+     - values after reset, staging masks, byte lanes, unlisted addresses, commits of every slot twice, ERROR after
+       clears and other writes, the interrupt, a window that a commit clears
    * - ``reset_fabric``
      - ``rst_fab_n`` in mid-traffic with reads outstanding, an APB transfer started in reset, new tables under the same
        generation, ``presetn`` cutting a commit at eight points and a burst of writes
@@ -1136,14 +1129,14 @@ asserted at time 0. All twelve runs pass on the present RTL in the sign-off comm
      - the Johnson code at every depth from 8 to 16, exhaustively, and a broken code that must fail
 
 Two Murphi models check the fill and watermark protocol at the smallest size at which requests meet (two ports, one
-cache bank, two tile rows, generations modulo 2), and ``make -f formal/model.mk model`` runs them outside CI. The message
-model (3,344,922 states) covers lookups, fills, AXI returns out of order between IDs, completions out of order, commits,
-a port reset with reads outstanding, and a completion that one port's write path sends only after another port's lookup
-is answered. The pipeline model (1,400,048 states) follows one bank cycle by cycle, with the stub's wait, S1 to S4, the
-fill tracker, line register, waiters, replay, write-back and valid bits. Both check that no header or payload is read
-from a tile row at or above its slot's count, that no stale header is served, that every lookup is answered in order,
-and that nothing deadlocks, and both pass with every cover point hit. Each of ten planted defects gives a
-counterexample (``model-defects``), and the first rules without the four rules above give theirs
+cache bank, two tile rows, generations modulo 2), and ``make -f formal/model.mk model`` runs them outside CI. The
+message model (3,344,922 states) covers lookups, fills, AXI returns out of order between IDs, completions out of order,
+commits, a port reset with reads outstanding, and a completion that one port's write path sends only after another
+port's lookup is answered. The pipeline model (1,400,048 states) follows one bank cycle by cycle, with the stub's wait,
+S1 to S4, the fill tracker, line register, waiters, replay, write-back and valid bits. Both check that no header or
+payload is read from a tile row at or above its slot's count, that no stale header is served, that every lookup is
+answered in order, and that nothing deadlocks, and both pass with every cover point hit. Each of ten planted defects
+gives a counterexample (``model-defects``), and the first rules without the four rules above give theirs
 (``model-findings``).
 
 .. list-table:: The project's own checks (``flow/checks/rules.mk``)
@@ -1160,28 +1153,28 @@ counterexample (``model-defects``), and the first rules without the four rules a
      - pass
    * - ``check-scan-flush``
      - a shift simulation of each level's netlist through every chain
-     - pass: the partition's 4 routed chains and the top's 40 (top run 20), 0 wrong bits
+     - pass: the partition's 4 routed chains and the top's 40 (top run 19), 0 wrong bits
    * - ``check-layout``, ``check-layout-top``
      - SLVT share, utilization, channel widths against 10 um, hold-buffer area by domain boundary, macro and scan
-     - pass: partition (run 6) and top (run 20, hold buffers 2.60%, SLVT 11.3%, widest channel 9.978 um)
+     - pass: partition (run 6) and top (run 19, hold buffers 3.88%, SLVT 10.9%, widest channel 9.978 um)
    * - ``check-flat-timing``
      - ``clk_fab`` insertion and skew through the hierarchy and setup and hold across it, both modes at SS and FF,
        with each partition's own crossing exceptions
-     - pass on top run 20. ``func`` setup +29.6 ps and hold +0.7 ps at SS, hold +5.4 ps at FF. ``shift`` hold +26.5 ps
-       at SS and +5.5 ps at FF. Insertion 491.4 ps and skew 36.8 ps at SS (top run 19: ``shift`` hold -23.0 ps at FF
-       at the partitions' scan inputs)
+     - fail on top run 19 (release 1.1): ``shift`` hold -23.0 ps at FF at ``scan_in[1]``. Pass on top run 21:
+       ``func`` setup +7.3 ps and hold +24.8 ps at SS, hold +5.3 ps at FF, ``shift`` hold +26.5 ps at SS and +5.4 ps
+       at FF, insertion 494.2 ps and skew 40.2 ps at SS
    * - ``check-ir-split``
      - the drop of each level against 2.2% and 0.3%, and their sum against 2.5%
      - pass on top run 19: top 1.707%, partition 0.119%, sum 1.826%
    * - ``check-core-latency``
-     - the partition's mean ``clk_dec`` and ``clk_fab`` arrivals at SS, TT and FF, one corner a session, against the
-       figures of the top's virtual clocks, within 5 ps
+     - the partition's mean ``clk_dec`` arrival at SS, TT and FF, one corner a session, against the figures of the
+       top's core-port virtual clocks, within 5 ps
      - pass on partition run 6: 0.0 ps apart at each corner
 
 Each has a bad input that must fail (``make checks-bad``). ``make rfh_port-shift-exceptions`` shows on the routed
 partition (run 6) that the shift-mode hold exceptions reach only D pins of scan flip-flops whose SE follows
 ``scan_en``, or pins of synchronizer flip-flops. ``make rfh_top-shift-exceptions`` shows the same on the routed top
-(run 20) for the APB bridge's crossings (79 register inputs) and the functional inputs (383 D pins).
+(run 19) for the APB bridge's crossings (79 register inputs).
 
 Not covered yet:
 
@@ -1220,8 +1213,9 @@ Limits and open items
 - A commit that wraps a slot's generation exactly 3 cycles after the beat of a good header fill of that slot leaves
   the fill's line valid (design review R30), so it can hit again with the old frame's header 2^17 commits later. No
   test covers that cycle.
-- Flat timing counts the budgets of the top's own ports from the mean clock arrival over the registers of both levels,
-  which lies before the top's mean, while the top's sign-off counts them from the top's registers. Its hold at the
-  top's inputs is therefore pessimistic (top run 20: +0.7 ps at SS from ``cmp_gen[0]``).
+- Flat timing launches an input port from the early clock arrival at its reference register and times the capturing
+  register at its late arrival, with no credit for the clock path that both share, while the top's sign-off counts
+  the same input from a later arrival (design review R35). The top's ECO therefore puts three buffers in front of
+  each partition's scan input (top run 21).
 - The throughput derivation assumes the workload's memory latency of 64 cycles. With header misses a port keeps its rate
   up to 83 cycles, and on payload alone up to 102 (section Throughput).

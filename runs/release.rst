@@ -1,10 +1,57 @@
-Release 1.0
-===========
+Releases
+========
 
-Release 1.0 is commit 3f31f3e with the records that follow it. Its ``make signoff`` gives the figures of the README:
-both levels' layouts are built from it (the partition's run 6, rebuilt with the same figures, and the top's run 18j),
-and the sign-off command passes both in their whole runs. The release bars of the sign-off command were run on both
-levels with ``signoff run signoff/NAME.toml --release``, each with a folder of its own. The last lines of the top's:
+Release 1.1
+-----------
+
+Release 1.1 is commit 143e94a (tag ``rfh-1.1``), with the partition's run 6 and the top's run 19. A clean clone of
+that commit built both levels with ``make`` (the top's DEF equal to run 19's), and ``make signoff
+SIGNOFF_RUN_ARGS=--release SIGNOFF_CORES=14 NUM_CORES=8`` there ran the release bars of the sign-off command on both
+levels and then the project's own checks. The last lines of each level's run:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS rfh_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS rfh_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's figures equal those that run 19's whole run recorded (setup +12.7 ps, hold +7.8 ps). The own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - verdict
+   * - ``check-hit-latency``, ``check-reset-x``
+     - pass
+   * - ``check-scan-flush``
+     - pass, the partition's 4 chains and the top's 40
+   * - ``check-layout``, ``check-layout-top``
+     - pass
+   * - ``check-ir-split``
+     - pass, top 1.707%, partition 0.119%, 1.826% in all
+   * - ``check-core-latency``
+     - pass, 0.0 ps apart at SS, TT and FF in both modes
+   * - ``check-flat-timing``
+     - fail in shift mode at FF: hold -23.0 ps at ``scan_in[1]`` into ``u_port0``'s chain 1. The other sessions pass
+       (functional setup +6.4 ps and hold +24.8 ps at SS, hold +5.3 ps at FF, shift hold +8.5 ps at SS)
+
+``make signoff`` therefore ended with a failure, and release 1.1 is not signed off. The miss is in the flat session's
+launch of an input port from the early arrival of its reference register (design review R35). Run 21 puts delay in
+front of the partitions' scan inputs and meets it, after this release (record "rfh_top, run 21").
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 3f31f3e (tag ``rfh-1.0``) with the records that follow it. Both levels' layouts are built from
+it, the partition's run 6, rebuilt with the same figures, and the top's run 18j, and the sign-off command passes both
+in their whole runs. The release bars of the sign-off command were run on
+both levels with ``signoff run signoff/NAME.toml --release``, each with a folder of its own. The last lines of the
+top's are these.
 
 .. code-block:: text
 
@@ -30,7 +77,7 @@ levels with ``signoff run signoff/NAME.toml --release``, each with a folder of i
 The release is not signed off as a whole, since two of the project's own checks fail. Both stay open in
 ``signoff/pending``:
 
-- ``rfh_top-clock-skew``: the top's registers and the partitions' pins spread 56.9 ps at SS against the top's share
-  of 46.2 ps.
-- ``check-flat-timing``: ``clk_fab`` insertion through the hierarchy is 616.2 ps at SS against 595 ps, and flat timing
-  at FF misses hold at the AXI data inputs by 0.2 ps in functional mode and 5.1 ps in shift mode.
+- ``rfh_top-clock-skew``. The top's registers and the partitions' pins spread 56.9 ps at SS on run 18j against the
+  top's share of 46.2 ps.
+- ``check-flat-timing``. The ``clk_fab`` insertion through the hierarchy is 616.2 ps at SS on run 18j against 595 ps,
+  and flat timing at FF misses hold at the AXI data inputs by 0.2 ps in functional mode and 5.1 ps in shift mode.
