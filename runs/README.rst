@@ -9,20 +9,18 @@ corner, overflow is that of global routing after its repairs, and DRC is the det
 commit marks the repository that the run started from; the flow files of the runs, and for runs 5 and 6
 the partition RTL, were not yet committed.
 
-``signoff.csv`` holds the figures that the sign-off's record check compares later runs with, written by
-the whole run of ``rfh_port_r6_rtl_update`` with ``--record`` for the partition and by the top's whole run on run 19
-with ``--record``, which is recorded in ``rfh_top_signoff.rst``. The release runs of both levels are in
-``release.rst``. ``rfh_port.png`` shows the routed
-partition of the latest run (cells, M4 to M6), written by ``make rfh_port-picture``, and
-``rfh_top.png`` the routed top of run 19 (``make rfh_top-routed-picture``), and ``rfh_top_placed.png`` the placed
-top of run 2 (``make rfh_top-placed-picture``). The passing sign-off run of
-the partition on run 6's layout is recorded in ``rfh_port_signoff.rst``; cell counts at synthesis are in
-``synthesis.rst``.
+``signoff.csv`` holds the figures that the sign-off's record check compares later runs with. The partition's rows
+come from the whole run with ``--record`` on run 6's rebuild (record "rfh_port, sign-off of run 6"), and the top's
+from the whole run with ``--record`` on run 21 (record "rfh_top, run 21"). Release 1.1 compared its run 19 with the
+rows of run 19's whole run, which commit 143e94a carries. The release runs of both levels
+are in the record "Releases". ``rfh_port.png`` shows the routed partition of run 6 (cells, M4 to M6, ``make
+rfh_port-picture``), ``rfh_top.png`` the routed top of run 19 (``make rfh_top-routed-picture``), and
+``rfh_top_placed.png`` the placed top of run 2 (``make rfh_top-placed-picture``). Cell counts at synthesis are in the
+record "Cell counts at synthesis".
 
-CI, run in a clean clone of commit 557cd1b with an empty home folder, printed 8 passed, 0 failed in about 14
-minutes: the top's bench with coverage and mutants (810 s) runs beside the partition's bench (121 s), its flow through
-placement, equivalence and early sign-off, and the early sign-off of the top (507 s). Commit 6abc0ae changes the
-top's ECO stage and the hold-buffer count of the layout reports, which CI does not run.
+CI, run in a clean clone of commit a13df8c with an empty home folder, printed 8 passed, 0 failed in about 11
+minutes. The top's bench with coverage and mutants (624 s) runs beside the partition's bench, its flow through
+placement, equivalence and early sign-off, and the early sign-off of the top.
 
 .. list-table::
    :header-rows: 1
@@ -348,3 +346,40 @@ top's ECO stage and the hold-buffer count of the layout reports, which CI does n
      - 155 tracks on 148 edges, 1 short of tracks
      - 0
      - 11,433.0
+   * - ``rfh_top_r20_shift_budgets``, run 20a (the partitions' chains counted from their registers)
+     - 871bcd3 without the functional inputs' exception
+     - GDS, routed report (shift hold missed)
+     - +3.5
+     - 0
+     - +6.6 (func, fast); shift -7.5 (``out_address`` enables from ``axi_arready``)
+     - not read
+     - 0
+     - not read
+   * - run 20
+     - 871bcd3 (with the exception); d3c3e4a rebuilt it identically
+     - GDS, routed report, own checks, flat timing, whole sign-off run (SIGNOFF FAIL: sdc and constrained checks,
+       stopped before its last checks)
+     - +24.4 (sign-off setup passed)
+     - 0
+     - +5.4 (func, fast); shift +7.2; sign-off hold passed
+     - 475 tracks on 451 edges, none short of tracks
+     - 0
+     - 11,280.0
+   * - run 19, rebuilt (release 1.1)
+     - 143e94a (run 19's constraints, the router's options moved to the tools folder)
+     - the same DEF as run 19 in a clean clone; ``make signoff`` with the release bars (SIGNOFF PASS at both levels; own checks pass but flat timing, -23.0 ps in shift mode at FF)
+     - +6.4 (sign-off +12.7)
+     - 0
+     - +6.4 (func, fast); shift +1.8; sign-off +7.8
+     - 155 tracks on 148 edges, 1 short of tracks
+     - 0
+     - 11,433.0
+   * - ``rfh_top_r21_scan_input_delay``, run 21
+     - a13df8c (three buffers in front of each partition scan input in the ECO)
+     - GDS, routed report, own checks, flat timing, whole sign-off run with ``--record`` (SIGNOFF PASS, 29 checks)
+     - +6.3 (sign-off +12.8)
+     - 0
+     - +6.4 (func, fast); shift +0.7; sign-off +7.8
+     - 155 tracks on 148 edges, 1 short of tracks (global routing before the ECO, as in run 19)
+     - 0
+     - 11,440.0

@@ -16,7 +16,7 @@ rfh_port,timed_endpoints,32250
 rfh_port,wire_length_um,126730
 rfh_top,bench_channel_busy_pct,100
 rfh_top,bench_port_cycles_per_tile,16
-rfh_top,cell_area_um2,11433
+rfh_top,cell_area_um2,11440
 rfh_top,core_area_um2,62044.3
 rfh_top,die_area_um2,128631
 rfh_top,excepted_endpoints,398
@@ -25,7 +25,7 @@ rfh_top,hold_slack_ns,0.007835
 rfh_top,max_delays_ns,0.937
 rfh_top,period_ns,0.937
 rfh_top,power_mw,174.182
-rfh_top,setup_slack_ns,0.012715
+rfh_top,setup_slack_ns,0.012761
 rfh_top,synth_cells,47015
 rfh_top,timed_endpoints,81394
-rfh_top,wire_length_um,1.5857e+06
+rfh_top,wire_length_um,1.58583e+06

@@ -14,96 +14,98 @@ design is in ASAP7 with a 1.067 GHz fabric clock (`clk_fab`, 0.937 ns), eight co
 The routed top `rfh_top` of run 19, eight partitions around the SRAM spine (`make rfh_top-routed-picture`). The
 routed partition is `runs/rfh_port.png` (run 6, `make rfh_port-picture`).
 
-**Not signed off.** The sign-off command passes both levels: the partition `rfh_port` with SIGNOFF PASS on 28
-checks (whole run and release run), and the top `rfh_top` with SIGNOFF PASS on 29 checks on run 19 in its whole run with
-`--record` (`runs/rfh_top_signoff.rst`, commit 6abc0ae). Run 19 rebuilt the top's clock tree: the skew of the top's
-registers and the partitions' pins is now 38.5 ps at SS against the top's share of 46.2 ps (run 18j: 56.9 ps), and the
-`clk_fab` insertion through the hierarchy 494.3 ps against 595 ps (616.2 ps). One of the project's own checks still
-fails, so the design is not signed off: flat timing of both levels misses hold in shift mode at FF at the partitions'
-scan inputs (-23.0 ps at `u_port0`'s chain 1, -9.1 ps at its chain 0), which the top's sign-off meets. It is the row
-of `signoff/pending`, and `make signoff` ends with a failure for it. Release 1.0 (commit 3f31f3e, run 18j) is the
-last release; run 19 has no release run.
+**Not signed off as one run.** Release 1.1 (tag `rfh-1.1`, commit 143e94a) is the partition's run 6 and the top's
+run 19, rebuilt in a clean clone, where `make signoff` with the release bars gave SIGNOFF PASS at both levels (28
+and 30 checks). One of the project's own checks failed there: flat timing of both levels misses hold in shift mode
+at FF at the partitions' scan inputs (-23.0 ps). Run 21 (commit a13df8c), after the release, puts delay in front of
+those inputs in the ECO. Its whole sign-off run with `--record` gives SIGNOFF PASS (29 checks), and every own check
+passes on it, flat timing included. `make signoff` from a clean checkout of run 21's commit was not run, so no single
+run has yet signed off both levels with every own check passing.
 
 ## Targets and results
 
-Every figure names its run. The partition's figures come from its run 6 layout (rebuilt unchanged from the committed
-files) and the top's from run 19 at commit 6abc0ae (`runs/rfh_top_r19_clock_tree.rst`).
-Sources are the sign-off runs (`runs/rfh_port_signoff.rst`, `runs/rfh_top_signoff.rst`), the routed reports
-(`make rfh_port-report`, `make rfh_top-routed-report`, both corners in one session), flat timing of both levels
-(`make check-flat-timing`, the sign-off runs' netlists and parasitics) and the own checks.
+Every figure names its run. The partition's figures come from its run 6 layout and the top's from its run 19 layout,
+both rebuilt unchanged from the committed files. The sources are the sign-off runs (records "rfh_port, sign-off of run
+6" and "rfh_top, sign-off of run 19"), the routed reports (`make rfh_port-report`, `make rfh_top-routed-report`, both
+corners in one session), flat timing of both levels (`make check-flat-timing`, on the sign-off run's netlists and
+parasitics) and the project's own checks. Release 1.1 (tag `rfh-1.1`, commit 143e94a) rebuilt both layouts in a clean
+clone and ran `make signoff` there with the release bars (record "Releases"). Run 21, after the release, adds delay at
+the partitions' scan inputs in the ECO (record "rfh_top, run 21").
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| setup at SS with 5% OCV, both modes, partition | slack >= 0 | +61.8 ps | partition sign-off |
-| hold at SS and FF, both modes, partition | slack >= 0 | +4.7 ps | partition sign-off |
-| setup at SS, both modes, top | slack >= 0 | +12.7 ps (routed report +6.4 ps) | top run 19 |
-| hold at SS, TT and FF, both modes, top | slack >= 0 | +7.8 ps (routed report +1.8 ps, shift mode at FF) | top run 19 |
-| setup and hold, flat, `func` and `shift`, SS and FF | slack >= 0 | func SS: setup +6.4 ps, hold +24.8 ps; func FF: hold +5.3 ps; shift SS: hold +8.5 ps; shift FF: hold -23.0 ps (the partitions' scan inputs, see below) | top run 19, flat |
+| setup at SS with 5% OCV, both modes, partition | slack >= 0 | +61.8 ps | partition run 6, sign-off |
+| hold at SS and FF, both modes, partition | slack >= 0 | +4.7 ps | partition run 6, sign-off |
+| setup at SS, both modes, top | slack >= 0 | +12.7 ps (routed report +6.4 ps); run 21: +12.8 ps | top run 19, release 1.1; top run 21, sign-off |
+| hold at SS, TT and FF, both modes, top | slack >= 0 | +7.8 ps (routed report +1.8 ps, shift mode at FF); run 21: +7.8 ps | top run 19, release 1.1; top run 21, sign-off |
+| flat setup, `func`, SS | slack >= 0 | +6.4 ps (run 21: +7.3 ps) | top run 19, flat, release 1.1 |
+| flat hold, `func`, SS / FF | slack >= 0 | +24.8 ps / +5.3 ps (run 21: the same) | top run 19, flat, release 1.1 |
+| flat hold, `shift`, SS / FF | slack >= 0 | +8.5 ps / **-23.0 ps** (run 21: +26.5 ps / +5.4 ps) | top run 19, flat, release 1.1; top run 21 |
 | `clk_fab` insertion through the hierarchy | 595 ps | 494.3 ps at SS (run 18j: 616.2 ps) | top run 19, flat |
-| `clk_fab` skew through the hierarchy | 100 ps (partition 53.8 ps, top 46.2 ps) | 40.2 ps at SS, 41.9 ps at FF; top registers and partition pins 38.5 ps at SS, 31.4 ps at FF (run 18j: 56.9 ps at SS) | top run 19, flat and routed report |
+| `clk_fab` skew through the hierarchy | 100 ps | 40.2 ps at SS, 41.9 ps at FF | top run 19, flat |
+| `clk_fab` skew, top registers and partition pins | 46.2 ps (100 ps less the partition's 53.8 ps) | 38.5 ps at SS, 31.4 ps at FF (run 18j: 56.9 ps at SS) | top run 19, routed report |
 | `clk_dec` insertion and skew | 350 ps, 80 ps | 291.3 to 302.3 ps, 6.0 ps at SS | top run 19, flat |
-| core-port clocks against the partition's layout, both modes | 5 ps | 0.0 ps at SS, TT and FF (251.2, 185.0, 148.5 ps) | `make check-core-latency` |
+| core-port clocks against the partition's layout, both modes | 5 ps | 0.0 ps at SS, TT and FF (251.2, 185.0, 148.5 ps) | partition run 6, `make check-core-latency` |
 | hold buffers, partition / top | 8% / 10% of cell area | 3.93% / 3.88% (top run 18j: 5.17%, run 17: 11.99%) | partition run 6 / top run 19 |
 | SLVT share, partition / top | 32% of cells | 1.1% / 10.9% | partition run 6 / top run 19 |
 | IR drop, partition share / top share / sum | 0.3% / 2.2% / 2.5% | 0.12% / VDD 1.68%, VSS 1.71% / 1.83% | sign-off runs, `make check-ir-split` |
 | crossings bounded | 0.937 ns | 0.937 ns, every crossing (sdc and constrained checks) | sign-off runs |
 | channels between partitions | 10 um | 9.978 um widest | top run 19, `make check-layout-top` |
 | partition outline, top die | 7,320 um² (goal) | 121.01 x 60.48 um = 7,318.9 um²; top 518.40 x 248.13 um | partition run 6, top runs 5 to 19 |
-| DRC, LVS | clean | partition: 0 markers, LVS passed; top: 0 markers, LVS passed | sign-off runs (top run 19) |
-| one port, cycles of the slower clock per tile | 16 | 16.00 | bench `tile_rate` |
-| channel busy, all eight ports | 90% | 100% | bench `workload` |
-| header hit latency | 10 cycles | 8 cycles | `make check-hit-latency` |
-| no control output unknown after reset | 0 | 0 | `make check-reset-x` |
-| scan chains flushed, routed netlists | all | partition 4 chains, top 40 chains, 0 wrong bits | `make check-scan-flush`, top run 19 |
-| cells, partition / top own (sign-off limit twice the planned size) | 36,600 / 94,600 | 18,267 / 47,043 (synthesis); routed 8 x 22,497 in the partitions and 68,994 at the top, 248,970 in all | `runs/synthesis.rst`, top run 19 |
+| DRC, LVS | clean | partition: 0 markers, LVS passed; top: 0 markers, LVS passed | sign-off runs |
+| one port, cycles of the slower clock per tile | 16 | 16.00 | testbench `tile_rate`, sign-off runs |
+| channel busy, all eight ports | 90% | 100% | testbench `workload`, sign-off runs |
+| header hit latency | 10 cycles | 8 cycles | `make check-hit-latency`, present RTL |
+| no control output unknown after reset | 0 | 0 | `make check-reset-x`, present RTL |
+| scan chains flushed, routed netlists | all | partition 4 chains, top 40 chains, 0 wrong bits | `make check-scan-flush`, partition run 6, top run 19 |
+| cells, partition / top's own (sign-off limit twice the planned size) | 36,600 / 94,600 | 18,267 / 47,015 at synthesis; routed 8 x 22,497 in the partitions and 68,994 at the top, 248,970 in all | sign-off size check, top run 19 |
 
 ## What is closed and what is open
 
 Closed, besides the RTL of both levels at full size, the reference model, the testbench, CI and the partition's
 layout and sign-off:
 - The top's share of the `clk_fab` skew and the insertion through the hierarchy (run 19, design review R33). The root
-  multiplexer stands at the centre of its loads, the 67 clock gates whose registers lay more than 120 um apart have
-  a copy beside each group of them, the tree is built without BUFx4, and the ECO trims the latest and earliest
-  leaves by the threshold of the same cell. The top's registers and the partitions' pins spread 38.5 ps at SS and
-  31.4 ps at FF against 46.2 ps, and the latest register of the hierarchy is at 494.3 ps against 595 ps. Flat timing
-  at FF in functional mode now meets hold at the AXI data inputs (+5.3 ps; run 18j: -0.2 ps).
-- The payload take is registered beside the arbiter (run 14: -125.6 ps at SS on the arbitration loop). A port reset
+  multiplexer is placed at the centre of its loads, and the 67 clock gates whose registers lay more than 120 um apart
+  have a copy beside each group of them. The tree is built without BUFx4, and the ECO swaps the latest and earliest
+  leaves to another threshold voltage of the same cell.
+- The payload grant is registered beside the arbiter (run 14: -125.6 ps at SS on the arbitration loop). A port reset
   one cycle before, in and after the grant is tested in the payload bench and the top bench.
 - The core ports are timed in both modes against virtual clocks at the partitions' registers, whose latency
-  `make check-core-latency` holds to the partition's layout at each corner.
+  `make check-core-latency` compares with the partition's layout at each corner.
 - Each partition's `scan_clk` pin hangs on the `clk_fab` tree through a clock gate. The core ports' hold in shift mode
-  is met at every corner, and the scan flush passes on 40 chains.
-- Hold buffers take 3.88% of the top's cell area against 10% (run 17: 11.99%). The chains are ordered again after the
-  tree, so that fewer links cross between leaf nets, and the flow times shift mode at each corner with that corner's
-  own clock latencies.
-- The ECO reads its constraints on the extracted wires, repairs hold with both modes loaded, leaves ends with too
-  little setup for a buffer to a slower cell in front of D, and sizes the repeaters of `scan_mode`, which no repair
-  sees under case analysis (design review R34).
+  is met at every corner, and the scan flush passes on 40 chains (run 19).
+- Hold buffers take 3.88% of the top's cell area on run 19 against 10% (run 17: 11.99%). The chains are ordered again
+  after the tree, so that fewer links cross between leaf nets.
+- The ECO reads its constraints on the extracted wires and repairs hold with both modes loaded. An end with too little
+  setup for a hold buffer gets a slower cell in front of its D pin instead, and the repeaters of `scan_mode`, which no
+  repair sees under case analysis, are sized (design review R34).
 - The shift-mode false paths of the APB bridge are proved by `make rfh_top-shift-exceptions` (79 register inputs on
   run 19).
 - The tag banks have their own connection to the mesh and a grid of their own (run 14: 6.37% on VSS, run 19: 1.71%).
-- Mutants that survived run 14's draws have better tests (test plan in the specification, section Verification). The
-  sign-off runs' draws still name two survivors in the top-level testbench, whose cases the unit benches check.
+- The router's own options that the layout needs stand in `tools/` with the rest of what names the team's tools. The
+  layouts built from there are the same as before (the same DEF of both levels).
+- Mutants that survived run 14's draws have tests aimed at them (specification, section Verification). The sign-off
+  runs' draws still name two survivors in the top-level testbench. The unit benches have cases for the same
+  behaviour.
 
 Open:
-- Flat timing in shift mode at FF misses hold at the partitions' scan inputs: `scan_in[1]` into `u_port0`'s chain 1 by
-  23.0 ps and `scan_in[0]` into its chain 0 by 9.1 ps (run 19). The top's sign-off meets these paths. Both count the
-  input's budget from the mean arrival of `scan_clk`, but flat timing takes the mean over the registers of both
-  levels and the top's sign-off over the top's own registers: at FF in shift mode the input delay starts at 319.2 ps
-  in the flat session and at 409.8 ps in the sign-off run's. Either more hold delay on the partitions' scan inputs or a budget counted from the
-  registers that each port serves, as the integration notes define it, would meet both; neither is done.
-- SRAM clock offsets (design review P3). The banks are clocked 46.4 ps ahead of the registers' mean at FF and 76.6 ps
-  at SS by one figure (run 19). Hold buffers on SRAM paths are counted (11 on run 19), and the offset by each bank's
-  measured slack is not done.
+- SRAM clock offsets (design review R29). The banks are clocked 46.4 ps ahead of the registers' mean at FF and 76.6 ps
+  at SS, by one figure for all banks (run 19). Hold buffers on SRAM paths are counted (11 on run 19). An offset for
+  each bank set from its measured slack is not done.
 - A commit that wraps a slot's generation exactly 3 cycles after the beat of a header fill of that slot keeps the
   fill's line (design review R30). The RTL is frozen, and no test covers that cycle.
 - The Murphi models answer waiters all at once and leave out the 15-cycle write-back bound. They are smaller than
-  the design (two ports, one bank).
-- Release 1.0 (`runs/release.rst`) is commit 3f31f3e with run 18j. Run 19 has no release run of the top. The
-  partition's release run at commit 557cd1b gives SIGNOFF PASS (28 checks); its layout is unchanged since release 1.0.
-- `make signoff` was not run from a clean checkout of run 19's commit. A clean clone built both levels with `make` from
-  commit 557cd1b; moved to 6abc0ae, it ran the top's last stage again and gave the same routed report as this build,
-  and `make handoff` there wrote every view of both levels with their manifests.
+  the design (two ports, one bank). `make model` could not run on the machine that built runs 19 and 20, which has no
+  rumur.
+- Flat timing in shift mode at FF misses hold at the partitions' scan inputs on run 19 (-23.0 ps at `scan_in[1]` into `u_port0`'s chain 1, -9.1 ps at `scan_in[0]`), which the
+  top's sign-off meets (design review R35). The flat session's timer launches an input port from the early clock
+  arrival at its reference register (320.2 ps at FF) and times the capturing register at its late arrival, with no
+  credit for the clock path that both share from the `scan_clk` port through the root multiplexer. The sign-off's
+  timer counted the same input from 409.8 ps. Two fixes in the constraints were tried in run 20 and failed the
+  sign-off command (record "rfh_top, run 20"). Run 21 puts three buffers in front of each partition scan input in the
+  ECO and meets it (+5.4 ps), and its sign-off run passes. It is in no release yet.
+- `make signoff` from a clean checkout of run 21's commit, and release runs of both levels on it, were not done.
+  Release 1.0 (commit 3f31f3e, run 18j) and release 1.1 (commit 143e94a, run 19) are in the record "Releases".
 
 ## Layout of the repository
 
