@@ -95,8 +95,8 @@ Open:
 - A commit that wraps a slot's generation exactly 3 cycles after the beat of a header fill of that slot keeps the
   fill's line (design review R30). The RTL is frozen, and no test covers that cycle.
 - The Murphi models answer waiters all at once and leave out the 15-cycle write-back bound. They are smaller than
-  the design (two ports, one bank). `make model` could not run on the machine that built runs 19 and 20, which has no
-  rumur.
+  the design (two ports, one bank). Both models pass, and each planted defect gives a counterexample (Rumur
+  v2025.02.02-1, commit 016288c, record "Header-cache models").
 - Flat timing in shift mode at FF misses hold at the partitions' scan inputs on run 19 (-23.0 ps at `scan_in[1]` into `u_port0`'s chain 1, -9.1 ps at `scan_in[0]`), which the
   top's sign-off meets (design review R35). The flat session's timer launches an input port from the early clock
   arrival at its reference register (320.2 ps at FF) and times the capturing register at its late arrival, with no
@@ -129,19 +129,19 @@ Open:
 The flow needs the installed synthesis, place-and-route, simulation and equivalence tools listed in
 `tools/README.rst`, OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, OpenROAD, Yosys,
 Verilator, and the machine's sign-off command `signoff`, which is the project's sign-off. `make model`
-also needs rumur (Debian package).
+also needs Rumur and a C compiler (Debian packages `rumur` and `gcc`), which `.ci/run` installs.
 
 ## Commands
 
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command of CI: installs what it needs and runs `make ci` |
-| `make ci` | sign-off of the lock, design description, testbench, coverage and mutants; the partition's flow through placement; equivalence of its placed netlist with the RTL; the early sign-off of both levels; the floorplan and scan check. Prints `N passed, N failed` |
+| `make ci` | the header-cache models; sign-off of the lock, design description, testbench, coverage and mutants; the partition's flow through placement; equivalence of its placed netlist with the RTL; the early sign-off of both levels; the floorplan and scan check. Prints `N passed, N failed` |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, and the own checks; `SIGNOFF_RUN_ARGS=--release` applies the release bars, `SIGNOFF_CORES` sets the sign-off's cores |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` with a manifest each (integration notes, section Hand-off views) |
 | `make checks`, `make checks-bad` | the own checks (hit latency, four-state reset, scan flush, layout figures, flat timing, IR split, core-port latency), and each on a bad input |
 | `make rfh_top-shift-exceptions`, `make rfh_port-shift-exceptions` | proofs that the shift-mode hold exceptions inside `scan_clk` end only at inputs that shifting does not select |
-| `make model` | both Murphi models (outside CI) |
+| `make model` | both Murphi models (a CI step) |
 | `make rfh_port-route`, `make rfh_top-place`, ... | single stages of a level (see `tools/README.rst`) |
 
 `build/` holds every result and is never committed. It can be a link to a folder elsewhere.
