@@ -47,20 +47,21 @@ Levels and instances
      - 47,056 and 20 SRAMs
 
 The partition figure comes from synthesis with the tracker of 12 tiles and ``PIXEL_FIFO_DEPTH`` of 16 (commit
-"Partition: twelve tiles in flight and padding beats dropped on arrival"); the widths-error change after it adds 5
-cells. The top figure comes from synthesis of the present top RTL with the partitions as black boxes (47,084 instances
-less 8 partitions and 20 SRAMs, 17,161 of them flip-flops, 8,129 um²). Synthesized alone, the header side came to
-35,948 cells and the payload side to 15,717.
+"Partition: twelve tiles in flight and padding beats dropped on arrival"). The widths-error change after it adds 5
+cells, which gives the 18,267 cells of commit 080fd72 in the record "Cell counts at synthesis" of Layout runs. The top
+figure comes from synthesis of the present top RTL with the partitions as black boxes (47,084 instances less 8
+partitions and 20 SRAMs, 17,161 of them flip-flops, 8,129 um²). Synthesized alone, the header side came to 35,948
+cells and the payload side to 15,717 (same record).
 
 The planned sizes are those of trial synthesis of each level, 18,300 cells for the partition at ``PIXEL_FIFO_DEPTH`` 16
-and 47,300 for the top's own logic, about 255,000 placed cells in all. The sign-off limit on cells is twice the planned
-size of each level, a ceiling by design, because synthesis settings alone move a count by half. The first estimates,
-24,000 and 18,000 cells, came before any synthesis. The estimate for the top was low by a factor of about 2.6. It left
-out state that the top must hold in flip-flops: the frame table and watermarks (32 slots of 151 bits, 4,832 flip-flops),
-the bank line registers (8 x 256), the cache valid bits and waiter lists (512 each), and the registers on the 387
-``hub_`` pins of each of the eight port stubs (about 3,100). The ASAP7 flip-flops that synthesis uses have only an
-inverted output, so most flip-flops also cost an inverter. The partition's estimate was high. The routed design holds 8
-x 22,497 partition cells (partition run 6) and 68,994 cells of the top (top run 19), 248,970 in all.
+and 47,300 for the top's logic. The sign-off limit on cells is twice the planned size of each level. It is a ceiling by
+design, because synthesis settings alone move a count by half. The first estimates, 24,000 and 18,000 cells, came before
+any synthesis. The estimate for the top was low by a factor of about 2.6. It left out state that the top must hold in
+flip-flops: the frame table and watermarks (32 slots of 151 bits, 4,832 flip-flops), the bank line registers (8 x 256),
+the cache valid bits and waiter lists (512 each), and the registers on the 387 ``hub_`` pins of each of the eight port
+stubs (about 3,100). The ASAP7 flip-flops that synthesis uses have only an inverted output, so most flip-flops also cost
+an inverter. The partition's estimate was high. The routed design holds 8 x 22,497 partition cells (partition run 6) and
+68,994 cells of the top (top run 19), 248,970 in all.
 
 The partition's only parameter is ``PIXEL_FIFO_DEPTH``, which is set to 16 in the module and never overridden at an
 instance. Throughput is the same at every depth from 8 to 16, and 16 is the depth nearest the planned size.
@@ -519,7 +520,7 @@ gives. Two changes of the top followed, and the partition is unchanged.
    * - ``rfh_port``
      - 121.014 x 60.480
      - 116.694 x 58.320 (2:1)
-     - 62.5% placed, 66.5% routed
+     - 62.5% placed, 66.5% routed (partition run 6)
    * - ``rfh_top``
      - 518.400 x 248.130 (top runs 5 to 9)
      - die less a margin of 2.16 um
@@ -726,9 +727,10 @@ each), M7 and M8 straps are twice as dense, M9 straps at their widest, and the s
 bump rows. The sign-off command's own IR recipe, run on the grid of the changed floorplan, then reads 1.71% on VDD and
 1.73% on VSS, worst at the tag banks (top run 16's grid, before routing).
 
-The supply is applied on M9 at 90 bump sites (50 VDD, 40 VSS), 16 um pads on a 50 um grid for each rail, each feeding
-the strap of its net at five points 4 um apart. The VSS grid is offset by 25 um in x and y from the VDD grid, so every
-bump lies over a strap of its own net. The sites are written into the sign-off configuration of the top.
+The supply is applied on M9 at 90 bump sites, 50 for VDD and 40 for VSS (``make rfh_top-bumps`` on the grid of top
+run 5, unchanged since). Each site is a 16 um pad on a 50 um grid for its rail and feeds the strap of its net at five
+points 4 um apart. The VSS grid is offset by 25 um in x and y from the VDD grid, which puts each bump over a strap of
+its net. The sites are written into the sign-off configuration of the top.
 
 M6 is the one horizontal signal layer over the SRAM columns, whose pins and obstructions reach M4, and every bus
 between the western partitions and the payload buffer crosses the spine there. Its straps were first at 5.4 um over
@@ -768,8 +770,8 @@ Budgets
    * - ``clk_fab`` skew
      - 100 ps over the top's and all partitions' registers
      - 60 ps inside the partition at SS and FF, and the rest at the top over its registers and the eight partition
-       pins offset by the partition's insertion delay (planned as 40 ps, and 46.2 ps at SS once the partition measured
-       53.8 ps)
+       pins offset by the partition's insertion delay (planned as 40 ps, and 100 - 53.8 = 46.2 ps at SS from the
+       skew of the partition's sign-off run)
    * - SRAM clock pins
      - about 50 ps early at FF
      - a skew group of their own at the top, not counted in the register skew
@@ -878,7 +880,7 @@ the FF latency by the minimum delays (``flow/rfh_top/repair.sdc``).
 The ``hub_`` budgets follow from the stubs. Every ``hub_`` path is a partition register, its pin, at most 20 um of wire
 and a stub register, so the part outside the partition is small and fixed. On an input it is the stub's
 clock-to-output (about 65 ps at the slow corner), a repeater and 20 um of wire (about 35 ps), the 40 ps of ``clk_fab``
-skew that the top keeps between its registers and the partition pins, and 5% derate, about 145 ps in all. On an output
+skew planned for the top between its registers and the partition pins, and 5% derate, about 145 ps in all. On an output
 it is the wire and repeater, the stub's setup (about 30 ps) and the same skew, about 110 ps. Both are rounded up, to
 180 ps and 150 ps, to leave the top room for a hold buffer at the pin. The partition keeps 937 - 30 - 180 = 727 ps for
 the few gates in front of an input register and 937 - 30 - 150 = 757 ps behind an output register. The partition's own
@@ -981,7 +983,8 @@ run 19. The runs, their records and the sign-off runs are listed in the run tabl
      - partition run 6
    * - ``clk_fab`` skew, partition, SS
      - 60 ps
-     - 18.5 ps in functional mode by the routed report; 53.8 ps by the sign-off run
+     - 18.5 ps, the spread of the register arrivals in functional mode (routed report). 53.8 ps, the largest skew of
+       the sign-off run, which sets the top's share.
      - partition run 6
    * - ``clk_dec`` insertion and skew, SS
      - 350 ps, 80 ps
@@ -992,7 +995,7 @@ run 19. The runs, their records and the sign-off runs are listed in the run tabl
      - 468.8 ps mean (455.4 to 487.3 ps) / 279.5 ps mean; 494.3 ps at SS through the hierarchy
      - top run 19
    * - skew of the top's registers and the partitions' pins, each offset by the partition's insertion, SS / FF
-     - 46.2 ps (100 ps less the partition's 53.8 ps)
+     - 46.2 ps (section Budgets)
      - 38.5 ps / 31.4 ps (run 18j: 56.9 ps / 42.3 ps)
      - top run 19
    * - SLVT cells, partition / top
@@ -1002,7 +1005,7 @@ run 19. The runs, their records and the sign-off runs are listed in the run tabl
    * - setup and hold slack, partition, both modes
      - 0 ps
      - +61.8 ps, +4.7 ps
-     - partition sign-off
+     - sign-off of partition run 6
    * - ``FIGURE port_cycles_per_tile``
      - 16
      - 16.00
@@ -1056,7 +1059,8 @@ Verification
 The self-checking top-level testbench is written from this chapter and the Interface chapter and compares every
 returned row, every read address and every handshake with a reference model. Its memory model returns one beat per
 cycle after 64 ``clk_fab`` cycles, interleaves IDs and drops its outstanding reads on ``rst_fab_n``. Every reset starts
-asserted at time 0. All twelve runs pass on the present RTL in the sign-off command's build.
+asserted at time 0. All twelve runs pass on the present RTL in the bench check of the top's sign-off of run 19 (24 of
+24 items).
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -1135,9 +1139,9 @@ commits, a port reset with reads outstanding, and a completion that one port's w
 port's lookup is answered. The pipeline model (1,400,048 states) follows one bank cycle by cycle, with the stub's wait,
 S1 to S4, the fill tracker, line register, waiters, replay, write-back and valid bits. Both check that no header or
 payload is read from a tile row at or above its slot's count, that no stale header is served, that every lookup is
-answered in order, and that nothing deadlocks, and both pass with every cover point hit. Each of ten planted defects
-gives a counterexample (``model-defects``), and the first rules without the four rules above give theirs
-(``model-findings``).
+answered in order, and that nothing deadlocks. Both pass with each cover point hit, and each of ten planted defects
+gives a counterexample (``model-defects``), in the runs listed in Header cache models, section "Results". The first
+rules without the four rules above give their counterexamples (``model-findings``).
 
 .. list-table:: The project's own checks (``flow/checks/rules.mk``)
    :header-rows: 1
@@ -1182,17 +1186,18 @@ Not covered yet:
 - The generation wrap through 131,072 real commits. The unit bench forces the generation register.
 - Generations of 8,192 and above in the top-level testbench. A slot reaches them only after 8,192 commits, about
   500 us of simulation at one APB transfer per 60 ns, far beyond a run's time limit, so a stuck upper bit of a stub
-  entry's generation passes every run. The header unit bench forces the register and checks every bit of every entry.
+  entry's generation passes each run. Only the header unit bench sets and clears each generation bit of each stub
+  entry, with the generation register forced.
 - The round-robin order of the payload preparation in the top-level testbench. There a stub's next request waits
   for the header answer bus and for the read address channel of its last one, which pass one a cycle each, so the
-  arbiter is never kept under full contention and a fixed-priority arbiter passes every run. The payload unit bench
-  checks the order under full contention.
+  arbiter is not kept under full contention, and a fixed-priority arbiter passes each run. Only the payload unit
+  bench checks the order under full contention.
 - A second stage of the pixel FIFO's write-pointer synchronizer without its reset. This changes nothing that can be
   seen, so no run tells it apart: the core side stays in reset for at least two ``clk_dec`` edges after any reset,
   the first edge loads the second stage from the reset first stage, and the read pointer, the output register and
   ``core_pix_valid`` are held in reset meanwhile.
-- The hit latency with fills in progress at the pins of the top. The header unit bench checks hits from the line
-  register.
+- The hit latency at the pins of the top while fills are in progress. The header unit bench checks hits from the line
+  register, but not at the top's pins.
 - The SRAM clock group's offset, for which no check exists.
 - The models answer a fill's waiters all at once, while the design answers them one a cycle on the answer bus. The
   models have neither the parking of replayed lookups nor the 15-cycle write-back bound, and they have one bank.
@@ -1217,5 +1222,5 @@ Limits and open items
   register at its late arrival, with no credit for the clock path that both share, while the top's sign-off counts
   the same input from a later arrival (design review R35). The top's ECO therefore puts three buffers in front of
   each partition's scan input (top run 21).
-- The throughput derivation assumes the workload's memory latency of 64 cycles. With header misses a port keeps its rate
-  up to 83 cycles, and on payload alone up to 102 (section Throughput).
+- The throughput derivation assumes the workload's memory latency of 64 cycles. Section Throughput gives the latencies
+  up to which a port keeps its rate.
