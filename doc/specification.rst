@@ -170,7 +170,7 @@ mode of its own, since the stand-in latencies come from one corner's arrivals.
 Every scan port counts from the mean arrival of ``scan_clk`` at the top's registers, as the sign-off command requires
 of a top's ports. Counting the partitions' chains from their own registers instead (top run 20) failed the sign-off
 command's input-delay check, and leaving hold unchecked from the functional inputs to the scan flip-flops' D pins
-failed its port-hold check (design review R35 and R36).
+failed its port-hold check (Design review, entries R35 and R36).
 
 The asynchronous crossings are the request FIFO (``clk_dec`` to ``clk_fab``), the pixel FIFO (``clk_fab`` to
 ``clk_dec``), each partition's resets synchronized into the other domain, the APB bridge's request, acknowledge and
@@ -503,8 +503,8 @@ gives. Two changes of the top followed, and the partition is unchanged.
    * - payload take registered beside the arbiter, the port granted in the cycle before left out of arbitration, and
        an offered request never withdrawn
      - the top's sign-off run of run 14: ``clk_fab`` setup -125.6 ps at SS on the loop from a stub's request register
-       through the arbiter into every stub, which crossed the die twice in one cycle. The reset case is design review
-       R26
+       through the arbiter into every stub, which crossed the die twice in one cycle. The reset case is entry R26 of the
+       Design review.
    * - each partition's ``scan_clk`` pin driven from the ``clk_fab`` tree through a clock gate that ``scan_mode``
        enables
      - flat timing of run 14 in shift mode: the partitions' core outputs missed hold by 166.1 ps at SS, since the
@@ -635,12 +635,12 @@ The SRAMs keep R0, with their signal pins on their west edge (M4), in a band fro
 grid where rows and M4 tracks meet. Stacked banks stand apart, 1.2 um in a data column: abutted, the upper bank's lowest
 pin stood too near the lower bank's obstruction, and detailed routing was left with 11 spacing faults (top run 6). The
 tag banks stand at a pitch of 10.8 um, one M6 strap pitch, so that the stack spans the band between both VSS bump rows
-and each bank gets two M6 pairs (top run 16). At 6.48 um the stack dropped 6.37% of the supply, as the IR paragraphs
-below describe. From the east the spine holds a 20 um zone for the AXI manager, the four payload banks, two columns of
-data banks, the stack of eight tag banks, two more columns of data banks, and a west zone for the APB bridge, the frame
-table and the watermarks. Each of the nine SRAM columns faces a logic channel to its west, which carries its pins and
-the 256-bit buses. The channels share the width that is left, 29.48 um on the die of runs 5 to 9. 18 um channels left
-the payload banks at 175% routing demand.
+and each bank gets two M6 pairs (top run 16). The earlier pitch of 6.48 um dropped too much of the supply, as the
+paragraphs after the power-grid table describe. From the east the spine holds a 20 um zone for the AXI manager, the four
+payload banks, two columns of data banks, the stack of eight tag banks, two more columns of data banks, and a west zone
+for the APB bridge, the frame table and the watermarks. Each of the nine SRAM columns faces a logic channel to its west,
+which carries its pins and the 256-bit buses. The channels share the width that is left, 29.48 um on the die of runs 5
+to 9. 18 um channels left the payload banks at 175% routing demand.
 
 .. list-table:: SRAM columns as placed (x of the west edge on the 518.40 um die, top runs 16 to 19)
    :header-rows: 1
@@ -875,7 +875,7 @@ check-core-latency`` measures the partition's mean arrival one corner a session 
 figures by more than 5 ps. Counted from the ``clk_decK`` pin, as before, the budgets were about 300 ps pessimistic for
 output setup and input hold and as much optimistic for input setup and output hold. The flow's repairs load both
 corners in one session, where a virtual clock has one latency. They take the SS latency and move the hold checks to
-the FF latency by the minimum delays (``flow/rfh_top/repair.sdc``).
+the FF latency by the minimum delays (the top's repair constraints).
 
 The ``hub_`` budgets follow from the stubs. Every ``hub_`` path is a partition register, its pin, at most 20 um of wire
 and a stub register, so the part outside the partition is small and fixed. On an input it is the stub's
@@ -968,7 +968,7 @@ Measured figures
 ----------------
 
 The partition's figures come from its run 6 layout, rebuilt unchanged from the committed files, and the top's from its
-run 19. The runs, their records and the sign-off runs are listed in the run table (``runs/``).
+run 19. The runs, their records and the sign-off runs are listed in Layout runs.
 
 .. list-table::
    :header-rows: 1
@@ -1114,9 +1114,9 @@ asserted at time 0. All twelve runs pass on the present RTL in the bench check o
    * - ``header``
      - the header side with the overwriting SRAM models: miss then hit and the hit latency, two ports on one line, a hit
        from the line register, a commit with a fill in flight, an AXI error on a fill, the watermark wait, a lookup held
-       at the watermark while the other ports hit (the R6 case), completions, the port reset, the generation wrap (the
-       generation register forced to 2^17 - 1), every generation bit set and then clear in each entry of each stub
-       (the register forced to 2^17 - 2 before two commits), ``presetn`` in mid-transfer, random traffic, and the
+       at the watermark while the other ports hit (Design review, entry R6), completions, the port reset, the generation
+       wrap (the generation register forced to 2^17 - 1), every generation bit set and then clear in each entry of each
+       stub (the register forced to 2^17 - 2 before two commits), ``presetn`` in mid-transfer, random traffic, and the
        models' counterexamples (commit between the watermark and the miss, commit while a fill waits for its read, the
        fill beat against a second lookup, whose answer may come at most 2 cycles after the first lookup's or 9 cycles
        after its acceptance, eight ports loading one bank); 9,401 checks
@@ -1143,7 +1143,7 @@ answered in order, and that nothing deadlocks. Both pass with each cover point h
 gives a counterexample (``model-defects``), in the runs listed in Header cache models, section "Results". The first
 rules without the four rules above give their counterexamples (``model-findings``).
 
-.. list-table:: The project's own checks (``flow/checks/rules.mk``)
+.. list-table:: The project's checks
    :header-rows: 1
 
    * - target
@@ -1214,13 +1214,14 @@ Limits and open items
   that row until the slot is committed again.
 - A commit of a slot that a core still uses can give that core rows of either frame, or error rows, with no error
   for the rows of the other frame.
-- Nothing that carries a generation may outlive 2^17 - 1 commits of its slot, as stated under "Header side".
-- A commit that wraps a slot's generation exactly 3 cycles after the beat of a good header fill of that slot leaves
-  the fill's line valid (design review R30), so it can hit again with the old frame's header 2^17 commits later. No
+- Software must keep to the limit on commits of a slot while anything carrying one of its generations is outstanding
+  (section "Header side", rules from the protocol models).
+- A commit that wraps a slot's generation exactly 3 cycles after the beat of a good header fill of that slot leaves the
+  fill's line valid (Design review, entry R30), so it can hit again with the old frame's header 2^17 commits later. No
   test covers that cycle.
 - Flat timing launches an input port from the early clock arrival at its reference register and times the capturing
-  register at its late arrival, with no credit for the clock path that both share, while the top's sign-off counts
-  the same input from a later arrival (design review R35). The top's ECO therefore puts three buffers in front of
+  register at its late arrival, with no credit for the clock path that both share, while the top's sign-off counts the
+  same input from a later arrival (Design review, entry R35). The top's ECO therefore puts three buffers in front of
   each partition's scan input (top run 21).
 - The throughput derivation assumes the workload's memory latency of 64 cycles. Section Throughput gives the latencies
   up to which a port keeps its rate.
