@@ -145,6 +145,13 @@ Hold uncertainty is 10 ps on every clock. All clocks are asynchronous to one ano
      - 1
      - ``scan_clk``
 
+The asynchronous crossings are the request FIFO (``clk_dec`` to ``clk_fab``), the pixel FIFO (``clk_fab`` to
+``clk_dec``), each partition's resets synchronized into the other domain, the APB bridge's request, acknowledge and
+fabric-up level, and the interrupt into ``pclk``. Each is bounded by ``set_max_delay -ignore_clock_latency`` to one
+period of ``clk_fab``, the faster clock of each crossing (section Budgets). Its hold check is removed with
+``set_false_path -hold`` (Clock constraints in static timing analysis, sections 3.2 and 4.3). With that bound, a FIFO
+entry's data settle before its pointer has passed the two synchronizer stages on the reading side.
+
 In shift mode a clock multiplexer at each clock root selects ``scan_clk``. The top has one at the root of the
 ``clk_fab`` tree and one at ``pclk``. Each partition has one at its ``clk_dec`` pin. A partition has no multiplexer on
 ``clk_fab``, because the top's root multiplexer already sends ``scan_clk`` down the same tree to the partition's
@@ -157,67 +164,26 @@ multiplexer. At the top, ``scan_clk`` is defined at its port and reaches both ro
 ``scan_clk`` pin is driven from the ``clk_fab`` tree through a clock gate (``g_shift_clock[k].u_gate``) that
 ``scan_mode`` enables. The gate is placed beside the partition's ``clk_fab`` pin and joined after the tree to the net
 that drives that pin, so that both sides of a partition shift on one clock with about one gate delay between them. In
-functional mode the gate holds the pin low. The partitions' timing views time their core side from the ``clk_dec`` pin,
-so in the top's shift constraints each ``clk_decK`` port carries a stand-in clock ``scan_clk_decK`` of ``scan_clk``'s
-period, whose source latency is the difference of the two pins' arrivals in the layout, and a view then sees its
-``clk_dec`` pin at the arrival of its ``scan_clk`` pin. The ``coreK_`` ports count in shift mode, as in functional mode,
-from the partition's core-side registers: against a virtual clock ``scan_clk_decK_inside`` whose latency is the stand-in
-clock's arrival at the ``clk_dec`` pin plus the partition's mean ``clk_dec`` insertion at the corner. Counted from the
-top's registers, which shift ahead of the partitions' core side, they asked for a hold margin at the core inputs that
-functional setup could not give (top run 18c). The layout flow reads the shift constraints once for each corner, as a
-mode of its own, since the stand-in latencies come from one corner's arrivals.
+functional mode the gate holds the pin low.
 
-Every scan port counts from the mean arrival of ``scan_clk`` at the top's registers, as the sign-off command requires
-of a top's ports. Counting the partitions' chains from their own registers instead (top run 20) failed the sign-off
-command's input-delay check, and leaving hold unchecked from the functional inputs to the scan flip-flops' D pins
-failed its port-hold check (Design review, entries R35 and R36).
+The partitions' timing views time their core side from the ``clk_dec`` pin. In the top's shift constraints each
+``clk_decK`` port therefore carries a stand-in clock ``scan_clk_decK`` with the period of ``scan_clk``. Its source
+latency is the difference of the two pins' arrivals in the layout, so that each view sees its ``clk_dec`` pin at the
+arrival of its ``scan_clk`` pin. The ``coreK_`` ports are referenced, in shift mode as in functional mode, to the
+partition's core-side registers. They use a virtual clock ``scan_clk_decK_inside`` whose latency is the arrival of the
+stand-in clock at the ``clk_dec`` pin plus the mean ``clk_dec`` insertion delay of the partition at that corner.
+Referenced to the top's registers, which shift ahead of the partitions' core side, these ports asked for a hold margin
+at the core inputs that functional setup could not give (top run 18c). The layout flow reads the shift constraints
+once for each corner, as a separate mode, because the stand-in latencies come from one corner's arrivals.
 
-The asynchronous crossings are the request FIFO (``clk_dec`` to ``clk_fab``), the pixel FIFO (``clk_fab`` to
-``clk_dec``), each partition's resets synchronized into the other domain, the APB bridge's request, acknowledge and
-fabric-up level, and the interrupt into ``pclk``. Each is bounded by ``set_max_delay -ignore_clock_latency`` to 0.937
-ns, one period of ``clk_fab``, which is the faster clock of every crossing, and its hold check is removed with
-``set_false_path -hold`` (Clock constraints in static timing analysis, sections 3.2 and 4.3). With that bound, a FIFO
-entry's data settle before its pointer has passed the two synchronizer stages on the reading side. In shift mode the
-crossing paths keep their hold exceptions, written from register group to register group since both ends now share
-``scan_clk``. This is safe because the functional D input of a scan flip-flop is not selected while ``scan_en`` is 1,
-and the synchronizers are not in the chains.
+Each scan port is referenced to the mean arrival of ``scan_clk`` at the top's registers, as the sign-off command
+requires of a top's ports. Referencing the partitions' chains to their own registers instead (top run 20) failed the
+sign-off command's input-delay check. Leaving hold unchecked from the functional inputs to the D pins of the scan
+flip-flops failed its port-hold check (Design review, entries R35 and R36).
 
-Resets
-------
-
-The resets are ``rst_fab_n``, ``rst_dec0_n`` to ``rst_dec7_n`` (``rst_dec_n`` in a partition) and ``presetn``. Each is
-asserted asynchronously and released through an ``rfh_reset_sync`` in the domain that it resets. Functional registers
-take a synchronous reset from that synchronizer, or none, because no ASAP7 scan flip-flop has an asynchronous reset.
-Only the flip-flops of ``rfh_sync`` and ``rfh_reset_sync`` are asynchronous.
-
-A partition is one reset unit. ``rst_fab_n`` and ``rst_dec_n`` are each synchronized in their own domain and also into
-the other domain. The hub side is in reset while either is asserted, and so is the core side. Both sides of both
-asynchronous FIFOs are cleared while either reset is asserted, so no pointer can be left pointing at stale entries.
-``core_req_ready`` and ``core_pix_valid`` stay low until both domains have left reset.
-
-The partition reports its state with ``hub_ready``, a registered level that is high only while its hub side is out of
-reset, which implies that both resets are released. The top captures it in ``port_ready[k]``, which both the header side
-and the payload side use. The top raises ``hub_grant[k]`` (registered) when ``hub_ready`` and ``port_ready[k]`` are high
-and neither side holds anything of port k. It lowers it at the first clock edge after ``hub_ready`` falls. While
-``hub_grant`` is low the partition sends no lookup and no payload request and ignores ``hub_hdr_rsp_valid`` and
-``hub_pay_valid``. The top's stubs accept lookups and payload requests of port k only while ``hub_grant[k]`` is high,
-and forward responses and beats to port k only then. Whatever they cannot forward is dropped.
-
-When a partition enters reset, the top drains the port. Lookups waiting in the header stub are dropped, lookups already
-in the bank pipeline or on a fill complete and their answers are dropped at the stub, and the port's payload stub,
-buffer region and spine counters are cleared while its grant is low. Returning AXI beats of the port are dropped on
-arrival. When nothing of the port is left and ``port_ready[k]`` is high again, the top grants the port and holds 8
-spine credits for it. The top and the partitions may therefore leave ``rst_fab_n`` on different cycles without harm.
-
-``rst_fab_n`` resets the whole top and, through each partition's synchronizers, both sides of every partition. It is
-also the AXI port's ARESETn, so reads outstanding at a fabric reset are not answered. ``cmp_ready`` and ``axi_arvalid``
-are masked by the top's synchronized fabric reset, which asserts without waiting for a clock edge, so no completion is
-taken and no read address is offered on the edge at which the reset arrives. ``presetn`` resets only the APB bridge's
-``pclk`` side. The reset behaviour seen at the ports is given in the Interface chapter, section "Resets".
-
-Every control output has a known value after reset. ``hub_hdr_rsp_error`` and ``hub_pay_error`` come from registers
-that are reset and load only with a response or a beat, and ``core_pix_last`` and ``core_pix_error`` are masked by
-``core_pix_valid``, since the pixel FIFO stores the row's flags without reset.
+In shift mode the crossing paths keep their hold exceptions, written from register group to register group because
+both ends now share ``scan_clk``. This is safe because the functional D input of a scan flip-flop is not selected while
+``scan_en`` is 1, and the synchronizers are not in the chains.
 
 Partition ``rfh_port``
 ----------------------
@@ -252,31 +218,32 @@ Partition ``rfh_port``
        ``clk_dec``
 
 A tile takes a tracker entry before its lookup is sent, so the partition can always take the response when it comes.
-Lookups run ahead of payload requests, and payload requests run ahead of the unpacker, so header and payload latency of
-later tiles overlap the unpacking of earlier ones. Constant tiles, tiles whose size field marks them corrupt and tiles
-whose lookup returned an error send no payload request. Their rows are produced by the unpacker from the header alone.
-Every ``hub_`` output comes straight from a flip-flop, and every ``hub_`` input enters a flip-flop through at most a few
-gates.
+Lookups run ahead of payload requests, and payload requests run ahead of the unpacker. The header and payload latency
+of later tiles therefore overlap the unpacking of earlier ones. Each ``hub_`` output comes straight from a flip-flop,
+and each ``hub_`` input enters a flip-flop through at most a few gates.
 
-For a coded tile the unpacker reads the 16 widths in the tile's first cycle and decides there whether the tile is
-corrupt (a width above 10, ``64 + 16 * sum(w)`` above ``256 * size``, or a first beat that arrived with
-``hub_pay_error``). A failed widths beat leaves the row lengths unknown, so every row of the tile is returned as an
-error. In the next cycle the unpacker counts the tile's beats that lie wholly past the end of its stream. Staging drops
-these padding beats as they arrive and returns their credits at once, so they never hold an entry while the tile's
-rows are unpacked. No beat is dropped in the header cycle itself.
-
-The unpacker then delivers one residual row per cycle. A row holds four sub-blocks of four fields each, so it is at
-most 4 x 4 x 10 = 160 bits long. It can start at any bit of a beat, so it is cut from a window of two beats, and the
-512-bit shifter that aligns it is split over two pipeline stages. The field split and sign extension follow. The
-unpacker runs across tile boundaries without a gap, so a full tile of 16 rows takes at most 17 ``clk_fab`` cycles
-including its width header.
+For a coded tile the unpacker reads the 16 widths in the tile's first cycle and then delivers one residual row per
+cycle. A row holds four sub-blocks of four fields each, which makes it at most 4 x 4 x 10 = 160 bits long. It can start
+at any bit of a beat. It is therefore cut from a window of two beats, and the 512-bit shifter that aligns it is split
+over two pipeline stages. The field split and sign extension follow. The unpacker runs across tile boundaries without a
+gap, and a full tile of 16 rows takes at most 17 ``clk_fab`` cycles including its width header.
 
 The rebuilder adds each residual row to the row register (the row above, zero before row 0) in 16 adders of 10 bits,
 modulo 1024. The crop sets the samples outside the column window to 0 and writes only the rows inside the row window
-into the pixel FIFO. Rows of a corrupt tile or of a failed lookup are written with the error bit and all samples 0. A
-beat that arrives with ``hub_pay_error`` marks the first row that reaches into it, and every later row of that tile, in
-the same way. When the pixel FIFO is full, the rebuilder holds its row and the unpacker's pipeline stages stop through
-their clock gates, so the whole fabric side of the row path stalls without a hold multiplexer.
+into the pixel FIFO. When the pixel FIFO is full, the rebuilder holds its row and the unpacker's pipeline stages stop
+through their clock gates. The whole fabric side of the row path thus stalls without a hold multiplexer.
+
+Constant tiles, tiles whose size field marks them corrupt and tiles whose lookup returned an error send no payload
+request. Their rows are produced by the unpacker from the header alone. In the widths cycle the unpacker also decides
+whether a coded tile is corrupt (a width above 10, ``64 + 16 * sum(w)`` above ``256 * size``, or a first beat that
+arrived with ``hub_pay_error``). A failed widths beat leaves the row lengths unknown, and each row of the tile is then
+returned as an error. Rows of a corrupt tile or of a failed lookup are written with the error bit and all samples 0. A
+beat that arrives with ``hub_pay_error`` marks the first row that reaches into it, and each later row of that tile, in
+the same way.
+
+In the cycle after the widths the unpacker counts the tile's beats that lie wholly past the end of its stream. Staging
+drops these padding beats as they arrive and returns their credits at once, to avoid holding an entry while the tile's
+rows are unpacked. No beat is dropped in the header cycle itself.
 
 The pixel FIFO's pointers cross to the other domain through ``rfh_sync``. A depth that is not a power of two cannot use
 a binary Gray code, so both pointers use a Johnson code of ``PIXEL_FIFO_DEPTH`` bits, which has ``2 * PIXEL_FIFO_DEPTH``
@@ -369,24 +336,6 @@ starts a fill. Every other miss goes back to its stub (replay): the tracker is b
 is occupied, or the waiter list is full. A replayed lookup is parked in its stub until its bank is idle and then passes
 the watermark again, taking the slot's generation anew.
 
-**Rules from the protocol models.** The Murphi models of the fill and watermark protocol found four faults in the
-first pipeline design. The design closes them with these rules.
-
-- A miss whose slot was committed after its watermark check starts no fill, joins no fill and is replayed. Otherwise
-  the fill would read the new frame's table for a row that has not passed the new watermark.
-- A fill is dropped, and its waiters replayed, when its slot is committed before the AXI manager takes its read.
-- A miss decided after its line's beat arrived joins the line register's waiters and is answered from it. A waiter that
-  joins in the cycle in which the beat arrives stays on the list and is answered with the others.
-- A slot's generation returns to the same value after 2^17 commits. Software must therefore not commit a slot
-  2^17 - 1 times while anything carrying one of its generations is still outstanding: a lookup past its watermark, a
-  header fill, a header response that a partition holds before its payload request, a payload request, or a completion
-  message in the write path. Because every commit is an APB write of at least two ``pclk`` cycles (20 ns), this holds
-  whenever every such item is retired within 2.6 ms.
-
-One window remains. A fill that the AXI manager has already taken when its slot is committed still reads the old
-frame's line, which lies in a row below the old count. It returns marked stale and is not kept, and its waiters are
-replayed.
-
 **Fills.** One fill unit serves the eight trackers in round-robin order, one fill at a time through three address
 steps, ``header_base + 32 * pitch * ty + 32 * (tx >> 3)``, and hands the read to the AXI manager as one beat with ID 8.
 Fills return in the order in which they were taken, into the line register of their bank. One cycle later the fill is
@@ -418,6 +367,24 @@ its own clock gate. A COMMIT takes effect 2 ``clk_fab`` cycles after the APB acc
 cycle the slot loads the staging registers, its count is set from the staging count, its window is cleared and its
 17-bit generation advances. A write of 1 to an ERROR bit and a new error of the same slot in one cycle leave the bit
 set.
+
+**Rules from the protocol models.** The Murphi models of the fill and watermark protocol found four faults in the
+first pipeline design. The design closes them with these rules.
+
+- A miss whose slot was committed after its watermark check starts no fill, joins no fill and is replayed. Otherwise
+  the fill would read the new frame's table for a row that has not passed the new watermark.
+- A fill is dropped, and its waiters replayed, when its slot is committed before the AXI manager takes its read.
+- A miss decided after its line's beat arrived joins the line register's waiters and is answered from it. A waiter that
+  joins in the cycle in which the beat arrives stays on the list and is answered with the others.
+- A slot's generation returns to the same value after 2^17 commits. Software must therefore not commit a slot
+  2^17 - 1 times while anything carrying one of its generations is still outstanding: a lookup past its watermark, a
+  header fill, a header response that a partition holds before its payload request, a payload request, or a completion
+  message in the write path. Because every commit is an APB write of at least two ``pclk`` cycles (20 ns), this holds
+  whenever every such item is retired within 2.6 ms.
+
+One window remains. A fill that the AXI manager has already taken when its slot is committed still reads the old
+frame's line, which lies in a row below the old count. It returns marked stale and is not kept, and its waiters are
+replayed.
 
 Payload side
 ~~~~~~~~~~~~
@@ -458,12 +425,12 @@ round-robin and prefers a port whose next beat lies in the pair that the waiting
 port's beats alternate between the pairs, such a port can usually be found. The 256 data bits run westward in a
 pipeline with a valid and an error bit for each port.
 
-**Port flush.** While a port's grant is low, its payload stub, region use, write pointer and spine counters are held
-clear, and beats of the port are dropped, so that nothing of the port survives into its next grant. A stub never
-withdraws a request that it offers to the arbiter, because the arbiter may be granting it in that very cycle. A request
-offered while the grant falls is therefore kept until its take, prepared, and dropped at the descriptor without a read,
-so it reserves no space. A read already issued is counted as outstanding, its beats are dropped on arrival, and the port
-is not idle, and is not granted again, until the count is zero.
+**Port flush.** While a port's grant is low (section Resets), its payload stub, region use, write pointer and spine
+counters are held clear, and beats of the port are dropped. Nothing of the port survives into its next grant. A stub
+does not withdraw a request that it offers to the arbiter, because the arbiter may be granting it in that same cycle. A
+request offered while the grant falls is therefore kept until it is accepted, then prepared and dropped at the
+descriptor without a read, and it reserves no space. A read already issued is counted as outstanding, and its beats are
+dropped on arrival. The port is not idle, and is not granted again, until the count is zero.
 
 APB bridge
 ~~~~~~~~~~
@@ -487,6 +454,43 @@ ends without ``apb_pready``.
 A ``rst_fab_n`` in mid-transfer resets the ``clk_fab`` side, its acknowledge and the fabric-up level. The ``pclk`` side
 keeps its request high, and once the fabric side is out of reset it performs the access on the reset registers and
 completes the transfer. A write that the fabric side had taken before the reset is thus applied again after it.
+
+Resets
+------
+
+The resets are ``rst_fab_n``, ``rst_dec0_n`` to ``rst_dec7_n`` (``rst_dec_n`` in a partition) and ``presetn``. Each is
+asserted asynchronously and released through an ``rfh_reset_sync`` in the domain that it resets. Functional registers
+take a synchronous reset from that synchronizer, or none, because no ASAP7 scan flip-flop has an asynchronous reset.
+Only the flip-flops of ``rfh_sync`` and ``rfh_reset_sync`` are asynchronous.
+
+A partition is one reset unit. ``rst_fab_n`` and ``rst_dec_n`` are each synchronized in their own domain and also into
+the other domain. The hub side is in reset while either is asserted, and so is the core side. Both sides of both
+asynchronous FIFOs are cleared while either reset is asserted, so no pointer can be left pointing at stale entries.
+``core_req_ready`` and ``core_pix_valid`` stay low until both domains have left reset.
+
+The partition reports its state with ``hub_ready``, a registered level that is high only while its hub side is out of
+reset, which implies that both resets are released. The top captures it in ``port_ready[k]``, which both the header side
+and the payload side use. The top raises ``hub_grant[k]`` (registered) when ``hub_ready`` and ``port_ready[k]`` are high
+and neither side holds anything of port k. It lowers it at the first clock edge after ``hub_ready`` falls. While
+``hub_grant`` is low the partition sends no lookup and no payload request and ignores ``hub_hdr_rsp_valid`` and
+``hub_pay_valid``. The top's stubs accept lookups and payload requests of port k only while ``hub_grant[k]`` is high,
+and forward responses and beats to port k only then. Whatever they cannot forward is dropped.
+
+When a partition enters reset, the top drains the port. Lookups waiting in the header stub are dropped. Lookups already
+in the bank pipeline or on a fill complete, and their answers are dropped at the stub. The payload side flushes the port
+while its grant is low (section "Payload side", port flush). Once nothing of the port is left and ``port_ready[k]`` is
+high again, the top grants the port. The top and the partitions can therefore leave ``rst_fab_n`` on different cycles
+without harm.
+
+``rst_fab_n`` resets the whole top and, through each partition's synchronizers, both sides of every partition. It is
+also the AXI port's ARESETn, so reads outstanding at a fabric reset are not answered. ``cmp_ready`` and ``axi_arvalid``
+are masked by the top's synchronized fabric reset, which asserts without waiting for a clock edge, so no completion is
+taken and no read address is offered on the edge at which the reset arrives. ``presetn`` resets only the APB bridge's
+``pclk`` side. The reset behaviour seen at the ports is given in the Interface chapter, section "Resets".
+
+Every control output has a known value after reset. ``hub_hdr_rsp_error`` and ``hub_pay_error`` come from registers
+that are reset and load only with a response or a beat, and ``core_pix_last`` and ``core_pix_error`` are masked by
+``core_pix_valid``, since the pixel FIFO stores the row's flags without reset.
 
 RTL freeze
 ----------
