@@ -12,10 +12,10 @@ A request of core K enters partition ``u_portK`` on ``clk_decK`` and crosses to 
 takes a tracker entry, and the partition sends a header lookup to the top. The top's header stub for port K holds the
 lookup until the tile row lies below its slot's count. One watermark checker serves the eight stubs in turn and passes
 each lookup into one tag and data pipeline that reaches all eight cache banks, and a registered answer bus returns the
-result to the stub. A hit comes back to the partition 8 cycles after the lookup left it. With the header in hand the
-partition sends a payload request. The top reads the payload with one or two AXI bursts into the port's region of the
-payload buffer, and the spine carries the beats to the partition against credits. The unpacker delivers one residual
-row per cycle, the rebuilder adds it to the row above, the crop masks it, and the pixel FIFO returns it on ``clk_decK``.
+result to the stub, which returns it to the partition. With the header in hand the partition sends a payload request.
+The top reads the payload with one or two AXI bursts into the port's region of the payload buffer, and the spine carries
+the beats to the partition against credits. The unpacker delivers one residual row per cycle, the rebuilder adds it to
+the row above, the crop masks it, and the pixel FIFO returns it on ``clk_decK``.
 
 The 8x8 crossbar between the ports and the cache banks is built as the round-robin watermark checker, the common
 bank pipeline and the answer bus described under "Header side". Any port reaches any bank
@@ -63,8 +63,8 @@ stubs (about 3,100). The ASAP7 flip-flops that synthesis uses have only an inver
 an inverter. The partition's estimate was high. The routed design holds 8 x 22,497 partition cells (partition run 6) and
 68,994 cells of the top (top run 19), 248,970 in all.
 
-The partition's only parameter is ``PIXEL_FIFO_DEPTH``, which is set to 16 in the module and never overridden at an
-instance. Throughput is the same at every depth from 8 to 16, and 16 is the depth nearest the planned size.
+The partition's only parameter is ``PIXEL_FIFO_DEPTH``, which is set to 16 in the module and is not overridden at any
+instance.
 
 .. list-table:: SRAMs of the top
    :header-rows: 1
@@ -92,8 +92,7 @@ instance. Throughput is the same at every depth from 8 to 16, and 16 is the dept
 
 Every SRAM, clock multiplexer, clock gate and synchronizer is used through a wrapper (``rfh_sram_*``, ``rfh_clock_mux``,
 ``rfh_clock_gate``, ``rfh_sync``, ``rfh_reset_sync``). The SRAM wrappers hold the chip enable off while their block
-input is high, which the design drives with reset or ``scan_mode``. The SRAM models of the kit have one timing table for
-every corner, so every figure that rests on an SRAM path is an estimate.
+input is high, which the design drives with reset or ``scan_mode``.
 
 Clocks and modes
 ----------------
@@ -630,10 +629,10 @@ partition width ``W`` and height ``H`` (die), channel ``c`` and edge margin ``m`
    width  = 4 * W + 3 * c + 2 * m
    height = 2 * H + S + 2 * m
 
-The die follows the partition's view on every run. The top was first floorplanned around the partition outline of
-run 2, 118.314 x 59.13 um, which gave a die of 495.72 x 234.63 um. On the outline of runs 5 and 6, 121.014 x 60.48 um,
-with 9.936 um channels and one track pitch (0.216 um) kept east of the last partition for the pin snap of its
-placement, the die is 518.40 x 248.13 um and the logic channels beside the SRAM columns 29.48 um (top runs 5 to 9).
+The die follows the partition's view on every run. The top was first floorplanned around the partition outline of run 2,
+118.314 x 59.13 um, which gave a die of 495.72 x 234.63 um. On the outline of partition runs 5 and 6 (table Outlines at
+the freeze), with 9.936 um channels and one track pitch (0.216 um) kept east of the last partition for the pin snap of
+its placement, the die is 518.40 x 248.13 um (top runs 5 to 9).
 
 The SRAMs keep R0, with their signal pins on their west edge (M4), in a band from y = 82.08 to 167.28 um, on a 2.16 um
 grid where rows and M4 tracks meet. Stacked banks stand apart, 1.2 um in a data column: abutted, the upper bank's lowest
@@ -646,7 +645,7 @@ for the APB bridge, the frame table and the watermarks. Each of the nine SRAM co
 which carries its pins and the 256-bit buses. The channels share the width that is left, 29.48 um on the die of runs 5
 to 9. 18 um channels left the payload banks at 175% routing demand.
 
-.. list-table:: SRAM columns as placed (x of the west edge on the 518.40 um die, top runs 16 to 19)
+.. list-table:: SRAM columns as placed (x of the west edge, top runs 16 to 19)
    :header-rows: 1
 
    * - column
@@ -796,17 +795,16 @@ Budgets
      - at each level
 
 The 550 ps of planned ``clk_fab`` insertion leave a margin of 45 ps against the 595 ps limit (Clock tree metrics,
-section "Latency"). From the partition's side, the top's share is source latency that its own tree cannot change
-(Clock constraints in static timing analysis, section 2.2). The root multiplexer is followed at once by a clock buffer
-of full drive, because a weak cell at the root adds delay that no balancing below it can remove (CTS problems and hold
-repair, section 2.1). At the top the root multiplexer stands at the centre of the registers and pins that it clocks,
-not between its inputs at the west edge, where the ``clk_fab`` port's own wire took 159 ps before the tree began (top
-run 18j). A clock gate whose registers lie more than 120 um apart is copied, one copy beside each group of them, so
-that the long wires lie in the balanced tree above the gates and not in a gate's own branch (top run 19). The
-partition's tree, built of LVT buffers, has a mean insertion delay of 183.1 ps at SS (partition run 6), 36.9 ps under
-its share. The top
-balances its partition pins to the figure that the partition's timing view carries, so its own share may grow by that
-much.
+section "Latency"). From the partition's side, the top's share is source latency that its own tree cannot change (Clock
+constraints in static timing analysis, section 2.2). The root multiplexer is followed at once by a clock buffer of full
+drive, because a weak cell at the root adds delay that no balancing below it can remove (CTS problems and hold repair,
+section 2.1). At the top the root multiplexer stands at the centre of the registers and pins that it clocks, not between
+its inputs at the west edge, where the ``clk_fab`` port's own wire took 159 ps before the tree began (top run 18j). A
+clock gate whose registers lie more than 120 um apart is copied, one copy beside each group of them, so that the long
+wires lie in the balanced tree above the gates and not in a gate's own branch (top run 19). The partition's tree, built
+of LVT buffers, has a mean insertion delay 36.9 ps under its share at SS (partition run 6, section Measured figures).
+The top balances its partition pins to the figure that the partition's timing view carries, and the top's share can grow
+by that much.
 
 A partition closed with 70 ps of internal skew and copied eight times would leave only 30 ps for the top, so the skew is
 split as above (Clock tree metrics, section "Skew"). The top balances each partition's ``clk_fab`` pin ahead of its own
@@ -826,7 +824,7 @@ The IR limit is divided between the levels because their drops add. The partitio
 its M6 pins, so the top's 2.2% covers the path from the bumps to those pins and to the spine's cells, and the
 partition's 0.3% covers its own straps and rails. The given SRAM powers reach 7 mW / (16.72 um x 84 um) = 5.0 W/mm² on
 the payload banks, 5.7 W/mm² on the data banks and 11.4 W/mm² on the tag banks, so the top's mesh is denser over the
-SRAM columns. At sign-off the tag banks draw four times their given power (section Floorplan, top power grid).
+SRAM columns.
 
 Port delays
 ~~~~~~~~~~~
@@ -881,15 +879,15 @@ output setup and input hold and as much optimistic for input setup and output ho
 corners in one session, where a virtual clock has one latency. They take the SS latency and move the hold checks to
 the FF latency by the minimum delays (the top's repair constraints).
 
-The ``hub_`` budgets follow from the stubs. Every ``hub_`` path is a partition register, its pin, at most 20 um of wire
-and a stub register, so the part outside the partition is small and fixed. On an input it is the stub's
-clock-to-output (about 65 ps at the slow corner), a repeater and 20 um of wire (about 35 ps), the 40 ps of ``clk_fab``
-skew planned for the top between its registers and the partition pins, and 5% derate, about 145 ps in all. On an output
-it is the wire and repeater, the stub's setup (about 30 ps) and the same skew, about 110 ps. Both are rounded up, to
-180 ps and 150 ps, to leave the top room for a hold buffer at the pin. The partition keeps 937 - 30 - 180 = 727 ps for
-the few gates in front of an input register and 937 - 30 - 150 = 757 ps behind an output register. The partition's own
-60 ps of skew is seen in its own analysis. The minimum external delay of 0 ps asks the partition to hold its inputs as
-if new data arrived at the mean clock arrival. The flat timing of the hierarchy checks the real paths.
+The ``hub_`` budgets follow from the stubs. Each ``hub_`` path has one register on each side of the pin (section "Port
+stubs"), and the part outside the partition is small and fixed. On an input it is the stub's clock-to-output (about 65
+ps at the slow corner), a repeater and 20 um of wire (about 35 ps), the 40 ps of ``clk_fab`` skew planned for the top
+between its registers and the partition pins, and 5% derate, about 145 ps in all. On an output it is the wire and
+repeater, the stub's setup (about 30 ps) and the same skew, about 110 ps. Both are rounded up, to 180 ps and 150 ps, to
+leave the top room for a hold buffer at the pin. The partition keeps 937 - 30 - 180 = 727 ps for the few gates in front
+of an input register and 937 - 30 - 150 = 757 ps behind an output register. The partition's own 60 ps of skew is seen in
+its own analysis. The minimum external delay of 0 ps asks the partition to hold its inputs as if new data arrived at the
+mean clock arrival. The flat timing of the hierarchy checks the real paths.
 
 In shift mode the ``core_`` and ``hub_`` inputs reach only D pins, which shifting does not select, and they change half
 a scan period after the edge like every port, so their minimum delay is 5 ns as well (partition run 4).
@@ -924,8 +922,9 @@ Padding beats past a coded tile's stream would otherwise hold entries until the 
 dropped on arrival.
 
 The pixel FIFO's pointer loop (write, two synchronizer stages, read, two stages back, and the pointer registers) takes
-about seven cycles, so eight entries would carry one row per cycle. The partition uses 16. The
-request FIFO needs only one request per tile, so four entries are ample.
+about seven cycles, so eight entries would carry one row per cycle. Throughput is the same at each depth from 8 to 16,
+and the partition uses 16, the depth nearest the planned size. The request FIFO needs only one request per tile, and
+four entries are ample.
 
 The testbench reports both figures. ``FIGURE port_cycles_per_tile`` comes from the ``tile_rate`` run (one port streaming
 full tiles at steady state, in cycles of the slower clock) and must be at most 16. ``FIGURE channel_busy_pct`` comes
