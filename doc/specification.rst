@@ -390,15 +390,17 @@ Payload side
 
 **Payload stubs.** The payload stub of a port holds ``hub_pay_req`` in its pin registers, raising ``hub_pay_req_ready``
 in at most every other cycle. One preparation pipeline serves the eight stubs in round-robin order. Its arbiter takes
-one request a cycle, and the take is registered beside the arbiter, so that it reaches the stub one cycle after the
-grant and no path runs from one stub through the arbiter into another. A port granted in one cycle still shows its
-request in the next and is left out of that cycle's arbitration. A port needs one grant per tile, so this costs no
-throughput, and the time from the grant to the read address is unchanged. The pipeline reads the slot's payload base and
-generation, computes the address ``payload_base[slot] + 32 * offset``, compares the generations and splits the request
-at a 4 KB boundary into at most two bursts, since it is at most 10 beats (320 bytes) long. The stub then sends the
-bursts to the AXI manager once its buffer region has room for all the request's beats, and the room is allocated when
-the first burst is sent (AR time). A request whose generation is not the slot's current one reads nothing. It waits
-until the port's region has drained and is then answered with as many error beats as it asked for.
+one request a cycle, and the acceptance is registered beside the arbiter. It reaches the stub one cycle after the grant,
+and no path runs from one stub through the arbiter into another. A port granted in one cycle still shows its request in
+the next and is left out of that cycle's arbitration. A port needs one grant per tile, so this costs no throughput, and
+the time from the grant to the read address is unchanged.
+
+The pipeline reads the slot's payload base and generation and computes the address ``payload_base[slot] + 32 *
+offset``. It then compares the generations and splits the request at a 4 KB boundary into at most two bursts, because a
+request is at most 10 beats (320 bytes) long. The stub sends the bursts to the AXI manager once its buffer region has
+room for all the request's beats, and the room is allocated when the first burst is sent (AR time). A request whose
+generation is not the slot's current one reads nothing. It waits until the port's region has drained and is then
+answered with as many error beats as it asked for.
 
 **AXI manager.** It arbitrates round-robin over the 8 ports' bursts and the header fills. A fill is first taken into a
 one-entry register, so that the fill unit's ready comes from a flip-flop. The address channel has an output register and
@@ -503,15 +505,15 @@ gives. Two changes of the top followed, and the partition is unchanged.
 
    * - change
      - reason
-   * - payload take registered beside the arbiter, the port granted in the cycle before left out of arbitration, and
-       an offered request never withdrawn
-     - the top's sign-off run of run 14: ``clk_fab`` setup -125.6 ps at SS on the loop from a stub's request register
-       through the arbiter into every stub, which crossed the die twice in one cycle. The reset case is entry R26 of the
-       Design review.
+   * - payload acceptance registered beside the arbiter, the port granted in the cycle before left out of
+       arbitration, and an offered request not withdrawn
+     - In the sign-off run of top run 14, ``clk_fab`` setup failed by 125.6 ps at SS on the loop from a stub's request
+       register through the arbiter into each stub, which crossed the die twice in one cycle. The reset case is entry
+       R26 of the Design review.
    * - each partition's ``scan_clk`` pin driven from the ``clk_fab`` tree through a clock gate that ``scan_mode``
        enables
-     - flat timing of run 14 in shift mode: the partitions' core outputs missed hold by 166.1 ps at SS, since the
-       ``scan_clk`` wires reached the partitions' pins 363 to 616 ps after the port, unbalanced with the tree
+     - In flat timing of top run 14 in shift mode, the partitions' core outputs missed hold by 166.1 ps at SS. The
+       ``scan_clk`` wires reached the partitions' pins 363 to 616 ps after the port, unbalanced with the tree.
 
 .. list-table:: Outlines at the freeze
    :header-rows: 1
@@ -535,8 +537,8 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition is a 2:1 rectangle at 62% utilization before the clock tree. The outline follows the synthesized cell
-area ``A``, times the ratio of placed to synthesized area that placement measured (1.19, for scan flip-flops, taps and
+The partition is a 2:1 rectangle at 62% utilization before the clock tree. The outline follows the synthesized cell area
+``A``, times the ratio of placed to synthesized area that placement measured (1.19, for scan flip-flops, tap cells and
 repair buffers, partition run 2), so that it follows changes of the RTL.
 
 .. code-block:: text
@@ -615,12 +617,13 @@ Top
                   south edge: core4_ to core7_, clk_dec4 to clk_dec7, rst_dec4_n to rst_dec7_n
 
 The spine between the two rows holds an SRAM band of 85.2 um, two data banks with 1.2 um between them, and a strip of
-about 20 um on each side, ``S = 122.85`` um (455 rows). The stub registers take 10 um of each strip and the rest carries
-the header buses that cross the inner data columns. Run 4 had strips of about 13 and 14 um (``S = 112.05`` um), and
-global routing overflowed by 1,772 tracks over the data columns; the added 10.8 um is one M6 strap pitch, so the grid
-keeps its offsets (top run 5). Every register on a ``hub_`` pin is held in a region of 8 um along its partition's edge
-and 10 um into the spine. Channels between neighbouring partitions are at most 10 um wide. The floorplan asks for 9.936
-um, the widest whole number of sites (184) and of track pitches (46) under that limit (top run 4; 6.048 um before). The
+about 20 um on each side, ``S = 122.85`` um (455 rows). The stub registers take 10 um of each strip, and the rest
+carries the header buses that cross the inner data columns. Top run 4 had strips of about 13 and 14 um (``S = 112.05``
+um), and global routing overflowed by 1,772 tracks over the data columns. The added 10.8 um is one M6 strap pitch, which
+keeps the offsets of the grid (top run 5). Each register on a ``hub_`` pin is held in a region of 8 um along its
+partition's edge and 10 um into the spine. Channels between neighbouring partitions are at most 10 um wide. The
+floorplan asks for 9.936 um, the widest whole number of sites (184) and of track pitches (46) under that limit (top run
+4, up from 6.048 um). The
 partitions' origins, snapped to the placement grid, leave channels of 9.930 and 9.978 um (top runs 19 and 20). With
 partition width ``W`` and height ``H`` (die), channel ``c`` and edge margin ``m`` of 2.16 um, the top's die is
 
@@ -635,15 +638,15 @@ the freeze), with 9.936 um channels and one track pitch (0.216 um) kept east of 
 its placement, the die is 518.40 x 248.13 um (top runs 5 to 9).
 
 The SRAMs keep R0, with their signal pins on their west edge (M4), in a band from y = 82.08 to 167.28 um, on a 2.16 um
-grid where rows and M4 tracks meet. Stacked banks stand apart, 1.2 um in a data column: abutted, the upper bank's lowest
-pin stood too near the lower bank's obstruction, and detailed routing was left with 11 spacing faults (top run 6). The
-tag banks stand at a pitch of 10.8 um, one M6 strap pitch, so that the stack spans the band between both VSS bump rows
-and each bank gets two M6 pairs (top run 16). The earlier pitch of 6.48 um dropped too much of the supply, as the
-paragraphs after the power-grid table describe. From the east the spine holds a 20 um zone for the AXI manager, the four
-payload banks, two columns of data banks, the stack of eight tag banks, two more columns of data banks, and a west zone
-for the APB bridge, the frame table and the watermarks. Each of the nine SRAM columns faces a logic channel to its west,
-which carries its pins and the 256-bit buses. The channels share the width that is left, 29.48 um on the die of runs 5
-to 9. 18 um channels left the payload banks at 175% routing demand.
+grid where rows and M4 tracks meet. Stacked banks stand apart, 1.2 um in a data column. Abutted banks left 11 spacing
+faults after detailed routing (top run 6), because the upper bank's lowest pin stood too near the lower bank's
+obstruction. The tag banks stand at a pitch of 10.8 um, one M6 strap pitch. The stack then spans the band between both
+VSS bump rows, and each bank gets two M6 pairs (top run 16). The earlier pitch of 6.48 um dropped too much of the
+supply, as the paragraphs after the power-grid table describe. From the east the spine holds a 20 um zone for the AXI
+manager, the four payload banks, two columns of data banks, the stack of eight tag banks, two more columns of data
+banks, and a west zone for the APB bridge, the frame table and the watermarks. Each of the nine SRAM columns faces a
+logic channel to its west, which carries its pins and the 256-bit buses. The channels share the width that is left,
+29.48 um on the die of top runs 5 to 9. Channels of 18 um left the payload banks at 175% routing demand.
 
 .. list-table:: SRAM columns as placed (x of the west edge, top runs 16 to 19)
    :header-rows: 1
@@ -723,24 +726,28 @@ The top's logic (14,739 um² routed, hold buffers included, top run 8) and the 2
 
 The sign-off run of top run 14 found 6.37% of drop on VSS and 4.53% on VDD at the tag stack. Each tag bank draws 4 mW at
 sign-off (3 mW from its Liberty view and 1 mW given), 32 mW for the stack, or 45.6 W/mm² on a bank, four times the
-figure of section Budgets. The worst bank dropped 44.6 mV. About 16 mV of it lay inside the bank's connection, from its
-M4 rails through one M6 pair to M7, about 8 mV along the single M7 strap of its net that crossed the stack, and about 20
-mV in the M8 and M9 mesh to bumps 20 um away. The tag banks now have a grid of their own (M5 at 0.9 um and two M6 pairs
-each), M7 and M8 straps are twice as dense, M9 straps at their widest, and the stack at a 10.8 um pitch reaches both VSS
-bump rows. The sign-off command's own IR recipe, run on the grid of the changed floorplan, then reads 1.71% on VDD and
-1.73% on VSS, worst at the tag banks (top run 16's grid, before routing).
+figure of section Budgets. The worst bank dropped 44.6 mV:
+
+- about 16 mV inside the bank's connection, from its M4 rails through one M6 pair to M7,
+- about 8 mV along the single M7 strap of its net that crossed the stack,
+- about 20 mV in the M8 and M9 mesh to bumps 20 um away.
+
+The tag banks now have a separate grid (M5 at 0.9 um and two M6 pairs each). M7 and M8 straps are twice as dense, M9
+straps are at their widest, and the stack at a 10.8 um pitch reaches both VSS bump rows. The IR analysis of the sign-off
+command, run on the grid of the changed floorplan, then reads 1.71% on VDD and 1.73% on VSS, worst at the tag banks (top
+run 16's grid, before routing).
 
 The supply is applied on M9 at 90 bump sites, 50 for VDD and 40 for VSS (``make rfh_top-bumps`` on the grid of top
 run 5, unchanged since). Each site is a 16 um pad on a 50 um grid for its rail and feeds the strap of its net at five
 points 4 um apart. The VSS grid is offset by 25 um in x and y from the VDD grid, which puts each bump over a strap of
 its net. The sites are written into the sign-off configuration of the top.
 
-M6 is the one horizontal signal layer over the SRAM columns, whose pins and obstructions reach M4, and every bus
-between the western partitions and the payload buffer crosses the spine there. Its straps were first at 5.4 um over
-the logic and 2.7 um over the SRAMs, which left global routing 34,526 tracks over capacity; at 10.8 um, with the
-router's reserve on M6 at 10% and on M4 at 15%, the overflow is 2,286 tracks (top runs 2 and 3). With 9.936 um
-channels and the taller spine, global routing leaves under 200 tracks over adjusted capacity and none short of tracks,
-and detailed routing ends with no violation (top runs 5 to 9).
+M6 is the one horizontal signal layer over the SRAM columns, whose pins and obstructions reach M4. Each bus between
+the western partitions and the payload buffer crosses the spine there. Its straps were first at 5.4 um over the logic
+and 2.7 um over the SRAMs, which left global routing 34,526 tracks over capacity (top run 2). At 10.8 um, with the
+router's reserve on M6 at 10% and on M4 at 15%, the overflow is 2,286 tracks (top run 3). With 9.936 um channels and
+the taller spine, global routing leaves at most 253 tracks over adjusted capacity and none short of tracks (top runs 5
+to 9). Detailed routing ends with no violation once the stacked banks stand apart (top runs 7 to 9).
 
 .. list-table:: Bump sites (centres, i and j from 0)
    :header-rows: 1
@@ -829,7 +836,7 @@ SRAM columns.
 Port delays
 ~~~~~~~~~~~
 
-Port budgets count from the mean clock arrival at the port registers of the level, not from the clock port.
+Port budgets are referenced to the mean clock arrival at the port registers of the level, not to the clock port.
 
 .. list-table::
    :header-rows: 1
@@ -867,14 +874,14 @@ The partition's ``core_`` budget equals the top's ``coreK_`` budget, because the
 between the two pins. The partition keeps 1,000 - 30 - 400 = 570 ps for the logic in front of a ``core_`` input
 register and behind a ``core_`` output register.
 
-Every register on ``clk_decK`` lies inside partition K, which the top sees only as its timing view, so the top has no
-``clk_decK`` register to take a mean arrival from. The outside of each ``coreK_`` port is therefore a virtual clock
-``clk_decK_inside`` of ``clk_decK``'s period, as in the partition's own constraints. Its latency is the clock's mean
-arrival at the partition's registers counted from the top's ``clk_decK`` port: the arrival at the partition's
-``clk_dec`` pin in the layout being timed, plus the partition's mean ``clk_dec`` insertion at that corner from its
-routed layout (251.2 ps at SS, 185.0 ps at TT and 148.5 ps at FF). The budgets stay 400 ps. ``make
+Each register on ``clk_decK`` lies inside partition K, which the top sees only as its timing view. The top therefore has
+no ``clk_decK`` register to take a mean arrival from, and the outside of each ``coreK_`` port is a virtual clock
+``clk_decK_inside`` with the period of ``clk_decK``, as in the partition's constraints. Its latency is the mean arrival
+of the clock at the partition's registers, referenced to the top's ``clk_decK`` port. It is the arrival at the
+partition's ``clk_dec`` pin in the layout being timed, plus the mean ``clk_dec`` insertion delay of the partition at
+that corner (251.2 ps at SS, 185.0 ps at TT and 148.5 ps at FF, partition run 6). The budgets stay 400 ps. ``make
 check-core-latency`` measures the partition's mean arrival one corner a session and fails when it differs from these
-figures by more than 5 ps. Counted from the ``clk_decK`` pin, as before, the budgets were about 300 ps pessimistic for
+figures by more than 5 ps. Referenced to the ``clk_decK`` pin, as before, the budgets were about 300 ps pessimistic for
 output setup and input hold and as much optimistic for input setup and output hold. The flow's repairs load both
 corners in one session, where a virtual clock has one latency. They take the SS latency and move the hold checks to
 the FF latency by the minimum delays (the top's repair constraints).
@@ -936,9 +943,9 @@ Scan
 
 Every functional flip-flop outside the synchronizers is replaced by an ``SDFH`` scan flip-flop after the floorplan, and
 the chains are stitched by location after the first global placement. At the top, each chain is ordered again once the
-clock tree is built, keeping its flip-flops, ports and lockup latch: each next flip-flop is the nearest of the next 64
-in the placement order, counting 15 um extra for a change of the tree's leaf net, so that fewer links cross from one
-branch of the tree to another and need hold buffers (11,611 such links before, 3,847 after, top runs 18c to 18j). The
+clock tree is built, keeping its flip-flops, ports and lockup latch. Each next flip-flop is the nearest of the next 64
+in the placement order, with 15 um added for a change of the tree's leaf net. Fewer links then cross from one branch of
+the tree to another and need hold buffers (11,611 such links before, 3,847 after, top runs 18c to 18j). The
 SRAMs are disabled in shift mode. The clock gates of the partition and of the payload side take ``scan_en`` as their
 test enable. Those of the header side take ``scan_mode``, which is also 1 in shift mode.
 
@@ -957,10 +964,10 @@ test enable. Those of the header side take ``scan_mode``, which is also 1 in shi
    * - top
      - 8 of its own, and the partitions' 32 passed through
      - ``scan_in[39:32]``, ``scan_out[39:32]`` for its own, ``[4K+3:4K]`` for partition K
-     - 2,144 flip-flops in chains 32 to 38 and 2,141 in chain 39; chain 32 holds the 77 ``pclk`` flip-flops ahead of
+     - 2,144 flip-flops in chains 32 to 38 and 2,141 in chain 39. Chain 32 holds the 77 ``pclk`` flip-flops ahead of
        its lockup latch (top runs 18 to 18j)
 
-A chain stays on one clock tree, or has a lockup latch (the kit's transparent-low latch, clocked by the tree that it
+A chain stays on one clock tree, or has a lockup latch (the PDK's transparent-low latch, clocked by the tree that it
 leaves) where it passes from one tree to another. In the partition, chain 0 holds the flip-flops of the ``clk_dec`` tree
 and chains 1 to 3 those of the ``clk_fab`` tree in three strips from west to east, so no chain leaves its tree. At the
 top, chain 32 takes a lockup latch where it leaves the ``pclk`` tree for the ``clk_fab`` tree. The flip-flops of the
@@ -995,7 +1002,7 @@ run 19. The runs, their records and the sign-off runs are listed in Layout runs.
      - partition run 6
    * - ``clk_fab`` insertion of the top's registers, SS / FF
      - 595 ps through the hierarchy
-     - 468.8 ps mean (455.4 to 487.3 ps) / 279.5 ps mean; 494.3 ps at SS through the hierarchy
+     - 468.8 ps mean (455.4 to 487.3 ps) / 279.5 ps mean. Through the hierarchy, 494.3 ps at SS.
      - top run 19
    * - skew of the top's registers and the partitions' pins, each offset by the partition's insertion, SS / FF
      - 46.2 ps (section Budgets)
@@ -1094,18 +1101,18 @@ asserted at time 0. All twelve runs pass on the present RTL in the bench check o
      - ``rst_fab_n`` in mid-traffic with reads outstanding, an APB transfer started in reset, new tables under the same
        generation, ``presetn`` cutting a commit at eight points and a burst of writes
    * - ``reset_port``
-     - each partition reset in mid-traffic with rows and reads in flight, with its pixel FIFO full, and with a lookup
-       waiting in its stub; a commit while every port holds answered lookups behind held reads, so that runs of
-       payload requests come back as error beats, and port 3 reset while the spine holds its error beats; a reset of
-       port 5 moved across a lone payload request one cycle a trial, from before its transfer to after its read, then
-       as many beats read ahead of a stalled core as on port 6 and 16 cycles per tile
+     - Each partition reset in mid-traffic with rows and reads in flight, with its pixel FIFO full, and with a lookup
+       waiting in its stub. A commit while each port holds answered lookups behind held reads, so that runs of payload
+       requests come back as error beats, and port 3 reset while the spine holds its error beats. A reset of port 5
+       moved across a lone payload request one cycle a trial, from before its transfer to after its read, then as many
+       beats read ahead of a stalled core as on port 6 and 16 cycles per tile.
    * - ``reset_apb``
      - ``presetn`` in mid-transfer, a taken write seen once, a transfer in the first cycle after it
    * - ``stall``
      - one core stalled and one at random ready, the other ports unaffected
    * - ``fill_error``
-     - header fills returned with an error, the waiting lookups answered as errors, the line read again; lookups
-       beyond the height through every tracker entry of every port
+     - Header fills returned with an error, the waiting lookups answered as errors, the line read again. Lookups
+       beyond the height through each tracker entry of each port.
    * - ``first_beat``
      - coded tiles with a failed first beat, some with no bits in rows 0 to 3
 
@@ -1122,15 +1129,15 @@ asserted at time 0. All twelve runs pass on the present RTL in the bench check o
        stub (the register forced to 2^17 - 2 before two commits), ``presetn`` in mid-transfer, random traffic, and the
        models' counterexamples (commit between the watermark and the miss, commit while a fill waits for its read, the
        fill beat against a second lookup, whose answer may come at most 2 cycles after the first lookup's or 9 cycles
-       after its acceptance, eight ports loading one bank); 9,401 checks
+       after its acceptance, eight ports loading one bank). 9,401 checks.
    * - ``payload``
      - the payload side against an AXI memory with random ID interleaving: one port's rate, eight ports streaming
        (``FIGURE channel_busy_pct``), bursts and 4 KB splits, old generations, slow credits, port resets, the
        round-robin order under full contention, a port reset moved across the grant of a lone request, the beats
-       that every port holds with no credit returned (64 + 8); four-state outputs after reset
+       that each port holds with no credit returned (64 + 8). Four-state outputs after reset.
    * - ``port``
      - the partition against a stand-in top: every width, raw, constant and corrupt tiles, padding beats, windows,
-       failed beats, back-pressure, each reset alone, the steady state with the latencies of the full hub; the request
+       failed beats, back-pressure, each reset alone, the steady state with the latencies of the full hub. The request
        FIFO, the pixel FIFO and the reset unit alone
    * - ``pointer_code``
      - the Johnson code at every depth from 8 to 16, exhaustively, and a broken code that must fail
@@ -1154,29 +1161,29 @@ rules without the four rules above give their counterexamples (``model-findings`
      - state
    * - ``check-hit-latency``
      - the hit latency at ``u_port0``'s pins in the full top, against 10 cycles
-     - 8 cycles, pass
+     - 8 cycles, pass (release 1.1)
    * - ``check-reset-x``
      - a four-state simulation of ``rfh_top`` in which no control output is unknown after reset
-     - pass
+     - pass (release 1.1)
    * - ``check-scan-flush``
      - a shift simulation of each level's netlist through every chain
-     - pass: the partition's 4 routed chains and the top's 40 (top run 19), 0 wrong bits
+     - pass on the partition's 4 routed chains and on the top's 40 (top run 19), with 0 wrong bits
    * - ``check-layout``, ``check-layout-top``
      - SLVT share, utilization, channel widths against 10 um, hold-buffer area by domain boundary, macro and scan
-     - pass: partition (run 6) and top (run 19, hold buffers 3.88%, SLVT 10.9%, widest channel 9.978 um)
+     - pass on partition run 6 and on top run 19 (hold buffers 3.88%, SLVT 10.9%, widest channel 9.978 um)
    * - ``check-flat-timing``
      - ``clk_fab`` insertion and skew through the hierarchy and setup and hold across it, both modes at SS and FF,
        with each partition's own crossing exceptions
-     - fail on top run 19 (release 1.1): ``shift`` hold -23.0 ps at FF at ``scan_in[1]``. Pass on top run 21:
-       ``func`` setup +7.3 ps and hold +24.8 ps at SS, hold +5.3 ps at FF, ``shift`` hold +26.5 ps at SS and +5.4 ps
-       at FF, insertion 494.2 ps and skew 40.2 ps at SS
+     - Fail on top run 19 (release 1.1), with ``shift`` hold -23.0 ps at FF at ``scan_in[1]``. Pass on top run 21,
+       with ``func`` setup +7.3 ps and hold +24.8 ps at SS and hold +5.3 ps at FF, ``shift`` hold +26.5 ps at SS and
+       +5.4 ps at FF, and an insertion delay of 494.2 ps and skew of 40.2 ps at SS.
    * - ``check-ir-split``
      - the drop of each level against 2.2% and 0.3%, and their sum against 2.5%
-     - pass on top run 19: top 1.707%, partition 0.119%, sum 1.826%
+     - pass on top run 19 (top 1.707%, partition 0.119%, sum 1.826%)
    * - ``check-core-latency``
      - the partition's mean ``clk_dec`` arrival at SS, TT and FF, one corner a session, against the figures of the
        top's core-port virtual clocks, within 5 ps
-     - pass on partition run 6: 0.0 ps apart at each corner
+     - pass on partition run 6, 0.0 ps apart at each corner
 
 Each has a bad input that must fail (``make checks-bad``). ``make rfh_port-shift-exceptions`` shows on the routed
 partition (run 6) that the shift-mode hold exceptions reach only D pins of scan flip-flops whose SE follows
@@ -1196,8 +1203,8 @@ Not covered yet:
   arbiter is not kept under full contention, and a fixed-priority arbiter passes each run. Only the payload unit
   bench checks the order under full contention.
 - A second stage of the pixel FIFO's write-pointer synchronizer without its reset. This changes nothing that can be
-  seen, so no run tells it apart: the core side stays in reset for at least two ``clk_dec`` edges after any reset,
-  the first edge loads the second stage from the reset first stage, and the read pointer, the output register and
+  seen, and no run tells it apart. The core side stays in reset for at least two ``clk_dec`` edges after any reset,
+  and the first edge loads the second stage from the reset first stage. The read pointer, the output register and
   ``core_pix_valid`` are held in reset meanwhile.
 - The hit latency at the pins of the top while fills are in progress. The header unit bench checks hits from the line
   register, but not at the top's pins.
