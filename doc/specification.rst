@@ -31,8 +31,8 @@ Levels and instances
      - module
      - instances
      - placement
-     - own cells, planned
-     - own cells, synthesized
+     - local cells, planned
+     - local cells, synthesized
    * - partition
      - ``rfh_port``
      - ``u_port0`` to ``u_port7``
@@ -59,9 +59,9 @@ design, because synthesis settings alone move a count by half. The first estimat
 any synthesis. The estimate for the top was low by a factor of about 2.6. It left out state that the top must hold in
 flip-flops: the frame table and watermarks (32 slots of 151 bits, 4,832 flip-flops), the bank line registers (8 x 256),
 the cache valid bits and waiter lists (512 each), and the registers on the 387 ``hub_`` pins of each of the eight port
-stubs (about 3,100). The ASAP7 flip-flops that synthesis uses have only an inverted output, so most flip-flops also cost
-an inverter. The partition's estimate was high. The routed design holds 8 x 22,497 partition cells (partition run 6) and
-68,994 cells of the top (top run 19), 248,970 in all.
+stubs (about 3,100). The ASAP7 flip-flops that synthesis uses have only an inverted output, and most flip-flops
+therefore also cost an inverter. The partition's estimate was high. The routed design holds 8 x 22,497 partition cells
+(partition run 6) and 68,994 cells of the top (top run 19), 248,970 in all.
 
 The partition's only parameter is ``PIXEL_FIFO_DEPTH``, which is set to 16 in the module and is not overridden at any
 instance.
@@ -90,7 +90,7 @@ instance.
      - 16.72 x 84.0
      - 7 mW
 
-Every SRAM, clock multiplexer, clock gate and synchronizer is used through a wrapper (``rfh_sram_*``, ``rfh_clock_mux``,
+Each SRAM, clock multiplexer, clock gate and synchronizer is used through a wrapper (``rfh_sram_*``, ``rfh_clock_mux``,
 ``rfh_clock_gate``, ``rfh_sync``, ``rfh_reset_sync``). The SRAM wrappers hold the chip enable off while their block
 input is high, which the design drives with reset or ``scan_mode``.
 
@@ -126,7 +126,7 @@ Clocks and modes
      - 300 ps
      - every scan flip-flop in shift mode
 
-Hold uncertainty is 10 ps on every clock. All clocks are asynchronous to one another.
+Hold uncertainty is 10 ps on all clocks. All clocks are asynchronous to one another.
 
 .. list-table::
    :header-rows: 1
@@ -216,7 +216,8 @@ Partition ``rfh_port``
      - 16 entries of 182 bits (160 data, 4 row, 16 tag, last, error), Johnson-coded pointers, an output register on
        ``clk_dec``
 
-A tile takes a tracker entry before its lookup is sent, so the partition can always take the response when it comes.
+A tile takes a tracker entry before its lookup is sent, because the partition must be able to take the response when it
+comes.
 Lookups run ahead of payload requests, and payload requests run ahead of the unpacker. The header and payload latency
 of later tiles therefore overlap the unpacking of earlier ones. Each ``hub_`` output comes straight from a flip-flop,
 and each ``hub_`` input enters a flip-flop through at most a few gates.
@@ -245,10 +246,10 @@ drops these padding beats as they arrive and returns their credits at once, to a
 rows are unpacked. No beat is dropped in the header cycle itself.
 
 The pixel FIFO's pointers cross to the other domain through ``rfh_sync``. A depth that is not a power of two cannot use
-a binary Gray code, so both pointers use a Johnson code of ``PIXEL_FIFO_DEPTH`` bits, which has ``2 * PIXEL_FIFO_DEPTH``
-states and changes one bit at every step, the wrap included. States k and k + depth address the same entry. The code
-is used at every depth, including the present 16. The core side moves the oldest row into an output register on
-``clk_dec``, so the ``core_pix_`` outputs come from flip-flops.
+a binary Gray code. Both pointers therefore use a Johnson code of ``PIXEL_FIFO_DEPTH`` bits, which has ``2 *
+PIXEL_FIFO_DEPTH`` states and changes one bit at every step, the wrap included. States k and k + depth address the same
+entry. The code is used at all depths, including the present 16. The core side moves the oldest row into an output
+register on ``clk_dec``, and the ``core_pix_`` outputs come from flip-flops.
 
 The partition's ``scan_out`` is tied low in the RTL. Its four chains are stitched in layout.
 
@@ -265,8 +266,8 @@ Port stubs
 ~~~~~~~~~~
 
 Every ``hub_`` pin of a partition is driven by, and captured in, a register of its port stub. The floorplan places these
-registers within 20 um of the pins, so each ``hub_`` path is one register in the partition, the pin, a short wire and
-one register in the top. The stub of port k consists of a header stub, a payload stub, the ``port_ready[k]`` and
+registers within 20 um of the pins. Each ``hub_`` path is therefore one register in the partition, the pin, a short wire
+and one register in the top. The stub of port k consists of a header stub, a payload stub, the ``port_ready[k]`` and
 ``hub_grant[k]`` registers, the spine credit counter and the output registers for responses and beats.
 
 Header side
@@ -279,9 +280,9 @@ answer into its entry and returns the answers to its port in request order from 
 **Watermark checker.** One checker serves all eight stubs. A round-robin arbiter over the eight stubs takes one offer a
 cycle into the check register, and in the next cycle the lookup is compared with its slot's height, count and
 generation. A lookup with ``ty`` not below the height is answered at once with an error. A lookup with ``ty`` below the
-count passes into S1 of the bank pipeline and takes the slot's generation of that cycle. Otherwise it stays in its
-stub and is offered again, so a waiting lookup never holds the pipeline that other ports need. The arbiter has a ninth
-turn, taken only while a bank has waiters to answer, which leaves the answer bus a free cycle.
+count passes into S1 of the bank pipeline and takes the slot's generation of that cycle. Otherwise it stays in its stub
+and is offered again. A waiting lookup therefore does not hold the pipeline that other ports need. The arbiter has a
+ninth turn, taken only while a bank has waiters to answer, which leaves the answer bus a free cycle.
 
 Lookups reach the header side at most once per 17 cycles per port, 8 / 17 = 0.47 a cycle for all ports at full rate.
 The checker takes up to one a cycle, about twice that demand. A lone lookup passes the checker without delay, and
@@ -345,24 +346,25 @@ register live, and its waiters are answered from it, one a cycle on the answer b
 **Write-back.** A live line is written into the bank's SRAMs, the tag with the first of the 4 data words, only in cycles
 with no lookup to the bank in S1. The valid bit is cleared with the first word, because the old line at that index is
 then partly overwritten, and set with the last. The line register answers for the line until then and is freed once it
-is written and its waiters are answered. A line register that has waited 15 cycles holds back new lookups to its bank
-at the checker until its four words are written, so a bank loaded in every cycle cannot starve a miss to another line.
+is written and its waiters are answered. A line register that has waited 15 cycles holds back new lookups to its bank at
+the checker until its four words are written. A bank loaded in each cycle therefore cannot starve a miss to another
+line.
 
 **Valid bits and the generation wrap.** The 512 valid bits are flip-flops, because the SRAMs have no reset and the first
 lookup after reset must not read an unknown tag. They are cleared by reset. A commit that takes a slot's generation from
 2^17 - 1 to 0 also clears every valid bit and marks every line register not live in the same cycle. Without that flush,
 a line tagged with an old generation of the slot would hit again once the generation came round to the same value. A
 flushed line register answers no further lookups and is not written into the bank. Waiters already on it are still
-answered from it, because the line was read under their own generation.
+answered from it, because the line was read under their generation.
 
 **Watermarks.** ``rfh_watermarks`` keeps for each of the 32 slots a count of 9 bits, a window of the next 32 rows and a
 sticky error bit. A completion passes an input register, a read stage and an update stage, and the checker sees the
 slot's new count 4 cycles after the completion was taken. Completions follow the Interface chapter, section "Watermarks
-and completions". A completion whose generation is not the slot's current one is dropped, and so is every completion of
+and completions". A completion whose generation is not the slot's current one is dropped, and so is any completion of
 a slot that is in the watermark pipeline when the slot is committed, with no effect on the count or the error bit.
 
 **Frame table and registers.** ``rfh_frame_table`` holds the staging registers and the 32 slots, each written through
-its own clock gate. A COMMIT takes effect 2 ``clk_fab`` cycles after the APB access reaches the fabric side. In that
+a separate clock gate. A COMMIT takes effect 2 ``clk_fab`` cycles after the APB access reaches the fabric side. In that
 cycle the slot loads the staging registers, its count is set from the staging count, its window is cleared and its
 17-bit generation advances. A write of 1 to an ERROR bit and a new error of the same slot in one cycle leave the bit
 set.
@@ -379,7 +381,7 @@ first pipeline design. The design closes them with these rules.
   2^17 - 1 times while anything carrying one of its generations is still outstanding: a lookup past its watermark, a
   header fill, a header response that a partition holds before its payload request, a payload request, or a completion
   message in the write path. Because every commit is an APB write of at least two ``pclk`` cycles (20 ns), this holds
-  whenever every such item is retired within 2.6 ms.
+  whenever each such item is retired within 2.6 ms.
 
 One window remains. A fill that the AXI manager has already taken when its slot is committed still reads the old
 frame's line, which lies in a row below the old count. It returns marked stale and is not kept, and its waiters are
@@ -392,8 +394,8 @@ Payload side
 in at most every other cycle. One preparation pipeline serves the eight stubs in round-robin order. Its arbiter takes
 one request a cycle, and the acceptance is registered beside the arbiter. It reaches the stub one cycle after the grant,
 and no path runs from one stub through the arbiter into another. A port granted in one cycle still shows its request in
-the next and is left out of that cycle's arbitration. A port needs one grant per tile, so this costs no throughput, and
-the time from the grant to the read address is unchanged.
+the next and is left out of that cycle's arbitration. This costs no throughput, because a port needs one grant per tile,
+and the time from the grant to the read address is unchanged.
 
 The pipeline reads the slot's payload base and generation and computes the address ``payload_base[slot] + 32 *
 offset``. It then compares the generations and splits the request at a 4 KB boundary into at most two bursts, because a
@@ -411,12 +413,12 @@ header side's fill return, and every other ID goes into the payload buffer at th
 
 **Payload buffer.** Four ``fakeram_256x128`` form two pairs, each pair holding one 256-bit beat per address in two banks
 side by side. The buffer holds 2 x 256 = 512 beats (16 KB). Port k owns 64 beats, addresses 32k to 32k + 31 in each
-pair. Its n-th beat goes to pair ``n mod 2`` at address ``32k + (n / 2) mod 32``. The regions are static, so every
-port's reserve and cap are both 64 beats, and a stalled port cannot take space from another.
+pair. Its n-th beat goes to pair ``n mod 2`` at address ``32k + (n / 2) mod 32``. The regions are static. Each port's
+reserve and cap are both 64 beats, and a stalled port cannot take space from another.
 
 **Skid buffer.** Each pair is single-ported. In each cycle the spine's read goes first, and an AXI beat for the same
 pair waits in a skid buffer of two beats. While the skid buffer is full, the spine reads only from the pair that the
-waiting beat does not need, so the oldest waiting beat is written in that cycle. The buffer therefore never overflows,
+waiting beat does not need, and the oldest waiting beat is written in that cycle. The buffer therefore cannot overflow,
 and ``axi_rready`` stays high whenever the top is out of reset.
 
 **Spine and credits.** The spine reads one beat a cycle from one pair. A port is eligible when its next beat is in the
@@ -442,7 +444,7 @@ through ``rfh_sync`` in a four-phase handshake. The ``clk_fab`` side performs th
 rise, and raises the acknowledge. It holds the read data while the acknowledge is high. The ``pclk`` side drops the
 request and raises ``apb_pready`` for one cycle when it sees the acknowledge, and starts a new request only once the
 acknowledge has fallen. Another synchronizer carries a fabric-up level to the ``pclk`` side, which raises no request
-while the fabric side is in reset, so ``apb_pready`` stays low while either side is in reset. ``apb_irq`` is
+while the fabric side is in reset. ``apb_pready`` therefore stays low while either side is in reset. ``apb_irq`` is
 ``IRQ_ENABLE[0]`` and the OR of the ERROR bits, synchronized to ``pclk``.
 
 A ``presetn`` in mid-transfer neither repeats nor loses a write that the ``clk_fab`` side has taken. The request
@@ -464,9 +466,9 @@ asserted asynchronously and released through an ``rfh_reset_sync`` in the domain
 take a synchronous reset from that synchronizer, or none, because no ASAP7 scan flip-flop has an asynchronous reset.
 Only the flip-flops of ``rfh_sync`` and ``rfh_reset_sync`` are asynchronous.
 
-A partition is one reset unit. ``rst_fab_n`` and ``rst_dec_n`` are each synchronized in their own domain and also into
+A partition is one reset unit. ``rst_fab_n`` and ``rst_dec_n`` are each synchronized in their domain and also into
 the other domain. The hub side is in reset while either is asserted, and so is the core side. Both sides of both
-asynchronous FIFOs are cleared while either reset is asserted, so no pointer can be left pointing at stale entries.
+asynchronous FIFOs are cleared while either reset is asserted, to avoid a pointer left pointing at stale entries.
 ``core_req_ready`` and ``core_pix_valid`` stay low until both domains have left reset.
 
 The partition reports its state with ``hub_ready``, a registered level that is high only while its hub side is out of
@@ -484,7 +486,7 @@ high again, the top grants the port. The top and the partitions can therefore le
 without harm.
 
 ``rst_fab_n`` resets the whole top and, through each partition's synchronizers, both sides of every partition. It is
-also the AXI port's ARESETn, so reads outstanding at a fabric reset are not answered. ``cmp_ready`` and ``axi_arvalid``
+also the AXI port's ARESETn, and reads outstanding at a fabric reset are not answered. ``cmp_ready`` and ``axi_arvalid``
 are masked by the top's synchronized fabric reset, which asserts without waiting for a clock edge, so no completion is
 taken and no read address is offered on the edge at which the reset arrives. ``presetn`` resets only the APB bridge's
 ``pclk`` side. The reset behaviour seen at the ports is given in the Interface chapter, section "Resets".
@@ -585,12 +587,12 @@ script's rounding up in floating point takes to 2,161.
 
 The data flows from the inner edge, where the beats enter, through the unpacker and the rebuilder to the pixel FIFO at
 the outer edge. The request FIFO lies at the outer edge beside the pixel FIFO. The drawing shows the partition as placed
-in the north row, and the south row is mirrored about the x axis, so there the inner edge faces north.
+in the north row. The south row is mirrored about the x axis, and there the inner edge faces north.
 
 All pins lie on the two long edges, on M5. ``clk_dec`` and ``rst_dec_n`` enter at the middle of the outer edge, and
 ``clk_fab``, ``rst_fab_n`` and the scan ports at the middle of the inner edge. The inner edge carries 400 pins (387
 ``hub_`` pins and 13 clock, reset and scan pins) and the outer edge 252. At 116.69 um and an M5 pitch of 48 nm an edge
-has about 2,430 tracks, so one track in six carries a pin on the inner edge.
+has about 2,430 tracks, and one track in six carries a pin on the inner edge.
 
 Signals route on M2 to M5. The power grid has M1 and M2 rails along the rows at 0.54 um, M5 straps at 2.7 um and M6
 straps at 5.4 um. The M5 straps stand at half the M6 pitch because the rails between them carried the largest drop, at
@@ -632,7 +634,7 @@ partition width ``W`` and height ``H`` (die), channel ``c`` and edge margin ``m`
    width  = 4 * W + 3 * c + 2 * m
    height = 2 * H + S + 2 * m
 
-The die follows the partition's view on every run. The top was first floorplanned around the partition outline of run 2,
+The die follows the partition's view on each run. The top was first floorplanned around the partition outline of run 2,
 118.314 x 59.13 um, which gave a die of 495.72 x 234.63 um. On the outline of partition runs 5 and 6 (table Outlines at
 the freeze), with 9.936 um channels and one track pitch (0.216 um) kept east of the last partition for the pin snap of
 its placement, the die is 518.40 x 248.13 um (top runs 5 to 9).
@@ -673,12 +675,12 @@ logic channel to its west, which carries its pins and the 256-bit buses. The cha
      - pair 0 bank 0, pair 0 bank 1, pair 1 bank 0, pair 1 bank 1
      - 340.91, 387.11, 433.32, 479.52
 
-The ``coreK_`` pins on the north and south edges sit over the matching partition pins on M5, so each connection is a
-short straight wire. The AXI and completion pins are spread on M4 over the spine on the east edge, the APB, scan,
+The ``coreK_`` pins on the north and south edges sit over the matching partition pins on M5, which makes each connection
+a short straight wire. The AXI and completion pins are spread on M4 over the spine on the east edge, the APB, scan,
 ``pclk`` and ``presetn`` pins on the west edge. ``clk_fab`` and ``rst_fab_n`` enter on M5 at the north edge in the
-middle channel, at the centre of the tree that feeds the top and all partitions. The top routes signals on M2 to M7.
-The top's logic (14,739 um² routed, hold buffers included, top run 8) and the 20 SRAMs (about 11,940 um²) fill about
-44% of the spine (491.40 x 122.85 um).
+middle channel, at the centre of the tree that feeds the top and all partitions. The top routes signals on M2 to M7. The
+top's logic (14,739 um² routed, hold buffers included, top run 8) and the 20 SRAMs (about 11,940 um²) fill about 44% of
+the spine (491.40 x 122.85 um).
 
 .. list-table:: Top power grid
    :header-rows: 1
@@ -774,7 +776,7 @@ Budgets
    * - budget
      - limit
      - split between the levels
-   * - ``clk_fab`` insertion
+   * - ``clk_fab`` insertion delay
      - 595 ps through the hierarchy
      - about 330 ps in the top's tree to the partition pins and 220 ps in the partition, 550 ps at the registers
    * - ``clk_fab`` skew
@@ -784,7 +786,7 @@ Budgets
        skew of the partition's sign-off run)
    * - SRAM clock pins
      - about 50 ps early at FF
-     - a skew group of their own at the top, not counted in the register skew
+     - a separate skew group at the top, not counted in the register skew
    * - ``clk_dec`` insertion and skew
      - 350 ps, 80 ps
      - all in the partition
@@ -801,21 +803,22 @@ Budgets
      - 0.937 ns
      - at each level
 
-The 550 ps of planned ``clk_fab`` insertion leave a margin of 45 ps against the 595 ps limit (Clock tree metrics,
-section "Latency"). From the partition's side, the top's share is source latency that its own tree cannot change (Clock
-constraints in static timing analysis, section 2.2). The root multiplexer is followed at once by a clock buffer of full
-drive, because a weak cell at the root adds delay that no balancing below it can remove (CTS problems and hold repair,
-section 2.1). At the top the root multiplexer stands at the centre of the registers and pins that it clocks, not between
-its inputs at the west edge, where the ``clk_fab`` port's own wire took 159 ps before the tree began (top run 18j). A
-clock gate whose registers lie more than 120 um apart is copied, one copy beside each group of them, so that the long
-wires lie in the balanced tree above the gates and not in a gate's own branch (top run 19). The partition's tree, built
-of LVT buffers, has a mean insertion delay 36.9 ps under its share at SS (partition run 6, section Measured figures).
-The top balances its partition pins to the figure that the partition's timing view carries, and the top's share can grow
-by that much.
+The 550 ps of planned ``clk_fab`` insertion delay leave a margin of 45 ps against the 595 ps limit (Clock tree metrics,
+section "Latency"). From the partition's side, the top's share is source latency that the partition's tree cannot change
+(Clock constraints in static timing analysis, section 2.2). The root multiplexer is followed at once by a clock buffer
+of full drive, because a weak cell at the root adds delay that no balancing below it can remove (CTS problems and hold
+repair, section 2.1). At the top the root multiplexer stands at the centre of the registers and pins that it clocks, not
+between its inputs at the west edge, where the wire from the ``clk_fab`` port took 159 ps before the tree began (top run
+18j). A clock gate whose registers lie more than 120 um apart is copied, one copy beside each group of them, so that the
+long wires lie in the balanced tree above the gates and not in the branch of one gate (top run 19). The partition's
+tree, built of LVT buffers, has a mean insertion delay 36.9 ps under its share at SS (partition run 6, section Measured
+figures). The top balances its partition pins to the figure that the partition's timing view carries, and the top's
+share can grow by that much.
 
-A partition closed with 70 ps of internal skew and copied eight times would leave only 30 ps for the top, so the skew is
-split as above (Clock tree metrics, section "Skew"). The top balances each partition's ``clk_fab`` pin ahead of its own
-registers by the partition's insertion, so that all registers of the hierarchy share one mean arrival.
+A partition closed with 70 ps of internal skew and copied eight times would leave only 30 ps for the top. The skew is
+therefore split as above (Clock tree metrics, section "Skew"). The top balances each partition's ``clk_fab`` pin ahead
+of the top's registers by the partition's insertion delay, so that all registers of the hierarchy share one mean
+arrival.
 
 The 1,432 SRAM input pins (592 on the data banks, 288 on the tag banks, 552 on the payload banks) each need 50 ps of
 hold. Clocked with their registers, each falls about 27 to 32 ps short at FF, which would take more than 2,900 hold
@@ -829,7 +832,7 @@ and 3.3).
 
 The IR limit is divided between the levels because their drops add. The partition's grid hangs from the top's mesh at
 its M6 pins, so the top's 2.2% covers the path from the bumps to those pins and to the spine's cells, and the
-partition's 0.3% covers its own straps and rails. The given SRAM powers reach 7 mW / (16.72 um x 84 um) = 5.0 W/mm² on
+partition's 0.3% covers its straps and rails. The given SRAM powers reach 7 mW / (16.72 um x 84 um) = 5.0 W/mm² on
 the payload banks, 5.7 W/mm² on the data banks and 11.4 W/mm² on the tag banks, so the top's mesh is denser over the
 SRAM columns.
 
@@ -892,12 +895,12 @@ ps at the slow corner), a repeater and 20 um of wire (about 35 ps), the 40 ps of
 between its registers and the partition pins, and 5% derate, about 145 ps in all. On an output it is the wire and
 repeater, the stub's setup (about 30 ps) and the same skew, about 110 ps. Both are rounded up, to 180 ps and 150 ps, to
 leave the top room for a hold buffer at the pin. The partition keeps 937 - 30 - 180 = 727 ps for the few gates in front
-of an input register and 937 - 30 - 150 = 757 ps behind an output register. The partition's own 60 ps of skew is seen in
-its own analysis. The minimum external delay of 0 ps asks the partition to hold its inputs as if new data arrived at the
-mean clock arrival. The flat timing of the hierarchy checks the real paths.
+of an input register and 937 - 30 - 150 = 757 ps behind an output register. The 60 ps of skew inside the partition is
+seen in the partition's analysis. The minimum external delay of 0 ps asks the partition to hold its inputs as if new
+data arrived at the mean clock arrival. The flat timing of the hierarchy checks the real paths.
 
 In shift mode the ``core_`` and ``hub_`` inputs reach only D pins, which shifting does not select, and they change half
-a scan period after the edge like every port, so their minimum delay is 5 ns as well (partition run 4).
+a scan period after the edge like each port. Their minimum delay is therefore 5 ns as well (partition run 4).
 
 Throughput
 ----------
@@ -969,9 +972,9 @@ test enable. Those of the header side take ``scan_mode``, which is also 1 in shi
 
 A chain stays on one clock tree, or has a lockup latch (the PDK's transparent-low latch, clocked by the tree that it
 leaves) where it passes from one tree to another. In the partition, chain 0 holds the flip-flops of the ``clk_dec`` tree
-and chains 1 to 3 those of the ``clk_fab`` tree in three strips from west to east, so no chain leaves its tree. At the
+and chains 1 to 3 those of the ``clk_fab`` tree in three strips from west to east, and no chain leaves its tree. At the
 top, chain 32 takes a lockup latch where it leaves the ``pclk`` tree for the ``clk_fab`` tree. The flip-flops of the
-synchronizers have asynchronous resets and no scan version, so they stay out of the chains, and no chain ends on a
+synchronizers have asynchronous resets and no scan version. They stay out of the chains, and no chain ends on a
 synchronizer's first stage.
 
 Measured figures
@@ -1004,7 +1007,7 @@ run 19. The runs, their records and the sign-off runs are listed in Layout runs.
      - 595 ps through the hierarchy
      - 468.8 ps mean (455.4 to 487.3 ps) / 279.5 ps mean. Through the hierarchy, 494.3 ps at SS.
      - top run 19
-   * - skew of the top's registers and the partitions' pins, each offset by the partition's insertion, SS / FF
+   * - skew of the top's registers and the partitions' pins, each offset by the partition's insertion delay, SS / FF
      - 46.2 ps (section Budgets)
      - 38.5 ps / 31.4 ps (run 18j: 56.9 ps / 42.3 ps)
      - top run 19
@@ -1027,13 +1030,13 @@ run 19. The runs, their records and the sign-off runs are listed in Layout runs.
    * - header hit latency
      - 10 cycles
      - 8 cycles
-     - own hit-latency check and the header unit bench
+     - ``check-hit-latency`` and the header unit bench
 
-Hold buffers are the repairs' cells named ``hold`` and the ECO's named ``eco_hold`` at each level, measured by ``make
-check-layout`` and ``make check-layout-top`` on the routed layouts. A buffer is put in one class by the ends of its
-path, through any further buffers and inverters, and the first class that fits is taken: an SRAM's input or an SRAM's
-read path (macro), a partition's pin, a scan input, a path from an input port or to an output port, a path between
-clock domains, and any other path within one domain.
+Hold buffers are the cells named ``hold`` (inserted by hold repair) and ``eco_hold`` (inserted by the ECO) at each
+level, measured by ``make check-layout`` and ``make check-layout-top`` on the routed layouts. A buffer is put in one
+class by the ends of its path, through any further buffers and inverters, and the first class that fits is taken: an
+SRAM's input or an SRAM's read path (macro), a partition's pin, a scan input, a path from an input port or to an output
+port, a path between clock domains, and any other path within one domain.
 
 .. list-table:: Hold-buffer area by class, as a share of each level's cell area
    :header-rows: 1
@@ -1066,11 +1069,10 @@ clock domains, and any other path within one domain.
 Verification
 ------------
 
-The self-checking top-level testbench is written from this chapter and the Interface chapter and compares every
-returned row, every read address and every handshake with a reference model. Its memory model returns one beat per
-cycle after 64 ``clk_fab`` cycles, interleaves IDs and drops its outstanding reads on ``rst_fab_n``. Every reset starts
-asserted at time 0. All twelve runs pass on the present RTL in the bench check of the top's sign-off of run 19 (24 of
-24 items).
+The self-checking top-level testbench is written from this chapter and the Interface chapter and compares the returned
+rows, read addresses and handshakes with a reference model. Its memory model returns one beat per cycle after 64
+``clk_fab`` cycles, interleaves IDs and drops its outstanding reads on ``rst_fab_n``. Each reset starts asserted at
+time 0. All twelve runs pass on the present RTL in the bench check of the top's sign-off of run 19 (24 of 24 items).
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -1173,7 +1175,7 @@ rules without the four rules above give their counterexamples (``model-findings`
      - pass on partition run 6 and on top run 19 (hold buffers 3.88%, SLVT 10.9%, widest channel 9.978 um)
    * - ``check-flat-timing``
      - ``clk_fab`` insertion and skew through the hierarchy and setup and hold across it, both modes at SS and FF,
-       with each partition's own crossing exceptions
+       with the crossing exceptions of each partition
      - Fail on top run 19 (release 1.1), with ``shift`` hold -23.0 ps at FF at ``scan_in[1]``. Pass on top run 21,
        with ``func`` setup +7.3 ps and hold +24.8 ps at SS and hold +5.3 ps at FF, ``shift`` hold +26.5 ps at SS and
        +5.4 ps at FF, and an insertion delay of 494.2 ps and skew of 40.2 ps at SS.
@@ -1216,8 +1218,8 @@ Not covered yet:
 Limits and open items
 ---------------------
 
-- The SRAM models have one timing table and a given power for every corner, so SRAM timing and IR figures are
-  estimates.
+- The SRAM models of the PDK have one timing table and a given power for all corners. SRAM timing and IR figures are
+  therefore estimates.
 - Only the ``func`` and ``shift`` modes are constrained. A capture cycle with ``scan_mode`` 1 and ``scan_en`` 0 is not
   timed by the hand-off constraints.
 - A completion that lies more than 32 rows ahead of its slot's count is dropped with an error, and the count cannot pass
@@ -1230,8 +1232,8 @@ Limits and open items
   fill's line valid (Design review, entry R30), so it can hit again with the old frame's header 2^17 commits later. No
   test covers that cycle.
 - Flat timing launches an input port from the early clock arrival at its reference register and times the capturing
-  register at its late arrival, with no credit for the clock path that both share, while the top's sign-off counts the
-  same input from a later arrival (Design review, entry R35). The top's ECO therefore puts three buffers in front of
+  register at its late arrival, with no credit for the clock path that both share. The top's sign-off references the
+  same input to a later arrival (Design review, entry R35). The top's ECO therefore puts three buffers in front of
   each partition's scan input (top run 21).
 - The throughput derivation assumes the workload's memory latency of 64 cycles. Section Throughput gives the latencies
   up to which a port keeps its rate.
