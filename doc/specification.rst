@@ -126,7 +126,7 @@ Clocks and modes
      - 300 ps
      - every scan flip-flop in shift mode
 
-Hold uncertainty is 10 ps on all clocks. All clocks are asynchronous to one another.
+Hold uncertainty is 10 ps on each clock. All clocks are asynchronous to one another.
 
 .. list-table::
    :header-rows: 1
@@ -217,10 +217,9 @@ Partition ``rfh_port``
        ``clk_dec``
 
 A tile takes a tracker entry before its lookup is sent, because the partition must be able to take the response when it
-comes.
-Lookups run ahead of payload requests, and payload requests run ahead of the unpacker. The header and payload latency
-of later tiles therefore overlap the unpacking of earlier ones. Each ``hub_`` output comes straight from a flip-flop,
-and each ``hub_`` input enters a flip-flop through at most a few gates.
+comes. Lookups run ahead of payload requests, and payload requests run ahead of the unpacker. The header and payload
+latency of later tiles therefore overlap the unpacking of earlier ones. Each ``hub_`` output comes straight from a
+flip-flop, and each ``hub_`` input enters a flip-flop through at most a few gates.
 
 For a coded tile the unpacker reads the 16 widths in the tile's first cycle and then delivers one residual row per
 cycle. A row holds four sub-blocks of four fields each, which makes it at most 4 x 4 x 10 = 160 bits long. It can start
@@ -246,9 +245,9 @@ drops these padding beats as they arrive and returns their credits at once, to a
 rows are unpacked. No beat is dropped in the header cycle itself.
 
 The pixel FIFO's pointers cross to the other domain through ``rfh_sync``. A depth that is not a power of two cannot use
-a binary Gray code. Both pointers therefore use a Johnson code of ``PIXEL_FIFO_DEPTH`` bits, which has ``2 *
-PIXEL_FIFO_DEPTH`` states and changes one bit at every step, the wrap included. States k and k + depth address the same
-entry. The code is used at all depths, including the present 16. The core side moves the oldest row into an output
+a binary Gray code. Both pointers therefore use a Johnson code of ``PIXEL_FIFO_DEPTH`` bits, which has
+``2 * PIXEL_FIFO_DEPTH`` states and changes one bit at every step, the wrap included. States k and k + depth address the
+same entry. The code is used at all depths, including the present 16. The core side moves the oldest row into an output
 register on ``clk_dec``, and the ``core_pix_`` outputs come from flip-flops.
 
 The partition's ``scan_out`` is tied low in the RTL. Its four chains are stitched in layout.
@@ -397,12 +396,12 @@ and no path runs from one stub through the arbiter into another. A port granted 
 the next and is left out of that cycle's arbitration. This costs no throughput, because a port needs one grant per tile,
 and the time from the grant to the read address is unchanged.
 
-The pipeline reads the slot's payload base and generation and computes the address ``payload_base[slot] + 32 *
-offset``. It then compares the generations and splits the request at a 4 KB boundary into at most two bursts, because a
-request is at most 10 beats (320 bytes) long. The stub sends the bursts to the AXI manager once its buffer region has
-room for all the request's beats, and the room is allocated when the first burst is sent (AR time). A request whose
-generation is not the slot's current one reads nothing. It waits until the port's region has drained and is then
-answered with as many error beats as it asked for.
+The pipeline reads the slot's payload base and generation and computes the address ``payload_base[slot] + 32 * offset``.
+It then compares the generations and splits the request at a 4 KB boundary into at most two bursts, because a request is
+at most 10 beats (320 bytes) long. The stub sends the bursts to the AXI manager once its buffer region has room for all
+the request's beats, and the room is allocated when the first burst is sent (AR time). A request whose generation is not
+the slot's current one reads nothing. It waits until the port's region has drained and is then answered with as many
+error beats as it asked for.
 
 **AXI manager.** It arbitrates round-robin over the 8 ports' bursts and the header fills. A fill is first taken into a
 one-entry register, so that the fill unit's ready comes from a flip-flop. The address channel has an output register and
@@ -882,12 +881,12 @@ no ``clk_decK`` register to take a mean arrival from, and the outside of each ``
 ``clk_decK_inside`` with the period of ``clk_decK``, as in the partition's constraints. Its latency is the mean arrival
 of the clock at the partition's registers, referenced to the top's ``clk_decK`` port. It is the arrival at the
 partition's ``clk_dec`` pin in the layout being timed, plus the mean ``clk_dec`` insertion delay of the partition at
-that corner (251.2 ps at SS, 185.0 ps at TT and 148.5 ps at FF, partition run 6). The budgets stay 400 ps. ``make
-check-core-latency`` measures the partition's mean arrival one corner a session and fails when it differs from these
-figures by more than 5 ps. Referenced to the ``clk_decK`` pin, as before, the budgets were about 300 ps pessimistic for
-output setup and input hold and as much optimistic for input setup and output hold. The flow's repairs load both
-corners in one session, where a virtual clock has one latency. They take the SS latency and move the hold checks to
-the FF latency by the minimum delays (the top's repair constraints).
+that corner (251.2 ps at SS, 185.0 ps at TT and 148.5 ps at FF, partition run 6). The budgets stay 400 ps.
+``make check-core-latency`` measures the partition's mean arrival one corner a session and fails when it differs from
+these figures by more than 5 ps. Referenced to the ``clk_decK`` pin, as before, the budgets were about 300 ps
+pessimistic for output setup and input hold and as much optimistic for input setup and output hold. The flow's repairs
+load both corners in one session, where a virtual clock has one latency. They take the SS latency and move the hold
+checks to the FF latency by the minimum delays (the top's repair constraints).
 
 The ``hub_`` budgets follow from the stubs. Each ``hub_`` path has one register on each side of the pin (section "Port
 stubs"), and the part outside the partition is small and fixed. On an input it is the stub's clock-to-output (about 65
@@ -1196,14 +1195,14 @@ Not covered yet:
 
 - A run of shift mode followed at once by functional traffic. The scan flush check shifts only.
 - The generation wrap through 131,072 real commits. The unit bench forces the generation register.
-- Generations of 8,192 and above in the top-level testbench. A slot reaches them only after 8,192 commits, about
-  500 us of simulation at one APB transfer per 60 ns, far beyond a run's time limit, so a stuck upper bit of a stub
-  entry's generation passes each run. Only the header unit bench sets and clears each generation bit of each stub
-  entry, with the generation register forced.
-- The round-robin order of the payload preparation in the top-level testbench. There a stub's next request waits
-  for the header answer bus and for the read address channel of its last one, which pass one a cycle each, so the
-  arbiter is not kept under full contention, and a fixed-priority arbiter passes each run. Only the payload unit
-  bench checks the order under full contention.
+- Generations of 8,192 and above in the top-level testbench. A slot reaches them only after 8,192 commits, about 500 us
+  of simulation at one APB transfer per 60 ns, far beyond a run's time limit, so a stuck upper bit of a stub entry's
+  generation passes each run. The header unit bench forces the generation register and sets and clears each generation
+  bit of each stub entry, but the top-level testbench does not.
+- The round-robin order of the payload preparation in the top-level testbench. There a stub's next request waits for the
+  header answer bus and for the read address channel of its last one, which pass one a cycle each, so the arbiter is not
+  kept under full contention, and a fixed-priority arbiter passes each run. The payload unit bench checks the order
+  under full contention, but the top-level testbench does not.
 - A second stage of the pixel FIFO's write-pointer synchronizer without its reset. This changes nothing that can be
   seen, and no run tells it apart. The core side stays in reset for at least two ``clk_dec`` edges after any reset,
   and the first edge loads the second stage from the reset first stage. The read pointer, the output register and
