@@ -3,10 +3,10 @@ Design review
 
 Each row below is a case that failed, with the change that the design now carries. The last column names the tests or
 runs that exercise the change, or says that none does. R1 to R13 and S1 to S4 came from working concrete cases through
-the first design against the requirements of the specification. R14 to R36 were
-found later, by synthesis, the protocol models, the testbench and the project's own checks. Testbench runs are named by
-their test (``+test=NAME``), unit benches by their folder under ``tests/`` and their case, model checks
-by their make target and setting, and own checks by their target in ``flow/checks/rules.mk``.
+the first design against the requirements of the specification, and the figures of their failing cases are
+estimates of that design, not measurements of a layout. R14 to R36 were found later, by synthesis, the protocol
+models, the testbench and the project checks. Testbench runs are named by their test (``+test=NAME``), unit benches by
+their folder under ``tests/`` and their case, and model checks and project checks by their make target and setting.
 
 .. list-table::
    :header-rows: 1
@@ -31,8 +31,9 @@ by their make target and setting, and own checks by their target in ``flow/check
      - Port 2 has bursts of 10 and 7 beats outstanding when a 16-cycle ``rst_fab_n`` arrives. Its next 4-beat read
        receives the old beats, and every later tile of the port is shifted.
      - serious
-     - ``rst_fab_n`` is the AXI port's ARESETn, and the integration notes require the router's port to be reset with
-       it. A port reset leaves the top running, and the top drops that port's returning beats while its grant is low.
+     - ``rst_fab_n`` is the AXI port's ARESETn, and the Integration chapter (section Resets) requires the router's
+       port to be reset with it. A port reset leaves the top running, and the top drops that port's returning beats
+       while its grant is low.
      - runs ``reset_fabric`` and ``reset_port`` with reads outstanding; ``payload`` bench, port reset and one-cycle port
        resets; ``model-defects`` message model ``DEFECT=4``
    * - R3
@@ -56,8 +57,8 @@ by their make target and setting, and own checks by their target in ``flow/check
        A completion far ahead of the count is dropped, and the count never passes it.
      - serious
      - The commit sets the starting count, and a 32-row window records rows ahead. A completion beyond the window is
-       dropped with a sticky error and the interrupt, and the integration notes bound the write path's disorder to 32
-       rows.
+       dropped with a sticky error and the interrupt, and the Integration chapter (section Frame slots and
+       completions) bounds the write path's disorder to 32 rows.
      - run ``watermark``; ``header`` bench, completions out of order and beyond the window; the models do not cover the
        window's bound
    * - R6
@@ -103,7 +104,7 @@ by their make target and setting, and own checks by their target in ``flow/check
      - Denser M5 and M6 straps over the SRAMs, an M7 to M9 mesh fed at 90 bumps (50 VDD, 40 VSS), and a split of
        2.2% at the top and 0.3% in the partition.
      - partition sign-off IR 0.13% (partition run 4) and 0.12% (partition run 6); top sign-off IR 1.71% (top run 19);
-       ``check-ir-split``
+       ``check-ir-split`` passes on top run 19
    * - R12
      - In shift mode the top's registers get ``scan_clk`` through the 550 ps ``clk_fab`` tree while a partition's hub
        side got it from its own pin and multiplexer, about 150 ps apart. The ``hub_`` paths keep their hold checks in
@@ -112,7 +113,7 @@ by their make target and setting, and own checks by their target in ``flow/check
      - The partition has no ``clk_fab`` multiplexer, and the top's root multiplexer drives ``scan_clk`` down the same
        tree. Crossing hold exceptions are written by register group in shift mode too.
      - partition shift hold met in partition runs 3 to 5, ``rfh_port-shift-exceptions``; ``check-flat-timing`` in shift
-       mode on top run 19 (see R35)
+       mode on top run 19, met at SS and missed at FF at the partitions' scan inputs (R35)
    * - R13
      - A partition that closes with 70 ps of internal skew, copied eight times, plus 30 ps between its pins spends the
        whole 100 ps.
@@ -122,13 +123,13 @@ by their make target and setting, and own checks by their target in ``flow/check
      - partition ``clk_fab`` skew 20.1 ps (partition run 4); ``check-flat-timing``, top run 19 (40.2 ps at SS through
        the hierarchy)
    * - R14
-     - The 8x8 request and response crossbars and the per-stub slot selects cost about 27,000 cells. The header side
-       synthesized to 62,797 cells and put the top over its size bar.
+     - The 8x8 request and response crossbars and the per-stub slot selects cost about 27,000 cells (an estimate).
+       The header side synthesized to 62,797 cells (commit f06944f) and put the top over its size bar.
      - serious
      - One round-robin watermark checker over the eight stubs, one select of count, height and generation, one tag and
        data pipeline into the eight banks and a registered answer bus. It takes one lookup a cycle, twice the peak
-       demand of eight ports at one lookup per 17 cycles. The header side fell to 35,948 cells with the hit latency
-       unchanged at 8 cycles.
+       demand of eight ports at one lookup per 17 cycles. The header side fell to 35,948 cells (commit d016764) with the
+       hit latency unchanged at 8 cycles.
      - ``header`` bench, watermark wait beside traffic of other ports (the R6 case) and the hit latency;
        ``check-hit-latency``, 8 cycles
    * - R15
@@ -151,8 +152,8 @@ by their make target and setting, and own checks by their target in ``flow/check
      - A lookup, fill or completion that outlives 2^17 commits of its slot meets its own generation number again and is
        taken as current.
      - serious
-     - A rule in the specification and the integration notes. Nothing that carries a generation may stay outstanding
-       over 2^17 - 1 commits of its slot, which holds when every such item is retired within 2.6 ms.
+     - A rule on software and the write path (Integration, section Frame slots and completions, and Specification,
+       section Header side).
      - ``model-findings`` (``ALIASING=true`` fails in both models); the design cannot check a rule on software
    * - R18
      - Seven ports hit one bank in every cycle and port 7 misses on other lines of it. The line register never gets a
@@ -162,8 +163,9 @@ by their make target and setting, and own checks by their target in ``flow/check
        and a lookup replayed by a busy bank stays parked until the bank is idle.
      - ``header`` bench, write-back under full load of one bank; the models do not cover it
    * - R19
-     - One port streaming full tiles took 18.69 cycles per tile. A header miss and its payload read need 166 cycles,
-       which 8 tiles of 17 cycles (136) do not cover, and padding beats past a coded stream held staging entries.
+     - One port streaming full tiles took 18.69 cycles per tile. A header miss and its payload read need 166 cycles
+       at a memory latency of 64 cycles (Specification, section Throughput), which 8 tiles of 17 cycles (136) do not
+       cover, and padding beats past a coded stream held staging entries.
      - serious
      - A tracker of 12 tiles (204 cycles), and padding beats dropped on arrival with their credits returned at once.
      - run ``tile_rate``, ``FIGURE port_cycles_per_tile`` 16.00; ``port`` bench, steady state with the latencies of the
@@ -189,11 +191,12 @@ by their make target and setting, and own checks by their target in ``flow/check
    * - R23
      - The payload arbitration closes in one ``clk_fab`` cycle a loop from a stub's request registers, next to its
        partition, through the shared round-robin arbiter and back into every stub, up to 450 um each way. Its slack
-       moves between -300 and +5 ps with the placement and was -133.5 ps on the sign-off layout.
+       moved between -300 and +5 ps with the placement (top runs 5 to 11) and was -133.5 ps in the sign-off run of
+       top run 14.
      - serious
      - The take is registered next to the arbiter, and the port granted in the cycle before is left out of the next
-       arbitration, so that each path crosses the die once a cycle (specification, section RTL freeze).
-     - top runs 5 to 14 (``runs/``); the sign-off run of run 14; ``payload`` bench and top bench on the change
+       arbitration, so that each path crosses the die once a cycle (Specification, section RTL freeze).
+     - top runs 5 to 14 (Layout runs); the sign-off run of top run 14; ``payload`` bench and top bench on the change
    * - R24
      - Every ``clk_decK`` register lies inside a partition, and the sign-off command times a partition by its view and
        leaves it out of the mean clock arrival, so the top's constraints count the ``coreK_`` budgets from the
@@ -204,16 +207,18 @@ by their make target and setting, and own checks by their target in ``flow/check
        arrival at the partition's registers, the arrival at the partition pin plus the partition's mean insertion at
        each corner. ``check-core-latency`` fails when the partition's layout and those figures differ by more than
        5 ps.
-     - top runs 9 and 10; ``check-flat-timing``; ``check-core-latency``; the top's sign-off slack check
+     - top runs 9 and 10; on top run 19, ``check-flat-timing`` in functional mode, ``check-core-latency`` and the
+       sign-off run's slack check
    * - R25
      - In shift mode each partition's ``clk_dec`` side runs on its ``scan_clk`` pin, which the top's ``scan_clk`` wires
-       reach one after another, from 363 ps at partitions 0 and 4 to 616 ps at 3 and 7 (SS), while the top's
-       registers see ``scan_clk`` at about 650 ps. The core outputs of the early partitions miss hold by 166 ps in flat
-       timing.
+       reach one after another, from 363 ps at partitions 0 and 4 to 616 ps at 3 and 7 (SS, top run 10), while the
+       top's registers see ``scan_clk`` at about 650 ps (top run 14). The core outputs of the early partitions miss
+       hold by 166 ps in flat timing (top run 14).
      - minor (shift mode only, where the cores shift too)
      - Each partition's ``scan_clk`` pin is driven from the ``clk_fab`` tree through a clock gate that ``scan_mode``
        enables, placed beside the partition's ``clk_fab`` pin and joined to the net that drives that pin.
-     - ``check-flat-timing``, shift mode; ``check-scan-flush``; ``check-reset-x``
+     - on top run 19, ``check-flat-timing`` in shift mode (met at SS, missed at FF at the partitions' scan inputs,
+       R35), ``check-scan-flush`` and ``check-reset-x``
    * - R26
      - The payload take, once registered, reaches the stub one cycle after the grant. A stub that clears its request
        when its port's grant falls can drop a request that the arbiter grants in that cycle; the request is then
@@ -232,8 +237,8 @@ by their make target and setting, and own checks by their target in ``flow/check
      - ``make rfh_top-shift-exceptions``
    * - R28
      - The top keeps a skew share that run 14 missed (61.7 ps at SS), and its share is 100 ps less the partition's
-       measured skew (53.8 ps), at most 46.2 ps, with each partition pin offset by the partition's insertion at each
-       corner.
+       measured skew (53.8 ps in the sign-off run of partition run 6), at most 46.2 ps, with each partition pin
+       offset by the partition's insertion at each corner.
      - serious
      - Met since top run 19 by the changes of R33. The routed report offsets each pin by the partition's view at each
        corner and judges the share against the partition's sign-off skew. The late registers were behind clock gates
@@ -257,8 +262,9 @@ by their make target and setting, and own checks by their target in ``flow/check
        unless another line replaced it. S4's fix does not hold in that cycle.
      - minor (needs 131,072 commits of one slot and a one-cycle coincidence)
      - Open. Found by reading the header bank against the table of requests that meet (Interface, section Where
-       requests meet), and reproduced by a directed simulation that was not kept. The RTL is frozen; a fix would let
-       the flush win in that cycle, or mark such a fill stale.
+       requests meet). A directed simulation showed the hit, but its bench and log were not kept, and the
+       reproduction is not in the repository. The RTL is frozen. A fix would let the flush win in that cycle, or mark
+       such a fill stale.
      - none; the ``header`` bench's generation wrap does not line up the two cycles
    * - R31
      - The top's chains, stitched by location before the tree, join flops on different leaf nets in 11,611 of their
@@ -341,13 +347,13 @@ by their make target and setting, and own checks by their target in ``flow/check
        of the port is outstanding.
      - runs ``reset_port`` and ``reset_fabric``; ``payload`` bench, port reset; ``model-defects`` message ``DEFECT=4``
    * - S3
-     - With about 550 ps of ``clk_fab`` insertion, the 500 ps AXI port delays cannot be met if the budgets count from
+     - With the planned 550 ps of ``clk_fab`` insertion, the 500 ps AXI port delays cannot be met if the budgets count from
        the clock port.
      - serious
-     - Handled by rule. The budgets count from the mean clock arrival at the port registers, and the integration
-       notes require the router's registers to be aligned to it.
+     - Handled by rule. The budgets count from the mean clock arrival at the port registers, and the Integration
+       chapter (section Clock alignment and port budgets) requires the router's registers to be aligned to it.
      - partition sign-off clocks check (port registers within 11 ps of the mean, partition run 4); the top's sign-off
-       run and ``check-flat-timing`` on top run 19
+       run and ``check-flat-timing`` in functional mode on top run 19
    * - S4
      - A slot's generation wraps, and a cache line tagged with the old value of the same generation hits again and
        serves a header of a frame long gone.
