@@ -37,8 +37,8 @@ their folder under ``tests/`` and their case, and model checks and project check
      - runs ``reset_fabric`` and ``reset_port`` with reads outstanding; ``payload`` bench, port reset and one-cycle port
        resets; ``model-defects`` message model ``DEFECT=4``
    * - R3
-     - The tag SRAM has no reset, so the first lookup reads unknown tags and the hit signal is unknown. Shift mode
-       writes garbage into the banks, and a line being filled at ``rst_fab_n`` is never filled.
+     - The tag SRAM has no reset. The first lookup therefore reads unknown tags, and the hit signal is unknown. Shift
+       mode writes garbage into the banks, and a line being filled at ``rst_fab_n`` is never filled.
      - serious
      - Valid bits are flip-flops cleared by reset, and the SRAM chip enables are held off in reset and in shift mode.
      - ``check-reset-x``; run ``reset_fabric`` (new tables under the same generation after the reset); shift mode
@@ -65,19 +65,21 @@ their folder under ``tests/`` and their case, and model checks and project check
      - Core 3 waits on row 100 of slot 2, which core 5 is writing. If the wait sat in a bank, core 5's lookups to that
        bank would queue behind it and row 100 would never complete.
      - serious
-     - A waiting lookup waits in its own port stub, ahead of the shared checker, and is offered again in its turn.
+     - A waiting lookup waits in its port stub, ahead of the common watermark checker, and is offered again in its
+       turn.
      - ``header`` bench, watermark wait beside traffic of other ports; run ``watermark`` (rows that another port's
        traffic completes); ``model-defects`` pipeline ``DEFECT=4``
    * - R7
      - The payload SRAMs are single-ported and a beat needs a bank pair, so an AXI write and a spine read collide on a
        pair. A fixed map gives 67 to 77% channel use, and 50% with two ports in phase, against the 90% goal.
      - serious
-     - A port's beats alternate pairs, the spine reads first and prefers a port whose next beat is in the free pair,
-       a two-beat skid buffer takes a colliding beat, and with the skid buffer full the spine reads only the free pair.
+     - A port's beats alternate between the pairs. The spine reads first and prefers a port whose next beat is in the
+       free pair. A two-beat skid buffer takes a colliding beat, and while the skid buffer is full the spine reads only
+       the free pair.
      - run ``workload``, ``FIGURE channel_busy_pct`` 100; ``payload`` bench, eight ports streaming
    * - R8
-     - Port 1 hits bank 3 while port 6's fill writes its four words there. The hit waits up to 4 cycles, giving 12
-       against the limit of 10.
+     - Port 1 hits bank 3 while port 6's fill writes its four words there. The hit waits up to 4 cycles, which gives a
+       hit latency of 12 cycles against the limit of 10.
      - minor
      - A line register in each bank answers lookups to the returning line, and the line is written only in cycles in
        which no lookup uses the bank.
@@ -91,10 +93,10 @@ their folder under ``tests/`` and their case, and model checks and project check
        step, the wrap included.
      - ``pointer_code`` bench, and its broken code that must fail; every run at depth 16
    * - R10
-     - The 1,432 SRAM input pins each need 50 ps of hold. Balanced with their registers, each is about 27 to 32 ps
-       short at FF, which takes more than 2,900 buffers and breaks the top's 10% budget.
+     - The 1,432 SRAM input pins each need 50 ps of hold. Balanced with their registers, each would be about 27 to 32
+       ps short at FF. That would take more than 2,900 hold buffers and break the top's 10% budget.
      - serious
-     - The SRAM clock pins form their own skew group about 50 ps ahead of the registers that drive them at FF.
+     - The SRAM clock pins form a separate skew group about 50 ps ahead of the registers that drive them at FF.
      - ``check-layout-top`` (hold-buffer split), top run 19: 11 hold buffers on SRAM paths (macro class). No check
        measures the group's offset.
    * - R11
@@ -106,9 +108,9 @@ their folder under ``tests/`` and their case, and model checks and project check
      - partition sign-off IR 0.13% (partition run 4) and 0.12% (partition run 6); top sign-off IR 1.71% (top run 19);
        ``check-ir-split`` passes on top run 19
    * - R12
-     - In shift mode the top's registers get ``scan_clk`` through the 550 ps ``clk_fab`` tree while a partition's hub
-       side got it from its own pin and multiplexer, about 150 ps apart. The ``hub_`` paths keep their hold checks in
-       shift mode and miss by about 110 ps.
+     - In shift mode the top's registers get ``scan_clk`` through the planned 550 ps ``clk_fab`` tree, while a
+       partition's hub side got it from its pin and multiplexer, about 150 ps apart. The ``hub_`` paths keep their hold
+       checks in shift mode and miss by about 110 ps.
      - serious
      - The partition has no ``clk_fab`` multiplexer, and the top's root multiplexer drives ``scan_clk`` down the same
        tree. Crossing hold exceptions are written by register group in shift mode too.
@@ -149,7 +151,7 @@ their folder under ``tests/`` and their case, and model checks and project check
      - ``model-findings`` (``LATE_LINE_CHECK=false``, ``SAME_CYCLE_JOIN=false``); ``header`` bench, fill beat against a
        second lookup of the line
    * - R17
-     - A lookup, fill or completion that outlives 2^17 commits of its slot meets its own generation number again and is
+     - A lookup, fill or completion that outlives 2^17 commits of its slot meets its generation number again and is
        taken as current.
      - serious
      - A rule on software and the write path (Integration, section Frame slots and completions, and Specification,
@@ -190,18 +192,18 @@ their folder under ``tests/`` and their case, and model checks and project check
      - ``check-reset-x``
    * - R23
      - The payload arbitration closes in one ``clk_fab`` cycle a loop from a stub's request registers, next to its
-       partition, through the shared round-robin arbiter and back into every stub, up to 450 um each way. Its slack
-       moved between -300 and +5 ps with the placement (top runs 5 to 11) and was -133.5 ps in the sign-off run of
-       top run 14.
+       partition, through the round-robin arbiter common to all stubs and back into every stub, up to 450 um each way.
+       Its slack moved between -300 and +5 ps with the placement (top runs 5 to 11) and was -133.5 ps in the sign-off
+       run of top run 14.
      - serious
-     - The take is registered next to the arbiter, and the port granted in the cycle before is left out of the next
-       arbitration, so that each path crosses the die once a cycle (Specification, section RTL freeze).
+     - The arbiter's accept is registered next to the arbiter, and the port granted in the cycle before is left out of
+       the next arbitration. Each path then crosses the die once a cycle (Specification, section RTL freeze).
      - top runs 5 to 14 (Layout runs); the sign-off run of top run 14; ``payload`` bench and top bench on the change
    * - R24
-     - Every ``clk_decK`` register lies inside a partition, and the sign-off command times a partition by its view and
-       leaves it out of the mean clock arrival, so the top's constraints count the ``coreK_`` budgets from the
-       ``clk_decK`` pin, about 300 ps ahead of the registers. Repairs that followed them padded each core input with
-       about 330 ps of hold buffers, which left those inputs up to 230 ps late for setup in flat timing.
+     - Every ``clk_decK`` register lies inside a partition. The sign-off command times a partition by its view and
+       leaves it out of the mean clock arrival. The top's constraints therefore counted the ``coreK_`` budgets from
+       the ``clk_decK`` pin, about 300 ps ahead of the registers. Repairs that followed them padded each core input
+       with about 330 ps of hold buffers, which left those inputs up to 230 ps late for setup in flat timing.
      - serious
      - The top's constraints time each ``coreK_`` port against a virtual clock whose latency is the clock's mean
        arrival at the partition's registers, the arrival at the partition pin plus the partition's mean insertion at
@@ -220,17 +222,17 @@ their folder under ``tests/`` and their case, and model checks and project check
      - on top run 19, ``check-flat-timing`` in shift mode (met at SS, missed at FF at the partitions' scan inputs,
        R35), ``check-scan-flush`` and ``check-reset-x``
    * - R26
-     - The payload take, once registered, reaches the stub one cycle after the grant. A stub that clears its request
-       when its port's grant falls can drop a request that the arbiter grants in that cycle; the request is then
-       neither outstanding nor dropped, and its beats could reach the port's next tile.
+     - The payload accept, once registered, reaches the stub one cycle after the grant. A stub that clears its
+       request when its port's grant falls can drop a request that the arbiter grants in that cycle. The request is
+       then neither outstanding nor dropped, and its beats could reach the port's next tile.
      - serious
-     - A stub never withdraws a request that it offers. A request offered while the grant falls is kept until its
-       take, prepared and dropped at the descriptor without a read.
+     - A stub does not withdraw a request that it offers. A request offered while the grant falls is kept until it is
+       accepted, then prepared and dropped at the descriptor without a read.
      - ``payload`` bench, port reset one cycle before the grant, in the grant cycle and one cycle after
    * - R27
      - The top's shift-mode constraints grouped the APB bridge's registers by ``all_registers``, which counts the
-       chain's lockup latch among the fabric side, so the hold exception to the fabric side's D pins removed the hold
-       check of the scan link into that latch.
+       chain's lockup latch among the fabric side. The hold exception to the fabric side's D pins therefore removed
+       the hold check of the scan link into that latch.
      - minor (shift mode only)
      - The groups take edge-triggered registers alone, and ``rfh_top-shift-exceptions`` proves on the routed
        netlist that both exceptions end only at D pins that shifting does not select.
@@ -270,21 +272,21 @@ their folder under ``tests/`` and their case, and model checks and project check
      - The top's chains, stitched by location before the tree, join flops on different leaf nets in 11,611 of their
        links. After the tree the hold repair ran out of buffers on them (top run 18: 1,582 ends short of hold).
      - serious (the layout could not be finished)
-     - Each chain is ordered again after the tree, keeping its flops, ports and lockup latch, and prefers the next
-       flop on the same leaf net at 15 um of wire (3,847 links across leaf nets). Grouping by leaf net alone doubled
-       the global router's overflow (run 18b), and moving a repeater that also fed logic at a chain's end changed the
-       function (run 18e), so only repeaters that serve the scan output alone move.
+     - Each chain is ordered again after the tree, keeping its flops, ports and lockup latch. It prefers the next flop
+       on the same leaf net, counting a change of leaf net as 15 um of extra wire (3,847 links across leaf nets).
+       Grouping by leaf net alone doubled the global router's overflow (run 18b). Moving a repeater that also fed logic
+       at a chain's end changed the function (run 18e), and only repeaters that serve the scan output alone are moved.
      - top runs 18b to 18i; ``make check-scan-flush`` (40 chains); the sign-off run's equivalence and crossings
        checks on run 18i
    * - R32
-     - In shift mode the top counted the ``coreK_`` ports from the mean arrival of ``scan_clk`` at its own registers,
-       which shift ahead of the partitions' core side. The core inputs then needed a hold margin that functional
-       setup could not give (run 18c: -20.4 ps at FF), and the slow corner, timed with the fast corner's stand-in
-       latencies, padded some 1,400 core outputs.
+     - In shift mode the top counted the ``coreK_`` ports from the mean arrival of ``scan_clk`` at the top's registers,
+       which shift ahead of the partitions' core side. The core inputs then needed a hold margin that functional setup
+       could not give (run 18c: -20.4 ps at FF), and the slow corner, timed with the fast corner's stand-in latencies,
+       padded some 1,400 core outputs.
      - serious
-     - The core ports count in both modes from the partitions' core-side registers, through virtual clocks whose
-       latency ``make check-core-latency`` holds to the partition's layout. The flow reads the shift constraints once
-       for each corner.
+     - The core ports count in both modes from the partitions' core-side registers, through virtual clocks whose latency
+       ``make check-core-latency`` checks against the partition's layout. The flow reads the shift constraints once for
+       each corner.
      - top runs 18c and 18d (hold buffers 8.72% to 4.94%, shift hold met); ``make check-core-latency``
    * - R33
      - The top's ``clk_fab`` tree missed the top's skew share (56.9 ps at SS against 46.2 ps) and the insertion through
@@ -293,15 +295,16 @@ their folder under ``tests/`` and their case, and model checks and project check
        35 ps after the rest. The root multiplexer stood 250 um from the ``clk_fab`` port, which cost 159 ps before
        the tree, and the tree reached the east end over 400 um.
      - serious (limits of the specification missed)
-     - The root multiplexer stands at the centre of its loads, a clock gate whose registers lie more than 120 um apart
-       gets a copy beside each group of them (67 gates, 172 copies), the tree has no BUFx4, and the ECO trims the
-       latest and earliest leaves on the extracted wires by the threshold of the same cell, which changes no wire.
+     - The root multiplexer is placed at the centre of its loads. A clock gate whose registers lie more than 120 um
+       apart gets a copy beside each group of them (67 gates, 172 copies). The tree contains no BUFx4. The ECO trims
+       the latest and earliest leaves on the extracted wires by swapping each leaf buffer to another threshold voltage
+       of the same cell, which changes no wire.
      - top run 19 (trials a to d in its record); ``make rfh_top-routed-report``: 38.5 ps at SS, 31.4 ps at FF, mean
        insertion 468.8 ps at SS
    * - R34
-     - The ECO read its constraints before the extracted wires, so the registers nearest the mean clock arrival, from
-       which the port budgets count, were chosen on other arrivals than the routed report's. Ends at the AXI data and
-       compression-message inputs that the ECO timed clear of hold missed by up to 3.1 ps in shift mode at FF, and a
+     - The ECO read its constraints before the extracted wires. The registers nearest the mean clock arrival, from which
+       the port budgets count, were therefore chosen on other arrivals than the routed report's. Ends at the AXI data
+       and compression-message inputs that the ECO timed clear of hold missed by up to 3.1 ps in shift mode at FF, and a
        hold buffer put in front of an end with too little setup missed setup by 3.5 ps.
      - minor (found before sign-off)
      - The ECO reads the parasitics first and the constraints on them, as the routed report does, repairs hold in up
@@ -316,15 +319,16 @@ their folder under ``tests/`` and their case, and model checks and project check
        early and 401.6 ps late, and the sign-off's timer counted the same input from 409.8 ps.
      - minor (a project check failed)
      - The top's ECO puts three buffers in front of each partition's scan input, a shift-mode path with 5 ns of
-       setup (top run 21). Counting each partition's chains from its own registers instead (top run 20) failed the
-       sign-off command's input-delay check, since it holds a top's ports to the mean arrival at the top's registers.
+       setup (top run 21). Counting each partition's chains from the partition's registers instead (top run 20) failed
+       the sign-off command's input-delay check, which holds a top's ports to the mean arrival at the top's
+       registers.
      - top run 20 (sign-off FAIL, input delays in shift mode); ``check-flat-timing`` on top run 21 (hold +5.4 ps in
        shift mode at FF)
    * - R36
-     - With the partitions' chains counted from their own registers (R35, top run 20a), the layout flow's run missed
-       hold in shift mode at FF by 7.5 ps from ``axi_arready`` to the enables of ``u_axi_request.out_address``, whose 18
-       to 35 ps of functional setup at SS left no room for a hold buffer. The path's clock latency in shift mode is
-       about 100 ps longer than in functional mode, and the derates take more of it.
+     - With the partitions' chains counted from the partitions' registers (R35, top run 20a), the layout flow's run
+       missed hold in shift mode at FF by 7.5 ps from ``axi_arready`` to the enables of ``u_axi_request.out_address``,
+       whose 18 to 35 ps of functional setup at SS left no room for a hold buffer. The path's clock latency in shift
+       mode is about 100 ps longer than in functional mode, and the derates take more of it.
      - minor (found before sign-off)
      - None in the design. Leaving hold unchecked in shift mode from the functional inputs to the scan flip-flops' D
        pins, which shifting does not select, met it (top run 20) but failed the sign-off command's port-hold check,
@@ -340,15 +344,15 @@ their folder under ``tests/`` and their case, and model checks and project check
      - run ``watermark`` (old generation); ``header`` bench, old-generation completion; ``model-defects`` message
        ``DEFECT=1``
    * - S2
-     - The top sends a partition its initial credits while the partition is still in reset, so the credits are lost and
+     - The top sends a partition its initial credits while the partition is still in reset. The credits are lost, and
        the port hangs once it leaves reset.
      - serious
      - The partition reports ``hub_ready`` as a level, and the top grants the port only while it is high and nothing
        of the port is outstanding.
      - runs ``reset_port`` and ``reset_fabric``; ``payload`` bench, port reset; ``model-defects`` message ``DEFECT=4``
    * - S3
-     - With the planned 550 ps of ``clk_fab`` insertion, the 500 ps AXI port delays cannot be met if the budgets count from
-       the clock port.
+     - With the planned 550 ps of ``clk_fab`` insertion, the 500 ps AXI port delays cannot be met if the budgets count
+       from the clock port.
      - serious
      - Handled by rule. The budgets count from the mean clock arrival at the port registers, and the Integration
        chapter (section Clock alignment and port budgets) requires the router's registers to be aligned to it.
