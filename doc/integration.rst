@@ -4,8 +4,7 @@ Integration
 The hub (``rfh_top``) is delivered as one hard block with its eight partitions placed inside it. Decoder core K abuts
 the hub over partition ``u_portK``, cores 0 to 3 on the north edge and 4 to 7 on the south edge. The AXI4 read port and
 the completion port face the NoC router on the east edge, and the APB port, the scan ports, ``clk_fab``, ``pclk`` and
-their resets are on the west edge. The ports, formats, protocols and registers are given in the Interface chapter. This
-chapter states what the chip must provide around the hub.
+their resets are on the west edge. The ports, formats, protocols and registers are given in the Interface chapter.
 
 Clocks
 ------
@@ -32,26 +31,6 @@ Clocks
 
 All clocks are asynchronous to one another, and the hub assumes no phase or frequency relation between any two of them.
 A stopped ``clk_decK`` stalls port K once its pixel FIFO is full. The other ports go on.
-
-Resets
-------
-
-``rst_fab_n``, ``rst_dec0_n`` to ``rst_dec7_n`` and ``presetn`` are active low and may be asserted at any time. The hub
-synchronizes the release of each in the domain that it resets, so a release need not be aligned to any clock. A reset
-takes effect at clock edges, so each domain's clock must run for its reset to complete.
-
-``rst_fab_n`` is also the ARESETn of the hub's AXI port. The router's port that the hub connects to must be reset by the
-same signal. The hub forgets its outstanding reads at a fabric reset, and a beat of such a read that arrived after the
-reset would be taken as part of a new burst. A release synchronous to ``clk_fab``, as AXI asks of the interconnect, is
-also correct for the hub. ``axi_arvalid`` and ``cmp_ready`` fall as soon as ``rst_fab_n`` is asserted, without waiting
-for a clock edge, and stay low until at least two ``clk_fab`` cycles after its release. ``axi_rready`` is low from the
-first ``clk_fab`` edge of the reset.
-
-``rst_decK_n`` resets partition K alone. Requests that the partition accepted before the reset are lost, and their rows
-never come, so the core must send them again. The other ports are not disturbed. ``presetn`` resets the APB bridge's
-``pclk`` side alone. A write that the hub had taken before it is done once, and the interrupted transfer ends without
-``apb_pready``. An APB transfer in progress at a ``rst_fab_n`` waits and is carried out on the reset registers once the
-fabric side is out of reset, so software must program the frame table again after a fabric reset.
 
 Clock alignment and port budgets
 --------------------------------
@@ -120,33 +99,30 @@ travels 265 um from its port on the west edge before it reaches the multiplexer 
 Cores
 -----
 
-Each core drives its request port and takes its rows with valid/ready handshakes under AXI rules, in which valid does
-not wait for ready, and valid and its data hold until the transfer. A core must drive:
+Each core drives its request port and takes its rows with the valid/ready handshakes of the Interface chapter, section
+Partition ports. A core must drive:
 
-- ``coreK_req_valid`` and ``coreK_req_data``, with the request word of the Interface chapter, section "Block request",
-  and the reserved bits 63 to 55 at 0
-- ``coreK_pix_ready``, high whenever it can take a row
+- ``coreK_req_valid`` and ``coreK_req_data``, with the request word of the Interface chapter, section Block request
+- ``coreK_pix_ready``, high when it can take a row
 
-A port reaches its rate of one tile per 16 cycles of the slower clock only while its core takes a row in every
-``clk_decK`` cycle. A core that holds ``coreK_pix_ready`` low stalls its own port alone, and no row is lost. Rows of one
-port come back in the order in which the port accepted the requests, each carrying its request's tag.
+A port reaches its rate of one tile per 16 cycles of the slower clock only while its core takes a row in each
+``clk_decK`` cycle. A core that holds ``coreK_pix_ready`` low stalls only its port, and no row is lost.
 
 Frame slots and completions
 ---------------------------
 
-Software programs a slot by writing the staging registers and then COMMIT with the slot's number. STAGE_COUNT is 0 for a
-frame that is still being written and the frame's height in tile rows for a frame that is complete. When the COMMIT
-write has completed on APB, the commit has taken effect, and a read of SLOT_GENERATION for the slot returns its new
-generation. That generation is given to the write path of the frame, which must put it into ``cmp_gen`` of every
-completion for the slot. A completion with another generation is dropped without an error, so late completions of an
-earlier frame in the slot do no harm. Completions of the slot that the hub has taken but not yet applied when the
-commit takes effect are dropped as well.
+Software programs a slot by writing the staging registers and then COMMIT with the slot's number (Interface, section
+Frame table and registers (APB)). STAGE_COUNT is 0 for a frame that is still being written and the frame's height in
+tile rows for a frame that is complete. Once the COMMIT transfer has ended, a read of SLOT_GENERATION for the slot
+returns its new generation. That generation is given to the write path of the frame, which must put it into
+``cmp_gen`` of each completion for the slot. A completion with another generation is dropped without an error, and
+late completions of an earlier frame in the slot do no harm. Completions of the slot that the hub has taken but not yet
+applied when the commit takes effect are dropped as well.
 
 The write path reports each tile row of the slot once, in any order. A row may be reported only while it is at most
-32 rows above the lowest row not yet reported. A
-row further ahead is dropped and sets the slot's ERROR bit and, if enabled, ``apb_irq``. The slot's count cannot pass
-that row, so lookups of it and of later rows wait. Software recovers by committing the slot again once the frame is
-complete, with STAGE_COUNT set to its height.
+32 rows above the lowest row not yet reported. A row further ahead is dropped and sets the slot's ERROR bit and, if
+enabled, ``apb_irq``. The slot's count cannot pass that row, and lookups of it and of later rows wait. Software
+recovers by committing the slot again once the frame is complete, with STAGE_COUNT set to its height.
 
 A slot must be reprogrammed only when no core references it, that is, when no request to it is outstanding or still to
 come. Otherwise a core can receive rows of either frame or error rows. Lookups that wait at the watermark leave with the
@@ -154,40 +130,56 @@ new generation and read the new frame's headers. Lookups whose fill is in flight
 Payload requests that carry the old generation return error rows, and payload already read returns the old frame. No
 error marks rows that come from the other frame.
 
-The generation is 17 bits wide and advances by one at each commit, modulo 2^17. The commit that takes a slot from
-131,071 to 0 also empties the whole header cache, for every slot. The next lookups then read their header lines from
-memory again, one AXI read per line, and nothing else changes. Software and the write path must use the value read from
-SLOT_GENERATION, or count modulo 2^17.
+Software and the write path must use the generation read from SLOT_GENERATION, or count modulo 2^17. A commit that
+wraps a slot's generation to 0 empties the header cache for all slots (Interface, section Frame table and registers
+(APB)). The next lookups then read their header lines from memory again, one AXI read per line, and nothing else
+changes.
 
 A slot's generation returns to the same value after 2^17 commits. Software must therefore not commit a slot 2^17 - 1
 times while anything carrying one of its generations is still outstanding: a lookup past its watermark, a header fill,
 a header response that a partition holds before its payload request, a payload request, or a completion message in the
-write path. Because every commit is an APB write of at least two ``pclk`` cycles (20 ns), this holds whenever every such
-item is retired within 2.6 ms.
+write path. Because each commit is an APB write of at least two ``pclk`` cycles (20 ns), this holds when all such
+items are retired within 2.6 ms.
 
-A write of 1 to an ERROR bit in the same cycle as a new error of that slot leaves the bit set, so software reads ERROR
-again after clearing it.
+Software reads ERROR again after clearing it, because a write of 1 in the cycle of a new error of that slot leaves the
+bit set (Interface, section Where requests meet).
 
 Memory port
 -----------
 
-The hub is a read-only AXI4 manager with a 256-bit data bus, and it has no write channels. Port k reads with ID k and
-the header cache with ID 8, so the interconnect must carry 4-bit IDs. Every burst is INCR with 32-byte beats, 1 to 10
-beats long, and never crosses a 4 KB boundary. Reads of one ID must return in order. Reads of different IDs may return
-in any order and interleave. ``axi_rready`` comes from a register and is high whenever the hub is out of reset. The hub
-does not use ``axi_rlast``. It counts the beats of each read, so the interconnect must return exactly ``arlen + 1``
-beats for every burst. A response other than OKAY turns the rows that depend on the beat into error rows.
+The hub is a read-only AXI4 manager with a 256-bit data bus and no write channels, and its bursts are 1 to 10 beats
+long (Interface, section AXI4 read manager). Port k reads with ID k and the header cache with ID 8, and the
+interconnect must carry 4-bit IDs. It must return the reads of one ID in order and ``arlen + 1`` beats for each burst,
+because the hub counts the beats and does not use ``axi_rlast``. A response other than OKAY turns the rows that depend
+on the beat into error rows.
 
 The channel carries 32 bytes per ``clk_fab`` cycle, 34.1 GB/s. The throughput figures assume a memory latency of 64
 ``clk_fab`` cycles (Specification, section Throughput). A port keeps its full rate up to a latency of 83 cycles with
 header misses and 102 cycles on payload alone, and beyond that its rate falls in proportion.
+
+Resets
+------
+
+``rst_fab_n``, ``rst_dec0_n`` to ``rst_dec7_n`` and ``presetn`` are active low and may be asserted at any time. The hub
+synchronizes the release of each in the domain that it resets, and a release need not be aligned to any clock. Because
+a reset takes effect at clock edges, each domain's clock must run for its reset to complete.
+
+``rst_fab_n`` is also the ARESETn of the hub's AXI port. The router's port that the hub connects to must be reset by the
+same signal. The hub forgets its outstanding reads at a fabric reset, and a beat of such a read that arrived after the
+reset would be taken as part of a new burst. A release synchronous to ``clk_fab``, as AXI asks of the interconnect, is
+also correct for the hub. The Interface chapter, section Resets, gives how the AXI, completion and APB ports behave
+in reset. Software must program the frame table again after a fabric reset.
+
+``rst_decK_n`` resets partition K alone, and the other ports are not disturbed. Requests that the partition accepted
+before the reset are lost and their rows do not come, and the core must send them again. ``presetn`` resets only the
+APB bridge's ``pclk`` side.
 
 Supply and bumps
 ----------------
 
 The hub has one supply, VDD and VSS, with no power domains and no retention. The supply is applied on M9 at 90 bump
 sites, 16 um pads on a 50 um grid for each rail, as the sign-off configuration of the top lists them. The hub's IR-drop
-limit of 2.5% of each rail counts from those sites, so the drop in the bumps and the package is the chip's.
+limit of 2.5% of each rail counts from those sites, and the drop in the bumps and the package is left to the chip.
 
 .. list-table:: Bump sites on the die of 518.40 x 248.13 um (centres, with i and j from 0, top runs 5 to 19)
    :header-rows: 1
@@ -207,30 +199,16 @@ limit of 2.5% of each rail counts from those sites, so the drop in the bumps and
 
 The die follows the partition's outline, and the sites move with it when the top is floorplanned again.
 
-Of the 2.5%, the top takes 1.71% (VDD 1.68%, VSS 1.71%, top run 19) and a partition 0.12% with the sign-off workload,
-1.83% in all (``make check-ir-split``). The SRAMs come with typical views only, so some figures are estimates: their
-timing at SS and FF, which the constraints cover by doubling the derate on their cells, their power, and with it the
-hub's power and the IR drop near the banks.
+Of the 2.5%, the top takes 1.71% (VDD 1.68%, VSS 1.71%, top run 19) and a partition 0.12% (partition run 6), both
+with the sign-off workload, 1.83% in all (``make check-ir-split``). The SRAMs come with typical views only. Their
+timing at SS and FF, which the constraints cover by doubling the derate on their cells, and their power are therefore
+estimates, and so are the hub's power and the IR drop near the banks.
 
 Scan
 ----
 
-.. list-table::
-   :header-rows: 1
-
-   * - port
-     - use
-   * - ``scan_clk``
-     - shift clock, 10 ns
-   * - ``scan_mode``
-     - 1 in shift mode, selects ``scan_clk`` at every clock root and disables the SRAMs
-   * - ``scan_en``
-     - 1 in shift mode, selects the scan input of every scan flip-flop
-   * - ``scan_in[39:0]``, ``scan_out[39:0]``
-     - bits 4k to 4k+3 are partition k's four chains, bits 32 to 39 the top's eight chains
-
-``scan_mode`` and ``scan_en`` are both 0 in functional mode and both 1 in shift mode. The two modes are the only ones
-that the hand-off constraints time. In shift mode every chain shifts on ``scan_clk``.
+The scan ports and shift mode are given in the Interface chapter, sections Top ports and Scan. Functional mode and
+shift mode are the only modes that the hand-off constraints time. In shift mode all chains shift on ``scan_clk``.
 
 .. list-table:: Chains in shift mode
    :header-rows: 1
@@ -260,8 +238,7 @@ The lengths are those that the scan flush check traces in the routed netlists (p
 A scan input must be held for 5 ns around the ``scan_clk`` edge counted from the mean arrival of ``scan_clk`` at the
 top's registers (610.9 ps at SS and 360.1 ps at FF above), and a scan output changes within the same window. This
 holds for the partitions' chains too, whose registers see ``scan_clk`` within the range of ``clk_fab`` through the
-hierarchy. Some chains invert from input to output,
-which the chip's test patterns must allow for.
+hierarchy. Some chains invert from input to output, and the chip's test patterns must allow for this.
 
 Hand-off views
 --------------
@@ -270,7 +247,7 @@ Hand-off views
 ``build/handoff/rfh_top``, each folder with a manifest that names every file, its corner or mode and the commit. Each
 Liberty view is written in a session with only its corner loaded, from the functional constraints without
 ``set_driving_cell``, so that no driver delay enters its arcs. The top's views stand for the hub as one block, and
-their arcs count from the hub's pins, through the partitions' own views.
+their arcs count from the hub's pins, through the partitions' views.
 
 .. list-table::
    :header-rows: 1

@@ -541,21 +541,23 @@ Resets
    * - reset
      - effect
    * - ``rst_fab_n``
-     - the whole top, every partition's fabric side and, through its other synchronizer, its core side are reset; the
-       frame table, watermarks and cache valid bits are cleared; the AXI interface is reset with it, and reads outstanding at
-       the reset are not answered. ``axi_arvalid`` and ``cmp_ready`` fall at once, with no clock edge. An APB transfer in
-       progress waits and is carried out on the reset registers once the fabric side is out of reset.
+     - The whole top, each partition's fabric side and, through its other synchronizer, its core side are reset. The
+       frame table, watermarks and cache valid bits are cleared. The AXI interface is reset with it, and reads
+       outstanding at the reset are not answered. ``axi_arvalid`` and ``cmp_ready`` fall at once, with no clock edge,
+       and stay low until at least two ``clk_fab`` cycles after the release. ``axi_rready`` is low from the first
+       ``clk_fab`` edge of the reset. An APB transfer in progress waits and is carried out on the reset registers once
+       the fabric side is out of reset.
    * - ``rst_decK_n``
-     - partition K resets both sides and clears both FIFOs; ``coreK_req_ready`` and ``coreK_pix_valid`` stay low until both
-       domains are out of reset. The top answers or discards every lookup, payload request and beat of port K, frees its
-       buffer space and grants its credits again only once nothing of it is left. Other ports go on.
+     - Partition K resets both sides and clears both FIFOs. ``coreK_req_ready`` and ``coreK_pix_valid`` stay low until
+       both domains are out of reset. The top answers or discards each lookup, payload request and beat of port K,
+       frees its buffer space and grants its credits again only once nothing of it is left. Other ports go on.
    * - ``presetn``
-     - the APB bridge's ``pclk`` side alone. A write whose request had reached the fabric side is done once and not repeated,
-       and one whose request had not is not done; the interrupted transfer ends without ``apb_pready``, and the next one is
-       served normally.
+     - Only the APB bridge's ``pclk`` side is reset. A write whose request had reached the fabric side is done once and
+       not repeated, and one whose request had not is not done. The interrupted transfer ends without ``apb_pready``,
+       and the next one is served normally.
 
-Every reset is asserted asynchronously and released through a synchronizer in the domain that it resets. Requests accepted
-before a reset of their partition are lost.
+Each reset is asserted asynchronously and released through a synchronizer in the domain that it resets. Requests
+accepted before a reset of their partition are lost.
 
 Scan
 ----
