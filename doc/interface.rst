@@ -8,6 +8,8 @@ significant bit and the first byte or field of a stream at bit 0.
 Top ports (``rfh_top``)
 -----------------------
 
+The clocks' periods and the requirements on them are given in the Integration chapter, section Clocks.
+
 .. list-table::
    :header-rows: 1
 
@@ -20,27 +22,29 @@ Top ports (``rfh_top``)
      - in
      - 1
      - 
-     - fabric clock (0.937 ns) and its reset, active low, asynchronous assertion. It is also the AXI port's ARESETn.
+     - fabric clock and its reset, active low, asynchronous assertion. The reset is also the AXI port's ARESETn.
    * - ``clk_dec0`` to ``clk_dec7``, ``rst_dec0_n`` to ``rst_dec7_n``
      - in
      - 1
      - 
-     - core clock k (1.0 ns at the fastest point) and core k's reset, active low
+     - core clock k and core k's reset, active low
    * - ``pclk``, ``presetn``
      - in
      - 1
      - 
-     - APB clock (10 ns) and APB reset, active low
+     - APB clock and APB reset, active low
    * - ``scan_clk``, ``scan_mode``, ``scan_en``
      - in
      - 1
      - 
-     - shift clock (10 ns), shift-mode select and shift enable; both 0 in functional mode, both 1 in shift mode
+     - shift clock, shift-mode select and shift enable. ``scan_mode`` and ``scan_en`` are both 0 in functional mode
+       and both 1 in shift mode.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 40
      - ``scan_clk``
-     - chain inputs and outputs; bits 4k to 4k+3 are partition k's four chains, bits 32 to 39 the top's own eight chains
+     - chain inputs and outputs. Bits 4k to 4k+3 are the four chains of partition k, and bits 32 to 39 are the eight
+       chains of the top.
    * - ``coreK_req_valid``, ``coreK_req_ready``, ``coreK_req_data``
      - in, out, in
      - 1, 1, 64
@@ -75,7 +79,7 @@ Top ports (``rfh_top``)
      - out
      - 32, 1, 1
      - ``pclk``
-     - APB completer signals; ``apb_pslverr`` is always 0
+     - APB completer signals. ``apb_pslverr`` is always 0.
    * - ``apb_irq``
      - out
      - 1
@@ -85,10 +89,9 @@ Top ports (``rfh_top``)
 Partition ports (``rfh_port``)
 ------------------------------
 
-The partition's ``core_`` ports are the top's ``coreK_`` ports of the same names. Its ``clk_fab`` pin is driven by the top's
-clock tree, which in shift mode carries ``scan_clk``. Its ``rst_fab_n`` is the top's port, unsynchronized. Every ``hub_`` input
-is driven from a register in the top's port stub and every ``hub_`` output is captured by one, so each ``hub_`` pin sees
-one register on each side.
+The partition's ``core_`` ports connect to the top's ``coreK_`` ports with the same suffixes. Its ``clk_fab`` pin is
+driven by the top's clock tree, which in shift mode carries ``scan_clk``. Its ``rst_fab_n`` is the top's port,
+unsynchronized. Each ``hub_`` pin has one register on each side, one in the partition and one in the top's port stub.
 
 .. list-table::
    :header-rows: 1
@@ -132,12 +135,12 @@ one register on each side.
      - out
      - 1
      - ``clk_fab``
-     - registered level: both domains are out of reset and the credit counters count
+     - ready level, registered (section Header lookup and payload)
    * - ``hub_grant``
      - in
      - 1
      - ``clk_fab``
-     - level: the top holds no work of this port and has granted its spine credits
+     - grant level (section Header lookup and payload)
    * - ``hub_hdr_req_valid``, ``hub_hdr_req_ready``, ``hub_hdr_req_slot``, ``hub_hdr_req_tx``, ``hub_hdr_req_ty``
      - out, in, out, out, out
      - 1, 1, 5, 9, 9
@@ -225,14 +228,15 @@ Returned row
    * - ``core_pix_last``
      - 1 on the request's last returned row
    * - ``core_pix_error``
-     - 1 when the row comes from a corrupt tile, a failed read or a lookup that could not be served; its samples are then 0
+     - 1 when the row comes from a corrupt tile, a failed read or a lookup that could not be served. Its samples are
+       then 0.
 
 Frame layout in memory
 ----------------------
 
 A frame slot describes one plane of one frame: a header table and a payload area. Tile (tx, ty) has its 32-bit header at byte
 address ``header_base + 32 * pitch * ty + 4 * tx``, where ``pitch`` is the header table's row pitch in 32-byte units. Eight
-headers of tiles 8n to 8n+7 of one tile row form a header line of 32 bytes, which is one AXI beat; header ``tx mod 8`` lies at
+headers of tiles 8n to 8n+7 of one tile row form a header line of 32 bytes, which is one AXI beat. Header ``tx mod 8`` lies at
 bits ``32 * (tx mod 8) + 31`` to ``32 * (tx mod 8)`` of the beat.
 
 .. list-table:: Tile header
@@ -243,7 +247,7 @@ bits ``32 * (tx mod 8) + 31`` to ``32 * (tx mod 8)`` of the beat.
      - meaning
    * - 21:0
      - offset
-     - payload start, in 32-byte units from ``payload_base``; for a constant tile, bits 9:0 hold the sample value
+     - payload start, in 32-byte units from ``payload_base``. For a constant tile, bits 9:0 hold the sample value.
    * - 25:22
      - size
      - payload length in 32-byte beats: 0 constant, 1 to 9 coded, 10 raw, 11 to 15 corrupt
@@ -265,18 +269,18 @@ is bit ``k mod 256`` of beat ``k / 256``, the first beat being the one at the lo
   than ``256 * size``. Bits after the stream's end are ignored.
 - A tile with a size of 11 to 15 is corrupt.
 
-Every returned row of a corrupt tile has ``core_pix_error`` set and all samples 0. The window and the order of rows are kept.
+All returned rows of a corrupt tile have ``core_pix_error`` set and all samples 0. The window and the order of rows are kept.
 
 A payload beat that the top marks as failed (``hub_pay_error``) makes the first row whose stream bits reach into that beat, and
 every later row of the tile, return with ``core_pix_error`` set and all samples 0. A row reaches into beat e when its last
-stream bit lies at or above bit ``256 * e``; a row of no bits reaches into no beat. Rows before it are returned normally.
+stream bit lies at or above bit ``256 * e``. A row of no bits reaches into no beat. Rows before it are returned normally.
 A failed first beat of a coded tile, which holds the widths, makes every row of the tile return with ``core_pix_error`` set
 and all samples 0.
 
 Header lookup and payload (``hub_``)
 ------------------------------------
 
-A partition issues a lookup (``hub_hdr_req_*``) for each request's tile and receives exactly one response for it. Responses
+A partition issues a lookup (``hub_hdr_req_*``) for each request's tile and receives one response for it. Responses
 come in the order of the lookups, at any later cycle. ``hub_hdr_rsp_gen`` is the slot's generation under which the header was
 read. With ``hub_hdr_rsp_error`` set, the header is not usable and the tile is returned as an error, with no payload request.
 
@@ -288,7 +292,7 @@ back with a response other than OKAY, or when the payload request's generation i
 memory is read.
 
 A partition holds ``STAGE_BEATS`` (8) staging entries for beats. When ``hub_grant`` rises the top holds 8 spine credits for the
-partition; it spends one for each beat sent, and gains one for each cycle with ``hub_pay_credit`` high. A beat that lies wholly
+partition. It spends one for each beat sent and gains one for each cycle with ``hub_pay_credit`` high. A beat that lies wholly
 past the end of a coded tile's stream is dropped as it arrives and its credit returned at once. ``hub_pay_credit`` pulses at
 most once a cycle, so credits freed together are returned in consecutive cycles.
 
@@ -302,8 +306,8 @@ The header hit latency, from the cycle in which a lookup is accepted at the part
 response is there, is at most 10 ``clk_fab`` cycles for a lookup that hits in the cache, passes the watermark at once and meets
 no other lookup on its way.
 
-Header cache, as it can be seen
--------------------------------
+Header cache behaviour at the ports
+-----------------------------------
 
 A lookup for (slot, tx, ty) is answered with the header that memory holds at the slot's header table under the generation
 with which the lookup passed its watermark. Memory is read once per header line and generation while the line stays in the
@@ -410,17 +414,17 @@ count:
    * - ``c < row <= c + 32`` and row below the height, not yet recorded
      - recorded in the window
    * - any other row (already counted, already recorded, beyond the window, not below the height)
-     - dropped; the slot's ERROR bit is set
+     - dropped, and the slot's ERROR bit is set
 
 AXI4 read manager
 -----------------
 
 Every read is an INCR burst (``axi_arburst`` = 1) of 32-byte beats (``axi_arsize`` = 5) at a 32-byte-aligned address. A header
 fill reads one beat with ID 8. A payload request of partition k reads its beats with ID k at ``payload_base + 32 * offset``, as
-one burst, or as two where the beats cross a 4 KB boundary; no burst crosses one. Reads of one ID are issued in request order;
-responses of different IDs may come in any order and interleave. ``axi_rready`` comes from a register and is high whenever the
+one burst, or as two where the beats cross a 4 KB boundary, and no burst crosses one. Reads of one ID are issued in request order.
+Responses of different IDs may come in any order and interleave. ``axi_rready`` comes from a register and is high whenever the
 hub is out of reset. The hub accepts read data of every issued burst without waiting on a partition, because it issues a
-payload burst only when the payload buffer has room for it. Each partition has 64 beats of the 512-beat buffer as its own,
+payload burst only when the payload buffer has room for it. Each partition has a share of 64 beats of the 512-beat buffer,
 which is both its reserve and its cap. ``axi_rlast`` is not used. The hub counts the beats of each read, so every burst must
 return exactly ``axi_arlen + 1`` beats.
 
@@ -470,8 +474,8 @@ when it holds no fill, no returned line and no waiting lookup.
    * - payload bursts of several ports and a header fill, all ready in one cycle
      - The AXI manager takes at most one a cycle, in round-robin order over the eight ports and the fills.
    * - payload requests of several ports and the space of the payload buffer
-     - Every port has its own 64 beats of the buffer. A request waits until its own port's space can hold all its
-       beats, and never for another port.
+     - A request waits until its port's share of the buffer can hold all its beats, and does not wait for another
+       port.
    * - beats of several ports ready for the spine in one cycle
      - The spine sends one a cycle, round-robin over the ports that hold a spine credit, and prefers a port whose beat
        lies in the pair that a waiting AXI beat does not need.
@@ -562,6 +566,6 @@ accepted before a reset of their partition are lost.
 Scan
 ----
 
-In shift mode (``scan_mode`` and ``scan_en`` at 1) every functional register shifts on ``scan_clk``. The top's clock
+In shift mode (``scan_mode`` and ``scan_en`` at 1) all functional registers shift on ``scan_clk``. The top's clock
 multiplexers at the roots of ``clk_fab`` and ``pclk``, and each partition's at its ``clk_dec`` pin, then select ``scan_clk``.
-The SRAMs are disabled. The chains' counts and lengths are given in the specification.
+The SRAMs are disabled. The chains' counts and lengths are given in the Specification, section Scan.
