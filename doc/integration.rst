@@ -236,9 +236,9 @@ shift mode are the only modes that the hand-off constraints time. In shift mode 
 
 The lengths are those that the scan flush check traces in the routed netlists (partition run 6, top runs 18j and 19).
 A scan input must be held for 5 ns around the ``scan_clk`` edge counted from the mean arrival of ``scan_clk`` at the
-top's registers (610.9 ps at SS and 360.1 ps at FF above), and a scan output changes within the same window. This
-holds for the partitions' chains too, whose registers see ``scan_clk`` within the range of ``clk_fab`` through the
-hierarchy. Some chains invert from input to output, and the chip's test patterns must allow for this.
+top's registers (the ``scan_clk`` row of the clock insertion table), and a scan output changes within the same
+window. This holds for the partitions' chains too, whose registers see ``scan_clk`` within the range of ``clk_fab``
+through the hierarchy. Some chains invert from input to output, and the chip's test patterns must allow for this.
 
 Hand-off views
 --------------
