@@ -35,8 +35,8 @@ The shift constraints timed every input against ``scan_clk`` at its mean arrival
 taken over the registers of the session. In the top's sign-off run these are the top's 17,076 registers (409.8 ps at
 FF), and in the flat session the registers of both levels, most of them in the partitions (319.2 ps). The two sessions
 therefore gave the same port budgets 90.6 ps apart. Neither counted from the registers that the port serves, as the
-integration notes define the budget (section Scan). The chains of a partition shift through its own registers: chain 0
-on its ``clk_dec`` tree, chains 1 to 3 on its ``clk_fab`` tree.
+integration notes define the budget (section Clock alignment and port budgets). Chain 0 of a partition shifts on its
+``clk_dec`` tree, and chains 1 to 3 on its ``clk_fab`` tree.
 
 Changes
 -------
@@ -50,13 +50,13 @@ Changes
   5 ps, and fails on the shift constraints with the SS figure 10 ps high.
 - The flow's first run with these budgets (run 20a) met the partitions' scan inputs, but its routed report missed
   hold in shift mode at FF by 7.5 ps from ``axi_arready`` to the enables of ``u_axi_request.out_address`` (five
-  ends, -7.5 to -2.1 ps), with 18.4 to 34.5 ps of functional setup at SS, too little for a hold buffer; no size or
+  ends, -7.5 to -2.1 ps), with 18.4 to 34.5 ps of functional setup at SS, too little for a hold buffer. No size or
   threshold of the cell in front of D helped. These are D pins, which shifting does not select, and the path's clock
   latency in shift mode is about 100 ps longer than in functional mode, so the derates take more of it. In shift
   mode hold is now not checked from the functional inputs (``axi_``, ``cmp_``, ``apb_``) to the D pins of the
   top's scan flip-flops. Setup from these inputs stays timed, and so does hold at every other register input.
   ``make rfh_top-shift-exceptions`` proves on the routed netlist that every D pin that these paths reach (383 on run
-  20) belongs to a scan flip-flop whose SE follows ``scan_en``; with the SE pin of ``out_address[28]`` tied low it
+  20) belongs to a scan flip-flop whose SE follows ``scan_en``. With the SE pin of ``out_address[28]`` tied low it
   fails on that pin.
 
 Before and after
