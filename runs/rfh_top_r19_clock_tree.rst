@@ -1,5 +1,5 @@
 rfh_top, run 19: the clk_fab tree from the centre, clock gates split by place, late leaves trimmed
-=================================================================================================
+==================================================================================================
 
 Run 18j met every limit of the sign-off command but two of the project's own: the top's share of the ``clk_fab``
 skew (56.9 ps at SS against 46.2 ps) and the insertion through the hierarchy (616.2 ps against 595 ps, flat timing).
@@ -45,8 +45,8 @@ Changes
   within 32 ps, since the partitions' pins, offset by their own insertion, fall among the latest. No wire changes.
   A first version took late leaves out and hung their registers on the net in front of them; its sign-off run
   failed the clock check at TT on one register (65.1 ps of slew against 60 ps), which had lost its leaf buffer.
-- The ECO reads its constraints on the extracted wires, as the routed report does: read before them, the port
-  budgets named other reference registers, and ends at the AXI data inputs that the ECO timed 8 ps clear of hold
+- The ECO reads its constraints on the extracted wires, as the routed report does. Read before the wires, the port
+  budgets named other reference registers, and ends at the AXI data inputs that the ECO timed 8 ps clear of hold then
   missed by 0.7 ps in the routed report. Hold is repaired in up to three rounds at ends within 6 ps of a miss. An end
   with less than 35 ps of setup keeps its path, and the cell in front of its D pin takes the size or threshold of
   the same function that gives it the most hold while 10 ps of setup stay (design review R33 and R34).
@@ -141,10 +141,11 @@ functional mode, hold in shift mode at FF, where the misses lay):
 The whole sign-off run of commit 557cd1b (``signoff run signoff/rfh_top.toml -j 14 --record``) passed every check but
 one: the clock check at TT found one register's clock pin at 65.1 ps of slew against 60 ps
 (``u_header.g_stub[7].u_stub.g_entry[3].low_value[30]``), one of the two whose leaf buffer the trim had taken out
-(setup +15.4 ps, hold +1.2 ps in that run). Its record was not kept. The trim therefore changes thresholds only. A
-first search for the slower cell timed the current mode alone, since a search without ``-corner`` sees only the
-current mode's scenes, and a BUFx2 in place of a BUFx4 then made hold worse (``out_address[3]`` -1.4 ps in the routed
-report); the search now takes the worst slack over all four scenes and tries each size and threshold.
+(setup +15.4 ps, hold +1.2 ps in that run). Its record was not kept. The trim therefore changes thresholds only.
+
+A first search for the slower cell timed the current mode alone, since a search without ``-corner`` sees only the
+current mode's scenes. A BUFx2 in place of a BUFx4 then made hold worse (``out_address[3]`` -1.4 ps in the routed
+report). The search now takes the worst slack over all four scenes and tries each size and threshold.
 
 The ``u_axi_request.out_address`` registers take ``axi_arready`` as their enable. Their setup at SS in functional
 mode and their hold at FF in shift mode leave a window of about 35 ps, against a BUFx2 that costs about 30 ps at SS.
@@ -198,3 +199,14 @@ routed report. Routed report (``make rfh_top-routed-report``):
 
 The ``scan_clk`` insertion in shift mode grew (the top's registers' mean at SS 554.7 to 609.8 ps), since the root
 multiplexer now stands 265 um from the ``scan_clk`` port on the west edge. Shift mode runs at 100 MHz.
+
+Open after this run
+-------------------
+
+Flat timing of both levels misses hold in shift mode at FF at the partitions' scan inputs on run 19, by 23.0 ps from
+``scan_in[1]`` into ``u_port0``'s chain 1 and by 9.1 ps from ``scan_in[0]`` into its chain 0 (record "rfh_top, sign-off
+of run 19"). Run 20 changed the shift constraints for it and failed the sign-off command (record "rfh_top, run 20").
+Run 21 meets it with delay in front of those inputs (record "rfh_top, run 21").
+
+``make signoff`` was not run on commit 6abc0ae itself. It ran in a clean clone of release 1.1 (commit 143e94a, the same
+DEF as run 19) and failed on this flat-timing miss alone (record "Releases", section Release 1.1).
