@@ -2,7 +2,7 @@ rfh_top, sign-off of run 19
 ===========================
 
 The whole sign-off run of the top, ``signoff run signoff/rfh_top.toml -j 14 --record``, on the layout of run 19
-(``runs/rfh_top_r19_clock_tree.rst``), from the tree of commit 6abc0ae, with the partition's views and its passing
+(record "rfh_top, run 19"), from the tree of commit 6abc0ae, with the partition's views and its passing
 sign-off report beside it. The partition enters as its Liberty views and LEF, and its GDS is merged into the top's.
 The status lines below are taken from the run's output, in the order in which it printed them; notes are left out.
 
@@ -51,10 +51,38 @@ Setup slack is +12.7 ps and hold slack +7.8 ps over both modes and the three cor
 The whole run of commit 557cd1b, the layout before it, failed the clock check alone: at TT one register's clock pin
 had 65.1 ps of slew against 60 ps, where the ECO's clock trim had taken its leaf buffer out. Its record was not kept.
 
-The project's own checks on run 19 pass the hit latency, the four-state reset, the scan flush of 40 chains, the layout
-figures (hold buffers 3.88%, SLVT 10.9%, widest channel 9.978 um), the routed report (skew of the top's registers and
-the partitions' pins 38.5 ps at SS against 46.2 ps), the IR split (1.826% against 2.5%), the core-port latencies and
-the shift-mode exception proof, and each check fails on its bad input. Flat timing passes in functional mode at SS and
-FF (``clk_fab`` insertion through the hierarchy 494.3 ps against 595 ps, skew 40.2 ps) and in shift mode at SS, and
-fails in shift mode at FF: hold at the partitions' scan inputs, -23.0 ps from ``scan_in[1]`` into ``u_port0``'s
-chain 1 and -9.1 ps from ``scan_in[0]`` into its chain 0. That is the row of ``signoff/pending``.
+The project's own checks on run 19 pass, and each of them fails on its bad input:
+
+- the hit latency and the four-state reset
+- the scan flush of 40 chains
+- the layout figures (hold buffers 3.88%, SLVT 10.9%, widest channel 9.978 um)
+- the routed report (skew of the top's registers and the partitions' pins 38.5 ps at SS against 46.2 ps)
+- the IR split (1.826% against 2.5%)
+- the core-port latencies and the shift-mode exception proof
+
+Flat timing passes in functional mode at SS and FF (``clk_fab`` insertion through the hierarchy 494.3 ps against
+595 ps, skew 40.2 ps) and in shift mode at SS. It fails in shift mode at FF on hold at the partitions' scan inputs,
+-23.0 ps from ``scan_in[1]`` into ``u_port0``'s chain 1 and -9.1 ps from ``scan_in[0]`` into its chain 0. That miss
+was the pending list's row for run 19. Run 21 meets it (record "rfh_top, run 21").
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - figure
+     - run 18j
+     - run 19
+   * - sign-off setup / hold slack
+     - +15.4 / +1.5 ps
+     - +12.7 / +7.8 ps
+   * - skew of the top's registers and the partitions' pins, SS (share 46.2 ps)
+     - 56.9 ps
+     - 38.5 ps
+   * - ``clk_fab`` insertion through the hierarchy, SS (flat, limit 595 ps)
+     - 616.2 ps
+     - 494.3 ps
+   * - flat hold at FF, functional / shift
+     - -0.2 / -5.1 ps (AXI data inputs)
+     - +5.3 / -23.0 ps (partitions' scan inputs)
+   * - hold buffers, SLVT share
+     - 5.17%, 8.4%
+     - 3.88%, 10.9%
