@@ -5,12 +5,12 @@ Run 15 is the first layout of the top after the changes that run 14's sign-off r
 registered beside the arbiter, each partition's ``scan_clk`` pin driven from the ``clk_fab`` tree through a clock
 gate, the ``coreK_`` ports timed against virtual clocks at the partitions' registers, and an ECO that repairs hold
 in both modes. Its files are those of commit 6be9128, with the post-tree hook joining the shift-clock gates first, as
-committed in c1a6df1; synthesis to GDS in one pass.
+committed in c1a6df1. The flow ran from synthesis to GDS in one pass.
 
-The payload loop is gone: after the tree the top met setup at SS (+5.8 ps) and hold (+5.0 ps) on the flow's
+With the payload loop gone, the top met setup at SS (+5.8 ps) and hold (+5.0 ps) after the tree on the flow's
 estimates. Routing then took 56 ps (-50.7 ps extracted before the ECO), and the ECO took 90 ps more. Its slew
-repair buffered 1,067 nets over and into the partitions against crosstalk, a part of the router's own aim that the
-flow had meant to turn off, and the nets that it rerouted ran round the crowded spine. The worst paths are short
+repair buffered 1,067 nets over and into the partitions against crosstalk, which the flow had meant to turn off, and
+the nets that it rerouted ran round the crowded spine. The worst paths are short
 ones that routing stretched: the header pipeline's tile lookup, the payload address adder and the APB read mux.
 
 .. code-block:: text
@@ -30,7 +30,7 @@ session with the slow corner's core-port latency, 129 ps too late at FF; the rep
 fast corner's latency as the repairs do. Shift mode meets hold with the gates in place (run 14: -250.7 ps at SS).
 
 The skew of the top's registers, 61.2 ps at SS, is a tail of gated branches. 99% of the registers lie within
-575 to 614 ps; the frame table's slot gates and the header banks' tracker and line gates put theirs up to 631 ps.
+575 to 614 ps. The frame table's slot gates and the header banks' tracker and line gates put theirs up to 631 ps.
 
 .. list-table:: Runs 14 and 15, routed report
    :header-rows: 1
