@@ -6,8 +6,8 @@ partitions' own registers in both modes (``flow/rfh_top/repair.sdc``, ``repair_s
 ``clk_dec`` arrival of the partition's routed report at the slow corner (251.2 ps after the ``clk_decK`` pins).
 Run 9 had padded every core input with about 330 ps of hold buffers for a hold that counts from the
 ``clk_decK`` pin, and flat timing found those inputs 189 to 230 ps late for setup. Floorplan, placement and
-the ECO before fill are those of run 9. The shift constraints of this run carried a clock of their own on the
-``clk_decK`` ports; flat timing showed that wrong, and run 11 returns to the earlier ones.
+the ECO before fill are those of run 9. The shift constraints of this run gave the ``clk_decK`` ports a clock of
+their own. Flat timing showed that to be wrong, and run 11 returns to the earlier constraints.
 
 Global routing ended with 174 tracks over capacity on 172 edges, none of them short of tracks.
 
@@ -38,15 +38,15 @@ The routed report reads the committed constraints, in which the ``clk_decK`` por
      - met
      - +2.7
    * - ``clk_dec0`` to ``clk_dec7``
-     - -107.4 to -188.2 (``coreK_`` outputs, ``scan_out[4k]``)
+     - -107.4 to -188.2 (``coreK_`` outputs to -126.3, ``scan_out[4k]`` to -188.2)
      - -108.7 to -111.7 (``coreK_`` inputs)
 
 All misses are on the ``coreK_`` ports and the ``clk_dec`` chains' scan outputs. Flat timing of this layout
 (``make check-flat-timing`` on the sign-off run's netlists and parasitics, both levels) counts them from the
-partitions' registers and meets them in functional mode: setup +14.8 ps and hold +21.1 ps at SS, setup +176.5 ps
-and hold +1.7 ps at FF, ``clk_fab`` insertion 579.2 ps and skew 64.9 ps through the hierarchy at SS. In shift mode
-it found the core inputs 488 ps short of hold against the stand-in clock, and, with the earlier shift
-constraints, the core outputs of partitions 0 and 4 164 ps short, since their ``clk_dec`` side hangs on
+partitions' registers and meets them in functional mode. At SS it reads setup +14.8 ps and hold +21.1 ps, and at FF
+setup +176.5 ps and hold +1.7 ps. The ``clk_fab`` insertion through the hierarchy is 579.2 ps and the skew 64.9 ps at
+SS. In shift mode it found the core inputs 488 ps short of hold against the stand-in clock. With the earlier shift
+constraints it found the core outputs of partitions 0 and 4 164 ps short, since their ``clk_dec`` side hangs on
 ``scan_clk`` wires that reach them first (363 ps at SS, against 616 ps at partitions 3 and 7).
 
 .. list-table:: Runs 9 and 10, extracted, committed constraints
@@ -58,7 +58,7 @@ constraints, the core outputs of partitions 0 and 4 164 ps short, since their ``
    * - ``clk_fab`` setup, SS / hold, FF (ps)
      - +5.1 / +2.9
      - +4.4 / +2.3
-   * - ``coreK_`` outputs, setup, SS (ps)
+   * - ``coreK_`` outputs, setup, SS (ps), ``scan_out[4k]`` apart
      - -82.0 to -99.1
      - -107.4 to -126.3
    * - ``coreK_`` inputs, hold, FF (ps)
@@ -70,3 +70,5 @@ constraints, the core outputs of partitions 0 and 4 164 ps short, since their ``
    * - skew of the top's registers and the partitions' pins, SS / FF (ps)
      - 57.6 / 45.3
      - 61.5 / 48.9
+
+No result of a sign-off run of this layout is recorded.

@@ -4,7 +4,7 @@ rfh_top, run 11: the sign-off layout
 Run 11 builds the top from the clock tree on with the shift constraints of run 9 (every port counts from
 ``scan_clk``'s mean arrival, the repairs leave the core outputs' shift hold) and the repairs of run 10 (the
 ``coreK_`` ports count from the partitions' registers). Floorplan and placement are those of runs 7 to 10.
-This layout is the one of the top's whole sign-off run (``runs/rfh_top_signoff.rst``) and of flat timing.
+A whole sign-off run and flat timing of both levels were run on this layout.
 
 Global routing ended with 227 tracks over capacity on 224 edges, none of them short of tracks.
 
@@ -21,9 +21,9 @@ Global routing ended with 227 tracks over capacity on 224 edges, none of them sh
    routed: 93394 cells, area 14529.3 um2, RVT 72930, LVT 11258, SLVT 9206 (9.9%)
    routed: 13064 hold buffers, 1095.8 um2, 7.54% of the cell area
 
-By clock, with the committed constraints and the partition as its timing view: ``clk_fab`` misses setup by
+By clock, with the committed constraints and the partition as its timing view, ``clk_fab`` misses setup by
 34.1 ps at SS on the payload arbitration (``u_payload.g_port[5].u_stub.request_held`` to
-``g_port[7].u_stub.hub_pay_req_ready``), which run 10 met by 4.4 ps with the same placement; the repairs
+``g_port[7].u_stub.hub_pay_req_ready``). Run 10 met that path by 4.4 ps with the same placement. The repairs
 after the tree ended there at -18.5 ps on their estimates, and the ECO before fill resized 31 cells. The
 ``clk_decK`` misses (``scan_out[4k]`` and ``coreK_`` outputs in setup, ``coreK_`` inputs in hold, ``coreK_``
 outputs in shift hold) count from the ``clk_decK`` pins. ``make check-layout-top`` passes: hold buffers 7.54%
@@ -32,7 +32,8 @@ of the cell area (5.93% on scan inputs), SLVT 9.9%, widest channel 9.978 um.
 The arbitration loop crosses the die twice in one cycle, from a stub's request registers to the shared
 round-robin arbiter and back into every stub, and its slack has ranged from -300 ps to +5 ps over runs 5 to 11
 with the placement. Registering the take next to the arbiter, with the port granted in the cycle before left
-out of the next arbitration, cuts the loop to one crossing a cycle; that is an RTL change for the next pass.
+out of the next arbitration, cuts the loop to one crossing a cycle. That RTL change came with run 15 (record
+"rfh_top, run 15").
 
 .. list-table:: Runs 10 and 11, extracted, committed constraints
    :header-rows: 1
@@ -52,3 +53,8 @@ out of the next arbitration, cuts the loop to one crossing a cycle; that is an R
    * - shift hold, SS (ps), ``coreK_`` outputs
      - met (stand-in clock)
      - -250.8 (scan_clk's mean)
+
+The whole sign-off run of this layout was stopped before its DRC and IR checks had ended. It failed the electrical
+check on 50 pins over the 320 ps slew limit at SS (18 at TT), most of them the scan enable pins of the clock gates on
+the ``scan_en`` tree, and on ``presetn``, which meets logic with no buffer. Its failure lines are in the record
+"rfh_top, runs 12 to 14". The figures of flat timing on this layout are not in this record.

@@ -1,10 +1,11 @@
 rfh_top, runs 12 to 14: slew repair and presetn buffer in the ECO
 =================================================================
 
-The whole sign-off run of run 11's layout, stopped before its DRC and IR checks had ended, failed the
-electrical check: 50 pins over the 320 ps slew limit at SS (18 at TT), most of them the scan enable pins of
-the clock gates on the ``scan_en`` tree, and ``presetn`` meeting logic with no buffer. Runs 12 to 14 redo only
-the final stage from run 11's routed database, with the ECO before fill (``flow/rfh_top/eco.tcl``) extended:
+The whole sign-off run of run 11's layout was stopped before its DRC and IR checks had ended. It failed the
+electrical check on 50 pins over the 320 ps slew limit at SS (18 at TT), most of them the scan enable pins of
+the clock gates on the ``scan_en`` tree, and on ``presetn``, which meets logic with no buffer. Runs 12 to 14 redo
+only the final stage from run 11's routed database, with the ECO before fill (``flow/rfh_top/eco.tcl``) extended.
+The electrical check of run 11 printed:
 
 .. code-block:: text
 
@@ -12,14 +13,14 @@ the final stage from run 11's routed database, with the ECO before fill (``flow/
    fail port_buffers: 1 ports meet logic with no buffer or pad between: presetn
 
 - Run 12 puts an input buffer on ``presetn`` and runs ``repair_design`` on the extracted wires before the
-  setup repair. The repair also buffered the ``scan_clk`` wires, which functional mode holds at 0, as data:
-  ``scan_clk`` reached the top's registers 209 ps later in shift mode (mean 865.9 ps at SS, run 11 656.8 ps),
+  setup repair. The repair also buffered the ``scan_clk`` wires as data, since functional mode holds them at 0.
+  ``scan_clk`` then reached the top's registers 209 ps later in shift mode (mean 865.9 ps at SS, run 11 656.8 ps),
   and shift hold fell to -464.8 ps.
 - Run 13 keeps the nets from the ``scan_clk`` port through its buffers out of the slew repair (9 nets).
   Shift mode is back to run 11's figures, but the repair put delay cells, which the flow does not use, on an APB
   read path (``clk_fab`` -73.3 ps, ``u_apb_bridge.access_word`` to ``held_read_data``).
-- Run 14 gives the ECO the flow's cell restrictions. This layout is the one of the top's whole sign-off run
-  (``runs/rfh_top_signoff.rst``).
+- Run 14 gives the ECO the flow's cell restrictions. This layout is the one of the top's first whole sign-off run
+  (section Sign-off of run 14).
 
 .. code-block:: text
 
@@ -70,5 +71,32 @@ the final stage from run 11's routed database, with the ECO before fill (``flow/
 The slew repair buffers long late wires as well, and the setup repair that follows on the routed database
 resizes cells only: run 14's worst ``clk_fab`` path is again the payload arbitration, now 125.6 ps late. The
 ``clk_decK`` outputs grew later by 60 to 80 ps from the buffers on the chains' long wires to the west edge.
-The arbitration needs the RTL change of run 11's record in any case; a slew repair before detailed routing, on
-the global routes, would leave the setup repair its buffers.
+The arbitration needs the RTL change of the record "rfh_top, run 11" in any case. A slew repair before detailed
+routing, on the global routes, would leave the setup repair its buffers.
+
+Sign-off of run 14
+------------------
+
+The whole sign-off run, ``signoff run signoff/rfh_top.toml --out build/signoff/rfh_top -j 10``, with the partition's
+views and its passing sign-off report of run 6 beside it, ended with SIGNOFF FAIL. Electrical passed (13 of 13 items)
+after the ECO's slew repair and the ``presetn`` buffer. From its output, with notes and some fail lines left out:
+
+.. code-block:: text
+
+   FAIL  slack        39 of 48 items passed, 2627 s
+           fail setup/func/SS: -0.13348 ns (at least 0), u_payload.g_port[5].u_stub.request_held$_SDFFE_PP0P_/QN to u_payload.g_port[7].u_stub.hub_pay_req_ready$_SDFF_PP0_/D; 67 of 38927 endpoints miss, by 3.087 ns in all
+           fail output_setup/func/SS: -0.24565 ns (at least 0), u_port1/scan_out[0] to scan_out[4]; 1291 of 1592 endpoints miss, by 29.37 ns in all
+           fail hold/func/FF: -0.11077 ns (at least 0), core5_req_valid to u_port5/core_req_valid; 457 of 38906 endpoints miss, by 42.34 ns in all
+           fail output_hold/shift/SS: -0.13048 ns (at least 0), u_port4/core_pix_data[113] to core4_pix_data[113]; 1472 of 1592 endpoints miss, by 153.3 ns in all
+           fail hold/shift/FF: -0.00034 ns (at least 0), u_header.u_frame_table.g_slot[2].height[7]$_SDFF_PP0_/QN to u_header.u_frame_table.g_slot[27].height[7]$_SDFF_PP0_/SI; 1 of 38894 endpoints miss, by 0.00034 ns in all
+   PASS  electrical   13 of 13 items passed, 2615 s
+   FAIL  ir           0 of 2 items passed, 8009 s
+           fail drop/VDD: 4.5266 % (at most 2.2), 31.7 mV at u_header.g_bank[3].u_bank.u_tag.u_ram (211.701, 128.4)
+           fail drop/VSS: 6.3703 % (at most 2.2), 44.6 mV at u_header.g_bank[4].u_bank.u_tag.u_ram (211.701, 121.536)
+   SIGNOFF FAIL rfh_top (not signed off): 27 passed; failed: ir, slack, record; not applicable: frozen, antenna, rebuilt, faults
+
+The slack misses are the payload arbitration, the ``coreK_`` budgets counted from the ``clk_decK`` pins, the core
+outputs' hold in shift mode and one scan link at FF. The IR drop sits at the stack of eight tag banks (x 211.7 um),
+and its cause was not analysed in this run. The record check failed because no run of the top had yet been made with
+``--record``. Each failure became a row of the pending list. Run 15 carries the changes that the slack misses asked
+for (record "rfh_top, run 15"), and the IR check passed on run 17 (record "rfh_top, run 17").

@@ -4,8 +4,7 @@ rfh_top, run 9: shift constraints by side, the sign-off layout
 Run 9 builds the top from the clock tree on, after the shift constraints changed: the partitions' core ports
 and ``clk_dec`` chain outputs count from ``scan_clk_dec``, which stands in for ``scan_clk`` at the partitions'
 ``scan_clk`` pins, and the repairs no longer leave the core outputs' shift hold out. Floorplan, placement,
-repair settings and the ECO before fill are those of run 8. This layout is the one of the top's whole sign-off
-run.
+repair settings and the ECO before fill are those of run 8.
 
 Global routing ended with 253 tracks over capacity on 249 edges, none of them short of tracks.
 
@@ -23,7 +22,7 @@ Global routing ended with 253 tracks over capacity on 249 edges, none of them sh
 
 ``clk_fab`` meets setup by 5.1 ps at the slow corner (``axi_rdata[105]`` into ``u_axi_response``). The
 functional misses are the partitions' ``coreK_`` outputs, -82.0 to -99.1 ps, whose budget counts from the
-``clk_decK`` pin. The tree stage took 687 s (run 7: 1,257 s); its repairs ended at -77.3 ps on the tree's
+``clk_decK`` pin. The tree stage took 687 s (run 7: 1,257 s). Its repairs ended at -77.3 ps on the tree's
 estimates, and the ECO before fill closed ``clk_fab`` on the extracted wires.
 
 .. list-table:: Runs 8 and 9, extracted
@@ -53,6 +52,9 @@ estimates, and the ECO before fill closed ``clk_fab`` on the extracted wires.
 
 ``make check-layout-top`` splits the hold buffers: 12,216 on scan inputs (6.70% of the cell area), 5,909 on
 other paths (3.86%), 279 at macros and 2 at domain boundaries. The chains are stitched by place before the tree,
-so neighbours on a chain can hang on different clock leaves; that cause is likely but was not measured.
+so neighbours on a chain can hang on different clock leaves. That cause is likely but was not measured.
 
 Open after this run: the skew over the top's 40 ps share, the hold buffers over 10%, and the ``coreK_`` outputs.
+
+No result of a sign-off run of this layout is recorded. Flat timing found its padded core inputs 189 to 230 ps
+late for setup (record "rfh_top, run 10").
