@@ -105,3 +105,6 @@ and the M5 straps over the SRAMs stay at 2.7 um.
      - 11.0%
    * - overflow at global routing
      - 32,615 tracks over adjusted capacity, stopped
+
+Not done: detailed routing, GDS, the routed report, the IR estimate and a sign-off run of the top. The figures above
+are placement estimates at the tree.

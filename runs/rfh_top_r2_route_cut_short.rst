@@ -126,6 +126,8 @@ Not done
 --------
 
 No routed database, no final DEF, GDS, routed report, IR estimate or picture, and no sign-off run of the top.
-The figures above are estimates before routing. After the run, the post-tree hook repairs with the flow's
-own helper in place of a repair option of the router's that runs 1 and 2 used to buffer ``scan_mode`` (held
-in both modes, and already behind a port buffer from placement); that version has not run yet.
+The figures above are estimates before routing.
+
+After the run, the post-tree hook buffers ``scan_mode`` with a procedure of the flow. It no longer uses the router's
+repair option that runs 1 and 2 used. ``scan_mode`` is held in both modes and already sits behind a port buffer from
+placement. That version has not run yet.

@@ -19,7 +19,7 @@ Changes
 - The spine grows by one M6 strap pitch (10.8 um), so the grid keeps its offsets. The band sits at
   y 82.08 um and the strips beside it are 19.4 and 21.3 um deep.
 - For the repairs alone, the outputs that the partitions' ``clk_dec`` registers drive count from the
-  partition's mean ``clk_dec`` arrival at the fast corner (148.5 ps, from the partition's routed report)
+  partition's mean ``clk_dec`` arrival at the fast corner (148.5 ps, routed report of partition run 6, rebuild)
   after the ``clk_decK`` pins (``flow/rfh_top/repair.sdc``). The committed constraints are unchanged.
 
 Results
@@ -33,7 +33,7 @@ horizontal and of a vertical edge, and the tracks over adjusted capacity.
    M6             1567798        594341           37.91%             1 /  0 / 66
    Total         10494248       2970243           28.30%             3 /  3 / 76
 
-The router's last round left 76 tracks over capacity on 76 gcell edges, none of them short of tracks. Its tightest
+The router's last round left 76 tracks over capacity on 76 gcell edges, none of them short of tracks. The tightest
 area, (158.5, 118.6) to (160.7, 120.8) um, stood at 123% of what detailed routing can fill, and 4.7% of the die was
 above 100%.
 
@@ -63,3 +63,6 @@ most of them on scan inputs.
    * - die (um)
      - 518.40 x 237.33
      - 518.40 x 248.13
+
+Not done: detailed routing, GDS, the routed report and a sign-off run of the top. The setup figures above are those
+of the tree's estimates.

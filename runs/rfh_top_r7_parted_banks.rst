@@ -41,6 +41,33 @@ Global routing ended with 187 tracks over capacity on 187 edges, none of them sh
      - ``coreK_pix_last``, ``coreK_pix_data``, ``coreK_req_ready``, ``scan_out[0]``
      - -84.5 to -97.0
 
-Open after this run: ``clk_fab`` setup (-13.5 ps) and hold at the fast corner (-4.2 ps, one end); the skew
-of the top's registers and the partitions' pins (64.6 ps at the slow corner, against the top's 40 ps);
-hold buffers (10.70% of the cell area, against 10%); the ``clk_decK`` outputs in both modes.
+.. list-table:: Runs 6 and 7
+   :header-rows: 1
+
+   * - figure
+     - run 6
+     - run 7
+   * - detailed-route violations
+     - 11
+     - 0
+   * - global routing, tracks over adjusted capacity
+     - 45
+     - 187
+   * - ``clk_fab`` setup, slow corner (ps)
+     - -296.8 (global routes)
+     - -13.5 (extracted)
+   * - setup repairs after the tree, end on the tree's estimates (ps), run time
+     - -344.3, 124 s
+     - +10.1, 1,235 s
+   * - hold buffers, share of the cell area
+     - not measured (no routed report)
+     - 10.70%
+
+Open after this run:
+
+- ``clk_fab`` setup (-13.5 ps) and hold at the fast corner (-4.2 ps, one end)
+- the skew of the top's registers and the partitions' pins (64.6 ps at the slow corner, against the top's 40 ps)
+- hold buffers (10.70% of the cell area, against 10%)
+- the ``clk_decK`` outputs in both modes
+
+This record holds no result of a sign-off run, flat timing or an IR check of run 7.

@@ -39,6 +39,10 @@ ends miss.
    * - detailed-route violations
      - 0
      - 0
+   * - skew of the top's registers and the partitions' pins, slow corner (ps)
+     - 64.6
+     - 64.3
 
-The ``clk_decK`` misses are the partitions' core and chain outputs (``signoff/pending``). Skew of the top's
-registers and the partitions' pins stays at 64.3 ps at the slow corner.
+The ``clk_decK`` misses are the partitions' core and chain outputs (``signoff/pending``). The skew of the top's
+registers and the partitions' pins is 64.3 ps at the slow corner (run 7: 64.6 ps). No sign-off run, flat timing or
+IR check of run 8 is recorded.
