@@ -33,3 +33,31 @@ entries. Shift mode counts every port from the mean arrival of all registers, wh
 sets, while the ``core_`` registers sit on the ``clk_dec`` tree behind the clock multiplexer, about
 46 ps later at the fast corner. The functional repair counts these ports from the ``clk_dec`` mean and
 cannot see the difference, which led to run 3.
+
+.. list-table:: Runs 1 and 2, routed report
+   :header-rows: 1
+
+   * - figure
+     - run 1
+     - run 2
+   * - registers
+     - 5,630
+     - 7,577
+   * - setup, func, slow (ps)
+     - 66.5
+     - 52.6
+   * - hold, func, fast (ps)
+     - 5.0
+     - 5.2
+   * - hold, shift (ps)
+     - -54.5 (slow corner, chain inputs)
+     - -11.0 (fast corner, ``core_`` inputs)
+   * - hold buffers (share of cell area)
+     - 2,271 (4.97%)
+     - 2,042 (3.72%)
+   * - cell area (um²)
+     - 3,616
+     - 4,306
+
+The global-routing overflow and the detailed router's violation count of run 2 were not kept. No sign-off run of
+run 2 is recorded.

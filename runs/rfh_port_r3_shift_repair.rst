@@ -40,3 +40,25 @@ slack and electrical. It failed structure on 15 unread inputs, which the Interfa
 (request bits 63 to 55, tile header bits 31 to 26) and which the configuration now lists with that
 reason. Bench, coverage, mutants, gate simulation, power and IR could not run without a testbench, and
 the RTL check stopped in the RTL reader on the pixel FIFO's package import.
+
+.. list-table:: Runs 2 and 3, routed report
+   :header-rows: 1
+
+   * - figure
+     - run 2
+     - run 3
+   * - setup, func, slow (ps)
+     - 52.6
+     - 41.9
+   * - hold, func, fast (ps)
+     - 5.2
+     - 4.3
+   * - hold, shift, fast (ps)
+     - -11.0
+     - +4.3
+   * - hold buffers (share of cell area)
+     - 2,042 (3.72%)
+     - 2,390 (4.26%)
+   * - SLVT share of cells
+     - 0.3%
+     - 0.5%

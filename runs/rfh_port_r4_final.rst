@@ -7,8 +7,9 @@ Supply drop
 -----------
 
 Before the workload ran on the partition, the drop was estimated in a router session at the typical
-corner, with every signal net toggling in a fifth of the ``clk_fab`` cycles and every clock, gated ones
-too, at each edge, fed where the top's M7 straps cross the partition's M6 pins (10.8 um apart). On the
+corner. Every signal net toggled in a fifth of the ``clk_fab`` cycles, and every clock, gated ones
+included, toggled at each edge. The grid was fed where the top's M7 straps cross the partition's M6 pins
+(10.8 um apart). On the
 layout of run 3, rebuilt after a small RTL change, the worst drop was 5.1 mV on VDD (0.73% of 0.7 V), at
 the root buffers of the gated trees of the staging entries, which stand together near (47, 11) um. The M5
 straps were put at 2.7 um, half the M6 pitch, which took the estimate to 3.7 mV (0.53%). Feeding M6
@@ -71,7 +72,7 @@ Result
      - 0.62%
 
 The ``clk_fab`` tree reaches the registers 188 ps after the pin at the slow corner, 32 ps short of the
-partition's planned 220 ps, because LVT buffers build it (run 1). The top must balance its partition
+partition's 220 ps share in the specification, because LVT buffers build it (run 1). The top must balance its partition
 pins to the measured figure, which the views carry. Global routing ended with no overflow, and detailed
 routing with no violation.
 
@@ -140,6 +141,6 @@ partition's register arrays, and the fallback reader rejects the package import 
 
 The hold slack of 5 ps at the fast corner is the repair's margin and no more, and shift-mode hold after
 the clock tree rests on it, since later stages repair the functional mode alone. The run's skew figure
-(57.1 ps) was not traced to its clock here; the routed report measures the spread of register arrivals
-as 20 ps on ``clk_fab`` and 11 ps on ``clk_dec`` at the slow corner, and the clocks check passed, port
-registers within 11 ps of the mean.
+(57.1 ps) was not traced to its clock. The routed report measures the spread of register arrivals as
+20 ps on ``clk_fab`` and 11 ps on ``clk_dec`` at the slow corner, and the clocks check passed with the
+port registers within 11 ps of the mean.

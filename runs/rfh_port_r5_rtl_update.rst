@@ -76,11 +76,11 @@ renewed ``runs/signoff.csv`` and ended as follows.
 
 The changed RTL now fails the port-reset run of the testbench itself, which stops the coverage and
 mutant checks. Gate simulation passes every run on the synthesized netlist and fails every run on the
-routed one: from an all-ones start the top's AXI port issues a burst with ID 15 at 0 ns, and the
+routed one. From an all-ones start the top's AXI port issues a burst with ID 15 at 0 ns, and the
 port-reset run fails from two random starts. The equivalence check between the two netlists passes, so
 the difference lies in how the two simulations start or run, and its cause was not found in this run.
 These rows stand in the pending list, with the RTL reader's stop.
 
 The hold slack at the fast corner (4.4 ps) is the repair's margin and no more. The skew figure of the
-run (60.7 ps) was not traced to its clock; the routed report measures 24 ps on ``clk_fab`` and 13 ps on
+run (60.7 ps) was not traced to its clock. The routed report measures 24 ps on ``clk_fab`` and 13 ps on
 ``clk_dec`` over the register arrivals at the slow corner, and the clocks check passed.

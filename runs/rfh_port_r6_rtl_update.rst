@@ -46,35 +46,57 @@ passed both checks (setup slack 77.1 ps, hold slack 5.8 ps). The whole run, with
    SIGNOFF FAIL rfh_port (not signed off): 21 passed; failed: bench, coverage, gatesim; open: mutants, rtl
 
 With this RTL the testbench, coverage and gate simulation pass on both netlists, and these three checks
-failed only on the rows that run 5 had left in the pending list. The rows were removed after the run,
-and the mutant row now states the catch rate; with that list the same results give no failure outside
-it, which no further run has confirmed.
+failed only on the rows that run 5 had left in the pending list. The rows were removed after the run, and the
+mutant row then stated the catch rate. The whole run on the rebuild later passed every check (record "rfh_port,
+sign-off of run 6").
 
-.. list-table:: Sign-off figures, run 6
+.. list-table:: Sign-off figures, runs 5 and 6 (the rebuild's from the record "rfh_port, sign-off of run 6")
    :header-rows: 1
 
    * - figure
-     - value
+     - run 5
+     - run 6
+     - run 6, rebuild
    * - setup slack, func, SS
+     - 60.2 ps
      - 77.1 ps
+     - 61.8 ps
    * - hold slack, func and shift, FF (SS)
+     - 4.4 ps (not recorded)
      - 5.8 ps (22.2 ps)
+     - 4.7 ps (not recorded)
    * - ``clk_fab`` mean arrival, SS / FF
+     - 185.7 / 106.6 ps
      - 181.1 / 103.7 ps
+     - 181 / 104 ps
    * - ``clk_dec`` mean arrival, SS / FF
+     - 252.1 / 148.7 ps
      - 239.4 / 142.8 ps
+     - 247 / 147 ps
    * - clock skew figure, clock slew at the registers
+     - 60.7 ps, not recorded
      - 50.0 ps, 32.6 ps
+     - 53.8 ps, 31.6 ps
    * - power, worst supply drop
+     - 2.78 mW, 0.11%
      - 2.68 mW, 0.79 mV (0.11%)
+     - 2.82 mW, 0.83 mV (0.12%)
    * - DRC markers judged, router violations
      - 0, 0
+     - 0, 0
+     - DRC check passed, 0
    * - cell area, placed cells, utilisation
+     - 4,521 um², 22,756, not recorded
      - 4,493 um², 22,553, 66.4%
+     - 4,500 um², 22,497, 66.5%
    * - die
+     - not recorded
      - 121.014 x 60.480 um
+     - 121.01 x 60.48 um
    * - testbench figures
+     - not recorded (the port-reset run failed)
      - 16 cycles per tile, channel busy 100%
+     - not recorded
 
 The hold slack at the fast corner (5.8 ps) is the repair's margin and little more, and shift-mode hold
 after the clock tree rests on it, since later stages repair the functional mode alone.
@@ -83,10 +105,9 @@ Rebuild on packed register arrays
 ---------------------------------
 
 During the whole run the partition's register arrays were rewritten as packed vectors (commit 080fd72),
-so that the sign-off RTL reader builds flip-flops in place of memory cells; the netlist keeps its 7,911
+so that the sign-off RTL reader builds flip-flops in place of memory cells. The netlist keeps its 7,911
 registers. The RTL checks of the run may have read either version. The flow then ran again from
-synthesis, and the layout now in the build folder is that rebuild, which only the slack and electrical
-checks have seen:
+synthesis, and the rebuild's routed report reads:
 
 .. code-block:: text
 
@@ -103,5 +124,5 @@ with two edges over their adjusted capacity, none short of tracks, and detailed 
 violation. The picture in this folder shows the rebuild.
 
 ``--only rtl`` on the rebuild passed the RTL check itself (6 of 7 items, 206 of 24,005 compare points
-resting on random cycles) and failed only on the pending row, which was then removed. The mutant row
-stays, from the whole run; the other checks of that run were not repeated on the rebuild.
+resting on random cycles) and failed only on the pending row, which was then removed. The whole sign-off run
+on the rebuild, with ``--record``, later passed every check (record "rfh_port, sign-off of run 6").
