@@ -29,7 +29,7 @@ after the tree ended there at -18.5 ps on their estimates, and the ECO before fi
 outputs in shift hold) count from the ``clk_decK`` pins. ``make check-layout-top`` passes: hold buffers 7.54%
 of the cell area (5.93% on scan inputs), SLVT 9.9%, widest channel 9.978 um.
 
-The arbitration loop crosses the die twice in one cycle, from a stub's request registers to the shared
+The arbitration loop crosses the die twice in one cycle, from a stub's request registers to the single
 round-robin arbiter and back into every stub, and its slack has ranged from -300 ps to +5 ps over runs 5 to 11
 with the placement. Registering the take next to the arbiter, with the port granted in the cycle before left
 out of the next arbitration, cuts the loop to one crossing a cycle. That RTL change came with run 15 (record

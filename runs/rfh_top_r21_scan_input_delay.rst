@@ -91,8 +91,8 @@ ps in shift mode, IR drop 1.71%, no DRC marker. From its output:
    N/A   record       15 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS rfh_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The own checks on run 21 pass: the scan flush (40 chains), the layout figures, the IR split (1.826% in all), the
-core-port latency and flat timing (above). The hit-latency and four-state reset checks ran on the same RTL in release
+The project's own checks on run 21 pass: the scan flush (40 chains), the layout figures, the IR split (1.826% in
+all), the core-port latency and flat timing (above). The hit-latency and four-state reset checks ran on the same RTL in release
 1.1's ``make signoff``.
 
 Not done: ``make signoff`` from a clean checkout of run 21's commit, and release runs of it.

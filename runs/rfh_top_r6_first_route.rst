@@ -47,9 +47,9 @@ of stacked SRAMs, where the lowest pin of the upper bank stands next to the lowe
 Nine are at the tag stack and two at data columns. The next run parts the stacked banks.
 
 On the global routes the worst setup paths are two one-cycle loops that cross the die twice: the payload
-arbitration (a stub's request registers, the shared round-robin arbiter, the take back into every stub)
-at -297 ps, and the shared watermark check (``u_header.u_checker.check_slot`` to the eight header stubs'
-state registers) at about -250 ps. Placement and repair settings do not close them. Both need a register
-between the shared unit and the stubs, which is an RTL change.
+arbitration (a stub's request registers, the single round-robin arbiter, the take back into every stub)
+at -297 ps, and the single watermark check (``u_header.u_checker.check_slot`` to the eight header stubs'
+state registers) at about -250 ps. Placement and repair settings do not close them. Each needs a register
+between its single unit and the stubs, which is an RTL change.
 
 Not done: the routed report, the layout checks and the sign-off run of this run's layout.

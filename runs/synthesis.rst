@@ -35,7 +35,7 @@ the top, twice the planned sizes of trial synthesis (specification, section Leve
      - 62,797
      - 13,550
      - 
-   * - ``rfh_header_side`` alone, shared checker and pipeline
+   * - ``rfh_header_side`` alone, one checker and pipeline for all stubs
      - d016764
      - 35,948
      - 11,442
