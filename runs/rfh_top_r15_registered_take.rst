@@ -26,7 +26,7 @@ ones that routing stretched: the header pipeline's tile lookup, the payload addr
    routed: hold buffers by chain: 5 at SRAM inputs, 0 behind SRAM outputs, 12344 at scan inputs, 1460 at partition pins and ports, 1180 others
 
 The routed report's fast-corner hold of -23.4 ps on the core outputs came from timing both corners in one
-session with the slow corner's core-port latency, 129 ps too late at FF; the report now moves those checks to the
+session with the slow corner's core-port latency, 129 ps too late at FF. The report now moves those checks to the
 fast corner's latency as the repairs do. Shift mode meets hold with the gates in place (run 14: -250.7 ps at SS).
 
 The skew of the top's registers, 61.2 ps at SS, is a tail of gated branches. 99% of the registers lie within

@@ -37,13 +37,13 @@ Changes
   output net, (266.9, 129.6) um.
 - ``flow/rfh_top/gate_split.tcl`` (before the tree): a clock gate whose registers lie more than 120 um apart (half
   perimeter) gets a copy for each group of nearby registers, groups halved along their longer side down to 12
-  registers at the least. Each copy takes the gate's clock, enable and test enable; 67 gates gained 172 copies.
+  registers at the least. Each copy takes the gate's clock, enable and test enable. 67 gates gained 172 copies.
 - The tree is built of BUFx8 and BUFx12f, without BUFx4 (``CTS_ARGS``).
 - ``flow/rfh_top/clock_trim.tcl`` (in the ECO, before its repairs): on the extracted wires, a leaf buffer whose
   registers lie more than 38 ps after the earliest register, and the buffer in front of it, take the SLVT cell of the
   same footprint. Then the earliest leaves take the RVT cell of the same footprint until the top's registers lie
   within 32 ps, since the partitions' pins, offset by their own insertion, fall among the latest. No wire changes.
-  A first version took late leaves out and hung their registers on the net in front of them; its sign-off run
+  A first version took late leaves out and hung their registers on the net in front of them. Its sign-off run
   failed the clock check at TT on one register (65.1 ps of slew against 60 ps), which had lost its leaf buffer.
 - The ECO reads its constraints on the extracted wires, as the routed report does. Read before the wires, the port
   budgets named other reference registers, and ends at the AXI data inputs that the ECO timed 8 ps clear of hold then
@@ -54,7 +54,7 @@ Changes
 Trials, judged on the routed wires before the ECO
 -------------------------------------------------
 
-Each trial started from run 18j's placement in a build of its own; the figures are the top's registers at SS and FF,
+Each trial started from run 18j's placement in a build of its own. The figures are the top's registers at SS and FF,
 read as the routed report reads them, without the partitions' pins.
 
 .. list-table::

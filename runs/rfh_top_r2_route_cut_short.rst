@@ -84,7 +84,7 @@ Figures from ``flow/rfh_top/routed.tcl`` on the tree's database, placement estim
    layout:   other   1853 cells, 1.19% of cell area
 
 Every setup miss in functional mode and every hold miss in shift mode is on the partitions' ``core_``
-outputs (run 1, Constraints); ``clk_fab`` and ``pclk`` meet setup at the slow corner and hold at both. The
+outputs (run 1, section Constraints). ``clk_fab`` and ``pclk`` meet setup at the slow corner and hold at both. The
 top's own registers spread over 50.5 ps at the slow corner, 10.5 ps over the top's share, while the
 partitions' registers land within them. The hold split comes from ``make check-layout`` on a DEF of the
 tree's database.

@@ -4,7 +4,7 @@ rfh_top, sign-off of run 19
 The whole sign-off run of the top, ``signoff run signoff/rfh_top.toml -j 14 --record``, on the layout of run 19
 (record "rfh_top, run 19"), from the tree of commit 6abc0ae, with the partition's views and its passing
 sign-off report beside it. The partition enters as its Liberty views and LEF, and its GDS is merged into the top's.
-The status lines below are taken from the run's output, in the order in which it printed them; notes are left out.
+The status lines below are taken from the run's output, in the order in which it printed them, with the notes left out.
 
 .. code-block:: text
 
