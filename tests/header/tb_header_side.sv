@@ -151,6 +151,7 @@ module tb_header_side;
   longint last_latency [PORTS];
   int answered [PORTS];
   int last_header [PORTS];
+  int last_gen [PORTS];
   longint accepted_log [PORTS][$];
   longint answered_log [PORTS][$];
 
@@ -177,6 +178,7 @@ module tb_header_side;
                                                                   hdr_rsp_gen[k], l.expect_gen));
           end
           last_header[k] = hdr_rsp_header[k];
+          last_gen[k] = int'(hdr_rsp_gen[k]);
           check(hdr_rsp_error[k] == l.expect_error,
                 $sformatf("port %0d error flag %0d for slot %0d tx %0d ty %0d", k, hdr_rsp_error[k], l.slot, l.tx, l.ty));
           if (!l.expect_error && !hdr_rsp_error[k]) begin
@@ -495,10 +497,148 @@ module tb_header_side;
     if (dut.access_valid && dut.access_write && dut.access_word == 10'h001) accesses++;
   end
 
+  // generation wrap against the beat of a good fill of the slot (+case=generation_wrap_fill)
+  localparam int WRAP_SLOT = 14;
+  localparam int WRAP_BANK = 5;
+  localparam int WRAP_LAST_GEN = (1 << 17) - 1;
+
+  string  case_name;
+  bit     wrap_watch = 0;
+  longint wrap_beat_cycle;
+  longint wrap_gen_cycle;
+
+  always @(posedge clk) begin
+    if (wrap_watch) begin
+      if (fill_rsp_valid && wrap_beat_cycle < 0) wrap_beat_cycle = cycle;
+      if (slot_gen[WRAP_SLOT] == 0 && wrap_gen_cycle < 0) wrap_gen_cycle = cycle;
+    end
+  end
+
+  // the slot at generation 2^17 - 1 with a frame of its own, through a real commit from 2^17 - 2
+  task automatic set_last_generation(input logic [ADDR_BITS-1:0] base);
+    dut.u_frame_table.g_slot[WRAP_SLOT].gen = 17'h1_FFFE;
+    current_gen[WRAP_SLOT] = WRAP_LAST_GEN - 1;
+    program_slot(WRAP_SLOT, base, 64, 64, 64);
+    check(current_gen[WRAP_SLOT] == WRAP_LAST_GEN, "slot at the last generation");
+  endtask
+
+  // One trial. The fill's beat is held and released a chosen number of cycles after the wrapping commit starts
+  // on APB; the offset is measured afterwards because the APB crossing moves by a cycle with the clock phases.
+  task automatic wrap_trial(input int trial, input int delay, output int offset, output longint lead,
+                            output int answer_gen, output bit valid_after, output bit held);
+    logic [ADDR_BITS-1:0] base;
+    int tx;
+    int ty;
+    int line_index;
+    longint start_cycle;
+
+    base = 40'h00_F000_0000 + 40'(trial * 32'h4_0000);
+    tx = 64 * (trial % 8) + 8 * WRAP_BANK;
+    ty = trial / 8;
+    line_index = 8 * (ty % 8) + trial % 8;
+
+    // good fill of the last generation, beat held
+    set_last_generation(base);
+    stage_slot(base + 40'h1_0000, 64, 64, 64);
+    fill_hold = 1;
+    start_fills = fills;
+    lookup(0, WRAP_SLOT, tx, ty);
+    for (int i = 0; i < 100 && fill_queue.size() == 0; i++) cycles(1);
+    check(fill_queue.size() == 1 && fills == start_fills + 1, $sformatf("fill of trial %0d held", trial));
+
+    // wrapping commit, beat released on its way
+    wrap_beat_cycle = -1;
+    wrap_gen_cycle = -1;
+    wrap_watch = 1;
+    fork
+      commit_slot(WRAP_SLOT, base + 40'h1_0000, 64, 64);
+      begin
+        wait (apb_psel && apb_paddr == 12'h01C);
+        start_cycle = cycle;
+        repeat (delay) cycle_start();
+        fill_release = 1;
+      end
+    join
+    fill_hold = 0;
+    drain(300);
+    cycles(30);
+    wrap_watch = 0;
+    check(current_gen[WRAP_SLOT] == 0, "generation wrapped");
+    check(wrap_beat_cycle >= 0 && wrap_gen_cycle >= 0, $sformatf("beat and wrap seen in trial %0d", trial));
+    offset = int'(wrap_gen_cycle - wrap_beat_cycle);
+    answer_gen = last_gen[0];
+    lead = wrap_gen_cycle - start_cycle;
+    valid_after = bank_valid_bits[WRAP_BANK][line_index];
+
+    // the generation comes round to 2^17 - 1 under another frame: the line must be read again from it
+    set_last_generation(base + 40'h2_0000);
+    start_fills = fills;
+    lookup(0, WRAP_SLOT, tx, ty, 0, WRAP_LAST_GEN);
+    drain(300);
+    held = fills == start_fills + 1 && last_header[0] == expected_header(WRAP_SLOT, WRAP_LAST_GEN, tx, ty);
+  endtask
+
+  task automatic generation_wrap_fill();
+    localparam int OFFSETS = 7;
+    bit     seen [OFFSETS];
+    int     answer_gen [OFFSETS];
+    bit     valid_after [OFFSETS];
+    bit     held [OFFSETS];
+    longint lead;
+    int     trial;
+
+    // the offset is the first cycle in which the slot reads generation 0, counted from the cycle of the beat
+    $display("test: generation wrap against the beat of a fill");
+    lead = 14;
+    trial = 0;
+    for (int target = 0; target < OFFSETS; target++) begin
+      for (int attempt = 0; attempt < 4 && !seen[target]; attempt++) begin
+        int offset;
+        longint measured;
+        int trial_gen;
+        bit trial_valid;
+        bit trial_held;
+        wrap_trial(trial, int'(lead) - target, offset, measured, trial_gen, trial_valid, trial_held);
+        trial++;
+        lead = measured;
+        if (offset >= 0 && offset < OFFSETS && !seen[offset]) begin
+          seen[offset] = 1;
+          answer_gen[offset] = trial_gen;
+          valid_after[offset] = trial_valid;
+          held[offset] = trial_held;
+        end
+      end
+    end
+
+    for (int offset = 0; offset < OFFSETS; offset++) begin
+      if (!seen[offset]) begin
+        $display("wrap %0d cycles after the fill beat: not reached, FAIL", offset);
+      end else begin
+        string outcome;
+        if (held[offset]) outcome = "line read again at 2^17 - 1, pass";
+        else outcome = "old line hit at 2^17 - 1, FAIL";
+        $display("wrap %0d cycles after the fill beat: lookup answered under generation %0d, valid bit %0d, %s",
+                 offset, answer_gen[offset], valid_after[offset], outcome);
+      end
+      check(seen[offset] && held[offset], $sformatf("no hit of the old frame's line, wrap %0d cycles after the beat",
+                                                    offset));
+    end
+    $display("%0d trials", trial);
+  endtask
+
   initial begin
     reset_all();
     check(&port_idle, "ports idle after reset");
     check(cmp_ready, "cmp_ready after reset");
+
+    if ($value$plusargs("case=%s", case_name)) begin
+      if (case_name == "generation_wrap_fill") generation_wrap_fill();
+      else check(0, $sformatf("no case %s", case_name));
+      cycles(10);
+      $display("%0d passed, %0d failed", checks - errors, errors);
+      if (errors != 0) $fatal(1, "case %s failed", case_name);
+      $finish;
+    end
 
     // registers
     apb_write(12'h000, 32'hFFFF_FFFF);
