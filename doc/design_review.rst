@@ -264,10 +264,12 @@ their folder under ``tests/`` and their case, and model checks and project check
        unless another line replaced it. S4's fix does not hold in that cycle.
      - minor (needs 131,072 commits of one slot and a one-cycle coincidence)
      - Open. Found by reading the header bank against the table of requests that meet (Interface, section Where
-       requests meet). A directed simulation showed the hit, but its bench and log were not kept, and the
-       reproduction is not in the repository. The RTL is frozen. A fix would let the flush win in that cycle, or mark
-       such a fill stale.
-     - none; the ``header`` bench's generation wrap does not line up the two cycles
+       requests meet), and reproduced again by the ``header`` bench's case ``generation_wrap_fill``. The RTL is frozen.
+       A fix would let the flush win in that cycle, or mark such a fill stale.
+     - ``header`` bench, case ``generation_wrap_fill`` (``make bench-misses``), which moves the wrapping commit from 0
+       to 6 cycles after the beat and looks the line up again once the generation is back at 2^17 - 1. It fails at 3
+       cycles, where the old frame's line hits, and passes at the other offsets (commit 0f55864 of the bench). It is
+       kept as a listed miss.
    * - R31
      - The top's chains, stitched by location before the tree, join flops on different leaf nets in 11,611 of their
        links. After the tree the hold repair ran out of buffers on them (top run 18: 1,582 ends short of hold).
