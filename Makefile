@@ -9,6 +9,19 @@ ci:
 	scripts/ci
 -include formal/model.mk
 
+# unit benches (tests/), each failing unless all of its checks pass; the pointer code's broken copy must be caught
+.PHONY: benches bench-misses
+benches:
+	sh tests/header/run.sh > /dev/null
+	sh tests/payload/run.sh > /dev/null
+	for name in port pixel_fifo request_fifo reset; do sh tests/port/run.sh $$name > /dev/null || exit 1; done
+	sh tests/pointer_code/run.sh
+	sh tests/pointer_code/run.sh broken
+
+# listed misses: cases that fail on the present RTL (design review R30)
+bench-misses:
+	SIM_DIR=generation_wrap_fill sh tests/header/run.sh +case=generation_wrap_fill
+
 # every level from a clean checkout to GDS, its sign-off run, then the own checks; runs on past a failure.
 # SIGNOFF_RUN_ARGS=--release applies the release bars to both levels' runs, and SIGNOFF_CORES sets their cores
 # apart from the layout flow's NUM_CORES, which the layouts are pinned to.

@@ -1,5 +1,5 @@
 #!/bin/sh
-# header side testbench; the build goes to build/header_rtl/sim
+# header side testbench; the build goes to build/header_rtl/sim, and the run fails unless every check passed
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$root/build/header_rtl/${SIM_DIR:-sim}
@@ -16,4 +16,5 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVE
   "$root/sim/fakeram_256x64.sv" \
   "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
   "$root/tests/header/tb_header_side.sv" > build.log 2>&1 || { tail -40 build.log; exit 1; }
-./obj_dir/tb_header_side "$@"
+./obj_dir/tb_header_side "$@" | tee run.log
+grep -q "^[1-9][0-9]* passed, 0 failed$" run.log

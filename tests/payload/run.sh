@@ -14,4 +14,5 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN
   "$FLOW_HOME/platforms/asap7/verilog/fakeram_256x128.v" \
   -v "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
   "$here/tb_payload_side.sv" > "$out/build.log" 2>&1 || { tail -40 "$out/build.log"; exit 1; }
-"$out/Vtb_payload_side" "$@"
+"$out/Vtb_payload_side" "$@" | tee "$out/run.log"
+grep -q "^[1-9][0-9]* passed, 0 failed$" "$out/run.log"
