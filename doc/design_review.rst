@@ -268,7 +268,7 @@ their folder under ``tests/`` and their case, and model checks and project check
        A fix would let the flush win in that cycle, or mark such a fill stale.
      - ``header`` bench, case ``generation_wrap_fill`` (``make bench-misses``), which moves the wrapping commit from 0
        to 6 cycles after the beat and looks the line up again once the generation is back at 2^17 - 1. It fails at 3
-       cycles, where the old frame's line hits, and passes at the other offsets (commit 0f55864 of the bench). It is
+       cycles, where the old frame's line hits, and passes at the other offsets (commit 2ba7912 of the bench). It is
        kept as a listed miss.
    * - R31
      - The top's chains, stitched by location before the tree, join flops on different leaf nets in 11,611 of their
