@@ -1147,7 +1147,7 @@ time 0. All twelve runs pass on the present RTL in the bench check of the top's 
      - the Johnson code at every depth from 8 to 16, exhaustively, and a broken code that must fail
 
 Two Murphi models check the fill and watermark protocol at the smallest size at which requests meet (two ports, one
-cache bank, two tile rows, generations modulo 2), and ``make -f formal/model.mk model`` runs them outside CI. The
+cache bank, two tile rows, generations modulo 2), and ``make model`` runs them in CI. The
 message model (3,344,922 states) covers lookups, fills, AXI returns out of order between IDs, completions out of order,
 commits, a port reset with reads outstanding, and a completion that one port's write path sends only after another
 port's lookup is answered. The pipeline model (1,400,048 states) follows one bank cycle by cycle, with the stub's wait,
@@ -1231,8 +1231,8 @@ Limits and open items
 - Software must keep to the limit on commits of a slot while anything carrying one of its generations is outstanding
   (section "Header side", rules from the protocol models).
 - A commit that wraps a slot's generation exactly 3 cycles after the beat of a good header fill of that slot leaves the
-  fill's line valid (Design review, entry R30), so it can hit again with the old frame's header 2^17 commits later. No
-  test covers that cycle.
+  fill's line valid (Design review, entry R30), so it can hit again with the old frame's header 2^17 commits later.
+  The ``header`` bench's case ``generation_wrap_fill`` shows the miss at that offset (``make bench-misses``).
 - Flat timing launches an input port from the early clock arrival at its reference register and times the capturing
   register at its late arrival, with no credit for the clock path that both share. The top's sign-off references the
   same input to a later arrival (Design review, entry R35). The top's ECO therefore puts three buffers in front of

@@ -93,7 +93,8 @@ Open:
   at SS, by one figure for all banks (run 19). Hold buffers on SRAM paths are counted (11 on run 19). An offset for
   each bank set from its measured slack is not done.
 - A commit that wraps a slot's generation exactly 3 cycles after the beat of a header fill of that slot keeps the
-  fill's line (design review R30). The RTL is frozen, and no test covers that cycle.
+  fill's line (design review R30). The RTL is frozen. The header bench's case `generation_wrap_fill` fails at that
+  offset and passes at 0 to 2 and 4 to 6 cycles (`make bench-misses`, a listed miss).
 - The Murphi models answer waiters all at once and leave out the 15-cycle write-back bound. They are smaller than
   the design (two ports, one bank). Both models pass, and each planted defect gives a counterexample (Rumur
   v2025.02.02-1, commit 016288c, record "Header-cache models").
@@ -142,6 +143,7 @@ also needs Rumur and a C compiler (Debian packages `rumur` and `gcc`), which `.c
 | `make checks`, `make checks-bad` | the own checks (hit latency, four-state reset, scan flush, layout figures, flat timing, IR split, core-port latency), and each on a bad input |
 | `make rfh_top-shift-exceptions`, `make rfh_port-shift-exceptions` | proofs that the shift-mode hold exceptions inside `scan_clk` end only at inputs that shifting does not select |
 | `make model` | both Murphi models (a CI step) |
+| `make benches`, `make bench-misses` | the unit benches under `tests/` (a CI step), and the listed miss of design review R30, which fails |
 | `make rfh_port-route`, `make rfh_top-place`, ... | single stages of a level (see `tools/README.rst`) |
 
 `build/` holds every result and is never committed. It can be a link to a folder elsewhere.
