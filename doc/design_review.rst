@@ -254,9 +254,12 @@ their folder under ``tests/`` and their case, and model checks and project check
        read paths.
      - minor
      - Open in part. The routed report counts hold buffers on SRAM outputs apart (none on runs 15 to 19), and the
-       layout check counts 11 on SRAM paths of any kind on top run 19. The SRAM clock offset is still one figure for all
-       banks (46.4 ps ahead of the registers' mean at FF, top run 19), not set from each bank's slack.
-     - ``make rfh_top-routed-report``, hold buffers by chain
+       layout check counts 11 on SRAM paths of any kind on top runs 19 and 21. The SRAM clock offset is one target for
+       all banks. On top run 21 each bank's lead (39.0 to 52.2 ps at FF) lies inside the window that its measured input
+       and read-path slacks allow, at least 17.2 ps from either end, and the read paths bind nowhere (record "SRAM
+       clock leads on run 21"). An offset for each bank, set at the centre of its window, was not built: it needs a
+       new layout from the clock tree on, and at most the 11 hold buffers (0.9 um²) could go.
+     - ``make rfh_top-routed-report``, hold buffers by chain; ``make rfh_top-sram-slack`` on top run 21
    * - R30
      - A commit wraps a slot's generation from 2^17 - 1 to 0 exactly 3 cycles after the beat of a good header fill of
        that slot. The bank's branch that makes the returned line live wins over the flush, the write-back sets the

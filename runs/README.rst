@@ -16,7 +16,8 @@ rows of run 19's whole run, which commit 143e94a carries. The release runs of bo
 are in the record "Releases". ``rfh_port.png`` shows the routed partition of run 6 (cells, M4 to M6, ``make
 rfh_port-picture``), ``rfh_top.png`` the routed top of run 19 (``make rfh_top-routed-picture``), and
 ``rfh_top_placed.png`` the placed top of run 2 (``make rfh_top-placed-picture``). Cell counts at synthesis are in the
-record "Cell counts at synthesis", and the runs of the header-cache models in the record "Header-cache models".
+record "Cell counts at synthesis", the runs of the header-cache models in the record "Header-cache models", and each SRAM's clock lead and slacks on
+run 21 in the record "SRAM clock leads on run 21".
 
 CI, run in a clean clone of commit a13df8c with an empty home folder, printed 8 passed, 0 failed in about 11
 minutes. The top's bench with coverage and mutants (624 s) runs beside the partition's bench, its flow through

@@ -107,6 +107,19 @@ build/rfh_top/final/top_report.log: build/rfh_top/final/rfh_top.gds flow/rfh_top
 	grep -q "^routed: func" $@.func && grep -q "^routed: shift" $@.shift
 	cat $@.func $@.shift > $@
 
+# each SRAM's clock lead over the registers and the worst slack of its inputs and read paths (routed top)
+.PHONY: rfh_top-sram-slack
+rfh_top-sram-slack: build/rfh_top/final/sram_slack.csv
+build/rfh_top/final/sram_slack.csv: build/rfh_top/final/top_report.log flow/rfh_top/sram_slack.tcl $(rfh_top_SDC_FUNC)
+	rm -f $@
+	ODB=$(rfh_top_RESULTS)/6_final.odb OUT=$@ SDC=$(rfh_top_SDC_FUNC) SPEF=$(@D)/rfh_top.spef \
+	  SLOW_LIBS="$(SLOW_LIBS) $(rfh_top_MACRO_LIBS) $(RFH_PORT_VIEWS)/rfh_port_slow.lib" \
+	  FAST_LIBS="$(FAST_LIBS) $(rfh_top_MACRO_LIBS) $(RFH_PORT_VIEWS)/rfh_port_fast.lib" \
+	  $(call router,flow/rfh_top/sram_slack.tcl,$@.log)
+	$(call check_logs,$@.log)
+	! grep -q "^sram_slack: FAIL" $@.log
+	test $$(grep -c "^fakeram\|^u_" $@) -eq 20
+
 # picture of the placed top, committed as runs/rfh_top_placed.png while the top is not routed
 .PHONY: rfh_top-placed-picture
 rfh_top-placed-picture: runs/rfh_top_placed.png

@@ -89,9 +89,10 @@ layout and sign-off:
   behaviour.
 
 Open:
-- SRAM clock offsets (design review R29). The banks are clocked 46.4 ps ahead of the registers' mean at FF and 76.6 ps
-  at SS, by one figure for all banks (run 19). Hold buffers on SRAM paths are counted (11 on run 19). An offset for
-  each bank set from its measured slack is not done.
+- SRAM clock offsets (design review R29). The banks are clocked to one target, 50 ps ahead of the registers' mean at
+  FF. On run 21 each bank's lead (39.0 to 52.2 ps at FF) lies inside the window that its measured input and
+  read-path slacks allow, and 11 hold buffers (0.9 um²) sit on SRAM paths (record "SRAM clock leads on run 21"). An
+  offset for each bank set from those slacks was not built.
 - A commit that wraps a slot's generation exactly 3 cycles after the beat of a header fill of that slot keeps the
   fill's line (design review R30). The RTL is frozen. The header bench's case `generation_wrap_fill` fails at that
   offset and passes at 0 to 2 and 4 to 6 cycles (`make bench-misses`, a listed miss).
