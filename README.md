@@ -138,7 +138,7 @@ also needs Rumur and a C compiler (Debian packages `rumur` and `gcc`), which `.c
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command of CI: installs what it needs and runs `make ci` |
-| `make ci` | the header-cache models; sign-off of the lock, design description, testbench, coverage and mutants; the partition's flow through placement; equivalence of its placed netlist with the RTL; the early sign-off of both levels; the floorplan and scan check. Prints `N passed, N failed` |
+| `make ci` | the header-cache models and unit benches; sign-off of the lock, design description, testbench, coverage and mutants; the partition's flow through placement; equivalence of its placed netlist with the RTL; the early sign-off of both levels; the floorplan and scan check. Prints `N passed, N failed` |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, and the own checks; `SIGNOFF_RUN_ARGS=--release` applies the release bars, `SIGNOFF_CORES` sets the sign-off's cores |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` with a manifest each (integration notes, section Hand-off views) |
 | `make checks`, `make checks-bad` | the own checks (hit latency, four-state reset, scan flush, layout figures, flat timing, IR split, core-port latency), and each on a bad input |
