@@ -44,13 +44,13 @@ Levels and instances
      - one
      -
      - 47,300 and 20 SRAMs
-     - 47,056 and 20 SRAMs
+     - 47,015 and 20 SRAMs
 
 The partition figure comes from synthesis with the tracker of 12 tiles and ``PIXEL_FIFO_DEPTH`` of 16 (commit
 "Partition: twelve tiles in flight and padding beats dropped on arrival"). The widths-error change after it adds 5
 cells, which gives the 18,267 cells of commit 080fd72 in the record "Cell counts at synthesis" of Layout runs. The top
-figure comes from synthesis of the present top RTL with the partitions as black boxes (47,084 instances less 8
-partitions and 20 SRAMs, 17,161 of them flip-flops, 8,129 um²). Synthesized alone, the header side came to 35,948
+figure comes from synthesis of the present top RTL with the partitions as black boxes (47,043 cells less 8
+partitions and 20 SRAMs, 17,161 of them flip-flops, 8,133 um², commit 016288c of release 1.2). Synthesized alone, the header side came to 35,948
 cells and the payload side to 15,717 (same record).
 
 The planned sizes are those of trial synthesis of each level, 18,300 cells for the partition at ``PIXEL_FIFO_DEPTH`` 16

@@ -55,6 +55,11 @@ the top, twice the planned sizes of trial synthesis (specification, section Leve
      - 47,281
      - 17,161
      - 18,000
+   * - ``rfh_top`` own cells
+     - 016288c
+     - 47,015
+     - 17,161
+     - 18,000
 
 The partition comes to 18,267 cells at the largest allowed pixel FIFO depth, so no depth reaches the
 first estimate of 24,000, and no logic was added to reach it. The top's own logic is 2.6 times its estimate.
@@ -62,5 +67,5 @@ The frame table (3,456 registers), the eight line registers (2,048), the stub re
 pin and the watermark state are registers that the specification fixes. Each ASAP7 flip-flop has only an
 inverted output, which costs an inverter where a register drives a port or a wide select.
 
-The routed design holds 247,155 cells, eight partitions of 22,497 (partition run 6) and 67,179 at the top
-(top run 20), taps and repair buffers included.
+The routed design holds 249,066 cells, eight partitions of 22,497 (partition run 6) and 69,090 at the top
+(top run 21, release 1.2), taps and repair buffers included.
