@@ -1,6 +1,73 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 016288c (tag ``rfh-1.2``), with the partition's run 6 and the top's run 21. A clean clone of
+that commit ran ``make signoff SIGNOFF_RUN_ARGS=--release SIGNOFF_CORES=14 NUM_CORES=8``: both layouts built from
+the committed files (DEFs equal to those of partition run 6 and top run 21), the release bars of the sign-off command
+on both levels, then the project's own checks. It exited with 0, and release 1.2 is signed off. The last lines of
+each level's run:
+
+.. code-block:: text
+
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS rfh_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS rfh_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The record check compared each level with the rows of ``signoff.csv`` (partition run 6, top run 21). The sign-off
+figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``rfh_port``
+     - ``rfh_top``
+   * - setup slack, worst over modes and corners
+     - +61.8 ps
+     - +12.8 ps (functional, SS)
+   * - hold slack, worst over modes and corners
+     - +4.7 ps
+     - +7.8 ps (functional, FF)
+   * - IR drop
+     - 0.119%
+     - 1.707%
+   * - cells at synthesis, placed
+     - 18,267, 22,497
+     - 47,015, 69,090
+   * - DRC markers judged
+     - 0
+     - 0
+
+The project's own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - verdict
+   * - ``check-hit-latency``
+     - pass, 8 cycles over 6 hits (limit 10)
+   * - ``check-reset-x``
+     - pass, 21 control signals over 788 samples, 0 unknown
+   * - ``check-scan-flush``
+     - pass, the partition's 4 chains and the top's 40, 0 wrong bits
+   * - ``check-layout``, ``check-layout-top``
+     - pass. Partition: hold buffers 3.93%, SLVT 1.1%. Top: hold buffers 3.87%, SLVT 10.9%, widest channel 9.978 um
+   * - ``check-flat-timing``
+     - pass. Functional: setup +7.3 ps and hold +24.8 ps at SS, hold +5.3 ps at FF. Shift: hold +26.5 ps at SS and
+       +5.4 ps at FF. ``clk_fab`` insertion 494.2 ps and skew 40.2 ps at SS through the hierarchy
+   * - ``check-ir-split``
+     - pass, top 1.707%, partition 0.119%, 1.826% in all
+   * - ``check-core-latency``
+     - pass, 0.0 ps apart at SS, TT and FF in both modes (251.2, 185.0, 148.5 ps)
+
 Release 1.1
 -----------
 

@@ -11,54 +11,51 @@ design is in ASAP7 with a 1.067 GHz fabric clock (`clk_fab`, 0.937 ns), eight co
 
 ![routed top](runs/rfh_top.png)
 
-The routed top `rfh_top` of run 19, eight partitions around the SRAM spine (`make rfh_top-routed-picture`). The
+The routed top `rfh_top` of run 21, eight partitions around the SRAM spine (`make rfh_top-routed-picture`). The
 routed partition is `runs/rfh_port.png` (run 6, `make rfh_port-picture`).
 
-**Not signed off as one run.** Release 1.1 (tag `rfh-1.1`, commit 143e94a) is the partition's run 6 and the top's
-run 19, rebuilt in a clean clone, where `make signoff` with the release bars gave SIGNOFF PASS at both levels (28
-and 30 checks). One of the project's own checks failed there: flat timing of both levels misses hold in shift mode
-at FF at the partitions' scan inputs (-23.0 ps). Run 21 (commit a13df8c), after the release, puts delay in front of
-those inputs in the ECO. Its whole sign-off run with `--record` gives SIGNOFF PASS (29 checks), and every own check
-passes on it, flat timing included. `make signoff` from a clean checkout of run 21's commit was not run, so no single
-run has yet signed off both levels with every own check passing.
+**Signed off: release 1.2** (tag `rfh-1.2`, commit 016288c), the partition's run 6 and the top's run 21. In a clean
+clone of that commit, `make signoff SIGNOFF_RUN_ARGS=--release SIGNOFF_CORES=14 NUM_CORES=8` built both layouts
+(DEFs equal to those of the two runs), gave SIGNOFF PASS at `rfh_port` (28 checks) and `rfh_top` (30 checks, record
+17 of 17) with the release bars, and passed every own check, flat timing of both levels in both modes at SS and FF
+included. It exited with 0 (record "Releases"). The items still open below are limits of the checks or of the
+design's corner cases, and none of them fails a check of `make signoff`.
 
 ## Targets and results
 
-Every figure names its run. The partition's figures come from its run 6 layout and the top's from its run 19 layout,
-both rebuilt unchanged from the committed files. The sources are the sign-off runs (records "rfh_port, sign-off of run
-6" and "rfh_top, sign-off of run 19"), the routed reports (`make rfh_port-report`, `make rfh_top-routed-report`, both
-corners in one session), flat timing of both levels (`make check-flat-timing`, on the sign-off run's netlists and
-parasitics) and the project's own checks. Release 1.1 (tag `rfh-1.1`, commit 143e94a) rebuilt both layouts in a clean
-clone and ran `make signoff` there with the release bars (record "Releases"). Run 21, after the release, adds delay at
-the partitions' scan inputs in the ECO (record "rfh_top, run 21").
+Every figure names its run. The partition's figures come from its run 6 layout and the top's from its run 21 layout,
+both rebuilt unchanged from release 1.2's commit. The sources are the release run of the sign-off command on both
+levels, the routed reports (`make rfh_port-report`, `make rfh_top-routed-report`, both corners in one session), flat
+timing of both levels (`make check-flat-timing`, on the sign-off run's netlists and parasitics) and the project's
+own checks, all from `make signoff` of release 1.2 unless the row says otherwise.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | setup at SS with 5% OCV, both modes, partition | slack >= 0 | +61.8 ps | partition run 6, sign-off |
 | hold at SS and FF, both modes, partition | slack >= 0 | +4.7 ps | partition run 6, sign-off |
-| setup at SS, both modes, top | slack >= 0 | +12.7 ps (routed report +6.4 ps); run 21: +12.8 ps | top run 19, release 1.1; top run 21, sign-off |
-| hold at SS, TT and FF, both modes, top | slack >= 0 | +7.8 ps (routed report +1.8 ps, shift mode at FF); run 21: +7.8 ps | top run 19, release 1.1; top run 21, sign-off |
-| flat setup, `func`, SS | slack >= 0 | +6.4 ps (run 21: +7.3 ps) | top run 19, flat, release 1.1 |
-| flat hold, `func`, SS / FF | slack >= 0 | +24.8 ps / +5.3 ps (run 21: the same) | top run 19, flat, release 1.1 |
-| flat hold, `shift`, SS / FF | slack >= 0 | +8.5 ps / **-23.0 ps** (run 21: +26.5 ps / +5.4 ps) | top run 19, flat, release 1.1; top run 21 |
-| `clk_fab` insertion through the hierarchy | 595 ps | 494.3 ps at SS (run 18j: 616.2 ps) | top run 19, flat |
-| `clk_fab` skew through the hierarchy | 100 ps | 40.2 ps at SS, 41.9 ps at FF | top run 19, flat |
-| `clk_fab` skew, top registers and partition pins | 46.2 ps (100 ps less the partition's 53.8 ps) | 38.5 ps at SS, 31.4 ps at FF (run 18j: 56.9 ps at SS) | top run 19, routed report |
-| `clk_dec` insertion and skew | 350 ps, 80 ps | 291.3 to 302.3 ps, 6.0 ps at SS | top run 19, flat |
-| core-port clocks against the partition's layout, both modes | 5 ps | 0.0 ps at SS, TT and FF (251.2, 185.0, 148.5 ps) | partition run 6, `make check-core-latency` |
-| hold buffers, partition / top | 8% / 10% of cell area | 3.93% / 3.88% (top run 18j: 5.17%, run 17: 11.99%) | partition run 6 / top run 19 |
-| SLVT share, partition / top | 32% of cells | 1.1% / 10.9% | partition run 6 / top run 19 |
-| IR drop, partition share / top share / sum | 0.3% / 2.2% / 2.5% | 0.12% / VDD 1.68%, VSS 1.71% / 1.83% | sign-off runs, `make check-ir-split` |
-| crossings bounded | 0.937 ns | 0.937 ns, every crossing (sdc and constrained checks) | sign-off runs |
-| channels between partitions | 10 um | 9.978 um widest | top run 19, `make check-layout-top` |
-| partition outline, top die | 7,320 um² (goal) | 121.01 x 60.48 um = 7,318.9 um²; top 518.40 x 248.13 um | partition run 6, top runs 5 to 19 |
-| DRC, LVS | clean | partition: 0 markers, LVS passed; top: 0 markers, LVS passed | sign-off runs |
-| one port, cycles of the slower clock per tile | 16 | 16.00 | testbench `tile_rate`, sign-off runs |
-| channel busy, all eight ports | 90% | 100% | testbench `workload`, sign-off runs |
-| header hit latency | 10 cycles | 8 cycles | `make check-hit-latency`, present RTL |
-| no control output unknown after reset | 0 | 0 | `make check-reset-x`, present RTL |
-| scan chains flushed, routed netlists | all | partition 4 chains, top 40 chains, 0 wrong bits | `make check-scan-flush`, partition run 6, top run 19 |
-| cells, partition / top's own (sign-off limit twice the planned size) | 36,600 / 94,600 | 18,267 / 47,015 at synthesis; routed 8 x 22,497 in the partitions and 68,994 at the top, 248,970 in all | sign-off size check, top run 19 |
+| setup at SS, both modes, top | slack >= 0 | +12.8 ps (routed report +6.3 ps) | top run 21, release 1.2 |
+| hold at SS, TT and FF, both modes, top | slack >= 0 | +7.8 ps (routed report +0.7 ps, shift mode at FF) | top run 21, release 1.2 |
+| flat setup, `func`, SS | slack >= 0 | +7.3 ps | top run 21, flat, release 1.2 |
+| flat hold, `func`, SS / FF | slack >= 0 | +24.8 ps / +5.3 ps | top run 21, flat, release 1.2 |
+| flat hold, `shift`, SS / FF | slack >= 0 | +26.5 ps / +5.4 ps (run 19: +8.5 ps / -23.0 ps) | top run 21, flat, release 1.2 |
+| `clk_fab` insertion through the hierarchy | 595 ps | 494.2 ps at SS (run 18j: 616.2 ps) | top run 21, flat, release 1.2 |
+| `clk_fab` skew through the hierarchy | 100 ps | 40.2 ps at SS, 41.9 ps at FF | top run 21, flat, release 1.2 |
+| `clk_fab` skew, top registers and partition pins | 46.2 ps (100 ps less the partition's 53.8 ps) | 38.5 ps at SS, 31.4 ps at FF (run 18j: 56.9 ps at SS) | top run 21, routed report |
+| `clk_dec` insertion and skew | 350 ps, 80 ps | 291.3 to 302.3 ps, 6.0 ps at SS | top run 21, flat, release 1.2 |
+| core-port clocks against the partition's layout, both modes | 5 ps | 0.0 ps at SS, TT and FF (251.2, 185.0, 148.5 ps) | partition run 6, `make check-core-latency`, release 1.2 |
+| hold buffers, partition / top | 8% / 10% of cell area | 3.93% / 3.87% (top run 18j: 5.17%, run 17: 11.99%) | partition run 6 / top run 21 |
+| SLVT share, partition / top | 32% of cells | 1.1% / 10.9% | partition run 6 / top run 21 |
+| IR drop, partition share / top share / sum | 0.3% / 2.2% / 2.5% | 0.12% / VDD 1.68%, VSS 1.71% / 1.83% | release 1.2, sign-off and `make check-ir-split` |
+| crossings bounded | 0.937 ns | 0.937 ns, every crossing (sdc and constrained checks) | release 1.2, sign-off |
+| channels between partitions | 10 um | 9.978 um widest | top run 21, `make check-layout-top` |
+| partition outline, top die | 7,320 um² (goal) | 121.01 x 60.48 um = 7,318.9 um²; top 518.40 x 248.13 um | partition run 6, top runs 5 to 21 |
+| DRC, LVS | clean | partition: 0 markers, LVS passed; top: 0 markers, LVS passed | release 1.2, sign-off |
+| one port, cycles of the slower clock per tile | 16 | 16.00 | testbench `tile_rate`, release 1.2 sign-off |
+| channel busy, all eight ports | 90% | 100% | testbench `workload`, release 1.2 sign-off |
+| header hit latency | 10 cycles | 8 cycles | `make check-hit-latency`, release 1.2 |
+| no control output unknown after reset | 0 | 0 | `make check-reset-x`, release 1.2 |
+| scan chains flushed, routed netlists | all | partition 4 chains, top 40 chains, 0 wrong bits | `make check-scan-flush`, release 1.2 |
+| cells, partition / top's own (sign-off limit twice the planned size) | 36,600 / 94,600 | 18,267 / 47,015 at synthesis; routed 8 x 22,497 in the partitions and 69,090 at the top, 249,066 in all | sign-off size check, release 1.2 |
 
 ## What is closed and what is open
 
@@ -73,20 +70,23 @@ layout and sign-off:
 - The core ports are timed in both modes against virtual clocks at the partitions' registers, whose latency
   `make check-core-latency` compares with the partition's layout at each corner.
 - Each partition's `scan_clk` pin hangs on the `clk_fab` tree through a clock gate. The core ports' hold in shift mode
-  is met at every corner, and the scan flush passes on 40 chains (run 19).
-- Hold buffers take 3.88% of the top's cell area on run 19 against 10% (run 17: 11.99%). The chains are ordered again
+  is met at every corner, and the scan flush passes on 40 chains (runs 19 and 21).
+- Hold buffers take 3.87% of the top's cell area on run 21 against 10% (run 17: 11.99%). The chains are ordered again
   after the tree, so that fewer links cross between leaf nets.
 - The ECO reads its constraints on the extracted wires and repairs hold with both modes loaded. An end with too little
   setup for a hold buffer gets a slower cell in front of its D pin instead, and the repeaters of `scan_mode`, which no
   repair sees under case analysis, are sized (design review R34).
 - The shift-mode false paths of the APB bridge are proved by `make rfh_top-shift-exceptions` (79 register inputs on
   run 19).
-- The tag banks have their own connection to the mesh and a grid of their own (run 14: 6.37% on VSS, run 19: 1.71%).
+- The tag banks have their own connection to the mesh and a grid of their own (run 14: 6.37% on VSS, run 21: 1.71%).
 - The router's own options that the layout needs stand in `tools/` with the rest of what names the team's tools. The
   layouts built from there are the same as before (the same DEF of both levels).
 - Mutants that survived run 14's draws have tests aimed at them (specification, section Verification). The sign-off
-  runs' draws still name two survivors in the top-level testbench. The unit benches have cases for the same
-  behaviour.
+  runs' draws still name two survivors in the top-level testbench (`rfh_pay_round_robin.sv:17` and
+  `rfh_hdr_stub.sv:192`, release 1.2). The payload and header unit benches have cases for the same behaviour.
+- Flat timing of both levels meets hold in shift mode at FF (+5.4 ps, run 21), with three buffers in front of each
+  partition scan input (design review R35).
+- The header-cache models and the unit benches run in CI, and each unit bench fails on any failed check.
 
 Open:
 - SRAM clock offsets (design review R29). The banks are clocked to one target, 50 ps ahead of the registers' mean at
@@ -99,15 +99,13 @@ Open:
 - The Murphi models answer waiters all at once and leave out the 15-cycle write-back bound. They are smaller than
   the design (two ports, one bank). Both models pass, and each planted defect gives a counterexample (Rumur
   v2025.02.02-1, commit 016288c, record "Header-cache models").
-- Flat timing in shift mode at FF misses hold at the partitions' scan inputs on run 19 (-23.0 ps at `scan_in[1]` into `u_port0`'s chain 1, -9.1 ps at `scan_in[0]`), which the
-  top's sign-off meets (design review R35). The flat session's timer launches an input port from the early clock
-  arrival at its reference register (320.2 ps at FF) and times the capturing register at its late arrival, with no
-  credit for the clock path that both share from the `scan_clk` port through the root multiplexer. The sign-off's
-  timer counted the same input from 409.8 ps. Two fixes in the constraints were tried in run 20 and failed the
-  sign-off command (record "rfh_top, run 20"). Run 21 puts three buffers in front of each partition scan input in the
-  ECO and meets it (+5.4 ps), and its sign-off run passes. It is in no release yet.
-- `make signoff` from a clean checkout of run 21's commit, and release runs of both levels on it, were not done.
-  Release 1.0 (commit 3f31f3e, run 18j) and release 1.1 (commit 143e94a, run 19) are in the record "Releases".
+- Flat timing launches an input port from the early clock arrival at its reference register, with no credit for the
+  clock path that it shares with the capturing register (design review R35). On run 19 this missed hold at the
+  partitions' scan inputs in shift mode at FF (-23.0 ps), which the top's sign-off met. Run 21 puts three buffers in
+  front of each partition scan input in the ECO (+5.4 ps). The flat session stays more pessimistic than the sign-off
+  on every input port.
+- Releases 1.0 (commit 3f31f3e, run 18j) and 1.1 (commit 143e94a, run 19) were not signed off. They are in the record
+  "Releases".
 
 ## Layout of the repository
 
