@@ -980,7 +980,8 @@ Measured figures
 ----------------
 
 The partition's figures come from its run 6 layout, rebuilt unchanged from the committed files, and the top's from its
-run 19. The runs, their records and the sign-off runs are listed in Layout runs.
+run 21, both rebuilt unchanged from the commit of release 1.2. The runs, their records and the sign-off runs are
+listed in Layout runs.
 
 .. list-table::
    :header-rows: 1
@@ -1004,16 +1005,16 @@ run 19. The runs, their records and the sign-off runs are listed in Layout runs.
      - partition run 6
    * - ``clk_fab`` insertion of the top's registers, SS / FF
      - 595 ps through the hierarchy
-     - 468.8 ps mean (455.4 to 487.3 ps) / 279.5 ps mean. Through the hierarchy, 494.3 ps at SS.
-     - top run 19
+     - 468.8 ps mean (455.4 to 487.3 ps) / 279.5 ps mean. Through the hierarchy, 494.2 ps at SS.
+     - top run 21 (routed report, and ``check-flat-timing`` of release 1.2)
    * - skew of the top's registers and the partitions' pins, each offset by the partition's insertion delay, SS / FF
      - 46.2 ps (section Budgets)
      - 38.5 ps / 31.4 ps (run 18j: 56.9 ps / 42.3 ps)
-     - top run 19
+     - top run 21 (routed report)
    * - SLVT cells, partition / top
      - 32%
      - 1.1% / 10.9%
-     - partition run 6 / top run 19
+     - partition run 6 / top run 21
    * - setup and hold slack, partition, both modes
      - 0 ps
      - +61.8 ps, +4.7 ps
@@ -1042,7 +1043,7 @@ port, a path between clock domains, and any other path within one domain.
 
    * - class
      - partition (run 6, 4,500.1 um²)
-     - top (run 19, 11,433.0 um²)
+     - top (run 21, 11,440.0 um²)
    * - domain boundary
      - 0
      - 0
@@ -1054,7 +1055,7 @@ port, a path between clock domains, and any other path within one domain.
      - 0
    * - ports
      - 6 cells, 0.5 um², 0.01%
-     - 556 cells, 54.3 um², 0.48%
+     - 556 cells, 54.3 um², 0.47%
    * - scan
      - 1,447 cells, 105.9 um², 2.35%
      - 2,953 cells, 233.4 um², 2.04%
@@ -1063,7 +1064,7 @@ port, a path between clock domains, and any other path within one domain.
      - 1,778 cells, 154.5 um², 1.35%
    * - all, against 8% in the partition and 10% at the top
      - 2,287 cells, 176.9 um², 3.93%
-     - 5,298 cells, 443.2 um², 3.88% (run 18j: 7,427 cells, 5.17%)
+     - 5,298 cells, 443.2 um², 3.87% (run 18j: 7,427 cells, 5.17%)
 
 Verification
 ------------
@@ -1165,25 +1166,27 @@ rules without the four rules above give their counterexamples (``model-findings`
      - state
    * - ``check-hit-latency``
      - the hit latency at ``u_port0``'s pins in the full top, against 10 cycles
-     - 8 cycles, pass (release 1.1)
+     - 8 cycles, pass (release 1.2)
    * - ``check-reset-x``
      - a four-state simulation of ``rfh_top`` in which no control output is unknown after reset
-     - pass (release 1.1)
+     - pass (release 1.2)
    * - ``check-scan-flush``
      - a shift simulation of each level's netlist through every chain
-     - pass on the partition's 4 routed chains and on the top's 40 (top run 19), with 0 wrong bits
+     - pass on the partition's 4 routed chains and on the top's 40 (top run 21, release 1.2), with 0 wrong bits
    * - ``check-layout``, ``check-layout-top``
      - SLVT share, utilization, channel widths against 10 um, hold-buffer area by domain boundary, macro and scan
-     - pass on partition run 6 and on top run 19 (hold buffers 3.88%, SLVT 10.9%, widest channel 9.978 um)
+     - pass on partition run 6 and on top run 21 (hold buffers 3.87%, SLVT 10.9%, widest channel 9.978 um, release
+       1.2)
    * - ``check-flat-timing``
      - ``clk_fab`` insertion and skew through the hierarchy and setup and hold across it, both modes at SS and FF,
        with the crossing exceptions of each partition
-     - Fail on top run 19 (release 1.1), with ``shift`` hold -23.0 ps at FF at ``scan_in[1]``. Pass on top run 21,
-       with ``func`` setup +7.3 ps and hold +24.8 ps at SS and hold +5.3 ps at FF, ``shift`` hold +26.5 ps at SS and
-       +5.4 ps at FF, and an insertion delay of 494.2 ps and skew of 40.2 ps at SS.
+     - Pass on top run 21 (release 1.2), with ``func`` setup +7.3 ps and hold +24.8 ps at SS and hold +5.3 ps at FF,
+       ``shift`` hold +26.5 ps at SS and +5.4 ps at FF (top run 19: -23.0 ps at FF at ``scan_in[1]``), and an
+       insertion delay of 494.2 ps and skew of 40.2 ps at SS. Note that the flat session stays more pessimistic than
+       the sign-off at every input port (Design review, entry R35).
    * - ``check-ir-split``
      - the drop of each level against 2.2% and 0.3%, and their sum against 2.5%
-     - pass on top run 19 (top 1.707%, partition 0.119%, sum 1.826%)
+     - pass on top run 21 (release 1.2, top 1.707%, partition 0.119%, sum 1.826%)
    * - ``check-core-latency``
      - the partition's mean ``clk_dec`` arrival at SS, TT and FF, one corner a session, against the figures of the
        top's core-port virtual clocks, within 5 ps
@@ -1236,6 +1239,7 @@ Limits and open items
 - Flat timing launches an input port from the early clock arrival at its reference register and times the capturing
   register at its late arrival, with no credit for the clock path that both share. The top's sign-off references the
   same input to a later arrival (Design review, entry R35). The top's ECO therefore puts three buffers in front of
-  each partition's scan input (top run 21).
+  each partition's scan input, and flat timing meets hold there in shift mode at FF by 5.4 ps (top run 21, release
+  1.2).
 - The throughput derivation assumes the workload's memory latency of 64 cycles. Section Throughput gives the latencies
   up to which a port keeps its rate.
