@@ -61,7 +61,7 @@ flip-flops: the frame table and watermarks (32 slots of 151 bits, 4,832 flip-flo
 the cache valid bits and waiter lists (512 each), and the registers on the 387 ``hub_`` pins of each of the eight port
 stubs (about 3,100). The ASAP7 flip-flops that synthesis uses have only an inverted output, and most flip-flops
 therefore also cost an inverter. The partition's estimate was high. The routed design holds 8 x 22,497 partition cells
-(partition run 6) and 68,994 cells of the top (top run 19), 248,970 in all.
+(partition run 6) and 69,090 cells of the top (top run 21), 249,066 in all.
 
 The partition's only parameter is ``PIXEL_FIFO_DEPTH``, which is set to 16 in the module and is not overridden at any
 instance.
@@ -625,7 +625,7 @@ keeps the offsets of the grid (top run 5). Each register on a ``hub_`` pin is he
 partition's edge and 10 um into the spine. Channels between neighbouring partitions are at most 10 um wide. The
 floorplan asks for 9.936 um, the widest whole number of sites (184) and of track pitches (46) under that limit (top run
 4, up from 6.048 um). The
-partitions' origins, snapped to the placement grid, leave channels of 9.930 and 9.978 um (top runs 19 and 20). With
+partitions' origins, snapped to the placement grid, leave channels of 9.930 and 9.978 um (top runs 19 to 21). With
 partition width ``W`` and height ``H`` (die), channel ``c`` and edge margin ``m`` of 2.16 um, the top's die is
 
 .. code-block:: text
