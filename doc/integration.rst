@@ -45,7 +45,7 @@ as a virtual clock with that latency (``clk_decK_inside`` in functional mode, ``
 ``make check-core-latency`` checks the partition's share of these latencies against its layout and fails on a difference
 of more than 5 ps.
 
-.. list-table:: Clock insertion from the hub's clock ports (top run 19, partition run 6)
+.. list-table:: Clock insertion from the hub's clock ports (top run 21, partition run 6)
    :header-rows: 1
 
    * - clock, registers
@@ -55,7 +55,7 @@ of more than 5 ps.
      - 468.8 ps, 455.4 to 487.3 ps
      - 279.5 ps, 270.3 to 299.0 ps
    * - ``clk_fab``, all registers through the hierarchy, range
-     - 454.1 to 494.3 ps
+     - 454.1 to 494.2 ps
      - 263.0 to 304.9 ps
    * - ``clk_decK``, the partitions' core-side registers
      - 291.3 to 302.3 ps
@@ -64,7 +64,7 @@ of more than 5 ps.
      - 196.7 ps
      - 117.9 ps
    * - ``scan_clk`` in shift mode, the top's registers, mean
-     - 610.9 ps
+     - 610.8 ps
      - 360.1 ps
 
 The partition's ``clk_dec`` insertion, which the core-port virtual clocks add to the top's path to the pin, is 251.2 ps
@@ -199,10 +199,10 @@ limit of 2.5% of each rail counts from those sites, and the drop in the bumps an
 
 The die follows the partition's outline, and the sites move with it when the top is floorplanned again.
 
-Of the 2.5%, the top takes 1.71% (VDD 1.68%, VSS 1.71%, top run 19) and a partition 0.12% (partition run 6), both
-with the sign-off workload, 1.83% in all (``make check-ir-split``). The SRAMs come with typical views only. Their
-timing at SS and FF, which the constraints cover by doubling the derate on their cells, and their power are therefore
-estimates, and so are the hub's power and the IR drop near the banks.
+Of the 2.5%, the top takes 1.71% (VDD 1.68%, VSS 1.71%, top run 21) and a partition 0.12% (partition run 6), both
+with the sign-off workload, 1.83% in all (``make check-ir-split``, release 1.2). The SRAMs come with typical views
+only. Their timing at SS and FF, which the constraints cover by doubling the derate on their cells, and their power are
+therefore estimates, and so are the hub's power and the IR drop near the banks.
 
 Scan
 ----
