@@ -97,7 +97,7 @@ their folder under ``tests/`` and their case, and model checks and project check
        ps short at FF. That would take more than 2,900 hold buffers and break the top's 10% budget.
      - serious
      - The SRAM clock pins form a separate skew group about 50 ps ahead of the registers that drive them at FF.
-     - ``check-layout-top`` (hold-buffer split), top run 19: 11 hold buffers on SRAM paths (macro class). No check
+     - ``check-layout-top`` (hold-buffer split), top run 21: 11 hold buffers on SRAM paths (macro class). No check
        measures the group's offset.
    * - R11
      - The given SRAM powers reach 5 to 11 W/mm² over the banks, and the drop over the SRAM columns comes to 2.2 to
@@ -105,8 +105,8 @@ their folder under ``tests/`` and their case, and model checks and project check
      - serious (estimate)
      - Denser M5 and M6 straps over the SRAMs, an M7 to M9 mesh fed at 90 bumps (50 VDD, 40 VSS), and a split of
        2.2% at the top and 0.3% in the partition.
-     - partition sign-off IR 0.13% (partition run 4) and 0.12% (partition run 6); top sign-off IR 1.71% (top run 19);
-       ``check-ir-split`` passes on top run 19
+     - partition sign-off IR 0.13% (partition run 4) and 0.12% (partition run 6); top sign-off IR 1.71% (top run 21);
+       ``check-ir-split`` passes on top run 21 (release 1.2)
    * - R12
      - In shift mode the top's registers get ``scan_clk`` through the planned 550 ps ``clk_fab`` tree, while a
        partition's hub side got it from its pin and multiplexer, about 150 ps apart. The ``hub_`` paths keep their hold
@@ -115,14 +115,15 @@ their folder under ``tests/`` and their case, and model checks and project check
      - The partition has no ``clk_fab`` multiplexer, and the top's root multiplexer drives ``scan_clk`` down the same
        tree. Crossing hold exceptions are written by register group in shift mode too.
      - partition shift hold met in partition runs 3 to 5, ``rfh_port-shift-exceptions``; ``check-flat-timing`` in shift
-       mode on top run 19, met at SS and missed at FF at the partitions' scan inputs (R35)
+       mode on top run 21 (release 1.2), met at SS and FF (hold +26.5 ps and +5.4 ps). Top run 19 missed at FF at the
+       partitions' scan inputs (R35).
    * - R13
      - A partition that closes with 70 ps of internal skew, copied eight times, plus 30 ps between its pins spends the
        whole 100 ps.
      - minor
      - 60 ps inside the partition and 40 ps at the top over its registers and the partition pins, later set to 100 ps
        less the partition's measured skew (R28).
-     - partition ``clk_fab`` skew 20.1 ps (partition run 4); ``check-flat-timing``, top run 19 (40.2 ps at SS through
+     - partition ``clk_fab`` skew 20.1 ps (partition run 4); ``check-flat-timing``, top run 21 (40.2 ps at SS through
        the hierarchy)
    * - R14
      - The 8x8 request and response crossbars and the per-stub slot selects cost about 27,000 cells (an estimate).
@@ -209,8 +210,8 @@ their folder under ``tests/`` and their case, and model checks and project check
        arrival at the partition's registers, the arrival at the partition pin plus the partition's mean insertion at
        each corner. ``check-core-latency`` fails when the partition's layout and those figures differ by more than
        5 ps.
-     - top runs 9 and 10; on top run 19, ``check-flat-timing`` in functional mode, ``check-core-latency`` and the
-       sign-off run's slack check
+     - top runs 9 and 10; on top run 21 (release 1.2), ``check-flat-timing`` in functional mode,
+       ``check-core-latency`` and the sign-off run's slack check
    * - R25
      - In shift mode each partition's ``clk_dec`` side runs on its ``scan_clk`` pin, which the top's ``scan_clk`` wires
        reach one after another, from 363 ps at partitions 0 and 4 to 616 ps at 3 and 7 (SS, top run 10), while the
@@ -219,8 +220,8 @@ their folder under ``tests/`` and their case, and model checks and project check
      - minor (shift mode only, where the cores shift too)
      - Each partition's ``scan_clk`` pin is driven from the ``clk_fab`` tree through a clock gate that ``scan_mode``
        enables, placed beside the partition's ``clk_fab`` pin and joined to the net that drives that pin.
-     - on top run 19, ``check-flat-timing`` in shift mode (met at SS, missed at FF at the partitions' scan inputs,
-       R35), ``check-scan-flush`` and ``check-reset-x``
+     - on top run 21 (release 1.2), ``check-flat-timing`` in shift mode (hold +26.5 ps at SS and +5.4 ps at FF, where
+       top run 19 missed at the partitions' scan inputs, R35), ``check-scan-flush`` and ``check-reset-x``
    * - R26
      - The payload accept, once registered, reaches the stub one cycle after the grant. A stub that clears its
        request when its port's grant falls can drop a request that the arbiter grants in that cycle. The request is
@@ -247,8 +248,8 @@ their folder under ``tests/`` and their case, and model checks and project check
        (the frame table's slot gates latest). Moving late gates to earlier tree nets narrowed the tree's estimate
        (44.5 to 36.0 ps) but not the routed tree (run 16: 66.5 ps) and was dropped. Run 17 had 60.4 ps at SS and run
        18i 56.4 ps.
-     - ``make rfh_top-routed-report`` (38.5 ps at SS, top run 19); ``check-flat-timing`` (40.2 ps through the
-       hierarchy, top run 19; 69.0 ps, run 18i)
+     - ``make rfh_top-routed-report`` (38.5 ps at SS, top run 21); ``check-flat-timing`` (40.2 ps through the
+       hierarchy, top run 21; 69.0 ps, run 18i)
    * - R29
      - SRAM banks clocked about 50 ps ahead of the registers at FF gain input hold but move hold buffers to the SRAM
        read paths.
@@ -304,8 +305,8 @@ their folder under ``tests/`` and their case, and model checks and project check
        apart gets a copy beside each group of them (67 gates, 172 copies). The tree contains no BUFx4. The ECO trims
        the latest and earliest leaves on the extracted wires by swapping each leaf buffer to another threshold voltage
        of the same cell, which changes no wire.
-     - top run 19 (trials a to d in its record); ``make rfh_top-routed-report``: 38.5 ps at SS, 31.4 ps at FF, mean
-       insertion 468.8 ps at SS
+     - top run 19 (trials a to d in its record); ``make rfh_top-routed-report`` on top run 21: 38.5 ps at SS, 31.4 ps
+       at FF, mean insertion 468.8 ps at SS
    * - R34
      - The ECO read its constraints before the extracted wires. The registers nearest the mean clock arrival, from which
        the port budgets count, were therefore chosen on other arrivals than the routed report's. Ends at the AXI data
@@ -314,7 +315,8 @@ their folder under ``tests/`` and their case, and model checks and project check
      - minor (found before sign-off)
      - The ECO reads the parasitics first and the constraints on them, as the routed report does, repairs hold in up
        to three rounds at ends within 6 ps of a miss, and leaves an end with less than 35 ps of setup as it is.
-     - trials of top run 19; run 19's routed report (hold +0.5 ps in shift mode at FF, setup +6.3 ps at SS)
+     - trials of top run 19; run 19's routed report (hold +0.5 ps in shift mode at FF, setup +6.3 ps at SS);
+       run 21's routed report (hold +0.7 ps in shift mode at FF, setup +6.3 ps at SS)
    * - R35
      - Flat timing of both levels missed hold in shift mode at FF at the partitions' scan inputs, by 23.0 ps at
        ``scan_in[1]`` into ``u_port0``'s chain 1 and 9.1 ps at ``scan_in[0]`` (top run 19), which the top's sign-off
@@ -362,7 +364,7 @@ their folder under ``tests/`` and their case, and model checks and project check
      - Handled by rule. The budgets count from the mean clock arrival at the port registers, and the Integration
        chapter (section Clock alignment and port budgets) requires the router's registers to be aligned to it.
      - partition sign-off clocks check (port registers within 11 ps of the mean, partition run 4); the top's sign-off
-       run and ``check-flat-timing`` in functional mode on top run 19
+       run and ``check-flat-timing`` in functional mode on top run 21 (release 1.2)
    * - S4
      - A slot's generation wraps, and a cache line tagged with the old value of the same generation hits again and
        serves a header of a frame long gone.
