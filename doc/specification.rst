@@ -1195,7 +1195,7 @@ rules without the four rules above give their counterexamples (``model-findings`
 Each has a bad input that must fail (``make checks-bad``). ``make rfh_port-shift-exceptions`` shows on the routed
 partition (run 6) that the shift-mode hold exceptions reach only D pins of scan flip-flops whose SE follows
 ``scan_en``, or pins of synchronizer flip-flops. ``make rfh_top-shift-exceptions`` shows the same on the routed top
-(run 19) for the APB bridge's crossings (79 register inputs).
+(run 21) for the APB bridge's crossings (79 register inputs).
 
 Not covered yet:
 

@@ -68,6 +68,11 @@ The project's own checks:
    * - ``check-core-latency``
      - pass, 0.0 ps apart at SS, TT and FF in both modes (251.2, 185.0, 148.5 ps)
 
+In the same clone, ``make handoff`` then wrote the hand-off views of both levels (GDS, LEF, Liberty at each corner from
+a session of its own, netlist, SPEF and the constraints of each mode) with their manifests, in 1 minute 41 seconds.
+``make rfh_top-shift-exceptions``, run on the same layout of run 21, found 79 register inputs across the APB
+bridge's groups and no input that shifting selects under the shift-mode hold exceptions.
+
 Release 1.1
 -----------
 

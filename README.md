@@ -77,7 +77,7 @@ layout and sign-off:
   setup for a hold buffer gets a slower cell in front of its D pin instead, and the repeaters of `scan_mode`, which no
   repair sees under case analysis, are sized (design review R34).
 - The shift-mode false paths of the APB bridge are proved by `make rfh_top-shift-exceptions` (79 register inputs on
-  run 19).
+  run 21).
 - The tag banks have their own connection to the mesh and a grid of their own (run 14: 6.37% on VSS, run 21: 1.71%).
 - The router's own options that the layout needs stand in `tools/` with the rest of what names the team's tools. The
   layouts built from there are the same as before (the same DEF of both levels).
