@@ -1111,7 +1111,10 @@ time 0. All twelve runs pass on the present RTL in the bench check of the top's 
    * - ``reset_apb``
      - ``presetn`` in mid-transfer, a taken write seen once, a transfer in the first cycle after it
    * - ``stall``
-     - one core stalled and one at random ready, the other ports unaffected
+     - One core stalled and one at random ready, the other ports unaffected. Then every port asks at once for 16 tiles
+       of one to four beats whose header lines are cached. Between two payload reads of a port, each other port must
+       be read exactly once, judged from the point at which every port has been read three times and for as long as
+       each still expects five reads.
    * - ``fill_error``
      - Header fills returned with an error, the waiting lookups answered as errors, the line read again. Lookups
        beyond the height through each tracker entry of each port.
@@ -1205,10 +1208,6 @@ Not covered yet:
   of simulation at one APB transfer per 60 ns, far beyond a run's time limit, so a stuck upper bit of a stub entry's
   generation passes each run. The header unit bench forces the generation register and sets and clears each generation
   bit of each stub entry, but the top-level testbench does not.
-- The round-robin order of the payload preparation in the top-level testbench. There a stub's next request waits for the
-  header answer bus and for the read address channel of its last one, which pass one a cycle each, so the arbiter is not
-  kept under full contention, and a fixed-priority arbiter passes each run. The payload unit bench checks the order
-  under full contention, but the top-level testbench does not.
 - A second stage of the pixel FIFO's write-pointer synchronizer without its reset. This changes nothing that can be
   seen, and no run tells it apart. The core side stays in reset for at least two ``clk_dec`` edges after any reset,
   and the first edge loads the second stage from the reset first stage. The read pointer, the output register and

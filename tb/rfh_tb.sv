@@ -338,6 +338,18 @@ module rfh_tb;
     expected = expected_bursts[port].pop_front();
     check(expected == seen, $sformatf("AXI: port %0d read beat %h, %0d beats; expected beat %h, %0d beats", port,
                                       seen.beat, seen.length + 1, expected.beat, expected.length + 1));
+
+    if (record_reads) begin
+      int least;
+      least = expected_bursts[0].size();
+      for (int k = 1; k < PORTS; k++) begin
+        if (expected_bursts[k].size() < least) begin
+          least = expected_bursts[k].size();
+        end
+      end
+      read_order.push_back(port);
+      read_least_left.push_back(least);
+    end
   endfunction
 
   function automatic void address_accepted();

@@ -70,6 +70,10 @@ package rfh_tb_pkg;
   bit busy_window = 1'b0;
   longint busy_cycles = 0;
   longint busy_beats = 0;
+  // payload reads in order, each with the fewest reads that any port still expects after it
+  bit record_reads = 1'b0;
+  int read_order[$];
+  int read_least_left[$];
 
   // completion messages
   typedef struct packed {

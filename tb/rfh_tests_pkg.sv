@@ -1221,6 +1221,109 @@ package rfh_tests_pkg;
       check(rows_received[3] == 0 && expected_rows[3].size() > 0, "stall: stalled port returned rows");
       ready_mode[3] = READY_ALWAYS;
       wait_quiet("stall");
+      payload_order();
+    endtask
+
+    // The preparation serves the eight stubs in round-robin order. So while every port has payload requests
+    // waiting, between two reads of one port each other port is read exactly once.
+    task payload_order();
+      localparam int SLOT = 20;
+      localparam int TILES = 16;
+      frame_t frame;
+      beat_address_t cursor;
+      int reads[PORTS];
+      int first;
+      int last;
+      int next;
+      int seen[PORTS];
+      int turns;
+      int broken;
+      bit closed;
+
+      // four small tiles in each tile row, none across a 4 KB boundary
+      frame = frame_at(SLOT, 8, 8);
+      cursor = frame.payload_base[ADDR_BITS-1:5];
+      for (int ty = 0; ty < 8; ty++) begin
+        for (int tx = 0; tx < 4; tx++) begin
+          if (int'(cursor[6:0]) > BEATS_PER_4KB - 16) begin
+            cursor = {cursor[ADDR_BITS-6:7] + 1'b1, 7'd0};
+          end
+          build_tile(SLOT, frame, tx, ty, TILE_CODED_FOCUS, cursor);
+        end
+      end
+      program_slot(SLOT, frame, 8);
+
+      // header lines in the cache first, so that no fill interleaves with the reads
+      for (int port = 0; port < PORTS; port++) begin
+        for (int tx = 0; tx < 4; tx++) begin
+          send(port, full_request(port, SLOT, tx, port));
+        end
+      end
+      wait_quiet("payload order, warm lines");
+
+      read_order.delete();
+      read_least_left.delete();
+      record_reads = 1'b1;
+      for (int port = 0; port < PORTS; port++) begin
+        for (int n = 0; n < TILES; n++) begin
+          send(port, full_request(port, SLOT, n % 4, port));
+        end
+      end
+      wait_quiet("payload order");
+      record_reads = 1'b0;
+
+      // A port's first requests and its last few are still on their way through the header side, so turns
+      // are judged once every port has been read three times and while each still expects five reads.
+      reads = '{default: 0};
+      first = -1;
+      last = -1;
+      closed = 1'b0;
+      foreach (read_order[i]) begin
+        int fewest;
+        reads[read_order[i]]++;
+        fewest = reads[0];
+        for (int k = 1; k < PORTS; k++) begin
+          fewest = (reads[k] < fewest) ? reads[k] : fewest;
+        end
+        if (first < 0 && fewest >= 3) begin
+          first = i + 1;
+        end
+        if (first >= 0 && i >= first && !closed) begin
+          closed = read_least_left[i] < 5;
+          last = closed ? last : i;
+        end
+      end
+      turns = 0;
+      broken = 0;
+      for (int i = first; i >= 0 && i <= last; i++) begin
+        next = -1;
+        for (int j = i + 1; j <= last && next < 0; j++) begin
+          if (read_order[j] == read_order[i]) begin
+            next = j;
+          end
+        end
+        if (next >= 0) begin
+          seen = '{default: 0};
+          for (int j = i + 1; j < next; j++) begin
+            seen[read_order[j]]++;
+          end
+          turns++;
+          for (int k = 0; k < PORTS; k++) begin
+            if (k != read_order[i] && seen[k] != 1) begin
+              broken++;
+              if (broken <= 3) begin
+                fail($sformatf("payload order: port %0d read again after %0d other reads, port %0d read %0d times",
+                               read_order[i], next - i - 1, k, seen[k]));
+              end
+              break;
+            end
+          end
+        end
+      end
+      note($sformatf("payload order: %0d reads, %0d turns judged, %0d out of round-robin order", read_order.size(),
+                     turns, broken));
+      check(turns >= 40, $sformatf("payload order: only %0d turns judged", turns));
+      check(broken == 0, "payload order: reads out of round-robin order");
     endtask
 
     // lookups that wait on a header fill whose beat comes back failed
