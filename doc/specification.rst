@@ -1134,7 +1134,7 @@ time 0. All twelve runs pass on the present RTL in the bench check of the top's 
        stub (the register forced to 2^17 - 2 before two commits), ``presetn`` in mid-transfer, random traffic, and the
        models' counterexamples (commit between the watermark and the miss, commit while a fill waits for its read, the
        fill beat against a second lookup, whose answer may come at most 2 cycles after the first lookup's or 9 cycles
-       after its acceptance, eight ports loading one bank). 9,401 checks. The case ``generation_wrap_fill``
+       after its acceptance, eight ports loading one bank). 9,401 checks, all passing (``make benches`` in CI at commit e842a4a). The case ``generation_wrap_fill``
        (``+case=generation_wrap_fill``, outside the default run, ``make bench-misses``) moves a commit that wraps the
        generation over 0 to 6 cycles after the beat of a good fill of the slot and then looks the line up under
        generation 2^17 - 1 again. It fails at 3 cycles on the present RTL (Design review, entry R30).

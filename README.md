@@ -85,7 +85,7 @@ layout and sign-off:
   runs' draws still name two survivors in the top-level testbench (`rfh_pay_round_robin.sv:17` and
   `rfh_hdr_stub.sv:192`, release 1.2). The payload and header unit benches have cases for the same behaviour. The
   stall run now also checks the round-robin order of payload reads, and a sign-off run of the bench and mutant checks
-  on commit 54e2a3a catches the first (29 of 30 and 20 of 20 caught), so only the second remains.
+  on commit 5fa29a6 catches the first (29 of 30 and 20 of 20 caught), so only the second remains.
 - Flat timing of both levels meets hold in shift mode at FF (+5.4 ps, run 21), with three buffers in front of each
   partition scan input (design review R35).
 - The header-cache models and the unit benches run in CI, and each unit bench fails on any failed check.
