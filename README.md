@@ -3,7 +3,7 @@
 The hub returns reference pixels to the eight decoder cores of an 8K video decoder. Reference frames lie in
 LPDDR5X as losslessly compressed 16x16 tiles of 10-bit samples. Each core owns one port partition
 (`rfh_port`, hardened once and placed eight times), which takes the core's block requests, looks the tile
-headers up in the shared header cache, fetches and unpacks the payload, rebuilds the rows and returns
+headers up in the common header cache, fetches and unpacks the payload, rebuilds the rows and returns
 them on the core's clock. The top (`rfh_top`) holds the header cache (8 data and 8 tag SRAMs), the 16 KB
 payload buffer (4 SRAMs), the 256-bit AXI4 read manager, the frame table on APB and the watermarks. The
 design is in ASAP7 with a 1.067 GHz fabric clock (`clk_fab`, 0.937 ns), eight core clocks (`clk_dec0` to
@@ -18,8 +18,8 @@ routed partition is `runs/rfh_port.png` (run 6, `make rfh_port-picture`).
 clone of that commit, `make signoff SIGNOFF_RUN_ARGS=--release SIGNOFF_CORES=14 NUM_CORES=8` built both layouts
 (DEFs equal to those of the two runs), gave SIGNOFF PASS at `rfh_port` (28 checks) and `rfh_top` (30 checks, record
 17 of 17) with the release bars, and passed every own check, flat timing of both levels in both modes at SS and FF
-included. It exited with 0 (record "Releases"). The items still open below are limits of the checks or of the
-design's corner cases, and none of them fails a check of `make signoff`.
+included. It exited with 0 (record "Releases"). The items still open below (a listed miss of a unit bench, an SRAM
+clock offset per bank that was not built, the size of the protocol models) lie outside the checks of `make signoff`.
 
 ## Targets and results
 
