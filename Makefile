@@ -11,6 +11,7 @@ ci:
 
 # unit benches (tests/), each failing unless all of its checks pass; the pointer code's broken copy must be caught
 .PHONY: benches bench-misses
+benches: export FLOW_HOME := $(FLOW_HOME)
 benches:
 	sh tests/header/run.sh > /dev/null
 	sh tests/payload/run.sh > /dev/null
@@ -19,6 +20,7 @@ benches:
 	sh tests/pointer_code/run.sh broken
 
 # listed misses: cases that fail on the present RTL (design review R30)
+bench-misses: export FLOW_HOME := $(FLOW_HOME)
 bench-misses:
 	SIM_DIR=generation_wrap_fill sh tests/header/run.sh +case=generation_wrap_fill
 
