@@ -19,9 +19,9 @@ rfh_port-picture``), ``rfh_top.png`` the routed top of run 19 (``make rfh_top-ro
 record "Cell counts at synthesis", the runs of the header-cache models in the record "Header-cache models", and each SRAM's clock lead and slacks on
 run 21 in the record "SRAM clock leads on run 21".
 
-CI, run in a clean clone of commit e842a4a with an empty home folder, printed 10 passed, 0 failed in about 14
-minutes. The top's bench with coverage and mutants (626 s) runs beside the header-cache models (168 s), the unit
-benches (99 s), the partition's bench, its flow through placement, equivalence and early sign-off, and the early
+CI, run in a clean clone of commit d5808fe with an empty home folder, printed 10 passed, 0 failed in about 14
+minutes. The top's bench with coverage and mutants (595 s) runs beside the header-cache models (172 s), the unit
+benches (101 s), the partition's bench, its flow through placement, equivalence and early sign-off, and the early
 sign-off of the top.
 
 .. list-table::
