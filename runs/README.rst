@@ -14,7 +14,7 @@ come from the whole run with ``--record`` on run 6's rebuild (record "rfh_port, 
 from the whole run with ``--record`` on run 21 (record "rfh_top, run 21"). Release 1.1 compared its run 19 with the
 rows of run 19's whole run, which commit 143e94a carries, and release 1.2 compared run 21 with the present rows. The release runs of both levels
 are in the record "Releases". ``rfh_port.png`` shows the routed partition of run 6 (cells, M4 to M6, ``make
-rfh_port-picture``), ``rfh_top.png`` the routed top of run 19 (``make rfh_top-routed-picture``), and
+rfh_port-picture``), ``rfh_top.png`` the routed top of run 21 (``make rfh_top-routed-picture``), and
 ``rfh_top_placed.png`` the placed top of run 2 (``make rfh_top-placed-picture``). Cell counts at synthesis are in the
 record "Cell counts at synthesis", the runs of the header-cache models in the record "Header-cache models", and each SRAM's clock lead and slacks on
 run 21 in the record "SRAM clock leads on run 21".
