@@ -1072,7 +1072,8 @@ Verification
 The self-checking top-level testbench is written from this chapter and the Interface chapter and compares the returned
 rows, read addresses and handshakes with a reference model. Its memory model returns one beat per cycle after 64
 ``clk_fab`` cycles, interleaves IDs and drops its outstanding reads on ``rst_fab_n``. Each reset starts asserted at
-time 0. All twelve runs pass on the present RTL in the bench check of the top's sign-off of run 19 (24 of 24 items).
+time 0. All twelve runs pass on the present RTL in the bench check of release 1.3's sign-off of top run 21 (24 of 24
+items).
 
 .. list-table:: Testbench runs
    :header-rows: 1

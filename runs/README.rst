@@ -22,7 +22,9 @@ run 21 in the record "SRAM clock leads on run 21".
 CI, run in a clean clone of commit d5808fe with an empty home folder, printed 10 passed, 0 failed in about 14
 minutes. The top's bench with coverage and mutants (595 s) runs beside the header-cache models (172 s), the unit
 benches (101 s), the partition's bench, its flow through placement, equivalence and early sign-off, and the early
-sign-off of the top.
+sign-off of the top. On commit ee3e1ac (release 1.3), on a newly installed machine with the
+release build of ``make signoff`` running beside it, CI installed Rumur and the C compiler and printed 10 passed, 0
+failed in 29 minutes.
 
 .. list-table::
    :header-rows: 1

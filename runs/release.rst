@@ -1,6 +1,39 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is commit ee3e1ac (tag ``rfh-1.3``), with the partition's run 6 and the top's run 21, the same layouts as
+release 1.2. Since release 1.2 the commits add tests, checks and records only: the top-level testbench's ``stall`` run
+checks the round-robin order of payload reads, the unit benches and the header-cache models run in CI, and ``make
+rfh_top-sram-slack`` measures each SRAM's clock lead. RTL, constraints and layout scripts are those of release 1.2. A
+clean clone of that commit, on a newly installed machine, ran ``make signoff SIGNOFF_RUN_ARGS=--release
+SIGNOFF_CORES=14 NUM_CORES=8`` in 3 hours 37 minutes (CI ran beside it for the first 29 minutes): both layouts built
+from the committed files (DEFs equal to those of partition run 6 and top run 21), the release bars of the sign-off
+command on both levels, then the project's own checks. It exited with 0, and release 1.3 is signed off. The last
+lines of each level's run:
+
+.. code-block:: text
+
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS rfh_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   PASS  mutants      2 of 2 items passed, 1025 s
+           note: survivor 10 (all): rtl/rfh_hdr_stub.sv:192: u_header.g_stub[6].u_stub.g_entry[2].gen_value[13] stuck at 0 (Yosys's $dff, pin Q, bit 13 of 17)
+   SIGNOFF PASS rfh_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The sign-off figures equal those of release 1.2 (table below): setup +61.8 ps and hold +4.7 ps at the partition,
+setup +12.8 ps and hold +7.8 ps at the top, IR drop 0.119% and 1.707%. The top's mutant draw catches 29 of 30
+(96.7%, control mutants 100%). The survivor of the payload arbiter in release 1.2 (``rfh_pay_round_robin.sv:17``) is
+caught by the ``stall`` run's order check. The one left is a stuck upper bit of a stub entry's generation, which the
+top-level testbench cannot reach within a run (specification, section Verification, Not covered yet). The project's
+own checks gave the same lines as in release 1.2: hit latency 8 cycles, 0 unknown control outputs after reset, scan
+flush of 4 and 40 chains, hold buffers 3.93% and 3.87%, SLVT 1.1% and 10.9%, widest channel 9.978 um, flat timing of
+both modes at SS and FF (worst hold +5.3 ps functional and +5.4 ps shift at FF, setup +7.3 ps at SS), IR split
+1.826% in all, core-port clocks 0.0 ps apart at each corner. In the same clone, ``make handoff`` then wrote the
+hand-off views of both levels with their manifests.
+
 Release 1.2
 -----------
 

@@ -14,48 +14,52 @@ design is in ASAP7 with a 1.067 GHz fabric clock (`clk_fab`, 0.937 ns), eight co
 The routed top `rfh_top` of run 21, eight partitions around the SRAM spine (`make rfh_top-routed-picture`). The
 routed partition is `runs/rfh_port.png` (run 6, `make rfh_port-picture`).
 
-**Signed off: release 1.2** (tag `rfh-1.2`, commit 016288c), the partition's run 6 and the top's run 21. In a clean
+**Signed off: release 1.3** (tag `rfh-1.3`, commit ee3e1ac), the partition's run 6 and the top's run 21. In a clean
 clone of that commit, `make signoff SIGNOFF_RUN_ARGS=--release SIGNOFF_CORES=14 NUM_CORES=8` built both layouts
 (DEFs equal to those of the two runs), gave SIGNOFF PASS at `rfh_port` (28 checks) and `rfh_top` (30 checks, record
 17 of 17) with the release bars, and passed every own check, flat timing of both levels in both modes at SS and FF
-included. It exited with 0 (record "Releases"). The items still open below (a listed miss of a unit bench, an SRAM
-clock offset per bank that was not built, the size of the protocol models) lie outside the checks of `make signoff`.
+included. It exited with 0 (record "Releases"). Release 1.3 has the RTL, constraints and layouts of release 1.2
+(commit 016288c, signed off in the same way) and adds tests, checks and records. Later commits change records only.
+The items still open below (a listed miss of a unit bench, an SRAM clock offset per bank that was not built, the size
+of the protocol models, one mutant that the top-level testbench cannot reach) lie outside the checks of `make
+signoff`.
 
 ## Targets and results
 
 Every figure names its run. The partition's figures come from its run 6 layout and the top's from its run 21 layout,
-both rebuilt unchanged from release 1.2's commit. The sources are the release run of the sign-off command on both
+both rebuilt unchanged from release 1.3's commit. The sources are the release run of the sign-off command on both
 levels, the routed reports (`make rfh_port-report`, `make rfh_top-routed-report`, both corners in one session), flat
 timing of both levels (`make check-flat-timing`, on the sign-off run's netlists and parasitics) and the project's
-own checks, all from `make signoff` of release 1.2 unless the row says otherwise.
+own checks, all from `make signoff` of release 1.3 unless the row says otherwise. Release 1.2's run gave the same
+figures.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | setup at SS with 5% OCV, both modes, partition | slack >= 0 | +61.8 ps | partition run 6, sign-off |
 | hold at SS and FF, both modes, partition | slack >= 0 | +4.7 ps | partition run 6, sign-off |
-| setup at SS, both modes, top | slack >= 0 | +12.8 ps (routed report +6.3 ps) | top run 21, release 1.2 |
-| hold at SS, TT and FF, both modes, top | slack >= 0 | +7.8 ps (routed report +0.7 ps, shift mode at FF) | top run 21, release 1.2 |
-| flat setup, `func`, SS | slack >= 0 | +7.3 ps | top run 21, flat, release 1.2 |
-| flat hold, `func`, SS / FF | slack >= 0 | +24.8 ps / +5.3 ps | top run 21, flat, release 1.2 |
-| flat hold, `shift`, SS / FF | slack >= 0 | +26.5 ps / +5.4 ps (run 19: +8.5 ps / -23.0 ps) | top run 21, flat, release 1.2 |
-| `clk_fab` insertion through the hierarchy | 595 ps | 494.2 ps at SS (run 18j: 616.2 ps) | top run 21, flat, release 1.2 |
-| `clk_fab` skew through the hierarchy | 100 ps | 40.2 ps at SS, 41.9 ps at FF | top run 21, flat, release 1.2 |
+| setup at SS, both modes, top | slack >= 0 | +12.8 ps (routed report +6.3 ps) | top run 21, release 1.3 |
+| hold at SS, TT and FF, both modes, top | slack >= 0 | +7.8 ps (routed report +0.7 ps, shift mode at FF) | top run 21, release 1.3 |
+| flat setup, `func`, SS | slack >= 0 | +7.3 ps | top run 21, flat, release 1.3 |
+| flat hold, `func`, SS / FF | slack >= 0 | +24.8 ps / +5.3 ps | top run 21, flat, release 1.3 |
+| flat hold, `shift`, SS / FF | slack >= 0 | +26.5 ps / +5.4 ps (run 19: +8.5 ps / -23.0 ps) | top run 21, flat, release 1.3 |
+| `clk_fab` insertion through the hierarchy | 595 ps | 494.2 ps at SS (run 18j: 616.2 ps) | top run 21, flat, release 1.3 |
+| `clk_fab` skew through the hierarchy | 100 ps | 40.2 ps at SS, 41.9 ps at FF | top run 21, flat, release 1.3 |
 | `clk_fab` skew, top registers and partition pins | 46.2 ps (100 ps less the partition's 53.8 ps) | 38.5 ps at SS, 31.4 ps at FF (run 18j: 56.9 ps at SS) | top run 21, routed report |
-| `clk_dec` insertion and skew | 350 ps, 80 ps | 291.3 to 302.3 ps, 6.0 ps at SS | top run 21, flat, release 1.2 |
-| core-port clocks against the partition's layout, both modes | 5 ps | 0.0 ps at SS, TT and FF (251.2, 185.0, 148.5 ps) | partition run 6, `make check-core-latency`, release 1.2 |
+| `clk_dec` insertion and skew | 350 ps, 80 ps | 291.3 to 302.3 ps, 6.0 ps at SS | top run 21, flat, release 1.3 |
+| core-port clocks against the partition's layout, both modes | 5 ps | 0.0 ps at SS, TT and FF (251.2, 185.0, 148.5 ps) | partition run 6, `make check-core-latency`, release 1.3 |
 | hold buffers, partition / top | 8% / 10% of cell area | 3.93% / 3.87% (top run 18j: 5.17%, run 17: 11.99%) | partition run 6 / top run 21 |
 | SLVT share, partition / top | 32% of cells | 1.1% / 10.9% | partition run 6 / top run 21 |
-| IR drop, partition share / top share / sum | 0.3% / 2.2% / 2.5% | 0.12% / VDD 1.68%, VSS 1.71% / 1.83% | release 1.2, sign-off and `make check-ir-split` |
-| crossings bounded | 0.937 ns | 0.937 ns, every crossing (sdc and constrained checks) | release 1.2, sign-off |
+| IR drop, partition share / top share / sum | 0.3% / 2.2% / 2.5% | 0.12% / VDD 1.68%, VSS 1.71% / 1.83% | release 1.3, sign-off and `make check-ir-split` |
+| crossings bounded | 0.937 ns | 0.937 ns, every crossing (sdc and constrained checks) | release 1.3, sign-off |
 | channels between partitions | 10 um | 9.978 um widest | top run 21, `make check-layout-top` |
 | partition outline, top die | 7,320 um² (goal) | 121.01 x 60.48 um = 7,318.9 um²; top 518.40 x 248.13 um | partition run 6, top runs 5 to 21 |
-| DRC, LVS | clean | partition: 0 markers, LVS passed; top: 0 markers, LVS passed | release 1.2, sign-off |
-| one port, cycles of the slower clock per tile | 16 | 16.00 | testbench `tile_rate`, release 1.2 sign-off |
-| channel busy, all eight ports | 90% | 100% | testbench `workload`, release 1.2 sign-off |
-| header hit latency | 10 cycles | 8 cycles | `make check-hit-latency`, release 1.2 |
-| no control output unknown after reset | 0 | 0 | `make check-reset-x`, release 1.2 |
-| scan chains flushed, routed netlists | all | partition 4 chains, top 40 chains, 0 wrong bits | `make check-scan-flush`, release 1.2 |
-| cells, partition / top's own (sign-off limit twice the planned size) | 36,600 / 94,600 | 18,267 / 47,015 at synthesis; routed 8 x 22,497 in the partitions and 69,090 at the top, 249,066 in all | sign-off size check, release 1.2 |
+| DRC, LVS | clean | partition: 0 markers, LVS passed; top: 0 markers, LVS passed | release 1.3, sign-off |
+| one port, cycles of the slower clock per tile | 16 | 16.00 | testbench `tile_rate`, release 1.3 sign-off |
+| channel busy, all eight ports | 90% | 100% | testbench `workload`, release 1.3 sign-off |
+| header hit latency | 10 cycles | 8 cycles | `make check-hit-latency`, release 1.3 |
+| no control output unknown after reset | 0 | 0 | `make check-reset-x`, release 1.3 |
+| scan chains flushed, routed netlists | all | partition 4 chains, top 40 chains, 0 wrong bits | `make check-scan-flush`, release 1.3 |
+| cells, partition / top's own (sign-off limit twice the planned size) | 36,600 / 94,600 | 18,267 / 47,015 at synthesis; routed 8 x 22,497 in the partitions and 69,090 at the top, 249,066 in all | sign-off size check, release 1.3 |
 
 ## What is closed and what is open
 
@@ -81,11 +85,11 @@ layout and sign-off:
 - The tag banks have their own connection to the mesh and a grid of their own (run 14: 6.37% on VSS, run 21: 1.71%).
 - The router's own options that the layout needs stand in `tools/` with the rest of what names the team's tools. The
   layouts built from there are the same as before (the same DEF of both levels).
-- Mutants that survived run 14's draws have tests aimed at them (specification, section Verification). The sign-off
-  runs' draws still name two survivors in the top-level testbench (`rfh_pay_round_robin.sv:17` and
-  `rfh_hdr_stub.sv:192`, release 1.2). The payload and header unit benches have cases for the same behaviour. The
-  stall run now also checks the round-robin order of payload reads, and a sign-off run of the bench and mutant checks
-  on commit 5fa29a6 catches the first (29 of 30 and 20 of 20 caught), so only the second remains.
+- Mutants that survived run 14's draws have tests aimed at them (specification, section Verification). The stall run
+  checks the round-robin order of payload reads, and the release 1.3 run's draw catches 29 of 30 mutants in the
+  top-level testbench (control mutants 100%). The one survivor is a stuck upper bit of a stub entry's generation
+  (`rfh_hdr_stub.sv:192`, bit 13), which a slot reaches only after 8,192 commits, beyond a run's time limit. The header
+  unit bench forces the generation register and sets and clears each bit of it.
 - Flat timing of both levels meets hold in shift mode at FF (+5.4 ps, run 21), with three buffers in front of each
   partition scan input (design review R35).
 - The header-cache models and the unit benches run in CI, and each unit bench fails on any failed check.
@@ -106,6 +110,7 @@ Open:
   partitions' scan inputs in shift mode at FF (-23.0 ps), which the top's sign-off met. Run 21 puts three buffers in
   front of each partition scan input in the ECO (+5.4 ps). The flat session stays more pessimistic than the sign-off
   on every input port.
+- The top-level testbench does not reach generations of 8,192 and above (one surviving mutant, above).
 - Releases 1.0 (commit 3f31f3e, run 18j) and 1.1 (commit 143e94a, run 19) were not signed off. They are in the record
   "Releases".
 
