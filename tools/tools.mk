@@ -57,6 +57,11 @@ check_logs = for log in $(1); do test -s $$log || { echo "missing log $$log"; ex
 # runs an OpenROAD Tcl script of the project in the router, with a log
 router = $(ROUTER) -no_init -threads $(NUM_CORES) -exit $(1) 2>&1 | tee $(2)
 
+# synthesizes RTL for a level that the layout flow does not start from: top, netlist, constraints, sources,
+# extra libraries, black boxes; the stages and the log go beside the netlist
+synthesize = THREADS=$(NUM_CORES) SLOW_LIBS="$(SLOW_LIBS)" DONT_USE="$(SYNTH_DONT_USE)" EXTRA_LIBS="$(5)" BLACKBOXES="$(6)" \
+  $(SYNTHESIS) tools/synth.tcl $(1) $(2) $(dir $(2))stages $(3) $(4) 2>&1 | tee $(dir $(2))synth.log
+
 define design_flow
 $(1)_BUILD := build/$(1)
 $(1)_RESULTS := build/$(1)/orfs/results/asap7/$(1)/base
