@@ -98,9 +98,9 @@ check-layout:
 	grep -q "^layout: PASS" $(LAYOUT_OUT)/layout.log
 
 # the same figures of the top's DEF
+LAYOUT_TOP_DEF ?= $(firstword $(wildcard build/rfh_top/final/rfh_top.def) build/rfh_top/placed/rfh_top.def)
 check-layout-top:
-	$(MAKE) --no-print-directory check-layout \
-	  LAYOUT_DEF=$(firstword $(wildcard build/rfh_top/final/rfh_top.def) build/rfh_top/placed/rfh_top.def)
+	$(MAKE) --no-print-directory check-layout LAYOUT_DEF=$(LAYOUT_TOP_DEF)
 
 # the partition's DEF with three cells in five on SLVT and a hold buffer in front of every scan flop
 check-layout-bad:
