@@ -5,7 +5,7 @@ Each row below is a case that failed, with the change that the design now carrie
 runs that exercise the change, or says that none does. R1 to R13 and S1 to S4 came from working concrete cases through
 the first design against the requirements of the specification, and the figures of their failing cases are
 estimates of that design, not measurements of a layout. R14 to R36 were found later, by synthesis, the protocol
-models, the testbench and the project checks. Testbench runs are named by their test (``+test=NAME``), unit benches by
+models, the testbench and the project checks. R37 is the functional ECO that mends R30 on the routed top. Testbench runs are named by their test (``+test=NAME``), unit benches by
 their folder under ``tests/`` and their case, and model checks and project checks by their make target and setting.
 
 .. list-table::
@@ -267,13 +267,13 @@ their folder under ``tests/`` and their case, and model checks and project check
        valid bit again, and the line hits with the old frame's header once the generation comes round to 2^17 - 1,
        unless another line replaced it. S4's fix does not hold in that cycle.
      - minor (needs 131,072 commits of one slot and a one-cycle coincidence)
-     - Open. Found by reading the header bank against the table of requests that meet (Interface, section Where
-       requests meet), and reproduced again by the ``header`` bench's case ``generation_wrap_fill``. The RTL is frozen.
-       A fix would let the flush win in that cycle, or mark such a fill stale.
-     - ``header`` bench, case ``generation_wrap_fill`` (``make bench-misses``), which moves the wrapping commit from 0
-       to 6 cycles after the beat and looks the line up again once the generation is back at 2^17 - 1. It fails at 3
-       cycles, where the old frame's line hits, and passes at the other offsets (commit 2ba7912 of the bench). It is
-       kept as a listed miss.
+     - Fixed on the shipped top by functional ECO 1 (R37). Found by reading the header bank against the table of
+       requests that meet (Interface, section Where requests meet), and reproduced by the ``header`` bench's case
+       ``generation_wrap_fill``. The frozen RTL and the frozen top keep the fault.
+     - ``header`` bench, case ``generation_wrap_fill``, which moves the wrapping commit from 0 to 6 cycles after the
+       beat and looks the line up again once the generation is back at 2^17 - 1. On the frozen RTL it fails at 3
+       cycles, where the old frame's line hits, and passes at the other offsets (``make bench-misses``, a listed
+       miss). On the patched copy it passes at every offset (R37).
    * - R31
      - The top's chains, stitched by location before the tree, join flops on different leaf nets in 11,611 of their
        links. After the tree the hold repair ran out of buffers on them (top run 18: 1,582 ends short of hold).
@@ -342,6 +342,17 @@ their folder under ``tests/`` and their case, and model checks and project check
        since those ports then had no hold check at all. The layouts of runs 19 and 21 meet these ends (+1.8 and +0.7 ps
        in shift mode at FF), and the ECO gives such ends a slower cell in front of D where a buffer does not fit (R34).
      - top run 20 (routed report, sign-off FAIL); the routed reports of top runs 19 and 21
+   * - R37
+     - R30 on the routed top of release 1.3, which was to be mended without a new layout.
+     - minor
+     - The patch ``eco/rfh_top_eco1.patch`` lets the flush win in the cycle of a good fill's resolve: the line register
+       still answers the waiters that it holds, and is neither live nor written back. On the routed top this is one
+       AND2 per header bank in front of ``line_live``, whose second input is the existing buffered copy of the
+       inverted flush nearest the bank. The ECO script ``flow/rfh_top_eco1/eco.tcl`` puts the 8 gates in fill sites
+       beside their registers and routes only the 19 nets that change. The shipped top is ``rfh_top_eco1``.
+     - ``make rfh_top_eco1-bench`` (``header`` bench on the patched copy, ``generation_wrap_fill`` in its default set,
+       every offset passes); ECO run 1 (record "Top ECO 1"), its sign-off run with the frozen check against top run 21
+       and equivalence with the patched RTL synthesized again; release 1.4
    * - S1
      - Late completions of an abandoned frame arrive after its slot was committed for a new frame, and they advance
        the new frame's watermark past rows that are not written.

@@ -1,7 +1,9 @@
 Integration
 ===========
 
-The hub (``rfh_top``) is delivered as one hard block with its eight partitions placed inside it. Decoder core K abuts
+The hub (``rfh_top``) is delivered as one hard block with its eight partitions placed inside it. The block delivered
+is ``rfh_top_eco1``, the routed top of release 1.3 after functional ECO 1 (Specification, section Functional ECO 1),
+whose module, ports, pins and outline are those of ``rfh_top``. Decoder core K abuts
 the hub over partition ``u_portK``, cores 0 to 3 on the north edge and 4 to 7 on the south edge. The AXI4 read port and
 the completion port face the NoC router on the east edge, and the APB port, the scan ports, ``clk_fab``, ``pclk`` and
 their resets are on the west edge. The ports, formats, protocols and registers are given in the Interface chapter.
@@ -244,7 +246,10 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view of both levels from a clean checkout into ``build/handoff/rfh_port`` and
-``build/handoff/rfh_top``, each folder with a manifest that names every file, its corner or mode and the commit. Each
+``build/handoff/rfh_top``, each folder with a manifest that names every file, its corner or mode and the commit. The
+top's views are those of the shipped top after functional ECO 1. ``make handoff HANDOFF_TOP=frozen`` writes the frozen
+top's views of release 1.3 to ``build/handoff_frozen`` instead. The files keep the module's name, ``rfh_top``, in both
+cases. Each
 Liberty view is written in a session with only its corner loaded, from the functional constraints without
 ``set_driving_cell``, so that no driver delay enters its arcs. The top's views stand for the hub as one block, and
 their arcs count from the hub's pins, through the partitions' views.

@@ -532,6 +532,56 @@ gives. Two changes of the top followed, and the partition is unchanged.
      - die less a margin of 2.16 um
      - set by the partitions, the spine and the channels below
 
+Functional ECO 1
+----------------
+
+The top ships as ``rfh_top_eco1``: the routed top of release 1.3 (run 21) with one functional change, made on its
+routed database. The frozen RTL and the frozen top stay as they are, and ``make`` still rebuilds the frozen top to the
+DEF of run 21. The change mends entry R30 of the Design review. In the cycle in which a good fill resolves, a flush
+from a generation wrap now wins over the fill. The line register still answers the waiters that it holds, but it is
+neither live nor written back, so the flushed line keeps its valid bit clear.
+
+The RTL change is ``eco/rfh_top_eco1.patch``, which ``make`` applies to a copy of the frozen RTL and of the header
+bench (``build/rfh_top_eco1/source``). In ``rfh_hdr_bank``, ``line_live`` takes ``!flush`` in place of 1 when a good
+fill resolves. The same patch runs the header bench's case ``generation_wrap_fill`` in the bench's default set, and
+tries a missed offset again with the beat released 1 and 2 cycles either side of the estimate, since the phase of
+the APB crossing moves the wrap by a cycle from one trial to the next. The patched copy is synthesized again as the
+reference for the equivalence check of the ECO's netlist.
+
+In gates the change narrows one register's next state in each of the eight header banks: the new next state of
+``line_live`` is the old one AND NOT ``flush``. The flush is ``commit_valid & wrap`` of the frame table, and the routed
+top already holds its inverse, an OR2 of the two registers' QN outputs, buffered out to the banks for their valid
+bits. The ECO (``flow/rfh_top_eco1/eco.tcl``) finds these objects by query on the routed database. For each bank it
+puts an AND2 of the register's old next-state net and the nearest buffered copy of the inverse flush in front of the
+register's D pin. Each gate takes the nearest run of fill cells in its row or the ten rows on either side that is as
+wide as the gate, and any sites left over get new fill. Only the nets that change lose their wires, and the router
+routes them again after an incremental global route. The script then extracts the wires, times every path through
+the new gates in both modes at both corners, checks the slew, capacitance and fanout limits, and fails on any miss.
+It writes the database, DEF and netlist, and the stock flow streams the GDS with the partitions merged (flow variant
+``eco1``).
+
+The ECO's targets follow from the patch, and ``signoff/rfh_top_eco1.toml`` holds them as goals on the figures of the
+frozen check. The sign-off configuration keeps the frozen top's ports, pin shapes, pin order, outline, clock tree and
+placement against the DEF of run 21.
+
+.. list-table:: Targets of functional ECO 1
+   :header-rows: 1
+
+   * - figure
+     - target
+     - derivation
+   * - cells added
+     - 8
+     - one AND2 per header bank
+   * - cells removed, moved, resized
+     - 0
+     - The gates take fill sites. Fill cells are not cells of the frozen check.
+   * - nets routed again
+     - 24 at most
+     - Each gate splits one next-state net in two (16 nets) and joins one buffered copy of the inverse flush (3 copies
+       exist), which makes 19 at most. The router may also move a few neighbouring wires to reach the new pins, for
+       which 5 nets are allowed.
+
 Floorplan
 ---------
 
@@ -1205,10 +1255,14 @@ Not covered yet:
 
 - A run of shift mode followed at once by functional traffic. The scan flush check shifts only.
 - The generation wrap through 131,072 real commits. The unit bench forces the generation register.
-- Generations of 8,192 and above in the top-level testbench. A slot reaches them only after 8,192 commits, about 500 us
-  of simulation at one APB transfer per 60 ns, far beyond a run's time limit, so a stuck upper bit of a stub entry's
-  generation passes each run. The header unit bench forces the generation register and sets and clears each generation
-  bit of each stub entry, but the top-level testbench does not.
+- Generations of 8,192 and above in the top-level testbench. A COMMIT takes 60 ns (six ``pclk`` cycles) at the
+  fastest rate that the APB bridge allows, since its acknowledge crosses a two-stage synchronizer, so a slot reaches
+  generation 8,192 only after 491.5 us of simulation, beyond the testbench's 400 us watchdog. The Verilator build of the
+  testbench, as the sign-off command runs it, simulated 5.0 to 6.0 us per second of wall time (runs ``registers``,
+  ``reset_apb`` and ``workload``, and a throw-away copy of the tests that queued 1,000 and 4,000 COMMITs of one slot), so
+  the commits alone would take 83 to 94 s against a run's limit of 30 s. No such case was added, and a stuck upper bit
+  of a stub entry's generation passes every run. The header unit bench forces the generation register and sets and
+  clears each generation bit of each stub entry, but the top-level testbench does not.
 - A second stage of the pixel FIFO's write-pointer synchronizer without its reset. This changes nothing that can be
   seen, and no run tells it apart. The core side stays in reset for at least two ``clk_dec`` edges after any reset,
   and the first edge loads the second stage from the reset first stage. The read pointer, the output register and
@@ -1218,7 +1272,19 @@ Not covered yet:
 - The SRAM clock group's offset, for which no check exists.
 - The models answer a fill's waiters all at once, while the design answers them one a cycle on the answer bus. The
   models have neither the parking of replayed lookups nor the 15-cycle write-back bound, and they have one bank.
-- Gate simulation of the routed partition failed in run 5 from an all-ones start, with no cause found.
+- Gate simulation with cell delays. The sign-off command's gate simulation of the partition runs ten of the testbench's
+  runs (not ``fill_error`` and ``first_beat``) on the synthesized and the routed netlist without delays, each from an
+  all-ones start and from three random starts, with all eight ports replaced by the netlist. On partition run 6 every
+  one passes (20 of 20 items, the partition's gate-simulation check run alone on this commit's rebuild). The all-ones
+  failures of runs 4 and 5 came from the testbench of that time, which released its resets at time 0 and judged the
+  AXI read channel at the first two ``clk_fab`` edges, before any reset had acted: with the read-address registers of
+  ``rfh_axi_request`` all ones, that is a burst with ID 15 at ``ffffffffe0``. That bench, rebuilt in a scratch copy,
+  gives the same failure on the RTL partition alone. The claim of run 5 that the synthesized netlist passed while the
+  routed one failed was not reproduced, and no log of that run is left.
+- The kit's flip-flop models under Verilator change their output at the clock edge itself, so a flop whose clock
+  arrives a few buffers later on the same edge takes the new value. The routed partition with those models fails
+  ``workload`` at 4,064.7 ns from every start. No project check simulates the kit's flop models in Verilator: the scan flush check
+  writes its flop models from the Liberty functions, and the RTL benches take only the kit's clock-gate model.
 
 Limits and open items
 ---------------------
@@ -1233,9 +1299,10 @@ Limits and open items
   for the rows of the other frame.
 - Software must keep to the limit on commits of a slot while anything carrying one of its generations is outstanding
   (section "Header side", rules from the protocol models).
-- A commit that wraps a slot's generation exactly 3 cycles after the beat of a good header fill of that slot leaves the
-  fill's line valid (Design review, entry R30), so it can hit again with the old frame's header 2^17 commits later.
-  The ``header`` bench's case ``generation_wrap_fill`` shows the miss at that offset (``make bench-misses``).
+- On the frozen top, a commit that wraps a slot's generation exactly 3 cycles after the beat of a good header fill of
+  that slot leaves the fill's line valid (Design review, entry R30), so it can hit again with the old frame's header
+  2^17 commits later. The ``header`` bench's case ``generation_wrap_fill`` shows the miss at that offset on the frozen
+  RTL (``make bench-misses``). The shipped top carries the fix (section Functional ECO 1).
 - Flat timing launches an input port from the early clock arrival at its reference register and times the capturing
   register at its late arrival, with no credit for the clock path that both share. The top's sign-off references the
   same input to a later arrival (Design review, entry R35). The top's ECO therefore puts three buffers in front of

@@ -80,3 +80,14 @@ rfh_top_eco1-checks: $(ECO1_SOURCE)/patched
 	$(MAKE) --no-print-directory checks CHECKS=$(ECO1)/checks CHECK_RTL="$(ECO1_CHECK_RTL)" \
 	  SCAN_TOP_NETLIST=$(ECO1)/final/rfh_top.v LAYOUT_TOP_DEF=$(ECO1)/final/rfh_top.def \
 	  FLAT_TOP=build/signoff/rfh_top_eco1 IR_TOP_REPORT=build/signoff/rfh_top_eco1/report.json
+
+# pictures of the ECO's routed top, whole and around the gate of bank 0, committed in runs/
+.PHONY: rfh_top_eco1-pictures
+rfh_top_eco1-pictures: runs/rfh_top_eco1.png runs/rfh_top_eco1_bank.png
+runs/rfh_top_eco1.png: $(ECO1)/final/rfh_top.gds flow/rfh_top/routed_picture.tcl
+	DEF=$(ECO1)/final/rfh_top.def OUT=$@ RESOLUTION=0.6 LEFS="$(RFH_PORT_VIEWS)/rfh_port.lef" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/rfh_top/routed_picture.tcl 2>&1 | tee $(ECO1)/final/picture.log
+runs/rfh_top_eco1_bank.png: $(ECO1)/final/rfh_top.gds flow/rfh_top_eco1/picture.tcl
+	DEF=$(ECO1)/final/rfh_top.def OUT=$@ RESOLUTION=0.01 LEFS="$(RFH_PORT_VIEWS)/rfh_port.lef" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/rfh_top_eco1/picture.tcl 2>&1 | tee $(ECO1)/final/picture_bank.log
+	! grep -q "^picture: FAIL" $(ECO1)/final/picture_bank.log
