@@ -29,3 +29,18 @@ rfh_top,setup_slack_ns,0.012761
 rfh_top,synth_cells,47015
 rfh_top,timed_endpoints,81394
 rfh_top,wire_length_um,1.58583e+06
+rfh_top_eco1,bench_channel_busy_pct,100
+rfh_top_eco1,bench_port_cycles_per_tile,16
+rfh_top_eco1,cell_area_um2,11440.7
+rfh_top_eco1,core_area_um2,62044.3
+rfh_top_eco1,die_area_um2,128631
+rfh_top_eco1,excepted_endpoints,398
+rfh_top_eco1,exceptions,18
+rfh_top_eco1,hold_slack_ns,0.007835
+rfh_top_eco1,max_delays_ns,0.937
+rfh_top_eco1,period_ns,0.937
+rfh_top_eco1,power_mw,174.182
+rfh_top_eco1,setup_slack_ns,0.012814
+rfh_top_eco1,synth_cells,47036
+rfh_top_eco1,timed_endpoints,81394
+rfh_top_eco1,wire_length_um,1.58585e+06
