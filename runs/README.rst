@@ -11,10 +11,12 @@ the partition RTL, were not yet committed.
 
 ``signoff.csv`` holds the figures that the sign-off's record check compares later runs with. The partition's rows
 come from the whole run with ``--record`` on run 6's rebuild (record "rfh_port, sign-off of run 6"), and the top's
-from the whole run with ``--record`` on run 21 (record "rfh_top, run 21"). Release 1.1 compared its run 19 with the
+from the whole run with ``--record`` on run 21 (record "rfh_top, run 21"). The shipped top's rows (``rfh_top_eco1``)
+come from the whole run with ``--record`` on ECO run 1 (record "Top ECO 1"). Release 1.1 compared its run 19 with the
 rows of run 19's whole run, which commit 143e94a carries, and release 1.2 compared run 21 with the present rows. The release runs of both levels
 are in the record "Releases". ``rfh_port.png`` shows the routed partition of run 6 (cells, M4 to M6, ``make
-rfh_port-picture``), ``rfh_top.png`` the routed top of run 21 (``make rfh_top-routed-picture``), and
+rfh_port-picture``), ``rfh_top.png`` the routed top of run 21 (``make rfh_top-routed-picture``), ``rfh_top_eco1.png`` the shipped top of
+ECO run 1 and ``rfh_top_eco1_bank.png`` the new gate of bank 0 (``make rfh_top_eco1-pictures``), and
 ``rfh_top_placed.png`` the placed top of run 2 (``make rfh_top-placed-picture``). Cell counts at synthesis are in the
 record "Cell counts at synthesis", the runs of the header-cache models in the record "Header-cache models", and each SRAM's clock lead and slacks on
 run 21 in the record "SRAM clock leads on run 21".
@@ -24,7 +26,8 @@ minutes. The top's bench with coverage and mutants (595 s) runs beside the heade
 benches (101 s), the partition's bench, its flow through placement, equivalence and early sign-off, and the early
 sign-off of the top. On commit ee3e1ac (release 1.3), on a newly installed machine with the
 release build of ``make signoff`` running beside it, CI installed Rumur and the C compiler and printed 10 passed, 0
-failed in 29 minutes.
+failed in 29 minutes. On commit e403f28, with the ECO's bench as an eleventh step and the ECO's sign-off run beside it, CI
+printed 11 passed, 0 failed in 22 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -387,3 +390,13 @@ failed in 29 minutes.
      - 155 tracks on 148 edges, 1 short of tracks (global routing before the ECO, as in run 19)
      - 0
      - 11,440.0
+   * - ``rfh_top_eco1_r1``, ECO run 1 (functional ECO 1 on run 21)
+     - e403f28 (8 AND2 cells in fill sites, 19 nets routed again)
+     - GDS, routed report, own checks, flat timing, whole sign-off run with ``--record`` (SIGNOFF FAIL on levels alone,
+       which read a partition report that had failed on the lock)
+     - +6.3 (sign-off +12.8)
+     - 0
+     - +6.4 (func, fast); shift +0.7; sign-off +7.8
+     - not run again (global routing was incremental)
+     - 0
+     - 11,440.7
