@@ -1030,7 +1030,8 @@ Measured figures
 ----------------
 
 The partition's figures come from its run 6 layout, rebuilt unchanged from the committed files, and the top's from its
-run 21, both rebuilt unchanged from the commit of release 1.2. The runs, their records and the sign-off runs are
+run 21, both rebuilt unchanged from the commit of release 1.2. The shipped top of release 1.4 (ECO run 1) gives the same figures, apart from the
+8 cells and 0.7 um² that the ECO adds and flat hold in shift mode at FF, +4.8 ps (record "Top ECO 1"). The runs, their records and the sign-off runs are
 listed in Layout runs.
 
 .. list-table::
@@ -1122,8 +1123,9 @@ Verification
 The self-checking top-level testbench is written from this chapter and the Interface chapter and compares the returned
 rows, read addresses and handshakes with a reference model. Its memory model returns one beat per cycle after 64
 ``clk_fab`` cycles, interleaves IDs and drops its outstanding reads on ``rst_fab_n``. Each reset starts asserted at
-time 0. All twelve runs pass on the present RTL in the bench check of release 1.3's sign-off of top run 21 (24 of 24
-items).
+time 0. All twelve runs pass on the patched RTL of functional ECO 1 and on the ECO's netlist in the bench and
+gate-simulation checks of release 1.4's sign-off of the shipped top (24 of 24 items each), as they passed on the frozen
+RTL in release 1.3's sign-off of top run 21.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -1236,7 +1238,8 @@ rules without the four rules above give their counterexamples (``model-findings`
        with the crossing exceptions of each partition
      - Pass on top run 21 (release 1.2), with ``func`` setup +7.3 ps and hold +24.8 ps at SS and hold +5.3 ps at FF,
        ``shift`` hold +26.5 ps at SS and +5.4 ps at FF (top run 19: -23.0 ps at FF at ``scan_in[1]``), and an
-       insertion delay of 494.2 ps and skew of 40.2 ps at SS. Note that the flat session stays more pessimistic than
+       insertion delay of 494.2 ps and skew of 40.2 ps at SS. On the shipped top of release 1.4 the same, except
+       ``shift`` hold +4.8 ps at FF. Note that the flat session stays more pessimistic than
        the sign-off at every input port (Design review, entry R35).
    * - ``check-ir-split``
      - the drop of each level against 2.2% and 0.3%, and their sum against 2.5%

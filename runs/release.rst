@@ -1,6 +1,44 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 is commit 09982c8 (tag ``rfh-1.4``), with the partition's run 6, the frozen top's run 21 and the shipped
+top ``rfh_top_eco1`` of ECO run 1 (functional ECO 1, record "Top ECO 1"). It differs from release 1.3 by the ECO:
+the patch in ``eco/``, the ECO script, the ECO's sign-off configuration with its recorded figures, and ``make signoff``,
+which now signs off the partition and the shipped top. The frozen RTL, constraints and layout scripts are those of
+release 1.3. A clean clone of that commit ran ``make signoff SIGNOFF_RUN_ARGS=--release SIGNOFF_CORES=14 NUM_CORES=8``
+in 1 hour 52 minutes: the partition's layout (1 minute) and its sign-off run (8 minutes), the frozen top's layout (10
+minutes), the ECO with its GDS and routed report (2 minutes), the shipped top's sign-off run (82 minutes) and the own
+checks on the shipped top (13 minutes). The DEFs equal those of partition run 6, top run 21 and ECO run 1. It exited
+with 0, and release 1.4 is signed off. The last lines of each level's run:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS rfh_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   PASS  frozen       6 of 6 items passed, 398 s
+   PASS  mutants      2 of 2 items passed, 789 s
+           note: survivor 10 (all): ../../var/cache/rfh_rel4_build/rfh_top_eco1/source/rtl/rfh_hdr_stub.sv:192: u_header.g_stub[6].u_stub.g_entry[2].gen_value[13] stuck at 0 (Yosys's $dff, pin Q, bit 13 of 17)
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS rfh_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+The survivor's path is that of the patched copy under the clone's build folder. The shipped top's figures equal those of
+ECO run 1's recording run: setup +12.8 ps and hold +7.8 ps, IR drop 1.707%, 8 cells added and 19 nets routed again
+against run 21, mutants 29 of 30 (control mutants 100%). The own checks passed with the figures of ECO run 1: hit
+latency 8 cycles, 0 unknown control outputs after reset, scan flush of 4 and 40 chains, hold buffers 3.93% and 3.87%,
+SLVT 1.1% and 10.9%, widest channel 9.978 um, flat timing of both modes at SS and FF (worst hold +5.3 ps functional and
++4.8 ps shift at FF, setup +7.3 ps at SS), IR split 1.826%, core-port clocks 0.0 ps apart at each corner. In the same
+clone, ``make handoff`` then wrote the hand-off views of the partition and the shipped top with their manifests in 85
+seconds (the top's GDS equal to the ECO's), and ``make handoff HANDOFF_TOP=frozen`` those of the frozen top.
+
+The release needs a recording run of the shipped top before it, since a release compares its figures with the record
+and a run with ``--release`` cannot record: ECO run 1's whole run with ``--record`` took 1 hour 38 minutes on 12 cores
+beside CI. Both runs and the ECO's work fit one session.
+
 Release 1.3
 -----------
 

@@ -15,59 +15,55 @@ The shipped top `rfh_top_eco1`, the routed top of run 21 after functional ECO 1 
 the SRAM spine, `make rfh_top_eco1-pictures`). The routed partition is `runs/rfh_port.png` (run 6, `make
 rfh_port-picture`).
 
-**Signed off: release 1.3** (tag `rfh-1.3`, commit ee3e1ac), the partition's run 6 and the frozen top's run 21. In a
-clean clone of that commit, `make signoff SIGNOFF_RUN_ARGS=--release SIGNOFF_CORES=14 NUM_CORES=8` built both layouts
-(DEFs equal to those of the two runs), gave SIGNOFF PASS at `rfh_port` (28 checks) and `rfh_top` (30 checks, record
-17 of 17) with the release bars, and passed every own check (record "Releases"). The frozen top carries one known
-functional fault (design review R30).
-
-**Shipped top: `rfh_top_eco1`, not yet signed off.** Functional ECO 1 mends R30 on the routed top of run 21 with one
-AND2 per header bank (8 cells in fill sites, 19 nets routed again, no start cell moved; specification, section
-Functional ECO 1; record "Top ECO 1"). Its whole sign-off run with `--record` on commit e403f28's layout passed 29
-checks, the frozen check against run 21, equivalence with the patched RTL, the testbench on the patched RTL and the
-ECO's netlist and the mutant draw among them, and failed only `levels`, which read a partition report of the same
-layout that had failed its lock check on a file copied during that run. The project's own checks pass on the ECO's
-layout. Release 1.4, the run of `make signoff` with the release bars in a clean clone of commit 09982c8, which signs
-off `rfh_port` and `rfh_top_eco1`, had not finished when this was written (section Open).
+**Signed off: release 1.4** (tag `rfh-1.4`, commit 09982c8), the partition's run 6 and the shipped top `rfh_top_eco1`,
+which is the frozen top's run 21 after functional ECO 1. In a clean clone of that commit, `make signoff
+SIGNOFF_RUN_ARGS=--release SIGNOFF_CORES=14 NUM_CORES=8` built the partition, the frozen top and the ECO (DEFs equal to
+those of partition run 6, top run 21 and ECO run 1), gave SIGNOFF PASS at `rfh_port` (28 checks) and `rfh_top_eco1`
+(31 checks, record 17 of 17, frozen check against run 21) with the release bars, and passed every own check on the
+shipped top. It exited with 0 after 1 hour 52 minutes (record "Releases"). Functional ECO 1 mends design review R30
+with one AND2 per header bank: 8 cells in fill sites, 19 nets routed again, no start cell moved (specification, section
+Functional ECO 1; record "Top ECO 1"). The frozen top `rfh_top` stays as release 1.3 signed it off, with R30 as a
+listed miss, and `make signoff-frozen` runs its sign-off again. The items still open below lie outside the checks of
+`make signoff`.
 
 ## Targets and results
 
 Every figure names its run. The partition's figures come from its run 6 layout, rebuilt unchanged from the committed
-files, and its sign-off from release 1.3's run. The top's figures are those of the shipped top `rfh_top_eco1` (ECO run
-1 on top run 21, commit e403f28): its whole sign-off run with `--record`, its routed report (`make
-rfh_top_eco1-report`), flat timing of both levels (on the sign-off runs' netlists and parasitics) and the project's own
-checks (`make rfh_top_eco1-checks`). The frozen top of run 21 gave the same figures in release 1.3 except where a row
-says otherwise.
+files, and its sign-off from release 1.4's run. The top's figures are those of the shipped top `rfh_top_eco1` (ECO run
+1 on top run 21): its sign-off run, its routed report (`make rfh_top_eco1-report`), flat timing of both levels (on the
+sign-off runs' netlists and parasitics) and the project's own checks (`make rfh_top_eco1-checks`), all from `make
+signoff` of release 1.4, whose figures equal those of ECO run 1's recording run. The frozen top of run 21 gave the same
+figures in release 1.3 except where a row says otherwise.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| setup at SS with 5% OCV, both modes, partition | slack >= 0 | +61.8 ps | partition run 6, sign-off, release 1.3 |
-| hold at SS and FF, both modes, partition | slack >= 0 | +4.7 ps | partition run 6, sign-off, release 1.3 |
-| setup at SS, both modes, top | slack >= 0 | +12.8 ps (routed report +6.3 ps) | ECO run 1, sign-off |
-| hold at SS, TT and FF, both modes, top | slack >= 0 | +7.8 ps (routed report +0.7 ps, shift mode at FF) | ECO run 1, sign-off |
+| setup at SS with 5% OCV, both modes, partition | slack >= 0 | +61.8 ps | partition run 6, sign-off, release 1.4 |
+| hold at SS and FF, both modes, partition | slack >= 0 | +4.7 ps | partition run 6, sign-off, release 1.4 |
+| setup at SS, both modes, top | slack >= 0 | +12.8 ps (routed report +6.3 ps) | ECO run 1, sign-off, release 1.4 |
+| hold at SS, TT and FF, both modes, top | slack >= 0 | +7.8 ps (routed report +0.7 ps, shift mode at FF) | ECO run 1, sign-off, release 1.4 |
 | paths through the ECO's gates, both modes | slack >= 0 | setup +114.3 ps at SS, hold +50.0 ps at FF | ECO run 1, the ECO's session |
-| flat setup, `func`, SS | slack >= 0 | +7.3 ps | ECO run 1, flat |
-| flat hold, `func`, SS / FF | slack >= 0 | +24.8 ps / +5.3 ps | ECO run 1, flat |
-| flat hold, `shift`, SS / FF | slack >= 0 | +26.5 ps / +4.8 ps (run 21: +5.4 ps; run 19: -23.0 ps) | ECO run 1, flat |
-| `clk_fab` insertion through the hierarchy | 595 ps | 494.2 ps at SS (run 18j: 616.2 ps) | ECO run 1, flat |
-| `clk_fab` skew through the hierarchy | 100 ps | 40.2 ps at SS, 41.9 ps at FF | ECO run 1, flat |
+| flat setup, `func`, SS | slack >= 0 | +7.3 ps | ECO run 1, flat, release 1.4 |
+| flat hold, `func`, SS / FF | slack >= 0 | +24.8 ps / +5.3 ps | ECO run 1, flat, release 1.4 |
+| flat hold, `shift`, SS / FF | slack >= 0 | +26.5 ps / +4.8 ps (run 21: +5.4 ps; run 19: -23.0 ps) | ECO run 1, flat, release 1.4 |
+| `clk_fab` insertion through the hierarchy | 595 ps | 494.2 ps at SS (run 18j: 616.2 ps) | ECO run 1, flat, release 1.4 |
+| `clk_fab` skew through the hierarchy | 100 ps | 40.2 ps at SS, 41.9 ps at FF | ECO run 1, flat, release 1.4 |
 | `clk_fab` skew, top registers and partition pins | 46.2 ps (100 ps less the partition's 53.8 ps) | 38.5 ps at SS, 31.4 ps at FF (run 18j: 56.9 ps at SS) | ECO run 1, routed report |
-| `clk_dec` insertion and skew | 350 ps, 80 ps | 291.3 to 302.3 ps, 6.0 ps at SS | top run 21, flat, release 1.3 |
+| `clk_dec` insertion and skew | 350 ps, 80 ps | 297.3 to 302.3 ps by partition, 6.0 ps at SS | ECO run 1, flat, release 1.4 |
 | core-port clocks against the partition's layout, both modes | 5 ps | 0.0 ps at SS, TT and FF (251.2, 185.0, 148.5 ps) | partition run 6, `make check-core-latency`, ECO run 1's checks |
 | hold buffers, partition / top | 8% / 10% of cell area | 3.93% / 3.87% (top run 18j: 5.17%, run 17: 11.99%) | partition run 6 / ECO run 1 |
 | SLVT share, partition / top | 32% of cells | 1.1% / 10.9% | partition run 6 / ECO run 1 |
-| IR drop, partition share / top share / sum | 0.3% / 2.2% / 2.5% | 0.12% / 1.71% / 1.83% | partition run 6, release 1.3 / ECO run 1, sign-off and `make check-ir-split` |
-| crossings bounded | 0.937 ns | 0.937 ns, every crossing (sdc and constrained checks) | ECO run 1, sign-off |
+| IR drop, partition share / top share / sum | 0.3% / 2.2% / 2.5% | 0.12% / 1.71% / 1.83% | release 1.4, sign-off and `make check-ir-split` |
+| crossings bounded | 0.937 ns | 0.937 ns, every crossing (sdc and constrained checks) | ECO run 1, sign-off, release 1.4 |
 | channels between partitions | 10 um | 9.978 um widest | ECO run 1, `make check-layout-top` |
 | partition outline, top die | 7,320 um² (goal) | 121.01 x 60.48 um = 7,318.9 um²; top 518.40 x 248.13 um | partition run 6, top runs 5 to 21 and ECO run 1 |
-| DRC, LVS | clean | partition: 0 markers, LVS passed (release 1.3); top: 0 markers, LVS passed | ECO run 1, sign-off |
-| ECO: cells added / removed / moved / resized, nets routed again | 8 / 0 / 0 / 0, 24 | 8 / 0 / 0 / 0, 19 | ECO run 1, sign-off frozen check |
-| one port, cycles of the slower clock per tile | 16 | 16.00 | testbench `tile_rate`, ECO run 1 sign-off |
-| channel busy, all eight ports | 90% | 100% | testbench `workload`, ECO run 1 sign-off |
+| DRC, LVS | clean | partition: 0 markers, LVS passed; top: 0 markers, LVS passed | release 1.4, sign-off |
+| ECO: cells added / removed / moved / resized, nets routed again | 8 / 0 / 0 / 0, 24 | 8 / 0 / 0 / 0, 19 | ECO run 1, sign-off frozen check, release 1.4 |
+| one port, cycles of the slower clock per tile | 16 | 16.00 | testbench `tile_rate`, release 1.4 sign-off |
+| channel busy, all eight ports | 90% | 100% | testbench `workload`, release 1.4 sign-off |
 | header hit latency | 10 cycles | 8 cycles | `make check-hit-latency` on the patched RTL |
 | no control output unknown after reset | 0 | 0 | `make check-reset-x` on the patched RTL |
 | scan chains flushed, routed netlists | all | partition 4 chains, top 40 chains, 0 wrong bits | `make check-scan-flush`, ECO run 1's netlist |
-| cells, partition / top's own (sign-off limit twice the planned size) | 36,600 / 94,600 | 18,267 / 47,036 at synthesis; routed 8 x 22,497 in the partitions and 69,098 at the top, 249,074 in all | sign-off size check, release 1.3 / ECO run 1 |
+| cells, partition / top's own (sign-off limit twice the planned size) | 36,600 / 94,600 | 18,267 / 47,036 at synthesis; routed 8 x 22,497 in the partitions and 69,098 at the top, 249,074 in all | sign-off size check, release 1.4 |
 
 ## What is closed and what is open
 
@@ -94,17 +90,17 @@ layout and sign-off:
 - The router's own options that the layout needs stand in `tools/` with the rest of what names the team's tools. The
   layouts built from there are the same as before (the same DEF of both levels).
 - Mutants that survived run 14's draws have tests aimed at them (specification, section Verification). The stall run
-  checks the round-robin order of payload reads, and the release 1.3 run's draw catches 29 of 30 mutants in the
+  checks the round-robin order of payload reads, and the release 1.4 run's draw catches 29 of 30 mutants in the
   top-level testbench (control mutants 100%). The one survivor is a stuck upper bit of a stub entry's generation
   (`rfh_hdr_stub.sv:192`, bit 13), which a slot reaches only after 8,192 commits, beyond a run's time limit. The header
   unit bench forces the generation register and sets and clears each bit of it.
-- Flat timing of both levels meets hold in shift mode at FF (+5.4 ps, run 21), with three buffers in front of each
+- Flat timing of both levels meets hold in shift mode at FF (+4.8 ps on the shipped top, +5.4 ps on run 21), with three buffers in front of each
   partition scan input (design review R35).
 - The header-cache models and the unit benches run in CI, and each unit bench fails on any failed check.
 - Design review R30 on the shipped top: functional ECO 1 lets the flush win in the cycle of a good fill's resolve. The
   header bench's case `generation_wrap_fill` passes at every offset from 0 to 6 cycles on the patched copy, in the
   bench's default set (`make rfh_top_eco1-bench`, a CI step with the ECO's sign-off bench), and the sign-off run's
-  frozen, equivalence, bench, gate-simulation and mutant checks pass on ECO run 1.
+  frozen, equivalence, bench, gate-simulation and mutant checks pass on ECO run 1 in release 1.4.
 - The all-ones gate-simulation failures of partition runs 4 and 5 came from the testbench of that time, which judged
   the AXI read channel before its resets acted. The sign-off command's gate simulation starts from all ones and from
   three random states, and passes on partition run 6 (specification, section Verification).
@@ -114,14 +110,6 @@ Open:
   FF. On run 21 each bank's lead (39.0 to 52.2 ps at FF) lies inside the window that its measured input and
   read-path slacks allow, and 11 hold buffers (0.9 um²) sit on SRAM paths (record "SRAM clock leads on run 21"). An
   offset for each bank set from those slacks was not built.
-- Release 1.4 is not signed off. Its run, `make signoff SIGNOFF_RUN_ARGS=--release SIGNOFF_CORES=14 NUM_CORES=8` in a
-  clean clone of commit 09982c8, started after the ECO's figures were recorded, and takes about 3.5 hours: the
-  partition's layout a few minutes, its sign-off run about 45 minutes, the frozen top and the ECO about 15 minutes, the
-  ECO's sign-off run 1 hour 38 minutes on 12 cores (ECO run 1), and the own checks about 10 minutes. A release also
-  needs the recording run of the shipped top before it, since releases compare with the record, so the two do not fit
-  one six-hour session together with a change. The record "Releases" gives the outcome once the run ends.
-- ECO run 1's own sign-off run failed `levels` alone, on a partition report of the same layout whose lock check had
-  failed on the ECO's limits file, copied while that run was under way. The release run signs off the partition first.
 - On the frozen top of release 1.3, a commit that wraps a slot's generation exactly 3 cycles after the beat of a header
   fill of that slot keeps the fill's line (design review R30). The header bench's case `generation_wrap_fill` fails at
   that offset on the frozen RTL (`make bench-misses`, a listed miss). The shipped top carries the fix.
@@ -140,6 +128,8 @@ Open:
   (beyond the testbench's 400 us watchdog) and 83 to 94 s against a run's 30 s limit. No such case was added.
 - The kit's flip-flop models misbehave under Verilator (a flop clocked a few buffers later on the same edge takes the
   new value). No check uses them for flops (specification, section Verification).
+- CI's early sign-off runs on the frozen top's configuration. The shipped top's exists only as a routed database, so
+  CI runs its lock, design and bench checks, and `make signoff` the rest.
 - Releases 1.0 (commit 3f31f3e, run 18j) and 1.1 (commit 143e94a, run 19) were not signed off. They are in the record
   "Releases".
 
