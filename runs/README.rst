@@ -400,3 +400,13 @@ printed 11 passed, 0 failed in 22 minutes.
      - not run again (global routing was incremental)
      - 0
      - 11,440.7
+   * - ECO run 1, rebuilt (release 1.4)
+     - 09982c8 (the shipped top's recorded figures)
+     - the same DEFs as partition run 6, top run 21 and ECO run 1 in a clean clone; ``make signoff`` with the release
+       bars (SIGNOFF PASS at ``rfh_port`` and ``rfh_top_eco1``, own checks pass)
+     - +6.3 (sign-off +12.8)
+     - 0
+     - +6.4 (func, fast); shift +0.7; sign-off +7.8
+     - as ECO run 1
+     - 0
+     - 11,440.7
