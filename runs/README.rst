@@ -27,7 +27,8 @@ benches (101 s), the partition's bench, its flow through placement, equivalence 
 sign-off of the top. On commit ee3e1ac (release 1.3), on a newly installed machine with the
 release build of ``make signoff`` running beside it, CI installed Rumur and the C compiler and printed 10 passed, 0
 failed in 29 minutes. On commit e403f28, with the ECO's bench as an eleventh step and the ECO's sign-off run beside it, CI
-printed 11 passed, 0 failed in 22 minutes.
+printed 11 passed, 0 failed in 22 minutes. On commit fdad03f, after release 1.4, alone on the machine, CI installed
+Rumur and the C compiler and printed 11 passed, 0 failed in 16 minutes.
 
 .. list-table::
    :header-rows: 1
