@@ -156,8 +156,9 @@ because the hub counts the beats and does not use ``axi_rlast``. A response othe
 on the beat into error rows.
 
 The channel carries 32 bytes per ``clk_fab`` cycle, 34.1 GB/s. The throughput figures assume a memory latency of 64
-``clk_fab`` cycles (Specification, section Throughput). A port keeps its full rate up to a latency of 83 cycles with
-header misses and 102 cycles on payload alone, and beyond that its rate falls in proportion.
+``clk_fab`` cycles from the read-address handshake to the first beat of the burst (Specification, section Throughput).
+A port keeps its full rate up to a latency of 83 cycles with header misses, and beyond that its rate falls in
+proportion.
 
 Resets
 ------

@@ -318,8 +318,9 @@ Frame table and registers (APB)
 -------------------------------
 
 Addresses are byte addresses on ``apb_paddr``. ``apb_paddr[1:0]`` are ignored. Unlisted addresses read 0 and ignore writes.
-A transfer starts when ``apb_psel`` is high, in its setup phase, and ends with ``apb_pready`` high for one ``pclk`` cycle and
-``apb_pslverr`` low. A transfer waits (``apb_pready`` low) while either side of the bridge is in reset.
+Bits outside the listed fields read 0 and ignore writes. A transfer starts when ``apb_psel`` is high, in its setup phase, and
+ends with ``apb_pready`` high for one ``pclk`` cycle and ``apb_pslverr`` low. A transfer waits (``apb_pready`` low) while
+either side of the bridge is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -385,13 +386,13 @@ A transfer starts when ``apb_psel`` is high, in its setup phase, and ends with `
      - R
      - [31:0] bit i is set when row count + 1 + i of slot s has completed
 
-``apb_irq`` is ``IRQ_ENABLE[0]`` and IRQ_STATUS[0], synchronized to ``pclk``. A write of COMMIT takes effect 2 ``clk_fab``
-cycles after the bridge performs it on the ``clk_fab`` side, and all of the slot changes in that one cycle: the slot takes the
-staging registers' header base, payload base, pitch and height, its count becomes STAGE_COUNT, its window is cleared, and its
-generation advances by one, modulo 2^17. The commit has taken effect when the COMMIT transfer ends. A commit that takes a
-generation from 2^17 - 1 to 0 also invalidates every line of the header cache in the same cycle, with the one exception
-given under "Where requests meet". The staging registers keep their values. After ``rst_fab_n`` every slot and staging
-register is 0.
+``apb_irq`` is ``IRQ_ENABLE[0]`` and ``IRQ_STATUS[0]``, synchronized to ``pclk`` within 3 ``pclk`` cycles. A write of COMMIT
+takes effect 2 ``clk_fab`` cycles after the bridge performs it on the ``clk_fab`` side, and all of the slot changes in that
+one cycle: the slot takes the staging registers' header base, payload base, pitch and height, its count becomes STAGE_COUNT,
+its window is cleared, and its generation advances by one, modulo 2^17. The commit has taken effect when the COMMIT transfer
+ends. A commit that takes a generation from 2^17 - 1 to 0 also invalidates every line of the header cache in the same cycle,
+with the one exception given under "Where requests meet". The staging registers keep their values. After ``rst_fab_n`` every
+register is 0, and ``presetn`` changes no register.
 
 Watermarks and completions
 --------------------------
@@ -549,12 +550,14 @@ Resets
        frame table, watermarks and cache valid bits are cleared. The AXI interface is reset with it, and reads
        outstanding at the reset are not answered. ``axi_arvalid`` and ``cmp_ready`` fall at once, with no clock edge,
        and stay low until at least two ``clk_fab`` cycles after the release. ``axi_rready`` is low from the first
-       ``clk_fab`` edge of the reset. An APB transfer in progress waits and is carried out on the reset registers once
-       the fabric side is out of reset.
+       ``clk_fab`` edge of the reset. ``cmp_ready`` and ``axi_rready`` are high again within four ``clk_fab`` cycles of
+       the release. An APB transfer in progress waits and is carried out on the reset registers once the fabric side is
+       out of reset.
    * - ``rst_decK_n``
-     - Partition K resets both sides and clears both FIFOs. ``coreK_req_ready`` and ``coreK_pix_valid`` stay low until
-       both domains are out of reset. The top answers or discards each lookup, payload request and beat of port K,
-       frees its buffer space and grants its credits again only once nothing of it is left. Other ports go on.
+     - Partition K resets both sides and clears both FIFOs. ``coreK_req_ready`` and ``coreK_pix_valid`` fall at once
+       when ``rst_decK_n`` or ``rst_fab_n`` is asserted and stay low until both domains are out of reset. The top
+       answers or discards each lookup, payload request and beat of port K, frees its buffer space and grants its
+       credits again only once nothing of it is left. Other ports go on.
    * - ``presetn``
      - Only the APB bridge's ``pclk`` side is reset. A write whose request had reached the fabric side is done once and
        not repeated, and one whose request had not is not done. The interrupted transfer ends without ``apb_pready``,

@@ -963,11 +963,11 @@ The AXI data channel moves 32 bytes per ``clk_fab`` cycle, 32 B / 0.937 ns = 34.
 raw tile needs 10 beats, so one port at full rate takes 10 beats per 16 cycles, and eight ports at full rate on raw
 tiles would ask for five times the channel.
 
-The workload's memory model returns one beat per cycle after a fixed latency of 64 ``clk_fab`` cycles. One port at full
-rate then has 64 x 10 / 16 = 40 beats in flight, within its 64-beat region. The whole channel has at most 64 x 1 = 64
-beats in flight, well within the 512 beats of the buffer, and with all eight ports busy each port's share (about 8
-beats) is far below its region. A port's region alone keeps the port at full rate up to a latency of 64 x 16 / 10 =
-102 cycles.
+The workload's memory model returns one beat per cycle after a latency of 64 ``clk_fab`` cycles from the read-address
+handshake to the first beat of the burst, and every memory latency in this section is counted in the same way. One
+port at full rate then has 64 x 10 / 16 = 40 beats in flight, within its 64-beat region. The whole channel has at most
+64 x 1 = 64 beats in flight, well within the 512 beats of the buffer, and with all eight ports busy each port's share
+(about 8 beats) is far below its region.
 
 The tracker must cover the longest chain from a tile's lookup to its header and payload. A header miss followed by the
 tile's payload read takes 166 cycles from lookup to header at a memory latency of 64 cycles (two memory reads of 64
@@ -987,19 +987,21 @@ four entries are ample.
 
 The testbench reports both figures. ``FIGURE port_cycles_per_tile`` comes from the ``tile_rate`` run (one port streaming
 full tiles at steady state, in cycles of the slower clock) and must be at most 16. ``FIGURE channel_busy_pct`` comes
-from the ``workload`` run (all eight ports streaming, the share of ``clk_fab`` cycles with an accepted read beat) and
-must be at least 90.
+from the ``workload`` run and must be at least 90. In that run all eight ports stream, each requesting whole tiles in
+raster order over a finished frame of its own, 32 tiles wide and 8 rows high, whose tiles are drawn at random as 10%
+constant, 45% raw and 45% coded. The figure is the share of ``clk_fab`` cycles with an accepted read beat.
 
 Scan
 ----
 
-Every functional flip-flop outside the synchronizers is replaced by an ``SDFH`` scan flip-flop after the floorplan, and
-the chains are stitched by location after the first global placement. At the top, each chain is ordered again once the
-clock tree is built, keeping its flip-flops, ports and lockup latch. Each next flip-flop is the nearest of the next 64
-in the placement order, with 15 um added for a change of the tree's leaf net. Fewer links then cross from one branch of
-the tree to another and need hold buffers (11,611 such links before, 3,847 after, top runs 18c to 18j). The
-SRAMs are disabled in shift mode. The clock gates of the partition and of the payload side take ``scan_en`` as their
-test enable. Those of the header side take ``scan_mode``, which is also 1 in shift mode.
+The top's own ``scan_out[39:32]`` is tied low in the RTL, as the partition's ``scan_out`` is, and its chains are
+stitched in layout. Every functional flip-flop outside the synchronizers is replaced by an ``SDFH`` scan flip-flop after
+the floorplan, and the chains are stitched by location after the first global placement. At the top, each chain is
+ordered again once the clock tree is built, keeping its flip-flops, ports and lockup latch. Each next flip-flop is the
+nearest of the next 64 in the placement order, with 15 um added for a change of the tree's leaf net. Fewer links then
+cross from one branch of the tree to another and need hold buffers (11,611 such links before, 3,847 after, top runs 18c
+to 18j). The SRAMs are disabled in shift mode. The clock gates of the partition and of the payload side take ``scan_en``
+as their test enable. Those of the header side take ``scan_mode``, which is also 1 in shift mode.
 
 .. list-table::
    :header-rows: 1
