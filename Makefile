@@ -15,6 +15,7 @@ benches: export FLOW_HOME := $(FLOW_HOME)
 benches:
 	sh tests/header/run.sh > /dev/null
 	sh tests/payload/run.sh > /dev/null
+	sh tests/apb/run.sh > /dev/null
 	for name in port pixel_fifo request_fifo reset; do sh tests/port/run.sh $$name > /dev/null || exit 1; done
 	sh tests/pointer_code/run.sh
 	sh tests/pointer_code/run.sh broken

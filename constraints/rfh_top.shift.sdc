@@ -131,7 +131,7 @@ set_false_path -hold -from $reset_ports
 # fabric side through the long clk_fab tree. The groups are the pclk side's registers by name, and every
 # other edge-triggered register of the top; only their functional D pins are excepted, so the chains keep
 # their hold checks. The lockup latches belong to neither group, since a latch's D pin is a scan link.
-set apb_pattern {u_apb_bridge\.((request|pready|held_write)(\$|$)|(prdata|held_word|held_data)\\?\[|u_(apb_reset|acknowledge_sync|fabric_up_sync|irq_sync)\.)}
+set apb_pattern {u_apb_bridge\.((request|pready_register|held_write)(\$|$)|(prdata|held_word|held_data)\\?\[|u_(apb_reset|acknowledge_sync|fabric_up_sync|irq_sync)\.)}
 set apb_registers {}
 set fabric_registers {}
 foreach register [all_registers -cells -edge_triggered] {

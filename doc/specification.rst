@@ -442,20 +442,67 @@ A transfer starts when the ``pclk`` side sees ``psel`` high, in the setup phase.
 through ``rfh_sync`` in a four-phase handshake. The ``clk_fab`` side performs the access once, when it sees the request
 rise, and raises the acknowledge. It holds the read data while the acknowledge is high. The ``pclk`` side drops the
 request and raises ``apb_pready`` for one cycle when it sees the acknowledge, and starts a new request only once the
-acknowledge has fallen. Another synchronizer carries a fabric-up level to the ``pclk`` side, which raises no request
-while the fabric side is in reset. ``apb_pready`` therefore stays low while either side is in reset. ``apb_irq`` is
-``IRQ_ENABLE[0]`` and the OR of the ERROR bits, synchronized to ``pclk``.
+acknowledge has fallen. ``apb_irq`` is ``IRQ_ENABLE[0]`` and the OR of the ERROR bits, synchronized to ``pclk``, and
+follows a change of that level two ``pclk`` edges later.
+
+The bridge's synchronizers are listed below. The fabric-up synchronizer is an ``rfh_reset_sync`` on ``pclk`` whose reset
+is the top's synchronized fabric reset. It is low from the moment the ``clk_fab`` side enters reset until two ``pclk``
+edges after that side has left it. The ``pclk`` side ANDs it with its own synchronized ``presetn`` and uses the result
+in three ways. It holds the acknowledge and interrupt synchronizers clear, so that no acknowledge or interrupt level from
+before a reset is seen. It masks the ``apb_pready`` register, so that an ``apb_pready`` registered in the cycle before a
+reset is withheld. The ``pclk`` side also raises no request while the fabric-up level is low. ``apb_pready`` is
+therefore low at every ``pclk`` edge while either side of the bridge is in reset, and ``apb_irq`` is low as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - synchronizer
+     - cell
+     - from
+     - to
+   * - request
+     - ``rfh_sync``
+     - ``pclk`` request register
+     - ``clk_fab``
+   * - pclk side up
+     - ``rfh_sync``
+     - ``pclk`` side's synchronized ``presetn``
+     - ``clk_fab``
+   * - acknowledge
+     - ``rfh_sync``
+     - ``clk_fab`` acknowledge register
+     - ``pclk``
+   * - interrupt
+     - ``rfh_sync``
+     - ``IRQ_ENABLE[0]`` and the ERROR bits, registered
+     - ``pclk``
+   * - fabric up
+     - ``rfh_reset_sync``
+     - the top's synchronized fabric reset
+     - ``pclk``
+   * - ``presetn``
+     - ``rfh_reset_sync``
+     - ``presetn``
+     - ``pclk``
+
+A ``rst_fab_n`` in mid-transfer resets the ``clk_fab`` side and its acknowledge. If the request is still high, the
+``clk_fab`` side performs the access on the reset registers once it is out of reset. If the ``pclk`` side had already
+dropped the request and its ``apb_pready`` was withheld, the master still holds the transfer, and the ``pclk`` side
+raises a new request for it once the fabric-up level is high. Either way a write that the fabric side had taken before
+the reset is applied again after it, and a read returns the value after reset. The transfer ends 6 to 8 ``pclk``
+cycles after the release of ``rst_fab_n``.
 
 A ``presetn`` in mid-transfer neither repeats nor loses a write that the ``clk_fab`` side has taken. The request
-register resets synchronously, so once it has risen it stays high for at least one ``pclk`` period (10 ns, more than ten
-``clk_fab`` cycles), and the ``clk_fab`` side always sees the rise. That side acts only on a rise, and the reset
+register resets synchronously, so once it has risen it stays high for at least one ``pclk`` period (10 ns, more than
+ten ``clk_fab`` cycles), and the ``clk_fab`` side always sees the rise. That side acts only on a rise, and the reset
 ``pclk`` side raises the request again only for a new transfer and only after the acknowledge has fallen. A write whose
-request had risen is therefore done once, and one whose request had not risen is not done. The interrupted transfer
-ends without ``apb_pready``.
+request had risen is therefore done once, and one whose request had not is not done. The interrupted transfer ends
+without ``apb_pready``.
 
-A ``rst_fab_n`` in mid-transfer resets the ``clk_fab`` side, its acknowledge and the fabric-up level. The ``pclk`` side
-keeps its request high, and once the fabric side is out of reset it performs the access on the reset registers and
-completes the transfer. A write that the fabric side had taken before the reset is thus applied again after it.
+After its own reset the ``clk_fab`` side takes no request until the pclk-side-up synchronizer has shown the ``pclk``
+side out of reset once. A request register that ``presetn`` has not yet cleared, at power-up before ``pclk`` has run or
+when both resets fall together, is therefore never acted on, and a transfer cut by both resets is not carried out
+after them. A ``presetn`` that arrives later does not hold the ``clk_fab`` side back.
 
 Resets
 ------
@@ -463,20 +510,64 @@ Resets
 The resets are ``rst_fab_n``, ``rst_dec0_n`` to ``rst_dec7_n`` (``rst_dec_n`` in a partition) and ``presetn``. Each is
 asserted asynchronously and released through an ``rfh_reset_sync`` in the domain that it resets. Functional registers
 take a synchronous reset from that synchronizer, or none, because no ASAP7 scan flip-flop has an asynchronous reset.
-Only the flip-flops of ``rfh_sync`` and ``rfh_reset_sync`` are asynchronous.
+Only the flip-flops of ``rfh_sync`` and ``rfh_reset_sync`` are asynchronous. A register with a synchronous reset is
+cleared only at an edge of its clock, so a unit whose state is read across a crossing leaves reset only once the other
+side's registers have been cleared.
 
-A partition is one reset unit. ``rst_fab_n`` and ``rst_dec_n`` are each synchronized in their domain and also into
-the other domain. The hub side is in reset while either is asserted, and so is the core side. Both sides of both
+A partition is one reset unit (``rfh_port_reset``). Both of its sides enter reset at once when either reset is
+asserted, and they leave it in turn, through the synchronizers below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - synchronizer
+     - clock
+     - reset input
+     - released
+   * - ``u_dec_in_dec``
+     - ``clk_dec``
+     - ``rst_dec_n``
+     - two ``clk_dec`` edges after ``rst_dec_n``
+   * - ``u_fab_in_dec``
+     - ``clk_dec``
+     - ``rst_fab_n``
+     - two ``clk_dec`` edges after ``rst_fab_n``
+   * - ``u_fab_in_fab``
+     - ``clk_fab``
+     - ``rst_fab_n``
+     - two ``clk_fab`` edges after ``rst_fab_n``
+   * - ``u_dec_own_in_fab``
+     - ``clk_fab``
+     - the core side's own reset, the AND of the first two
+     - two ``clk_fab`` edges after the core side's own reset
+   * - ``u_fab_reset_in_dec``
+     - ``clk_dec``
+     - the fabric side's reset
+     - two ``clk_dec`` edges after the fabric side's reset
+
+The core side's own reset is released once both resets have been synchronized to ``clk_dec``, and by then its
+registers have seen a ``clk_dec`` edge in reset. The fabric side's reset is the AND of ``u_fab_in_fab`` and
+``u_dec_own_in_fab``, so the fabric side leaves reset only after the core side has cleared its FIFO pointers and output
+register. The core side's reset is its own reset ANDed with ``u_fab_reset_in_dec``, so the core side leaves reset last,
+after the fabric side has cleared its half. Every synchronizer in this chain asserts without a clock edge, so both sides
+enter reset at once. With both clocks at their nominal periods, the fabric side leaves reset at the third or fourth
+``clk_fab`` edge after the release and the core side at the fourth or fifth ``clk_dec`` edge.
+
+While ``clk_dec`` is stopped, a partition that has been reset keeps both sides in reset, and its fabric side reads
+nothing of the core side's uncleared state. The partition leaves reset once ``clk_dec`` runs again. ``clk_fab`` must run
+for the fabric side's reset to complete, and until it has, the core side stays in reset too. Both sides of both
 asynchronous FIFOs are cleared while either reset is asserted, to avoid a pointer left pointing at stale entries.
-``core_req_ready`` and ``core_pix_valid`` stay low until both domains have left reset.
+``core_req_ready`` and ``core_pix_valid`` fall as soon as either reset is asserted and stay low until both domains have
+left reset.
 
 The partition reports its state with ``hub_ready``, a registered level that is high only while its hub side is out of
-reset, which implies that both resets are released. The top captures it in ``port_ready[k]``, which both the header side
-and the payload side use. The top raises ``hub_grant[k]`` (registered) when ``hub_ready`` and ``port_ready[k]`` are high
-and neither side holds anything of port k. It lowers it at the first clock edge after ``hub_ready`` falls. While
-``hub_grant`` is low the partition sends no lookup and no payload request and ignores ``hub_hdr_rsp_valid`` and
-``hub_pay_valid``. The top's stubs accept lookups and payload requests of port k only while ``hub_grant[k]`` is high,
-and forward responses and beats to port k only then. Whatever they cannot forward is dropped.
+reset, which implies that both resets are released and that the core side has completed its reset. The top captures it
+in ``port_ready[k]``, which both the header side and the payload side use. The top raises ``hub_grant[k]`` (registered)
+when ``hub_ready`` and ``port_ready[k]`` are high and neither side holds anything of port k. It lowers it at the first
+clock edge after ``hub_ready`` falls. While ``hub_grant`` is low the partition sends no lookup and no payload request and
+ignores ``hub_hdr_rsp_valid`` and ``hub_pay_valid``. The top's stubs accept lookups and payload requests of port k only
+while ``hub_grant[k]`` is high, and forward responses and beats to port k only then. Whatever they cannot forward is
+dropped.
 
 When a partition enters reset, the top drains the port. Lookups waiting in the header stub are dropped. Lookups already
 in the bank pipeline or on a fill complete, and their answers are dropped at the stub. The payload side flushes the port

@@ -25,17 +25,21 @@ module rfh_apb_bridge (
 
   // pclk side
   logic        apb_rst_n;
+  logic        fabric_up_seen;
+  logic        seen_rst_n;
   logic        request;
+  logic        pready_register;
   logic        held_write;
   logic [9:0]  held_word;
   logic [31:0] held_data;
   logic        acknowledge_seen;
-  logic        fabric_up_seen;
 
   // fabric side
   logic        request_seen;
+  logic        apb_up_seen;
+  logic        apb_up;
+  logic        start;
   logic        acknowledge;
-  logic        fabric_up;
   logic [31:0] held_read_data;
 
   rfh_reset_sync u_apb_reset (
@@ -44,23 +48,27 @@ module rfh_apb_bridge (
     .rst_sync_n (apb_rst_n)
   );
 
+  // the fabric reset, asserted at once on the pclk side
+  rfh_reset_sync u_fabric_up_sync (
+    .clk        (pclk),
+    .rst_n      (rst_n),
+    .rst_sync_n (fabric_up_seen)
+  );
+
+  // Synchronizers of fabric state are held clear while either side is in reset. An acknowledge or an
+  // interrupt level from before a fabric reset is therefore never seen.
+  assign seen_rst_n = apb_rst_n && fabric_up_seen;
+
   rfh_sync u_acknowledge_sync (
     .clk   (pclk),
-    .rst_n (apb_rst_n),
+    .rst_n (seen_rst_n),
     .d     (acknowledge),
     .q     (acknowledge_seen)
   );
 
-  rfh_sync u_fabric_up_sync (
-    .clk   (pclk),
-    .rst_n (apb_rst_n),
-    .d     (fabric_up),
-    .q     (fabric_up_seen)
-  );
-
   rfh_sync u_irq_sync (
     .clk   (pclk),
-    .rst_n (apb_rst_n),
+    .rst_n (seen_rst_n),
     .d     (irq_level),
     .q     (irq)
   );
@@ -69,21 +77,25 @@ module rfh_apb_bridge (
   always_ff @(posedge pclk) begin
     if (!apb_rst_n) begin
       request <= 1'b0;
-      pready <= 1'b0;
+      pready_register <= 1'b0;
     end else begin
-      pready <= 1'b0;
-      if (!request && psel && !pready && !acknowledge_seen && fabric_up_seen) begin
+      pready_register <= 1'b0;
+      if (!request && psel && !pready_register && !acknowledge_seen && fabric_up_seen) begin
         request <= 1'b1;
       end else if (request && acknowledge_seen) begin
         request <= 1'b0;
-        pready <= 1'b1;
+        pready_register <= 1'b1;
       end
     end
   end
 
+  // A pready registered just before a reset is withheld. The master then keeps the transfer, and the
+  // bridge serves it again once both sides are out of reset.
+  assign pready = pready_register && seen_rst_n;
+
   // held for the fabric side while the request is high
   always_ff @(posedge pclk) begin
-    if (!request && !pready) begin
+    if (!request && !pready_register) begin
       held_write <= pwrite;
       held_word <= paddr[11:2];
       held_data <= pwdata;
@@ -107,14 +119,31 @@ module rfh_apb_bridge (
     .q     (request_seen)
   );
 
+  rfh_sync u_apb_up_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (apb_rst_n),
+    .q     (apb_up_seen)
+  );
+
+  // After its own reset the fabric side waits until the pclk side is out of reset, because a request
+  // register that presetn has not yet cleared can still be high. A later presetn does not stop it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fabric_up <= 1'b0;
+      apb_up <= 1'b0;
+    end else if (apb_up_seen) begin
+      apb_up <= 1'b1;
+    end
+  end
+
+  assign start = request_seen && apb_up && !acknowledge && !access_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       access_valid <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
-      fabric_up <= 1'b1;
-      access_valid <= request_seen & !acknowledge & !access_valid;
+      access_valid <= start;
       if (access_valid) begin
         acknowledge <= 1'b1;
       end else if (!request_seen) begin
@@ -124,7 +153,7 @@ module rfh_apb_bridge (
   end
 
   always_ff @(posedge clk) begin
-    if (request_seen && !acknowledge && !access_valid) begin
+    if (start) begin
       access_write <= held_write;
       access_word <= held_word;
       access_data <= held_data;

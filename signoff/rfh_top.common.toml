@@ -91,8 +91,13 @@ reason = "the scan flops are swapped in after the floorplan and the chains are s
 # apb bridge
 [[crossing]]
 scheme = "synchroniser"
-from = ["*u_apb_bridge.request$*", "*u_apb_bridge.acknowledge$*", "*u_apb_bridge.fabric_up$*", "*u_registers.irq_level$*"]
-reason = "four-phase request and acknowledge of the APB bridge, the fabric side's up flag and the interrupt level, each through a two-stage synchronizer"
+from = ["*u_apb_bridge.request$*", "*u_apb_bridge.acknowledge$*", "*u_apb_bridge.u_apb_reset.stage2*", "*u_registers.irq_level$*"]
+reason = "four-phase request and acknowledge of the APB bridge, the pclk side's reset level, which the fabric side waits for once after its own reset, and the interrupt level, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["*u_rst_fab_sync.stage2*"]
+reason = "the top's synchronized fabric reset clears the APB bridge's pclk-side synchronizers at once and is released through the reset synchronizer u_apb_bridge.u_fabric_up_sync on pclk, so that no pclk edge sees an acknowledge, interrupt or apb_pready from before a fabric reset"
 
 [[crossing]]
 scheme = "qualified"

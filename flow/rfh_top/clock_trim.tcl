@@ -27,7 +27,7 @@ proc trim_groups {} {
     if {$master eq "rfh_port" || [string match fakeram* $master] || [string match ICG* $master] || [string match DLL* $master]} {
       continue
     }
-    if {[regexp {u_apb_bridge\.((request|pready|held_write)(\$|$)|(prdata|held_word|held_data)\\?\[|u_(apb_reset|acknowledge_sync|fabric_up_sync|irq_sync)\.)} $name]} {
+    if {[regexp {u_apb_bridge\.((request|pready_register|held_write)(\$|$)|(prdata|held_word|held_data)\\?\[|u_(apb_reset|acknowledge_sync|fabric_up_sync|irq_sync)\.)} $name]} {
       continue
     }
     set value [trim_arrival $pin]

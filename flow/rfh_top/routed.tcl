@@ -153,7 +153,7 @@ foreach corner {slow fast} {
       set group srams
     } elseif {[string match ICG* $master] || [string match DLL* $master]} {
       continue
-    } elseif {[regexp {u_apb_bridge\.((request|pready|held_write)(\$|$)|(prdata|held_word|held_data)\\?\[|u_(apb_reset|acknowledge_sync|fabric_up_sync|irq_sync)\.)} $name]} {
+    } elseif {[regexp {u_apb_bridge\.((request|pready_register|held_write)(\$|$)|(prdata|held_word|held_data)\\?\[|u_(apb_reset|acknowledge_sync|fabric_up_sync|irq_sync)\.)} $name]} {
       set group pclk
     } elseif {$master eq "rfh_port"} {
       continue

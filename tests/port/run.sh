@@ -5,7 +5,7 @@ name=$1
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$root/build/port_rtl/sim_$name
 mkdir -p "$out"
-verilator --binary --timing --build-jobs 4 -CFLAGS -O1 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+verilator --binary --timing --build-jobs 2 -CFLAGS -O1 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
   --top-module tb_$name -Mdir "$out" -o tb_$name \
   "$root/rtl/rfh_pkg.sv" "$root"/rtl/rfh_port*.sv "$root/rtl/rfh_clock_gate.sv" "$root/rtl/rfh_clock_mux.sv" \
   "$root/rtl/rfh_reset_sync.sv" "$root/rtl/rfh_sync.sv" \
