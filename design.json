@@ -171,7 +171,13 @@
       "+test=reset_apb",
       "+test=stall",
       "+test=fill_error",
-      "+test=first_beat"
+      "+test=first_beat",
+      "+test=apb_fabric_reset",
+      "+test=header_fairness",
+      "+test=reset_stopped_clock",
+      "+test=miss_rate",
+      "+test=padding_rate",
+      "+test=latency_sweep"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,9 +1,7 @@
 module rfh_axi_memory
   import rfh_pkg::*;
   import rfh_model_pkg::*;
-#(
-  parameter int LATENCY = MEMORY_LATENCY
-) (
+(
   input  logic                   clk,
   input  logic                   rst_n,
 
@@ -44,6 +42,13 @@ module rfh_axi_memory
   logic [AXI_ID_BITS-1:0] current_id;
   int chosen;
 
+  initial begin
+    int latency;
+    if ($value$plusargs("memory_latency=%d", latency)) begin
+      memory_latency = latency;
+    end
+  end
+
   function automatic void drop_all();
     for (int i = 0; i < IDS; i++) begin
       dropped_bursts += pending[i].size();
@@ -76,7 +81,8 @@ module rfh_axi_memory
 
       // address channel
       if (arvalid && arready) begin
-        pending[arid].push_back('{beat: araddr[ADDR_BITS-1:5], remaining: int'(arlen) + 1, ready: cycle + LATENCY});
+        pending[arid].push_back('{beat: araddr[ADDR_BITS-1:5], remaining: int'(arlen) + 1,
+                                  ready: cycle + memory_latency});
         memory_outstanding_bursts[arid]++;
         outstanding_beats[arid] += int'(arlen) + 1;
         accepted_bursts++;

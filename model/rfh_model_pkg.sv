@@ -94,6 +94,8 @@ package rfh_model_pkg;
   // read channel state of the AXI memory model, shared with the testbench
   bit memory_hold[16] = '{default: 1'b0};
   int memory_arready_stall_percent = 0;
+  // read latency of bursts accepted from now on; +memory_latency=N sets it at the start
+  int memory_latency = MEMORY_LATENCY;
   int memory_outstanding_bursts[16] = '{default: 0};
 
   function automatic int memory_outstanding();

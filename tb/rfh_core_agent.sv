@@ -55,6 +55,7 @@ module rfh_core_agent
     row_t expected;
     bit either;
     if (expected_rows[PORT].size() == 0) begin
+      rows_unexpected[PORT]++;
       fail($sformatf("port %0d: unexpected %s", PORT, row_text(pix_data, pix_row, pix_tag, pix_last, pix_error)));
       return;
     end

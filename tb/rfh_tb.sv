@@ -266,7 +266,7 @@ module rfh_tb;
       // the cores' clocks share their edges, which keeps the simulation's event count down
       #0.05;
       forever begin
-        clk_dec[k] = 1'b1;
+        clk_dec[k] = !dec_stopped[k];
         #(dec_period[k] / 2.0);
         clk_dec[k] = 1'b0;
         #(dec_period[k] / 2.0);

@@ -35,6 +35,7 @@ package rfh_tb_pkg;
   ready_mode_t ready_mode[PORTS] = '{default: READY_ALWAYS};
   int requests_accepted[PORTS] = '{default: 0};
   int rows_received[PORTS] = '{default: 0};
+  int rows_unexpected[PORTS] = '{default: 0};
   int tiles_received[PORTS] = '{default: 0};
   longint last_row_cycles[PORTS][$];
   realtime accepted_at[int];
@@ -45,6 +46,8 @@ package rfh_tb_pkg;
   real fab_period = 0.937;
   real pclk_period = 10.0;
   real dec_period[PORTS] = '{default: 1.0};
+  // a stopped core clock stays low and starts again on its own grid
+  bit dec_stopped[PORTS] = '{default: 1'b0};
   bit clocks_started = 1'b0;
   // resets asserted from time 0, so that nothing is checked before the first reset has acted
   logic fab_reset_level = 1'b0;
@@ -547,9 +550,10 @@ package rfh_tb_pkg;
     failed_beats++;
   endfunction
 
-  // a coded tile of the largest coded size whose stream ends in its first beat, so that eight beats are padding
+  // a coded tile whose stream ends in its first beat, by default of the largest coded size, so that every other
+  // beat is padding
   function automatic void build_padded_tile(int owner_slot, frame_t frame, int tx, int ty,
-                                             inout beat_address_t cursor);
+                                             inout beat_address_t cursor, input int size = CODED_MAX_BEATS);
     logic [ADDR_BITS-1:0] address;
     header_t header;
     tile_samples_t samples;
@@ -569,17 +573,17 @@ package rfh_tb_pkg;
     ok = encode_coded(samples, widths, stream, bits);
     check(ok && beats_for_bits(bits) <= 1, "bench: padded tile did not encode into one beat");
     garbage = random_stream();
-    for (int b = bits; b < 256 * CODED_MAX_BEATS; b++) begin
+    for (int b = bits; b < 256 * size; b++) begin
       stream[b] = garbage[b];
     end
-    beats = CODED_MAX_BEATS;
+    beats = size;
     split_percent = 0;
     first = place_payload(cursor, beats, split_percent);
     header = '0;
-    header.size = SIZE_BITS'(CODED_MAX_BEATS);
+    header.size = SIZE_BITS'(size);
     header.offset = OFFSET_BITS'(first - frame.payload_base[ADDR_BITS-1:5]);
-    memory_write_stream(first, stream, CODED_MAX_BEATS);
-    for (int i = 0; i < CODED_MAX_BEATS; i++) begin
+    memory_write_stream(first, stream, size);
+    for (int i = 0; i < size; i++) begin
       payload_owners[first + beat_address_t'(i)].push_back(owner);
     end
     address = tile_header_address(frame, tx, ty);

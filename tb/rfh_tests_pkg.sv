@@ -12,6 +12,22 @@ package rfh_tests_pkg;
     int ty;
   } tile_position_t;
 
+  typedef struct {
+    int slot;
+    int tx;
+    int ty;
+  } tile_fetch_t;
+
+  typedef tile_fetch_t tile_fetch_queue_t[$];
+
+  // tiles left out at the start of a stream before its rate is taken
+  localparam int STEADY_SKIP = 24;
+
+  // At full rate a port returns a row in every clk_dec cycle, so a window of 64 tiles reads exactly 16.00 and one
+  // cycle lost at either end of it reads 16.02. The bound admits three such cycles, as the tile_rate run does, and
+  // fails a loss of one cycle in 20 tiles.
+  localparam real TILE_RATE_LIMIT = 16.05;
+
   // the runs; a class, so that the simulator keeps each task as one routine
   class rfh_tests;
 
@@ -1461,6 +1477,470 @@ package rfh_tests_pkg;
       check(failed_beats_seen >= 8, $sformatf("bench: %0d failed beats returned", failed_beats_seen));
     endtask
 
+    // APB transfers cut by a fabric reset
+
+    task fabric_reset_pulse(realtime length);
+      fab_reset_level = 1'b0;
+      -> reset_levels_changed;
+      fabric_reset();
+      irq_known = 1'b0;
+      #(length);
+      fab_reset_level = 1'b1;
+      -> reset_levels_changed;
+    endtask
+
+    // waits for the edge at which the DUT sees the setup phase of the transfer just issued
+    task wait_setup_edge();
+      while (apb_state != 1) begin
+        wait_pclk(1);
+      end
+      wait_pclk(1);
+    endtask
+
+    // a transfer of STAGE_PITCH with rst_fab_n asserted offset after its setup edge
+    task apb_reset_trial(bit write, realtime offset, realtime length, output bit ended_before,
+                         output logic [31:0] data);
+      int ticket;
+      apb_issue(write, REG_STAGE_PITCH, 32'h0000_0abc, ticket);
+      wait_setup_edge();
+      #(offset);
+      ended_before = apb_completed >= ticket;
+      fabric_reset_pulse(length);
+      apb_wait(ticket);
+      data = apb_results.exists(ticket) ? apb_results[ticket] : 'x;
+    endtask
+
+    // A transfer that ended before the reset acted on the old registers. Any other must wait through the reset
+    // and then act on the reset registers, so a write is applied and a read returns the reset value.
+    task test_apb_fabric_reset();
+      realtime setup_edge;
+      realtime span;
+      realtime offsets[$];
+      logic [31:0] data;
+      logic [31:0] expected;
+      bit ended_before;
+      int errors_before;
+      int ticket;
+      int trials;
+      string missed;
+
+      // an undisturbed transfer, from its setup edge to the edge that ends it
+      apb_issue(1'b1, REG_STAGE_PITCH, 32'h0000_0123, ticket);
+      wait_setup_edge();
+      setup_edge = $realtime;
+      apb_wait(ticket);
+      span = $realtime - setup_edge;
+      note($sformatf("APB fabric reset: a transfer takes %0.1f ns from its setup edge", span));
+
+      for (int n = 0; 0.9 * n < span + 12.0; n++) begin
+        offsets.push_back(0.9 * n);
+      end
+      offsets.push_back(span - pclk_period - 0.05);
+      offsets.push_back(span - 0.05);
+
+      missed = "";
+      trials = 0;
+      foreach (offsets[i]) begin
+        for (int write = 1; write >= 0; write--) begin
+          errors_before = errors;
+          trials++;
+          apb_write(REG_STAGE_PITCH, (write == 1) ? 32'h0000_0123 : 32'h0000_0214);
+          apb_reset_trial(write == 1, offsets[i], (write == 1) ? 40.0 : 23.0, ended_before, data);
+          if (write == 1) begin
+            apb_read(REG_STAGE_PITCH, data);
+            expected = ended_before ? 32'd0 : 32'h0000_0abc;
+            check(data === expected,
+                  $sformatf("APB: write with rst_fab_n %0.2f ns after its setup edge, STAGE_PITCH reads %h, expected %h",
+                            offsets[i], data, expected));
+          end else begin
+            expected = ended_before ? 32'h0000_0214 : 32'd0;
+            check(data === expected,
+                  $sformatf("APB: read with rst_fab_n %0.2f ns after its setup edge returned %h, expected %h",
+                            offsets[i], data, expected));
+          end
+          if (errors > errors_before) begin
+            missed = {missed, $sformatf(" %s at %0.2f", (write == 1) ? "write" : "read", offsets[i])};
+          end
+        end
+      end
+      note($sformatf("APB fabric reset: %0d trials, failed at (ns after the setup edge):%s", trials,
+                     (missed == "") ? " none" : missed));
+    endtask
+
+    // misses of several ports in one bank
+
+    // every request's first row within limit clk_fab cycles of its acceptance
+    task expect_answered(request_t requests[$], int limit, string what);
+      longint start;
+      int answered;
+      bit all;
+      start = fab_cycle;
+      forever begin
+        all = 1'b1;
+        foreach (requests[i]) begin
+          if (!first_row_at.exists(int'(requests[i].tag))) begin
+            all = 1'b0;
+          end
+        end
+        if (all || fab_cycle - start > limit + 100) begin
+          break;
+        end
+        wait_fab(1);
+      end
+      answered = 0;
+      foreach (requests[i]) begin
+        if (first_row_at.exists(int'(requests[i].tag)) && accepted_at.exists(int'(requests[i].tag)) &&
+            first_row_at[int'(requests[i].tag)] - accepted_at[int'(requests[i].tag)] <= limit * fab_period) begin
+          answered++;
+        end
+      end
+      note($sformatf("%s: %0d of %0d answered within %0d cycles", what, answered, requests.size(), limit));
+      check(answered == requests.size(), $sformatf("%s: %0d of %0d requests not answered within %0d cycles", what,
+                                                   requests.size() - answered, requests.size(), limit));
+    endtask
+
+    // the longest wait for a first row, once every request has been answered
+    function void note_longest_wait(request_t requests[$], string what);
+      realtime longest;
+      realtime waited;
+      longest = 0.0;
+      foreach (requests[i]) begin
+        waited = first_row_at[int'(requests[i].tag)] - accepted_at[int'(requests[i].tag)];
+        longest = (waited > longest) ? waited : longest;
+      end
+      note($sformatf("%s: the last first row came %0.0f cycles after its acceptance", what, longest / fab_period));
+    endfunction
+
+    // Port 0 walks down a column, a miss on a new line of one bank in every tile, and other ports miss on other
+    // lines of that bank. Round-robin turns must reach them within a few of the bank's fills.
+    task test_header_fairness();
+      localparam int SLOT = 4;
+      localparam int WALK_TX = 42;
+      localparam int CROWD_TX = 17;
+      localparam int LONE_TY = 7;
+      frame_t frame;
+      beat_address_t cursor;
+      request_t lone[$];
+      request_t crowd[$];
+      frame = frame_at(SLOT, 512, 511);
+      cursor = frame.payload_base[ADDR_BITS-1:5];
+      for (int ty = 0; ty < 48; ty++) begin
+        build_tile(SLOT, frame, WALK_TX, ty, TILE_CONSTANT, cursor);
+      end
+      build_tile(SLOT, frame, WALK_TX ^ 64, LONE_TY, TILE_CONSTANT, cursor);
+      for (int ty = 0; ty < 80; ty++) begin
+        build_tile(SLOT, frame, CROWD_TX, ty, TILE_CONSTANT, cursor);
+      end
+      for (int n = 0; n < 28; n++) begin
+        build_tile(SLOT, frame, CROWD_TX ^ 64, 100 + n, TILE_CONSTANT, cursor);
+      end
+      program_slot(SLOT, frame, 511);
+
+      // port 0 down a column of bank 5, then one miss of port 5 on another line of it
+      for (int ty = 0; ty < 48; ty++) begin
+        send(0, full_request(0, SLOT, WALK_TX, ty));
+      end
+      while (requests_accepted[0] == 0) begin
+        wait_fab(1);
+      end
+      wait_fab(1500);
+      lone.push_back(full_request(5, SLOT, WALK_TX ^ 64, LONE_TY));
+      send(5, lone[0]);
+      expect_answered(lone, 1000, "header fairness, one miss beside a walking port");
+      wait_quiet("header fairness, one miss");
+      note_longest_wait(lone, "header fairness, one miss beside a walking port");
+
+      // Port 0 down a column of bank 2, then four misses of each of ports 1 to 7 on other lines of it. Each port
+      // gets one fill in every eight, so the last is answered within 32 fills, here taken as 125 cycles each.
+      for (int ty = 0; ty < 80; ty++) begin
+        send(0, full_request(0, SLOT, CROWD_TX, ty));
+      end
+      while (requests_accepted[0] < 49) begin
+        wait_fab(1);
+      end
+      wait_fab(1500);
+      for (int port = 1; port < PORTS; port++) begin
+        for (int n = 0; n < 4; n++) begin
+          crowd.push_back(full_request(port, SLOT, CROWD_TX ^ 64, 100 + 4 * (port - 1) + n));
+          send(port, crowd[crowd.size() - 1]);
+        end
+      end
+      expect_answered(crowd, 4000, "header fairness, 28 misses beside a walking port");
+      wait_quiet("header fairness, 28 misses");
+      note_longest_wait(crowd, "header fairness, 28 misses beside a walking port");
+    endtask
+
+    // resets with a stopped core clock
+
+    // Requests served, then the core clock stopped across a reset of the port's partition. When the clock runs
+    // again the core must see no row of the old requests, and a new request is served.
+    task stopped_clock_reset(int port, int slot, frame_t frame, bit fabric);
+      string what;
+      int rows_before;
+      int unexpected_before;
+      what = fabric ? "fabric reset with a stopped core clock" : "port reset with a stopped core clock";
+      for (int tx = 1; tx <= 3; tx++) begin
+        send(port, full_request(port, slot, tx, 0));
+      end
+      wait_quiet({what, ", before"});
+      rows_before = rows_received[port];
+      unexpected_before = rows_unexpected[port];
+      dec_stopped[port] = 1'b1;
+      wait_fab(20);
+      if (fabric) begin
+        fabric_reset_pulse(20.0);
+      end else begin
+        dec_reset_level[port] = 1'b0;
+        -> reset_levels_changed;
+        port_reset(port);
+        #20.0;
+        dec_reset_level[port] = 1'b1;
+        -> reset_levels_changed;
+      end
+
+      // the rest of the hub goes on, and software writes the frame table again after a fabric reset
+      wait_fab(300);
+      if (fabric) begin
+        program_slot(slot, frame, int'(frame.height));
+      end
+      wait_fab(300);
+      dec_stopped[port] = 1'b0;
+      wait_dec(port, 300);
+      note($sformatf("%s: port %0d returned %0d rows that were not requested", what, port,
+                     rows_unexpected[port] - unexpected_before));
+      check(rows_unexpected[port] == unexpected_before,
+            $sformatf("%s: port %0d returned %0d rows that were not requested", what, port,
+                      rows_unexpected[port] - unexpected_before));
+      send(port, full_request(port, slot, 5, 1));
+      wait_quiet({what, ", after"});
+      check(rows_received[port] == rows_before + 16 && rows_unexpected[port] == unexpected_before,
+            $sformatf("%s: port %0d returned %0d rows of the new tile and %0d rows not requested", what, port,
+                      rows_received[port] - rows_before, rows_unexpected[port] - unexpected_before));
+    endtask
+
+    task test_reset_stopped_clock();
+      localparam int SLOT = 3;
+      frame_t frame;
+      frame = frame_at(SLOT, 16, 4);
+      build_frame(SLOT, frame, 16, MIX_WORKLOAD, 0, 0);
+      program_slot(SLOT, frame, 4);
+      stopped_clock_reset(3, SLOT, frame, 1'b1);
+      stopped_clock_reset(6, SLOT, frame, 1'b0);
+    endtask
+
+    // rates
+
+    // full tiles in the given order on one port, and its steady rate in cycles of its clock per tile
+    task fetch_rate(int port, tile_fetch_queue_t tiles, string what, output real per_tile);
+      int first;
+      int last;
+      first = last_row_cycles[port].size();
+      foreach (tiles[i]) begin
+        send(port, full_request(port, tiles[i].slot, tiles[i].tx, tiles[i].ty));
+      end
+      wait_quiet(what, 120000);
+      last = first + tiles.size() - 1;
+      per_tile = 0.0;
+      if (last_row_cycles[port].size() == last + 1 && tiles.size() > STEADY_SKIP + 8) begin
+        per_tile = real'(last_row_cycles[port][last] - last_row_cycles[port][first + STEADY_SKIP]) /
+                   real'(last - first - STEADY_SKIP);
+      end else begin
+        fail($sformatf("%s: %0d tiles returned of %0d", what, last_row_cycles[port].size() - first, tiles.size()));
+      end
+    endtask
+
+    task rate_figure(string name, real per_tile);
+      $display("FIGURE %s %0.2f", name, per_tile);
+      check(per_tile > 0.0 && per_tile <= TILE_RATE_LIMIT,
+            $sformatf("rate: %s %0.2f cycles per tile, limit %0.2f", name, per_tile, TILE_RATE_LIMIT));
+    endtask
+
+    function tile_fetch_t fetch_of(int slot, int tx, int ty);
+      return '{slot: slot, tx: tx, ty: ty};
+    endfunction
+
+    // square blocks of side x side tiles, block after block along the tile rows from first_ty, each block from
+    // every slot in turn
+    function tile_fetch_queue_t block_walk(int slots[$], int side, int blocks, int first_ty);
+      tile_fetch_queue_t tiles;
+      for (int block = 0; block < blocks; block++) begin
+        foreach (slots[s]) begin
+          for (int row = 0; row < side; row++) begin
+            for (int column = 0; column < side; column++) begin
+              tiles.push_back(fetch_of(slots[s], side * block + column, first_ty + row));
+            end
+          end
+        end
+      end
+      return tiles;
+    endfunction
+
+    task build_fetches(tile_fetch_queue_t tiles, frame_t frames[SLOTS], tile_kind_t kind,
+                       inout beat_address_t cursor[SLOTS]);
+      foreach (tiles[i]) begin
+        build_tile(tiles[i].slot, frames[tiles[i].slot], tiles[i].tx, tiles[i].ty, kind, cursor[tiles[i].slot]);
+      end
+    endtask
+
+    // header misses at latency 64, each case in its own slot so that every line starts out of the cache
+    task test_miss_rate();
+      frame_t frames[SLOTS];
+      beat_address_t cursor[SLOTS];
+      tile_fetch_queue_t new_lines;
+      tile_fetch_queue_t column;
+      tile_fetch_queue_t small_blocks;
+      tile_fetch_queue_t large_blocks;
+      tile_fetch_queue_t planes;
+      real per_tile;
+
+      memory_latency = 64;
+      frames[1] = frame_at(1, 512, 64);
+      frames[2] = frame_at(2, 16, 128);
+      for (int slot = 3; slot <= 6; slot++) begin
+        frames[slot] = frame_at(slot, 64, 4);
+      end
+      for (int slot = 1; slot <= 6; slot++) begin
+        cursor[slot] = frames[slot].payload_base[ADDR_BITS-1:5];
+      end
+      for (int n = 0; n < 100; n++) begin
+        new_lines.push_back(fetch_of(1, 8 * (n % 64), n % 61));
+        column.push_back(fetch_of(2, 11, n));
+      end
+      small_blocks = block_walk('{3}, 2, 24, 0);
+      large_blocks = block_walk('{4}, 4, 8, 0);
+      planes = block_walk('{5, 6}, 4, 4, 0);
+      build_fetches(new_lines, frames, TILE_RAW, cursor);
+      build_fetches(column, frames, TILE_CONSTANT, cursor);
+      build_fetches(small_blocks, frames, TILE_RAW, cursor);
+      build_fetches(large_blocks, frames, TILE_RAW, cursor);
+      build_fetches(planes, frames, TILE_RAW, cursor);
+      for (int slot = 1; slot <= 6; slot++) begin
+        program_slot(slot, frames[slot], int'(frames[slot].height));
+      end
+
+      fetch_rate(0, new_lines, "miss rate, a new line in every tile", per_tile);
+      rate_figure("miss_new_line_cycles_per_tile", per_tile);
+      fetch_rate(0, column, "miss rate, a column of constant tiles", per_tile);
+      rate_figure("miss_column_cycles_per_tile", per_tile);
+      fetch_rate(0, small_blocks, "miss rate, 2x2-tile blocks", per_tile);
+      rate_figure("miss_block_2x2_cycles_per_tile", per_tile);
+      fetch_rate(0, large_blocks, "miss rate, 4x4-tile blocks", per_tile);
+      rate_figure("miss_block_4x4_cycles_per_tile", per_tile);
+      fetch_rate(0, planes, "miss rate, two planes block by block", per_tile);
+      rate_figure("miss_two_planes_cycles_per_tile", per_tile);
+    endtask
+
+    // header lines of a frame of 16 columns in the cache, one lookup per line
+    task warm_lines(int port, int slot, frame_t frame);
+      for (int ty = 0; ty < int'(frame.height); ty++) begin
+        send(port, full_request(port, slot, 0, ty));
+        send(port, full_request(port, slot, 8, ty));
+      end
+      wait_quiet("warm header lines");
+    endtask
+
+    // cached headers at latency 20, a padded coded tile after every constant or raw tile
+    task test_padding_rate();
+      frame_t frames[SLOTS];
+      beat_address_t cursor;
+      tile_fetch_queue_t tiles[3];
+      real per_tile;
+
+      memory_latency = 20;
+      for (int slot = 1; slot <= 2; slot++) begin
+        frames[slot] = frame_at(slot, 16, 8);
+        cursor = frames[slot].payload_base[ADDR_BITS-1:5];
+        for (int ty = 0; ty < 8; ty++) begin
+          for (int tx = 0; tx < 16; tx++) begin
+            if (tx % 2 == 0) begin
+              build_tile(slot, frames[slot], tx, ty, (slot == 1) ? TILE_CONSTANT : TILE_RAW, cursor);
+            end else begin
+              build_padded_tile(slot, frames[slot], tx, ty, cursor, (slot == 1) ? CODED_MAX_BEATS : 5);
+            end
+            tiles[slot].push_back(fetch_of(slot, tx, ty));
+          end
+        end
+        program_slot(slot, frames[slot], 8);
+      end
+
+      // both frames' lines share their cache indices, so each is warmed just before its stream
+      warm_lines(0, 1, frames[1]);
+      fetch_rate(0, tiles[1], "padding rate, constant and coded size 9", per_tile);
+      rate_figure("padded_constant_cycles_per_tile", per_tile);
+      warm_lines(0, 2, frames[2]);
+      fetch_rate(0, tiles[2], "padding rate, raw and coded size 5", per_tile);
+      rate_figure("padded_raw_cycles_per_tile", per_tile);
+    endtask
+
+    // One port's rate against the memory latency: all headers cached, a miss on every tile, and a miss on one
+    // tile in eight. Only the rows are checked, and the figures are printed.
+    task test_latency_sweep();
+      localparam int TILES = 80;
+      int cached_latency[7] = '{64, 78, 86, 90, 94, 102, 110};
+      int miss_latency[6] = '{32, 48, 64, 78, 83, 90};
+      int eighth_latency[5] = '{64, 78, 83, 90, 102};
+      frame_t frames[SLOTS];
+      beat_address_t cursor[SLOTS];
+      tile_fetch_queue_t tiles;
+      real per_tile;
+      int next;
+
+      frames[1] = frame_at(1, 16, 8);
+      frames[2] = frame_at(2, 512, 64);
+      frames[3] = frame_at(3, 128, 8);
+      build_frame(1, frames[1], 16, MIX_RAW, 0, 0);
+      for (int slot = 2; slot <= 3; slot++) begin
+        cursor[slot] = frames[slot].payload_base[ADDR_BITS-1:5];
+      end
+      for (int n = 0; n < TILES * 6; n++) begin
+        build_tile(2, frames[2], 8 * (n % 64), n % 61, TILE_RAW, cursor[2]);
+      end
+      for (int n = 0; n < TILES * 5; n++) begin
+        build_tile(3, frames[3], n % 128, n / 128, TILE_RAW, cursor[3]);
+      end
+      for (int slot = 1; slot <= 3; slot++) begin
+        program_slot(slot, frames[slot], int'(frames[slot].height));
+      end
+      warm_lines(0, 1, frames[1]);
+
+      next = 0;
+      foreach (cached_latency[i]) begin
+        memory_latency = cached_latency[i];
+        tiles.delete();
+        for (int n = 0; n < TILES; n++) begin
+          tiles.push_back(fetch_of(1, next % 16, (next / 16) % 8));
+          next++;
+        end
+        fetch_rate(0, tiles, $sformatf("latency sweep, cached at %0d", memory_latency), per_tile);
+        $display("FIGURE cached_rate_at_latency_%0d %0.2f", memory_latency, per_tile);
+      end
+
+      next = 0;
+      foreach (miss_latency[i]) begin
+        memory_latency = miss_latency[i];
+        tiles.delete();
+        for (int n = 0; n < TILES; n++) begin
+          tiles.push_back(fetch_of(2, 8 * (next % 64), next % 61));
+          next++;
+        end
+        fetch_rate(0, tiles, $sformatf("latency sweep, misses at %0d", memory_latency), per_tile);
+        $display("FIGURE miss_rate_at_latency_%0d %0.2f", memory_latency, per_tile);
+      end
+
+      next = 0;
+      foreach (eighth_latency[i]) begin
+        memory_latency = eighth_latency[i];
+        tiles.delete();
+        for (int n = 0; n < TILES; n++) begin
+          tiles.push_back(fetch_of(3, next % 128, next / 128));
+          next++;
+        end
+        fetch_rate(0, tiles, $sformatf("latency sweep, one miss in eight at %0d", memory_latency), per_tile);
+        $display("FIGURE eighth_miss_rate_at_latency_%0d %0.2f", memory_latency, per_tile);
+      end
+      memory_latency = MEMORY_LATENCY;
+    endtask
+
     task run(string name);
       power_on();
       case (name)
@@ -1476,6 +1956,12 @@ package rfh_tests_pkg;
         "stall": test_stall();
         "fill_error": test_fill_error();
         "first_beat": test_first_beat();
+        "apb_fabric_reset": test_apb_fabric_reset();
+        "header_fairness": test_header_fairness();
+        "reset_stopped_clock": test_reset_stopped_clock();
+        "miss_rate": test_miss_rate();
+        "padding_rate": test_padding_rate();
+        "latency_sweep": test_latency_sweep();
         default: fail($sformatf("unknown run %s", name));
       endcase
     endtask
