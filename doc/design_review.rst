@@ -383,3 +383,32 @@ their folder under ``tests/`` and their case, and model checks and project check
      - The generation is 17 bits, and every valid bit and line register is cleared when a generation wraps to 0.
      - ``header`` bench, generation wrap (the generation register forced to 2^17 - 1); ``model-defects`` message
        ``DEFECT=3``, pipeline ``DEFECT=3``; no run makes 131,072 real commits
+   * - R38
+     - Two faults of the header side's miss handling. A port that misses on new lines of one bank in every lookup
+       starved the misses of every higher-numbered port in that bank: a miss of port 5 beside a walking port 0 was
+       not answered in 3,000 cycles, and of 28 such misses of ports 1 to 7, 6 were answered in 30,000 cycles. The
+       checker's drain turn was the ninth position of its round-robin and moved the pointer past the stubs, and a
+       bank's parked lookups were released together just after its drains, so the lowest-numbered port won each
+       fill. Misses also held a port below its rate at a memory latency of 64: a stub held 4 lookups, and a bank
+       served one miss at a time, so that a column of constant tiles took 80.6 ``clk_dec`` cycles a tile and raw
+       tiles in new header lines 21.5.
+     - serious
+     - The drain turn no longer moves the stub pointer. A header fill takes about 86 cycles and a port at full rate
+       asks for a tile every 17.07, so one port that misses in one bank needs 6 fills in flight and about 6 lookups in
+       its stub. Three ways were weighed. Stubs of 8 alone mend the new lines but not a column, blocks or two planes.
+       Six trackers in each bank with a line register each would need 48 line registers of 256 bits where 8 serve
+       now, far over the 15,000 cells allowed. The design takes the third: the 8 trackers, line registers and waiter lists of the banks become 8
+       fill entries that every bank shares, each reserved at the miss so that its beat always lands, with the same
+       256-bit line register count as before, stubs of 8 and 3-bit entry numbers. Lines are written back one at a time
+       in the order their fills returned. Two ways of choosing who takes a freed entry were weighed: releasing every
+       parked lookup and letting the checker's pointer decide lets the first port granted win each time, as before,
+       and a third port's grants can place the pointer there. The design gives the ports with parked lookups turns in
+       round-robin order, and keeps the last free entry for the port whose turn it is, which bounds the wait to eight
+       turns. Synthesized alone, the header side grows from 33,631 to 38,323 cells (1,904 more flip-flops, mostly the
+       32 new stub entries), which puts the top's logic at about 51,700 cells against a limit of 94,600. Synthesis
+       estimates 12 ps to spare at 937 ps for the layout, as before. The protocol models still follow one bank with a
+       single tracker and do not check several fills, the turns or the ordered write-back.
+     - ``header`` bench, ``walking_port`` (port 5 answered 136 cycles after acceptance with 10 fills started, the 28
+       misses within 423 cycles, and beside four walking ports 144 cycles) and ``rate_new_lines``, ``rate_column``, ``rate_blocks_2x2``, ``rate_blocks_4x4`` and
+       ``rate_two_planes`` (a lookup every 17.07 cycles, every answer within 86 cycles of its due cycle against 471,
+       6,635, 138, 137 and 2,358 before); no layout yet

@@ -272,35 +272,55 @@ and one register in the top. The stub of port k consists of a header stub, a pay
 Header side
 ~~~~~~~~~~~
 
-**Header stubs.** Each port's header stub holds up to 4 lookups of its port in order, each identified by its entry
-number. The oldest lookup not yet sent is offered to the watermark checker, one offer at a time. The stub writes each
-answer into its entry and returns the answers to its port in request order from an output register.
+**Header stubs.** Each port's header stub holds up to 8 lookups of its port in order, each identified by its 3-bit
+entry number. The oldest lookup not yet sent is offered to the watermark checker, one offer at a time. The stub writes
+each answer into its entry and returns the answers to its port in request order from an output register.
+
+A miss takes about 90 cycles from acceptance to answer at a memory latency of 64 cycles, and one port asks for a tile
+every 16 / 0.937 = 17.07 cycles at full rate. A port at full rate therefore has 90 / 17.07 = 5.3 lookups in the header
+side, which 8 entries cover with room for the answers that wait in the stub for the port's output register.
 
 **Watermark checker.** One checker serves all eight stubs. A round-robin arbiter over the eight stubs takes one offer a
 cycle into the check register, and in the next cycle the lookup is compared with its slot's height, count and
 generation. A lookup with ``ty`` not below the height is answered at once with an error. A lookup with ``ty`` below the
 count passes into S1 of the bank pipeline and takes the slot's generation of that cycle. Otherwise it stays in its stub
-and is offered again. A waiting lookup therefore does not hold the pipeline that other ports need. The arbiter has a
-ninth turn, taken only while a bank has waiters to answer, which leaves the answer bus a free cycle.
+and is offered again. A waiting lookup therefore does not hold the pipeline that other ports need.
+
+While a fill entry has waiters to answer, the checker takes one cycle without a lookup at the end of each round of the
+stub arbiter, which leaves the answer bus a free cycle in S3. This drain turn does not move the stub arbiter's pointer.
+The next stub granted after a drain turn is the one that follows the last stub granted, so a turn spent on waiters never
+hands the next lookup to the lowest-numbered port.
 
 Lookups reach the header side at most once per 17 cycles per port, 8 / 17 = 0.47 a cycle for all ports at full rate.
 The checker takes up to one a cycle, about twice that demand. A lone lookup passes the checker without delay, and
 lookups that meet in it wait one cycle for each lookup granted ahead of them.
 
 **Cache banks.** Bank ``b`` serves ``tx[5:3] = b``. It holds a tag SRAM ``fakeram7_64x28``, a data SRAM
-``fakeram_256x64``, 64 valid flip-flops, a fill tracker, a line register of 256 bits and a waiter list of 8 entries.
-The line index is ``{ty[2:0], tx[8:6]}``, one of 64 lines. A line holds 8 headers, selected by ``tx[2:0]``, two to a
-data word, in 4 words at data addresses ``{line index, tx[2:1]}``. The even header lies in the low half. The tag is
-``{gen[16:0], slot[4:0], ty[8:3]}``.
+``fakeram_256x64`` and 64 valid flip-flops. The line index is ``{ty[2:0], tx[8:6]}``, one of 64 lines. A line holds 8
+headers, selected by ``tx[2:0]``, two to a data word, in 4 words at data addresses ``{line index, tx[2:1]}``. The even
+header lies in the low half. The tag is ``{gen[16:0], slot[4:0], ty[8:3]}``.
 
 The generation width follows from the tag SRAM. Bank, line index and header position use all 9 bits of ``tx``, so the
 tag must hold only the slot (5 bits) and the part of ``ty`` above the index (6 bits). The 28-bit tag word leaves 28 - 5
 - 6 = 17 bits for the generation, which is ``GEN_BITS``.
 
+**Fill entries.** Misses are tracked in 8 fill entries that all banks share (``rfh_hdr_fill``). An entry holds the
+line it fills (slot, generation, ``ty`` and ``tx[8:3]``, which includes the bank), a line register of 256 bits, a waiter
+list of 8 entries (port, entry number and ``tx[2:0]``) and its state. A miss takes a free entry in S3, so that the line
+register in which its beat lands is reserved before the read is issued. The beat is always taken, and ``axi_rready``
+stays high. Any number of entries can fill lines of one bank, and lines of two slots with the same bank and line
+index have separate entries.
+
+A header fill takes about 86 cycles at a memory latency of 64 cycles, from the miss in S3 to the waiters' answers. A
+port at full rate whose every tile misses in one bank (a column of tiles) therefore needs 86 / 17.07 = 5.04, that is 6
+fills in flight. Eight entries cover that with two to spare for other ports. After its answers an entry stays taken
+until its line is written back, at least 4 cycles.
+
 **Bank pipeline and answer bus.** One pipeline of four stages serves all eight banks. S1 reads the tag and data SRAM of
-the lookup's bank. S2 compares the tag read with the lookup and compares the lookup's line with the bank's fill tracker
-and line register. S3 decides. The answer bus (S4) is a register that carries one answer a cycle, a header, an error
-or a replay, to the stub of the lookup's port.
+the lookup's bank. S2 compares the tag read with the lookup, and the lookup's line with each of the 8 fill entries and
+with the line that S3 allocates in the same cycle. S3 decides, and reads the header word of a fill entry with the entry
+and word registered in S2. The answer bus (S4) is a register that carries one answer a cycle, a header, an error or a
+replay, to the stub of the lookup's port.
 
 .. list-table:: Lookup pipeline, in cycles after acceptance at the partition's pins
    :header-rows: 1
@@ -316,9 +336,9 @@ or a replay, to the stub of the lookup's port.
    * - 3
      - S1, tag and data SRAM read of the bank
    * - 4
-     - S2, tag, valid bit and line register compare
+     - S2, tag and valid bit compare, line compare against the fill entries
    * - 5
-     - S3, hit, join, fill or replay, answer bus register
+     - S3, hit, join, fill or replay, header word of a fill entry, answer bus register
    * - 6
      - stub entry takes the answer
    * - 7
@@ -328,33 +348,50 @@ or a replay, to the stub of the lookup's port.
 
 The hit latency is 8 cycles. The limit is 10 cycles without a bank conflict.
 
-**S3 decisions.** A lookup hits when the line register holds its line or the SRAM line is valid with a matching tag. A
-miss on the line that the tracker is filling or the line register holds (matched on the whole tag, generation included)
-joins that line's waiter list. A miss in a bank with no fill, no line held and no waiters allocates the tracker and
-starts a fill. Every other miss goes back to its stub (replay): the tracker is busy on another line, the line register
-is occupied, or the waiter list is full. A replayed lookup is parked in its stub until its bank is idle and then passes
-the watermark again, taking the slot's generation anew.
+**S3 decisions.** A lookup hits when a live fill entry holds its line or the SRAM line is valid with a matching tag. A
+miss on a line that an entry is filling or holds live (matched on the whole tag, generation included) joins that
+entry's waiter list. A miss on any other line takes a free entry and starts a fill. Every other miss goes back to its
+stub (replay): no entry is free for it, the waiter list of its line is full, or its slot was committed after its
+watermark check. A replayed lookup passes the watermark again, taking the slot's generation anew. A lookup replayed for
+want of an entry or of waiter room is parked in its stub until its port has the turn.
 
-**Fills.** One fill unit serves the eight trackers in round-robin order, one fill at a time through three address
-steps, ``header_base + 32 * pitch * ty + 32 * (tx >> 3)``, and hands the read to the AXI manager as one beat with ID 8.
-Fills return in the order in which they were taken, into the line register of their bank. One cycle later the fill is
-judged. A stale fill (its slot committed since the miss) keeps nothing and replays its waiters. A fill with an AXI error
-keeps nothing and answers its waiters with an error. When a fill is both, staleness wins. A good fill makes the line
-register live, and its waiters are answered from it, one a cycle on the answer bus in cycles with no lookup in S2.
+**Turns.** An arbiter goes round the ports that have parked lookups, one turn at a time, and its pointer moves only
+when a turn starts. While a port has the turn, its parked lookups are released in every cycle in which an entry is
+free, and the last free entry is kept for it: a miss of another port takes an entry only while two or more are free.
+The turn ends when the port takes an entry, or after 32 cycles in which an entry was free (the released lookup hit,
+joined a fill or waits at the watermark).
 
-**Write-back.** A live line is written into the bank's SRAMs, the tag with the first of the 4 data words, only in cycles
-with no lookup to the bank in S1. The valid bit is cleared with the first word, because the old line at that index is
-then partly overwritten, and set with the last. The line register answers for the line until then and is freed once it
-is written and its waiters are answered. A line register that has waited 15 cycles holds back new lookups to its bank at
-the checker until its four words are written. A bank loaded in each cycle therefore cannot starve a miss to another
-line.
+A lookup parked for want of an entry is therefore served within eight turns, whatever the port numbers. At most seven
+turns of other ports come before its port's turn, and each of them takes at most the one kept entry. A turn lasts until
+an entry is free and then at most 32 cycles. An entry is free at the latest when the oldest fill in flight has returned
+and its waiters are answered, at most 8 of them at one per round of the checker, which at a memory latency of 64
+cycles is within about 150 cycles. In its own turn the oldest parked lookup of the port reaches S3 within about 12
+cycles of an entry being free, finds the kept entry and takes it, or hits or joins a fill. The wait is thus bounded by
+8 turns of at most about 185 cycles each, about 1,500 cycles. A port with k lookups parked has each of them served
+within 8k turns.
+
+**Fills.** One fill unit serves the entries in round-robin order, one fill at a time through three address steps,
+``header_base + 32 * pitch * ty + 32 * (tx >> 3)``, and hands the read to the AXI manager as one beat with ID 8, which
+takes one fill every 5 cycles. Fills return in the order in which they were taken, into the line register of their
+entry. One cycle later the fill is judged. A stale fill (its slot committed since the miss) keeps nothing and replays
+its waiters. A fill with an AXI error keeps nothing and answers its waiters with an error. When a fill is both,
+staleness wins. A good fill makes the entry live, and its waiters are answered from it, one a cycle on the answer bus
+in cycles with no lookup in S2.
+
+**Write-back.** Live lines are written into their banks' SRAMs one line at a time, in the order in which their fills
+returned. A line that is not live is passed over in one cycle. Each word is written only in a cycle with no lookup to
+its bank in S1, and the tag goes with the first of the 4 data words. The valid bit is cleared with the first word,
+because the old line at that index is then partly overwritten, and set with the last. The entry answers for its line
+until then and is freed once it is written and its waiters are answered. A line that has waited 15 cycles since its
+fill returned holds back new lookups to its bank at the checker until its four words are written. A bank loaded in each
+cycle therefore cannot starve a miss to another line.
 
 **Valid bits and the generation wrap.** The 512 valid bits are flip-flops, because the SRAMs have no reset and the first
 lookup after reset must not read an unknown tag. They are cleared by reset. A commit that takes a slot's generation from
-2^17 - 1 to 0 also clears every valid bit and marks every line register not live in the same cycle. Without that flush,
-a line tagged with an old generation of the slot would hit again once the generation came round to the same value. A
-flushed line register answers no further lookups and is not written into the bank. Waiters already on it are still
-answered from it, because the line was read under their generation.
+2^17 - 1 to 0 also clears every valid bit and marks every fill entry not live in the same cycle, an entry whose fill is
+judged good in that cycle included. Without that flush, a line tagged with an old generation of the slot would hit
+again once the generation came round to the same value. A flushed entry answers no further lookups and is not written
+into the bank. Waiters already on it are still answered from it, because the line was read under their generation.
 
 **Watermarks.** ``rfh_watermarks`` keeps for each of the 32 slots a count of 9 bits, a window of the next 32 rows and a
 sticky error bit. A completion passes an input register, a read stage and an update stage, and the checker sees the
@@ -374,8 +411,8 @@ first pipeline design. The design closes them with these rules.
 - A miss whose slot was committed after its watermark check starts no fill, joins no fill and is replayed. Otherwise
   the fill would read the new frame's table for a row that has not passed the new watermark.
 - A fill is dropped, and its waiters replayed, when its slot is committed before the AXI manager takes its read.
-- A miss decided after its line's beat arrived joins the line register's waiters and is answered from it. A waiter that
-  joins in the cycle in which the beat arrives stays on the list and is answered with the others.
+- A miss decided after its line's beat arrived joins the waiters of the fill entry that holds the line and is answered
+  from it. A waiter that joins in the cycle in which the beat arrives stays on the list and is answered with the others.
 - A slot's generation returns to the same value after 2^17 commits. Software must therefore not commit a slot
   2^17 - 1 times while anything carrying one of its generations is still outstanding: a lookup past its watermark, a
   header fill, a header response that a partition holds before its payload request, a payload request, or a completion
@@ -385,6 +422,10 @@ first pipeline design. The design closes them with these rules.
 One window remains. A fill that the AXI manager has already taken when its slot is committed still reads the old
 frame's line, which lies in a row below the old count. It returns marked stale and is not kept, and its waiters are
 replayed.
+
+The models follow one bank with a single fill tracker and line register. The design keeps each of these rules for
+every fill entry. The models do not contain several fills in flight, the shared fill entries, the turns or the
+write-back in the order of the returns, and these are checked only by the header bench.
 
 Payload side
 ~~~~~~~~~~~~

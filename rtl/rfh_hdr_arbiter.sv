@@ -5,7 +5,8 @@ module rfh_hdr_arbiter #(
   input  logic             rst_n,
   input  logic             advance,
   input  logic [WIDTH-1:0] request,
-  output logic [WIDTH-1:0] grant
+  output logic [WIDTH-1:0] grant,
+  output logic             wrap
 );
 
   logic [WIDTH-1:0] above;
@@ -18,6 +19,7 @@ module rfh_hdr_arbiter #(
   assign masked_first = masked & (~masked + 1'b1);
   assign plain_first = request & (~request + 1'b1);
   assign grant = (|masked) ? masked_first : plain_first;
+  assign wrap = !(|masked);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

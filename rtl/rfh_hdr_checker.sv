@@ -7,7 +7,7 @@ module rfh_hdr_checker
 
   // offers of the stubs, and a turn for the waiter answers
   input  logic [PORTS-1:0]                    offer_valid,
-  input  logic [PORTS-1:0][1:0]               offer_seq,
+  input  logic [PORTS-1:0][HDR_SEQ_BITS-1:0]  offer_seq,
   input  logic [PORTS-1:0][SLOT_BITS+TILE_X_BITS+TILE_Y_BITS-1:0] offer_lookup,
   input  logic                                drain_request,
   input  logic [7:0]                          bank_hold,
@@ -21,7 +21,7 @@ module rfh_hdr_checker
 
   // result to the stub in the check
   output logic [PORTS-1:0]                    check_valid,
-  output logic [1:0]                          check_seq,
+  output logic [HDR_SEQ_BITS-1:0]             check_seq,
   output logic                                check_pass,
   output logic                                check_error,
   output logic [GEN_BITS-1:0]                 check_gen,
@@ -29,7 +29,7 @@ module rfh_hdr_checker
   // S1: the lookup that passed, to its bank
   output logic                                s1_valid,
   output logic [2:0]                          s1_port,
-  output logic [1:0]                          s1_seq,
+  output logic [HDR_SEQ_BITS-1:0]             s1_seq,
   output logic [SLOT_BITS-1:0]                s1_slot,
   output logic [TILE_X_BITS-1:0]              s1_tx,
   output logic [TILE_Y_BITS-1:0]              s1_ty,
@@ -39,8 +39,11 @@ module rfh_hdr_checker
 
   localparam int LOOKUP_BITS = SLOT_BITS + TILE_X_BITS + TILE_Y_BITS;
 
-  logic [PORTS:0]         grant;
-  logic [1:0]             seq_next;
+  logic [PORTS-1:0]       grant;
+  logic                   wrap;
+  logic                   drain_turn;
+  logic                   drain_last;
+  logic [HDR_SEQ_BITS-1:0] seq_next;
   logic [LOOKUP_BITS-1:0] lookup_next;
   logic [2:0]             port_next;
   logic [2:0]             check_port;
@@ -50,23 +53,36 @@ module rfh_hdr_checker
   logic [COUNT_BITS-1:0]  count;
   logic [COUNT_BITS-1:0]  height;
 
-  // round-robin over the stubs; the last turn leaves a bubble in which a waiter can be answered
+  // Round-robin over the stubs, with a turn for the waiter answers at the end of a round, which leaves the answer
+  // bus a free cycle. The drain turn leaves the stub pointer where it was, so that drains never hand the next
+  // grant to the lowest-numbered port.
   rfh_hdr_arbiter #(
-    .WIDTH (PORTS + 1)
+    .WIDTH (PORTS)
   ) u_arbiter (
     .clk     (clk),
     .rst_n   (rst_n),
-    .advance (1'b1),
-    .request ({drain_request, offer_valid}),
-    .grant   (grant)
+    .advance (!drain_turn),
+    .request (offer_valid),
+    .grant   (grant),
+    .wrap    (wrap)
   );
+
+  assign drain_turn = drain_request & (!(|offer_valid) | (wrap & !drain_last));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_last <= 1'b0;
+    end else begin
+      drain_last <= drain_turn;
+    end
+  end
 
   always_comb begin
     seq_next = '0;
     lookup_next = '0;
     port_next = '0;
     for (int k = 0; k < PORTS; k++) begin
-      seq_next = seq_next | ({2{grant[k]}} & offer_seq[k]);
+      seq_next = seq_next | ({HDR_SEQ_BITS{grant[k]}} & offer_seq[k]);
       lookup_next = lookup_next | ({LOOKUP_BITS{grant[k]}} & offer_lookup[k]);
       port_next = port_next | ({3{grant[k]}} & 3'(k));
     end
@@ -76,7 +92,7 @@ module rfh_hdr_checker
     if (!rst_n) begin
       check_valid <= '0;
     end else begin
-      check_valid <= grant[PORTS-1:0];
+      check_valid <= drain_turn ? '0 : grant;
     end
   end
 

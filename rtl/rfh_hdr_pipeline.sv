@@ -9,7 +9,7 @@ module rfh_hdr_pipeline
   // S1 from the checker
   input  logic                                 s1_valid,
   input  logic [2:0]                           s1_port,
-  input  logic [1:0]                           s1_seq,
+  input  logic [HDR_SEQ_BITS-1:0]              s1_seq,
   input  logic [SLOT_BITS-1:0]                 s1_slot,
   input  logic [TILE_X_BITS-1:0]               s1_tx,
   input  logic [TILE_Y_BITS-1:0]               s1_ty,
@@ -29,48 +29,50 @@ module rfh_hdr_pipeline
   input  logic                                 commit_valid,
   input  logic [SLOT_BITS-1:0]                 commit_slot,
 
-  // bank state
-  input  logic [BANKS-1:0]                     bank_idle,
-  input  logic [BANKS-1:0]                     line_live,
-  input  logic [BANKS-1:0]                     fill_busy,
-  input  logic [BANKS-1:0]                     waiter_room,
-  input  logic [BANKS-1:0][SLOT_BITS-1:0]      line_slot,
-  input  logic [BANKS-1:0][GEN_BITS-1:0]       line_gen,
-  input  logic [BANKS-1:0][TILE_Y_BITS-1:0]    line_ty,
-  input  logic [BANKS-1:0][2:0]                line_tx_high,
-  input  logic [BANKS-1:0][BEAT_BITS-1:0]      line_data,
-  input  logic [BANKS-1:0]                     offer_valid,
-  input  logic [BANKS-1:0][7:0]                waiter_first,
-  input  logic [BANKS-1:0][1:0]                drain_kind,
+  // fill entries
+  input  logic [HDR_FILLS-1:0]                 joinable,
+  input  logic [HDR_FILLS-1:0]                 live,
+  input  logic [HDR_FILLS-1:0]                 waiter_room,
+  input  logic [HDR_FILLS-1:0][HDR_LINE_BITS-1:0] entry_line,
+  input  logic [HDR_FILLS-1:0][BEAT_BITS-1:0]  line_data,
+  input  logic [HDR_FILLS-1:0]                 free_first,
+  input  logic                                 free_any,
+  input  logic                                 free_two,
+  input  logic [HDR_FILLS-1:0]                 drain_offer,
+  input  logic [HDR_FILLS-1:0][HDR_WAITER_BITS-1:0] waiter_first,
+  input  logic [HDR_FILLS-1:0][1:0]            drain_kind,
 
-  // S3 outcome in the banks
-  output logic [BANKS-1:0]                     allocate,
-  output logic [BANKS-1:0]                     waiter_push,
-  output logic [BANKS-1:0]                     waiter_pop,
-  output logic [SLOT_BITS-1:0]                 s3_slot,
-  output logic [GEN_BITS-1:0]                  s3_gen,
-  output logic [TILE_Y_BITS-1:0]               s3_ty,
-  output logic [2:0]                           s3_tx_high,
-  output logic [7:0]                           s3_waiter,
+  // S3 outcome in the fill entries
+  output logic                                 allocate,
+  output logic [HDR_FILLS-1:0]                 waiter_push,
+  output logic [HDR_FILLS-1:0]                 waiter_pop,
+  output logic [HDR_LINE_BITS-1:0]             s3_line,
+  output logic [HDR_WAITER_BITS-1:0]           s3_waiter,
   output logic                                 s3_commit,
+
+  // turns of the ports with parked lookups
+  input  logic [PORTS-1:0]                     parked_any,
+  output logic [PORTS-1:0]                     port_release,
 
   // S4: answers to the stubs
   output logic [PORTS-1:0]                     answer_valid,
-  output logic [1:0]                           answer_seq,
+  output logic [HDR_SEQ_BITS-1:0]              answer_seq,
   output logic                                 answer_replay,
   output logic                                 answer_park,
   output logic                                 answer_error,
   output logic [31:0]                          answer_header
 );
 
+  localparam int FILLS = HDR_FILLS;
+  localparam int INDEX_BITS = HDR_FILL_BITS;
   localparam logic [1:0] KIND_ERROR = 2'd1;
   localparam logic [1:0] KIND_STALE = 2'd2;
-  localparam int LINE_BITS = SLOT_BITS + GEN_BITS + TILE_Y_BITS + 3;
+  localparam logic [4:0] TURN_LIMIT = 5'd31;
 
   // S2 registers
   logic                   s2_valid;
   logic [2:0]             s2_port;
-  logic [1:0]             s2_seq;
+  logic [HDR_SEQ_BITS-1:0] s2_seq;
   logic [SLOT_BITS-1:0]   s2_slot;
   logic [TILE_X_BITS-1:0] s2_tx;
   logic [TILE_Y_BITS-1:0] s2_ty;
@@ -79,42 +81,55 @@ module rfh_hdr_pipeline
 
   // S2 helpers
   logic [2:0]             s2_bank;
-  logic [LINE_BITS-1:0]   s2_line;
-  logic [LINE_BITS-1:0]   s3_line;
-  logic                   s2_line_match;
-  logic                   s2_register_hit;
+  logic [HDR_LINE_BITS-1:0] s2_line;
+  logic                   s2_same_as_s3;
+  logic [FILLS-1:0]       s2_match;
+  logic [FILLS-1:0]       s2_live_match;
+  logic [INDEX_BITS-1:0]  s2_live_entry;
   logic [63:0]            s2_data;
-  logic [31:0]            s2_sram_word;
 
   // waiter answer in a cycle without a lookup in S2
   logic                   drain_go;
-  logic [BANKS-1:0]       drain_grant;
-  logic [2:0]             drain_bank;
-  logic [7:0]             drain_waiter;
-  logic [2:0]             read_bank;
-  logic [2:0]             read_word;
-  logic [31:0]            line_word;
+  logic [FILLS-1:0]       drain_grant;
+  logic [INDEX_BITS-1:0]  drain_entry;
+  logic [HDR_WAITER_BITS-1:0] drain_waiter;
 
   // S3 registers
   logic                   s3_valid;
   logic                   s3_drain;
   logic [2:0]             s3_port;
-  logic [1:0]             s3_seq;
-  logic [2:0]             s3_bank;
+  logic [HDR_SEQ_BITS-1:0] s3_seq;
+  logic [SLOT_BITS-1:0]   s3_slot;
+  logic [GEN_BITS-1:0]    s3_gen;
+  logic [TILE_Y_BITS-1:0] s3_ty;
+  logic [5:0]             s3_tx_high;
   logic [2:0]             s3_tx_low;
-  logic [31:0]            s3_header;
+  logic [INDEX_BITS-1:0]  s3_entry;
+  logic [31:0]            s3_sram_word;
   logic                   s3_tag_match;
   logic                   s3_line_valid;
   logic                   s3_register_hit;
-  logic                   s3_line_match;
+  logic [FILLS-1:0]       s3_match;
   logic [1:0]             s3_kind;
   logic                   s3_stale;
+  logic [31:0]            s3_line_word;
+  logic [31:0]            s3_header;
 
   // S3 decision
   logic                   hit;
+  logic [FILLS-1:0]       follow_entry;
+  logic                   tracked;
   logic                   follow;
+  logic                   turn_mine;
+  logic                   room_for_new;
   logic                   push;
   logic                   replay;
+
+  // turns
+  logic                   turn_valid;
+  logic [PORTS-1:0]       turn_port;
+  logic [PORTS-1:0]       turn_pick;
+  logic [4:0]             turn_time;
 
   // S1
   for (genvar b = 0; b < BANKS; b++) begin : g_s1
@@ -142,46 +157,51 @@ module rfh_hdr_pipeline
     s2_stale <= s1_stale | (commit_valid & (commit_slot == s1_slot));
   end
 
-  // S2: tag compare and line register compare; the tracker of a bank that allocates now is the line in S3
+  // S2: tag compare, and the line against every fill entry; the entry that S3 allocates now is the line in S3
   assign s2_bank = s2_tx[5:3];
   assign s2_index = {s2_ty[2:0], s2_tx[8:6]};
-  assign s2_line = {s2_slot, s2_gen, s2_ty, s2_tx[8:6]};
+  assign s2_line = {s2_slot, s2_gen, s2_ty, s2_tx[8:3]};
   assign s3_line = {s3_slot, s3_gen, s3_ty, s3_tx_high};
-  assign s2_line_match = allocate[s2_bank] ? (s2_line == s3_line) :
-                         (s2_line == {line_slot[s2_bank], line_gen[s2_bank], line_ty[s2_bank], line_tx_high[s2_bank]});
-  assign s2_register_hit = line_live[s2_bank] & s2_line_match;
+  assign s2_same_as_s3 = s2_line == s3_line;
+
+  for (genvar p = 0; p < FILLS; p++) begin : g_match
+    assign s2_match[p] = (joinable[p] & (entry_line[p] == s2_line)) | (allocate & free_first[p] & s2_same_as_s3);
+  end
+
+  assign s2_live_match = s2_match & live;
+
+  always_comb begin
+    s2_live_entry = '0;
+    for (int p = 0; p < FILLS; p++) begin
+      s2_live_entry = s2_live_entry | ({INDEX_BITS{s2_live_match[p]}} & INDEX_BITS'(p));
+    end
+  end
+
   assign s2_data = data_read[s2_bank];
-  assign s2_sram_word = s2_tx[0] ? s2_data[63:32] : s2_data[31:0];
 
   // waiter answers take the slot of a missing lookup
-  assign drain_go = !s2_valid & (|offer_valid);
+  assign drain_go = !s2_valid & (|drain_offer);
 
   rfh_hdr_arbiter #(
-    .WIDTH (BANKS)
+    .WIDTH (FILLS)
   ) u_drain_arbiter (
     .clk     (clk),
     .rst_n   (rst_n),
     .advance (drain_go),
-    .request (offer_valid),
-    .grant   (drain_grant)
+    .request (drain_offer),
+    .grant   (drain_grant),
+    .wrap    ()
   );
 
   always_comb begin
-    drain_bank = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      if (drain_grant[b]) begin
-        drain_bank = 3'(b);
-      end
+    drain_entry = '0;
+    for (int p = 0; p < FILLS; p++) begin
+      drain_entry = drain_entry | ({INDEX_BITS{drain_grant[p]}} & INDEX_BITS'(p));
     end
   end
 
   assign waiter_pop = drain_go ? drain_grant : '0;
-  assign drain_waiter = waiter_first[drain_bank];
-
-  // one read port on the line registers
-  assign read_bank = s2_valid ? s2_bank : drain_bank;
-  assign read_word = s2_valid ? s2_tx[2:0] : drain_waiter[2:0];
-  assign line_word = line_data[read_bank][32 * read_word +: 32];
+  assign drain_waiter = waiter_first[drain_entry];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -194,36 +214,75 @@ module rfh_hdr_pipeline
   end
 
   always_ff @(posedge clk) begin
-    s3_port <= s2_valid ? s2_port : drain_waiter[7:5];
-    s3_seq <= s2_valid ? s2_seq : drain_waiter[4:3];
-    s3_kind <= drain_kind[drain_bank];
-    s3_bank <= s2_bank;
+    s3_port <= s2_valid ? s2_port : drain_waiter[HDR_WAITER_BITS-1 -: 3];
+    s3_seq <= s2_valid ? s2_seq : drain_waiter[3 +: HDR_SEQ_BITS];
+    s3_tx_low <= s2_valid ? s2_tx[2:0] : drain_waiter[2:0];
+    s3_entry <= s2_valid ? s2_live_entry : drain_entry;
+    s3_kind <= drain_kind[drain_entry];
     s3_slot <= s2_slot;
     s3_gen <= s2_gen;
     s3_ty <= s2_ty;
-    s3_tx_high <= s2_tx[8:6];
-    s3_tx_low <= s2_tx[2:0];
-    s3_header <= (s2_register_hit | !s2_valid) ? line_word : s2_sram_word;
+    s3_tx_high <= s2_tx[8:3];
+    s3_sram_word <= s2_tx[0] ? s2_data[63:32] : s2_data[31:0];
     s3_tag_match <= tag_read[s2_bank] == {s2_gen, s2_slot, s2_ty[8:3]};
     s3_line_valid <= s2_line_valid[s2_bank];
-    s3_register_hit <= s2_register_hit;
-    s3_line_match <= s2_line_match;
+    s3_register_hit <= |s2_live_match;
+    s3_match <= s2_match;
     s3_stale <= s2_stale | (commit_valid & (commit_slot == s2_slot));
+    turn_mine <= turn_valid ? turn_port[s2_port] : turn_pick[s2_port];
   end
 
-  // S3: hit, wait on the fill, start a fill, or replay; a miss whose slot was committed after its watermark
-  // check is replayed, so that no fill reads the new frame's table for a row that has not passed its watermark
+  // S3: the header word of a fill entry, read with the entry and word registered in S2; the entry keeps its
+  // line until it is allocated again, which is long after the answer
+  assign s3_line_word = line_data[s3_entry][32 * s3_tx_low +: 32];
+  assign s3_header = (s3_register_hit | s3_drain) ? s3_line_word : s3_sram_word;
+
+  // S3: hit, join a fill, start a fill, or replay. A miss whose slot was committed after its watermark check
+  // is replayed, so that no fill reads the new frame's table for a row that has not passed its watermark. While
+  // a port has the turn, the last free entry is kept for it. The turn's port is compared in S2 with the turn of
+  // the next cycle.
   assign hit = s3_register_hit | (s3_line_valid & s3_tag_match);
-  assign follow = (fill_busy[s3_bank] | line_live[s3_bank]) & s3_line_match & waiter_room[s3_bank];
-  assign push = s3_valid & !hit & !s3_stale & (follow | bank_idle[s3_bank]);
+  assign follow_entry = s3_match & joinable;
+  assign tracked = |follow_entry;
+  assign follow = |(follow_entry & waiter_room);
+  assign room_for_new = free_any & (!turn_valid | turn_mine | free_two);
+  assign push = s3_valid & !hit & !s3_stale & (follow | (!tracked & room_for_new));
+  assign allocate = push & !tracked;
+  assign waiter_push = !push ? '0 : (tracked ? follow_entry : free_first);
   assign replay = s3_valid & !hit & !push;
   assign s3_waiter = {s3_port, s3_seq, s3_tx_low};
   assign s3_commit = commit_valid & (commit_slot == s3_slot);
 
-  for (genvar b = 0; b < BANKS; b++) begin : g_s3
-    assign waiter_push[b] = push & (s3_bank == 3'(b));
-    assign allocate[b] = waiter_push[b] & !follow;
+  // Turns over the ports with parked lookups, in round-robin order. A turn releases its port's parked lookups
+  // while an entry is free, and ends when the port starts a fill or after TURN_LIMIT cycles with a free entry.
+  rfh_hdr_arbiter #(
+    .WIDTH (PORTS)
+  ) u_turn_arbiter (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .advance (!turn_valid),
+    .request (parked_any),
+    .grant   (turn_pick),
+    .wrap    ()
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      turn_valid <= 1'b0;
+      turn_port <= '0;
+      turn_time <= '0;
+    end else if (!turn_valid) begin
+      turn_valid <= |parked_any;
+      turn_port <= turn_pick;
+      turn_time <= '0;
+    end else if ((allocate && turn_mine) || turn_time == TURN_LIMIT) begin
+      turn_valid <= 1'b0;
+    end else if (free_any) begin
+      turn_time <= turn_time + 1'b1;
+    end
   end
+
+  assign port_release = (turn_valid & free_any) ? turn_port : '0;
 
   // S4
   always_ff @(posedge clk) begin
@@ -239,7 +298,7 @@ module rfh_hdr_pipeline
   always_ff @(posedge clk) begin
     answer_seq <= s3_seq;
     answer_replay <= replay | (s3_drain & (s3_kind == KIND_STALE));
-    answer_park <= replay;
+    answer_park <= replay & !s3_stale;
     answer_error <= s3_drain & (s3_kind == KIND_ERROR);
     answer_header <= s3_header;
   end

@@ -21,25 +21,27 @@ module rfh_hdr_stub
 
   // shared watermark checker
   output logic                               offer_valid,
-  output logic [1:0]                         offer_seq,
+  output logic [HDR_SEQ_BITS-1:0]            offer_seq,
   output logic [SLOT_BITS+TILE_X_BITS+TILE_Y_BITS-1:0] offer_lookup,
   input  logic                               check_valid,
-  input  logic [1:0]                         check_seq,
+  input  logic [HDR_SEQ_BITS-1:0]            check_seq,
   input  logic                               check_pass,
   input  logic                               check_error,
   input  logic [GEN_BITS-1:0]                check_gen,
-  input  logic [7:0]                         bank_idle,
+  output logic                               parked_any,
+  input  logic                               turn_release,
 
   // answers of the bank pipeline
   input  logic                               answer_valid,
-  input  logic [1:0]                         answer_seq,
+  input  logic [HDR_SEQ_BITS-1:0]            answer_seq,
   input  logic                               answer_replay,
   input  logic                               answer_park,
   input  logic                               answer_error,
   input  logic [31:0]                        answer_header
 );
 
-  localparam int ENTRIES = 4;
+  localparam int ENTRIES = HDR_ENTRIES;
+  localparam int SEQ_BITS = HDR_SEQ_BITS;
   localparam int LOOKUP_BITS = SLOT_BITS + TILE_X_BITS + TILE_Y_BITS;
 
   typedef enum logic [1:0] {
@@ -63,29 +65,43 @@ module rfh_hdr_stub
   logic                   accept_here [ENTRIES];
   logic                   answer_here [ENTRIES];
   logic                   check_here [ENTRIES];
-  logic [1:0]             head;
-  logic [1:0]             tail;
-  logic [2:0]             used;
-  logic [2:0]             used_next;
+  logic [SEQ_BITS-1:0]    head;
+  logic [SEQ_BITS-1:0]    tail;
+  logic [SEQ_BITS:0]      used;
+  logic [SEQ_BITS:0]      used_next;
   logic                   accept;
   logic                   take_head;
 
-  // oldest waiting entry
+  // oldest waiting entry, found from the next state and registered, so that the offer starts at flip-flops
   logic                   found;
-  logic [1:0]             oldest;
-  logic [1:0]             scan_index;
+  logic                   found_next;
+  logic [SEQ_BITS-1:0]    oldest;
+  logic [SEQ_BITS-1:0]    oldest_next;
+  logic [SEQ_BITS-1:0]    head_next;
+  logic [SEQ_BITS-1:0]    scan_index;
 
   assign accept = req_valid & req_ready & port_ready;
+  assign head_next = head + SEQ_BITS'(take_head);
 
   always_comb begin
-    found = 1'b0;
-    oldest = head;
+    found_next = 1'b0;
+    oldest_next = head_next;
     for (int i = ENTRIES - 1; i >= 0; i--) begin
-      scan_index = head + 2'(i);
-      if (state[scan_index] == WAIT) begin
-        found = 1'b1;
-        oldest = scan_index;
+      scan_index = head_next + SEQ_BITS'(i);
+      if (state_next[scan_index] == WAIT) begin
+        found_next = 1'b1;
+        oldest_next = scan_index;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      found <= 1'b0;
+      oldest <= '0;
+    end else begin
+      found <= found_next;
+      oldest <= oldest_next;
     end
   end
 
@@ -94,19 +110,26 @@ module rfh_hdr_stub
   assign offer_seq = oldest;
   assign offer_lookup = low[oldest][LOOKUP_BITS-1:0];
 
-  // entry updates; a lookup replayed by a busy bank is parked until that bank is idle, so replays cannot
-  // keep the bank from writing its line register
+  // entry updates; a lookup replayed for want of a fill entry is parked until its port has the turn and an
+  // entry is free, so that the turns and not the order of the ports decide who takes a freed entry
   assign take_head = state[head] == DONE;
 
   always_comb begin
+    parked_any = 1'b0;
     for (int i = 0; i < ENTRIES; i++) begin
-      accept_here[i] = accept & (tail == 2'(i));
-      check_here[i] = check_valid & port_ready & (check_seq == 2'(i));
-      answer_here[i] = answer_valid & (answer_seq == 2'(i));
+      parked_any = parked_any | (parked[i] & (state[i] == WAIT));
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      accept_here[i] = accept & (tail == SEQ_BITS'(i));
+      check_here[i] = check_valid & port_ready & (check_seq == SEQ_BITS'(i));
+      answer_here[i] = answer_valid & (answer_seq == SEQ_BITS'(i));
 
       state_next[i] = state[i];
       drop_next[i] = drop[i];
-      parked_next[i] = parked[i] & !bank_idle[low[i][TILE_Y_BITS+3 +: 3]];
+      parked_next[i] = parked[i] & !turn_release;
       error_next[i] = error[i];
 
       if (accept_here[i]) begin
@@ -140,7 +163,7 @@ module rfh_hdr_stub
         end
       end
 
-      if (take_head && head == 2'(i)) begin
+      if (take_head && head == SEQ_BITS'(i)) begin
         state_next[i] = FREE;
       end
     end
@@ -198,7 +221,7 @@ module rfh_hdr_stub
   end
 
   // pointers and occupancy
-  assign used_next = used + 3'(accept) - 3'(take_head);
+  assign used_next = used + (SEQ_BITS + 1)'(accept) - (SEQ_BITS + 1)'(take_head);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -208,10 +231,10 @@ module rfh_hdr_stub
       req_ready <= 1'b0;
       port_idle <= 1'b1;
     end else begin
-      head <= head + 2'(take_head);
-      tail <= tail + 2'(accept);
+      head <= head_next;
+      tail <= tail + SEQ_BITS'(accept);
       used <= used_next;
-      req_ready <= port_grant & port_ready & (used_next < 3'(ENTRIES));
+      req_ready <= port_grant & port_ready & (used_next < (SEQ_BITS + 1)'(ENTRIES));
       port_idle <= used_next == '0;
     end
   end

@@ -93,16 +93,18 @@ module rfh_header_side
 
   // stubs and the shared checker
   logic [PORTS-1:0]                    offer_valid;
-  logic [PORTS-1:0][1:0]               offer_seq;
+  logic [PORTS-1:0][HDR_SEQ_BITS-1:0]  offer_seq;
   logic [PORTS-1:0][LOOKUP_BITS-1:0]   offer_lookup;
   logic [PORTS-1:0]                    check_valid;
-  logic [1:0]                          check_seq;
+  logic [HDR_SEQ_BITS-1:0]             check_seq;
   logic                                check_pass;
   logic                                check_error;
   logic [GEN_BITS-1:0]                 check_gen;
+  logic [PORTS-1:0]                    parked_any;
+  logic [PORTS-1:0]                    port_release;
   logic                                s1_valid;
   logic [2:0]                          s1_port;
-  logic [1:0]                          s1_seq;
+  logic [HDR_SEQ_BITS-1:0]             s1_seq;
   logic [SLOT_BITS-1:0]                s1_slot;
   logic [TILE_X_BITS-1:0]              s1_tx;
   logic [TILE_Y_BITS-1:0]              s1_ty;
@@ -117,43 +119,37 @@ module rfh_header_side
   logic [BANKS-1:0][63:0]              data_read;
   logic [5:0]                          s2_index;
   logic [BANKS-1:0]                    s2_line_valid;
-  logic [BANKS-1:0]                    allocate;
-  logic [BANKS-1:0]                    waiter_push;
-  logic [BANKS-1:0]                    waiter_pop;
-  logic [SLOT_BITS-1:0]                s3_slot;
-  logic [GEN_BITS-1:0]                 s3_gen;
-  logic [TILE_Y_BITS-1:0]              s3_ty;
-  logic [2:0]                          s3_tx_high;
-  logic [7:0]                          s3_waiter;
+  logic                                allocate;
+  logic [HDR_FILLS-1:0]                waiter_push;
+  logic [HDR_FILLS-1:0]                waiter_pop;
+  logic [HDR_LINE_BITS-1:0]            s3_line;
+  logic [HDR_WAITER_BITS-1:0]          s3_waiter;
   logic                                s3_commit;
   logic [PORTS-1:0]                    answer_valid;
-  logic [1:0]                          answer_seq;
+  logic [HDR_SEQ_BITS-1:0]             answer_seq;
   logic                                answer_replay;
   logic                                answer_park;
   logic                                answer_error;
   logic [31:0]                         answer_header;
 
-  // banks
-  logic [BANKS-1:0]                    bank_idle;
-  logic [BANKS-1:0]                    line_live;
-  logic [BANKS-1:0]                    fill_busy;
-  logic [BANKS-1:0]                    waiter_room;
+  // fill entries and write-back
+  logic [HDR_FILLS-1:0]                free_first;
+  logic                                free_any;
+  logic                                free_two;
+  logic [HDR_FILLS-1:0]                joinable;
+  logic [HDR_FILLS-1:0]                line_live;
+  logic [HDR_FILLS-1:0]                waiter_room;
+  logic [HDR_FILLS-1:0][HDR_LINE_BITS-1:0] entry_line;
+  logic [HDR_FILLS-1:0][BEAT_BITS-1:0] line_data;
+  logic [HDR_FILLS-1:0]                drain_offer;
+  logic [HDR_FILLS-1:0][HDR_WAITER_BITS-1:0] waiter_first;
+  logic [HDR_FILLS-1:0][1:0]           drain_kind;
+  logic [BANKS-1:0]                    write_now;
+  logic [5:0]                          write_index;
+  logic [1:0]                          write_word;
+  logic [63:0]                         write_data;
+  logic [27:0]                         write_tag;
   logic [BANKS-1:0]                    write_hold;
-  logic [BANKS-1:0]                    bank_offer;
-  logic [BANKS-1:0][7:0]               waiter_first;
-  logic [BANKS-1:0][1:0]               drain_kind;
-  logic [BANKS-1:0][BEAT_BITS-1:0]     line_data;
-  logic [BANKS-1:0]                    fill_need;
-  logic [BANKS-1:0]                    fill_take;
-  logic [BANKS-1:0]                    fill_stale;
-  logic [BANKS-1:0]                    fill_drop;
-  logic [BANKS-1:0][SLOT_BITS-1:0]     line_slot;
-  logic [BANKS-1:0][GEN_BITS-1:0]      line_gen;
-  logic [BANKS-1:0][TILE_Y_BITS-1:0]   line_ty;
-  logic [BANKS-1:0][2:0]               line_tx_high;
-  logic [BANKS-1:0]                    line_load;
-  logic [BANKS-1:0]                    resolve_valid;
-  logic [1:0]                          resolve_kind;
 
   // APB bridge and registers
   rfh_apb_bridge u_apb_bridge (
@@ -281,7 +277,8 @@ module rfh_header_side
       .check_pass    (check_pass),
       .check_error   (check_error),
       .check_gen     (check_gen),
-      .bank_idle     (bank_idle),
+      .parked_any    (parked_any[k]),
+      .turn_release  (port_release[k]),
       .answer_valid  (answer_valid[k]),
       .answer_seq    (answer_seq),
       .answer_replay (answer_replay),
@@ -299,7 +296,7 @@ module rfh_header_side
     .offer_valid   (offer_valid),
     .offer_seq     (offer_seq),
     .offer_lookup  (offer_lookup),
-    .drain_request (|bank_offer),
+    .drain_request (|drain_offer),
     .bank_hold     (write_hold),
     .slot_count    (slot_count),
     .slot_height   (slot_height),
@@ -321,7 +318,7 @@ module rfh_header_side
     .s1_stale      (s1_stale)
   );
 
-  // bank pipeline and banks
+  // bank pipeline, banks and fill entries
   rfh_hdr_pipeline #(
     .BANKS (BANKS)
   ) u_pipeline (
@@ -344,27 +341,25 @@ module rfh_header_side
     .s2_line_valid (s2_line_valid),
     .commit_valid  (commit_valid),
     .commit_slot   (commit_slot),
-    .bank_idle     (bank_idle),
-    .line_live     (line_live),
-    .fill_busy     (fill_busy),
+    .joinable      (joinable),
+    .live          (line_live),
     .waiter_room   (waiter_room),
-    .line_slot     (line_slot),
-    .line_gen      (line_gen),
-    .line_ty       (line_ty),
-    .line_tx_high  (line_tx_high),
+    .entry_line    (entry_line),
     .line_data     (line_data),
-    .offer_valid   (bank_offer),
+    .free_first    (free_first),
+    .free_any      (free_any),
+    .free_two      (free_two),
+    .drain_offer   (drain_offer),
     .waiter_first  (waiter_first),
     .drain_kind    (drain_kind),
     .allocate      (allocate),
     .waiter_push   (waiter_push),
     .waiter_pop    (waiter_pop),
-    .s3_slot       (s3_slot),
-    .s3_gen        (s3_gen),
-    .s3_ty         (s3_ty),
-    .s3_tx_high    (s3_tx_high),
+    .s3_line       (s3_line),
     .s3_waiter     (s3_waiter),
     .s3_commit     (s3_commit),
+    .parked_any    (parked_any),
+    .port_release  (port_release),
     .answer_valid  (answer_valid),
     .answer_seq    (answer_seq),
     .answer_replay (answer_replay),
@@ -379,8 +374,6 @@ module rfh_header_side
       .rst_n         (rst_n),
       .scan_mode     (scan_mode),
       .flush         (flush),
-      .commit_valid  (commit_valid),
-      .commit_slot   (commit_slot),
       .s1_here       (s1_here[b]),
       .s1_index      (s1_index),
       .s1_word       (s1_word),
@@ -388,62 +381,55 @@ module rfh_header_side
       .data_read     (data_read[b]),
       .s2_index      (s2_index),
       .s2_line_valid (s2_line_valid[b]),
-      .allocate      (allocate[b]),
-      .waiter_push   (waiter_push[b]),
-      .s3_slot       (s3_slot),
-      .s3_gen        (s3_gen),
-      .s3_ty         (s3_ty),
-      .s3_tx_high    (s3_tx_high),
-      .s3_waiter     (s3_waiter),
-      .s3_commit     (s3_commit),
-      .waiter_pop    (waiter_pop[b]),
-      .offer_valid   (bank_offer[b]),
-      .waiter_first  (waiter_first[b]),
-      .drain_kind    (drain_kind[b]),
-      .bank_idle     (bank_idle[b]),
-      .line_live     (line_live[b]),
-      .fill_busy     (fill_busy[b]),
-      .waiter_room   (waiter_room[b]),
-      .write_hold    (write_hold[b]),
-      .line_slot     (line_slot[b]),
-      .line_gen      (line_gen[b]),
-      .line_ty       (line_ty[b]),
-      .line_tx_high  (line_tx_high[b]),
-      .line_data     (line_data[b]),
-      .fill_need     (fill_need[b]),
-      .fill_take     (fill_take[b]),
-      .fill_stale    (fill_stale[b]),
-      .fill_drop     (fill_drop[b]),
-      .line_load     (line_load[b]),
-      .line_data_in  (fill_rsp_data),
-      .resolve_valid (resolve_valid[b]),
-      .resolve_kind  (resolve_kind)
+      .write_now     (write_now[b]),
+      .write_index   (write_index),
+      .write_word    (write_word),
+      .write_data    (write_data),
+      .write_tag     (write_tag)
     );
   end
 
-  // fills
   rfh_hdr_fill #(
     .BANKS (BANKS)
   ) u_fill (
     .clk              (clk),
     .rst_n            (rst_n),
-    .fill_need        (fill_need),
-    .fill_take        (fill_take),
-    .fill_stale       (fill_stale),
-    .fill_drop        (fill_drop),
-    .line_slot        (line_slot),
-    .line_ty          (line_ty),
-    .line_tx_high     (line_tx_high),
+    .scan_mode        (scan_mode),
+    .flush            (flush),
+    .commit_valid     (commit_valid),
+    .commit_slot      (commit_slot),
+    .allocate         (allocate),
+    .waiter_push      (waiter_push),
+    .s3_line          (s3_line),
+    .s3_waiter        (s3_waiter),
+    .s3_commit        (s3_commit),
+    .free_first       (free_first),
+    .free_any         (free_any),
+    .free_two         (free_two),
+    .joinable         (joinable),
+    .live             (line_live),
+    .waiter_room      (waiter_room),
+    .entry_line       (entry_line),
+    .line_data        (line_data),
+    .drain_offer      (drain_offer),
+    .waiter_pop       (waiter_pop),
+    .waiter_first     (waiter_first),
+    .drain_kind       (drain_kind),
+    .s1_here          (s1_here),
+    .write_now        (write_now),
+    .write_index      (write_index),
+    .write_word       (write_word),
+    .write_data       (write_data),
+    .write_tag        (write_tag),
+    .write_hold       (write_hold),
     .slot_header_base (slot_header_base),
     .slot_pitch       (slot_pitch),
     .fill_req_valid   (fill_req_valid),
     .fill_req_ready   (fill_req_ready),
     .fill_req_addr    (fill_req_addr),
     .fill_rsp_valid   (fill_rsp_valid),
-    .fill_rsp_error   (fill_rsp_error),
-    .line_load        (line_load),
-    .resolve_valid    (resolve_valid),
-    .resolve_kind     (resolve_kind)
+    .fill_rsp_data    (fill_rsp_data),
+    .fill_rsp_error   (fill_rsp_error)
   );
 
 endmodule

@@ -21,6 +21,15 @@ package rfh_pkg;
   // payload staging in a partition, in beats; the top holds one spine credit per entry
   localparam int STAGE_BEATS = 8;
 
+  // header side: lookups per stub, fill entries shared by the banks, waiters per fill entry
+  localparam int HDR_ENTRIES = 8;
+  localparam int HDR_SEQ_BITS = 3;
+  localparam int HDR_FILLS = 8;
+  localparam int HDR_FILL_BITS = 3;
+  localparam int HDR_WAITERS = 8;
+  localparam int HDR_WAITER_BITS = 3 + HDR_SEQ_BITS + 3;
+  localparam int HDR_LINE_BITS = SLOT_BITS + GEN_BITS + TILE_Y_BITS + 6;
+
   // AXI
   localparam int AXI_ID_BITS = 4;
   localparam int FILL_ID = 8;

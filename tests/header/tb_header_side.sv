@@ -204,12 +204,11 @@ module tb_header_side;
     end
   end
 
-  for (genvar b = 0; b < 8; b++) begin : g_bank_dump
+  for (genvar p = 0; p < HDR_FILLS; p++) begin : g_fill_dump
     always @(posedge clk) begin
-      if (dump_banks) $display("bank %0d busy %b sent %b hold %b live %b writes %0d waiters %0d kind %0d", b,
-        dut.g_bank[b].u_bank.fill_busy, dut.g_bank[b].u_bank.fill_sent, dut.g_bank[b].u_bank.line_hold,
-        dut.g_bank[b].u_bank.line_live, dut.g_bank[b].u_bank.write_count, dut.g_bank[b].u_bank.waiter_count,
-        dut.g_bank[b].u_bank.drain_kind);
+      if (dump_banks) $display("fill %0d used %b sent %b resolved %b live %b queued %b waiters %0d kind %0d", p,
+        dut.u_fill.used[p], dut.u_fill.sent[p], dut.u_fill.resolved[p], dut.line_live[p], dut.u_fill.queued[p],
+        dut.u_fill.g_entry[p].waiter_count, dut.drain_kind[p]);
     end
   end
   bit dump_banks = 0;
@@ -268,33 +267,26 @@ module tb_header_side;
   always @(posedge clk) begin
     if (rst_n) begin
       stale_misses += int'(s3_miss && s3_gen_old);
-      late_line_misses += int'(s3_miss && dut.u_pipeline.s3_line_match && !dut.fill_busy[dut.u_pipeline.s3_bank] &&
-                               dut.line_live[dut.u_pipeline.s3_bank]);
-      beat_joins += int'((dut.waiter_push & dut.line_load) != 0);
-      resolve_joins += int'((dut.waiter_push & dut.resolve_valid) != 0);
-      early_drops += int'((dut.fill_drop != 0) && dut.u_fill.state == 3'd3);
-      request_drops += int'((dut.fill_drop != 0) && dut.u_fill.state == 3'd4);
+      late_line_misses += int'(s3_miss && (dut.u_pipeline.s3_match & dut.line_live) != 0);
+      beat_joins += int'((dut.waiter_push & dut.u_fill.line_load) != 0);
+      resolve_joins += int'((dut.waiter_push & dut.u_fill.resolve_valid) != 0);
+      early_drops += int'((dut.u_fill.fill_drop != 0) && dut.u_fill.state == 3'd3);
+      request_drops += int'((dut.u_fill.fill_drop != 0) && dut.u_fill.state == 3'd4);
       if (s3_miss && s3_gen_old && dut.allocate != 0) check(0, "fill started for a lookup of an old generation");
     end
   end
 
-  // longest wait of a line register for its write-back
-  logic [2:0] bank_write_count [8];
-  int write_wait [8];
-
-  for (genvar b = 0; b < 8; b++) begin : g_write_count
-    assign bank_write_count[b] = dut.g_bank[b].u_bank.write_count;
-  end
-
+  // longest wait of a live line in a fill entry for its write-back
+  int write_wait [HDR_FILLS];
   int write_wait_most = 0;
 
   always @(posedge clk) begin
-    for (int b = 0; b < 8; b++) begin
-      if (dut.line_live[b] && bank_write_count[b] < 4) begin
-        write_wait[b]++;
-        if (write_wait[b] > write_wait_most) write_wait_most = write_wait[b];
+    for (int p = 0; p < HDR_FILLS; p++) begin
+      if (dut.line_live[p] && dut.u_fill.queued[p]) begin
+        write_wait[p]++;
+        if (write_wait[p] > write_wait_most) write_wait_most = write_wait[p];
       end else begin
-        write_wait[b] = 0;
+        write_wait[p] = 0;
       end
     end
   end
@@ -317,7 +309,7 @@ module tb_header_side;
     $display("offers %b check %b s1 %b", dut.offer_valid, dut.check_valid, dut.s1_valid);
     $display("stub0 %0d %0d %0d %0d head %0d", dut.g_stub[0].u_stub.state[0], dut.g_stub[0].u_stub.state[1],
              dut.g_stub[0].u_stub.state[2], dut.g_stub[0].u_stub.state[3], dut.g_stub[0].u_stub.head);
-    $display("fill state %0d need %b valid %b queue %0d", dut.u_fill.state, dut.fill_need, fill_req_valid, fill_queue.size());
+    $display("fill state %0d need %b valid %b queue %0d", dut.u_fill.state, dut.u_fill.fill_need, fill_req_valid, fill_queue.size());
   endtask
 
   task automatic lookup(input int port, input int slot, input int tx, input int ty, input bit expect_error = 0,
@@ -592,13 +584,17 @@ module tb_header_side;
     lead = 14;
     trial = 0;
     for (int target = 0; target < OFFSETS; target++) begin
-      for (int attempt = 0; attempt < 4 && !seen[target]; attempt++) begin
+      // The crossing's phase moves the wrap by a cycle from one trial to the next, so a missed offset is
+      // tried again with the release 1 and 2 cycles either side of the estimate.
+      for (int attempt = 0; attempt < 8 && !seen[target]; attempt++) begin
         int offset;
         longint measured;
         int trial_gen;
         bit trial_valid;
         bit trial_held;
-        wrap_trial(trial, int'(lead) - target, offset, measured, trial_gen, trial_valid, trial_held);
+        int step;
+        step = ((attempt + 1) / 2) % 3 * ((attempt % 2 == 1) ? 1 : -1);
+        wrap_trial(trial, int'(lead) - target + step, offset, measured, trial_gen, trial_valid, trial_held);
         trial++;
         lead = measured;
         if (offset >= 0 && offset < OFFSETS && !seen[offset]) begin
@@ -626,6 +622,172 @@ module tb_header_side;
     $display("%0d trials", trial);
   endtask
 
+  // A port walks down a tile column, every lookup a new line of one bank, and port 5 sends one miss on
+  // another line of that bank while port 6 hits on another bank in every cycle it can (+case=walking_port); then
+  // ports 1 to 7 send four such misses each, and last four ports walk beside a miss of port 5.
+  localparam int WALK_SLOT = 16;
+  localparam int WALK_TX = 200;
+  localparam longint WALK_LIMIT = 3000;
+  localparam int WALK_FILL_BOUND = 2 * HDR_FILLS;
+  localparam int WALK_ROUNDS = 4;
+  localparam int WALK_TURN = 32;
+
+  task automatic walking_port();
+    int     start_answers;
+    int     start_fills;
+    int     waited;
+    longint accepted_at;
+    longint answered_at;
+    int     lone;
+
+    $display("test: walking port 0 and a miss of port 5 on the same bank");
+    fill_latency = 68;
+    program_slot(WALK_SLOT, 40'h02_0000_0000, 64, 511, 511);
+    lookup(3, WALK_SLOT, WALK_TX ^ 256, 500);
+    drain();
+    lone = int'(last_latency[3]);
+    for (int ty = 0; ty < 500; ty++) lookup(0, WALK_SLOT, WALK_TX, ty);
+    lookup(6, WALK_SLOT, (WALK_TX + 8) % 512, 0);
+    cycles(1500);
+    for (int i = 0; i < 3000; i++) lookup(6, WALK_SLOT, (WALK_TX + 8) % 512, 0);
+    start_answers = answered[0];
+    start_fills = fills;
+    lookup(5, WALK_SLOT, WALK_TX ^ 64, 3);
+    wait_port(5, int'(WALK_LIMIT), waited);
+    if (answered_log[5].size() != 0) begin
+      accepted_at = accepted_log[5][accepted_log[5].size() - 1];
+      answered_at = answered_log[5][answered_log[5].size() - 1];
+      $display("port 5 answered %0d cycles after acceptance (a lone miss takes %0d), %0d fills and %0d answers of port 0 meanwhile",
+               answered_at - accepted_at, lone, fills - start_fills, answered[0] - start_answers);
+    end else begin
+      $display("port 5 not answered in %0d cycles, %0d answers of port 0 meanwhile", WALK_LIMIT,
+               answered[0] - start_answers);
+    end
+    check(waited < WALK_LIMIT && fills - start_fills <= WALK_FILL_BOUND,
+          $sformatf("port 5 answered within %0d fills of the bank", WALK_FILL_BOUND));
+
+    send_queue[6].delete();
+    drain_others(0, 5000);
+
+    // seven ports beside the walking one
+    for (int k = 1; k < PORTS; k++) begin
+      for (int i = 0; i < 4; i++) lookup(k, WALK_SLOT, WALK_TX ^ (64 * (1 + (k + i) % 7)), 8 * k + i);
+    end
+    start_fills = fills;
+    begin
+      int done;
+      int most;
+      most = 0;
+      for (waited = 0; waited < 10 * WALK_LIMIT; waited++) begin
+        done = 0;
+        for (int k = 1; k < PORTS; k++) done += int'(send_queue[k].size() == 0 && wait_queue[k].size() == 0);
+        if (done == PORTS - 1) break;
+        cycles(1);
+      end
+      for (int k = 1; k < PORTS; k++) begin
+        for (int i = 0; i < accepted_log[k].size(); i++) begin
+          if (answered_log[k][i] - accepted_log[k][i] > most) most = int'(answered_log[k][i] - accepted_log[k][i]);
+        end
+      end
+      $display("28 misses of ports 1 to 7: all answered after %0d cycles, longest wait %0d cycles, %0d fills meanwhile",
+               waited, most, fills - start_fills);
+      check(waited < 10 * WALK_LIMIT && most <= WALK_ROUNDS * PORTS * (lone + WALK_TURN),
+            $sformatf("misses of ports 1 to 7 answered within %0d cycles", WALK_ROUNDS * PORTS * (lone + WALK_TURN)));
+    end
+    send_queue[0].delete();
+    drain(5000);
+
+    // four walking ports on four banks share the fill entries with port 5's miss
+    for (int k = 0; k < 4; k++) begin
+      for (int ty = 0; ty < 500; ty++) lookup(k, WALK_SLOT, (WALK_TX + 8 * k) % 512 ^ 128, ty);
+    end
+    cycles(1500);
+    start_fills = fills;
+    lookup(5, WALK_SLOT, WALK_TX ^ 64, 11);
+    wait_port(5, int'(WALK_LIMIT), waited);
+    $display("beside four walking ports: port 5 answered after %0d cycles, %0d fills meanwhile", waited,
+             fills - start_fills);
+    check(waited <= PORTS * (lone + WALK_TURN) + lone,
+          $sformatf("port 5 answered within eight turns beside four walking ports (%0d cycles)",
+                    PORTS * (lone + WALK_TURN) + lone));
+    for (int k = 0; k < 4; k++) send_queue[k].delete();
+    drain(5000);
+  endtask
+
+  // One port at full rate, a lookup every 17.07 cycles, with the fills of latency 64 at memory; every lookup
+  // must be answered within a lone miss's latency and one tile interval of the cycle it was due (+case=rate_*)
+  localparam int RATE_LOOKUPS = 96;
+  localparam int RATE_SLOT_A = 17;
+  localparam int RATE_SLOT_B = 18;
+
+  task automatic miss_rate(input string pattern);
+    int     slot_of [RATE_LOOKUPS];
+    int     tx_of [RATE_LOOKUPS];
+    int     ty_of [RATE_LOOKUPS];
+    int     lone;
+    int     first;
+    int     worst;
+    longint start_cycle;
+    real    per_lookup;
+
+    $display("test: miss rate, %s", pattern);
+    fill_latency = 68;
+    program_slot(RATE_SLOT_A, 40'h04_0000_0000, 64, 511, 511);
+    program_slot(RATE_SLOT_B, 40'h05_0000_0000, 64, 511, 511);
+    lookup(0, RATE_SLOT_A, 511, 510);
+    drain();
+    lone = int'(last_latency[0]);
+
+    for (int i = 0; i < RATE_LOOKUPS; i++) begin
+      slot_of[i] = RATE_SLOT_A;
+      case (pattern)
+        "new_lines": begin
+          tx_of[i] = (8 * i) % 512;
+          ty_of[i] = (7 * i) % 500;
+        end
+        "column": begin
+          tx_of[i] = 200;
+          ty_of[i] = i;
+        end
+        "blocks_2x2": begin
+          tx_of[i] = 2 * (i / 4) + i % 2;
+          ty_of[i] = 10 + (i % 4) / 2;
+        end
+        "blocks_4x4": begin
+          tx_of[i] = 4 * (i / 16) + i % 4;
+          ty_of[i] = 20 + (i % 16) / 4;
+        end
+        default: begin
+          slot_of[i] = (i % 8) < 4 ? RATE_SLOT_A : RATE_SLOT_B;
+          tx_of[i] = 2 * (i / 8) + i % 2;
+          ty_of[i] = 30 + (i % 4) / 2;
+        end
+      endcase
+    end
+
+    first = answered[0];
+    start_fills = fills;
+    start_cycle = cycle;
+    for (int i = 0; i < RATE_LOOKUPS; i++) begin
+      while (cycle < start_cycle + (longint'(i) * 1707) / 100) cycles(1);
+      lookup(0, slot_of[i], tx_of[i], ty_of[i]);
+    end
+    drain(20000);
+
+    worst = 0;
+    for (int i = 0; i < answered[0] - first; i++) begin
+      longint due;
+      due = start_cycle + (longint'(i) * 1707) / 100;
+      if (answered_log[0][first + i] - due > worst) worst = int'(answered_log[0][first + i] - due);
+    end
+    per_lookup = real'(answered_log[0][answered[0] - 1] - answered_log[0][first]) / real'(RATE_LOOKUPS - 1);
+    $display("rate %s: %0.2f cycles a lookup, longest wait from the due cycle to the answer %0d cycles, lone miss %0d cycles, %0d fills",
+             pattern, per_lookup, worst, lone, fills - start_fills);
+    check(answered[0] - first == RATE_LOOKUPS, "every lookup answered");
+    check(worst <= lone + 17, $sformatf("%s: latency %0d within a lone miss and one tile interval (%0d)", pattern,
+                                        worst, lone + 17));
+  endtask
+
   initial begin
     reset_all();
     check(&port_idle, "ports idle after reset");
@@ -633,6 +795,8 @@ module tb_header_side;
 
     if ($value$plusargs("case=%s", case_name)) begin
       if (case_name == "generation_wrap_fill") generation_wrap_fill();
+      else if (case_name == "walking_port") walking_port();
+      else if (case_name.substr(0, 4) == "rate_") miss_rate(case_name.substr(5, case_name.len() - 1));
       else check(0, $sformatf("no case %s", case_name));
       cycles(10);
       $display("%0d passed, %0d failed", checks - errors, errors);
@@ -1124,6 +1288,9 @@ module tb_header_side;
       check(write_wait_most <= 22, $sformatf("line register written within 22 cycles (%0d)", write_wait_most));
     end
     drain(5000);
+
+    // generation wrap against the beat of a good fill of the slot
+    generation_wrap_fill();
 
     cycles(10);
     $display("%0d passed, %0d failed", checks - errors, errors);
