@@ -201,13 +201,15 @@ Partition ``rfh_port``
      - 4 entries of 55 bits (request bits 54 to 0, the reserved bits are not stored), Gray pointers through ``rfh_sync``
    * - request tracker
      - ``clk_fab``
-     - up to 12 tiles in flight, in order, lookups, payload requests and retirement
+     - up to 12 tiles in flight, in order, lookups, payload requests and retirement, the sizes of the payloads
+       still to arrive
    * - payload staging
      - ``clk_fab``
-     - 8 entries of 256 bits (``STAGE_BEATS``), one ``hub_pay_credit`` pulse for each entry freed or beat dropped
+     - 8 entries of 256 bits (``STAGE_BEATS``), padding drop, one ``hub_pay_credit`` pulse for each entry freed or
+       beat dropped
    * - unpacker
      - ``clk_fab``
-     - width decode, corrupt detection, padding count, bit alignment, field split, sign extension
+     - width decode, corrupt detection, count of staged beats, bit alignment, field split, sign extension
    * - rebuilder and crop
      - ``clk_fab``
      - 16 adders of 10 bits, row register, window mask
@@ -219,7 +221,9 @@ Partition ``rfh_port``
 A tile takes a tracker entry before its lookup is sent, because the partition must be able to take the response when it
 comes. Lookups run ahead of payload requests, and payload requests run ahead of the unpacker. The header and payload
 latency of later tiles therefore overlap the unpacking of earlier ones. Each ``hub_`` output comes straight from a
-flip-flop, and each ``hub_`` input enters a flip-flop through at most a few gates.
+flip-flop, and each ``hub_`` input enters a flip-flop through at most a few gates. The lookup's fields are loaded from
+the request FIFO only when the tracker takes a request, so that no flip-flop samples a FIFO entry before the write
+pointer has passed the synchronizer.
 
 For a coded tile the unpacker reads the 16 widths in the tile's first cycle and then delivers one residual row per
 cycle. A row holds four sub-blocks of four fields each, which makes it at most 4 x 4 x 10 = 160 bits long. It can start
@@ -240,15 +244,22 @@ returned as an error. Rows of a corrupt tile or of a failed lookup are written w
 beat that arrives with ``hub_pay_error`` marks the first row that reaches into it, and each later row of that tile, in
 the same way.
 
-In the cycle after the widths the unpacker counts the tile's beats that lie wholly past the end of its stream. Staging
-drops these padding beats as they arrive and returns their credits at once, to avoid holding an entry while the tile's
-rows are unpacked. No beat is dropped in the header cycle itself.
+Staging keeps only the beats that the unpacker reads. These are every beat of a raw tile, the first beat of a coded
+tile and each later beat k that holds stream bits (``64 + 16 * sum(w)`` above ``256 * k``). A corrupt coded tile keeps
+its first beat alone. Every other beat is dropped as it arrives and its credit is returned at once, whichever tile the
+unpacker is working on. Staging finds the tile boundaries from the payload sizes, which the tracker queues in request
+order. The queue has 16 entries. At most 14 payloads are outstanding, namely the tracker's 12 tiles, the tile being
+unpacked and one earlier tile whose padding is still arriving. The first beat's widths are held in a register for the
+decisions on the tile's later beats. In the cycle after the widths the unpacker counts the same beats from the row
+lengths. The last row with bits ends in the last of them, so the tile's last row releases them all and the next tile's
+header follows without a wait.
 
 The pixel FIFO's pointers cross to the other domain through ``rfh_sync``. A depth that is not a power of two cannot use
 a binary Gray code. Both pointers therefore use a Johnson code of ``PIXEL_FIFO_DEPTH`` bits, which has
 ``2 * PIXEL_FIFO_DEPTH`` states and changes one bit at every step, the wrap included. States k and k + depth address the
 same entry. The code is used at all depths, including the present 16. The core side moves the oldest row into an output
-register on ``clk_dec``, and the ``core_pix_`` outputs come from flip-flops.
+register on ``clk_dec`` once the write pointer has passed the synchronizer, and the ``core_pix_`` outputs come from
+flip-flops.
 
 The partition's ``scan_out`` is tied low in the RTL. Its four chains are stitched in layout.
 

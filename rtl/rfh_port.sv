@@ -117,6 +117,8 @@ module rfh_port
   logic [15:0]          tile_window;
   logic [TAG_BITS-1:0]  tile_tag;
   logic                 tile_take;
+  logic [SIZE_BITS-1:0] arrival_size;
+  logic                 arrival_done;
 
   rfh_port_tracker u_tracker (
     .clk                (clk_fab),
@@ -147,7 +149,9 @@ module rfh_port
     .tile_error         (tile_error),
     .tile_window        (tile_window),
     .tile_tag           (tile_tag),
-    .tile_take          (tile_take)
+    .tile_take          (tile_take),
+    .arrival_size       (arrival_size),
+    .arrival_done       (arrival_done)
   );
 
   // payload staging
@@ -163,8 +167,6 @@ module rfh_port
   logic                 read_error0;
   logic                 read_error1;
   logic [3:0]           stage_credit;
-  logic                 stage_drop;
-  logic                 stage_dropped;
 
   rfh_port_staging u_staging (
     .clk            (clk_fab),
@@ -174,8 +176,8 @@ module rfh_port
     .beat_valid     (hub_pay_valid),
     .beat_data      (hub_pay_data),
     .beat_error     (hub_pay_error),
-    .drop           (stage_drop),
-    .dropped        (stage_dropped),
+    .arrival_size   (arrival_size),
+    .arrival_done   (arrival_done),
     .count          (stage_count),
     .head           (stage_head),
     .widths_entry   (widths_entry),
@@ -219,8 +221,6 @@ module rfh_port
     .tile_take     (tile_take),
     .stage_count   (stage_count),
     .stage_head    (stage_head),
-    .stage_drop    (stage_drop),
-    .stage_dropped (stage_dropped),
     .stage_widths  (stage_widths),
     .stage_widths_error (stage_widths_error),
     .widths_entry  (widths_entry),

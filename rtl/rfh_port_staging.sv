@@ -10,8 +10,10 @@ module rfh_port_staging
   input  logic                 beat_valid,
   input  logic [BEAT_BITS-1:0] beat_data,
   input  logic                 beat_error,
-  input  logic                 drop,
-  output logic                 dropped,
+
+  // size of the tile whose beats arrive, from the tracker
+  input  logic [SIZE_BITS-1:0] arrival_size,
+  output logic                 arrival_done,
 
   // unpacker view
   output logic [3:0]           count,
@@ -38,10 +40,65 @@ module rfh_port_staging
   logic                 write;
   logic [3:0]           pending;
   logic                 credit_now;
+  logic                 keep;
+  logic                 dropped;
 
   assign arrive = grant && beat_valid;
-  assign dropped = arrive && drop;
-  assign write = arrive && !drop;
+  assign dropped = arrive && !keep;
+  assign write = arrive && keep;
+
+  // position of the arriving beat in its tile
+  logic [3:0]  arrival_index;
+  logic        arrival_first;
+  logic        arrival_last;
+
+  assign arrival_first = arrival_index == 4'd0;
+  assign arrival_last = arrival_index == arrival_size - 4'd1;
+  assign arrival_done = arrive && arrival_last;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      arrival_index <= '0;
+    end else if (arrive) begin
+      arrival_index <= arrival_last ? 4'd0 : arrival_index + 4'd1;
+    end
+  end
+
+  // widths of the arriving tile's first beat
+  logic        first_gclk;
+  logic [63:0] first_widths;
+  logic        first_error;
+
+  rfh_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (arrive && arrival_first),
+    .test_enable (scan_en),
+    .gclk        (first_gclk)
+  );
+
+  always_ff @(posedge first_gclk) begin
+    first_widths <= beat_data[63:0];
+    first_error <= beat_error;
+  end
+
+  // padding drop; beat k of a coded tile holds stream bits when 64 + 16 * sum(w) > 256 * k, that is when
+  // k <= (sum(w) + 3) / 16, and a corrupt tile (a width above 10, a stream longer than the tile or a failed
+  // first beat) keeps its first beat alone
+  logic [7:0] first_sum;
+  logic       first_wide;
+  logic [4:0] stream_last;
+
+  always_comb begin
+    first_sum = '0;
+    first_wide = 1'b0;
+    for (int j = 0; j < 16; j++) begin
+      first_sum = first_sum + 8'(first_widths[4*j +: 4]);
+      first_wide = first_wide | (first_widths[4*j +: 4] > 4'd10);
+    end
+    stream_last = 5'((9'(first_sum) + 9'd3) >> 4);
+    keep = arrival_first || arrival_size == 4'(SIZE_RAW)
+        || (!first_error && !first_wide && stream_last < 5'(arrival_size) && 5'(arrival_index) <= stream_last);
+  end
 
   // entries; a dropped beat still lands in the free entry at the write pointer, which keeps the drop out
   // of the gate enables, and the next kept beat overwrites it
@@ -102,9 +159,11 @@ module rfh_port_staging
     end
   end
 
-  // widths of a tile's first beat, taken from the spine when the beat lands in this cycle
+  // widths of a tile's first beat, taken from the spine when the beat lands in this cycle; a dropped beat
+  // is taken too, because it lands at widths_entry only while no kept beat is there, and this keeps the
+  // drop off the 65 selects
   always_ff @(posedge clk) begin
-    if (write && write_entry == widths_entry) begin
+    if (arrive && write_entry == widths_entry) begin
       widths <= beat_data[63:0];
       widths_error <= beat_error;
     end else begin

@@ -37,7 +37,11 @@ module rfh_port_tracker
   output logic                   tile_error,
   output logic [15:0]            tile_window,
   output logic [TAG_BITS-1:0]    tile_tag,
-  input  logic                   tile_take
+  input  logic                   tile_take,
+
+  // tile whose payload beats arrive next
+  output logic [SIZE_BITS-1:0]   arrival_size,
+  input  logic                   arrival_done
 );
 
   localparam int ENTRIES = 12;
@@ -86,9 +90,10 @@ module rfh_port_tracker
     end
   end
 
-  // the lookup fields load whenever the output is free; only valid waits on the fifo
+  // the fields load only when an entry is taken; until its write pointer has crossed, the fifo output is
+  // a bus that changes on clk_dec
   always_ff @(posedge clk) begin
-    if (!hub_hdr_req_valid || hub_hdr_req_ready) begin
+    if (request_take) begin
       hub_hdr_req_slot <= request_data[REQ_SLOT_LSB +: SLOT_BITS];
       hub_hdr_req_tx <= request_data[REQ_TX_LSB +: TILE_X_BITS];
       hub_hdr_req_ty <= request_data[REQ_TY_LSB +: TILE_Y_BITS];
@@ -202,6 +207,42 @@ module rfh_port_tracker
       hub_pay_req_gen <= payload_gen;
       hub_pay_req_offset <= payload_offset;
       hub_pay_req_beats <= payload_size;
+    end
+  end
+
+  // sizes of the requested payloads in request order, for staging to tell a tile's beats from the next one's;
+  // at most 14 are outstanding (the tiles held here, the one being unpacked and one earlier tile whose
+  // padding is still arriving), so the queue never fills
+  localparam int ARRIVALS = 16;
+
+  logic [ARRIVALS-1:0][SIZE_BITS-1:0] arrival_sizes;
+  logic [3:0] arrival_write;
+  logic [3:0] arrival_read;
+
+  assign arrival_size = arrival_sizes[arrival_read];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      arrival_write <= '0;
+      arrival_read <= '0;
+    end else begin
+      arrival_write <= arrival_write + 4'(payload_load);
+      arrival_read <= arrival_read + 4'(arrival_done);
+    end
+  end
+
+  for (genvar i = 0; i < ARRIVALS; i++) begin : g_arrival
+    logic arrival_gclk;
+
+    rfh_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (payload_load && arrival_write == 4'(i)),
+      .test_enable (scan_en),
+      .gclk        (arrival_gclk)
+    );
+
+    always_ff @(posedge arrival_gclk) begin
+      arrival_sizes[i] <= payload_size;
     end
   end
 

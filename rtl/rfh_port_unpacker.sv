@@ -18,8 +18,6 @@ module rfh_port_unpacker
   // staging state and reads
   input  logic [3:0]           stage_count,
   input  logic [2:0]           stage_head,
-  output logic                 stage_drop,
-  input  logic                 stage_dropped,
   input  logic [63:0]          stage_widths,
   input  logic                 stage_widths_error,
   output logic [2:0]           widths_entry,
@@ -45,10 +43,9 @@ module rfh_port_unpacker
   output logic [ROW_BITS-1:0]  row_residual
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic {
     PHASE_HEADER,
-    PHASE_ROWS,
-    PHASE_DRAIN
+    PHASE_ROWS
   } phase_t;
 
   phase_t      phase;
@@ -63,9 +60,9 @@ module rfh_port_unpacker
 
   // tile context
   logic        tile_raw;
+  logic        tile_coded;
   logic        tile_constant;
   logic        tile_bad;
-  logic [3:0]  tile_padding;
   logic [9:0]  tile_constant_value;
   logic [31:0] tile_lengths;
   logic [63:0] tile_widths;
@@ -132,7 +129,7 @@ module rfh_port_unpacker
     header_beats = (header_coded || header_raw) ? tile_size : 4'd0;
   end
 
-  // the first beat of the next tile follows every beat of this one
+  // the first beat of the next tile follows every kept beat of this one
   assign widths_entry = next_base;
 
   assign header_go = phase == PHASE_HEADER && tile_valid && (!header_coded || stage_count != 4'd0);
@@ -147,6 +144,7 @@ module rfh_port_unpacker
 
   always_ff @(posedge header_load_gclk) begin
     tile_raw <= header_raw;
+    tile_coded <= header_coded;
     tile_constant <= header_constant;
     tile_bad <= !(header_coded || header_raw || header_constant) || header_corrupt;
     tile_constant_value <= tile_value;
@@ -164,15 +162,12 @@ module rfh_port_unpacker
   logic [8:0]  next_end;
   logic       beats_ready;
   logic       last_row;
-  logic [3:0] available;
   logic [3:0] release_count;
-  logic [3:0] remaining_next;
   logic       header_late;
   logic [9:0] length_sum;
   logic [3:0] stream_beats;
-  logic [4:0] padding_reach;
+  logic [3:0] tile_beats;
   logic       row_go;
-  logic       drain_go;
   logic [3:0] next_row;
 
   assign next_row = row + 4'd1;
@@ -181,14 +176,13 @@ module rfh_port_unpacker
   assign next_end = {1'b0, next_position[7:0]} + {1'b0, next_length};
   assign beats_ready = !has_bits || (stage_count != 4'd0 && (!need_two || stage_count > 4'd1));
   assign last_row = row == 4'd15;
-  assign available = stage_count < remaining ? stage_count : remaining;
   assign row_go = phase == PHASE_ROWS && !stall && beats_ready;
-  assign drain_go = phase == PHASE_DRAIN && !stall;
 
+  // the last row with bits ends in the tile's last kept beat, so row 15 finds every kept beat staged
   always_comb begin
     release_count = 4'd0;
-    if (drain_go || (row_go && last_row)) begin
-      release_count = available;
+    if (row_go && last_row) begin
+      release_count = remaining;
     end else if (row_go) begin
       release_count = {3'b000, crossing};
     end
@@ -196,14 +190,14 @@ module rfh_port_unpacker
 
   assign stage_release = release_count;
 
-  // beats past the end of a coded stream are dropped as they arrive, so that they hold no staging entry;
-  // their count is taken in the cycle after the header, from the row lengths, to keep the width sums of
-  // the header cycle short, and no beat is dropped in that cycle
+  // staging keeps only the stream beats of a coded tile, one for a corrupt tile; their count is taken in
+  // the cycle after the header, from the row lengths, to keep the width sums of the header cycle short
   assign length_sum = 10'(tile_lengths[7:0]) + 10'(tile_lengths[15:8]) + 10'(tile_lengths[23:16])
                     + 10'(tile_lengths[31:24]);
 
   // 64 header bits and four rows of each length, in whole beats; the sum is a multiple of 4
   assign stream_beats = 4'((length_sum + 10'd76) >> 6);
+  assign tile_beats = tile_coded ? stream_beats : remaining;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -212,17 +206,6 @@ module rfh_port_unpacker
       header_late <= header_go;
     end
   end
-
-  always_ff @(posedge clk) begin
-    if (header_late) begin
-      tile_padding <= tile_raw ? 4'd0 : remaining - stream_beats;
-    end
-  end
-
-  // the next beat to arrive belongs to this tile when fewer of its beats are staged than remain
-  assign padding_reach = {1'b0, stage_count} + {1'b0, tile_padding};
-  assign stage_drop = !header_late && remaining > stage_count && {1'b0, remaining} <= padding_reach;
-  assign remaining_next = remaining - release_count - 4'(stage_dropped);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -244,10 +227,14 @@ module rfh_port_unpacker
       has_bits <= header_lengths[7:0] != 8'd0;
       need_two <= 1'b0;
       crossing <= 1'b0;
-      next_base <= next_base + header_beats[2:0];
     end else begin
-      remaining <= remaining_next;
-      next_base <= next_base - 3'(stage_dropped);
+      // row 0 never releases a beat, so the count may replace the remainder in its cycle
+      if (header_late) begin
+        remaining <= tile_beats;
+        next_base <= next_base + tile_beats[2:0];
+      end else begin
+        remaining <= remaining - release_count;
+      end
       if (row_go) begin
         row <= next_row;
         position <= next_position;
@@ -256,10 +243,8 @@ module rfh_port_unpacker
         need_two <= next_end[8] && next_end[7:0] != 8'd0;
         crossing <= next_end[8];
         if (last_row) begin
-          phase <= remaining_next == 4'd0 ? PHASE_HEADER : PHASE_DRAIN;
+          phase <= PHASE_HEADER;
         end
-      end else if (phase == PHASE_DRAIN && remaining_next == 4'd0) begin
-        phase <= PHASE_HEADER;
       end
     end
   end

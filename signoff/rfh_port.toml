@@ -101,7 +101,7 @@ reason = "request FIFO read pointer, Gray coded, into clk_dec"
 [[crossing]]
 scheme = "qualified"
 from = ["u_request_fifo.entries*"]
-reason = "request FIFO entries, written on clk_dec and read on clk_fab only after the write pointer has passed the synchroniser"
+reason = "request FIFO entries, written on clk_dec and loaded on clk_fab only into the tracker's entry and lookup registers, with a request taken after the write pointer has passed the synchroniser"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -51,6 +51,7 @@ module tb_port;
   logic                   hub_pay_valid = 1'b0;
   logic [BEAT_BITS-1:0]   hub_pay_data = '0;
   logic                   hub_pay_error = 1'b0;
+  bit                     hub_pay_kept = 1'b0;
   logic                   hub_pay_credit;
   logic [3:0]             scan_out;
 
@@ -136,7 +137,7 @@ module tb_port;
   bit [15:0] credit_line = '0;
 
   typedef struct { int tile; int due; } lookup_t;
-  typedef struct { bit [255:0] data; bit error; int due; } beat_t;
+  typedef struct { bit [255:0] data; bit error; bit kept; int due; } beat_t;
 
   lookup_t lookups [$];
   beat_t   beats [$];
@@ -201,7 +202,8 @@ module tb_port;
             errors++;
           end
           for (int b = 0; b < int'(hub_pay_req_beats); b++) begin
-            beats.push_back('{data: beat(t, b), error: t.error_beats[b], due: fab_cycle + beat_latency});
+            beats.push_back('{data: beat(t, b), error: t.error_beats[b], kept: b < kept_beats(t),
+                              due: fab_cycle + beat_latency});
           end
         end
       end
@@ -211,6 +213,7 @@ module tb_port;
         hub_pay_valid <= 1'b1;
         hub_pay_data <= beats[0].data;
         hub_pay_error <= beats[0].error;
+        hub_pay_kept <= beats[0].kept;
         void'(beats.pop_front());
         next_credits--;
       end
@@ -219,6 +222,63 @@ module tb_port;
         errors++;
       end
       credits <= next_credits;
+    end
+  end
+
+  // padding beats and the beats of a corrupt tile after its first are dropped as they arrive, whatever tile
+  // the unpacker is working on, and every other beat is staged
+  always @(posedge clk_fab) begin
+    if (dut.fab_reset_n && hub_grant && hub_pay_valid && dut.u_staging.dropped == hub_pay_kept) begin
+      if (hub_pay_kept) $display("ERROR beat dropped on arrival, it carries stream bits");
+      else $display("ERROR beat staged on arrival, it lies past its tile's stream");
+      errors++;
+    end
+  end
+
+  // every beat arrives for a requested payload, and the tracker's size queue never holds more than 14
+  int most_outstanding = 0;
+
+  always @(posedge clk_fab) begin
+    automatic int outstanding = int'(4'(dut.u_tracker.arrival_write - dut.u_tracker.arrival_read));
+    if (outstanding > most_outstanding) most_outstanding = outstanding;
+    if (dut.fab_reset_n && hub_grant && hub_pay_valid && outstanding == 0) begin
+      $display("ERROR beat arrived with no payload outstanding");
+      errors++;
+    end
+    if (outstanding > 14) begin
+      $display("ERROR %0d payloads outstanding", outstanding);
+      errors++;
+    end
+  end
+
+  // the last row of a tile finds all its staged beats, so the next tile follows without a wait
+  always @(posedge clk_fab) begin
+    if (dut.u_unpacker.row_go && dut.u_unpacker.last_row && dut.u_unpacker.stage_count < dut.u_unpacker.remaining) begin
+      $display("ERROR last row with %0d of its %0d beats staged", dut.u_unpacker.stage_count, dut.u_unpacker.remaining);
+      errors++;
+    end
+  end
+
+  // the lookup fields sample the request fifo's output only while the fifo holds a request on clk_fab
+  bit [22:0] lookup_fields = '0;
+  bit        lookup_fields_open = 1'b0;
+  bit        lookup_check_armed = 1'b0;
+  int        empty_writes = 0;
+
+  always @(posedge clk_fab) begin
+    if (lookup_check_armed && !lookup_fields_open && {hub_hdr_req_slot, hub_hdr_req_tx, hub_hdr_req_ty} != lookup_fields) begin
+      $display("ERROR lookup fields changed from %h to %h while the request fifo was empty on clk_fab",
+               lookup_fields, {hub_hdr_req_slot, hub_hdr_req_tx, hub_hdr_req_ty});
+      errors++;
+    end
+    lookup_fields <= {hub_hdr_req_slot, hub_hdr_req_tx, hub_hdr_req_ty};
+    lookup_fields_open <= dut.request_valid;
+    lookup_check_armed <= 1'b1;
+  end
+
+  always @(posedge clk_dec) begin
+    if (core_req_valid && core_req_ready && dut.u_request_fifo.write_gray == dut.u_request_fifo.read_gray_in_write) begin
+      empty_writes++;
     end
   end
 
@@ -311,15 +371,23 @@ module tb_port;
     end
   endtask
 
+  // a reset edge in the time step of a clk_fab edge races the stand-in against the partition's synchronizers,
+  // so it is moved by 1 ps
+  task automatic off_fab_edge();
+    if (($time - 468) % 937 == 0) #1;
+  endtask
+
   // reset of one domain in mid-traffic; accepted requests are lost
   task automatic pulse_reset(input bit fabric);
     repeat (int'($urandom_range(5, 40))) @(posedge clk_dec);
     #(int'($urandom_range(1, 900)));
+    off_fab_edge();
     if (fabric) rst_fab_n = 1'b0;
     else rst_dec_n = 1'b0;
     expected.delete();
     repeat (int'($urandom_range(3, 10))) @(posedge clk_fab);
     #(int'($urandom_range(1, 900)));
+    off_fab_edge();
     rst_fab_n = 1'b1;
     rst_dec_n = 1'b1;
   endtask
@@ -332,6 +400,21 @@ module tb_port;
     #5000;
     rst_fab_n = 1'b1;
     rst_dec_n = 1'b1;
+
+    // single requests, each written while the request fifo is empty
+    hub_ready_percent = 100;
+    for (int n = 0; n < 8; n++) begin
+      index = add_tile(n % 2 == 0 ? encode_raw() : encode_constant(10'($urandom)));
+      send(index, 0, 15, 0, 15);
+      wait_drained(2000);
+      repeat (int'($urandom_range(3, 20))) @(posedge clk_dec);
+    end
+    hub_ready_percent = 80;
+    if (empty_writes < 8) begin
+      $display("ERROR only %0d requests were written into an empty request fifo", empty_writes);
+      errors++;
+    end
+    $display("lookup fields done, %0d requests written into an empty fifo, %0d errors", empty_writes, errors);
 
     // every width, raw, constant and the corrupt cases
     for (int w = 0; w <= 10; w++) begin
@@ -486,7 +569,40 @@ module tb_port;
       end
     end
 
-    $display("%0d rows checked", rows_checked);
+    // padded and corrupt tiles between tiles that need no beats or all of them, the raw ones with the hub's
+    // latencies only; the core side takes a row in every clk_dec cycle at full rate, so a single lost
+    // cycle in 32 tiles shows as 16.03
+    miss_every = 0;
+    for (int pattern = 0; pattern < 6; pattern++) begin
+      real per_tile;
+      string name;
+      if (pattern == 2) continue;
+      beat_latency = pattern < 3 ? 6 : 80;
+      credit_delay = pattern < 3 ? 0 : 4;
+      last_times.delete();
+      for (int n = 0; n < 48; n++) begin
+        if (n % 2 == 0) begin
+          index = add_tile(pattern % 3 == 2 ? encode_raw() : encode_constant(10'($urandom)));
+        end else begin
+          for (int j = 0; j < 16; j++) widths[j] = j < 12 ? int'($urandom_range(0, 1)) : 0;
+          if (pattern % 3 == 1) widths[int'($urandom_range(0, 15))] = int'($urandom_range(11, 15));
+          index = add_tile(encode_coded(widths, 0));
+          tiles[index].size = pattern % 3 == 2 ? 4'd5 : 4'd9;
+        end
+        send(index, 0, 15, 0, 15);
+      end
+      wait_drained(40000);
+      name = pattern % 3 == 0 ? "constant_coded9" : (pattern % 3 == 1 ? "constant_corrupt9" : "raw_coded5");
+      if (pattern >= 3) name = {name, "_hub_latency"};
+      per_tile = real'(last_times[47] - last_times[15]) / 32.0;
+      $display("FIGURE port_cycles_per_tile_%s %0.2f", name, per_tile);
+      if (per_tile > 16.0) begin
+        $display("ERROR %s takes %0.2f clk_dec cycles per tile", name, per_tile);
+        errors++;
+      end
+    end
+
+    $display("%0d rows checked, at most %0d payloads outstanding", rows_checked, most_outstanding);
     if (errors == 0) $display("PASS tb_port");
     else $display("FAIL tb_port: %0d errors", errors);
     $finish;

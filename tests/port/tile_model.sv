@@ -84,6 +84,23 @@ package tile_model;
     return t.stream[256*index +: 256];
   endfunction
 
+  // beats that staging keeps: all of a raw tile, the stream beats of a coded tile and only the first beat of
+  // a corrupt one
+  function automatic int kept_beats(input tile_t t);
+    /* verilator no_inline_task */
+    int  total;
+    bit  corrupt;
+    if (t.size == 10) return 10;
+    total = 0;
+    corrupt = t.error_beats[0];
+    for (int j = 0; j < 16; j++) begin
+      total += int'(t.stream[4*j +: 4]);
+      if (t.stream[4*j +: 4] > 4'd10) corrupt = 1'b1;
+    end
+    if (64 + 16 * total > 256 * int'(t.size)) corrupt = 1'b1;
+    return corrupt ? 1 : (64 + 16 * total + 255) / 256;
+  endfunction
+
   // every sample and error of the 16 rows, read from the stream as the interface describes it
   function automatic void decode(input tile_t t, output bit [159:0] data [16], output bit error [16]);
     /* verilator no_inline_task */
