@@ -1,16 +1,7 @@
-# hand-off views of both levels from their routed databases, one folder a level with a manifest. The top's
-# are those of the shipped top, after functional ECO 1; HANDOFF_TOP=frozen writes the frozen top's instead,
-# to build/handoff_frozen.
-HANDOFF_TOP ?= eco1
-ifeq ($(HANDOFF_TOP),frozen)
-HANDOFF := build/handoff_frozen
+# hand-off views of both levels from their routed databases, one folder a level with a manifest
+HANDOFF := build/handoff
 rfh_top_HANDOFF_ODB := $(rfh_top_RESULTS)/6_final.odb
 rfh_top_HANDOFF_FINAL := $(rfh_top_BUILD)/final
-else
-HANDOFF := build/handoff
-rfh_top_HANDOFF_ODB := $(ECO1_RESULTS)/6_final.odb
-rfh_top_HANDOFF_FINAL := $(ECO1)/final
-endif
 rfh_port_HANDOFF_ODB := $(rfh_port_RESULTS)/6_final.odb
 rfh_port_HANDOFF_FINAL := $(rfh_port_BUILD)/final
 HANDOFF_RCX := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
