@@ -25,7 +25,7 @@ if [ $# -ne 0 ]; then
 fi
 
 status=0
-for case in default walking_port rate_new_lines rate_column rate_blocks_2x2 rate_blocks_4x4 \
+for case in default walking_port parked_miss rate_new_lines rate_column rate_blocks_2x2 rate_blocks_4x4 \
     rate_two_planes; do
   if [ "$case" = default ]; then
     ./obj_dir/tb_header_side > "run_$case.log" 2>&1 || true

@@ -714,6 +714,77 @@ module tb_header_side;
     drain(5000);
   endtask
 
+  // Ports 0 to 2 hit one line in every cycle they can and ports 3 to 5 miss on new lines of every bank, which keeps
+  // every fill entry taken, while port 7 sends one miss at a time (+case=parked_miss). The hits hold the checker's
+  // pointer below the missing ports, so that only its turn brings a lookup of port 7 to S3 ahead of theirs. Each
+  // miss of port 7 must be answered within the wait of eight turns, about 1,500 cycles, and a lone miss.
+  localparam int PARK_SLOT = 19;
+  localparam int PARK_HITTERS = 3;
+  localparam int PARK_LOADERS = 6;
+  localparam int PARK_PORT = 7;
+  localparam int PARK_TRIALS = 6;
+  localparam int PARK_WAIT = 1500;
+
+  bit park_load = 0;
+  int park_next [PARK_LOADERS];
+  int park_replays = 0;
+
+  always @(posedge clk) begin
+    if (park_load) begin
+      for (int k = 0; k < PARK_LOADERS; k++) begin
+        while (send_queue[k].size() < 4) begin
+          if (k < PARK_HITTERS) lookup(k, PARK_SLOT, 511, 510);
+          else lookup(k, PARK_SLOT, 8 * (park_next[k] % 64) + k, 80 * k + park_next[k] / 64);
+          park_next[k]++;
+        end
+      end
+    end
+    if (dut.answer_valid[PARK_PORT] && dut.answer_park) park_replays++;
+  end
+
+  task automatic parked_miss();
+    int lone;
+    int limit;
+    int waited;
+    int most;
+    int parked_trials;
+    int start_fills;
+    int start_replays;
+
+    $display("test: misses of port %0d parked beside ports that hit and miss in every cycle", PARK_PORT);
+    fill_latency = 68;
+    program_slot(PARK_SLOT, 40'h06_0000_0000, 64, 511, 511);
+    lookup(PARK_PORT, PARK_SLOT, 511, 510);
+    drain();
+    lone = int'(last_latency[PARK_PORT]);
+    limit = PARK_WAIT + lone;
+
+    park_load = 1;
+    cycles(1000);
+    most = 0;
+    parked_trials = 0;
+    for (int trial = 0; trial < PARK_TRIALS; trial++) begin
+      start_fills = fills;
+      start_replays = park_replays;
+      lookup(PARK_PORT, PARK_SLOT, 8 * (7 * trial % 64), 500 + trial);
+      wait_port(PARK_PORT, 2 * limit, waited);
+      $display("trial %0d: port %0d answered after %0d cycles, parked %0d times, %0d fills meanwhile", trial,
+               PARK_PORT, waited, park_replays - start_replays, fills - start_fills);
+      check(waited <= limit, $sformatf("miss %0d of port %0d answered within %0d cycles (%0d)", trial, PARK_PORT,
+                                       limit, waited));
+      parked_trials += int'(park_replays > start_replays);
+      if (waited > most) most = waited;
+      if (waited >= 2 * limit) break;
+    end
+    $display("port %0d: %0d of %0d misses parked, longest wait %0d cycles, lone miss %0d cycles", PARK_PORT,
+             parked_trials, PARK_TRIALS, most, lone);
+    check(parked_trials > 0, $sformatf("a miss of port %0d parked for want of an entry", PARK_PORT));
+
+    park_load = 0;
+    for (int k = 0; k < PARK_LOADERS; k++) send_queue[k].delete();
+    drain(5000);
+  endtask
+
   // One port at full rate, a lookup every 17.07 cycles, with the fills of latency 64 at memory; every lookup
   // must be answered within a lone miss's latency and one tile interval of the cycle it was due (+case=rate_*)
   localparam int RATE_LOOKUPS = 96;
@@ -796,6 +867,7 @@ module tb_header_side;
     if ($value$plusargs("case=%s", case_name)) begin
       if (case_name == "generation_wrap_fill") generation_wrap_fill();
       else if (case_name == "walking_port") walking_port();
+      else if (case_name == "parked_miss") parked_miss();
       else if (case_name.substr(0, 4) == "rate_") miss_rate(case_name.substr(5, case_name.len() - 1));
       else check(0, $sformatf("no case %s", case_name));
       cycles(10);
