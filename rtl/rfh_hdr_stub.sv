@@ -79,21 +79,49 @@ module rfh_hdr_stub
   logic [SEQ_BITS-1:0]    oldest_next;
   logic [SEQ_BITS-1:0]    head_next;
   logic [SEQ_BITS-1:0]    scan_index;
+  logic [ENTRIES-1:0]     wait_other;
+  logic [ENTRIES-1:0]     wait_checked;
+  logic                   check_stays;
+  logic                   found_other;
+  logic                   found_checked;
+  logic [SEQ_BITS-1:0]    oldest_other;
+  logic [SEQ_BITS-1:0]    oldest_checked;
+  entry_state_t           state_unchecked [ENTRIES];
 
   assign accept = req_valid & req_ready & port_ready;
   assign head_next = head + SEQ_BITS'(take_head);
 
+  // The checked entry waits on only if its check neither passed nor failed. The search runs with and without it,
+  // and the check result selects between them last, to keep the watermark compare off the search.
   always_comb begin
-    found_next = 1'b0;
-    oldest_next = head_next;
+    for (int i = 0; i < ENTRIES; i++) begin
+      wait_other[i] = !check_here[i] & (state_unchecked[i] == WAIT);
+      wait_checked[i] = check_here[i] & (state_unchecked[i] == WAIT);
+    end
+  end
+
+  assign check_stays = !check_error & !check_pass;
+
+  always_comb begin
+    found_other = 1'b0;
+    oldest_other = head_next;
+    found_checked = 1'b0;
+    oldest_checked = head_next;
     for (int i = ENTRIES - 1; i >= 0; i--) begin
       scan_index = head_next + SEQ_BITS'(i);
-      if (state_next[scan_index] == WAIT) begin
-        found_next = 1'b1;
-        oldest_next = scan_index;
+      if (wait_other[scan_index]) begin
+        found_other = 1'b1;
+        oldest_other = scan_index;
+      end
+      if (wait_other[scan_index] | wait_checked[scan_index]) begin
+        found_checked = 1'b1;
+        oldest_checked = scan_index;
       end
     end
   end
+
+  assign found_next = check_stays ? found_checked : found_other;
+  assign oldest_next = check_stays ? oldest_checked : oldest_other;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -143,15 +171,6 @@ module rfh_hdr_stub
         drop_next[i] = 1'b1;
       end
 
-      if (check_here[i]) begin
-        if (check_error) begin
-          state_next[i] = DONE;
-          error_next[i] = 1'b1;
-        end else if (check_pass) begin
-          state_next[i] = SENT;
-        end
-      end
-
       if (answer_here[i]) begin
         if (answer_replay) begin
           state_next[i] = port_ready ? WAIT : DONE;
@@ -165,6 +184,17 @@ module rfh_hdr_stub
 
       if (take_head && head == SEQ_BITS'(i)) begin
         state_next[i] = FREE;
+      end
+
+      // a checked entry is waiting, so no other event of this cycle touches it
+      state_unchecked[i] = state_next[i];
+      if (check_here[i]) begin
+        if (check_error) begin
+          state_next[i] = DONE;
+          error_next[i] = 1'b1;
+        end else if (check_pass) begin
+          state_next[i] = SENT;
+        end
       end
     end
   end
