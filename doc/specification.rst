@@ -476,8 +476,14 @@ and ``axi_rready`` stays high whenever the top is out of reset.
 buffer (or it owes error beats) and it holds a spine credit. The credit counter is set to 8 (``STAGE_BEATS``) when
 ``hub_grant`` rises, decreases with each beat sent and increases with each ``hub_pay_credit`` pulse. The arbiter is
 round-robin and prefers a port whose next beat lies in the pair that the waiting AXI beat does not need. Because a
-port's beats alternate between the pairs, such a port can usually be found. The 256 data bits run westward in a
-pipeline with a valid and an error bit for each port.
+port's beats alternate between the pairs, such a port can usually be found. The turn moves on only when the port in
+turn is read. A port passed over for the free pair therefore keeps its turn, while a preferred port behind it may be
+read more than once. In every cycle in which the port in turn is not read, the waiting AXI beat is written, and that
+beat lies in the pair of the next beat of the port in turn. The beats of one port alternate between the pairs, so such
+cycles come in stretches of at most 8 for one pair. Before an eligible port is read, at most 7 ports ahead of it are
+read, and at most 7 take the turn by becoming eligible ahead of the port in turn. This gives at most 15 stretches and
+8 reads, and an eligible port is therefore read within 15 x 8 + 8 = 128 cycles, provided that no grant falls
+meanwhile. The 256 data bits run westward in a pipeline with a valid and an error bit for each port.
 
 **Port flush.** While a port's grant is low (section Resets), its payload stub, region use, write pointer and spine
 counters are held clear, and beats of the port are dropped. Nothing of the port survives into its next grant. A stub

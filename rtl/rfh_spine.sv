@@ -60,6 +60,7 @@ module rfh_spine
   logic [PORTS-1:0]                   pick_preferred;
   logic [PORTS-1:0]                   pick_eligible;
   logic [PORTS-1:0]                   pick;
+  logic [PORTS-1:0]                   plain_pick;
   logic                               pick_error_only;
   logic [2:0]                         pick_port;
   logic [5:0]                         pick_place;
@@ -89,7 +90,7 @@ module rfh_spine
     .clk     (clk),
     .rst_n   (rst_n),
     .request (preferred),
-    .served  (pick),
+    .served  (plain_pick),
     .grant   (pick_preferred)
   );
 
@@ -97,7 +98,7 @@ module rfh_spine
     .clk     (clk),
     .rst_n   (rst_n),
     .request (eligible),
-    .served  (pick),
+    .served  (plain_pick),
     .grant   (pick_eligible)
   );
 
@@ -105,6 +106,10 @@ module rfh_spine
   assign any_preferred = |preferred;
   assign any_eligible = |eligible;
   assign pick = any_preferred ? pick_preferred : (skid_full ? '0 : pick_eligible);
+
+  // the pointers move only when the plain choice is read, so a port passed over for the free pair keeps its
+  // turn (it is read when it is preferred, or when no port is preferred and the skid buffer has room)
+  assign plain_pick = pick_eligible & (preferred | {PORTS{~any_preferred & ~skid_full}});
 
   // a read without a preferred port lands on the pair of the waiting write
   assign read_takes_head_pair = ~any_preferred & any_eligible & ~skid_full;

@@ -6,7 +6,7 @@ root=$(cd "$here/../.." && pwd)
 rtl=${RTL:-$root/rtl}
 out=${OUT:-$root/build/payload_rtl/sim}
 mkdir -p "$out"
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
   --top-module tb_payload_side -Mdir "$out" \
   "$rtl/rfh_pkg.sv" "$rtl/rfh_clock_gate.sv" "$rtl/rfh_sram_256x128.sv" \
   "$rtl"/rfh_pay_*.sv "$rtl"/rfh_axi_*.sv "$rtl/rfh_spine.sv" "$rtl/rfh_grant.sv" \

@@ -157,6 +157,18 @@ module tb_payload_side;
   bit      record_order = 1'b0;
   int      ar_order [$];
 
+  bit      pair_chase = 1'b0;
+  int      chased_port = 3;
+
+  // pair of the next beat that the memory returns for an ID, counting the beats still on the way in
+  function automatic bit next_write_pair(input int id);
+    bit pair;
+    pair = dut.u_axi_response.write_pointer[id][0];
+    if (axi_rvalid && int'(axi_rid) == id) pair = ~pair;
+    if (dut.u_axi_response.capture_valid && int'(dut.u_axi_response.capture_id) == id) pair = ~pair;
+    return pair;
+  endfunction
+
   always @(posedge clk) begin
     if (!rst_n) begin
       axi_arready <= 1'b0;
@@ -194,6 +206,19 @@ module tb_payload_side;
         candidates.delete();
         for (int i = 0; i < 16; i++) begin
           if (bursts[i].size() > 0 && bursts[i][0].ready_cycle <= cycle) candidates.push_back(i);
+        end
+        if (pair_chase) begin
+          // return a beat for the pair of the chased port's next read whenever one is due, and mostly
+          // nothing otherwise
+          int matching [$];
+          matching.delete();
+          foreach (candidates[c]) begin
+            if (candidates[c] < PORTS &&
+                next_write_pair(candidates[c]) == dut.u_spine.read_pointer[chased_port][0])
+              matching.push_back(candidates[c]);
+          end
+          if (matching.size() > 0) candidates = matching;
+          else if ($urandom_range(3) != 0) candidates.delete();
         end
         if (candidates.size() > 0) begin
           int id;
@@ -408,6 +433,25 @@ module tb_payload_side;
   int dropped = 0;
   bit drop_before = 1'b0;
 
+  // spine turn and read bound (Specification, Payload side)
+  localparam int SPINE_WAIT_LIMIT = (2 * PORTS - 1) * PORTS + PORTS;
+  logic [PORTS-1:0] spine_grant_before = '0;
+  int spine_turn = 0;
+  int spine_plain;
+  int spine_expected;
+  int spine_read;
+  int spine_wait [PORTS];
+  int spine_wait_most [PORTS];
+  int spine_passed_over [PORTS];
+  int spine_turns_lost = 0;
+
+  function automatic int first_in_turn(input logic [PORTS-1:0] request, input int start);
+    for (int i = 0; i < PORTS; i++) begin
+      if (request[(start + i) % PORTS]) return (start + i) % PORTS;
+    end
+    return -1;
+  endfunction
+
   always @(posedge clk) begin
     cycle++;
     if (measure) begin
@@ -429,6 +473,32 @@ module tb_payload_side;
         fail("read and write on pair 0");
       if (dut.u_buffer.write[1] && dut.u_spine.buffer_read && dut.u_spine.buffer_pair == 1'b1)
         fail("read and write on pair 1");
+      // the turn moves on only when the port in turn is read
+      spine_plain = first_in_turn(dut.u_spine.eligible, spine_turn);
+      if (dut.u_spine.preferred != '0) spine_expected = first_in_turn(dut.u_spine.preferred, spine_turn);
+      else spine_expected = dut.u_spine.skid_full ? -1 : spine_plain;
+      spine_read = first_in_turn(dut.u_spine.pick, 0);
+      if (spine_read != spine_expected || $countones(dut.u_spine.pick) > 1) begin
+        spine_turns_lost++;
+        fail($sformatf("spine read port %0d, expected port %0d with port %0d in turn", spine_read, spine_expected,
+                       spine_plain));
+      end
+      if (spine_read >= 0 && spine_read == spine_plain) spine_turn = (spine_read + 1) % PORTS;
+
+      // the bound holds while no grant falls
+      if ((spine_grant_before & ~hub_grant) != '0) spine_wait = '{default: 0};
+      spine_grant_before = hub_grant;
+      for (int k = 0; k < PORTS; k++) begin
+        if (dut.u_spine.eligible[k] && !dut.u_spine.pick[k]) begin
+          spine_wait[k]++;
+          if (spine_wait[k] + 1 > spine_wait_most[k]) spine_wait_most[k] = spine_wait[k] + 1;
+          if (spine_wait[k] == SPINE_WAIT_LIMIT)
+            fail($sformatf("port %0d eligible for %0d cycles without a read", k, spine_wait[k]));
+          if (k == spine_plain) spine_passed_over[k]++;
+        end else begin
+          spine_wait[k] = 0;
+        end
+      end
     end
   end
 
@@ -782,6 +852,32 @@ module tb_payload_side;
     rate = real'(received[4] - start_received) / real'(cycle - start_cycle);
     check(rate >= 10.0 / 16.0, $sformatf("port 4 gets 10 beats per 16 cycles after its resets (%0.2f)", 16.0 * rate));
     drain(2000);
+
+    // the memory keeps a beat for the pair of port 3's next read waiting whenever it can, so port 3 is often
+    // passed over for a port whose beat lies in the free pair
+    errors_before = errors;
+    fixed_beats = 10;
+    spine_turns_lost = 0;
+    for (int k = 0; k < PORTS; k++) begin
+      spine_wait_most[k] = 0;
+      spine_passed_over[k] = 0;
+      port_active[k] = 1'b1;
+    end
+    wait_cycles(300);
+    pair_chase = 1'b1;
+    wait_cycles(4000);
+    pair_chase = 1'b0;
+    drain(4000);
+    begin
+      automatic int most = 0;
+      for (int k = 0; k < PORTS; k++) if (spine_wait_most[k] > most) most = spine_wait_most[k];
+      $display("FIGURE spine_read_within_cycles %0d", most);
+      $display("INFO port %0d passed over %0d times, read within %0d cycles, %0d turns lost", chased_port,
+               spine_passed_over[chased_port], spine_wait_most[chased_port], spine_turns_lost);
+      check(errors == errors_before && all_quiet() && spine_passed_over[chased_port] > 0 && spine_turns_lost == 0 &&
+            most <= SPINE_WAIT_LIMIT, $sformatf("a port passed over keeps its turn and is read within %0d cycles",
+                                              SPINE_WAIT_LIMIT));
+    end
 
     $display("INFO errors %0d, beats read %0d", errors, r_beats_total);
     check(errors == 0, "no error in the whole run");
