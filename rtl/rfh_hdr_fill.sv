@@ -113,6 +113,7 @@ module rfh_hdr_fill
   logic [INDEX_BITS:0]              order_tail;
   logic [INDEX_BITS:0]              order_return;
   logic [INDEX_BITS:0]              order_write;
+  logic [INDEX_BITS:0]              order_write_next;
   logic [INDEX_BITS-1:0]            return_entry;
   logic                             return_valid;
   logic                             return_error;
@@ -415,7 +416,13 @@ module rfh_hdr_fill
   // Write-back, one line at a time in the order of the returns. A line that is not live (an error, a stale
   // fill or a flush) is passed over in one cycle. Each word waits for a cycle without a lookup to its bank in
   // S1, and a line that has waited WRITE_WAIT_LIMIT cycles holds back new lookups to its bank at the checker.
-  assign write_entry = order[order_write[INDEX_BITS-1:0]];
+  // The entry at the write position is kept in a register, loaded each cycle from the next position, so that the
+  // write data and the bank hold start at flip-flops. It lags the order list only in the cycle after a read is
+  // taken into an empty list, when no line can be waiting to be written.
+  always_ff @(posedge clk) begin
+    write_entry <= order[order_write_next[INDEX_BITS-1:0]];
+  end
+
   assign write_ready = (order_write != order_return) & resolved[write_entry] & queued[write_entry];
   assign writing = write_ready & live[write_entry];
   assign write_skip = write_ready & !live[write_entry];
@@ -431,16 +438,29 @@ module rfh_hdr_fill
     assign write_done[p] = (write_skip | (write_any & (write_word == 2'd3))) & (write_entry == INDEX_BITS'(p));
   end
 
+  always_comb begin
+    order_write_next = order_write;
+    if (write_skip) begin
+      order_write_next = order_write + 1'b1;
+    end else if (write_any) begin
+      order_write_next = order_write + (INDEX_BITS + 1)'(write_word == 2'd3);
+    end
+    if (!rst_n) begin
+      order_write_next = '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       order_write <= '0;
       write_word <= '0;
-    end else if (write_skip) begin
-      order_write <= order_write + 1'b1;
-      write_word <= '0;
-    end else if (write_any) begin
-      order_write <= order_write + (INDEX_BITS + 1)'(write_word == 2'd3);
-      write_word <= write_word + 1'b1;
+    end else begin
+      order_write <= order_write_next;
+      if (write_skip) begin
+        write_word <= '0;
+      end else if (write_any) begin
+        write_word <= write_word + 1'b1;
+      end
     end
   end
 

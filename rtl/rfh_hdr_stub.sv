@@ -87,6 +87,9 @@ module rfh_hdr_stub
   logic [SEQ_BITS-1:0]    oldest_other;
   logic [SEQ_BITS-1:0]    oldest_checked;
   entry_state_t           state_unchecked [ENTRIES];
+  logic                   oldest_parked;
+  logic [LOOKUP_BITS-1:0] lookup_other;
+  logic [LOOKUP_BITS-1:0] lookup_checked;
 
   assign accept = req_valid & req_ready & port_ready;
   assign head_next = head + SEQ_BITS'(take_head);
@@ -123,20 +126,32 @@ module rfh_hdr_stub
   assign found_next = check_stays ? found_checked : found_other;
   assign oldest_next = check_stays ? oldest_checked : oldest_other;
 
+  // the offered lookup and its parked flag are registered beside the entry number, so that the offer to the
+  // checker starts at flip-flops; a lookup accepted in this cycle comes from the pins
+  always_comb begin
+    lookup_other = accept_here[oldest_other] ? {req_slot, req_tx, req_ty} : low[oldest_other][LOOKUP_BITS-1:0];
+    lookup_checked = accept_here[oldest_checked] ? {req_slot, req_tx, req_ty} : low[oldest_checked][LOOKUP_BITS-1:0];
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       found <= 1'b0;
       oldest <= '0;
+      oldest_parked <= 1'b0;
     end else begin
       found <= found_next;
       oldest <= oldest_next;
+      oldest_parked <= check_stays ? parked_next[oldest_checked] : parked_next[oldest_other];
     end
   end
 
+  always_ff @(posedge clk) begin
+    offer_lookup <= check_stays ? lookup_checked : lookup_other;
+  end
+
   // one check at a time; a parked lookup holds back the younger ones
-  assign offer_valid = found & !parked[oldest] & port_ready & !check_valid;
+  assign offer_valid = found & !oldest_parked & port_ready & !check_valid;
   assign offer_seq = oldest;
-  assign offer_lookup = low[oldest][LOOKUP_BITS-1:0];
 
   // entry updates; a lookup replayed for want of a fill entry is parked until its port has the turn and an
   // entry is free, so that the turns and not the order of the ports decide who takes a freed entry
