@@ -1876,9 +1876,9 @@ package rfh_tests_pkg;
     // tile in eight. Only the rows are checked, and the figures are printed.
     task test_latency_sweep();
       localparam int TILES = 80;
-      int cached_latency[7] = '{64, 78, 86, 90, 94, 102, 110};
-      int miss_latency[6] = '{32, 48, 64, 78, 83, 90};
-      int eighth_latency[5] = '{64, 78, 83, 90, 102};
+      int cached_latency[7] = '{64, 86, 87, 88, 90, 94, 102};
+      int miss_latency[6] = '{32, 64, 78, 82, 83, 90};
+      int eighth_latency[6] = '{64, 78, 82, 83, 90, 102};
       frame_t frames[SLOTS];
       beat_address_t cursor[SLOTS];
       tile_fetch_queue_t tiles;
@@ -1892,10 +1892,10 @@ package rfh_tests_pkg;
       for (int slot = 2; slot <= 3; slot++) begin
         cursor[slot] = frames[slot].payload_base[ADDR_BITS-1:5];
       end
-      for (int n = 0; n < TILES * 6; n++) begin
+      for (int n = 0; n < TILES * $size(miss_latency); n++) begin
         build_tile(2, frames[2], 8 * (n % 64), n % 61, TILE_RAW, cursor[2]);
       end
-      for (int n = 0; n < TILES * 5; n++) begin
+      for (int n = 0; n < TILES * $size(eighth_latency); n++) begin
         build_tile(3, frames[3], n % 128, n / 128, TILE_RAW, cursor[3]);
       end
       for (int slot = 1; slot <= 3; slot++) begin
