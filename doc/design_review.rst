@@ -3,10 +3,11 @@ Design review
 
 Each row below is a case that failed, with the change that the design now carries. The last column names the tests or
 runs that exercise the change, or says that none does. R1 to R13 and S1 to S4 came from working concrete cases through
-the first design against the requirements of the specification, and the figures of their failing cases are
-estimates of that design, not measurements of a layout. R14 to R36 were found later, by synthesis, the protocol
-models, the testbench and the project checks. R37 is the functional ECO that mends R30 on the routed top. Testbench runs are named by their test (``+test=NAME``), unit benches by
-their folder under ``tests/`` and their case, and model checks and project checks by their make target and setting.
+the first design against the requirements of the specification, and the figures of their failing cases are estimates of
+that design, not measurements of a layout. R14 to R36 were found later, by synthesis, the protocol models, the testbench
+and the project checks. R37 is functional ECO 1, which mended R30 on the routed top of release 1.4, and R38 gives the
+header side its shared fill entries. Testbench runs are named by their test (``+test=NAME``), unit benches by their
+folder under ``tests/`` and their case, and model checks and project checks by their make target and setting.
 
 .. list-table::
    :header-rows: 1
@@ -81,8 +82,8 @@ their folder under ``tests/`` and their case, and model checks and project check
      - Port 1 hits bank 3 while port 6's fill writes its four words there. The hit waits up to 4 cycles, which gives a
        hit latency of 12 cycles against the limit of 10.
      - minor
-     - A line register in each bank answers lookups to the returning line, and the line is written only in cycles in
-       which no lookup uses the bank.
+     - The line register of the line's fill entry answers lookups to the returning line, and the line is written only
+       in cycles in which no lookup uses the bank.
      - ``header`` bench, hit during a fill; ``check-hit-latency``, 8 cycles without fills in progress; the latency at
        the top's pins with fills in progress is not measured
    * - R9
@@ -162,9 +163,10 @@ their folder under ``tests/`` and their case, and model checks and project check
      - Seven ports hit one bank in every cycle and port 7 misses on other lines of it. The line register never gets a
        cycle for its write-back, and port 7's miss replays for over 600 cycles.
      - serious
-     - A line register that has waited 15 cycles holds back new lookups to its bank until its four words are written,
-       and a lookup replayed by a busy bank stays parked until the bank is idle.
-     - ``header`` bench, write-back under full load of one bank; the models do not cover it
+     - A returned line that has waited 15 cycles holds back new lookups to its bank until its four words are written,
+       and a miss replayed for want of a fill entry is parked in its stub until its port's turn (R38).
+     - ``header`` bench, write-back under full load of one bank, ``walking_port`` and ``parked_miss``; the models do
+       not cover it
    * - R19
      - One port streaming full tiles took 18.69 cycles per tile. A header miss and its payload read need 166 cycles
        at a memory latency of 64 cycles (Specification, section Throughput), which 8 tiles of 17 cycles (136) do not
@@ -198,7 +200,7 @@ their folder under ``tests/`` and their case, and model checks and project check
        run of top run 14.
      - serious
      - The arbiter's accept is registered next to the arbiter, and the port granted in the cycle before is left out of
-       the next arbitration. Each path then crosses the die once a cycle (Specification, section RTL freeze).
+       the next arbitration. Each path then crosses the die once a cycle (Specification, section Payload side).
      - top runs 5 to 14 (Layout runs); the sign-off run of top run 14; ``payload`` bench and top bench on the change
    * - R24
      - Every ``clk_decK`` register lies inside a partition. The sign-off command times a partition by its view and
@@ -267,13 +269,13 @@ their folder under ``tests/`` and their case, and model checks and project check
        valid bit again, and the line hits with the old frame's header once the generation comes round to 2^17 - 1,
        unless another line replaced it. S4's fix does not hold in that cycle.
      - minor (needs 131,072 commits of one slot and a one-cycle coincidence)
-     - Fixed on the shipped top by functional ECO 1 (R37). Found by reading the header bank against the table of
-       requests that meet (Interface, section Where requests meet), and reproduced by the ``header`` bench's case
-       ``generation_wrap_fill``. The frozen RTL and the frozen top keep the fault.
-     - ``header`` bench, case ``generation_wrap_fill``, which moves the wrapping commit from 0 to 6 cycles after the
-       beat and looks the line up again once the generation is back at 2^17 - 1. On the frozen RTL it fails at 3
-       cycles, where the old frame's line hits, and passes at the other offsets (``make bench-misses``, a listed
-       miss). On the patched copy it passes at every offset (R37).
+     - The flush wins in the cycle in which a good fill is judged: the fill entry still answers the waiters that it
+       holds, and its line is neither live nor written back (Specification, section Header side). Found by reading
+       the header bank against the table of requests that meet (Interface, section Where requests meet), and
+       reproduced by the ``header`` bench's case ``generation_wrap_fill``.
+     - ``header`` bench, case ``generation_wrap_fill`` in the default run, which moves the wrapping commit from 0 to 6
+       cycles after the beat and looks the line up again once the generation is back at 2^17 - 1, passing at every
+       offset
    * - R31
      - The top's chains, stitched by location before the tree, join flops on different leaf nets in 11,611 of their
        links. After the tree the hold repair ran out of buffers on them (top run 18: 1,582 ends short of hold).
@@ -345,14 +347,14 @@ their folder under ``tests/`` and their case, and model checks and project check
    * - R37
      - R30 on the routed top of release 1.3, which was to be mended without a new layout.
      - minor
-     - The patch ``eco/rfh_top_eco1.patch`` lets the flush win in the cycle of a good fill's resolve: the line register
-       still answers the waiters that it holds, and is neither live nor written back. On the routed top this is one
-       AND2 per header bank in front of ``line_live``, whose second input is the existing buffered copy of the
-       inverted flush nearest the bank. The ECO script ``flow/rfh_top_eco1/eco.tcl`` puts the 8 gates in fill sites
-       beside their registers and routes only the 19 nets that change. The shipped top is ``rfh_top_eco1``.
-     - ``make rfh_top_eco1-bench`` (``header`` bench on the patched copy, ``generation_wrap_fill`` in its default set,
-       every offset passes); ECO run 1 (record "Top ECO 1"), its sign-off run with the frozen check against top run 21
-       and equivalence with the patched RTL synthesized again; release 1.4
+     - Functional ECO 1 of release 1.4 let the flush win in the cycle of a good fill's resolve. On the routed top this
+       was one AND2 per header bank in front of ``line_live``, whose second input was the existing buffered copy of the
+       inverted flush nearest the bank, placed in fill sites beside the registers with only the 19 changed nets
+       routed again (``eco/rfh_top_eco1``). The change is part of the RTL (R30). Both levels are laid out from the
+       RTL, and the ECO's scripts are not part of the build.
+     - ECO run 1 (record "Top ECO 1"), its sign-off run with the frozen check against top run 21 and equivalence with
+       the patched RTL synthesized again, release 1.4; on the present RTL, the ``header`` bench's case
+       ``generation_wrap_fill`` (R30)
    * - S1
      - Late completions of an abandoned frame arrive after its slot was committed for a new frame, and they advance
        the new frame's watermark past rows that are not written.
@@ -380,7 +382,8 @@ their folder under ``tests/`` and their case, and model checks and project check
      - A slot's generation wraps, and a cache line tagged with the old value of the same generation hits again and
        serves a header of a frame long gone.
      - serious
-     - The generation is 17 bits, and every valid bit and line register is cleared when a generation wraps to 0.
+     - The generation is 17 bits, and every valid bit is cleared and every fill entry's line dropped when a
+       generation wraps to 0.
      - ``header`` bench, generation wrap (the generation register forced to 2^17 - 1); ``model-defects`` message
        ``DEFECT=3``, pipeline ``DEFECT=3``; no run makes 131,072 real commits
    * - R38

@@ -1,9 +1,7 @@
 Integration
 ===========
 
-The hub (``rfh_top``) is delivered as one hard block with its eight partitions placed inside it. The block delivered
-is ``rfh_top_eco1``, the routed top of release 1.3 after functional ECO 1 (Specification, section Functional ECO 1),
-whose module, ports, pins and outline are those of ``rfh_top``. Decoder core K abuts
+The hub (``rfh_top``) is delivered as one hard block with its eight partitions placed inside it. Decoder core K abuts
 the hub over partition ``u_portK``, cores 0 to 3 on the north edge and 4 to 7 on the south edge. The AXI4 read port and
 the completion port face the NoC router on the east edge, and the APB port, the scan ports, ``clk_fab``, ``pclk`` and
 their resets are on the west edge. The ports, formats, protocols and registers are given in the Interface chapter.
@@ -157,8 +155,24 @@ on the beat into error rows.
 
 The channel carries 32 bytes per ``clk_fab`` cycle, 34.1 GB/s. The throughput figures assume a memory latency of 64
 ``clk_fab`` cycles from the read-address handshake to the first beat of the burst (Specification, section Throughput).
-A port keeps its full rate up to a latency of 83 cycles with header misses, and beyond that its rate falls in
-proportion.
+One port on raw tiles, with its core always ready, keeps its full rate of 16.0 ``clk_dec`` cycles per tile up to the
+latencies below. Beyond them its time per tile grows with the latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - header lines
+     - full rate up to
+     - ``clk_dec`` cycles per tile beyond
+   * - every header line cached
+     - 87 cycles
+     - 16.09 at 88 cycles, 16.40 at 90, 18.24 at 102
+   * - a header miss on every tile (each tile in a header line not read before)
+     - 82 cycles
+     - 16.09 at 83 cycles, 17.24 at 90
+   * - a header miss on one tile in eight (raster order, 8 tiles to a header line)
+     - 82 cycles
+     - 16.04 at 83 cycles, 16.80 at 90, 18.33 at 102
 
 Resets
 ------
@@ -166,6 +180,12 @@ Resets
 ``rst_fab_n``, ``rst_dec0_n`` to ``rst_dec7_n`` and ``presetn`` are active low and may be asserted at any time. The hub
 synchronizes the release of each in the domain that it resets, and a release need not be aligned to any clock. Because
 a reset takes effect at clock edges, each domain's clock must run for its reset to complete.
+
+The two sides of a partition leave reset in turn. Its fabric side leaves reset only after its core side has been
+cleared on ``clk_decK``, and its core side leaves reset two ``clk_decK`` edges after the fabric side. A partition that
+is reset while its ``clk_decK`` is stopped therefore stays in reset, with ``coreK_req_ready`` low and no lookup of port
+K made, until ``clk_decK`` runs again. ``clk_fab`` must run for the fabric side's reset to complete, and until it has,
+the core side stays in reset as well.
 
 ``rst_fab_n`` is also the ARESETn of the hub's AXI port. The router's port that the hub connects to must be reset by the
 same signal. The hub forgets its outstanding reads at a fabric reset, and a beat of such a read that arrived after the
@@ -248,12 +268,9 @@ Hand-off views
 
 ``make handoff`` builds every view of both levels from a clean checkout into ``build/handoff/rfh_port`` and
 ``build/handoff/rfh_top``, each folder with a manifest that names every file, its corner or mode and the commit. The
-top's views are those of the shipped top after functional ECO 1. ``make handoff HANDOFF_TOP=frozen`` writes the frozen
-top's views of release 1.3 to ``build/handoff_frozen`` instead. The files keep the module's name, ``rfh_top``, in both
-cases. Each
-Liberty view is written in a session with only its corner loaded, from the functional constraints without
-``set_driving_cell``, so that no driver delay enters its arcs. The top's views stand for the hub as one block, and
-their arcs count from the hub's pins, through the partitions' views.
+top's views are written from its own routed database. Each Liberty view is written in a session with only its corner
+loaded, from the functional constraints without ``set_driving_cell``, so that no driver delay enters its arcs. The top's
+views stand for the hub as one block, and their arcs count from the hub's pins, through the partitions' views.
 
 .. list-table::
    :header-rows: 1

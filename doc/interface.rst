@@ -291,16 +291,18 @@ cycle, and only while it holds a spine credit for the partition. A beat is marke
 back with a response other than OKAY, or when the payload request's generation is not the slot's current one, in which case no
 memory is read.
 
-A partition holds ``STAGE_BEATS`` (8) staging entries for beats. When ``hub_grant`` rises the top holds 8 spine credits for the
-partition. It spends one for each beat sent and gains one for each cycle with ``hub_pay_credit`` high. A beat that lies wholly
-past the end of a coded tile's stream is dropped as it arrives and its credit returned at once. ``hub_pay_credit`` pulses at
-most once a cycle, so credits freed together are returned in consecutive cycles.
+A partition holds ``STAGE_BEATS`` (8) staging entries for beats. When ``hub_grant`` rises the top holds 8 spine credits
+for the partition. It spends one for each beat sent and gains one for each cycle with ``hub_pay_credit`` high. A beat
+that lies wholly past the end of a coded tile's stream, and every beat after the first of a corrupt coded tile, is
+dropped as it arrives and its credit returned at once. ``hub_pay_credit`` pulses at most once a cycle, so credits freed
+together are returned in consecutive cycles.
 
-``hub_ready`` is a registered level. A partition raises it when both its domains are out of reset, and lowers it as soon as
-either reset is asserted. The top raises ``hub_grant`` once ``hub_ready`` is high and it holds no work of the partition: no
-lookup in the stub or the cache, no payload request unissued, no AXI beat of the partition still to come and no beat of it in
-the payload buffer. It lowers ``hub_grant`` in the cycle after ``hub_ready`` falls. A partition issues no lookup and no payload
-request while ``hub_grant`` is low. The top ignores ``hub_*_valid`` while ``hub_ready`` is low.
+``hub_ready`` is a registered level. A partition raises it when its fabric side leaves reset, which it does only once
+both resets are released and its core side has been cleared, and lowers it as soon as either reset is asserted. The top
+raises ``hub_grant`` once ``hub_ready`` is high and it holds no work of the partition: no lookup in the stub or the
+cache, no payload request unissued, no AXI beat of the partition still to come and no beat of it in the payload buffer.
+It lowers ``hub_grant`` in the cycle after ``hub_ready`` falls. A partition issues no lookup and no payload request
+while ``hub_grant`` is low. The top ignores ``hub_*_valid`` while ``hub_ready`` is low.
 
 The header hit latency, from the cycle in which a lookup is accepted at the partition's pins to the cycle in which its
 response is there, is at most 10 ``clk_fab`` cycles for a lookup that hits in the cache, passes the watermark at once and meets
@@ -386,13 +388,13 @@ either side of the bridge is in reset.
      - R
      - [31:0] bit i is set when row count + 1 + i of slot s has completed
 
-``apb_irq`` is ``IRQ_ENABLE[0]`` and ``IRQ_STATUS[0]``, synchronized to ``pclk`` within 3 ``pclk`` cycles. A write of COMMIT
-takes effect 2 ``clk_fab`` cycles after the bridge performs it on the ``clk_fab`` side, and all of the slot changes in that
-one cycle: the slot takes the staging registers' header base, payload base, pitch and height, its count becomes STAGE_COUNT,
-its window is cleared, and its generation advances by one, modulo 2^17. The commit has taken effect when the COMMIT transfer
-ends. A commit that takes a generation from 2^17 - 1 to 0 also invalidates every line of the header cache in the same cycle,
-with the one exception given under "Where requests meet". The staging registers keep their values. After ``rst_fab_n`` every
-register is 0, and ``presetn`` changes no register.
+``apb_irq`` is ``IRQ_ENABLE[0]`` and ``IRQ_STATUS[0]``, synchronized to ``pclk`` within 3 ``pclk`` cycles. A write of
+COMMIT takes effect 2 ``clk_fab`` cycles after the bridge performs it on the ``clk_fab`` side, and all of the slot
+changes in that one cycle: the slot takes the staging registers' header base, payload base, pitch and height, its count
+becomes STAGE_COUNT, its window is cleared, and its generation advances by one, modulo 2^17. The commit has taken effect
+when the COMMIT transfer ends. A commit that takes a generation from 2^17 - 1 to 0 also invalidates every line of the
+header cache in the same cycle. The staging registers keep their values. After ``rst_fab_n`` every register is 0, and
+``presetn`` changes no register.
 
 Watermarks and completions
 --------------------------
@@ -433,8 +435,9 @@ Where requests meet
 -------------------
 
 Cycles are ``clk_fab`` cycles. A commit takes effect in the cycle given under "Frame table and registers (APB)", and the
-slot shows its new fields from the next cycle on. A completion is taken in the cycle of its handshake. A bank is idle
-when it holds no fill, no returned line and no waiting lookup.
+slot shows its new fields from the next cycle on. A completion is taken in the cycle of its handshake. The header side
+tracks its misses in 8 fill entries that all banks share, each with a line register and a list of up to 8 waiting
+lookups.
 
 .. list-table::
    :header-rows: 1
@@ -443,31 +446,38 @@ when it holds no fill, no returned line and no waiting lookup.
      - outcome
    * - lookups of several ports in one cycle, to one bank or to several
      - The watermark checker takes one a cycle in round-robin order of the ports, and each waits one cycle for every
-       lookup taken ahead of it. A further turn, taken only while a bank has waiters to answer, leaves the answer bus
-       free. The order among ports is free.
+       lookup taken ahead of it. A further turn at the end of a round, taken only while a fill has waiters to answer,
+       leaves the answer bus free and does not move the round-robin pointer. The order among ports is free.
    * - lookups of one header line by one port or several, in one cycle or in successive cycles, while the line is
-       in its bank or its line register
+       in its bank or in a fill entry's line register
      - Each hits and is answered with the same header.
-   * - lookups of one header line that the cache does not hold, in an idle bank, in one cycle or in successive
-       cycles
-     - The first miss starts the fill, and up to eight misses wait on it and are answered from it, one a cycle in
-       cycles that no lookup uses. One fill is read. A further miss returns to its stub and looks up again once the
-       bank is idle.
+   * - lookups of one header line that the cache does not hold, in one cycle or in successive cycles
+     - The first miss takes a free fill entry and starts the fill, and up to eight misses, the first included, wait
+       on it and are answered from it, one a cycle in cycles that no lookup uses. One fill is read. A further miss
+       returns to its stub and is parked, as for a miss that finds no free entry.
    * - a lookup misses on a line whose fill is in flight
      - It waits for that fill and is answered from it.
    * - a lookup misses on a line whose fill beat has just arrived, or joins the fill in the beat's cycle
-     - It is answered from the bank's line register with the fill's other waiters.
+     - It is answered from the fill entry's line register with the fill's other waiters.
    * - a lookup of a line whose fill has returned but is not yet written into its bank
-     - It is answered from the bank's line register, with no delay.
+     - It is answered from the fill entry's line register, with no delay.
    * - a lookup reads a bank in a cycle in which a returned line waits to be written into it, on the same line or
        another
-     - The lookup reads first, and the write waits for a cycle with no lookup of the bank. Lookups of the returned line
-       are answered from the line register until its last word is written.
-   * - a lookup of another line of a bank that is not idle
-     - A hit is answered from the bank as usual. A miss returns to its stub and waits there until the bank is idle,
-       with the later lookups of its port behind it, and then passes the watermark again. A lookup that reads the bank
-       after the returned line's first word is written misses the old line on the same index.
-   * - lookups of a bank whose line register has not written its line into the bank within 15 cycles of taking it
+     - The lookup reads first, and the write waits for a cycle with no lookup of the bank. Returned lines are written
+       one at a time, in the order in which their fills returned. Lookups of a returned line are answered from its
+       line register until its last word is written. A lookup that reads the bank after the line's first word is
+       written misses the old line on the same index.
+   * - a miss on a line that no fill entry holds, while other lines of its bank are being filled
+     - It takes a free fill entry and starts its fill. Any number of entries can fill lines of one bank, and lines of
+       two slots with the same bank and line index are filled in separate entries.
+   * - a miss that finds no free fill entry, only the entry kept for another port's turn, or a full waiter list on
+       its line
+     - It returns to its stub and is parked there, with the later lookups of its port behind it. The ports with
+       parked lookups take turns in round-robin order. In its port's turn the lookup passes the watermark again, and
+       the last free entry is kept for it. A miss parked for want of an entry is served within eight turns, however
+       the other ports keep missing, which at a memory latency of 64 cycles is within about 1,500 cycles
+       (Specification, section Header side). A port with k parked lookups has each of them served within 8k turns.
+   * - lookups of a bank into which a returned line has not been written within 15 cycles of its fill's return
      - They are held at the watermark check, and offered again, until the line's four words are written.
    * - payload requests of several ports in one cycle
      - The payload preparation takes one a cycle in round-robin order of the ports, and leaves out a port that it took
@@ -509,11 +519,12 @@ when it holds no fill, no returned line and no waiting lookup.
        up again under the new generation.
    * - a commit of a slot that does not wrap its generation, 3 or more cycles after the beat of a good fill of it
      - The line is kept under the old generation and answers only lookups of that generation.
-   * - a commit that takes a slot's generation from 2^17 - 1 to 0, exactly 3 cycles after the beat of a good fill of
+   * - a commit that takes a slot's generation from 2^17 - 1 to 0, 3 or more cycles after the beat of a good fill of
        that slot on the read data channel
-     - The fill's line is kept under generation 2^17 - 1 and written into its bank, although the commit clears every
-       valid bit. Unless another line replaces it, it hits again, with the old frame's header, once the slot's
-       generation comes round to 2^17 - 1.
+     - The commit clears every valid bit and drops every line that a fill entry holds, that of a fill judged good in
+       the commit's cycle included. Lookups already waiting on the fill are still answered from it. A dropped line is
+       not written into its bank, so the old frame's line does not hit when the slot's generation comes round to
+       2^17 - 1 again.
    * - a commit of a slot while a payload request of it is in the hub
      - The request's generation is compared once, in the cycle after the preparation takes it, which is 2 cycles after
        its transfer at the earliest. A request compared before the commit takes effect, or in that cycle, reads the old

@@ -32,7 +32,7 @@ Levels and instances
      - instances
      - placement
      - local cells, planned
-     - local cells, synthesized
+     - local cells, synthesized (release 1.2)
    * - partition
      - ``rfh_port``
      - ``u_port0`` to ``u_port7``
@@ -46,22 +46,25 @@ Levels and instances
      - 47,300 and 20 SRAMs
      - 47,015 and 20 SRAMs
 
-The partition figure comes from synthesis with the tracker of 12 tiles and ``PIXEL_FIFO_DEPTH`` of 16 (commit
-"Partition: twelve tiles in flight and padding beats dropped on arrival"). The widths-error change after it adds 5
-cells, which gives the 18,267 cells of commit 080fd72 in the record "Cell counts at synthesis" of Layout runs. The top
-figure comes from synthesis of the present top RTL with the partitions as black boxes (47,043 cells less 8
-partitions and 20 SRAMs, 17,161 of them flip-flops, 8,133 um², commit 016288c of release 1.2). Synthesized alone, the header side came to 35,948
-cells and the payload side to 15,717 (same record).
+The synthesized figures are those of the RTL of release 1.2. The partition figure comes from synthesis with the
+tracker of 12 tiles and ``PIXEL_FIFO_DEPTH`` of 16 (commit "Partition: twelve tiles in flight and padding beats dropped
+on arrival"). The widths-error change after it adds 5 cells, which gives the 18,267 cells of commit 080fd72 in the
+record "Cell counts at synthesis" of Layout runs. The top figure comes from synthesis of the top with the partitions as
+black boxes (47,043 cells less 8 partitions and 20 SRAMs, 17,161 of them flip-flops, 8,133 um², commit 016288c of
+release 1.2). Synthesized alone, the header side came to 35,948 cells and the payload side to 15,717 (same record).
+The header side of the present RTL, with its shared fill entries and stubs of 8 lookups, comes to 38,323 cells
+synthesized alone (Design review, entry R38).
 
 The planned sizes are those of trial synthesis of each level, 18,300 cells for the partition at ``PIXEL_FIFO_DEPTH`` 16
 and 47,300 for the top's logic. The sign-off limit on cells is twice the planned size of each level. It is a ceiling by
 design, because synthesis settings alone move a count by half. The first estimates, 24,000 and 18,000 cells, came before
 any synthesis. The estimate for the top was low by a factor of about 2.6. It left out state that the top must hold in
-flip-flops: the frame table and watermarks (32 slots of 151 bits, 4,832 flip-flops), the bank line registers (8 x 256),
-the cache valid bits and waiter lists (512 each), and the registers on the 387 ``hub_`` pins of each of the eight port
-stubs (about 3,100). The ASAP7 flip-flops that synthesis uses have only an inverted output, and most flip-flops
-therefore also cost an inverter. The partition's estimate was high. The routed design holds 8 x 22,497 partition cells
-(partition run 6) and 69,090 cells of the top (top run 21), 249,066 in all.
+flip-flops: the frame table and watermarks (32 slots of 151 bits, 4,832 flip-flops), the line registers of the 8 fill
+entries (8 x 256), the cache valid bits (512), the waiter lists (8 entries of 8 waiters of 9 bits, 576), the stub
+entries (8 lookups in each of 8 stubs), and the registers on the 387 ``hub_`` pins of each of the eight port stubs
+(about 3,100). The ASAP7 flip-flops that synthesis uses have only an inverted output, and most flip-flops therefore
+also cost an inverter. The partition's estimate was high. The routed design of release 1.2 holds 8 x 22,497 partition
+cells (partition run 6) and 69,090 cells of the top (top run 21), 249,066 in all.
 
 The partition's only parameter is ``PIXEL_FIFO_DEPTH``, which is set to 16 in the module and is not overridden at any
 instance.
@@ -395,7 +398,8 @@ its bank in S1, and the tag goes with the first of the 4 data words. The valid b
 because the old line at that index is then partly overwritten, and set with the last. The entry answers for its line
 until then and is freed once it is written and its waiters are answered. A line that has waited 15 cycles since its
 fill returned holds back new lookups to its bank at the checker until its four words are written. A bank loaded in each
-cycle therefore cannot starve a miss to another line.
+cycle therefore cannot keep a returned line, and with it a fill entry, from being freed, and a miss to another line
+that finds no free entry is served within eight turns (Turns, above).
 
 **Valid bits and the generation wrap.** The 512 valid bits are flip-flops, because the SRAMs have no reset and the first
 lookup after reset must not read an unknown tag. They are cleared by reset. A commit that takes a slot's generation from
@@ -643,93 +647,13 @@ Every control output has a known value after reset. ``hub_hdr_rsp_error`` and ``
 that are reset and load only with a response or a beat, and ``core_pix_last`` and ``core_pix_error`` are masked by
 ``core_pix_valid``, since the pixel FIFO stores the row's flags without reset.
 
-RTL freeze
-----------
+RTL and layout
+--------------
 
-The RTL is frozen at commit 080fd72. The partition's signed-off layout (run 6) and the top's layout start from it.
-After the freeze an RTL change needs a reason from a report, a review or a failing test, which its commit message
-gives. Two changes of the top followed, and the partition is unchanged.
-
-.. list-table:: Changes after the freeze
-   :header-rows: 1
-
-   * - change
-     - reason
-   * - payload acceptance registered beside the arbiter, the port granted in the cycle before left out of
-       arbitration, and an offered request not withdrawn
-     - In the sign-off run of top run 14, ``clk_fab`` setup failed by 125.6 ps at SS on the loop from a stub's request
-       register through the arbiter into each stub, which crossed the die twice in one cycle. The reset case is entry
-       R26 of the Design review.
-   * - each partition's ``scan_clk`` pin driven from the ``clk_fab`` tree through a clock gate that ``scan_mode``
-       enables
-     - In flat timing of top run 14 in shift mode, the partitions' core outputs missed hold by 166.1 ps at SS. The
-       ``scan_clk`` wires reached the partitions' pins 363 to 616 ps after the port, unbalanced with the tree.
-
-.. list-table:: Outlines at the freeze
-   :header-rows: 1
-
-   * - level
-     - die (um)
-     - core (um)
-     - utilization
-   * - ``rfh_port``
-     - 121.014 x 60.480
-     - 116.694 x 58.320 (2:1)
-     - 62.5% placed, 66.5% routed (partition run 6)
-   * - ``rfh_top``
-     - 518.400 x 248.130 (top runs 5 to 9)
-     - die less a margin of 2.16 um
-     - set by the partitions, the spine and the channels below
-
-Functional ECO 1
-----------------
-
-The top ships as ``rfh_top_eco1``: the routed top of release 1.3 (run 21) with one functional change, made on its
-routed database. The frozen RTL and the frozen top stay as they are, and ``make`` still rebuilds the frozen top to the
-DEF of run 21. The change mends entry R30 of the Design review. In the cycle in which a good fill resolves, a flush
-from a generation wrap now wins over the fill. The line register still answers the waiters that it holds, but it is
-neither live nor written back, so the flushed line keeps its valid bit clear.
-
-The RTL change is ``eco/rfh_top_eco1.patch``, which ``make`` applies to a copy of the frozen RTL and of the header
-bench (``build/rfh_top_eco1/source``). In ``rfh_hdr_bank``, ``line_live`` takes ``!flush`` in place of 1 when a good
-fill resolves. The same patch runs the header bench's case ``generation_wrap_fill`` in the bench's default set, and
-tries a missed offset again with the beat released 1 and 2 cycles either side of the estimate, since the phase of
-the APB crossing moves the wrap by a cycle from one trial to the next. The patched copy is synthesized again as the
-reference for the equivalence check of the ECO's netlist.
-
-In gates the change narrows one register's next state in each of the eight header banks: the new next state of
-``line_live`` is the old one AND NOT ``flush``. The flush is ``commit_valid & wrap`` of the frame table, and the routed
-top already holds its inverse, an OR2 of the two registers' QN outputs, buffered out to the banks for their valid
-bits. The ECO (``flow/rfh_top_eco1/eco.tcl``) finds these objects by query on the routed database. For each bank it
-puts an AND2 of the register's old next-state net and the nearest buffered copy of the inverse flush in front of the
-register's D pin. Each gate takes the nearest run of fill cells in its row or the ten rows on either side that is as
-wide as the gate, and any sites left over get new fill. Only the nets that change lose their wires, and the router
-routes them again after an incremental global route. The script then extracts the wires, times every path through
-the new gates in both modes at both corners, checks the slew, capacitance and fanout limits, and fails on any miss.
-It writes the database, DEF and netlist, and the stock flow streams the GDS with the partitions merged (flow variant
-``eco1``).
-
-The ECO's targets follow from the patch, and ``signoff/rfh_top_eco1.toml`` holds them as goals on the figures of the
-frozen check. The sign-off configuration keeps the frozen top's ports, pin shapes, pin order, outline, clock tree and
-placement against the DEF of run 21.
-
-.. list-table:: Targets of functional ECO 1
-   :header-rows: 1
-
-   * - figure
-     - target
-     - derivation
-   * - cells added
-     - 8
-     - one AND2 per header bank
-   * - cells removed, moved, resized
-     - 0
-     - The gates take fill sites. Fill cells are not cells of the frozen check.
-   * - nets routed again
-     - 24 at most
-     - Each gate splits one next-state net in two (16 nets) and joins one buffered copy of the inverse flush (3 copies
-       exist), which makes 19 at most. The router may also move a few neighbouring wires to reach the new pins, for
-       which 5 nets are allowed.
+Both levels are laid out from the RTL of the repository, and no commit of it is frozen. The change that functional
+ECO 1 made on the routed top of release 1.4, a generation-wrap flush that wins over a fill judged good in the same
+cycle, is part of the RTL (section "Header side", valid bits and the generation wrap). The scripts and the patch of
+that ECO, under ``eco/``, belong to release 1.4 and are not part of the build.
 
 Floorplan
 ---------
@@ -747,9 +671,9 @@ repair buffers, partition run 2), so that it follows changes of the RTL.
    height      = sqrt(core area / 2), rounded up to whole rows of 0.27 um
    width       = 2 * height, rounded up to whole sites of 0.054 um
 
-The die adds a margin of 4 rows (1.08 um) above and below the core and twice that at the sides, which keeps it 2:1
-and the pins clear of the rows. The present RTL synthesizes to A = 3,523 um², which gives a core of 6,762 um², a
-height of 216 rows (58.32 um) and a width of 116.694 um. Twice the height is 2,160 sites, which the floorplan
+The die adds a margin of 4 rows (1.08 um) above and below the core and twice that at the sides, which keeps it 2:1 and
+the pins clear of the rows. The RTL of partition runs 5 and 6 synthesized to A = 3,523 um², which gives a core of 6,762
+um², a height of 216 rows (58.32 um) and a width of 116.694 um. Twice the height is 2,160 sites, which the floorplan
 script's rounding up in floating point takes to 2,161.
 
 .. list-table:: Partition outlines as built
@@ -758,18 +682,23 @@ script's rounding up in floating point takes to 2,161.
    * - figure
      - run 4
      - run 5
+     - run 6
    * - core (um)
      - 114.48 x 57.24
      - 116.69 x 58.32
+     - 116.694 x 58.320
    * - die (um)
      - 118.8 x 59.4
      - 121.01 x 60.48
+     - 121.014 x 60.480
    * - utilization
      - 66.8% routed
      - 62.6% placed
+     - 62.5% placed, 66.5% routed
    * - cells and cell area, routed
      - 22,226, 4,353 um²
      - 22,756, 4,521 um²
+     - 22,497, 4,500.1 um²
 
 .. code-block:: text
 
@@ -833,9 +762,9 @@ partition width ``W`` and height ``H`` (die), channel ``c`` and edge margin ``m`
    height = 2 * H + S + 2 * m
 
 The die follows the partition's view on each run. The top was first floorplanned around the partition outline of run 2,
-118.314 x 59.13 um, which gave a die of 495.72 x 234.63 um. On the outline of partition runs 5 and 6 (table Outlines at
-the freeze), with 9.936 um channels and one track pitch (0.216 um) kept east of the last partition for the pin snap of
-its placement, the die is 518.40 x 248.13 um (top runs 5 to 9).
+118.314 x 59.13 um, which gave a die of 495.72 x 234.63 um. On the outline of partition runs 5 and 6 (table Partition
+outlines as built), with 9.936 um channels and one track pitch (0.216 um) kept east of the last partition for the pin
+snap of its placement, the die is 518.40 x 248.13 um (top runs 5 to 9).
 
 The SRAMs keep R0, with their signal pins on their west edge (M4), in a band from y = 82.08 to 167.28 um, on a 2.16 um
 grid where rows and M4 tracks meet. Stacked banks stand apart, 1.2 um in a data column. Abutted banks left 11 spacing
@@ -1118,16 +1047,32 @@ port at full rate then has 64 x 10 / 16 = 40 beats in flight, within its 64-beat
 64 x 1 = 64 beats in flight, well within the 512 beats of the buffer, and with all eight ports busy each port's share
 (about 8 beats) is far below its region.
 
+The region must also cover the hub's own cycles. A place in a port's region is taken when its burst's read address is
+granted and freed when the spine reads its beat, and a burst is granted only once all its beats fit. On raw tiles six
+bursts of 10 beats hold 60 of the 64 places, so the read of tile j + 6 waits until beat 5 of tile j has left the
+buffer. At a memory latency of L cycles this loop takes L + 15 cycles. The 15 are the hub's own: the read-address
+register, the read-data capture, the buffer write and its wait behind the spine's reads of the same pair, the spine's
+count and pick, the place of beat 5 in its burst, and the region count and room registers. Six tiles last
+6 x 17.07 = 102.4 cycles, so a port whose header lines are all cached keeps its rate while L + 15 is at most 102.4,
+which holds up to a latency of 87 cycles. The ``latency_sweep`` run gives 16.00 ``clk_dec`` cycles per tile at 87
+cycles and 16.09 at 88, on raw tiles with every header line cached.
+
 The tracker must cover the longest chain from a tile's lookup to its header and payload. A header miss followed by the
 tile's payload read takes 166 cycles from lookup to header at a memory latency of 64 cycles (two memory reads of 64
 cycles and 38 cycles of pipeline). Twelve tiles of 17 cycles last 12 x 17 = 204 cycles, which covers it. The chain grows
 by two cycles for each cycle of memory latency, so 12 tiles hold a port's rate with header misses up to about
-(204 - 38) / 2 = 83 cycles of memory latency. With 8 tiles (136 cycles) one port took 18.69 cycles per tile.
+(204 - 38) / 2 = 83 cycles of memory latency. The ``latency_sweep`` run gives 16.00 ``clk_dec`` cycles per tile up to
+82 cycles, both with a header miss on every tile (each tile in a header line not read before) and with one miss in
+eight tiles (raster order, 8 tiles to a header line), and 16.09 and 16.04 at 83 cycles. At a memory latency of 64
+cycles the fill entries shared by the banks keep 16.00 cycles per tile also for a column of constant tiles, for
+blocks of 2x2 and of 4x4 raw tiles and for two planes fetched block by block (``miss_rate`` run).
 
 Eight staging entries keep a port at 10 beats per 17 cycles as long as a credit returns to the top within 8 x 17 / 10 =
 13.6 cycles of the beat leaving it, counting the spine, the stub registers, the time in staging and the credit pulse.
 Padding beats past a coded tile's stream would otherwise hold entries until the tile's last row, and they are therefore
-dropped on arrival.
+dropped on arrival. With cached headers at a memory latency of 20 cycles, constant tiles alternating with coded tiles
+of size 9 whose stream ends in the first beat, and raw tiles alternating with one-beat coded tiles of size 5, each
+take 16.00 cycles per tile (``padding_rate`` run).
 
 The pixel FIFO's pointer loop (write, two synchronizer stages, read, two stages back, and the pointer registers) takes
 about seven cycles, so eight entries would carry one row per cycle. Throughput is the same at each depth from 8 to 16,
@@ -1181,9 +1126,8 @@ Measured figures
 ----------------
 
 The partition's figures come from its run 6 layout, rebuilt unchanged from the committed files, and the top's from its
-run 21, both rebuilt unchanged from the commit of release 1.2. The shipped top of release 1.4 (ECO run 1) gives the same figures, apart from the
-8 cells and 0.7 um² that the ECO adds and flat hold in shift mode at FF, +4.8 ps (record "Top ECO 1"). The runs, their records and the sign-off runs are
-listed in Layout runs.
+run 21, both rebuilt unchanged from the commit of release 1.2 and laid out from the RTL of that release. The runs,
+their records and the sign-off runs are listed in Layout runs.
 
 .. list-table::
    :header-rows: 1
@@ -1272,11 +1216,11 @@ Verification
 ------------
 
 The self-checking top-level testbench is written from this chapter and the Interface chapter and compares the returned
-rows, read addresses and handshakes with a reference model. Its memory model returns one beat per cycle after 64
-``clk_fab`` cycles, interleaves IDs and drops its outstanding reads on ``rst_fab_n``. Each reset starts asserted at
-time 0. All twelve runs pass on the patched RTL of functional ECO 1 and on the ECO's netlist in the bench and
-gate-simulation checks of release 1.4's sign-off of the shipped top (24 of 24 items each), as they passed on the frozen
-RTL in release 1.3's sign-off of top run 21.
+rows, read addresses and handshakes with a reference model. Its memory model returns one beat per cycle after a
+latency of 64 ``clk_fab`` cycles, which a run may set otherwise (``+memory_latency=N`` sets it for a whole run),
+interleaves IDs and drops its outstanding reads on ``rst_fab_n``. Each reset starts asserted at time 0. The design
+description lists the 18 runs below, and each must pass. All 18 pass on the present RTL in a Verilator build of the
+testbench.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -1324,6 +1268,28 @@ RTL in release 1.3's sign-off of top run 21.
        beyond the height through each tracker entry of each port.
    * - ``first_beat``
      - coded tiles with a failed first beat, some with no bits in rows 0 to 3
+   * - ``apb_fabric_reset``
+     - A fabric reset moved across an APB write and an APB read in steps of a fraction of a ``pclk`` cycle.
+       ``apb_pready`` must be low at every ``pclk`` edge in reset, the write must be applied after the reset, and the
+       read must return the reset value, unless the transfer ended before the reset.
+   * - ``header_fairness``
+     - Port 0 walks down a column, a miss on a new line of one bank in every tile. A single miss of port 5 on another
+       line of that bank must be answered within 1,000 cycles, and 28 such misses of ports 1 to 7 within 4,000.
+   * - ``reset_stopped_clock``
+     - A fabric reset and a port reset, each asserted and released while a core clock is stopped. No row of a request
+       from before the reset may come back, and the port must return the rows of a new request once its clock runs.
+   * - ``miss_rate``
+     - One port at a memory latency of 64 cycles on tiles whose header lines miss: a new line in every tile, a column
+       of constant tiles, blocks of 2x2 and 4x4 raw tiles, and two planes block by block. Each must take at most
+       16.05 cycles per tile.
+   * - ``padding_rate``
+     - One port with cached headers at a memory latency of 20 cycles, on constant tiles alternating with coded tiles of
+       size 9 whose stream ends in the first beat, and on raw tiles alternating with coded tiles of size 5 with a
+       one-beat stream. Each must take at most 16.05 cycles per tile.
+   * - ``latency_sweep``
+     - One port's rate on raw tiles at several memory latencies, with every header line cached (64 to 110 cycles), with
+       a header miss on every tile (32 to 90) and with one miss in eight tiles (64 to 102). Only the rows are checked,
+       and the rates are printed as figures.
 
 .. list-table:: Unit benches (``tests/``)
    :header-rows: 1
@@ -1331,28 +1297,49 @@ RTL in release 1.3's sign-off of top run 21.
    * - bench
      - content
    * - ``header``
-     - the header side with the overwriting SRAM models: miss then hit and the hit latency, two ports on one line, a hit
-       from the line register, a commit with a fill in flight, an AXI error on a fill, the watermark wait, a lookup held
-       at the watermark while the other ports hit (Design review, entry R6), completions, the port reset, the generation
-       wrap (the generation register forced to 2^17 - 1), every generation bit set and then clear in each entry of each
-       stub (the register forced to 2^17 - 2 before two commits), ``presetn`` in mid-transfer, random traffic, and the
-       models' counterexamples (commit between the watermark and the miss, commit while a fill waits for its read, the
-       fill beat against a second lookup, whose answer may come at most 2 cycles after the first lookup's or 9 cycles
-       after its acceptance, eight ports loading one bank). 9,401 checks, all passing (``make benches`` in CI at commit e842a4a). The case ``generation_wrap_fill``
-       (``+case=generation_wrap_fill``, outside the default run, ``make bench-misses``) moves a commit that wraps the
-       generation over 0 to 6 cycles after the beat of a good fill of the slot and then looks the line up under
-       generation 2^17 - 1 again. It fails at 3 cycles on the present RTL (Design review, entry R30).
+     - The header side with the overwriting SRAM models: miss then hit and the hit latency, two ports on one line, a hit
+       from a fill entry's line register, a commit with a fill in flight, an AXI error on a fill, the watermark wait, a
+       lookup held at the watermark while the other ports hit (Design review, entry R6), completions, the port reset,
+       the generation wrap (the generation register forced to 2^17 - 1), every generation bit set and then clear in
+       each entry of each stub (the register forced to 2^17 - 2 before two commits), ``presetn`` in mid-transfer,
+       random traffic, and the models' counterexamples (commit between the watermark and the miss, commit while a fill
+       waits for its read, the fill beat against a second lookup, whose answer may come at most 2 cycles after the
+       first lookup's or 9 cycles after its acceptance, eight ports loading one bank). The case
+       ``generation_wrap_fill`` moves a commit that wraps the generation over 0 to 6 cycles after the beat of a good
+       fill of the slot and then looks the line up under generation 2^17 - 1 again, which must miss.
+       ``make benches`` runs these in the default run and then the cases ``walking_port`` (a port that misses on a new
+       line of one bank in every lookup, beside single misses of the other ports on that bank), ``parked_miss``
+       (misses of port 7 parked while every fill entry is taken and the hitting ports hold the checker's pointer,
+       each answered within the wait of eight turns) and ``rate_new_lines``, ``rate_column``, ``rate_blocks_2x2``,
+       ``rate_blocks_4x4`` and ``rate_two_planes`` (one port's lookups at full rate, each answered within a lone
+       miss's latency and one tile interval of its due cycle). 15,768 checks, all passing.
    * - ``payload``
-     - the payload side against an AXI memory with random ID interleaving: one port's rate, eight ports streaming
+     - The payload side against an AXI memory with random ID interleaving: one port's rate, eight ports streaming
        (``FIGURE channel_busy_pct``), bursts and 4 KB splits, old generations, slow credits, port resets, the
        round-robin order under full contention, a port reset moved across the grant of a lone request, the beats
-       that each port holds with no credit returned (64 + 8). Four-state outputs after reset.
+       that each port holds with no credit returned (64 + 8). The spine's round-robin turn is checked against the
+       bench's own in every cycle, and every eligible port must be read within 128 cycles, also while the memory
+       returns beats for the pair of port 3's next read so that port 3 is often passed over
+       (``FIGURE spine_read_within_cycles``). Four-state outputs after reset.
+   * - ``apb``
+     - The APB bridge alone: a fabric reset moved across write and read transfers in steps of 0.7 ns, ``presetn`` in
+       mid-transfer, and both resets together, at ``clk_fab`` periods of 0.937 ns and 3.1 ns
    * - ``port``
-     - the partition against a stand-in top: every width, raw, constant and corrupt tiles, padding beats, windows,
-       failed beats, back-pressure, each reset alone, the steady state with the latencies of the full hub. The request
-       FIFO, the pixel FIFO and the reset unit alone
+     - The partition against a stand-in top: every width, raw, constant and corrupt tiles, padding beats, windows,
+       failed beats, back-pressure, each reset alone, the steady state with the latencies of the full hub, and constant
+       tiles between coded or corrupt tiles of size 9 and raw tiles between one-beat coded tiles of size 5, at short
+       and at the hub's latencies, each at 16.00 cycles per tile at most. Throughout, each beat past its tile's
+       stream must be dropped as it arrives, a tile's last row must find all its kept beats staged, and the lookup
+       fields must change only while the request FIFO holds a request on ``clk_fab``. The request FIFO, the pixel
+       FIFO and the reset unit alone, the last also with each reset asserted and released while either clock is
+       stopped.
    * - ``pointer_code``
      - the Johnson code at every depth from 8 to 16, exhaustively, and a broken code that must fail
+
+One check fails on seeds other than the default one and is a listed miss. In the payload bench, port 3 is reset with
+reads outstanding and must be granted again within 400 cycles ("grant again once nothing is left"). With seeds 3 and 4
+(``+verilator+seed+3`` and ``+verilator+seed+4``) the grant comes later and the check fails. The run without a
+seed, which ``make benches`` makes, passes, and so do seeds 1, 2 and 5. The cause is not traced.
 
 Two Murphi models check the fill and watermark protocol at the smallest size at which requests meet (two ports, one
 cache bank, two tile rows, generations modulo 2), and ``make model`` runs them in CI. The
@@ -1389,8 +1376,7 @@ rules without the four rules above give their counterexamples (``model-findings`
        with the crossing exceptions of each partition
      - Pass on top run 21 (release 1.2), with ``func`` setup +7.3 ps and hold +24.8 ps at SS and hold +5.3 ps at FF,
        ``shift`` hold +26.5 ps at SS and +5.4 ps at FF (top run 19: -23.0 ps at FF at ``scan_in[1]``), and an
-       insertion delay of 494.2 ps and skew of 40.2 ps at SS. On the shipped top of release 1.4 the same, except
-       ``shift`` hold +4.8 ps at FF. Note that the flat session stays more pessimistic than
+       insertion delay of 494.2 ps and skew of 40.2 ps at SS. Note that the flat session stays more pessimistic than
        the sign-off at every input port (Design review, entry R35).
    * - ``check-ir-split``
      - the drop of each level against 2.2% and 0.3%, and their sum against 2.5%
@@ -1425,7 +1411,9 @@ Not covered yet:
   register, but not at the top's pins.
 - The SRAM clock group's offset, for which no check exists.
 - The models answer a fill's waiters all at once, while the design answers them one a cycle on the answer bus. The
-  models have neither the parking of replayed lookups nor the 15-cycle write-back bound, and they have one bank.
+  models have one bank with one fill tracker and line register. They have neither the shared fill entries with
+  several fills in flight, nor the parking of replayed lookups and the turns, nor the write-back in the order of the
+  returns and its 15-cycle bound.
 - Gate simulation with cell delays. The sign-off command's gate simulation of the partition runs ten of the testbench's
   runs (not ``fill_error`` and ``first_beat``) on the synthesized and the routed netlist without delays, each from an
   all-ones start and from three random starts, with all eight ports replaced by the netlist. On partition run 6 every
@@ -1453,10 +1441,6 @@ Limits and open items
   for the rows of the other frame.
 - Software must keep to the limit on commits of a slot while anything carrying one of its generations is outstanding
   (section "Header side", rules from the protocol models).
-- On the frozen top, a commit that wraps a slot's generation exactly 3 cycles after the beat of a good header fill of
-  that slot leaves the fill's line valid (Design review, entry R30), so it can hit again with the old frame's header
-  2^17 commits later. The ``header`` bench's case ``generation_wrap_fill`` shows the miss at that offset on the frozen
-  RTL (``make bench-misses``). The shipped top carries the fix (section Functional ECO 1).
 - Flat timing launches an input port from the early clock arrival at its reference register and times the capturing
   register at its late arrival, with no credit for the clock path that both share. The top's sign-off references the
   same input to a later arrival (Design review, entry R35). The top's ECO therefore puts three buffers in front of
