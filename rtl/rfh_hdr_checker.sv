@@ -24,6 +24,7 @@ module rfh_hdr_checker
   output logic [HDR_SEQ_BITS-1:0]             check_seq,
   output logic                                check_pass,
   output logic                                check_error,
+  output logic                                check_stayed,
   output logic [GEN_BITS-1:0]                 check_gen,
 
   // S1: the lookup that passed, to its bank
@@ -109,6 +110,16 @@ module rfh_hdr_checker
   assign check_gen = slot_gen[check_slot];
   assign check_error = check_ty >= height;
   assign check_pass = !check_error & (check_ty < count) & !bank_hold[check_tx[5:3]];
+
+  // a lookup that neither passed nor failed stays in its stub; the stubs' offers of the next cycle choose by this
+  // register, so that the compare ends here and not across the die
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_stayed <= 1'b0;
+    end else begin
+      check_stayed <= !check_pass & !check_error;
+    end
+  end
 
   // S1
   always_ff @(posedge clk) begin

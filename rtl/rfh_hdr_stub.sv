@@ -27,6 +27,7 @@ module rfh_hdr_stub
   input  logic [HDR_SEQ_BITS-1:0]            check_seq,
   input  logic                               check_pass,
   input  logic                               check_error,
+  input  logic                               check_stayed,
   input  logic [GEN_BITS-1:0]                check_gen,
   output logic                               parked_any,
   input  logic                               turn_release,
@@ -74,14 +75,19 @@ module rfh_hdr_stub
 
   // oldest waiting entry, found from the next state and registered, so that the offer starts at flip-flops
   logic                   found;
-  logic                   found_next;
   logic [SEQ_BITS-1:0]    oldest;
-  logic [SEQ_BITS-1:0]    oldest_next;
   logic [SEQ_BITS-1:0]    head_next;
   logic [SEQ_BITS-1:0]    scan_index;
   logic [ENTRIES-1:0]     wait_other;
   logic [ENTRIES-1:0]     wait_checked;
-  logic                   check_stays;
+  logic                   found_if_left;
+  logic                   found_if_stayed;
+  logic [SEQ_BITS-1:0]    oldest_if_left;
+  logic [SEQ_BITS-1:0]    oldest_if_stayed;
+  logic                   parked_if_left;
+  logic                   parked_if_stayed;
+  logic [LOOKUP_BITS-1:0] lookup_if_left;
+  logic [LOOKUP_BITS-1:0] lookup_if_stayed;
   logic                   found_other;
   logic                   found_checked;
   logic [SEQ_BITS-1:0]    oldest_other;
@@ -94,16 +100,13 @@ module rfh_hdr_stub
   assign accept = req_valid & req_ready & port_ready;
   assign head_next = head + SEQ_BITS'(take_head);
 
-  // The checked entry waits on only if its check neither passed nor failed. The search runs with and without it,
-  // and the check result selects between them last, to keep the watermark compare off the search.
+  // the checked entry waits on only if its check neither passed nor failed: the search runs with and without it
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       wait_other[i] = !check_here[i] & (state_unchecked[i] == WAIT);
       wait_checked[i] = check_here[i] & (state_unchecked[i] == WAIT);
     end
   end
-
-  assign check_stays = !check_error & !check_pass;
 
   always_comb begin
     found_other = 1'b0;
@@ -123,11 +126,9 @@ module rfh_hdr_stub
     end
   end
 
-  assign found_next = check_stays ? found_checked : found_other;
-  assign oldest_next = check_stays ? oldest_checked : oldest_other;
-
-  // the offered lookup and its parked flag are registered beside the entry number, so that the offer to the
-  // checker starts at flip-flops; a lookup accepted in this cycle comes from the pins
+  // The next offer is registered for both outcomes of a check in this cycle, and the checker's registered
+  // result chooses between them, so that the offer to the checker starts at flip-flops and the compare ends in
+  // the checker. A lookup accepted in this cycle comes from the pins.
   always_comb begin
     lookup_other = accept_here[oldest_other] ? {req_slot, req_tx, req_ty} : low[oldest_other][LOOKUP_BITS-1:0];
     lookup_checked = accept_here[oldest_checked] ? {req_slot, req_tx, req_ty} : low[oldest_checked][LOOKUP_BITS-1:0];
@@ -135,21 +136,32 @@ module rfh_hdr_stub
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      found <= 1'b0;
-      oldest <= '0;
-      oldest_parked <= 1'b0;
+      found_if_left <= 1'b0;
+      found_if_stayed <= 1'b0;
+      oldest_if_left <= '0;
+      oldest_if_stayed <= '0;
+      parked_if_left <= 1'b0;
+      parked_if_stayed <= 1'b0;
     end else begin
-      found <= found_next;
-      oldest <= oldest_next;
-      oldest_parked <= check_stays ? parked_next[oldest_checked] : parked_next[oldest_other];
+      found_if_left <= found_other;
+      found_if_stayed <= found_checked;
+      oldest_if_left <= oldest_other;
+      oldest_if_stayed <= oldest_checked;
+      parked_if_left <= parked_next[oldest_other];
+      parked_if_stayed <= parked_next[oldest_checked];
     end
   end
 
   always_ff @(posedge clk) begin
-    offer_lookup <= check_stays ? lookup_checked : lookup_other;
+    lookup_if_left <= lookup_other;
+    lookup_if_stayed <= lookup_checked;
   end
 
   // one check at a time; a parked lookup holds back the younger ones
+  assign found = check_stayed ? found_if_stayed : found_if_left;
+  assign oldest = check_stayed ? oldest_if_stayed : oldest_if_left;
+  assign oldest_parked = check_stayed ? parked_if_stayed : parked_if_left;
+  assign offer_lookup = check_stayed ? lookup_if_stayed : lookup_if_left;
   assign offer_valid = found & !oldest_parked & port_ready & !check_valid;
   assign offer_seq = oldest;
 

@@ -99,6 +99,7 @@ module rfh_header_side
   logic [HDR_SEQ_BITS-1:0]             check_seq;
   logic                                check_pass;
   logic                                check_error;
+  logic                                check_stayed;
   logic [GEN_BITS-1:0]                 check_gen;
   logic [PORTS-1:0]                    parked_any;
   logic [PORTS-1:0]                    port_release;
@@ -276,6 +277,7 @@ module rfh_header_side
       .check_seq     (check_seq),
       .check_pass    (check_pass),
       .check_error   (check_error),
+      .check_stayed  (check_stayed),
       .check_gen     (check_gen),
       .parked_any    (parked_any[k]),
       .turn_release  (port_release[k]),
