@@ -89,6 +89,11 @@ from = ["rst_fab_n", "rst_dec_n"]
 reason = "raw resets from the top, asserted asynchronously and released through rfh_reset_sync in each domain"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_reset.u_dec_in_dec.stage2", "u_reset.u_fab_in_dec.stage2", "u_reset.u_fab_in_fab.stage2", "u_reset.u_dec_own_in_fab.stage2"]
+reason = "each side's reset, asserted at once, released into the other domain through rfh_reset_sync: the fabric side leaves reset after the core side's own release has crossed, and the core side after the fabric side's release (Specification, Resets)"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_request_fifo.write_gray*"]
 reason = "request FIFO write pointer, Gray coded, into clk_fab"

@@ -138,6 +138,24 @@ for {set chain 0} {$chain < 4} {incr chain} {
       odb::dbNet_destroy $old
     }
   }
+  # a last flop whose output also feeds logic reaches the pin through its own buffer, kept by later repairs
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads} {
+    set last [lindex $flops end]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "output_scan_out$chain"]
+    set pin_net [odb::dbNet_create $block "scan_out${chain}_buffered"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $pin_net
+    $buffer setLocation {*}[$last getLocation]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    set net $pin_net
+  }
   $scan_out connect $net
   lappend report [llength $flops]
   utl::info FLW 913 "scan chain $chain: [llength $flops] flops, [[lindex $flops 0] getName] to [[lindex $flops end] getName]"
