@@ -309,6 +309,7 @@ module rfh_header_side
     .check_seq     (check_seq),
     .check_pass    (check_pass),
     .check_error   (check_error),
+    .check_stayed  (check_stayed),
     .check_gen     (check_gen),
     .s1_valid      (s1_valid),
     .s1_port       (s1_port),
