@@ -10,7 +10,7 @@ export CORNER = WC
 export SDC_FILE = $(FLOW_ROOT)/constraints/rfh_port.func.sdc
 
 # floorplan
-export CORE_TARGET_UTILIZATION = 62
+export CORE_TARGET_UTILIZATION = 64
 export CORE_MARGIN_ROWS = 4
 export PLACED_AREA_FACTOR = 1.19
 export PRE_FLOORPLAN_TCL = $(HOOKS)/floorplan.tcl
