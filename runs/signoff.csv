@@ -1,19 +1,19 @@
 name,figure,value
 rfh_port,bench_channel_busy_pct,100
 rfh_port,bench_port_cycles_per_tile,16
-rfh_port,cell_area_um2,4500.1
-rfh_port,core_area_um2,6805.59
-rfh_port,die_area_um2,7318.93
-rfh_port,excepted_endpoints,2780
+rfh_port,cell_area_um2,4703.61
+rfh_port,core_area_um2,6739.6
+rfh_port,die_area_um2,7250.49
+rfh_port,excepted_endpoints,2788
 rfh_port,exceptions,18
-rfh_port,hold_slack_ns,0.004678
+rfh_port,hold_slack_ns,0.006138
 rfh_port,max_delays_ns,0.937
 rfh_port,period_ns,0.937
-rfh_port,power_mw,2.8217
-rfh_port,setup_slack_ns,0.061825
-rfh_port,synth_cells,18267
-rfh_port,timed_endpoints,32250
-rfh_port,wire_length_um,126730
+rfh_port,power_mw,2.8591
+rfh_port,setup_slack_ns,0.049137
+rfh_port,synth_cells,18707
+rfh_port,timed_endpoints,32838
+rfh_port,wire_length_um,131313
 rfh_top,bench_channel_busy_pct,100
 rfh_top,bench_port_cycles_per_tile,16
 rfh_top,cell_area_um2,11440
