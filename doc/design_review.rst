@@ -414,4 +414,5 @@ folder under ``tests/`` and their case, and model checks and project checks by t
      - ``header`` bench, ``walking_port`` (port 5 answered 136 cycles after acceptance with 10 fills started, the 28
        misses within 423 cycles, and beside four walking ports 144 cycles) and ``rate_new_lines``, ``rate_column``, ``rate_blocks_2x2``, ``rate_blocks_4x4`` and
        ``rate_two_planes`` (a lookup every 17.07 cycles, every answer within 86 cycles of its due cycle against 471,
-       6,635, 138, 137 and 2,358 before); no layout yet
+       6,635, 138, 137 and 2,358 before); the top laid out from this RTL (run 24) misses setup by 27.6 ps at SS, from
+       the answer register of the bank pipeline into the stubs' offer registers

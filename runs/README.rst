@@ -21,6 +21,11 @@ ECO run 1 and ``rfh_top_eco1_bank.png`` the new gate of bank 0 (``make rfh_top_e
 record "Cell counts at synthesis", the runs of the header-cache models in the record "Header-cache models", and each SRAM's clock lead and slacks on
 run 21 in the record "SRAM clock leads on run 21".
 
+The repaired RTL after release 1.4 has the records "rfh_port, runs 7 to 9" (``rfh_port_r7_r9_repairs.rst``) and
+"rfh_top, runs 22 to 24" (``rfh_top_r22_r24_repairs.rst``). The partition's rows of ``signoff.csv`` now come from
+the whole run with ``--record`` on partition run 9, and ``rfh_port.png`` shows that run. The top's rows are still
+those of run 21, since run 24 was not signed off; ``rfh_top.png`` shows run 24 as routed, with its setup miss.
+
 CI, run in a clean clone of commit d5808fe with an empty home folder, printed 10 passed, 0 failed in about 14
 minutes. The top's bench with coverage and mutants (595 s) runs beside the header-cache models (172 s), the unit
 benches (101 s), the partition's bench, its flow through placement, equivalence and early sign-off, and the early

@@ -9,31 +9,41 @@ payload buffer (4 SRAMs), the 256-bit AXI4 read manager, the frame table on APB 
 design is in ASAP7 with a 1.067 GHz fabric clock (`clk_fab`, 0.937 ns), eight core clocks (`clk_dec0` to
 `clk_dec7`, 1.0 ns), an APB clock (`pclk`) and a scan clock (`scan_clk`), in two modes, `func` and `shift`.
 
-![routed top](runs/rfh_top_eco1.png)
+![routed partition](runs/rfh_port.png)
 
-The shipped top `rfh_top_eco1`, the routed top of run 21 after functional ECO 1 (ECO run 1, eight partitions around
-the SRAM spine, `make rfh_top_eco1-pictures`). The routed partition is `runs/rfh_port.png` (run 6, `make
-rfh_port-picture`).
+The routed partition of run 9 (`make rfh_port-picture`). The RTL of both levels was repaired after release 1.4
+(specification, sections Header side, APB bridge, Resets, Partition and Payload side; design review R38): an APB
+transfer no longer ends inside a fabric reset, a partition leaves reset only once both of its sides are cleared, a
+parked header miss is served within eight turns whatever the port numbers, header misses and padded coded tiles keep a
+port at 16.0 `clk_dec` cycles per tile at a memory latency of 64, the request FIFO's entries are read only with a
+request taken, and the spine keeps a skipped port's turn. Each repair has a test that fails on the RTL before it.
 
-**Signed off: release 1.4** (tag `rfh-1.4`, commit 09982c8), the partition's run 6 and the shipped top `rfh_top_eco1`,
-which is the frozen top's run 21 after functional ECO 1. In a clean clone of that commit, `make signoff
-SIGNOFF_RUN_ARGS=--release SIGNOFF_CORES=14 NUM_CORES=8` built the partition, the frozen top and the ECO (DEFs equal to
-those of partition run 6, top run 21 and ECO run 1), gave SIGNOFF PASS at `rfh_port` (28 checks) and `rfh_top_eco1`
-(31 checks, record 17 of 17, frozen check against run 21) with the release bars, and passed every own check on the
-shipped top. It exited with 0 after 1 hour 52 minutes (record "Releases"). Functional ECO 1 mends design review R30
-with one AND2 per header bank: 8 cells in fill sites, 19 nets routed again, no start cell moved (specification, section
-Functional ECO 1; record "Top ECO 1"). The frozen top `rfh_top` stays as release 1.3 signed it off, with R30 as a
-listed miss, and `make signoff-frozen` runs its sign-off again. The items still open below lie outside the checks of
-`make signoff`.
+**Status: the partition is signed off on the repaired RTL; the top is not.** The partition is laid out again from the
+repaired RTL (run 9, commit c245578), and its whole sign-off run with `--record` gave SIGNOFF PASS (27 checks; record
+"rfh_port, runs 7 to 9"). The top is laid out from the repaired RTL (run 24, same commit) but misses setup by 27.6 ps at
+SS after its ECO, on paths from the bank pipeline's answer register into the header stubs' offer registers, and hold in
+shift mode at FF by 4.2 ps (record "rfh_top, runs 22 to 24"); no sign-off run was made on it. The top of release 1.4
+(tag `rfh-1.4`, commit 09982c8: the frozen RTL's run 21 with functional ECO 1, whose `eco/rfh_top_eco1/` and
+`eco/rfh_top_eco1.patch` run at that commit and are no longer part of the build) is the last signed-off top, and it
+has none of the repairs.
 
 ## Targets and results
 
-Every figure names its run. The partition's figures come from its run 6 layout, rebuilt unchanged from the committed
-files, and its sign-off from release 1.4's run. The top's figures are those of the shipped top `rfh_top_eco1` (ECO run
-1 on top run 21): its sign-off run, its routed report (`make rfh_top_eco1-report`), flat timing of both levels (on the
-sign-off runs' netlists and parasitics) and the project's own checks (`make rfh_top_eco1-checks`), all from `make
-signoff` of release 1.4, whose figures equal those of ECO run 1's recording run. The frozen top of run 21 gave the same
-figures in release 1.3 except where a row says otherwise.
+Every figure names its run. The rows below are release 1.4's, on the RTL before the repairs: the partition's run 6
+and the shipped top `rfh_top_eco1` (ECO run 1 on top run 21), from `make signoff` of that release. The figures of the
+repaired RTL that exist so far are in the next table.
+
+| target (specification) | limit | measured on the repaired RTL | run |
+|---|---|---|---|
+| one port, cycles of the slower clock per tile (`tile_rate`, `miss_rate` at latency 64, `padding_rate`) | 16 | 16.00 in each pattern | testbench, commit d4ecdea (sign-off bench check, 30 of 30 items) |
+| latency up to which one port keeps 16.0: every header line cached / a header miss on every tile / one in eight | 64 | 87 / 82 / 82 cycles | testbench `latency_sweep`, commit cb50665 |
+| channel busy, all eight ports | 90% | 100% | testbench `workload`, commit d4ecdea |
+| partition outline | 7,320 um² (goal) | 120.42 x 60.21 um = 7,250.5 um² | partition run 9 |
+| setup / hold, partition, routed report | slack >= 0 | +43.7 ps at SS / +5.1 ps at FF | partition run 9 |
+| setup / hold, partition, sign-off | slack >= 0 | +49.1 ps / +6.1 ps | partition run 9, sign-off with `--record`, SIGNOFF PASS |
+| top, setup at SS / hold at FF, routed report | slack >= 0 | -27.6 ps / -4.2 ps (shift) | top run 24 (not signed off) |
+
+Release 1.4:
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -97,22 +107,29 @@ layout and sign-off:
 - Flat timing of both levels meets hold in shift mode at FF (+4.8 ps on the shipped top, +5.4 ps on run 21), with three buffers in front of each
   partition scan input (design review R35).
 - The header-cache models and the unit benches run in CI, and each unit bench fails on any failed check.
-- Design review R30 on the shipped top: functional ECO 1 lets the flush win in the cycle of a good fill's resolve. The
-  header bench's case `generation_wrap_fill` passes at every offset from 0 to 6 cycles on the patched copy, in the
-  bench's default set (`make rfh_top_eco1-bench`, a CI step with the ECO's sign-off bench), and the sign-off run's
-  frozen, equivalence, bench, gate-simulation and mutant checks pass on ECO run 1 in release 1.4.
+- Design review R30: the flush wins in the cycle of a good fill's resolve in the RTL itself, and the header bench's case
+  `generation_wrap_fill` passes at every offset from 0 to 6 cycles in the bench's default set.
 - The all-ones gate-simulation failures of partition runs 4 and 5 came from the testbench of that time, which judged
   the AXI read channel before its resets acted. The sign-off command's gate simulation starts from all ones and from
   three random states, and passes on partition run 6 (specification, section Verification).
 
 Open:
+- The top laid out from the repaired RTL (run 24) misses setup by 27.6 ps at SS (TNS -852.6 ps), from the bank
+  pipeline's answer register into the stubs' offer registers, and hold in shift mode at FF by 4.2 ps. It has no
+  sign-off run; the top's sign-off, the own checks on it, flat timing and the hand-off views of the repaired RTL
+  remain to be done (record "rfh_top, runs 22 to 24").
+- The Murphi models still follow a bank with one fill tracker (formal/README.rst). A message model with two shared fill
+  entries, joins, ordered returns and turns was written and caught seven of its nine planted defects, but did not
+  finish within its 300 s limit (15.6 million states), so it is not part of `make model`; a turns defect (each turn to
+  the lowest-numbered port) was not caught in 19.8 million states.
+- The payload bench's check that a flushed port is granted again within 400 cycles fails on seeds 3 and 4 with the
+  repaired spine (grant after up to 445 cycles); the default seed passes and the cause was not traced.
+- The header bench's case `parked_miss` catches the mutant without turns only through the timing of its load (hitting
+  ports hold the checker's pointer).
 - SRAM clock offsets (design review R29). The banks are clocked to one target, 50 ps ahead of the registers' mean at
   FF. On run 21 each bank's lead (39.0 to 52.2 ps at FF) lies inside the window that its measured input and
   read-path slacks allow, and 11 hold buffers (0.9 um²) sit on SRAM paths (record "SRAM clock leads on run 21"). An
   offset for each bank set from those slacks was not built.
-- On the frozen top of release 1.3, a commit that wraps a slot's generation exactly 3 cycles after the beat of a header
-  fill of that slot keeps the fill's line (design review R30). The header bench's case `generation_wrap_fill` fails at
-  that offset on the frozen RTL (`make bench-misses`, a listed miss). The shipped top carries the fix.
 - Flat hold in shift mode at FF is 4.8 ps on ECO run 1 against 5.4 ps on run 21, at `axi_arready` into
   `u_axi_request.out_address[3]`, a path through no net that the ECO touched. The cause was not traced.
 - The Murphi models answer waiters all at once and leave out the 15-cycle write-back bound. They are smaller than
@@ -128,8 +145,7 @@ Open:
   (beyond the testbench's 400 us watchdog) and 83 to 94 s against a run's 30 s limit. No such case was added.
 - The kit's flip-flop models misbehave under Verilator (a flop clocked a few buffers later on the same edge takes the
   new value). No check uses them for flops (specification, section Verification).
-- CI's early sign-off runs on the frozen top's configuration. The shipped top's exists only as a routed database, so
-  CI runs its lock, design and bench checks, and `make signoff` the rest.
+- CI's early sign-off of the top runs on the placed partition's views; CI makes no layout of the top.
 - Releases 1.0 (commit 3f31f3e, run 18j) and 1.1 (commit 143e94a, run 19) were not signed off. They are in the record
   "Releases".
 
@@ -146,8 +162,8 @@ Open:
 | `constraints/` | SDC by level and mode (`func`, `shift`), in ps and fF |
 | `flow/` | OpenROAD-flow-scripts configuration and Tcl hooks for each level, and the own checks' make rules |
 | `scripts/` | layout checks, reports, pictures, CI steps |
-| `signoff/` | sign-off configurations (the partition, the frozen top and the shipped top, which share `rfh_top.common.toml`), the locked limits and the pending list |
-| `eco/` | the RTL and test patch of functional ECO 1, applied by `make` to a copy of the frozen RTL |
+| `signoff/` | sign-off configurations (the partition and the top, which shares `rfh_top.common.toml` with the configuration of release 1.4's ECO), the locked limits and the pending list |
+| `eco/` | the patch and scripts of functional ECO 1 on release 1.3's top; they run at commit 09982c8 (release 1.4) and are not part of the build |
 | `runs/` | run table, a record of each run that decided something, sign-off figures, layout pictures |
 | `tools/` | everything that names the team's synthesis, place-and-route, simulation and equivalence tools; see `tools/README.rst` for versions and which tool runs each step |
 
@@ -163,15 +179,13 @@ also needs Rumur and a C compiler (Debian packages `rumur` and `gcc`), which `.c
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command of CI: installs what it needs and runs `make ci` |
-| `make ci` | the header-cache models and unit benches; sign-off of the lock, design description, testbench, coverage and mutants; the shipped top's lock, design description and testbench on the patched RTL; the partition's flow through placement; equivalence of its placed netlist with the RTL; the early sign-off of both levels; the floorplan and scan check. Prints `N passed, N failed` |
-| `make signoff` | every level from a clean checkout to GDS, the ECO of the top included, the sign-off command on `rfh_port` and on the shipped top `rfh_top_eco1`, and the own checks on the shipped top; `SIGNOFF_RUN_ARGS=--release` applies the release bars, `SIGNOFF_CORES` sets the sign-off's cores |
-| `make signoff-frozen` | the frozen top's sign-off run and own checks (release 1.3), after `make signoff` |
-| `make rfh_top_eco1-final`, `make rfh_top_eco1-report`, `make rfh_top_eco1-checks` | the ECO on the frozen top's routed database with its GDS, its routed report, and the own checks on it |
-| `make handoff` | the hand-off views of both levels in `build/handoff/` with a manifest each, the top's from the shipped top (`HANDOFF_TOP=frozen` for the frozen top's, integration notes, section Hand-off views) |
+| `make ci` | the header-cache models and unit benches; sign-off of the lock, design description, testbench, coverage and mutants; the partition's flow through placement; equivalence of its placed netlist with the RTL; the early sign-off of both levels; the floorplan and scan check. Prints `N passed, N failed` |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command on `rfh_port` and on `rfh_top`, and the own checks on the top; `SIGNOFF_RUN_ARGS=--release` applies the release bars, `SIGNOFF_CORES` sets the sign-off's cores |
+| `make handoff` | the hand-off views of both levels in `build/handoff/` with a manifest each, from each level's routed database (integration notes, section Hand-off views) |
 | `make checks`, `make checks-bad` | the own checks (hit latency, four-state reset, scan flush, layout figures, flat timing, IR split, core-port latency), and each on a bad input |
 | `make rfh_top-shift-exceptions`, `make rfh_port-shift-exceptions` | proofs that the shift-mode hold exceptions inside `scan_clk` end only at inputs that shifting does not select |
 | `make model` | both Murphi models (a CI step) |
-| `make benches`, `make bench-misses` | the unit benches under `tests/` and the header bench on the ECO's patched copy (a CI step), and the listed miss of design review R30 on the frozen RTL, which fails |
+| `make benches` | the unit benches under `tests/` (header, payload, APB bridge, partition units, pointer code), a CI step |
 | `make rfh_port-route`, `make rfh_top-place`, ... | single stages of a level (see `tools/README.rst`) |
 
 `build/` holds every result and is never committed. It can be a link to a folder elsewhere.
