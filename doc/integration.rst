@@ -169,10 +169,10 @@ latencies below. Beyond them its time per tile grows with the latency.
      - 16.09 at 88 cycles, 16.40 at 90, 18.24 at 102
    * - a header miss on every tile (each tile in a header line not read before)
      - 82 cycles
-     - 16.09 at 83 cycles, 17.24 at 90
+     - 16.07 at 83 cycles, 17.22 at 90
    * - a header miss on one tile in eight (raster order, 8 tiles to a header line)
      - 82 cycles
-     - 16.04 at 83 cycles, 16.80 at 90, 18.33 at 102
+     - 16.04 at 83 cycles, 16.78 at 90, 18.33 at 102
 
 Resets
 ------

@@ -1063,7 +1063,7 @@ cycles and 38 cycles of pipeline). Twelve tiles of 17 cycles last 12 x 17 = 204 
 by two cycles for each cycle of memory latency, so 12 tiles hold a port's rate with header misses up to about
 (204 - 38) / 2 = 83 cycles of memory latency. The ``latency_sweep`` run gives 16.00 ``clk_dec`` cycles per tile up to
 82 cycles, both with a header miss on every tile (each tile in a header line not read before) and with one miss in
-eight tiles (raster order, 8 tiles to a header line), and 16.09 and 16.04 at 83 cycles. At a memory latency of 64
+eight tiles (raster order, 8 tiles to a header line), and 16.07 and 16.04 at 83 cycles. At a memory latency of 64
 cycles the fill entries shared by the banks keep 16.00 cycles per tile also for a column of constant tiles, for
 blocks of 2x2 and of 4x4 raw tiles and for two planes fetched block by block (``miss_rate`` run).
 
