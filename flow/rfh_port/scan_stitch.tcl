@@ -160,4 +160,5 @@ for {set chain 0} {$chain < 4} {incr chain} {
   lappend report [llength $flops]
   utl::info FLW 913 "scan chain $chain: [llength $flops] flops, [[lindex $flops 0] getName] to [[lindex $flops end] getName]"
 }
+global_connect
 utl::info FLW 914 "scan chains: lengths $report, clk_dec flops [llength $dec_flops], clk_fab flops [llength $fab_flops]"
