@@ -171,13 +171,7 @@
       "+test=reset_apb",
       "+test=stall",
       "+test=fill_error",
-      "+test=first_beat",
-      "+test=apb_fabric_reset",
-      "+test=header_fairness",
-      "+test=reset_stopped_clock",
-      "+test=miss_rate",
-      "+test=padding_rate",
-      "+test=latency_sweep"
+      "+test=first_beat"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1219,8 +1219,8 @@ The self-checking top-level testbench is written from this chapter and the Inter
 rows, read addresses and handshakes with a reference model. Its memory model returns one beat per cycle after a
 latency of 64 ``clk_fab`` cycles, which a run may set otherwise (``+memory_latency=N`` sets it for a whole run),
 interleaves IDs and drops its outstanding reads on ``rst_fab_n``. Each reset starts asserted at time 0. The design
-description lists the 18 runs below, and each must pass. All 18 pass on the present RTL in a Verilator build of the
-testbench.
+description lists 12 runs, the most that the sign-off takes, and each must pass. Five of them go on, after a new
+power-on, with a second or third part, given in the table by its own name and the run that holds it.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -1268,25 +1268,25 @@ testbench.
        beyond the height through each tracker entry of each port.
    * - ``first_beat``
      - coded tiles with a failed first beat, some with no bits in rows 0 to 3
-   * - ``apb_fabric_reset``
+   * - ``apb_fabric_reset`` (in ``reset_apb``)
      - A fabric reset moved across an APB write and an APB read in steps of a fraction of a ``pclk`` cycle.
        ``apb_pready`` must be low at every ``pclk`` edge in reset, the write must be applied after the reset, and the
        read must return the reset value, unless the transfer ended before the reset.
-   * - ``header_fairness``
+   * - ``header_fairness`` (in ``cache``)
      - Port 0 walks down a column, a miss on a new line of one bank in every tile. A single miss of port 5 on another
        line of that bank must be answered within 1,000 cycles, and 28 such misses of ports 1 to 7 within 4,000.
-   * - ``reset_stopped_clock``
+   * - ``reset_stopped_clock`` (in ``reset_port``)
      - A fabric reset and a port reset, each asserted and released while a core clock is stopped. No row of a request
        from before the reset may come back, and the port must return the rows of a new request once its clock runs.
-   * - ``miss_rate``
+   * - ``miss_rate`` (in ``tile_rate``)
      - One port at a memory latency of 64 cycles on tiles whose header lines miss: a new line in every tile, a column
        of constant tiles, blocks of 2x2 and 4x4 raw tiles, and two planes block by block. Each must take at most
        16.05 cycles per tile.
-   * - ``padding_rate``
+   * - ``padding_rate`` (in ``tile_rate``)
      - One port with cached headers at a memory latency of 20 cycles, on constant tiles alternating with coded tiles of
        size 9 whose stream ends in the first beat, and on raw tiles alternating with coded tiles of size 5 with a
        one-beat stream. Each must take at most 16.05 cycles per tile.
-   * - ``latency_sweep``
+   * - ``latency_sweep`` (in ``workload``)
      - One port's rate on raw tiles at several memory latencies, with every header line cached (64 to 110 cycles), with
        a header miss on every tile (32 to 90) and with one miss in eight tiles (64 to 102). Only the rows are checked,
        and the rates are printed as figures.

@@ -1944,24 +1944,40 @@ package rfh_tests_pkg;
     task run(string name);
       power_on();
       case (name)
-        "workload": test_workload();
-        "tile_rate": test_tile_rate();
+        "workload": begin
+          test_workload();
+          power_on();
+          test_latency_sweep();
+        end
+        "tile_rate": begin
+          test_tile_rate();
+          power_on();
+          test_miss_rate();
+          power_on();
+          test_padding_rate();
+        end
         "formats": test_formats();
         "watermark": test_watermark();
-        "cache": test_cache();
+        "cache": begin
+          test_cache();
+          power_on();
+          test_header_fairness();
+        end
         "registers": test_registers();
         "reset_fabric": test_reset_fabric();
-        "reset_port": test_reset_port();
-        "reset_apb": test_reset_apb();
+        "reset_port": begin
+          test_reset_port();
+          power_on();
+          test_reset_stopped_clock();
+        end
+        "reset_apb": begin
+          test_reset_apb();
+          power_on();
+          test_apb_fabric_reset();
+        end
         "stall": test_stall();
         "fill_error": test_fill_error();
         "first_beat": test_first_beat();
-        "apb_fabric_reset": test_apb_fabric_reset();
-        "header_fairness": test_header_fairness();
-        "reset_stopped_clock": test_reset_stopped_clock();
-        "miss_rate": test_miss_rate();
-        "padding_rate": test_padding_rate();
-        "latency_sweep": test_latency_sweep();
         default: fail($sformatf("unknown run %s", name));
       endcase
     endtask

@@ -35,9 +35,9 @@ repaired RTL that exist so far are in the next table.
 
 | target (specification) | limit | measured on the repaired RTL | run |
 |---|---|---|---|
-| one port, cycles of the slower clock per tile (`tile_rate`, `miss_rate` at latency 64, `padding_rate`) | 16 | 16.00 in each pattern | testbench, commit d4ecdea (sign-off bench check, 30 of 30 items) |
-| latency up to which one port keeps 16.0: every header line cached / a header miss on every tile / one in eight | 64 | 87 / 82 / 82 cycles | testbench `latency_sweep`, commit d4ecdea |
-| channel busy, all eight ports | 90% | 100% | testbench `workload`, commit d4ecdea |
+| one port, cycles of the slower clock per tile (`tile_rate`, `miss_rate` at latency 64, `padding_rate`) | 16 | 16.00 in each pattern | testbench, sign-off's design and bench checks on the final RTL (bench 24 of 24 items) |
+| latency up to which one port keeps 16.0: every header line cached / a header miss on every tile / one in eight | 64 | 87 / 82 / 82 cycles | testbench `latency_sweep` (part of the run `workload`), the same run |
+| channel busy, all eight ports | 90% | 100% | testbench `workload`, the same run |
 | partition outline | 7,320 um² (goal) | 120.42 x 60.21 um = 7,250.5 um² | partition run 9 |
 | setup / hold, partition, routed report | slack >= 0 | +43.7 ps at SS / +5.1 ps at FF | partition run 9 |
 | setup / hold, partition, sign-off | slack >= 0 | +49.1 ps / +6.1 ps | partition run 9, sign-off with `--record`, SIGNOFF PASS |
@@ -124,6 +124,8 @@ Open:
   the lowest-numbered port) was not caught in 19.8 million states.
 - The payload bench's check that a flushed port is granted again within 400 cycles fails on seeds 3 and 4 with the
   repaired spine (grant after up to 445 cycles); the default seed passes and the cause was not traced.
+- CI's mutant draw on commit c245578 left one survivor in the top-level testbench: `!drain_last` stuck at 1 in the
+  checker's drain turn (`rfh_hdr_checker.sv:71`), which lets a drain turn follow a drain turn; no test aimed at it yet.
 - The header bench's case `parked_miss` catches the mutant without turns only through the timing of its load (hitting
   ports hold the checker's pointer).
 - SRAM clock offsets (design review R29). The banks are clocked to one target, 50 ps ahead of the registers' mean at
