@@ -172,7 +172,7 @@ latencies below. Beyond them its time per tile grows with the latency.
      - 16.07 at 83 cycles, 17.22 at 90
    * - a header miss on one tile in eight (raster order, 8 tiles to a header line)
      - 82 cycles
-     - 16.04 at 83 cycles, 16.78 at 90, 18.33 at 102
+     - 16.04 at 83 cycles, 16.80 at 90, 18.33 at 102
 
 Resets
 ------
