@@ -26,6 +26,11 @@ The repaired RTL after release 1.4 has the records "rfh_port, runs 7 to 9" (``rf
 the whole run with ``--record`` on partition run 9, and ``rfh_port.png`` shows that run. The top's rows are still
 those of run 21, since run 24 was not signed off; ``rfh_top.png`` shows run 24 as routed, with its setup miss.
 
+CI on commit c245578, in a clean clone with an empty home folder, printed 3 passed, 7 failed in 23 minutes: the
+partition's placed-design check found the supplies of the new scan_out buffers unconnected (and the five steps after
+it failed with it), and the top's design check counted 18 testbench runs against at most 12. Commits 07bee19 and
+14287ec mend both.
+
 CI, run in a clean clone of commit d5808fe with an empty home folder, printed 10 passed, 0 failed in about 14
 minutes. The top's bench with coverage and mutants (595 s) runs beside the header-cache models (172 s), the unit
 benches (101 s), the partition's bench, its flow through placement, equivalence and early sign-off, and the early
