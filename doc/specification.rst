@@ -661,7 +661,7 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition is a 2:1 rectangle at 62% utilization before the clock tree. The outline follows the synthesized cell area
+The partition is a 2:1 rectangle at 64% utilization before the clock tree. The outline follows the synthesized cell area
 ``A``, times the ratio of placed to synthesized area that placement measured (1.19, for scan flip-flops, tap cells and
 repair buffers, partition run 2), so that it follows changes of the RTL.
 

@@ -21,7 +21,7 @@ foreach line [split [read $stream] \n] {
   }
 }
 close $stream
-foreach {name wanted} {MAX_ROUTING_LAYER M5 CORE_TARGET_UTILIZATION 62} {
+foreach {name wanted} {MAX_ROUTING_LAYER M5 CORE_TARGET_UTILIZATION 64} {
   if {![dict exists $settings $name] || [dict get $settings $name] ne $wanted} {
     fail "setting $name is not $wanted"
   }
