@@ -92,7 +92,15 @@ module rfh_hdr_stub
   logic                   found_checked;
   logic [SEQ_BITS-1:0]    oldest_other;
   logic [SEQ_BITS-1:0]    oldest_checked;
-  entry_state_t           state_unchecked [ENTRIES];
+  entry_state_t           state_quiet [ENTRIES];
+  logic                   answer_waits;
+  logic                   answer_checked;
+  logic [SEQ_BITS-1:0]    answer_age;
+  logic [SEQ_BITS-1:0]    other_age;
+  logic [SEQ_BITS-1:0]    checked_age;
+  logic                   answer_first_other;
+  logic                   answer_first_checked;
+  logic [LOOKUP_BITS-1:0] lookup_answered;
   logic                   oldest_parked;
   logic [LOOKUP_BITS-1:0] lookup_other;
   logic [LOOKUP_BITS-1:0] lookup_checked;
@@ -100,11 +108,25 @@ module rfh_hdr_stub
   assign accept = req_valid & req_ready & port_ready;
   assign head_next = head + SEQ_BITS'(take_head);
 
-  // the checked entry waits on only if its check neither passed nor failed: the search runs with and without it
+  // The search for the oldest waiting entry runs on the entries' next states without this cycle's check and
+  // answer, so that neither the checker's result nor the bank pipeline's answer passes through it. The checked
+  // entry waits on only if its check neither passed nor failed: the search runs with and without it, and the
+  // checker's registered result chooses. The answered entry is a sent one, which waits again only if the answer
+  // replays it: it is compared by age with the entries found and taken in place of the older one.
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      wait_other[i] = !check_here[i] & (state_unchecked[i] == WAIT);
-      wait_checked[i] = check_here[i] & (state_unchecked[i] == WAIT);
+      state_quiet[i] = state[i];
+      if (accept_here[i]) begin
+        state_quiet[i] = WAIT;
+      end
+      if (state[i] == WAIT && !port_ready) begin
+        state_quiet[i] = DONE;
+      end
+      if (take_head && head == SEQ_BITS'(i)) begin
+        state_quiet[i] = FREE;
+      end
+      wait_other[i] = !check_here[i] & (state_quiet[i] == WAIT);
+      wait_checked[i] = check_here[i] & (state_quiet[i] == WAIT);
     end
   end
 
@@ -132,7 +154,17 @@ module rfh_hdr_stub
   always_comb begin
     lookup_other = accept_here[oldest_other] ? {req_slot, req_tx, req_ty} : low[oldest_other][LOOKUP_BITS-1:0];
     lookup_checked = accept_here[oldest_checked] ? {req_slot, req_tx, req_ty} : low[oldest_checked][LOOKUP_BITS-1:0];
+    lookup_answered = low[answer_seq][LOOKUP_BITS-1:0];
   end
+
+  // an answer that replays its entry while the port is ready makes it wait again, unless the head leaves
+  assign answer_waits = answer_valid & answer_replay & port_ready & !(take_head && head == answer_seq);
+  assign answer_checked = check_here[answer_seq];
+  assign answer_age = answer_seq - head_next;
+  assign other_age = oldest_other - head_next;
+  assign checked_age = oldest_checked - head_next;
+  assign answer_first_other = answer_waits & !answer_checked & (!found_other | (answer_age < other_age));
+  assign answer_first_checked = answer_waits & (!found_checked | (answer_age < checked_age));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -143,18 +175,18 @@ module rfh_hdr_stub
       parked_if_left <= 1'b0;
       parked_if_stayed <= 1'b0;
     end else begin
-      found_if_left <= found_other;
-      found_if_stayed <= found_checked;
-      oldest_if_left <= oldest_other;
-      oldest_if_stayed <= oldest_checked;
-      parked_if_left <= parked_next[oldest_other];
-      parked_if_stayed <= parked_next[oldest_checked];
+      found_if_left <= found_other | answer_first_other;
+      found_if_stayed <= found_checked | answer_first_checked;
+      oldest_if_left <= answer_first_other ? answer_seq : oldest_other;
+      oldest_if_stayed <= answer_first_checked ? answer_seq : oldest_checked;
+      parked_if_left <= answer_first_other ? answer_park : parked_next[oldest_other];
+      parked_if_stayed <= answer_first_checked ? answer_park : parked_next[oldest_checked];
     end
   end
 
   always_ff @(posedge clk) begin
-    lookup_if_left <= lookup_other;
-    lookup_if_stayed <= lookup_checked;
+    lookup_if_left <= answer_first_other ? lookup_answered : lookup_other;
+    lookup_if_stayed <= answer_first_checked ? lookup_answered : lookup_checked;
   end
 
   // one check at a time; a parked lookup holds back the younger ones
@@ -214,7 +246,6 @@ module rfh_hdr_stub
       end
 
       // a checked entry is waiting, so no other event of this cycle touches it
-      state_unchecked[i] = state_next[i];
       if (check_here[i]) begin
         if (check_error) begin
           state_next[i] = DONE;

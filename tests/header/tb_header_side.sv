@@ -296,6 +296,21 @@ module tb_header_side;
     if (!$onehot0(dut.answer_valid)) check(0, $sformatf("answers to several ports at once (%b)", dut.answer_valid));
   end
 
+  // An answer goes to a sent entry, which no check of the same cycle touches: the stub's search for its next
+  // offer takes the answered entry as one that was not waiting before the answer.
+  for (genvar k = 0; k < 8; k++) begin : g_answered_entry
+    always @(posedge clk) begin
+      if (dut.g_stub[k].u_stub.answer_valid) begin
+        if (dut.g_stub[k].u_stub.state[dut.g_stub[k].u_stub.answer_seq] != 2'd2)
+          check(0, $sformatf("port %0d answered in entry %0d, which is in state %0d, not sent", k,
+                             dut.g_stub[k].u_stub.answer_seq,
+                             dut.g_stub[k].u_stub.state[dut.g_stub[k].u_stub.answer_seq]));
+        if (dut.g_stub[k].u_stub.check_here[dut.g_stub[k].u_stub.answer_seq])
+          check(0, $sformatf("port %0d answered and checked in entry %0d at once", k, dut.g_stub[k].u_stub.answer_seq));
+      end
+    end
+  end
+
   // cache valid bits of each bank
   logic [63:0] bank_valid_bits [8];
   for (genvar b = 0; b < 8; b++) begin : g_valid
