@@ -494,7 +494,10 @@ counters are held clear, and beats of the port are dropped. Nothing of the port 
 does not withdraw a request that it offers to the arbiter, because the arbiter may be granting it in that same cycle. A
 request offered while the grant falls is therefore kept until it is accepted, then prepared and dropped at the
 descriptor without a read, and it reserves no space. A read already issued is counted as outstanding, and its beats are
-dropped on arrival. The port is not idle, and is not granted again, until the count is zero.
+dropped on arrival. The port is not idle, and is not granted again, until the count is zero. Its grant then rises at
+most 5 ``clk_fab`` cycles after its last beat is taken on the R channel: the beat waits behind at most the two beats
+of the skid buffer and is dropped at once, and the beat's completion, the count and the grant take one register each.
+How long the last beat takes after the flush is the memory's choice, since AXI orders no returns between IDs.
 
 APB bridge
 ~~~~~~~~~~
@@ -1312,7 +1315,10 @@ power-on, with a second or third part, given in the table by its own name and th
        (misses of port 7 parked while every fill entry is taken and the hitting ports hold the checker's pointer,
        each answered within the wait of eight turns) and ``rate_new_lines``, ``rate_column``, ``rate_blocks_2x2``,
        ``rate_blocks_4x4`` and ``rate_two_planes`` (one port's lookups at full rate, each answered within a lone
-       miss's latency and one tile interval of its due cycle). 15,768 checks, all passing.
+       miss's latency and one tile interval of its due cycle) and ``drain_turn`` (four ports hit bank 0 with one
+       lookup out each while 32 waiters of four held fills are answered; each hit within a lone hit's latency and
+       one cycle for each other hitting port and the drain turn). At every answer the bench also checks that it goes
+       to a sent entry of the stub that no check of the same cycle touches. 15,986 checks, all passing.
    * - ``payload``
      - The payload side against an AXI memory with random ID interleaving: one port's rate, eight ports streaming
        (``FIGURE channel_busy_pct``), bursts and 4 KB splits, old generations, slow credits, port resets, the
@@ -1336,10 +1342,10 @@ power-on, with a second or third part, given in the table by its own name and th
    * - ``pointer_code``
      - the Johnson code at every depth from 8 to 16, exhaustively, and a broken code that must fail
 
-One check fails on seeds other than the default one and is a listed miss. In the payload bench, port 3 is reset with
-reads outstanding and must be granted again within 400 cycles ("grant again once nothing is left"). With seeds 3 and 4
-(``+verilator+seed+3`` and ``+verilator+seed+4``) the grant comes later and the check fails. The run without a
-seed, which ``make benches`` makes, passes, and so do seeds 1, 2 and 5. The cause is not traced.
+In the payload bench, port 3 is reset with reads outstanding and must be granted again within 5 cycles of its last
+beat. The bench's memory returns one beat a cycle from a randomly chosen ID with reads due, so the time from the
+reset is printed and not bounded (183 to 446 cycles over the default seed and seeds 1 to 6; the check passes on
+each).
 
 Two Murphi models check the fill and watermark protocol at the smallest size at which requests meet (two ports, one
 cache bank, two tile rows, generations modulo 2), and ``make model`` runs them in CI. The

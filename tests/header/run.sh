@@ -26,7 +26,7 @@ fi
 
 status=0
 for case in default walking_port parked_miss rate_new_lines rate_column rate_blocks_2x2 rate_blocks_4x4 \
-    rate_two_planes; do
+    rate_two_planes drain_turn; do
   if [ "$case" = default ]; then
     ./obj_dir/tb_header_side > "run_$case.log" 2>&1 || true
   else

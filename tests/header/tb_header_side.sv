@@ -874,6 +874,100 @@ module tb_header_side;
                                         worst, lone + 17));
   endtask
 
+  // Ports 1 to 4 each put eight misses on one line of their own bank, whose beats are held and then released in
+  // consecutive cycles, so that 32 waiters are answered while ports 0, 5, 6 and 7 hit bank 0 with one lookup out
+  // at a time (+case=drain_turn). A hit waits one cycle for each lookup granted ahead of it, at most one of every
+  // other hitting port, and one cycle for the drain turn at the end of the round.
+  localparam int DRAIN_SLOT = 20;
+  localparam int DRAIN_LOADERS = 4;
+  localparam int DRAIN_HITTERS = PORTS - DRAIN_LOADERS;
+
+  bit drain_load = 0;
+
+  function automatic bit drain_hitter(input int port);
+    return port == 0 || port > DRAIN_LOADERS;
+  endfunction
+
+  always @(posedge clk) begin
+    if (drain_load) begin
+      for (int k = 0; k < PORTS; k++) begin
+        if (drain_hitter(k) && send_queue[k].size() == 0 && wait_queue[k].size() == 0) lookup(k, DRAIN_SLOT, k, 0);
+      end
+    end
+  end
+
+  task automatic drain_turn();
+    int     lone;
+    int     bound;
+    int     worst;
+    int     overlap;
+    int     first_hit [PORTS];
+    int     first_miss [PORTS];
+    longint window_start;
+    longint window_end;
+
+    $display("test: hits of four ports while 32 waiters are answered");
+    program_slot(DRAIN_SLOT, 40'h07_0000_0000, 64, 64, 64);
+    lookup(0, DRAIN_SLOT, 0, 0);
+    drain();
+    lookup(0, DRAIN_SLOT, 1, 0);
+    drain();
+    lone = int'(last_latency[0]);
+    bound = lone + DRAIN_HITTERS;
+
+    // misses held at their fills
+    fill_hold = 1;
+    start_fills = fills;
+    for (int k = 1; k <= DRAIN_LOADERS; k++) begin
+      first_miss[k] = answered[k];
+      for (int i = 0; i < HDR_WAITERS; i++) lookup(k, DRAIN_SLOT, 8 * k + i, 1);
+    end
+    cycles(60);
+    check(fill_queue.size() == DRAIN_LOADERS && fills == start_fills + DRAIN_LOADERS,
+          $sformatf("%0d fills held (%0d)", DRAIN_LOADERS, fills - start_fills));
+    check(lookups_left() == DRAIN_LOADERS * HDR_WAITERS, "every miss waits on its fill");
+
+    // hitters running, then the beats
+    for (int k = 0; k < PORTS; k++) first_hit[k] = answered[k];
+    drain_load = 1;
+    cycles(40);
+    for (int i = 0; i < DRAIN_LOADERS; i++) release_beat();
+    fill_hold = 0;
+    for (int k = 1; k <= DRAIN_LOADERS; k++) begin
+      int waited;
+      wait_port(k, 400, waited);
+      check(waited < 400, $sformatf("misses of port %0d answered", k));
+    end
+    cycles(40);
+    drain_load = 0;
+    drain(200);
+
+    window_start = -1;
+    window_end = -1;
+    for (int k = 1; k <= DRAIN_LOADERS; k++) begin
+      check(answered[k] == first_miss[k] + HDR_WAITERS, $sformatf("port %0d answered from its fill", k));
+      for (int i = first_miss[k]; i < answered[k]; i++) begin
+        if (window_start < 0 || answered_log[k][i] < window_start) window_start = answered_log[k][i];
+        if (answered_log[k][i] > window_end) window_end = answered_log[k][i];
+      end
+    end
+
+    worst = 0;
+    overlap = 0;
+    for (int k = 0; k < PORTS; k++) begin
+      if (drain_hitter(k)) begin
+        for (int i = first_hit[k]; i < answered[k]; i++) begin
+          if (answered_log[k][i] - accepted_log[k][i] > worst) worst = int'(answered_log[k][i] - accepted_log[k][i]);
+          overlap += int'(answered_log[k][i] >= window_start && answered_log[k][i] <= window_end);
+        end
+      end
+    end
+    $display("waiters answered in cycles %0d to %0d, %0d hits answered meanwhile, longest hit latency %0d (lone hit %0d)",
+             window_start, window_end, overlap, worst, lone);
+    check(overlap >= DRAIN_HITTERS, $sformatf("hits answered while the waiters are (%0d)", overlap));
+    check(worst <= bound, $sformatf("hit latency %0d beside the waiter answers within %0d", worst, bound));
+  endtask
+
   initial begin
     reset_all();
     check(&port_idle, "ports idle after reset");
@@ -883,6 +977,7 @@ module tb_header_side;
       if (case_name == "generation_wrap_fill") generation_wrap_fill();
       else if (case_name == "walking_port") walking_port();
       else if (case_name == "parked_miss") parked_miss();
+      else if (case_name == "drain_turn") drain_turn();
       else if (case_name.substr(0, 4) == "rate_") miss_rate(case_name.substr(5, case_name.len() - 1));
       else check(0, $sformatf("no case %s", case_name));
       cycles(10);

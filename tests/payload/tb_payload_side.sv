@@ -502,6 +502,12 @@ module tb_payload_side;
     end
   end
 
+  // A reset port's beats still to come share the channel with every other ID, returned in any order between
+  // IDs, so its grant is timed from its last beat. That beat waits behind at most the two skid buffer beats
+  // and is then dropped at once, and beat done, the outstanding count and the grant take a register each.
+  localparam int GRANT_AFTER_LAST_BEAT = 2 + 3;
+  localparam int GRANT_WATCHDOG = 4000;
+
   task automatic wait_cycles(input int n);
     repeat (n) @(posedge clk);
   endtask
@@ -667,6 +673,8 @@ module tb_payload_side;
     begin
       int outstanding_at_reset;
       int dropped_before;
+      int waited;
+      int last_beat;
       outstanding_at_reset = int'(dut.g_port[3].u_stub.outstanding);
       hub_ready[3] <= 1'b0;
       wait_cycles(1);
@@ -679,8 +687,19 @@ module tb_payload_side;
       check(outstanding_at_reset > 0, "port reset with bursts outstanding");
       wait_cycles(2);
       check(hub_grant[3] == 1'b0 && bursts[3].size() != 0, "grant held low while beats of the port are still to come");
-      wait_cycles(400);
-      check(hub_grant[3] == 1'b1, "grant again once nothing is left");
+      // last beat of the port, then its grant
+      last_beat = -1;
+      waited = 0;
+      @(negedge clk);
+      while (!hub_grant[3] && waited < GRANT_WATCHDOG) begin
+        if (axi_rvalid && axi_rready && axi_rid == 4'd3) last_beat = waited + 1;
+        @(negedge clk);
+        waited++;
+      end
+      $display("INFO port 3 granted again %0d cycles after hub_ready rose, %0d after its last beat", waited + 2,
+               waited - last_beat);
+      check(hub_grant[3] == 1'b1 && last_beat >= 0 && waited - last_beat <= GRANT_AFTER_LAST_BEAT,
+            $sformatf("grant again within %0d cycles of the last beat once nothing is left", GRANT_AFTER_LAST_BEAT));
     end
     wait_cycles(2000);
     drain(4000);

@@ -122,10 +122,11 @@ Open:
   entries, joins, ordered returns and turns was written and caught seven of its nine planted defects, but did not
   finish within its 300 s limit (15.6 million states), so it is not part of `make model`; a turns defect (each turn to
   the lowest-numbered port) was not caught in 19.8 million states.
-- The payload bench's check that a flushed port is granted again within 400 cycles fails on seeds 3 and 4 with the
-  repaired spine (grant after up to 445 cycles); the default seed passes and the cause was not traced.
 - CI's mutant draw on commit c245578 left one survivor in the top-level testbench: `!drain_last` stuck at 1 in the
-  checker's drain turn (`rfh_hdr_checker.sv:71`), which lets a drain turn follow a drain turn; no test aimed at it yet.
+  checker's drain turn (`rfh_hdr_checker.sv:71`), which lets a drain turn follow a drain turn. The header bench's case
+  `drain_turn` fails on it (longest hit latency 42 cycles against the bound of 12; 11 on the design, one cycle inside
+  the bound, in one fixed timing), and so does its
+  default run; the top-level testbench, which the sign-off's mutant draw runs, has no test aimed at it.
 - The header bench's case `parked_miss` catches the mutant without turns only through the timing of its load (hitting
   ports hold the checker's pointer).
 - SRAM clock offsets (design review R29). The banks are clocked to one target, 50 ps ahead of the registers' mean at
