@@ -189,10 +189,13 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "eco: $count hold buffers"
 
-# An end that keeps its path and stays within 6 ps of a hold miss gets a slower cell in front of its D pin, of
-# the same function, chosen by its timing here, which costs a few ps of setup where a BUFx2 costs about 30 ps at
-# SS. The enables of u_axi_request.out_address, with 24 to 29 ps of setup, missed hold in shift mode at FF by up
-# to 1.4 ps without it (a trial of top run 19).
+# An end that keeps its path and stays within 6 ps of a hold miss gets slower cells of the same function on its
+# own tail: the cells of its worst hold path, nearest the end first, whose outputs drive only the next pin of
+# that path, so that a change times no other end. Each is chosen by its timing here, which costs a few ps of setup
+# where a BUFx2 costs about 30 ps at SS. The enables of u_axi_request.out_address, with 24 to 29 ps of setup,
+# missed hold in shift mode at FF by up to 1.4 ps without it (a trial of top run 19). With the D pin's driver
+# alone, top run 24 left AXI data inputs 1 to 4 ps short of hold behind BUFx4 hold buffers that no size made
+# slower, while the BUFx2 ahead of them gain about 5 ps at FF as BUFx4.
 # the worst slack at a pin over every scene: without -corner, a search sees only the current mode's scenes
 proc eco_slack {pin side} {
   set worst ""
@@ -211,23 +214,48 @@ proc eco_slack {pin side} {
   }
   return $worst
 }
-set slowed 0
-dict for {name pin} $kept {
-  set before_hold [eco_slack $pin min]
-  set before_setup [eco_slack $pin max]
-  if {$before_hold eq "" || $before_hold >= 6.0} {
-    continue
+# the cells of the end's own tail on its worst hold (or setup) path, nearest the end first, at most eight: top run 25 left
+# AXI data inputs 4 to 8 ps short of hold behind three BUFx4 hold buffers, the slowest buffers at their loads,
+# with BUFx2 and inverters further up the same tail
+proc eco_tail {pin {side min}} {
+  set worst ""
+  set worst_path ""
+  foreach scene {slow fast shift_slow shift_fast} {
+    set path [lindex [find_timing_paths -path_delay $side -corner $scene -to $pin -group_path_count 1] 0]
+    if {$path eq ""} {
+      continue
+    }
+    set value [get_property $path slack]
+    if {$worst eq "" || $value < $worst} {
+      set worst $value
+      set worst_path $path
+    }
   }
-  set net [get_nets -of_objects $pin]
-  set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
-  if {$driver eq "" || [llength [get_pins -of_objects $net -filter "direction == input"]] != 1} {
-    puts [format "eco: %s stays %.1f ps from hold, its driver serves other pins" $name $before_hold]
-    continue
+  set cells {}
+  if {$worst_path eq ""} {
+    return $cells
   }
-  set cell [get_cells -of_objects $driver]
-  set master [get_property $cell ref_name]
-  # a buffer tries each size and threshold, since a BUFx2 at a small load is faster than a BUFx4; another cell
-  # tries its slower thresholds. The most hold that leaves 10 ps of setup is kept.
+  set points [get_property $worst_path points]
+  for {set i [expr {[llength $points] - 1}]} {$i >= 0 && [llength $cells] < 8} {incr i -1} {
+    set output [get_property [lindex $points $i] pin]
+    if {[get_property $output is_port] || [get_property $output direction] ne "output"} {
+      continue
+    }
+    set net [get_nets -of_objects $output]
+    if {[llength [get_pins -of_objects $net -filter "direction == input"]] != 1 || [llength [get_ports -quiet -of_objects $net]]} {
+      break
+    }
+    set cell [get_cells -of_objects $output]
+    if {[get_property $cell is_sequential] || [get_property $cell is_macro]} {
+      break
+    }
+    lappend cells $cell
+  }
+  return $cells
+}
+# the cells that may stand in for a master: a buffer tries each size and threshold, since a BUFx2 at a small load
+# is faster than a BUFx4; another cell tries its slower thresholds
+proc eco_candidates {master} {
   if {[regexp {^BUFx[0-9]+f?_ASAP7_75t_(R|L|SL)$} $master]} {
     set candidates {}
     foreach size {x2 x3 x4 x4f x5 x6f x8 x10 x12 x12f} {
@@ -235,36 +263,186 @@ dict for {name pin} $kept {
         lappend candidates BUF${size}_ASAP7_75t_$flavor
       }
     }
-  } elseif {[regexp {^(.*)_ASAP7_75t_SL$} $master -> base]} {
-    set candidates [list ${base}_ASAP7_75t_L ${base}_ASAP7_75t_R]
-  } elseif {[regexp {^(.*)_ASAP7_75t_L$} $master -> base]} {
-    set candidates [list ${base}_ASAP7_75t_R]
-  } else {
-    set candidates {}
+    return $candidates
   }
-  set best $master
-  set best_hold $before_hold
-  foreach candidate $candidates {
-    if {$candidate eq $master || [catch {replace_cell $cell $candidate}]} {
+  if {[regexp {^(.*)_ASAP7_75t_SL$} $master -> base]} {
+    return [list ${base}_ASAP7_75t_L ${base}_ASAP7_75t_R]
+  }
+  if {[regexp {^(.*)_ASAP7_75t_L$} $master -> base]} {
+    return [list ${base}_ASAP7_75t_R]
+  }
+  return {}
+}
+# slows the tails of the given ends that stay within 6 ps of a hold miss, each cell as far as the end keeps
+# ::eco_setup_floor of setup (10 ps on the first round's wires, 6 ps on extracted ones); returns the count of cells
+# changed
+set ::eco_setup_floor 10.0
+proc eco_slow_tails {ends} {
+  set slowed 0
+  dict for {name pin} $ends {
+    set before_hold [eco_slack $pin min]
+    set before_setup [eco_slack $pin max]
+    if {$before_hold eq "" || $before_hold >= 6.0} {
       continue
     }
-    set hold [eco_slack $pin min]
-    set setup [eco_slack $pin max]
-    if {$setup >= 10.0 && $hold > $best_hold} {
-      set best $candidate
-      set best_hold $hold
+    set tail [eco_tail $pin]
+    if {![llength $tail]} {
+      puts [format "eco: %s stays %.1f ps from hold, its driver serves other pins" $name $before_hold]
+      continue
     }
+    set hold $before_hold
+    set changes {}
+    foreach cell $tail {
+      if {$hold >= 6.0} {
+        break
+      }
+      set master [get_property $cell ref_name]
+      set best $master
+      set best_hold $hold
+      # the most hold that leaves the setup floor is kept
+      foreach candidate [eco_candidates $master] {
+        if {$candidate eq $master || [catch {replace_cell $cell $candidate}]} {
+          continue
+        }
+        set trial_hold [eco_slack $pin min]
+        set trial_setup [eco_slack $pin max]
+        if {$trial_setup >= $::eco_setup_floor && $trial_hold > $best_hold} {
+          set best $candidate
+          set best_hold $trial_hold
+        }
+      }
+      replace_cell $cell $best
+      set hold $best_hold
+      if {$best ne $master} {
+        incr slowed
+        lappend changes "[get_full_name $cell] from $master to $best"
+      }
+    }
+    puts [format "eco: %s from %.1f ps of hold and %.1f ps of setup to %.1f and %.1f: %s" $name $before_hold \
+      $before_setup [eco_slack $pin min] [eco_slack $pin max] [expr {[llength $changes] ? [join $changes ", "] : "no cell changed"}]]
   }
-  replace_cell $cell $best
-  if {$best ne $master} {
-    incr slowed
-  }
-  puts [format "eco: %s from %.1f ps of hold and %.1f ps of setup to %.1f and %.1f: %s from %s to %s" $name \
-    $before_hold $before_setup [eco_slack $pin min] [eco_slack $pin max] [get_full_name $cell] $master $best]
+  return $slowed
 }
-puts "eco: $slowed cells in front of kept ends changed"
+puts "eco: [eco_slow_tails $kept] cells on the tails of kept ends changed"
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbose 1
+global_connect
+
+# A second round on the wires of the first. The buffers that the first round adds have no extracted wires in its
+# timing, and on top run 25 the setup repair's new buffers on the path from cmp_gen[5] drove 8 to 10 fF once
+# routed, which missed setup by 19.3 ps at SS. This round changes only cell sizes and thresholds, timed on the
+# wires extracted after the first: setup repair first, then the tails of the ends within 6 ps of a hold miss.
+set spef $::env(RESULTS_DIR)/5_2_route_eco2.spef
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $spef
+set_mode func
+foreach scene $scenes {
+  read_spef -corner $scene $spef
+}
+report_worst_slack -max
+report_worst_slack -min
+global_route -start_incremental
+repair_timing -setup -setup_margin 10 -sequence {size vt_swap} -repair_tns 100
+
+# An input port's path is held between a setup budget at SS and a hold budget at FF in shift mode, about 2.25 to 1
+# in delay on top run 25, and a tail of weak inverters on long wires (2.7 to 1) broke it: the path from cmp_gen[5]
+# missed setup by 19 ps with 15 ps of hold, and the repair above, once its own hold repair had run, took its sizes
+# back. Each end that stays under 5 ps of setup gets faster cells on its own tail, each the size and threshold that
+# gives the most setup while hold keeps 3 ps (or what it had, if less).
+proc eco_fast_candidates {master} {
+  set candidates {}
+  if {[regexp {^BUFx[0-9]+f?_ASAP7_75t_(R|L|SL)$} $master]} {
+    foreach size {x2 x3 x4 x4f x5 x6f x8 x10 x12 x12f} {
+      foreach flavor {R L SL} {
+        lappend candidates BUF${size}_ASAP7_75t_$flavor
+      }
+    }
+  } elseif {[regexp {^INVx[0-9]+_ASAP7_75t_(R|L|SL)$} $master]} {
+    foreach size {x1 x2 x3 x4 x5 x6 x8 x11 x13} {
+      foreach flavor {R L SL} {
+        lappend candidates INV${size}_ASAP7_75t_$flavor
+      }
+    }
+  } elseif {[regexp {^(.*)_ASAP7_75t_R$} $master -> base]} {
+    set candidates [list ${base}_ASAP7_75t_L ${base}_ASAP7_75t_SL]
+  } elseif {[regexp {^(.*)_ASAP7_75t_L$} $master -> base]} {
+    set candidates [list ${base}_ASAP7_75t_SL]
+  }
+  return $candidates
+}
+proc eco_speed_tails {ends} {
+  set changed 0
+  dict for {name pin} $ends {
+    set before_setup [eco_slack $pin max]
+    set before_hold [eco_slack $pin min]
+    if {$before_setup eq "" || $before_setup >= 5.0} {
+      continue
+    }
+    set floor [expr {$before_hold eq "" ? 3.0 : min(3.0, $before_hold)}]
+    set setup $before_setup
+    set changes {}
+    foreach cell [eco_tail $pin max] {
+      if {$setup >= 5.0} {
+        break
+      }
+      set master [get_property $cell ref_name]
+      set best $master
+      set best_setup $setup
+      foreach candidate [eco_fast_candidates $master] {
+        if {$candidate eq $master || [catch {replace_cell $cell $candidate}]} {
+          continue
+        }
+        set trial_setup [eco_slack $pin max]
+        set trial_hold [eco_slack $pin min]
+        if {($trial_hold eq "" || $trial_hold >= $floor) && $trial_setup > $best_setup} {
+          set best $candidate
+          set best_setup $trial_setup
+        }
+      }
+      replace_cell $cell $best
+      set setup $best_setup
+      if {$best ne $master} {
+        incr changed
+        lappend changes "[get_full_name $cell] from $master to $best"
+      }
+    }
+    puts [format "eco: %s from %.1f ps of setup and %.1f ps of hold to %.1f and %.1f: %s" $name $before_setup \
+      $before_hold [eco_slack $pin max] [eco_slack $pin min] [expr {[llength $changes] ? [join $changes ", "] : "no cell changed"}]]
+  }
+  return $changed
+}
+set setup_ends {}
+foreach scene $scenes {
+  foreach path [find_timing_paths -path_delay max -corner $scene -slack_max 5 -group_path_count 300 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    dict set setup_ends [get_full_name $pin] $pin
+  }
+}
+puts "eco: second round, [dict size $setup_ends] ends under 5 ps of setup"
+puts "eco: second round, [eco_speed_tails $setup_ends] cells on their tails changed"
+
+set ::eco_setup_floor 6.0
+set hold_ends {}
+foreach scene $scenes {
+  foreach path [find_timing_paths -path_delay min -corner $scene -slack_max 6 -group_path_count 300 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    dict set hold_ends [get_full_name $pin] $pin
+  }
+}
+puts "eco: second round, [dict size $hold_ends] ends within 6 ps of a hold miss"
+puts "eco: second round, [eco_slow_tails $hold_ends] cells on their tails changed"
+report_worst_slack -max
+report_worst_slack -min
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_eco2_drc.rpt -verbose 1
 global_connect
