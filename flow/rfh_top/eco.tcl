@@ -253,14 +253,24 @@ proc eco_tail {pin {side min}} {
   }
   return $cells
 }
-# the cells that may stand in for a master: a buffer tries each size and threshold, since a BUFx2 at a small load
-# is faster than a BUFx4; another cell tries its slower thresholds
+# the cells that may stand in for a master: a buffer or an inverter tries each size and threshold, since a BUFx2
+# at a small load is faster than a BUFx4 and a small inverter on a long wire slower than a large one; another cell
+# tries its slower thresholds
 proc eco_candidates {master} {
   if {[regexp {^BUFx[0-9]+f?_ASAP7_75t_(R|L|SL)$} $master]} {
     set candidates {}
     foreach size {x2 x3 x4 x4f x5 x6f x8 x10 x12 x12f} {
       foreach flavor {R L SL} {
         lappend candidates BUF${size}_ASAP7_75t_$flavor
+      }
+    }
+    return $candidates
+  }
+  if {[regexp {^INVx[0-9]+_ASAP7_75t_(R|L|SL)$} $master]} {
+    set candidates {}
+    foreach size {x1 x2 x3 x4 x5 x6 x8 x11 x13} {
+      foreach flavor {R L SL} {
+        lappend candidates INV${size}_ASAP7_75t_$flavor
       }
     }
     return $candidates
@@ -439,6 +449,74 @@ foreach scene $scenes {
 }
 puts "eco: second round, [dict size $hold_ends] ends within 6 ps of a hold miss"
 puts "eco: second round, [eco_slow_tails $hold_ends] cells on their tails changed"
+
+# An end that still stays within 3 ps of a hold miss gets another scan flip-flop of its own, where that leaves the
+# register's other ends as they were: on top run 25, SDFHx4 in place of SDFHx1 gave 4 to 6 ps more hold at the D
+# pins of capture_data[176], message_gen[15] and spare_valid, whose tails held only the slowest buffers already.
+proc eco_register_slack {cell side} {
+  set worst ""
+  set ends [get_pins -quiet -of_objects $cell -filter "direction == input"]
+  foreach scene {slow fast shift_slow shift_fast} {
+    set paths [find_timing_paths -path_delay $side -corner $scene -from $cell -group_path_count 1]
+    foreach pin $ends {
+      lappend paths {*}[find_timing_paths -path_delay $side -corner $scene -to $pin -group_path_count 1]
+    }
+    foreach path $paths {
+      set value [get_property $path slack]
+      if {abs($value) < 1e-6} {
+        set value [expr {$value * 1e12}]
+      }
+      if {$worst eq "" || $value < $worst} {
+        set worst $value
+      }
+    }
+  }
+  return $worst
+}
+set swapped 0
+set hold_ends {}
+foreach scene $scenes {
+  foreach path [find_timing_paths -path_delay min -corner $scene -slack_max 3 -group_path_count 100 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    dict set hold_ends [get_full_name $pin] $pin
+  }
+}
+dict for {name pin} $hold_ends {
+  set cell [get_cells -of_objects $pin]
+  set master [get_property $cell ref_name]
+  if {![regexp {^SDFHx[0-9]_ASAP7_75t_(R|L|SL)$} $master]} {
+    continue
+  }
+  set before_hold [eco_register_slack $cell min]
+  set before_setup [eco_register_slack $cell max]
+  set best $master
+  set best_hold $before_hold
+  foreach size {x1 x2 x3 x4} {
+    foreach flavor {R L SL} {
+      set candidate SDFH${size}_ASAP7_75t_$flavor
+      if {$candidate eq $master || [catch {replace_cell $cell $candidate}]} {
+        continue
+      }
+      set hold [eco_register_slack $cell min]
+      set setup [eco_register_slack $cell max]
+      if {$setup >= min($before_setup, $::eco_setup_floor) && $hold > $best_hold} {
+        set best $candidate
+        set best_hold $hold
+      }
+    }
+  }
+  replace_cell $cell $best
+  if {$best ne $master} {
+    incr swapped
+  }
+  puts [format "eco: %s from %.1f ps of hold and %.1f ps of setup at its register to %.1f and %.1f: %s" [get_full_name $cell] \
+    $before_hold $before_setup [eco_register_slack $cell min] [eco_register_slack $cell max] \
+    [expr {$best ne $master ? "$master to $best" : "no cell changed"}]]
+}
+puts "eco: second round, $swapped registers changed"
 report_worst_slack -max
 report_worst_slack -min
 detailed_placement
