@@ -524,3 +524,40 @@ check_placement -verbose
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_eco2_drc.rpt -verbose 1
 global_connect
+
+# Where a narrow M7 strap of one grid runs along the edge of a wide one of another, each grid puts its own M6-M7 via
+# array on the same M6 strap, and the narrow array's cuts stand 7 nm from the wide array's (the deck wants 45, rule
+# V6.S.1-2-3; 32 markers in the sign-off of top run 26, all on VDD where the partition's grid meets the top's). The
+# wide array connects the same net's straps there, and the strap metal overlaps, so a via array that lies wholly
+# inside a larger one of the same net is taken out.
+set block [ord::get_db_block]
+set removed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    set vias {}
+    foreach box [$swire getWires] {
+      if {[$box isVia] && [$box getBlockVia] ne "NULL" && [string match via6_7_* [[$box getBlockVia] getName]]} {
+        lappend vias $box
+      }
+    }
+    set inside {}
+    foreach box $vias {
+      set area [expr {([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
+      foreach other $vias {
+        if {$other ne $box && [$other xMin] <= [$box xMin] && [$other xMax] >= [$box xMax] && [$other yMin] <= [$box yMin] \
+              && [$other yMax] >= [$box yMax] && ([$other xMax] - [$other xMin]) * ([$other yMax] - [$other yMin]) > $area} {
+          lappend inside $box
+          break
+        }
+      }
+    }
+    foreach box $inside {
+      odb::dbSBox_destroy $box
+      incr removed
+    }
+  }
+}
+puts "eco: $removed M6-M7 via arrays inside larger ones of their nets taken out"
