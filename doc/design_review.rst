@@ -414,5 +414,7 @@ folder under ``tests/`` and their case, and model checks and project checks by t
      - ``header`` bench, ``walking_port`` (port 5 answered 136 cycles after acceptance with 10 fills started, the 28
        misses within 423 cycles, and beside four walking ports 144 cycles) and ``rate_new_lines``, ``rate_column``, ``rate_blocks_2x2``, ``rate_blocks_4x4`` and
        ``rate_two_planes`` (a lookup every 17.07 cycles, every answer within 86 cycles of its due cycle against 471,
-       6,635, 138, 137 and 2,358 before); the top laid out from this RTL (run 24) misses setup by 27.6 ps at SS, from
-       the answer register of the bank pipeline into the stubs' offer registers
+       6,635, 138, 137 and 2,358 before); the top laid out from this RTL (run 24) missed setup by 27.6 ps at SS, from
+       the answer register of the bank pipeline into the stubs' offer registers; with the stub's search run without
+       the cycle's answer (run 26) no header path misses, and the top's sign-off fails on one input end (0.6 ps) and
+       on grid vias (record "rfh_top, runs 25 to 27")

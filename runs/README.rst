@@ -21,10 +21,12 @@ ECO run 1 and ``rfh_top_eco1_bank.png`` the new gate of bank 0 (``make rfh_top_e
 record "Cell counts at synthesis", the runs of the header-cache models in the record "Header-cache models", and each SRAM's clock lead and slacks on
 run 21 in the record "SRAM clock leads on run 21".
 
-The repaired RTL after release 1.4 has the records "rfh_port, runs 7 to 9" (``rfh_port_r7_r9_repairs.rst``) and
-"rfh_top, runs 22 to 24" (``rfh_top_r22_r24_repairs.rst``). The partition's rows of ``signoff.csv`` now come from
-the whole run with ``--record`` on partition run 9, and ``rfh_port.png`` shows that run. The top's rows are still
-those of run 21, since run 24 was not signed off; ``rfh_top.png`` shows run 24 as routed, with its setup miss.
+The repaired RTL after release 1.4 has the records "rfh_port, runs 7 to 9" (``rfh_port_r7_r9_repairs.rst``),
+"rfh_top, runs 22 to 24" (``rfh_top_r22_r24_repairs.rst``) and "rfh_top, runs 25 to 27"
+(``rfh_top_r25_r27_closure.rst``). The partition's rows of ``signoff.csv`` come from the whole run with ``--record``
+on partition run 9, and ``rfh_port.png`` shows that run. The top's rows are still those of run 21: the whole run with
+``--record`` on top run 26, whose checks had failed on DRC (grid vias) and on 0.6 ps of setup at one end, had not
+ended when this was written; ``rfh_top.png`` shows run 26 as routed.
 
 CI on commit c245578, in a clean clone with an empty home folder, printed 3 passed, 7 failed in 23 minutes: the
 partition's placed-design check found the supplies of the new scan_out buffers unconnected (and the five steps after

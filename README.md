@@ -18,12 +18,21 @@ parked header miss is served within eight turns whatever the port numbers, heade
 port at 16.0 `clk_dec` cycles per tile at a memory latency of 64, the request FIFO's entries are read only with a
 request taken, and the spine keeps a skipped port's turn. Each repair has a test that fails on the RTL before it.
 
+![routed top](runs/rfh_top.png)
+
+The routed top of run 26 (`make rfh_top-routed-picture`): the eight partitions in two rows of four, and the top's SRAMs
+and logic in the band between them.
+
 **Status: the partition is signed off on the repaired RTL; the top is not.** The partition is laid out again from the
 repaired RTL (run 9, commit c245578), and its whole sign-off run with `--record` gave SIGNOFF PASS (27 checks; record
-"rfh_port, runs 7 to 9"). The top is laid out from the repaired RTL (run 24, same commit) but misses setup by 27.6 ps at
-SS after its ECO, on paths from the bank pipeline's answer register into the header stubs' offer registers, and hold in
-shift mode at FF by 4.2 ps (record "rfh_top, runs 22 to 24"); no sign-off run was made on it. The top of release 1.4
-(tag `rfh-1.4`, commit 09982c8: the frozen RTL's run 21 with functional ECO 1, whose `eco/rfh_top_eco1/` and
+"rfh_port, runs 7 to 9"). The top is laid out from the repaired RTL with the header stub's search taken off the answer
+bus (run 26, commit eee880e): its routed report meets every target (setup +4.5 ps at SS, hold +1.8 ps in shift mode at
+FF), but its whole sign-off run with `--record` failed two checks. DRC found 32 markers of V6.S.1-2-3
+where two grids' M6-M7 via arrays overlap on VDD, and the slack check found one end 0.6 ps short of setup at SS
+(`cmp_gen[5]` into `u_watermarks.message_gen[5]`); every other check passed (record "rfh_top, runs 25 to 27"). Run 27
+(commit 52a9ada) takes the overlapping via arrays out by a last ECO step, with the same routed-report figures; it has
+no sign-off run, and the setup miss at `message_gen[5]` is not yet mended in it. The top of release 1.4 (tag
+`rfh-1.4`, commit 09982c8: the frozen RTL's run 21 with functional ECO 1, whose `eco/rfh_top_eco1/` and
 `eco/rfh_top_eco1.patch` run at that commit and are no longer part of the build) is the last signed-off top, and it
 has none of the repairs.
 
@@ -41,7 +50,10 @@ repaired RTL that exist so far are in the next table.
 | partition outline | 7,320 um² (goal) | 120.42 x 60.21 um = 7,250.5 um² | partition run 9 |
 | setup / hold, partition, routed report | slack >= 0 | +43.7 ps at SS / +5.1 ps at FF | partition run 9 |
 | setup / hold, partition, sign-off | slack >= 0 | +49.1 ps / +6.1 ps | partition run 9, sign-off with `--record`, SIGNOFF PASS |
-| top, setup at SS / hold at FF, routed report | slack >= 0 | -27.6 ps / -4.2 ps (shift) | top run 24 (not signed off) |
+| top, setup at SS / hold at FF, routed report | slack >= 0 | +4.5 ps / +1.8 ps (shift) | top run 26 (run 27 the same) |
+| top, setup at SS / hold, sign-off | slack >= 0 | -0.6 ps at one end (`message_gen[5]`) / met at every corner | top run 26, sign-off with `--record`, SIGNOFF FAIL |
+| top, DRC | clean | 32 markers of V6.S.1-2-3 on run 26; run 27 not checked | top run 26, sign-off |
+| top, cells routed / hold buffers | 10% of cell area | 82,244 / 4.49% | top run 26, routed report |
 
 Release 1.4:
 
@@ -114,10 +126,16 @@ layout and sign-off:
   three random states, and passes on partition run 6 (specification, section Verification).
 
 Open:
-- The top laid out from the repaired RTL (run 24) misses setup by 27.6 ps at SS (TNS -852.6 ps), from the bank
-  pipeline's answer register into the stubs' offer registers, and hold in shift mode at FF by 4.2 ps. It has no
-  sign-off run; the top's sign-off, the own checks on it, flat timing and the hand-off views of the repaired RTL
-  remain to be done (record "rfh_top, runs 22 to 24").
+- The top of the repaired RTL is not signed off. Run 26's whole sign-off failed DRC (32 V6 markers of overlapping
+  grid via arrays) and setup at SS by 0.6 ps at one end (`cmp_gen[5]` into `message_gen[5]`, which the ECO's session
+  timed at +6.0 ps and the routed report at +4.5 ps or more); all its other checks passed. Run 27 mends the via arrays
+  but has had no sign-off run; the setup end needs a further ECO step or margin. The own checks (`make -k checks`:
+  flat timing, IR split, layout figures, scan flush) and the hand-off views were not run on runs 26 or 27, and the
+  top's rows of `runs/signoff.csv` are still run 21's (record "rfh_top, runs 25 to 27").
+- The input ports of the top are held between a setup budget at SS and a minimum input delay of 0 at FF in shift mode,
+  both from the clock at the register nearest the mean arrival, with the early and the late clock at the two ends of
+  the hold check; on run 25 that left about 2.25 to 1 between the corners' path delays, and the ECO's steps for those
+  ends (record "rfh_top, runs 25 to 27") meet it by a few ps.
 - The Murphi models still follow a bank with one fill tracker (formal/README.rst). A message model with two shared fill
   entries, joins, ordered returns and turns was written and caught seven of its nine planted defects, but did not
   finish within its 300 s limit (15.6 million states), so it is not part of `make model`; a turns defect (each turn to
