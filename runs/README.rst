@@ -28,6 +28,9 @@ on partition run 9, and ``rfh_port.png`` shows that run. The top's rows are stil
 ``--record`` on top run 26, whose checks had failed on DRC (grid vias) and on 0.6 ps of setup at one end, had not
 ended when this was written; ``rfh_top.png`` shows run 26 as routed.
 
+CI on commit eee880e (top run 26's flow), in a clean clone with an empty home folder and beside the top's sign-off
+run, printed 10 passed, 0 failed in about 50 minutes.
+
 CI on commit c245578, in a clean clone with an empty home folder, printed 3 passed, 7 failed in 23 minutes: the
 partition's placed-design check found the supplies of the new scan_out buffers unconnected (and the five steps after
 it failed with it), and the top's design check counted 18 testbench runs against at most 12. Commits 07bee19 and
