@@ -156,20 +156,30 @@ on the beat into error rows.
 The channel carries 32 bytes per ``clk_fab`` cycle, 34.1 GB/s. The throughput figures assume a memory latency of 64
 ``clk_fab`` cycles from the read-address handshake to the first beat of the burst (Specification, section Throughput).
 One port on raw tiles, with its core always ready, keeps its full rate of 16.0 ``clk_dec`` cycles per tile up to the
-latencies below. Beyond them its time per tile grows with the latency.
+latencies below. Beyond them its time per tile grows with the latency. The testbench's memory model returns one beat a
+cycle and the beats of different IDs in turn. AXI leaves that order to the memory, and with a header miss on every tile
+the limit depends on it, so the table gives that case for three orders. With every header line cached or one miss in
+eight tiles, the limits hold with each burst returned whole as well.
 
 .. list-table::
    :header-rows: 1
 
-   * - header lines
+   * - header lines, order of beats
      - full rate up to
      - ``clk_dec`` cycles per tile beyond
    * - every header line cached
      - 87 cycles
      - 16.09 at 88 cycles, 16.40 at 90, 18.24 at 102
-   * - a header miss on every tile (each tile in a header line not read before)
+   * - a header miss on every tile (each tile in a header line not read before), beats of different IDs returned in
+       turn
      - 82 cycles
      - 16.07 at 83 cycles, 17.22 at 90
+   * - a header miss on every tile, beats of different IDs interleaved at random
+     - 80 cycles
+     - 16.02 at 81 cycles, 16.14 at 82
+   * - a header miss on every tile, each burst returned whole, oldest first
+     - 78 cycles
+     - 16.02 at 79 cycles, 16.14 at 80, 16.43 at 82
    * - a header miss on one tile in eight (raster order, 8 tiles to a header line)
      - 82 cycles
      - 16.04 at 83 cycles, 16.80 at 90, 18.33 at 102

@@ -670,14 +670,16 @@ repair buffers, partition run 2), so that it follows changes of the RTL.
 
 .. code-block:: text
 
-   core area   = 1.19 * A / 0.62
+   core area   = 1.19 * A / 0.64
    height      = sqrt(core area / 2), rounded up to whole rows of 0.27 um
    width       = 2 * height, rounded up to whole sites of 0.054 um
 
 The die adds a margin of 4 rows (1.08 um) above and below the core and twice that at the sides, which keeps it 2:1 and
-the pins clear of the rows. The RTL of partition runs 5 and 6 synthesized to A = 3,523 um², which gives a core of 6,762
-um², a height of 216 rows (58.32 um) and a width of 116.694 um. Twice the height is 2,160 sites, which the floorplan
-script's rounding up in floating point takes to 2,161.
+the pins clear of the rows. The RTL of partition run 9 synthesized to A = 3,594.7 um², which gives a core area of
+6,683.9 um². The height sqrt(6,683.9 / 2) = 57.81 um is 214.1 rows and is rounded up to 215 rows (58.05 um), and twice
+that height is exactly 2,150 sites (116.10 um). The core of 116.10 x 58.05 um (6,739.6 um²) is filled to 63.5% by the
+estimated placed area, and the margins of 2.16 um at the sides and 1.08 um above and below give the die of 120.42 x
+60.21 um (7,250.5 um²).
 
 .. list-table:: Partition outlines as built
    :header-rows: 1
@@ -1063,12 +1065,19 @@ cycles and 16.09 at 88, on raw tiles with every header line cached.
 The tracker must cover the longest chain from a tile's lookup to its header and payload. A header miss followed by the
 tile's payload read takes 166 cycles from lookup to header at a memory latency of 64 cycles (two memory reads of 64
 cycles and 38 cycles of pipeline). Twelve tiles of 17 cycles last 12 x 17 = 204 cycles, which covers it. The chain grows
-by two cycles for each cycle of memory latency, so 12 tiles hold a port's rate with header misses up to about
-(204 - 38) / 2 = 83 cycles of memory latency. The ``latency_sweep`` run gives 16.00 ``clk_dec`` cycles per tile up to
-82 cycles, both with a header miss on every tile (each tile in a header line not read before) and with one miss in
-eight tiles (raster order, 8 tiles to a header line), and 16.07 and 16.04 at 83 cycles. At a memory latency of 64
-cycles the fill entries shared by the banks keep 16.00 cycles per tile also for a column of constant tiles, for
-blocks of 2x2 and of 4x4 raw tiles and for two planes fetched block by block (``miss_rate`` run).
+by two cycles for each cycle of memory latency, so 12 tiles hold a port's rate with header misses up to about (204 - 38)
+/ 2 = 83 cycles of memory latency. The ``latency_sweep`` run, whose memory model returns the beats of different IDs in
+turn, gives 16.00 ``clk_dec`` cycles per tile up to 82 cycles, both with a header miss on every tile (each tile in a
+header line not read before) and with one miss in eight tiles (raster order, 8 tiles to a header line), and 16.07 and
+16.04 at 83 cycles. AXI leaves the order of beats of different IDs to the memory, and the estimate counts each read as
+exactly the memory latency, so a beat that waits behind the beats of another ID lengthens the chain. With a miss on
+every tile the limit therefore depends on that order. The same sweep over 400 tiles, with the memory model changed for
+each order (the testbench has no setting for it), gives 16.00 cycles per tile up to 80 cycles, 16.02 at 81 and 16.14 at
+82 with the beats of different IDs interleaved at random, and 16.00 up to 78 cycles, 16.02 at 79, 16.14 at 80 and 16.43
+at 82 with each burst returned whole, oldest first. The limits of 82 cycles with one miss in eight tiles and 87 with
+every header line cached hold with bursts returned whole as well. At a memory latency of 64 cycles the fill entries
+shared by the banks keep 16.00 cycles per tile also for a column of constant tiles, for blocks of 2x2 and of 4x4 raw
+tiles and for two planes fetched block by block (``miss_rate`` run).
 
 Eight staging entries keep a port at 10 beats per 17 cycles as long as a credit returns to the top within 8 x 17 / 10 =
 13.6 cycles of the beat leaving it, counting the spine, the stub registers, the time in staging and the credit pulse.

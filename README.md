@@ -45,7 +45,7 @@ repaired RTL that exist so far are in the next table.
 | target (specification) | limit | measured on the repaired RTL | run |
 |---|---|---|---|
 | one port, cycles of the slower clock per tile (`tile_rate`, `miss_rate` at latency 64, `padding_rate`) | 16 | 16.00 in each pattern | testbench, sign-off's design and bench checks on the final RTL (bench 24 of 24 items) |
-| latency up to which one port keeps 16.0: every header line cached / a header miss on every tile / one in eight | 64 | 87 / 82 / 82 cycles | testbench `latency_sweep` (part of the run `workload`), the same run |
+| latency up to which one port keeps 16.0: every header line cached / a header miss on every tile / one in eight | 64 | 87 / 82 / 82 cycles with the beats of different IDs returned in turn, as the memory model returns them (78 with a miss on every tile and each burst returned whole, oldest first, specification, section Throughput) | testbench `latency_sweep` (part of the run `workload`), the same run |
 | channel busy, all eight ports | 90% | 100% | testbench `workload`, the same run |
 | partition outline | 7,320 um² (goal) | 120.42 x 60.21 um = 7,250.5 um² | partition run 9 |
 | setup / hold, partition, routed report | slack >= 0 | +43.7 ps at SS / +5.1 ps at FF | partition run 9 |
