@@ -5,8 +5,9 @@ Each row below is a case that failed, with the change that the design now carrie
 runs that exercise the change, or says that none does. R1 to R13 and S1 to S4 came from working concrete cases through
 the first design against the requirements of the specification, and the figures of their failing cases are estimates of
 that design, not measurements of a layout. R14 to R36 were found later, by synthesis, the protocol models, the testbench
-and the project checks. R37 is functional ECO 1, which mended R30 on the routed top of release 1.4, and R38 gives the
-header side its shared fill entries. Testbench runs are named by their test (``+test=NAME``), unit benches by their
+and the project checks. R37 is functional ECO 1, which mended R30 on the routed top of release 1.4, R38 gives the
+header side its shared fill entries, and R39 gives it enough of them, with line buffers apart from the entries, for
+eight ports that miss at once. Testbench runs are named by their test (``+test=NAME``), unit benches by their
 folder under ``tests/`` and their case, and model checks and project checks by their make target and setting.
 
 .. list-table::
@@ -418,3 +419,39 @@ folder under ``tests/`` and their case, and model checks and project checks by t
        the answer register of the bank pipeline into the stubs' offer registers; with the stub's search run without
        the cycle's answer (run 26) no header path misses, and the top's sign-off fails on one input end (0.6 ps) and
        on grid vias (record "rfh_top, runs 25 to 27")
+   * - R39
+     - Several ports that miss the header cache on every tile fell far below one tile per 16 cycles while the channel
+       was mostly idle. With each port missing on every lookup in a bank of its own, two ports took 20.05 ``clk_dec``
+       cycles a tile, four 32.4 to 40.3 and eight 64.8 to 80.8, and eight ports in one bank 82.9 to 83.5. A miss holds
+       a fill entry for about 86 cycles at a memory latency of 64, so eight ports at full rate hold about 40 entries
+       against the 8 that all ports shared. The fill unit also took one fill every 5 cycles (0.2 a cycle against the
+       0.47 that eight ports ask for), the AXI manager's fill register one every 2, and the write-back one line at a
+       time, 4 cycles a line.
+     - serious
+     - The 8 fill entries with a line register each become 48 entries that hold only the line, the number of waiters
+       and the state. A fill's beat lands in a line buffer, one for each bank and eight spares that all banks share,
+       and each bank's writer writes the lines of its own buffer and of the spares that hold lines of its bank while
+       the other banks write theirs. The waiters move out of the entries into one place for each lookup of each stub.
+       The entries hold no generation: an entry whose slot is committed after its miss is joined by no further
+       lookup, and a lookup whose slot is committed after its check hits no entry, so a join or a hit always pairs a
+       lookup and a line of one generation, and the tag written back takes the slot's generation when the fill is
+       judged. The fill unit's address steps become a pipeline that takes a fill every cycle, with the fills of one
+       bank at most one in 4 cycles, and the AXI manager reloads its fill register in the cycle in which the held fill
+       is granted. While every spare buffer is taken, waiters are answered ahead of new lookups, and an entry whose
+       line is written gives up its buffer and replays its remaining waiters, which then find the line in its bank.
+       A beat that finds no free buffer is judged stale and its line read again. Five ways were weighed. Forty-eight
+       entries with a 256-bit line register each would add 10,240 flip-flops and a 48-way read of every line. Sixteen
+       entries with the fill unit as it was gave 16.0 for two ports, 19.9 for four and 40 for eight, the last at the
+       fill unit's rate. One buffer for each bank without spares kept eight ports in banks of their own at 16.0, but a
+       beat that finds its buffer taken is read again, and eight ports in one bank read 4,958 fills for 1,024
+       lookups. Four spares with one writer for all of them left the testbench's ``cache`` run reading 41 fills for
+       29 lines, and four spares with a writer in each bank 31. Dropping the write-back of a spare's line to take a
+       late beat, without the 4-cycle spacing, did not keep eight ports in one bank at their rate either (a wait of
+       up to 499 cycles) and let a line wait 66 cycles for its write-back. The top's logic synthesizes to 84,836
+       cells and 62,961 um², against 56,632 cells and 58,954 um² before, and synthesis estimates the clock missed by
+       14 ps by the layout, against 4 ps before, on the same path from a core's request pins.
+     - ``header`` bench, ``rate_ports_2``, ``rate_ports_4`` and ``rate_ports_8`` (every port at 17.06 to 17.07 cycles
+       a lookup, 16.0 ``clk_dec`` cycles a tile, and every lookup answered within 87 cycles of its due cycle against
+       a lone miss of 85; before, the longest waits were 636, 3,502 and 8,945 cycles); ``rate_one_bank`` stays a
+       listed miss at 43.6 to 46.1 cycles a lookup (9,254 cycles of longest wait before, 3,804 now); the other cases
+       of the ``header`` bench and the testbench's runs, ``cache`` among them

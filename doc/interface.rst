@@ -436,8 +436,8 @@ Where requests meet
 
 Cycles are ``clk_fab`` cycles. A commit takes effect in the cycle given under "Frame table and registers (APB)", and the
 slot shows its new fields from the next cycle on. A completion is taken in the cycle of its handshake. The header side
-tracks its misses in 8 fill entries that all banks share, each with a line register and a list of up to 8 waiting
-lookups.
+tracks its misses in 48 fill entries that all banks share, each with up to 8 waiting lookups. A fill's line lands in its
+bank's line buffer, or in one of four spare buffers when that is taken.
 
 .. list-table::
    :header-rows: 1
@@ -449,7 +449,7 @@ lookups.
        lookup taken ahead of it. A further turn at the end of a round, taken only while a fill has waiters to answer,
        leaves the answer bus free and does not move the round-robin pointer. The order among ports is free.
    * - lookups of one header line by one port or several, in one cycle or in successive cycles, while the line is
-       in its bank or in a fill entry's line register
+       in its bank or in a line buffer
      - Each hits and is answered with the same header.
    * - lookups of one header line that the cache does not hold, in one cycle or in successive cycles
      - The first miss takes a free fill entry and starts the fill, and up to eight misses, the first included, wait
@@ -458,18 +458,24 @@ lookups.
    * - a lookup misses on a line whose fill is in flight
      - It waits for that fill and is answered from it.
    * - a lookup misses on a line whose fill beat has just arrived, or joins the fill in the beat's cycle
-     - It is answered from the fill entry's line register with the fill's other waiters.
+     - It is answered from the fill's line buffer with the fill's other waiters.
    * - a lookup of a line whose fill has returned but is not yet written into its bank
-     - It is answered from the fill entry's line register, with no delay.
+     - It is answered from the fill's line buffer, with no delay.
    * - a lookup reads a bank in a cycle in which a returned line waits to be written into it, on the same line or
        another
-     - The lookup reads first, and the write waits for a cycle with no lookup of the bank. Returned lines are written
-       one at a time, in the order in which their fills returned. Lookups of a returned line are answered from its
-       line register until its last word is written. A lookup that reads the bank after the line's first word is
+     - The lookup reads first, and the write waits for a cycle with no lookup of the bank. Each bank writes one
+       returned line at a time, and the banks write at the same time. Lookups of a returned line are answered from
+       its line buffer until its last word is written. A line in a spare buffer is not written. A lookup that reads the bank after the line's first word is
        written misses the old line on the same index.
    * - a miss on a line that no fill entry holds, while other lines of its bank are being filled
      - It takes a free fill entry and starts its fill. Any number of entries can fill lines of one bank, and lines of
        two slots with the same bank and line index are filled in separate entries.
+   * - misses on new lines of one bank, more often than one in 4 cycles
+     - The fills of a bank are read at most one in 4 cycles, the time that the bank's writer takes for a line. Eight
+       ports that miss on every tile in one bank are held to about 44 cycles a lookup.
+   * - a fill's beat arrives while its bank's line buffer and every spare line buffer are taken
+     - The line is not kept. Its waiting lookups return to their stubs, look the line up again and start another
+       fill of it if it is still not in its bank.
    * - a miss that finds no free fill entry, only the entry kept for another port's turn, or a full waiter list on
        its line
      - It returns to its stub and is parked there, with the later lookups of its port behind it. The ports with
@@ -505,9 +511,9 @@ lookups.
      - No effect on them. A slot's fields change only when the slot is committed.
    * - a commit of a slot in the cycle of a lookup's watermark check, or between that check and the lookup's
        decision in the bank
-     - The lookup is checked against the old count, height and generation. If it passed, a hit is answered under the
-       old generation, and a miss reads nothing, returns to its stub, passes the new watermark and looks up again under
-       the new generation. A lookup at or beyond the old height is answered with an error.
+     - The lookup is checked against the old count, height and generation. If it passed, a hit in its bank is answered
+       under the old generation. A miss, and a lookup of a line that is held only in a line buffer, reads nothing,
+       returns to its stub, passes the new watermark and looks up again under the new generation. A lookup at or beyond the old height is answered with an error.
    * - a commit of a slot while a lookup of it waits in a stub
      - The lookup is checked against the new count and leaves with the new generation.
    * - a commit of a slot before the AXI manager takes the read of a fill of it
@@ -518,7 +524,9 @@ lookups.
        old count. The line is not kept, and its waiting lookups return to their stubs, pass the new watermark and look
        up again under the new generation.
    * - a commit of a slot that does not wrap its generation, 3 or more cycles after the beat of a good fill of it
-     - The line is kept under the old generation and answers only lookups of that generation.
+     - The lookups already waiting on the fill are answered from it. The line is written into its bank under the old
+       generation and from then on answers only lookups of that generation. No lookup joins the fill or hits its line
+       buffer after the commit.
    * - a commit that takes a slot's generation from 2^17 - 1 to 0, 3 or more cycles after the beat of a good fill of
        that slot on the read data channel
      - The commit clears every valid bit and drops every line that a fill entry holds, that of a fill judged good in

@@ -52,15 +52,16 @@ on arrival"). The widths-error change after it adds 5 cells, which gives the 18,
 record "Cell counts at synthesis" of Layout runs. The top figure comes from synthesis of the top with the partitions as
 black boxes (47,043 cells less 8 partitions and 20 SRAMs, 17,161 of them flip-flops, 8,133 um², commit 016288c of
 release 1.2). Synthesized alone, the header side came to 35,948 cells and the payload side to 15,717 (same record).
-The header side of the present RTL, with its shared fill entries and stubs of 8 lookups, comes to 38,323 cells
-synthesized alone (Design review, entry R38).
+The top of the present RTL, with 48 fill entries and 16 line buffers in its header side, synthesizes in the layout flow
+to 84,836 cells and 62,961 um², against 56,632 cells and 58,954 um² with the 8 fill entries before it (Design review,
+entry R39).
 
 The planned sizes are those of trial synthesis of each level, 18,300 cells for the partition at ``PIXEL_FIFO_DEPTH`` 16
 and 47,300 for the top's logic. The sign-off limit on cells is twice the planned size of each level. It is a ceiling by
 design, because synthesis settings alone move a count by half. The first estimates, 24,000 and 18,000 cells, came before
 any synthesis. The estimate for the top was low by a factor of about 2.6. It left out state that the top must hold in
-flip-flops: the frame table and watermarks (32 slots of 151 bits, 4,832 flip-flops), the line registers of the 8 fill
-entries (8 x 256), the cache valid bits (512), the waiter lists (8 entries of 8 waiters of 9 bits, 576), the stub
+flip-flops: the frame table and watermarks (32 slots of 151 bits, 4,832 flip-flops), the line buffers of the header
+fills (16 x 256 as built), the cache valid bits (512), the fill entries and waiter places (48 and 64 as built), the stub
 entries (8 lookups in each of 8 stubs), and the registers on the 387 ``hub_`` pins of each of the eight port stubs
 (about 3,100). The ASAP7 flip-flops that synthesis uses have only an inverted output, and most flip-flops therefore
 also cost an inverter. The partition's estimate was high. The routed design of release 1.2 holds 8 x 22,497 partition
@@ -301,7 +302,7 @@ count passes into S1 of the bank pipeline and takes the slot's generation of tha
 and is offered again. A waiting lookup therefore does not hold the pipeline that other ports need.
 
 While a fill entry has waiters to answer, the checker takes one cycle without a lookup at the end of each round of the
-stub arbiter, which leaves the answer bus a free cycle in S3. This drain turn does not move the stub arbiter's pointer.
+stub arbiter, which leaves the answer bus a free cycle in S3, and every cycle while every spare line buffer is taken. This drain turn does not move the stub arbiter's pointer.
 The next stub granted after a drain turn is the one that follows the last stub granted, so a turn spent on waiters never
 hands the next lookup to the lowest-numbered port.
 
@@ -318,22 +319,36 @@ The generation width follows from the tag SRAM. Bank, line index and header posi
 tag must hold only the slot (5 bits) and the part of ``ty`` above the index (6 bits). The 28-bit tag word leaves 28 - 5
 - 6 = 17 bits for the generation, which is ``GEN_BITS``.
 
-**Fill entries.** Misses are tracked in 8 fill entries that all banks share (``rfh_hdr_fill``). An entry holds the
-line it fills (slot, generation, ``ty`` and ``tx[8:3]``, which includes the bank), a line register of 256 bits, a waiter
-list of 8 entries (port, entry number and ``tx[2:0]``) and its state. A miss takes a free entry in S3, so that the line
-register in which its beat lands is reserved before the read is issued. The beat is always taken, and ``axi_rready``
-stays high. Any number of entries can fill lines of one bank, and lines of two slots with the same bank and line
+**Fill entries.** Misses are tracked in 48 fill entries that all banks share (``rfh_hdr_fill``). An entry holds the
+line it fills (slot, ``ty`` and ``tx[8:3]``, which includes the bank), the number of its waiters (up to 8) and its
+state. It holds no generation. An entry whose slot is committed after its miss is marked stale and is joined by no
+further lookup, so every entry that a lookup can join or hit holds a line of its slot's current frame. A miss takes a
+free entry in S3. Any number of entries can fill lines of one bank, and lines of two slots with the same bank and line
 index have separate entries.
 
+The waiters are kept apart from the entries, in one place for each lookup of each stub (64 places of the entry number
+and ``tx[2:0]``). A waiter is judged when its entry's fill is judged or dropped, and at once if it joins an entry that
+has been judged. A round-robin arbiter over the 64 places picks the judged waiter that is answered next.
+
 A header fill takes about 86 cycles at a memory latency of 64 cycles, from the miss in S3 to the waiters' answers. A
-port at full rate whose every tile misses in one bank (a column of tiles) therefore needs 86 / 17.07 = 5.04, that is 6
-fills in flight. Eight entries cover that with two to spare for other ports. After its answers an entry stays taken
-until its line is written back, at least 4 cycles.
+port at full rate whose every tile misses asks for a fill every 17.07 cycles and therefore holds 86 / 17.07 = 5.04
+entries, and eight such ports hold 40.3. Forty-eight entries cover that with room for the write-back and for the
+spread of the ports' requests. In the header bench eight ports that miss on every lookup hold at most 38 entries.
+
+**Line buffers.** A fill's beat lands in a line buffer of 256 bits. Each bank has one, and eight spare buffers are
+shared by all banks. A good beat takes its bank's buffer if that is free, else a free spare buffer. A line in a spare
+buffer answers its waiters and lookups of it as a line in a bank's buffer does, and is written back in the same way. A
+buffer stays with its entry until the entry is freed, which is once its waiters are answered and its line is written
+back. While every spare buffer is taken, two things free buffers sooner: the waiters' answers go ahead of new lookups at
+the checker (Watermark checker, above), and an entry whose line is written and which still has waiters gives up its
+buffer and answers them with a replay, so that they look the line up again and find it in its bank. A good beat that
+finds no free buffer is judged stale, so its waiters are replayed and the line is read again. The beat is always taken,
+and ``axi_rready`` stays high.
 
 **Bank pipeline and answer bus.** One pipeline of four stages serves all eight banks. S1 reads the tag and data SRAM of
-the lookup's bank. S2 compares the tag read with the lookup, and the lookup's line with each of the 8 fill entries and
-with the line that S3 allocates in the same cycle. S3 decides, and reads the header word of a fill entry with the entry
-and word registered in S2. The answer bus (S4) is a register that carries one answer a cycle, a header, an error or a
+the lookup's bank. S2 compares the tag read with the lookup, and the lookup's line with each of the 48 fill entries and
+with the line that S3 allocates in the same cycle. S3 decides, and reads the header word from the line buffer of the
+entry matched in S2, or of the entry of the waiter answered. The answer bus (S4) is a register that carries one answer a cycle, a header, an error or a
 replay, to the stub of the lookup's port.
 
 .. list-table:: Lookup pipeline, in cycles after acceptance at the partition's pins
@@ -352,7 +367,7 @@ replay, to the stub of the lookup's port.
    * - 4
      - S2, tag and valid bit compare, line compare against the fill entries
    * - 5
-     - S3, hit, join, fill or replay, header word of a fill entry, answer bus register
+     - S3, hit, join, fill or replay, header word of a line buffer, answer bus register
    * - 6
      - stub entry takes the answer
    * - 7
@@ -363,8 +378,9 @@ replay, to the stub of the lookup's port.
 The hit latency is 8 cycles. The limit is 10 cycles without a bank conflict.
 
 **S3 decisions.** A lookup hits when a live fill entry holds its line or the SRAM line is valid with a matching tag. A
-miss on a line that an entry is filling or holds live (matched on the whole tag, generation included) joins that
-entry's waiter list. A miss on any other line takes a free entry and starts a fill. Every other miss goes back to its
+lookup whose slot was committed after its watermark check hits no fill entry, because the entries hold no generation.
+A miss on a line that an entry is filling or holds live (matched on slot, ``ty`` and ``tx[8:3]``) joins that
+entry's waiters. A miss on any other line takes a free entry and starts a fill. Every other miss goes back to its
 stub (replay): no entry is free for it, the waiter list of its line is full, or its slot was committed after its
 watermark check. A replayed lookup passes the watermark again, taking the slot's generation anew. A lookup replayed for
 want of an entry or of waiter room is parked in its stub until its port has the turn.
@@ -384,22 +400,28 @@ cycles of an entry being free, finds the kept entry and takes it, or hits or joi
 8 turns of at most about 185 cycles each, about 1,500 cycles. A port with k lookups parked has each of them served
 within 8k turns.
 
-**Fills.** One fill unit serves the entries in round-robin order, one fill at a time through three address steps,
-``header_base + 32 * pitch * ty + 32 * (tx >> 3)``, and hands the read to the AXI manager as one beat with ID 8, which
-takes one fill every 5 cycles. Fills return in the order in which they were taken, into the line register of their
-entry. One cycle later the fill is judged. A stale fill (its slot committed since the miss) keeps nothing and replays
-its waiters. A fill with an AXI error keeps nothing and answers its waiters with an error. When a fill is both,
-staleness wins. A good fill makes the entry live, and its waiters are answered from it, one a cycle on the answer bus
-in cycles with no lookup in S2.
+**Fills.** One fill unit serves the entries in round-robin order through a pipeline of address steps (pick, base and
+pitch, product, sum), ``header_base + 32 * pitch * ty + 32 * (tx >> 3)``, and takes a new fill every cycle. Fills of one
+bank are picked at most once in 4 cycles, the time that its writer takes for a line, so that the lines of a bank do not
+return faster than they can be written back. The unit hands each read to the AXI manager as one beat with ID 8, and the
+manager's fill register takes a new fill in the cycle in which it is granted the one it holds, so fills can leave at one
+a cycle. Fills return in the order in which they were taken, each into a line buffer. The fill is judged two cycles
+after its beat. A stale fill (its slot committed since the miss) keeps nothing and replays its waiters. A fill with an
+AXI error keeps nothing and answers its waiters with an error. When a fill is both, staleness wins. A good fill makes
+the entry live, and its waiters are answered from its line buffer, one a cycle on the answer bus in cycles with no
+lookup in S2.
 
-**Write-back.** Live lines are written into their banks' SRAMs one line at a time, in the order in which their fills
-returned. A line that is not live is passed over in one cycle. Each word is written only in a cycle with no lookup to
-its bank in S1, and the tag goes with the first of the 4 data words. The valid bit is cleared with the first word,
-because the old line at that index is then partly overwritten, and set with the last. The entry answers for its line
-until then and is freed once it is written and its waiters are answered. A line that has waited 15 cycles since its
-fill returned holds back new lookups to its bank at the checker until its four words are written. A bank loaded in each
-cycle therefore cannot keep a returned line, and with it a fill entry, from being freed, and a miss to another line
-that finds no free entry is served within eight turns (Turns, above).
+**Write-back.** Each bank has one writer, which writes the good lines of its own buffer and of the spare buffers that
+hold lines of its bank into its SRAMs, one line at a time, taking a line of its own buffer and one of a spare buffer in
+turn. The banks write at the same time. The tag, with the generation that the slot has when the fill is judged, which is
+the generation of the miss, is taken then. Each word is written only in a cycle with no lookup to its bank in S1, and
+the tag goes with the first of the 4 data words. The valid bit is cleared with the first word, because the old line at
+that index is then partly overwritten, and set with the last. The entry answers for its line until then. A line that has
+waited 15 cycles since it was judged holds back new lookups to its bank at the checker until its four words are written.
+A bank loaded in each cycle therefore cannot keep a returned line, and with it a fill entry, from being freed, and a
+miss to another line that finds no free entry is served within eight turns (Turns, above), unless its fill's beat finds
+no free line buffer and the line is read again. A line is written at the latest 15 cycles after its judgment, plus the
+lookups already past the checker, one other line of its bank and its own four words.
 
 **Valid bits and the generation wrap.** The 512 valid bits are flip-flops, because the SRAMs have no reset and the first
 lookup after reset must not read an unknown tag. They are cleared by reset. A commit that takes a slot's generation from
@@ -438,9 +460,11 @@ One window remains. A fill that the AXI manager has already taken when its slot 
 frame's line, which lies in a row below the old count. It returns marked stale and is not kept, and its waiters are
 replayed.
 
-The models follow one bank with a single fill tracker and line register. The design keeps each of these rules for
-every fill entry. The models do not contain several fills in flight, the shared fill entries, the turns or the
-write-back in the order of the returns, and these are checked only by the header bench.
+The models follow one bank with a single fill tracker and line register. The design keeps each of these rules for every
+fill entry. The models match a fill on its generation, while the design's entries hold none and are no longer joined or
+hit once their slot is committed, which pairs the same lookups and lines (Fill entries, above). The models do not
+contain several fills in flight, the shared fill entries and line buffers, the turns or the write-back of the banks, and
+these are checked only by the header bench.
 
 Payload side
 ~~~~~~~~~~~~
@@ -1077,7 +1101,14 @@ each order (the testbench has no setting for it), gives 16.00 cycles per tile up
 at 82 with each burst returned whole, oldest first. The limits of 82 cycles with one miss in eight tiles and 87 with
 every header line cached hold with bursts returned whole as well. At a memory latency of 64 cycles the fill entries
 shared by the banks keep 16.00 cycles per tile also for a column of constant tiles, for blocks of 2x2 and of 4x4 raw
-tiles and for two planes fetched block by block (``miss_rate`` run).
+tiles and for two planes fetched block by block (``miss_rate`` run). With the fills taken at one a cycle, two, four and
+eight ports that each miss on every tile, each in a bank of its own, keep one lookup per 17.07 cycles (header bench,
+cases ``rate_ports_2``, ``rate_ports_4`` and ``rate_ports_8``: every lookup answered within 87 cycles of its due cycle,
+a lone miss taking 85). Eight such ports ask the channel for 8 header beats per 17.07 cycles, 47% of it. Ports that
+together miss in one bank more often than once in 4 cycles are held to that bank's fill rate, one line in 4 cycles,
+which its writer needs to keep every line: eight ports that miss on every tile in one bank take 43.6 to 46.1 cycles a
+lookup, 40.9 to 43.2 ``clk_dec`` cycles a tile (case ``rate_one_bank``, a listed miss), against 32 for the bank's fill
+rate alone.
 
 Eight staging entries keep a port at 10 beats per 17 cycles as long as a credit returns to the top within 8 x 17 / 10 =
 13.6 cycles of the beat leaving it, counting the spine, the stub registers, the time in staging and the credit pulse.
@@ -1310,7 +1341,7 @@ power-on, with a second or third part, given in the table by its own name and th
      - content
    * - ``header``
      - The header side with the overwriting SRAM models: miss then hit and the hit latency, two ports on one line, a hit
-       from a fill entry's line register, a commit with a fill in flight, an AXI error on a fill, the watermark wait, a
+       from a fill's line buffer, a commit with a fill in flight, an AXI error on a fill, the watermark wait, a
        lookup held at the watermark while the other ports hit (Design review, entry R6), completions, the port reset,
        the generation wrap (the generation register forced to 2^17 - 1), every generation bit set and then clear in
        each entry of each stub (the register forced to 2^17 - 2 before two commits), ``presetn`` in mid-transfer,
@@ -1321,11 +1352,14 @@ power-on, with a second or third part, given in the table by its own name and th
        fill of the slot and then looks the line up under generation 2^17 - 1 again, which must miss.
        ``make benches`` runs these in the default run and then the cases ``walking_port`` (a port that misses on a new
        line of one bank in every lookup, beside single misses of the other ports on that bank), ``parked_miss``
-       (misses of port 7 parked while every fill entry is taken and the hitting ports hold the checker's pointer,
-       each answered within the wait of eight turns) and ``rate_new_lines``, ``rate_column``, ``rate_blocks_2x2``,
+       (misses of port 7 sent while every fill entry is taken by seven ports that miss on new lines, each parked and
+       answered within the wait of eight turns) and ``rate_new_lines``, ``rate_column``, ``rate_blocks_2x2``,
        ``rate_blocks_4x4`` and ``rate_two_planes`` (one port's lookups at full rate, each answered within a lone
-       miss's latency and one tile interval of its due cycle) and ``drain_turn`` (four ports hit bank 0 with one
-       lookup out each while 32 waiters of four held fills are answered; each hit within a lone hit's latency and
+       miss's latency and one tile interval of its due cycle), ``rate_ports_2``, ``rate_ports_4`` and ``rate_ports_8``
+       (two, four or eight ports at full rate, each missing on every lookup in a bank of its own, with the same bound
+       for each port), ``rate_one_bank`` (eight such ports in one bank, each in a frame of its own, a listed miss
+       that ``run.sh`` prints as MISS) and ``drain_turn`` (four ports hit bank 0 with one lookup out each while 32
+       waiters of four held fills are answered; each hit within a lone hit's latency and
        one cycle for each other hitting port and the drain turn). At every answer the bench also checks that it goes
        to a sent entry of the stub that no check of the same cycle touches. 15,986 checks, all passing.
    * - ``payload``
@@ -1426,9 +1460,9 @@ Not covered yet:
   register, but not at the top's pins.
 - The SRAM clock group's offset, for which no check exists.
 - The models answer a fill's waiters all at once, while the design answers them one a cycle on the answer bus. The
-  models have one bank with one fill tracker and line register. They have neither the shared fill entries with
-  several fills in flight, nor the parking of replayed lookups and the turns, nor the write-back in the order of the
-  returns and its 15-cycle bound.
+  models have one bank with one fill tracker and line register. They have neither the shared fill entries and line
+  buffers with several fills in flight, nor the parking of replayed lookups and the turns, nor the write-back of the
+  banks and its 15-cycle bound.
 - Gate simulation with cell delays. The sign-off command's gate simulation of the partition runs ten of the testbench's
   runs (not ``fill_error`` and ``first_beat``) on the synthesized and the routed netlist without delays, each from an
   all-ones start and from three random starts, with all eight ports replaced by the netlist. On partition run 6 every

@@ -47,21 +47,19 @@ module rfh_axi_request
   logic [SIZE_BITS-1:0]           out_length;
   logic                           load_out;
 
-  // a fill is taken into its own register first, so that fill_req_ready comes from a flip-flop
-  assign fill_req_ready = ~fill_held;
+  // a fill is taken into its own register, again in the cycle in which the held one is granted
+  assign fill_req_ready = ~fill_held | (accept & winner[PORTS]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_held <= 1'b0;
-    end else if (fill_req_valid && !fill_held) begin
-      fill_held <= 1'b1;
-    end else if (accept && winner[PORTS]) begin
-      fill_held <= 1'b0;
+    end else if (fill_req_ready) begin
+      fill_held <= fill_req_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!fill_held) begin
+    if (fill_req_ready) begin
       fill_address <= fill_req_addr[ADDR_BITS-1:5];
     end
   end

@@ -10,6 +10,7 @@ module rfh_hdr_checker
   input  logic [PORTS-1:0][HDR_SEQ_BITS-1:0]  offer_seq,
   input  logic [PORTS-1:0][SLOT_BITS+TILE_X_BITS+TILE_Y_BITS-1:0] offer_lookup,
   input  logic                                drain_request,
+  input  logic                                drain_urgent,
   input  logic [7:0]                          bank_hold,
 
   // slot state
@@ -68,7 +69,8 @@ module rfh_hdr_checker
     .wrap    (wrap)
   );
 
-  assign drain_turn = drain_request & (!(|offer_valid) | (wrap & !drain_last));
+  // While every spare line buffer is taken, waiter answers go ahead of new lookups, so that their buffers are freed
+  assign drain_turn = drain_request & (!(|offer_valid) | (wrap & !drain_last) | drain_urgent);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

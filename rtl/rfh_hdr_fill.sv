@@ -25,25 +25,34 @@ module rfh_hdr_fill
   output logic [HDR_FILLS-1:0]                  live,
   output logic [HDR_FILLS-1:0]                  waiter_room,
   output logic [HDR_FILLS-1:0][HDR_LINE_BITS-1:0] entry_line,
-  output logic [HDR_FILLS-1:0][BEAT_BITS-1:0]   line_data,
+  output logic [HDR_BUFFERS-1:0][BEAT_BITS-1:0] line_data,
+  output logic [HDR_FILLS-1:0][HDR_BUFFER_BITS-1:0] entry_buffer,
 
-  // waiter answers
-  output logic [HDR_FILLS-1:0]                  drain_offer,
-  input  logic [HDR_FILLS-1:0]                  waiter_pop,
-  output logic [HDR_FILLS-1:0][HDR_WAITER_BITS-1:0] waiter_first,
+  // waiter answers: the next waiter whose fill is judged, taken in a cycle without a lookup in S2, and the
+  // entry of the waiter taken one cycle before
+  output logic                                  drain_valid,
+  output logic                                  drain_urgent,
+  input  logic                                  drain_go,
+  output logic [2:0]                            drain_port,
+  output logic [HDR_SEQ_BITS-1:0]               drain_seq,
+  output logic [2:0]                            drain_tx_low,
+  output logic [HDR_FILL_BITS-1:0]              drain_entry,
+  input  logic                                  drain_done,
+  input  logic [HDR_FILL_BITS-1:0]              drain_done_entry,
   output logic [HDR_FILLS-1:0][1:0]             drain_kind,
 
   // write-back into the banks
   input  logic [BANKS-1:0]                      s1_here,
   output logic [BANKS-1:0]                      write_now,
-  output logic [5:0]                            write_index,
-  output logic [1:0]                            write_word,
-  output logic [63:0]                           write_data,
-  output logic [27:0]                           write_tag,
+  output logic [BANKS-1:0][5:0]                 write_index,
+  output logic [BANKS-1:0][1:0]                 write_word,
+  output logic [BANKS-1:0][63:0]                write_data,
+  output logic [BANKS-1:0][27:0]                write_tag,
   output logic [BANKS-1:0]                      write_hold,
 
   // frame table
   input  logic [SLOTS-1:0][ADDR_BITS-6:0]       slot_header_base,
+  input  logic [SLOTS-1:0][GEN_BITS-1:0]        slot_gen,
   input  logic [SLOTS-1:0][PITCH_BITS-1:0]      slot_pitch,
 
   // AXI manager
@@ -57,28 +66,25 @@ module rfh_hdr_fill
 
   localparam int FILLS = HDR_FILLS;
   localparam int INDEX_BITS = HDR_FILL_BITS;
-  localparam int WAITERS = HDR_WAITERS;
+  localparam int LOOKUPS = HDR_LOOKUPS;
+  localparam int LOOKUP_BITS = 3 + HDR_SEQ_BITS;
   localparam int LINE_UNITS = ADDR_BITS - 5;
   localparam int PRODUCT_BITS = PITCH_BITS + TILE_Y_BITS;
   localparam logic [1:0] KIND_GOOD = 2'd0;
   localparam logic [1:0] KIND_ERROR = 2'd1;
   localparam logic [1:0] KIND_STALE = 2'd2;
   localparam logic [3:0] WRITE_WAIT_LIMIT = 4'd15;
-
-  typedef enum logic [2:0] {
-    IDLE,
-    BASE,
-    PRODUCT,
-    SUM,
-    REQUEST
-  } fill_state_t;
+  localparam logic [INDEX_BITS-1:0] LAST_INDEX = INDEX_BITS'(FILLS - 1);
+  localparam int BUFFERS = HDR_BUFFERS;
+  localparam int SPARES = HDR_SPARES;
+  localparam int BUFFER_BITS = HDR_BUFFER_BITS;
 
   // entry fields
   logic [FILLS-1:0]                 used;
   logic [FILLS-1:0]                 sent;
   logic [FILLS-1:0]                 resolved;
   logic [FILLS-1:0]                 stale;
-  logic [FILLS-1:0]                 queued;
+  logic [FILLS-1:0]                 holds;
   logic [FILLS-1:0]                 fill_need;
   logic [FILLS-1:0]                 fill_stale;
   logic [FILLS-1:0]                 fill_take;
@@ -86,49 +92,98 @@ module rfh_hdr_fill
   logic [FILLS-1:0]                 line_load;
   logic [FILLS-1:0]                 resolve_valid;
   logic [FILLS-1:0]                 release_entry;
-  logic [FILLS-1:0]                 write_done;
-  logic [FILLS-1:0]                 waiter_empty;
+  logic [FILLS-1:0]                 waiter_pop;
+  logic [FILLS-1:0]                 writing_entry;
+  logic [FILLS-1:0]                 yield_entry;
   logic [FILLS-1:0][SLOT_BITS-1:0]  entry_slot;
-  logic [FILLS-1:0][GEN_BITS-1:0]   entry_gen;
   logic [FILLS-1:0][TILE_Y_BITS-1:0] entry_ty;
   logic [FILLS-1:0][5:0]            entry_tx;
-  logic [FILLS-1:0][3:0]            write_wait;
   logic [1:0]                       resolve_kind;
+  logic [1:0]                       return_kind;
+  logic                             resolve_any;
+  logic                             resolve_took;
+  logic [INDEX_BITS-1:0]            resolve_entry;
 
-  // fill address steps
-  fill_state_t                      state;
+  // waiters, one place for each lookup of each stub
+  logic [LOOKUPS-1:0]               waiting;
+  logic [LOOKUPS-1:0]               judged;
+  logic [LOOKUPS-1:0][INDEX_BITS-1:0] waiter_entry;
+  logic [LOOKUPS-1:0][2:0]          waiter_tx_low;
+  logic [LOOKUPS-1:0]               drain_grant;
+  logic [LOOKUP_BITS-1:0]           drain_lookup;
+  logic [LOOKUP_BITS-1:0]           push_lookup;
+  logic [INDEX_BITS-1:0]            push_entry;
+  logic                             push_any;
+  logic                             push_judged;
+
+  // fill address steps, one fill a cycle
+  logic                             advance;
   logic [FILLS-1:0]                 grant;
   logic [INDEX_BITS-1:0]            grant_entry;
-  logic [INDEX_BITS-1:0]            entry;
-  logic [SLOT_BITS-1:0]             slot;
-  logic [TILE_Y_BITS-1:0]           ty;
-  logic [5:0]                       tx_high;
-  logic [LINE_UNITS-1:0]            base;
-  logic [PITCH_BITS-1:0]            pitch;
-  logic [PRODUCT_BITS-1:0]          product;
+  logic                             grant_valid;
+  logic                             base_valid;
+  logic [INDEX_BITS-1:0]            base_entry;
+  logic [SLOT_BITS-1:0]             base_slot;
+  logic [TILE_Y_BITS-1:0]           base_ty;
+  logic [5:0]                       base_tx;
+  logic                             product_valid;
+  logic [INDEX_BITS-1:0]            product_entry;
+  logic [TILE_Y_BITS-1:0]           product_ty;
+  logic [5:0]                       product_tx;
+  logic [LINE_UNITS-1:0]            product_base;
+  logic [PITCH_BITS-1:0]            product_pitch;
+  logic                             sum_valid;
+  logic [INDEX_BITS-1:0]            sum_entry;
+  logic [5:0]                       sum_tx;
+  logic [LINE_UNITS-1:0]            sum_base;
+  logic [PRODUCT_BITS-1:0]          sum_product;
+  logic                             request_valid;
+  logic [INDEX_BITS-1:0]            request_entry;
   logic                             drop;
 
-  // entries in the order their reads were taken: returns and write-backs follow it
+  // entries in the order their reads were taken, which is the order of the returns
   logic [INDEX_BITS-1:0]            order [FILLS];
-  logic [INDEX_BITS:0]              order_tail;
-  logic [INDEX_BITS:0]              order_return;
-  logic [INDEX_BITS:0]              order_write;
-  logic [INDEX_BITS:0]              order_write_next;
+  logic [INDEX_BITS-1:0]            order_tail;
+  logic [INDEX_BITS-1:0]            order_return;
   logic [INDEX_BITS-1:0]            return_entry;
+  logic [2:0]                       return_bank;
+  logic                             return_take;
   logic                             return_valid;
   logic                             return_error;
+  logic                             return_took;
+  logic                             good_beat;
+  logic                             take_bank;
+  logic                             take_spare;
+  logic [SPARES-1:0]                spare_free;
+  logic [SPARES-1:0]                spare_pick;
+  logic [BUFFER_BITS-1:0]           return_buffer;
+  logic [BUFFER_BITS-1:0]           return_buffer_q;
+  logic [BANKS-1:0][1:0]            bank_gap;
+  logic [FILLS-1:0]                 bank_open;
   logic [INDEX_BITS-1:0]            return_entry_q;
 
-  // write-back of the oldest returned line
-  logic [INDEX_BITS-1:0]            write_entry;
-  logic                             write_ready;
-  logic                             writing;
-  logic                             write_any;
-  logic                             write_skip;
-  logic [2:0]                       write_bank;
+  // a line buffer and writer for each bank, and spare buffers shared by the banks with one writer for all
+  logic [BUFFERS-1:0]               buffer_busy;
+  logic [BUFFERS-1:0]               buffer_load;
+  logic [BUFFERS-1:0]               buffer_judge;
+  logic [BUFFERS-1:0]               buffer_pending;
+  logic [BUFFERS-1:0]               buffer_waited;
+  logic [BUFFERS-1:0][INDEX_BITS-1:0] buffer_holder;
+  logic [BUFFER_BITS-1:0]           resolve_buffer;
+  logic [BANKS-1:0][5:0]            bank_index;
+  logic [BANKS-1:0][27:0]           bank_tag;
+  logic [BANKS-1:0]                 bank_done;
+  logic [BANKS-1:0]                 bank_own;
+  logic [BANKS-1:0][SPARES-1:0]     bank_spare;
+  logic [SPARES-1:0][5:0]           spare_index;
+  logic [SPARES-1:0][27:0]          spare_tag;
+  logic [SPARES-1:0][2:0]           spare_bank;
+  logic [SPARES-1:0][63:0]          spare_word_data;
+  logic [5:0]                       judge_index;
+  logic [27:0]                      judge_tag;
 
   for (genvar p = 0; p < FILLS; p++) begin : g_line
-    assign entry_line[p] = {entry_slot[p], entry_gen[p], entry_ty[p], entry_tx[p]};
+    assign entry_line[p] = {entry_slot[p], entry_ty[p], entry_tx[p]};
   end
 
   // free entries for S3
@@ -136,29 +191,27 @@ module rfh_hdr_fill
   assign free_any = ~&used;
   assign free_two = |(~used & (~used - 1'b1));
 
-  assign fill_need = used & ~sent & ~resolved;
+  assign fill_need = used & ~sent & ~resolved & bank_open;
 
-  // an entry that is freed in this cycle takes no waiter, so that its release waits for no decision of S3
-  assign joinable = (used & ~resolved) | (live & ~release_entry);
-  assign drain_offer = resolved & ~waiter_empty;
+  // An entry that is freed in this cycle takes no waiter, so that its release waits for no decision of S3. An
+  // entry holds no generation: one whose slot was committed since its miss is no longer joined, so that every
+  // joinable entry holds a line of its slot's current frame.
+  assign joinable = ((used & ~resolved) | (live & ~release_entry & ~yield_entry)) & ~fill_stale;
 
   for (genvar p = 0; p < FILLS; p++) begin : g_entry
     logic                       tag_clk;
-    logic                       data_clk;
-    logic [HDR_WAITER_BITS-1:0] waiter [WAITERS];
-    logic [2:0]                 waiter_head;
-    logic [2:0]                 waiter_tail;
+    logic [HDR_LINE_BITS-1:0]   line_value;
     logic [3:0]                 waiter_count;
-    logic [3:0]                 waiter_count_next;
     logic                       allocate_here;
 
     assign allocate_here = allocate & free_first[p];
     assign fill_stale[p] = stale[p] | (commit_valid & (commit_slot == entry_slot[p]));
-    assign waiter_count_next = waiter_count + 4'(waiter_push[p]) - 4'(waiter_pop[p]);
-    assign waiter_room[p] = waiter_count < 4'(WAITERS);
-    assign waiter_empty[p] = waiter_count == '0;
-    assign waiter_first[p] = waiter[waiter_head];
-    assign release_entry[p] = used[p] & resolved[p] & !queued[p] & (waiter_count == '0);
+    assign waiter_room[p] = waiter_count < 4'(HDR_WAITERS);
+    assign waiter_pop[p] = drain_done & (drain_done_entry == INDEX_BITS'(p));
+    assign writing_entry[p] = holds[p] & buffer_pending[entry_buffer[p]];
+    assign release_entry[p] = used[p] & resolved[p] & (waiter_count == '0) & !writing_entry[p];
+    assign yield_entry[p] = drain_urgent & holds[p] & resolved[p] & (waiter_count != '0) & !writing_entry[p];
+    assign bank_open[p] = bank_gap[entry_tx[p][2:0]] == '0;
 
     // line of the entry
     rfh_clock_gate u_tag_gate (
@@ -168,28 +221,11 @@ module rfh_hdr_fill
       .gclk        (tag_clk)
     );
 
-    logic [HDR_LINE_BITS-1:0]   line_value;
-    logic [BEAT_BITS-1:0]       data_value;
-
     always_ff @(posedge tag_clk) begin
       line_value <= s3_line;
     end
 
-    assign {entry_slot[p], entry_gen[p], entry_ty[p], entry_tx[p]} = line_value;
-
-    // landing register of the fill beat
-    rfh_clock_gate u_data_gate (
-      .clk         (clk),
-      .enable      (line_load[p]),
-      .test_enable (scan_mode),
-      .gclk        (data_clk)
-    );
-
-    always_ff @(posedge data_clk) begin
-      data_value <= fill_rsp_data;
-    end
-
-    assign line_data[p] = data_value;
+    assign {entry_slot[p], entry_ty[p], entry_tx[p]} = line_value;
 
     // fill state; the fill is stale once its slot has been committed since the miss
     always_ff @(posedge clk) begin
@@ -199,7 +235,7 @@ module rfh_hdr_fill
         resolved[p] <= 1'b0;
         stale[p] <= 1'b0;
         live[p] <= 1'b0;
-        queued[p] <= 1'b0;
+        holds[p] <= 1'b0;
         drain_kind[p] <= KIND_GOOD;
       end else begin
         if (allocate_here) begin
@@ -208,84 +244,148 @@ module rfh_hdr_fill
           resolved[p] <= 1'b0;
           stale[p] <= s3_commit;
           live[p] <= 1'b0;
-          queued[p] <= 1'b0;
+          holds[p] <= 1'b0;
         end else begin
           stale[p] <= fill_stale[p];
           if (fill_take[p]) begin
             sent[p] <= 1'b1;
           end
-          if (fill_req_valid && fill_req_ready && entry == INDEX_BITS'(p)) begin
-            queued[p] <= 1'b1;
-          end else if (write_done[p]) begin
-            queued[p] <= 1'b0;
+          if (line_load[p] && return_take) begin
+            holds[p] <= 1'b1;
           end
           if (resolve_valid[p] || fill_drop[p]) begin
             resolved[p] <= 1'b1;
             drain_kind[p] <= fill_drop[p] ? KIND_STALE : resolve_kind;
+          end else if (yield_entry[p]) begin
+            drain_kind[p] <= KIND_STALE;
           end
           if (resolve_valid[p] && resolve_kind == KIND_GOOD) begin
             live[p] <= !flush;
-          end else if (flush || release_entry[p]) begin
+          end else if (flush || release_entry[p] || yield_entry[p]) begin
             live[p] <= 1'b0;
           end
           if (release_entry[p]) begin
             used[p] <= 1'b0;
             resolved[p] <= 1'b0;
+            holds[p] <= 1'b0;
+          end else if (yield_entry[p]) begin
+            holds[p] <= 1'b0;
           end
         end
       end
     end
 
-    // waiter list: port, sequence number and header index
-    for (genvar i = 0; i < WAITERS; i++) begin : g_waiter
-      logic                       gated_clk;
-      logic [HDR_WAITER_BITS-1:0] value;
-
-      rfh_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (waiter_push[p] && waiter_tail == 3'(i)),
-        .test_enable (scan_mode),
-        .gclk        (gated_clk)
-      );
-
-      always_ff @(posedge gated_clk) begin
-        value <= s3_waiter;
+    always_ff @(posedge clk) begin
+      if (line_load[p] && return_take) begin
+        entry_buffer[p] <= return_buffer;
       end
-
-      assign waiter[i] = value;
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        waiter_head <= '0;
-        waiter_tail <= '0;
         waiter_count <= '0;
       end else begin
-        waiter_head <= waiter_head + 3'(waiter_pop[p]);
-        waiter_tail <= waiter_tail + 3'(waiter_push[p]);
-        waiter_count <= waiter_count_next;
-      end
-    end
-
-    // cycles a live line has waited for its write-back
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        write_wait[p] <= '0;
-      end else if (resolve_valid[p]) begin
-        write_wait[p] <= '0;
-      end else if (write_wait[p] != WRITE_WAIT_LIMIT && live[p] && queued[p]) begin
-        write_wait[p] <= write_wait[p] + 1'b1;
+        waiter_count <= waiter_count + 4'(waiter_push[p]) - 4'(waiter_pop[p]);
       end
     end
   end
 
-  // one fill at a time through the address steps
+  // Waiters. Each lookup of a stub has one place, which holds the entry that the lookup waits on while it is
+  // sent. A waiter is judged when its entry's fill is judged or dropped, or at once if it joins a judged entry.
+  always_comb begin
+    push_entry = '0;
+    for (int p = 0; p < FILLS; p++) begin
+      push_entry = push_entry | ({INDEX_BITS{waiter_push[p]}} & INDEX_BITS'(p));
+    end
+  end
+
+  assign push_any = |waiter_push;
+  assign push_lookup = s3_waiter[HDR_WAITER_BITS-1 -: LOOKUP_BITS];
+  assign push_judged = |(waiter_push & (resolved | resolve_valid | fill_drop));
+
+  for (genvar i = 0; i < LOOKUPS; i++) begin : g_waiter
+    logic gated_clk;
+    logic push_here;
+
+    assign push_here = push_any & (push_lookup == LOOKUP_BITS'(i));
+
+    rfh_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push_here),
+      .test_enable (scan_mode),
+      .gclk        (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      waiter_entry[i] <= push_entry;
+      waiter_tx_low[i] <= s3_waiter[2:0];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        waiting[i] <= 1'b0;
+        judged[i] <= 1'b0;
+      end else if (push_here) begin
+        waiting[i] <= 1'b1;
+        judged[i] <= push_judged;
+      end else if (drain_go && drain_grant[i]) begin
+        waiting[i] <= 1'b0;
+        judged[i] <= 1'b0;
+      end else if (waiting[i] && ((resolve_any && waiter_entry[i] == resolve_entry) ||
+                                  (drop && waiter_entry[i] == request_entry))) begin
+        judged[i] <= 1'b1;
+      end
+    end
+  end
+
+  rfh_hdr_arbiter #(
+    .WIDTH (LOOKUPS)
+  ) u_drain_arbiter (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .advance (drain_go),
+    .request (judged),
+    .grant   (drain_grant),
+    .wrap    ()
+  );
+
+  always_comb begin
+    drain_lookup = '0;
+    for (int i = 0; i < LOOKUPS; i++) begin
+      drain_lookup = drain_lookup | ({LOOKUP_BITS{drain_grant[i]}} & LOOKUP_BITS'(i));
+    end
+  end
+
+  assign drain_valid = |judged;
+  assign drain_urgent = &buffer_busy[BUFFERS-1:BANKS];
+  assign {drain_port, drain_seq} = drain_lookup;
+  assign drain_tx_low = waiter_tx_low[drain_lookup];
+  assign drain_entry = waiter_entry[drain_lookup];
+
+  // Fill address steps: pick, base and pitch, product, sum, request. Each step takes a new fill every cycle
+  // unless the request waits for the AXI manager.
+  assign advance = !request_valid | fill_req_ready | drop;
+
+  // Fills of one bank are picked at most once in 4 cycles, the time its writer takes for a line, so that the
+  // lines of a bank do not return faster than they can be written back and none is lost for want of a buffer.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (!rst_n) begin
+        bank_gap[b] <= '0;
+      end else if (advance && grant_valid && entry_tx[grant_entry][2:0] == 3'(b)) begin
+        bank_gap[b] <= 2'd3;
+      end else if (bank_gap[b] != '0) begin
+        bank_gap[b] <= bank_gap[b] - 1'b1;
+      end
+    end
+  end
+
   rfh_hdr_arbiter #(
     .WIDTH (FILLS)
   ) u_arbiter (
     .clk     (clk),
     .rst_n   (rst_n),
-    .advance (state == IDLE),
+    .advance (advance),
     .request (fill_need),
     .grant   (grant),
     .wrap    ()
@@ -294,72 +394,56 @@ module rfh_hdr_fill
   always_comb begin
     grant_entry = '0;
     for (int p = 0; p < FILLS; p++) begin
-      if (grant[p]) begin
-        grant_entry = INDEX_BITS'(p);
-      end
+      grant_entry = grant_entry | ({INDEX_BITS{grant[p]}} & INDEX_BITS'(p));
     end
   end
 
-  assign fill_take = (state == IDLE) ? grant : '0;
-
-  // a fill whose slot is committed before the request is taken is dropped and its waiters replayed; the
-  // request valid then falls without a transfer, which the AXI manager allows because it samples the request
-  // only while its fill register is free
-  assign drop = fill_stale[entry] & ((state == SUM) | ((state == REQUEST) & !fill_req_ready));
-
-  for (genvar p = 0; p < FILLS; p++) begin : g_drop
-    assign fill_drop[p] = drop & (entry == INDEX_BITS'(p));
-  end
+  assign grant_valid = |fill_need;
+  assign fill_take = advance ? grant : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= IDLE;
-      fill_req_valid <= 1'b0;
-    end else begin
-      case (state)
-        IDLE: begin
-          if (|fill_need) begin
-            state <= BASE;
-          end
-        end
-        BASE: begin
-          state <= PRODUCT;
-        end
-        PRODUCT: begin
-          state <= SUM;
-        end
-        SUM: begin
-          state <= drop ? IDLE : REQUEST;
-          fill_req_valid <= !drop;
-        end
-        default: begin
-          if (fill_req_ready || drop) begin
-            state <= IDLE;
-            fill_req_valid <= 1'b0;
-          end
-        end
-      endcase
+      base_valid <= 1'b0;
+      product_valid <= 1'b0;
+      sum_valid <= 1'b0;
+      request_valid <= 1'b0;
+    end else if (advance) begin
+      base_valid <= grant_valid;
+      product_valid <= base_valid;
+      sum_valid <= product_valid;
+      request_valid <= sum_valid;
     end
   end
 
   // header_base + 32 * pitch * ty + 32 * (tx >> 3), in 32-byte units
   always_ff @(posedge clk) begin
-    if (state == IDLE) begin
-      entry <= grant_entry;
-      slot <= entry_slot[grant_entry];
-      ty <= entry_ty[grant_entry];
-      tx_high <= entry_tx[grant_entry];
+    if (advance) begin
+      base_entry <= grant_entry;
+      base_slot <= entry_slot[grant_entry];
+      base_ty <= entry_ty[grant_entry];
+      base_tx <= entry_tx[grant_entry];
+      product_entry <= base_entry;
+      product_ty <= base_ty;
+      product_tx <= base_tx;
+      product_base <= slot_header_base[base_slot];
+      product_pitch <= slot_pitch[base_slot];
+      sum_entry <= product_entry;
+      sum_tx <= product_tx;
+      sum_base <= product_base;
+      sum_product <= product_pitch * product_ty;
+      request_entry <= sum_entry;
+      fill_req_addr <= {sum_base + LINE_UNITS'(sum_product) + LINE_UNITS'(sum_tx), 5'b0};
     end
-    if (state == BASE) begin
-      base <= slot_header_base[slot];
-      pitch <= slot_pitch[slot];
-    end
-    if (state == PRODUCT) begin
-      product <= pitch * ty;
-    end
-    if (state == SUM) begin
-      fill_req_addr <= {base + LINE_UNITS'(product) + LINE_UNITS'(tx_high), 5'b0};
-    end
+  end
+
+  // A fill whose slot is committed before the AXI manager takes the read is dropped and its waiters replayed.
+  // The request valid then falls without a transfer, which the manager allows because it takes a fill only with
+  // fill_req_ready.
+  assign drop = request_valid & fill_stale[request_entry];
+  assign fill_req_valid = request_valid & !fill_stale[request_entry];
+
+  for (genvar p = 0; p < FILLS; p++) begin : g_drop
+    assign fill_drop[p] = drop & (request_entry == INDEX_BITS'(p));
   end
 
   // order of the reads taken
@@ -368,24 +452,58 @@ module rfh_hdr_fill
       order_tail <= '0;
       order_return <= '0;
     end else begin
-      order_tail <= order_tail + (INDEX_BITS + 1)'(fill_req_valid & fill_req_ready);
-      order_return <= order_return + (INDEX_BITS + 1)'(fill_rsp_valid);
+      if (fill_req_valid && fill_req_ready) begin
+        order_tail <= order_tail == LAST_INDEX ? '0 : order_tail + 1'b1;
+      end
+      if (fill_rsp_valid) begin
+        order_return <= order_return == LAST_INDEX ? '0 : order_return + 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (fill_req_valid && fill_req_ready) begin
-      order[order_tail[INDEX_BITS-1:0]] <= entry;
+      order[order_tail] <= request_entry;
     end
   end
 
-  assign return_entry = order[order_return[INDEX_BITS-1:0]];
+  assign return_entry = order[order_return];
+  assign return_bank = entry_tx[return_entry][2:0];
+
+  // A good beat lands in its bank's line buffer if that is free, else in a free spare buffer. A good beat that
+  // finds neither is judged stale, and its waiters look the line up again.
+  assign good_beat = fill_rsp_valid & !fill_rsp_error & !fill_stale[return_entry];
+  assign take_bank = good_beat & !buffer_busy[BUFFER_BITS'(return_bank)];
+  assign spare_free = ~buffer_busy[BUFFERS-1:BANKS];
+  assign spare_pick = spare_free & (~spare_free + 1'b1);
+  assign take_spare = good_beat & buffer_busy[BUFFER_BITS'(return_bank)] & |spare_free;
+  assign return_take = take_bank | take_spare;
+
+  always_comb begin
+    return_buffer = BUFFER_BITS'(return_bank);
+    if (!take_bank) begin
+      for (int k = 0; k < SPARES; k++) begin
+        if (spare_pick[k]) begin
+          return_buffer = BUFFER_BITS'(BANKS + k);
+        end
+      end
+    end
+  end
+
+  for (genvar k = 0; k < BUFFERS; k++) begin : g_take
+    if (k < BANKS) begin : g_bank
+      assign buffer_load[k] = take_bank & (return_bank == 3'(k));
+    end else begin : g_spare
+      assign buffer_load[k] = take_spare & spare_pick[k - BANKS];
+    end
+    assign buffer_judge[k] = resolve_any & resolve_took & (resolve_buffer == BUFFER_BITS'(k));
+  end
 
   for (genvar p = 0; p < FILLS; p++) begin : g_load
     assign line_load[p] = fill_rsp_valid & (return_entry == INDEX_BITS'(p));
   end
 
-  // generation check one cycle after the beat
+  // judged one cycle after the beat
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       return_valid <= 1'b0;
@@ -397,12 +515,28 @@ module rfh_hdr_fill
   always_ff @(posedge clk) begin
     return_entry_q <= return_entry;
     return_error <= fill_rsp_error;
+    return_took <= return_take;
+    return_buffer_q <= return_buffer;
+  end
+
+  always_comb begin
+    if (fill_stale[return_entry_q]) begin
+      return_kind = KIND_STALE;
+    end else if (return_error) begin
+      return_kind = KIND_ERROR;
+    end else if (!return_took) begin
+      return_kind = KIND_STALE;
+    end else begin
+      return_kind = KIND_GOOD;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       resolve_valid <= '0;
+      resolve_any <= 1'b0;
     end else begin
+      resolve_any <= return_valid;
       for (int p = 0; p < FILLS; p++) begin
         resolve_valid[p] <= return_valid & (return_entry_q == INDEX_BITS'(p));
       end
@@ -410,62 +544,179 @@ module rfh_hdr_fill
   end
 
   always_ff @(posedge clk) begin
-    resolve_kind <= fill_stale[return_entry_q] ? KIND_STALE : (return_error ? KIND_ERROR : KIND_GOOD);
+    resolve_kind <= return_kind;
+    resolve_entry <= return_entry_q;
+    resolve_took <= return_valid & return_took;
+    resolve_buffer <= return_buffer_q;
   end
 
-  // Write-back, one line at a time in the order of the returns. A line that is not live (an error, a stale
-  // fill or a flush) is passed over in one cycle. Each word waits for a cycle without a lookup to its bank in
-  // S1, and a line that has waited WRITE_WAIT_LIMIT cycles holds back new lookups to its bank at the checker.
-  // The entry at the write position is kept in a register, loaded each cycle from the next position, so that the
-  // write data and the bank hold start at flip-flops. It lags the order list only in the cycle after a read is
-  // taken into an empty list, when no line can be waiting to be written.
-  always_ff @(posedge clk) begin
-    write_entry <= order[order_write_next[INDEX_BITS-1:0]];
-  end
+  // line index and tag of the line judged, with the generation of its slot, which no commit has changed since
+  // the miss
+  assign judge_index = {entry_ty[resolve_entry][2:0], entry_tx[resolve_entry][5:3]};
+  assign judge_tag = {slot_gen[entry_slot[resolve_entry]], entry_slot[resolve_entry], entry_ty[resolve_entry][8:3]};
 
-  assign write_ready = (order_write != order_return) & resolved[write_entry] & queued[write_entry];
-  assign writing = write_ready & live[write_entry];
-  assign write_skip = write_ready & !live[write_entry];
-  assign write_bank = entry_tx[write_entry][2:0];
-  assign write_any = writing & !s1_here[write_bank];
+  // Line buffers. A buffer holds the line of one entry from its beat until the entry is freed. A good line waits
+  // in its buffer for its write-back.
+  for (genvar k = 0; k < BUFFERS; k++) begin : g_buffer
+    logic                     data_clk;
+    logic [BEAT_BITS-1:0]     data_value;
+    logic                     written;
+    logic [3:0]               wait_count;
 
-  for (genvar b = 0; b < BANKS; b++) begin : g_write
-    assign write_now[b] = write_any & (write_bank == 3'(b));
-    assign write_hold[b] = writing & (write_bank == 3'(b)) & (write_wait[write_entry] == WRITE_WAIT_LIMIT);
-  end
+    rfh_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (buffer_load[k]),
+      .test_enable (scan_mode),
+      .gclk        (data_clk)
+    );
 
-  for (genvar p = 0; p < FILLS; p++) begin : g_done
-    assign write_done[p] = (write_skip | (write_any & (write_word == 2'd3))) & (write_entry == INDEX_BITS'(p));
-  end
-
-  always_comb begin
-    order_write_next = order_write;
-    if (write_skip) begin
-      order_write_next = order_write + 1'b1;
-    end else if (write_any) begin
-      order_write_next = order_write + (INDEX_BITS + 1)'(write_word == 2'd3);
+    always_ff @(posedge data_clk) begin
+      data_value <= fill_rsp_data;
+      buffer_holder[k] <= return_entry;
     end
-    if (!rst_n) begin
-      order_write_next = '0;
-    end
-  end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      order_write <= '0;
-      write_word <= '0;
-    end else begin
-      order_write <= order_write_next;
-      if (write_skip) begin
-        write_word <= '0;
-      end else if (write_any) begin
-        write_word <= write_word + 1'b1;
+    assign line_data[k] = data_value;
+
+    if (k < BANKS) begin : g_bank
+      assign written = bank_done[k] & bank_own[k];
+    end else begin : g_spare
+      assign written = bank_done[spare_bank[k - BANKS]] & bank_spare[spare_bank[k - BANKS]][k - BANKS];
+    end
+
+    // cycles since the line was judged, while it waits for its write-back
+    always_ff @(posedge clk) begin
+      if (!rst_n || buffer_judge[k]) begin
+        wait_count <= '0;
+      end else if (buffer_pending[k] && wait_count != WRITE_WAIT_LIMIT) begin
+        wait_count <= wait_count + 1'b1;
+      end
+    end
+
+    assign buffer_waited[k] = wait_count == WRITE_WAIT_LIMIT;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        buffer_busy[k] <= 1'b0;
+        buffer_pending[k] <= 1'b0;
+      end else begin
+        if (buffer_load[k]) begin
+          buffer_busy[k] <= 1'b1;
+        end else if (release_entry[buffer_holder[k]] || yield_entry[buffer_holder[k]]) begin
+          buffer_busy[k] <= 1'b0;
+        end
+        if (buffer_judge[k]) begin
+          buffer_pending[k] <= resolve_kind == KIND_GOOD && !flush;
+        end else if (buffer_load[k] || flush || written) begin
+          buffer_pending[k] <= 1'b0;
+        end
       end
     end
   end
 
-  assign write_index = {entry_ty[write_entry][2:0], entry_tx[write_entry][5:3]};
-  assign write_tag = {entry_gen[write_entry], entry_slot[write_entry], entry_ty[write_entry][8:3]};
-  assign write_data = line_data[write_entry][64 * write_word +: 64];
+  // Write-back. Each bank has one writer, which takes the good lines of its own buffer and of the spare buffers
+  // that hold lines of its bank, one line at a time, and takes its own buffer's line and a spare's in turn. It
+  // writes word by word, each in a cycle without a lookup to its bank in S1. A line that has waited
+  // WRITE_WAIT_LIMIT cycles since it was judged holds back new lookups to its bank at the checker.
+  for (genvar k = 0; k < SPARES; k++) begin : g_spare_tag
+    logic tag_clk;
+
+    rfh_clock_gate u_tag_gate (
+      .clk         (clk),
+      .enable      (buffer_judge[BANKS + k]),
+      .test_enable (scan_mode),
+      .gclk        (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      spare_index[k] <= judge_index;
+      spare_tag[k] <= judge_tag;
+      spare_bank[k] <= entry_tx[resolve_entry][2:0];
+    end
+
+    assign spare_word_data[k] = line_data[BANKS + k][64 * write_word[spare_bank[k]] +: 64];
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_write
+    logic                     tag_clk;
+    logic                     active;
+    logic                     own;
+    logic                     own_last;
+    logic [SPARES-1:0]        spare;
+    logic [SPARES-1:0]        spare_lines;
+    logic [SPARES-1:0]        spare_first;
+    logic                     line_pending;
+    logic                     done;
+    logic                     pick;
+    logic                     pick_own;
+    logic [5:0]               spare_index_now;
+    logic [27:0]              spare_tag_now;
+    logic [63:0]              spare_data_now;
+    logic [SPARES-1:0]        spare_of_bank;
+
+    rfh_clock_gate u_tag_gate (
+      .clk         (clk),
+      .enable      (buffer_judge[b]),
+      .test_enable (scan_mode),
+      .gclk        (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      bank_index[b] <= judge_index;
+      bank_tag[b] <= judge_tag;
+    end
+
+    // lines waiting, less the one that ends in this cycle
+    for (genvar k = 0; k < SPARES; k++) begin : g_lines
+      assign spare_of_bank[k] = spare_bank[k] == 3'(b);
+      assign spare_lines[k] = buffer_pending[BANKS + k] & (spare_bank[k] == 3'(b)) & !(done & spare[k]);
+    end
+
+    assign spare_first = spare_lines & (~spare_lines + 1'b1);
+    assign line_pending = own ? buffer_pending[b] : |(spare & buffer_pending[BUFFERS-1:BANKS]);
+    assign write_now[b] = active & line_pending & !s1_here[b];
+    assign done = write_now[b] & (write_word[b] == 2'd3);
+    assign pick = !active || !line_pending || done;
+    assign pick_own = buffer_pending[b] & !(done & own) & (own_last ? !(|spare_lines) : 1'b1);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        active <= 1'b0;
+        own <= 1'b0;
+        own_last <= 1'b0;
+        spare <= '0;
+        write_word[b] <= '0;
+      end else if (pick) begin
+        active <= pick_own | (|spare_lines);
+        own <= pick_own;
+        spare <= pick_own ? '0 : spare_first;
+        if (done) begin
+          own_last <= own;
+        end
+        write_word[b] <= '0;
+      end else if (write_now[b]) begin
+        write_word[b] <= write_word[b] + 1'b1;
+      end
+    end
+
+    always_comb begin
+      spare_index_now = '0;
+      spare_tag_now = '0;
+      spare_data_now = '0;
+      for (int k = 0; k < SPARES; k++) begin
+        spare_index_now = spare_index_now | ({6{spare[k]}} & spare_index[k]);
+        spare_tag_now = spare_tag_now | ({28{spare[k]}} & spare_tag[k]);
+        spare_data_now = spare_data_now | ({64{spare[k]}} & spare_word_data[k]);
+      end
+    end
+
+    assign write_hold[b] = (buffer_waited[b] & buffer_pending[b]) |
+                           |(buffer_waited[BUFFERS-1:BANKS] & buffer_pending[BUFFERS-1:BANKS] & spare_of_bank);
+    assign write_index[b] = own ? bank_index[b] : spare_index_now;
+    assign write_tag[b] = own ? bank_tag[b] : spare_tag_now;
+    assign write_data[b] = own ? line_data[b][64 * write_word[b] +: 64] : spare_data_now;
+    assign bank_done[b] = done;
+    assign bank_own[b] = own;
+    assign bank_spare[b] = spare;
+  end
 
 endmodule

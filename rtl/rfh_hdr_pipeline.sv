@@ -34,18 +34,26 @@ module rfh_hdr_pipeline
   input  logic [HDR_FILLS-1:0]                 live,
   input  logic [HDR_FILLS-1:0]                 waiter_room,
   input  logic [HDR_FILLS-1:0][HDR_LINE_BITS-1:0] entry_line,
-  input  logic [HDR_FILLS-1:0][BEAT_BITS-1:0]  line_data,
+  input  logic [HDR_BUFFERS-1:0][BEAT_BITS-1:0] line_data,
+  input  logic [HDR_FILLS-1:0][HDR_BUFFER_BITS-1:0] entry_buffer,
   input  logic [HDR_FILLS-1:0]                 free_first,
   input  logic                                 free_any,
   input  logic                                 free_two,
-  input  logic [HDR_FILLS-1:0]                 drain_offer,
-  input  logic [HDR_FILLS-1:0][HDR_WAITER_BITS-1:0] waiter_first,
+
+  // waiter answers
+  input  logic                                 drain_valid,
+  output logic                                 drain_go,
+  input  logic [2:0]                           drain_port,
+  input  logic [HDR_SEQ_BITS-1:0]              drain_seq,
+  input  logic [2:0]                           drain_tx_low,
+  input  logic [HDR_FILL_BITS-1:0]             drain_entry,
+  output logic                                 drain_done,
+  output logic [HDR_FILL_BITS-1:0]             drain_done_entry,
   input  logic [HDR_FILLS-1:0][1:0]            drain_kind,
 
   // S3 outcome in the fill entries
   output logic                                 allocate,
   output logic [HDR_FILLS-1:0]                 waiter_push,
-  output logic [HDR_FILLS-1:0]                 waiter_pop,
   output logic [HDR_LINE_BITS-1:0]             s3_line,
   output logic [HDR_WAITER_BITS-1:0]           s3_waiter,
   output logic                                 s3_commit,
@@ -85,14 +93,8 @@ module rfh_hdr_pipeline
   logic                   s2_same_as_s3;
   logic [FILLS-1:0]       s2_match;
   logic [FILLS-1:0]       s2_live_match;
-  logic [INDEX_BITS-1:0]  s2_live_entry;
+  logic [HDR_BUFFER_BITS-1:0] s2_live_buffer;
   logic [63:0]            s2_data;
-
-  // waiter answer in a cycle without a lookup in S2
-  logic                   drain_go;
-  logic [FILLS-1:0]       drain_grant;
-  logic [INDEX_BITS-1:0]  drain_entry;
-  logic [HDR_WAITER_BITS-1:0] drain_waiter;
 
   // S3 registers
   logic                   s3_valid;
@@ -105,6 +107,8 @@ module rfh_hdr_pipeline
   logic [5:0]             s3_tx_high;
   logic [2:0]             s3_tx_low;
   logic [INDEX_BITS-1:0]  s3_entry;
+  logic [HDR_BUFFER_BITS-1:0] s3_buffer;
+  logic [HDR_BUFFER_BITS-1:0] s3_hit_buffer;
   logic [31:0]            s3_sram_word;
   logic                   s3_tag_match;
   logic                   s3_line_valid;
@@ -160,8 +164,8 @@ module rfh_hdr_pipeline
   // S2: tag compare, and the line against every fill entry; the entry that S3 allocates now is the line in S3
   assign s2_bank = s2_tx[5:3];
   assign s2_index = {s2_ty[2:0], s2_tx[8:6]};
-  assign s2_line = {s2_slot, s2_gen, s2_ty, s2_tx[8:3]};
-  assign s3_line = {s3_slot, s3_gen, s3_ty, s3_tx_high};
+  assign s2_line = {s2_slot, s2_ty, s2_tx[8:3]};
+  assign s3_line = {s3_slot, s3_ty, s3_tx_high};
   assign s2_same_as_s3 = s2_line == s3_line;
 
   for (genvar p = 0; p < FILLS; p++) begin : g_match
@@ -171,37 +175,16 @@ module rfh_hdr_pipeline
   assign s2_live_match = s2_match & live;
 
   always_comb begin
-    s2_live_entry = '0;
+    s2_live_buffer = '0;
     for (int p = 0; p < FILLS; p++) begin
-      s2_live_entry = s2_live_entry | ({INDEX_BITS{s2_live_match[p]}} & INDEX_BITS'(p));
+      s2_live_buffer = s2_live_buffer | ({HDR_BUFFER_BITS{s2_live_match[p]}} & entry_buffer[p]);
     end
   end
 
   assign s2_data = data_read[s2_bank];
 
   // waiter answers take the slot of a missing lookup
-  assign drain_go = !s2_valid & (|drain_offer);
-
-  rfh_hdr_arbiter #(
-    .WIDTH (FILLS)
-  ) u_drain_arbiter (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .advance (drain_go),
-    .request (drain_offer),
-    .grant   (drain_grant),
-    .wrap    ()
-  );
-
-  always_comb begin
-    drain_entry = '0;
-    for (int p = 0; p < FILLS; p++) begin
-      drain_entry = drain_entry | ({INDEX_BITS{drain_grant[p]}} & INDEX_BITS'(p));
-    end
-  end
-
-  assign waiter_pop = drain_go ? drain_grant : '0;
-  assign drain_waiter = waiter_first[drain_entry];
+  assign drain_go = !s2_valid & drain_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -214,11 +197,11 @@ module rfh_hdr_pipeline
   end
 
   always_ff @(posedge clk) begin
-    s3_port <= s2_valid ? s2_port : drain_waiter[HDR_WAITER_BITS-1 -: 3];
-    s3_seq <= s2_valid ? s2_seq : drain_waiter[3 +: HDR_SEQ_BITS];
-    s3_tx_low <= s2_valid ? s2_tx[2:0] : drain_waiter[2:0];
-    s3_entry <= s2_valid ? s2_live_entry : drain_entry;
-    s3_kind <= drain_kind[drain_entry];
+    s3_port <= s2_valid ? s2_port : drain_port;
+    s3_seq <= s2_valid ? s2_seq : drain_seq;
+    s3_tx_low <= s2_valid ? s2_tx[2:0] : drain_tx_low;
+    s3_entry <= drain_entry;
+    s3_hit_buffer <= s2_live_buffer;
     s3_slot <= s2_slot;
     s3_gen <= s2_gen;
     s3_ty <= s2_ty;
@@ -226,15 +209,21 @@ module rfh_hdr_pipeline
     s3_sram_word <= s2_tx[0] ? s2_data[63:32] : s2_data[31:0];
     s3_tag_match <= tag_read[s2_bank] == {s2_gen, s2_slot, s2_ty[8:3]};
     s3_line_valid <= s2_line_valid[s2_bank];
-    s3_register_hit <= |s2_live_match;
+    // the fill entries hold no generation, so a lookup whose slot was committed since its check hits no entry
+    s3_register_hit <= |s2_live_match & !s2_stale & !(commit_valid & (commit_slot == s2_slot));
     s3_match <= s2_match;
     s3_stale <= s2_stale | (commit_valid & (commit_slot == s2_slot));
     turn_mine <= turn_valid ? turn_port[s2_port] : turn_pick[s2_port];
   end
 
-  // S3: the header word of a fill entry, read with the entry and word registered in S2; the entry keeps its
-  // line until it is allocated again, which is long after the answer
-  assign s3_line_word = line_data[s3_entry][32 * s3_tx_low +: 32];
+  // S3: the header word of a live line, from the buffer of its entry. A buffer is taken by another line at the
+  // earliest in the cycle after its entry is freed or gives it up, and a waiter answered after that is replayed, so
+  // the buffer read in S3 still holds the line that S2 matched or the waiter waited on.
+  assign s3_buffer = s3_drain ? entry_buffer[s3_entry] : s3_hit_buffer;
+  assign s3_kind = drain_kind[s3_entry];
+  assign s3_line_word = line_data[s3_buffer][32 * s3_tx_low +: 32];
+  assign drain_done = s3_drain;
+  assign drain_done_entry = s3_entry;
   assign s3_header = (s3_register_hit | s3_drain) ? s3_line_word : s3_sram_word;
 
   // S3: hit, join a fill, start a fill, or replay. A miss whose slot was committed after its watermark check

@@ -122,7 +122,6 @@ module rfh_header_side
   logic [BANKS-1:0]                    s2_line_valid;
   logic                                allocate;
   logic [HDR_FILLS-1:0]                waiter_push;
-  logic [HDR_FILLS-1:0]                waiter_pop;
   logic [HDR_LINE_BITS-1:0]            s3_line;
   logic [HDR_WAITER_BITS-1:0]          s3_waiter;
   logic                                s3_commit;
@@ -141,15 +140,23 @@ module rfh_header_side
   logic [HDR_FILLS-1:0]                line_live;
   logic [HDR_FILLS-1:0]                waiter_room;
   logic [HDR_FILLS-1:0][HDR_LINE_BITS-1:0] entry_line;
-  logic [HDR_FILLS-1:0][BEAT_BITS-1:0] line_data;
-  logic [HDR_FILLS-1:0]                drain_offer;
-  logic [HDR_FILLS-1:0][HDR_WAITER_BITS-1:0] waiter_first;
+  logic [HDR_BUFFERS-1:0][BEAT_BITS-1:0] line_data;
+  logic [HDR_FILLS-1:0][HDR_BUFFER_BITS-1:0] entry_buffer;
+  logic                                drain_valid;
+  logic                                drain_urgent;
+  logic                                drain_go;
+  logic [2:0]                          drain_port;
+  logic [HDR_SEQ_BITS-1:0]             drain_seq;
+  logic [2:0]                          drain_tx_low;
+  logic [HDR_FILL_BITS-1:0]            drain_entry;
+  logic                                drain_done;
+  logic [HDR_FILL_BITS-1:0]            drain_done_entry;
   logic [HDR_FILLS-1:0][1:0]           drain_kind;
   logic [BANKS-1:0]                    write_now;
-  logic [5:0]                          write_index;
-  logic [1:0]                          write_word;
-  logic [63:0]                         write_data;
-  logic [27:0]                         write_tag;
+  logic [BANKS-1:0][5:0]               write_index;
+  logic [BANKS-1:0][1:0]               write_word;
+  logic [BANKS-1:0][63:0]              write_data;
+  logic [BANKS-1:0][27:0]              write_tag;
   logic [BANKS-1:0]                    write_hold;
 
   // APB bridge and registers
@@ -298,7 +305,8 @@ module rfh_header_side
     .offer_valid   (offer_valid),
     .offer_seq     (offer_seq),
     .offer_lookup  (offer_lookup),
-    .drain_request (|drain_offer),
+    .drain_request (drain_valid),
+    .drain_urgent  (drain_urgent),
     .bank_hold     (write_hold),
     .slot_count    (slot_count),
     .slot_height   (slot_height),
@@ -349,15 +357,21 @@ module rfh_header_side
     .waiter_room   (waiter_room),
     .entry_line    (entry_line),
     .line_data     (line_data),
+    .entry_buffer  (entry_buffer),
     .free_first    (free_first),
     .free_any      (free_any),
     .free_two      (free_two),
-    .drain_offer   (drain_offer),
-    .waiter_first  (waiter_first),
+    .drain_valid   (drain_valid),
+    .drain_go      (drain_go),
+    .drain_port    (drain_port),
+    .drain_seq     (drain_seq),
+    .drain_tx_low  (drain_tx_low),
+    .drain_entry   (drain_entry),
+    .drain_done    (drain_done),
+    .drain_done_entry (drain_done_entry),
     .drain_kind    (drain_kind),
     .allocate      (allocate),
     .waiter_push   (waiter_push),
-    .waiter_pop    (waiter_pop),
     .s3_line       (s3_line),
     .s3_waiter     (s3_waiter),
     .s3_commit     (s3_commit),
@@ -385,10 +399,10 @@ module rfh_header_side
       .s2_index      (s2_index),
       .s2_line_valid (s2_line_valid[b]),
       .write_now     (write_now[b]),
-      .write_index   (write_index),
-      .write_word    (write_word),
-      .write_data    (write_data),
-      .write_tag     (write_tag)
+      .write_index   (write_index[b]),
+      .write_word    (write_word[b]),
+      .write_data    (write_data[b]),
+      .write_tag     (write_tag[b])
     );
   end
 
@@ -414,9 +428,16 @@ module rfh_header_side
     .waiter_room      (waiter_room),
     .entry_line       (entry_line),
     .line_data        (line_data),
-    .drain_offer      (drain_offer),
-    .waiter_pop       (waiter_pop),
-    .waiter_first     (waiter_first),
+    .entry_buffer     (entry_buffer),
+    .drain_valid      (drain_valid),
+    .drain_urgent     (drain_urgent),
+    .drain_go         (drain_go),
+    .drain_port       (drain_port),
+    .drain_seq        (drain_seq),
+    .drain_tx_low     (drain_tx_low),
+    .drain_entry      (drain_entry),
+    .drain_done       (drain_done),
+    .drain_done_entry (drain_done_entry),
     .drain_kind       (drain_kind),
     .s1_here          (s1_here),
     .write_now        (write_now),
@@ -426,6 +447,7 @@ module rfh_header_side
     .write_tag        (write_tag),
     .write_hold       (write_hold),
     .slot_header_base (slot_header_base),
+    .slot_gen         (slot_gen),
     .slot_pitch       (slot_pitch),
     .fill_req_valid   (fill_req_valid),
     .fill_req_ready   (fill_req_ready),

@@ -24,11 +24,15 @@ package rfh_pkg;
   // header side: lookups per stub, fill entries shared by the banks, waiters per fill entry
   localparam int HDR_ENTRIES = 8;
   localparam int HDR_SEQ_BITS = 3;
-  localparam int HDR_FILLS = 8;
-  localparam int HDR_FILL_BITS = 3;
+  localparam int HDR_FILLS = 48;
+  localparam int HDR_FILL_BITS = 6;
   localparam int HDR_WAITERS = 8;
   localparam int HDR_WAITER_BITS = 3 + HDR_SEQ_BITS + 3;
-  localparam int HDR_LINE_BITS = SLOT_BITS + GEN_BITS + TILE_Y_BITS + 6;
+  localparam int HDR_LOOKUPS = PORTS * HDR_ENTRIES;
+  localparam int HDR_SPARES = 8;
+  localparam int HDR_BUFFERS = 8 + HDR_SPARES;
+  localparam int HDR_BUFFER_BITS = 4;
+  localparam int HDR_LINE_BITS = SLOT_BITS + TILE_Y_BITS + 6;
 
   // AXI
   localparam int AXI_ID_BITS = 4;

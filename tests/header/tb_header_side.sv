@@ -206,8 +206,8 @@ module tb_header_side;
 
   for (genvar p = 0; p < HDR_FILLS; p++) begin : g_fill_dump
     always @(posedge clk) begin
-      if (dump_banks) $display("fill %0d used %b sent %b resolved %b live %b queued %b waiters %0d kind %0d", p,
-        dut.u_fill.used[p], dut.u_fill.sent[p], dut.u_fill.resolved[p], dut.line_live[p], dut.u_fill.queued[p],
+      if (dump_banks) $display("fill %0d used %b sent %b resolved %b live %b holds %b waiters %0d kind %0d", p,
+        dut.u_fill.used[p], dut.u_fill.sent[p], dut.u_fill.resolved[p], dut.line_live[p], dut.u_fill.holds[p],
         dut.u_fill.g_entry[p].waiter_count, dut.drain_kind[p]);
     end
   end
@@ -260,6 +260,7 @@ module tb_header_side;
   int request_drops = 0;
   bit s3_gen_old;
   bit s3_miss;
+  bit request_loaded = 0;
 
   assign s3_gen_old = dut.u_pipeline.s3_gen != dut.slot_gen[dut.u_pipeline.s3_slot];
   assign s3_miss = dut.u_pipeline.s3_valid && !dut.u_pipeline.hit;
@@ -270,10 +271,11 @@ module tb_header_side;
       late_line_misses += int'(s3_miss && (dut.u_pipeline.s3_match & dut.line_live) != 0);
       beat_joins += int'((dut.waiter_push & dut.u_fill.line_load) != 0);
       resolve_joins += int'((dut.waiter_push & dut.u_fill.resolve_valid) != 0);
-      early_drops += int'((dut.u_fill.fill_drop != 0) && dut.u_fill.state == 3'd3);
-      request_drops += int'((dut.u_fill.fill_drop != 0) && dut.u_fill.state == 3'd4);
+      early_drops += int'(dut.u_fill.drop && request_loaded);
+      request_drops += int'(dut.u_fill.drop && !request_loaded);
       if (s3_miss && s3_gen_old && dut.allocate != 0) check(0, "fill started for a lookup of an old generation");
     end
+    request_loaded <= dut.u_fill.advance && dut.u_fill.sum_valid;
   end
 
   // longest wait of a live line in a fill entry for its write-back
@@ -282,7 +284,7 @@ module tb_header_side;
 
   always @(posedge clk) begin
     for (int p = 0; p < HDR_FILLS; p++) begin
-      if (dut.line_live[p] && dut.u_fill.queued[p]) begin
+      if (dut.line_live[p] && dut.u_fill.writing_entry[p]) begin
         write_wait[p]++;
         if (write_wait[p] > write_wait_most) write_wait_most = write_wait[p];
       end else begin
@@ -324,7 +326,7 @@ module tb_header_side;
     $display("offers %b check %b s1 %b", dut.offer_valid, dut.check_valid, dut.s1_valid);
     $display("stub0 %0d %0d %0d %0d head %0d", dut.g_stub[0].u_stub.state[0], dut.g_stub[0].u_stub.state[1],
              dut.g_stub[0].u_stub.state[2], dut.g_stub[0].u_stub.state[3], dut.g_stub[0].u_stub.head);
-    $display("fill state %0d need %b valid %b queue %0d", dut.u_fill.state, dut.u_fill.fill_need, fill_req_valid, fill_queue.size());
+    $display("fill request %b need %b valid %b queue %0d", dut.u_fill.request_valid, dut.u_fill.fill_need, fill_req_valid, fill_queue.size());
   endtask
 
   task automatic lookup(input int port, input int slot, input int tx, input int ty, input bit expect_error = 0,
@@ -729,27 +731,30 @@ module tb_header_side;
     drain(5000);
   endtask
 
-  // Ports 0 to 2 hit one line in every cycle they can and ports 3 to 5 miss on new lines of every bank, which keeps
-  // every fill entry taken, while port 7 sends one miss at a time (+case=parked_miss). The hits hold the checker's
-  // pointer below the missing ports, so that only its turn brings a lookup of port 7 to S3 ahead of theirs. Each
-  // miss of port 7 must be answered within the wait of eight turns, about 1,500 cycles, and a lone miss.
+  // Port 7 sends one miss at a time beside ports that miss on new lines of every bank, enough of them that their
+  // lookups outnumber the fill entries (+case=parked_miss). A port left over hits one line in every cycle it can,
+  // which holds the checker's pointer below the missing ports. Each miss of port 7 must be answered within the wait
+  // of eight turns, about 1,500 cycles, and a lone miss.
   localparam int PARK_SLOT = 19;
-  localparam int PARK_HITTERS = 3;
-  localparam int PARK_LOADERS = 6;
   localparam int PARK_PORT = 7;
+  localparam int PARK_LOADERS = PARK_PORT;
+  localparam int PARK_MISSERS = HDR_FILLS / HDR_ENTRIES < PARK_LOADERS ? HDR_FILLS / HDR_ENTRIES + 1 : PARK_LOADERS;
+  localparam int PARK_HITTERS = PARK_LOADERS - PARK_MISSERS;
   localparam int PARK_TRIALS = 6;
   localparam int PARK_WAIT = 1500;
 
   bit park_load = 0;
   int park_next [PARK_LOADERS];
   int park_replays = 0;
+  int park_full = 0;
 
   always @(posedge clk) begin
+    park_full += int'(park_load && !dut.u_fill.free_any);
     if (park_load) begin
       for (int k = 0; k < PARK_LOADERS; k++) begin
         while (send_queue[k].size() < 4) begin
           if (k < PARK_HITTERS) lookup(k, PARK_SLOT, 511, 510);
-          else lookup(k, PARK_SLOT, 8 * (park_next[k] % 64) + k, 80 * k + park_next[k] / 64);
+          else lookup(k, PARK_SLOT, 8 * (park_next[k] % 64) + k, 64 * k + park_next[k] / 64);
           park_next[k]++;
         end
       end
@@ -765,8 +770,12 @@ module tb_header_side;
     int parked_trials;
     int start_fills;
     int start_replays;
+    int start_full;
 
-    $display("test: misses of port %0d parked beside ports that hit and miss in every cycle", PARK_PORT);
+    $display("test: misses of port %0d parked beside %0d ports that miss and %0d that hit in every cycle", PARK_PORT,
+             PARK_MISSERS, PARK_HITTERS);
+    check(PARK_MISSERS * HDR_ENTRIES > HDR_FILLS, $sformatf("%0d missing ports outnumber the %0d fill entries",
+                                                            PARK_MISSERS, HDR_FILLS));
     fill_latency = 68;
     program_slot(PARK_SLOT, 40'h06_0000_0000, 64, 511, 511);
     lookup(PARK_PORT, PARK_SLOT, 511, 510);
@@ -779,12 +788,22 @@ module tb_header_side;
     most = 0;
     parked_trials = 0;
     for (int trial = 0; trial < PARK_TRIALS; trial++) begin
+      // The turns keep the missing ports from holding every entry for long, so each miss is sent in a cycle in
+      // which every entry is taken.
+      waited = 0;
+      while (dut.u_fill.free_any && waited < limit) begin
+        cycles(1);
+        waited++;
+      end
+      check(waited < limit, $sformatf("every fill entry taken before miss %0d of port %0d", trial, PARK_PORT));
+
       start_fills = fills;
       start_replays = park_replays;
+      start_full = park_full;
       lookup(PARK_PORT, PARK_SLOT, 8 * (7 * trial % 64), 500 + trial);
       wait_port(PARK_PORT, 2 * limit, waited);
-      $display("trial %0d: port %0d answered after %0d cycles, parked %0d times, %0d fills meanwhile", trial,
-               PARK_PORT, waited, park_replays - start_replays, fills - start_fills);
+      $display("trial %0d: port %0d answered after %0d cycles, parked %0d times, %0d fills, no entry free %0d cycles",
+               trial, PARK_PORT, waited, park_replays - start_replays, fills - start_fills, park_full - start_full);
       check(waited <= limit, $sformatf("miss %0d of port %0d answered within %0d cycles (%0d)", trial, PARK_PORT,
                                        limit, waited));
       parked_trials += int'(park_replays > start_replays);
@@ -872,6 +891,89 @@ module tb_header_side;
     check(answered[0] - first == RATE_LOOKUPS, "every lookup answered");
     check(worst <= lone + 17, $sformatf("%s: latency %0d within a lone miss and one tile interval (%0d)", pattern,
                                         worst, lone + 17));
+  endtask
+
+  // Several ports at full rate, each missing on every lookup (+case=rate_ports_N). Port k looks up tx = 8k + 64r in
+  // its own bank and ty = n, with r drawn at random, one lookup every 17.07 cycles and the ports spread over that
+  // interval. In rate_one_bank all eight ports miss in one bank, each in a frame of its own so that no two lookups
+  // share a line. Every lookup must be answered within a lone miss's latency and one tile interval of its due cycle.
+  localparam int PORTS_LOOKUPS = 128;
+  localparam int PORTS_SLOT = 21;
+  localparam int PORTS_BANK_SLOT = 24;
+  localparam int PORTS_BANK = 3;
+  localparam int PORTS_SEED = 11;
+
+  // clk_fab period in clk_dec cycles
+  localparam real FABRIC_PERIOD = 0.937;
+
+  function automatic longint ports_due(input longint start, input int ports, input int port, input int index);
+    return start + (longint'(index * ports + port) * 1707) / longint'(100 * ports);
+  endfunction
+
+  task automatic ports_rate(input string name, input int ports, input bit one_bank);
+    int     slot_of [PORTS];
+    int     first [PORTS];
+    int     lone;
+    int     seed;
+    longint start_cycle;
+
+    if (ports < 1 || ports > PORTS) begin
+      check(0, $sformatf("%s: no run of %0d ports", name, ports));
+      return;
+    end
+    if (one_bank) $display("test: %0d ports at full rate, every lookup a miss in bank %0d", ports, PORTS_BANK);
+    else $display("test: %0d ports at full rate, every lookup a miss", ports);
+    fill_latency = 68;
+    for (int k = 0; k < ports; k++) begin
+      slot_of[k] = one_bank ? PORTS_BANK_SLOT + k : PORTS_SLOT;
+      if (one_bank || k == 0) program_slot(slot_of[k], 40'h08_0000_0000 + 40'(k * 32'h10_0000), 64, 511, 511);
+    end
+    lookup(0, slot_of[0], 511, 510);
+    drain();
+    lone = int'(last_latency[0]);
+
+    // lookups at their due cycles
+    seed = PORTS_SEED;
+    start_fills = fills;
+    for (int k = 0; k < ports; k++) first[k] = answered[k];
+    start_cycle = cycle;
+    for (int i = 0; i < PORTS_LOOKUPS; i++) begin
+      for (int k = 0; k < ports; k++) begin
+        int bank;
+        int r;
+        bank = one_bank ? PORTS_BANK : k;
+        r = int'($unsigned($random(seed)) % 8);
+        while (cycle < ports_due(start_cycle, ports, k, i)) cycles(1);
+        lookup(k, slot_of[k], 8 * bank + 64 * r, i % 511);
+      end
+    end
+    drain(60000);
+
+    // figures and bound of each port
+    for (int k = 0; k < ports; k++) begin
+      int  count;
+      int  worst;
+      real per_lookup;
+      count = answered[k] - first[k];
+      worst = 0;
+      per_lookup = 0.0;
+      for (int i = 0; i < count; i++) begin
+        longint wait_cycles;
+        wait_cycles = answered_log[k][first[k] + i] - ports_due(start_cycle, ports, k, i);
+        if (wait_cycles > worst) worst = int'(wait_cycles);
+      end
+      if (count > 1) begin
+        per_lookup = real'(answered_log[k][first[k] + count - 1] - answered_log[k][first[k]]) / real'(count - 1);
+      end
+      $display("%s port %0d: %0.2f cycles a lookup (%0.2f clk_dec cycles a tile), %s %0d cycles", name, k, per_lookup,
+               per_lookup * FABRIC_PERIOD, "longest wait from the due cycle to the answer", worst);
+      check(count == PORTS_LOOKUPS, $sformatf("%s: port %0d answered %0d of %0d lookups", name, k, count,
+                                              PORTS_LOOKUPS));
+      check(worst <= lone + 17, $sformatf("%s: port %0d latency %0d within a lone miss and one tile interval (%0d)",
+                                          name, k, worst, lone + 17));
+    end
+    $display("%s: %0d ports, %0d lookups each, %0d fills, lone miss %0d cycles", name, ports, PORTS_LOOKUPS,
+             fills - start_fills, lone);
   endtask
 
   // Ports 1 to 4 each put eight misses on one line of their own bank, whose beats are held and then released in
@@ -978,6 +1080,9 @@ module tb_header_side;
       else if (case_name == "walking_port") walking_port();
       else if (case_name == "parked_miss") parked_miss();
       else if (case_name == "drain_turn") drain_turn();
+      else if (case_name == "rate_one_bank") ports_rate(case_name, PORTS, 1);
+      else if (case_name.substr(0, 10) == "rate_ports_")
+        ports_rate(case_name, case_name.substr(11, case_name.len() - 1).atoi(), 0);
       else if (case_name.substr(0, 4) == "rate_") miss_rate(case_name.substr(5, case_name.len() - 1));
       else check(0, $sformatf("no case %s", case_name));
       cycles(10);
