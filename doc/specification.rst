@@ -302,9 +302,9 @@ count passes into S1 of the bank pipeline and takes the slot's generation of tha
 and is offered again. A waiting lookup therefore does not hold the pipeline that other ports need.
 
 While a fill entry has waiters to answer, the checker takes one cycle without a lookup at the end of each round of the
-stub arbiter, which leaves the answer bus a free cycle in S3, and every cycle while every spare line buffer is taken. This drain turn does not move the stub arbiter's pointer.
-The next stub granted after a drain turn is the one that follows the last stub granted, so a turn spent on waiters never
-hands the next lookup to the lowest-numbered port.
+stub arbiter, which leaves the answer bus a free cycle in S3, and every cycle while every spare line buffer is taken.
+This drain turn does not move the stub arbiter's pointer. The next stub granted after a drain turn is the one that
+follows the last stub granted, so a turn spent on waiters never hands the next lookup to the lowest-numbered port.
 
 Lookups reach the header side at most once per 17 cycles per port, 8 / 17 = 0.47 a cycle for all ports at full rate.
 The checker takes up to one a cycle, about twice that demand. A lone lookup passes the checker without delay, and
@@ -348,8 +348,8 @@ and ``axi_rready`` stays high.
 **Bank pipeline and answer bus.** One pipeline of four stages serves all eight banks. S1 reads the tag and data SRAM of
 the lookup's bank. S2 compares the tag read with the lookup, and the lookup's line with each of the 48 fill entries and
 with the line that S3 allocates in the same cycle. S3 decides, and reads the header word from the line buffer of the
-entry matched in S2, or of the entry of the waiter answered. The answer bus (S4) is a register that carries one answer a cycle, a header, an error or a
-replay, to the stub of the lookup's port.
+entry matched in S2, or of the entry of the waiter answered. The answer bus (S4) is a register that carries one answer a
+cycle, a header, an error or a replay, to the stub of the lookup's port.
 
 .. list-table:: Lookup pipeline, in cycles after acceptance at the partition's pins
    :header-rows: 1
@@ -1361,7 +1361,8 @@ power-on, with a second or third part, given in the table by its own name and th
        that ``run.sh`` prints as MISS) and ``drain_turn`` (four ports hit bank 0 with one lookup out each while 32
        waiters of four held fills are answered; each hit within a lone hit's latency and
        one cycle for each other hitting port and the drain turn). At every answer the bench also checks that it goes
-       to a sent entry of the stub that no check of the same cycle touches. 15,986 checks, all passing.
+       to a sent entry of the stub that no check of the same cycle touches. 22,700 checks in the other cases, all
+       passing, and 3,167 of 3,175 in ``rate_one_bank`` (commit 916eeb4).
    * - ``payload``
      - The payload side against an AXI memory with random ID interleaving: one port's rate, eight ports streaming
        (``FIGURE channel_busy_pct``), bursts and 4 KB splits, old generations, slow credits, port resets, the

@@ -37,6 +37,7 @@ module rfh_hdr_fill
   output logic [HDR_SEQ_BITS-1:0]               drain_seq,
   output logic [2:0]                            drain_tx_low,
   output logic [HDR_FILL_BITS-1:0]              drain_entry,
+  output logic [HDR_BUFFER_BITS-1:0]            drain_buffer,
   input  logic                                  drain_done,
   input  logic [HDR_FILL_BITS-1:0]              drain_done_entry,
   output logic [HDR_FILLS-1:0][1:0]             drain_kind,
@@ -109,6 +110,8 @@ module rfh_hdr_fill
   logic [LOOKUPS-1:0]               judged;
   logic [LOOKUPS-1:0][INDEX_BITS-1:0] waiter_entry;
   logic [LOOKUPS-1:0][2:0]          waiter_tx_low;
+  logic [LOOKUPS-1:0][HDR_BUFFER_BITS-1:0] waiter_buffer;
+  logic [HDR_BUFFER_BITS-1:0]       push_buffer;
   logic [LOOKUPS-1:0]               drain_grant;
   logic [LOOKUP_BITS-1:0]           drain_lookup;
   logic [LOOKUP_BITS-1:0]           push_lookup;
@@ -121,6 +124,9 @@ module rfh_hdr_fill
   logic [FILLS-1:0]                 grant;
   logic [INDEX_BITS-1:0]            grant_entry;
   logic                             grant_valid;
+  logic                             pick_valid;
+  logic [INDEX_BITS-1:0]            pick_entry;
+  logic [BANKS-1:0]                 grant_bank;
   logic                             base_valid;
   logic [INDEX_BITS-1:0]            base_entry;
   logic [SLOT_BITS-1:0]             base_slot;
@@ -143,6 +149,10 @@ module rfh_hdr_fill
 
   // entries in the order their reads were taken, which is the order of the returns
   logic [INDEX_BITS-1:0]            order [FILLS];
+  logic [2:0]                       order_bank [FILLS];
+  logic [INDEX_BITS-1:0]            return_next;
+  logic                             order_write;
+  logic [2:0]                       request_bank;
   logic [INDEX_BITS-1:0]            order_tail;
   logic [INDEX_BITS-1:0]            order_return;
   logic [INDEX_BITS-1:0]            return_entry;
@@ -294,8 +304,10 @@ module rfh_hdr_fill
   // sent. A waiter is judged when its entry's fill is judged or dropped, or at once if it joins a judged entry.
   always_comb begin
     push_entry = '0;
+    push_buffer = '0;
     for (int p = 0; p < FILLS; p++) begin
       push_entry = push_entry | ({INDEX_BITS{waiter_push[p]}} & INDEX_BITS'(p));
+      push_buffer = push_buffer | ({HDR_BUFFER_BITS{waiter_push[p]}} & entry_buffer[p]);
     end
   end
 
@@ -336,6 +348,16 @@ module rfh_hdr_fill
         judged[i] <= 1'b1;
       end
     end
+
+    // buffer of the waiter's line, taken when the waiter is judged, so that its answer reads the line without
+    // looking its entry up; only a good line's buffer is read, and it stays with the entry until the answer
+    always_ff @(posedge clk) begin
+      if (push_here) begin
+        waiter_buffer[i] <= push_buffer;
+      end else if (resolve_any && waiter_entry[i] == resolve_entry) begin
+        waiter_buffer[i] <= resolve_buffer;
+      end
+    end
   end
 
   rfh_hdr_arbiter #(
@@ -361,18 +383,29 @@ module rfh_hdr_fill
   assign {drain_port, drain_seq} = drain_lookup;
   assign drain_tx_low = waiter_tx_low[drain_lookup];
   assign drain_entry = waiter_entry[drain_lookup];
+  assign drain_buffer = waiter_buffer[drain_lookup];
 
-  // Fill address steps: pick, base and pitch, product, sum, request. Each step takes a new fill every cycle
-  // unless the request waits for the AXI manager.
+  // Fill address steps: pick, line, base and pitch, product, sum, request. Each step takes a new fill every
+  // cycle unless the request waits for the AXI manager.
   assign advance = !request_valid | fill_req_ready | drop;
 
   // Fills of one bank are picked at most once in 4 cycles, the time its writer takes for a line, so that the
   // lines of a bank do not return faster than they can be written back and none is lost for want of a buffer.
+  for (genvar b = 0; b < BANKS; b++) begin : g_grant_bank
+    logic [FILLS-1:0] in_bank;
+
+    for (genvar p = 0; p < FILLS; p++) begin : g_entry
+      assign in_bank[p] = entry_tx[p][2:0] == 3'(b);
+    end
+
+    assign grant_bank[b] = |(grant & in_bank);
+  end
+
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
       if (!rst_n) begin
         bank_gap[b] <= '0;
-      end else if (advance && grant_valid && entry_tx[grant_entry][2:0] == 3'(b)) begin
+      end else if (advance && grant_bank[b]) begin
         bank_gap[b] <= 2'd3;
       end else if (bank_gap[b] != '0) begin
         bank_gap[b] <= bank_gap[b] - 1'b1;
@@ -403,12 +436,14 @@ module rfh_hdr_fill
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      pick_valid <= 1'b0;
       base_valid <= 1'b0;
       product_valid <= 1'b0;
       sum_valid <= 1'b0;
       request_valid <= 1'b0;
     end else if (advance) begin
-      base_valid <= grant_valid;
+      pick_valid <= grant_valid;
+      base_valid <= pick_valid;
       product_valid <= base_valid;
       sum_valid <= product_valid;
       request_valid <= sum_valid;
@@ -418,10 +453,11 @@ module rfh_hdr_fill
   // header_base + 32 * pitch * ty + 32 * (tx >> 3), in 32-byte units
   always_ff @(posedge clk) begin
     if (advance) begin
-      base_entry <= grant_entry;
-      base_slot <= entry_slot[grant_entry];
-      base_ty <= entry_ty[grant_entry];
-      base_tx <= entry_tx[grant_entry];
+      pick_entry <= grant_entry;
+      base_entry <= pick_entry;
+      base_slot <= entry_slot[pick_entry];
+      base_ty <= entry_ty[pick_entry];
+      base_tx <= entry_tx[pick_entry];
       product_entry <= base_entry;
       product_ty <= base_ty;
       product_tx <= base_tx;
@@ -432,6 +468,7 @@ module rfh_hdr_fill
       sum_base <= product_base;
       sum_product <= product_pitch * product_ty;
       request_entry <= sum_entry;
+      request_bank <= sum_tx[2:0];
       fill_req_addr <= {sum_base + LINE_UNITS'(sum_product) + LINE_UNITS'(sum_tx), 5'b0};
     end
   end
@@ -455,20 +492,33 @@ module rfh_hdr_fill
       if (fill_req_valid && fill_req_ready) begin
         order_tail <= order_tail == LAST_INDEX ? '0 : order_tail + 1'b1;
       end
-      if (fill_rsp_valid) begin
-        order_return <= order_return == LAST_INDEX ? '0 : order_return + 1'b1;
-      end
+      order_return <= return_next;
     end
   end
+
+  assign order_write = fill_req_valid & fill_req_ready;
 
   always_ff @(posedge clk) begin
-    if (fill_req_valid && fill_req_ready) begin
+    if (order_write) begin
       order[order_tail] <= request_entry;
+      order_bank[order_tail] <= request_bank;
     end
   end
 
-  assign return_entry = order[order_return];
-  assign return_bank = entry_tx[return_entry][2:0];
+  // The entry and bank of the next return are kept in registers, loaded each cycle from the position that the
+  // next beat takes, or from the read taken in the same cycle when it is written there, so that the beat's
+  // buffer choice starts at flip-flops.
+  assign return_next = !fill_rsp_valid ? order_return : (order_return == LAST_INDEX ? '0 : order_return + 1'b1);
+
+  always_ff @(posedge clk) begin
+    if (order_write && order_tail == return_next) begin
+      return_entry <= request_entry;
+      return_bank <= request_bank;
+    end else begin
+      return_entry <= order[return_next];
+      return_bank <= order_bank[return_next];
+    end
+  end
 
   // A good beat lands in its bank's line buffer if that is free, else in a free spare buffer. A good beat that
   // finds neither is judged stale, and its waiters look the line up again.
@@ -606,7 +656,7 @@ module rfh_hdr_fill
         end
         if (buffer_judge[k]) begin
           buffer_pending[k] <= resolve_kind == KIND_GOOD && !flush;
-        end else if (buffer_load[k] || flush || written) begin
+        end else if (flush || written) begin
           buffer_pending[k] <= 1'b0;
         end
       end

@@ -47,6 +47,7 @@ module rfh_hdr_pipeline
   input  logic [HDR_SEQ_BITS-1:0]              drain_seq,
   input  logic [2:0]                           drain_tx_low,
   input  logic [HDR_FILL_BITS-1:0]             drain_entry,
+  input  logic [HDR_BUFFER_BITS-1:0]           drain_buffer,
   output logic                                 drain_done,
   output logic [HDR_FILL_BITS-1:0]             drain_done_entry,
   input  logic [HDR_FILLS-1:0][1:0]            drain_kind,
@@ -108,7 +109,6 @@ module rfh_hdr_pipeline
   logic [2:0]             s3_tx_low;
   logic [INDEX_BITS-1:0]  s3_entry;
   logic [HDR_BUFFER_BITS-1:0] s3_buffer;
-  logic [HDR_BUFFER_BITS-1:0] s3_hit_buffer;
   logic [31:0]            s3_sram_word;
   logic                   s3_tag_match;
   logic                   s3_line_valid;
@@ -201,7 +201,7 @@ module rfh_hdr_pipeline
     s3_seq <= s2_valid ? s2_seq : drain_seq;
     s3_tx_low <= s2_valid ? s2_tx[2:0] : drain_tx_low;
     s3_entry <= drain_entry;
-    s3_hit_buffer <= s2_live_buffer;
+    s3_buffer <= s2_valid ? s2_live_buffer : drain_buffer;
     s3_slot <= s2_slot;
     s3_gen <= s2_gen;
     s3_ty <= s2_ty;
@@ -216,10 +216,9 @@ module rfh_hdr_pipeline
     turn_mine <= turn_valid ? turn_port[s2_port] : turn_pick[s2_port];
   end
 
-  // S3: the header word of a live line, from the buffer of its entry. A buffer is taken by another line at the
-  // earliest in the cycle after its entry is freed or gives it up, and a waiter answered after that is replayed, so
-  // the buffer read in S3 still holds the line that S2 matched or the waiter waited on.
-  assign s3_buffer = s3_drain ? entry_buffer[s3_entry] : s3_hit_buffer;
+  // S3: the header word of a live line, from the buffer that S2 matched or the waiter's line is in. A buffer is
+  // taken by another line at the earliest in the cycle after its entry is freed or gives it up, and a waiter
+  // answered after that is replayed, so the buffer read in S3 still holds that line.
   assign s3_kind = drain_kind[s3_entry];
   assign s3_line_word = line_data[s3_buffer][32 * s3_tx_low +: 32];
   assign drain_done = s3_drain;

@@ -149,6 +149,7 @@ module rfh_header_side
   logic [HDR_SEQ_BITS-1:0]             drain_seq;
   logic [2:0]                          drain_tx_low;
   logic [HDR_FILL_BITS-1:0]            drain_entry;
+  logic [HDR_BUFFER_BITS-1:0]          drain_buffer;
   logic                                drain_done;
   logic [HDR_FILL_BITS-1:0]            drain_done_entry;
   logic [HDR_FILLS-1:0][1:0]           drain_kind;
@@ -367,6 +368,7 @@ module rfh_header_side
     .drain_seq     (drain_seq),
     .drain_tx_low  (drain_tx_low),
     .drain_entry   (drain_entry),
+    .drain_buffer  (drain_buffer),
     .drain_done    (drain_done),
     .drain_done_entry (drain_done_entry),
     .drain_kind    (drain_kind),
@@ -436,6 +438,7 @@ module rfh_header_side
     .drain_seq        (drain_seq),
     .drain_tx_low     (drain_tx_low),
     .drain_entry      (drain_entry),
+    .drain_buffer     (drain_buffer),
     .drain_done       (drain_done),
     .drain_done_entry (drain_done_entry),
     .drain_kind       (drain_kind),
