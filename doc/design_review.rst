@@ -429,29 +429,33 @@ folder under ``tests/`` and their case, and model checks and project checks by t
        time, 4 cycles a line.
      - serious
      - The 8 fill entries with a line register each become 48 entries that hold only the line, the number of waiters
-       and the state. A fill's beat lands in a line buffer, one for each bank and eight spares that all banks share,
+       and the state. A fill's beat lands in a line buffer, one for each bank and sixteen spares that all banks share,
        and each bank's writer writes the lines of its own buffer and of the spares that hold lines of its bank while
-       the other banks write theirs. The waiters move out of the entries into one place for each lookup of each stub.
-       The entries hold no generation: an entry whose slot is committed after its miss is joined by no further
-       lookup, and a lookup whose slot is committed after its check hits no entry, so a join or a hit always pairs a
-       lookup and a line of one generation, and the tag written back takes the slot's generation when the fill is
-       judged. The fill unit's address steps become a pipeline that takes a fill every cycle, with the fills of one
-       bank at most one in 4 cycles, and the AXI manager reloads its fill register in the cycle in which the held fill
-       is granted. While every spare buffer is taken, waiters are answered ahead of new lookups, and an entry whose
-       line is written gives up its buffer and replays its remaining waiters, which then find the line in its bank.
-       A beat that finds no free buffer is judged stale and its line read again. Five ways were weighed. Forty-eight
-       entries with a 256-bit line register each would add 10,240 flip-flops and a 48-way read of every line. Sixteen
-       entries with the fill unit as it was gave 16.0 for two ports, 19.9 for four and 40 for eight, the last at the
-       fill unit's rate. One buffer for each bank without spares kept eight ports in banks of their own at 16.0, but a
-       beat that finds its buffer taken is read again, and eight ports in one bank read 4,958 fills for 1,024
-       lookups. Four spares with one writer for all of them left the testbench's ``cache`` run reading 41 fills for
-       29 lines, and four spares with a writer in each bank 31. Dropping the write-back of a spare's line to take a
-       late beat, without the 4-cycle spacing, did not keep eight ports in one bank at their rate either (a wait of
-       up to 499 cycles) and let a line wait 66 cycles for its write-back. The top's logic synthesizes to 84,836
-       cells and 62,961 um², against 56,632 cells and 58,954 um² before, and synthesis estimates the clock missed by
-       14 ps by the layout, against 4 ps before, on the same path from a core's request pins.
+       the other banks write theirs. The waiters move out of the entries into one place for each lookup of each stub,
+       which also keeps the buffer of its line once it is judged. The entries hold no generation: an entry whose slot
+       is committed after its miss is joined by no further lookup, and a lookup whose slot is committed after its
+       check hits no entry, so a join or a hit always pairs a lookup and a line of one generation, and the tag written
+       back takes the slot's generation when the fill is judged. The fill unit's address steps become a pipeline that
+       takes a fill every cycle, with the fills of one bank at most one in 4 cycles, and the AXI manager reloads its
+       fill register in the cycle in which the held fill is granted. While every spare buffer is taken, waiters are
+       answered ahead of new lookups, lines waiting for their write-back hold back lookups to their banks, and an
+       entry whose line is written gives up its buffer and replays its remaining waiters, which then find the line in
+       its bank. A beat that finds no free buffer is judged stale and its line read again. The line compare with the
+       entries moves to S1, and the pick of the fill unit, the next return's entry and the next waiter to answer come
+       from registers, for the layout's timing. Several ways were weighed. Forty-eight entries with a 256-bit line
+       register each would add 10,240 flip-flops and a 48-way read of every line. Sixteen entries with the fill unit
+       as it was gave 16.0 for two ports, 19.9 for four and 40 for eight, the last at the fill unit's rate. One buffer
+       for each bank without spares kept eight ports in banks of their own at 16.0, but a beat that finds its buffer
+       taken is read again, and eight ports in one bank read 4,958 fills for 1,024 lookups. Four spares with one
+       writer for all of them left the testbench's ``cache`` run reading 41 fills for 29 lines, four spares with a
+       writer in each bank 31, and eight spares 32 fills for 31 lines, failing that run at seeds 2, 4, 5 and 6 as
+       well; sixteen read no line again at seeds 1 to 6 and at memory latencies of 30 and 100. Dropping the
+       write-back of a spare's line to take a late beat, without the 4-cycle spacing, did not keep eight ports in one
+       bank at their rate either (a wait of up to 499 cycles) and let a line wait 66 cycles for its write-back. The
+       top's logic synthesizes to 97,322 cells and 65,064 um², against 56,632 cells and 58,954 um² before, and
+       synthesis estimates the clock missed by 4 ps by the layout on a core's request pins, as before.
      - ``header`` bench, ``rate_ports_2``, ``rate_ports_4`` and ``rate_ports_8`` (every port at 17.06 to 17.07 cycles
-       a lookup, 16.0 ``clk_dec`` cycles a tile, and every lookup answered within 87 cycles of its due cycle against
-       a lone miss of 85; before, the longest waits were 636, 3,502 and 8,945 cycles); ``rate_one_bank`` stays a
-       listed miss at 43.6 to 46.1 cycles a lookup (9,254 cycles of longest wait before, 3,804 now); the other cases
+       a lookup, 16.0 ``clk_dec`` cycles a tile, and every lookup answered within 89 cycles of its due cycle against
+       a lone miss of 87; before, the longest waits were 636, 3,502 and 8,945 cycles); ``rate_one_bank`` stays a
+       listed miss at 44.0 to 46.1 cycles a lookup (9,254 cycles of longest wait before, 3,820 now); the other cases
        of the ``header`` bench and the testbench's runs, ``cache`` among them

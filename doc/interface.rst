@@ -437,7 +437,7 @@ Where requests meet
 Cycles are ``clk_fab`` cycles. A commit takes effect in the cycle given under "Frame table and registers (APB)", and the
 slot shows its new fields from the next cycle on. A completion is taken in the cycle of its handshake. The header side
 tracks its misses in 48 fill entries that all banks share, each with up to 8 waiting lookups. A fill's line lands in its
-bank's line buffer, or in one of four spare buffers when that is taken.
+bank's line buffer, or in one of sixteen spare buffers when that is taken.
 
 .. list-table::
    :header-rows: 1

@@ -52,8 +52,8 @@ on arrival"). The widths-error change after it adds 5 cells, which gives the 18,
 record "Cell counts at synthesis" of Layout runs. The top figure comes from synthesis of the top with the partitions as
 black boxes (47,043 cells less 8 partitions and 20 SRAMs, 17,161 of them flip-flops, 8,133 um², commit 016288c of
 release 1.2). Synthesized alone, the header side came to 35,948 cells and the payload side to 15,717 (same record).
-The top of the present RTL, with 48 fill entries and 16 line buffers in its header side, synthesizes in the layout flow
-to 84,836 cells and 62,961 um², against 56,632 cells and 58,954 um² with the 8 fill entries before it (Design review,
+The top of the present RTL, with 48 fill entries and 24 line buffers in its header side, synthesizes in the layout flow
+to 97,322 cells and 65,064 um², against 56,632 cells and 58,954 um² with the 8 fill entries before it (Design review,
 entry R39).
 
 The planned sizes are those of trial synthesis of each level, 18,300 cells for the partition at ``PIXEL_FIFO_DEPTH`` 16
@@ -61,7 +61,7 @@ and 47,300 for the top's logic. The sign-off limit on cells is twice the planned
 design, because synthesis settings alone move a count by half. The first estimates, 24,000 and 18,000 cells, came before
 any synthesis. The estimate for the top was low by a factor of about 2.6. It left out state that the top must hold in
 flip-flops: the frame table and watermarks (32 slots of 151 bits, 4,832 flip-flops), the line buffers of the header
-fills (16 x 256 as built), the cache valid bits (512), the fill entries and waiter places (48 and 64 as built), the stub
+fills (24 x 256 as built), the cache valid bits (512), the fill entries and waiter places (48 and 64 as built), the stub
 entries (8 lookups in each of 8 stubs), and the registers on the 387 ``hub_`` pins of each of the eight port stubs
 (about 3,100). The ASAP7 flip-flops that synthesis uses have only an inverted output, and most flip-flops therefore
 also cost an inverter. The partition's estimate was high. The routed design of release 1.2 holds 8 x 22,497 partition
@@ -335,7 +335,7 @@ port at full rate whose every tile misses asks for a fill every 17.07 cycles and
 entries, and eight such ports hold 40.3. Forty-eight entries cover that with room for the write-back and for the
 spread of the ports' requests. In the header bench eight ports that miss on every lookup hold at most 38 entries.
 
-**Line buffers.** A fill's beat lands in a line buffer of 256 bits. Each bank has one, and eight spare buffers are
+**Line buffers.** A fill's beat lands in a line buffer of 256 bits. Each bank has one, and sixteen spare buffers are
 shared by all banks. A good beat takes its bank's buffer if that is free, else a free spare buffer. A line in a spare
 buffer answers its waiters and lookups of it as a line in a bank's buffer does, and is written back in the same way. A
 buffer stays with its entry until the entry is freed, which is once its waiters are answered and its line is written
@@ -346,8 +346,9 @@ finds no free buffer is judged stale, so its waiters are replayed and the line i
 and ``axi_rready`` stays high.
 
 **Bank pipeline and answer bus.** One pipeline of four stages serves all eight banks. S1 reads the tag and data SRAM of
-the lookup's bank. S2 compares the tag read with the lookup, and the lookup's line with each of the 48 fill entries and
-with the line that S3 allocates in the same cycle. S3 decides, and reads the header word from the line buffer of the
+the lookup's bank and compares the lookup's line with each of the 48 fill entries. S2 compares the tag read with the
+lookup, takes for an entry allocated in the S1 cycle the compare with the line that S3 allocated then, and compares the
+line with the one that S3 allocates in the same cycle. S3 decides, and reads the header word from the line buffer of the
 entry matched in S2, or of the entry of the waiter answered. The answer bus (S4) is a register that carries one answer a
 cycle, a header, an error or a replay, to the stub of the lookup's port.
 
@@ -400,12 +401,12 @@ cycles of an entry being free, finds the kept entry and takes it, or hits or joi
 8 turns of at most about 185 cycles each, about 1,500 cycles. A port with k lookups parked has each of them served
 within 8k turns.
 
-**Fills.** One fill unit serves the entries in round-robin order through a pipeline of address steps (pick, base and
-pitch, product, sum), ``header_base + 32 * pitch * ty + 32 * (tx >> 3)``, and takes a new fill every cycle. Fills of one
-bank are picked at most once in 4 cycles, the time that its writer takes for a line, so that the lines of a bank do not
-return faster than they can be written back. The unit hands each read to the AXI manager as one beat with ID 8, and the
-manager's fill register takes a new fill in the cycle in which it is granted the one it holds, so fills can leave at one
-a cycle. Fills return in the order in which they were taken, each into a line buffer. The fill is judged two cycles
+**Fills.** One fill unit serves the entries in round-robin order through a pipeline of address steps (pick, line, base
+and pitch, product, sum), ``header_base + 32 * pitch * ty + 32 * (tx >> 3)``, and takes a new fill every cycle. Fills of
+one bank are picked at most once in 4 cycles, the time that its writer takes for a line, so that the lines of a bank do
+not return faster than they can be written back. The unit hands each read to the AXI manager as one beat with ID 8, and
+the manager's fill register takes a new fill in the cycle in which it is granted the one it holds, so fills can leave at
+one a cycle. Fills return in the order in which they were taken, each into a line buffer. The fill is judged two cycles
 after its beat. A stale fill (its slot committed since the miss) keeps nothing and replays its waiters. A fill with an
 AXI error keeps nothing and answers its waiters with an error. When a fill is both, staleness wins. A good fill makes
 the entry live, and its waiters are answered from its line buffer, one a cycle on the answer bus in cycles with no
@@ -417,11 +418,12 @@ turn. The banks write at the same time. The tag, with the generation that the sl
 the generation of the miss, is taken then. Each word is written only in a cycle with no lookup to its bank in S1, and
 the tag goes with the first of the 4 data words. The valid bit is cleared with the first word, because the old line at
 that index is then partly overwritten, and set with the last. The entry answers for its line until then. A line that has
-waited 15 cycles since it was judged holds back new lookups to its bank at the checker until its four words are written.
-A bank loaded in each cycle therefore cannot keep a returned line, and with it a fill entry, from being freed, and a
-miss to another line that finds no free entry is served within eight turns (Turns, above), unless its fill's beat finds
-no free line buffer and the line is read again. A line is written at the latest 15 cycles after its judgment, plus the
-lookups already past the checker, one other line of its bank and its own four words.
+waited 15 cycles since it was judged, and every line while every spare buffer is taken, holds back new lookups to its
+bank at the checker until its four words are written. A bank loaded in each cycle therefore cannot keep a returned line,
+and with it a fill entry, from being freed, and a miss to another line that finds no free entry is served within eight
+turns (Turns, above), unless its fill's beat finds no free line buffer and the line is read again. A line is written at
+the latest 15 cycles after its judgment, plus the lookups already past the checker, one other line of its bank and its
+own four words.
 
 **Valid bits and the generation wrap.** The 512 valid bits are flip-flops, because the SRAMs have no reset and the first
 lookup after reset must not read an unknown tag. They are cleared by reset. A commit that takes a slot's generation from
@@ -1103,11 +1105,11 @@ every header line cached hold with bursts returned whole as well. At a memory la
 shared by the banks keep 16.00 cycles per tile also for a column of constant tiles, for blocks of 2x2 and of 4x4 raw
 tiles and for two planes fetched block by block (``miss_rate`` run). With the fills taken at one a cycle, two, four and
 eight ports that each miss on every tile, each in a bank of its own, keep one lookup per 17.07 cycles (header bench,
-cases ``rate_ports_2``, ``rate_ports_4`` and ``rate_ports_8``: every lookup answered within 87 cycles of its due cycle,
-a lone miss taking 85). Eight such ports ask the channel for 8 header beats per 17.07 cycles, 47% of it. Ports that
+cases ``rate_ports_2``, ``rate_ports_4`` and ``rate_ports_8``: every lookup answered within 89 cycles of its due cycle,
+a lone miss taking 87). Eight such ports ask the channel for 8 header beats per 17.07 cycles, 47% of it. Ports that
 together miss in one bank more often than once in 4 cycles are held to that bank's fill rate, one line in 4 cycles,
-which its writer needs to keep every line: eight ports that miss on every tile in one bank take 43.6 to 46.1 cycles a
-lookup, 40.9 to 43.2 ``clk_dec`` cycles a tile (case ``rate_one_bank``, a listed miss), against 32 for the bank's fill
+which its writer needs to keep every line: eight ports that miss on every tile in one bank take 44.0 to 46.1 cycles a
+lookup, 41.2 to 43.2 ``clk_dec`` cycles a tile (case ``rate_one_bank``, a listed miss), against 32 for the bank's fill
 rate alone.
 
 Eight staging entries keep a port at 10 beats per 17 cycles as long as a credit returns to the top within 8 x 17 / 10 =
@@ -1361,8 +1363,8 @@ power-on, with a second or third part, given in the table by its own name and th
        that ``run.sh`` prints as MISS) and ``drain_turn`` (four ports hit bank 0 with one lookup out each while 32
        waiters of four held fills are answered; each hit within a lone hit's latency and
        one cycle for each other hitting port and the drain turn). At every answer the bench also checks that it goes
-       to a sent entry of the stub that no check of the same cycle touches. 22,700 checks in the other cases, all
-       passing, and 3,167 of 3,175 in ``rate_one_bank`` (commit 916eeb4).
+       to a sent entry of the stub that no check of the same cycle touches. 22,200 checks in the other cases, all
+       passing, and 3,167 of 3,175 in ``rate_one_bank``.
    * - ``payload``
      - The payload side against an AXI memory with random ID interleaving: one port's rate, eight ports streaming
        (``FIGURE channel_busy_pct``), bursts and 4 KB splits, old generations, slow credits, port resets, the

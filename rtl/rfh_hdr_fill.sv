@@ -113,6 +113,11 @@ module rfh_hdr_fill
   logic [LOOKUPS-1:0][HDR_BUFFER_BITS-1:0] waiter_buffer;
   logic [HDR_BUFFER_BITS-1:0]       push_buffer;
   logic [LOOKUPS-1:0]               drain_grant;
+  logic [LOOKUPS-1:0]               drain_taken;
+  logic [LOOKUPS-1:0]               drain_choice;
+  logic                             drain_load;
+  logic                             drain_held;
+  logic [LOOKUP_BITS-1:0]           drain_pick;
   logic [LOOKUP_BITS-1:0]           drain_lookup;
   logic [LOOKUP_BITS-1:0]           push_lookup;
   logic [INDEX_BITS-1:0]            push_entry;
@@ -189,6 +194,8 @@ module rfh_hdr_fill
   logic [SPARES-1:0][27:0]          spare_tag;
   logic [SPARES-1:0][2:0]           spare_bank;
   logic [SPARES-1:0][63:0]          spare_word_data;
+  logic [SPARES-1:0][1:0]           spare_word;
+  logic [SPARES-1:0]                spare_written;
   logic [5:0]                       judge_index;
   logic [27:0]                      judge_tag;
 
@@ -340,7 +347,7 @@ module rfh_hdr_fill
       end else if (push_here) begin
         waiting[i] <= 1'b1;
         judged[i] <= push_judged;
-      end else if (drain_go && drain_grant[i]) begin
+      end else if (drain_taken[i]) begin
         waiting[i] <= 1'b0;
         judged[i] <= 1'b0;
       end else if (waiting[i] && ((resolve_any && waiter_entry[i] == resolve_entry) ||
@@ -360,13 +367,21 @@ module rfh_hdr_fill
     end
   end
 
+  // The next waiter to answer is chosen a cycle ahead and held in a register until its answer is taken.
+  for (genvar i = 0; i < LOOKUPS; i++) begin : g_taken
+    assign drain_taken[i] = drain_go & (drain_pick == LOOKUP_BITS'(i));
+  end
+
+  assign drain_choice = judged & ~drain_taken;
+  assign drain_load = !drain_held | drain_go;
+
   rfh_hdr_arbiter #(
     .WIDTH (LOOKUPS)
   ) u_drain_arbiter (
     .clk     (clk),
     .rst_n   (rst_n),
-    .advance (drain_go),
-    .request (judged),
+    .advance (drain_load),
+    .request (drain_choice),
     .grant   (drain_grant),
     .wrap    ()
   );
@@ -378,12 +393,26 @@ module rfh_hdr_fill
     end
   end
 
-  assign drain_valid = |judged;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_held <= 1'b0;
+    end else if (drain_load) begin
+      drain_held <= |drain_choice;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain_load) begin
+      drain_pick <= drain_lookup;
+    end
+  end
+
+  assign drain_valid = drain_held;
   assign drain_urgent = &buffer_busy[BUFFERS-1:BANKS];
-  assign {drain_port, drain_seq} = drain_lookup;
-  assign drain_tx_low = waiter_tx_low[drain_lookup];
-  assign drain_entry = waiter_entry[drain_lookup];
-  assign drain_buffer = waiter_buffer[drain_lookup];
+  assign {drain_port, drain_seq} = drain_pick;
+  assign drain_tx_low = waiter_tx_low[drain_pick];
+  assign drain_entry = waiter_entry[drain_pick];
+  assign drain_buffer = waiter_buffer[drain_pick];
 
   // Fill address steps: pick, line, base and pitch, product, sum, request. Each step takes a new fill every
   // cycle unless the request waits for the AXI manager.
@@ -666,7 +695,8 @@ module rfh_hdr_fill
   // Write-back. Each bank has one writer, which takes the good lines of its own buffer and of the spare buffers
   // that hold lines of its bank, one line at a time, and takes its own buffer's line and a spare's in turn. It
   // writes word by word, each in a cycle without a lookup to its bank in S1. A line that has waited
-  // WRITE_WAIT_LIMIT cycles since it was judged holds back new lookups to its bank at the checker.
+  // WRITE_WAIT_LIMIT cycles since it was judged, or any line while every spare buffer is taken, holds back new
+  // lookups to its bank at the checker.
   for (genvar k = 0; k < SPARES; k++) begin : g_spare_tag
     logic tag_clk;
 
@@ -683,7 +713,23 @@ module rfh_hdr_fill
       spare_bank[k] <= entry_tx[resolve_entry][2:0];
     end
 
-    assign spare_word_data[k] = line_data[BANKS + k][64 * write_word[spare_bank[k]] +: 64];
+    // the word that the bank's writer writes next, counted here so that the data follows a register
+    always_ff @(posedge clk) begin
+      if (!rst_n || buffer_judge[BANKS + k]) begin
+        spare_word[k] <= '0;
+      end else if (spare_written[k]) begin
+        spare_word[k] <= spare_word[k] + 1'b1;
+      end
+    end
+
+    always_comb begin
+      spare_written[k] = 1'b0;
+      for (int b = 0; b < BANKS; b++) begin
+        spare_written[k] = spare_written[k] | (write_now[b] & bank_spare[b][k]);
+      end
+    end
+
+    assign spare_word_data[k] = line_data[BANKS + k][64 * spare_word[k] +: 64];
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_write
@@ -760,7 +806,8 @@ module rfh_hdr_fill
     end
 
     assign write_hold[b] = (buffer_waited[b] & buffer_pending[b]) |
-                           |(buffer_waited[BUFFERS-1:BANKS] & buffer_pending[BUFFERS-1:BANKS] & spare_of_bank);
+                           |(buffer_waited[BUFFERS-1:BANKS] & buffer_pending[BUFFERS-1:BANKS] & spare_of_bank) |
+                           (drain_urgent & active & line_pending);
     assign write_index[b] = own ? bank_index[b] : spare_index_now;
     assign write_tag[b] = own ? bank_tag[b] : spare_tag_now;
     assign write_data[b] = own ? line_data[b][64 * write_word[b] +: 64] : spare_data_now;

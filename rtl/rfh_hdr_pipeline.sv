@@ -92,6 +92,12 @@ module rfh_hdr_pipeline
   logic [2:0]             s2_bank;
   logic [HDR_LINE_BITS-1:0] s2_line;
   logic                   s2_same_as_s3;
+  logic [HDR_LINE_BITS-1:0] s1_line;
+  logic [FILLS-1:0]       s1_line_match;
+  logic [FILLS-1:0]       s2_line_match;
+  logic [FILLS-1:0]       s2_early_match;
+  logic [FILLS-1:0]       s2_allocated;
+  logic                   s2_same_as_allocated;
   logic [FILLS-1:0]       s2_match;
   logic [FILLS-1:0]       s2_live_match;
   logic [HDR_BUFFER_BITS-1:0] s2_live_buffer;
@@ -168,8 +174,24 @@ module rfh_hdr_pipeline
   assign s3_line = {s3_slot, s3_ty, s3_tx_high};
   assign s2_same_as_s3 = s2_line == s3_line;
 
+  // The lookup's line is compared with the entries' lines in S1 already. An entry allocated in that cycle took
+  // its line at the cycle's end, so for it the compare with the line that S3 allocated stands in.
+  assign s1_line = {s1_slot, s1_ty, s1_tx[8:3]};
+
+  for (genvar p = 0; p < FILLS; p++) begin : g_early
+    assign s1_line_match[p] = entry_line[p] == s1_line;
+  end
+
+  always_ff @(posedge clk) begin
+    s2_early_match <= s1_line_match;
+    s2_allocated <= allocate ? free_first : '0;
+    s2_same_as_allocated <= s1_line == s3_line;
+  end
+
+  assign s2_line_match = (s2_early_match & ~s2_allocated) | (s2_allocated & {FILLS{s2_same_as_allocated}});
+
   for (genvar p = 0; p < FILLS; p++) begin : g_match
-    assign s2_match[p] = (joinable[p] & (entry_line[p] == s2_line)) | (allocate & free_first[p] & s2_same_as_s3);
+    assign s2_match[p] = (joinable[p] & s2_line_match[p]) | (allocate & free_first[p] & s2_same_as_s3);
   end
 
   assign s2_live_match = s2_match & live;

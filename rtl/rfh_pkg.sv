@@ -29,9 +29,9 @@ package rfh_pkg;
   localparam int HDR_WAITERS = 8;
   localparam int HDR_WAITER_BITS = 3 + HDR_SEQ_BITS + 3;
   localparam int HDR_LOOKUPS = PORTS * HDR_ENTRIES;
-  localparam int HDR_SPARES = 8;
+  localparam int HDR_SPARES = 16;
   localparam int HDR_BUFFERS = 8 + HDR_SPARES;
-  localparam int HDR_BUFFER_BITS = 4;
+  localparam int HDR_BUFFER_BITS = 5;
   localparam int HDR_LINE_BITS = SLOT_BITS + TILE_Y_BITS + 6;
 
   // AXI
