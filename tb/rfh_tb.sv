@@ -432,6 +432,9 @@ module rfh_tb;
     // data channel
     if (rst_fab_n && axi_rvalid && axi_rready) begin
       beats_accepted++;
+      if (axi_rid == AXI_ID_BITS'(FILL_ID)) begin
+        header_beats++;
+      end
       if (axi_rresp != RESP_OKAY) begin
         failed_beats_seen++;
       end

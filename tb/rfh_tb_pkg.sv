@@ -64,6 +64,7 @@ package rfh_tb_pkg;
 
   // AXI monitor
   int header_reads = 0;
+  int header_beats = 0;
   int line_reads[beat_address_t];
   int payload_reads = 0;
   int payload_beats_read[PORTS] = '{default: 0};

@@ -619,6 +619,125 @@ package rfh_tests_pkg;
 
       late_lookups();
       cache_tags();
+      every_buffer_taken();
+      every_entry_taken();
+    endtask
+
+    // waits for the fills that a part issues while their beats are held
+    task wait_fills(int reads_before, int fills, string what);
+      for (int waited = 0; header_reads - reads_before < fills; waited++) begin
+        if (waited == 1000) begin
+          fail($sformatf("cache, %s: %0d fills issued, expected %0d", what, header_reads - reads_before, fills));
+          return;
+        end
+        wait_fab(1);
+      end
+    endtask
+
+    // Lines of bank 1 take its own buffer and every spare buffer, a line of bank 0 takes that bank's buffer, and
+    // three more lines of bank 0 then find no buffer. The beats are held until all are due, so that they return
+    // back to back and the line in bank 0's buffer is judged while every spare line still waits for its
+    // write-back. It must still be written into its bank. Bank 1's writer frees a buffer about every 4 cycles
+    // while the beats arrive, so a quarter more lines of bank 1 are sent than it has buffers.
+    task every_buffer_taken();
+      localparam int SLOT = 18;
+      localparam int BANK_LINES = 1 + HDR_SPARES + (1 + HDR_SPARES) / 4;
+      localparam int COLUMNS = 64 * ((BANK_LINES - 1) / 8 + 1);
+      frame_t frame;
+      int reads_before;
+      int read_again;
+      frame = frame_at(31, COLUMNS, 8);
+      build_frame(SLOT, frame, COLUMNS, MIX_CONSTANT, 0, 0);
+      program_slot(SLOT, frame, 8);
+
+      // fills in the order of their beats
+      memory_hold[FILL_ID] = 1'b1;
+      reads_before = header_reads;
+      for (int n = 0; n < BANK_LINES; n++) begin
+        send(n % PORTS, full_request(n % PORTS, SLOT, 8 + 64 * (n / 8) + n % 8, n % 8));
+      end
+      wait_fills(reads_before, BANK_LINES, "lines of bank 1");
+      send(1, full_request(1, SLOT, 0, 0));
+      wait_fills(reads_before, BANK_LINES + 1, "kept line of bank 0");
+      for (int n = 1; n < 4; n++) begin
+        send(1 + n, full_request(1 + n, SLOT, n, n));
+      end
+      wait_fills(reads_before, BANK_LINES + 4, "lines of bank 0 without a buffer");
+      wait_fab(memory_latency + 4);
+      memory_hold[FILL_ID] = 1'b0;
+      wait_quiet("cache, every buffer taken");
+      read_again = 0;
+      for (int n = 1; n < 4; n++) begin
+        read_again += reads_of(frame, n, n) - 1;
+      end
+      check(read_again > 0 && reads_of(frame, 0, 0) == 1,
+            $sformatf("cache: with every buffer taken, the last 3 lines read again %0d times, the kept line %0d times",
+                      read_again, reads_of(frame, 0, 0)));
+
+      // other tiles of the same lines
+      reads_before = header_reads;
+      for (int n = 0; n < BANK_LINES; n++) begin
+        send(n % PORTS, full_request(n % PORTS, SLOT, 8 + 64 * (n / 8) + (n + 3) % 8, n % 8));
+      end
+      for (int n = 0; n < 4; n++) begin
+        send(n, full_request(n, SLOT, 7 - n, n));
+      end
+      wait_quiet("cache, every buffer taken, again");
+      check(header_reads == reads_before, $sformatf("cache: %0d fills for lines kept with every buffer taken",
+                                                    header_reads - reads_before));
+    endtask
+
+    // misses on 48 new lines with the beats held take every fill entry. They are sent in groups, each once the
+    // fills of the one before are issued, so that the entries are taken in order and the line of the 43rd miss
+    // returns last of six lines of bank 0. It waits in a spare buffer behind the other five for its write-back,
+    // and lookups of it from every port are sent when its beat arrives, to be answered from that buffer.
+    task every_entry_taken();
+      localparam int SLOT = 17;
+      localparam int LATE_TY = 5;
+      frame_t frame;
+      tile_position_t lines[$];
+      int reads_before;
+      int beats_before;
+      frame = frame_at(30, 64, 8);
+      build_frame(SLOT, frame, 64, MIX_WORKLOAD, 10, 0);
+      program_slot(SLOT, frame, 8);
+
+      // lines of banks 1 to 7, then rows 0 to 5 of bank 0, then five more of banks 1 to 7
+      for (int ty = 0; ty < 8; ty++) begin
+        for (int bank = 1; bank < 8; bank++) begin
+          lines.push_back('{tx: 8 * bank, ty: ty});
+        end
+      end
+      for (int ty = 0; ty <= LATE_TY; ty++) begin
+        lines.insert(37 + ty, '{tx: 0, ty: ty});
+      end
+
+      memory_hold[FILL_ID] = 1'b1;
+      reads_before = header_reads;
+      for (int n = 0; n < HDR_FILLS; n++) begin
+        send(n % PORTS, full_request(n % PORTS, SLOT, lines[n].tx + n % 8, lines[n].ty));
+        if (n == 36 || n == 41 || n == 42) begin
+          wait_fills(reads_before, n + 1, "every fill entry");
+        end
+      end
+      wait_fills(reads_before, HDR_FILLS, "every fill entry");
+
+      beats_before = header_beats;
+      wait_fab(memory_latency + 4);
+      memory_hold[FILL_ID] = 1'b0;
+      for (int waited = 0; header_beats - beats_before < 43; waited++) begin
+        if (waited == 1000) begin
+          fail($sformatf("cache, every fill entry: %0d beats returned, expected 43", header_beats - beats_before));
+          break;
+        end
+        wait_fab(1);
+      end
+      for (int port = 0; port < PORTS; port++) begin
+        send(port, full_request(port, SLOT, port, LATE_TY));
+      end
+      wait_quiet("cache, every fill entry");
+      check(reads_of(frame, 0, LATE_TY) == 1, $sformatf("cache: the last line of bank 0 read %0d times",
+                                                        reads_of(frame, 0, LATE_TY)));
     endtask
 
     task wait_tiles(int port, int count, string what);
