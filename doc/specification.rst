@@ -332,8 +332,9 @@ has been judged. A round-robin arbiter over the 64 places picks the judged waite
 
 A header fill takes about 86 cycles at a memory latency of 64 cycles, from the miss in S3 to the waiters' answers. A
 port at full rate whose every tile misses asks for a fill every 17.07 cycles and therefore holds 86 / 17.07 = 5.04
-entries, and eight such ports hold 40.3. Forty-eight entries cover that with room for the write-back and for the
-spread of the ports' requests. In the header bench eight ports that miss on every lookup hold at most 38 entries.
+entries, and eight such ports hold 40.3. Forty-eight entries cover that with room for the write-back and for the spread
+of the ports' requests. In the header bench eight ports that miss on every lookup held at most 38 entries (a probe of
+commit 916eeb4).
 
 **Line buffers.** A fill's beat lands in a line buffer of 256 bits. Each bank has one, and sixteen spare buffers are
 shared by all banks. A good beat takes its bank's buffer if that is free, else a free spare buffer. A line in a spare
@@ -1093,24 +1094,26 @@ tile's payload read takes 166 cycles from lookup to header at a memory latency o
 cycles and 38 cycles of pipeline). Twelve tiles of 17 cycles last 12 x 17 = 204 cycles, which covers it. The chain grows
 by two cycles for each cycle of memory latency, so 12 tiles hold a port's rate with header misses up to about (204 - 38)
 / 2 = 83 cycles of memory latency. The ``latency_sweep`` run, whose memory model returns the beats of different IDs in
-turn, gives 16.00 ``clk_dec`` cycles per tile up to 82 cycles, both with a header miss on every tile (each tile in a
-header line not read before) and with one miss in eight tiles (raster order, 8 tiles to a header line), and 16.07 and
-16.04 at 83 cycles. AXI leaves the order of beats of different IDs to the memory, and the estimate counts each read as
-exactly the memory latency, so a beat that waits behind the beats of another ID lengthens the chain. With a miss on
-every tile the limit therefore depends on that order. The same sweep over 400 tiles, with the memory model changed for
-each order (the testbench has no setting for it), gives 16.00 cycles per tile up to 80 cycles, 16.02 at 81 and 16.14 at
-82 with the beats of different IDs interleaved at random, and 16.00 up to 78 cycles, 16.02 at 79, 16.14 at 80 and 16.43
-at 82 with each burst returned whole, oldest first. The limits of 82 cycles with one miss in eight tiles and 87 with
-every header line cached hold with bursts returned whole as well. At a memory latency of 64 cycles the fill entries
-shared by the banks keep 16.00 cycles per tile also for a column of constant tiles, for blocks of 2x2 and of 4x4 raw
-tiles and for two planes fetched block by block (``miss_rate`` run). With the fills taken at one a cycle, two, four and
-eight ports that each miss on every tile, each in a bank of its own, keep one lookup per 17.07 cycles (header bench,
-cases ``rate_ports_2``, ``rate_ports_4`` and ``rate_ports_8``: every lookup answered within 89 cycles of its due cycle,
-a lone miss taking 87). Eight such ports ask the channel for 8 header beats per 17.07 cycles, 47% of it. Ports that
-together miss in one bank more often than once in 4 cycles are held to that bank's fill rate, one line in 4 cycles,
-which its writer needs to keep every line: eight ports that miss on every tile in one bank take 44.0 to 46.1 cycles a
-lookup, 41.2 to 43.2 ``clk_dec`` cycles a tile (case ``rate_one_bank``, a listed miss), against 32 for the bank's fill
-rate alone.
+turn, gives 16.00 ``clk_dec`` cycles per tile at 78 cycles, both with a header miss on every tile (each tile in a header
+line not read before) and with one miss in eight tiles (raster order, 8 tiles to a header line), and 16.09 and 16.04 at
+82 cycles, the sweep's next point (partition sign-off on commit 84102ac). The header side's fill pipeline takes about
+two cycles more than the estimate's 38 since its 48 entries were added; on the RTL before them (commit d4b9e4e) the same
+run gave 16.00 up to 82 cycles. AXI leaves the order of beats of different IDs to the memory, and the estimate counts
+each read as exactly the memory latency, so a beat that waits behind the beats of another ID lengthens the chain. With a
+miss on every tile the limit therefore depends on that order. On the RTL of commit d4b9e4e the same sweep over 400
+tiles, with the memory model changed for each order (the testbench has no setting for it), gave 16.00 cycles per tile up
+to 80 cycles, 16.02 at 81 and 16.14 at 82 with the beats of different IDs interleaved at random, and 16.00 up to 78
+cycles, 16.02 at 79, 16.14 at 80 and 16.43 at 82 with each burst returned whole, oldest first; these orders were not
+measured on the present RTL. The limit of 87 cycles with every header line cached holds with bursts returned whole as
+well. At a memory latency of 64 cycles the fill entries shared by the banks keep 16.00 cycles per tile also for a column
+of constant tiles, for blocks of 2x2 and of 4x4 raw tiles and for two planes fetched block by block (``miss_rate`` run).
+With the fills taken at one a cycle, two, four and eight ports that each miss on every tile, each in a bank of its own,
+keep one lookup per 17.07 cycles (header bench, cases ``rate_ports_2``, ``rate_ports_4`` and ``rate_ports_8``: every
+lookup answered within 89 cycles of its due cycle, a lone miss taking 87). Eight such ports ask the channel for 8 header
+beats per 17.07 cycles, 47% of it. Ports that together miss in one bank more often than once in 4 cycles are held to
+that bank's fill rate, one line in 4 cycles, which its writer needs to keep every line: eight ports that miss on every
+tile in one bank take 44.0 to 46.1 cycles a lookup, 41.2 to 43.2 ``clk_dec`` cycles a tile (case ``rate_one_bank``, a
+listed miss), against 32 for the bank's fill rate alone.
 
 Eight staging entries keep a port at 10 beats per 17 cycles as long as a credit returns to the top within 8 x 17 / 10 =
 13.6 cycles of the beat leaving it, counting the spine, the stub registers, the time in staging and the credit pulse.
@@ -1288,7 +1291,9 @@ power-on, with a second or third part, given in the table by its own name and th
      - misses on one line from four ports, misses on four lines of one bank, hits while a fill is held back, a commit
        during a fill, fills of every line then hits, evictions, a second lookup of a line whose held fill beat is let
        go one cycle later on each trial (answered no later than the fill's first lookup or a hit of its own), lines
-       that differ in one bit of the slot, of ``ty`` or of the generation
+       that differ in one bit of the slot, of ``ty`` or of the generation, every line buffer taken by lines of one
+       bank (a kept line is written back, later lines are read again), every fill entry taken with the beats held and
+       a line looked up from every port while it waits in a spare buffer
    * - ``registers``
      - values after reset, staging masks, byte lanes, unlisted addresses, commits of every slot twice, ERROR after
        clears and other writes, the interrupt, a window that a commit clears

@@ -22,9 +22,10 @@ record "Cell counts at synthesis", the runs of the header-cache models in the re
 run 21 in the record "SRAM clock leads on run 21".
 
 The repaired RTL after release 1.4 has the records "rfh_port, runs 7 to 9" (``rfh_port_r7_r9_repairs.rst``),
-"rfh_top, runs 22 to 24" (``rfh_top_r22_r24_repairs.rst``) and "rfh_top, runs 25 to 27"
-(``rfh_top_r25_r27_closure.rst``). The partition's rows of ``signoff.csv`` come from the whole run with ``--record``
-on partition run 9, and ``rfh_port.png`` shows that run. The top's rows are still those of run 21: the whole run with
+"rfh_top, runs 22 to 24" (``rfh_top_r22_r24_repairs.rst``), "rfh_top, runs 25 to 27"
+(``rfh_top_r25_r27_closure.rst``) and, for the header side of design review R39, "rfh_top, run 28"
+(``rfh_top_r28_header.rst``, with ``rfh_top_r28_placed.png``). The partition's rows of ``signoff.csv`` come from the whole run with ``--record``
+on partition run 9 at commit 84102ac, whose testbench runs carry the header side of design review R39, and ``rfh_port.png`` shows that run. The top's rows are still those of run 21: the whole run with
 ``--record`` on top run 26, whose checks had failed on DRC (grid vias) and on 0.6 ps of setup at one end, had not
 ended when this was written; ``rfh_top.png`` shows run 26 as routed.
 

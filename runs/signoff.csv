@@ -1,5 +1,31 @@
 name,figure,value
+rfh_port,bench_cached_rate_at_latency_102,18.24
+rfh_port,bench_cached_rate_at_latency_64,16
+rfh_port,bench_cached_rate_at_latency_86,16
+rfh_port,bench_cached_rate_at_latency_87,16
+rfh_port,bench_cached_rate_at_latency_88,16.09
+rfh_port,bench_cached_rate_at_latency_90,16.38
+rfh_port,bench_cached_rate_at_latency_94,17
 rfh_port,bench_channel_busy_pct,100
+rfh_port,bench_eighth_miss_rate_at_latency_102,18.42
+rfh_port,bench_eighth_miss_rate_at_latency_64,16
+rfh_port,bench_eighth_miss_rate_at_latency_78,16
+rfh_port,bench_eighth_miss_rate_at_latency_82,16.04
+rfh_port,bench_eighth_miss_rate_at_latency_83,16.15
+rfh_port,bench_eighth_miss_rate_at_latency_90,16.89
+rfh_port,bench_miss_block_2x2_cycles_per_tile,16
+rfh_port,bench_miss_block_4x4_cycles_per_tile,16
+rfh_port,bench_miss_column_cycles_per_tile,16
+rfh_port,bench_miss_new_line_cycles_per_tile,16
+rfh_port,bench_miss_rate_at_latency_32,16
+rfh_port,bench_miss_rate_at_latency_64,16
+rfh_port,bench_miss_rate_at_latency_78,16
+rfh_port,bench_miss_rate_at_latency_82,16.09
+rfh_port,bench_miss_rate_at_latency_83,16.25
+rfh_port,bench_miss_rate_at_latency_90,17.42
+rfh_port,bench_miss_two_planes_cycles_per_tile,16
+rfh_port,bench_padded_constant_cycles_per_tile,16
+rfh_port,bench_padded_raw_cycles_per_tile,16
 rfh_port,bench_port_cycles_per_tile,16
 rfh_port,cell_area_um2,4703.61
 rfh_port,core_area_um2,6739.6
@@ -9,7 +35,7 @@ rfh_port,exceptions,18
 rfh_port,hold_slack_ns,0.006138
 rfh_port,max_delays_ns,0.937
 rfh_port,period_ns,0.937
-rfh_port,power_mw,2.8591
+rfh_port,power_mw,6.19435
 rfh_port,setup_slack_ns,0.049137
 rfh_port,synth_cells,18707
 rfh_port,timed_endpoints,32838

@@ -12,29 +12,28 @@ design is in ASAP7 with a 1.067 GHz fabric clock (`clk_fab`, 0.937 ns), eight co
 ![routed partition](runs/rfh_port.png)
 
 The routed partition of run 9 (`make rfh_port-picture`). The RTL of both levels was repaired after release 1.4
-(specification, sections Header side, APB bridge, Resets, Partition and Payload side; design review R38): an APB
+(specification, sections Header side, APB bridge, Resets, Partition and Payload side; design review R38 and R39): an APB
 transfer no longer ends inside a fabric reset, a partition leaves reset only once both of its sides are cleared, a
 parked header miss is served within eight turns whatever the port numbers, header misses and padded coded tiles keep a
 port at 16.0 `clk_dec` cycles per tile at a memory latency of 64, the request FIFO's entries are read only with a
-request taken, and the spine keeps a skipped port's turn. Each repair has a test that fails on the RTL before it.
+request taken, the spine keeps a skipped port's turn, and 48 shared fill entries with line buffers apart from them keep
+eight ports that each miss the header cache on every tile, each in a bank of its own, at 16.0 `clk_dec` cycles a tile.
+Each repair has a test that fails on the RTL before it.
 
 ![routed top](runs/rfh_top.png)
 
 The routed top of run 26 (`make rfh_top-routed-picture`): the eight partitions in two rows of four, and the top's SRAMs
 and logic in the band between them.
 
-**Status: the partition is signed off on the repaired RTL; the top is not.** The partition is laid out again from the
-repaired RTL (run 9, commit c245578), and its whole sign-off run with `--record` gave SIGNOFF PASS (27 checks; record
-"rfh_port, runs 7 to 9"). The top is laid out from the repaired RTL with the header stub's search taken off the answer
-bus (run 26, commit eee880e): its routed report meets every target (setup +4.5 ps at SS, hold +1.8 ps in shift mode at
-FF), but its whole sign-off run with `--record` failed two checks. DRC found 32 markers of V6.S.1-2-3
-where two grids' M6-M7 via arrays overlap on VDD, and the slack check found one end 0.6 ps short of setup at SS
-(`cmp_gen[5]` into `u_watermarks.message_gen[5]`); every other check passed (record "rfh_top, runs 25 to 27"). Run 27
-(commit 52a9ada) takes the overlapping via arrays out by a last ECO step, with the same routed-report figures; it has
-no sign-off run, and the setup miss at `message_gen[5]` is not yet mended in it. The top of release 1.4 (tag
-`rfh-1.4`, commit 09982c8: the frozen RTL's run 21 with functional ECO 1, whose `eco/rfh_top_eco1/` and
-`eco/rfh_top_eco1.patch` run at that commit and are no longer part of the build) is the last signed-off top, and it
-has none of the repairs.
+**Status: the top is not signed off; the partition's sign-off is named below.** The header side of the top was changed
+after top run 26 (design review R39, commits 916eeb4 to c05ef1f): 48 fill entries, 24 line buffers and fills at one a
+cycle, so that eight ports missing on every tile keep their rate. The top has been laid out from that RTL once (run 28,
+record "rfh_top, run 28"), and no sign-off run of it exists. Run 28 was stopped in global routing: the logic band between the partition rows is full and the routes overflow (33,271 tracks after 13 extra iterations), and setup missed by 100.9 ps after the tree. The figures of top run 26 below are of the
+RTL before R39 and stand only as the last routed top. The partition (run 9, unchanged by R39) has a whole sign-off run with `--record` on commit 84102ac, which runs the testbench of the present top RTL beside it: SIGNOFF PASS, 27 checks. The top of release 1.4 (tag `rfh-1.4`, commit
+09982c8: the frozen RTL's run 21 with functional ECO 1, whose `eco/rfh_top_eco1/` and `eco/rfh_top_eco1.patch` run at
+that commit and are no longer part of the build) is the last signed-off top, and it has none of the repairs. The
+scripts of top run 26's last ECO steps (`flow/rfh_top/eco.tcl`) stay in the build, since they act on whatever ends a
+routed top has.
 
 ## Targets and results
 
@@ -45,13 +44,16 @@ repaired RTL that exist so far are in the next table.
 | target (specification) | limit | measured on the repaired RTL | run |
 |---|---|---|---|
 | one port, cycles of the slower clock per tile (`tile_rate`, `miss_rate` at latency 64, `padding_rate`) | 16 | 16.00 in each pattern | testbench, sign-off's design and bench checks on the final RTL (bench 24 of 24 items) |
-| latency up to which one port keeps 16.0: every header line cached / a header miss on every tile / one in eight | 64 | 87 / 82 / 82 cycles with the beats of different IDs returned in turn, as the memory model returns them (78 with a miss on every tile and each burst returned whole, oldest first, specification, section Throughput) | testbench `latency_sweep` (part of the run `workload`), the same run |
+| latency up to which one port keeps 16.0: every header line cached / a header miss on every tile / one in eight | 64 | 87 / 78 / 78 cycles (the sweep's points; 16.09 and 16.04 at 82), with the beats of different IDs returned in turn, as the memory model returns them; other orders in the specification, section Throughput, measured on the RTL before R39 | testbench `latency_sweep` (part of the run `workload`), partition sign-off on commit 84102ac |
 | channel busy, all eight ports | 90% | 100% | testbench `workload`, the same run |
+| two, four, eight ports each missing on every tile in a bank of its own, latency 64, `clk_dec` cycles a tile | 16 | 15.99 to 16.00 for every port | header bench `rate_ports_2`, `rate_ports_4`, `rate_ports_8`, commit c05ef1f |
+| eight ports each missing on every tile in one bank, `clk_dec` cycles a tile | 16 | 41.2 to 43.2 (listed miss) | header bench `rate_one_bank`, commit c05ef1f |
+| top, routed | routed, no overflow | not routed: 33,271 tracks of overflow when stopped, setup -100.9 ps after the tree | top run 28, commit c05ef1f |
 | partition outline | 7,320 um² (goal) | 120.42 x 60.21 um = 7,250.5 um² | partition run 9 |
 | setup / hold, partition, routed report | slack >= 0 | +43.7 ps at SS / +5.1 ps at FF | partition run 9 |
 | setup / hold, partition, sign-off | slack >= 0 | +49.1 ps / +6.1 ps | partition run 9, sign-off with `--record`, SIGNOFF PASS |
-| top, setup at SS / hold at FF, routed report | slack >= 0 | +4.5 ps / +1.8 ps (shift) | top run 26 (run 27 the same) |
-| top, setup at SS / hold, sign-off | slack >= 0 | -0.6 ps at one end (`message_gen[5]`) / met at every corner | top run 26, sign-off with `--record`, SIGNOFF FAIL |
+| top of the RTL before R39, setup at SS / hold at FF, routed report | slack >= 0 | +4.5 ps / +1.8 ps (shift) | top run 26 (run 27 the same) |
+| top of the RTL before R39, setup at SS / hold, sign-off | slack >= 0 | -0.6 ps at one end (`message_gen[5]`) / met at every corner | top run 26, sign-off with `--record`, SIGNOFF FAIL |
 | top, DRC | clean | 32 markers of V6.S.1-2-3 on run 26; run 27 not checked | top run 26, sign-off |
 | top, cells routed / hold buffers | 10% of cell area | 82,244 / 4.49% | top run 26, routed report |
 
@@ -126,12 +128,22 @@ layout and sign-off:
   three random states, and passes on partition run 6 (specification, section Verification).
 
 Open:
-- The top of the repaired RTL is not signed off. Run 26's whole sign-off failed DRC (32 V6 markers of overlapping
-  grid via arrays) and setup at SS by 0.6 ps at one end (`cmp_gen[5]` into `message_gen[5]`, which the ECO's session
-  timed at +6.0 ps and the routed report at +4.5 ps or more); all its other checks passed. Run 27 mends the via arrays
-  but has had no sign-off run; the setup end needs a further ECO step or margin. The own checks (`make -k checks`:
-  flat timing, IR split, layout figures, scan flush) and the hand-off views were not run on runs 26 or 27, and the
-  top's rows of `runs/signoff.csv` are still run 21's (record "rfh_top, runs 25 to 27").
+- The top of the present RTL is not signed off and has no sign-off run. Run 28 (commit c05ef1f) was stopped in global routing with 33,271 tracks of overflow and setup 100.9 ps short after the tree; the band between the partition rows needs more height or the header side less area (record "rfh_top, run 28"). Its misses stand in
+  `signoff/pending`. Top run 26, of the RTL before R39, had failed DRC (32 V6 markers of overlapping grid via arrays,
+  which a last ECO step now removes) and setup at SS by 0.6 ps at one end (record "rfh_top, runs 25 to 27"); the own
+  checks (`make -k checks`) and the hand-off views were run on neither layout.
+- Eight ports that miss on every tile in one bank are held to that bank's fill rate of one line in 4 cycles, which its
+  writer needs to keep every line: 44.0 to 46.1 cycles a lookup (41.2 to 43.2 `clk_dec` cycles a tile) against 17.07,
+  in the header bench's case `rate_one_bank`, which `tests/header/run.sh` runs and prints as MISS without failing the
+  set (82.9 to 83.5 `clk_dec` cycles a tile before R39).
+- A fill's beat that finds its bank's buffer and every spare buffer taken is judged stale and its line read again. A
+  probe of the fill unit, not a check of the bench, counted such beats in the header bench at commit c05ef1f: 16 of
+  1,334 good beats in the default run (its random traffic, where every port misses in every cycle), none in
+  `parked_miss`, `walking_port` and `rate_ports_8`, and none in the testbench's `cache` run at seeds 1 to 6. A parked lookup whose fill is read again needs further turns, so the bound of eight turns (specification,
+  section Header side) holds only while its fill finds a buffer; no bound covers a line read again and again.
+- The testbench's `cache` run checks one fill for each distinct line of its sweep. With eight spare buffers it failed
+  at seeds 2, 4, 5 and 6; with sixteen it passes at seeds 1 to 6 and at memory latencies of 30 and 100, which is a
+  measured margin, not a bound.
 - The input ports of the top are held between a setup budget at SS and a minimum input delay of 0 at FF in shift mode,
   both from the clock at the register nearest the mean arrival, with the early and the late clock at the two ends of
   the hold check; on run 25 that left about 2.25 to 1 between the corners' path delays, and the ECO's steps for those
@@ -145,8 +157,12 @@ Open:
   `drain_turn` fails on it (longest hit latency 42 cycles against the bound of 12; 11 on the design, one cycle inside
   the bound, in one fixed timing), and so does its
   default run; the top-level testbench, which the sign-off's mutant draw runs, has no test aimed at it.
-- The header bench's case `parked_miss` catches the mutant without turns only through the timing of its load (hitting
-  ports hold the checker's pointer).
+- The top's mutant draw on commit 84102ac (`signoff run --only lock,design,bench,coverage,mutants`, kill rates met)
+  left two survivors: the `!drain_last` one above, and bit 60 of the spare buffers' write data held at 0 on bank 0's
+  writer (`rfh_hdr_fill.sv:804`). Bit 60 of a data word is bit 28 of a header, which no partition reads (a header's
+  offset and size take bits 0 to 25), so no run of the testbench can see it; this is reasoning, not a proof.
+- The header bench's case `parked_miss` now loads seven missing ports and no hitting port, so that its misses meet 48
+  taken entries. Whether it still catches the mutant without turns was not run.
 - SRAM clock offsets (design review R29). The banks are clocked to one target, 50 ps ahead of the registers' mean at
   FF. On run 21 each bank's lead (39.0 to 52.2 ps at FF) lies inside the window that its measured input and
   read-path slacks allow, and 11 hold buffers (0.9 um²) sit on SRAM paths (record "SRAM clock leads on run 21"). An
