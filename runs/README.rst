@@ -21,13 +21,18 @@ ECO run 1 and ``rfh_top_eco1_bank.png`` the new gate of bank 0 (``make rfh_top_e
 record "Cell counts at synthesis", the runs of the header-cache models in the record "Header-cache models", and each SRAM's clock lead and slacks on
 run 21 in the record "SRAM clock leads on run 21".
 
-The repaired RTL after release 1.4 has the records "rfh_port, runs 7 to 9" (``rfh_port_r7_r9_repairs.rst``),
-"rfh_top, runs 22 to 24" (``rfh_top_r22_r24_repairs.rst``), "rfh_top, runs 25 to 27"
-(``rfh_top_r25_r27_closure.rst``) and, for the header side of design review R39, "rfh_top, run 28"
-(``rfh_top_r28_header.rst``, with ``rfh_top_r28_placed.png``). The partition's rows of ``signoff.csv`` come from the whole run with ``--record``
-on partition run 9 at commit 84102ac, whose testbench runs carry the header side of design review R39, and ``rfh_port.png`` shows that run. The top's rows are still those of run 21: the whole run with
-``--record`` on top run 26, whose checks had failed on DRC (grid vias) and on 0.6 ps of setup at one end, had not
-ended when this was written; ``rfh_top.png`` shows run 26 as routed.
+The repaired RTL after release 1.4 has the records "rfh_port, runs 7 to 9" (``rfh_port_r7_r9_repairs.rst``), "rfh_top,
+runs 22 to 24" (``rfh_top_r22_r24_repairs.rst``), "rfh_top, runs 25 to 27" (``rfh_top_r25_r27_closure.rst``) and, for
+the header side of design review R39, "rfh_top, run 28" (``rfh_top_r28_header.rst``, with ``rfh_top_r28_placed.png``).
+The partition's rows of ``signoff.csv`` come from the whole run with ``--record`` on partition run 9 at commit 84102ac,
+whose testbench runs carry the header side of design review R39, and ``rfh_port.png`` shows that run. The top's rows are
+still those of run 21: the whole run with ``--record`` on top run 26, whose checks had failed on DRC (grid vias) and on
+0.6 ps of setup at one end, did not end, and the top of the present RTL (run 28) has no routed layout and no sign-off
+run; ``rfh_top.png`` shows run 26 as routed.
+
+CI on commit 84102ac (the header side of design review R39 and its testbench), in a clean clone with an empty home
+folder and beside the partition's sign-off run, printed 10 passed, 0 failed in about 56 minutes (top_bench 1,486 s,
+top_early 1,835 s).
 
 CI on commit eee880e (top run 26's flow), in a clean clone with an empty home folder and beside the top's sign-off
 run, printed 10 passed, 0 failed in about 50 minutes.
