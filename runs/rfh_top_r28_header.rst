@@ -56,3 +56,10 @@ synthesis, so the routes of the header side's line buffers and compares do not f
 Not done on run 28: detailed routing, the ECO, the routed report, the own checks, the hand-off views and the sign-off
 run. The stub paths from the partitions' outputs into the stubs' search (-100.9 ps) met on run 26 and now cross a band
 that is longer to route. A layout of this RTL needs a taller logic band or a smaller header side; neither was tried.
+
+A trial from the same commit with the band 32.4 um taller (``FLOOR_SPINE`` 155.25 um in place of 122.85, three M6
+strap pitches; not committed) was stopped in the tree stage for want of time. Its placement reached 41.7% utilization,
+and setup after placement repair missed by 76.4 ps on 531 ends (``u_fill.buffer_busy[21]`` into
+``u_fill.waiter_buffer[311]``) and after the tree's repair by 110.3 ps on 1,116 ends, worse than run 28 because the
+header side's paths spread over the taller band. Its global routing was not reached, so whether the taller band
+routes is not known.
