@@ -128,7 +128,7 @@ layout and sign-off:
   three random states, and passes on partition run 6 (specification, section Verification).
 
 Open:
-- The top of the present RTL is not signed off and has no sign-off run. Run 28 (commit c05ef1f) was stopped in global routing with 33,271 tracks of overflow and setup 100.9 ps short after the tree; the band between the partition rows needs more height or the header side less area (record "rfh_top, run 28"). Its misses stand in
+- The top of the present RTL is not signed off and has no sign-off run. Run 28 (commit c05ef1f) was stopped in global routing with 33,271 tracks of overflow and setup 100.9 ps short after the tree; the band between the partition rows needs more height or the header side less area; a trial with a band 32.4 um taller missed setup by 110.3 ps after the tree and was stopped before global routing (record "rfh_top, run 28"). Its misses stand in
   `signoff/pending`. Top run 26, of the RTL before R39, had failed DRC (32 V6 markers of overlapping grid via arrays,
   which a last ECO step now removes) and setup at SS by 0.6 ps at one end (record "rfh_top, runs 25 to 27"); the own
   checks (`make -k checks`) and the hand-off views were run on neither layout.
