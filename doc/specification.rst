@@ -411,7 +411,8 @@ one a cycle. Fills return in the order in which they were taken, each into a lin
 after its beat. A stale fill (its slot committed since the miss) keeps nothing and replays its waiters. A fill with an
 AXI error keeps nothing and answers its waiters with an error. When a fill is both, staleness wins. A good fill makes
 the entry live, and its waiters are answered from its line buffer, one a cycle on the answer bus in cycles with no
-lookup in S2.
+lookup in S2. A lookup that joins or starts a fill in S3 is counted by its entry at once and takes its waiter place in
+the next cycle, so that the place is written from registers.
 
 **Write-back.** Each bank has one writer, which writes the good lines of its own buffer and of the spare buffers that
 hold lines of its bank into its SRAMs, one line at a time, taking a line of its own buffer and one of a spare buffer in
@@ -420,7 +421,7 @@ the generation of the miss, is taken then. Each word is written only in a cycle 
 the tag goes with the first of the 4 data words. The valid bit is cleared with the first word, because the old line at
 that index is then partly overwritten, and set with the last. The entry answers for its line until then. A line that has
 waited 15 cycles since it was judged, and every line while every spare buffer is taken, holds back new lookups to its
-bank at the checker until its four words are written. A bank loaded in each cycle therefore cannot keep a returned line,
+bank at the checker from the next cycle until its four words are written. A bank loaded in each cycle therefore cannot keep a returned line,
 and with it a fill entry, from being freed, and a miss to another line that finds no free entry is served within eight
 turns (Turns, above), unless its fill's beat finds no free line buffer and the line is read again. A line is written at
 the latest 15 cycles after its judgment, plus the lookups already past the checker, one other line of its bank and its

@@ -95,6 +95,7 @@ module rfh_hdr_fill
   logic [FILLS-1:0]                 release_entry;
   logic [FILLS-1:0]                 waiter_pop;
   logic [FILLS-1:0]                 writing_entry;
+  logic [FILLS-1:0]                 entry_written;
   logic [FILLS-1:0]                 yield_entry;
   logic [FILLS-1:0][SLOT_BITS-1:0]  entry_slot;
   logic [FILLS-1:0][TILE_Y_BITS-1:0] entry_ty;
@@ -111,7 +112,11 @@ module rfh_hdr_fill
   logic [LOOKUPS-1:0][INDEX_BITS-1:0] waiter_entry;
   logic [LOOKUPS-1:0][2:0]          waiter_tx_low;
   logic [LOOKUPS-1:0][HDR_BUFFER_BITS-1:0] waiter_buffer;
-  logic [HDR_BUFFER_BITS-1:0]       push_buffer;
+  logic                             place_valid;
+  logic [LOOKUP_BITS-1:0]           place_lookup;
+  logic [INDEX_BITS-1:0]            place_entry;
+  logic [2:0]                       place_tx_low;
+  logic                             place_judged;
   logic [LOOKUPS-1:0]               drain_grant;
   logic [LOOKUPS-1:0]               drain_taken;
   logic [LOOKUPS-1:0]               drain_choice;
@@ -122,7 +127,6 @@ module rfh_hdr_fill
   logic [LOOKUP_BITS-1:0]           push_lookup;
   logic [INDEX_BITS-1:0]            push_entry;
   logic                             push_any;
-  logic                             push_judged;
 
   // fill address steps, one fill a cycle
   logic                             advance;
@@ -183,6 +187,7 @@ module rfh_hdr_fill
   logic [BUFFERS-1:0]               buffer_judge;
   logic [BUFFERS-1:0]               buffer_pending;
   logic [BUFFERS-1:0]               buffer_waited;
+  logic [BUFFERS-1:0]               buffer_written;
   logic [BUFFERS-1:0][INDEX_BITS-1:0] buffer_holder;
   logic [BUFFER_BITS-1:0]           resolve_buffer;
   logic [BANKS-1:0][5:0]            bank_index;
@@ -225,7 +230,7 @@ module rfh_hdr_fill
     assign fill_stale[p] = stale[p] | (commit_valid & (commit_slot == entry_slot[p]));
     assign waiter_room[p] = waiter_count < 4'(HDR_WAITERS);
     assign waiter_pop[p] = drain_done & (drain_done_entry == INDEX_BITS'(p));
-    assign writing_entry[p] = holds[p] & buffer_pending[entry_buffer[p]];
+    assign entry_written[p] = buffer_written[entry_buffer[p]];
     assign release_entry[p] = used[p] & resolved[p] & (waiter_count == '0) & !writing_entry[p];
     assign yield_entry[p] = drain_urgent & holds[p] & resolved[p] & (waiter_count != '0) & !writing_entry[p];
     assign bank_open[p] = bank_gap[entry_tx[p][2:0]] == '0;
@@ -298,6 +303,18 @@ module rfh_hdr_fill
       end
     end
 
+    // The entry's good line waits for its write-back. This follows buffer_pending of the entry's buffer in a
+    // register of its own, so that the release and the S3 decision do not pass through a buffer multiplexer.
+    always_ff @(posedge clk) begin
+      if (!rst_n || allocate_here) begin
+        writing_entry[p] <= 1'b0;
+      end else if (resolve_valid[p]) begin
+        writing_entry[p] <= resolve_took && resolve_kind == KIND_GOOD && !flush;
+      end else if (flush || (holds[p] && entry_written[p])) begin
+        writing_entry[p] <= 1'b0;
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         waiter_count <= '0;
@@ -309,24 +326,39 @@ module rfh_hdr_fill
 
   // Waiters. Each lookup of a stub has one place, which holds the entry that the lookup waits on while it is
   // sent. A waiter is judged when its entry's fill is judged or dropped, or at once if it joins a judged entry.
+  // The place is written in the cycle after S3 from registers, so that the S3 decision ends there; the entry
+  // counts the waiter from S3 on, so it is not freed in between.
   always_comb begin
     push_entry = '0;
-    push_buffer = '0;
     for (int p = 0; p < FILLS; p++) begin
       push_entry = push_entry | ({INDEX_BITS{waiter_push[p]}} & INDEX_BITS'(p));
-      push_buffer = push_buffer | ({HDR_BUFFER_BITS{waiter_push[p]}} & entry_buffer[p]);
     end
   end
 
   assign push_any = |waiter_push;
   assign push_lookup = s3_waiter[HDR_WAITER_BITS-1 -: LOOKUP_BITS];
-  assign push_judged = |(waiter_push & (resolved | resolve_valid | fill_drop));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      place_valid <= 1'b0;
+    end else begin
+      place_valid <= push_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    place_lookup <= push_lookup;
+    place_entry <= push_entry;
+    place_tx_low <= s3_waiter[2:0];
+  end
+
+  assign place_judged = resolved[place_entry] | resolve_valid[place_entry] | fill_drop[place_entry];
 
   for (genvar i = 0; i < LOOKUPS; i++) begin : g_waiter
     logic gated_clk;
     logic push_here;
 
-    assign push_here = push_any & (push_lookup == LOOKUP_BITS'(i));
+    assign push_here = place_valid & (place_lookup == LOOKUP_BITS'(i));
 
     rfh_clock_gate u_gate (
       .clk         (clk),
@@ -336,8 +368,8 @@ module rfh_hdr_fill
     );
 
     always_ff @(posedge gated_clk) begin
-      waiter_entry[i] <= push_entry;
-      waiter_tx_low[i] <= s3_waiter[2:0];
+      waiter_entry[i] <= place_entry;
+      waiter_tx_low[i] <= place_tx_low;
     end
 
     always_ff @(posedge clk) begin
@@ -346,7 +378,7 @@ module rfh_hdr_fill
         judged[i] <= 1'b0;
       end else if (push_here) begin
         waiting[i] <= 1'b1;
-        judged[i] <= push_judged;
+        judged[i] <= place_judged;
       end else if (drain_taken[i]) begin
         waiting[i] <= 1'b0;
         judged[i] <= 1'b0;
@@ -360,7 +392,7 @@ module rfh_hdr_fill
     // looking its entry up; only a good line's buffer is read, and it stays with the entry until the answer
     always_ff @(posedge clk) begin
       if (push_here) begin
-        waiter_buffer[i] <= push_buffer;
+        waiter_buffer[i] <= entry_buffer[place_entry];
       end else if (resolve_any && waiter_entry[i] == resolve_entry) begin
         waiter_buffer[i] <= resolve_buffer;
       end
@@ -655,6 +687,7 @@ module rfh_hdr_fill
     end
 
     assign line_data[k] = data_value;
+    assign buffer_written[k] = written;
 
     if (k < BANKS) begin : g_bank
       assign written = bank_done[k] & bank_own[k];
@@ -805,9 +838,18 @@ module rfh_hdr_fill
       end
     end
 
-    assign write_hold[b] = (buffer_waited[b] & buffer_pending[b]) |
-                           |(buffer_waited[BUFFERS-1:BANKS] & buffer_pending[BUFFERS-1:BANKS] & spare_of_bank) |
-                           (drain_urgent & active & line_pending);
+    // registered, so that the checker's pass does not wait for the writer's state; a lookup that passes in
+    // the cycle before the hold takes one cycle of the writer
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_hold[b] <= 1'b0;
+      end else begin
+        write_hold[b] <= (buffer_waited[b] & buffer_pending[b]) |
+                         |(buffer_waited[BUFFERS-1:BANKS] & buffer_pending[BUFFERS-1:BANKS] & spare_of_bank) |
+                         (drain_urgent & active & line_pending);
+      end
+    end
+
     assign write_index[b] = own ? bank_index[b] : spare_index_now;
     assign write_tag[b] = own ? bank_tag[b] : spare_tag_now;
     assign write_data[b] = own ? line_data[b][64 * write_word[b] +: 64] : spare_data_now;

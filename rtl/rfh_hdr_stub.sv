@@ -64,6 +64,8 @@ module rfh_hdr_stub
   logic [31:0]            low [ENTRIES];
   logic [GEN_BITS-1:0]    gen [ENTRIES];
   logic                   accept_here [ENTRIES];
+  logic                   arrive_here [ENTRIES];
+  logic                   check_seen [ENTRIES];
   logic                   answer_here [ENTRIES];
   logic                   check_here [ENTRIES];
   logic [SEQ_BITS-1:0]    head;
@@ -71,6 +73,7 @@ module rfh_hdr_stub
   logic [SEQ_BITS:0]      used;
   logic [SEQ_BITS:0]      used_next;
   logic                   accept;
+  logic                   arrive;
   logic                   take_head;
 
   // oldest waiting entry, found from the next state and registered, so that the offer starts at flip-flops
@@ -106,27 +109,27 @@ module rfh_hdr_stub
   logic [LOOKUP_BITS-1:0] lookup_checked;
 
   assign accept = req_valid & req_ready & port_ready;
+  assign arrive = req_valid & req_ready;
   assign head_next = head + SEQ_BITS'(take_head);
 
   // The search for the oldest waiting entry runs on the entries' next states without this cycle's check and
   // answer, so that neither the checker's result nor the bank pipeline's answer passes through it. The checked
   // entry waits on only if its check neither passed nor failed: the search runs with and without it, and the
   // checker's registered result chooses. The answered entry is a sent one, which waits again only if the answer
-  // replays it: it is compared by age with the entries found and taken in place of the older one.
+  // replays it: it is compared by age with the entries found and taken in place of the older one. The search
+  // also runs as if the port were ready, and a port that is not ready registers no entry found, since all of
+  // its waiting entries are done in the next cycle.
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       state_quiet[i] = state[i];
-      if (accept_here[i]) begin
+      if (arrive_here[i]) begin
         state_quiet[i] = WAIT;
-      end
-      if (state[i] == WAIT && !port_ready) begin
-        state_quiet[i] = DONE;
       end
       if (take_head && head == SEQ_BITS'(i)) begin
         state_quiet[i] = FREE;
       end
-      wait_other[i] = !check_here[i] & (state_quiet[i] == WAIT);
-      wait_checked[i] = check_here[i] & (state_quiet[i] == WAIT);
+      wait_other[i] = !check_seen[i] & (state_quiet[i] == WAIT);
+      wait_checked[i] = check_seen[i] & (state_quiet[i] == WAIT);
     end
   end
 
@@ -152,14 +155,14 @@ module rfh_hdr_stub
   // result chooses between them, so that the offer to the checker starts at flip-flops and the compare ends in
   // the checker. A lookup accepted in this cycle comes from the pins.
   always_comb begin
-    lookup_other = accept_here[oldest_other] ? {req_slot, req_tx, req_ty} : low[oldest_other][LOOKUP_BITS-1:0];
-    lookup_checked = accept_here[oldest_checked] ? {req_slot, req_tx, req_ty} : low[oldest_checked][LOOKUP_BITS-1:0];
+    lookup_other = arrive_here[oldest_other] ? {req_slot, req_tx, req_ty} : low[oldest_other][LOOKUP_BITS-1:0];
+    lookup_checked = arrive_here[oldest_checked] ? {req_slot, req_tx, req_ty} : low[oldest_checked][LOOKUP_BITS-1:0];
     lookup_answered = low[answer_seq][LOOKUP_BITS-1:0];
   end
 
-  // an answer that replays its entry while the port is ready makes it wait again, unless the head leaves
-  assign answer_waits = answer_valid & answer_replay & port_ready & !(take_head && head == answer_seq);
-  assign answer_checked = check_here[answer_seq];
+  // an answer that replays its entry makes it wait again, unless the head leaves
+  assign answer_waits = answer_valid & answer_replay & !(take_head && head == answer_seq);
+  assign answer_checked = check_seen[answer_seq];
   assign answer_age = answer_seq - head_next;
   assign other_age = oldest_other - head_next;
   assign checked_age = oldest_checked - head_next;
@@ -175,8 +178,8 @@ module rfh_hdr_stub
       parked_if_left <= 1'b0;
       parked_if_stayed <= 1'b0;
     end else begin
-      found_if_left <= found_other | answer_first_other;
-      found_if_stayed <= found_checked | answer_first_checked;
+      found_if_left <= port_ready & (found_other | answer_first_other);
+      found_if_stayed <= port_ready & (found_checked | answer_first_checked);
       oldest_if_left <= answer_first_other ? answer_seq : oldest_other;
       oldest_if_stayed <= answer_first_checked ? answer_seq : oldest_checked;
       parked_if_left <= answer_first_other ? answer_park : parked_next[oldest_other];
@@ -211,6 +214,8 @@ module rfh_hdr_stub
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       accept_here[i] = accept & (tail == SEQ_BITS'(i));
+      arrive_here[i] = arrive & (tail == SEQ_BITS'(i));
+      check_seen[i] = check_valid & (check_seq == SEQ_BITS'(i));
       check_here[i] = check_valid & port_ready & (check_seq == SEQ_BITS'(i));
       answer_here[i] = answer_valid & (answer_seq == SEQ_BITS'(i));
 

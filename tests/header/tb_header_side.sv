@@ -603,7 +603,7 @@ module tb_header_side;
     for (int target = 0; target < OFFSETS; target++) begin
       // The crossing's phase moves the wrap by a cycle from one trial to the next, so a missed offset is
       // tried again with the release 1 and 2 cycles either side of the estimate.
-      for (int attempt = 0; attempt < 8 && !seen[target]; attempt++) begin
+      for (int attempt = 0; attempt < 16 && !seen[target]; attempt++) begin
         int offset;
         longint measured;
         int trial_gen;
