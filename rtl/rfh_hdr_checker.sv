@@ -22,7 +22,6 @@ module rfh_hdr_checker
 
   // result to the stub in the check
   output logic [PORTS-1:0]                    check_valid,
-  output logic [HDR_SEQ_BITS-1:0]             check_seq,
   output logic                                check_pass,
   output logic                                check_error,
   output logic                                check_stayed,
@@ -49,6 +48,7 @@ module rfh_hdr_checker
   logic [LOOKUP_BITS-1:0] lookup_next;
   logic [2:0]             port_next;
   logic [2:0]             check_port;
+  logic [HDR_SEQ_BITS-1:0] check_seq;
   logic [SLOT_BITS-1:0]   check_slot;
   logic [TILE_X_BITS-1:0] check_tx;
   logic [TILE_Y_BITS-1:0] check_ty;

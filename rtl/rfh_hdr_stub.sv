@@ -24,7 +24,6 @@ module rfh_hdr_stub
   output logic [HDR_SEQ_BITS-1:0]            offer_seq,
   output logic [SLOT_BITS+TILE_X_BITS+TILE_Y_BITS-1:0] offer_lookup,
   input  logic                               check_valid,
-  input  logic [HDR_SEQ_BITS-1:0]            check_seq,
   input  logic                               check_pass,
   input  logic                               check_error,
   input  logic                               check_stayed,
@@ -66,6 +65,7 @@ module rfh_hdr_stub
   logic                   accept_here [ENTRIES];
   logic                   arrive_here [ENTRIES];
   logic                   check_seen [ENTRIES];
+  logic [SEQ_BITS-1:0]    check_seq;
   logic                   answer_here [ENTRIES];
   logic                   check_here [ENTRIES];
   logic [SEQ_BITS-1:0]    head;
@@ -199,6 +199,12 @@ module rfh_hdr_stub
   assign offer_lookup = check_stayed ? lookup_if_stayed : lookup_if_left;
   assign offer_valid = found & !oldest_parked & port_ready & !check_valid;
   assign offer_seq = oldest;
+
+  // The checker grants an offer for a check in the next cycle, so the checked entry is the one offered in the
+  // cycle before. It is kept here rather than taken from the checker, whose register lies across the die.
+  always_ff @(posedge clk) begin
+    check_seq <= offer_seq;
+  end
 
   // entry updates; a lookup replayed for want of a fill entry is parked until its port has the turn and an
   // entry is free, so that the turns and not the order of the ports decide who takes a freed entry

@@ -96,7 +96,6 @@ module rfh_header_side
   logic [PORTS-1:0][HDR_SEQ_BITS-1:0]  offer_seq;
   logic [PORTS-1:0][LOOKUP_BITS-1:0]   offer_lookup;
   logic [PORTS-1:0]                    check_valid;
-  logic [HDR_SEQ_BITS-1:0]             check_seq;
   logic                                check_pass;
   logic                                check_error;
   logic                                check_stayed;
@@ -282,7 +281,6 @@ module rfh_header_side
       .offer_seq     (offer_seq[k]),
       .offer_lookup  (offer_lookup[k]),
       .check_valid   (check_valid[k]),
-      .check_seq     (check_seq),
       .check_pass    (check_pass),
       .check_error   (check_error),
       .check_stayed  (check_stayed),
@@ -315,7 +313,6 @@ module rfh_header_side
     .commit_valid  (commit_valid),
     .commit_slot   (commit_slot),
     .check_valid   (check_valid),
-    .check_seq     (check_seq),
     .check_pass    (check_pass),
     .check_error   (check_error),
     .check_stayed  (check_stayed),
