@@ -779,10 +779,13 @@ Top
                   south edge: core4_ to core7_, clk_dec4 to clk_dec7, rst_dec4_n to rst_dec7_n
 
 The spine between the two rows holds an SRAM band of 85.2 um, two data banks with 1.2 um between them, and a strip of
-about 20 um on each side, ``S = 122.85`` um (455 rows). The stub registers take 10 um of each strip, and the rest
-carries the header buses that cross the inner data columns. Top run 4 had strips of about 13 and 14 um (``S = 112.05``
-um), and global routing overflowed by 1,772 tracks over the data columns. The added 10.8 um is one M6 strap pitch, which
-keeps the offsets of the grid (top run 5). Each register on a ``hub_`` pin is held in a region of 8 um along its
+about 35 um on each side, ``S = 155.25`` um (575 rows). The stub registers take 10 um of each strip, and the rest
+carries the header buses that cross the inner data columns and the logic of the header side. Top run 4 had strips of
+about 13 and 14 um (``S = 112.05`` um), and global routing overflowed by 1,772 tracks over the data columns. One M6
+strap pitch more (``S = 122.85`` um, top runs 5 to 27) routed until the header side of design review R39 grew the
+top's logic by 6,110 um² at synthesis. Run 28 then filled the band from end to end and overflowed by 33,271 tracks in
+global routing. Three more strap pitches, 32.4 um, keep the offsets of the grid, and top run 29 routed globally with
+140 tracks over the adjusted capacity on 137 gcell edges and no edge short of tracks. Each register on a ``hub_`` pin is held in a region of 8 um along its
 partition's edge and 10 um into the spine. Channels between neighbouring partitions are at most 10 um wide. The
 floorplan asks for 9.936 um, the widest whole number of sites (184) and of track pitches (46) under that limit (top run
 4, up from 6.048 um). The

@@ -26,7 +26,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
 # channels at 46 track pitches (184 sites), the widest under the specification's 10 um that keeps every
 # partition's pins on the same track offset
 export FLOOR_CHANNEL = 9.936
-export FLOOR_SPINE = 122.85
+export FLOOR_SPINE = 155.25
 export FLOOR_MARGIN = 2.16
 # place_macro puts each partition's pins on tracks, which moves it up to a pitch east: the core keeps
 # that much room beyond the east column
