@@ -22,13 +22,13 @@ record "Cell counts at synthesis", the runs of the header-cache models in the re
 run 21 in the record "SRAM clock leads on run 21".
 
 The repaired RTL after release 1.4 has the records "rfh_port, runs 7 to 9" (``rfh_port_r7_r9_repairs.rst``), "rfh_top,
-runs 22 to 24" (``rfh_top_r22_r24_repairs.rst``), "rfh_top, runs 25 to 27" (``rfh_top_r25_r27_closure.rst``) and, for
-the header side of design review R39, "rfh_top, run 28" (``rfh_top_r28_header.rst``, with ``rfh_top_r28_placed.png``).
-The partition's rows of ``signoff.csv`` come from the whole run with ``--record`` on partition run 9 at commit 84102ac,
-whose testbench runs carry the header side of design review R39, and ``rfh_port.png`` shows that run. The top's rows are
-still those of run 21: the whole run with ``--record`` on top run 26, whose checks had failed on DRC (grid vias) and on
-0.6 ps of setup at one end, did not end, and the top of the present RTL (run 28) has no routed layout and no sign-off
-run; ``rfh_top.png`` shows run 26 as routed.
+runs 22 to 24" (``rfh_top_r22_r24_repairs.rst``), "rfh_top, runs 25 to 27" (``rfh_top_r25_r27_closure.rst``), for
+the header side of design review R39 "rfh_top, run 28" (``rfh_top_r28_header.rst``, with ``rfh_top_r28_placed.png``),
+and for the taller logic band "rfh_top, runs 29 and 30" (``rfh_top_r29_r30_band.rst``). The partition's rows of
+``signoff.csv`` come from the whole run with ``--record`` on partition run 9 at commit 84102ac, whose testbench runs
+carry the header side of design review R39, and ``rfh_port.png`` shows that run. The whole partition run on commit
+50a3e91 passed again. The top's rows come from the whole run with ``--record`` on top run 30 (record "rfh_top, runs 29
+and 30"), and ``rfh_top.png`` shows run 30 as routed.
 
 CI on commit 84102ac (the header side of design review R39 and its testbench), in a clean clone with an empty home
 folder and beside the partition's sign-off run, printed 10 passed, 0 failed in about 56 minutes (top_bench 1,486 s,
@@ -128,6 +128,33 @@ Rumur and the C compiler and printed 11 passed, 0 failed in 16 minutes.
      - 2 edges over adjusted capacity, none short of tracks
      - 0
      - 4,500
+   * - ``rfh_port_r7_r9_repairs``, run 7
+     - 9106ad0
+     - routed; sign-off run stopped once its crossings and electrical checks had failed
+     - 37.8
+     - not recorded
+     - 2.5
+     - not recorded
+     - not recorded
+     - not recorded
+   * - run 8
+     - not recorded
+     - whole sign-off run: crossings and electrical passed, goals failed (die 7,450.2 um² against the goal of 7,320)
+     - 45.4
+     - not recorded
+     - 5.9
+     - not recorded
+     - not recorded
+     - not recorded
+   * - run 9
+     - c245578 (core target utilization 64%)
+     - routed report, whole sign-off run with ``--record`` (SIGNOFF PASS, 27 checks), and the same again at 84102ac
+     - 43.7 (sign-off 49.1)
+     - 0
+     - 5.1 (sign-off 6.1)
+     - not recorded
+     - not recorded
+     - 4,703.6
    * - ``rfh_top_r1_spine_congestion``
      - d79617a
      - clock tree; global routing stopped on congestion
@@ -432,3 +459,94 @@ Rumur and the C compiler and printed 11 passed, 0 failed in 16 minutes.
      - as ECO run 1
      - 0
      - 11,440.7
+   * - ``rfh_top_r22_r24_repairs``, run 22
+     - RTL of df7c74a
+     - routed (a trial, stopped after routing)
+     - -106.6 (``u_fill.order_write`` into the stubs' ``oldest``, at the tree); placement -64
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+   * - run 24
+     - c245578 (partition run 9)
+     - GDS, routed report after the ECO; no sign-off run
+     - -27.6 (``answer_valid`` into the stubs' ``lookup_if_stayed``); -94.2 at the tree
+     - -852.6
+     - +6.4 (func, fast); shift -4.2
+     - not recorded
+     - not recorded
+     - 13,429.8
+   * - ``rfh_top_r25_r27_closure``, run 25
+     - b7eec99 (partition run 9)
+     - GDS, routed report
+     - -19.3 (``cmp_gen[5]`` into ``message_gen[5]``); +0.04 at the tree
+     - -22.4
+     - shift -8.6 (``axi_rdata[40]`` into ``capture_data[40]``); func at FF not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+   * - run 25 again, the ECO's first two steps on its routed database
+     - not recorded (the ECO's steps are in commits c269d68 and eee880e)
+     - routed report
+     - +4.8
+     - not recorded
+     - shift -4.0 (seven input ends); func at FF not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+   * - run 26
+     - eee880e (run 25's routed database with the ECO's three steps)
+     - routed report; whole sign-off run with ``--record`` failed drc and slack and did not end
+     - +4.5 (sign-off -0.6 at ``message_gen[5]``)
+     - 0
+     - +4.8 (func, fast); shift +1.8; sign-off hold met at every corner
+     - none
+     - not recorded (sign-off: 32 markers of V6.S.1-2-3)
+     - 13,618.3
+   * - run 27
+     - 52a9ada (run 26 with a last ECO step that removes 16 M6-M7 via arrays)
+     - routed report; the sign-off's DRC check started in a separate build and not finished, no whole sign-off run
+     - as run 26
+     - as run 26
+     - as run 26
+     - not recorded
+     - not recorded (sign-off DRC not finished)
+     - as run 26
+   * - ``rfh_top_r28_header``, run 28
+     - c05ef1f
+     - global route, stopped after 13 of 30 extra iterations; detailed route not started
+     - -100.9 (``u_port1`` into the stubs' ``lookup_if_stayed``, at the tree); -115.6 after the tree's hold repair
+     - not recorded
+     - not recorded
+     - 33,271 tracks on 25,501 edges, 5,866 edges short of tracks, stopped
+     - not reached
+     - not recorded
+   * - run 28's trial (logic band 32.4 um taller)
+     - c05ef1f with ``FLOOR_SPINE`` 155.25 um, not committed
+     - clock tree, stopped for want of time; global routing not reached
+     - -110.3 after the tree's repair; -76.4 after placement repair (``u_fill.buffer_busy[21]`` into
+       ``u_fill.waiter_buffer[311]``)
+     - not recorded
+     - not recorded
+     - not reached
+     - not reached
+     - not recorded
+   * - ``rfh_top_r29_r30_band``, run 29
+     - 95cb7af with ``FLOOR_SPINE`` 155.25 um, not committed
+     - global route; detailed route not started
+     - -50.7 after the tree; -189.8 at global route (spare write data into a data SRAM)
+     - -22,178 at global route
+     - +1.0 after the tree
+     - 137 gcell edges over the adjusted capacity by 140 tracks, none short of tracks
+     - not reached
+     - not recorded
+   * - run 30
+     - 50a3e91 (stub sequence numbers of their own, band of 155.25 um)
+     - GDS, routed report, whole sign-off run with ``--record`` (RUN30_SIGNOFF)
+     - -49.7 (-38.7 after the tree)
+     - -1,822.3
+     - +0.7 (func, fast); shift -15.8
+     - 3,303 gcell edges over the adjusted capacity by 3,652 tracks, none short of tracks
+     - 0
+     - 21,463.2
