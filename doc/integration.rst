@@ -211,11 +211,11 @@ APB bridge's ``pclk`` side.
 Supply and bumps
 ----------------
 
-The hub has one supply, VDD and VSS, with no power domains and no retention. The supply is applied on M9 at 90 bump
+The hub has one supply, VDD and VSS, with no power domains and no retention. The supply is applied on M9 at 100 bump
 sites, 16 um pads on a 50 um grid for each rail, as the sign-off configuration of the top lists them. The hub's IR-drop
 limit of 2.5% of each rail counts from those sites, and the drop in the bumps and the package is left to the chip.
 
-.. list-table:: Bump sites on the die of 518.40 x 248.13 um (centres, with i and j from 0, top runs 5 to 19)
+.. list-table:: Bump sites on the die of 516.02 x 279.99 um (centres, with i and j from 0, top run 30)
    :header-rows: 1
 
    * - rail
@@ -227,11 +227,12 @@ limit of 2.5% of each rail counts from those sites, and the drop in the bumps an
      - 21.36 + 50 i, i up to 9
      - 19.56 + 50 j, j up to 4
    * - VSS
-     - 40
+     - 50
      - 46.36 + 50 i, i up to 9
-     - 44.56 + 50 j, j up to 3
+     - 44.56 + 50 j, j up to 4
 
-The die follows the partition's outline, and the sites move with it when the top is floorplanned again.
+The die follows the partition's outline and the height of the logic band, and the sites move with it when the top is
+floorplanned again. On the die of 518.40 x 248.13 um (top runs 5 to 19) there were 40 VSS sites, j up to 3.
 
 Of the 2.5%, the top takes 1.71% (VDD 1.68%, VSS 1.71%, top run 21) and a partition 0.12% (partition run 6), both
 with the sign-off workload, 1.83% in all (``make check-ir-split``, release 1.2). The SRAMs come with typical views

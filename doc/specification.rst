@@ -842,8 +842,9 @@ The ``coreK_`` pins on the north and south edges sit over the matching partition
 a short straight wire. The AXI and completion pins are spread on M4 over the spine on the east edge, the APB, scan,
 ``pclk`` and ``presetn`` pins on the west edge. ``clk_fab`` and ``rst_fab_n`` enter on M5 at the north edge in the
 middle channel, at the centre of the tree that feeds the top and all partitions. The top routes signals on M2 to M7. The
-top's logic (14,739 um² routed, hold buffers included, top run 8) and the 20 SRAMs (about 11,940 um²) fill about 44% of
-the spine (491.40 x 122.85 um).
+top's logic (21,463 um² routed, hold buffers included, top run 30) and the 20 SRAMs (about 11,940 um²) fill about 44%
+of the spine (491.40 x 155.25 um). On top run 8, of the RTL before design review R39, 14,739 um² of logic filled about
+44% of a spine of 491.40 x 122.85 um.
 
 .. list-table:: Top power grid
    :header-rows: 1
@@ -902,8 +903,8 @@ straps are at their widest, and the stack at a 10.8 um pitch reaches both VSS bu
 command, run on the grid of the changed floorplan, then reads 1.71% on VDD and 1.73% on VSS, worst at the tag banks (top
 run 16's grid, before routing).
 
-The supply is applied on M9 at 90 bump sites, 50 for VDD and 40 for VSS (``make rfh_top-bumps`` on the grid of top
-run 5, unchanged since). Each site is a 16 um pad on a 50 um grid for its rail and feeds the strap of its net at five
+The supply is applied on M9 at 100 bump sites, 50 for VDD and 50 for VSS (``make rfh_top-bumps`` on the grid of top
+run 30, whose taller die has a fifth row of VSS sites; 40 VSS sites from top run 5 to run 28). Each site is a 16 um pad on a 50 um grid for its rail and feeds the strap of its net at five
 points 4 um apart. The VSS grid is offset by 25 um in x and y from the VDD grid, which puts each bump over a strap of
 its net. The sites are written into the sign-off configuration of the top.
 

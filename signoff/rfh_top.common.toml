@@ -130,7 +130,7 @@ reason = "the resets are held inactive while the chains shift"
 macro_mw.fakeram_256x64 = 4.0
 macro_mw.fakeram_256x128 = 7.0
 macro_mw.fakeram7_64x28 = 1.0
-# 50 VDD and 40 VSS bumps, written by flow/rfh_top/bumps.py from the placed grid
+# 50 VDD and 50 VSS bumps, written by flow/rfh_top/bumps.py from the placed grid
 sources.VDD = [
   ["M9", 21.36, 11.56], ["M9", 21.36, 15.56], ["M9", 21.36, 19.56], ["M9", 21.36, 23.56], ["M9", 21.36, 27.56],
   ["M9", 21.36, 61.56], ["M9", 21.36, 65.56], ["M9", 21.36, 69.56], ["M9", 21.36, 73.56], ["M9", 21.36, 77.56],
@@ -188,40 +188,50 @@ sources.VSS = [
   ["M9", 46.36, 86.56], ["M9", 46.36, 90.56], ["M9", 46.36, 94.56], ["M9", 46.36, 98.56], ["M9", 46.36, 102.56],
   ["M9", 46.36, 136.56], ["M9", 46.36, 140.56], ["M9", 46.36, 144.56], ["M9", 46.36, 148.56], ["M9", 46.36, 152.56],
   ["M9", 46.36, 186.56], ["M9", 46.36, 190.56], ["M9", 46.36, 194.56], ["M9", 46.36, 198.56], ["M9", 46.36, 202.56],
+  ["M9", 46.36, 236.56], ["M9", 46.36, 240.56], ["M9", 46.36, 244.56], ["M9", 46.36, 248.56], ["M9", 46.36, 252.56],
   ["M9", 96.36, 36.56], ["M9", 96.36, 40.56], ["M9", 96.36, 44.56], ["M9", 96.36, 48.56], ["M9", 96.36, 52.56],
   ["M9", 96.36, 86.56], ["M9", 96.36, 90.56], ["M9", 96.36, 94.56], ["M9", 96.36, 98.56], ["M9", 96.36, 102.56],
   ["M9", 96.36, 136.56], ["M9", 96.36, 140.56], ["M9", 96.36, 144.56], ["M9", 96.36, 148.56], ["M9", 96.36, 152.56],
   ["M9", 96.36, 186.56], ["M9", 96.36, 190.56], ["M9", 96.36, 194.56], ["M9", 96.36, 198.56], ["M9", 96.36, 202.56],
+  ["M9", 96.36, 236.56], ["M9", 96.36, 240.56], ["M9", 96.36, 244.56], ["M9", 96.36, 248.56], ["M9", 96.36, 252.56],
   ["M9", 146.36, 36.56], ["M9", 146.36, 40.56], ["M9", 146.36, 44.56], ["M9", 146.36, 48.56], ["M9", 146.36, 52.56],
   ["M9", 146.36, 86.56], ["M9", 146.36, 90.56], ["M9", 146.36, 94.56], ["M9", 146.36, 98.56], ["M9", 146.36, 102.56],
   ["M9", 146.36, 136.56], ["M9", 146.36, 140.56], ["M9", 146.36, 144.56], ["M9", 146.36, 148.56], ["M9", 146.36, 152.56],
   ["M9", 146.36, 186.56], ["M9", 146.36, 190.56], ["M9", 146.36, 194.56], ["M9", 146.36, 198.56], ["M9", 146.36, 202.56],
+  ["M9", 146.36, 236.56], ["M9", 146.36, 240.56], ["M9", 146.36, 244.56], ["M9", 146.36, 248.56], ["M9", 146.36, 252.56],
   ["M9", 196.36, 36.56], ["M9", 196.36, 40.56], ["M9", 196.36, 44.56], ["M9", 196.36, 48.56], ["M9", 196.36, 52.56],
   ["M9", 196.36, 86.56], ["M9", 196.36, 90.56], ["M9", 196.36, 94.56], ["M9", 196.36, 98.56], ["M9", 196.36, 102.56],
   ["M9", 196.36, 136.56], ["M9", 196.36, 140.56], ["M9", 196.36, 144.56], ["M9", 196.36, 148.56], ["M9", 196.36, 152.56],
   ["M9", 196.36, 186.56], ["M9", 196.36, 190.56], ["M9", 196.36, 194.56], ["M9", 196.36, 198.56], ["M9", 196.36, 202.56],
+  ["M9", 196.36, 236.56], ["M9", 196.36, 240.56], ["M9", 196.36, 244.56], ["M9", 196.36, 248.56], ["M9", 196.36, 252.56],
   ["M9", 246.36, 36.56], ["M9", 246.36, 40.56], ["M9", 246.36, 44.56], ["M9", 246.36, 48.56], ["M9", 246.36, 52.56],
   ["M9", 246.36, 86.56], ["M9", 246.36, 90.56], ["M9", 246.36, 94.56], ["M9", 246.36, 98.56], ["M9", 246.36, 102.56],
   ["M9", 246.36, 136.56], ["M9", 246.36, 140.56], ["M9", 246.36, 144.56], ["M9", 246.36, 148.56], ["M9", 246.36, 152.56],
   ["M9", 246.36, 186.56], ["M9", 246.36, 190.56], ["M9", 246.36, 194.56], ["M9", 246.36, 198.56], ["M9", 246.36, 202.56],
+  ["M9", 246.36, 236.56], ["M9", 246.36, 240.56], ["M9", 246.36, 244.56], ["M9", 246.36, 248.56], ["M9", 246.36, 252.56],
   ["M9", 296.36, 36.56], ["M9", 296.36, 40.56], ["M9", 296.36, 44.56], ["M9", 296.36, 48.56], ["M9", 296.36, 52.56],
   ["M9", 296.36, 86.56], ["M9", 296.36, 90.56], ["M9", 296.36, 94.56], ["M9", 296.36, 98.56], ["M9", 296.36, 102.56],
   ["M9", 296.36, 136.56], ["M9", 296.36, 140.56], ["M9", 296.36, 144.56], ["M9", 296.36, 148.56], ["M9", 296.36, 152.56],
   ["M9", 296.36, 186.56], ["M9", 296.36, 190.56], ["M9", 296.36, 194.56], ["M9", 296.36, 198.56], ["M9", 296.36, 202.56],
+  ["M9", 296.36, 236.56], ["M9", 296.36, 240.56], ["M9", 296.36, 244.56], ["M9", 296.36, 248.56], ["M9", 296.36, 252.56],
   ["M9", 346.36, 36.56], ["M9", 346.36, 40.56], ["M9", 346.36, 44.56], ["M9", 346.36, 48.56], ["M9", 346.36, 52.56],
   ["M9", 346.36, 86.56], ["M9", 346.36, 90.56], ["M9", 346.36, 94.56], ["M9", 346.36, 98.56], ["M9", 346.36, 102.56],
   ["M9", 346.36, 136.56], ["M9", 346.36, 140.56], ["M9", 346.36, 144.56], ["M9", 346.36, 148.56], ["M9", 346.36, 152.56],
   ["M9", 346.36, 186.56], ["M9", 346.36, 190.56], ["M9", 346.36, 194.56], ["M9", 346.36, 198.56], ["M9", 346.36, 202.56],
+  ["M9", 346.36, 236.56], ["M9", 346.36, 240.56], ["M9", 346.36, 244.56], ["M9", 346.36, 248.56], ["M9", 346.36, 252.56],
   ["M9", 396.36, 36.56], ["M9", 396.36, 40.56], ["M9", 396.36, 44.56], ["M9", 396.36, 48.56], ["M9", 396.36, 52.56],
   ["M9", 396.36, 86.56], ["M9", 396.36, 90.56], ["M9", 396.36, 94.56], ["M9", 396.36, 98.56], ["M9", 396.36, 102.56],
   ["M9", 396.36, 136.56], ["M9", 396.36, 140.56], ["M9", 396.36, 144.56], ["M9", 396.36, 148.56], ["M9", 396.36, 152.56],
   ["M9", 396.36, 186.56], ["M9", 396.36, 190.56], ["M9", 396.36, 194.56], ["M9", 396.36, 198.56], ["M9", 396.36, 202.56],
+  ["M9", 396.36, 236.56], ["M9", 396.36, 240.56], ["M9", 396.36, 244.56], ["M9", 396.36, 248.56], ["M9", 396.36, 252.56],
   ["M9", 446.36, 36.56], ["M9", 446.36, 40.56], ["M9", 446.36, 44.56], ["M9", 446.36, 48.56], ["M9", 446.36, 52.56],
   ["M9", 446.36, 86.56], ["M9", 446.36, 90.56], ["M9", 446.36, 94.56], ["M9", 446.36, 98.56], ["M9", 446.36, 102.56],
   ["M9", 446.36, 136.56], ["M9", 446.36, 140.56], ["M9", 446.36, 144.56], ["M9", 446.36, 148.56], ["M9", 446.36, 152.56],
   ["M9", 446.36, 186.56], ["M9", 446.36, 190.56], ["M9", 446.36, 194.56], ["M9", 446.36, 198.56], ["M9", 446.36, 202.56],
+  ["M9", 446.36, 236.56], ["M9", 446.36, 240.56], ["M9", 446.36, 244.56], ["M9", 446.36, 248.56], ["M9", 446.36, 252.56],
   ["M9", 496.36, 36.56], ["M9", 496.36, 40.56], ["M9", 496.36, 44.56], ["M9", 496.36, 48.56], ["M9", 496.36, 52.56],
   ["M9", 496.36, 86.56], ["M9", 496.36, 90.56], ["M9", 496.36, 94.56], ["M9", 496.36, 98.56], ["M9", 496.36, 102.56],
   ["M9", 496.36, 136.56], ["M9", 496.36, 140.56], ["M9", 496.36, 144.56], ["M9", 496.36, 148.56], ["M9", 496.36, 152.56],
   ["M9", 496.36, 186.56], ["M9", 496.36, 190.56], ["M9", 496.36, 194.56], ["M9", 496.36, 198.56], ["M9", 496.36, 202.56],
+  ["M9", 496.36, 236.56], ["M9", 496.36, 240.56], ["M9", 496.36, 244.56], ["M9", 496.36, 248.56], ["M9", 496.36, 252.56],
 ]
