@@ -30,6 +30,10 @@ carry the header side of design review R39, and ``rfh_port.png`` shows that run.
 50a3e91 passed again. The top's rows come from the whole run with ``--record`` on top run 30 (record "rfh_top, runs 29
 and 30"), and ``rfh_top.png`` shows run 30 as routed.
 
+CI on commit 50a3e91 (the registered header-side paths and the taller logic band), in a clean clone with an empty
+home folder, beside top run 30's layout and the partition's sign-off run, printed 10 passed, 0 failed in about 50
+minutes (top_bench 1,671 s, top_early 1,532 s).
+
 CI on commit 84102ac (the header side of design review R39 and its testbench), in a clean clone with an empty home
 folder and beside the partition's sign-off run, printed 10 passed, 0 failed in about 56 minutes (top_bench 1,486 s,
 top_early 1,835 s).
@@ -543,7 +547,7 @@ Rumur and the C compiler and printed 11 passed, 0 failed in 16 minutes.
      - not recorded
    * - run 30
      - 50a3e91 (stub sequence numbers of their own, band of 155.25 um)
-     - GDS, routed report, whole sign-off run with ``--record`` (RUN30_SIGNOFF)
+     - GDS, routed report, whole sign-off run with ``--record`` (not ended when recorded; LVS and DRC passed)
      - -49.7 (-38.7 after the tree)
      - -1,822.3
      - +0.7 (func, fast); shift -15.8

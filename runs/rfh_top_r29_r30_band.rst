@@ -74,7 +74,7 @@ design, structure, bench (24 of 24), coverage, placement, equiv, crossings, gate
 lvs and drc (3 of 3; the deck ran on 292 of the die's 1,456 windows, and 483,527 markers in 17 rules that stock blocks
 break too are not judged). Its timing sessions run one at a time, about 30 minutes each, and three of six had not
 started; the checks that read them (slack, corners, clocks, electrical and those after them) had no result yet.
-RUN30_WHOLE
+The end of that run is not part of this record.
 
 The mutant draw passed its kill rates with three survivors: the known ``!drain_last`` stuck at 1 in the checker, the
 select of spare buffer 8 stuck at 0 in bank 0's writer (``rfh_hdr_fill.sv:837``), which would write that line as

@@ -22,18 +22,21 @@ Each repair has a test that fails on the RTL before it.
 
 ![routed top](runs/rfh_top.png)
 
-The routed top of run 26 (`make rfh_top-routed-picture`): the eight partitions in two rows of four, and the top's SRAMs
-and logic in the band between them.
+The routed top of run 30 (`make rfh_top-routed-picture`): the eight partitions in two rows of four, and the top's SRAMs
+and logic in the band of 155.25 um between them.
 
-**Status: the top is not signed off; the partition's sign-off is named below.** The header side of the top was changed
-after top run 26 (design review R39, commits 916eeb4 to c05ef1f): 48 fill entries, 24 line buffers and fills at one a
-cycle, so that eight ports missing on every tile keep their rate. The top has been laid out from that RTL once (run 28,
-record "rfh_top, run 28"), and no sign-off run of it exists. Run 28 was stopped in global routing: the logic band between the partition rows is full and the routes overflow (33,271 tracks after 13 extra iterations), and setup missed by 100.9 ps after the tree. The figures of top run 26 below are of the
-RTL before R39 and stand only as the last routed top. The partition (run 9, unchanged by R39) has a whole sign-off run with `--record` on commit 84102ac, which runs the testbench of the present top RTL beside it: SIGNOFF PASS, 27 checks. The top of release 1.4 (tag `rfh-1.4`, commit
+**Status: the top is not signed off; the partition is.** The header side of the top was changed after top run 26
+(design review R39, commits 916eeb4 to c05ef1f): 48 fill entries, 24 line buffers and fills at one a cycle, so that
+eight ports missing on every tile keep their rate. Four header-side paths were then registered (commits 95cb7af and
+5992413) and the logic band between the partition rows made 32.4 um taller (commit 50a3e91). Top run 30 of commit
+50a3e91 is routed with no DRC violation in the router. Its routed report misses setup at SS by 49.7 ps and hold in
+shift mode at FF by 15.8 ps, so it cannot sign off. Its whole sign-off run with `--record` had not ended when this
+was written: lock, size, design, structure, bench, coverage, placement, equiv, crossings, gatesim, grid, rtl, mutants,
+LVS and DRC had passed, and the timing checks and those after them had no result yet. The misses stand in
+`signoff/pending` and under Open (record "rfh_top, runs 29 and 30"). The partition (run 9, unchanged by R39) has a whole sign-off run with `--record` on commit 50a3e91, which runs
+the testbench of the present top RTL beside it: SIGNOFF PASS, 27 checks. The top of release 1.4 (tag `rfh-1.4`, commit
 09982c8: the frozen RTL's run 21 with functional ECO 1, whose `eco/rfh_top_eco1/` and `eco/rfh_top_eco1.patch` run at
-that commit and are no longer part of the build) is the last signed-off top, and it has none of the repairs. The
-scripts of top run 26's last ECO steps (`flow/rfh_top/eco.tcl`) stay in the build, since they act on whatever ends a
-routed top has.
+that commit and are no longer part of the build) is the last signed-off top, and it has none of the repairs.
 
 ## Targets and results
 
@@ -48,14 +51,18 @@ repaired RTL that exist so far are in the next table.
 | channel busy, all eight ports | 90% | 100% | testbench `workload`, the same run |
 | two, four, eight ports each missing on every tile in a bank of its own, latency 64, `clk_dec` cycles a tile | 16 | 15.99 to 16.00 for every port | header bench `rate_ports_2`, `rate_ports_4`, `rate_ports_8`, commit c05ef1f |
 | eight ports each missing on every tile in one bank, `clk_dec` cycles a tile | 16 | 41.2 to 43.2 (listed miss) | header bench `rate_one_bank`, commit c05ef1f |
-| top, routed | routed, no overflow | not routed: 33,271 tracks of overflow when stopped, setup -100.9 ps after the tree | top run 28, commit c05ef1f |
+| top, routed | routed, no overflow | routed: no gcell edge short of tracks in global routing (3,652 tracks over the adjusted capacity), 0 violations after detailed routing | top run 30, commit 50a3e91 |
 | partition outline | 7,320 um² (goal) | 120.42 x 60.21 um = 7,250.5 um² | partition run 9 |
 | setup / hold, partition, routed report | slack >= 0 | +43.7 ps at SS / +5.1 ps at FF | partition run 9 |
-| setup / hold, partition, sign-off | slack >= 0 | +49.1 ps / +6.1 ps | partition run 9, sign-off with `--record`, SIGNOFF PASS |
-| top of the RTL before R39, setup at SS / hold at FF, routed report | slack >= 0 | +4.5 ps / +1.8 ps (shift) | top run 26 (run 27 the same) |
-| top of the RTL before R39, setup at SS / hold, sign-off | slack >= 0 | -0.6 ps at one end (`message_gen[5]`) / met at every corner | top run 26, sign-off with `--record`, SIGNOFF FAIL |
-| top, DRC | clean | 32 markers of V6.S.1-2-3 on run 26; run 27 not checked | top run 26, sign-off |
-| top, cells routed / hold buffers | 10% of cell area | 82,244 / 4.49% | top run 26, routed report |
+| setup / hold, partition, sign-off | slack >= 0 | +49.1 ps / +6.1 ps | partition run 9, sign-off with `--record`, SIGNOFF PASS (commits 84102ac and 50a3e91) |
+| top, setup at SS / hold at FF, routed report | slack >= 0 | -49.7 ps (TNS -1,822.3 ps) / +0.7 ps func, -15.8 ps shift | top run 30 |
+| top, setup / hold, sign-off | slack >= 0 | no result: the run's timing checks had not ended | top run 30, sign-off with `--record` |
+| top, `clk_fab` skew of the top's registers and partition pins | 55.5 ps (100 ps less the partition's 44.5 ps) | 56.9 ps at SS, 43.6 ps at FF | top run 30, routed report |
+| flat timing, `func` at SS / `shift` at FF | slack >= 0 | setup -45.1 ps / hold -12.4 ps; `clk_fab` insertion 626.0 ps against 595 ps, skew 61.8 ps against 100 ps | top run 30, `make check-flat-timing` |
+| top, DRC / LVS | clean | passed / passed | top run 30, sign-off |
+| top, IR drop | 2.2% | 1.70% at the 100 bump sites of the present die (`signoff run --only ir` with the committed sites) | top run 30 |
+| top, cells routed / hold buffers | 10% of cell area | 132,912 / 3.23% | top run 30, routed report and `make check-layout` |
+| scan chains flushed, routed netlists | all | partition 4 chains, top 40 chains, 0 wrong bits | top run 30, `make check-scan-flush` |
 
 Release 1.4:
 
@@ -128,10 +135,26 @@ layout and sign-off:
   three random states, and passes on partition run 6 (specification, section Verification).
 
 Open:
-- The top of the present RTL is not signed off and has no sign-off run. Run 28 (commit c05ef1f) was stopped in global routing with 33,271 tracks of overflow and setup 100.9 ps short after the tree; the band between the partition rows needs more height or the header side less area; a trial with a band 32.4 um taller missed setup by 110.3 ps after the tree and was stopped before global routing (record "rfh_top, run 28"). Its misses stand in
-  `signoff/pending`. Top run 26, of the RTL before R39, had failed DRC (32 V6 markers of overlapping grid via arrays,
-  which a last ECO step now removes) and setup at SS by 0.6 ps at one end (record "rfh_top, runs 25 to 27"); the own
-  checks (`make -k checks`) and the hand-off views were run on neither layout.
+- The top of the present RTL is not signed off. Top run 30 (commit 50a3e91) misses setup at SS by 49.7 ps in the
+  routed report (316 ends after the ECO) at the stubs' `lookup_if_stayed`
+  registers, the spare line buffers' write data into the data SRAMs and the AXI input ports. The ECO on the routed
+  database repairs setup by sizing alone (-231.6 to -48.2 ps) and stops where the repair settings value area above the
+  slack it would buy, with 190.8% of the cell area free. A second ECO round with a larger area allowance, and a
+  register on the spare write data ahead of the SRAMs, were not tried. Hold in shift mode at FF misses by 15.8 ps in
+  the routed report, and the skew of the top's `clk_fab` registers and partition pins at SS is 56.9 ps against the
+  share of 55.5 ps that the partition's sign-off leaves. Flat timing misses setup in `func` at SS (-45.1 ps), hold in
+  `shift` at FF (-12.4 ps) and the `clk_fab` insertion through the hierarchy (626.0 ps against 595 ps; 494.2 ps on the
+  shipped top of release 1.4). `make -k checks` fails on `flat-timing` and on `ir-split`, which reads the whole
+  sign-off run's report and could not run before it; the other six checks pass. The hand-off views of both levels (`make handoff`) were written from
+  run 30 and partition run 9. The misses stand in `signoff/pending`.
+- The whole sign-off run of top run 30 read the sign-off configuration's earlier supply sites (50 VDD and 40 VSS
+  bumps, for the die of runs 5 to 28). The taller die has a fifth row of VSS sites, which `make rfh_top-bumps` writes,
+  and the committed configuration now lists all 100; with them the IR check alone (`signoff run --only ir`) passed at
+  1.70%.
+- The top's mutant draw on run 30 passed its kill rates with three survivors: `!drain_last` (below), the select of
+  spare buffer 8 stuck at 0 in bank 0's writer (`rfh_hdr_fill.sv:837`), which would write that line as zeros, and bit
+  2 of entry 38's buffer number inverted in the entry's write-back state (`rfh_hdr_fill.sv:233`), which makes that
+  state follow another buffer. No test aimed at the last two was written.
 - Eight ports that miss on every tile in one bank are held to that bank's fill rate of one line in 4 cycles, which its
   writer needs to keep every line: 44.0 to 46.1 cycles a lookup (41.2 to 43.2 `clk_dec` cycles a tile) against 17.07,
   in the header bench's case `rate_one_bank`, which `tests/header/run.sh` runs and prints as MISS without failing the
