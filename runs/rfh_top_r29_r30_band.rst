@@ -63,7 +63,15 @@ the registers' mean at SS) and the AXI input ports, whose setup budget at SS and
 little room either side. The skew of the top's ``clk_fab`` registers and the partition pins is 56.9 ps at SS against
 the share that the partition's sign-off run leaves. ``rfh_top.png`` shows run 30 as routed.
 
-Not done on run 30: a second ECO round with a larger area allowance, and registers on the spare write data.
+A repair probe on run 30's final database, in a session of its own with the sign-off run's SS parasitics and the
+functional constraints, read -45.1 ps on 127 ends and left that slack unchanged with four times the area allowance
+(``area_per_period`` 40 in place of 10). The worst path starts at the checker's ``check_valid[0]`` register, crosses
+the band to stub 0 (about 100 ps of wire and repeaters), runs through the stub's search for the oldest waiting entry
+and ends at ``lookup_if_stayed``, whose clock arrives 68 ps earlier than the launch after the common-path credit. Sizing
+cannot close it. The search could run for both values of the check's valid bit and take the result by it at the end,
+as it already does for the checked entry.
+
+Not done on run 30: that RTL change, a second ECO round, and registers on the spare write data.
 
 Checks of run 30
 ----------------

@@ -139,8 +139,10 @@ Open:
   routed report (316 ends after the ECO) at the stubs' `lookup_if_stayed`
   registers, the spare line buffers' write data into the data SRAMs and the AXI input ports. The ECO on the routed
   database repairs setup by sizing alone (-231.6 to -48.2 ps) and stops where the repair settings value area above the
-  slack it would buy, with 190.8% of the cell area free. A second ECO round with a larger area allowance, and a
-  register on the spare write data ahead of the SRAMs, were not tried. Hold in shift mode at FF misses by 15.8 ps in
+  slack it would buy, with 190.8% of the cell area free. A repair probe with four times the area allowance left the worst end at
+  -45.1 ps: it runs from the checker's `check_valid[0]` across the band into stub 0's search, which sizing cannot
+  close; the search would have to run for both values of that bit and choose at its end. That RTL change, a second ECO
+  round and a register on the spare write data ahead of the SRAMs were not made. Hold in shift mode at FF misses by 15.8 ps in
   the routed report, and the skew of the top's `clk_fab` registers and partition pins at SS is 56.9 ps against the
   share of 55.5 ps that the partition's sign-off leaves. Flat timing misses setup in `func` at SS (-45.1 ps), hold in
   `shift` at FF (-12.4 ps) and the `clk_fab` insertion through the hierarchy (626.0 ps against 595 ps; 494.2 ps on the
