@@ -82,7 +82,11 @@ design, structure, bench (24 of 24), coverage, placement, equiv, crossings, gate
 lvs and drc (3 of 3; the deck ran on 292 of the die's 1,456 windows, and 483,527 markers in 17 rules that stock blocks
 break too are not judged). Its timing sessions run one at a time, about 30 minutes each, and three of six had not
 started; the checks that read them (slack, corners, clocks, electrical and those after them) had no result yet.
-The end of that run is not part of this record.
+Later in the same run, power (12 of 12), parasitics (3 of 3) and corners (11 of 11) passed, and electrical failed
+(9 of 13): slew over 0.32 ns at SS on 3 pins (worst ``rebuffer18037/A`` 0.504 ns, ``_120138_/Y`` 0.488 ns) and at TT
+on 1 pin, in both modes. The sign-off's timing reports read a worst setup slack of -44.9 ps in func at SS (5 ends in
+the report) and hold met at every corner (+1.1 ps at FF). The slack, clocks and later checks had not ended when this
+was written.
 
 The mutant draw passed its kill rates with three survivors: the known ``!drain_last`` stuck at 1 in the checker, the
 select of spare buffer 8 stuck at 0 in bank 0's writer (``rfh_hdr_fill.sv:837``), which would write that line as

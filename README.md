@@ -32,7 +32,8 @@ eight ports missing on every tile keep their rate. Four header-side paths were t
 50a3e91 is routed with no DRC violation in the router. Its routed report misses setup at SS by 49.7 ps and hold in
 shift mode at FF by 15.8 ps, so it cannot sign off. Its whole sign-off run with `--record` had not ended when this
 was written: lock, size, design, structure, bench, coverage, placement, equiv, crossings, gatesim, grid, rtl, mutants,
-LVS and DRC had passed, and the timing checks and those after them had no result yet. The misses stand in
+LVS, DRC, power, parasitics and corners had passed, electrical had failed on slew at 3 pins (0.504 ns against
+0.32 ns at SS), and slack, clocks and the checks after them had no result yet. The misses stand in
 `signoff/pending` and under Open (record "rfh_top, runs 29 and 30"). The partition (run 9, unchanged by R39) has a whole sign-off run with `--record` on commit 50a3e91, which runs
 the testbench of the present top RTL beside it: SIGNOFF PASS, 27 checks. The top of release 1.4 (tag `rfh-1.4`, commit
 09982c8: the frozen RTL's run 21 with functional ECO 1, whose `eco/rfh_top_eco1/` and `eco/rfh_top_eco1.patch` run at
