@@ -159,6 +159,13 @@ module rfh_hdr_fill
   // entries in the order their reads were taken, which is the order of the returns
   logic [INDEX_BITS-1:0]            order [FILLS];
   logic [2:0]                       order_bank [FILLS];
+  logic [SLOT_BITS-1:0]             order_slot [FILLS];
+  logic [SLOT_BITS-1:0]             product_slot;
+  logic [SLOT_BITS-1:0]             sum_slot;
+  logic [SLOT_BITS-1:0]             request_slot;
+  logic [SLOT_BITS-1:0]             return_slot;
+  logic                             request_stale;
+  logic                             return_stale;
   logic [INDEX_BITS-1:0]            return_next;
   logic                             order_write;
   logic [2:0]                       request_bank;
@@ -520,15 +527,18 @@ module rfh_hdr_fill
       base_ty <= entry_ty[pick_entry];
       base_tx <= entry_tx[pick_entry];
       product_entry <= base_entry;
+      product_slot <= base_slot;
       product_ty <= base_ty;
       product_tx <= base_tx;
       product_base <= slot_header_base[base_slot];
       product_pitch <= slot_pitch[base_slot];
       sum_entry <= product_entry;
+      sum_slot <= product_slot;
       sum_tx <= product_tx;
       sum_base <= product_base;
       sum_product <= product_pitch * product_ty;
       request_entry <= sum_entry;
+      request_slot <= sum_slot;
       request_bank <= sum_tx[2:0];
       fill_req_addr <= {sum_base + LINE_UNITS'(sum_product) + LINE_UNITS'(sum_tx), 5'b0};
     end
@@ -536,9 +546,12 @@ module rfh_hdr_fill
 
   // A fill whose slot is committed before the AXI manager takes the read is dropped and its waiters replayed.
   // The request valid then falls without a transfer, which the manager allows because it takes a fill only with
-  // fill_req_ready.
-  assign drop = request_valid & fill_stale[request_entry];
-  assign fill_req_valid = request_valid & !fill_stale[request_entry];
+  // fill_req_ready. An entry's line is written only when the entry is taken, and the entry stays taken while its
+  // fill is in flight, so the slot carried along with the request and the read is the entry's: the commit in
+  // this cycle is compared with it, and not with the entry's register through a multiplexer.
+  assign request_stale = stale[request_entry] | (commit_valid & (commit_slot == request_slot));
+  assign drop = request_valid & request_stale;
+  assign fill_req_valid = request_valid & !request_stale;
 
   for (genvar p = 0; p < FILLS; p++) begin : g_drop
     assign fill_drop[p] = drop & (request_entry == INDEX_BITS'(p));
@@ -563,6 +576,7 @@ module rfh_hdr_fill
     if (order_write) begin
       order[order_tail] <= request_entry;
       order_bank[order_tail] <= request_bank;
+      order_slot[order_tail] <= request_slot;
     end
   end
 
@@ -575,15 +589,18 @@ module rfh_hdr_fill
     if (order_write && order_tail == return_next) begin
       return_entry <= request_entry;
       return_bank <= request_bank;
+      return_slot <= request_slot;
     end else begin
       return_entry <= order[return_next];
       return_bank <= order_bank[return_next];
+      return_slot <= order_slot[return_next];
     end
   end
 
   // A good beat lands in its bank's line buffer if that is free, else in a free spare buffer. A good beat that
   // finds neither is judged stale, and its waiters look the line up again.
-  assign good_beat = fill_rsp_valid & !fill_rsp_error & !fill_stale[return_entry];
+  assign return_stale = stale[return_entry] | (commit_valid & (commit_slot == return_slot));
+  assign good_beat = fill_rsp_valid & !fill_rsp_error & !return_stale;
   assign take_bank = good_beat & !buffer_busy[BUFFER_BITS'(return_bank)];
   assign spare_free = ~buffer_busy[BUFFERS-1:BANKS];
   assign spare_pick = spare_free & (~spare_free + 1'b1);

@@ -64,7 +64,6 @@ module rfh_hdr_stub
   logic [GEN_BITS-1:0]    gen [ENTRIES];
   logic                   accept_here [ENTRIES];
   logic                   arrive_here [ENTRIES];
-  logic                   check_seen [ENTRIES];
   logic [SEQ_BITS-1:0]    check_seq;
   logic                   answer_here [ENTRIES];
   logic                   check_here [ENTRIES];
@@ -82,7 +81,7 @@ module rfh_hdr_stub
   logic [SEQ_BITS-1:0]    head_next;
   logic [SEQ_BITS-1:0]    scan_index;
   logic [ENTRIES-1:0]     wait_other;
-  logic [ENTRIES-1:0]     wait_checked;
+  logic [ENTRIES-1:0]     wait_any;
   logic                   found_if_left;
   logic                   found_if_stayed;
   logic [SEQ_BITS-1:0]    oldest_if_left;
@@ -92,6 +91,13 @@ module rfh_hdr_stub
   logic [LOOKUP_BITS-1:0] lookup_if_left;
   logic [LOOKUP_BITS-1:0] lookup_if_stayed;
   logic                   found_other;
+  logic                   held_other;
+  logic                   held_checked;
+  logic [SEQ_BITS-1:0]    held_oldest_other;
+  logic [SEQ_BITS-1:0]    held_oldest_checked;
+  logic                   arrive_waits;
+  logic                   arrive_other;
+  logic [SEQ_BITS-1:0]    tail_age;
   logic                   found_checked;
   logic [SEQ_BITS-1:0]    oldest_other;
   logic [SEQ_BITS-1:0]    oldest_checked;
@@ -118,56 +124,72 @@ module rfh_hdr_stub
   // checker's registered result chooses. The answered entry is a sent one, which waits again only if the answer
   // replays it: it is compared by age with the entries found and taken in place of the older one. The search
   // also runs as if the port were ready, and a port that is not ready registers no entry found, since all of
-  // its waiting entries are done in the next cycle.
+  // its waiting entries are done in the next cycle. The search without the checked entry leaves out the entry
+  // of check_seq as if a check were under way, and check_valid, which comes from the checker across the die,
+  // only chooses at the registers: with no check, the entry left out waits like any other, so that both
+  // searches are the search over every waiting entry.
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       state_quiet[i] = state[i];
-      if (arrive_here[i]) begin
-        state_quiet[i] = WAIT;
-      end
       if (take_head && head == SEQ_BITS'(i)) begin
         state_quiet[i] = FREE;
       end
-      wait_other[i] = !check_seen[i] & (state_quiet[i] == WAIT);
-      wait_checked[i] = check_seen[i] & (state_quiet[i] == WAIT);
+      wait_any[i] = state_quiet[i] == WAIT;
+      wait_other[i] = (check_seq != SEQ_BITS'(i)) & wait_any[i];
     end
   end
 
+  // The lookup that arrives in this cycle is written at the tail, which the FIFO keeps behind every other entry in
+  // the order of the search, so it is found only when no older entry waits. The search runs over the entries
+  // already held, and the arrival, which comes from the partition's pins, is taken in last.
+  assign arrive_waits = arrive & !(take_head && head == tail);
+  assign arrive_other = arrive_waits & (check_seq != tail);
+  assign tail_age = tail - head_next;
+
   always_comb begin
-    found_other = 1'b0;
-    oldest_other = head_next;
-    found_checked = 1'b0;
-    oldest_checked = head_next;
+    held_other = 1'b0;
+    held_oldest_other = head_next;
+    held_checked = 1'b0;
+    held_oldest_checked = head_next;
     for (int i = ENTRIES - 1; i >= 0; i--) begin
       scan_index = head_next + SEQ_BITS'(i);
       if (wait_other[scan_index]) begin
-        found_other = 1'b1;
-        oldest_other = scan_index;
+        held_other = 1'b1;
+        held_oldest_other = scan_index;
       end
-      if (wait_other[scan_index] | wait_checked[scan_index]) begin
-        found_checked = 1'b1;
-        oldest_checked = scan_index;
+      if (wait_any[scan_index]) begin
+        held_checked = 1'b1;
+        held_oldest_checked = scan_index;
       end
     end
   end
+
+  assign found_other = held_other | arrive_other;
+  assign found_checked = held_checked | arrive_waits;
+  assign oldest_other = held_other ? held_oldest_other : arrive_other ? tail : head_next;
+  assign oldest_checked = held_checked ? held_oldest_checked : arrive_waits ? tail : head_next;
 
   // The next offer is registered for both outcomes of a check in this cycle, and the checker's registered
   // result chooses between them, so that the offer to the checker starts at flip-flops and the compare ends in
   // the checker. A lookup accepted in this cycle comes from the pins.
   always_comb begin
-    lookup_other = arrive_here[oldest_other] ? {req_slot, req_tx, req_ty} : low[oldest_other][LOOKUP_BITS-1:0];
-    lookup_checked = arrive_here[oldest_checked] ? {req_slot, req_tx, req_ty} : low[oldest_checked][LOOKUP_BITS-1:0];
+    lookup_other = held_other ? low[held_oldest_other][LOOKUP_BITS-1:0]
+                 : arrive_other ? {req_slot, req_tx, req_ty} : low[head_next][LOOKUP_BITS-1:0];
+    lookup_checked = held_checked ? low[held_oldest_checked][LOOKUP_BITS-1:0]
+                   : arrive_waits ? {req_slot, req_tx, req_ty} : low[head_next][LOOKUP_BITS-1:0];
     lookup_answered = low[answer_seq][LOOKUP_BITS-1:0];
   end
 
   // an answer that replays its entry makes it wait again, unless the head leaves
   assign answer_waits = answer_valid & answer_replay & !(take_head && head == answer_seq);
-  assign answer_checked = check_seen[answer_seq];
+  assign answer_checked = check_seq == answer_seq;
   assign answer_age = answer_seq - head_next;
-  assign other_age = oldest_other - head_next;
-  assign checked_age = oldest_checked - head_next;
-  assign answer_first_other = answer_waits & !answer_checked & (!found_other | (answer_age < other_age));
-  assign answer_first_checked = answer_waits & (!found_checked | (answer_age < checked_age));
+  assign other_age = held_oldest_other - head_next;
+  assign checked_age = held_oldest_checked - head_next;
+  assign answer_first_other = answer_waits & !answer_checked &
+                              (held_other ? answer_age < other_age : !arrive_other | (answer_age < tail_age));
+  assign answer_first_checked = answer_waits &
+                                (held_checked ? answer_age < checked_age : !arrive_waits | (answer_age < tail_age));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -178,17 +200,21 @@ module rfh_hdr_stub
       parked_if_left <= 1'b0;
       parked_if_stayed <= 1'b0;
     end else begin
-      found_if_left <= port_ready & (found_other | answer_first_other);
+      found_if_left <= port_ready & (check_valid ? found_other | answer_first_other
+                                                 : found_checked | answer_first_checked);
       found_if_stayed <= port_ready & (found_checked | answer_first_checked);
-      oldest_if_left <= answer_first_other ? answer_seq : oldest_other;
+      oldest_if_left <= check_valid ? (answer_first_other ? answer_seq : oldest_other)
+                                    : (answer_first_checked ? answer_seq : oldest_checked);
       oldest_if_stayed <= answer_first_checked ? answer_seq : oldest_checked;
-      parked_if_left <= answer_first_other ? answer_park : parked_next[oldest_other];
+      parked_if_left <= check_valid ? (answer_first_other ? answer_park : parked_next[oldest_other])
+                                    : (answer_first_checked ? answer_park : parked_next[oldest_checked]);
       parked_if_stayed <= answer_first_checked ? answer_park : parked_next[oldest_checked];
     end
   end
 
   always_ff @(posedge clk) begin
-    lookup_if_left <= answer_first_other ? lookup_answered : lookup_other;
+    lookup_if_left <= check_valid ? (answer_first_other ? lookup_answered : lookup_other)
+                                  : (answer_first_checked ? lookup_answered : lookup_checked);
     lookup_if_stayed <= answer_first_checked ? lookup_answered : lookup_checked;
   end
 
@@ -221,7 +247,6 @@ module rfh_hdr_stub
     for (int i = 0; i < ENTRIES; i++) begin
       accept_here[i] = accept & (tail == SEQ_BITS'(i));
       arrive_here[i] = arrive & (tail == SEQ_BITS'(i));
-      check_seen[i] = check_valid & (check_seq == SEQ_BITS'(i));
       check_here[i] = check_valid & port_ready & (check_seq == SEQ_BITS'(i));
       answer_here[i] = answer_valid & (answer_seq == SEQ_BITS'(i));
 
