@@ -517,6 +517,12 @@ dict for {name pin} $hold_ends {
     [expr {$best ne $master ? "$master to $best" : "no cell changed"}]]
 }
 puts "eco: second round, $swapped registers changed"
+# The resizing above gives cells larger inputs, and no repair of this round saw the slew that their drivers then
+# give: on top run 30, rebuffer18037 went from BUFx2 to BUFx6f here, and sign-off read 0.50 ns at its input
+# against the 0.32 ns limit at SS. The slew repair runs last, on the wires that the first round routed.
+set_dont_touch [get_nets $scan_clock_nets]
+repair_design -slew_margin 10 -cap_margin 10
+unset_dont_touch [get_nets $scan_clock_nets]
 report_worst_slack -max
 report_worst_slack -min
 detailed_placement
