@@ -195,6 +195,7 @@ module rfh_hdr_fill
   logic [BUFFERS-1:0]               buffer_pending;
   logic [BUFFERS-1:0]               buffer_waited;
   logic [BUFFERS-1:0]               buffer_written;
+  logic [BUFFERS-1:0]               buffer_was_written;
   logic [BUFFERS-1:0][INDEX_BITS-1:0] buffer_holder;
   logic [BUFFER_BITS-1:0]           resolve_buffer;
   logic [BANKS-1:0][5:0]            bank_index;
@@ -207,6 +208,7 @@ module rfh_hdr_fill
   logic [SPARES-1:0][2:0]           spare_bank;
   logic [SPARES-1:0][63:0]          spare_word_data;
   logic [SPARES-1:0][1:0]           spare_word;
+  logic [SPARES-1:0][1:0]           spare_word_next;
   logic [SPARES-1:0]                spare_written;
   logic [5:0]                       judge_index;
   logic [27:0]                      judge_tag;
@@ -237,7 +239,7 @@ module rfh_hdr_fill
     assign fill_stale[p] = stale[p] | (commit_valid & (commit_slot == entry_slot[p]));
     assign waiter_room[p] = waiter_count < 4'(HDR_WAITERS);
     assign waiter_pop[p] = drain_done & (drain_done_entry == INDEX_BITS'(p));
-    assign entry_written[p] = buffer_written[entry_buffer[p]];
+    assign entry_written[p] = buffer_was_written[entry_buffer[p]];
     assign release_entry[p] = used[p] & resolved[p] & (waiter_count == '0) & !writing_entry[p];
     assign yield_entry[p] = drain_urgent & holds[p] & resolved[p] & (waiter_count != '0) & !writing_entry[p];
     assign bank_open[p] = bank_gap[entry_tx[p][2:0]] == '0;
@@ -310,8 +312,9 @@ module rfh_hdr_fill
       end
     end
 
-    // The entry's good line waits for its write-back. This follows buffer_pending of the entry's buffer in a
-    // register of its own, so that the release and the S3 decision do not pass through a buffer multiplexer.
+    // The entry's good line waits for its write-back. This follows buffer_pending of the entry's buffer, a cycle
+    // late, in a register of its own, so that the release and the S3 decision do not pass through a buffer
+    // multiplexer.
     always_ff @(posedge clk) begin
       if (!rst_n || allocate_here) begin
         writing_entry[p] <= 1'b0;
@@ -706,6 +709,17 @@ module rfh_hdr_fill
     assign line_data[k] = data_value;
     assign buffer_written[k] = written;
 
+    // The entry learns of its line's last word a cycle late, from a register, so that the end of a write, which
+    // follows the lookup in S1, does not pass through the entry's buffer multiplexer. The buffer stays with the
+    // entry until the entry is freed, and that waits for the entry's flag.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        buffer_was_written[k] <= 1'b0;
+      end else begin
+        buffer_was_written[k] <= written;
+      end
+    end
+
     if (k < BANKS) begin : g_bank
       assign written = bank_done[k] & bank_own[k];
     end else begin : g_spare
@@ -763,13 +777,14 @@ module rfh_hdr_fill
       spare_bank[k] <= entry_tx[resolve_entry][2:0];
     end
 
-    // the word that the bank's writer writes next, counted here so that the data follows a register
+    // The word that the bank's writer writes next is counted here, and its data is taken into a register of the
+    // spare buffer's own, so that the SRAM's write data starts at flip-flops. A line is judged, and written, no
+    // earlier than two cycles after its beat loaded the buffer, so the register holds the loaded line by then.
+    assign spare_word_next[k] = (!rst_n || buffer_judge[BANKS + k]) ? '0 : spare_word[k] + 2'(spare_written[k]);
+
     always_ff @(posedge clk) begin
-      if (!rst_n || buffer_judge[BANKS + k]) begin
-        spare_word[k] <= '0;
-      end else if (spare_written[k]) begin
-        spare_word[k] <= spare_word[k] + 1'b1;
-      end
+      spare_word[k] <= spare_word_next[k];
+      spare_word_data[k] <= line_data[BANKS + k][64 * spare_word_next[k] +: 64];
     end
 
     always_comb begin
@@ -779,7 +794,6 @@ module rfh_hdr_fill
       end
     end
 
-    assign spare_word_data[k] = line_data[BANKS + k][64 * spare_word[k] +: 64];
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_write
@@ -788,8 +802,12 @@ module rfh_hdr_fill
     logic                     own;
     logic                     own_last;
     logic [SPARES-1:0]        spare;
+    logic [SPARES-1:0]        spare_waiting;
+    logic [SPARES-1:0]        spare_others;
     logic [SPARES-1:0]        spare_lines;
     logic [SPARES-1:0]        spare_first;
+    logic [SPARES-1:0]        spare_first_waiting;
+    logic [SPARES-1:0]        spare_first_others;
     logic                     line_pending;
     logic                     done;
     logic                     pick;
@@ -811,13 +829,18 @@ module rfh_hdr_fill
       bank_tag[b] <= judge_tag;
     end
 
-    // lines waiting, less the one that ends in this cycle
+    // Lines waiting, less the one that ends in this cycle. The first is found with and without the line being
+    // written, and the end of its last word, which follows the lookup in S1, chooses.
     for (genvar k = 0; k < SPARES; k++) begin : g_lines
       assign spare_of_bank[k] = spare_bank[k] == 3'(b);
-      assign spare_lines[k] = buffer_pending[BANKS + k] & (spare_bank[k] == 3'(b)) & !(done & spare[k]);
+      assign spare_waiting[k] = buffer_pending[BANKS + k] & (spare_bank[k] == 3'(b));
     end
 
-    assign spare_first = spare_lines & (~spare_lines + 1'b1);
+    assign spare_others = spare_waiting & ~spare;
+    assign spare_first_waiting = spare_waiting & (~spare_waiting + 1'b1);
+    assign spare_first_others = spare_others & (~spare_others + 1'b1);
+    assign spare_lines = done ? spare_others : spare_waiting;
+    assign spare_first = done ? spare_first_others : spare_first_waiting;
     assign line_pending = own ? buffer_pending[b] : |(spare & buffer_pending[BUFFERS-1:BANKS]);
     assign write_now[b] = active & line_pending & !s1_here[b];
     assign done = write_now[b] & (write_word[b] == 2'd3);

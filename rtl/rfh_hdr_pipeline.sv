@@ -113,6 +113,8 @@ module rfh_hdr_pipeline
   logic [TILE_Y_BITS-1:0] s3_ty;
   logic [5:0]             s3_tx_high;
   logic [2:0]             s3_tx_low;
+  logic [7:0]             s3_word_select;
+  logic [HDR_BUFFERS-1:0][31:0] s3_buffer_words;
   logic [INDEX_BITS-1:0]  s3_entry;
   logic [HDR_BUFFER_BITS-1:0] s3_buffer;
   logic [31:0]            s3_sram_word;
@@ -222,6 +224,7 @@ module rfh_hdr_pipeline
     s3_port <= s2_valid ? s2_port : drain_port;
     s3_seq <= s2_valid ? s2_seq : drain_seq;
     s3_tx_low <= s2_valid ? s2_tx[2:0] : drain_tx_low;
+    s3_word_select <= 8'b1 << (s2_valid ? s2_tx[2:0] : drain_tx_low);
     s3_entry <= drain_entry;
     s3_buffer <= s2_valid ? s2_live_buffer : drain_buffer;
     s3_slot <= s2_slot;
@@ -242,7 +245,17 @@ module rfh_hdr_pipeline
   // taken by another line at the earliest in the cycle after its entry is freed or gives it up, and a waiter
   // answered after that is replayed, so the buffer read in S3 still holds that line.
   assign s3_kind = drain_kind[s3_entry];
-  assign s3_line_word = line_data[s3_buffer][32 * s3_tx_low +: 32];
+  // the word is chosen in every buffer by a one-hot select from a register, and the buffer after it
+  always_comb begin
+    for (int k = 0; k < HDR_BUFFERS; k++) begin
+      s3_buffer_words[k] = '0;
+      for (int w = 0; w < 8; w++) begin
+        s3_buffer_words[k] = s3_buffer_words[k] | ({32{s3_word_select[w]}} & line_data[k][32 * w +: 32]);
+      end
+    end
+  end
+
+  assign s3_line_word = s3_buffer_words[s3_buffer];
   assign drain_done = s3_drain;
   assign drain_done_entry = s3_entry;
   assign s3_header = (s3_register_hit | s3_drain) ? s3_line_word : s3_sram_word;
