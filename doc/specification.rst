@@ -1330,6 +1330,14 @@ power-on, with a second or third part, given in the table by its own name and th
    * - ``header_fairness`` (in ``cache``)
      - Port 0 walks down a column, a miss on a new line of one bank in every tile. A single miss of port 5 on another
        line of that bank must be answered within 1,000 cycles, and 28 such misses of ports 1 to 7 within 4,000.
+   * - ``entry_release`` (in ``cache``)
+     - With the header beats held, 38 misses take fill entries 0 to 37 and a 39th, on the one line of bank 1, takes
+       entry 38, while bank 5 gets no line. Once all have drained, 48 misses on new lines with the beats held must each
+       start a fill, so every entry must have been freed.
+   * - ``spare_write_back`` (in ``cache``)
+     - 21 lines of bank 0 are held and then returned back to back, so that they land in bank 0's own buffer and the
+       spare buffers and are written back from each. Every header of every line is then looked up again and must hit
+       in the bank, with no new fill and the right rows.
    * - ``reset_stopped_clock`` (in ``reset_port``)
      - A fabric reset and a port reset, each asserted and released while a core clock is stopped. No row of a request
        from before the reset may come back, and the port must return the rows of a new request once its clock runs.

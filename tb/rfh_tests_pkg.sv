@@ -740,6 +740,95 @@ package rfh_tests_pkg;
                                                         reads_of(frame, 0, LATE_TY)));
     endtask
 
+    // Misses on 38 lines of banks 0, 2, 3, 4, 6 and 7 with the beats held, then one on a line of bank 1, whose
+    // beat comes last and lands in bank 1's own buffer. Bank 5 gets no line, so an entry that waited on another
+    // bank's write-back instead of its own would never be freed. Once every answer is in, no fill entry may still
+    // be taken, and 48 misses on new lines with the beats held must each issue a fill.
+    task test_entry_release();
+      localparam int SLOT = 26;
+      localparam int NEXT_SLOT = 27;
+      localparam int LONE_BANK = 1;
+      localparam int IDLE_BANK = 5;
+      localparam int FIRST_MISSES = 38;
+      frame_t frame;
+      frame_t next;
+      tile_position_t lines[$];
+      int reads_before;
+      frame = frame_at(SLOT, 64, 8);
+      next = frame_at(NEXT_SLOT, 64, 8);
+      build_frame(SLOT, frame, 64, MIX_CONSTANT, 0, 0);
+      build_frame(NEXT_SLOT, next, 64, MIX_CONSTANT, 0, 0);
+      program_slot(SLOT, frame, 8);
+      program_slot(NEXT_SLOT, next, 8);
+
+      for (int ty = 0; ty < 8; ty++) begin
+        for (int bank = 0; bank < 8; bank++) begin
+          if (bank != LONE_BANK && bank != IDLE_BANK) begin
+            lines.push_back('{tx: 8 * bank, ty: ty});
+          end
+        end
+      end
+      memory_hold[FILL_ID] = 1'b1;
+      reads_before = header_reads;
+      for (int n = 0; n < FIRST_MISSES; n++) begin
+        send(n % PORTS, full_request(n % PORTS, SLOT, lines[n].tx + n % 8, lines[n].ty));
+      end
+      wait_fills(reads_before, FIRST_MISSES, "entry release, first misses");
+
+      // the lone line of bank 1
+      send(FIRST_MISSES % PORTS, full_request(FIRST_MISSES % PORTS, SLOT, 8 * LONE_BANK + 3, 2));
+      wait_fills(reads_before, FIRST_MISSES + 1, "entry release, lone line");
+      wait_fab(memory_latency + 4);
+      memory_hold[FILL_ID] = 1'b0;
+      wait_quiet("cache, entry release, lines returned");
+
+      // every entry free again
+      memory_hold[FILL_ID] = 1'b1;
+      reads_before = header_reads;
+      for (int n = 0; n < HDR_FILLS; n++) begin
+        send(n % PORTS, full_request(n % PORTS, NEXT_SLOT, 8 * (n % 8) + (n + 3) % 8, n / 8));
+      end
+      wait_fills(reads_before, HDR_FILLS, "entry release, every entry free again");
+      wait_fab(memory_latency + 4);
+      memory_hold[FILL_ID] = 1'b0;
+      wait_quiet("cache, entry release, every entry free again");
+    endtask
+
+    // Lines of bank 0 with the beats held, returned back to back, take its own buffer and the spare buffers in
+    // turn, and are written back from each. Other tiles of the same lines must then hit in the bank with the
+    // headers written, and read no line again.
+    task test_spare_write_back();
+      localparam int SLOT = 28;
+      localparam int BANK_LINES = 1 + HDR_SPARES + (1 + HDR_SPARES) / 4;
+      localparam int COLUMNS = 64 * ((BANK_LINES - 1) / 8 + 1);
+      frame_t frame;
+      int reads_before;
+      frame = frame_at(SLOT, COLUMNS, 8);
+      build_frame(SLOT, frame, COLUMNS, MIX_CONSTANT, 0, 0);
+      program_slot(SLOT, frame, 8);
+
+      memory_hold[FILL_ID] = 1'b1;
+      reads_before = header_reads;
+      for (int n = 0; n < BANK_LINES; n++) begin
+        send(n % PORTS, full_request(n % PORTS, SLOT, 64 * (n / 8) + n % 8, n % 8));
+      end
+      wait_fills(reads_before, BANK_LINES, "spare write-back, lines of bank 0");
+      wait_fab(memory_latency + 4);
+      memory_hold[FILL_ID] = 1'b0;
+      wait_quiet("cache, spare write-back");
+
+      // every header of each line from the bank
+      reads_before = header_reads;
+      for (int n = 0; n < BANK_LINES; n++) begin
+        for (int x = 0; x < 8; x++) begin
+          send((n + x) % PORTS, full_request((n + x) % PORTS, SLOT, 64 * (n / 8) + (n + x) % 8, n % 8));
+        end
+      end
+      wait_quiet("cache, spare write-back, hits");
+      check(header_reads == reads_before, $sformatf("cache: %0d fills for lines written back from spare buffers",
+                                                    header_reads - reads_before));
+    endtask
+
     task wait_tiles(int port, int count, string what);
       for (int waited = 0; tiles_received[port] < count; waited++) begin
         if (waited == 3000) begin
@@ -2081,7 +2170,13 @@ package rfh_tests_pkg;
           test_cache();
           power_on();
           test_header_fairness();
+          power_on();
+          test_entry_release();
+          power_on();
+          test_spare_write_back();
         end
+        "entry_release": test_entry_release();
+        "spare_write_back": test_spare_write_back();
         "registers": test_registers();
         "reset_fabric": test_reset_fabric();
         "reset_port": begin
