@@ -7,6 +7,7 @@
     "rtl/rfh_axi_response.sv",
     "rtl/rfh_clock_gate.sv",
     "rtl/rfh_clock_mux.sv",
+    "rtl/rfh_root_clock_mux.sv",
     "rtl/rfh_frame_table.sv",
     "rtl/rfh_grant.sv",
     "rtl/rfh_hdr_arbiter.sv",

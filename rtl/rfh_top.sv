@@ -203,14 +203,14 @@ module rfh_top
   logic                               fill_rsp_error;
 
   // root clock multiplexers, scan_clk in shift mode
-  rfh_clock_mux u_clk_fab_mux (
+  rfh_root_clock_mux u_clk_fab_mux (
     .clk_func    (clk_fab),
     .clk_scan    (scan_clk),
     .select_scan (scan_mode),
     .clk_out     (clk_fab_root)
   );
 
-  rfh_clock_mux u_pclk_mux (
+  rfh_root_clock_mux u_pclk_mux (
     .clk_func    (pclk),
     .clk_scan    (scan_clk),
     .select_scan (scan_mode),

@@ -5,7 +5,9 @@ CHECKS := build/checks
 CHECK_TIMEOUT ?= 1200
 CHECK_RTL ?= rtl/rfh_pkg.sv $(filter-out rtl/rfh_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 CHECK_MODELS := sim/fakeram_256x64.sv sim/fakeram_256x128.sv sim/fakeram7_64x28.sv \
-  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v \
+  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 CHECK_VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-SPECIFYIGN \
   --timescale 1ns/1ps
 
