@@ -517,6 +517,32 @@ dict for {name pin} $hold_ends {
     [expr {$best ne $master ? "$master to $best" : "no cell changed"}]]
 }
 puts "eco: second round, $swapped registers changed"
+
+# Output ports are left out above. On top run 32, apb_prdata[30], [23], [3] and [29] missed hold in shift mode at FF
+# by up to 6.5 ps against their minimum output delay of 0, with 5 ns of setup budget in both modes. Each output
+# within 3 ps of a hold miss gets buffers in front of the port, up to three, until it holds 3 ps.
+set port_ends {}
+foreach scene $scenes {
+  foreach path [find_timing_paths -path_delay min -corner $scene -slack_max 3 -group_path_count 100 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+      dict set port_ends [get_full_name $pin] $pin
+    }
+  }
+}
+set port_buffers 0
+dict for {name port} $port_ends {
+  set before [eco_slack $port min]
+  set label [regsub -all {[][]} $name _]
+  for {set count 0} {$count < 3 && [eco_slack $port min] < 3.0} {incr count} {
+    set net [get_nets -of_objects $port]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_name $net] -buffer_name hold_port_${label}_$count \
+      -net_name ${label}_hold_$count
+    incr port_buffers
+  }
+  puts [format "eco: output %s from %.1f ps of hold to %.1f with %d buffers" $name $before [eco_slack $port min] $count]
+}
+puts "eco: second round, $port_buffers buffers in front of output ports"
 # The resizing above gives cells larger inputs, and no repair of this round saw the slew that their drivers then
 # give: on top run 30, rebuffer18037 went from BUFx2 to BUFx6f here, and sign-off read 0.50 ns at its input
 # against the 0.32 ns limit at SS. The slew repair runs last, on the wires that the first round routed.
