@@ -1338,6 +1338,11 @@ power-on, with a second or third part, given in the table by its own name and th
      - 21 lines of bank 0 are held and then returned back to back, so that they land in bank 0's own buffer and the
        spare buffers and are written back from each. Every header of every line is then looked up again and must hit
        in the bank, with no new fill and the right rows.
+   * - ``stalled_fill_commit`` (in ``cache``)
+     - With ``axi_arready`` held low, four fills take the AXI manager's registers and the request step, and misses of
+       slots 20, 21 and 22 move on one step for each read let through, until the fill of slot 21 waits for the manager
+       with the fill of slot 22 behind it. Slot 22 is then committed. The fill of slot 21 must not be dropped, so its
+       line must be read before the line of a later miss, and once only.
    * - ``reset_stopped_clock`` (in ``reset_port``)
      - A fabric reset and a port reset, each asserted and released while a core clock is stopped. No row of a request
        from before the reset may come back, and the port must return the rows of a new request once its clock runs.

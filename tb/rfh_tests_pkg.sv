@@ -829,6 +829,74 @@ package rfh_tests_pkg;
                                                     header_reads - reads_before));
     endtask
 
+    // one cycle of axi_arready, so that the AXI manager takes one read and the fill steps move on by one fill
+    task take_one_read();
+      memory_arready_stall_percent = 0;
+      wait_fab(1);
+      memory_arready_stall_percent = 100;
+      wait_fab(24);
+    endtask
+
+    // With axi_arready low, four fills take the AXI manager's registers and the request step. Misses of slots 20,
+    // 21 and 22 then wait, and each read taken moves them on by one step, so that the fill of slot 21 waits in the
+    // request step, with the one of slot 22 behind it, when slot 22 is committed. The fill of slot 21 must not be
+    // dropped: its line is read before that of a later miss, and once only.
+    task test_stalled_fill_commit();
+      localparam int SLOT = 20;
+      localparam int KEPT_SLOT = 21;
+      localparam int COMMITTED_SLOT = 22;
+      frame_t frame;
+      frame_t kept;
+      frame_t committed;
+      int waited;
+      frame = frame_at(SLOT, 64, 2);
+      kept = frame_at(KEPT_SLOT, 64, 2);
+      committed = frame_at(COMMITTED_SLOT, 64, 2);
+      build_frame(SLOT, frame, 64, MIX_CONSTANT, 0, 0);
+      build_frame(KEPT_SLOT, kept, 64, MIX_CONSTANT, 0, 0);
+      build_frame(COMMITTED_SLOT, committed, 64, MIX_CONSTANT, 0, 0);
+      program_slot(SLOT, frame, 2);
+      program_slot(KEPT_SLOT, kept, 2);
+      program_slot(COMMITTED_SLOT, committed, 2);
+
+      // fills that the manager and the request step hold
+      memory_arready_stall_percent = 100;
+      wait_fab(4);
+      for (int port = 0; port < 4; port++) begin
+        send(port, full_request(port, SLOT, 8 * port, 0));
+      end
+      wait_fab(80);
+
+      // one miss a bank, in order
+      send(4, full_request(4, SLOT, 32, 0));
+      wait_fab(40);
+      send(5, full_request(5, KEPT_SLOT, 40, 0));
+      wait_fab(40);
+      send(6, full_request(6, COMMITTED_SLOT, 48, 0));
+      wait_fab(40);
+      take_one_read();
+      take_one_read();
+
+      // a later miss, then the commit
+      send(7, full_request(7, SLOT, 56, 0));
+      wait_fab(40);
+      program_slot(COMMITTED_SLOT, committed, 2);
+      wait_fab(24);
+      memory_arready_stall_percent = 0;
+
+      for (waited = 0; reads_of(frame, 56, 0) == 0 && waited < 2000; waited++) begin
+        wait_fab(1);
+      end
+      check(waited < 2000, "stalled fill commit: the later miss was never read");
+      check(reads_of(kept, 40, 0) == 1,
+            $sformatf("stalled fill commit: the line of slot %0d read %0d times before a later miss, expected once",
+                      KEPT_SLOT, reads_of(kept, 40, 0)));
+      wait_quiet("cache, stalled fill commit");
+      check(reads_of(kept, 40, 0) == 1 && reads_of(committed, 48, 0) == 1,
+            $sformatf("stalled fill commit: lines of slots %0d and %0d read %0d and %0d times, expected once each",
+                      KEPT_SLOT, COMMITTED_SLOT, reads_of(kept, 40, 0), reads_of(committed, 48, 0)));
+    endtask
+
     task wait_tiles(int port, int count, string what);
       for (int waited = 0; tiles_received[port] < count; waited++) begin
         if (waited == 3000) begin
@@ -2174,9 +2242,12 @@ package rfh_tests_pkg;
           test_entry_release();
           power_on();
           test_spare_write_back();
+          power_on();
+          test_stalled_fill_commit();
         end
         "entry_release": test_entry_release();
         "spare_write_back": test_spare_write_back();
+        "stalled_fill_commit": test_stalled_fill_commit();
         "registers": test_registers();
         "reset_fabric": test_reset_fabric();
         "reset_port": begin
