@@ -27,8 +27,10 @@ the header side of design review R39 "rfh_top, run 28" (``rfh_top_r28_header.rst
 and for the taller logic band "rfh_top, runs 29 and 30" (``rfh_top_r29_r30_band.rst``). The partition's rows of
 ``signoff.csv`` come from the whole run with ``--record`` on partition run 9 at commit 84102ac, whose testbench runs
 carry the header side of design review R39, and ``rfh_port.png`` shows that run. The whole partition run on commit
-50a3e91 passed again. The top's rows come from the whole run with ``--record`` on top run 30 (record "rfh_top, runs 29
-and 30"), and ``rfh_top.png`` shows run 30 as routed.
+50a3e91 passed again. The top's rows are still those of run 21: the whole run with ``--record`` on top run 30 (record
+"rfh_top, runs 29 and 30") ended with its session before its timing checks did, and wrote none. Runs 31 to 33, on the RTL with
+the header-side paths registered and, from run 32, one cell for each root clock multiplexer, have the record
+"rfh_top, runs 31 to 33" (``rfh_top_r31_r33.rst``), and ``rfh_top.png`` shows run 33 as routed.
 
 CI on commit 50a3e91 (the registered header-side paths and the taller logic band), in a clean clone with an empty
 home folder, beside top run 30's layout and the partition's sign-off run, printed 10 passed, 0 failed in about 50
@@ -554,3 +556,31 @@ Rumur and the C compiler and printed 11 passed, 0 failed in 16 minutes.
      - 3,303 gcell edges over the adjusted capacity by 3,652 tracks, none short of tracks
      - 0
      - 21,463.2
+   * - run 31
+     - 5e65876 (stub search, fill commit compare, spare write data, writer's next line and S3 word select registered
+       or reordered; ECO slew repair at the end)
+     - GDS, routed report, sign-off runs of groups of checks (record "rfh_top, runs 31 to 33")
+     - +0.6 (-9.7 after the tree)
+     - 0.0
+     - -2.6 (func, fast), -5.9 (func, slow); shift -22.6
+     - 66 gcell edges over the adjusted capacity by 66 tracks, none short of tracks
+     - 64 V6 cut-spacing markers on supply vias, at 8 places; 16 M6-M7 via arrays then taken out
+     - 22,194.5
+   * - run 32
+     - 09b5d72 (one AO22 cell for each root clock multiplexer)
+     - GDS, routed report (in a build folder of its own)
+     - +14.0 (-20.0 after the tree)
+     - 0.0
+     - +6.0 (func, fast); shift -6.5 at four outputs
+     - 50 gcell edges over the adjusted capacity by 50 tracks, none short of tracks
+     - as run 31
+     - 21,041.7
+   * - run 33
+     - 87dc0f9 (run 32's final stage with buffers in front of outputs that miss hold)
+     - GDS, routed report
+     - +14.0
+     - 0.0
+     - +6.0 (func, fast); shift +3.2
+     - as run 32
+     - as run 31
+     - 21,042.1

@@ -22,19 +22,23 @@ Each repair has a test that fails on the RTL before it.
 
 ![routed top](runs/rfh_top.png)
 
-The routed top of run 30 (`make rfh_top-routed-picture`): the eight partitions in two rows of four, and the top's SRAMs
+The routed top of run 33 (`make rfh_top-routed-picture`): the eight partitions in two rows of four, and the top's SRAMs
 and logic in the band of 155.25 um between them.
 
 **Status: the top is not signed off; the partition is.** The header side of the top was changed after top run 26
 (design review R39, commits 916eeb4 to c05ef1f): 48 fill entries, 24 line buffers and fills at one a cycle, so that
-eight ports missing on every tile keep their rate. Four header-side paths were then registered (commits 95cb7af and
-5992413) and the logic band between the partition rows made 32.4 um taller (commit 50a3e91). Top run 30 of commit
-50a3e91 is routed with no DRC violation in the router. Its routed report misses setup at SS by 49.7 ps and hold in
-shift mode at FF by 15.8 ps, so it cannot sign off. Its whole sign-off run with `--record` had not ended when this
-was written: lock, size, design, structure, bench, coverage, placement, equiv, crossings, gatesim, grid, rtl, mutants,
-LVS, DRC, power, parasitics and corners had passed, electrical had failed on slew at 3 pins (0.504 ns against
-0.32 ns at SS), and slack, clocks and the checks after them had no result yet. The misses stand in
-`signoff/pending` and under Open (record "rfh_top, runs 29 and 30"). The partition (run 9, unchanged by R39) has a whole sign-off run with `--record` on commit 50a3e91, which runs
+eight ports missing on every tile keep their rate. The header side's long paths were then registered or reordered
+(commits 95cb7af, 5992413, 6ea63af and 5e65876) and the logic band between the partition rows made 32.4 um taller
+(commit 50a3e91). Top run 31 of commit 5e65876 meets setup in the routed report (+0.6 ps at SS) but misses hold, and
+its sign-off checks, run in groups (record "rfh_top, runs 31 to 33"), fail slack on hold: -3.9 ps at TT in `func` and -7.9 ps
+at SS in `shift`, at the scan input of an AXI skid register. The AXI input ports missed both budgets, because the
+synthesized root clock multiplexer gave each clock two arcs 72 ps apart at FF. Commit 09b5d72 makes each root
+multiplexer one AO22 cell; its run 32 meets setup and hold in `func` at both corners in the routed report (+14.0 ps
+at SS, +6.0 ps hold at FF), with `clk_fab` insertion 421.0 ps and skew 35.6 ps at SS, and misses hold in `shift` at
+FF by 6.5 ps on four `apb_prdata` outputs. Commit 87dc0f9 has the ECO buffer such outputs, and its run 33 meets setup
+and hold in both modes at both corners in the routed report (`make rfh_top-routed-report` passes: setup +14.0 ps at
+SS, hold +6.0 ps in `func` and +3.2 ps in `shift` at FF, skew 35.6 ps against the share of 55.5 ps). Run 33 has no
+whole sign-off run; the checks of it that ended are in the record. The misses stand in `signoff/pending` and under Open. The partition (run 9, unchanged by R39) has a whole sign-off run with `--record` on commit 50a3e91, which runs
 the testbench of the present top RTL beside it: SIGNOFF PASS, 27 checks. The top of release 1.4 (tag `rfh-1.4`, commit
 09982c8: the frozen RTL's run 21 with functional ECO 1, whose `eco/rfh_top_eco1/` and `eco/rfh_top_eco1.patch` run at
 that commit and are no longer part of the build) is the last signed-off top, and it has none of the repairs.
@@ -52,18 +56,18 @@ repaired RTL that exist so far are in the next table.
 | channel busy, all eight ports | 90% | 100% | testbench `workload`, the same run |
 | two, four, eight ports each missing on every tile in a bank of its own, latency 64, `clk_dec` cycles a tile | 16 | 15.99 to 16.00 for every port | header bench `rate_ports_2`, `rate_ports_4`, `rate_ports_8`, commit c05ef1f |
 | eight ports each missing on every tile in one bank, `clk_dec` cycles a tile | 16 | 41.2 to 43.2 (listed miss) | header bench `rate_one_bank`, commit c05ef1f |
-| top, routed | routed, no overflow | routed: no gcell edge short of tracks in global routing (3,652 tracks over the adjusted capacity), 0 violations after detailed routing | top run 30, commit 50a3e91 |
+| top, routed | routed, no overflow | routed: no gcell edge short of tracks in global routing (66 tracks over the adjusted capacity on run 31, 50 on run 32); the router leaves 64 V6 cut-spacing markers on supply vias, after which the ECO takes out 16 M6-M7 via arrays inside larger ones; the DRC deck has not judged runs 31 to 33 | top runs 31 and 32 |
 | partition outline | 7,320 um² (goal) | 120.42 x 60.21 um = 7,250.5 um² | partition run 9 |
 | setup / hold, partition, routed report | slack >= 0 | +43.7 ps at SS / +5.1 ps at FF | partition run 9 |
 | setup / hold, partition, sign-off | slack >= 0 | +49.1 ps / +6.1 ps | partition run 9, sign-off with `--record`, SIGNOFF PASS (commits 84102ac and 50a3e91) |
-| top, setup at SS / hold at FF, routed report | slack >= 0 | -49.7 ps (TNS -1,822.3 ps) / +0.7 ps func, -15.8 ps shift | top run 30 |
-| top, setup / hold, sign-off | slack >= 0 | no result: the run's timing checks had not ended | top run 30, sign-off with `--record` |
-| top, `clk_fab` skew of the top's registers and partition pins | 55.5 ps (100 ps less the partition's 44.5 ps) | 56.9 ps at SS, 43.6 ps at FF | top run 30, routed report |
-| flat timing, `func` at SS / `shift` at FF | slack >= 0 | setup -45.1 ps / hold -12.4 ps; `clk_fab` insertion 626.0 ps against 595 ps, skew 61.8 ps against 100 ps | top run 30, `make check-flat-timing` |
-| top, DRC / LVS | clean | passed / passed | top run 30, sign-off |
-| top, IR drop | 2.2% | 1.70% at the 100 bump sites of the present die (`signoff run --only ir` with the committed sites) | top run 30 |
-| top, cells routed / hold buffers | 10% of cell area | 132,912 / 3.23% | top run 30, routed report and `make check-layout` |
-| scan chains flushed, routed netlists | all | partition 4 chains, top 40 chains, 0 wrong bits | top run 30, `make check-scan-flush` |
+| top, setup at SS / hold, routed report | slack >= 0 | run 31: +0.6 ps / -2.6 ps func at FF, -5.9 ps func at SS, -22.6 ps shift at FF; run 32: +14.0 ps / +6.0 ps func at FF, +20.8 ps func at SS, -6.5 ps shift at FF (4 `apb_prdata` outputs); run 33: as run 32, and +3.2 ps shift at FF | top runs 31 (commit 5e65876), 32 (commit 09b5d72) and 33 (commit 87dc0f9) |
+| top, setup / hold, sign-off | slack >= 0 | run 31: setup +107.6 ps at TT, +606.6 ps at SS in `shift`; hold -3.9 ps at TT in `func`, -7.9 ps at SS in `shift`; the other sessions in the record | top run 31, sign-off checks in groups (`--only`) |
+| top, `clk_fab` skew of the top's registers and partition pins | 55.5 ps (100 ps less the partition's 44.5 ps) | run 31: 69.9 ps at SS, 58.4 ps at FF; runs 32 and 33: 35.6 ps at SS, 33.7 ps at FF | top runs 31 to 33, routed report |
+| flat timing, `func` at SS / `shift` at FF | slack >= 0 | run 31: setup +2.5 ps / hold -12.0 ps (hold -7.9 ps in `func` at SS); `clk_fab` insertion 591.2 ps against 595 ps, skew 81.3 ps against 100 ps | top run 31, `make check-flat-timing` on the sign-off checks' netlist and parasitics |
+| top, DRC / LVS | clean | run 31: DRC without a verdict (its first run ended by the out-of-memory killer, the second stopped), LVS passed | top run 31, sign-off checks in groups |
+| top, IR drop | 2.2% | 1.69% at the 100 bump sites of the die | top run 31, sign-off checks in groups |
+| top, cells routed / hold buffers | 10% of cell area | run 31: 137,736 / 4.12%; run 33: 127,584 / 1.27% | top runs 31 and 33, routed report |
+| scan chains flushed, routed netlists | all | partition 4 chains, top 40 chains, 0 wrong bits | top run 30, `make check-scan-flush` (not run on run 31) |
 
 Release 1.4:
 
@@ -136,28 +140,40 @@ layout and sign-off:
   three random states, and passes on partition run 6 (specification, section Verification).
 
 Open:
-- The top of the present RTL is not signed off. Top run 30 (commit 50a3e91) misses setup at SS by 49.7 ps in the
-  routed report (316 ends after the ECO) at the stubs' `lookup_if_stayed`
-  registers, the spare line buffers' write data into the data SRAMs and the AXI input ports. The ECO on the routed
-  database repairs setup by sizing alone (-231.6 to -48.2 ps) and stops where the repair settings value area above the
-  slack it would buy, with 190.8% of the cell area free. A repair probe with four times the area allowance left the worst end at
-  -45.1 ps: it runs from the checker's `check_valid[0]` across the band into stub 0's search, which sizing cannot
-  close; the search would have to run for both values of that bit and choose at its end. That RTL change, a second ECO
-  round and a register on the spare write data ahead of the SRAMs were not made. Hold in shift mode at FF misses by 15.8 ps in
-  the routed report, and the skew of the top's `clk_fab` registers and partition pins at SS is 56.9 ps against the
-  share of 55.5 ps that the partition's sign-off leaves. Flat timing misses setup in `func` at SS (-45.1 ps), hold in
-  `shift` at FF (-12.4 ps) and the `clk_fab` insertion through the hierarchy (626.0 ps against 595 ps; 494.2 ps on the
-  shipped top of release 1.4). `make -k checks` fails on `flat-timing` and on `ir-split`, which reads the whole
-  sign-off run's report and could not run before it; the other six checks pass. The hand-off views of both levels (`make handoff`) were written from
-  run 30 and partition run 9. The misses stand in `signoff/pending`.
-- The whole sign-off run of top run 30 read the sign-off configuration's earlier supply sites (50 VDD and 40 VSS
-  bumps, for the die of runs 5 to 28). The taller die has a fifth row of VSS sites, which `make rfh_top-bumps` writes,
-  and the committed configuration now lists all 100; with them the IR check alone (`signoff run --only ir`) passed at
-  1.70%.
-- The top's mutant draw on run 30 passed its kill rates with three survivors: `!drain_last` (below), the select of
-  spare buffer 8 stuck at 0 in bank 0's writer (`rfh_hdr_fill.sv:837`), which would write that line as zeros, and bit
-  2 of entry 38's buffer number inverted in the entry's write-back state (`rfh_hdr_fill.sv:233`), which makes that
-  state follow another buffer. No test aimed at the last two was written.
+- The top of the present RTL is not signed off. Top run 31 (commit 5e65876, record "rfh_top, runs 31 to 33") meets setup in
+  the routed report (+0.6 ps at SS) and misses hold by 5.9 ps in `func` at SS and 2.6 ps at FF, at the scan inputs of
+  two AXI skid registers, and by 22.6 ps in `shift` at FF, at the AXI input ports. A whole sign-off run of the top
+  takes longer than the time left for it (six timing sessions of about 30 minutes one after another, and two audits of
+  the constraints), so run 31's checks were run in groups with `--only`, each with its own output folder; only a whole
+  run gives a verdict. Passed: lock, design, bench (24 of 24), coverage, placement, mutants, LVS, grid, size,
+  structure, equiv, crossings, rtl, gatesim (24 of 24), power (12 of 12) and IR (1.69%). The timing sessions that had
+  ended fail slack on hold: -3.9 ps at TT in `func` and -7.9 ps at SS in `shift`, at the scan input of
+  `g_skid[0].entry_data[159]`. A first run of DRC, routing, antenna and macros was ended by the machine's
+  out-of-memory killer; the second run of those, the timing group (3 of 6 sessions done) and the group of sdc,
+  constrained and exceptions were stopped unfinished once run 33 was routed, and have no verdict. `make check-flat-timing` on the group run's netlist and parasitics meets setup
+  (+2.5 ps), the `clk_fab` insertion through the hierarchy (591.2 ps against 595 ps) and skew (81.3 ps against 100 ps),
+  and misses hold (-7.9 ps in `func` at SS, -12.0 ps in `shift` at FF). `make check-ir-split` on the group run's
+  report passes (1.83% against 2.5%).
+- The AXI input ports of run 31 sat between their budgets in both modes: setup -7.9 ps at SS in `func` and hold
+  -14.5 ps at FF in `shift`, in sessions of one corner with the sign-off run's parasitics. Synthesis had made the
+  `clk_fab` root multiplexer an OA222 with each clock on two inputs, whose fast and slow arcs were 99.0 and 170.7 ps
+  at FF, and a port budget, counted from a reference register's clock, gets no common-path credit for that spread.
+  Commit 09b5d72 instantiates one AO22 cell for each root multiplexer. Its run 32 meets setup and hold in `func` at both
+  corners in the routed report (+14.0 ps at SS, hold +20.8 ps at SS and +6.0 ps at FF), with `clk_fab` insertion
+  421.0 ps (run 31: 550.7 ps), skew 35.6 ps at SS (run 31: 69.9 ps) and hold buffers 1.27% of the cell area (run 31:
+  4.12%). It misses hold in `shift` at FF by 6.5 ps on four `apb_prdata` outputs, which the ECO skipped, since it
+  repairs hold at register inputs alone; run 33 (commit 87dc0f9) gives them buffers and its routed report passes.
+  Run 33 has no whole sign-off run, and its layout is the one in the build that `make` gives at the present commit.
+- The partition keeps its synthesized clock multiplexer (`rfh_clock_mux`), whose arcs were not measured.
+- The routed top's clock skew of the top's registers and partition pins on run 31 was 69.9 ps at SS, over the share of
+  55.5 ps that the partition's sign-off leaves; run 33 reads 35.6 ps.
+- The top's mutant draw on run 31 (default seed) passed its kill rates with three survivors: `!drain_last` (below),
+  bit 60 of spare buffer 8's write data held at 0 in bank 0's writer (`rfh_hdr_fill.sv:877`), and `advance` stuck at 1
+  for the fill pipeline's `sum_slot` register (`rfh_hdr_fill.sv:526`). Bit 60 of a data word is bit 28 of a header,
+  which no partition reads: the testbench's `spare_write_back` part reaches the fault (a probe counted 2 words with
+  that bit set written from spare buffer 8, and 0 with the mutant) and the partition pins carry the changed bit, but
+  no port shows it. Bit 2 of entry 38's buffer number in its write-back flag, a survivor on run 30, is caught by the
+  `entry_release` part.
 - Eight ports that miss on every tile in one bank are held to that bank's fill rate of one line in 4 cycles, which its
   writer needs to keep every line: 44.0 to 46.1 cycles a lookup (41.2 to 43.2 `clk_dec` cycles a tile) against 17.07,
   in the header bench's case `rate_one_bank`, which `tests/header/run.sh` runs and prints as MISS without failing the
