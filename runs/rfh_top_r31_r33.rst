@@ -184,5 +184,9 @@ the kit's views as sign-off reads them:
    shift  SS      +397.4 ps  +16.4 ps  none
    shift  FF      +664.8 ps  +3.8 ps   none
 
-On run 31 the routed report read setup +0.6 ps at SS and sign-off -2.6 ps, and a session of this kind with the sign-off run's parasitics -7.9 ps. ``rfh_top.png`` shows run 33 as routed. Run 33 has no sign-off run: its checks, the whole run with
+On run 31 the routed report read setup +0.6 ps at SS and sign-off -2.6 ps, and a session of this kind with the sign-off run's parasitics -7.9 ps. ``make check-flat-timing``
+on the netlist and SS parasitics of run 33's unfinished sign-off timing group passes in func at SS (setup +1.0 ps, hold
++19.7 ps, ``clk_fab`` insertion through the hierarchy 440.9 ps, skew 53.6 ps) and in shift at SS (hold +11.1 ps); at FF
+it did not run, since that group had not written the FF parasitics, so the check fails. ``rfh_top.png`` shows run 33
+as routed. Run 33 has no whole sign-off run: its checks, the whole run with
 ``--record`` above all, are the next step.

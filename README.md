@@ -63,7 +63,7 @@ repaired RTL that exist so far are in the next table.
 | top, setup at SS / hold, routed report | slack >= 0 | run 31: +0.6 ps / -2.6 ps func at FF, -5.9 ps func at SS, -22.6 ps shift at FF; run 32: +14.0 ps / +6.0 ps func at FF, +20.8 ps func at SS, -6.5 ps shift at FF (4 `apb_prdata` outputs); run 33: as run 32, and +3.2 ps shift at FF | top runs 31 (commit 5e65876), 32 (commit 09b5d72) and 33 (commit 87dc0f9) |
 | top, setup / hold, sign-off | slack >= 0 | run 31: setup +107.6 ps at TT, +606.6 ps at SS in `shift`; hold -3.9 ps at TT in `func`, -7.9 ps at SS in `shift`; the other sessions in the record | top run 31, sign-off checks in groups (`--only`) |
 | top, `clk_fab` skew of the top's registers and partition pins | 55.5 ps (100 ps less the partition's 44.5 ps) | run 31: 69.9 ps at SS, 58.4 ps at FF; runs 32 and 33: 35.6 ps at SS, 33.7 ps at FF | top runs 31 to 33, routed report |
-| flat timing, `func` at SS / `shift` at FF | slack >= 0 | run 31: setup +2.5 ps / hold -12.0 ps (hold -7.9 ps in `func` at SS); `clk_fab` insertion 591.2 ps against 595 ps, skew 81.3 ps against 100 ps | top run 31, `make check-flat-timing` on the sign-off checks' netlist and parasitics |
+| flat timing, `func` at SS / `shift` at FF | slack >= 0 | run 31: setup +2.5 ps / hold -12.0 ps (hold -7.9 ps in `func` at SS), `clk_fab` insertion 591.2 ps against 595 ps, skew 81.3 ps; run 33: setup +1.0 ps / not run at FF, insertion 440.9 ps, skew 53.6 ps | top runs 31 and 33, `make check-flat-timing` on the sign-off checks' netlist and parasitics |
 | top, DRC / LVS | clean | run 31: DRC without a verdict (its first run ended by the out-of-memory killer, the second stopped), LVS passed | top run 31, sign-off checks in groups |
 | top, IR drop | 2.2% | 1.69% at the 100 bump sites of the die | top run 31, sign-off checks in groups |
 | top, cells routed / hold buffers | 10% of cell area | run 31: 137,736 / 4.12%; run 33: 127,584 / 1.27% | top runs 31 and 33, routed report |
@@ -164,6 +164,10 @@ Open:
   4.12%). It misses hold in `shift` at FF by 6.5 ps on four `apb_prdata` outputs, which the ECO skipped, since it
   repairs hold at register inputs alone; run 33 (commit 87dc0f9) gives them buffers and its routed report passes.
   Run 33 has no whole sign-off run, and its layout is the one in the build that `make` gives at the present commit.
+  Flat timing of run 33 (`make check-flat-timing` on the files of an unfinished sign-off timing group of it) passes at
+  SS in both modes (setup +1.0 ps in `func`, `clk_fab` insertion 440.9 ps, skew 53.6 ps) and did not run at FF, whose
+  parasitics that group had not written. Of run 33's other sign-off checks, run in a group and not finished when this
+  was written, lock, size, structure and equiv had passed.
 - The partition keeps its synthesized clock multiplexer (`rfh_clock_mux`), whose arcs were not measured.
 - The routed top's clock skew of the top's registers and partition pins on run 31 was 69.9 ps at SS, over the share of
   55.5 ps that the partition's sign-off leaves; run 33 reads 35.6 ps.
