@@ -188,5 +188,9 @@ On run 31 the routed report read setup +0.6 ps at SS and sign-off -2.6 ps, and a
 on the netlist and SS parasitics of run 33's unfinished sign-off timing group passes in func at SS (setup +1.0 ps, hold
 +19.7 ps, ``clk_fab`` insertion through the hierarchy 440.9 ps, skew 53.6 ps) and in shift at SS (hold +11.1 ps); at FF
 it did not run, since that group had not written the FF parasitics, so the check fails. ``rfh_top.png`` shows run 33
-as routed. Run 33 has no whole sign-off run: its checks, the whole run with
+as routed.
+
+Run 33's sign-off checks started in two groups once it was routed; neither had ended when this record was written.
+Lock, size, structure, equiv, rtl (7 of 7) and crossings (8 of 8) had passed, and the first timing session, func at
+TT, read setup +131.2 ps and hold +14.4 ps with no slew or capacitance over the limits. Run 33 has no whole sign-off run: its checks, the whole run with
 ``--record`` above all, are the next step.

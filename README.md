@@ -167,7 +167,8 @@ Open:
   Flat timing of run 33 (`make check-flat-timing` on the files of an unfinished sign-off timing group of it) passes at
   SS in both modes (setup +1.0 ps in `func`, `clk_fab` insertion 440.9 ps, skew 53.6 ps) and did not run at FF, whose
   parasitics that group had not written. Of run 33's other sign-off checks, run in a group and not finished when this
-  was written, lock, size, structure and equiv had passed.
+  was written, lock, size, structure, equiv, rtl and crossings had passed, and its first timing session (`func` at TT)
+  read setup +131.2 ps and hold +14.4 ps with no slew or capacitance over the limits.
 - The partition keeps its synthesized clock multiplexer (`rfh_clock_mux`), whose arcs were not measured.
 - The routed top's clock skew of the top's registers and partition pins on run 31 was 69.9 ps at SS, over the share of
   55.5 ps that the partition's sign-off leaves; run 33 reads 35.6 ps.
