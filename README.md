@@ -167,12 +167,14 @@ Open:
   Flat timing of run 33 (`make check-flat-timing` on the files of an unfinished sign-off timing group of it) passes at
   SS in both modes (setup +1.0 ps in `func`, `clk_fab` insertion 440.9 ps, skew 53.6 ps) and did not run at FF, whose
   parasitics that group had not written. Of run 33's other sign-off checks, run in a group and not finished when this
-  was written, lock, size, structure, equiv, rtl and crossings had passed, and its first timing session (`func` at TT)
+  was written, lock, size, structure, equiv, rtl, crossings, gatesim (24 of 24) and mutants had passed (survivors:
+  bit 60 of the spare write data and `!drain_last`, both above), and its first timing session (`func` at TT)
   read setup +131.2 ps and hold +14.4 ps with no slew or capacitance over the limits.
 - The partition keeps its synthesized clock multiplexer (`rfh_clock_mux`), whose arcs were not measured.
 - The routed top's clock skew of the top's registers and partition pins on run 31 was 69.9 ps at SS, over the share of
   55.5 ps that the partition's sign-off leaves; run 33 reads 35.6 ps.
-- The top's mutant draw on run 31 (default seed) passed its kill rates with three survivors: `!drain_last` (below),
+- The top's mutant draw on run 31 (default seed) passed its kill rates with three survivors (on the present commit's
+  run 33, two: the first two below, since the `stalled_fill_commit` part catches the third): `!drain_last` (below),
   bit 60 of spare buffer 8's write data held at 0 in bank 0's writer (`rfh_hdr_fill.sv:877`), and `advance` stuck at 1
   for the fill pipeline's `sum_slot` register (`rfh_hdr_fill.sv:526`). Bit 60 of a data word is bit 28 of a header,
   which no partition reads: the testbench's `spare_write_back` part reaches the fault (a probe counted 2 words with
