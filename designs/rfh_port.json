@@ -66,6 +66,8 @@
       "rtl/rfh_sram_256x128.sv",
       "rtl/rfh_sram_256x64.sv",
       "rtl/rfh_sram_64x28.sv",
+      "rtl/rfh_root_clock_mux.sv",
+      "sim/root_clock_mux_cells.sv",
       "rtl/rfh_top.sv",
       "rtl/rfh_watermarks.sv",
       "sim/fakeram7_64x28.sv",

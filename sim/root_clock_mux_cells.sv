@@ -1,0 +1,18 @@
+// functional models of the two kit cells that the top's root clock multiplexers instantiate, for benches whose
+// design files do not reach them
+module INVx2_ASAP7_75t_R (
+  input  A,
+  output Y
+);
+  assign Y = ~A;
+endmodule
+
+module AO22x2_ASAP7_75t_R (
+  input  A1,
+  input  A2,
+  input  B1,
+  input  B2,
+  output Y
+);
+  assign Y = (A1 & A2) | (B1 & B2);
+endmodule

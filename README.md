@@ -39,7 +39,8 @@ FF by 6.5 ps on four `apb_prdata` outputs. Commit 87dc0f9 has the ECO buffer suc
 and hold in both modes at both corners in the routed report (`make rfh_top-routed-report` passes: setup +14.0 ps at
 SS, hold +6.0 ps in `func` and +3.2 ps in `shift` at FF, skew 35.6 ps against the share of 55.5 ps). Run 33 has no
 whole sign-off run; the checks of it that ended are in the record. The misses stand in `signoff/pending` and under Open. The partition (run 9, unchanged by R39) has a whole sign-off run with `--record` on commit 50a3e91, which runs
-the testbench of the present top RTL beside it: SIGNOFF PASS, 27 checks. The top of release 1.4 (tag `rfh-1.4`, commit
+the testbench of the top RTL of that commit beside it: SIGNOFF PASS, 27 checks. It was not run again on the present
+commit, whose testbench and top RTL have changed since; its lock, design and bench checks pass on it (14 of 14 runs). The top of release 1.4 (tag `rfh-1.4`, commit
 09982c8: the frozen RTL's run 21 with functional ECO 1, whose `eco/rfh_top_eco1/` and `eco/rfh_top_eco1.patch` run at
 that commit and are no longer part of the build) is the last signed-off top, and it has none of the repairs.
 
