@@ -33,8 +33,10 @@ the header-side paths registered and, from run 32, one cell for each root clock 
 "rfh_top, runs 31 to 33" (``rfh_top_r31_r33.rst``), and ``rfh_top.png`` shows run 33 as routed.
 
 CI on commit 1543de8 (the root clock multiplexers as one cell each and the new testbench parts), in a clean clone with an
-empty home folder, had passed model, port_place, port_equivalence, port_check, port_early and port_views after 55
-minutes, beside the sign-off checks of run 33, when this was written; top_bench and top_early had not ended.
+empty home folder and beside the sign-off checks of run 33, printed 9 passed, 1 failed in about 65 minutes: port_bench
+failed, since the partition's bench files did not reach the new multiplexer's cells (top_bench 1,658 s, top_early
+2,103 s). Commit ec11dc3 adds them, and the partition's lock, design and bench checks then pass; CI was started again
+on it.
 
 CI on commit 50a3e91 (the registered header-side paths and the taller logic band), in a clean clone with an empty
 home folder, beside top run 30's layout and the partition's sign-off run, printed 10 passed, 0 failed in about 50
