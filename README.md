@@ -168,7 +168,7 @@ Open:
   Flat timing of run 33 (`make check-flat-timing` on the files of an unfinished sign-off timing group of it) passes at
   SS in both modes (setup +1.0 ps in `func`, `clk_fab` insertion 440.9 ps, skew 53.6 ps) and did not run at FF, whose
   parasitics that group had not written. Of run 33's other sign-off checks, run in a group and not finished when this
-  was written, lock, size, structure, equiv, rtl, crossings, gatesim (24 of 24) and mutants had passed (survivors:
+  was written, lock, size, structure, equiv, rtl, crossings, gatesim (24 of 24), placement, grid, LVS, macros, routing and mutants had passed (survivors:
   bit 60 of the spare write data and `!drain_last`, both above), and its first timing session (`func` at TT)
   read setup +131.2 ps and hold +14.4 ps with no slew or capacitance over the limits.
 - The partition keeps its synthesized clock multiplexer (`rfh_clock_mux`), whose arcs were not measured.
