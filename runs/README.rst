@@ -35,8 +35,8 @@ the header-side paths registered and, from run 32, one cell for each root clock 
 CI on commit 1543de8 (the root clock multiplexers as one cell each and the new testbench parts), in a clean clone with an
 empty home folder and beside the sign-off checks of run 33, printed 9 passed, 1 failed in about 65 minutes: port_bench
 failed, since the partition's bench files did not reach the new multiplexer's cells (top_bench 1,658 s, top_early
-2,103 s). Commit ec11dc3 adds them, and the partition's lock, design and bench checks then pass; CI was started again
-on it.
+2,103 s). Commit ec11dc3 adds them, and the partition's lock, design and bench checks then pass. CI on commit 0dfea8f
+in a clean clone with an empty home folder printed 10 passed, 0 failed (top_bench 1,437 s, top_early 2,371 s).
 
 CI on commit 50a3e91 (the registered header-side paths and the taller logic band), in a clean clone with an empty
 home folder, beside top run 30's layout and the partition's sign-off run, printed 10 passed, 0 failed in about 50

@@ -191,7 +191,7 @@ it did not run, since that group had not written the FF parasitics, so the check
 as routed.
 
 Run 33's sign-off checks started in two groups once it was routed; neither had ended when this record was written.
-Lock, size, structure, equiv, rtl (7 of 7), crossings (8 of 8), gatesim (24 of 24), placement, grid, LVS, macros (19 of 19), routing (5 of 5) and mutants had passed, the
+Lock, size, structure, equiv, rtl (7 of 7), crossings (8 of 8), gatesim (24 of 24), placement, grid, LVS, macros (19 of 19), routing (5 of 5), DRC (3 of 3; antenna not applicable) and mutants had passed, the
 mutant draw with two survivors, bit 60 of spare buffer 8's write data and ``!drain_last``, and the first timing session, func at
 TT, read setup +131.2 ps and hold +14.4 ps with no slew or capacitance over the limits. Run 33 has no whole sign-off run: its checks, the whole run with
 ``--record`` above all, are the next step.

@@ -57,7 +57,7 @@ repaired RTL that exist so far are in the next table.
 | channel busy, all eight ports | 90% | 100% | testbench `workload`, the same run |
 | two, four, eight ports each missing on every tile in a bank of its own, latency 64, `clk_dec` cycles a tile | 16 | 15.99 to 16.00 for every port | header bench `rate_ports_2`, `rate_ports_4`, `rate_ports_8`, commit c05ef1f |
 | eight ports each missing on every tile in one bank, `clk_dec` cycles a tile | 16 | 41.2 to 43.2 (listed miss) | header bench `rate_one_bank`, commit c05ef1f |
-| top, routed | routed, no overflow | routed: no gcell edge short of tracks in global routing (66 tracks over the adjusted capacity on run 31, 50 on run 32); the router leaves 64 V6 cut-spacing markers on supply vias, after which the ECO takes out 16 M6-M7 via arrays inside larger ones; the DRC deck has not judged runs 31 to 33 | top runs 31 and 32 |
+| top, routed | routed, no overflow | routed: no gcell edge short of tracks in global routing (66 tracks over the adjusted capacity on run 31, 50 on run 32); the router leaves 64 V6 cut-spacing markers on supply vias, after which the ECO takes out 16 M6-M7 via arrays inside larger ones; sign-off's DRC and routing checks pass on run 33 | top runs 31 and 32 |
 | partition outline | 7,320 um² (goal) | 120.42 x 60.21 um = 7,250.5 um² | partition run 9 |
 | setup / hold, partition, routed report | slack >= 0 | +43.7 ps at SS / +5.1 ps at FF | partition run 9 |
 | setup / hold, partition, sign-off | slack >= 0 | +49.1 ps / +6.1 ps | partition run 9, sign-off with `--record`, SIGNOFF PASS (commits 84102ac and 50a3e91) |
@@ -65,7 +65,7 @@ repaired RTL that exist so far are in the next table.
 | top, setup / hold, sign-off | slack >= 0 | run 31: setup +107.6 ps at TT, +606.6 ps at SS in `shift`; hold -3.9 ps at TT in `func`, -7.9 ps at SS in `shift`; the other sessions in the record | top run 31, sign-off checks in groups (`--only`) |
 | top, `clk_fab` skew of the top's registers and partition pins | 55.5 ps (100 ps less the partition's 44.5 ps) | run 31: 69.9 ps at SS, 58.4 ps at FF; runs 32 and 33: 35.6 ps at SS, 33.7 ps at FF | top runs 31 to 33, routed report |
 | flat timing, `func` at SS / `shift` at FF | slack >= 0 | run 31: setup +2.5 ps / hold -12.0 ps (hold -7.9 ps in `func` at SS), `clk_fab` insertion 591.2 ps against 595 ps, skew 81.3 ps; run 33: setup +1.0 ps / not run at FF, insertion 440.9 ps, skew 53.6 ps | top runs 31 and 33, `make check-flat-timing` on the sign-off checks' netlist and parasitics |
-| top, DRC / LVS | clean | run 31: DRC without a verdict (its first run ended by the out-of-memory killer, the second stopped), LVS passed | top run 31, sign-off checks in groups |
+| top, DRC / LVS | clean | run 33: passed / passed (run 31: DRC without a verdict, LVS passed) | top run 33, sign-off checks in groups |
 | top, IR drop | 2.2% | 1.69% at the 100 bump sites of the die | top run 31, sign-off checks in groups |
 | top, cells routed / hold buffers | 10% of cell area | run 31: 137,736 / 4.12%; run 33: 127,584 / 1.27% | top runs 31 and 33, routed report |
 | scan chains flushed, routed netlists | all | partition 4 chains, top 40 chains, 0 wrong bits | top run 30, `make check-scan-flush` (not run on run 31) |
@@ -168,7 +168,7 @@ Open:
   Flat timing of run 33 (`make check-flat-timing` on the files of an unfinished sign-off timing group of it) passes at
   SS in both modes (setup +1.0 ps in `func`, `clk_fab` insertion 440.9 ps, skew 53.6 ps) and did not run at FF, whose
   parasitics that group had not written. Of run 33's other sign-off checks, run in a group and not finished when this
-  was written, lock, size, structure, equiv, rtl, crossings, gatesim (24 of 24), placement, grid, LVS, macros, routing and mutants had passed (survivors:
+  was written, lock, size, structure, equiv, rtl, crossings, gatesim (24 of 24), placement, grid, LVS, DRC, macros, routing and mutants had passed (survivors:
   bit 60 of the spare write data and `!drain_last`, both above), and its first timing session (`func` at TT)
   read setup +131.2 ps and hold +14.4 ps with no slew or capacitance over the limits.
 - The partition keeps its synthesized clock multiplexer (`rfh_clock_mux`), whose arcs were not measured.
