@@ -2217,6 +2217,153 @@ package rfh_tests_pkg;
       memory_latency = MEMORY_LATENCY;
     endtask
 
+    // eight ports at full rate on header misses
+
+    // xorshift, so that the tiles drawn do not depend on the other draws of the run
+    function int unsigned next_draw(inout int unsigned state);
+      state ^= state << 13;
+      state ^= state >> 17;
+      state ^= state << 5;
+      return state;
+    endfunction
+
+    // Core k asks for whole constant tiles (8 * banks[k] + 64 * r, n mod 511) of slots[k] for n = 0, 1, 2 and so on,
+    // with r drawn from 0 to 7, so that every tile misses on a new header line of its bank and needs no payload. Each
+    // core presents its next request as soon as one is taken and takes its rows at once. The rate of each port is
+    // taken between the first and the last tile that end inside the window after the warm-up.
+    task header_miss_load(string name, int slots[PORTS], int banks[PORTS], int unsigned seed);
+      // In clk_fab cycles. The window holds about 470 tiles of a port at full rate, so a cycle lost at either end
+      // reads 0.002 and the limit of 16.05 fails a loss of one cycle in 20 tiles.
+      localparam int WARM_UP = 2000;
+      localparam int WINDOW = 8000;
+      frame_t frames[SLOTS];
+      beat_address_t cursor[SLOTS];
+      bit programmed[SLOTS];
+      bit built[longint];
+      int unsigned draw[PORTS];
+      int next_row[PORTS];
+      longint window_from[PORTS];
+      longint window_to[PORTS];
+      int sent;
+      int repeated;
+      int reads_before;
+      int first;
+      int last;
+      int tx;
+      int ty;
+      longint key;
+      longint start;
+      bit in_window;
+      real per_tile;
+
+      memory_latency = 64;
+      memory_arready_stall_percent = 0;
+      foreach (slots[k]) begin
+        ready_mode[k] = READY_ALWAYS;
+        send_gap[k] = 0;
+        if (!programmed[slots[k]]) begin
+          frames[slots[k]] = frame_at(slots[k], 512, 511);
+          cursor[slots[k]] = frames[slots[k]].payload_base[ADDR_BITS-1:5];
+          program_slot(slots[k], frames[slots[k]], 511);
+          programmed[slots[k]] = 1'b1;
+        end
+        draw[k] = seed ^ (32'h9e37_79b9 * (k + 1));
+        next_row[k] = 0;
+      end
+      sent = 0;
+      repeated = 0;
+      reads_before = header_reads;
+
+      // each core's queue is kept from running dry until the window closes
+      start = fab_cycle;
+      in_window = 1'b0;
+      while (fab_cycle < start + WARM_UP + WINDOW) begin
+        for (int k = 0; k < PORTS; k++) begin
+          while (send_queue[k].size() < 2) begin
+            tx = 8 * banks[k] + 64 * int'(next_draw(draw[k]) % 8);
+            ty = next_row[k] % 511;
+            next_row[k]++;
+            key = (longint'(slots[k]) << 32) | (longint'(tx) << 16) | longint'(ty);
+            if (built.exists(key)) begin
+              repeated++;
+            end else begin
+              build_tile(slots[k], frames[slots[k]], tx, ty, TILE_CONSTANT, cursor[slots[k]]);
+              built[key] = 1'b1;
+            end
+            send(k, full_request(k, slots[k], tx, ty));
+            sent++;
+          end
+        end
+        if (!in_window && fab_cycle >= start + WARM_UP) begin
+          in_window = 1'b1;
+          for (int k = 0; k < PORTS; k++) begin
+            window_from[k] = dec_cycle[k];
+          end
+        end
+        wait_fab(1);
+      end
+      for (int k = 0; k < PORTS; k++) begin
+        window_to[k] = dec_cycle[k];
+      end
+      wait_quiet(name);
+
+      // a tile asked for again may find its line still cached; every other tile is a fill
+      note($sformatf("%s: %0d tiles, %0d of them asked for before, %0d header fills", name, sent, repeated,
+                     header_reads - reads_before));
+      check(header_reads - reads_before >= sent - repeated,
+            $sformatf("%s: %0d header fills for %0d tiles, so not every tile missed", name,
+                      header_reads - reads_before, sent - repeated));
+
+      for (int k = 0; k < PORTS; k++) begin
+        first = -1;
+        last = -1;
+        foreach (last_row_cycles[k][i]) begin
+          if (last_row_cycles[k][i] >= window_from[k] && last_row_cycles[k][i] <= window_to[k]) begin
+            if (first < 0) begin
+              first = i;
+            end
+            last = i;
+          end
+        end
+        per_tile = (last > first) ? real'(last_row_cycles[k][last] - last_row_cycles[k][first]) / real'(last - first) :
+                                    0.0;
+        if (last > first) begin
+          note($sformatf("%s: port %0d, %0d tiles in %0d cycles", name, k, last - first,
+                         last_row_cycles[k][last] - last_row_cycles[k][first]));
+        end
+        rate_figure($sformatf("%s_port%0d_cycles_per_tile", name, k), per_tile);
+      end
+      memory_latency = MEMORY_LATENCY;
+    endtask
+
+    // every port in a bank of its own, one slot for all
+    task header_rate_own_banks();
+      int slots[PORTS];
+      int banks[PORTS];
+      foreach (slots[k]) begin
+        slots[k] = 9;
+        banks[k] = k;
+      end
+      header_miss_load("header_own_banks", slots, banks, 32'h2545_f491);
+    endtask
+
+    // every port in bank 5, each in a slot of its own
+    task header_rate_one_bank();
+      int slots[PORTS];
+      int banks[PORTS];
+      foreach (slots[k]) begin
+        slots[k] = 16 + k;
+        banks[k] = 5;
+      end
+      header_miss_load("header_one_bank", slots, banks, 32'h6c07_8965);
+    endtask
+
+    task test_header_rate();
+      header_rate_own_banks();
+      power_on();
+      header_rate_one_bank();
+    endtask
+
     task run(string name);
       power_on();
       case (name)
@@ -2261,8 +2408,13 @@ package rfh_tests_pkg;
           test_apb_fabric_reset();
         end
         "stall": test_stall();
-        "fill_error": test_fill_error();
+        "fill_error": begin
+          test_fill_error();
+          power_on();
+          test_header_rate();
+        end
         "first_beat": test_first_beat();
+        "header_rate": test_header_rate();
         default: fail($sformatf("unknown run %s", name));
       endcase
     endtask
