@@ -1272,8 +1272,8 @@ The self-checking top-level testbench is written from this chapter and the Inter
 rows, read addresses and handshakes with a reference model. Its memory model returns one beat per cycle after a
 latency of 64 ``clk_fab`` cycles, which a run may set otherwise (``+memory_latency=N`` sets it for a whole run),
 interleaves IDs and drops its outstanding reads on ``rst_fab_n``. Each reset starts asserted at time 0. The design
-description lists 12 runs, the most that the sign-off takes, and each must pass. Five of them go on, after a new
-power-on, with a second or third part, given in the table by its own name and the run that holds it.
+description lists 12 runs, the most that the sign-off takes, and each must pass. Six of them go on, after a new
+power-on, with further parts, each given in the table by its own name and the run that holds it.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -1346,6 +1346,13 @@ power-on, with a second or third part, given in the table by its own name and th
    * - ``reset_stopped_clock`` (in ``reset_port``)
      - A fabric reset and a port reset, each asserted and released while a core clock is stopped. No row of a request
        from before the reset may come back, and the port must return the rows of a new request once its clock runs.
+   * - ``header_rate`` (in ``fill_error``)
+     - All eight cores request whole constant tiles without a gap at a memory latency of 64 cycles. Core k asks for
+       tile (8b + 64r, n mod 511) of a complete frame for n = 0, 1, 2 and so on, with r drawn at random from 0 to 7,
+       so that every tile misses on a new header line of bank b. In the first load b is k and the cores share one
+       slot, and in the second every core uses bank 5 in a slot of its own. Over a window of 8,000 ``clk_fab`` cycles
+       after 2,000 of warm-up each port must take at most 16.05 ``clk_dec`` cycles per tile, and its rate is printed
+       as a figure.
    * - ``miss_rate`` (in ``tile_rate``)
      - One port at a memory latency of 64 cycles on tiles whose header lines miss: a new line in every tile, a column
        of constant tiles, blocks of 2x2 and 4x4 raw tiles, and two planes block by block. Each must take at most
