@@ -11,7 +11,6 @@ module rfh_hdr_checker
   input  logic [PORTS-1:0][SLOT_BITS+TILE_X_BITS+TILE_Y_BITS-1:0] offer_lookup,
   input  logic                                drain_request,
   input  logic                                drain_urgent,
-  input  logic [7:0]                          bank_hold,
 
   // slot state
   input  logic [SLOTS-1:0][COUNT_BITS-1:0]    slot_count,
@@ -111,7 +110,7 @@ module rfh_hdr_checker
   assign height = slot_height[check_slot];
   assign check_gen = slot_gen[check_slot];
   assign check_error = check_ty >= height;
-  assign check_pass = !check_error & (check_ty < count) & !bank_hold[check_tx[5:3]];
+  assign check_pass = !check_error & (check_ty < count);
 
   // a lookup that neither passed nor failed stays in its stub; the stubs' offers of the next cycle choose by this
   // register, so that the compare ends here and not across the die

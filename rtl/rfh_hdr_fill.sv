@@ -49,7 +49,6 @@ module rfh_hdr_fill
   output logic [BANKS-1:0][1:0]                 write_word,
   output logic [BANKS-1:0][63:0]                write_data,
   output logic [BANKS-1:0][27:0]                write_tag,
-  output logic [BANKS-1:0]                      write_hold,
 
   // frame table
   input  logic [SLOTS-1:0][ADDR_BITS-6:0]       slot_header_base,
@@ -135,7 +134,6 @@ module rfh_hdr_fill
   logic                             grant_valid;
   logic                             pick_valid;
   logic [INDEX_BITS-1:0]            pick_entry;
-  logic [BANKS-1:0]                 grant_bank;
   logic                             base_valid;
   logic [INDEX_BITS-1:0]            base_entry;
   logic [SLOT_BITS-1:0]             base_slot;
@@ -184,8 +182,6 @@ module rfh_hdr_fill
   logic [SPARES-1:0]                spare_pick;
   logic [BUFFER_BITS-1:0]           return_buffer;
   logic [BUFFER_BITS-1:0]           return_buffer_q;
-  logic [BANKS-1:0][1:0]            bank_gap;
-  logic [FILLS-1:0]                 bank_open;
   logic [INDEX_BITS-1:0]            return_entry_q;
 
   // a line buffer and writer for each bank, and spare buffers shared by the banks with one writer for all
@@ -196,6 +192,8 @@ module rfh_hdr_fill
   logic [BUFFERS-1:0]               buffer_waited;
   logic [BUFFERS-1:0]               buffer_written;
   logic [BUFFERS-1:0]               buffer_was_written;
+  logic [BUFFERS-1:0]               buffer_dropped;
+  logic [FILLS-1:0]                 entry_answered;
   logic [BUFFERS-1:0][INDEX_BITS-1:0] buffer_holder;
   logic [BUFFER_BITS-1:0]           resolve_buffer;
   logic [BANKS-1:0][5:0]            bank_index;
@@ -222,7 +220,7 @@ module rfh_hdr_fill
   assign free_any = ~&used;
   assign free_two = |(~used & (~used - 1'b1));
 
-  assign fill_need = used & ~sent & ~resolved & bank_open;
+  assign fill_need = used & ~sent & ~resolved;
 
   // An entry that is freed in this cycle takes no waiter, so that its release waits for no decision of S3. An
   // entry holds no generation: one whose slot was committed since its miss is no longer joined, so that every
@@ -238,11 +236,11 @@ module rfh_hdr_fill
     assign allocate_here = allocate & free_first[p];
     assign fill_stale[p] = stale[p] | (commit_valid & (commit_slot == entry_slot[p]));
     assign waiter_room[p] = waiter_count < 4'(HDR_WAITERS);
+    assign entry_answered[p] = waiter_count == '0;
     assign waiter_pop[p] = drain_done & (drain_done_entry == INDEX_BITS'(p));
     assign entry_written[p] = buffer_was_written[entry_buffer[p]];
     assign release_entry[p] = used[p] & resolved[p] & (waiter_count == '0) & !writing_entry[p];
     assign yield_entry[p] = drain_urgent & holds[p] & resolved[p] & (waiter_count != '0) & !writing_entry[p];
-    assign bank_open[p] = bank_gap[entry_tx[p][2:0]] == '0;
 
     // line of the entry
     rfh_clock_gate u_tag_gate (
@@ -459,30 +457,6 @@ module rfh_hdr_fill
   // Fill address steps: pick, line, base and pitch, product, sum, request. Each step takes a new fill every
   // cycle unless the request waits for the AXI manager.
   assign advance = !request_valid | fill_req_ready | drop;
-
-  // Fills of one bank are picked at most once in 4 cycles, the time its writer takes for a line, so that the
-  // lines of a bank do not return faster than they can be written back and none is lost for want of a buffer.
-  for (genvar b = 0; b < BANKS; b++) begin : g_grant_bank
-    logic [FILLS-1:0] in_bank;
-
-    for (genvar p = 0; p < FILLS; p++) begin : g_entry
-      assign in_bank[p] = entry_tx[p][2:0] == 3'(b);
-    end
-
-    assign grant_bank[b] = |(grant & in_bank);
-  end
-
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
-      if (!rst_n) begin
-        bank_gap[b] <= '0;
-      end else if (advance && grant_bank[b]) begin
-        bank_gap[b] <= 2'd3;
-      end else if (bank_gap[b] != '0) begin
-        bank_gap[b] <= bank_gap[b] - 1'b1;
-      end
-    end
-  end
 
   rfh_hdr_arbiter #(
     .WIDTH (FILLS)
@@ -716,7 +690,7 @@ module rfh_hdr_fill
       if (!rst_n) begin
         buffer_was_written[k] <= 1'b0;
       end else begin
-        buffer_was_written[k] <= written;
+        buffer_was_written[k] <= written | buffer_dropped[k];
       end
     end
 
@@ -725,6 +699,14 @@ module rfh_hdr_fill
     end else begin : g_spare
       assign written = bank_done[spare_bank[k - BANKS]] & bank_spare[spare_bank[k - BANKS]][k - BANKS];
     end
+
+    // A line not written within WRITE_WAIT_LIMIT cycles of its judgment, or any line while every spare buffer is
+    // taken, is dropped once its waiters are answered, and its entry and buffer are freed as if it had been
+    // written. A bank's writer takes 4 cycles a line at best, and a lookup to the bank takes that cycle from it,
+    // so lines that every port misses on would otherwise hold the buffers and entries. A line dropped part way
+    // leaves its index invalid, since the valid bit is set only with the last word.
+    assign buffer_dropped[k] = buffer_pending[k] & entry_answered[buffer_holder[k]] &
+                               (buffer_waited[k] | drain_urgent);
 
     // cycles since the line was judged, while it waits for its write-back
     always_ff @(posedge clk) begin
@@ -749,7 +731,7 @@ module rfh_hdr_fill
         end
         if (buffer_judge[k]) begin
           buffer_pending[k] <= resolve_kind == KIND_GOOD && !flush;
-        end else if (flush || written) begin
+        end else if (flush || written || buffer_dropped[k]) begin
           buffer_pending[k] <= 1'b0;
         end
       end
@@ -758,9 +740,7 @@ module rfh_hdr_fill
 
   // Write-back. Each bank has one writer, which takes the good lines of its own buffer and of the spare buffers
   // that hold lines of its bank, one line at a time, and takes its own buffer's line and a spare's in turn. It
-  // writes word by word, each in a cycle without a lookup to its bank in S1. A line that has waited
-  // WRITE_WAIT_LIMIT cycles since it was judged, or any line while every spare buffer is taken, holds back new
-  // lookups to its bank at the checker.
+  // writes word by word, each in a cycle without a lookup to its bank in S1.
   for (genvar k = 0; k < SPARES; k++) begin : g_spare_tag
     logic tag_clk;
 
@@ -815,7 +795,6 @@ module rfh_hdr_fill
     logic [5:0]               spare_index_now;
     logic [27:0]              spare_tag_now;
     logic [63:0]              spare_data_now;
-    logic [SPARES-1:0]        spare_of_bank;
 
     rfh_clock_gate u_tag_gate (
       .clk         (clk),
@@ -832,7 +811,6 @@ module rfh_hdr_fill
     // Lines waiting, less the one that ends in this cycle. The first is found with and without the line being
     // written, and the end of its last word, which follows the lookup in S1, chooses.
     for (genvar k = 0; k < SPARES; k++) begin : g_lines
-      assign spare_of_bank[k] = spare_bank[k] == 3'(b);
       assign spare_waiting[k] = buffer_pending[BANKS + k] & (spare_bank[k] == 3'(b));
     end
 
@@ -875,18 +853,6 @@ module rfh_hdr_fill
         spare_index_now = spare_index_now | ({6{spare[k]}} & spare_index[k]);
         spare_tag_now = spare_tag_now | ({28{spare[k]}} & spare_tag[k]);
         spare_data_now = spare_data_now | ({64{spare[k]}} & spare_word_data[k]);
-      end
-    end
-
-    // registered, so that the checker's pass does not wait for the writer's state; a lookup that passes in
-    // the cycle before the hold takes one cycle of the writer
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        write_hold[b] <= 1'b0;
-      end else begin
-        write_hold[b] <= (buffer_waited[b] & buffer_pending[b]) |
-                         |(buffer_waited[BUFFERS-1:BANKS] & buffer_pending[BUFFERS-1:BANKS] & spare_of_bank) |
-                         (drain_urgent & active & line_pending);
       end
     end
 

@@ -157,7 +157,6 @@ module rfh_header_side
   logic [BANKS-1:0][1:0]               write_word;
   logic [BANKS-1:0][63:0]              write_data;
   logic [BANKS-1:0][27:0]              write_tag;
-  logic [BANKS-1:0]                    write_hold;
 
   // APB bridge and registers
   rfh_apb_bridge u_apb_bridge (
@@ -306,7 +305,6 @@ module rfh_header_side
     .offer_lookup  (offer_lookup),
     .drain_request (drain_valid),
     .drain_urgent  (drain_urgent),
-    .bank_hold     (write_hold),
     .slot_count    (slot_count),
     .slot_height   (slot_height),
     .slot_gen      (slot_gen),
@@ -445,7 +443,6 @@ module rfh_header_side
     .write_word       (write_word),
     .write_data       (write_data),
     .write_tag        (write_tag),
-    .write_hold       (write_hold),
     .slot_header_base (slot_header_base),
     .slot_gen         (slot_gen),
     .slot_pitch       (slot_pitch),

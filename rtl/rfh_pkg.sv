@@ -24,7 +24,7 @@ package rfh_pkg;
   // header side: lookups per stub, fill entries shared by the banks, waiters per fill entry
   localparam int HDR_ENTRIES = 8;
   localparam int HDR_SEQ_BITS = 3;
-  localparam int HDR_FILLS = 48;
+  localparam int HDR_FILLS = 64;
   localparam int HDR_FILL_BITS = 6;
   localparam int HDR_WAITERS = 8;
   localparam int HDR_WAITER_BITS = 3 + HDR_SEQ_BITS + 3;

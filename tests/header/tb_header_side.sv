@@ -278,7 +278,8 @@ module tb_header_side;
     request_loaded <= dut.u_fill.advance && dut.u_fill.sum_valid;
   end
 
-  // longest wait of a live line in a fill entry for its write-back
+  // longest wait of a live line in a fill entry for its write-back after its waiters are answered, since a line
+  // with waiters is neither dropped nor always written
   int write_wait [HDR_FILLS];
   int write_wait_most = 0;
 
@@ -286,6 +287,7 @@ module tb_header_side;
     for (int p = 0; p < HDR_FILLS; p++) begin
       if (dut.line_live[p] && dut.u_fill.writing_entry[p]) begin
         write_wait[p]++;
+        if (!dut.u_fill.entry_answered[p]) write_wait[p] = 0;
         if (write_wait[p] > write_wait_most) write_wait_most = write_wait[p];
       end else begin
         write_wait[p] = 0;
@@ -1572,7 +1574,7 @@ module tb_header_side;
                waited, lookups_left(), write_wait_most);
       check(waited < 600, "misses to other lines answered under load");
       check(lookups_left() > 0, "the other ports still loading the bank");
-      check(write_wait_most <= 22, $sformatf("line register written within 22 cycles (%0d)", write_wait_most));
+      check(write_wait_most <= 22, $sformatf("line register written or dropped within 22 cycles (%0d)", write_wait_most));
     end
     drain(5000);
 
