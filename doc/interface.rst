@@ -436,8 +436,8 @@ Where requests meet
 
 Cycles are ``clk_fab`` cycles. A commit takes effect in the cycle given under "Frame table and registers (APB)", and the
 slot shows its new fields from the next cycle on. A completion is taken in the cycle of its handshake. The header side
-tracks its misses in 48 fill entries that all banks share, each with up to 8 waiting lookups. A fill's line lands in its
-bank's line buffer, or in one of sixteen spare buffers when that is taken.
+tracks its misses in 64 fill entries that all banks share, one for each lookup that the stubs hold, each with up to 8
+waiting lookups. A fill's line lands in its bank's line buffer, or in one of sixteen spare buffers when that is taken.
 
 .. list-table::
    :header-rows: 1
@@ -465,14 +465,15 @@ bank's line buffer, or in one of sixteen spare buffers when that is taken.
        another
      - The lookup reads first, and the write waits for a cycle with no lookup of the bank. Each bank writes one
        returned line at a time, and the banks write at the same time. Lookups of a returned line are answered from
-       its line buffer until its last word is written. A line in a spare buffer is not written. A lookup that reads the bank after the line's first word is
-       written misses the old line on the same index.
+       its line buffer until its last word is written or the line is dropped. A lookup that reads the bank after the
+       line's first word is written misses the old line on the same index.
    * - a miss on a line that no fill entry holds, while other lines of its bank are being filled
      - It takes a free fill entry and starts its fill. Any number of entries can fill lines of one bank, and lines of
        two slots with the same bank and line index are filled in separate entries.
    * - misses on new lines of one bank, more often than one in 4 cycles
-     - The fills of a bank are read at most one in 4 cycles, the time that the bank's writer takes for a line. Eight
-       ports that miss on every tile in one bank are held to about 44 cycles a lookup.
+     - The fills are read as they come, one a cycle at most. The bank's writer takes at least 4 cycles a line, and
+       the lines that it cannot write in time are dropped, as below. Eight ports that miss on every tile in one bank
+       each keep one tile per 16 ``clk_dec`` cycles.
    * - a fill's beat arrives while its bank's line buffer and every spare line buffer are taken
      - The line is not kept. Its waiting lookups return to their stubs, look the line up again and start another
        fill of it if it is still not in its bank.
@@ -482,9 +483,13 @@ bank's line buffer, or in one of sixteen spare buffers when that is taken.
        parked lookups take turns in round-robin order. In its port's turn the lookup passes the watermark again, and
        the last free entry is kept for it. A miss parked for want of an entry is served within eight turns, however
        the other ports keep missing, which at a memory latency of 64 cycles is within about 1,500 cycles
-       (Specification, section Header side). A port with k parked lookups has each of them served within 8k turns.
-   * - lookups of a bank into which a returned line has not been written within 15 cycles of its fill's return
-     - They are held at the watermark check, and offered again, until the line's four words are written.
+       (Specification, section Header side), unless its fill's beat finds every line buffer taken and the line is
+       read again. A port with k parked lookups has each of them served within 8k turns.
+   * - a returned line not written into its bank within 15 cycles of its fill's judgment, or any returned line while
+       every spare line buffer is taken
+     - Once its waiting lookups are answered, the line is dropped, and its fill entry and line buffer are freed. A
+       line dropped after its first word is written leaves its index invalid. The next lookup of the line reads it
+       again. Lookups of the bank are not held back for a write.
    * - payload requests of several ports in one cycle
      - The payload preparation takes one a cycle in round-robin order of the ports, and leaves out a port that it took
        in the cycle before. The order among ports is free, and each port's beats keep its request order.

@@ -61,7 +61,7 @@ and 47,300 for the top's logic. The sign-off limit on cells is twice the planned
 design, because synthesis settings alone move a count by half. The first estimates, 24,000 and 18,000 cells, came before
 any synthesis. The estimate for the top was low by a factor of about 2.6. It left out state that the top must hold in
 flip-flops: the frame table and watermarks (32 slots of 151 bits, 4,832 flip-flops), the line buffers of the header
-fills (24 x 256 as built), the cache valid bits (512), the fill entries and waiter places (48 and 64 as built), the stub
+fills (24 x 256 as built), the cache valid bits (512), the fill entries and waiter places (64 and 64 as built), the stub
 entries (8 lookups in each of 8 stubs), and the registers on the 387 ``hub_`` pins of each of the eight port stubs
 (about 3,100). The ASAP7 flip-flops that synthesis uses have only an inverted output, and most flip-flops therefore
 also cost an inverter. The partition's estimate was high. The routed design of release 1.2 holds 8 x 22,497 partition
@@ -319,7 +319,7 @@ The generation width follows from the tag SRAM. Bank, line index and header posi
 tag must hold only the slot (5 bits) and the part of ``ty`` above the index (6 bits). The 28-bit tag word leaves 28 - 5
 - 6 = 17 bits for the generation, which is ``GEN_BITS``.
 
-**Fill entries.** Misses are tracked in 48 fill entries that all banks share (``rfh_hdr_fill``). An entry holds the
+**Fill entries.** Misses are tracked in 64 fill entries that all banks share (``rfh_hdr_fill``). An entry holds the
 line it fills (slot, ``ty`` and ``tx[8:3]``, which includes the bank), the number of its waiters (up to 8) and its
 state. It holds no generation. An entry whose slot is committed after its miss is marked stale and is joined by no
 further lookup, so every entry that a lookup can join or hit holds a line of its slot's current frame. A miss takes a
@@ -331,23 +331,26 @@ and ``tx[2:0]``). A waiter is judged when its entry's fill is judged or dropped,
 has been judged. A round-robin arbiter over the 64 places picks the judged waiter that is answered next.
 
 A header fill takes about 86 cycles at a memory latency of 64 cycles, from the miss in S3 to the waiters' answers. A
-port at full rate whose every tile misses asks for a fill every 17.07 cycles and therefore holds 86 / 17.07 = 5.04
-entries, and eight such ports hold 40.3. Forty-eight entries cover that with room for the write-back and for the spread
-of the ports' requests. In the header bench eight ports that miss on every lookup held at most 38 entries (a probe of
-commit 916eeb4).
+port at full rate whose every tile misses asks for a fill every 17.07 cycles and therefore needs 86 / 17.07 = 5.04
+entries, and eight such ports need 40.3. A partition sends a lookup as soon as its tracker takes the request, so each
+stub fills its 8 places and eight such ports keep 64 lookups in the header side. There is one entry for each of them.
+A miss then finds no free entry only while lines whose waiters are all answered still wait for their write-back, at most
+15 cycles each (Write-back, below). With fewer entries than lookups, misses that found none were replayed and parked,
+and each such lookup took a cycle of S3 that the waiters' answers need.
 
 **Line buffers.** A fill's beat lands in a line buffer of 256 bits. Each bank has one, and sixteen spare buffers are
 shared by all banks. A good beat takes its bank's buffer if that is free, else a free spare buffer. A line in a spare
 buffer answers its waiters and lookups of it as a line in a bank's buffer does, and is written back in the same way. A
 buffer stays with its entry until the entry is freed, which is once its waiters are answered and its line is written
-back. While every spare buffer is taken, two things free buffers sooner: the waiters' answers go ahead of new lookups at
-the checker (Watermark checker, above), and an entry whose line is written and which still has waiters gives up its
-buffer and answers them with a replay, so that they look the line up again and find it in its bank. A good beat that
+back or dropped (Write-back, below). While every spare buffer is taken, three things free buffers sooner: the waiters'
+answers go ahead of new lookups at the checker (Watermark checker, above), a line whose waiters are answered is dropped
+without waiting for its writer, and an entry whose line is written or dropped and which still has waiters gives up its
+buffer and answers them with a replay, so that they look the line up again. A good beat that
 finds no free buffer is judged stale, so its waiters are replayed and the line is read again. The beat is always taken,
 and ``axi_rready`` stays high.
 
 **Bank pipeline and answer bus.** One pipeline of four stages serves all eight banks. S1 reads the tag and data SRAM of
-the lookup's bank and compares the lookup's line with each of the 48 fill entries. S2 compares the tag read with the
+the lookup's bank and compares the lookup's line with each of the 64 fill entries. S2 compares the tag read with the
 lookup, takes for an entry allocated in the S1 cycle the compare with the line that S3 allocated then, and compares the
 line with the one that S3 allocates in the same cycle. S3 decides, and reads the header word from the line buffer of the
 entry matched in S2, or of the entry of the waiter answered. The answer bus (S4) is a register that carries one answer a
@@ -403,9 +406,8 @@ cycles of an entry being free, finds the kept entry and takes it, or hits or joi
 within 8k turns.
 
 **Fills.** One fill unit serves the entries in round-robin order through a pipeline of address steps (pick, line, base
-and pitch, product, sum), ``header_base + 32 * pitch * ty + 32 * (tx >> 3)``, and takes a new fill every cycle. Fills of
-one bank are picked at most once in 4 cycles, the time that its writer takes for a line, so that the lines of a bank do
-not return faster than they can be written back. The unit hands each read to the AXI manager as one beat with ID 8, and
+and pitch, product, sum), ``header_base + 32 * pitch * ty + 32 * (tx >> 3)``, and takes a new fill every cycle, of any
+bank. The unit hands each read to the AXI manager as one beat with ID 8, and
 the manager's fill register takes a new fill in the cycle in which it is granted the one it holds, so fills can leave at
 one a cycle. Fills return in the order in which they were taken, each into a line buffer. The fill is judged two cycles
 after its beat. A stale fill (its slot committed since the miss) keeps nothing and replays its waiters. A fill with an
@@ -419,13 +421,19 @@ hold lines of its bank into its SRAMs, one line at a time, taking a line of its 
 turn. The banks write at the same time. The tag, with the generation that the slot has when the fill is judged, which is
 the generation of the miss, is taken then. Each word is written only in a cycle with no lookup to its bank in S1, and
 the tag goes with the first of the 4 data words. The valid bit is cleared with the first word, because the old line at
-that index is then partly overwritten, and set with the last. The entry answers for its line until then. A line that has
-waited 15 cycles since it was judged, and every line while every spare buffer is taken, holds back new lookups to its
-bank at the checker from the next cycle until its four words are written. A bank loaded in each cycle therefore cannot keep a returned line,
-and with it a fill entry, from being freed, and a miss to another line that finds no free entry is served within eight
-turns (Turns, above), unless its fill's beat finds no free line buffer and the line is read again. A line is written at
-the latest 15 cycles after its judgment, plus the lookups already past the checker, one other line of its bank and its
-own four words.
+that index is then partly overwritten, and set with the last. The entry answers for its line until then.
+
+A writer takes at least 4 cycles a line, and a lookup of its bank in S1 takes a cycle from it, so the writer cannot keep
+every line of a bank on which several ports miss. Eight ports that miss on every tile in one bank bring a line every
+2.1 cycles. A line that is not written within 15 cycles of its judgment, and every line while every spare buffer is
+taken, is therefore dropped as soon as its waiters are answered, written part way or not at all. Its entry and buffer
+are freed as for a written line. A line dropped after its first word leaves its index invalid, and any other leaves the
+bank as it was. The next lookup of a dropped line misses and reads it again. Lookups are never held back for a write.
+The cache therefore keeps every line that its bank's writer can write within 15 cycles, which covers one port's misses
+and lines that several ports bring to a bank a few at a time, and drops the rest. A line whose waiters are answered frees
+its entry and buffer at the latest 15 cycles after its judgment, plus four cycles, however its bank is loaded, so a miss
+to another line that finds no free entry is served within eight turns (Turns, above), unless its fill's beat finds no
+free line buffer and the line is read again.
 
 **Valid bits and the generation wrap.** The 512 valid bits are flip-flops, because the SRAMs have no reset and the first
 lookup after reset must not read an unknown tag. They are cleared by reset. A commit that takes a slot's generation from
