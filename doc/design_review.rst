@@ -6,8 +6,9 @@ runs that exercise the change, or says that none does. R1 to R13 and S1 to S4 ca
 the first design against the requirements of the specification, and the figures of their failing cases are estimates of
 that design, not measurements of a layout. R14 to R36 were found later, by synthesis, the protocol models, the testbench
 and the project checks. R37 is functional ECO 1, which mended R30 on the routed top of release 1.4, R38 gives the
-header side its shared fill entries, and R39 gives it enough of them, with line buffers apart from the entries, for
-eight ports that miss at once. Testbench runs are named by their test (``+test=NAME``), unit benches by their
+header side its shared fill entries, R39 gives it enough of them, with line buffers apart from the entries, for
+eight ports that miss at once, and R40 one for each lookup that the stubs hold, with the lines that a bank's writer
+cannot keep dropped. Testbench runs are named by their test (``+test=NAME``), unit benches by their
 folder under ``tests/`` and their case, and model checks and project checks by their make target and setting.
 
 .. list-table::
@@ -459,3 +460,31 @@ folder under ``tests/`` and their case, and model checks and project checks by t
        a lone miss of 87; before, the longest waits were 636, 3,502 and 8,945 cycles); ``rate_one_bank`` stays a
        listed miss at 44.0 to 46.1 cycles a lookup (9,254 cycles of longest wait before, 3,820 now); the other cases
        of the ``header`` bench and the testbench's runs, ``cache`` among them
+   * - R40
+     - Eight ports that miss on every tile, with partitions that send each lookup as soon as the tracker takes the
+       request, fell short of one tile per 16 ``clk_dec`` cycles: 17.2 to 20.2 cycles a tile with each port in a bank
+       of its own, and 38.7 to 47.6 with all eight in one bank (testbench run ``header_rate`` on commit 799b395). The
+       header bench had sent each lookup at its due cycle, about 5 in flight a port. With full stubs, 64 lookups met 48
+       fill entries, and a miss that found none was replayed and parked. Each miss also takes S3 twice, once as a
+       lookup and once for its waiter's answer, which at full rate uses 94% of its cycles, so every replay took a
+       cycle that the answers needed. In one bank the fills were read at most one in 4 cycles, so that the writer,
+       which takes 4 cycles a line, could keep every line, against a line every 2.1 cycles that the ports asked for.
+     - serious
+     - The fill entries become 64, one for each lookup that the stubs hold, so that a miss finds a free entry unless
+       lines whose waiters are answered still wait for their write-back. The fills of a bank are read as they come. A
+       line not written within 15 cycles of its judgment, and every line while every spare buffer is taken, is
+       dropped once its waiters are answered, and its entry and buffer are freed. A line dropped part way leaves its
+       index invalid. Lookups are no longer held at the checker for a write, which takes the bank hold out of the
+       checker's pass. The cache then keeps every line that its writer can write within 15 cycles and reads the rest
+       again when they are next looked up, which the requirements allow. Ways weighed: 64 entries alone would leave eight
+       ports in one bank at its fill rate of one line in 4 cycles. Dropping only the lines that the writer had not taken, with the hold kept for the line that it writes,
+       gave 16.00 in the header bench's ``rate_one_bank`` but waits of up to 110 cycles from the due cycle against
+       the bound of 104, since held lookups of the one bank waited at the checker. The fill rate without the spacing
+       and without drops ran the line buffers out (R39). Lines of a long burst to one bank that the writer reaches
+       after 15 cycles are now read again on their next lookup, where the design before kept them. Synthesis in the
+       layout flow gives the top 105,786 cells, against 101,244 before (top run 32).
+     - run ``header_rate`` (16.00 ``clk_dec`` cycles a tile for every port in both loads, failing on commit 799b395);
+       ``header`` bench, ``rate_ports_2``, ``rate_ports_4``, ``rate_ports_8`` and ``rate_one_bank`` (every lookup
+       within 89 cycles of its due cycle; ``rate_one_bank`` was a listed miss at 44.0 to 46.1 cycles a lookup); the
+       ``cache`` run's cases of full buffers and entries and the ``header`` bench's ``parked_miss``, brought to the
+       rules above

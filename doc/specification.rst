@@ -1120,13 +1120,15 @@ cycles, 16.02 at 79, 16.14 at 80 and 16.43 at 82 with each burst returned whole,
 measured on the present RTL. The limit of 87 cycles with every header line cached holds with bursts returned whole as
 well. At a memory latency of 64 cycles the fill entries shared by the banks keep 16.00 cycles per tile also for a column
 of constant tiles, for blocks of 2x2 and of 4x4 raw tiles and for two planes fetched block by block (``miss_rate`` run).
-With the fills taken at one a cycle, two, four and eight ports that each miss on every tile, each in a bank of its own,
-keep one lookup per 17.07 cycles (header bench, cases ``rate_ports_2``, ``rate_ports_4`` and ``rate_ports_8``: every
-lookup answered within 89 cycles of its due cycle, a lone miss taking 87). Eight such ports ask the channel for 8 header
-beats per 17.07 cycles, 47% of it. Ports that together miss in one bank more often than once in 4 cycles are held to
-that bank's fill rate, one line in 4 cycles, which its writer needs to keep every line: eight ports that miss on every
-tile in one bank take 44.0 to 46.1 cycles a lookup, 41.2 to 43.2 ``clk_dec`` cycles a tile (case ``rate_one_bank``, a
-listed miss), against 32 for the bank's fill rate alone.
+Eight ports that each miss on every tile, each in a bank of its own or all in one bank, keep 16.00 ``clk_dec``
+cycles a tile each with their partitions sending lookups as soon as they can, so that the stubs hold 64 lookups
+(testbench run ``header_rate``, part of ``fill_error``). With each lookup sent at its due cycle, two, four and eight
+ports in banks of their own and eight in one bank keep one lookup per 17.07 cycles, each answered within 89 cycles of
+its due cycle against a lone miss of 87 (header bench, cases ``rate_ports_2``, ``rate_ports_4``, ``rate_ports_8`` and
+``rate_one_bank``). Eight such ports ask the channel for 8 header beats per 17.07 cycles, 47% of it, and their lookups
+and the waiters' answers take 2 x 8 / 17.07 = 94% of the cycles of S3. In one bank they bring a line every 2.1 cycles,
+about twice what its writer can write, and the lines that it cannot write within 15 cycles are dropped (section Header
+side, Write-back).
 
 Eight staging entries keep a port at 10 beats per 17 cycles as long as a credit returns to the top within 8 x 17 / 10 =
 13.6 cycles of the beat leaving it, counting the spine, the stub registers, the time in staging and the credit pulse.
@@ -1397,8 +1399,8 @@ power-on, with further parts, each given in the table by its own name and the ru
        ``rate_blocks_4x4`` and ``rate_two_planes`` (one port's lookups at full rate, each answered within a lone
        miss's latency and one tile interval of its due cycle), ``rate_ports_2``, ``rate_ports_4`` and ``rate_ports_8``
        (two, four or eight ports at full rate, each missing on every lookup in a bank of its own, with the same bound
-       for each port), ``rate_one_bank`` (eight such ports in one bank, each in a frame of its own, a listed miss
-       that ``run.sh`` prints as MISS) and ``drain_turn`` (four ports hit bank 0 with one lookup out each while 32
+       for each port), ``rate_one_bank`` (eight such ports in one bank, each in a frame of its own, with the same
+       bound) and ``drain_turn`` (four ports hit bank 0 with one lookup out each while 32
        waiters of four held fills are answered; each hit within a lone hit's latency and
        one cycle for each other hitting port and the drain turn). At every answer the bench also checks that it goes
        to a sent entry of the stub that no check of the same cycle touches. 22,200 checks in the other cases, all

@@ -1,7 +1,6 @@
 #!/bin/sh
 # header side testbench; the build goes to build/header_rtl/sim. Without arguments it runs the default set, which
-# includes generation_wrap_fill, and the named cases after it, and fails unless every check of every run passed, the
-# listed miss aside.
+# includes generation_wrap_fill, and the named cases after it, and fails unless every check of every run passed.
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$root/build/header_rtl/${SIM_DIR:-sim}
@@ -25,8 +24,6 @@ if [ $# -ne 0 ]; then
   exit 0
 fi
 
-# rate_one_bank is a listed miss (README, Open): it runs and prints MISS, and does not fail the set
-listed=rate_one_bank
 status=0
 for case in default walking_port parked_miss rate_new_lines rate_column rate_blocks_2x2 rate_blocks_4x4 \
     rate_two_planes rate_ports_2 rate_ports_4 rate_ports_8 rate_one_bank drain_turn; do
@@ -37,8 +34,6 @@ for case in default walking_port parked_miss rate_new_lines rate_column rate_blo
   fi
   if grep -q "^[1-9][0-9]* passed, 0 failed$" "run_$case.log"; then
     echo "PASS $case: $(grep -E '^[0-9]+ passed' "run_$case.log")"
-  elif [ "$case" = "$listed" ] && grep -q "^[1-9][0-9]* passed, [1-9][0-9]* failed$" "run_$case.log"; then
-    echo "MISS $case (listed): $(grep -E '^[0-9]+ passed' "run_$case.log")"
   else
     echo "FAIL $case: $(grep -E '^[0-9]+ passed|^FAIL' "run_$case.log" | head -3 | tr '\n' ' ')"
     status=1
