@@ -156,11 +156,9 @@ on the beat into error rows.
 The channel carries 32 bytes per ``clk_fab`` cycle, 34.1 GB/s. The throughput figures assume a memory latency of 64
 ``clk_fab`` cycles from the read-address handshake to the first beat of the burst (Specification, section Throughput).
 One port on raw tiles, with its core always ready, keeps its full rate of 16.0 ``clk_dec`` cycles per tile up to the
-latencies below, which the ``latency_sweep`` run measures at 64, 78, 82, 83, 86 to 88, 90 and 102 cycles. Beyond them
-its time per tile grows with the latency. The testbench's memory model returns one beat a cycle and the beats of
-different IDs in turn. AXI leaves that order to the memory, and with a header miss on every tile the limit depends on
-it, so the table gives that case for three orders; the other two orders were measured only on the RTL before the
-header side's 48 fill entries (commit d4b9e4e), whose limit in turn was 82 cycles, 4 more than now.
+latencies below, and beyond them its time per tile grows with the latency. The testbench's memory model returns one beat
+a cycle and the beats of different IDs in turn. AXI leaves that order to the memory, and with a header miss on every tile
+the limit depends on it. The figures are rates over 400 tiles at steady state (Specification, section Throughput).
 
 .. list-table::
    :header-rows: 1
@@ -168,22 +166,22 @@ header side's 48 fill entries (commit d4b9e4e), whose limit in turn was 82 cycle
    * - header lines, order of beats
      - full rate up to
      - ``clk_dec`` cycles per tile beyond
-   * - every header line cached
+   * - every header line cached, any order
      - 87 cycles
-     - 16.09 at 88 cycles, 16.38 at 90, 18.24 at 102
+     - 16.09 at 88 cycles
    * - a header miss on every tile (each tile in a header line not read before), beats of different IDs returned in
        turn
-     - 78 cycles
-     - 16.09 at 82 cycles, 16.25 at 83, 17.42 at 90
-   * - a header miss on every tile, beats of different IDs interleaved at random, RTL of commit d4b9e4e
-     - 80 cycles
-     - 16.02 at 81 cycles, 16.14 at 82
-   * - a header miss on every tile, each burst returned whole, oldest first, RTL of commit d4b9e4e
-     - 78 cycles
-     - 16.02 at 79 cycles, 16.14 at 80, 16.43 at 82
-   * - a header miss on one tile in eight (raster order, 8 tiles to a header line)
-     - 78 cycles
-     - 16.04 at 82 cycles, 16.15 at 83, 16.89 at 90, 18.42 at 102
+     - 81 cycles
+     - 16.07 at 82 cycles
+   * - a header miss on every tile, beats of different IDs interleaved at random
+     - 79 cycles
+     - 16.00 to 16.05 at 80 cycles, by the random draw
+   * - a header miss on every tile, each burst returned whole, oldest first
+     - 77 cycles
+     - 16.08 at 78 cycles
+   * - a header miss on one tile in eight (raster order, 8 tiles to a header line), any of the three orders
+     - 81 cycles
+     - 16.05 at 82 cycles
 
 Resets
 ------

@@ -1106,29 +1106,26 @@ The tracker must cover the longest chain from a tile's lookup to its header and 
 tile's payload read takes 166 cycles from lookup to header at a memory latency of 64 cycles (two memory reads of 64
 cycles and 38 cycles of pipeline). Twelve tiles of 17 cycles last 12 x 17 = 204 cycles, which covers it. The chain grows
 by two cycles for each cycle of memory latency, so 12 tiles hold a port's rate with header misses up to about (204 - 38)
-/ 2 = 83 cycles of memory latency. The ``latency_sweep`` run, whose memory model returns the beats of different IDs in
-turn, gives 16.00 ``clk_dec`` cycles per tile at 78 cycles, both with a header miss on every tile (each tile in a header
-line not read before) and with one miss in eight tiles (raster order, 8 tiles to a header line), and 16.09 and 16.04 at
-82 cycles, the sweep's next point (partition sign-off on commit 84102ac). The header side's fill pipeline takes about
-two cycles more than the estimate's 38 since its 48 entries were added; on the RTL before them (commit d4b9e4e) the same
-run gave 16.00 up to 82 cycles. AXI leaves the order of beats of different IDs to the memory, and the estimate counts
+/ 2 = 83 cycles of memory latency. AXI leaves the order of beats of different IDs to the memory, and the estimate counts
 each read as exactly the memory latency, so a beat that waits behind the beats of another ID lengthens the chain. With a
-miss on every tile the limit therefore depends on that order. On the RTL of commit d4b9e4e the same sweep over 400
-tiles, with the memory model changed for each order (the testbench has no setting for it), gave 16.00 cycles per tile up
-to 80 cycles, 16.02 at 81 and 16.14 at 82 with the beats of different IDs interleaved at random, and 16.00 up to 78
-cycles, 16.02 at 79, 16.14 at 80 and 16.43 at 82 with each burst returned whole, oldest first; these orders were not
-measured on the present RTL. The limit of 87 cycles with every header line cached holds with bursts returned whole as
-well. At a memory latency of 64 cycles the fill entries shared by the banks keep 16.00 cycles per tile also for a column
-of constant tiles, for blocks of 2x2 and of 4x4 raw tiles and for two planes fetched block by block (``miss_rate`` run).
-Eight ports that each miss on every tile, each in a bank of its own or all in one bank, keep 16.00 ``clk_dec``
-cycles a tile each with their partitions sending lookups as soon as they can, so that the stubs hold 64 lookups
-(testbench run ``header_rate``, part of ``fill_error``). With each lookup sent at its due cycle, two, four and eight
-ports in banks of their own and eight in one bank keep one lookup per 17.07 cycles, each answered within 89 cycles of
-its due cycle against a lone miss of 87 (header bench, cases ``rate_ports_2``, ``rate_ports_4``, ``rate_ports_8`` and
-``rate_one_bank``). Eight such ports ask the channel for 8 header beats per 17.07 cycles, 47% of it, and their lookups
-and the waiters' answers take 2 x 8 / 17.07 = 94% of the cycles of S3. In one bank they bring a line every 2.1 cycles,
-about twice what its writer can write, and the lines that it cannot write within 15 cycles are dropped (section Header
-side, Write-back).
+header miss on every tile (each tile in a header line not read before) the limit therefore depends on that order.
+Measured over 400 tiles at steady state on the RTL of commit 52fa482, with the testbench's memory model changed for each
+order since it has no setting for it, one port keeps 16.00 cycles per tile up to 81 cycles with the beats of different
+IDs returned in turn (16.07 at 82), up to 79 with them interleaved at random (16.00 to 16.05 at 80, by the random draw)
+and up to 77 with each burst returned whole, oldest first (16.08 at 78). With one miss in eight tiles (raster order, 8
+tiles to a header line) it keeps 16.00 up to 81 cycles in each of the three orders (16.05 at 82), and with every header
+line cached up to 87 in each (16.09 at 88). The ``latency_sweep`` run, whose memory model returns the beats in turn,
+prints the rate over 80 tiles at points of these curves from 32 to 102 cycles. At a memory latency of 64 cycles the fill
+entries shared by the banks keep 16.00 cycles per tile also for a column of constant tiles, for blocks of 2x2 and of 4x4
+raw tiles and for two planes fetched block by block (``miss_rate`` run). Eight ports that each miss on every tile, each
+in a bank of its own or all in one bank, keep 16.00 ``clk_dec`` cycles a tile each with their partitions sending lookups
+as soon as they can, so that the stubs hold 64 lookups (testbench run ``header_rate``, part of ``fill_error``). With
+each lookup sent at its due cycle, two, four and eight ports in banks of their own and eight in one bank keep one lookup
+per 17.07 cycles, each answered within 89 cycles of its due cycle against a lone miss of 87 (header bench, cases
+``rate_ports_2``, ``rate_ports_4``, ``rate_ports_8`` and ``rate_one_bank``). Eight such ports ask the channel for 8
+header beats per 17.07 cycles, 47% of it, and their lookups and the waiters' answers take 2 x 8 / 17.07 = 94% of the
+cycles of S3. In one bank they bring a line every 2.1 cycles, about twice what its writer can write, and the lines that
+it cannot write within 15 cycles are dropped (section Header side, Write-back).
 
 Eight staging entries keep a port at 10 beats per 17 cycles as long as a credit returns to the top within 8 x 17 / 10 =
 13.6 cycles of the beat leaving it, counting the spine, the stub registers, the time in staging and the credit pulse.

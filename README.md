@@ -53,10 +53,9 @@ repaired RTL that exist so far are in the next table.
 | target (specification) | limit | measured on the repaired RTL | run |
 |---|---|---|---|
 | one port, cycles of the slower clock per tile (`tile_rate`, `miss_rate` at latency 64, `padding_rate`) | 16 | 16.00 in each pattern | testbench, sign-off's design and bench checks on the final RTL (bench 24 of 24 items) |
-| latency up to which one port keeps 16.0: every header line cached / a header miss on every tile / one in eight | 64 | 87 / 78 / 78 cycles (the sweep's points; 16.09 and 16.04 at 82), with the beats of different IDs returned in turn, as the memory model returns them; other orders in the specification, section Throughput, measured on the RTL before R39 | testbench `latency_sweep` (part of the run `workload`), partition sign-off on commit 84102ac |
+| latency up to which one port keeps 16.0: every header line cached / a header miss on every tile / one in eight | 64 | 87 / 81 / 81 cycles with the beats of different IDs returned in turn (16.09, 16.07 and 16.05 one cycle beyond); with a miss on every tile 79 cycles with the beats interleaved at random and 77 with each burst returned whole | 400 tiles at steady state with the testbench's memory model changed for each order, commit 52fa482 (specification, section Throughput); testbench `latency_sweep` prints points of the same curves |
 | channel busy, all eight ports | 90% | 100% | testbench `workload`, the same run |
-| two, four, eight ports each missing on every tile in a bank of its own, latency 64, `clk_dec` cycles a tile | 16 | 15.99 to 16.00 for every port | header bench `rate_ports_2`, `rate_ports_4`, `rate_ports_8`, commit c05ef1f |
-| eight ports each missing on every tile in one bank, `clk_dec` cycles a tile | 16 | 41.2 to 43.2 (listed miss) | header bench `rate_one_bank`, commit c05ef1f |
+| eight ports each missing on every tile, in banks of their own / all in one bank, stubs full, latency 64, `clk_dec` cycles a tile | 16 | 16.00 for every port in both loads | testbench `header_rate` (in the run `fill_error`), commit 52fa482; header bench `rate_ports_2`, `rate_ports_4`, `rate_ports_8` and `rate_one_bank` with lookups at their due cycles, 15.99 to 16.00 |
 | top, routed | routed, no overflow | routed: no gcell edge short of tracks in global routing (66 tracks over the adjusted capacity on run 31, 50 on run 32); the router leaves 64 V6 cut-spacing markers on supply vias, after which the ECO takes out 16 M6-M7 via arrays inside larger ones; sign-off's DRC and routing checks pass on run 33 | top runs 31 and 32 |
 | partition outline | 7,320 um² (goal) | 120.42 x 60.21 um = 7,250.5 um² | partition run 9 |
 | setup / hold, partition, routed report | slack >= 0 | +43.7 ps at SS / +5.1 ps at FF | partition run 9 |
