@@ -106,3 +106,129 @@ dict for {name values} $groups {
 lassign [trim_spread_of [trim_groups]] low high
 puts [format "clock_trim: %d early leaves to the slower threshold; top registers at SS %.1f to %.1f ps, spread %.1f ps" \
   [llength $slowed] $low $high [expr {$high - $low}]]
+
+
+# Whole branches can lie late or early. On run 34 the registers of the header side, around the root in the west of
+# the band, arrived 20 to 30 ps after those in the east, behind leaves that the passes above had already swapped. A
+# buffer above the leaves whose registers all lie in the late part takes a faster threshold, and one whose registers
+# all lie in the early part the slower, which again changes no wire. Buffers that also clock a partition or an SRAM
+# stay, so that their offsets hold. The highest such buffer of a branch is taken, and the passes repeat while they
+# move a register.
+proc trim_parent {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match BUF* $master]} {
+    set iterm [$inst findITerm A]
+  } elseif {[string match ICG* $master]} {
+    set iterm [$inst findITerm CLK]
+  } else {
+    return ""
+  }
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return ""
+  }
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  return [$driver getInst]
+}
+
+# the buffers from a cell up to the root, through clock gates
+proc trim_ancestors {inst} {
+  set names {}
+  while {$inst ne "" && [llength $names] < 40} {
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      lappend names [$inst getName]
+    } elseif {![string match ICG* $master]} {
+      break
+    }
+    set inst [trim_parent $inst]
+  }
+  return $names
+}
+
+set trim_fixed [dict create]
+foreach inst [$::trim_block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "rfh_port"} {
+    set iterm [$inst findITerm clk_fab]
+  } elseif {[string match fakeram* $master]} {
+    set iterm [$inst findITerm clk]
+  } else {
+    continue
+  }
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getFirstOutput] eq "NULL"} {
+    continue
+  }
+  foreach name [trim_ancestors [[[$iterm getNet] getFirstOutput] getInst]] {
+    dict set trim_fixed $name 1
+  }
+}
+
+proc trim_branches {groups} {
+  set branches [dict create]
+  dict for {name values} $groups {
+    foreach buffer [trim_ancestors [$::trim_block findInst $name]] {
+      if {![dict exists $::trim_fixed $buffer]} {
+        dict lappend branches $buffer {*}$values
+      }
+    }
+  }
+  return $branches
+}
+
+proc trim_swap {name from to} {
+  set inst [$::trim_block findInst $name]
+  set cell [[$inst getMaster] getName]
+  if {[regexp "^(BUF\[^_\]*)_ASAP7_75t_${from}\$" $cell -> kind]} {
+    replace_cell [get_cells $name] ${kind}_ASAP7_75t_$to
+    return 1
+  }
+  return 0
+}
+
+proc trim_swappable {name from} {
+  string match "*_ASAP7_75t_$from" [[[$::trim_block findInst $name] getMaster] getName]
+}
+
+set branch_margin 20.0
+set groups [trim_groups]
+for {set round 0} {$round < 6} {incr round} {
+  lassign [trim_spread_of $groups] low high
+  set late {}
+  set early {}
+  dict for {name values} [trim_branches $groups] {
+    set first [tcl::mathfunc::min {*}$values]
+    set last [tcl::mathfunc::max {*}$values]
+    if {$first >= $low + $branch_margin && $last > $low + $trim_spread} {
+      lappend late $name
+    } elseif {$last <= $high - $branch_margin && $first < $high - $trim_spread} {
+      lappend early $name
+    }
+  }
+  # the highest buffer of each branch that can still change
+  set changed 0
+  foreach {list from to} [list $late L SL $late R L $early L R] {
+    set open {}
+    foreach name $list {
+      if {[trim_swappable $name $from]} {
+        lappend open $name
+      }
+    }
+    foreach name $open {
+      set parent [trim_parent [$::trim_block findInst $name]]
+      if {$parent ne "" && [lsearch -exact $open [$parent getName]] >= 0} {
+        continue
+      }
+      incr changed [trim_swap $name $from $to]
+    }
+  }
+  set groups [trim_groups]
+  lassign [trim_spread_of $groups] low high
+  puts [format "clock_trim: branches, round %d: %d buffers swapped; top registers at SS %.1f to %.1f ps, spread %.1f ps" \
+    $round $changed $low $high [expr {$high - $low}]]
+  if {$changed == 0} {
+    break
+  }
+}
