@@ -148,7 +148,7 @@ proc trim_ancestors {inst} {
   return $names
 }
 
-set trim_fixed [dict create]
+set ::trim_fixed [dict create]
 foreach inst [$::trim_block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master eq "rfh_port"} {
@@ -162,7 +162,7 @@ foreach inst [$::trim_block getInsts] {
     continue
   }
   foreach name [trim_ancestors [[[$iterm getNet] getFirstOutput] getInst]] {
-    dict set trim_fixed $name 1
+    dict set ::trim_fixed $name 1
   }
 }
 
