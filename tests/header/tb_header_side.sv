@@ -733,35 +733,55 @@ module tb_header_side;
     drain(5000);
   endtask
 
-  // Port 7 sends one miss at a time beside ports that miss on new lines of every bank, enough of them that their
-  // lookups outnumber the fill entries (+case=parked_miss). A port left over hits one line in every cycle it can,
-  // which holds the checker's pointer below the missing ports. Each miss of port 7 must be answered within the wait
-  // of eight turns, about 1,500 cycles, and a lone miss.
+  // Every stub fills its 8 places with misses on new lines of one bank, whose beats are held until every fill entry
+  // is taken and then come back to back (+case=parked_miss). The bank's writer cannot keep up, so lines whose
+  // waiters are answered hold their entries for up to 15 cycles while ports 0 to 6 go on missing in that bank, and
+  // their next misses find no free entry. One more miss of port 7, in a bank of its own, enters its stub once its
+  // first lookup is answered. It must be answered within the wait of eight turns, about 1,500 cycles, and a lone
+  // miss.
   localparam int PARK_SLOT = 19;
   localparam int PARK_PORT = 7;
   localparam int PARK_LOADERS = PARK_PORT;
-  localparam int PARK_MISSERS = HDR_FILLS / HDR_ENTRIES < PARK_LOADERS ? HDR_FILLS / HDR_ENTRIES + 1 : PARK_LOADERS;
-  localparam int PARK_HITTERS = PARK_LOADERS - PARK_MISSERS;
+  localparam int PARK_BANK = 2;
+  localparam int PARK_OWN_BANK = 5;
   localparam int PARK_TRIALS = 6;
   localparam int PARK_WAIT = 1500;
 
   bit park_load = 0;
-  int park_next [PARK_LOADERS];
+  int park_next [PORTS];
   int park_replays = 0;
   int park_full = 0;
+  int full_misses = 0;
+  int full_misses_unanswered = 0;
+
+  task automatic park_lookup(input int port);
+    lookup(port, PARK_SLOT, 64 * (park_next[port] % 8) + 8 * PARK_BANK + port, 60 * port + park_next[port] / 8 % 60);
+    park_next[port]++;
+  endtask
 
   always @(posedge clk) begin
     park_full += int'(park_load && !dut.u_fill.free_any);
     if (park_load) begin
       for (int k = 0; k < PARK_LOADERS; k++) begin
-        while (send_queue[k].size() < 4) begin
-          if (k < PARK_HITTERS) lookup(k, PARK_SLOT, 511, 510);
-          else lookup(k, PARK_SLOT, 8 * (park_next[k] % 64) + k, 64 * k + park_next[k] / 64);
-          park_next[k]++;
-        end
+        while (send_queue[k].size() < 4) park_lookup(k);
       end
     end
     if (dut.answer_valid[PARK_PORT] && dut.answer_park) park_replays++;
+  end
+
+  // a miss that finds no free entry, and whether some entry then holds a line whose waiters are all answered
+  logic [HDR_FILLS-1:0] entry_idle;
+
+  for (genvar p = 0; p < HDR_FILLS; p++) begin : g_entry_idle
+    assign entry_idle[p] = dut.u_fill.used[p] && dut.u_fill.g_entry[p].waiter_count == '0;
+  end
+
+  always @(posedge clk) begin
+    if (park_load && dut.u_pipeline.replay && !dut.u_pipeline.s3_stale && !dut.u_pipeline.tracked &&
+        !dut.u_fill.free_any) begin
+      full_misses++;
+      full_misses_unanswered += int'(entry_idle == '0);
+    end
   end
 
   task automatic parked_miss();
@@ -773,11 +793,10 @@ module tb_header_side;
     int start_fills;
     int start_replays;
     int start_full;
+    int trial_wait;
 
-    $display("test: misses of port %0d parked beside %0d ports that miss and %0d that hit in every cycle", PARK_PORT,
-             PARK_MISSERS, PARK_HITTERS);
-    check(PARK_MISSERS * HDR_ENTRIES > HDR_FILLS, $sformatf("%0d missing ports outnumber the %0d fill entries",
-                                                            PARK_MISSERS, HDR_FILLS));
+    $display("test: misses of port %0d parked while lines of bank %0d wait for their write-back", PARK_PORT,
+             PARK_BANK);
     fill_latency = 68;
     program_slot(PARK_SLOT, 40'h06_0000_0000, 64, 511, 511);
     lookup(PARK_PORT, PARK_SLOT, 511, 510);
@@ -785,40 +804,49 @@ module tb_header_side;
     lone = int'(last_latency[PARK_PORT]);
     limit = PARK_WAIT + lone;
 
-    park_load = 1;
-    cycles(1000);
     most = 0;
     parked_trials = 0;
     for (int trial = 0; trial < PARK_TRIALS; trial++) begin
-      // The turns keep the missing ports from holding every entry for long, so each miss is sent in a cycle in
-      // which every entry is taken.
-      waited = 0;
-      while (dut.u_fill.free_any && waited < limit) begin
-        cycles(1);
-        waited++;
-      end
-      check(waited < limit, $sformatf("every fill entry taken before miss %0d of port %0d", trial, PARK_PORT));
-
+      // every entry taken, beats held
+      fill_hold = 1;
       start_fills = fills;
+      for (int i = 0; i < HDR_ENTRIES; i++) park_lookup(PARK_PORT);
+      park_load = 1;
+      for (waited = 0; fills - start_fills < HDR_FILLS && waited < limit; waited++) cycles(1);
+      check(fills - start_fills == HDR_FILLS, $sformatf("every fill entry taken before miss %0d of port %0d (%0d)",
+                                                        trial, PARK_PORT, fills - start_fills));
+
       start_replays = park_replays;
       start_full = park_full;
-      lookup(PARK_PORT, PARK_SLOT, 8 * (7 * trial % 64), 500 + trial);
+      lookup(PARK_PORT, PARK_SLOT, 64 * (trial % 8) + 8 * PARK_OWN_BANK, 500 + trial);
+      fill_hold = 0;
       wait_port(PARK_PORT, 2 * limit, waited);
-      $display("trial %0d: port %0d answered after %0d cycles, parked %0d times, %0d fills, no entry free %0d cycles",
-               trial, PARK_PORT, waited, park_replays - start_replays, fills - start_fills, park_full - start_full);
-      check(waited <= limit, $sformatf("miss %0d of port %0d answered within %0d cycles (%0d)", trial, PARK_PORT,
-                                       limit, waited));
+      trial_wait = waited;
+      if (waited < 2 * limit) begin
+        trial_wait = int'(answered_log[PARK_PORT][answered[PARK_PORT] - 1] -
+                          accepted_log[PARK_PORT][answered[PARK_PORT] - 1]);
+      end
+      $display("trial %0d: miss of port %0d answered %0d cycles after its acceptance, parked %0d times, %0d fills, %s",
+               trial, PARK_PORT, trial_wait, park_replays - start_replays, fills - start_fills,
+               $sformatf("no entry free %0d cycles", park_full - start_full));
+      check(trial_wait <= limit, $sformatf("miss %0d of port %0d answered within %0d cycles (%0d)", trial, PARK_PORT,
+                                           limit, trial_wait));
       parked_trials += int'(park_replays > start_replays);
-      if (waited > most) most = waited;
+      if (trial_wait > most) most = trial_wait;
+      park_load = 0;
+      for (int k = 0; k < PARK_LOADERS; k++) begin
+        while (send_queue[k].size() > int'(hdr_req_valid[k])) void'(send_queue[k].pop_back());
+      end
+      drain(5000);
       if (waited >= 2 * limit) break;
     end
     $display("port %0d: %0d of %0d misses parked, longest wait %0d cycles, lone miss %0d cycles", PARK_PORT,
              parked_trials, PARK_TRIALS, most, lone);
     check(parked_trials > 0, $sformatf("a miss of port %0d parked for want of an entry", PARK_PORT));
-
-    park_load = 0;
-    for (int k = 0; k < PARK_LOADERS; k++) send_queue[k].delete();
-    drain(5000);
+    $display("%0d misses found no free entry, %0d of them while no entry held a line whose waiters were answered",
+             full_misses, full_misses_unanswered);
+    check(full_misses > 0 && full_misses_unanswered == 0,
+          "every miss that found no free entry met a line whose waiters were answered");
   endtask
 
   // One port at full rate, a lookup every 17.07 cycles, with the fills of latency 64 at memory; every lookup
