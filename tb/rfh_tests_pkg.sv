@@ -634,6 +634,25 @@ package rfh_tests_pkg;
       end
     endtask
 
+    // releases the held fills and gives the cycles of the first and the last of the next beats
+    task release_fills(int beats, output longint first, output longint last);
+      int beats_before;
+      beats_before = header_beats;
+      first = -1;
+      memory_hold[FILL_ID] = 1'b0;
+      for (int waited = 0; header_beats - beats_before < beats; waited++) begin
+        if (waited == 1000) begin
+          fail($sformatf("cache: %0d beats returned, expected %0d", header_beats - beats_before, beats));
+          break;
+        end
+        wait_fab(1);
+        if (first < 0 && header_beats != beats_before) begin
+          first = fab_cycle;
+        end
+      end
+      last = fab_cycle;
+    endtask
+
     // Lines of bank 1 take its own buffer and every spare buffer, a line of bank 0 takes that bank's buffer, and
     // three more lines of bank 0 then find no buffer. The beats are held until all are due, so that they return
     // back to back and the line in bank 0's buffer is judged while every spare line still waits for its
@@ -794,15 +813,24 @@ package rfh_tests_pkg;
       wait_quiet("cache, entry release, every entry free again");
     endtask
 
-    // Lines of bank 0 with the beats held, returned back to back, take its own buffer and the spare buffers in
-    // turn, and are written back from each. Other tiles of the same lines must then hit in the bank with the
-    // headers written, and read no line again.
+    // Lines of bank 0 with the beats held return back to back. The first two lines are sent ahead of the rest, so
+    // that the first takes the bank's own buffer and the second a spare buffer, and the writer takes the two in turn
+    // within 15 cycles of their judgment. Every header of both must then hit in the bank. The writer takes at least
+    // 4 cycles a line and cannot write most of the others in time, which are dropped. Only the lines that it can
+    // write from the first judgment to 15 cycles after the last, and those read again for want of a buffer, may hit
+    // afterwards.
     task test_spare_write_back();
       localparam int SLOT = 28;
       localparam int BANK_LINES = 1 + HDR_SPARES + (1 + HDR_SPARES) / 4;
       localparam int COLUMNS = 64 * ((BANK_LINES - 1) / 8 + 1);
+      localparam int FIRST_LINES = 2;
+      localparam int WRITE_WAIT = 15;
       frame_t frame;
       int reads_before;
+      int read_again;
+      int most_kept;
+      longint first_beat;
+      longint last_beat;
       frame = frame_at(SLOT, COLUMNS, 8);
       build_frame(SLOT, frame, COLUMNS, MIX_CONSTANT, 0, 0);
       program_slot(SLOT, frame, 8);
@@ -811,22 +839,42 @@ package rfh_tests_pkg;
       reads_before = header_reads;
       for (int n = 0; n < BANK_LINES; n++) begin
         send(n % PORTS, full_request(n % PORTS, SLOT, 64 * (n / 8) + n % 8, n % 8));
+        if (n < FIRST_LINES) begin
+          wait_fills(reads_before, n + 1, "spare write-back, first lines");
+        end
       end
       wait_fills(reads_before, BANK_LINES, "spare write-back, lines of bank 0");
       wait_fab(memory_latency + 4);
-      memory_hold[FILL_ID] = 1'b0;
+      release_fills(BANK_LINES, first_beat, last_beat);
       wait_quiet("cache, spare write-back");
+      read_again = header_reads - reads_before - BANK_LINES;
 
-      // every header of each line from the bank
+      // every header of the first two lines from the bank
       reads_before = header_reads;
-      for (int n = 0; n < BANK_LINES; n++) begin
+      for (int n = 0; n < FIRST_LINES; n++) begin
         for (int x = 0; x < 8; x++) begin
           send((n + x) % PORTS, full_request((n + x) % PORTS, SLOT, 64 * (n / 8) + (n + x) % 8, n % 8));
         end
       end
       wait_quiet("cache, spare write-back, hits");
-      check(header_reads == reads_before, $sformatf("cache: %0d fills for lines written back from spare buffers",
-                                                    header_reads - reads_before));
+      check(header_reads == reads_before,
+            $sformatf("cache: %0d fills for lines written back from the bank's own and a spare buffer",
+                      header_reads - reads_before));
+
+      // Another header of each other line. The count allows a cycle of slack at either end of the beats, which
+      // are seen at the AXI pins.
+      most_kept = int'(last_beat - first_beat + WRITE_WAIT + 3) / 4 + read_again;
+      reads_before = header_reads;
+      for (int n = FIRST_LINES; n < BANK_LINES; n++) begin
+        send(n % PORTS, full_request(n % PORTS, SLOT, 64 * (n / 8) + (n + 3) % 8, n % 8));
+      end
+      wait_quiet("cache, spare write-back, other lines");
+      note($sformatf("cache: %0d of %0d other lines of bank 0 read again, at least %0d expected at the writer's rate",
+                     header_reads - reads_before, BANK_LINES - FIRST_LINES, BANK_LINES - most_kept));
+      check(header_reads - reads_before >= BANK_LINES - most_kept,
+            $sformatf("cache: %0d of %0d lines of bank 0 read again after %0d beats in %0d cycles, expected at least %0d",
+                      header_reads - reads_before, BANK_LINES - FIRST_LINES, BANK_LINES, last_beat - first_beat + 1,
+                      BANK_LINES - most_kept));
     endtask
 
     // one cycle of axi_arready, so that the AXI manager takes one read and the fill steps move on by one fill
