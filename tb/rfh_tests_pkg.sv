@@ -654,14 +654,18 @@ package rfh_tests_pkg;
     endtask
 
     // Lines of bank 1 take its own buffer and every spare buffer, a line of bank 0 takes that bank's buffer, and
-    // three more lines of bank 0 then find no buffer. The beats are held until all are due, so that they return
-    // back to back and the line in bank 0's buffer is judged while every spare line still waits for its
-    // write-back. It must still be written into its bank. Bank 1's writer frees a buffer about every 4 cycles
-    // while the beats arrive, so a quarter more lines of bank 1 are sent than it has buffers.
+    // three more lines of bank 0 follow. The beats are held until all are due, so that they return back to back,
+    // and a beat that finds no buffer has its line read again. Bank 1's writer frees a buffer about every 4 cycles
+    // while the beats arrive, so a quarter more lines of bank 1 are sent than it has buffers. Each of them has two
+    // waiters, whose answers lag the beats, so that its line is not dropped at the 15-cycle limit before every spare
+    // is taken. The kept line has a waiter from every port, and its idle writer finishes it before they are all
+    // answered, so it must be in its bank afterwards, as must the first two lines of bank 1.
     task every_buffer_taken();
       localparam int SLOT = 18;
       localparam int BANK_LINES = 1 + HDR_SPARES + (1 + HDR_SPARES) / 4;
       localparam int COLUMNS = 64 * ((BANK_LINES - 1) / 8 + 1);
+      localparam int FIRST_LINES = 2;
+      localparam int LATE_LINES = 3;
       frame_t frame;
       int reads_before;
       int read_again;
@@ -674,36 +678,51 @@ package rfh_tests_pkg;
       reads_before = header_reads;
       for (int n = 0; n < BANK_LINES; n++) begin
         send(n % PORTS, full_request(n % PORTS, SLOT, 8 + 64 * (n / 8) + n % 8, n % 8));
+        send((n + 4) % PORTS, full_request((n + 4) % PORTS, SLOT, 8 + 64 * (n / 8) + (n + 4) % 8, n % 8));
+        if (n < FIRST_LINES) begin
+          wait_fills(reads_before, n + 1, "first lines of bank 1");
+        end
       end
       wait_fills(reads_before, BANK_LINES, "lines of bank 1");
-      send(1, full_request(1, SLOT, 0, 0));
+      for (int port = 0; port < PORTS; port++) begin
+        send(port, full_request(port, SLOT, port, 0));
+      end
       wait_fills(reads_before, BANK_LINES + 1, "kept line of bank 0");
-      for (int n = 1; n < 4; n++) begin
+      for (int n = 1; n <= LATE_LINES; n++) begin
         send(1 + n, full_request(1 + n, SLOT, n, n));
       end
-      wait_fills(reads_before, BANK_LINES + 4, "lines of bank 0 without a buffer");
+      wait_fills(reads_before, BANK_LINES + 1 + LATE_LINES, "lines of bank 0 without a buffer");
       wait_fab(memory_latency + 4);
       memory_hold[FILL_ID] = 1'b0;
       wait_quiet("cache, every buffer taken");
-      read_again = 0;
-      for (int n = 1; n < 4; n++) begin
-        read_again += reads_of(frame, n, n) - 1;
-      end
+      read_again = header_reads - reads_before - (BANK_LINES + 1 + LATE_LINES);
       check(read_again > 0 && reads_of(frame, 0, 0) == 1,
-            $sformatf("cache: with every buffer taken, the last 3 lines read again %0d times, the kept line %0d times",
+            $sformatf("cache: with every buffer taken, lines read again %0d times, the kept line %0d times",
                       read_again, reads_of(frame, 0, 0)));
 
-      // other tiles of the same lines
+      // every header of the kept line and of the first two lines of bank 1
       reads_before = header_reads;
-      for (int n = 0; n < BANK_LINES; n++) begin
-        send(n % PORTS, full_request(n % PORTS, SLOT, 8 + 64 * (n / 8) + (n + 3) % 8, n % 8));
+      for (int x = 0; x < 8; x++) begin
+        send(x, full_request(x, SLOT, (x + 1) % 8, 0));
+        for (int n = 0; n < FIRST_LINES; n++) begin
+          send((n + x) % PORTS, full_request((n + x) % PORTS, SLOT, 8 + (n + x) % 8, n));
+        end
       end
-      for (int n = 0; n < 4; n++) begin
-        send(n, full_request(n, SLOT, 7 - n, n));
-      end
-      wait_quiet("cache, every buffer taken, again");
+      wait_quiet("cache, every buffer taken, kept lines");
       check(header_reads == reads_before, $sformatf("cache: %0d fills for lines kept with every buffer taken",
                                                     header_reads - reads_before));
+
+      // another header of each other line, which may have been dropped
+      reads_before = header_reads;
+      for (int n = FIRST_LINES; n < BANK_LINES; n++) begin
+        send(n % PORTS, full_request(n % PORTS, SLOT, 8 + 64 * (n / 8) + (n + 3) % 8, n % 8));
+      end
+      for (int n = 1; n <= LATE_LINES; n++) begin
+        send(n, full_request(n, SLOT, 7 - n, n));
+      end
+      wait_quiet("cache, every buffer taken, other lines");
+      note($sformatf("cache: %0d of %0d other lines read again after every buffer was taken",
+                     header_reads - reads_before, BANK_LINES - FIRST_LINES + LATE_LINES));
     endtask
 
     // misses on 48 new lines with the beats held take every fill entry. They are sent in groups, each once the
