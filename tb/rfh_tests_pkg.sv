@@ -725,13 +725,17 @@ package rfh_tests_pkg;
                      header_reads - reads_before, BANK_LINES - FIRST_LINES + LATE_LINES));
     endtask
 
-    // misses on 48 new lines with the beats held take every fill entry. They are sent in groups, each once the
-    // fills of the one before are issued, so that the entries are taken in order and the line of the 43rd miss
-    // returns last of six lines of bank 0. It waits in a spare buffer behind the other five for its write-back,
-    // and lookups of it from every port are sent when its beat arrives, to be answered from that buffer.
+    // Misses on 64 new lines with the beats held take every fill entry. They are sent in groups, each once the
+    // fills of the one before are issued, so that the entries are taken in order and the line of the 39th miss
+    // returns right after another line of bank 0, into a spare buffer. Lookups of it from every port are sent a few
+    // beats ahead, so that they reach the pipeline about when the line is judged, well within the 15 cycles before
+    // it can be dropped. They join its fill or hit its buffer or the bank, and start no second fill.
     task every_entry_taken();
       localparam int SLOT = 17;
-      localparam int LATE_TY = 5;
+      localparam int FIRST_BANK_0 = 37;
+      localparam int LATE_TY = 1;
+      localparam int LATE_BEAT = FIRST_BANK_0 + LATE_TY + 1;
+      localparam int LEAD_BEATS = 8;
       frame_t frame;
       tile_position_t lines[$];
       int reads_before;
@@ -740,21 +744,24 @@ package rfh_tests_pkg;
       build_frame(SLOT, frame, 64, MIX_WORKLOAD, 10, 0);
       program_slot(SLOT, frame, 8);
 
-      // lines of banks 1 to 7, then rows 0 to 5 of bank 0, then five more of banks 1 to 7
+      // lines of banks 1 to 7, rows 0 and 1 of bank 0 in a row, and the other rows of bank 0 spread after them
       for (int ty = 0; ty < 8; ty++) begin
         for (int bank = 1; bank < 8; bank++) begin
           lines.push_back('{tx: 8 * bank, ty: ty});
         end
       end
       for (int ty = 0; ty <= LATE_TY; ty++) begin
-        lines.insert(37 + ty, '{tx: 0, ty: ty});
+        lines.insert(FIRST_BANK_0 + ty, '{tx: 0, ty: ty});
+      end
+      for (int ty = LATE_TY + 1; ty < 8; ty++) begin
+        lines.insert(LATE_BEAT + 4 * (ty - LATE_TY) - 1, '{tx: 0, ty: ty});
       end
 
       memory_hold[FILL_ID] = 1'b1;
       reads_before = header_reads;
       for (int n = 0; n < HDR_FILLS; n++) begin
         send(n % PORTS, full_request(n % PORTS, SLOT, lines[n].tx + n % 8, lines[n].ty));
-        if (n == 36 || n == 41 || n == 42) begin
+        if (n >= FIRST_BANK_0 - 1 && n < LATE_BEAT) begin
           wait_fills(reads_before, n + 1, "every fill entry");
         end
       end
@@ -763,9 +770,10 @@ package rfh_tests_pkg;
       beats_before = header_beats;
       wait_fab(memory_latency + 4);
       memory_hold[FILL_ID] = 1'b0;
-      for (int waited = 0; header_beats - beats_before < 43; waited++) begin
+      for (int waited = 0; header_beats - beats_before < LATE_BEAT - LEAD_BEATS; waited++) begin
         if (waited == 1000) begin
-          fail($sformatf("cache, every fill entry: %0d beats returned, expected 43", header_beats - beats_before));
+          fail($sformatf("cache, every fill entry: %0d beats returned, expected %0d", header_beats - beats_before,
+                         LATE_BEAT - LEAD_BEATS));
           break;
         end
         wait_fab(1);
@@ -774,14 +782,14 @@ package rfh_tests_pkg;
         send(port, full_request(port, SLOT, port, LATE_TY));
       end
       wait_quiet("cache, every fill entry");
-      check(reads_of(frame, 0, LATE_TY) == 1, $sformatf("cache: the last line of bank 0 read %0d times",
+      check(reads_of(frame, 0, LATE_TY) == 1, $sformatf("cache: the late line of bank 0 read %0d times",
                                                         reads_of(frame, 0, LATE_TY)));
     endtask
 
     // Misses on 38 lines of banks 0, 2, 3, 4, 6 and 7 with the beats held, then one on a line of bank 1, whose
     // beat comes last and lands in bank 1's own buffer. Bank 5 gets no line, so an entry that waited on another
     // bank's write-back instead of its own would never be freed. Once every answer is in, no fill entry may still
-    // be taken, and 48 misses on new lines with the beats held must each issue a fill.
+    // be taken, and 64 misses on new lines with the beats held must each issue a fill.
     task test_entry_release();
       localparam int SLOT = 26;
       localparam int NEXT_SLOT = 27;
