@@ -1304,8 +1304,9 @@ power-on, with further parts, each given in the table by its own name and the ru
        during a fill, fills of every line then hits, evictions, a second lookup of a line whose held fill beat is let
        go one cycle later on each trial (answered no later than the fill's first lookup or a hit of its own), lines
        that differ in one bit of the slot, of ``ty`` or of the generation, every line buffer taken by lines of one
-       bank (a kept line is written back, later lines are read again), every fill entry taken with the beats held and
-       a line looked up from every port while it waits in a spare buffer
+       bank (a line of another bank with a waiter from every port and the first two lines are written back, a line
+       whose beat finds no buffer is read again), all 64 fill entries taken with the beats held and a line looked up
+       from every port as it returns into a spare buffer
    * - ``registers``
      - values after reset, staging masks, byte lanes, unlisted addresses, commits of every slot twice, ERROR after
        clears and other writes, the interrupt, a window that a commit clears
@@ -1339,12 +1340,14 @@ power-on, with further parts, each given in the table by its own name and the ru
        line of that bank must be answered within 1,000 cycles, and 28 such misses of ports 1 to 7 within 4,000.
    * - ``entry_release`` (in ``cache``)
      - With the header beats held, 38 misses take fill entries 0 to 37 and a 39th, on the one line of bank 1, takes
-       entry 38, while bank 5 gets no line. Once all have drained, 48 misses on new lines with the beats held must each
+       entry 38, while bank 5 gets no line. Once all have drained, 64 misses on new lines with the beats held must each
        start a fill, so every entry must have been freed.
    * - ``spare_write_back`` (in ``cache``)
-     - 21 lines of bank 0 are held and then returned back to back, so that they land in bank 0's own buffer and the
-       spare buffers and are written back from each. Every header of every line is then looked up again and must hit
-       in the bank, with no new fill and the right rows.
+     - 21 lines of bank 0 are held and then returned back to back. The first lands in bank 0's own buffer and the
+       second in a spare buffer, and every header of both must then hit in the bank, with no new fill and the right
+       rows. The writer cannot write most of the others within 15 cycles of their judgment. One header of each is
+       looked up again, and at least as many must be read again as the writer, at 4 cycles a line, cannot have
+       written from the first judgment to 15 cycles after the last, less the lines read again for want of a buffer.
    * - ``stalled_fill_commit`` (in ``cache``)
      - With ``axi_arready`` held low, four fills take the AXI manager's registers and the request step, and misses of
        slots 20, 21 and 22 move on one step for each read let through, until the fill of slot 21 waits for the manager
@@ -1391,17 +1394,20 @@ power-on, with further parts, each given in the table by its own name and the ru
        fill of the slot and then looks the line up under generation 2^17 - 1 again, which must miss.
        ``make benches`` runs these in the default run and then the cases ``walking_port`` (a port that misses on a new
        line of one bank in every lookup, beside single misses of the other ports on that bank), ``parked_miss``
-       (misses of port 7 sent while every fill entry is taken by seven ports that miss on new lines, each parked and
-       answered within the wait of eight turns) and ``rate_new_lines``, ``rate_column``, ``rate_blocks_2x2``,
-       ``rate_blocks_4x4`` and ``rate_two_planes`` (one port's lookups at full rate, each answered within a lone
-       miss's latency and one tile interval of its due cycle), ``rate_ports_2``, ``rate_ports_4`` and ``rate_ports_8``
+       (every stub filled with misses on new lines of one bank, whose beats are held until every fill entry is taken
+       and then come back to back, so that answered lines hold their entries while they wait for the writer; a miss
+       of port 7 in another bank must be parked in at least one of six trials and each answered within the wait of
+       eight turns, and every miss that finds no free entry must meet an entry whose waiters are all answered) and
+       ``rate_new_lines``, ``rate_column``, ``rate_blocks_2x2``, ``rate_blocks_4x4`` and ``rate_two_planes`` (one
+       port's lookups at full rate, each answered within a lone miss's latency and one tile interval of its due
+       cycle), ``rate_ports_2``, ``rate_ports_4`` and ``rate_ports_8``
        (two, four or eight ports at full rate, each missing on every lookup in a bank of its own, with the same bound
        for each port), ``rate_one_bank`` (eight such ports in one bank, each in a frame of its own, with the same
        bound) and ``drain_turn`` (four ports hit bank 0 with one lookup out each while 32
        waiters of four held fills are answered; each hit within a lone hit's latency and
        one cycle for each other hitting port and the drain turn). At every answer the bench also checks that it goes
-       to a sent entry of the stub that no check of the same cycle touches. 22,200 checks in the other cases, all
-       passing, and 3,167 of 3,175 in ``rate_one_bank``.
+       to a sent entry of the stub that no check of the same cycle touches. On commit 5d3cb94, 22,433 checks in the
+       other cases and 3,175 in ``rate_one_bank``, all passing.
    * - ``payload``
      - The payload side against an AXI memory with random ID interleaving: one port's rate, eight ports streaming
        (``FIGURE channel_busy_pct``), bursts and 4 KB splits, old generations, slow credits, port resets, the
