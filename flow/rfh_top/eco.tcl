@@ -67,6 +67,45 @@ for {set k 0} {$k < 8} {incr k} {
 }
 puts "eco: $delayed partition scan inputs delayed by three buffers"
 
+# The tree builder copied the root multiplexer of clk_fab, and scan_clk reaches its copies over wires that were
+# buffered apart from the tree: in shift mode the registers behind one copy got scan_clk 19.1 ps earlier than those
+# behind the other at SS, against the same clk_fab arrival in functional mode (run 35), which added as much to the
+# skew of shift mode. The earlier copy's scan_clk input gets delay buffers while they bring the two closer at SS.
+proc root_scan_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene shift_slow -digits 3 $pin}
+  if {[regexp {\(scan_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
+}
+
+set root_pins {}
+foreach inst [get_cells -hierarchical *clk_fab_mux*] {
+  if {[string match AO22* [get_property $inst ref_name]]} {
+    lappend root_pins [get_pins [get_full_name $inst]/A1]
+  }
+}
+set root_delays 0
+while {[llength $root_pins] == 2 && $root_delays < 4} {
+  lassign $root_pins first second
+  set first_arrival [root_scan_arrival $first]
+  set second_arrival [root_scan_arrival $second]
+  if {$first_arrival eq "" || $second_arrival eq ""} {
+    puts "eco: no scan_clk arrival at the root multiplexers"
+    break
+  }
+  set gap [expr {abs($first_arrival - $second_arrival)}]
+  set early [expr {$first_arrival < $second_arrival ? $first : $second}]
+  puts [format "eco: scan_clk at the root multiplexers %.1f and %.1f ps at SS" $first_arrival $second_arrival]
+  if {$gap < 8.0} {
+    break
+  }
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $early] -buffer_name root_scan_delay_$root_delays \
+    -net_name root_scan_delay_net_$root_delays
+  incr root_delays
+}
+puts "eco: $root_delays delay buffers on scan_clk at a root multiplexer"
+
 # Slew and load on the routed wires: run 11 left 50 pins over the 320 ps limit at SS, most on the scan_en
 # tree to the clock gates. The scan_clk wires to the root multiplexers and the partitions are held at 0 in
 # functional mode, and a first try buffered them as data, which put 209 ps more on scan_clk in shift mode;
