@@ -70,13 +70,29 @@ puts "eco: $delayed partition scan inputs delayed by three buffers"
 # The tree builder copied the root multiplexer of clk_fab, and scan_clk reaches its copies over wires that were
 # buffered apart from the tree: in shift mode the registers behind one copy got scan_clk 19.1 ps earlier than those
 # behind the other at SS, against the same clk_fab arrival in functional mode (run 35), which added as much to the
-# skew of shift mode. The earlier copy's scan_clk input gets delay buffers while they bring the two closer at SS.
-proc root_scan_arrival {pin} {
-  with_output_to_variable text {report_arrival -scene shift_slow -digits 3 $pin}
+# skew of shift mode. The earlier copy's scan_clk input gets one buffer, of the size and threshold that bring the
+# two arrivals closest at both corners. A BUFx2 of RVT added 33.8 ps there at SS, and buffers in turn on both copies
+# put 44 ps on every register's scan_clk and cost the shift mode's hold 4 ps (run 36).
+proc root_scan_arrival {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
   if {[regexp {\(scan_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
     return [expr {($early + $late) / 2.0}]
   }
   return ""
+}
+
+proc root_scan_gaps {pins} {
+  lassign $pins first second
+  set gaps {}
+  foreach scene {shift_slow shift_fast} {
+    set first_arrival [root_scan_arrival $first $scene]
+    set second_arrival [root_scan_arrival $second $scene]
+    if {$first_arrival eq "" || $second_arrival eq ""} {
+      return ""
+    }
+    lappend gaps [expr {$second_arrival - $first_arrival}]
+  }
+  return $gaps
 }
 
 set root_pins {}
@@ -85,26 +101,36 @@ foreach inst [get_cells -hierarchical *clk_fab_mux*] {
     lappend root_pins [get_pins [get_full_name $inst]/A1]
   }
 }
-set root_delays 0
-while {[llength $root_pins] == 2 && $root_delays < 4} {
-  lassign $root_pins first second
-  set first_arrival [root_scan_arrival $first]
-  set second_arrival [root_scan_arrival $second]
-  if {$first_arrival eq "" || $second_arrival eq ""} {
-    puts "eco: no scan_clk arrival at the root multiplexers"
-    break
-  }
-  set gap [expr {abs($first_arrival - $second_arrival)}]
-  set early [expr {$first_arrival < $second_arrival ? $first : $second}]
-  puts [format "eco: scan_clk at the root multiplexers %.1f and %.1f ps at SS" $first_arrival $second_arrival]
-  if {$gap < 8.0} {
-    break
-  }
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $early] -buffer_name root_scan_delay_$root_delays \
-    -net_name root_scan_delay_net_$root_delays
-  incr root_delays
+set root_gaps ""
+if {[llength $root_pins] == 2} {
+  set root_gaps [root_scan_gaps $root_pins]
 }
-puts "eco: $root_delays delay buffers on scan_clk at a root multiplexer"
+if {$root_gaps eq ""} {
+  puts "eco: no scan_clk arrival at two root multiplexers"
+} else {
+  puts [format "eco: scan_clk at the second root multiplexer %.1f ps after the first at SS, %.1f at FF" {*}$root_gaps]
+  set early [expr {[lindex $root_gaps 0] > 0 ? [lindex $root_pins 0] : [lindex $root_pins 1]}]
+  if {abs([lindex $root_gaps 0]) >= 6.0} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $early] -buffer_name root_scan_delay \
+      -net_name root_scan_delay_net
+    set best ""
+    set best_miss 1e9
+    foreach size {BUFx2 BUFx3 BUFx4f BUFx6f} {
+      foreach threshold {R L SL} {
+        replace_cell [get_cells root_scan_delay] ${size}_ASAP7_75t_$threshold
+        set gaps [root_scan_gaps $root_pins]
+        set miss [tcl::mathfunc::max [expr {abs([lindex $gaps 0])}] [expr {abs([lindex $gaps 1])}]]
+        if {$miss < $best_miss} {
+          set best ${size}_ASAP7_75t_$threshold
+          set best_miss $miss
+        }
+      }
+    }
+    replace_cell [get_cells root_scan_delay] $best
+    puts [format "eco: %s on scan_clk at the earlier root multiplexer; now %.1f ps apart at SS, %.1f at FF" $best \
+      {*}[root_scan_gaps $root_pins]]
+  }
+}
 
 # Slew and load on the routed wires: run 11 left 50 pins over the 320 ps limit at SS, most on the scan_en
 # tree to the clock gates. The scan_clk wires to the root multiplexers and the partitions are held at 0 in
