@@ -111,13 +111,15 @@ if {$root_gaps eq ""} {
   puts [format "eco: scan_clk at the second root multiplexer %.1f ps after the first at SS, %.1f at FF" {*}$root_gaps]
   set early [expr {[lindex $root_gaps 0] > 0 ? [lindex $root_pins 0] : [lindex $root_pins 1]}]
   if {abs([lindex $root_gaps 0]) >= 6.0} {
+    # the new cell's name ends in a number of the command's own
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $early] -buffer_name root_scan_delay \
       -net_name root_scan_delay_net
+    set root_delay [get_cells root_scan_delay*]
     set best ""
     set best_miss 1e9
     foreach size {BUFx2 BUFx3 BUFx4f BUFx6f} {
       foreach threshold {R L SL} {
-        replace_cell [get_cells root_scan_delay] ${size}_ASAP7_75t_$threshold
+        replace_cell $root_delay ${size}_ASAP7_75t_$threshold
         set gaps [root_scan_gaps $root_pins]
         set miss [tcl::mathfunc::max [expr {abs([lindex $gaps 0])}] [expr {abs([lindex $gaps 1])}]]
         if {$miss < $best_miss} {
@@ -126,7 +128,7 @@ if {$root_gaps eq ""} {
         }
       }
     }
-    replace_cell [get_cells root_scan_delay] $best
+    replace_cell $root_delay $best
     puts [format "eco: %s on scan_clk at the earlier root multiplexer; now %.1f ps apart at SS, %.1f at FF" $best \
       {*}[root_scan_gaps $root_pins]]
   }
