@@ -12,12 +12,13 @@ design is in ASAP7 with a 1.067 GHz fabric clock (`clk_fab`, 0.937 ns), eight co
 ![routed partition](runs/rfh_port.png)
 
 The routed partition of run 9 (`make rfh_port-picture`). The RTL of both levels was repaired after release 1.4
-(specification, sections Header side, APB bridge, Resets, Partition and Payload side; design review R38 and R39): an APB
-transfer no longer ends inside a fabric reset, a partition leaves reset only once both of its sides are cleared, a
+(specification, sections Header side, APB bridge, Resets, Partition and Payload side; design review R38 to R40): an
+APB transfer no longer ends inside a fabric reset, a partition leaves reset only once both of its sides are cleared, a
 parked header miss is served within eight turns whatever the port numbers, header misses and padded coded tiles keep a
 port at 16.0 `clk_dec` cycles per tile at a memory latency of 64, the request FIFO's entries are read only with a
-request taken, the spine keeps a skipped port's turn, and 48 shared fill entries with line buffers apart from them keep
-eight ports that each miss the header cache on every tile, each in a bank of its own, at 16.0 `clk_dec` cycles a tile.
+request taken, the spine keeps a skipped port's turn, and 64 shared fill entries, one for each lookup that the stubs
+hold, with line buffers apart from them and the lines dropped that a bank's writer cannot keep, let eight ports that
+each miss the header cache on every tile, in banks of their own or all in one bank, keep 16.0 `clk_dec` cycles a tile.
 Each repair has a test that fails on the RTL before it.
 
 ![routed top](runs/rfh_top.png)
@@ -181,10 +182,6 @@ Open:
   that bit set written from spare buffer 8, and 0 with the mutant) and the partition pins carry the changed bit, but
   no port shows it. Bit 2 of entry 38's buffer number in its write-back flag, a survivor on run 30, is caught by the
   `entry_release` part.
-- Eight ports that miss on every tile in one bank are held to that bank's fill rate of one line in 4 cycles, which its
-  writer needs to keep every line: 44.0 to 46.1 cycles a lookup (41.2 to 43.2 `clk_dec` cycles a tile) against 17.07,
-  in the header bench's case `rate_one_bank`, which `tests/header/run.sh` runs and prints as MISS without failing the
-  set (82.9 to 83.5 `clk_dec` cycles a tile before R39).
 - A fill's beat that finds its bank's buffer and every spare buffer taken is judged stale and its line read again. A
   probe of the fill unit, not a check of the bench, counted such beats in the header bench at commit c05ef1f: 16 of
   1,334 good beats in the default run (its random traffic, where every port misses in every cycle), none in
@@ -210,8 +207,14 @@ Open:
   left two survivors: the `!drain_last` one above, and bit 60 of the spare buffers' write data held at 0 on bank 0's
   writer (`rfh_hdr_fill.sv:804`). Bit 60 of a data word is bit 28 of a header, which no partition reads (a header's
   offset and size take bits 0 to 25), so no run of the testbench can see it; this is reasoning, not a proof.
-- The header bench's case `parked_miss` now loads seven missing ports and no hitting port, so that its misses meet 48
-  taken entries. Whether it still catches the mutant without turns was not run.
+- With 64 fill entries a miss finds none only while lines whose waiters are answered wait for their write-back. The
+  header bench's case `parked_miss` reaches that by filling every stub with misses of one bank and returning the beats
+  back to back: port 7's miss was parked in 4 of its 6 trials, and a trial needs only one. The margins of the `cache`
+  run's parts `spare_write_back` (2 lines over its lower bound of lines read again) and `every_buffer_taken` (the
+  spare buffers fill before the 15-cycle drops begin) are measured, not bounds.
+- The write-back keeps every line that its bank's writer writes within 15 cycles of its judgment and drops the others
+  once their waiters are answered (design review R40). A long burst of lines to one bank is therefore read again on its
+  next lookups, where the design before R40 kept it; the requirements do not ask the cache to keep every line.
 - SRAM clock offsets (design review R29). The banks are clocked to one target, 50 ps ahead of the registers' mean at
   FF. On run 21 each bank's lead (39.0 to 52.2 ps at FF) lies inside the window that its measured input and
   read-path slacks allow, and 11 hold buffers (0.9 um²) sit on SRAM paths (record "SRAM clock leads on run 21"). An
