@@ -52,9 +52,9 @@ on arrival"). The widths-error change after it adds 5 cells, which gives the 18,
 record "Cell counts at synthesis" of Layout runs. The top figure comes from synthesis of the top with the partitions as
 black boxes (47,043 cells less 8 partitions and 20 SRAMs, 17,161 of them flip-flops, 8,133 um², commit 016288c of
 release 1.2). Synthesized alone, the header side came to 35,948 cells and the payload side to 15,717 (same record).
-The top of the present RTL, with 48 fill entries and 24 line buffers in its header side, synthesizes in the layout flow
-to 97,322 cells and 65,064 um², against 56,632 cells and 58,954 um² with the 8 fill entries before it (Design review,
-entry R39).
+The top of the present RTL, with 64 fill entries and 24 line buffers in its header side, synthesizes in the layout flow
+to 105,786 cells and 66,374 um² (top run 34), against 56,632 cells and 58,954 um² with the 8 fill entries of design
+review R39's starting point and 101,244 cells with 48 entries (top run 32).
 
 The planned sizes are those of trial synthesis of each level, 18,300 cells for the partition at ``PIXEL_FIFO_DEPTH`` 16
 and 47,300 for the top's logic. The sign-off limit on cells is twice the planned size of each level. It is a ceiling by

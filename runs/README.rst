@@ -38,6 +38,12 @@ failed, since the partition's bench files did not reach the new multiplexer's ce
 2,103 s). Commit ec11dc3 adds them, and the partition's lock, design and bench checks then pass. CI on commit 0dfea8f
 in a clean clone with an empty home folder printed 10 passed, 0 failed (top_bench 1,437 s, top_early 2,371 s).
 
+Runs 34 to 37, on the header side of design review R40 (64 fill entries and the lines that a bank's writer cannot keep
+dropped), have the record "rfh_top, runs 34 to 37" (``rfh_top_r34_r37.rst``), and ``rfh_top.png`` shows run 37 as
+routed. The partition's whole run with ``--record`` on commit d62e5f0 passed (27 checks) and wrote the same figures
+to ``signoff.csv``. CI on commit 3dece1a in a clean clone with an empty home folder printed 10 passed, 0 failed
+(top_bench 1,174 s, top_early 904 s).
+
 CI on commit 50a3e91 (the registered header-side paths and the taller logic band), in a clean clone with an empty
 home folder, beside top run 30's layout and the partition's sign-off run, printed 10 passed, 0 failed in about 50
 minutes (top_bench 1,671 s, top_early 1,532 s).
@@ -590,3 +596,39 @@ Rumur and the C compiler and printed 11 passed, 0 failed in 16 minutes.
      - as run 32
      - as run 31
      - 21,042.1
+   * - run 34
+     - 52fa482 (64 fill entries, fills of a bank as they come, lines dropped that the writer cannot keep)
+     - GDS, routed report (fails the top's skew share, 67.1 ps at SS)
+     - +12.4
+     - 0.0
+     - +5.9 (func, fast); shift +5.7
+     - 61 gcell edges over the adjusted capacity by 61 tracks, none short of tracks
+     - 64 V6 cut-spacing markers on supply vias after routing, 16 via arrays taken out by the ECO
+     - 22,456.5
+   * - run 35
+     - fa491fc (run 34's final stage with the clock trim by branch)
+     - GDS, routed report (fails the skew share in shift mode)
+     - +9.8
+     - 0.0
+     - +6.0 (func, fast); shift +5.3
+     - as run 34
+     - as run 34
+     - 22,457.9
+   * - run 36
+     - b5307f8 (run 34's final stage with delay buffers on scan_clk at the root multiplexer's copies)
+     - GDS, routed report (55.5 ps of skew in shift mode at FF, on the share)
+     - +13.3
+     - 0.0
+     - +6.0 (func, fast); shift +1.0
+     - as run 34
+     - as run 34
+     - 22,466.3
+   * - run 37
+     - 64bffb6 (run 34's final stage with one fitted buffer there)
+     - GDS, routed report
+     - +13.3
+     - 0.0
+     - +6.0 (func, fast); shift +2.5
+     - as run 34
+     - as run 34
+     - 22,466.1
