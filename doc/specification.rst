@@ -1306,7 +1306,9 @@ power-on, with further parts, each given in the table by its own name and the ru
        that differ in one bit of the slot, of ``ty`` or of the generation, every line buffer taken by lines of one
        bank (a line of another bank with a waiter from every port and the first two lines are written back, a line
        whose beat finds no buffer is read again), all 64 fill entries taken with the beats held and a line looked up
-       from every port as it returns into a spare buffer
+       from every port as it returns into a spare buffer, and the line of fill entry 42 looked up 24 times from all
+       ports as its beat returns, so that most lookups meet it live in the entry's line buffer (the bench checks the
+       answers, not which path gave them)
    * - ``registers``
      - values after reset, staging masks, byte lanes, unlisted addresses, commits of every slot twice, ERROR after
        clears and other writes, the interrupt, a window that a commit clears

@@ -786,6 +786,65 @@ package rfh_tests_pkg;
                                                         reads_of(frame, 0, LATE_TY)));
     endtask
 
+    // Misses on 42 lines of banks other than 3 with the beats held take fill entries 0 to 41, and a miss on a line
+    // of bank 3 then takes entry 42, whose beat comes last. A few beats ahead of it every port sends three more
+    // lookups of that line. The first join its fill, and the rest reach S2 while the entry holds the line live,
+    // because their own lookups of bank 3 keep its writer out and its waiters are answered only in drain turns.
+    // Those are answered from the entry's line buffer, and every answer is checked against the table.
+    task live_line_hits();
+      localparam int SLOT = 25;
+      localparam int BANK = 3;
+      localparam int TY = 5;
+      localparam int ENTRY = 42;
+      localparam int LEAD_BEATS = 8;
+      localparam int LOOKUPS = 3;
+      frame_t frame;
+      tile_position_t lines[$];
+      int reads_before;
+      int beats_before;
+      frame = frame_at(40, 64, 8);
+      build_frame(SLOT, frame, 64, MIX_CONSTANT, 0, 0);
+      program_slot(SLOT, frame, 8);
+
+      for (int ty = 0; ty < 8; ty++) begin
+        for (int bank = 0; bank < 8; bank++) begin
+          if (bank != BANK) begin
+            lines.push_back('{tx: 8 * bank, ty: ty});
+          end
+        end
+      end
+
+      // entries 0 to 41, then the line of bank 3
+      memory_hold[FILL_ID] = 1'b1;
+      reads_before = header_reads;
+      for (int n = 0; n < ENTRY; n++) begin
+        send(n % PORTS, full_request(n % PORTS, SLOT, lines[n].tx + n % 8, lines[n].ty));
+      end
+      wait_fills(reads_before, ENTRY, "live line hits, lines ahead");
+      send(ENTRY % PORTS, full_request(ENTRY % PORTS, SLOT, 8 * BANK, TY));
+      wait_fills(reads_before, ENTRY + 1, "live line hits, line of bank 3");
+
+      beats_before = header_beats;
+      wait_fab(memory_latency + 4);
+      memory_hold[FILL_ID] = 1'b0;
+      for (int waited = 0; header_beats - beats_before < ENTRY + 1 - LEAD_BEATS; waited++) begin
+        if (waited == 1000) begin
+          fail($sformatf("cache, live line hits: %0d beats returned, expected %0d", header_beats - beats_before,
+                         ENTRY + 1 - LEAD_BEATS));
+          break;
+        end
+        wait_fab(1);
+      end
+      for (int n = 0; n < LOOKUPS; n++) begin
+        for (int port = 0; port < PORTS; port++) begin
+          send(port, full_request(port, SLOT, 8 * BANK + (port + n) % 8, TY));
+        end
+      end
+      wait_quiet("cache, live line hits");
+      note($sformatf("cache: the line of entry %0d read %0d times with %0d lookups around its beat", ENTRY,
+                     reads_of(frame, 8 * BANK, TY), 1 + LOOKUPS * PORTS));
+    endtask
+
     // Misses on 38 lines of banks 0, 2, 3, 4, 6 and 7 with the beats held, then one on a line of bank 1, whose
     // beat comes last and lands in bank 1's own buffer. Bank 5 gets no line, so an entry that waited on another
     // bank's write-back instead of its own would never be freed. Once every answer is in, no fill entry may still
