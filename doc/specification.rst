@@ -1354,7 +1354,9 @@ power-on, with further parts, each given in the table by its own name and the ru
      - With ``axi_arready`` held low, four fills take the AXI manager's registers and the request step, and misses of
        slots 20, 21 and 22 move on one step for each read let through, until the fill of slot 21 waits for the manager
        with the fill of slot 22 behind it. Slot 22 is then committed. The fill of slot 21 must not be dropped, so its
-       line must be read before the line of a later miss, and once only.
+       line must be read before the line of a later miss, and once only. Then, with three fills held in the manager,
+       misses on 61 lines of slot 24 take fill entries 3 to 63 and slot 24 is committed to a new table. None of its
+       old lines may be read, and every lookup must be answered from the new table after one read of each line.
    * - ``reset_stopped_clock`` (in ``reset_port``)
      - A fabric reset and a port reset, each asserted and released while a core clock is stopped. No row of a request
        from before the reset may come back, and the port must return the rows of a new request once its clock runs.

@@ -621,6 +621,7 @@ package rfh_tests_pkg;
       cache_tags();
       every_buffer_taken();
       every_entry_taken();
+      live_line_hits();
     endtask
 
     // waits for the fills that a part issues while their beats are held
@@ -1029,6 +1030,91 @@ package rfh_tests_pkg;
       check(reads_of(kept, 40, 0) == 1 && reads_of(committed, 48, 0) == 1,
             $sformatf("stalled fill commit: lines of slots %0d and %0d read %0d and %0d times, expected once each",
                       KEPT_SLOT, COMMITTED_SLOT, reads_of(kept, 40, 0), reads_of(committed, 48, 0)));
+
+      stalled_slot_drops();
+    endtask
+
+    // With axi_arready low, fills of slot 23 take entries 0 to 2 and the AXI manager's registers, and misses on 61
+    // lines of slot 24 take entries 3 to 63, one fill of them in the request step and the others behind it. Every
+    // stub then holds 8 lookups. Slot 24 is committed to a new table, so every one of its fills must be dropped
+    // unread and its waiter replayed, to be answered from the new table after one read of each line.
+    task stalled_slot_drops();
+      localparam int SLOT = 23;
+      localparam int DROPPED_SLOT = 24;
+      localparam int HELD = 3;
+      frame_t frame;
+      frame_t old_table;
+      frame_t new_table;
+      request_t dropped[$];
+      int accepted_before[PORTS];
+      int sent[PORTS];
+      int reads_before;
+      int old_reads;
+      int new_reads;
+      frame = frame_at(41, 64, 8);
+      old_table = frame_at(42, 64, 8);
+      new_table = frame_at(43, 64, 8);
+      build_frame(SLOT, frame, 64, MIX_CONSTANT, 0, 0);
+      build_frame(DROPPED_SLOT, old_table, 64, MIX_CONSTANT, 0, 0);
+      build_frame(DROPPED_SLOT, new_table, 64, MIX_CONSTANT, 0, 0);
+      program_slot(SLOT, frame, 8);
+      program_slot(DROPPED_SLOT, old_table, 8);
+      reads_before = header_reads;
+
+      // fills that the manager holds
+      memory_arready_stall_percent = 100;
+      wait_fab(4);
+      for (int n = 0; n < HELD; n++) begin
+        send(n, full_request(n, SLOT, 8 * n, 0));
+        wait_fab(20);
+      end
+      wait_fab(40);
+
+      // one miss on each other line of slot 24; rows are expected only once the commit is made
+      accepted_before = requests_accepted;
+      sent = '{default: 0};
+      for (int n = HELD; n < HDR_FILLS; n++) begin
+        auto_expect[n % PORTS] = 1'b0;
+        dropped.push_back(full_request(n % PORTS, DROPPED_SLOT, 8 * (n % 8) + (n / 8) % 8, n / 8));
+        send(n % PORTS, dropped[$]);
+        sent[n % PORTS]++;
+      end
+      for (int port = 0; port < PORTS; port++) begin
+        for (int waited = 0; requests_accepted[port] - accepted_before[port] < sent[port]; waited++) begin
+          if (waited == 2000) begin
+            fail($sformatf("stalled slot drops: port %0d took %0d requests", port,
+                           requests_accepted[port] - accepted_before[port]));
+            break;
+          end
+          wait_fab(1);
+        end
+      end
+      wait_fab(100);
+
+      volatile_slot[DROPPED_SLOT] = 1'b1;
+      program_slot(DROPPED_SLOT, new_table, 8);
+      foreach (dropped[i]) begin
+        expect_request((HELD + i) % PORTS, dropped[i]);
+      end
+      for (int port = 0; port < PORTS; port++) begin
+        auto_expect[port] = 1'b1;
+      end
+      memory_arready_stall_percent = 0;
+      wait_quiet("cache, stalled slot drops");
+      volatile_slot[DROPPED_SLOT] = 1'b0;
+
+      old_reads = 0;
+      new_reads = 0;
+      foreach (dropped[i]) begin
+        old_reads += reads_of(old_table, int'(dropped[i].tx), int'(dropped[i].ty));
+        new_reads += reads_of(new_table, int'(dropped[i].tx), int'(dropped[i].ty));
+        check(reads_of(new_table, int'(dropped[i].tx), int'(dropped[i].ty)) == 1,
+              $sformatf("stalled slot drops: line of tile (%0d, %0d) of the new table read %0d times", dropped[i].tx,
+                        dropped[i].ty, reads_of(new_table, int'(dropped[i].tx), int'(dropped[i].ty))));
+      end
+      check(old_reads == 0 && header_reads - reads_before == HELD + new_reads,
+            $sformatf("stalled slot drops: %0d lines of the old table and %0d of the new read, %0d fills in all",
+                      old_reads, new_reads, header_reads - reads_before));
     endtask
 
     task wait_tiles(int port, int count, string what);
