@@ -77,3 +77,33 @@ the copies 4.9 ps apart at SS and 4.7 ps the other way at FF, from 17.7 and 16.8
 Checks of run 34 in groups (``--only``, each with its own output folder, no verdict): size, structure, equiv,
 placement, rtl, crossings (8 of 8), grid, macros, routing and LVS passed, antenna is not applicable. The timing group
 and DRC were stopped once run 35 changed the layout. Runs 35 and 36 had no sign-off checks.
+
+Sign-off of run 37
+------------------
+
+The partition's whole run with ``--record`` on commit 3dece1a passed (SIGNOFF PASS, 27 checks, the same figures in
+``signoff.csv`` as before). The top's whole run with ``--record`` on the same commit ran from 23:51 for about 2 hours
+40 minutes, its six timing sessions one after another (14 to 25 minutes each) and then two audits of the constraints.
+The timing sessions' reports read setup +10.7 ps in ``func`` at SS and hold +4.3 ps at FF in both modes.
+Every check that ended passed all of its own items, but slack (48 of 49 items) and electrical (13 of 14) failed on
+one item each, the rule that a pending row under which nothing fails must go:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 8834 s
+           fail pending/*: nothing fails under the pending row rfh_top:electrical: remove the row
+   FAIL  slack        48 of 49 items passed, 8844 s
+           fail pending/*: nothing fails under the pending row rfh_top:slack: remove the row
+
+The rows had been written for run 33 and were not taken out before the run. When this record was committed the run
+was in its first audit of the constraints (started 02:25), with clocks, sdc, constrained, exceptions, IR, routing,
+macros, levels and record still to report; lock, size, structure, design, bench (24 of 24), coverage, equiv,
+placement, crossings, gatesim (24 of 24), rtl, grid, mutants, LVS, DRC, parasitics, corners and power (12 of 12)
+had passed.
+
+The mutant draw of that run kept three survivors (README, Open). Commits 002a0bc and 41d401a add two parts to the
+testbench's ``cache`` run aimed at two of them, and the top's lock, design, bench, coverage and mutants checks on
+commit 41d401a then pass with bit 60 of the spare write data the one survivor. ``make check-flat-timing`` on the
+whole runs' files meets everything but hold in ``shift`` at SS, -0.6 ps at the input ``cmp_gen[13]``.
+``make check-scan-flush``, ``check-hit-latency``, ``check-reset-x``, ``check-layout``, ``check-layout-top`` and
+``check-core-latency`` pass on run 37.

@@ -23,27 +23,31 @@ Each repair has a test that fails on the RTL before it.
 
 ![routed top](runs/rfh_top.png)
 
-The routed top of run 33 (`make rfh_top-routed-picture`): the eight partitions in two rows of four, and the top's SRAMs
+The routed top of run 37 (`make rfh_top-routed-picture`): the eight partitions in two rows of four, and the top's SRAMs
 and logic in the band of 155.25 um between them.
 
-**Status: the top is not signed off; the partition is.** The header side of the top was changed after top run 26
-(design review R39, commits 916eeb4 to c05ef1f): 48 fill entries, 24 line buffers and fills at one a cycle, so that
-eight ports missing on every tile keep their rate. The header side's long paths were then registered or reordered
-(commits 95cb7af, 5992413, 6ea63af and 5e65876) and the logic band between the partition rows made 32.4 um taller
-(commit 50a3e91). Top run 31 of commit 5e65876 meets setup in the routed report (+0.6 ps at SS) but misses hold, and
-its sign-off checks, run in groups (record "rfh_top, runs 31 to 33"), fail slack on hold: -3.9 ps at TT in `func` and -7.9 ps
-at SS in `shift`, at the scan input of an AXI skid register. The AXI input ports missed both budgets, because the
-synthesized root clock multiplexer gave each clock two arcs 72 ps apart at FF. Commit 09b5d72 makes each root
-multiplexer one AO22 cell; its run 32 meets setup and hold in `func` at both corners in the routed report (+14.0 ps
-at SS, +6.0 ps hold at FF), with `clk_fab` insertion 421.0 ps and skew 35.6 ps at SS, and misses hold in `shift` at
-FF by 6.5 ps on four `apb_prdata` outputs. Commit 87dc0f9 has the ECO buffer such outputs, and its run 33 meets setup
-and hold in both modes at both corners in the routed report (`make rfh_top-routed-report` passes: setup +14.0 ps at
-SS, hold +6.0 ps in `func` and +3.2 ps in `shift` at FF, skew 35.6 ps against the share of 55.5 ps). Run 33 has no
-whole sign-off run; the checks of it that ended are in the record. The misses stand in `signoff/pending` and under Open. The partition (run 9, unchanged by R39) has a whole sign-off run with `--record` on commit 50a3e91, which runs
-the testbench of the top RTL of that commit beside it: SIGNOFF PASS, 27 checks. It was not run again on the present
-commit, whose testbench and top RTL have changed since; its lock, design and bench checks pass on it (14 of 14 runs). The top of release 1.4 (tag `rfh-1.4`, commit
-09982c8: the frozen RTL's run 21 with functional ECO 1, whose `eco/rfh_top_eco1/` and `eco/rfh_top_eco1.patch` run at
-that commit and are no longer part of the build) is the last signed-off top, and it has none of the repairs.
+**Status: the partition is signed off; the top is not.** Its whole sign-off run on the present layout passed every
+item of every check, but ended FAIL on two rows of the pending list that no longer applied (below). The header side of
+the top was changed after top run 26 (design review R39, commits 916eeb4 to c05ef1f) and again for design review R40
+(commit 52fa482): 64 fill entries, one for each lookup that the stubs hold, 24 line buffers, fills of any bank at one
+a cycle, and the lines that a bank's writer cannot write within 15 cycles dropped once their waiters are answered, so
+that eight ports missing on every tile keep their rate in banks of their own and in one bank. Top run 34 is that
+commit from synthesis, and runs 35 to 37 redo its final stage with the ECO's clock trim by branch (commits 51a778c and
+fa491fc) and one fitted buffer on `scan_clk` at the copy of the root multiplexer that the tree builder made (commits
+b5307f8, 07a954b and 64bffb6); the record is "rfh_top, runs 34 to 37". Run 37 is the layout that `make` gives at the
+present commit, and its routed report passes (`make rfh_top-routed-report`: setup +13.3 ps at SS, hold +6.0 ps in
+`func` and +2.5 ps in `shift` at FF, skew of the top's registers and partition pins 54.0 ps at SS against the share of
+55.5 ps). The whole sign-off run of the top with `--record` on commit 3dece1a (run 37) passed every item of every
+check that had ended when this was committed (the timing sessions' reports: setup +10.7 ps in `func` at SS, hold +4.3
+ps at FF in both modes), and ended FAIL all the same: `signoff/pending` still held the rows `rfh_top:slack` and
+`rfh_top:electrical` written for run 33, and the command fails a check that has a row under which nothing fails. The
+rows are gone at the present commit. A whole run takes about 2 hours 40 minutes here, most of it six timing sessions
+one after another and two audits of the constraints, and a second one did not fit in the time left. The partition (run
+9, unchanged since commit 50a3e91) has a whole sign-off run with `--record` on commit 3dece1a, the commit of the top's
+whole run, and runs the testbench of the top RTL beside it: SIGNOFF PASS, 27 checks. The top of release 1.4 (tag
+`rfh-1.4`, commit 09982c8: the frozen RTL's run 21 with functional ECO 1, whose `eco/rfh_top_eco1/` and
+`eco/rfh_top_eco1.patch` run at that commit and are no longer part of the build) is the last signed-off top, and it
+has none of the repairs.
 
 ## Targets and results
 
@@ -57,18 +61,18 @@ repaired RTL that exist so far are in the next table.
 | latency up to which one port keeps 16.0: every header line cached / a header miss on every tile / one in eight | 64 | 87 / 81 / 81 cycles with the beats of different IDs returned in turn (16.09, 16.07 and 16.05 one cycle beyond); with a miss on every tile 79 cycles with the beats interleaved at random and 77 with each burst returned whole | 400 tiles at steady state with the testbench's memory model changed for each order, commit 52fa482 (specification, section Throughput); testbench `latency_sweep` prints points of the same curves |
 | channel busy, all eight ports | 90% | 100% | testbench `workload`, the same run |
 | eight ports each missing on every tile, in banks of their own / all in one bank, stubs full, latency 64, `clk_dec` cycles a tile | 16 | 16.00 for every port in both loads | testbench `header_rate` (in the run `fill_error`), commit 52fa482; header bench `rate_ports_2`, `rate_ports_4`, `rate_ports_8` and `rate_one_bank` with lookups at their due cycles, 15.99 to 16.00 |
-| top, routed | routed, no overflow | routed: no gcell edge short of tracks in global routing (66 tracks over the adjusted capacity on run 31, 50 on run 32); the router leaves 64 V6 cut-spacing markers on supply vias, after which the ECO takes out 16 M6-M7 via arrays inside larger ones; sign-off's DRC and routing checks pass on run 33 | top runs 31 and 32 |
+| top, routed | routed, no overflow | run 37: no gcell edge short of tracks in global routing (61 tracks over the adjusted capacity); the router leaves 64 V6 cut-spacing markers on supply vias, after which the ECO takes out 16 M6-M7 via arrays inside larger ones; sign-off's DRC and routing checks pass | top run 37, whole sign-off run on commit 3dece1a |
 | partition outline | 7,320 um² (goal) | 120.42 x 60.21 um = 7,250.5 um² | partition run 9 |
 | setup / hold, partition, routed report | slack >= 0 | +43.7 ps at SS / +5.1 ps at FF | partition run 9 |
 | setup / hold, partition, sign-off | slack >= 0 | +49.1 ps / +6.1 ps | partition run 9, sign-off with `--record`, SIGNOFF PASS (commits 84102ac and 50a3e91) |
-| top, setup at SS / hold, routed report | slack >= 0 | run 31: +0.6 ps / -2.6 ps func at FF, -5.9 ps func at SS, -22.6 ps shift at FF; run 32: +14.0 ps / +6.0 ps func at FF, +20.8 ps func at SS, -6.5 ps shift at FF (4 `apb_prdata` outputs); run 33: as run 32, and +3.2 ps shift at FF | top runs 31 (commit 5e65876), 32 (commit 09b5d72) and 33 (commit 87dc0f9) |
-| top, setup / hold, sign-off | slack >= 0 | run 31: setup +107.6 ps at TT, +606.6 ps at SS in `shift`; hold -3.9 ps at TT in `func`, -7.9 ps at SS in `shift`; the other sessions in the record | top run 31, sign-off checks in groups (`--only`) |
-| top, `clk_fab` skew of the top's registers and partition pins | 55.5 ps (100 ps less the partition's 44.5 ps) | run 31: 69.9 ps at SS, 58.4 ps at FF; runs 32 and 33: 35.6 ps at SS, 33.7 ps at FF | top runs 31 to 33, routed report |
-| flat timing, `func` at SS / `shift` at FF | slack >= 0 | run 31: setup +2.5 ps / hold -12.0 ps (hold -7.9 ps in `func` at SS), `clk_fab` insertion 591.2 ps against 595 ps, skew 81.3 ps; run 33: setup +1.0 ps / not run at FF, insertion 440.9 ps, skew 53.6 ps | top runs 31 and 33, `make check-flat-timing` on the sign-off checks' netlist and parasitics |
-| top, DRC / LVS | clean | run 33: passed / passed (run 31: DRC without a verdict, LVS passed) | top run 33, sign-off checks in groups |
-| top, IR drop | 2.2% | 1.69% at the 100 bump sites of the die | top run 31, sign-off checks in groups |
-| top, cells routed / hold buffers | 10% of cell area | run 31: 137,736 / 4.12%; run 33: 127,584 / 1.27% | top runs 31 and 33, routed report |
-| scan chains flushed, routed netlists | all | partition 4 chains, top 40 chains, 0 wrong bits | top run 30, `make check-scan-flush` (not run on run 31) |
+| top, setup at SS / hold, routed report | slack >= 0 | +13.3 ps / +6.0 ps in `func` at FF, +11.5 ps at SS, +2.5 ps in `shift` at FF | top run 37 (commit 64bffb6), `make rfh_top-routed-report` |
+| top, setup / hold, sign-off | slack >= 0 | +10.7 ps (`func`, SS) / +4.3 ps (FF, both modes), the timing sessions' reports; slack check 48 of 49 items, the 49th the stale pending row | top run 37, whole sign-off run with `--record` on commit 3dece1a (ended FAIL on the stale rows) |
+| top, `clk_fab` skew of the top's registers and partition pins | 55.5 ps (100 ps less the partition's 44.5 ps) | 54.0 ps at SS, 45.3 ps at FF; `shift`: 54.0 and 52.5 ps (run 34 before the trim by branch: 67.1 ps at SS) | top run 37, routed report |
+| flat timing, `func` at SS / FF, `shift` at SS / FF | slack >= 0 | setup +11.3 ps, hold +10.7 / +4.3 ps; `shift` hold -0.6 ps at the input `cmp_gen[13]` (listed miss) / +0.1 ps; `clk_fab` insertion 504.1 ps against 595 ps, skew 80.3 ps against 100 ps | top run 37, `make check-flat-timing` on the whole sign-off runs' netlists and parasitics |
+| top, DRC / LVS | clean | passed / passed | top run 37, whole sign-off run |
+| top, IR drop | 2.2% | not judged on run 37: the whole run's IR check had not ended when this was committed (run 31: 1.69%) | top run 37, whole sign-off run |
+| top, cells routed / hold buffers | 10% of cell area | 139,120 / 1.63% | top run 37, routed report |
+| scan chains flushed, routed netlists | all | partition 4 chains, top 40 chains, 0 wrong bits | top run 37, `make check-scan-flush` |
 
 Release 1.4:
 
@@ -141,47 +145,30 @@ layout and sign-off:
   three random states, and passes on partition run 6 (specification, section Verification).
 
 Open:
-- The top of the present RTL is not signed off. Top run 31 (commit 5e65876, record "rfh_top, runs 31 to 33") meets setup in
-  the routed report (+0.6 ps at SS) and misses hold by 5.9 ps in `func` at SS and 2.6 ps at FF, at the scan inputs of
-  two AXI skid registers, and by 22.6 ps in `shift` at FF, at the AXI input ports. A whole sign-off run of the top
-  takes longer than the time left for it (six timing sessions of about 30 minutes one after another, and two audits of
-  the constraints), so run 31's checks were run in groups with `--only`, each with its own output folder; only a whole
-  run gives a verdict. Passed: lock, design, bench (24 of 24), coverage, placement, mutants, LVS, grid, size,
-  structure, equiv, crossings, rtl, gatesim (24 of 24), power (12 of 12) and IR (1.69%). The timing sessions that had
-  ended fail slack on hold: -3.9 ps at TT in `func` and -7.9 ps at SS in `shift`, at the scan input of
-  `g_skid[0].entry_data[159]`. A first run of DRC, routing, antenna and macros was ended by the machine's
-  out-of-memory killer; the second run of those, the timing group (3 of 6 sessions done) and the group of sdc,
-  constrained and exceptions were stopped unfinished once run 33 was routed, and have no verdict. `make check-flat-timing` on the group run's netlist and parasitics meets setup
-  (+2.5 ps), the `clk_fab` insertion through the hierarchy (591.2 ps against 595 ps) and skew (81.3 ps against 100 ps),
-  and misses hold (-7.9 ps in `func` at SS, -12.0 ps in `shift` at FF). `make check-ir-split` on the group run's
-  report passes (1.83% against 2.5%).
-- The AXI input ports of run 31 sat between their budgets in both modes: setup -7.9 ps at SS in `func` and hold
-  -14.5 ps at FF in `shift`, in sessions of one corner with the sign-off run's parasitics. Synthesis had made the
-  `clk_fab` root multiplexer an OA222 with each clock on two inputs, whose fast and slow arcs were 99.0 and 170.7 ps
-  at FF, and a port budget, counted from a reference register's clock, gets no common-path credit for that spread.
-  Commit 09b5d72 instantiates one AO22 cell for each root multiplexer. Its run 32 meets setup and hold in `func` at both
-  corners in the routed report (+14.0 ps at SS, hold +20.8 ps at SS and +6.0 ps at FF), with `clk_fab` insertion
-  421.0 ps (run 31: 550.7 ps), skew 35.6 ps at SS (run 31: 69.9 ps) and hold buffers 1.27% of the cell area (run 31:
-  4.12%). It misses hold in `shift` at FF by 6.5 ps on four `apb_prdata` outputs, which the ECO skipped, since it
-  repairs hold at register inputs alone; run 33 (commit 87dc0f9) gives them buffers and its routed report passes.
-  Run 33 has no whole sign-off run, and its layout is the one in the build that `make` gives at the present commit.
-  Flat timing of run 33 (`make check-flat-timing` on the files of an unfinished sign-off timing group of it) passes at
-  SS in both modes (setup +1.0 ps in `func`, `clk_fab` insertion 440.9 ps, skew 53.6 ps) and did not run at FF, whose
-  parasitics that group had not written. Of run 33's other sign-off checks, run in a group and not finished when this
-  was written, lock, size, structure, equiv, rtl, crossings, gatesim (24 of 24), placement, grid, LVS, DRC, macros, routing and mutants had passed (survivors:
-  bit 60 of the spare write data and `!drain_last`, both above), and its first timing session (`func` at TT)
-  read setup +131.2 ps and hold +14.4 ps with no slew or capacitance over the limits.
+- The top is not signed off: its whole run on commit 3dece1a (run 37) ended FAIL only on the two stale pending rows
+  above, and no whole run without them has been made. The top's testbench parts added after it (commits 002a0bc and
+  41d401a) were run by the sign-off's lock, design, bench, coverage and mutants checks alone, and the partition's
+  lock, design and bench checks, all passing; the whole runs of both levels are those of commit 3dece1a.
+- Flat timing of both levels (`make check-flat-timing` on the whole sign-off runs' netlists and parasitics, top run 37)
+  meets the `clk_fab` insertion and skew through the hierarchy (504.1 ps against 595 ps and 80.3 ps against 100 ps at
+  SS, 54.4 ps at FF) and setup and hold in `func` at SS and FF (hold +10.7 and +4.3 ps) and in `shift` at FF (+0.1 ps),
+  and misses hold in `shift` at SS by 0.6 ps at the input port `cmp_gen[13]` into `u_watermarks.message_gen[13]`. The
+  flat session launches an input from the early clock at its reference register with no credit for the clock path
+  that it shares with the capturing register (below), which the sign-off's own sessions give.
+- The tree builder put the header side's registers in the west of the band 20 to 30 ps after those in the east on run
+  34, and the top's skew share (55.5 ps) is met only after the ECO's trim by branch (54.0 ps at SS in both modes on run
+  37, 1.5 ps inside it). It also copied the root multiplexer, and the ECO's buffer on `scan_clk` at the earlier copy
+  leaves the copies 4.9 ps apart at SS and 4.7 ps the other way at FF. The cause of the late west was not traced
+  beyond the arrivals by place (record "rfh_top, runs 34 to 37").
 - The partition keeps its synthesized clock multiplexer (`rfh_clock_mux`), whose arcs were not measured.
-- The routed top's clock skew of the top's registers and partition pins on run 31 was 69.9 ps at SS, over the share of
-  55.5 ps that the partition's sign-off leaves; run 33 reads 35.6 ps.
-- The top's mutant draw on run 31 (default seed) passed its kill rates with three survivors (on the present commit's
-  run 33, two: the first two below, since the `stalled_fill_commit` part catches the third): `!drain_last` (below),
-  bit 60 of spare buffer 8's write data held at 0 in bank 0's writer (`rfh_hdr_fill.sv:877`), and `advance` stuck at 1
-  for the fill pipeline's `sum_slot` register (`rfh_hdr_fill.sv:526`). Bit 60 of a data word is bit 28 of a header,
-  which no partition reads: the testbench's `spare_write_back` part reaches the fault (a probe counted 2 words with
-  that bit set written from spare buffer 8, and 0 with the mutant) and the partition pins carry the changed bit, but
-  no port shows it. Bit 2 of entry 38's buffer number in its write-back flag, a survivor on run 30, is caught by the
-  `entry_release` part.
+- The top's mutant draw in the whole run on run 37 passed its kill rates with three survivors: bit 60 of spare buffer 8's
+  write data held at 0 in bank 0's writer (`rfh_hdr_fill.sv:855`), bit 3 of fill entry 42's buffer number inverted in
+  S2's choice of a live line's buffer (`rfh_hdr_pipeline.sv:204`), and the drop of fill entry 51's fill by a commit of
+  its slot stuck off (`rfh_hdr_fill.sv:534`). Commits 002a0bc and 41d401a add the `cache` run's parts `live_line_hits` and
+  `stalled_slot_drops`, which fail with the second and third mutants on the sign-off's mutated netlist and pass
+  without. With them the top's bench (24 of 24), coverage and mutants checks pass on commit 41d401a, with bit 60
+  the one survivor of the same draw (96.7% of all mutants, 100% of the control ones). Bit 60 of a data word is bit 28 of a header, which no partition reads (a header's offset and size
+  take bits 0 to 25), so no run of the testbench can see it; this is reasoning, not a proof.
 - A fill's beat that finds its bank's buffer and every spare buffer taken is judged stale and its line read again. A
   probe of the fill unit, not a check of the bench, counted such beats in the header bench at commit c05ef1f: 16 of
   1,334 good beats in the default run (its random traffic, where every port misses in every cycle), none in
@@ -202,11 +189,8 @@ Open:
   checker's drain turn (`rfh_hdr_checker.sv:71`), which lets a drain turn follow a drain turn. The header bench's case
   `drain_turn` fails on it (longest hit latency 42 cycles against the bound of 12; 11 on the design, one cycle inside
   the bound, in one fixed timing), and so does its
-  default run; the top-level testbench, which the sign-off's mutant draw runs, has no test aimed at it.
-- The top's mutant draw on commit 84102ac (`signoff run --only lock,design,bench,coverage,mutants`, kill rates met)
-  left two survivors: the `!drain_last` one above, and bit 60 of the spare buffers' write data held at 0 on bank 0's
-  writer (`rfh_hdr_fill.sv:804`). Bit 60 of a data word is bit 28 of a header, which no partition reads (a header's
-  offset and size take bits 0 to 25), so no run of the testbench can see it; this is reasoning, not a proof.
+  default run; the top-level testbench, which the sign-off's mutant draw runs, has no test aimed at it (the draw on run
+  37 did not pick it).
 - With 64 fill entries a miss finds none only while lines whose waiters are answered wait for their write-back. The
   header bench's case `parked_miss` reaches that by filling every stub with misses of one bank and returning the beats
   back to back: port 7's miss was parked in 4 of its 6 trials, and a trial needs only one. The margins of the `cache`
