@@ -40,9 +40,11 @@ in a clean clone with an empty home folder printed 10 passed, 0 failed (top_benc
 
 Runs 34 to 37, on the header side of design review R40 (64 fill entries and the lines that a bank's writer cannot keep
 dropped), have the record "rfh_top, runs 34 to 37" (``rfh_top_r34_r37.rst``), and ``rfh_top.png`` shows run 37 as
-routed. The partition's whole runs with ``--record`` on commits d62e5f0 and 3dece1a passed (27 checks) and wrote the same
-figures to ``signoff.csv``. The top's whole run with ``--record`` on commit 3dece1a (run 37) is in that record. CI on commit 3dece1a in a clean clone with an empty home folder printed 10 passed, 0 failed
-(top_bench 1,174 s, top_early 904 s).
+routed. The partition's whole runs with ``--record`` on commits d62e5f0 and 3dece1a passed (27 checks) and wrote the
+same figures to ``signoff.csv``. The top's whole run with ``--record`` on commit 3dece1a (run 37) is in that record.
+CI on commit 3dece1a in a clean clone with an empty home folder printed 10 passed, 0 failed (top_bench 1,174 s,
+top_early 904 s), and on commit 41d401a (the testbench parts aimed at run 37's mutant survivors) 10 passed, 0 failed
+(top_bench 778 s, top_early 774 s).
 
 CI on commit 50a3e91 (the registered header-side paths and the taller logic band), in a clean clone with an empty
 home folder, beside top run 30's layout and the partition's sign-off run, printed 10 passed, 0 failed in about 50

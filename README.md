@@ -27,27 +27,27 @@ The routed top of run 37 (`make rfh_top-routed-picture`): the eight partitions i
 and logic in the band of 155.25 um between them.
 
 **Status: the partition is signed off; the top is not.** Its whole sign-off run on the present layout passed every
-item of every check, but ended FAIL on two rows of the pending list that no longer applied (below). The header side of
-the top was changed after top run 26 (design review R39, commits 916eeb4 to c05ef1f) and again for design review R40
-(commit 52fa482): 64 fill entries, one for each lookup that the stubs hold, 24 line buffers, fills of any bank at one
-a cycle, and the lines that a bank's writer cannot write within 15 cycles dropped once their waiters are answered, so
-that eight ports missing on every tile keep their rate in banks of their own and in one bank. Top run 34 is that
-commit from synthesis, and runs 35 to 37 redo its final stage with the ECO's clock trim by branch (commits 51a778c and
-fa491fc) and one fitted buffer on `scan_clk` at the copy of the root multiplexer that the tree builder made (commits
-b5307f8, 07a954b and 64bffb6); the record is "rfh_top, runs 34 to 37". Run 37 is the layout that `make` gives at the
-present commit, and its routed report passes (`make rfh_top-routed-report`: setup +13.3 ps at SS, hold +6.0 ps in
-`func` and +2.5 ps in `shift` at FF, skew of the top's registers and partition pins 54.0 ps at SS against the share of
-55.5 ps). The whole sign-off run of the top with `--record` on commit 3dece1a (run 37) passed every item of every
-check that had ended when this was committed (the timing sessions' reports: setup +10.7 ps in `func` at SS, hold +4.3
-ps at FF in both modes), and ended FAIL all the same: `signoff/pending` still held the rows `rfh_top:slack` and
-`rfh_top:electrical` written for run 33, and the command fails a check that has a row under which nothing fails. The
-rows are gone at the present commit. A whole run takes about 2 hours 40 minutes here, most of it six timing sessions
-one after another and two audits of the constraints, and a second one did not fit in the time left. The partition (run
-9, unchanged since commit 50a3e91) has a whole sign-off run with `--record` on commit 3dece1a, the commit of the top's
-whole run, and runs the testbench of the top RTL beside it: SIGNOFF PASS, 27 checks. The top of release 1.4 (tag
-`rfh-1.4`, commit 09982c8: the frozen RTL's run 21 with functional ECO 1, whose `eco/rfh_top_eco1/` and
-`eco/rfh_top_eco1.patch` run at that commit and are no longer part of the build) is the last signed-off top, and it
-has none of the repairs.
+item of every check that had ended, but ended FAIL on two rows of the pending list that no longer applied (below). The
+header side of the top was changed after top run 26 (design review R39, commits 916eeb4 to c05ef1f) and again for
+design review R40 (commit 52fa482): 64 fill entries, one for each lookup that the stubs hold, 24 line buffers, fills
+of any bank at one a cycle, and the lines that a bank's writer cannot write within 15 cycles dropped once their
+waiters are answered, so that eight ports missing on every tile keep their rate in banks of their own and in one bank.
+Top run 34 is that commit from synthesis, and runs 35 to 37 redo its final stage with the ECO's clock trim by branch
+(commits 51a778c and fa491fc) and one fitted buffer on `scan_clk` at the copy of the root multiplexer that the tree
+builder made (commits b5307f8, 07a954b and 64bffb6); the record is "rfh_top, runs 34 to 37". Run 37 is the layout that
+`make` gives at the present commit, and its routed report passes (`make rfh_top-routed-report`: setup +13.3 ps at SS,
+hold +6.0 ps in `func` and +2.5 ps in `shift` at FF, skew of the top's registers and partition pins 54.0 ps at SS
+against the share of 55.5 ps). The whole sign-off run of the top with `--record` on commit 3dece1a (run 37) passed
+every item of every check that had ended when this was committed (the timing sessions' reports: setup +10.7 ps in
+`func` at SS, hold +4.3 ps at FF in both modes), and ended FAIL all the same: `signoff/pending` still held the rows
+`rfh_top:slack` and `rfh_top:electrical` written for run 33, and the command fails a check that has a row under which
+nothing fails. The rows are gone at the present commit. A whole run takes about 2 hours 40 minutes here, most of it
+six timing sessions one after another and two audits of the constraints, and a second one did not fit in the time
+left. The partition (run 9, unchanged since commit 50a3e91) has a whole sign-off run with `--record` on commit
+3dece1a, the commit of the top's whole run, and runs the testbench of the top RTL beside it: SIGNOFF PASS, 27 checks.
+The top of release 1.4 (tag `rfh-1.4`, commit 09982c8: the frozen RTL's run 21 with functional ECO 1, whose
+`eco/rfh_top_eco1/` and `eco/rfh_top_eco1.patch` run at that commit and are no longer part of the build) is the last
+signed-off top, and it has none of the repairs.
 
 ## Targets and results
 
